@@ -121,7 +121,7 @@ band uses it when the commit is loaded.
      - as written
    * - 7
      - ``carrier_rate``, ``code_rate``
-     - as written, and an armed rate update for the same pass is discarded
+     - as written, and every rate update armed for the channel is discarded
    * - 8
      - ``code_frac``, ``code_chip``, ``code_sec``
      - as written
@@ -131,7 +131,10 @@ band uses it when the commit is loaded.
    * - 10
      - ``gen_chip``, ``gen_sec``, ``window``
      - as written
-   * - 11 to 15
+   * - 11
+     - spare, written as zero
+     - copied to the state SRAM, with the start block in bits [15:0]
+   * - 12 to 15
      - spare, written as zero
      - copied to the state SRAM
 
@@ -196,9 +199,13 @@ was for channel *c*. The fields are listed below.
      - [63:48]
      - ignored
 
-The update is applied at the channel's pass over block k + 3. The checks
-for a late or early update, and the entries that hold armed updates, are
-given in the Band Engine Specification, Section 7.
+The update is applied at the channel's pass over block k + 3, unless *k*
+is earlier than the start block of the channel's most recent commit load.
+Such an update comes from the signal that the channel tracked before, and
+it is discarded without an error flag and without being counted. The
+checks for a late or early update, the entries that hold armed updates and
+the start-block check are given in the Band Engine Specification, Section
+7.
 
 1.6 Status word
 ---------------
@@ -273,8 +280,8 @@ pass-start cycle to the cycle after its ``done``. Slots of disabled channels
 count as passes. The field reads 0 until the first round has ended.
 
 All fields are cleared by ``core_rst_n``. After the release, bits [31:16]
-hold the round block once the ring has been read (Band Engine
-Specification, Section 2.6).
+hold the round block from the first round on, once the band has aligned
+its count with band 0's (Band Engine Specification, Section 2.6).
 
 1.7 Requests that meet
 ----------------------
@@ -303,9 +310,11 @@ where a request meets the engine on one word or resource are listed below.
        window, dropped as late from cycle 36 on
    * - rate update too late for its pass
      - dropped, with the rate error flag set and the dropped count advanced
-   * - rate update and commit for the same pass
-     - the committed rates are used and the update is discarded without
-       an error
+   * - rate update and commit of its channel
+     - the committed rates are used, every update armed for the channel
+       when its commit is loaded is discarded, and a later update whose
+       *k* is earlier than the commit's start block is discarded when its
+       pass is loaded, all without an error
    * - read of a live word against its read-modify-write
      - the read sees the word before or after the write, by the cycle in
        which it executes, and the order is not specified to software

@@ -259,17 +259,17 @@ Loop-state word *a* (0 to 255) is at 0x2000 + 8a and is reached with the
 the channel's hold bit is set when the engine takes it. Otherwise it
 completes with ``apb_pslverr`` and changes nothing.
 
-The engine clears a channel's loop state when the channel is enabled. The
-APB unit keeps its own copy of each channel's enable bit (bit 0 of word 0
-of the channel record) and of each band's staged enable bit, which it takes
-from every high-half write to band word 0x180. When a high-half write to a
-band's commit word (0x200) names channel *c*, the copy of that channel's
-enable bit is set to the staged bit, and if it changes from 0 to 1 the
+The engine clears a channel's loop state whenever the channel is committed
+with ``enable`` set, whether it was enabled before or not. The APB unit
+keeps a copy of each band's staged enable bit, which it takes from every
+high-half write to band word 0x180. When a high-half write to a band's
+commit word (0x200) names channel *c* and the band's copy is set, the
 engine is told to clear the channel's loop state, in the cycle after the
 commit is handed to the band's arbiter and so before the commit is issued
 to the band. The copies are cleared by the core domain's reset. A commit
-that the band refuses as late (Section 2.1) still updates the copy, so
-software that has a commit refused writes the commit again.
+that the band refuses still clears the loop state, so software that has a
+commit refused writes the commit and the starting rates again (Tracking
+Engine Specification, Section 5.5).
 
 3.6 Code store window
 ---------------------
@@ -432,7 +432,10 @@ counter wrap never fires an event early. A value of NEXT written more than
 SAMPLE is the band's own sample count, ``4 * epoch_word`` modulo
 2\ :sup:`18`. Every ``epoch_sample`` sent to the bands is in this count.
 The offset between TIME and SAMPLE is fixed by the last TIME write or the
-last gap.
+last gap. In every cycle in which ``epoch_valid`` is low, ``epoch_sample``
+carries SAMPLE as it stood one cycle earlier, and the bands use it to
+number their blocks as band 0 does after a reset (Band Engine
+Specification, Section 2.6).
 
 5.2 Epochs
 ----------
@@ -481,8 +484,13 @@ needs absolute time. EPOCH_NEXT and PPS_NEXT keep their values, in TIME.
 
 After the core domain's reset, TIME is 0. For its first seven cycles, and
 for seven cycles after the sample domain leaves reset, the time base
-follows ``epoch_word`` without counting, because the band loads its word
-count from the ring pointer after the release (Section 2.6).
+follows ``epoch_word`` without counting. Band 0 loads its word count from
+its ring pointer at the fourth edge after the release of the core domain's
+reset, and the change of ``epoch_word`` that follows is the last one that
+these seven cycles hide. The step at which each band aligns its count with
+band 0's, seven edges after that load, leaves band 0's count unchanged
+(Band Engine Specification, Section 2.6). TIME therefore counts every
+ring word from the one after the load on.
 
 6 Contention
 ============
@@ -574,12 +582,17 @@ The observables stream is cleared: a record partly sent is cut, and
 ``obs_tvalid`` is low from the first cycle of the reset. Pending records
 and the lost count are cleared. ``pps_out`` is low.
 
+Every band aligns its block numbers with band 0's before its first round
+(Band Engine Specification, Section 2.6), so the bands number every block
+and every epoch alike after the reset.
+
 7.3 ``smp_rst_n`` alone
 -----------------------
 
 The top's sample input registers are cleared and the bands restart their
-rings (Section 2.5). The time base marks the gap (Section 5.4). APB and
-the observables stream go on.
+rings at word 0 (Band Engine Specification, Section 2.5), and every band
+numbers the new blocks as band 0 does. The time base marks the gap
+(Section 5.4). APB and the observables stream go on.
 
 7.4 ``apb_rst_n`` alone
 -----------------------

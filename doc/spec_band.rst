@@ -172,11 +172,16 @@ lasts 1,224 core cycles and a block 1,471.4.
    the pass in flight and its sums, the state prefetched for the next slot
    is discarded, and the state of the remaining slots is not touched for
    that block.
-4. A pending commit, every pending rate update and a pending epoch are
-   cleared, because they name blocks of the old count. The restart flag
-   of the status word is set and an error event is raised.
+4. A pending commit, every armed rate update, the rate holding register,
+   every start flag (Section 7.3) and a pending epoch are cleared, because
+   they name blocks of the old count. The restart flag of the status word
+   is set and an error event is raised.
 5. When the flag rises again, the writer fills block 0 of the new count at
-   ring address 0, and the first round after the restart is over block 0.
+   ring address 0. The core side loads its count at the fourth edge after
+   the flag rises and aligns it with band 0's at the eleventh edge, as in
+   Section 2.6. Every ring restarts at word 0, so the step changes nothing
+   in operation, and every band numbers the new blocks as band 0 does. The
+   first round after the restart is over block 0.
 
 The time base of the top sees ``epoch_word`` return to zero and marks the
 gap. Channel state, integrations in progress and the sums SRAM are kept,
@@ -189,12 +194,51 @@ whether to commit it again.
 ``core_rst_n`` alone leaves the sample side running, and the core side
 starts from the pointer that it first reads. At the fourth ``core_clk``
 edge after the release the word count is loaded with the synchronized
-pointer *p* (0 to 255), so the count restarts modulo 256 in step with the
-ring. The engine's first
-round is over the most recently completed block, ``p/64 - 1`` modulo
-2\ :sup:`16` (rounded down), and it then continues block by block. With
-*p* below 64 that block is number 65,535 in the new count, which is ring
-block 3.
+pointer *p* (0 to 255), with its upper bits zero, and from then on it
+follows the ring as in Section 2.2. The count is not yet valid, because
+the pointers of two bands can differ by one word when they are loaded.
+Across the wrap from 255 to 0 one band would load 255 and another 0, and
+their block numbers would then differ by four from then on. Each band
+therefore aligns its count with band 0's before it marks the count valid.
+
+Band 0's count reaches every band on ``epoch_sample``. In every cycle in
+which the time base sends no epoch, ``epoch_sample`` carries four times
+band 0's ``epoch_word`` (Top Services Specification, Section 2). The band
+registers ``epoch_valid`` and ``epoch_sample`` at its pins and once more
+beside the ring, so the relayed count *R* (``epoch_sample[17:2]``, 16
+bits) that the ring holds in a cycle is band 0's word count of six cycles
+earlier. At the seventh edge after the load, the eleventh after the
+release, the band loads its count with *R* + *e*, where *e* is (*q* - *R*)
+modulo 256 read as a signed number from -128 to 127 and *q* is its
+registered synchronized pointer. This is the value congruent to *q* modulo
+256 that is nearest to *R*, with the bits [21:16] of *R* taken as zero. The
+count is valid from that edge on. If the ring holds an epoch instead of a
+count at that edge, the step is made at the first later edge at which it
+holds a count, which is the next edge unless software changes
+``EPOCH_SOURCE`` in that cycle.
+
+The pointers of two bands differ by at most one word, and band 0's count
+moves by at most one more word in the six cycles of the relay, so the
+nearest value is exactly band 0's numbering, and in band 0 the step leaves
+the count as it is. A count one word behind band 0's can lie below zero
+(0x3FFFFF after band 0 loads 0 and the band 255).
+
+The sequencer sees the valid count at the twelfth edge, and the engine's
+first round starts in the cycle after the thirteenth edge (one cycle later
+if the step waited for an epoch). It is over the most recently completed
+block of the aligned count, ``count[21:6] - 1`` modulo 2\ :sup:`16`, and
+the engine then continues block by block. With a count from 0 to 63 that
+block is number 65,535 (ring block 3), and with a count below zero it is
+65,534.
+
+Because one band can see a word one cycle later than another, the first
+rounds of two bands can be one block apart when the count stands within a
+word of a block edge, which is always the case across the wrap. The band
+that starts one block earlier runs its next rounds back to back, and
+because a round is 247 cycles shorter than a block, its rounds over the
+next five blocks start up to 1,225 cycles later than band 0's and every
+later round is in step again. Every band numbers every block and every
+epoch as band 0 does.
 
 3 Pass schedule
 ===============
@@ -311,11 +355,14 @@ and read data is in the read data register two cycles later.
    * - 36 to 46
      - read words 0, 10, 1, 2, 3, 4, 5, 6, 7, 8, 9
      - prefetch, unless the slot loads a commit
+   * - 47
+     - read word 11 (start block)
+     - prefetch of a slot with an armed update and no commit
    * - 55 to 63
      - write words 2, 3, 4, 11, 12, 13, 14, 15, 0
      - drain of a slot that loaded a commit
 
-At most 27 of the 68 port cycles of a window are used.
+At most 28 of the 68 port cycles of a window are used.
 
 4.2 Sums memory
 ---------------
@@ -348,7 +395,7 @@ every cycle of an idle engine, is free for the control port.
      - read staging words 0, 10, 1 to 9
      - prefetch of a slot that loads a commit
    * - 47, 48
-     - read the armed rate update, word 0 then word 1
+     - read the armed rate update, word 1 then word 0
      - prefetch of a slot with an armed update and no commit
    * - 52 to 60
      - read staging words 2, 3, 4, 11 to 15, 0
@@ -370,8 +417,9 @@ sequencer altogether.
 
 The prefetch of slot *s* in window *s* reads words 0 to 10 of channel
 *s* into the shadow record, from the state SRAM or, when the slot loads a
-commit (Section 6), from the staging record. Words 11 to 15 are spare and
-are not read. The sequencer then sets the fields that it owns, as below.
+commit (Section 6), from the staging record. Words 12 to 15 are spare and
+are not read, and word 11 is read only to check an armed update (Section
+7.3). The sequencer then sets the fields that it owns, as below.
 
 .. list-table::
    :header-rows: 1
@@ -451,13 +499,16 @@ each round.
 A refused commit changes nothing and sets the commit error flag. A pending
 commit is loaded by the prefetch of slot *c* in the round over block *b*.
 That prefetch reads words 0 to 10 from the staging record instead of the
-state SRAM and ignores any armed rate update for the same pass, which is
-then discarded without an error. The pass of slot *c* over block *b* runs
-with the staged record, with ``first`` set if the staged ``enable`` is
-set. The drain of that pass writes back words 1 and 5 to 10 as usual and
-copies staging words 2, 3, 4, 11 to 15 and 0 into the state SRAM in
-cycles 55 to 63. The commit is then complete, so the pending flag clears
-and the commit-done flag is set.
+state SRAM. In its cycle 36 it clears all four armed bits of channel *c*,
+so every update of the channel that is still armed and whose second word
+executed in cycle 36 or earlier is discarded, without an error and without
+being counted. The pass of slot *c* over block *b* runs with the staged
+record, with ``first`` set if the staged ``enable`` is set, whether the
+channel was enabled before or not. The drain of that pass writes back
+words 1 and 5 to 10 as usual and copies staging words 2, 3, 4, 11 to 15
+and 0 into the state SRAM in cycles 55 to 63, except that bits [15:0] of
+word 11 receive *b*, the channel's start block (Section 7.3). The commit is
+then complete, so the pending flag clears and the commit-done flag is set.
 
 While a commit is pending, writes to the staging record are refused and
 set the staging error flag, so the record that is loaded is the one that
@@ -529,17 +580,46 @@ below gives their addresses in the sums SRAM.
 7.3 Application
 ---------------
 
+A rate update applies to a channel only if its dump block *k* is not
+earlier than the channel's start block, the block *b* of the channel's
+most recent commit load (Section 6). The start block is kept in bits
+[15:0] of word 11 of the channel's state record, and a start flag for each
+channel tells whether it belongs to the running count. While the flag is
+clear, the start block is not checked. The flag is set in
+the pass-start cycle of a pass that loads a commit, unless a restart of
+the ring reached the sequencer in cycle 66 or 67 of the window before, and
+every flag is cleared by ``core_rst_n`` and in the cycle in which a
+restart of the ring reaches the sequencer, which takes precedence.
+
 In cycle 36 of the prefetch window of slot *c* in the round over block T,
 the armed bit of entry T mod 4 of channel *c* is taken and cleared. If it
-was set, the entry is read in cycles 47 and 48 and replaces
-``carrier_rate``, ``code_rate`` and ``sub_rate`` in the shadow record, so
+was set and the slot does not load a commit, word 1 of the entry and word
+11 of the state record are read in cycle 47 and word 0 of the entry in
+cycle 48. In cycle 49 the update is checked. If the channel's start flag
+is set and *k* (entry word 1, bits [47:32]) is earlier than the start
+block, the update is discarded, without an error and without being
+counted anywhere. Otherwise it replaces ``sub_rate`` in cycle 49 and
+``carrier_rate`` and ``code_rate`` in cycle 50 in the shadow record, so
 the pass over block T runs with the new rates, and they are written back
-with the record. The check of Section 7.1 and the taking of the armed bit
-are made in a fixed order. An update whose second word is executed in cycle 35
-of that window or earlier is applied, and one executed in cycle 36 or later
-is late. An overrun that skips rounds and a restart of the ring clear
-every armed bit without setting the rate error flag, and the restart also
-empties the holding register.
+with the record.
+
+An update of the previous signal of a reassigned channel (*k* below *b*)
+therefore never reaches the new record. If it was armed before the load,
+the load discards it (Section 6), and if it arrives later, it is armed as
+usual and discarded here. Only the checks of Section 7.1 see it when it
+arrives, so such an update that is also late or early is dropped and
+counted as any other. The engine sends an update well within one round of
+its dump (Tracking Engine Specification, Section 5.3), long before its
+target block, so in operation such an update is never late.
+
+The check of Section 7.1 and the taking of the armed bit are made in a
+fixed order. An update whose second word is executed in cycle 35 of that
+window or earlier is taken for the pass, and one executed in cycle 36 or
+later is late. An overrun that skips rounds and a restart of the ring
+clear every armed bit without setting the rate error flag, and the
+restart also empties the holding register. After a restart of the ring the start flags
+are clear, so an update of a channel is checked only as in Section 7.1
+until the channel's next commit load.
 
 8 Integration and sums
 ======================
@@ -587,9 +667,10 @@ in a first pass:
 
 Bits [63:48] of a live word are written as zero. The block number of a
 dump is that of the pass that made it, which holds the boundary. A first
-pass is the pass that loads a commit with ``enable`` set, so enabling a
-channel over a sums SRAM of any contents gives correct sums from its first
-pass on. The read of the live word is made in a first pass too, and its
+pass is the pass that loads a commit with ``enable`` set, also when the
+channel was already enabled, so a channel that is started or reassigned
+over a sums SRAM of any contents gets correct sums from its first pass
+on. The read of the live word is made in a first pass too, and its
 data is not used.
 
 9 Epoch latches
@@ -738,14 +819,20 @@ leave the SRAM contents as they are.
      - Clears the sequencer and the datapath. The round in progress stops
        at once, possibly leaving a write-back or a read-modify-write
        incomplete. Every channel is disabled, and the pending commit, armed
-       updates, pending epoch, control queue, status flags and event port
-       are cleared. The ring restarts on the core side as in Section 2.6,
-       and the first round is over the most recently completed block.
+       updates, start flags, pending epoch, control queue, status flags and
+       event port are cleared. The ring restarts on the core side as in
+       Section 2.6, and the first round is over the most recently completed
+       block of the count aligned with band 0's.
    * - ``smp_rst_n``
      - Restarts the ring as in Section 2.5. The core side finishes the
        pass in flight, cancels the rest of the round and clears the
-       pending commit, armed updates and pending epoch.
+       pending commit, armed updates, start flags and pending epoch.
 
 Because every channel is disabled by ``core_rst_n``, the partial
 write-back that it can leave is never used. Software must commit each
-channel again, which rewrites its whole record.
+channel again, which rewrites its whole record and its start block.
+
+When both resets are applied, the core side counts the four edges to the
+load from the later of the release of ``core_rst_n`` and the rise of the
+sample-live flag, and aligns the count seven edges after the load. Every
+band then numbers its blocks as band 0 does, whichever reset ends last.

@@ -74,6 +74,23 @@ low, and for seven cycles after it rises or after the core reset, the time
 base follows ``epoch_word`` without adding the change. The falling edge of
 the flag sets STATUS.SMP_GAP.
 
+After the core reset, band 0 loads its word count at the fourth edge, so
+``epoch_word`` changes from 0 to the loaded count at the fifth edge and
+the registered count at the seventh. The follow window ends with the
+seventh edge, so that change is not added, and TIME counts from the eighth
+edge on. Band 0's alignment with its own relayed count (Band Engine
+Specification, Section 2.6) never changes its count, so nothing else has
+to be skipped. After the sample domain's reset band 0's count stays at
+zero until its first new word, so the seven cycles after the flag rises
+hide no change.
+
+The bands number their blocks from band 0's count, which the time base
+relays on ``epoch_sample``. In every cycle in which no epoch is sent,
+``epoch_sample`` is loaded with SAMPLE, so while ``epoch_valid`` is low it
+holds SAMPLE of the cycle before, which is four times band 0's
+``epoch_word`` of three cycles before. An epoch replaces it for the one
+cycle of ``epoch_valid``.
+
 The epoch and PPS compares are pipelined. Each cycle the differences
 ``TIME - EPOCH_NEXT`` and ``TIME - PPS_NEXT`` modulo 2\ :sup:`48` are formed,
 and their sign bits and the low 18 bits of the epoch difference are
@@ -179,14 +196,13 @@ strobes from the APB unit. They take effect at the end of the done state,
 one cycle after the decode state and in the cycle in which the acknowledge
 toggles.
 
-The core side also keeps the channel enable copies of the interface
+The core side also keeps the staged enable copies of the interface
 specification, Section 3.5. The hand-over of a high-half write to band word
 0x180 to the band's arbiter (Section 4) updates the band's staged enable
 bit from bit 0 of the write holding register. The hand-over of a high-half
-write to word 0x200 updates the copy of channel ``16b + holding[3:0]`` and,
-on a change from 0 to 1, pulses that channel's ``cfg_clear`` bit to the
-tracking engine in the next cycle. The commit leaves the top in the cycle
-after that pulse at the earliest.
+write to word 0x200 with that bit set pulses the ``cfg_clear`` bit of
+channel ``16b + holding[3:0]`` to the tracking engine in the next cycle.
+The commit leaves the top in the cycle after that pulse at the earliest.
 
 4 Band control arbiter
 ======================

@@ -206,8 +206,12 @@ The table below gives ``cfg_mode``.
      - size of the side-peak correction, as a power of two
 
 The hold bits are one 64-bit register pair and are not cleared by an enable.
-``cfg_clear`` is not a register: the APB unit pulses bit 16b+c when a write
-changes channel 16b+c's enable from 0 to 1.
+``cfg_clear`` is not a register. The APB unit pulses bit 16b+c once for
+every commit of channel *c* that it hands to band *b*'s arbiter while the
+band's staged ``enable`` is set, whether the channel was enabled before or
+not, in the cycle after the hand-over (Malinau-CHM Interface
+Specification, Section 3.5). A commit that the band refuses clears the
+loop state as well.
 
 2 Discriminators
 ================
@@ -535,11 +539,35 @@ uses either value.
 5.5 Starting a channel
 ----------------------
 
-Enabling a channel clears its loop state, so its integrators hold zero. The
-expected order is: set the hold bit, enable the channel, write the starting
-rates (times 2\ :sup:`16`) into the three integrators through APB, and
-release the hold bit. Dumps that occur while the hold bit is high are
-discarded.
+A channel is started, or given a new signal, by a commit with ``enable``
+set, and the commit clears its loop state, so its integrators hold zero.
+Software follows the same order for a first start and for a reassignment
+of a channel that is still tracking:
+
+1. Set the channel's hold bit.
+2. Write the staging record with ``enable`` set and the commit word with
+   start block *b*. If the band refuses the commit (band status, commit
+   error flag), write the commit again.
+3. Write the starting rates (times 2\ :sup:`16`) into the three
+   integrators through APB.
+4. Wait until the band's round block (band status bits [31:16]) is *b* + 1
+   or later.
+5. Release the hold bit.
+
+Until the load at block *b* the channel still tracks its previous signal,
+if any, and the dumps of that signal (of block *b* - 1 or earlier) must not
+reach the new loop state. While the hold bit is high, each of them is
+discarded when the engine visits the channel (Section 5.1), and an update
+in flight is abandoned (Section 6). The last of them is reported in the
+round over block *b* - 1, at least 1,700 cycles before the round over
+block *b* + 1 starts at the nominal clocks, which is longer than the
+engine takes to visit a channel with all 64 channels dumping (Section
+5.3). An update of the
+previous signal that was sent before the hold is discarded by the band,
+because its dump block is earlier than *b* (Band Engine Specification,
+Section 7.3). Dumps of the new signal that the engine visits before the
+release are discarded as well, so the first update is made from the
+first dump that it visits after the release.
 
 6 Abandoned updates
 ===================

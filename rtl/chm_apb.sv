@@ -419,7 +419,6 @@ module chm_apb
   logic [31:0]               write_hold;
   logic [31:0]               read_hold;
   logic [BANDS-1:0]          staged_enable;
-  logic [BANDS*CHANNELS-1:0] channel_enable;
 
   logic [47:0]               time_value;
   logic [31:0]               local_rdata;
@@ -666,7 +665,7 @@ module chm_apb
   assign ctl_req_wdata  = {wdata, write_hold};
 
   // ==========================================================================
-  // Channel enable copies for the loop-state clear
+  // Loop-state clear for every commit that enables
   // ==========================================================================
 
   logic [5:0] commit_channel;
@@ -676,17 +675,15 @@ module chm_apb
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      staged_enable  <= '0;
-      channel_enable <= '0;
-      cfg_clear      <= '0;
+      staged_enable <= '0;
+      cfg_clear     <= '0;
     end else begin
       cfg_clear <= '0;
       if (ctl_req_valid && ctl_req_ready && write && band_word == BAND_STAGE0) begin
         staged_enable[band_index] <= write_hold[0];
       end
       if (band_commit) begin
-        channel_enable[commit_channel] <= staged_enable[band_index];
-        cfg_clear[commit_channel]      <= staged_enable[band_index] & ~channel_enable[commit_channel];
+        cfg_clear[commit_channel] <= staged_enable[band_index];
       end
     end
   end

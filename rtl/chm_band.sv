@@ -59,6 +59,8 @@ module chm_band
   logic [21:0] ring_word_count;
   logic        ring_count_valid;
   logic        ring_restart;
+  logic        relay_valid;
+  logic [15:0] relay_count;
 
   chm_ring u_ring (
     .smp_clk       (smp_clk),
@@ -73,7 +75,9 @@ module chm_band
     .word_count    (ring_word_count),
     .count_valid   (ring_count_valid),
     .restart       (ring_restart),
-    .epoch_word    (epoch_word)
+    .epoch_word    (epoch_word),
+    .relay_valid   (relay_valid),
+    .relay_count   (relay_count)
   );
 
   // Ring bytes to stream lanes
@@ -201,6 +205,8 @@ module chm_band
     .ring_complete_blocks (ring_word_count[21:6]),
     .ring_count_valid     (ring_count_valid),
     .ring_restart         (ring_restart),
+    .relay_valid          (relay_valid),
+    .relay_count          (relay_count),
     .pass_start           (pass_start),
     .pass_record          (pass_record),
     .pass_code_words      (pass_code_words),

@@ -18,7 +18,9 @@ module chm_ring
   output logic [21:0]             word_count,
   output logic                    count_valid,
   output logic                    restart,
-  output logic [15:0]             epoch_word
+  output logic [15:0]             epoch_word,
+  input  logic                    relay_valid,
+  input  logic [15:0]             relay_count
 );
 
   // ==========================================================================
@@ -116,12 +118,17 @@ module chm_ring
   // Core domain
   // ==========================================================================
 
-  logic       smp_live;
-  logic [7:0] pointer_gray;
-  logic [7:0] pointer;
-  logic [7:0] pointer_q;
-  logic       smp_live_q;
-  logic [1:0] settle_q;
+  localparam logic [3:0] LOAD_STEP  = 4'd3;
+  localparam logic [3:0] ALIGN_STEP = 4'd10;
+
+  logic        smp_live;
+  logic [7:0]  pointer_gray;
+  logic [7:0]  pointer;
+  logic [7:0]  pointer_q;
+  logic        smp_live_q;
+  logic [3:0]  step_q;
+  logic        relay_valid_q;
+  logic [15:0] relay_count_q;
 
   // Sample-live flag. It is cleared by smp_rst_n itself, so it falls before
   // the pointer, which is cleared in the same instant, can reach pointer_q.
@@ -148,12 +155,48 @@ module chm_ring
     end
   end
 
-  // Word count, extended from the pointer
+  // Band 0's count, relayed through the top, registered beside the ring
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      relay_valid_q <= 1'b0;
+      relay_count_q <= '0;
+    end else begin
+      relay_valid_q <= relay_valid;
+      relay_count_q <= relay_count;
+    end
+  end
+
+  // Upper count bits aligned with band 0. The value congruent to the pointer
+  // and nearest to the relayed count lies one wrap above the relayed upper
+  // bits, one below, or on them, which the borrow and the sign of the
+  // low-byte difference tell apart.
+  logic [8:0]  relay_difference;
+  logic [13:0] relay_upper;
+  logic [13:0] aligned_upper;
+  logic        wrap_up;
+  logic        wrap_down;
+
+  assign relay_difference = {1'b0, pointer_q} - {1'b0, relay_count_q[7:0]};
+  assign relay_upper      = {6'd0, relay_count_q[15:8]};
+  assign wrap_up          = relay_difference[8] & ~relay_difference[7];
+  assign wrap_down        = ~relay_difference[8] & relay_difference[7];
+
+  always_comb begin
+    if (wrap_up) begin
+      aligned_upper = relay_upper + 14'd1;
+    end else if (wrap_down) begin
+      aligned_upper = relay_upper - 14'd1;
+    end else begin
+      aligned_upper = relay_upper;
+    end
+  end
+
+  // Word count, loaded from the pointer, aligned, then extended
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pointer_q   <= '0;
       smp_live_q  <= 1'b0;
-      settle_q    <= '0;
+      step_q      <= '0;
       word_count  <= '0;
       count_valid <= 1'b0;
       restart     <= 1'b0;
@@ -164,12 +207,22 @@ module chm_ring
       if (!smp_live) begin
         word_count  <= '0;
         count_valid <= 1'b0;
-        settle_q    <= '0;
-      end else if (settle_q != 2'd3) begin
-        settle_q <= settle_q + 2'd1;
+        step_q      <= '0;
+      end else if (step_q < LOAD_STEP) begin
+        step_q <= step_q + 4'd1;
+      end else if (step_q == LOAD_STEP) begin
+        step_q     <= step_q + 4'd1;
+        word_count <= {14'd0, pointer_q};
       end else begin
-        count_valid <= 1'b1;
-        if (count_valid) begin
+        if (step_q != ALIGN_STEP) begin
+          step_q <= step_q + 4'd1;
+        end
+
+        // The relayed count is used only in a cycle without an epoch
+        if ((step_q == ALIGN_STEP) & ~count_valid & relay_valid_q) begin
+          count_valid      <= 1'b1;
+          word_count[21:8] <= aligned_upper;
+        end else begin
           word_count[21:8] <= word_count[21:8] + {13'd0, (pointer_q < word_count[7:0])};
         end
         word_count[7:0] <= pointer_q;

@@ -15,6 +15,8 @@ module chm_sequencer
   input  logic [15:0]                       ring_complete_blocks,
   input  logic                              ring_count_valid,
   input  logic                              ring_restart,
+  output logic                              relay_valid,
+  output logic [15:0]                       relay_count,
 
   // datapath
   output logic                              pass_start,
@@ -98,6 +100,7 @@ module chm_sequencer
   localparam logic [8:0] EPOCH_BASE   = 9'h120;
   localparam logic [8:0] STAGING_BASE = 9'h180;
   localparam logic [8:0] RATE_LOW     = 9'h160;
+  localparam logic [3:0] START_WORD   = 4'd11;
 
   localparam logic [CTL_ADDR_BITS-1:0] ADDR_COMMIT = 12'h200;
   localparam logic [CTL_ADDR_BITS-1:0] ADDR_STATUS = 12'h201;
@@ -198,6 +201,10 @@ module chm_sequencer
       epoch_sample_q <= epoch_sample;
     end
   end
+
+  // Between epochs epoch_sample carries band 0's count for the ring
+  assign relay_valid = ~epoch_valid_q;
+  assign relay_count = epoch_sample_q[17:2];
 
   // ==========================================================================
   // Memory read data registers
@@ -426,6 +433,7 @@ module chm_sequencer
   logic [11*64-1:0] shadow_q;
   chm_channel_t     shadow;
   logic [15:0]      enable_q;
+  logic [15:0]      start_flag_q;
 
   assign shadow = chm_channel_t'({320'd0, shadow_q});
 
@@ -778,9 +786,10 @@ module chm_sequencer
         engine_sums         = 1'b1;
         engine_sums_address = STAGING_BASE + 9'(prefetch_word(prefetch_step));
       end
+      // Entry word 1 first, so that its block lands with the start block
       if (do_prefetch_q & fetch_rate_q & in_rate) begin
         engine_sums         = 1'b1;
-        engine_sums_address = rate_address(round_entry, prefetch_slot_q, port_cycle[0] ^ 1'b1);
+        engine_sums_address = rate_address(round_entry, prefetch_slot_q, port_cycle[0]);
       end
       if (do_drain_q & drain_commit_q & in_copy) begin
         engine_sums         = 1'b1;
@@ -960,8 +969,10 @@ module chm_sequencer
 
   logic [63:0] writeback_data;
   logic [3:0]  writeback_index;
+  logic [3:0]  copy_index;
 
   assign writeback_index = writeback_word(writeback_step);
+  assign copy_index      = copy_word(4'(copy_offset - 7'd3));
 
   always_comb begin
     case (writeback_index)
@@ -995,12 +1006,21 @@ module chm_sequencer
           state_enable  <= 1'b1;
           state_address <= {prefetch_slot_q, prefetch_word(prefetch_step)};
         end
-        // Staging word read two cycles earlier, written to the same word
+        if (do_prefetch_q & fetch_rate_q & (port_cycle == 7'(RATE_FIRST))) begin
+          state_enable  <= 1'b1;
+          state_address <= {prefetch_slot_q, START_WORD};
+        end
+
+        // Staging word read two cycles earlier, written to the same word,
+        // with the start block in word 11
         if (do_drain_q & drain_commit_q & (copy_offset >= 7'd3) & (copy_offset < 7'd12)) begin
           state_enable     <= 1'b1;
           state_write      <= 1'b1;
-          state_address    <= {drain_slot_q, copy_word(4'(copy_offset - 7'd3))};
+          state_address    <= {drain_slot_q, copy_index};
           state_write_data <= sums_rdata_q;
+          if (copy_index == START_WORD) begin
+            state_write_data[15:0] <= drain_block_q;
+          end
         end
       end
     end
@@ -1014,6 +1034,15 @@ module chm_sequencer
   logic [3:0]  landing_word;
   logic        landing;
   logic [63:0] landing_data;
+
+  // Armed update against the start block, as entry word 1 and record
+  // word 11 land in cycle 49
+  logic [15:0] rate_age;
+  logic        rate_apply;
+  logic        rate_apply_q;
+
+  assign rate_age   = sums_rdata_q[47:32] - state_rdata_q[15:0];
+  assign rate_apply = fetch_rate_q & (~start_flag_q[prefetch_slot_q] | ~rate_age[15]);
 
   // Prefetch data lands two cycles after its port cycle
   assign landing_offset = cycle_q - 7'(PREFETCH_FIRST + 2);
@@ -1040,12 +1069,20 @@ module chm_sequencer
         end
       end
 
-      if (active_q & do_prefetch_q & fetch_rate_q & (cycle_q == 7'(RATE_FIRST + 2))) begin
-        shadow_q[7 * 64 +: 64] <= sums_rdata_q;
-      end
-      if (active_q & do_prefetch_q & fetch_rate_q & (cycle_q == 7'(RATE_FIRST + 3))) begin
+      if (active_q & do_prefetch_q & rate_apply & (cycle_q == 7'(RATE_FIRST + 2))) begin
         shadow_q[9 * 64 + 32 +: 32] <= sums_rdata_q[31:0];
       end
+      if (active_q & do_prefetch_q & rate_apply_q & (cycle_q == 7'(RATE_FIRST + 3))) begin
+        shadow_q[7 * 64 +: 64] <= sums_rdata_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_apply_q <= 1'b0;
+    end else if (active_q & do_prefetch_q & (cycle_q == 7'(RATE_FIRST + 2))) begin
+      rate_apply_q <= rate_apply;
     end
   end
 
@@ -1092,6 +1129,7 @@ module chm_sequencer
       commit_channel_q    <= '0;
       commit_block_q      <= '0;
       enable_q            <= '0;
+      start_flag_q        <= '0;
       rate_half_q         <= 1'b0;
       rate_hold_q         <= '0;
       rate_hold_channel_q <= '0;
@@ -1114,6 +1152,11 @@ module chm_sequencer
 
       if (pass_start & pass_commit_q) begin
         enable_q[pass_slot_q] <= pass_enable;
+      end
+
+      // A restart after the plan of this pass leaves its start block stale
+      if (pass_start & pass_commit_q & ~abort_q) begin
+        start_flag_q[pass_slot_q] <= 1'b1;
       end
 
       // Control requests
@@ -1142,6 +1185,12 @@ module chm_sequencer
         end
       end
 
+      // A commit load discards every update armed for its channel, also one
+      // armed in the same cycle
+      if (active_q & do_prefetch_q & fetch_commit_q & (cycle_q == 7'(PREFETCH_FIRST))) begin
+        armed_q[prefetch_slot_q] <= '0;
+      end
+
       if (execute & head_status_write & head.wdata[6]) begin
         rate_dropped_q <= {15'd0, rate_drop_q};
       end else if (rate_drop_q) begin
@@ -1165,6 +1214,7 @@ module chm_sequencer
       if (restart_event) begin
         commit_pending_q  <= 1'b0;
         rate_hold_valid_q <= 1'b0;
+        start_flag_q      <= '0;
         for (int c = 0; c < CHANNELS; c++) begin
           armed_q[c] <= '0;
         end

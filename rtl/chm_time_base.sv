@@ -229,10 +229,16 @@ module chm_time_base (
       end
 
       if (epoch_fire) begin
-        epoch_time   <= epoch_next;
-        epoch_sample <= sample_q - epoch_offset;
+        epoch_time <= epoch_next;
       end else if (epoch_external) begin
-        epoch_time   <= time_count;
+        epoch_time <= time_count;
+      end
+
+      // Between epochs the bands take band 0's count from epoch_sample and
+      // align their own block numbers with it after a reset.
+      if (epoch_fire) begin
+        epoch_sample <= sample_q - epoch_offset;
+      end else begin
         epoch_sample <= sample;
       end
     end
