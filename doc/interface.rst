@@ -185,7 +185,8 @@ the top's route has a whole ``core_clk`` cycle in each direction.
    * - ``epoch_valid``, ``epoch_sample``
      - in
      - 1, 18
-     - an epoch at this sample index, modulo 2\ :sup:`18`
+     - an epoch at this sample index, modulo 2\ :sup:`18`, and band 0's
+       sample count in every other cycle
 
 2.1 Control port
 ----------------
@@ -257,6 +258,8 @@ seen in the core domain; the sample count is four times the word count. Block
 *k* holds samples 256k to 256k+255. ``epoch_valid`` pulses for one cycle with
 the sample index of a measurement epoch; every channel's pass over the block
 that holds that sample latches the channel's phases at that sample into its
-epoch words.
+epoch words. In every other cycle ``epoch_sample`` carries band 0's sample
+count, to which each band aligns its own word count after a reset (Band
+Engine Specification, Section 2.6), so all bands number blocks alike.
 
 .. include:: interface_top.rst

@@ -70,7 +70,8 @@ The table below lists the ports.
    * - ``cfg_clear``
      - in
      - 64
-     - bit 16b+c pulses for one cycle when channel 16b+c is enabled
+     - bit 16b+c pulses for one cycle when a commit of channel 16b+c with
+       ``enable`` set is handed to band *b*
    * - ``loop_req_valid``
      - in
      - 1
@@ -587,7 +588,7 @@ the loop state nor the band.
      - software owns the loop state
    * - ``cfg_clear`` pulsed for the channel after it was taken and before
        the decision cycle
-     - the channel was enabled again
+     - the channel was committed again
    * - word 3 bit 38 is set and bits [15:0] equal *k*
      - the dump was already applied
 
