@@ -105,8 +105,10 @@ band uses it when the commit is loaded.
        and set to ``enable``
    * - 1
      - ``int_length``, ``int_count``, ``code_spacing``, ``very_spacing``
-     - ``int_count`` is the number of samples of the current integration
-       before the start block, normally 0
+     - ``int_length`` is in prompt code chips, and ``int_count`` is the
+       number of chips that the prompt has entered in the current
+       integration by sample 0 of the start block (Band Engine
+       Specification, Section 8.1)
    * - 2
      - ``sec_code``
      - as written
@@ -135,7 +137,7 @@ band uses it when the commit is loaded.
      - spare, written as zero
      - copied to the state SRAM
 
-A write to word 1 with ``int_length`` below 256 is refused, and every
+A write to word 1 with ``int_length`` below 130 is refused, and every
 staging write is refused while a commit is pending. A refused write
 changes nothing and sets the staging error flag. The staging record can be
 read at any time.

@@ -265,14 +265,17 @@ Section 1.1. The ring address of word *i* of the block is at the macro in
 cycle *i* - 1 of the pass (cycle 67 of the prefetch window for *i* = 0),
 so that the word is on ``stream_samples`` in cycle *i* + 1. The record is
 complete in the shadow registers by cycle 51 of the prefetch window and
-the memory-code words by cycle 61. The boundary and epoch inputs are
-registered at the end of cycle 67, and all of them are stable in cycle 0
-of the pass. The returned code state, carrier state, ``epoch_latched`` and
-the four epoch words change in cycle 67 of the pass (``done``) and are held
-in the datapath registers until the next ``done``, so the sequencer reads
-them in the drain window without a copy of its own. The holding set of the
-correlator takes the pass sums in cycle 69 of the pass (cycle 1 of the
-drain window) and keeps them until cycle 69 of the next pass.
+the memory-code words by cycle 61. The epoch inputs are registered at the
+end of cycle 67 and are stable in cycle 0 of the pass. The returned code
+state (with the new ``int_count`` and the boundary flag of Section 8.1),
+carrier state, ``epoch_latched`` and the four epoch words change in cycle
+67 of the pass (``done``) and are held in the datapath registers until the
+next ``done``, so the sequencer reads them in the drain window without a
+copy of its own. The sequencer registers the boundary flag at the end of
+cycle 67, and the drain first uses it in cycle 3 of the drain window, to
+claim the sums port for the dumped word of tap 0 in cycle 5. The holding
+set of the correlator takes the pass sums in cycle 69 of the pass (cycle 1
+of the drain window) and keeps them until cycle 69 of the next pass.
 
 3.3 Cancelled rounds
 --------------------
@@ -411,7 +414,7 @@ the datapath's result registers.
      - Contents written
    * - 1
      - ``int_length``, ``code_spacing`` and ``very_spacing`` as loaded,
-       ``int_count`` as updated (Section 8)
+       returned ``int_count`` (Section 8.1)
    * - 5
      - returned ``lfsr_a`` and ``lfsr_b``
    * - 6
@@ -466,10 +469,11 @@ load, because an overrun skipped the round (Section 2.4), is dropped at the
 start of the next round and sets the commit error flag. A restart of the
 ring clears a pending commit without an error.
 
-A write to staging word 1 whose ``int_length`` (bits [19:0]) is below 256
-is refused and sets the staging error flag, so an integration of fewer than
-256 samples can never be committed and a pass meets at most one boundary.
-Every other staging write is taken as written.
+A write to staging word 1 whose ``int_length`` (bits [19:0]) is below 130
+is refused and sets the staging error flag. A pass moves at most 129 chips
+(Engine Datapath Specification, Section 1.4), so a committed integration
+meets at most one boundary in a pass. Every other staging write is taken as
+written.
 
 7 Rate updates
 ==============
@@ -547,20 +551,94 @@ empties the holding register.
 8.1 Boundaries
 --------------
 
-The sequencer decides the boundary of a pass from the loaded
-``int_length`` (*N*) and ``int_count`` (*C*), the number of samples of the
-current integration before the block. With D = N - C as a signed number:
+Integrations are counted in prompt code chips, so a boundary keeps its
+place in the code period and the data symbols at any code Doppler.
+``int_length`` (*N*) is the length of an integration, and ``int_count``
+(*C*) is the number of chips that the prompt has entered since the
+integration began, up to sample 0 of the block. Both fields are 20 bits
+wide, which holds 102.5 ms of a 10.23 Mchip/s code, and the limits of *N*
+are given in the Engine Datapath Specification, Section 1.2. The replica
+finds the boundary as its code NCO moves (Engine Datapath Specification,
+Section 1.5), with the lane chip offsets *c*\ :sub:`i,k` and word advances
+*c*\ :sub:`i` of the pass.
 
-- D ≤ 0 gives a boundary at sample 0.
-- 1 ≤ D ≤ 255 gives a boundary at sample D.
-- D ≥ 256 gives no boundary.
+With D = N - C as a signed number, the chips still to go at lane 0 of word
+*i* are
 
-Samples before the boundary belong to the old integration (set A) and
-samples from it on to the new one (set B). The written-back ``int_count``
-is 256 - D' after a boundary at sample D', and C + 256 otherwise. A
-boundary that falls exactly on a block edge is therefore owned by the pass
-over the block that starts the new integration, where it appears at sample
-0. A disabled pass has no boundary and leaves ``int_count`` unchanged.
+   D\ :sub:`i` = D - (*c*\ :sub:`0` + ... + *c*\ :sub:`i-1`)
+
+so D\ :sub:`0` = D. Lane *k* of word *i* (sample 4i + k) belongs to the new
+integration (set B) when D\ :sub:`i` ≤ *c*\ :sub:`i,k`, and to the old one
+(set A) otherwise. The boundary is the first sample of set B, and a pass
+with no sample in set B has no boundary. With *M* the chips that the pass
+moves, the written-back ``int_count`` is
+
+- *M* - max(D, 0) after a boundary, the chips entered since the boundary,
+- C + *M* without a boundary.
+
+Because *c*\ :sub:`i,0` = 0 and *c*\ :sub:`i,k` ≤ 2, lane 0 is in set B only
+when D\ :sub:`i` ≤ 0, and no lane of a word with D\ :sub:`i` ≥ 3 is. The
+prompt moves less than one chip per sample, so for D ≥ 1 the prompt of the
+boundary sample has entered exactly D chips in the block and lies in chip
+*N* of the integration. D ≤ 0 gives a boundary at sample 0. When the
+prompt enters chip *N* of the integration between sample 255 and the next
+block's sample 0, the pass has no boundary and writes back C + *M* = *N*,
+and the next pass has D = 0 and its boundary at sample 0. A disabled pass
+has no boundary and leaves ``int_count`` unchanged.
+
+The example below uses R = 0x6000_0000 (0.375 chip per sample), F\ :sub:`0`
+= 0xC000_0000, *N* = 1,000 and C = 969, so D = 31. The words alternate
+between the two fractions in the table, so the pass moves *M* = 96 chips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word *i*
+     - *F*\ :sub:`i`
+     - *c*\ :sub:`i,0` to *c*\ :sub:`i,3`
+     - *c*\ :sub:`i`
+     - D\ :sub:`i`
+     - Lanes in set B
+   * - 0
+     - 0xC000_0000
+     - 0, 1, 1, 1
+     - 2
+     - 31
+     - none
+   * - 1
+     - 0x4000_0000
+     - 0, 0, 1, 1
+     - 1
+     - 29
+     - none
+   * - 19
+     - 0x4000_0000
+     - 0, 0, 1, 1
+     - 1
+     - 2
+     - none
+   * - 20
+     - 0xC000_0000
+     - 0, 1, 1, 1
+     - 2
+     - 1
+     - 1 to 3
+   * - 21
+     - 0x4000_0000
+     - 0, 0, 1, 1
+     - 1
+     - -1
+     - 0 to 3
+
+The boundary is at sample 81 (word 20, lane 1), and 96 - 31 = 65 is written
+back. With C = 968 (D = 32) no lane of word 20 reaches D\ :sub:`20` = 2,
+the boundary is at sample 84 (word 21, lane 0) and 64 is written back. With
+C = 1,005 the boundary is at sample 0 and 96 is written back.
+
+Software aligns an integration to the code period by writing ``int_length``
+with the period and ``int_count`` with the chips of the period that the
+prompt has entered by sample 0 of the start block, which is the staged
+``code_chip``.
 
 8.2 Read-modify-write
 ---------------------

@@ -23,8 +23,8 @@ point is given. Sample *e* of a block (0 to 255) is carried by ring word
 ---------------
 
 Cycles are counted in ``core_clk`` from the cycle in which ``pass_start`` is
-high (cycle 0). The record, the memory-code words and the boundary and epoch
-inputs are sampled in cycle 0 only. The units then run with the fixed
+high (cycle 0). The record, the memory-code words and the epoch inputs are
+sampled in cycle 0 only. The units then run with the fixed
 latencies in the table below.
 
 .. list-table::
@@ -34,7 +34,7 @@ latencies in the table below.
      - Event
    * - 0
      - ``pass_start`` high, with ``pass_record``, ``pass_code_words`` and the
-       boundary and epoch inputs valid
+       epoch inputs valid
    * - 1 + *i*, *i* = 0 to 63
      - ``stream_valid`` high with ring word *i* on ``stream_samples``
    * - 3 + *i*
@@ -54,12 +54,16 @@ in different cycles. The carrier registers the samples with the lookup index
 of each lane, then the wiped samples. The replica registers the lane positions
 (Section 1.6), then the nine replicas of each lane. The correlator registers the
 four-lane sum of each tap and set, then adds each into its own pass sum.
-Every lane carries its set, so the boundary word is split between the sets
-in the same cycle and no select precedes the pass adders. The replica
-registers the chip count *c*\ :sub:`i` one word ahead, as the carry of two
-word steps less the carry of one, so the generator's select starts from a
-register. Both units form the lane offsets of the epoch sample in cycle 0,
-so the epoch latch has no lane select after its adders. The last word
+The replica finds the integration boundary as the code NCO moves and sends
+each lane's set with the lane's replicas, so the boundary word is split
+between the sets in the same cycle and no select precedes the pass adders.
+The replica registers the chip count *c*\ :sub:`i` one word ahead, as the
+carry of two word steps less the carry of one (modulo 4), so the
+generator's select starts from a register. The generator also keeps the
+number of chips left before the code wrap and registered flags for the
+next three chips, so no comparison precedes its chip selects. Both units
+form the lane offsets of the epoch sample in cycle 0, so the epoch latch
+has no lane select after its adders. The last word
 reaches the pass sums at the end of cycle 67, and the holding set copies
 the pass-sum registers at the end of cycle 68. The results are registered
 in each unit and loaded only at the end of cycle 66, so they change exactly
@@ -138,12 +142,12 @@ during operation. Software writes every field through the staging record.
      - [19:0]
      - ``int_length``
      - config
-     - integration length in samples
+     - integration length in prompt chips
    * - 1
      - [39:20]
      - ``int_count``
-     - sequencer
-     - samples integrated so far
+     - replica
+     - prompt chips entered since the integration began
    * - 1
      - [51:40]
      - ``code_spacing``
@@ -258,9 +262,9 @@ undefined replica.
    * - ``code_last``
      - 127 to 1,048,575 (LFSR), 127 to 4,095 (memory code)
    * - ``code_rate``
-     - at most 0x8000_0000 (0.5 chip per sample)
+     - at most 0x8100_0000 (0.50390625 chip per sample)
    * - ``int_length``
-     - at least 256
+     - 130 to 1,048,575 chips
    * - ``sec_last``
      - 0 to 63 (0 with ``sec_code`` bit 0 clear gives no secondary code)
 
@@ -385,9 +389,17 @@ After each chip the generator steps:
   their initial states.
 - Otherwise *g* becomes *g* + 1 and both LFSRs take one step.
 
-In memory-code mode the LFSR states are returned unchanged. At most 128
-chips are produced in a pass, which the four words always hold for codes of
-at least 128 chips.
+In memory-code mode the LFSR states are returned unchanged.
+
+A pass produces the *M* chips that the prompt moves (Section 1.5), with *M*
+at most 129 because *F* < 2\ :sup:`32` and 256 · 0x8100_0000 is 129 ·
+2\ :sup:`32`. From the pointer's start the four words hold at least 130
+chips of every code of at least 128 chips. Slot 0 holds at least the chip
+at the pointer, and slots 1 to 3 hold three consecutive code words, of
+which at most one is the partial last word (the code has either exactly
+two full words or at least three words). Up to three chips are produced
+for one ring word, and a code wrap can fall on any of them. Because the
+code has at least 128 chips, at most one wrap falls in a word.
 
 1.5 Code and subcarrier NCOs
 ----------------------------
@@ -399,9 +411,11 @@ phases of that word are the 34-bit values
 
    Λ\ :sub:`i,k` = *F*\ :sub:`i` + *k* · *R*,  *k* = 0 to 3
 
-with integer part *c*\ :sub:`i,k` = Λ\ :sub:`i,k` >> 32 (0 to 2). After the
-word the NCO moves by *c*\ :sub:`i` = (*F*\ :sub:`i` + 4\ *R*) >> 32 chips
-and *F*\ :sub:`i+1` = (*F*\ :sub:`i` + 4\ *R*) mod 2\ :sup:`32`. Each chip
+with integer part *c*\ :sub:`i,k` = Λ\ :sub:`i,k` >> 32 (0 to 2, because
+*F* + 3\ *R* < 2.52 · 2\ :sup:`32`). After the word the NCO moves by
+*c*\ :sub:`i` = (*F*\ :sub:`i` + 4\ *R*) >> 32 chips (0 to 3) and
+*F*\ :sub:`i+1` = (*F*\ :sub:`i` + 4\ *R*) mod 2\ :sup:`32`. The pass moves
+*M* = *c*\ :sub:`0` + ... + *c*\ :sub:`63` chips in all. Each chip
 the prompt moves advances ``code_chip`` with wrap after ``code_last``, and
 ``code_sec`` by one at each wrap with wrap after ``sec_last``. The window *W*
 shifts down by *c*\ :sub:`i` bits and takes the next *c*\ :sub:`i`
@@ -477,13 +491,14 @@ of zero turns both off.
 --------------
 
 Each tap of each lane contributes *ρ* · *I'* and *ρ* · *Q'*, with *ρ* the
-replica value (+1, -1 or 0 for a gated shaped tap). When
-``pass_boundary_valid`` is set, sample *e* belongs to set B if *e* ≥
-``pass_boundary_sample`` and to set A otherwise. Without a boundary every
-sample belongs to set A, and a boundary at sample 0 puts every sample in
-set B. The pass sums are the sums of the contributions of each set, kept as
-15-bit two's complement values. A set of 256 samples sums to at most 256 · 56
-= 14,336 in magnitude, so no pass sum can overflow.
+replica value (+1, -1 or 0 for a gated shaped tap). Each sample belongs to
+set A or set B by the boundary rule of the Band Engine Specification,
+Section 8.1, which the replica evaluates from ``int_length``,
+``int_count`` and the code NCO and sends with the lane's replicas. Without
+a boundary every sample belongs to set A, and a boundary at sample 0 puts
+every sample in set B. The pass sums are the sums of the contributions of
+each set, kept as 15-bit two's complement values. A set of 256 samples sums
+to at most 256 · 56 = 14,336 in magnitude, so no pass sum can overflow.
 
 The holding set takes both sets of all nine taps at the end of each pass and
 keeps them until the next ``hold_valid``. Its registers are clocked through a
@@ -574,7 +589,7 @@ are those of the band package (``chm_band_pkg``).
      - correlator
      - in
      - 1, 8
-     - integration boundary in this block and its sample index
+     - not used, driven low by the sequencer
    * - ``stream_valid``
      - carrier, replica
      - in
@@ -594,7 +609,8 @@ are those of the band package (``chm_band_pkg``).
      - replica
      - out
      - ``chm_code_state_t``
-     - returned replica fields of the record
+     - returned replica fields of the record, with the new ``int_count``
+       and a flag set when the pass had a boundary
    * - ``carrier_state``
      - carrier
      - out

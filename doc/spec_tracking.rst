@@ -377,11 +377,15 @@ loop:
      - r of the carrier loop
      - 32, signed
    * - code
-     - max(r, 0) of the code loop
-     - 31, unsigned
+     - min(max(r, 0), 0x8100_0000) of the code loop
+     - 32, unsigned
    * - subcarrier
      - max(r, 0) of the subcarrier loop
      - 32, unsigned
+
+The upper limit of the code rate is the band's ``code_rate`` limit (Engine
+Datapath Specification, Section 1.2). The clamp of *R* keeps *r* of the
+code loop below 2\ :sup:`31`, so the code rate sent is at most 0x7FFF_FFFF.
 
 The integrators hold rates rather than corrections, so a channel must be
 given its starting rates through its loop state before its first update
@@ -491,8 +495,8 @@ with no other write of the engine between them:
      - [31:0]
      - carrier rate
    * - 0x210 + 2c
-     - [62:32]
-     - code rate, bit 63 zero
+     - [63:32]
+     - code rate
    * - 0x211 + 2c
      - [31:0]
      - subcarrier rate

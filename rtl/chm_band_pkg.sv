@@ -117,6 +117,8 @@ package chm_band_pkg;
     logic [CHIP_BITS-1:0]        code_chip;
     logic [31:0]                 code_frac;
     logic [31:0]                 sub_phase;
+    logic [INT_BITS-1:0]         int_count;
+    logic                        boundary;
   } chm_code_state_t;
 
   // ------------------------------------------------------ stream types ---
@@ -127,8 +129,10 @@ package chm_band_pkg;
     logic signed [WIPE_BITS-1:0] i;
   } chm_wiped_t;
 
-  // Per lane and tap: negate selects -1, zero gates the sample out.
+  // Per lane and tap: negate selects -1, zero gates the sample out and
+  // set_b puts the sample in the new integration.
   typedef struct packed {
+    logic                        set_b;
     logic                        zero;
     logic                        negate;
   } chm_replica_t;

@@ -31,26 +31,20 @@ module chm_correlator
   // Pass control
   // --------------------------------------------------------------------------
 
+  // The set of each sample arrives with its replicas, so the boundary ports
+  // are left unconnected here. They stay in the port list for the band's
+  // wiring.
   logic        active;
-  logic        boundary_valid;
-  logic [5:0]  boundary_word;
-  logic [1:0]  boundary_lane;
   logic [5:0]  word_count;
   logic        finish;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active         <= 1'b0;
-      boundary_valid <= 1'b0;
-      boundary_word  <= '0;
-      boundary_lane  <= '0;
-      word_count     <= '0;
+      active     <= 1'b0;
+      word_count <= '0;
     end else if (pass_start) begin
-      active         <= pass_enable;
-      boundary_valid <= pass_boundary_valid;
-      boundary_word  <= pass_boundary_sample[7:2];
-      boundary_lane  <= pass_boundary_sample[1:0];
-      word_count     <= '0;
+      active     <= pass_enable;
+      word_count <= '0;
     end else if (wiped_valid) begin
       word_count <= word_count + 6'd1;
     end
@@ -64,62 +58,9 @@ module chm_correlator
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Set selection
-  // --------------------------------------------------------------------------
+  logic step;
 
-  // Every lane carries its own set selection, so each set has its own lane
-  // sum and accumulator and no select sits in front of the pass adders.
-  // Words before the boundary word go to set A and words after it to set
-  // B. The boundary word is split between the sets by lane.
-  logic [LANES-1:0] lanes_a;
-  logic [LANES-1:0] lanes_b;
-
-  // lanes before the boundary lane
-  function automatic logic [LANES-1:0] early_lanes(input logic [1:0] lane);
-    case (lane)
-      2'd0:    return 4'b0000;
-      2'd1:    return 4'b0001;
-      2'd2:    return 4'b0011;
-      default: return 4'b0111;
-    endcase
-  endfunction
-
-  // The lane selection of the next word is registered, because it fans out
-  // to every lane sum.
-  logic             active_next;
-  logic             boundary_valid_next;
-  logic [5:0]       boundary_word_next;
-  logic [1:0]       boundary_lane_next;
-  logic [5:0]       word_next;
-  logic             at_boundary_next;
-  logic             after_boundary_next;
-  logic [LANES-1:0] early_next;
-
-  assign active_next         = pass_start ? pass_enable : active;
-  assign boundary_valid_next = pass_start ? pass_boundary_valid : boundary_valid;
-  assign boundary_word_next  = pass_start ? pass_boundary_sample[7:2] : boundary_word;
-  assign boundary_lane_next  = pass_start ? pass_boundary_sample[1:0] : boundary_lane;
-  assign word_next           = pass_start ? '0 : word_count + 6'(wiped_valid);
-  assign at_boundary_next    = boundary_valid_next & (word_next == boundary_word_next);
-  assign after_boundary_next = boundary_valid_next & (word_next > boundary_word_next);
-  assign early_next          = early_lanes(boundary_lane_next);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lanes_a <= '0;
-      lanes_b <= '0;
-    end else begin
-      lanes_a <= {LANES{active_next & ~after_boundary_next}} & ({LANES{~at_boundary_next}} | early_next);
-      lanes_b <= {LANES{active_next}} & ({LANES{after_boundary_next}} | ({LANES{at_boundary_next}} & ~early_next));
-    end
-  end
-
-  logic [LANES-1:0] step_lanes_a;
-  logic [LANES-1:0] step_lanes_b;
-
-  assign step_lanes_a = lanes_a & {LANES{wiped_valid}};
-  assign step_lanes_b = lanes_b & {LANES{wiped_valid}};
+  assign step = active & wiped_valid;
 
   // --------------------------------------------------------------------------
   // Products and lane sums
@@ -164,9 +105,11 @@ module chm_correlator
     logic [LANES-1:0] use_b;
     logic [LANES-1:0] negate;
 
+    // Every replica carries its lane's set, so each set has its own lane
+    // sum and accumulator and no select sits in front of the pass adders.
     for (genvar k = 0; k < LANES; k++) begin : g_lane
-      assign use_a[k]  = step_lanes_a[k] & ~replica[k][t].zero;
-      assign use_b[k]  = step_lanes_b[k] & ~replica[k][t].zero;
+      assign use_a[k]  = step & ~replica[k][t].zero & ~replica[k][t].set_b;
+      assign use_b[k]  = step & ~replica[k][t].zero & replica[k][t].set_b;
       assign negate[k] = replica[k][t].negate;
     end
 

@@ -132,38 +132,60 @@ module chm_replica
 
   // The chip count of a word selects about a hundred generator registers,
   // so it is registered a word ahead. After a step the next count is the
-  // carry of two steps from the old phase less the carry of the first.
+  // carry of two steps from the old phase less the carry of the first. Both
+  // are taken modulo 4, which is exact because a word moves at most three
+  // chips.
   assign code_advance       = code_frac + {code_rate[29:0], 2'b00};
   assign code_advance_twice = {2'b00, code_frac} + {code_rate[30:0], 3'b000};
   assign code_advance_first = {2'b00, pass_record.code_frac} + {pass_record.code_rate, 2'b00};
   assign advance            = active & stream_valid;
 
-  // prompt chip one and two chips ahead
+  // prompt chip one, two and three chips ahead
   logic [CHIP_BITS-1:0]        chip_plus_1;
   logic [CHIP_BITS-1:0]        chip_plus_2;
+  logic [CHIP_BITS-1:0]        chip_plus_3;
   logic                        chip_at_last;
   logic                        chip_before_last;
+  logic                        chip_two_before_last;
   logic [SEC_BITS-1:0]         code_sec_next;
   logic [CHIP_BITS-1:0]        code_chip_1;
   logic [SEC_BITS-1:0]         code_sec_1;
   logic [CHIP_BITS-1:0]        code_chip_2;
   logic [SEC_BITS-1:0]         code_sec_2;
+  logic [CHIP_BITS-1:0]        code_chip_3;
+  logic [SEC_BITS-1:0]         code_sec_3;
 
-  assign chip_plus_1      = code_chip + 1'b1;
-  assign chip_plus_2      = code_chip + CHIP_BITS'(2);
-  assign chip_at_last     = (code_chip == code_last);
-  assign chip_before_last = (chip_plus_1 == code_last);
-  assign code_sec_next    = (code_sec == sec_last) ? '0 : code_sec + 1'b1;
-  assign code_chip_1      = chip_at_last ? '0 : chip_plus_1;
-  assign code_sec_1       = chip_at_last ? code_sec_next : code_sec;
-  assign code_chip_2      = chip_at_last ? CHIP_BITS'(1) : (chip_before_last ? '0 : chip_plus_2);
-  assign code_sec_2       = (chip_at_last | chip_before_last) ? code_sec_next : code_sec;
+  assign chip_plus_1          = code_chip + CHIP_BITS'(1);
+  assign chip_plus_2          = code_chip + CHIP_BITS'(2);
+  assign chip_plus_3          = code_chip + CHIP_BITS'(3);
+  assign chip_at_last         = (code_chip == code_last);
+  assign chip_before_last     = (chip_plus_1 == code_last);
+  assign chip_two_before_last = (chip_plus_2 == code_last);
+  assign code_sec_next        = (code_sec == sec_last) ? '0 : code_sec + 1'b1;
+
+  assign code_chip_1 = chip_at_last ? '0 : chip_plus_1;
+  assign code_sec_1  = chip_at_last ? code_sec_next : code_sec;
+
+  assign code_chip_2 = chip_at_last     ? CHIP_BITS'(1) :
+                       chip_before_last ? '0 : chip_plus_2;
+  assign code_sec_2  = (chip_at_last | chip_before_last) ? code_sec_next : code_sec;
+
+  assign code_chip_3 = chip_at_last         ? CHIP_BITS'(2) :
+                       chip_before_last     ? CHIP_BITS'(1) :
+                       chip_two_before_last ? '0 : chip_plus_3;
+  assign code_sec_3  = (chip_at_last | chip_before_last | chip_two_before_last) ? code_sec_next : code_sec;
 
   // --------------------------------------------------------------------------
   // Chip generator
   // --------------------------------------------------------------------------
 
-  logic [CHIP_BITS-1:0]        gen_chip;
+  // The generator counts the chips left before the code wrap instead of its
+  // chip index, and keeps a flag for each of the next three chips that is
+  // the last one. A word's three chips then come from registers without a
+  // comparison, and at most one of them can wrap because codes have at
+  // least 128 chips. gen_chip is formed again for the results.
+  logic [CHIP_BITS-1:0]        gen_left;
+  logic [2:0]                  gen_wrap;
   logic [SEC_BITS-1:0]         gen_sec;
   logic [WINDOW_CHIPS-1:0]     window;
   logic [LFSR_BITS-1:0]        lfsr_a;
@@ -178,46 +200,113 @@ module chm_replica
     return (state >> 1) ^ (state[0] ? taps : '0);
   endfunction
 
-  // first chip
-  logic                        last_0;
-  logic                        chip_0;
+  // start of the pass
+  logic [CHIP_BITS-1:0]        start_left;
 
-  assign last_0 = (gen_chip == code_last);
-  assign chip_0 = (memory_code ? code_buffer[pointer] : lfsr_a[0] ^ lfsr_b[0]) ^ sec_code[gen_sec];
+  assign start_left = pass_record.code_last - pass_record.gen_chip;
 
-  // state after the first chip
-  logic [CHIP_BITS-1:0]        gen_plus;
-  logic [CHIP_BITS-1:0]        gen_chip_1;
-  logic [SEC_BITS-1:0]         gen_sec_up_0;
-  logic [SEC_BITS-1:0]         gen_sec_1;
-  logic [LFSR_BITS-1:0]        lfsr_a_1;
-  logic [LFSR_BITS-1:0]        lfsr_b_1;
+  // chip j follows a wrap
+  logic [3:0]                  wrapped;
+  logic [SEC_BITS-1:0]         gen_sec_up;
+  logic                        sec_now;
+  logic                        sec_up;
+
+  assign wrapped[0]  = 1'b0;
+  assign wrapped[1]  = gen_wrap[0];
+  assign wrapped[2]  = gen_wrap[0] | gen_wrap[1];
+  assign wrapped[3]  = gen_wrap[0] | gen_wrap[1] | gen_wrap[2];
+  assign gen_sec_up  = (gen_sec == sec_last) ? '0 : gen_sec + 1'b1;
+  assign sec_now     = sec_code[gen_sec];
+  assign sec_up      = sec_code[gen_sec_up];
+
+  // LFSR states of chips 0 to 3. After a wrap the states continue from
+  // the initial states, stepped by the chips since the wrap.
+  logic [3:0][LFSR_BITS-1:0]   run_a;
+  logic [3:0][LFSR_BITS-1:0]   run_b;
+  logic [2:0][LFSR_BITS-1:0]   from_a;
+  logic [2:0][LFSR_BITS-1:0]   from_b;
+  logic [3:0][LFSR_BITS-1:0]   state_a;
+  logic [3:0][LFSR_BITS-1:0]   state_b;
+
+  assign run_a[0]  = lfsr_a;
+  assign run_b[0]  = lfsr_b;
+  assign from_a[0] = init_a;
+  assign from_b[0] = init_b;
+
+  for (genvar j = 1; j < 4; j++) begin : g_run
+    assign run_a[j] = lfsr_step(run_a[j-1], taps_a);
+    assign run_b[j] = lfsr_step(run_b[j-1], taps_b);
+  end
+
+  for (genvar j = 1; j < 3; j++) begin : g_from
+    assign from_a[j] = lfsr_step(from_a[j-1], taps_a);
+    assign from_b[j] = lfsr_step(from_b[j-1], taps_b);
+  end
+
+  assign state_a[0] = run_a[0];
+  assign state_b[0] = run_b[0];
+  assign state_a[1] = gen_wrap[0] ? from_a[0] : run_a[1];
+  assign state_b[1] = gen_wrap[0] ? from_b[0] : run_b[1];
+  assign state_a[2] = gen_wrap[0] ? from_a[1] : (gen_wrap[1] ? from_a[0] : run_a[2]);
+  assign state_b[2] = gen_wrap[0] ? from_b[1] : (gen_wrap[1] ? from_b[0] : run_b[2]);
+  assign state_a[3] = gen_wrap[0] ? from_a[2] : (gen_wrap[1] ? from_a[1] : (gen_wrap[2] ? from_a[0] : run_a[3]));
+  assign state_b[3] = gen_wrap[0] ? from_b[2] : (gen_wrap[1] ? from_b[1] : (gen_wrap[2] ? from_b[0] : run_b[3]));
+
+  // Memory-code pointers after 1 to 3 chips. A chip after a wrap is one of
+  // the first two bits of the next slot.
+  logic [3:1][7:0]             place;
   logic [7:0]                  pointer_1;
-  logic                        last_1;
-  logic                        chip_1;
-
-  assign gen_plus     = gen_chip + 1'b1;
-  assign gen_sec_up_0 = (gen_sec == sec_last) ? '0 : gen_sec + 1'b1;
-  assign gen_chip_1   = last_0 ? '0 : gen_plus;
-  assign gen_sec_1    = last_0 ? gen_sec_up_0 : gen_sec;
-  assign lfsr_a_1     = last_0 ? init_a : lfsr_step(lfsr_a, taps_a);
-  assign lfsr_b_1     = last_0 ? init_b : lfsr_step(lfsr_b, taps_b);
-  assign pointer_1    = last_0 ? {pointer[7:6] + 2'd1, 6'd0} : pointer + 8'd1;
-  assign last_1       = ~last_0 & (gen_plus == code_last);
-  assign chip_1       = (memory_code ? code_buffer[pointer_1] : lfsr_a_1[0] ^ lfsr_b_1[0]) ^ sec_code[gen_sec_1];
-
-  // state after the second chip
-  logic [CHIP_BITS-1:0]        gen_chip_2;
-  logic [SEC_BITS-1:0]         gen_sec_2;
-  logic [LFSR_BITS-1:0]        lfsr_a_2;
-  logic [LFSR_BITS-1:0]        lfsr_b_2;
   logic [7:0]                  pointer_2;
+  logic [1:0]                  slot_after_0;
+  logic [1:0]                  slot_after_1;
+  logic [1:0]                  slot_after_2;
 
-  assign gen_chip_2 = last_1 ? '0 : gen_chip_1 + 1'b1;
-  assign gen_sec_2  = last_1 ? ((gen_sec_1 == sec_last) ? '0 : gen_sec_1 + 1'b1) : gen_sec_1;
-  assign lfsr_a_2   = last_1 ? init_a : lfsr_step(lfsr_a_1, taps_a);
-  assign lfsr_b_2   = last_1 ? init_b : lfsr_step(lfsr_b_1, taps_b);
-  assign pointer_2  = last_1 ? {pointer_1[7:6] + 2'd1, 6'd0} : pointer_1 + 8'd1;
+  assign pointer_1    = pointer + 8'd1;
+  assign pointer_2    = pointer + 8'd2;
+  assign slot_after_0 = pointer[7:6] + 2'd1;
+  assign slot_after_1 = pointer_1[7:6] + 2'd1;
+  assign slot_after_2 = pointer_2[7:6] + 2'd1;
+
+  assign place[1] = gen_wrap[0] ? {slot_after_0, 6'd0} : pointer_1;
+  assign place[2] = gen_wrap[0] ? {slot_after_0, 6'd1} : (gen_wrap[1] ? {slot_after_1, 6'd0} : pointer_2);
+  assign place[3] = gen_wrap[0] ? {slot_after_0, 6'd2} :
+                    gen_wrap[1] ? {slot_after_1, 6'd1} :
+                    gen_wrap[2] ? {slot_after_2, 6'd0} : pointer + 8'd3;
+
+  // The straight chips are read from the two bytes at the pointer, so the
+  // three chips share one large select driven by the pointer register.
+  logic [PASS_WORDS*64+7:0]    buffer_padded;
+  logic [15:0]                 buffer_bytes;
+  logic [2:0]                  memory_chip;
+
+  assign buffer_padded = {8'd0, code_buffer};
+  assign buffer_bytes  = buffer_padded[{pointer[7:3], 3'd0} +: 16];
+
+  assign memory_chip[0] = buffer_bytes[pointer[2:0]];
+  assign memory_chip[1] = gen_wrap[0] ? code_buffer[{slot_after_0, 6'd0}] : buffer_bytes[{1'b0, pointer[2:0]} + 4'd1];
+  assign memory_chip[2] = gen_wrap[0] ? code_buffer[{slot_after_0, 6'd1}] :
+                          gen_wrap[1] ? code_buffer[{slot_after_1, 6'd0}] : buffer_bytes[{1'b0, pointer[2:0]} + 4'd2];
+
+  // output chips 0 to 2
+  logic [2:0]                  chip_out;
+
+  assign chip_out[0] = (memory_code ? memory_chip[0] : state_a[0][0] ^ state_b[0][0]) ^ sec_now;
+  assign chip_out[1] = (memory_code ? memory_chip[1] : state_a[1][0] ^ state_b[1][0]) ^ (wrapped[1] ? sec_up : sec_now);
+  assign chip_out[2] = (memory_code ? memory_chip[2] : state_a[2][0] ^ state_b[2][0]) ^ (wrapped[2] ? sec_up : sec_now);
+
+  // chips left after the word, from the chips produced after a wrap
+  logic [1:0]                  wrap_index;
+  logic [1:0]                  wrap_after;
+  logic [CHIP_BITS-1:0]        left_next;
+  logic [5:1]                  left_is;
+
+  assign wrap_index = gen_wrap[0] ? 2'd0 : (gen_wrap[1] ? 2'd1 : 2'd2);
+  assign wrap_after = chips - 2'd1 - wrap_index;
+  assign left_next  = wrapped[chips] ? code_last - CHIP_BITS'(wrap_after) : gen_left - CHIP_BITS'(chips);
+
+  for (genvar m = 1; m < 6; m++) begin : g_left
+    assign left_is[m] = (gen_left == CHIP_BITS'(m));
+  end
 
   // --------------------------------------------------------------------------
   // Phase and code state
@@ -229,7 +318,8 @@ module chm_replica
       code_chip <= '0;
       code_sec  <= '0;
       sub_phase <= '0;
-      gen_chip  <= '0;
+      gen_left  <= '0;
+      gen_wrap  <= '0;
       gen_sec   <= '0;
       window    <= '0;
       lfsr_a    <= '0;
@@ -242,7 +332,8 @@ module chm_replica
       code_chip <= pass_record.code_chip;
       code_sec  <= pass_record.code_sec;
       sub_phase <= pass_record.sub_phase;
-      gen_chip  <= pass_record.gen_chip;
+      gen_left  <= start_left;
+      gen_wrap  <= {start_left == CHIP_BITS'(2), start_left == CHIP_BITS'(1), start_left == '0};
       gen_sec   <= pass_record.gen_sec;
       window    <= pass_record.window;
       lfsr_a    <= pass_record.lfsr_a;
@@ -257,25 +348,40 @@ module chm_replica
         2'd1: begin
           code_chip <= code_chip_1;
           code_sec  <= code_sec_1;
-          gen_chip  <= gen_chip_1;
-          gen_sec   <= gen_sec_1;
-          window    <= {chip_0, window[WINDOW_CHIPS-1:1]};
-          pointer   <= pointer_1;
+          gen_left  <= left_next;
+          gen_wrap  <= wrapped[1] ? 3'b000 : left_is[3:1];
+          gen_sec   <= wrapped[1] ? gen_sec_up : gen_sec;
+          window    <= {chip_out[0], window[WINDOW_CHIPS-1:1]};
+          pointer   <= place[1];
           if (!memory_code) begin
-            lfsr_a <= lfsr_a_1;
-            lfsr_b <= lfsr_b_1;
+            lfsr_a <= state_a[1];
+            lfsr_b <= state_b[1];
+          end
+        end
+        2'd2: begin
+          code_chip <= code_chip_2;
+          code_sec  <= code_sec_2;
+          gen_left  <= left_next;
+          gen_wrap  <= wrapped[2] ? 3'b000 : left_is[4:2];
+          gen_sec   <= wrapped[2] ? gen_sec_up : gen_sec;
+          window    <= {chip_out[1:0], window[WINDOW_CHIPS-1:2]};
+          pointer   <= place[2];
+          if (!memory_code) begin
+            lfsr_a <= state_a[2];
+            lfsr_b <= state_b[2];
           end
         end
         default: begin
-          code_chip <= code_chip_2;
-          code_sec  <= code_sec_2;
-          gen_chip  <= gen_chip_2;
-          gen_sec   <= gen_sec_2;
-          window    <= {chip_1, chip_0, window[WINDOW_CHIPS-1:2]};
-          pointer   <= pointer_2;
+          code_chip <= code_chip_3;
+          code_sec  <= code_sec_3;
+          gen_left  <= left_next;
+          gen_wrap  <= wrapped[3] ? 3'b000 : left_is[5:3];
+          gen_sec   <= wrapped[3] ? gen_sec_up : gen_sec;
+          window    <= {chip_out, window[WINDOW_CHIPS-1:3]};
+          pointer   <= place[3];
           if (!memory_code) begin
-            lfsr_a <= lfsr_a_2;
-            lfsr_b <= lfsr_b_2;
+            lfsr_a <= state_a[3];
+            lfsr_b <= state_b[3];
           end
         end
       endcase
@@ -288,6 +394,52 @@ module chm_replica
       code_buffer <= '0;
     end else if (pass_start & pass_record.memory_code) begin
       code_buffer <= pass_code_words;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Integration boundary
+  // --------------------------------------------------------------------------
+
+  // remaining holds the chips still to go at lane 0 of the word. A lane is
+  // in the new integration once its chip offset reaches them, and lane
+  // offsets are at most two, so three flags per word decide every lane.
+  logic [INT_BITS-1:0]         int_length;
+  logic signed [INT_BITS:0]    remaining;
+  logic signed [INT_BITS:0]    remaining_first;
+  logic                        due_all;
+  logic                        due_one;
+  logic                        due_two;
+
+  assign remaining_first = $signed({1'b0, pass_record.int_length}) - $signed({1'b0, pass_record.int_count});
+
+  // A disabled pass keeps the difference as it is, so the count returns
+  // unchanged. An enabled one past its length has the boundary at sample 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      int_length <= '0;
+      remaining  <= '0;
+    end else if (pass_start) begin
+      int_length <= pass_record.int_length;
+      if (pass_record.enable & remaining_first[INT_BITS]) begin
+        remaining <= '0;
+      end else begin
+        remaining <= remaining_first;
+      end
+    end else if (advance) begin
+      remaining <= remaining - $signed({{(INT_BITS - 1){1'b0}}, chips});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_all <= 1'b0;
+      due_one <= 1'b0;
+      due_two <= 1'b0;
+    end else if (stream_valid) begin
+      due_all <= active & (remaining[INT_BITS] | (remaining == '0));
+      due_one <= active & (remaining == (INT_BITS + 1)'(1));
+      due_two <= active & (remaining == (INT_BITS + 1)'(2));
     end
   end
 
@@ -323,6 +475,7 @@ module chm_replica
 
   logic                    tap_valid;
   logic [WINDOW_CHIPS-1:0] tap_window;
+  logic [LANES-1:0]        lane_set_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -354,8 +507,9 @@ module chm_replica
     logic                    late;
     logic                    very_early;
     logic                    very_late;
-    chm_replica_t [TAPS-1:0] taps_next;
-    chm_replica_t [TAPS-1:0] taps;
+    logic                    set_b;
+    logic [TAPS-1:0][1:0]    taps_next;
+    logic [TAPS-1:0][1:0]    taps;
 
     // lane position stage
     always_ff @(posedge clk or negedge rst_n) begin
@@ -384,6 +538,7 @@ module chm_replica
     assign late         = window_chip(tap_window, tap_index(position, bias_late));
     assign very_early   = window_chip(tap_window, tap_index(position, bias_very_early));
     assign very_late    = window_chip(tap_window, tap_index(position, bias_very_late));
+    assign set_b        = due_all | (due_one & (position[13:12] != 2'd0)) | (due_two & position[13]);
 
     // taps in TAP_P to TAP_VL order, each as {zero, negate}
     assign taps_next = {
@@ -400,13 +555,17 @@ module chm_replica
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        taps <= '0;
+        taps          <= '0;
+        lane_set_b[k] <= 1'b0;
       end else if (tap_valid) begin
-        taps <= taps_next;
+        taps          <= taps_next;
+        lane_set_b[k] <= set_b;
       end
     end
 
-    assign replica[k] = taps;
+    for (genvar t = 0; t < TAPS; t++) begin : g_tap
+      assign replica[k][t] = {lane_set_b[k], taps[t]};
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -524,7 +683,12 @@ module chm_replica
   // Done and results
   // --------------------------------------------------------------------------
 
-  logic [1:0] done_delay;
+  logic [1:0]          done_delay;
+  logic [INT_BITS-1:0] count_base;
+
+  // The last lane of the last word tells whether the pass had a boundary.
+  // After one the count is the chips since it, which is -remaining.
+  assign count_base = lane_set_b[LANES-1] ? '0 : int_length;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -546,11 +710,13 @@ module chm_replica
       code_state.lfsr_a    <= lfsr_a;
       code_state.window    <= window;
       code_state.gen_sec   <= gen_sec;
-      code_state.gen_chip  <= gen_chip;
+      code_state.gen_chip  <= code_last - gen_left;
       code_state.code_sec  <= code_sec;
       code_state.code_chip <= code_chip;
       code_state.code_frac <= code_frac;
       code_state.sub_phase <= sub_phase;
+      code_state.int_count <= INT_BITS'($signed({1'b0, count_base}) - remaining);
+      code_state.boundary  <= lane_set_b[LANES-1];
       epoch_latched        <= epoch_armed;
       epoch_words[0]       <= {6'd0, epoch_sec, epoch_chip, epoch_frac};
       epoch_words[1]       <= {code_rate, epoch_sub};

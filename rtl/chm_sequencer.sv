@@ -444,11 +444,9 @@ module chm_sequencer
   logic        pass_commit_q;
   logic        pass_first_q;
   logic [15:0] pass_block_q;
-  logic [19:0] pass_count_next_q;
 
   // Carry for the write-back
   logic [19:0]           carry_length_q;
-  logic [19:0]           carry_count_q;
   logic [SPACING_BITS-1:0] carry_code_spacing_q;
   logic [SPACING_BITS-1:0] carry_very_spacing_q;
   logic [31:0]           carry_sub_rate_q;
@@ -460,25 +458,11 @@ module chm_sequencer
   logic        drain_commit_q;
   logic [15:0] drain_block_q;
 
-  // Boundary of the prefetched record
-  logic signed [20:0] boundary_distance;
-  logic               boundary_found;
-  logic [7:0]         boundary_at;
-  logic [19:0]        count_next;
-
-  assign boundary_distance = $signed({1'b0, shadow.int_length}) - $signed({1'b0, shadow.int_count});
-  assign boundary_found    = shadow.enable & (boundary_distance < 21'sd256);
-  assign boundary_at       = boundary_distance[20] ? 8'd0 : boundary_distance[7:0];
-
-  always_comb begin
-    if (!shadow.enable) begin
-      count_next = shadow.int_count;
-    end else if (boundary_found) begin
-      count_next = 20'd256 - {12'd0, boundary_at};
-    end else begin
-      count_next = shadow.int_count + 20'd256;
-    end
-  end
+  // The replica finds the boundary as the code moves and returns it with
+  // the new int_count at done, so the correlator's boundary inputs are
+  // held low.
+  assign pass_boundary_valid  = 1'b0;
+  assign pass_boundary_sample = '0;
 
   // Round epoch
   logic       round_epoch_valid_q;
@@ -488,16 +472,12 @@ module chm_sequencer
     if (!rst_n) begin
       pass_start           <= 1'b0;
       pass_enable          <= 1'b0;
-      pass_boundary_valid  <= 1'b0;
-      pass_boundary_sample <= '0;
       pass_epoch_valid     <= 1'b0;
       pass_epoch_sample    <= '0;
       pass_commit_q        <= 1'b0;
       pass_first_q         <= 1'b0;
       pass_block_q         <= '0;
-      pass_count_next_q    <= '0;
       carry_length_q       <= '0;
-      carry_count_q        <= '0;
       carry_code_spacing_q <= '0;
       carry_very_spacing_q <= '0;
       carry_sub_rate_q     <= '0;
@@ -512,19 +492,15 @@ module chm_sequencer
       // Pass inputs, held until the next prefetch completes
       if (window_end & pass_next_q) begin
         pass_enable          <= shadow.enable;
-        pass_boundary_valid  <= boundary_found;
-        pass_boundary_sample <= boundary_at;
         pass_epoch_valid     <= round_epoch_valid_q;
         pass_epoch_sample    <= round_epoch_offset_q;
         pass_commit_q        <= fetch_commit_q;
         pass_first_q         <= shadow.first;
         pass_block_q         <= round_block_q;
-        pass_count_next_q    <= count_next;
       end
 
       if (active_q & do_pass_q & (cycle_q == 7'(CARRY_LOAD))) begin
         carry_length_q       <= shadow.int_length;
-        carry_count_q        <= pass_count_next_q;
         carry_code_spacing_q <= shadow.code_spacing;
         carry_very_spacing_q <= shadow.very_spacing;
         carry_sub_rate_q     <= shadow.sub_rate;
@@ -533,7 +509,7 @@ module chm_sequencer
       if (window_end) begin
         drain_enable_q   <= pass_enable;
         drain_first_q    <= pass_first_q;
-        drain_boundary_q <= pass_boundary_valid;
+        drain_boundary_q <= code_state.boundary;
         drain_commit_q   <= pass_commit_q;
         drain_block_q    <= pass_block_q;
       end
@@ -614,7 +590,7 @@ module chm_sequencer
     request.wdata         = wdata;
     request.sums_read     = ~write & ((addr < 12'(RATE_LOW)) | (addr[11:4] == 8'h18));
     request.staging_write = write & (addr[11:4] == 8'h18);
-    request.staging_short = (addr[3:0] == 4'd1) & (wdata[19:0] < 20'd256);
+    request.staging_short = (addr[3:0] == 4'd1) & (wdata[19:0] < 20'd130);
     request.commit        = write & (addr == ADDR_COMMIT);
     request.status_read   = ~write & (addr == ADDR_STATUS);
     request.status_write  = write & (addr == ADDR_STATUS);
@@ -965,7 +941,7 @@ module chm_sequencer
 
   always_comb begin
     case (writeback_index)
-      4'd1:    writeback_data = {carry_very_spacing_q, carry_code_spacing_q, carry_count_q, carry_length_q};
+      4'd1:    writeback_data = {carry_very_spacing_q, carry_code_spacing_q, code_state.int_count, carry_length_q};
       4'd5:    writeback_data = {5'd0, code_state.lfsr_b, 5'd0, code_state.lfsr_a};
       4'd6:    writeback_data = {carrier_state.cycles, carrier_state.phase};
       4'd7:    writeback_data = {replica_epoch_words[1][63:32], carrier_epoch_words[1][31:0]};

@@ -64,6 +64,16 @@ module chm_tracking
     return value[17:0];
   endfunction
 
+  // Code rate sent to a band, 0 to the band's limit of 0x8100_0000
+  function automatic logic [31:0] code_rate_limit(input logic signed [32:0] rate);
+    if (rate[32]) begin
+      return '0;
+    end else if (rate > 33'sh0_8100_0000) begin
+      return 32'h8100_0000;
+    end
+    return rate[31:0];
+  endfunction
+
   function automatic logic signed [47:0] clamp48(input logic signed [48:0] value);
     if (value[48] != value[47]) begin
       return {value[48], {47{~value[48]}}};
@@ -263,7 +273,7 @@ module chm_tracking
   logic [5:0]                stage_channel;
   logic [15:0]               stage_block;
   logic [31:0]               rate_carrier;
-  logic [30:0]               rate_code;
+  logic [31:0]               rate_code;
   logic [31:0]               rate_subcarrier;
 
   assign request_free = !ctl_req_valid || ctl_req_ready;
@@ -290,7 +300,7 @@ module chm_tracking
         if (rate_index) begin
           ctl_req_wdata <= {16'd0, stage_block, rate_subcarrier};
         end else begin
-          ctl_req_wdata <= {1'b0, rate_code, rate_carrier};
+          ctl_req_wdata <= {rate_code, rate_carrier};
         end
       end else if (read_ok) begin
         ctl_req_valid <= 1'b1;
@@ -1102,7 +1112,7 @@ module chm_tracking
 
           case (sequence_step)
             4'd8:  rate_carrier    <= rate_full[47:16];
-            4'd9:  rate_code       <= rate_full[47] ? 31'd0 : rate_full[46:16];
+            4'd9:  rate_code       <= code_rate_limit({rate_full[47], rate_full[47:16]});
             4'd10: rate_subcarrier <= rate_full[47] ? 32'd0 : {1'b0, rate_full[46:16]};
             default: begin
             end
