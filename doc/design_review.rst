@@ -119,8 +119,9 @@ scripts. The findings are listed below.
        samples misses it, and the integration runs two periods.
      - moderate
      - The pass that holds the first sample of the new integration owns
-       the boundary, and integration lengths under 256 samples are
-       refused.
+       the boundary, and integration lengths under 130 chips are refused,
+       so a pass, which moves the code at most 129 chips, meets at most
+       one boundary.
      - ``test=boundary``: boundaries at sample 0 and at sample 255 of a
        block.
    * - L7

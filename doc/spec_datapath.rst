@@ -503,7 +503,11 @@ to at most 256 · 56 = 14,336 in magnitude, so no pass sum can overflow.
 The holding set takes both sets of all nine taps at the end of each pass and
 keeps them until the next ``hold_valid``. Its registers are clocked through a
 clock gate that is enabled only in the load cycle. The sequencer sign-extends
-the sums to 24 bits for the sums memory.
+the sums to 24 bits for the sums memory. The live and dumped sums wrap
+modulo 2\ :sup:`24`. Full-scale input that correlates at every sample can
+wrap them in an integration of more than 149,796 samples (8,388,607 / 56).
+GNSS input at the antenna is far below the noise, so its sums stay orders
+of magnitude below that in integrations of up to 1,048,575 chips.
 
 1.8 Epoch latch
 ---------------
@@ -585,11 +589,6 @@ are those of the band package (``chm_band_pkg``).
      - in
      - 1
      - the record's ``enable``
-   * - ``pass_boundary_valid``, ``pass_boundary_sample``
-     - correlator
-     - in
-     - 1, 8
-     - not used, driven low by the sequencer
    * - ``stream_valid``
      - carrier, replica
      - in

@@ -97,8 +97,6 @@ module chm_band
   logic                                pass_epoch_valid;
   logic [7:0]                          pass_epoch_sample;
   logic                                pass_enable;
-  logic                                pass_boundary_valid;
-  logic [7:0]                          pass_boundary_sample;
   logic                                stream_valid;
   logic                                wiped_valid;
   chm_wiped_t [LANES-1:0]              wiped;
@@ -150,8 +148,6 @@ module chm_band
     .scan_en              (scan_en),
     .pass_start           (pass_start),
     .pass_enable          (pass_enable),
-    .pass_boundary_valid  (pass_boundary_valid),
-    .pass_boundary_sample (pass_boundary_sample),
     .wiped_valid          (wiped_valid),
     .wiped                (wiped),
     .replica              (replica),
@@ -213,8 +209,6 @@ module chm_band
     .pass_epoch_valid     (pass_epoch_valid),
     .pass_epoch_sample    (pass_epoch_sample),
     .pass_enable          (pass_enable),
-    .pass_boundary_valid  (pass_boundary_valid),
-    .pass_boundary_sample (pass_boundary_sample),
     .stream_valid         (stream_valid),
     .code_state           (code_state),
     .carrier_state        (carrier_state),

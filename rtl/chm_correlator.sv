@@ -13,8 +13,6 @@ module chm_correlator
   // pass
   input  logic                                   pass_start,
   input  logic                                   pass_enable,
-  input  logic                                   pass_boundary_valid,
-  input  logic [7:0]                             pass_boundary_sample,
 
   // wiped samples and replicas
   input  logic                                   wiped_valid,

@@ -25,8 +25,6 @@ module chm_sequencer
   output logic                              pass_epoch_valid,
   output logic [7:0]                        pass_epoch_sample,
   output logic                              pass_enable,
-  output logic                              pass_boundary_valid,
-  output logic [7:0]                        pass_boundary_sample,
   output logic                              stream_valid,
   input  chm_code_state_t                   code_state,
   input  chm_carrier_state_t                carrier_state,
@@ -465,12 +463,6 @@ module chm_sequencer
   logic        drain_boundary_q;
   logic        drain_commit_q;
   logic [15:0] drain_block_q;
-
-  // The replica finds the boundary as the code moves and returns it with
-  // the new int_count at done, so the correlator's boundary inputs are
-  // held low.
-  assign pass_boundary_valid  = 1'b0;
-  assign pass_boundary_sample = '0;
 
   // Round epoch
   logic       round_epoch_valid_q;
