@@ -506,8 +506,9 @@ clock gate that is enabled only in the load cycle. The sequencer sign-extends
 the sums to 24 bits for the sums memory. The live and dumped sums wrap
 modulo 2\ :sup:`24`. Full-scale input that correlates at every sample can
 wrap them in an integration of more than 149,796 samples (8,388,607 / 56).
-GNSS input at the antenna is far below the noise, so its sums stay orders
-of magnitude below that in integrations of up to 1,048,575 chips.
+GNSS input lies below the noise, so its sums stay well below that limit
+in the integrations of practice (20 ms is 409,200 samples), and software
+must keep longer integrations of strong signals within it.
 
 1.8 Epoch latch
 ---------------
