@@ -140,6 +140,16 @@ staging write is refused while a commit is pending. A refused write
 changes nothing and sets the staging error flag. The staging record can be
 read at any time.
 
+A commit is pending from the cycle after an accepted commit executes to
+cycle 63 of the drain window of the pass that loads it, the last cycle of
+its copy into the state SRAM (Band Engine Specification, Section 4.1).
+A staging write or commit that executes in that range is refused with
+the staging or commit error flag, and from the next cycle on neither is
+refused for a pending commit. A commit that is dropped, or cleared by a
+restart of the ring, is pending up to and including the cycle in which
+that happens. Status bit 0 shows the pending state, and a status read
+returns it as it stands in the cycle in which the read executes.
+
 1.4 Commit word
 ---------------
 
@@ -217,7 +227,7 @@ clear executes, or in the cycle before, stays set.
    * - 0
      - commit pending
      - R
-     - a commit is accepted and not yet complete
+     - a commit is accepted and not yet complete (Section 1.3)
    * - 1
      - commit done
      - W1C

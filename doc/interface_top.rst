@@ -389,24 +389,42 @@ records in between.
 4.3 Lost records
 ----------------
 
-A record is lost when a newer event of the same kind arrives for the same
-band and channel before the record's last word has been read from the
-band. OBS_LOST then increments by one, and the newer record takes its
-place:
+A record is lost when a newer dump or epoch latch of the same kind, band
+and channel is written in the band before the record has been read whole.
+OBS_LOST then increments by one, and the newer record takes its place:
 
-- If the record is still pending, the newer record replaces it in the
-  same cycle.
-- If the record's reads have started, which includes an event in the cycle
-  in which the record starts, the words already read are discarded when
-  its last word arrives, and the newer record is read next.
+- If the record is still pending, the newer record's event replaces it in
+  the cycle in which the event reaches the observables unit.
+- If the record's reads have started, the record is discarded when its
+  reads end, and the newer record is read next.
 
-Only one record of a kind and channel is ever pending, and only whole
-records of the newest contents are sent. A dump never overtakes an epoch
-record or the reverse, because the band keeps them in separate words.
+A record whose reads have started is discarded in either of two cases:
+
+- An event of the same kind, band and channel reaches the unit in any
+  cycle from the cycle in which the record starts to its close cycle, the
+  cycle after its last read response.
+- For a dump record, bits [63:48] of a dumped word, the block number of
+  the dump (Band Control Space, Section 1.1), differ from those of tap 0.
+
+The decision is made in the close cycle, in which a record that is kept
+is committed. OBS_LOST shows a discarded record from the second cycle
+after its close cycle, and a pending record that an event replaces from
+the second cycle after that event reaches the unit. A discard never
+makes the source pending by itself. The newer dump or latch does that
+with its own event, which reaches the unit by the close cycle of any
+record that read one of its words (Top Services Specification, Section 5).
+
+The stream therefore carries only whole records, each from a single dump
+or a single epoch latch, and never sends the same dump or latch twice.
+While OBS_CTRL.ENABLE stays set, every dump or latch that is not sent is
+counted exactly once. Only one record of a kind and channel is ever
+pending. A dump never overtakes an epoch record or the reverse, because
+the band keeps them in separate words.
 
 Clearing OBS_CTRL.ENABLE clears every pending record without counting it
 and stops the lost count. A record whose reads have started is still sent
-whole.
+whole, unless it is discarded under the rule above, in which case it is
+neither sent nor counted.
 
 With the nominal workload, ``obs_tready`` can be held low for a whole
 round (1,088 cycles) across an epoch and every record still arrives,

@@ -634,8 +634,14 @@ window, with ``evt_channel`` set to the slot, ``evt_dump`` set for a boundary an
 ``evt_epoch`` for an epoch latch. Both flags can be set in one event. By
 that cycle every word of the dump and the epoch is in the SRAM, so a
 control read executed from then on returns it. Cycle 36 of the drain of
-channel *c* is 1,224 or more cycles before that channel's next drain event,
-in which the top must have read the words.
+channel *c* is 1,224 or more cycles before the same cycle of that
+channel's next drain, which starts to rewrite the words in cycle 5.
+
+A control read that executes in cycle *n* reads the sums SRAM in port
+cycle *n* + 1 of Section 4.2. A read that returns a word of the new dump
+therefore executes in cycle 27 or later, and one that returns the new word
+of tap 8 in cycle 30 or later. A read that returns a new epoch word
+executes in cycle 34 or later.
 
 An error event (``evt_error``, with ``evt_dump`` and ``evt_epoch`` low) is
 raised after any of the conditions below. Each also sets its flag in the

@@ -233,25 +233,82 @@ The sequencer visits one source a cycle. At a pending source it waits
 until the buffer has room for the whole record, then clears the pending
 bit, writes the header entry, for an epoch the time entry, and issues the
 record's reads to the band's arbiter one a cycle as its request slots take
-them. The read request and its address come from registers, and the
-address is formed when the record starts. Each
-response is written as one entry. After the last response the record is
-committed: the output register takes words only from committed entries,
-so a record leaves the top only whole. Each entry is written from a
-register in the cycle after it is pushed, and the commit takes effect one
-cycle after the last response too, because one push reaches all 16 entries.
+them. The read request and its address come from registers, which are
+loaded when the record starts, so the first request is offered in the
+next cycle, while the header and time entries are written. Each response
+is written as one entry. The cycle after the last response is the record's
+close cycle, in which the record is either committed or discarded. The
+output register takes words only from committed entries, so a record
+leaves the top only whole. Each entry is written from a register in the
+cycle after it is pushed, and the commit takes effect in the cycle after
+the close cycle, because one push reaches all 16 entries.
 
 The lost count follows the rules of the interface specification, Section
 4.3. An event of a pending source counts one record lost in the cycle of
-the event. An event of the source whose record is being read, from the
-cycle that the record starts to its last response, marks the record. At
-its last response a marked record is discarded: the write pointer returns
+the event. A record being read is marked in two ways:
+
+- by an event of its own source in any cycle from the cycle in which the
+  record starts to its close cycle, and
+- for a dump, by a response whose bits [63:48] differ from those of the
+  first response. The first response's block number is kept in a register
+  and every later response is compared with it as it arrives.
+
+In the close cycle a marked record is discarded. The write pointer returns
 to the last commit, one record is counted lost, and the sequencer stays at
-the source, which is pending again with the newer record. The losses of a
-cycle are summed into a registered increment, which is added to OBS_LOST in
-the next cycle, so the count shows a loss two cycles after the event
-register or the last response that causes it. A write to OBS_LOST clears
-the registered increment with the count.
+the source. The discard leaves the pending bit as the events have set it,
+so the source is pending again only if the newer event has arrived. The
+losses of a cycle are summed into a registered increment, which is added
+to OBS_LOST in the next cycle, so the count shows a loss two cycles after
+the event register or the close cycle that causes it. A write to OBS_LOST
+clears the registered increment with the count.
+
+The close cycle is what lets the event mark every record that meets a
+rewrite. The table below gives, in cycles of the drain window that
+rewrites the words (Band Engine Specification, Sections 4.2 and 10), the
+earliest cycle at which each step can reach the unit. A response reaches
+the unit two cycles after the band drives it (Section 4), and an event one
+cycle after, through the top's event register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Dump record
+     - Epoch record
+   * - newer words written, port cycles
+     - 5 to 29
+     - 31 to 34
+   * - read of a newer last word executes
+     - 30
+     - 34
+   * - its response at the unit
+     - 36
+     - 40
+   * - close cycle of a record with words of both
+     - 37
+     - 41
+   * - event at the unit
+     - 37
+     - 37
+   * - close cycle of a record read wholly from newer words
+     - 44
+     - 44
+
+The only free port cycle between the first and the last rewrite of a
+drain is cycle 28 of a dump, and the reads after it execute from cycle 30
+on, after the last rewrite. Once a record has read a newer word, every
+later word it reads is newer too, so a record with words of both has read
+its last word from the newer dump or latch. Such a record closes no
+earlier than its event arrives and is discarded by the event alone. This
+covers two dumps with the same block number too, as after a restart of
+the ring, which restarts the block count. The block check does
+not depend on these latencies and marks a dump record that mixes two
+blocks whatever the delay of the event. A record read wholly from the
+newer words closes seven cycles after its event, so it is discarded as
+well, and the newer record is read again and sent once. Epoch words carry
+no block number. Words 1 and 2 have no spare bits (Engine Datapath
+Specification, Section 1.8), and none is needed, because a mixed epoch
+record closes four cycles after its event.
 
 The output register loads a word when it is empty or ``obs_tready`` is high.
 ``obs_tready`` therefore drives only the load enable of the output register

@@ -128,11 +128,12 @@ module chm_observables
   // Record sequence
   // ==========================================================================
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     S_SCAN,
     S_HEADER,
     S_TIME,
-    S_READ
+    S_READ,
+    S_CLOSE
   } state_t;
 
   state_t      state;
@@ -140,6 +141,9 @@ module chm_observables
   logic [6:0]  record_source;
   logic        collide;
   logic        record_end;
+  logic        close;
+  logic [15:0] first_block;
+  logic        block_differs;
   logic [3:0]  record_entries;
   logic        room;
   logic [1:0]  record_band;
@@ -156,11 +160,14 @@ module chm_observables
   assign start        = start_ready & pending[source];
   assign record_reads = record_epoch ? 4'd4 : 4'(TAPS);
   assign record_end   = (state == S_READ) & ctl_rsp_valid & (answered == record_reads - 4'd1);
+  assign close        = (state == S_CLOSE);
 
-  // A newer event of the record's own source while it is read means the
-  // band may have rewritten words already read, so the record is discarded
-  // at its end and read again.
-  assign discard = record_end & (collide | arrive[record_source]);
+  // A newer event of the record's own source, or dumped words of two
+  // blocks, mean the band rewrote words of the record while it was read,
+  // so the record is discarded in its close cycle. The close cycle waits
+  // one cycle past the last response because the event reaches this unit
+  // a cycle later than a response that already returns the newest tap.
+  assign discard = close & (collide | arrive[record_source] | block_differs);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,6 +176,22 @@ module chm_observables
       collide <= arrive[source];
     end else if (state != S_SCAN) begin
       collide <= collide | arrive[record_source];
+    end
+  end
+
+  // Block number of the first dumped word against every later one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_block   <= '0;
+      block_differs <= 1'b0;
+    end else if (start) begin
+      block_differs <= 1'b0;
+    end else if (state == S_READ && ctl_rsp_valid && !record_epoch) begin
+      if (answered == 4'd0) begin
+        first_block <= ctl_rsp_data[63:48];
+      end else if (ctl_rsp_data[63:48] != first_block) begin
+        block_differs <= 1'b1;
+      end
     end
   end
 
@@ -184,6 +207,10 @@ module chm_observables
       issued         <= '0;
       answered       <= '0;
     end else begin
+      if (ctl_req_valid && ctl_req_ready) begin
+        issued <= issued + 4'd1;
+      end
+
       case (state)
         S_SCAN: begin
           if (start) begin
@@ -213,16 +240,17 @@ module chm_observables
         end
 
         S_READ: begin
-          if (ctl_req_valid && ctl_req_ready) begin
-            issued <= issued + 4'd1;
-          end
           if (ctl_rsp_valid) begin
             answered <= answered + 4'd1;
           end
           if (record_end) begin
-            state <= S_SCAN;
+            state <= S_CLOSE;
           end
-          if (record_end && !discard) begin
+        end
+
+        S_CLOSE: begin
+          state <= S_SCAN;
+          if (!discard) begin
             source <= source + 7'd1;
           end
         end
@@ -233,7 +261,10 @@ module chm_observables
   end
 
   // Reads of the record, one word per request. Valid and address leave
-  // from registers, because the arbiters sit at the band pins.
+  // from registers, because the arbiters sit at the band pins. The reads
+  // are offered from the cycle after the start, while the header and time
+  // entries are pushed, so the close cycle costs a record no time. Their
+  // first response comes long after both pushes.
   logic [CTL_ADDR_BITS-1:0] source_base;
   logic                     request_last;
 
@@ -251,7 +282,7 @@ module chm_observables
       end else if (ctl_req_valid && ctl_req_ready) begin
         ctl_req_addr <= ctl_req_addr + 12'd1;
       end
-      if ((state == S_HEADER && !record_epoch) || state == S_TIME) begin
+      if (start) begin
         ctl_req_valid <= 1'b1;
       end else if (request_last) begin
         ctl_req_valid <= 1'b0;
@@ -377,7 +408,7 @@ module chm_observables
     end else begin
       push_q         <= push;
       push_index_q   <= write_ptr[3:0];
-      commit_q       <= record_end & ~discard;
+      commit_q       <= close & ~discard;
       commit_value_q <= write_after;
     end
   end
