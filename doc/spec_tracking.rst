@@ -357,18 +357,47 @@ loop state is cleared or written by APB.
 3 Loop filters
 ==============
 
-The carrier, code and subcarrier loops are proportional-integral filters with
-the same arithmetic. Each has a signed 48-bit integrator *J* in units of
-2\ :sup:`-48` cycles (or chips) per sample, and gains given as right shifts
-*kp* and *ki* (0 to 31) by the band's ``cfg_gain``. With the error *e* of the
-loop:
+The carrier, code and subcarrier loops are proportional-integral filters.
+Each has a 48-bit integrator *J* in units of 2\ :sup:`-48` cycles (or chips)
+per sample, and gains given as right shifts *kp* and *ki* (0 to 31) by the
+band's ``cfg_gain``. With the error *e* of the loop and the limits *lo* and
+*hi* of that loop:
 
 .. code-block:: none
 
    E   = e * 2^16
-   J'  = clamp(J + (E >> ki), -2^47, 2^47 - 1)
-   R   = clamp(J' + (E >> kp), -2^47, 2^47 - 1)
-   r   = R >> 16                                  signed 32-bit
+   J'  = clamp(J + (E >> ki), lo, hi)
+   R   = clamp(J' + (E >> kp), lo, hi)
+   r   = R >> 16
+
+The carrier and subcarrier integrators are signed. The code integrator is
+unsigned, because the band's ``code_rate`` limit of 0x8100_0000 (Engine
+Datapath Specification, Section 1.2) lies above 2\ :sup:`31`. The table
+below gives the limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - *J* and *R*
+     - *lo*
+     - *hi*
+   * - carrier
+     - signed 48-bit
+     - -2\ :sup:`47`
+     - 2\ :sup:`47` - 1
+   * - code
+     - unsigned 48-bit
+     - 0
+     - 0x8100_0000 x 2\ :sup:`16` = 0x8100_0000_0000
+   * - subcarrier
+     - signed 48-bit
+     - -2\ :sup:`47`
+     - 2\ :sup:`47` - 1
+
+The sums are formed wide enough that nothing wraps before the clamp. The
+code integrator is read as a value from 0 to 2\ :sup:`48` - 1, so a value
+above *hi* written through APB is clamped to *hi* by the next update.
 
 *J'* is written back, and the rates sent to the band are:
 
@@ -382,15 +411,14 @@ loop:
      - r of the carrier loop
      - 32, signed
    * - code
-     - min(max(r, 0), 0x8100_0000) of the code loop
+     - r of the code loop
      - 32, unsigned
    * - subcarrier
      - max(r, 0) of the subcarrier loop
      - 32, unsigned
 
-The upper limit of the code rate is the band's ``code_rate`` limit (Engine
-Datapath Specification, Section 1.2). The clamp of *R* keeps *r* of the
-code loop below 2\ :sup:`31`, so the code rate sent is at most 0x7FFF_FFFF.
+Because *R* of the code loop lies between 0 and 0x8100_0000_0000, the code
+rate sent is at most 0x8100_0000 without a further clamp.
 
 The integrators hold rates rather than corrections, so a channel must be
 given its starting rates through its loop state before its first update
@@ -411,19 +439,19 @@ written for observation only and are not read back by the engine.
      - Field
    * - 0
      - [47:0]
-     - carrier integrator *J*
+     - carrier integrator *J*, signed
    * - 0
      - [63:48]
      - last carrier error, e_car >> 2
    * - 1
      - [47:0]
-     - code integrator *J*
+     - code integrator *J*, unsigned
    * - 1
      - [63:48]
      - last code error, e_code >> 2
    * - 2
      - [47:0]
-     - subcarrier integrator *J*
+     - subcarrier integrator *J*, signed
    * - 2
      - [63:48]
      - last subcarrier error, e_sub >> 2

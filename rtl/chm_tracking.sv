@@ -43,7 +43,8 @@ module chm_tracking
   output logic                        stat_dropped
 );
 
-  localparam int CHANNEL_COUNT = BANDS * CHANNELS;
+  localparam int          CHANNEL_COUNT = BANDS * CHANNELS;
+  localparam logic [47:0] CODE_LIMIT    = 48'h8100_0000_0000;
 
   typedef enum logic [2:0] {
     BACK_IDLE,
@@ -64,19 +65,20 @@ module chm_tracking
     return value[17:0];
   endfunction
 
-  // Code rate sent to a band, 0 to the band's limit of 0x8100_0000
-  function automatic logic [31:0] code_rate_limit(input logic signed [32:0] rate);
-    if (rate[32]) begin
-      return '0;
-    end else if (rate > 33'sh0_8100_0000) begin
-      return 32'h8100_0000;
-    end
-    return rate[31:0];
-  endfunction
-
   function automatic logic signed [47:0] clamp48(input logic signed [48:0] value);
     if (value[48] != value[47]) begin
       return {value[48], {47{~value[48]}}};
+    end
+    return value[47:0];
+  endfunction
+
+  // The code loop is unsigned and stops at the band's code_rate limit of
+  // 0x8100_0000, so its rate needs no further clamp after the shift.
+  function automatic logic [47:0] clamp_code(input logic signed [48:0] value);
+    if (value[48]) begin
+      return '0;
+    end else if (value >= 49'sh0_8100_0000_0000) begin
+      return CODE_LIMIT;
     end
     return value[47:0];
   endfunction
@@ -900,19 +902,28 @@ module chm_tracking
   logic signed [33:0]        proportional_step;
   logic signed [33:0]        proportional_delay [2];
   logic [24:0]               integral_low;
-  logic [23:0]               integral_high_a;
+  logic [24:0]               integral_high_a;
   logic [23:0]               integral_high_b;
-  logic signed [24:0]        integral_high;
-  logic signed [47:0]        integrator_next;
+  logic [23:0]               integral_high;
+  logic signed [25:0]        integral_floor;
+  logic signed [25:0]        integral_ceiling;
+  logic signed [25:0]        floor_offset;
+  logic signed [25:0]        ceiling_offset;
+  logic                      integral_unsigned;
+  logic                      integral_limit;
+  logic [47:0]               integral_fill;
+  logic [47:0]               integrator_next;
   logic [24:0]               rate_low;
-  logic [23:0]               rate_high_a;
+  logic [24:0]               rate_high_a;
   logic [23:0]               rate_high_b;
   logic signed [24:0]        rate_high;
   logic signed [48:0]        rate_sum;
   logic signed [47:0]        rate_full;
+  logic [47:0]               rate_code_full;
   logic                      integral_low_carry;
   logic [23:0]               integral_low_q;
-  logic signed [47:0]        integrator_q;
+  logic [47:0]               integrator_q;
+  logic                      integrator_unsigned;
   logic                      rate_low_carry;
   logic [23:0]               rate_low_q;
 
@@ -978,18 +989,41 @@ module chm_tracking
 
   // Filter pipeline, one loop a cycle: select, shift, integrate low and
   // high, add the proportional term low and high, limit. The 48-bit adds are
-  // split in two to keep each stage to a 24-bit carry.
+  // split in two to keep each stage to a 24-bit carry. The code loop's state
+  // is unsigned, so its high halves are zero-extended a stage ahead.
   assign filter_wide     = {filter_error, 16'd0};
   assign integral_low    = 25'(sram_dout_q[23:0]) + 25'(integral_step[23:0]);
-  assign integral_high   = $signed({integral_high_a[23], integral_high_a})
-                           + $signed({integral_high_b[23], integral_high_b})
-                           + $signed({24'd0, integral_low_carry});
-  assign integrator_next = clamp48({integral_high, integral_low_q});
+  assign integral_high   = integral_high_a[23:0] + integral_high_b + 24'(integral_low_carry);
+
+  // Both limits of the integrator are tested beside the high add rather than
+  // after it, each by adding the negated high half of the limit chosen by the
+  // loop. The low halves of all four limits are zero, and the 26-bit sums keep
+  // a code value above the limit, written by APB, exact.
+  assign floor_offset     = integral_unsigned ? 26'sd0 : 26'sh80_0000;
+  assign ceiling_offset   = integral_unsigned ? -26'sh81_0000 : -26'sh80_0000;
+  assign integral_floor   = $signed({integral_high_a[24], integral_high_a})
+                            + ($signed({{2{integral_high_b[23]}}, integral_high_b}) + floor_offset)
+                            + $signed({25'd0, integral_low_carry});
+  assign integral_ceiling = $signed({integral_high_a[24], integral_high_a})
+                            + ($signed({{2{integral_high_b[23]}}, integral_high_b}) + ceiling_offset)
+                            + $signed({25'd0, integral_low_carry});
+
+  always_comb begin
+    integral_limit = integral_floor[25] || !integral_ceiling[25];
+    if (integral_floor[25]) begin
+      integral_fill = integral_unsigned ? 48'd0 : 48'h8000_0000_0000;
+    end else begin
+      integral_fill = integral_unsigned ? CODE_LIMIT : 48'h7FFF_FFFF_FFFF;
+    end
+  end
+
+  assign integrator_next = integral_limit ? integral_fill : {integral_high, integral_low_q};
   assign rate_low        = 25'(integrator_q[23:0]) + 25'(proportional_delay[1][23:0]);
-  assign rate_high       = $signed({rate_high_a[23], rate_high_a})
+  assign rate_high       = $signed(rate_high_a)
                            + $signed({rate_high_b[23], rate_high_b})
                            + $signed({24'd0, rate_low_carry});
   assign rate_full       = clamp48(rate_sum);
+  assign rate_code_full  = clamp_code(rate_sum);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -1004,7 +1038,9 @@ module chm_tracking
       integral_low_q        <= '0;
       integral_high_a       <= '0;
       integral_high_b       <= '0;
+      integral_unsigned     <= 1'b0;
       integrator_q          <= '0;
+      integrator_unsigned   <= 1'b0;
       rate_low_carry        <= 1'b0;
       rate_low_q            <= '0;
       rate_high_a           <= '0;
@@ -1034,12 +1070,16 @@ module chm_tracking
       proportional_delay[1] <= proportional_delay[0];
       integral_low_carry    <= integral_low[24];
       integral_low_q        <= integral_low[23:0];
-      integral_high_a       <= sram_dout_q[47:24];
+
+      // Word 1, the code integrator, is in sram_dout_q at step 5.
+      integral_high_a       <= {sram_dout_q[47] && sequence_step != 4'd5, sram_dout_q[47:24]};
       integral_high_b       <= {{14{integral_step[33]}}, integral_step[33:24]};
+      integral_unsigned     <= sequence_step == 4'd5;
       integrator_q          <= integrator_next;
+      integrator_unsigned   <= integral_unsigned;
       rate_low_carry        <= rate_low[24];
       rate_low_q            <= rate_low[23:0];
-      rate_high_a           <= integrator_q[47:24];
+      rate_high_a           <= {integrator_q[47] && !integrator_unsigned, integrator_q[47:24]};
       rate_high_b           <= {{14{proportional_delay[1][33]}}, proportional_delay[1][33:24]};
       rate_sum              <= {rate_high, rate_low_q};
     end
@@ -1112,7 +1152,7 @@ module chm_tracking
 
           case (sequence_step)
             4'd8:  rate_carrier    <= rate_full[47:16];
-            4'd9:  rate_code       <= code_rate_limit({rate_full[47], rate_full[47:16]});
+            4'd9:  rate_code       <= rate_code_full[47:16];
             4'd10: rate_subcarrier <= rate_full[47] ? 32'd0 : {1'b0, rate_full[46:16]};
             default: begin
             end
