@@ -52,3 +52,47 @@ ci:
 
 .PHONY: synth floorplan scan pdn place_global place_detail place check-floorplan \
         check-floorplan-chm_band check-floorplan-chm_top early early-chm_band early-chm_top bench ci
+
+# ----------------------------------------------------------- own checks ---
+# Each reads the databases as they stand and runs no stage. CHECK_STAGE
+# names the database that the checks read, the placed one until the
+# levels are routed.
+CHECK_STAGE ?= place_detail
+
+scan-flush-chm_band:
+	scripts/scan_flush.sh chm_band build/chm_band/$(CHECK_STAGE).odb
+
+scan-flush-chm_top:
+	scripts/scan_flush.sh chm_top build/chm_top/$(CHECK_STAGE).odb
+
+scan-flush: scan-flush-chm_band scan-flush-chm_top
+
+reset-x-chm_band:
+	scripts/reset_x.sh chm_band build/chm_band/$(CHECK_STAGE).odb
+
+reset-x-chm_top:
+	scripts/reset_x.sh chm_top build/chm_top/$(CHECK_STAGE).odb build/chm_band/$(CHECK_STAGE).odb
+
+reset-x: reset-x-chm_band reset-x-chm_top
+
+flat-timing:
+	scripts/flat_timing.sh build/signoff/chm_top build/signoff/chm_band
+
+flat-timing-estimate:
+	scripts/flat_timing.sh --estimate build/chm_top/$(CHECK_STAGE).odb build/chm_band/$(CHECK_STAGE).odb
+
+check-layout-chm_band:
+	LEVEL=chm_band DB=build/chm_band/$(CHECK_STAGE).odb START_DB=build/chm_band/scan.odb \
+	  SIGNOFF=build/signoff/chm_band openroad -no_init -exit scripts/check_layout.tcl
+
+check-layout-chm_top:
+	LEVEL=chm_top DB=build/chm_top/$(CHECK_STAGE).odb START_DB=build/chm_top/scan.odb \
+	  SIGNOFF=build/signoff/chm_top BAND_SIGNOFF=build/signoff/chm_band \
+	  openroad -no_init -exit scripts/check_layout.tcl
+
+check-layout: check-layout-chm_band check-layout-chm_top
+
+own-checks: scan-flush reset-x flat-timing check-layout
+
+.PHONY: scan-flush scan-flush-chm_band scan-flush-chm_top reset-x reset-x-chm_band reset-x-chm_top \
+        flat-timing flat-timing-estimate check-layout check-layout-chm_band check-layout-chm_top own-checks

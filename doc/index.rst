@@ -17,3 +17,4 @@ receiver, built on IHP SG13G2 at 117.6 MHz. Its documents are listed below.
    interface
    design_review
    integration
+   checks

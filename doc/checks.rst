@@ -1,0 +1,281 @@
+========================================
+Malinau-CHM Netlist and Layout Checks
+========================================
+
+1 Checks
+========
+
+Sign-off judges each level of Malinau-CHM on its own, with the band as a
+Liberty model at the top. Four scripts of the block cover what it does not
+measure: the scan chains, unknown states after reset, timing through the
+band boundary, and the layout targets of the Malinau-CHM Specification that
+have no limit in sign-off. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Check
+     - Make target
+     - Passes when
+   * - Scan shift simulation
+     - ``scan-flush``
+     - every chain flushes on its own clock at the length traced in the
+       database
+   * - Four-state reset
+     - ``reset-x``
+     - no control output is unknown after the first reset
+   * - Flat timing
+     - ``flat-timing``
+     - setup and hold are met in every mode at slow and fast, and every
+       loaded net is annotated
+   * - Layout targets
+     - ``check-layout``
+     - each target of Section 5 is met
+
+The scan, reset and layout targets also have a ``-chm_band`` and a
+``-chm_top`` form. The checks read the databases as they stand and run no
+stage. ``CHECK_STAGE`` names the database they read (``place_detail`` until
+the levels are routed, then ``final``). A check that cannot run fails: a
+missing input, a tool that stops, an output that is not understood or a
+time-out ends it with a failure, never with a pass.
+
+2 Scan shift simulation
+=======================
+
+The netlist is written from the level's database by OpenROAD, and the same
+session traces each chain from its ``scan_in`` port through the ``SCD`` and
+``Q`` pins of its flops, across buffers and inverters, to its ``scan_out``
+port. A fork, a loop, a scan flop in no chain, a chain that misses its port
+or one clocked from more than one clock fails the check before simulation.
+The pins that the shift mode holds by case analysis in the level's
+constraints (``test_mode`` and ``scan_en``, both 1) are held so in the
+testbench.
+
+The netlist is simulated in Verilator with cell models made by Yosys from
+the PDK's Liberty. The clock gate ``sg13g2_slgcp_1``, whose Liberty is a
+state table, is modelled in the testbench, and the SRAMs are empty shells,
+because only the flops take part in shift. Every flop starts at a random
+value. Each clock is pulsed alone at 40 ns (25 MHz) with the others held
+low, so that a chain which takes a flop of another domain does not flush.
+Each chain receives 600 zeros, a single one and 600 bits of a 16-bit LFSR
+seeded by the chain's number. Its length is the number of cycles from the
+one entering to the one leaving, and every LFSR bit must follow at that
+length. Because the fill is longer than the 500-flop chain limit, a chain
+over the limit still holds random bits when the one arrives and fails.
+
+At the top each band is replaced by a stand-in of one flop a chain, on the
+band's clock for that chain and shifting only while ``scan_en`` is high. A
+band chain through the top therefore measures the top's own flops on its
+path plus one. The trace also requires top bit 16b+k to enter ``u_band<b>``
+at ``scan_in[k]`` and to leave it at ``scan_out[k]``. The band's own chains
+are flushed on the band's netlist, and a chain of the block is as long as
+the band's chain plus the top's flops on its path.
+
+3 Four-state reset simulation
+=============================
+
+The reset is simulated in Icarus on the netlists written from the databases,
+at both levels, with the PDK's cell models and the SRAMs' functional models,
+whose contents start unknown. The RTL is not used because Icarus 13 rejects
+the top's control arbiter (``chm_ctl_arbiter.sv``, line 55, an assignment
+pattern with member names). The band's RTL is accepted, but the netlist is
+used at both levels so that both are judged with the same gate-level
+pessimism. The top is simulated with a band netlist in each of its four
+band instances, about 380,000 cells in all.
+
+In a copy of the cell models made at run time, the ``Q`` output of each flop
+and latch is given 10 ps, because with zero delay Icarus lets a flop behind
+a clock gate or a clock tree take its neighbour's new value.
+
+The clocks run at their functional periods. Every reset is asserted from
+time zero, and the resets are released one after another between clock
+edges. Samples flow from the sample domain's release, and every other input
+is idle and known, with ``test_mode`` and ``scan_en`` low. From 20 sample
+clock cycles after the last release on, every control output is sampled on
+both edges of ``core_clk`` (and of ``apb_clk`` at the top). The outputs are
+watched for 40 us, which covers the engine's first passes over unwritten
+SRAMs, and then each reset is asserted alone for ten sample clock cycles
+with the other domains running, and released for 10 us. The outputs judged
+are listed below. Data outputs are reported with their unknown bits, and
+are not judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Level
+     - Control outputs, judged
+     - Data outputs, reported
+   * - ``chm_band``
+     - ``ctl_req_ready``, ``ctl_rsp_valid``, ``evt_valid``, ``evt_dump``,
+       ``evt_epoch``, ``evt_error``, ``code_req_valid``
+     - ``ctl_rsp_data``, ``evt_channel``, ``code_req_addr``, ``epoch_word``,
+       ``scan_out``
+   * - ``chm_top``
+     - ``apb_pready``, ``apb_pslverr``, ``obs_tvalid``, ``obs_tlast``,
+       ``pps_out``
+     - ``apb_prdata``, ``obs_tdata``, ``scan_out``
+
+4 Flat timing
+=============
+
+OpenSTA reads the band's and the top's netlists and links ``chm_top`` with
+its four band instances as netlists, so that the paths inside each band are
+timed through its boundary. Each band copy reads the band's SPEF by its
+instance path (``read_spef -path u_band0`` and so on), and the top's SPEF is
+read last. A net that crosses a band's edge then keeps the top's part of the
+route and loses the short stretch from the band's pin to its port buffer,
+so OpenSTA lists those nets as partly annotated. Each mode (``func``,
+``capture``, ``shift``) is read from the top's constraints with clocks
+propagated, in one session for each mode and corner. Setup and hold are
+reported at slow and at fast. The check fails on a negative slack, on a
+driver with loads but no parasitics, and on a missing netlist or SPEF.
+
+The inputs are the two levels' sign-off folders, each holding
+``layout/final.v`` and ``parasitics/CORNER.spef``. ``flat-timing-estimate``
+runs the same script on the placed databases instead, with parasitics
+estimated from placement by OpenROAD and ideal clocks whose SRAM clock pins
+are 0.5 ns early, as the placement stages assume. Its output is labelled
+ESTIMATED and is never a pass.
+
+5 Layout targets
+================
+
+The layout check holds the final database to the targets below. The
+floorplan check keeps the placement-time rules on the placed database, and
+the starting utilization is measured on the database written after scan
+insertion. A miss that stands in ``signoff/pending`` as
+``check_layout.LEVEL.TARGET`` is reported as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 66 14
+
+   * - Target
+     - Rule
+     - Level
+   * - Starting utilization
+     - standard-cell area after scan insertion over the core less the SRAMs
+       and their halos, 52% within one point
+     - band
+   * - Final utilization
+     - the same ratio on the final layout, reported with its growth from
+       the start and not judged
+     - both
+   * - Outline
+     - die width over height 1.4, within 0.005
+     - top
+   * - Channels
+     - the bands of a column at most 40 um apart, with the cells placed
+       between them counted
+     - top
+   * - Keep-out
+     - in the northeast square of one-eighth of the die width, no cell of
+       any kind and no wire, via, supply shape or pin below TopMetal2, each
+       shape tested on its own
+     - top
+   * - Pin sides
+     - samples on the west edge within the channel between the west bands,
+       and the APB, observables, time, core clock and test pins on the south
+       edge under the spine. Every band signal pin is on its east edge. A
+       port of no interface fails.
+     - both
+   * - IR drop
+     - ``ir_drop_pct`` of each level's sign-off report at most 1.5%, and the
+       two together at most 3%. A missing report or figure fails.
+     - both
+
+6 Failure on a bad input
+========================
+
+Each check has been seen to fail on the bad inputs below, which are made in
+memory or in ``build/`` at run time and never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Check
+     - Bad input
+     - Result
+   * - Scan flush
+     - ``scripts/scan_flush.sh chm_band DB --defect 3``, which bypasses one
+       flop of chain 3 in the simulated netlist
+     - chain 3 flushes at 423 flops against 424, 15 of 16 chains pass
+   * - Reset
+     - ``scripts/reset_x.sh chm_band DB --defect``, which cuts
+       ``core_rst_n`` from its loads in the simulated netlist
+     - all 7 control outputs unknown, 0 of 7 pass
+   * - Flat timing
+     - the sign-off folders before routing, with no ``final.v`` and no SPEF
+     - fails on the missing netlist
+   * - Flat timing
+     - ``flat-timing-estimate`` on the placed databases
+     - setup missed in all three modes
+   * - Layout
+     - ``DEFECT=keepout``, ``wire``, ``pin`` or ``channel`` on the placed
+       top
+     - one cell or one Metal2 segment in the keep-out, a pin on the north
+       edge, a channel of 42.00 um
+   * - Layout
+     - the placed band given as the starting database
+     - starting utilization 53.2%
+   * - Layout
+     - a top report with ``ir_drop_pct`` 1.62, or a report without it
+     - IR drop fails
+
+7 Results at placement
+======================
+
+The checks were run on the detail-placed databases of both levels, before
+the clock trees and routing. The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - Result
+     - Verdict
+   * - Scan flush, band
+     - 15 chains of 424 flops on ``core_clk`` and one of 76 on
+       ``smp_clk``, each at its database length
+     - pass
+   * - Scan flush, top
+     - 18 own chains of 412 flops on ``core_clk``, 27 on ``smp_clk`` and 120
+       on ``apb_clk``, and 64 band chains through the stand-ins at one flop
+       with no top flop on their path
+     - pass
+   * - Reset, band
+     - 7 of 7 control outputs known in 14,348 samples, 5 ``scan_out`` bits
+       unknown
+     - pass
+   * - Reset, top
+     - 5 of 5 control outputs known in 23,964 samples, 25 ``scan_out`` bits
+       unknown
+     - pass
+   * - Flat timing
+     - not run, as no SPEF exists. Estimated: setup -0.910 ns in ``func``
+       at slow, -7.310 ns in ``capture`` and ``shift`` at slow, hold
+       -0.080 ns at slow and +0.111 ns at fast
+     - fail (estimate)
+   * - Layout, band
+     - starting utilization 52.2%, 53.2% placed, 310 pins east
+     - fail (no IR report)
+   * - Layout, top
+     - aspect 1.400, channels 40.00 um with 1,257 and 410 cells, keep-out
+       empty, 27 pins west and 296 south
+     - fail (no IR report)
+
+In ``capture`` and ``shift``, ``smp_rst_n`` reaches the reset pins of each
+band's ``u_ring.u_live_sync`` flops, on ``core_clk``, under the 8.5 ns bound
+between ``smp_clk`` and ``core_clk``, while the port carries the test
+modes' 10 ns input delay. The worst hold paths end on the SRAMs' ``A_DIN``
+pins. The unknown ``scan_out`` bits are data flops at the ends of chains
+that have loaded unknown data after reset, such as unwritten SRAM words.
+
+Not yet checked: the routed netlists, the extracted flat timing and the IR
+split, because no level is routed and no sign-off report with IR figures
+exists. The reset run leaves the APB idle, so ``apb_pready`` is never high
+there.
