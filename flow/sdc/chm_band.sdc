@@ -117,5 +117,5 @@ set_output_delay {*}$smp_outside -min 0.0 [get_ports {scan_out[15]}]
 # so the delay is bounded to one core period to keep the pointer's bits
 # together, and hold is not checked between the unrelated edges. Nothing
 # crosses the other way.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]

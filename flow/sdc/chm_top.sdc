@@ -155,11 +155,11 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en}]
 # synchronizer, a toggle handshake with held data or a Gray-coded pointer,
 # so its delay is bounded to one core period to keep the bits of a word
 # together, and hold is not checked between the unrelated edges.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Acknowledge and read data back to the APB side.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # Ring pointer from the sample side of each band.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
