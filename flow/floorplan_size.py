@@ -9,6 +9,7 @@ import re
 import sys
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+ROOT     = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
 
 # ------------------------------------------------------------- targets ---
@@ -58,6 +59,15 @@ def cell_counts(netlist):
     return counts
 
 
+def removes_buffers(netlist):
+    level = os.path.basename(os.path.dirname(os.path.abspath(netlist)))
+    config = os.path.join(ROOT, "flow", level, "config.mk")
+    if not os.path.exists(config):
+        return False
+    with open(config) as make:
+        return any(re.match(r"\s*export\s+REMOVE_ABC_BUFFERS\s*=\s*1\s*$", line) for line in make)
+
+
 def snap(value, step):
     return round(round(value / step) * step, 3)
 
@@ -78,6 +88,14 @@ def main():
     counts = cell_counts(args.netlist)
     if not counts:
         sys.exit(f"floorplan_size: no cells read from {args.netlist}")
+
+    # With REMOVE_ABC_BUFFERS set in the level's config.mk, global placement
+    # starts without the synthesized buffers and delay cells, so they are
+    # left out here.
+    buffers = 0
+    if removes_buffers(args.netlist):
+        for cell in [cell for cell in counts if cell.startswith(("sg13g2_buf_", "sg13g2_dlygate"))]:
+            buffers += counts.pop(cell)
 
     # cell area after scan
     cell_area = 0.0
@@ -126,7 +144,8 @@ def main():
     start_util = cell_area / (core_area - halo_area)
 
     rows = [
-        ("cells in netlist", f"{sum(counts.values())}", ""),
+        ("cells in netlist", f"{sum(counts.values()) + buffers}", ""),
+        ("buffers left out", f"{buffers}", ""),
         ("flip-flops (scan)", f"{flops}", ""),
         ("cell area after scan", f"{cell_area:.0f}", "um2"),
         ("placeable core at 52%", f"{placeable:.0f}", "um2"),

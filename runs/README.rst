@@ -6,7 +6,8 @@ Each run that decided something is listed below, with its record beside this
 table. Timing is at the slow corner (1.08 V, 125 C) with scan flops, 5% OCV,
 255 ps setup uncertainty and ideal clocks (SRAM clocks 0.5 ns early); hold is
 at the fast corner. No run has reached routing, so overflow and DRC counts
-are not available yet.
+are not available yet. Runs R08 to R11 were made from the working tree
+ahead of a commit ("working" in the table).
 
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
 Run     Level     Commit    Stage reached  WNS (ns)  TNS (ns)  Hold      Overflow   DRC    Cell area
@@ -20,4 +21,9 @@ R04     chm_band  trial 3   placement      -0.246    -0.438    +0.091    ..     
 R05     chm_band  64384ab   placement      -0.572    -9.923    +0.091    ..         ..     1,144,413 um2
 R06     chm_top   0c7ed6b   placement      -0.215    -0.215    +0.168    ..         ..     914,452 um2
 R07     chm_band  320a588   placement      -0.910    -29.98    +0.092    ..         ..     1,159,552 um2
+R08     chm_band  working   placement      -1.096    -52.34    +0.091    ..         ..     808,821 um2
+R09     chm_band  working   placement      +0.021    0.000     +0.091    ..         ..     808,087 um2
+R10     chm_band  trial a   placement      +0.121    0.000     +0.091    ..         ..     789,549 um2
+R10     chm_band  trial b   placement      +0.006    0.000     +0.092    ..         ..     808,166 um2
+R11     chm_band  working   placement      +0.962    0.000     +0.091    ..         ..     806,608 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

@@ -30,15 +30,90 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # Buffers that repair_design drops on long nets over a band must travel to
 # the nearest free row, up to the band's width away.
 set displacement {1000 1000}
+array set placed {}
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) 1
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# ------------------------------------------------------------ rebuffer ---
+# The fanout trees of repair_design ignore timing. The timing-driven step
+# of an incremental global placement strips every buffer and buffers each
+# net again for its slack, and keeps the result. Incremental placement
+# needs unplaced cells, so the new buffers are unplaced first. The step is
+# due at once (100% overflow) and placement stops right after it, at any
+# overflow under 90%, since spreading a converged placement again cost
+# over 1 ns of setup. repair_design then restores the slew and capacitance
+# margins, which the rebuffering does not keep.
+foreach inst [$block getInsts] {
+  if {![info exists placed([$inst getName])]} {
+    $inst setPlacementStatus NONE
+  }
+}
+global_placement -incremental -density 0.62 -pad_left 1 -pad_right 1 -overflow 0.9 \
+  -timing_driven -timing_driven_net_reweight_overflow 100 -keep_resize_below_overflow 1
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement -max_displacement $displacement
-# Rebuffering is skipped: on this band it strung 45 rebuffer cells, 5 ns in
-# all, onto one failing path. Long wires are already buffered by
-# repair_design.
+
+# --------------------------------------------------------- setup repair ---
+# Rebuffering is capped at 5% of the instances, far above the hundred or
+# so buffers a repair of the band takes, so that a runaway repair stops.
 estimate_parasitics -placement
-repair_timing -setup -skip_buffering -repair_tns 100
+repair_timing -setup -repair_tns 100 -max_buffer_percent 5
 detailed_placement -max_displacement $displacement
+
+# ------------------------------------------------------ rebuffer chains ---
+# repair_timing can string dozens of rebuffer cells, each driving only the
+# next, within a few microns (45 cells and 5 ns on one path of this band).
+# Such a run of three or more is cut back to its first cell, which still
+# isolates the branch. The cells are removed by name, because
+# remove_buffers without names strips every buffer.
+array set next {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+    set next([$inst getName]) [[lindex $loads 0] getName]
+  }
+}
+set followers {}
+foreach {name load} [array get next] {
+  lappend followers $load
+}
+set chained {}
+foreach name [lsort [array names next]] {
+  if {$name in $followers} {
+    continue
+  }
+  set run [list $name]
+  while {[info exists next([lindex $run end])]} {
+    lappend run $next([lindex $run end])
+  }
+  lassign [[$block findInst [lindex $run 0]] getLocation] x0 y0
+  lassign [[$block findInst [lindex $run end]] getLocation] x1 y1
+  puts [format "place_detail: rebuffer chain of %d from %s, %.0f um end to end" [llength $run] [lindex $run 0] [dbu_to_um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]]
+  if {[llength $run] >= 3} {
+    lappend chained {*}[lrange $run 1 end]
+  }
+}
+set chained [lsort -unique $chained]
+puts "place_detail: [llength $chained] rebuffer cells taken out of chains"
+if {[llength $chained] > 0} {
+  report_worst_slack -max
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -skip_buffering -repair_tns 100
+  detailed_placement -max_displacement $displacement
+}
 optimize_mirroring
 
 # --------------------------------------------------------------- checks ---

@@ -7,6 +7,16 @@ source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/chains.tcl
 read_sdc $::env(SDC)
 
+# ---------------------------------------------------- synthesis buffers ---
+# A level whose config.mk sets REMOVE_ABC_BUFFERS is placed without ABC's
+# buffers, as the stock floorplan step would do, and repair_design buffers
+# the placed nets. No clock tree exists yet, so the bare command is safe.
+set config [open $::env(PROJECT_ROOT)/flow/$level/config.mk]
+set remove_abc_buffers [regexp -line {^\s*export\s+REMOVE_ABC_BUFFERS\s*=\s*1\s*$} [read $config]]
+close $config
+if {$remove_abc_buffers} {
+  remove_buffers
+}
 
 # ------------------------------------------------------------ placement ---
 # Pins stay where the floorplan put them. Placement runs without timing
