@@ -232,3 +232,77 @@ scripts. The findings are listed below.
        twenty for the top's own logic, 84 scan ports in all.
      - The floorplan check's chain trace: longest band chain 424 flops
        (run R05).
+
+A second review of the same architecture worked six more cases through it.
+The table below gives each with its outcome in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A 10.23 Mchip/s code at 20.46 Msps moves exactly two chips a ring
+       word at zero Doppler. At +7 km/s it moves 2.000047, so once in
+       about 21,400 words the prompt must move three chips, which a
+       two-chip generator cannot do, and the code falls a chip behind its
+       NCO every 4.2 ms. The tracking loop could not exceed 0.5 chip per
+       sample either.
+     - serious
+     - The code rate limit is 0x8100_0000 (0.504 chip per sample). The
+       generator produces up to three chips a word, and the tracking
+       engine's code integrator is unsigned and limited to the same rate.
+     - TESTS1
+   * - S2
+     - An enabled channel is committed to a new signal at block *b*. Rate
+       updates computed from the old signal's dumps for blocks *b* + 1
+       and *b* + 2 are applied to the new signal, and the tracking loop
+       state is kept because the enable did not change.
+     - serious
+     - An update applies only if its dump block is not earlier than the
+       start block of the channel's latest commit, every armed update of
+       the channel is discarded at the load, and every enabled commit
+       clears the loop state.
+     - TESTS2
+   * - S3
+     - A second channel's staging writes overwrite the staging record
+       while the first channel's commit is pending.
+     - moderate
+     - Already refused by the design: staging writes and a second commit
+       are refused with an error flag while a commit is pending, and the
+       pending state is readable in the band status word.
+     - TESTS3
+   * - S4
+     - Integrations counted in samples drift from the code period at
+       non-zero code Doppler, so after about 86 s a 4 ms integration of
+       a 4,092-chip code is split evenly by the data symbol edge and the
+       prompt sum cancels.
+     - serious
+     - Integrations count prompt code chips, with the boundary at the
+       first sample whose prompt enters chip ``int_length``. The minimum
+       length is 130 chips, so a pass meets at most one boundary.
+     - TESTS4
+   * - S5
+     - Under backpressure the top reads a dump record across the next
+       drain's writes of the same words and sends taps from two dumps as
+       one record, because the drain event reaches the observables unit
+       one cycle after the last response.
+     - moderate
+     - A dump record whose words carry different block numbers, or whose
+       event arrives by the cycle after its last response, is discarded
+       and counted lost. No record is sent twice.
+     - TESTS5
+   * - S6
+     - After a core reset alone, a band whose ring pointer resolves 255
+       while another resolves 0 at the load numbers blocks four higher
+       from then on, so its epoch latches and block numbers disagree with
+       band 0's.
+     - moderate
+     - The time base relays band 0's sample count on ``epoch_sample``
+       between epochs, and each band aligns its word count to it after a
+       reset.
+     - TESTS6
