@@ -35,6 +35,8 @@ scripts. The findings are listed below.
        changes nothing.
      - ``test=commit``: a commit one cycle before and one after the
        channel's load, and a late commit, against the reference model.
+       ``test=reassign``: staging writes refused while a commit is
+       pending, and a tracking channel committed to a new signal.
    * - O2
      - Four bands in step produce about 0.35 record words per cycle at an
        epoch, so a 32-word flop FIFO overflows after about 90 cycles of
@@ -44,7 +46,8 @@ scripts. The findings are listed below.
        flags. A record is read only when the FIFO has room for all of it,
        and one overtaken by a newer epoch or dump is counted as lost.
      - ``test=backpressure``: ``obs_tready`` low for 1,088 cycles across
-       an epoch, with all 64 records arriving.
+       an epoch, with all 64 records arriving. ``test=overtake``: records
+       read while the next drain rewrites their words, and a full buffer.
    * - O3
      - The single-port 512x64 cannot take 18 read-modify-writes (27 at a
        boundary) at 6.3 to 6.7 ns access in the 4 overhead cycles, so
@@ -73,7 +76,8 @@ scripts. The findings are listed below.
        domain is in reset, and an access meets ``apb_pslverr`` while
        either side is in reset.
      - ``test=resets``: each reset alone after an odd and after an even
-       number of accesses, with no register changed.
+       number of accesses, with no register changed, and the first access
+       taken at the fifth and sixth ``apb_clk`` edges after ``core_rst_n``.
    * - L2
      - ``smp_rst_n`` clears a Gray pointer of 1111_1011 in one step, so
        the core's synchronizer can read 160 or 93. A clean 0 with the read
@@ -86,7 +90,8 @@ scripts. The findings are listed below.
        time base marks the gap. After ``core_rst_n`` the engine starts at
        the newest complete block.
      - ``test=resets``: ``smp_rst_n`` and ``core_rst_n`` each alone, with
-       the engine in each of the four blocks.
+       the engine in each of the four blocks, and ``core_rst_n`` released
+       at the wrap of the ring pointer.
    * - L3
      - With disabled slots skipped and one channel enabled, pass *k* + 1
        is prefetched before pass *k* is written back, so every phase is
@@ -97,6 +102,8 @@ scripts. The findings are listed below.
        writes back its state whether enabled or not.
      - ``test=enable``: one enabled channel, then two, against the
        reference model, and a disabled channel configured and enabled.
+       ``test=reassign``: a channel disabled and enabled again within
+       three blocks.
    * - L4
      - Two and three lanes give 132- and 90-cycle passes against 68. Five
        lanes need 320 words of channel and of loop state in 256-word
@@ -122,7 +129,8 @@ scripts. The findings are listed below.
        the boundary, and integration lengths under 256 samples are
        refused.
      - ``test=boundary``: boundaries at sample 0 and at sample 255 of a
-       block.
+       block. ``test=doppler``: integrations in chips at code rates above
+       0.5 chip per sample.
    * - L7
      - With a reset synchronizer per band, reset skew can release band 0
        and band 3 on successive ``smp_clk`` edges, so one sample index
@@ -130,8 +138,9 @@ scripts. The findings are listed below.
      - moderate
      - One synchronizer per domain in the top, whose released reset is
        timed into the bands with recovery and removal checked.
-     - ``test=epoch``: all bands latch the same epoch sample. Recovery and
-       removal in the flat timing run.
+     - ``test=epoch`` and ``test=resets``: all bands latch the same epoch
+       sample, also after ``core_rst_n`` at the wrap of the ring pointer.
+       Recovery and removal in the flat timing run.
    * - L8
      - The 48-bit sample counter wraps after 159 days, and a PPS due just
        past the wrap compares as small and fires at once.

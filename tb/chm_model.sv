@@ -415,6 +415,11 @@ package chm_model;
   endfunction
 
   // ------------------------------------------------------------ tracking ---
+  // The code integrator is unsigned and stops at the band's code_rate limit.
+  localparam longint CODE_INTEGRATOR_HIGH = 64'h8100_0000_0000;
+  localparam longint SIGNED_HIGH          = (64'sd1 <<< 47) - 1;
+  localparam longint SIGNED_LOW           = -(64'sd1 <<< 47);
+
   typedef struct {
     bit          abandoned;
     word_t       loop_words[4];
@@ -435,18 +440,6 @@ package chm_model;
     return value;
   endfunction
 
-  function automatic longint clamp48(longint value);
-    longint high;
-    longint low;
-    high = (64'sd1 <<< 47) - 1;
-    low  = -(64'sd1 <<< 47);
-    if (value > high)
-      return high;
-    if (value < low)
-      return low;
-    return value;
-  endfunction
-
   function automatic longint sum24(logic [23:0] field);
     return longint'(signed'({{40{field[23]}}, field}));
   endfunction
@@ -455,14 +448,24 @@ package chm_model;
     return s18((term * 64'sd32768) >>> shift);
   endfunction
 
-  // Loop filter of one loop: returns the new integrator and the rate.
+  function automatic longint clamp_to(longint value, longint low, longint high);
+    if (value > high)
+      return high;
+    if (value < low)
+      return low;
+    return value;
+  endfunction
+
+  // Loop filter of one loop between its limits: returns the new integrator
+  // and the rate.
   function automatic void loop_filter(longint integrator, longint error, int kp, int ki,
+                                      longint low, longint high,
                                       output longint integrator_next, output longint rate);
     longint scaled;
     longint proportional;
     scaled          = error * 64'sd65536;
-    integrator_next = clamp48(integrator + (scaled >>> ki));
-    proportional    = clamp48(integrator_next + (scaled >>> kp));
+    integrator_next = clamp_to(integrator + (scaled >>> ki), low, high);
+    proportional    = clamp_to(integrator_next + (scaled >>> kp), low, high);
     rate            = proportional >>> 16;
   endfunction
 
@@ -605,9 +608,15 @@ package chm_model;
     kp[2] = gain[24:20];
     ki[2] = gain[29:25];
     for (int loop = 0; loop < 3; loop++) begin
-      integrator[loop] = signed48(loop_words[loop][47:0]);
-      loop_filter(integrator[loop], errors[loop], kp[loop], ki[loop],
-                  integrator_next[loop], rate[loop]);
+      if (loop == 1) begin
+        integrator[loop] = longint'({16'd0, loop_words[loop][47:0]});
+        loop_filter(integrator[loop], errors[loop], kp[loop], ki[loop], 0, CODE_INTEGRATOR_HIGH,
+                    integrator_next[loop], rate[loop]);
+      end else begin
+        integrator[loop] = signed48(loop_words[loop][47:0]);
+        loop_filter(integrator[loop], errors[loop], kp[loop], ki[loop], SIGNED_LOW, SIGNED_HIGH,
+                    integrator_next[loop], rate[loop]);
+      end
       update.loop_words[loop] = {16'(errors[loop] >>> 2), integrator_next[loop][47:0]};
     end
 
@@ -615,13 +624,94 @@ package chm_model;
     update.loop_words[3] = {25'd0, 1'b1, update.ambiguous, word3[36] | update.trigger,
                             4'(side_next), update_count, block};
 
-    update.rate_words[0] = {1'b0, 31'((rate[1] < 0) ? 0 : rate[1]), 32'(rate[0])};
+    update.rate_words[0] = {32'(rate[1]), 32'(rate[0])};
     update.rate_words[1] = {16'd0, block, 32'((rate[2] < 0) ? 0 : rate[2])};
     update.error_car     = int'(d_car);
     update.error_code    = int'(e_code);
     update.error_sub     = int'(e_sub);
     update.prompt_power  = power_prompt;
     return update;
+  endfunction
+
+  // ---------------------------------------------------------- boundary ---
+  // Integrations are counted in prompt chips. Lane k of word i is in the new
+  // integration once the chips still to go at lane 0 of the word are at most
+  // the lane's chip offset. count_next is the int_count written back.
+  function automatic void chip_boundary(channel_t ch, output bit valid, output int sample,
+                                        output int unsigned count_next);
+    int signed   distance;
+    int signed   to_go;
+    int unsigned moved;
+    logic [31:0] frac;
+    valid    = 1'b0;
+    sample   = 0;
+    distance = int'(ch.int_length) - int'(ch.int_count);
+    to_go    = distance;
+    moved    = 0;
+    frac     = ch.code_frac;
+    for (int i = 0; i < BLOCK_SAMPLES / 4; i++) begin
+      logic [33:0] step_sum;
+      for (int k = 0; k < 4; k++) begin
+        logic [33:0] lane_phase;
+        lane_phase = {2'b00, frac} + 34'(k) * {2'b00, ch.code_rate};
+        if (!valid && to_go <= int'(lane_phase[33:32])) begin
+          valid  = 1'b1;
+          sample = 4 * i + k;
+        end
+      end
+      step_sum = {2'b00, frac} + 34'd4 * {2'b00, ch.code_rate};
+      to_go   -= int'(step_sum[33:32]);
+      moved   += step_sum[33:32];
+      frac     = step_sum[31:0];
+    end
+    if (valid)
+      count_next = (moved - ((distance > 0) ? distance : 0)) & 20'hfffff;
+    else
+      count_next = (ch.int_count + moved) & 20'hfffff;
+  endfunction
+
+  // Chips that the prompt of a pass has entered by sample e, from 0 to 256,
+  // where 256 is sample 0 of the next block
+  function automatic int unsigned chips_entered(channel_t ch, int sample);
+    int unsigned moved;
+    logic [31:0] frac;
+    moved = 0;
+    frac  = ch.code_frac;
+    for (int i = 0; i < BLOCK_SAMPLES / 4; i++) begin
+      logic [33:0] step_sum;
+      if (sample < 4 * i + 4) begin
+        logic [33:0] lane_phase;
+        lane_phase = {2'b00, frac} + 34'(sample - 4 * i) * {2'b00, ch.code_rate};
+        return moved + lane_phase[33:32];
+      end
+      step_sum = {2'b00, frac} + 34'd4 * {2'b00, ch.code_rate};
+      moved   += step_sum[33:32];
+      frac     = step_sum[31:0];
+    end
+    return moved;
+  endfunction
+
+  // Words of a pass in which the prompt moves three chips
+  function automatic int three_chip_words(channel_t ch);
+    logic [31:0] frac;
+    int          count;
+    frac  = ch.code_frac;
+    count = 0;
+    for (int i = 0; i < BLOCK_SAMPLES / 4; i++) begin
+      logic [33:0] step_sum;
+      step_sum = {2'b00, frac} + 34'd4 * {2'b00, ch.code_rate};
+      if (step_sum[33:32] == 2'd3)
+        count++;
+      frac = step_sum[31:0];
+    end
+    return count;
+  endfunction
+
+  // a is earlier than b in 16-bit block numbers
+  function automatic bit block_earlier(logic [15:0] a, logic [15:0] b);
+    logic [15:0] difference;
+    difference = b - a;
+    return difference != 0 && difference < 16'h8000;
   endfunction
 
   // --------------------------------------------------------------- band ---
@@ -631,6 +721,7 @@ package chm_model;
     bit          dump;
     bit          epoch;
     int unsigned block;
+    int          boundary;
   } event_t;
 
   function automatic word_t sums_add(word_t base, int add_i, int add_q);
@@ -651,6 +742,9 @@ package chm_model;
     record_t     commit_words[$];
     bit          armed[CHANNELS][4];
     word_t       armed_words[CHANNELS][4][2];
+    bit          start_flag[CHANNELS];
+    logic [15:0] start_block[CHANNELS];
+    int          updates_discarded;
     word_t       live[CHANNELS][TAPS];
     word_t       dumped[CHANNELS][TAPS];
     word_t       epoch_words[CHANNELS][4];
@@ -665,7 +759,9 @@ package chm_model;
       for (int c = 0; c < CHANNELS; c++) begin
         for (int w = 0; w < 16; w++)
           state[c][w] = '0;
-        enable_reg[c] = 1'b0;
+        enable_reg[c]  = 1'b0;
+        start_flag[c]  = 1'b0;
+        start_block[c] = '0;
         for (int e = 0; e < 4; e++) begin
           armed[c][e] = 1'b0;
           armed_words[c][e][0] = '0;
@@ -679,16 +775,18 @@ package chm_model;
       end
       for (int w = 0; w < 16; w++)
         staging[w] = '0;
-      epoch_pending  = 1'b0;
-      last_block     = 0;
-      rounds         = 0;
-      passes_enabled = 0;
+      epoch_pending     = 1'b0;
+      last_block        = 0;
+      rounds            = 0;
+      passes_enabled    = 0;
+      updates_discarded = 0;
     endfunction
 
     // Core reset: sequencer registers clear, SRAM contents stay.
     function void core_reset();
       for (int c = 0; c < CHANNELS; c++) begin
         enable_reg[c] = 1'b0;
+        start_flag[c] = 1'b0;
         for (int e = 0; e < 4; e++)
           armed[c][e] = 1'b0;
       end
@@ -700,9 +798,11 @@ package chm_model;
 
     // Ring restart: pending commit, armed updates and epoch are cleared.
     function void ring_restart();
-      for (int c = 0; c < CHANNELS; c++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        start_flag[c] = 1'b0;
         for (int e = 0; e < 4; e++)
           armed[c][e] = 1'b0;
+      end
       commit_channel.delete();
       commit_block.delete();
       commit_words.delete();
@@ -735,7 +835,6 @@ package chm_model;
         bit           commit_load;
         bit           enable;
         bit           first;
-        int signed    remaining;
         bit           boundary_valid;
         int           boundary_sample;
         int unsigned  count_next;
@@ -753,14 +852,25 @@ package chm_model;
           enable_reg[slot] = staging[0][0];
           enable = staging[0][0];
           first  = staging[0][0];
-          armed[slot][block % 4] = 1'b0;
+          for (int e = 0; e < 4; e++)
+            armed[slot][e] = 1'b0;
+          start_flag[slot]  = 1'b1;
+          start_block[slot] = block[15:0];
         end else begin
           enable = enable_reg[slot];
           first  = 1'b0;
           if (armed[slot][block % 4]) begin
             armed[slot][block % 4] = 1'b0;
-            words[7] = armed_words[slot][block % 4][0];
-            words[9][63:32] = armed_words[slot][block % 4][1][31:0];
+
+            // An update of a signal that the channel tracked before its
+            // last commit load never reaches the new record.
+            if (start_flag[slot]
+                && block_earlier(armed_words[slot][block % 4][1][47:32], start_block[slot])) begin
+              updates_discarded++;
+            end else begin
+              words[7] = armed_words[slot][block % 4][0];
+              words[9][63:32] = armed_words[slot][block % 4][1][31:0];
+            end
           end
         end
         ch = unpack_record(words);
@@ -771,17 +881,8 @@ package chm_model;
         boundary_valid  = 1'b0;
         boundary_sample = 0;
         count_next      = ch.int_count;
-        if (enable) begin
-          remaining = int'(ch.int_length) - int'(ch.int_count);
-          if (remaining <= 0) begin
-            boundary_valid  = 1'b1;
-            boundary_sample = 0;
-          end else if (remaining <= 255) begin
-            boundary_valid  = 1'b1;
-            boundary_sample = remaining;
-          end
-          count_next = boundary_valid ? 256 - boundary_sample : (ch.int_count + 256) & 20'hfffff;
-        end
+        if (enable)
+          chip_boundary(ch, boundary_valid, boundary_sample, count_next);
 
         // pass
         result = run_pass(ch, samples, boundary_valid, boundary_sample,
@@ -806,11 +907,12 @@ package chm_model;
               epoch_words[slot][k] = result.epoch_words[k];
           if (boundary_valid || result.epoch_latched) begin
             event_t item;
-            item.band    = band;
-            item.channel = slot;
-            item.dump    = boundary_valid;
-            item.epoch   = result.epoch_latched;
-            item.block   = block;
+            item.band     = band;
+            item.channel  = slot;
+            item.dump     = boundary_valid;
+            item.epoch    = result.epoch_latched;
+            item.block    = block;
+            item.boundary = boundary_sample;
             events.push_back(item);
           end
         end
@@ -833,6 +935,7 @@ package chm_model;
           state[slot][4] = staging[4];
           for (int w = 11; w < 16; w++)
             state[slot][w] = staging[w];
+          state[slot][11][15:0] = block[15:0];
           void'(commit_channel.pop_front());
           void'(commit_block.pop_front());
           void'(commit_words.pop_front());
@@ -855,6 +958,9 @@ package chm_model;
   localparam int ACT_GAIN       = 3;
   localparam int ACT_MODE       = 4;
   localparam int ACT_OBS_ENABLE = 5;
+  localparam int ACT_ARM        = 6;
+
+  typedef word_t dumped_t[TAPS];
 
   class chm_top_model;
     chm_band_model bands[BANDS];
@@ -870,12 +976,16 @@ package chm_model;
     update_t       last_update[BANDS * CHANNELS];
     int            triggers[BANDS * CHANNELS];
     longint        prompt_history[BANDS * CHANNELS][$];
+    int            boundaries[BANDS * CHANNELS][$];
+    dumped_t       dump_history[BANDS * CHANNELS][$];
+    logic [31:0]   code_rates[BANDS * CHANNELS][$];
 
     // bench actions, applied before the round of their block
     int unsigned   action_block[$];
     int            action_kind[$];
     int            action_index[$];
     word_t         action_value[$];
+    word_t         action_extra[$];
 
     // pending epoch per round: block, offset and time
     int unsigned   epoch_block[$];
@@ -905,11 +1015,12 @@ package chm_model;
         loop_words[channel][w] = '0;
     endfunction
 
-    function void act(int unsigned block, int kind, int index, word_t value);
+    function void act(int unsigned block, int kind, int index, word_t value, word_t extra = '0);
       action_block.push_back(block);
       action_kind.push_back(kind);
       action_index.push_back(index);
       action_value.push_back(value);
+      action_extra.push_back(extra);
     endfunction
 
     // Actions of a block at or before this one, in the order they were made
@@ -920,17 +1031,21 @@ package chm_model;
         int    kind;
         int    index;
         word_t value;
+        word_t update[2];
         if (action_block[position] > block) begin
           position++;
           continue;
         end
-        kind  = action_kind[position];
-        index = action_index[position];
-        value = action_value[position];
+        kind      = action_kind[position];
+        index     = action_index[position];
+        value     = action_value[position];
+        update[0] = value;
+        update[1] = action_extra[position];
         action_block.delete(position);
         action_kind.delete(position);
         action_index.delete(position);
         action_value.delete(position);
+        action_extra.delete(position);
         case (kind)
           ACT_HOLD:       hold[index] = value[0];
           ACT_LOOP_WRITE: loop_words[index / 4][index % 4] = value;
@@ -938,6 +1053,7 @@ package chm_model;
           ACT_GAIN:       gain[index] = value[31:0];
           ACT_MODE:       mode[index] = value[31:0];
           ACT_OBS_ENABLE: obs_enable = value[0];
+          ACT_ARM:        bands[index / CHANNELS].arm(index % CHANNELS, update);
           default:        $error("model: unknown action %0d", kind);
         endcase
       end
@@ -1007,8 +1123,10 @@ package chm_model;
         if (events[i].dump) begin
           word_t   dumped[TAPS];
           update_t update;
+          boundaries[n].push_back(events[i].boundary);
           for (int t = 0; t < TAPS; t++)
             dumped[t] = bands[b].dumped[c][t];
+          dump_history[n].push_back(dumped);
           if (obs_enable) begin
             record_words_t words;
             words.push_back({4'(KIND_DUMP), 4'd0, 8'd19, 10'd0, 2'(b), 4'(c)});
@@ -1030,6 +1148,7 @@ package chm_model;
             for (int w = 0; w < 4; w++)
               loop_words[n][w] = update.loop_words[w];
             bands[b].arm(c, update.rate_words);
+            code_rates[n].push_back(update.rate_words[0][63:32]);
             prompt_history[n].push_back(update.prompt_power);
           end
         end

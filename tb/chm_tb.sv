@@ -270,13 +270,18 @@ module chm_tb;
   int          obs_word_count   = 0;
   int          obs_ready_mode   = 0;
   int          obs_ready_low    = 0;
+  bit          obs_ready_level  = 1'b1;
+  int          obs_stall_cycles = 24;
+  int          obs_stall_left   = 0;
+  bit          obs_stall_done   = 1'b0;
   bit          obs_check_on     = 1'b0;
   bit          obs_hold_pending = 1'b0;
   logic [32:0] obs_hold_word    = '0;
   int unsigned obs_seed         = 32'h1234_5678;
 
   // Ready modes: 0 always high, 1 pseudo-random, 2 held low for obs_ready_low
-  // cycles and then high.
+  // cycles and then high, 3 obs_ready_level, 4 high but held low for
+  // obs_stall_cycles on the last word of each record.
   always @(negedge core_clk) begin
     case (obs_ready_mode)
       0: obs_tready <= core_rst_n;
@@ -284,11 +289,28 @@ module chm_tb;
         obs_seed   = obs_seed * 32'd1664525 + 32'd1013904223;
         obs_tready <= obs_seed[28] | obs_seed[29];
       end
-      default: begin
+      2: begin
         if (obs_ready_low > 0) begin
           obs_ready_low--;
           obs_tready <= 1'b0;
         end else begin
+          obs_tready <= 1'b1;
+        end
+      end
+      3: obs_tready <= obs_ready_level;
+      default: begin
+        // The last word is seen here before the edge that would take it, so
+        // the stall keeps it in the output register while the buffer fills.
+        if (obs_stall_left > 0) begin
+          obs_stall_left--;
+          obs_tready <= 1'b0;
+        end else if (obs_tvalid === 1'b1 && obs_tlast === 1'b1 && !obs_stall_done) begin
+          obs_stall_left = obs_stall_cycles - 1;
+          obs_stall_done = 1'b1;
+          obs_tready <= 1'b0;
+        end else begin
+          if (!(obs_tvalid === 1'b1 && obs_tlast === 1'b1))
+            obs_stall_done = 1'b0;
           obs_tready <= 1'b1;
         end
       end
@@ -496,6 +518,11 @@ module chm_tb;
       if (kind == KIND_DUMP || kind == KIND_EPOCH) begin
         check(length == (kind == KIND_DUMP ? 19 : 11) && words.size() == length,
               $sformatf("record header 0x%08x: %0d words arrived", words[0], words.size()));
+        if (kind == KIND_DUMP && words.size() == 19)
+          for (int t = 1; t < TAPS; t++)
+            check(words[2 + 2 * t][31:16] == words[2][31:16],
+                  $sformatf("dump record header 0x%08x: tap %0d of block %0d, tap 0 of block %0d",
+                            words[0], t, words[2 + 2 * t][31:16], words[2][31:16]));
         received[b][c][kind - 1].push_back(words);
       end else begin
         fail($sformatf("record header 0x%08x: unknown kind", words[0]));
@@ -552,18 +579,22 @@ module chm_tb;
       kind = source % 2;
       while (received[b][c][kind].size() > 0) begin
         record_words_t got;
-        bit            matched;
-        got     = received[b][c][kind].pop_front();
-        matched = 1'b0;
-        while (!matched && model.expected[b][c][kind].size() > 0) begin
-          record_words_t want;
-          want    = model.expected[b][c][kind].pop_front();
-          matched = same_record(got, want);
-          if (!matched)
-            records_skipped++;
+        int            position;
+        got      = received[b][c][kind].pop_front();
+        position = 0;
+        while (position < model.expected[b][c][kind].size()
+               && !same_record(got, model.expected[b][c][kind][position]))
+          position++;
+        check(position < model.expected[b][c][kind].size(),
+              $sformatf("%s with header 0x%08x and word 1 0x%08x matches no model record",
+                        record_name(b, c, kind), got[0], got[1]));
+
+        // A record that matches nothing leaves the model's records in place.
+        if (position < model.expected[b][c][kind].size()) begin
+          records_skipped += position;
+          repeat (position + 1)
+            void'(model.expected[b][c][kind].pop_front());
         end
-        check(matched, $sformatf("%s with header 0x%08x and word 1 0x%08x matches no model record",
-                                 record_name(b, c, kind), got[0], got[1]));
         records_compared++;
       end
     end
@@ -619,8 +650,8 @@ module chm_tb;
       model_round();
   end
 
-  function automatic void model_act(int kind, int index, word_t value);
-    model.act(current_block() - block_base, kind, index, value);
+  function automatic void model_act(int kind, int index, word_t value, word_t extra = '0);
+    model.act(current_block() - block_base, kind, index, value, extra);
   endfunction
 
   task automatic drain_model();
@@ -632,18 +663,20 @@ module chm_tb;
   chm_satellite satellites[BANDS][4];
   word_t        staged[BANDS][16];
   bit           staged_known[BANDS];
-  bit           enable_copy[BANDS * CHANNELS];
+  bit           staged_enable[BANDS];
   logic [63:0]  hold_bits     = '0;
   int           commits_made  = 0;
 
+  // staged holds what each band's staging record holds. staged_enable is
+  // the APB unit's copy of bit 0 of word 0, which follows every write of
+  // that word, taken or refused.
   initial begin
     for (int b = 0; b < BANDS; b++) begin
-      staged_known[b] = 1'b0;
+      staged_known[b]  = 1'b0;
+      staged_enable[b] = 1'b0;
       for (int w = 0; w < 16; w++)
         staged[b][w] = '0;
     end
-    for (int n = 0; n < BANDS * CHANNELS; n++)
-      enable_copy[n] = 1'b0;
   end
 
   // Block that the next round to start will process, as far as the bench
@@ -726,7 +759,7 @@ module chm_tb;
     end
   endtask
 
-  real chip_rates[4]    = '{0.05, 0.1, 0.25, 0.45};
+  real chip_rates[4]    = '{0.26, 0.48, 0.37, 0.43};
   real carrier_rates[4] = '{0.0021, -0.0013, 0.0007, -0.0031};
 
   task automatic make_satellites();
@@ -752,10 +785,12 @@ module chm_tb;
     end
   endtask
 
+  // The cast to longint rounds to nearest, and holds fractions of 0.5 and
+  // above, which $rtoi would saturate.
   function automatic logic [31:0] fixed32(real value);
-    real scaled;
-    scaled = value * 4294967296.0;
-    return 32'($rtoi(scaled + (scaled < 0.0 ? -0.5 : 0.5)));
+    longint scaled;
+    scaled = longint'(value * 4294967296.0);
+    return scaled[31:0];
   endfunction
 
   function automatic real fraction(real value);
@@ -802,29 +837,37 @@ module chm_tb;
     return ch;
   endfunction
 
+  // One staging word, which the band takes unless the caller knows it is
+  // refused
+  task automatic write_staging(int band, int word, word_t value, bit taken = 1'b1);
+    write64(band_address(band, BAND_STAGING + word), value);
+    if (word == 0)
+      staged_enable[band] = value[0];
+    if (taken)
+      staged[band][word] = value;
+  endtask
+
   // Staging writes skip words that the band already holds.
   task automatic stage(int band, channel_t ch);
     record_t words;
     words = pack_record(ch);
-    for (int w = 0; w < 16; w++) begin
-      if (!staged_known[band] || staged[band][w] !== words[w]) begin
-        write64(band_address(band, BAND_STAGING + w), words[w]);
-        staged[band][w] = words[w];
-      end
-    end
+    for (int w = 0; w < 16; w++)
+      if (!staged_known[band] || staged[band][w] !== words[w])
+        write_staging(band, w, words[w]);
     staged_known[band] = 1'b1;
   endtask
 
   // Commit of the staged record. With expect_taken clear the bench does not
   // tell the model, because the run decides the outcome from the status.
+  // Every commit with the staged enable set clears the channel's loop state,
+  // whether the band takes it or not.
   task automatic commit(int band, int channel, int unsigned block, bit expect_taken = 1'b1);
     int    n;
     record_t words;
     n = CHANNELS * band + channel;
     write64(band_address(band, BAND_COMMIT), {32'd0, 16'(block - block_base), 12'd0, 4'(channel)});
-    if (staged[band][0][0] && !enable_copy[n])
+    if (staged_enable[band])
       model_act(ACT_LOOP_CLEAR, n, '0);
-    enable_copy[n] = staged[band][0][0];
     for (int w = 0; w < 16; w++)
       words[w] = staged[band][w];
     if (expect_taken)
@@ -887,7 +930,10 @@ module chm_tb;
 
   // A channel enters under hold, so that its starting rates are written
   // before its first update.
-  task automatic start_channel(int band, int slot, channel_t ch, int unsigned block);
+  // A channel that does not track stays held, so that its rates stay as
+  // committed.
+  task automatic start_channel(int band, int slot, channel_t ch, int unsigned block,
+                               bit tracking = 1'b1);
     int n;
     n = CHANNELS * band + slot;
     note($sformatf("band %0d channel %0d %0s from block %0d", band, slot,
@@ -896,10 +942,12 @@ module chm_tb;
     write_hold();
     stage(band, ch);
     commit(band, slot, block);
-    if (ch.enable)
+    if (ch.enable && tracking)
       write_start_rates(band, slot, ch);
-    hold_bits[n] = 1'b0;
-    write_hold();
+    if (tracking) begin
+      hold_bits[n] = 1'b0;
+      write_hold();
+    end
   endtask
 
   // The source stops, the last rounds and records drain, and the model
@@ -967,35 +1015,35 @@ module chm_tb;
     // one channel, then its neighbour in the next slot
     wait_block_offset(4, 60);
     block = current_block() + 2;
-    start_channel(0, 5, channel_for(satellites[0][0], block, 0.1, 0.05, 0.0, 256), block);
+    start_channel(0, 5, channel_for(satellites[0][0], block, 0.1, 0.05, 0.0, 130), block);
     wait_samples(BLOCK_SAMPLES * (block + 3));
     wait_block_offset(4, 60);
     block = current_block() + 2;
-    start_channel(0, 6, channel_for(satellites[0][1], block, -0.2, 0.0, 1.0e-5, 300), block);
+    start_channel(0, 6, channel_for(satellites[0][1], block, -0.2, 0.0, 1.0e-5, 150), block);
     wait_samples(BLOCK_SAMPLES * (block + 3));
 
     // a disabled channel is configured, then enabled
     wait_block_offset(4, 60);
     block = current_block() + 2;
-    ch = channel_for(satellites[0][2], block, 0.0, 0.0, 0.0, 512);
+    ch = channel_for(satellites[0][2], block, 0.0, 0.0, 0.0, 200);
     ch.enable = 1'b0;
     start_channel(0, 9, ch, block);
     wait_samples(BLOCK_SAMPLES * (block + 2));
     wait_block_offset(4, 60);
     block = current_block() + 2;
-    start_channel(0, 9, channel_for(satellites[0][2], block, 0.0, 0.0, 0.0, 512), block);
+    start_channel(0, 9, channel_for(satellites[0][2], block, 0.0, 0.0, 0.0, 200), block);
     wait_samples(BLOCK_SAMPLES * (block + 3));
 
     // channel 5 stops with stale live sums and enters again
     wait_block_offset(4, 60);
     block = current_block() + 2;
-    ch = channel_for(satellites[0][0], block, 0.0, 0.0, 0.0, 1024);
+    ch = channel_for(satellites[0][0], block, 0.0, 0.0, 0.0, 400);
     ch.enable = 1'b0;
     start_channel(0, 5, ch, block);
     wait_samples(BLOCK_SAMPLES * (block + 2));
     wait_block_offset(4, 60);
     block = current_block() + 2;
-    start_channel(0, 5, channel_for(satellites[0][3], block, 0.3, 0.2, 0.0, 256), block);
+    start_channel(0, 5, channel_for(satellites[0][3], block, 0.3, 0.2, 0.0, 140), block);
     wait_samples(BLOCK_SAMPLES * (block + 4));
 
     end_traffic();
@@ -1004,7 +1052,7 @@ module chm_tb;
 
   // Workload channel plan: slot s of a band follows satellite s / 4, with
   // offsets and integration lengths that put boundaries all over the pass.
-  int unsigned int_lengths[8] = '{256, 511, 1000, 640, 2048, 300, 1536, 767};
+  int unsigned int_lengths[8] = '{130, 250, 480, 310, 1000, 145, 740, 370};
 
   function automatic channel_t workload_channel(int band, int slot, int unsigned block,
                                                 int unsigned length);
@@ -1015,14 +1063,15 @@ module chm_tb;
   // Every channel of every band is committed, one channel per band at a
   // time, because a band holds a single pending commit. The loops of
   // channels that track start under hold with their rates written.
-  task automatic start_all_channels(bit tracking, int unsigned length_override = 0);
+  task automatic start_all_channels(bit tracking, int unsigned length_override = 0,
+                                    int slots = CHANNELS);
     int unsigned done_at[BANDS];
     hold_bits = '1;
     write_hold();
     for (int b = 0; b < BANDS; b++)
       done_at[b] = 0;
 
-    for (int slot = 0; slot < CHANNELS; slot++) begin
+    for (int slot = 0; slot < slots; slot++) begin
       for (int b = 0; b < BANDS; b++) begin
         channel_t    ch;
         int unsigned block;
@@ -1104,58 +1153,105 @@ module chm_tb;
     report_pass_cycles();
   endtask
 
-  // Boundaries on both edges of a block, and the refused short integration
+  // Record on a satellite whose first pass moves the prompt into a new chip
+  // at the given sample (256 for sample 0 of the next block), with the count
+  // set so that this chip completes the integration. The chip offset is
+  // searched, because the fraction decides where the chip edges fall.
+  function automatic channel_t edge_channel(chm_satellite sat, int unsigned block, int sample,
+                                            int unsigned length);
+    channel_t ch;
+    for (int step = 0; step < 400; step++) begin
+      ch = channel_for(sat, block, 0.0113 * step, 0.0, 0.0, length);
+      if (chips_entered(ch, sample) > chips_entered(ch, sample - 1)) begin
+        ch.int_count = length - chips_entered(ch, sample);
+        return ch;
+      end
+    end
+    fail($sformatf("no chip offset puts a chip edge at sample %0d", sample));
+    return ch;
+  endfunction
+
+  function automatic bit has_boundary(int n, int sample);
+    foreach (model.boundaries[n][k])
+      if (model.boundaries[n][k] == sample)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Boundaries on both edges of a block, and the refused short integration.
+  // Slot 0 of each band completes its first integration between samples
+  // 255 and 0, so its second pass has its boundary at sample 0, and slot 15
+  // completes it at sample 255.
   task automatic run_boundary();
     channel_t    ch;
     int unsigned block;
     logic [63:0] word;
+    logic [63:0] band_status;
     logic [31:0] status;
-    bit          error;
-    logic [31:0] unused;
 
     begin_traffic();
 
-    // N = 512 from count 0 ends every integration at sample 0, N = 511
-    // from count 0 first at sample 255, and a count past N at sample 0 at once
     for (int b = 0; b < BANDS; b++) begin
       wait_block_offset(4, 80);
       block = current_block() + 2;
-      start_channel(b, 0, channel_for(satellites[b][0], block, 0.02, 0.0, 0.0, 512), block);
+      start_channel(b, 0, edge_channel(satellites[b][0], block, 256, 300), block);
       wait_samples(BLOCK_SAMPLES * (block + 1) + 60);
       block = current_block() + 2;
-      start_channel(b, 15, channel_for(satellites[b][1], block, -0.03, 0.1, 0.0, 511), block);
+      start_channel(b, 15, edge_channel(satellites[b][1], block, 255, 200), block);
       wait_samples(BLOCK_SAMPLES * (block + 1) + 240);
     end
+
+    // a count past the length, and a count equal to it, end the first
+    // integration at sample 0 at once
     wait_block_offset(4, 80);
     block = current_block() + 2;
-    ch = channel_for(satellites[2][3], block, 0.0, 0.0, 0.0, 256);
+    ch = channel_for(satellites[2][3], block, 0.0, 0.0, 0.0, 130);
     ch.int_count = 300;
     start_channel(2, 7, ch, block);
     wait_samples(BLOCK_SAMPLES * (block + 1) + 200);
     block = current_block() + 2;
-    ch = channel_for(satellites[3][2], block, 0.0, 0.0, 0.0, 257);
-    ch.int_count = 1;
+    ch = channel_for(satellites[3][2], block, 0.0, 0.0, 0.0, 131);
+    ch.int_count = 131;
     start_channel(3, 8, ch, block);
     wait_samples(BLOCK_SAMPLES * (block + 1) + 200);
 
-    // an integration under 256 samples is refused at the staging write
+    // an integration under 130 chips is refused at the staging write, and
+    // one of 130 is taken
     apb_write(REG_STATUS, 32'hffff_ffff);
     word = staged[1][1];
-    word[19:0] = 20'd255;
-    write64(band_address(1, BAND_STAGING + 1), word);
+    word[19:0] = 20'd129;
+    write_staging(1, 1, word, 1'b0);
     read64(band_address(1, BAND_STAGING + 1), word);
-    check(word === staged[1][1], $sformatf("staging word 1 took int_length 255: 0x%016x", word));
+    check(word === staged[1][1], $sformatf("staging word 1 took int_length 129: 0x%016x", word));
+    read_band_status(1, band_status);
+    check(band_status[5] === 1'b1, $sformatf("refused staging write left band 1 status 0x%016x", band_status));
     apb_read(REG_STATUS, status);
     check(status[5] === 1'b1, $sformatf("refused staging write raised no band error, STATUS 0x%08x", status));
+    write64(band_address(1, BAND_STATUS), 64'h20);
     apb_write(REG_STATUS, 32'hffff_ffff);
+    word = staged[1][1];
+    word[19:0] = 20'd130;
+    write_staging(1, 1, word);
+    read64(band_address(1, BAND_STAGING + 1), word);
+    check(word === staged[1][1], $sformatf("staging word 1 refused int_length 130: 0x%016x", word));
+    read_band_status(1, band_status);
+    check(band_status[5] === 1'b0, $sformatf("staging write of int_length 130 left band 1 status 0x%016x",
+                                             band_status));
 
     wait_samples(BLOCK_SAMPLES * (current_block() + 6));
     end_traffic();
     expect_status(32'h0, 32'h3f1, "no error flags");
+    for (int b = 0; b < BANDS; b++) begin
+      check(has_boundary(CHANNELS * b, 0), $sformatf("band %0d slot 0 had no boundary at sample 0", b));
+      check(has_boundary(CHANNELS * b + 15, 255), $sformatf("band %0d slot 15 had no boundary at sample 255", b));
+    end
+    check(has_boundary(CHANNELS * 2 + 7, 0) && has_boundary(CHANNELS * 3 + 8, 0),
+          "a count at or past the length gave no boundary at sample 0");
   endtask
 
   // Internal epochs across the 48-bit wrap, PPS timing and width, and one
   // external epoch. Every band must latch the same sample.
+  event        pps_rose;
   int          pps_rises    = 0;
   int          pps_width    = 0;
   int          pps_high     = 0;
@@ -1165,6 +1261,7 @@ module chm_tb;
     if (core_rst_n === 1'b1 && obs_check_on) begin
       if (pps_out === 1'b1) begin
         if (pps_high == 0) begin
+          ->pps_rose;
           pps_rises++;
           pps_sample.push_back(samples_taken());
         end
@@ -1186,7 +1283,7 @@ module chm_tb;
     for (int b = 0; b < BANDS; b++) begin
       wait_block_offset(4, 80);
       block = current_block() + 2;
-      start_channel(b, 3 + b, channel_for(satellites[b][b], block, 0.01, 0.02, 0.0, 2048), block);
+      start_channel(b, 3 + b, channel_for(satellites[b][b], block, 0.01, 0.02, 0.0, 1000), block);
     end
     wait_samples(BLOCK_SAMPLES * (block + 1) + 200);
 
@@ -1248,7 +1345,7 @@ module chm_tb;
     logic [31:0] lost;
     begin_traffic();
     apb_write(REG_EPOCH_PERIOD, 32'd4096);
-    start_all_channels(1'b0, 4096);
+    start_all_channels(1'b0, 1600);
     preset_time(48'h0000_0001_0000, 2 * BLOCK_SAMPLES + 100, 48'h100000, 1'b1, 1'b0);
     expect_epochs(48'h0000_0001_0000 + 2 * BLOCK_SAMPLES + 100, 4096, 1);
     wait_samples(time_origin_sample + 2 * BLOCK_SAMPLES + 20);
@@ -1275,6 +1372,560 @@ module chm_tb;
     check(lost == records_skipped, $sformatf("OBS_LOST %0d, model skipped %0d records", lost, records_skipped));
   endtask
 
+  // ------------------------------------------------------------ reassign ---
+  // An access that the slave refuses, with zero read data
+  task automatic expect_refused(bit write, int unsigned address, logic [31:0] data, string what);
+    logic [31:0] read_data;
+    bit          error;
+    apb_access(write, address, data, read_data, error);
+    check(error && read_data == 0,
+          $sformatf("%s 0x%04x (%s): PSLVERR %0d, PRDATA 0x%08x", write ? "write" : "read", address,
+                    what, error, read_data));
+  endtask
+
+  // Rate update written over APB as the tracking engine would write it
+  task automatic write_rate_update(int band, int channel, int unsigned block, word_t rates[2]);
+    word_t second;
+    second = {16'd0, 16'(block - block_base), rates[1][31:0]};
+    write64(band_address(band, BAND_RATE + 2 * channel), rates[0]);
+    write64(band_address(band, BAND_RATE + 2 * channel + 1), second);
+    model_act(ACT_ARM, CHANNELS * band + channel, rates[0], second);
+  endtask
+
+  // Refusals of the register map, and values read back from every kind of
+  // register, with both APB holding registers kept through refusals
+  task automatic check_register_map();
+    int unsigned holes[7] = '{'h0024, 'h0048, 'h00FC, 'h0128, 'h1000, 'h2800, 'h3FFC};
+    logic [31:0] patterns[8] = '{32'h8A51_C3E7, 32'h1F2E_3D4C, 32'h7B6A_5948, 32'hC0FF_EE11,
+                                 32'h0246_8ACE, 32'hFDB9_7531, 32'h5A5A_A5A5, 32'h3C3C_C3C3};
+    logic [63:0] word;
+    logic [63:0] expected;
+    word_t       record[16];
+    int          n;
+
+    foreach (holes[k]) begin
+      expect_refused(1'b0, holes[k], 32'h0, "outside the map");
+      expect_refused(1'b1, holes[k], 32'hFFFF_FFFF, "outside the map");
+    end
+    apb_expect(REG_ID + 3, 32'h43484D01, 32'hffff_ffff, "ID with address bits [1:0] set");
+    expect_refused(1'b1, REG_ID, 32'h0, "read-only ID");
+    expect_refused(1'b1, REG_SAMPLE, 32'h0, "read-only SAMPLE");
+    expect_refused(1'b1, REG_EPOCH_TIME + 4, 32'h0, "read-only EPOCH_TIME");
+    apb_expect(REG_ID, 32'h43484D01, 32'hffff_ffff, "ID after a refused write");
+
+    // periods: 4,095 is refused and changes nothing, 4,096 is taken
+    apb_write(REG_EPOCH_PERIOD, 32'd5000);
+    apb_write(REG_PPS_PERIOD, 32'd6000);
+    expect_refused(1'b1, REG_EPOCH_PERIOD, 32'd4095, "period below 4,096");
+    expect_refused(1'b1, REG_PPS_PERIOD, 32'd4095, "period below 4,096");
+    apb_expect(REG_EPOCH_PERIOD, 32'd5000, 32'hffff_ffff, "EPOCH_PERIOD after a refused write");
+    apb_expect(REG_PPS_PERIOD, 32'd6000, 32'hffff_ffff, "PPS_PERIOD after a refused write");
+    apb_write(REG_EPOCH_PERIOD, 32'd4096);
+    apb_write(REG_PPS_PERIOD, 32'hFFFF_F000);
+    apb_expect(REG_EPOCH_PERIOD, 32'd4096, 32'hffff_ffff, "EPOCH_PERIOD");
+    apb_expect(REG_PPS_PERIOD, 32'hFFFF_F000, 32'hffff_ffff, "PPS_PERIOD");
+    apb_write(REG_EPOCH_PERIOD, 32'h0000_4FEC);
+    apb_write(REG_PPS_PERIOD, 32'h0138_31E0);
+
+    // a refused wide access leaves the write and read holding registers
+    apb_write(band_address(3, BAND_STAGING + 15), 32'h1357_9BDF);
+    expect_refused(1'b1, REG_EPOCH_TIME, 32'hDEAD_BEEF, "read-only EPOCH_TIME");
+    apb_write(band_address(3, BAND_STAGING + 15) + 4, 32'h2468_ACE0);
+    staged[3][15] = 64'h2468_ACE0_1357_9BDF;
+    apb_expect(band_address(3, BAND_STAGING + 15), 32'h1357_9BDF, 32'hffff_ffff, "staging word 15 low");
+    expect_refused(1'b0, holes[0], 32'h0, "outside the map");
+    apb_expect(band_address(3, BAND_STAGING + 15) + 4, 32'h2468_ACE0, 32'hffff_ffff, "staging word 15 high");
+
+    // plain registers
+    for (int b = 0; b < BANDS; b++)
+      set_gain_mode(b, patterns[2 * b], patterns[2 * b + 1]);
+    for (int b = 0; b < BANDS; b++) begin
+      apb_expect(gain_address(b), patterns[2 * b], 32'hffff_ffff, "GAIN");
+      apb_expect(mode_address(b), patterns[2 * b + 1], 32'hffff_ffff, "MODE");
+    end
+    for (int b = 0; b < BANDS; b++)
+      set_gain_mode(b, gain_default ^ (b << 5), mode_default ^ (b & 1));
+    hold_bits = {patterns[5], patterns[2]};
+    write_hold();
+    apb_expect(REG_HOLD_LO, patterns[2], 32'hffff_ffff, "HOLD_LO");
+    apb_expect(REG_HOLD_HI, patterns[5], 32'hffff_ffff, "HOLD_HI");
+    apb_write(REG_TB_CTRL, 32'hFFFF_FFFA);
+    apb_expect(REG_TB_CTRL, 32'h0000_0002, 32'hffff_ffff, "TB_CTRL, unused bits read as zero");
+    apb_write(REG_TB_CTRL, 32'h0);
+    apb_write(REG_PPS_WIDTH, 32'h0001_2345);
+    apb_expect(REG_PPS_WIDTH, 32'h0000_2345, 32'h0000_ffff, "PPS_WIDTH");
+    apb_write(REG_PPS_WIDTH, 32'h0000_2DF0);
+    apb_expect(REG_OBS_CTRL, 32'h1, 32'h1, "OBS_CTRL");
+    apb_expect(REG_SAMPLE, 32'h0, 32'hFFFC_0000, "SAMPLE above bit 17");
+
+    // 48-bit time registers: bits [63:48] are ignored on write and read as zero
+    write64(REG_EPOCH_NEXT, 64'hFFFF_8765_4321_ABCD);
+    write64(REG_PPS_NEXT, 64'h5A5A_0123_4567_89AB);
+    read64(REG_EPOCH_NEXT, word);
+    check(word === 64'h0000_8765_4321_ABCD, $sformatf("EPOCH_NEXT read 0x%016x", word));
+    read64(REG_PPS_NEXT, word);
+    check(word === 64'h0000_0123_4567_89AB, $sformatf("PPS_NEXT read 0x%016x", word));
+
+    // a held channel's loop state reads back every bit written
+    n = CHANNELS * 3 + 14;
+    hold_bits[n] = 1'b1;
+    write_hold();
+    for (int w = 0; w < 4; w++) begin
+      word = {patterns[w + 4] ^ (32'h0200_0000 << w), patterns[w]};
+      write64(loop_address(4 * n + w), word);
+      model_act(ACT_LOOP_WRITE, 4 * n + w, word);
+      read64(loop_address(4 * n + w), expected);
+      check(expected === word, $sformatf("loop word %0d of channel %0d read 0x%016x, wrote 0x%016x",
+                                         w, n, expected, word));
+    end
+    hold_bits = '0;
+    write_hold();
+
+    // other accesses between the halves of a read leave the read holding
+    // register
+    for (int k = 0; k < 2; k++) begin
+      word = (k == 0) ? 64'h0000_0000_A5A5_0F0F : 64'hFFFF_FFFF_5A5A_F0F0;
+      write_staging(3, 14, word);
+      apb_expect(band_address(3, BAND_STAGING + 14), word[31:0], 32'hffff_ffff, "staging word 14 low");
+      apb_write(REG_PPS_WIDTH, 32'h0000_2DF0);
+      apb_expect(REG_TB_CTRL, 32'h0, 32'hffff_ffff, "TB_CTRL");
+      set_gain_mode(1, gain_default ^ (1 << 5), mode_default ^ 1);
+      expect_refused(1'b0, holes[1], 32'h0, "outside the map");
+      apb_expect(band_address(3, BAND_STAGING + 14) + 4, word[63:32], 32'hffff_ffff,
+                 "staging word 14 high after other accesses");
+    end
+
+    // band 3's staging record reads back every bit written
+    for (int w = 0; w < 16; w++) begin
+      record[w] = {patterns[(w + 3) % 8] ^ {w[0], 6'd0, w[1], 24'd0}, patterns[w % 8] ^ 32'(w)};
+      if (w == 1)
+        record[w][19:0] = 20'd130 + 20'(w);
+      write_staging(3, w, record[w]);
+    end
+    for (int w = 0; w < 16; w++) begin
+      read64(band_address(3, BAND_STAGING + w), word);
+      check(word === record[w], $sformatf("band 3 staging word %0d read 0x%016x, wrote 0x%016x",
+                                          w, word, record[w]));
+    end
+  endtask
+
+  // Staging writes while a commit is pending, a channel given a new signal
+  // with and without the hold, and a channel disabled and enabled again
+  // within three blocks, all in band 0. Band 2 counts dropped updates.
+  task automatic run_reassign();
+    channel_t    ch;
+    record_t     refused_record;
+    int unsigned block;
+    int unsigned start;
+    logic [63:0] band_status;
+    logic [63:0] earlier;
+    word_t       rates[2];
+    int unsigned starts[BANDS];
+    channel_t    held[BANDS];
+
+    begin_traffic();
+    check_register_map();
+
+    // channel 3's record is committed, and channel 4's staging writes that
+    // follow at once are refused while the commit is pending
+    wait_block_offset(4, 40);
+    block = current_block() + 2;
+    ch = channel_for(satellites[0][3], block, 0.05, 0.0, 0.0, 150);
+    hold_bits[3] = 1'b1;
+    hold_bits[4] = 1'b1;
+    write_hold();
+    write64(band_address(0, BAND_STATUS), 64'hFE);
+    stage(0, ch);
+    commit(0, 3, block);
+    refused_record = pack_record(channel_for(satellites[0][0], block, -0.1, 0.0, 0.0, 140));
+    for (int w = 0; w < 16; w++)
+      write_staging(0, w, refused_record[w], 1'b0);
+    read_band_status(0, band_status);
+    check(band_status[0] === 1'b1 && band_status[5] === 1'b1,
+          $sformatf("band 0 status 0x%016x with a commit pending after refused staging writes", band_status));
+    for (int w = 0; w < 16; w++) begin
+      logic [63:0] word;
+      read64(band_address(0, BAND_STAGING + w), word);
+      check(word === staged[0][w], $sformatf("staging word %0d changed under a pending commit: 0x%016x",
+                                             w, word));
+    end
+    wait_samples(BLOCK_SAMPLES * (block + 1) + 120);
+    read_band_status(0, band_status);
+    check(band_status[0] === 1'b0 && band_status[1] === 1'b1 && band_status[51] === 1'b1,
+          $sformatf("band 0 status 0x%016x after channel 3's load", band_status));
+    write64(band_address(0, BAND_STATUS), 64'h22);
+    read_band_status(0, band_status);
+    check(band_status[7:0] === 8'h0, $sformatf("band 0 status 0x%016x after clearing its flags", band_status));
+    apb_write(REG_STATUS, 32'hffff_ffff);
+    block = current_block() + 2;
+    stage(0, channel_for(satellites[0][0], block, -0.1, 0.0, 0.0, 140));
+    commit(0, 4, block);
+    wait_samples(BLOCK_SAMPLES * (block + 1) + 120);
+
+    // channel 1 tracks signal A, then takes signal B from block start
+    // without the hold, so A's updates for the next blocks are armed when
+    // the commit is loaded
+    wait_block_offset(4, 40);
+    block = current_block() + 2;
+    start_channel(0, 1, channel_for(satellites[0][1], block, 0.05, 0.0, 0.0, 130), block);
+    wait_samples(BLOCK_SAMPLES * (block + 6));
+    wait_block_offset(120, 160);
+    start = current_block() + 2;
+    ch = channel_for(satellites[0][2], start, 0.02, 0.0, 0.0, 150);
+    stage(0, ch);
+    commit(0, 1, start);
+
+    // after the load, an update of A's block start - 1, which is discarded,
+    // and one of block start, which is applied at start + 3
+    wait_samples(BLOCK_SAMPLES * (start + 1) + 40);
+    rates[0] = {ch.code_rate + 32'h0100_0000, ch.carrier_rate + 32'h0100_0000};
+    rates[1] = {32'd0, ch.sub_rate + 32'h0100_0000};
+    write_rate_update(0, 1, start - 1, rates);
+    rates[0] = {ch.code_rate + 32'h10, ch.carrier_rate + 32'h100};
+    rates[1] = {32'd0, ch.sub_rate};
+    write_rate_update(0, 1, start, rates);
+    wait_samples(BLOCK_SAMPLES * (start + 6));
+
+    // an update older than the start block is discarded in every band
+    for (int b = 1; b < BANDS; b++) begin
+      wait_block_offset(4, 140);
+      starts[b] = current_block() + 2;
+      held[b]   = channel_for(satellites[b][1], starts[b], 0.0, 0.0, 0.0, 130);
+      start_channel(b, 5, held[b], starts[b], 1'b0);
+    end
+    wait_samples(BLOCK_SAMPLES * (starts[3] + 1) + 100);
+    for (int b = 1; b < BANDS; b++) begin
+      rates[0] = {held[b].code_rate + 32'h0100_0000, held[b].carrier_rate + 32'h0100_0000};
+      rates[1] = {32'd0, held[b].sub_rate};
+      write_rate_update(b, 5, starts[b] - 1, rates);
+    end
+    wait_samples(BLOCK_SAMPLES * (current_block() + 4));
+
+    // signal C with the hold, starting rates, and the release once the
+    // round after the start block has dumped this slot
+    wait_block_offset(120, 160);
+    start = current_block() + 2;
+    hold_bits[1] = 1'b1;
+    write_hold();
+    ch = channel_for(satellites[0][3], start, 0.1, 0.0, 0.0, 140);
+    stage(0, ch);
+    commit(0, 1, start);
+    write_start_rates(0, 1, ch);
+    wait_samples(BLOCK_SAMPLES * (start + 2) + 100);
+    read_band_status(0, band_status);
+    check(16'(band_status[31:16] - 16'(start - block_base)) inside {16'd1, 16'd2},
+          $sformatf("band 0 round block %0d before the hold is released, start block %0d",
+                    band_status[31:16], start));
+    hold_bits[1] = 1'b0;
+    write_hold();
+    wait_samples(BLOCK_SAMPLES * (start + 6));
+
+    // disabled at one block and enabled again two blocks later
+    wait_block_offset(120, 160);
+    start = current_block() + 2;
+    ch = channel_for(satellites[0][3], start, 0.1, 0.0, 0.0, 140);
+    ch.enable = 1'b0;
+    stage(0, ch);
+    commit(0, 1, start);
+    wait_samples(BLOCK_SAMPLES * (start + 1) + 90);
+    start = start + 2;
+    start_channel(0, 1, channel_for(satellites[0][1], start, -0.05, 0.0, 0.0, 130), start);
+    wait_samples(BLOCK_SAMPLES * (start + 5));
+    read_band_status(0, band_status);
+    check(band_status[63:48] === 16'h001A, $sformatf("band 0 enables in status 0x%016x", band_status));
+
+    // late updates in band 2 are dropped and counted, and the rate error
+    // flag clears with its count
+    read_band_status(2, earlier);
+    for (int k = 0; k < 2; k++) begin
+      wait_block_offset(100, 140);
+      rates[0] = '0;
+      rates[1] = '0;
+      write64(band_address(2, BAND_RATE), rates[0]);
+      write64(band_address(2, BAND_RATE + 1), {16'd0, 16'(current_block() - 1 - 3 - block_base), 32'd0});
+      core_cycles(40);
+    end
+    read_band_status(2, band_status);
+    check(band_status[6] === 1'b1 && band_status[47:32] == earlier[47:32] + 16'd2,
+          $sformatf("band 2 status 0x%016x after two late updates, earlier 0x%016x", band_status, earlier));
+    write64(band_address(2, BAND_STATUS), 64'h0);
+    read_band_status(2, earlier);
+    check(earlier[6] === 1'b1 && earlier[47:32] == band_status[47:32],
+          $sformatf("band 2 status 0x%016x after writing zero", earlier));
+    write64(band_address(2, BAND_STATUS), 64'h40);
+    read_band_status(2, band_status);
+    check(band_status[6] === 1'b0 && band_status[47:32] == 16'd0,
+          $sformatf("band 2 status 0x%016x after clearing the rate error", band_status));
+    apb_write(REG_STATUS, 32'hffff_ffff);
+
+    end_traffic();
+    expect_status(32'h0, 32'h3f1, "no error flags");
+    for (int w = 0; w < 4; w++) begin
+      logic [63:0] word;
+      read64(loop_address(4 + w), word);
+      check(word === model.loop_words[1][w],
+            $sformatf("loop word %0d of channel 1: 0x%016x, model 0x%016x", w, word, model.loop_words[1][w]));
+    end
+    for (int b = 0; b < BANDS; b++)
+      check(model.bands[b].updates_discarded > 0,
+            $sformatf("no update was discarded for an earlier signal in band %0d", b));
+  endtask
+
+  // ------------------------------------------------------------- doppler ---
+  // A memory code of 4,092 chips, written whole from a bench LFSR
+  task automatic load_long_code(int code_number, int unsigned seed);
+    int unsigned lfsr;
+    lfsr = seed;
+    for (int w = 0; w < 64; w++) begin
+      word_t word;
+      for (int j = 0; j < 64; j++) begin
+        lfsr = lfsr * 32'd1103515245 + 32'd12345;
+        word[j] = lfsr[19];
+      end
+      write64(code_address(64 * code_number + w), word);
+      code_store[64 * code_number + w] = word;
+    end
+  endtask
+
+  // Satellite with a code rate given as the band's code_rate word
+  function automatic chm_satellite rate_satellite(channel_t code, logic [31:0] rate, real chip_start,
+                                                  real carrier_rate);
+    real chip_rate;
+    chip_rate = real'(rate) / 4294967296.0;
+    rate_satellite = new(code, chip_start, chip_rate, code.sub_enable ? chip_rate : 0.0,
+                         carrier_rate, 1.2);
+  endfunction
+
+  // Moves a satellite so that its prompt fraction at sample 0 of a block is
+  // the given one
+  task automatic place_fraction(chm_satellite sat, int unsigned block, real target);
+    real position;
+    position = sat.chip_start + sat.chip_rate * (real'(era_offset) + real'(BLOCK_SAMPLES) * real'(block));
+    sat.chip_start += target - fraction(position);
+  endtask
+
+  // Memory-code configuration of the long codes
+  function automatic channel_t long_code(int code_number);
+    channel_t ch;
+    ch = '{default: '0};
+    ch.memory_code  = 1'b1;
+    ch.code_number  = code_number;
+    ch.code_last    = 4091;
+    ch.code_spacing = 1024;
+    ch.very_spacing = 2048;
+    ch.shape_width  = 400;
+    ch.sub_spacing  = 512;
+    return ch;
+  endfunction
+
+  // Codes above 0.5 chip per sample, held at fixed rates:
+  //   band 0 slot 2   128-chip LFSR at 0x8000_C3D2, first three-chip word
+  //                   a few words into the first pass
+  //   band 1 slot 3   255-chip LFSR and secondary code at 0x8100_0000
+  //   band 2 slot 4   4,092-chip memory code at 0x80C0_0000 from chip 1,000
+  //   band 3 slot 5   4,092-chip memory code at 0x8100_0000 across its wrap
+  //   band 1 slot 9   128-chip LFSR at 0.26 chip per sample
+  // Band 0 slot 6 tracks a satellite at 0x8100_0000 from a tenth of a chip
+  // behind, with its code integrator written above the limit.
+  localparam logic [31:0] RATE_DOPPLER = 32'h8000_C3D2;
+  localparam logic [31:0] RATE_LIMIT   = 32'h8100_0000;
+  localparam logic [31:0] RATE_MIDDLE  = 32'h80C0_0000;
+  localparam logic [63:0] CODE_ABOVE_LIMIT = 64'h0000_8180_0000_0000;
+
+  task automatic run_doppler();
+    chm_satellite fast[BANDS];
+    chm_satellite half;
+    channel_t     ch;
+    int unsigned  block;
+    int           n;
+    logic [63:0]  word;
+    int           top_rates;
+
+    begin_traffic();
+    load_long_code(30, 32'h5EED_0030);
+    load_long_code(31, 32'h5EED_0031);
+    fast[0] = rate_satellite(code_config(0, 0), RATE_DOPPLER, 5000.0, 0.0023);
+    fast[1] = rate_satellite(code_config(1, 1), RATE_LIMIT, 7000.0, -0.0017);
+    fast[2] = rate_satellite(long_code(30), RATE_MIDDLE, 1000.3, 0.0011);
+    fast[3] = rate_satellite(long_code(31), RATE_LIMIT, 3990.6, -0.0029);
+    half    = rate_satellite(code_config(0, 3), RATE_LIMIT, 9000.0, 0.0013);
+    for (int b = 0; b < BANDS; b++) begin
+      fast[b].chip_start -= fast[b].chip_rate * real'(signal_time);
+      signal.add(b, fast[b]);
+    end
+    half.chip_start -= half.chip_rate * real'(signal_time);
+    signal.add(0, half);
+
+    wait_block_offset(4, 80);
+    block = current_block() + 2;
+    place_fraction(fast[0], block, 1.0 - 5.0 * 200520.0 / 4294967296.0);
+    ch = channel_for(fast[0], block, 0.0, 0.0, 0.0, 130);
+    check(three_chip_words(ch) == 1, $sformatf("the first pass of band 0 slot 2 has %0d three-chip words",
+                                               three_chip_words(ch)));
+    start_channel(0, 2, ch, block, 1'b0);
+    for (int b = 1; b < BANDS; b++) begin
+      int unsigned lengths[BANDS] = '{130, 137, 200, 130};
+      block = current_block() + 2;
+      ch    = channel_for(fast[b], block, 0.0, 0.0, 0.0, lengths[b]);
+      check(three_chip_words(ch) > 0, $sformatf("the first pass of band %0d slot %0d has no three-chip word",
+                                                b, b + 2));
+      start_channel(b, b + 2, ch, block, 1'b0);
+    end
+    wait_samples(BLOCK_SAMPLES * (block + 1) + 200);
+
+    block = current_block() + 2;
+    ch = channel_for(satellites[1][3], block, 0.0, 0.0, 0.0, 130);
+    ch.int_count = 77;
+    start_channel(1, 9, ch, block, 1'b0);
+    // the code integrator is written above its limit under the hold
+    n = 6;
+    ch = channel_for(half, block, -0.1, 0.0, 0.0, 130);
+    hold_bits[n] = 1'b1;
+    write_hold();
+    stage(0, ch);
+    commit(0, 6, block);
+    write_start_rates(0, 6, ch);
+    write64(loop_address(4 * n + 1), CODE_ABOVE_LIMIT);
+    model_act(ACT_LOOP_WRITE, 4 * n + 1, CODE_ABOVE_LIMIT);
+    hold_bits[n] = 1'b0;
+    write_hold();
+    wait_samples(BLOCK_SAMPLES * (block + 22));
+    end_traffic();
+    expect_status(32'h0, 32'h3f1, "no error flags");
+
+    // the signal is found where the model puts the prompt
+    for (int b = 0; b < BANDS; b++) begin
+      int slot;
+      slot = (b == 0) ? 2 : b + 2;
+      n    = CHANNELS * b + slot;
+      check(model.boundaries[n].size() >= 15,
+            $sformatf("band %0d slot %0d made %0d dumps", b, slot, model.boundaries[n].size()));
+      check(prompt_ratio(b, slot) >= 4.0,
+            $sformatf("band %0d slot %0d: prompt power %0.1f times the very-late power",
+                      b, slot, prompt_ratio(b, slot)));
+      $display("doppler: band %0d slot %0d, %0d dumps, prompt power %0.1f times the very-late power",
+               b, slot, model.boundaries[n].size(), prompt_ratio(b, slot));
+    end
+
+    // the code loop stopped at the band's limit, and its state agrees
+    n = 6;
+    top_rates = 0;
+    foreach (model.code_rates[n][k])
+      if (model.code_rates[n][k] == RATE_LIMIT)
+        top_rates++;
+    $display("doppler: band 0 channel 6 sent the code rate limit in %0d of %0d updates", top_rates,
+             model.code_rates[n].size());
+    check(top_rates > 0, "the code loop of band 0 channel 6 never reached its limit");
+    for (int w = 0; w < 4; w++) begin
+      read64(loop_address(4 * n + w), word);
+      check(word === model.loop_words[n][w],
+            $sformatf("loop word %0d of channel %0d: 0x%016x, model 0x%016x", w, n, word,
+                      model.loop_words[n][w]));
+    end
+  endtask
+
+  // Prompt power over very-late power in the model's dumps of a channel
+  function automatic real prompt_ratio(int b, int slot);
+    real prompt;
+    real very_late;
+    prompt    = 0.0;
+    very_late = 1.0;
+    foreach (model.dump_history[CHANNELS * b + slot][k]) begin
+      word_t words[TAPS];
+      words = model.dump_history[CHANNELS * b + slot][k];
+      prompt    += power_of(words[TAP_P]);
+      very_late += power_of(words[TAP_VL]);
+    end
+    return prompt / very_late;
+  endfunction
+
+  function automatic real power_of(word_t word);
+    real in_phase;
+    real quadrature;
+    in_phase   = real'(sum24(word[23:0]));
+    quadrature = real'(sum24(word[47:24]));
+    return in_phase * in_phase + quadrature * quadrature;
+  endfunction
+
+  // External epoch at the sample now arriving, given to the model at the
+  // EPOCH_TIME that it leaves
+  task automatic external_epoch();
+    logic [63:0] word;
+    int unsigned sample;
+    apb_write(REG_TB_CTRL, 32'd3);
+    @(negedge core_clk);
+    epoch_in = 1'b1;
+    core_cycles(3);
+    epoch_in = 1'b0;
+    core_cycles(4);
+    read64(REG_EPOCH_TIME, word);
+    sample = time_origin_sample + 32'(word[47:0] - time_origin_value);
+    model.add_epoch(sample - BLOCK_SAMPLES * block_base, word[47:0]);
+    apb_write(REG_TB_CTRL, 32'd0);
+  endtask
+
+  // Records read while their words are rewritten. Slots 0 to 3 of band 0
+  // dump in every block (130 chips at 0x8100_0000). The stream stalls over
+  // a round, so slot 0's dump fills the buffer and slot 1's waits. A PPS set
+  // on the next block edge rises three cycles after that round starts, and
+  // the stream is released from it so that slot 1's reads start just before
+  // its drain rewrites the words, one cycle later at each attempt. Last,
+  // every record stalls on its last word while the next ones fill the buffer.
+  localparam int OVERTAKE_RELEASE = 180;
+  localparam int OVERTAKE_PHASES  = 10;
+
+  task automatic run_overtake();
+    logic [31:0]  lost;
+    int unsigned  block;
+    chm_satellite fast;
+    begin_traffic();
+    fast = rate_satellite(code_config(0, 0), RATE_LIMIT, 4000.0, 0.0021);
+    fast.chip_start -= fast.chip_rate * real'(signal_time);
+    signal.add(0, fast);
+    apb_write(REG_PPS_WIDTH, 32'd4);
+    preset_time(48'h0000_0200_0000, 1 << 22, 1 << 22, 1'b0, 1'b0);
+    hold_bits = '1;
+    write_hold();
+    for (int slot = 0; slot < 4; slot++) begin
+      wait_block_offset(4, 100);
+      block = current_block() + 2;
+      stage(0, channel_for(fast, block, 0.04 * slot, 0.03 * slot, 0.0, 130));
+      commit(0, slot, block);
+      wait_samples(BLOCK_SAMPLES * (block + 1) + 12 * (slot + 2) + 40);
+    end
+
+    for (int attempt = 0; attempt < OVERTAKE_PHASES; attempt++) begin
+      int unsigned stalled;
+      logic [47:0] edge_time;
+      stalled   = current_block();
+      edge_time = time_origin_value + 48'(BLOCK_SAMPLES * (stalled + 2) - time_origin_sample);
+      write64(REG_PPS_NEXT, {16'd0, edge_time});
+      apb_write(REG_TB_CTRL, 32'd4);
+      wait_samples(BLOCK_SAMPLES * (stalled + 1) + 8);
+      obs_ready_level = 1'b0;
+      obs_ready_mode  = 3;
+      @(pps_rose);
+      core_cycles(OVERTAKE_RELEASE + attempt);
+      note($sformatf("stream released, attempt %0d", attempt));
+      obs_ready_mode = 0;
+      apb_write(REG_TB_CTRL, 32'd0);
+    end
+    obs_stall_cycles = 150;
+    obs_ready_mode   = 4;
+    wait_block_offset(60, 120);
+    external_epoch();
+    wait_samples(BLOCK_SAMPLES * (current_block() + 3));
+    obs_ready_mode = 0;
+
+    lossy = 1'b1;
+    end_traffic();
+    apb_read(REG_OBS_LOST, lost);
+    $display("overtake: %0d records received, OBS_LOST %0d, %0d model records skipped",
+             records_received, lost, records_skipped);
+    check(lost == records_skipped, $sformatf("OBS_LOST %0d, model skipped %0d records", lost, records_skipped));
+    expect_status(32'h0, 32'h3f1, "no error flags");
+  endtask
+
   // Memory codes in all four bands, with code-store writes and reads of
   // other codes meeting the band fetches.
   task automatic run_codestore();
@@ -1284,7 +1935,7 @@ module chm_tb;
       for (int b = 0; b < BANDS; b++) begin
         wait_block_offset(4, 120);
         block = current_block() + 2;
-        start_channel(b, 4 * slot + 1, channel_for(satellites[b][2], block, 0.1 * slot, 0.0, 0.0, 256), block);
+        start_channel(b, 4 * slot + 1, channel_for(satellites[b][2], block, 0.1 * slot, 0.0, 0.0, 130), block);
       end
       wait_samples(BLOCK_SAMPLES * (block + 1) + 200);
     end
@@ -1315,13 +1966,13 @@ module chm_tb;
     begin_traffic();
     wait_block_offset(4, 80);
     block = current_block() + 2;
-    start_channel(1, 2, channel_for(satellites[1][0], block, 0.05, 0.0, 0.0, 256), block);
+    start_channel(1, 2, channel_for(satellites[1][0], block, 0.05, 0.0, 0.0, 130), block);
     wait_samples(BLOCK_SAMPLES * (block + 1) + 240);
 
     // late: the block whose samples are arriving has its round next, so a
     // commit for the block before it is late
     apb_write(REG_STATUS, 32'hffff_ffff);
-    stage(1, channel_for(satellites[1][1], current_block() - 1, 0.0, 0.0, 0.0, 256));
+    stage(1, channel_for(satellites[1][1], current_block() - 1, 0.0, 0.0, 0.0, 130));
     commit(1, 4, current_block() - 1, 1'b0);
     core_cycles(40);
     apb_read(REG_STATUS, status);
@@ -1351,7 +2002,7 @@ module chm_tb;
     // a second commit while one is pending
     wait_block_offset(4, 60);
     block = current_block() + 3;
-    ch = channel_for(satellites[1][1], block, 0.0, 0.0, 0.0, 256);
+    ch = channel_for(satellites[1][1], block, 0.0, 0.0, 0.0, 130);
     stage(1, ch);
     commit(1, 4, block);
     commit(1, 6, block, 1'b0);
@@ -1366,7 +2017,7 @@ module chm_tb;
       int unsigned target;
       wait_block_offset(150, 150);
       target = current_block() + 1;
-      ch = channel_for(satellites[1][2], target, 0.0, 0.01 * attempt, 0.0, 256);
+      ch = channel_for(satellites[1][2], target, 0.0, 0.01 * attempt, 0.0, 130);
       ch.enable = 1'b0;
       apb_write(REG_STATUS, 32'hffff_ffff);
       stage(1, ch);
@@ -1400,7 +2051,7 @@ module chm_tb;
       wait_block_offset(4, 80);
       block = current_block() + 2;
       start_channel(1, slot, channel_for(satellites[1][0], block, 0.15 * (slot + 1), 0.05 * slot,
-                                         3.0e-6, 256), block);
+                                         3.0e-6, 130), block);
       wait_samples(BLOCK_SAMPLES * (block + 1) + 12 * (slot + 2) + 40);
     end
     wait_samples(BLOCK_SAMPLES * (block + 2));
@@ -1410,7 +2061,7 @@ module chm_tb;
     set_gain_mode(2, gain_default ^ (2 << 5), {mode_default[31:12], 4'd1, mode_default[7:0]});
     wait_block_offset(4, 80);
     block = current_block() + 2;
-    start_channel(2, 5, channel_for(satellites[2][0], block, 0.6, 0.0, 0.0, 256), block);
+    start_channel(2, 5, channel_for(satellites[2][0], block, 0.6, 0.0, 0.0, 130), block);
     wait_samples(BLOCK_SAMPLES * (block + 1) + 100);
 
     // channel 17 held: its writes land while 16, 18 and 19 update. The hold
@@ -1509,9 +2160,9 @@ module chm_tb;
     int unsigned block;
     wait_block_offset(4, 80);
     block = current_block() + 2;
-    start_channel(0, 1, channel_for(satellites[0][0], block, 0.0, 0.0, 0.0, 256), block);
+    start_channel(0, 1, channel_for(satellites[0][0], block, 0.0, 0.0, 0.0, 130), block);
     block = current_block() + 2;
-    start_channel(3, 12, channel_for(satellites[3][1], block, 0.1, 0.0, 0.0, 511), block);
+    start_channel(3, 12, channel_for(satellites[3][1], block, 0.1, 0.0, 0.0, 200), block);
     wait_samples(BLOCK_SAMPLES * (block + 2));
   endtask
 
@@ -1646,11 +2297,53 @@ module chm_tb;
   // after an odd or even number of accesses. The reset is held until a
   // block that is not the first of the ring, so the bands' new count starts
   // at block_base without a wrap below zero.
-  task automatic core_reset_case(int ring_block, bit odd);
+  // Releases core_rst_n on a core_clk falling edge after which an apb_clk
+  // rising edge falls between the two core_clk rising edges that release the
+  // reset synchronizer, and gives the time of that apb_clk edge.
+  real apb_rise_time = 0.0;
+
+  always @(posedge apb_clk)
+    apb_rise_time = $realtime;
+
+  task automatic release_core_between(output real apb_edge);
+    forever begin
+      real next_rise;
+      @(negedge core_clk);
+      next_rise = apb_rise_time + apb_period_ns;
+      if (next_rise > $realtime + 0.7 * core_period_ns && next_rise < $realtime + 1.3 * core_period_ns) begin
+        apb_edge = next_rise;
+        break;
+      end
+    end
+    core_rst_n = 1'b1;
+  endtask
+
+  // An access whose access phase is sampled at the apb_clk rising edge at
+  // the given time
+  task automatic apb_access_sampled_at(input real sampled, input bit write, input int unsigned address,
+                                       output logic [31:0] read_data, output bit error);
+    while ($realtime < sampled - 1.5 * apb_period_ns - 1.0)
+      @(negedge apb_clk);
+    check($realtime > sampled - 1.5 * apb_period_ns - 1.0 && $realtime < sampled - 1.5 * apb_period_ns + 1.0,
+          $sformatf("APB access for the edge at %0.1f ns set up at %0.1f ns", sampled, $realtime));
+    apb_access_at_once(write, address, 32'h0, read_data, error);
+  endtask
+
+  // After each release the first access is checked as below. The core side
+  // leaves reset at the second core_clk edge after the pin and the core-up
+  // flag rises at the fourth apb_clk edge after that, so with an apb_clk
+  // edge between the two core_clk edges, an access sampled at the fifth
+  // apb_clk edge after the pin is refused and one at the sixth is taken.
+  localparam int FIRST_CYCLE = 0;
+  localparam int FIFTH_EDGE  = 1;
+  localparam int SIXTH_EDGE  = 2;
+
+  task automatic core_reset_case(int ring_block, bit odd, int first_access = FIRST_CYCLE);
     logic [31:0] data;
     logic [63:0] word;
     bit          error;
     int unsigned released;
+    real         apb_edge;
 
     write_time_mark(odd);
     wait_reset_point(ring_block);
@@ -1662,8 +2355,8 @@ module chm_tb;
     obs_check_on = 1'b0;
     model.core_reset();
     hold_bits = '0;
-    for (int n = 0; n < BANDS * CHANNELS; n++)
-      enable_copy[n] = 1'b0;
+    for (int b = 0; b < BANDS; b++)
+      staged_enable[b] = 1'b0;
 
     apb_access(1'b1, REG_PPS_WIDTH, 32'h77, data, error);
     check(error, "write during core reset completed without PSLVERR");
@@ -1673,17 +2366,35 @@ module chm_tb;
     core_cycles(10);
     while (current_block() % 4 == 0 || block_offset() < 40 || block_offset() > 150)
       @(negedge smp_clk);
-    @(negedge core_clk);
-    core_rst_n  = 1'b1;
+    if (first_access == FIRST_CYCLE) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end else begin
+      release_core_between(apb_edge);
+    end
     released    = samples_taken();
     block_base  = 4 * (current_block() / 4);
     model_block = current_block() - 1;
     model_lag   = 2;
     model_on    = 1'b1;
 
-    @(negedge apb_clk);
-    apb_access_at_once(1'b0, REG_ID, 32'h0, data, error);
-    check(error, "access in the first cycle after core_rst_n completed without PSLVERR");
+    case (first_access)
+      FIRST_CYCLE: begin
+        @(negedge apb_clk);
+        apb_access_at_once(1'b0, REG_ID, 32'h0, data, error);
+        check(error, "access in the first cycle after core_rst_n completed without PSLVERR");
+      end
+      FIFTH_EDGE: begin
+        apb_access_sampled_at(apb_edge + 4.0 * apb_period_ns, 1'b0, REG_ID, data, error);
+        check(error && data == 0, $sformatf("access at the fifth apb_clk edge after core_rst_n: 0x%08x, error %0d",
+                                            data, error));
+      end
+      default: begin
+        apb_access_sampled_at(apb_edge + 5.0 * apb_period_ns, 1'b0, REG_ID, data, error);
+        check(!error && data == 32'h43484D01,
+              $sformatf("access at the sixth apb_clk edge after core_rst_n: 0x%08x, error %0d", data, error));
+      end
+    endcase
     apb_cycles(8);
     obs_check_on = 1'b1;
 
@@ -1711,11 +2422,78 @@ module chm_tb;
     for (int ring_block = 0; ring_block < 4; ring_block++)
       smp_reset_case(ring_block);
     for (int ring_block = 0; ring_block < 4; ring_block++)
-      core_reset_case(ring_block, ring_block % 2);
+      core_reset_case(ring_block, ring_block % 2, (ring_block < 2) ? FIRST_CYCLE
+                                                  : (ring_block == 2) ? FIFTH_EDGE : SIXTH_EDGE);
+    core_reset_at_wrap();
 
     wait_samples(BLOCK_SAMPLES * (current_block() + 2));
     end_traffic();
     expect_status(32'h0, 32'h3f1, "no error flags");
+  endtask
+
+  // core_rst_n alone, released so that the load of the word count meets the
+  // ring pointer's wrap from 255 to 0. With CHM_BENCH_FORCE defined, band 1's
+  // synchronized pointer is held at 255 until just after the load, as a
+  // synchronizer that resolves one word late would leave it, so that band 1
+  // loads 255 while band 0 loads 0. The force reaches inside the design,
+  // which the sign-off bench must not do, so it is left out there. Every band
+  // must then number its blocks as band 0 does: the round blocks of the
+  // status words agree, and an epoch is latched at one sample in every band.
+  localparam int WRAP_RELEASE = 4;
+
+  task automatic core_reset_at_wrap();
+    int unsigned wrap;
+    int unsigned block;
+    logic [63:0] status[BANDS];
+
+    wait_reset_point(1);
+    note("core_rst_n to be released at the wrap of the ring pointer");
+    model_cut_round();
+    model_on     = 1'b0;
+    core_rst_n   = 1'b0;
+    obs_check_on = 1'b0;
+    model.core_reset();
+    hold_bits = '0;
+    for (int b = 0; b < BANDS; b++)
+      staged_enable[b] = 1'b0;
+
+    wrap = BLOCK_SAMPLES * 4 * (current_block() / 4 + 1);
+`ifdef CHM_BENCH_FORCE
+    wait_samples(wrap - 3);
+    force dut.u_band1.u_ring.pointer_gray = 8'h80;
+`endif
+    wait_samples(wrap + WRAP_RELEASE);
+    @(negedge core_clk);
+    core_rst_n  = 1'b1;
+    block_base  = 4 * (current_block() / 4);
+    model_block = current_block() - 1;
+    model_lag   = 2;
+    model_on    = 1'b1;
+`ifdef CHM_BENCH_FORCE
+    core_cycles(9);
+    release dut.u_band1.u_ring.pointer_gray;
+`endif
+    apb_cycles(12);
+    obs_check_on = 1'b1;
+    restore_settings();
+
+    // one held channel in every band, once the bands' rounds are in step
+    wait_samples(BLOCK_SAMPLES * (current_block() + 6));
+    preset_time(48'h0000_0300_0000, 1 << 22, 1 << 22, 1'b0, 1'b0);
+    for (int b = 0; b < BANDS; b++) begin
+      wait_block_offset(4, 120);
+      block = current_block() + 2;
+      start_channel(b, 2, channel_for(satellites[b][0], block, 0.0, 0.0, 0.0, 130), block, 1'b0);
+    end
+    wait_samples(BLOCK_SAMPLES * (block + 1) + 40);
+    wait_block_offset(60, 120);
+    external_epoch();
+    wait_samples(BLOCK_SAMPLES * (current_block() + 2) + 60);
+    for (int b = 0; b < BANDS; b++)
+      read_band_status(b, status[b]);
+    for (int b = 0; b < BANDS; b++)
+      check(status[b][31:16] == status[0][31:16] && status[b][7:4] == 4'h0,
+            $sformatf("band %0d status 0x%016x, band 0 status 0x%016x", b, status[b], status[0]));
   endtask
 
   // ---------------------------------------------------------------- start ---
@@ -1727,7 +2505,7 @@ module chm_tb;
     start_all();
     case (test_name)
       "smoke", "enable", "workload", "boundary", "epoch", "backpressure", "codestore",
-      "commit", "lock", "resets": started = 1'b1;
+      "commit", "lock", "resets", "overtake", "doppler", "reassign": started = 1'b1;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -1813,6 +2591,30 @@ module chm_tb;
     wait (started);
     if (test_name == "resets") begin
       run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "overtake") begin
+      run_overtake();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "doppler") begin
+      run_doppler();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reassign") begin
+      run_reassign();
       finish_run();
     end
   end
