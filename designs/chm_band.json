@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "instance": "dut.u_band0",
     "plusargs": [
@@ -68,7 +68,10 @@
       "+test=commit",
       "+test=enable",
       "+test=boundary",
-      "+test=resets"
+      "+test=resets",
+      "+test=overtake",
+      "+test=doppler",
+      "+test=reassign"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,7 +66,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -77,7 +77,10 @@
       "+test=commit",
       "+test=enable",
       "+test=boundary",
-      "+test=resets"
+      "+test=resets",
+      "+test=overtake",
+      "+test=doppler",
+      "+test=reassign"
     ]
   },
   "spec": "doc/specification.rst",

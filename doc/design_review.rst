@@ -265,7 +265,9 @@ The table below gives each with its outcome in the design.
      - The code rate limit is 0x8100_0000 (0.504 chip per sample). The
        generator produces up to three chips a word, and the tracking
        engine's code integrator is unsigned and limited to the same rate.
-     - TESTS1
+     - ``test=doppler``: codes at 0x8000_C3D2, 0x80C0_0000 and
+       0x8100_0000 with three-chip words, every dump against the model,
+       and the code rate clamped at 0x8100_0000.
    * - S2
      - An enabled channel is committed to a new signal at block *b*. Rate
        updates computed from the old signal's dumps for blocks *b* + 1
@@ -276,7 +278,9 @@ The table below gives each with its outcome in the design.
        start block of the channel's latest commit, every armed update of
        the channel is discarded at the load, and every enabled commit
        clears the loop state.
-     - TESTS2
+     - ``test=reassign``: an enabled, tracking channel committed again
+       with and without the hold bit, and a disable and enable within
+       three blocks, against the model.
    * - S3
      - A second channel's staging writes overwrite the staging record
        while the first channel's commit is pending.
@@ -284,7 +288,9 @@ The table below gives each with its outcome in the design.
      - Already refused by the design: staging writes and a second commit
        are refused with an error flag while a commit is pending, and the
        pending state is readable in the band status word.
-     - TESTS3
+     - ``test=reassign``: a second channel's 16 staging writes while the
+       first channel's commit is pending, refused and flagged, with the
+       busy bit read.
    * - S4
      - Integrations counted in samples drift from the code period at
        non-zero code Doppler, so after about 86 s a 4 ms integration of
@@ -294,7 +300,9 @@ The table below gives each with its outcome in the design.
      - Integrations count prompt code chips, with the boundary at the
        first sample whose prompt enters chip ``int_length``. The minimum
        length is 130 chips, so a pass meets at most one boundary.
-     - TESTS4
+     - ``test=boundary``: boundaries at samples 0 and 255 in chips and
+       the refusal of 129 chips. ``test=doppler``: many integrations
+       under code Doppler against the model.
    * - S5
      - Under backpressure the top reads a dump record across the next
        drain's writes of the same words and sends taps from two dumps as
@@ -304,7 +312,10 @@ The table below gives each with its outcome in the design.
      - A dump record whose words carry different block numbers, or whose
        event arrives by the cycle after its last response, is discarded
        and counted lost. No record is sent twice.
-     - TESTS5
+     - ``test=overtake``: reads started at ten phases just before the
+       drain rewrites the words, every record whole, lost count against
+       the model. Every run checks the nine block numbers of each dump
+       record.
    * - S6
      - After a core reset alone, a band whose ring pointer resolves 255
        while another resolves 0 at the load numbers blocks four higher
@@ -314,4 +325,6 @@ The table below gives each with its outcome in the design.
      - The time base relays band 0's sample count on ``epoch_sample``
        between epochs, and each band aligns its word count to it after a
        reset.
-     - TESTS6
+     - ``test=resets``: a core reset released at the pointer's wrap.
+       ``scripts/bench_skew.sh``: the same run with band 1's pointer held
+       one word late across the wrap.

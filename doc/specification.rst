@@ -724,7 +724,11 @@ are listed below.
    * - ``resets``
      - Each reset alone in mid-traffic, after an odd and after an even
        number of APB accesses, with the engine in each of the four blocks,
-       and an access in the first cycle after each reset ends.
+       and an access in the first cycle after each reset ends. A core reset
+       released at the ring pointer's wrap, after which every band numbers
+       blocks alike and latches one epoch at one sample. Built with
+       ``CHM_BENCH_FORCE`` (``scripts/bench_skew.sh``), band 1's pointer
+       is held one word late across the wrap.
    * - ``lock``
      - Pull-in and lock of the loops, and an APB write to held loop state in
        each cycle of an update.
@@ -744,7 +748,20 @@ are listed below.
      - One enabled channel, then two, a disabled channel configured and
        enabled, and enable over a sums SRAM filled with ones.
    * - ``boundary``
-     - Integration boundaries at sample 0 and at sample 255 of a block.
+     - Integration boundaries at sample 0 and at sample 255 of a block,
+       counted in chips, and the refusal of an integration of 129 chips.
+   * - ``doppler``
+     - Codes faster than 0.5 chip per sample, whose prompt moves three
+       chips in some ring words, with every dump against the model, and the
+       tracking engine's code rate reaching 0x8100_0000.
+   * - ``reassign``
+     - An enabled, tracking channel committed to a new signal with and
+       without the hold bit, a disable and enable within three blocks,
+       and staging writes refused while a commit is pending.
+   * - ``overtake``
+     - Record reads started a few cycles before the next drain rewrites the
+       same words, at ten phases, with every record whole and the lost
+       count against the model.
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
 ``chm_band`` and for ``chm_top``. The design is signed off when one run of
