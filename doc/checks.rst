@@ -6,10 +6,12 @@ Malinau-CHM Netlist and Layout Checks
 ========
 
 Sign-off judges each level of Malinau-CHM on its own, with the band as a
-Liberty model at the top. Four scripts of the block cover what it does not
+Liberty model at the top. Five scripts of the block cover what it does not
 measure: the scan chains, unknown states after reset, timing through the
-band boundary, and the layout targets of the Malinau-CHM Specification that
-have no limit in sign-off. They are listed below.
+band boundary, the layout targets of the Malinau-CHM Specification that
+have no limit in sign-off, and a core reset whose synchronizers resolve
+differently in two bands, which the sign-off bench cannot force. They are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +34,11 @@ have no limit in sign-off. They are listed below.
    * - Layout targets
      - ``check-layout``
      - each target of Section 5 is met
+   * - Core reset with a late band pointer
+     - ``bench-skew``
+     - the testbench's ``resets`` run passes with band 1's synchronized
+       ring pointer held one word behind band 0's across the pointer's
+       wrap at the load after ``core_rst_n``
 
 The scan, reset and layout targets also have a ``-chm_band`` and a
 ``-chm_top`` form. The checks read the databases as they stand and run no
@@ -224,6 +231,12 @@ memory or in ``build/`` at run time and never committed.
    * - Layout
      - a top report with ``ir_drop_pct`` 1.62, or a report without it
      - IR drop fails
+   * - Late band pointer
+     - ``scripts/bench_skew.sh DIR`` on a copy of the RTL in ``build/``
+       whose ring keeps its own upper count bits instead of aligning them
+       to band 0's relayed count
+     - band 1's round block 0x10 against band 0's 0x0C, band 1's dump
+       and epoch records missing, an error flag set, BENCH FAIL
 
 7 Results at placement
 ======================

@@ -6,6 +6,13 @@ source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
 read_sdc $::env(SDC)
 
+# ----------------------------------------------------------- test ports ---
+# The functional constraints hold scan_en and test_mode at 0. The flow
+# leaves them free, so that port buffering and repair reach their nets (one
+# scan_en drives every scan flop) and shift paths are timed and repaired.
+# Sign-off's modes hold them by case analysis again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------- SRAM clocks ---

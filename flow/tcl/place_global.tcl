@@ -7,6 +7,13 @@ source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/chains.tcl
 read_sdc $::env(SDC)
 
+# ----------------------------------------------------------- test ports ---
+# The functional constraints hold scan_en and test_mode at 0. The flow
+# leaves them free, so that port buffering and repair reach their nets (one
+# scan_en drives every scan flop) and shift paths are timed and repaired.
+# Sign-off's modes hold them by case analysis again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # ---------------------------------------------------- synthesis buffers ---
 # A level whose config.mk sets REMOVE_ABC_BUFFERS is placed without ABC's
 # buffers, as the stock floorplan step would do, and repair_design buffers
