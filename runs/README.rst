@@ -6,7 +6,7 @@ Each run that decided something is listed below, with its record beside this
 table. Timing is at the slow corner (1.08 V, 125 C) with scan flops, 5% OCV,
 255 ps setup uncertainty and ideal clocks (SRAM clocks 0.5 ns early); hold is
 at the fast corner. No run has reached routing, so overflow and DRC counts
-are not available yet. Runs R08 to R11 were made from the working tree
+are not available yet. Runs R08 to R12 were made from the working tree
 ahead of a commit ("working" in the table).
 
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
@@ -26,4 +26,5 @@ R09     chm_band  working   placement      +0.021    0.000     +0.091    ..     
 R10     chm_band  trial a   placement      +0.121    0.000     +0.091    ..         ..     789,549 um2
 R10     chm_band  trial b   placement      +0.006    0.000     +0.092    ..         ..     808,166 um2
 R11     chm_band  working   placement      +0.962    0.000     +0.091    ..         ..     806,608 um2
+R12     chm_top   working   placement      +0.073    0.000     +0.154    ..         ..     840,372 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
