@@ -11,8 +11,16 @@ read_sdc $::env(SDC)
 # The functional constraints hold scan_en and test_mode at 0. The flow
 # leaves them free, so that port buffering and repair reach their nets (one
 # scan_en drives every scan flop) and shift paths are timed and repaired.
-# Sign-off's modes hold them by case analysis again.
+# Sign-off's modes hold them by case analysis again. Both ports are timed
+# on core_clk, and their paths into the other clocks' registers are left
+# out: the ports are static in functional and capture operation, and in
+# shift mode every clock is the 40 ns test clock, which sign-off times.
 unset_case_analysis [get_ports {scan_en test_mode}]
+foreach clock [all_clocks] {
+  if {[get_name $clock] ne "core_clk"} {
+    set_false_path -from [get_ports {scan_en test_mode}] -to $clock
+  }
+}
 
 # ---------------------------------------------------- synthesis buffers ---
 # A level whose config.mk sets REMOVE_ABC_BUFFERS is placed without ABC's
