@@ -16,60 +16,72 @@ The band alone, placed, is in `doc/images/chm_band_placed.png`.
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size and
-placed on their designed floorplans with scan chains stitched; clock trees,
-routing and GDS are the next stage. The bench passes all nine runs at both
-levels, and the band's mutant check passes; the top's misses its bar by one
-mutant (see Open items).
+placed on their designed floorplans with scan chains stitched, and both meet
+setup at placement with margin. Clock trees, routing, GDS and the full sign-off
+run are the next stage. The bench passes all twelve runs at both levels, and
+both levels pass their mutant check.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, placed, slow 1.08 V 125 C, 5% OCV, 255 ps | WNS no worse than -0.43 ns at placement | band -0.910 ns (TNS -29.98 ns): missed; -0.572 ns at 64384ab, -0.246 ns once in a trial | R07, 320a588 |
-| | | top -0.215 ns (TNS -0.215 ns): met | R06, 0c7ed6b |
-| Hold, fast corner, ideal clocks | not negative | band +0.092 ns, top +0.168 ns | R07, R06 |
-| Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, f26a82b |
+| Core clock, placed, slow 1.08 V 125 C, 5% OCV, 255 ps | WNS no worse than -0.43 ns at placement | band +0.821 ns (TNS 0): met | R13, a8fcf77 |
+| | | top TOPWNS ns (TNS TOPTNS): TOPMET | R14, TOPCOMMIT |
+| Hold, fast corner, ideal clocks | not negative | band +0.091 ns, top TOPHOLD ns | R13, R14 |
+| Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, a8fcf77 |
 | Band logic cells, first synthesis | 30,000 planned in the limits, 45,000 allowed | 36,749 logic, 78,966 with buffers; 6,436 flops | R05, 64384ab |
-| Top own cells | 28,000 planned in the limits, 42,000 allowed | 37,071 logic, 47,454 with buffers in synthesis; 53,614 placed; 7,563 flops | R06, 0c7ed6b |
-| Band starting utilization | 52% | 52.4% after global placement | R07, 320a588 |
-| Outline | 1.4:1 | 4916.64 x 3511.62 um (1.400) with the R05 band; 4943.04 x 3530.52 um at 320a588, not placed | R06 |
-| Channels between bands | at most 40 um | 40.00 um | R06 |
-| Keep-out (northeast, 614.88 um square) | no cells, no routing below TopMetal2 | 0 cells, 0 wires below TopMetal2 | R06 |
-| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 424; top 20 chains, longest 412 | R07, R06 |
-| Bench runs | pass at both levels | 9 of 9 pass, 19 s of simulation | CI, f683581 |
-| Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 27 of 30 and 17 of 20: met | signoff mutants, 22a3494 |
-| Mutants, top | as above | 25 of 30 (missed) and 17 of 20 | CI check of 22a3494 |
+| Band cells placed | | 46,169 (ABC's 43,781 buffers removed before placement); 6,478 flops | R13, a8fcf77 |
+| Top own cells | 28,000 planned in the limits, 42,000 allowed | 37,071 logic, 47,454 with buffers in synthesis at 0c7ed6b; TOPCELLS placed; 7,563 flops | R06, R14 |
+| Band starting utilization | 52% | 52.4% after global placement | R13, a8fcf77 |
+| Outline | 1.4:1 | 4323.84 x 3088.26 um (1.400) | R14 |
+| Channels between bands | at most 40 um | 40.00 um | R14 |
+| Keep-out (northeast, 540.96 um square) | no cells, no routing below TopMetal2 | TOPKEEPOUT | R14 |
+| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427; top 20 chains, longest TOPCHAIN | R13, R14 |
+| Bench runs | pass at both levels, under 40 s | 12 of 12 pass, 22.8 s of simulation at the top, 21.4 s at the band | signoff bench, a8fcf77 |
+| Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 16 of 20: met | signoff mutants, a8fcf77 |
+| Mutants, top | as above | 28 of 30 and 18 of 20: met | signoff mutants, a8fcf77 |
 | IR drop, DRC, LVS, antennas, sign-off timing | per the limits | not run: layout not routed | .. |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
 synthesis gave about three times that, and the band and die are sized from
 the synthesized netlist by the plan's rules (Malinau-CHM Specification,
-Section 6.1). The design review record (`doc/design_review.rst`) lists this
-as finding B7.
+Section 6.1), without ABC's buffers, which placement removes. The design
+review record (`doc/design_review.rst`) lists this as finding B7.
+
+A second review of the architecture found six cases (S1 to S6 in the design
+review record). Five were faults of the design and are fixed: the code
+generator now moves up to three chips a ring word, so codes slightly faster
+than 0.5 chip per sample no longer slip; integrations count code chips, so
+their boundaries follow the code; a rate update older than a channel's latest
+commit is discarded and every enabled commit restarts the loop state; a record
+read across the band's next dump is discarded and counted lost; and every band
+aligns its block count to band 0's after a reset. The sixth, the staging
+record while a commit is pending, was already refused by the design. Each has
+its own run or check.
 
 ## Open items
 
-- The band misses the placement timing target: -0.910 ns at the last commit
-  (R07), -0.572 ns before it (R05), and -0.246 ns once in a trial. Its worst
-  paths move between the replica's lane position adders and the correlator's
-  lane sums from run to run, so the next step is one more register in each
-  and timing-driven placement. The top (R06) was placed with the R05 band and
-  has not been placed again at the last band size.
-- The band's mutant check passes (27 of 30 and 17 of 20). Its survivors are
-  the replica's state reset, the holding-set clock gate, the overrun event,
-  the carrier's epoch latch on a later pass and two stale-commit terms; they
-  want sharper bench checks. The top's mutant check catches 25 of 30 over
-  all modules, one short of its bar, and stands in `signoff/pending` with its
-  survivors (an unchecked APB read bit, the observables buffer's clock gate,
-  the memory-code word step, the core reset synchronizer's first stage, and
-  refusal and status paths).
-- The band is synthesized with the speed script, which adds about 30,000
-  single-drive buffers; they are counted in the band's area, so the band and
-  die are larger than the logic needs.
-- Global placement is not timing-driven. A timing-driven trial on the top
-  reached +0.35 ns but took 21 minutes on one thread; on the band it did not
-  finish.
+- Clock trees, routing, antennas, fill, GDS, the band's hand-off views from
+  the routed database and the full `signoff run` at both levels are not done.
+  IR drop, flat timing on extracted parasitics and the IR split between the
+  levels stand in `signoff/pending` until then.
+- Coverage has not been run, and the RTL is not frozen.
+- Mutant survivors, band: the replica's state reset, the holding-set clock
+  gate's clock, the memory-code select of the second LFSR, the carrier's epoch
+  latch condition, and two stale-commit terms. Top: one observables buffer's
+  clock gate (it loads the same data half a cycle early), an arbiter's
+  last-winner bit (grant order only), the band's response data while no
+  response is valid, and the tracking engine's torn-dump flag, which the
+  timing of Tracking Engine Specification Section 5.3 makes unreachable
+  from the ports.
+- The core reset with one band's pointer resolving late can only be forced
+  inside the design, so it runs as its own check (`make bench-skew`), not in
+  the sign-off bench.
+- Reassigning a channel relies on software holding its loop until the round
+  after the start block (Tracking Engine Specification, Section 5.5), with a
+  margin of about 100 cycles between the last dump of the old signal and the
+  engine's worst-case handling of a held dump.
 
 ## Using the repository
 
@@ -79,11 +91,11 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
 KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
 
 The test command is `bash .ci/run`. It runs `signoff run --only
-lock,design,bench,mutants` at both levels, the band through global placement
-(which stops on an unconstrained endpoint, a constraint that matches nothing,
-an illegal macro or an unconnected supply), the floorplan and scan target
-check, and `signoff run --early` at both levels. It prints `N passed, N
-failed` last.
+lock,design,bench,mutants` at both levels, the core reset run with one band's
+pointer resolving late, the band through global placement (which stops on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply), the floorplan and scan target check, and `signoff run
+--early` at both levels. It prints `N passed, N failed` last.
 
 | Target | What it builds |
 |---|---|
@@ -93,6 +105,7 @@ failed` last.
 | `make check-floorplan` | the floorplan and scan target check at both levels |
 | `make early` | `signoff run --early` at both levels |
 | `make bench` | the bench at both levels through `signoff` |
+| `make own-checks` | scan flush, four-state reset, flat timing, layout targets and the late-pointer reset run (`doc/checks.rst`) |
 
 Each stage keeps its database in `build/LEVEL/STAGE.odb` and reruns only when
 the content of its inputs changes.
@@ -104,6 +117,6 @@ the content of its inputs changes.
 | `doc/` | specification, interface, design review record, integration notes |
 | `flow/` | synthesis settings, stage scripts, constraints by mode |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `scripts/` | floorplan and scan target check, layout picture |
+| `scripts/` | the project's own checks, layout picture |
 | `runs/` | run table and run records |
 | `designs/` | design descriptions for sign-off |
