@@ -28,4 +28,5 @@ R10     chm_band  trial b   placement      +0.006    0.000     +0.092    ..     
 R11     chm_band  working   placement      +0.962    0.000     +0.091    ..         ..     806,608 um2
 R12     chm_top   working   placement      +0.073    0.000     +0.154    ..         ..     840,372 um2
 R13     chm_band  a8fcf77   placement      +0.821    0.000     +0.091    ..         ..     833,192 um2
+R14     chm_top   a8fcf77   placement      +0.109    0.000     +0.169    ..         ..     852,908 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

@@ -27,20 +27,21 @@ and commit that made it. Run records are in `runs/`.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, placed, slow 1.08 V 125 C, 5% OCV, 255 ps | WNS no worse than -0.43 ns at placement | band +0.821 ns (TNS 0): met | R13, a8fcf77 |
-| | | top TOPWNS ns (TNS TOPTNS): TOPMET | R14, TOPCOMMIT |
-| Hold, fast corner, ideal clocks | not negative | band +0.091 ns, top TOPHOLD ns | R13, R14 |
+| | | top +0.109 ns (TNS 0): met | R14, a8fcf77 |
+| Hold, fast corner, ideal clocks | not negative | band +0.091 ns, top +0.169 ns | R13, R14 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, a8fcf77 |
 | Band logic cells, first synthesis | 30,000 planned in the limits, 45,000 allowed | 36,749 logic, 78,966 with buffers; 6,436 flops | R05, 64384ab |
 | Band cells placed | | 46,169 (ABC's 43,781 buffers removed before placement); 6,478 flops | R13, a8fcf77 |
-| Top own cells | 28,000 planned in the limits, 42,000 allowed | 37,071 logic, 47,454 with buffers in synthesis at 0c7ed6b; TOPCELLS placed; 7,563 flops | R06, R14 |
+| Top own cells | 28,000 planned in the limits, 42,000 allowed | 37,071 logic, 47,454 with buffers in synthesis at 0c7ed6b; 47,882 placed; 7,531 flops | R06, R14 |
 | Band starting utilization | 52% | 52.4% after global placement | R13, a8fcf77 |
 | Outline | 1.4:1 | 4323.84 x 3088.26 um (1.400) | R14 |
 | Channels between bands | at most 40 um | 40.00 um | R14 |
-| Keep-out (northeast, 540.96 um square) | no cells, no routing below TopMetal2 | TOPKEEPOUT | R14 |
-| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427; top 20 chains, longest TOPCHAIN | R13, R14 |
+| Keep-out (northeast, 540.48 um square) | no cells, no routing below TopMetal2 | 0 cells, 0 wires below TopMetal2 | R14 |
+| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427; top 20 chains, longest 411 | R13, R14 |
 | Bench runs | pass at both levels, under 40 s | 12 of 12 pass, 22.8 s of simulation at the top, 21.4 s at the band | signoff bench, a8fcf77 |
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 16 of 20: met | signoff mutants, a8fcf77 |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met | signoff mutants, a8fcf77 |
+| CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 30 minutes on 8 threads, from a clean clone with an empty HOME | 0de7135 |
 | IR drop, DRC, LVS, antennas, sign-off timing | per the limits | not run: layout not routed | .. |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
