@@ -82,11 +82,11 @@ flat-timing-estimate:
 	scripts/flat_timing.sh --estimate build/chm_top/$(CHECK_STAGE).odb build/chm_band/$(CHECK_STAGE).odb
 
 check-layout-chm_band:
-	LEVEL=chm_band DB=build/chm_band/$(CHECK_STAGE).odb START_DB=build/chm_band/scan.odb \
+	LEVEL=chm_band DB=build/chm_band/$(CHECK_STAGE).odb START_DB=build/chm_band/place_global.odb \
 	  SIGNOFF=build/signoff/chm_band openroad -no_init -exit scripts/check_layout.tcl
 
 check-layout-chm_top:
-	LEVEL=chm_top DB=build/chm_top/$(CHECK_STAGE).odb START_DB=build/chm_top/scan.odb \
+	LEVEL=chm_top DB=build/chm_top/$(CHECK_STAGE).odb START_DB=build/chm_top/place_global.odb \
 	  SIGNOFF=build/signoff/chm_top BAND_SIGNOFF=build/signoff/chm_band \
 	  openroad -no_init -exit scripts/check_layout.tcl
 

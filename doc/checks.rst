@@ -151,8 +151,9 @@ ESTIMATED and is never a pass.
 
 The layout check holds the final database to the targets below. The
 floorplan check keeps the placement-time rules on the placed database, and
-the starting utilization is measured on the database written after scan
-insertion. A miss that stands in ``signoff/pending`` as
+the starting utilization is measured on the globally placed database,
+which holds the scan flops and no longer holds the synthesis buffers that
+placement removes. A miss that stands in ``signoff/pending`` as
 ``check_layout.LEVEL.TARGET`` is reported as open.
 
 .. list-table::

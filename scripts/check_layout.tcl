@@ -10,42 +10,8 @@
 
 set root  [file normalize [file dirname [info script]]/..]
 set level $::env(LEVEL)
-set misses 0
-
-# A miss that stands in signoff/pending as check_layout.LEVEL.TARGET is
-# reported as open. A row whose target is met fails, so that it is removed.
-set pending {}
-if {[file exists $root/signoff/pending]} {
-  set file [open $root/signoff/pending]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp "^check_layout\\.$level\\.(\\S+)" $line -> key]} {
-      lappend pending $key
-    }
-  }
-  close $file
-}
-
-proc result {ok target detail} {
-  global misses pending
-  set key [string map {" " _ "-" _} $target]
-  set listed [expr {$key in $pending}]
-  if {$ok eq "figure"} {
-    set verdict INFO
-  } elseif {$ok && $listed} {
-    set verdict FAIL
-    append detail " (met, but still listed in signoff/pending)"
-  } elseif {$ok} {
-    set verdict PASS
-  } elseif {$listed} {
-    set verdict OPEN
-  } else {
-    set verdict FAIL
-  }
-  puts [format "%-5s %-22s %s" $verdict $target $detail]
-  if {$verdict eq "FAIL"} {
-    incr misses
-  }
-}
+set check_name check_layout
+source $root/scripts/target_report.tcl
 
 if {$level ni {chm_band chm_top}} {
   puts "FAIL  level                  unknown level '$level'"
@@ -399,5 +365,9 @@ if {$misses > 0} {
   puts "check_layout: targets missed: $misses"
   exit 1
 }
-puts "check_layout: every target met"
+if {[llength $pending] > 0} {
+  puts "check_layout: no target missed beyond those open in signoff/pending"
+} else {
+  puts "check_layout: every target met"
+}
 exit 0
