@@ -242,8 +242,9 @@ memory or in ``build/`` at run time and never committed.
 7 Results at placement
 ======================
 
-The checks were run on the detail-placed databases of both levels, before
-the clock trees and routing. The results are listed below.
+The checks were run at commit a8fcf77 on the detail-placed databases of
+both levels (runs R13 and R14), before the clock trees and routing. The
+results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -253,41 +254,41 @@ the clock trees and routing. The results are listed below.
      - Result
      - Verdict
    * - Scan flush, band
-     - 15 chains of 424 flops on ``core_clk`` and one of 76 on
-       ``smp_clk``, each at its database length
+     - 14 chains of 427 flops and one of 424 on ``core_clk``, and one of 76
+       on ``smp_clk``, each at its database length
      - pass
    * - Scan flush, top
-     - 18 own chains of 412 flops on ``core_clk``, 27 on ``smp_clk`` and 120
-       on ``apb_clk``, and 64 band chains through the stand-ins at one flop
-       with no top flop on their path
+     - 17 own chains of 411 flops and one of 397 on ``core_clk``, 27 on
+       ``smp_clk`` and 120 on ``apb_clk``, and 64 band chains through the
+       stand-ins at one flop with no top flop on their path
      - pass
    * - Reset, band
-     - 7 of 7 control outputs known in 14,348 samples, 5 ``scan_out`` bits
-       unknown
+     - 7 of 7 control outputs known in 14,348 samples
      - pass
    * - Reset, top
-     - 5 of 5 control outputs known in 23,964 samples, 25 ``scan_out`` bits
-       unknown
+     - 5 of 5 control outputs known in 23,964 samples
      - pass
    * - Flat timing
-     - not run, as no SPEF exists. Estimated: setup -0.910 ns in ``func``
-       at slow, -7.310 ns in ``capture`` and ``shift`` at slow, hold
-       -0.080 ns at slow and +0.111 ns at fast
+     - not run, as no SPEF exists. Estimated: setup +0.109 ns in ``func``
+       at slow and +23.0 ns in ``capture`` and ``shift``, hold -0.081 ns
+       (TNS -10.07 ns) at slow and +0.110 ns at fast
      - fail (estimate)
    * - Layout, band
-     - starting utilization 52.2%, 53.2% placed, 310 pins east
-     - fail (no IR report)
+     - starting utilization 52.4%, 57.1% placed, 310 pins east
+     - open (no IR report)
    * - Layout, top
-     - aspect 1.400, channels 40.00 um with 1,257 and 410 cells, keep-out
+     - aspect 1.400, channels 40.00 um with 1,185 and 631 cells, keep-out
        empty, 27 pins west and 296 south
-     - fail (no IR report)
+     - open (no IR report)
+   * - Late band pointer
+     - ``resets`` passes with band 1's pointer held one word late
+     - pass
 
-In ``capture`` and ``shift``, ``smp_rst_n`` reaches the reset pins of each
-band's ``u_ring.u_live_sync`` flops, on ``core_clk``, under the 8.5 ns bound
-between ``smp_clk`` and ``core_clk``, while the port carries the test
-modes' 10 ns input delay. The worst hold paths end on the SRAMs' ``A_DIN``
-pins. The unknown ``scan_out`` bits are data flops at the ends of chains
-that have loaded unknown data after reset, such as unwritten SRAM words.
+The worst hold paths at slow end on the SRAMs' ``DIN`` pins even with the
+0.5 ns advance, as finding B6 of the design review expects; they are for
+the clock-tree stage. Unknown ``scan_out`` bits after reset come from data
+flops at the ends of chains that hold unwritten SRAM data, and are not
+judged.
 
 Not yet checked: the routed netlists, the extracted flat timing and the IR
 split, because no level is routed and no sign-off report with IR figures

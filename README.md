@@ -41,6 +41,7 @@ and commit that made it. Run records are in `runs/`.
 | Bench runs | pass at both levels, under 40 s | 12 of 12 pass, 22.8 s of simulation at the top, 21.4 s at the band | signoff bench, a8fcf77 |
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 16 of 20: met | signoff mutants, a8fcf77 |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met | signoff mutants, a8fcf77 |
+| Coverage, lines and branches | 90% at both levels | band 97.7% and 97.8%, top 98.2% and 97.3% (RTL not yet frozen) | signoff coverage, a8fcf77 |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 30 minutes on 8 threads, from a clean clone with an empty HOME | 0de7135 |
 | IR drop, DRC, LVS, antennas, sign-off timing | per the limits | not run: layout not routed | .. |
 
@@ -67,7 +68,8 @@ its own run or check.
   the routed database and the full `signoff run` at both levels are not done.
   IR drop, flat timing on extracted parasitics and the IR split between the
   levels stand in `signoff/pending` until then.
-- Coverage has not been run, and the RTL is not frozen.
+- Coverage meets 90% at both levels, but the RTL is not frozen: the clock-tree,
+  routing and sign-off runs may still call for RTL changes.
 - Mutant survivors, band: the replica's state reset, the holding-set clock
   gate's clock, the memory-code select of the second LFSR, the carrier's epoch
   latch condition, and two stale-commit terms. Top: one observables buffer's
