@@ -22,6 +22,9 @@ place_global: chm_band-place_global chm_top-place_global
 place_detail: chm_band-place_detail chm_top-place_detail
 place:        chm_band-place chm_top-place
 
+# -------------------------------------------------------- band to GDS ---
+route: chm_band-route
+
 # --------------------------------------------------------------- checks ---
 check-floorplan-chm_band: chm_band-place_global
 	LEVEL=chm_band DB=build/chm_band/place_global.odb openroad -no_init -exit scripts/check_floorplan.tcl
@@ -31,6 +34,12 @@ check-floorplan-chm_top: chm_top-place_global
 
 check-floorplan: check-floorplan-chm_band check-floorplan-chm_top
 
+check-clocks-chm_band: chm_band-cts
+	LEVEL=chm_band DB=build/chm_band/cts.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl
+
+check-clocks-chm_band-routed: chm_band-final
+	LEVEL=chm_band DB=build/chm_band/final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl
+
 # ------------------------------------------------------------- sign-off ---
 early-chm_band: chm_band-place_global
 	signoff run -j $(NUM_CORES) signoff/chm_band.toml --early build/chm_band/place_global.odb
@@ -39,6 +48,9 @@ early-chm_top: chm_top-synth
 	signoff run -j $(NUM_CORES) signoff/chm_top.toml --early build/chm_top/synth.v
 
 early: early-chm_band early-chm_top
+
+signoff-chm_band: chm_band-route
+	signoff run -j $(NUM_CORES) signoff/chm_band.toml --out build/so_band_full
 
 bench:
 	signoff run -j $(NUM_CORES) signoff/chm_band.toml --only lock,design,bench
@@ -50,5 +62,6 @@ bench:
 ci:
 	.ci/run
 
-.PHONY: synth floorplan scan pdn place_global place_detail place check-floorplan \
-        check-floorplan-chm_band check-floorplan-chm_top early early-chm_band early-chm_top bench ci
+.PHONY: synth floorplan scan pdn place_global place_detail place route check-floorplan \
+        check-floorplan-chm_band check-floorplan-chm_top check-clocks-chm_band check-clocks-chm_band-routed \
+        early early-chm_band early-chm_top signoff-chm_band bench ci

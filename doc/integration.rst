@@ -76,13 +76,17 @@ run east to west and cross the TopMetal1 straps, with TopVia2 at every
 crossing.
 
 The block's IR-drop analysis assumes chip straps of VDD and VSS on TopMetal2
-at a pitch of 100 um, each crossing of a TopMetal2 strap with a TopMetal1
-strap being an ideal feed point. This pitch is an assumption of the analysis,
-chosen because nothing in the block's grid forces another. The chip must
-place its straps at this pitch or finer, or the block's analysis must be run
-again with the chip's pitch. Within the block the static drop is at most
-3% per rail from those feed points, 1.5% in the band and 1.5% in the top.
-The drop up to the feed points is the chip's.
+at a pitch of 151.2 um for each net, with the VDD straps on the horizontal
+centre line of each band and every 151.2 um from it, and the VSS straps
+midway between them. Each crossing of a TopMetal2 strap with a TopMetal1
+strap of its net is taken as an ideal feed point. The pitch is twice the
+75.6 um pitch of the block's TopMetal1 straps of each net. The drop only falls as the feed points come closer, so an
+analysis at this pitch also holds for any finer one, such as 100 um, while
+an analysis at 100 um would not hold for a chip at 151.2 um. The chip must
+place its straps at this pitch or finer, or the block's analysis must be
+run again with the chip's pitch. Within the block the static drop is at
+most 3% per rail from those feed points, 1.5% in the band and 1.5% in the
+top. The drop up to the feed points is the chip's.
 
 4 Keep-out
 ==========

@@ -48,15 +48,36 @@ endef
 $(eval $(call stage_rules,chm_band))
 $(eval $(call stage_rules,chm_top))
 
+# ------------------------------------------------------ tree to GDS ---
+# The band only, for now. The stages read no RTL names, so they run
+# unchanged on a new netlist.
+define route_rules
+$(1)-cts: $(1)-place_detail
+	flow/stage.sh $(1) cts flow/tcl/cts.tcl build/$(1)/place_detail.odb flow/tcl/sram_clock.tcl
+
+$(1)-route_global: $(1)-cts
+	flow/stage.sh $(1) route_global flow/tcl/route_global.tcl build/$(1)/cts.odb
+
+$(1)-route_detail: $(1)-route_global
+	flow/stage.sh $(1) route_detail flow/tcl/route_detail.tcl build/$(1)/route_global.odb
+
+$(1)-final: $(1)-route_detail
+	flow/stage.sh $(1) final flow/tcl/finish.tcl build/$(1)/route_detail.odb flow/tcl/parasitics.tcl
+
+$(1)-route: $(1)-final
+endef
+$(eval $(call route_rules,chm_band))
+
 # ---------------------------------------------------------- band views ---
 # One session a corner, so that each view keeps its own clock-to-output.
 # CI takes them from global placement, since it synthesizes the top only
 # for its port constraints.
 BAND_VIEW_STAGE ?= place_detail
 chm_band-views: chm_band-$(BAND_VIEW_STAGE)
-	VIEW_CORNER=slow flow/stage.sh chm_band views_slow flow/tcl/views.tcl build/chm_band/$(BAND_VIEW_STAGE).odb
-	VIEW_CORNER=typ  flow/stage.sh chm_band views_typ  flow/tcl/views.tcl build/chm_band/$(BAND_VIEW_STAGE).odb
-	VIEW_CORNER=fast flow/stage.sh chm_band views_fast flow/tcl/views.tcl build/chm_band/$(BAND_VIEW_STAGE).odb
+	VIEW_CORNER=slow flow/stage.sh chm_band views_slow flow/tcl/views.tcl build/chm_band/$(BAND_VIEW_STAGE).odb flow/tcl/parasitics.tcl
+	VIEW_CORNER=typ  flow/stage.sh chm_band views_typ  flow/tcl/views.tcl build/chm_band/$(BAND_VIEW_STAGE).odb flow/tcl/parasitics.tcl
+	VIEW_CORNER=fast flow/stage.sh chm_band views_fast flow/tcl/views.tcl build/chm_band/$(BAND_VIEW_STAGE).odb flow/tcl/parasitics.tcl
 
 .PHONY: chm_band-synth chm_top-synth chm_band-floorplan chm_top-floorplan chm_band-views \
+        $(foreach stage,cts route_global route_detail final route,chm_band-$(stage)) \
         $(foreach level,chm_band chm_top,$(foreach stage,scan pdn place_global place_detail place,$(level)-$(stage)))

@@ -20,4 +20,7 @@ R04     chm_band  trial 3   placement      -0.246    -0.438    +0.091    ..     
 R05     chm_band  64384ab   placement      -0.572    -9.923    +0.091    ..         ..     1,144,413 um2
 R06     chm_top   0c7ed6b   placement      -0.215    -0.215    +0.168    ..         ..     914,452 um2
 R07     chm_band  320a588   placement      -0.910    -29.98    +0.092    ..         ..     1,159,552 um2
+R15     chm_band  320a588   clock tree     -1.018    -30.98    +0.020    ..         ..     1,251,528 um2
+R15     chm_band  320a588   global route   -1.898    -68.87    +0.010    0          ..     1,282,064 um2
+R15     chm_band  320a588   routed         -2.588    -111.8    -0.088    0          0      1,282,222 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

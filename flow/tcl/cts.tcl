@@ -1,0 +1,203 @@
+# ============================================================================
+# cts.tcl    Clock trees, early SRAM taps and post-tree repair
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/sram_clock.tcl
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd* sg13g2_buf_1 sg13g2_inv_1}
+
+# ---------------------------------------------------------- SRAM clocks ---
+# The SRAM clock pins are taken off the nets before the tree is built, since
+# the tree builder would balance them with the registers. Each gets its own
+# branch from an earlier tap below.
+set sram_clocks {}
+foreach iterm [sram_clock_iterms] {
+  if {[$iterm getNet] ne "NULL"} {
+    lappend sram_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# ----------------------------------------------------------------- tree ---
+# Leaves of 8 at most, for the kit's fanout limit of 8. The clock wires are
+# estimated as Metal4 and routed on Metal4 and Metal5. Buffers stand 300 um
+# apart, because at 100 um the trunk across the band alone took 1.5 ns.
+# No non-default rule, so that repair after the tree cannot stop on
+# ODB-0445.
+repair_clock_inverters
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
+  -distance_between_buffers 300 -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -repair_clock_nets -apply_ndr none
+
+# The port budgets follow the tree's mean arrival from here on.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# ------------------------------------------------------ early SRAM taps ---
+# Each SRAM clock pin is driven by a buffer of its own, hung on the tree
+# buffer whose arrival best gives the SRAM its 0.5 ns advance at slow over
+# the registers beside its pins. The three best guesses by arrival and
+# distance are built and timed, and the closest that reaches 0.47 ns is kept.
+set advance  0.5e-9
+set least    0.47e-9
+set tap_cell [[ord::get_db] findMaster sg13g2_buf_16]
+set branch   0
+set advances {}
+
+proc sram_advance {iterm neighbours} {
+  return [expr {[mean_arrival $neighbours slow] - [clock_arrival [get_pins [iterm_name $iterm]] slow]}]
+}
+
+proc better {reached best} {
+  if {$best eq ""} {
+    return 1
+  }
+  set old [lindex $best 0]
+  if {($reached >= $::least) != ($old >= $::least)} {
+    return [expr {$reached >= $::least}]
+  }
+  return [expr {abs($reached - $::advance) < abs($old - $::advance)}]
+}
+
+# True where the root reaches the tap through a chain without branches.
+proc sole_path {tap root} {
+  set net [[repeater_iterm [$tap getInst] INPUT] getNet]
+  while {1} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      return 0
+    }
+    if {$net eq $root} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set net [[repeater_iterm [$driver getInst] INPUT] getNet]
+  }
+}
+
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  set neighbours [register_clock_pins [sram_neighbours $iterm]]
+  if {[llength $neighbours] == 0} {
+    error "no register found beside [iterm_name $iterm]"
+  }
+  set target [expr {[mean_arrival $neighbours slow] - $advance}]
+
+  set ranked {}
+  foreach tap [clock_taps $root] {
+    if {[[$tap getNet] getITermCount] > 7} {
+      continue
+    }
+    set guess [expr {[clock_arrival [get_pins [iterm_name $tap]] slow] + 0.15e-9 + 0.2e-12 * [distance $tap $iterm]}]
+    lappend ranked [list [expr {abs($guess - $target)}] $tap]
+  }
+  if {[llength $ranked] == 0} {
+    error "no tap with room on the tree of [$root getName]"
+  }
+
+  set best {}
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 2] {
+    set tap [lindex $candidate 1]
+    set name sram_clk_$branch
+    incr branch
+    set buffer [odb::dbInst_create $block $tap_cell ${name}_buf]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [repeater_iterm $buffer INPUT] connect [$tap getNet]
+    [repeater_iterm $buffer OUTPUT] connect $net
+    $iterm connect $net
+    $buffer setLocation {*}[[$tap getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set reached [sram_advance $iterm $neighbours]
+    puts [format "tap %-36s for %-32s advance %.3f ns" [[$tap getInst] getName] [iterm_name $iterm] [expr {1e9 * $reached}]]
+    if {[better $reached $best]} {
+      if {$best ne ""} {
+        lassign $best - old_buffer old_net
+        odb::dbInst_destroy $old_buffer
+        odb::dbNet_destroy $old_net
+      }
+      set best [list $reached $buffer $net $tap]
+    } else {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+  lassign $best reached buffer net tap
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect $net
+  }
+
+  # Where no tap is early enough, as on the short sample tree, the
+  # registers below the tap are held back by one buffer at a time. Only a
+  # tap that all registers of the clock hang from may be held back.
+  set held 0
+  while {$reached < $least && $held < 3} {
+    if {![sole_path $tap $root]} {
+      error "[iterm_name $iterm] reaches only [format %.3f [expr {1e9 * $reached}]] ns of advance"
+    }
+    set hold [odb::dbInst_create $block $tap_cell [$net getName]_hold_$held]
+    set held_net [odb::dbNet_create $block [$net getName]_held_$held]
+    $held_net setSigType CLOCK
+    foreach load [[$tap getNet] getITerms] {
+      if {[$load getIoType] eq "INPUT" && [$load getInst] ne $buffer} {
+        $load connect $held_net
+      }
+    }
+    [repeater_iterm $hold INPUT] connect [$tap getNet]
+    [repeater_iterm $hold OUTPUT] connect $held_net
+    $hold setLocation {*}[[$tap getInst] getLocation]
+    $hold setPlacementStatus PLACED
+    incr held
+    estimate_parasitics -placement
+    set reached [sram_advance $iterm $neighbours]
+    puts [format "held back %d for %-32s advance %.3f ns" $held [iterm_name $iterm] [expr {1e9 * $reached}]]
+  }
+  lappend advances [list [iterm_name $iterm] [$buffer getName] $reached]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach item $advances {
+  lassign $item pin buffer reached
+  puts [format "early SRAM clock %-36s from %-14s advance %.3f ns at slow" $pin $buffer [expr {1e9 * $reached}]]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# --------------------------------------------------------------- repair ---
+# Setup repair as in placement, without rebuffering. Hold is repaired at
+# both corners with 30 ps of margin, and the SRAM inputs take most of it,
+# since the advance moves their hold window.
+repair_timing -setup -skip_buffering -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+optimize_mirroring
+
+# --------------------------------------------------------------- checks ---
+global_connect
+check_placement -verbose
+check_constraints
+check_macros
+check_supplies
+
+# -------------------------------------------------------------- reports ---
+estimate_parasitics -placement
+report_figures $::env(BUILD_DIR)/cts.rpt
+
+write_db $::env(STAGE_OUTPUT)
