@@ -5,8 +5,9 @@ Malinau-CHM run table
 Each run that decided something is listed below, with its record beside this
 table. Timing is at the slow corner (1.08 V, 125 C) with scan flops, 5% OCV,
 255 ps setup uncertainty and ideal clocks (SRAM clocks 0.5 ns early); hold is
-at the fast corner. No run has reached routing, so overflow and DRC counts
-are not available yet. Runs R08 to R12 were made from the working tree
+at the fast corner. R15 alone has reached routing, from the R07
+placement; its timing after the tree is propagated and after routing is
+extracted. Runs R08 to R12 were made from the working tree
 ahead of a commit ("working" in the table).
 
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
@@ -29,4 +30,7 @@ R11     chm_band  working   placement      +0.962    0.000     +0.091    ..     
 R12     chm_top   working   placement      +0.073    0.000     +0.154    ..         ..     840,372 um2
 R13     chm_band  a8fcf77   placement      +0.821    0.000     +0.091    ..         ..     833,192 um2
 R14     chm_top   a8fcf77   placement      +0.109    0.000     +0.169    ..         ..     852,908 um2
+R15     chm_band  320a588   clock tree     -1.018    -30.98    +0.020    ..         ..     1,251,528 um2
+R15     chm_band  320a588   global route   -1.898    -68.87    +0.010    0          ..     1,282,064 um2
+R15     chm_band  320a588   routed         -2.588    -111.8    -0.088    0          0      1,282,222 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

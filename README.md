@@ -17,8 +17,9 @@ The band alone, placed, is in `doc/images/chm_band_placed.png`.
 
 The design is **not signed off**. Both levels are synthesized at full size and
 placed on their designed floorplans with scan chains stitched, and both meet
-setup at placement with margin. Clock trees, routing, GDS and the full sign-off
-run are the next stage. The bench passes all twelve runs at both levels, and
+setup at placement with margin. The band's stages from the clock tree to GDS
+exist and have been run once, from an earlier placement (R15); the top's have
+not, and no full sign-off run has been made. The bench passes all twelve runs at both levels, and
 both levels pass their mutant check.
 
 The table below gives each target against its measured result, with the run
@@ -43,7 +44,9 @@ and commit that made it. Run records are in `runs/`.
 | Mutants, top | as above | 28 of 30 and 18 of 20: met | signoff mutants, a8fcf77 |
 | Coverage, lines and branches | 90% at both levels | band 97.7% and 97.8%, top 98.2% and 97.3% (RTL not yet frozen) | signoff coverage, a8fcf77 |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 30 minutes on 8 threads, from a clean clone with an empty HOME | 0de7135 |
-| IR drop, DRC, LVS, antennas, sign-off timing | per the limits | not run: layout not routed | .. |
+| Band routed, slow and fast, extracted | setup and hold met | setup -2.588 ns, hold -0.088 ns at fast: missed; no overflow, 0 router markers, 0 antenna violations, GDS written | R15, from the R07 placement at 320a588 |
+| Band clock insertion delay | 1.0 ns at slow (Malinau-CHM Specification, Section 8) | core_clk 1.684 ns, smp_clk 1.348 ns at slow: missed; SRAM clock pins 0.475 to 0.515 ns early | R15 |
+| IR drop, DRC, LVS, sign-off timing | per the limits | not run: no full sign-off run yet | .. |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
 synthesis gave about three times that, and the band and die are sized from
@@ -64,10 +67,14 @@ its own run or check.
 
 ## Open items
 
-- Clock trees, routing, antennas, fill, GDS, the band's hand-off views from
-  the routed database and the full `signoff run` at both levels are not done.
-  IR drop, flat timing on extracted parasitics and the IR split between the
-  levels stand in `signoff/pending` until then.
+- The band has been routed only from the R07 placement (R15). Its extracted
+  timing misses by 2.588 ns, mostly on routes that detour about 1.9 mm round
+  the SRAM stack, and its clock insertion delay is 1.684 ns against 1.0 ns.
+  The stages have not been run on the current placement, the routed views
+  were not written, and the top has no stages after placement yet.
+- No full `signoff run` exists at either level. IR drop, flat timing on
+  extracted parasitics and the IR split between the levels stand in
+  `signoff/pending` until then.
 - Coverage meets 90% at both levels, but the RTL is not frozen: the clock-tree,
   routing and sign-off runs may still call for RTL changes.
 - Mutant survivors, band: the replica's state reset, the holding-set clock
@@ -105,6 +112,8 @@ an unconnected supply), the floorplan and scan target check, and `signoff run
 | `make chm_band-place` | band synthesis, floorplan, scan, power grid, global and detailed placement |
 | `make chm_band-views` | the band's LEF and Liberty views, one session a corner |
 | `make chm_top-place` | the top through placement, with the band as a macro |
+| `make chm_band-route` | the band's clock trees, global and detailed route, fill and GDS (`build/chm_band/final.odb`, `final.gds`) |
+| `make signoff-chm_band` | the full `signoff run` of the band |
 | `make check-floorplan` | the floorplan and scan target check at both levels |
 | `make early` | `signoff run --early` at both levels |
 | `make bench` | the bench at both levels through `signoff` |
