@@ -614,13 +614,13 @@ The pins are placed by edge as below.
      - south
      - ``core_clk``, ``core_rst_n``, ``apb_*``, ``obs_*``, ``epoch_in``,
        ``pps_out``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-       (224 pins)
+       (296 pins)
    * - ``chm_top``
      - north, east
      - none
    * - ``chm_band``
      - spine-facing (east at R0)
-     - every signal pin (294 pins)
+     - every signal pin (310 pins)
    * - ``chm_band``
      - top face
      - supply pins on TopMetal1
