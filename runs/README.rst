@@ -5,9 +5,9 @@ Malinau-CHM run table
 Each run that decided something is listed below, with its record beside this
 table. Timing is at the slow corner (1.08 V, 125 C) with scan flops, 5% OCV,
 255 ps setup uncertainty and ideal clocks (SRAM clocks 0.5 ns early); hold is
-at the fast corner. R15 alone has reached routing, from the R07
-placement; its timing after the tree is propagated and after routing is
-extracted. Runs R08 to R12 were made from the working tree
+at the fast corner. R15 and R16 have reached routing, R15 from the R07
+placement and R16 from R13; their timing after the tree is propagated and
+after detailed routing is extracted. Runs R08 to R12 were made from the working tree
 ahead of a commit ("working" in the table).
 
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
@@ -33,4 +33,6 @@ R14     chm_top   a8fcf77   placement      +0.109    0.000     +0.169    ..     
 R15     chm_band  320a588   clock tree     -1.018    -30.98    +0.020    ..         ..     1,251,528 um2
 R15     chm_band  320a588   global route   -1.898    -68.87    +0.010    0          ..     1,282,064 um2
 R15     chm_band  320a588   routed         -2.588    -111.8    -0.088    0          0      1,282,222 um2
+R16     chm_band  908b336   clock tree     +0.721    0.000     +0.027    ..         ..     914,160 um2
+R16     chm_band  908b336   global route   +0.052    0.000     +0.026    0          ..     916,486 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

@@ -45,7 +45,8 @@ and commit that made it. Run records are in `runs/`.
 | Coverage, lines and branches | 90% at both levels | band 97.7% and 97.8%, top 98.2% and 97.3% (RTL not yet frozen) | signoff coverage, a8fcf77 |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 30 minutes on 8 threads, from a clean clone with an empty HOME | 0de7135 |
 | Band routed, slow and fast, extracted | setup and hold met | setup -2.588 ns, hold -0.088 ns at fast: missed; no overflow, 0 router markers, 0 antenna violations, GDS written | R15, from the R07 placement at 320a588 |
-| Band clock insertion delay | 1.0 ns at slow (Malinau-CHM Specification, Section 8) | core_clk 1.684 ns, smp_clk 1.348 ns at slow: missed; SRAM clock pins 0.475 to 0.515 ns early | R15 |
+| Band, current placement, after the tree and global route | setup and hold met | after the tree +0.721 ns and +0.027 ns; after global route +0.052 ns and +0.026 ns, no overflow; detailed route not finished | R16, 908b336 |
+| Band clock insertion delay | 1.0 ns at slow (Malinau-CHM Specification, Section 8) | core_clk 1.617 ns, smp_clk 1.078 ns at slow: missed; every SRAM clocked 0.468 to 0.537 ns early | R16 |
 | IR drop, DRC, LVS, sign-off timing | per the limits | not run: no full sign-off run yet | .. |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
@@ -67,11 +68,13 @@ its own run or check.
 
 ## Open items
 
-- The band has been routed only from the R07 placement (R15). Its extracted
-  timing misses by 2.588 ns, mostly on routes that detour about 1.9 mm round
-  the SRAM stack, and its clock insertion delay is 1.684 ns against 1.0 ns.
-  The stages have not been run on the current placement, the routed views
-  were not written, and the top has no stages after placement yet.
+- The band has been routed in full only from the R07 placement (R15), whose
+  extracted timing misses by 2.588 ns, mostly on routes that detour about
+  1.9 mm round the SRAM stack. From the current placement (R16) it meets
+  setup and hold after the tree and global route, with no overflow; its
+  detailed route had not finished at this commit. The clock insertion delay
+  (1.617 ns) misses the specification's 1.0 ns. The routed views were not
+  written, and the top has no stages after placement yet.
 - No full `signoff run` exists at either level. IR drop, flat timing on
   extracted parasitics and the IR split between the levels stand in
   `signoff/pending` until then.
