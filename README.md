@@ -43,7 +43,7 @@ and commit that made it. Run records are in `runs/`.
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 16 of 20: met | signoff mutants, a8fcf77 |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met | signoff mutants, a8fcf77 |
 | Coverage, lines and branches | 90% at both levels | band 97.7% and 97.8%, top 98.2% and 97.3% (RTL not yet frozen) | signoff coverage, a8fcf77 |
-| CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 30 minutes on 8 threads, from a clean clone with an empty HOME | 0de7135 |
+| CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 26 minutes on 12 threads, from a clean clone with an empty HOME | cbae75f |
 | Band routed, slow and fast, extracted | setup and hold met | setup -2.588 ns, hold -0.088 ns at fast: missed; no overflow, 0 router markers, 0 antenna violations, GDS written | R15, from the R07 placement at 320a588 |
 | Band, current placement, after the tree and global route | setup and hold met | after the tree +0.721 ns and +0.027 ns; after global route +0.052 ns and +0.026 ns, no overflow; detailed route not finished | R16, 908b336 |
 | Band clock insertion delay | 1.0 ns at slow (Malinau-CHM Specification, Section 8) | core_clk 1.617 ns, smp_clk 1.078 ns at slow: missed; every SRAM clocked 0.468 to 0.537 ns early | R16 |
