@@ -45,7 +45,7 @@ early-chm_band: chm_band-place_global
 	signoff run -j $(NUM_CORES) signoff/chm_band.toml --early build/chm_band/place_global.odb
 
 early-chm_top: chm_top-synth
-	signoff run -j $(NUM_CORES) signoff/chm_top.toml --early build/chm_top/synth.v
+	signoff run -j $(NUM_CORES) signoff/chm_top.toml --early build/chm_top/synth.v -D band_views=build/chm_band/views_place
 
 early: early-chm_band early-chm_top
 
@@ -71,12 +71,13 @@ ci:
 # names the database that the checks read, the placed one until the
 # levels are routed.
 CHECK_STAGE ?= place_detail
+CHECK_VIEWS  = $(if $(filter place%,$(CHECK_STAGE)),$(PLACE_VIEWS),$(FINAL_VIEWS))
 
 scan-flush-chm_band:
 	scripts/scan_flush.sh chm_band build/chm_band/$(CHECK_STAGE).odb
 
 scan-flush-chm_top:
-	scripts/scan_flush.sh chm_top build/chm_top/$(CHECK_STAGE).odb
+	BAND_VIEWS=$(CHECK_VIEWS) scripts/scan_flush.sh chm_top build/chm_top/$(CHECK_STAGE).odb
 
 scan-flush: scan-flush-chm_band scan-flush-chm_top
 
@@ -84,7 +85,7 @@ reset-x-chm_band:
 	scripts/reset_x.sh chm_band build/chm_band/$(CHECK_STAGE).odb
 
 reset-x-chm_top:
-	scripts/reset_x.sh chm_top build/chm_top/$(CHECK_STAGE).odb build/chm_band/$(CHECK_STAGE).odb
+	BAND_VIEWS=$(CHECK_VIEWS) scripts/reset_x.sh chm_top build/chm_top/$(CHECK_STAGE).odb build/chm_band/$(CHECK_STAGE).odb
 
 reset-x: reset-x-chm_band reset-x-chm_top
 
@@ -92,14 +93,14 @@ flat-timing:
 	scripts/flat_timing.sh build/signoff/chm_top build/signoff/chm_band
 
 flat-timing-estimate:
-	scripts/flat_timing.sh --estimate build/chm_top/$(CHECK_STAGE).odb build/chm_band/$(CHECK_STAGE).odb
+	BAND_VIEWS=$(CHECK_VIEWS) scripts/flat_timing.sh --estimate build/chm_top/$(CHECK_STAGE).odb build/chm_band/$(CHECK_STAGE).odb
 
 check-layout-chm_band:
 	LEVEL=chm_band DB=build/chm_band/$(CHECK_STAGE).odb START_DB=build/chm_band/place_global.odb \
 	  SIGNOFF=build/signoff/chm_band openroad -no_init -exit scripts/check_layout.tcl
 
 check-layout-chm_top:
-	LEVEL=chm_top DB=build/chm_top/$(CHECK_STAGE).odb START_DB=build/chm_top/place_global.odb \
+	BAND_VIEWS=$(CHECK_VIEWS) LEVEL=chm_top DB=build/chm_top/$(CHECK_STAGE).odb START_DB=build/chm_top/place_global.odb \
 	  SIGNOFF=build/signoff/chm_top BAND_SIGNOFF=build/signoff/chm_band \
 	  openroad -no_init -exit scripts/check_layout.tcl
 

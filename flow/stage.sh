@@ -22,10 +22,16 @@ stamp=$build/$stage.hash
 log=$build/logs/$stage.log
 mkdir -p "$build/logs"
 
+# The top is timed against the band's views, so they count as its inputs.
+views=()
+if [[ $level == chm_top ]]; then
+  views=("$BAND_VIEWS"/chm_band.lef "$BAND_VIEWS"/chm_band_*.lib "$BAND_VIEWS"/chm_band_*.insertion)
+fi
+
 # ---------------------------------------------------------------- digest ---
 digest=$( {
   for file in "$root/$script" "$root/flow/tcl/load.tcl" "$root/flow/tcl/util.tcl" \
-              "$root/flow/tcl/chains.tcl" "$root/flow/tcl/layers.tcl" "$root/flow/sdc/$level.sdc" "$input" "$@"; do
+              "$root/flow/tcl/chains.tcl" "$root/flow/tcl/layers.tcl" "$root/flow/sdc/$level.sdc" "$input" "$@" "${views[@]}"; do
     if [[ ! -f $file ]]; then
       echo "stage.sh: missing input $file" >&2
       exit 1

@@ -9,13 +9,18 @@
 
 NUM_CORES ?= 8
 export NUM_CORES
-export BAND_VIEWS = $(CURDIR)/build/chm_band/views
+
+# The top is synthesized and placed against the band's views after its
+# clock tree, and built from its own tree on against the routed band's.
+PLACE_VIEWS = $(CURDIR)/build/chm_band/views_place
+FINAL_VIEWS = $(CURDIR)/build/chm_band/views
+export BAND_VIEWS = $(PLACE_VIEWS)
 
 # ------------------------------------------------------------ synthesis ---
 chm_band-synth:
 	flow/synth.sh chm_band
 
-chm_top-synth: chm_band-views
+chm_top-synth: chm_band-place_views
 	flow/synth.sh chm_top
 
 # ----------------------------------------------------------- floorplan ---
@@ -27,7 +32,7 @@ chm_band-floorplan: build/chm_band/floorplan_size.tcl
 	flow/stage.sh chm_band floorplan flow/tcl/floorplan_band.tcl build/chm_band/synth.odb build/chm_band/floorplan_size.tcl
 
 chm_top-floorplan: chm_top-synth
-	flow/stage.sh chm_top floorplan flow/tcl/floorplan_top.tcl build/chm_top/synth.odb build/chm_band/floorplan_size.tcl build/chm_band/views/chm_band.lef
+	flow/stage.sh chm_top floorplan flow/tcl/floorplan_top.tcl build/chm_top/synth.odb build/chm_band/floorplan_size.tcl $(PLACE_VIEWS)/chm_band.lef
 
 # ---------------------------------------------------- scan, grid, place ---
 define stage_rules
@@ -49,35 +54,41 @@ $(eval $(call stage_rules,chm_band))
 $(eval $(call stage_rules,chm_top))
 
 # ------------------------------------------------------ tree to GDS ---
-# The band only, for now. The stages read no RTL names, so they run
-# unchanged on a new netlist.
+# The stages read no RTL names, so they run unchanged on a new netlist.
+# The top's also read the band's routed views and its GDS.
 define route_rules
-$(1)-cts: $(1)-place_detail
-	flow/stage.sh $(1) cts flow/tcl/cts.tcl build/$(1)/place_detail.odb flow/tcl/sram_clock.tcl
+$(1)-cts: $(1)-place_detail $(2)
+	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) cts flow/tcl/cts.tcl build/$(1)/place_detail.odb flow/tcl/sram_clock.tcl $(3)
 
 $(1)-route_global: $(1)-cts
-	flow/stage.sh $(1) route_global flow/tcl/route_global.tcl build/$(1)/cts.odb
+	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_global flow/tcl/route_global.tcl build/$(1)/cts.odb $(3)
 
 $(1)-route_detail: $(1)-route_global
-	flow/stage.sh $(1) route_detail flow/tcl/route_detail.tcl build/$(1)/route_global.odb
+	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_detail flow/tcl/route_detail.tcl build/$(1)/route_global.odb
 
 $(1)-final: $(1)-route_detail
-	flow/stage.sh $(1) final flow/tcl/finish.tcl build/$(1)/route_detail.odb flow/tcl/parasitics.tcl
+	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) final flow/tcl/finish.tcl build/$(1)/route_detail.odb flow/tcl/parasitics.tcl $(3) $(4)
 
 $(1)-route: $(1)-final
 endef
 $(eval $(call route_rules,chm_band))
+$(eval $(call route_rules,chm_top,chm_band-views,flow/tcl/band_macros.tcl,build/chm_band/final.gds))
 
 # ---------------------------------------------------------- band views ---
 # One session a corner, so that each view keeps its own clock-to-output.
-# CI takes them from global placement, since it synthesizes the top only
-# for its port constraints.
-BAND_VIEW_STAGE ?= place_detail
-chm_band-views: chm_band-$(BAND_VIEW_STAGE)
-	VIEW_CORNER=slow flow/stage.sh chm_band views_slow flow/tcl/views.tcl build/chm_band/$(BAND_VIEW_STAGE).odb flow/tcl/parasitics.tcl
-	VIEW_CORNER=typ  flow/stage.sh chm_band views_typ  flow/tcl/views.tcl build/chm_band/$(BAND_VIEW_STAGE).odb flow/tcl/parasitics.tcl
-	VIEW_CORNER=fast flow/stage.sh chm_band views_fast flow/tcl/views.tcl build/chm_band/$(BAND_VIEW_STAGE).odb flow/tcl/parasitics.tcl
+# The placement views come from the band's tree, or in CI from its global
+# placement, since CI synthesizes the top only for its port constraints.
+# The hand-off views come from the routed band.
+BAND_VIEW_STAGE ?= cts
+define view_rules
+$(1): chm_band-$(2)
+	VIEW_CORNER=slow STAGE_VIEWS=$(3) flow/stage.sh chm_band $(4)slow flow/tcl/views.tcl build/chm_band/$(2).odb flow/tcl/parasitics.tcl
+	VIEW_CORNER=typ  STAGE_VIEWS=$(3) flow/stage.sh chm_band $(4)typ  flow/tcl/views.tcl build/chm_band/$(2).odb flow/tcl/parasitics.tcl
+	VIEW_CORNER=fast STAGE_VIEWS=$(3) flow/stage.sh chm_band $(4)fast flow/tcl/views.tcl build/chm_band/$(2).odb flow/tcl/parasitics.tcl
+endef
+$(eval $(call view_rules,chm_band-place_views,$(BAND_VIEW_STAGE),$(PLACE_VIEWS),place_views_))
+$(eval $(call view_rules,chm_band-views,final,$(FINAL_VIEWS),views_))
 
-.PHONY: chm_band-synth chm_top-synth chm_band-floorplan chm_top-floorplan chm_band-views \
-        $(foreach stage,cts route_global route_detail final route,chm_band-$(stage)) \
+.PHONY: chm_band-synth chm_top-synth chm_band-floorplan chm_top-floorplan chm_band-place_views chm_band-views \
+        $(foreach level,chm_band chm_top,$(foreach stage,cts route_global route_detail final route,$(level)-$(stage))) \
         $(foreach level,chm_band chm_top,$(foreach stage,scan pdn place_global place_detail place,$(level)-$(stage)))

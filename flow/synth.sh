@@ -20,7 +20,7 @@ mkdir -p "$work"
 orfs() {
   make -f "$FLOW_HOME/Makefile" --no-print-directory -C "$work" \
     DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$work" \
-    BAND_VIEWS="$root/build/chm_band/views" TMPDIR=/tmp "$@"
+    BAND_VIEWS="$BAND_VIEWS" TMPDIR=/tmp "$@"
 }
 
 # ---------------------------------------------------------------- digest ---
@@ -31,7 +31,7 @@ if [[ -z $files ]]; then
 fi
 inputs="$files $root/flow/common.mk $root/flow/$level/config.mk $root/flow/sdc/$level.sdc"
 if [[ $level == chm_top ]]; then
-  inputs="$inputs $root/build/chm_band/views/chm_band.lef $root/build/chm_band/views/chm_band_slow.lib"
+  inputs="$inputs $BAND_VIEWS/chm_band.lef $BAND_VIEWS/chm_band_slow.lib"
 fi
 digest=$(for file in $inputs; do sha256sum "$file" | cut -d' ' -f1; done | sha256sum | cut -d' ' -f1)
 

@@ -5,6 +5,10 @@
 include = "signoff/chm_top.limits.toml"
 design  = "designs/chm_top.json"
 
+# The routed band's views; before routing the top reads those of its tree.
+[vars]
+band_views = "build/chm_band/views"
+
 [files]
 synth = "build/chm_top/synth.v"
 odb   = "build/chm_top/final.odb"
@@ -35,9 +39,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "chm_band"
-lef  = "build/chm_band/views/chm_band.lef"
+lef  = "$band_views/chm_band.lef"
 gds  = "build/chm_band/final.gds"
-lib  = { slow = "build/chm_band/views/chm_band_slow.lib", typical = "build/chm_band/views/chm_band_typ.lib", fast = "build/chm_band/views/chm_band_fast.lib" }
+lib  = { slow = "$band_views/chm_band_slow.lib", typical = "$band_views/chm_band_typ.lib", fast = "$band_views/chm_band_fast.lib" }
 
 # ------------------------------------------------------------ crossings ----
 [[crossing]]

@@ -22,6 +22,14 @@ foreach iterm [sram_clock_iterms] {
   }
 }
 
+# ---------------------------------------------------------- band clocks ---
+# At the top the band clock pins are also taken off before the tree and
+# hung after it on taps early by the band's own insertion delay.
+if {$level eq "chm_top"} {
+  source $::env(PROJECT_ROOT)/flow/tcl/band_macros.tcl
+  set band_clocks [disconnect_band_clocks]
+}
+
 # ----------------------------------------------------------------- tree ---
 # Leaves of 8 at most, for the kit's fanout limit of 8. The clock wires are
 # estimated as Metal4 and routed on Metal4 and Metal5. Buffers stand 300 um
@@ -169,6 +177,9 @@ foreach entry $sram_clocks {
     puts [format "held back %d for %-32s advance %.3f ns" $held [iterm_name $iterm] [expr {1e9 * $reached}]]
   }
   lappend advances [list [iterm_name $iterm] [$buffer getName] $reached]
+}
+if {$level eq "chm_top"} {
+  connect_band_clocks $band_clocks
 }
 detailed_placement
 estimate_parasitics -placement

@@ -37,6 +37,11 @@ foreach sram $sram_names {
   lappend lefs $sram_dir/lef/$sram.lef
   lappend gds_files $sram_dir/gds/$sram.gds
 }
+if {$level eq "chm_top"} {
+  source $::env(PROJECT_ROOT)/flow/tcl/band_macros.tcl
+  lappend lefs {*}[band_lefs]
+  lappend gds_files {*}[band_gds_files]
+}
 set file [open $platform/sg13g2.lyt]
 set tech [read $file]
 close $file

@@ -45,6 +45,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port diodes: $diodes"
+if {$level eq "chm_top"} {
+  source $::env(PROJECT_ROOT)/flow/tcl/band_macros.tcl
+  add_band_diodes
+}
 global_connect
 detailed_placement
 check_placement -verbose
