@@ -49,8 +49,36 @@ early-chm_top: chm_top-synth
 
 early: early-chm_band early-chm_top
 
-signoff-chm_band: chm_band-route
-	signoff run -j $(NUM_CORES) signoff/chm_band.toml
+# IR-drop feed points where the chip's TopMetal2 straps cross each level's
+# TopMetal1 straps (integration notes, Section 3). The committed tables
+# must equal those of the layout just built.
+build/signoff/%.power.toml: signoff/%.power.toml
+	mkdir -p build/signoff
+	scripts/feed_points.py $(FEED_SOURCE_$*) --name $* >$@
+	cmp $@ $<
+
+FEED_SOURCE_chm_band = $(FINAL_VIEWS)/chm_band.lef
+FEED_SOURCE_chm_top  = build/chm_top/final.def
+
+# A level's run leaves its verdict as the last line of its log. The top's
+# run reads the band's report for its levels check, so the band goes first.
+signoff-chm_band: chm_band-route chm_band-views
+	$(MAKE) --no-print-directory build/signoff/chm_band.power.toml
+	-signoff run -j $(NUM_CORES) signoff/chm_band.toml 2>&1 | tee build/signoff/chm_band.log
+
+signoff-chm_top: chm_top-route signoff-chm_band
+	$(MAKE) --no-print-directory build/signoff/chm_top.power.toml
+	-signoff run -j $(NUM_CORES) signoff/chm_top.toml 2>&1 | tee build/signoff/chm_top.log
+
+# Every level from a clean checkout to GDS, both sign-off runs and the
+# project's own checks on the final databases. It fails unless both runs
+# end in SIGNOFF PASS and every own check passes.
+signoff: signoff-chm_band signoff-chm_top
+	-$(MAKE) -k --no-print-directory own-checks CHECK_STAGE=final 2>&1 | tee build/signoff/own_checks.log
+	tail -n 1 build/signoff/chm_band.log build/signoff/chm_top.log
+	grep -q "^SIGNOFF PASS" build/signoff/chm_band.log
+	grep -q "^SIGNOFF PASS" build/signoff/chm_top.log
+	! grep -q "^make.*Error" build/signoff/own_checks.log
 
 bench:
 	signoff run -j $(NUM_CORES) signoff/chm_band.toml --only lock,design,bench
@@ -64,7 +92,7 @@ ci:
 
 .PHONY: synth floorplan scan pdn place_global place_detail place route check-floorplan \
         check-floorplan-chm_band check-floorplan-chm_top check-clocks-chm_band check-clocks-chm_band-routed \
-        early early-chm_band early-chm_top signoff-chm_band bench ci
+        early early-chm_band early-chm_top signoff signoff-chm_band signoff-chm_top bench ci
 
 # ----------------------------------------------------------- own checks ---
 # Each reads the databases as they stand and runs no stage. CHECK_STAGE

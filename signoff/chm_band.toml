@@ -2,7 +2,7 @@
 # chm_band.toml    Sign-off configuration of the band partition
 # ============================================================================
 
-include = "signoff/chm_band.limits.toml"
+include = ["signoff/chm_band.limits.toml", "signoff/chm_band.power.toml"]
 design  = "designs/chm_band.json"
 
 [files]
