@@ -93,9 +93,11 @@ def main():
                 raise SystemExit(f"feed_points: {net} has a horizontal {args.layer} shape")
             first = centre + phase - args.pitch * int((centre + phase - y0) // args.pitch)
             y = first
+            # Abutting segments of one strap share their end points.
             while y <= y1:
-                if y >= y0:
-                    points.append(f'["{args.layer}", {(x0 + x1) / 2:.2f}, {y:.2f}]')
+                point = f'["{args.layer}", {(x0 + x1) / 2:.2f}, {y:.2f}]'
+                if y >= y0 and point not in points:
+                    points.append(point)
                 y += args.pitch
         if not points:
             raise SystemExit(f"feed_points: no chip strap crosses {net}")

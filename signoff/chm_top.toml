@@ -2,7 +2,7 @@
 # chm_top.toml    Sign-off configuration of the channel matrix top
 # ============================================================================
 
-include = "signoff/chm_top.limits.toml"
+include = ["signoff/chm_top.limits.toml", "signoff/chm_top.power.toml"]
 design  = "designs/chm_top.json"
 
 # The routed band's views; before routing the top reads those of its tree.
