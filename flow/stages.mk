@@ -66,8 +66,11 @@ $(1)-route_global: $(1)-cts
 $(1)-route_detail: $(1)-route_global
 	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_detail flow/tcl/route_detail.tcl build/$(1)/route_global.odb
 
-$(1)-final: $(1)-route_detail
-	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) final flow/tcl/finish.tcl build/$(1)/route_detail.odb flow/tcl/parasitics.tcl $(3) $(4)
+$(1)-route_eco: $(1)-route_detail
+	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_eco flow/tcl/route_eco.tcl build/$(1)/route_detail.odb flow/tcl/parasitics.tcl
+
+$(1)-final: $(1)-route_eco
+	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) final flow/tcl/finish.tcl build/$(1)/route_eco.odb flow/tcl/parasitics.tcl $(3) $(4)
 
 $(1)-route: $(1)-final
 endef
@@ -90,5 +93,5 @@ $(eval $(call view_rules,chm_band-place_views,$(BAND_VIEW_STAGE),$(PLACE_VIEWS),
 $(eval $(call view_rules,chm_band-views,final,$(FINAL_VIEWS),views_))
 
 .PHONY: chm_band-synth chm_top-synth chm_band-floorplan chm_top-floorplan chm_band-place_views chm_band-views \
-        $(foreach level,chm_band chm_top,$(foreach stage,cts route_global route_detail final route,$(level)-$(stage))) \
+        $(foreach level,chm_band chm_top,$(foreach stage,cts route_global route_detail route_eco final route,$(level)-$(stage))) \
         $(foreach level,chm_band chm_top,$(foreach stage,scan pdn place_global place_detail place,$(level)-$(stage)))

@@ -68,6 +68,12 @@ from   = ["smp_rst_n"]
 to     = ["u_ring.u_live_sync.*"]
 reason = "the sample side's reset state reaches the core domain as its own synchronized flag"
 
+# ------------------------------------------------------------ structure ----
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the band has no reset synchronizer or clock bypass of its own, since its resets arrive synchronized by the top's synchronizers, which take test_mode; the port is kept so that every band pin list matches the partition's interface"
+
 # ----------------------------------------------------------------- scan ----
 [[inserted]]
 hold   = { scan_en = 0 }

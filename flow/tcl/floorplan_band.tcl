@@ -60,6 +60,10 @@ foreach sram [list $sums $state $ring] {
   add_halo $sram $halo
 }
 
+# Rows under the SRAMs and their halos are cut, so that no Metal1 rail of
+# the grid runs across an SRAM's own Metal1.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
 # -------------------------------------------------------------- netlist ---
 prepare_netlist
 

@@ -95,6 +95,10 @@ foreach sram [concat $banks [list $loop_state]] {
   add_halo $sram $halo
 }
 
+# Rows are cut 2 um clear of every SRAM and band, so that no Metal1 rail
+# of the grid runs across their own Metal1. The SRAM halos stay blocked.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+
 # ------------------------------------------------------------- keep-out ---
 # The chip's process monitor takes the north-east square: no cells, and no
 # signal or supply wiring below TopMetal2.

@@ -1,0 +1,102 @@
+# ============================================================================
+# route_eco.tcl    Slew and hold repair on the routed database
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/parasitics.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd* sg13g2_buf_1 sg13g2_inv_1}
+
+# ----------------------------------------------------------- extraction ---
+# The repairs see the routed wires. Detours that detailed routing takes
+# round the SRAMs leave a few weak gates driving 3.7 ns of slew, and the
+# extracted SRAM data pins lose 20 ps of hold at slow against the
+# estimate that the route stage repaired to.
+extract_corners $corners $build/route_eco
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# ---------------------------------------------------------------- repair ---
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+set before [cell_states]
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+
+# Wires of every net on a new, resized or moved cell are taken off, and
+# only those nets are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# Routes onto the SRAM pins read back from the database as diagonal wires
+# (DRT-1010), so those nets are routed again too.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route_eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/congestion_route_eco.rpt
+
+# ---------------------------------------------------------------- route ---
+set route_args [list -output_drc $build/route_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] > 0 && $round < 2} {
+  repair_antennas sg13g2_antennanp
+  global_connect
+  detailed_route {*}$route_args
+  incr round
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# --------------------------------------------------------------- checks ---
+set markers 0
+if {[file exists $build/route_eco_drc.rpt]} {
+  set report [open $build/route_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+puts "router markers: $markers"
+global_connect
+check_placement -verbose
+check_constraints
+check_supplies 1
+
+write_db $::env(STAGE_OUTPUT)
