@@ -5,10 +5,11 @@ Malinau-CHM run table
 Each run that decided something is listed below, with its record beside this
 table. Timing is at the slow corner (1.08 V, 125 C) with scan flops, 5% OCV,
 255 ps setup uncertainty and ideal clocks (SRAM clocks 0.5 ns early); hold is
-at the fast corner. R15 and R16 have reached routing, R15 from the R07
-placement and R16 from R13; their timing after the tree is propagated and
-after detailed routing is extracted. Runs R08 to R12 were made from the working tree
-ahead of a commit ("working" in the table).
+at the fast corner. Timing after the tree is propagated, and after detailed
+routing it is extracted. From R17 on, a routed row gives the sign-off run's
+figures: setup at slow, hold the worst of every corner, and the DRC deck's
+marker count. Runs R08 to R12 were made from the working tree ahead of a
+commit ("working" in the table).
 
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
 Run     Level     Commit    Stage reached  WNS (ns)  TNS (ns)  Hold      Overflow   DRC    Cell area
@@ -35,4 +36,5 @@ R15     chm_band  320a588   global route   -1.898    -68.87    +0.010    0      
 R15     chm_band  320a588   routed         -2.588    -111.8    -0.088    0          0      1,282,222 um2
 R16     chm_band  908b336   clock tree     +0.721    0.000     +0.027    ..         ..     914,160 um2
 R16     chm_band  908b336   global route   +0.052    0.000     +0.026    0          ..     916,486 um2
+R17     chm_band  34a9cac   routed         +0.395    0.000     -0.023    0          70,699 916,557 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
