@@ -67,15 +67,15 @@ $(1)-route_detail: $(1)-route_global
 	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_detail flow/tcl/route_detail.tcl build/$(1)/route_global.odb
 
 $(1)-route_eco: $(1)-route_detail
-	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_eco flow/tcl/route_eco.tcl build/$(1)/route_detail.odb flow/tcl/parasitics.tcl
+	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_eco flow/tcl/route_eco.tcl build/$(1)/route_detail.odb flow/tcl/extract.tcl flow/tcl/parasitics.tcl
 
 $(1)-final: $(1)-route_eco
-	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) final flow/tcl/finish.tcl build/$(1)/route_eco.odb flow/tcl/parasitics.tcl $(3) $(4)
+	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) final flow/tcl/finish.tcl build/$(1)/route_eco.odb flow/tcl/parasitics.tcl flow/merge_gds.py $(3) $(4)
 
 $(1)-route: $(1)-final
 endef
 $(eval $(call route_rules,chm_band))
-$(eval $(call route_rules,chm_top,chm_band-views,flow/tcl/band_macros.tcl,build/chm_band/final.gds))
+$(eval $(call route_rules,chm_top,chm_band-views,flow/tcl/band_macros.tcl,build/chm_band/final.gds flow/band_gds.py))
 
 # ---------------------------------------------------------- band views ---
 # One session a corner, so that each view keeps its own clock-to-output.

@@ -1,10 +1,11 @@
 # ============================================================================
-# clock_report.tcl    Insertion delay, port skew and SRAM clock advance
+# clock_report.tcl    Insertion delay, port skew, SRAM advance, band balance
 # ============================================================================
 #
 # usage: LEVEL=chm_band DB=build/chm_band/cts.odb openroad -no_init -exit scripts/clock_report.tcl
 # Fails on a clock without a tree and on an SRAM advance under 0.45 ns at
-# slow (Malinau-CHM Specification, Section 5.2).
+# slow (Malinau-CHM Specification, Section 5.2). The top needs BAND_VIEWS
+# and also fails on a band clock pin more than 0.1 ns out of balance at slow.
 
 set root [file normalize [file dirname [info script]]/..]
 set ::env(PROJECT_ROOT) $root
@@ -135,7 +136,46 @@ foreach corner $corners {
 }
 puts ""
 
+# ----------------------------------------------------------- band pins ---
+# At the top, each band clock pin leads the top's mean arrival by the
+# band's own insertion delay, so that both levels' registers see one edge.
+set band_failed 0
+if {$level eq "chm_top"} {
+  source $root/flow/tcl/band_macros.tcl
+  puts [format "%-22s %-6s %10s %15s %10s %12s" "band clock pin" corner "pin (ns)" "insertion (ns)" "top (ns)" "balance (ns)"]
+  foreach corner $corners {
+    foreach inst [band_insts] {
+      foreach name $band_clock_names {
+        set iterm [$inst findITerm $name]
+        if {[$iterm getNet] eq "NULL"} {
+          puts "[iterm_name $iterm] is not connected"
+          set band_failed 1
+          continue
+        }
+        set pin [clock_arrival [get_pins [iterm_name $iterm]] $corner]
+        set insertion [band_insertion $name $corner]
+        set mean [top_mean $name $corner]
+        set balance [expr {$pin + $insertion - $mean}]
+        set mark ""
+        if {$corner eq "slow" && abs($balance) > $band_balance_limit} {
+          set mark "  over [ns $band_balance_limit]"
+          set band_failed 1
+        }
+        puts [format "%-22s %-6s %10s %15s %10s %12s%s" [iterm_name $iterm] $corner [ns $pin] [ns $insertion] [ns $mean] [format %+.3f [expr {1e9 * $balance}]] $mark]
+      }
+    }
+  }
+  puts ""
+}
+
 if {$failed} {
   error "clock report: SRAM clock advance not met"
 }
-puts "clock report: every clock has a tree and every SRAM its advance"
+if {$band_failed} {
+  error "clock report: band clock balance not met"
+}
+if {$level eq "chm_top"} {
+  puts "clock report: every clock has a tree, every SRAM its advance and every band pin its balance"
+} else {
+  puts "clock report: every clock has a tree and every SRAM its advance"
+}

@@ -5,6 +5,9 @@
 include = ["signoff/chm_top.limits.toml", "signoff/chm_top.power.toml"]
 design  = "designs/chm_top.json"
 
+# The top's gate-level runs simulate four band netlists beside its own.
+patience = 3
+
 # The routed band's views; before routing the top reads those of its tree.
 [vars]
 band_views = "build/chm_band/views"
@@ -78,3 +81,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped for scan flip-flops and stitched onto the declared ports after synthesis"
+
+# ---------------------------------------------------------------- decks ----
+# The kit's extra rules take over an hour on this 13.4 mm2 die, and a
+# release of over 10,000 cells leaves them out, so the top runs the main
+# rules. The band runs both.
+[decks]
+extra_rules = false

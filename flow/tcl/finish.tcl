@@ -37,6 +37,9 @@ foreach sram $sram_names {
   lappend lefs $sram_dir/lef/$sram.lef
   lappend gds_files $sram_dir/gds/$sram.gds
 }
+exec klayout -zz -rd in_files=[join $gds_files] -rd out_file=$build/kit_cells.gds \
+  -r $::env(PROJECT_ROOT)/flow/merge_gds.py >@ stdout 2>@ stderr
+set gds_files [list $build/kit_cells.gds]
 if {$level eq "chm_top"} {
   source $::env(PROJECT_ROOT)/flow/tcl/band_macros.tcl
   lappend lefs {*}[band_lefs]

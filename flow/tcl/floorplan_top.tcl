@@ -91,8 +91,23 @@ set store_top  [expr {$high_y + $pair_h}]
 set loop_y     [snap_row [expr {$store_top + $halo + 160.0}]]
 place_macro -macro_name [$loop_state getName] -location [list [expr {($spine_x0 + $spine_x1 - [macro_width $loop_state]) / 2.0}] $loop_y] -orientation R0 -exact
 
+# The pin edges keep the full halo and the sides 8 um. The east band column
+# stands up to one strap pitch west of its place, which leaves 36 um
+# beside a full halo, and the north-south buses need the 68 um column.
+set side_halo 8.0
 foreach sram [concat $banks [list $loop_state]] {
-  add_halo $sram $halo
+  set box [$sram getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - [um_to_dbu $side_halo]}] [expr {[$box yMin] - [um_to_dbu $halo]}] \
+    [expr {[$box xMax] + [um_to_dbu $side_halo]}] [expr {[$box yMax] + [um_to_dbu $halo]}]
+}
+
+# ------------------------------------------------------------- channels ---
+# The channels between the bands of a column are for routing only.
+foreach x [list $west_x $east_x] {
+  odb::dbBlockage_create $block \
+    [um_to_dbu $x] [um_to_dbu [expr {$south_y + $band_h}]] \
+    [um_to_dbu [expr {$x + $band_w}]] [um_to_dbu $north_y]
 }
 
 # Rows are cut 2 um clear of every SRAM and band, so that no Metal1 rail

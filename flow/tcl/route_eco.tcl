@@ -4,7 +4,6 @@
 
 source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
-source $::env(PROJECT_ROOT)/flow/tcl/parasitics.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
@@ -16,7 +15,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # round the SRAMs leave a few weak gates driving 3.7 ns of slew, and the
 # extracted SRAM data pins lose 20 ps of hold at slow against the
 # estimate that the route stage repaired to.
-extract_corners $corners $build/route_eco
+# Extraction drops the router's patches from the database, so it runs in a
+# session of its own and only its SPEF is read here.
+exec env SPEF_PREFIX=$build/route_eco openroad -no_init -exit -threads [thread_count] \
+  $::env(PROJECT_ROOT)/flow/tcl/extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners {
+  read_spef -corner $corner $build/route_eco_$corner.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -53,8 +58,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Routes onto the SRAM pins read back from the database as diagonal wires
-# (DRT-1010), so those nets are routed again too.
+# Routes onto the off-grid pins of the SRAMs and of the level's own ports
+# read back from the database as diagonal wires (DRT-1010), so those nets
+# are routed again too.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set touched [$net getName] $net
+  }
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
