@@ -165,7 +165,7 @@ scripts. The findings are listed below.
      - The die height is (2h + 40 um + 2m) / (1 - 1.4/8) and the width
        1.4 times that.
      - ``flow/floorplan_size.py``, and the floorplan check on the placed
-       top.
+       top (runs R14 and R19).
    * - B2
      - A 1.13 x 0.90 mm band with three stacked SRAMs and 40 um halos
        leaves 446,641 um2 to place in, room for about 1,540 scan flops
@@ -186,7 +186,9 @@ scripts. The findings are listed below.
      - The spine is the SRAM width plus two halos plus a 68 um logic and
        routing column on each side, 1,000.5 um.
      - The floorplan check on the top, and its global route with no
-       overflow beside the store.
+       overflow beside the store (run R19, which found the spine 936.56 um
+       wide once the east bands align their straps, and the store's side
+       halos narrowed to 8 um to keep the 68 um columns).
    * - B4
      - The slow Liberty gives 0.85 ns hold on ADDR and up to 1.05 ns on
        DIN and BM, against 0.34 to 0.41 ns at fast, which was the figure
@@ -198,7 +200,9 @@ scripts. The findings are listed below.
        0.5 ns before its neighbouring registers, which also gives the
        6.80 ns derated read path room, and hold is budgeted at slow.
      - The placed and clock-tree runs: SRAM clock advance and hold at both
-       corners, from the skew script and the timing report.
+       corners, from the skew script and the timing report (runs R16 and
+       R18: every band SRAM 0.518 to 0.665 ns early at slow after routing),
+       and hold at every corner in the band's sign-off run (R18).
    * - B5
      - The die estimate takes its width from its height alone. With the
        45 um core margin that its 2,460 um height implies, two 1.2 mm

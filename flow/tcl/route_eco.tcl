@@ -24,9 +24,12 @@ foreach corner $corners {
 }
 report_worst_slack -max
 report_worst_slack -min
+set violators $build/route_eco_violators.rpt
+sta::redirect_file_begin $violators
 report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
 
-# ---------------------------------------------------------------- repair ---
+# ------------------------------------------------------------ incremental ---
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -38,6 +41,33 @@ proc cell_states {} {
 set before [cell_states]
 remove_fillers
 global_route -start_incremental
+
+# -------------------------------------------------------- detour drivers ---
+# The placer saw a few weak gates beside their loads across the SRAM stack,
+# and their routes detour round it. repair_design judges such nets by the
+# straight line and leaves them, so each driver over its slew or
+# capacitance limit gets a buffer beside it.
+set file [open $violators]
+set report [read $file]
+close $file
+set detours {}
+foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  dict set detours [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_inst [[lindex $pin 0] instance]]
+}
+set index 0
+dict for {net driver} $detours {
+  lassign [$driver getLocation] x y
+  insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+    -buffer_name detour_buffer_$index -net_name detour_net_$index
+  incr index
+}
+puts "route_eco: $index detour drivers buffered"
+
+# ---------------------------------------------------------------- repair ---
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05
 detailed_placement
