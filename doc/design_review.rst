@@ -201,7 +201,7 @@ scripts. The findings are listed below.
        6.80 ns derated read path room, and hold is budgeted at slow.
      - The placed and clock-tree runs: SRAM clock advance and hold at both
        corners, from the skew script and the timing report (runs R16 and
-       R18: every band SRAM 0.518 to 0.665 ns early at slow after routing),
+       R18: every band SRAM 0.531 to 0.680 ns early at slow after routing),
        and hold at every corner in the band's sign-off run (R18).
    * - B5
      - The die estimate takes its width from its height alone. With the

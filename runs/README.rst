@@ -37,4 +37,5 @@ R15     chm_band  320a588   routed         -2.588    -111.8    -0.088    0      
 R16     chm_band  908b336   clock tree     +0.721    0.000     +0.027    ..         ..     914,160 um2
 R16     chm_band  908b336   global route   +0.052    0.000     +0.026    0          ..     916,486 um2
 R17     chm_band  34a9cac   routed         +0.395    0.000     -0.023    0          70,699 916,557 um2
+R18     chm_band  b93520b   signed off     +0.427    0.000     +0.051    0          0      917,116 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

@@ -103,11 +103,14 @@ foreach sram [concat $banks [list $loop_state]] {
 }
 
 # ------------------------------------------------------------- channels ---
-# The channels between the bands of a column are for routing only.
+# The channels between the bands of a column are for routing. Their
+# blockages are soft, so that only buffers stand there, such as those of
+# the sample ports at the west end.
 foreach x [list $west_x $east_x] {
-  odb::dbBlockage_create $block \
+  set channel_blockage [odb::dbBlockage_create $block \
     [um_to_dbu $x] [um_to_dbu [expr {$south_y + $band_h}]] \
-    [um_to_dbu [expr {$x + $band_w}]] [um_to_dbu $north_y]
+    [um_to_dbu [expr {$x + $band_w}]] [um_to_dbu $north_y]]
+  $channel_blockage setSoft
 }
 
 # Rows are cut 2 um clear of every SRAM and band, so that no Metal1 rail
