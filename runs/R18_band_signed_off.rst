@@ -41,10 +41,12 @@ levels, faults, record**. Its figures::
     wire length                      3,026,252 um, 379,438 vias
 
 The clock report on the final database gives every SRAM 0.531 to 0.680 ns
-of advance at slow and 0.247 to 0.355 ns at fast. The scan flush (16 of 16
-chains) and the four-state reset run (7 of 7 control outputs known) passed
-on the final netlist of R17; the netlist of R18 differs by the ECO's 55
-buffers and was not simulated again by these two scripts.
+of advance at slow and 0.247 to 0.355 ns at fast. On the final database the
+project's own checks pass: the scan flush (16 of 16 chains at their
+database length), the four-state reset run (7 of 7 control outputs known
+in 14,348 samples after reset) and the layout targets (starting
+utilization 52.4%, every pin on the east edge, IR drop within the band's
+1.5% share).
 
 ===========  =========  =========  =======  ========  ======
 Run          Setup      Hold       Slew     LVS       DRC

@@ -38,4 +38,7 @@ R16     chm_band  908b336   clock tree     +0.721    0.000     +0.027    ..     
 R16     chm_band  908b336   global route   +0.052    0.000     +0.026    0          ..     916,486 um2
 R17     chm_band  34a9cac   routed         +0.395    0.000     -0.023    0          70,699 916,557 um2
 R18     chm_band  b93520b   signed off     +0.427    0.000     +0.051    0          0      917,116 um2
+R19     chm_top   8215f06   placement      +0.046    0.000     +0.166    ..         ..     842,326 um2
+R19     chm_top   8215f06   clock tree     +0.047    0.000     -0.017    ..         ..     965,577 um2
+R19     chm_top   8215f06   global route   ..        ..        ..        97,755     ..     ..
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

@@ -35,14 +35,14 @@ holds the band's recorded sign-off figures.
 | Band power, workload run | .. | 71.57 mW (typical corner, extracted) | R18 |
 | Band clock insertion delay | 1.0 ns at slow (Malinau-CHM Specification, Section 8) | core_clk 1.649 ns at slow (sign-off's mean register arrival): missed; every SRAM clocked 0.531 to 0.680 ns early at slow | R18 |
 | Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.046 ns (TNS 0), hold +0.166 ns | R19 |
-| Top after its tree and global route | setup and hold met, no overflow | @@TOPGRT@@ | R19 |
+| Top after its tree and global route | setup and hold met, no overflow | after the tree +0.047 ns and -0.017 ns, band clock pins balanced within 0.1 ns; global route did not converge (97,755 overflow with five iterations): missed | R19 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,285 logic (82,068 with ABC's buffers); 6,478 flops | R18 |
 | Top own cells | 28,000 planned in the limits, 42,000 allowed | 47,453 placed; 7,531 flops | R19 |
 | Band starting utilization | 52% | 52.4% after global placement, 62.8% routed | R18 |
 | Outline | 1.4:1 | 4323.84 x 3088.26 um (1.400) | R19 |
 | Channels between bands | at most 40 um, routing only | 40.00 um, soft blockages | R19 |
-| Keep-out (northeast, 540.96 um square) | no cells, no routing below TopMetal2 | 0 cells; no global-route guide in it | R19 |
+| Keep-out (northeast, 540.96 um square) | no cells, no routing below TopMetal2 | 0 cells placed; no global-route guide in it (first attempt of R19) | R19 |
 | Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427, all flushed on the final netlist; top 20 chains, longest 411 | R18, R19 |
 | Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist | R18 |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
@@ -64,16 +64,22 @@ was already refused by the design. Each has its own run or check.
 
 ## Open items
 
-- The top is not routed in detail. @@TOPOPEN@@ Without a routed top there is
+- The top is not routed in detail. Its global route does not converge
+  (run R19): the north-south buses of the spine need more than the two 68 um
+  columns beside the code store and TopMetal1 over it, and the overflow
+  spills over the bands. The next floorplan must carry more routes past
+  the store. Without a routed top there is
   no top sign-off run, no flat timing on extracted parasitics and no IR split
   between the levels; these stand in `signoff/pending`.
 - The band's clock insertion delay is 1.649 ns at slow against the
   specification's 1.0 ns. The top allows for the measured figure: each band
   clock pin has its own branch from the root, and the top's tree is held
   back until the band pins lead its registers by that much.
-- The top's own tree is long (about 2.4 ns at slow), and in the first tree
-  run clock repair buffers placed over the code store were moved up to
-  440 um by legalization, which left hold misses of up to 0.48 ns at fast.
+- The top's own tree is long (2.065 ns mean arrival at slow, run R19). In
+  the first tree run, on the earlier floorplan, clock repair buffers placed
+  over the code store were moved up to 440 um by legalization, which left
+  hold misses of up to 0.48 ns at fast; on the current floorplan hold misses
+  by 17 ps after the tree.
 - The top runs the kit's main DRC rules only (`[decks] extra_rules = false`),
   since the extra rules take over an hour on its 13.4 mm2 die. The band runs
   both.
