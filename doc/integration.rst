@@ -210,6 +210,16 @@ both.
 The SPEF of the ECO database is extracted with the updated capacitance, and
 chip timing of the ECO database must use it.
 
+The band's views are written by ``make chm_band-views`` into
+``build/chm_band/views``, one OpenROAD session a corner (slow, typical and
+fast), so that each timing model keeps its own corner's clock-to-output. The
+models are written without a driving cell on the inputs, so that no input
+arc counts one. Beside each model a file ``chm_band_CORNER.insertion`` gives
+the mean clock arrival at the band's registers for ``core_clk`` and
+``smp_clk`` at that corner. The timing model folds this delay into its
+arcs, and the top uses the figure to clock each band pin early by that much.
+The top's own views follow from ``make chm_top-route`` in ``build/chm_top``.
+
 9 Kit update ECO
 ================
 
