@@ -66,8 +66,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus NONE
   }
 }
-array set density {chm_band 0.62 chm_top 0.35}
-global_placement -incremental -density $density($::env(LEVEL)) -pad_left 1 -pad_right 1 -overflow 0.9 \
+global_placement -incremental -density 0.62 -pad_left 1 -pad_right 1 -overflow 0.9 \
   -timing_driven -timing_driven_net_reweight_overflow 100 -keep_resize_below_overflow 1
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20

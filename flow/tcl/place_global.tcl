@@ -36,10 +36,8 @@ if {$remove_abc_buffers} {
 # ------------------------------------------------------------ placement ---
 # Pins stay where the floorplan put them. Placement runs without timing
 # weights, the setting under which scan flows are known to work on this kit.
-# The top spreads at 0.35, because at the band's 0.62 it packed the spine
-# and its global route overflowed everywhere there (run R19).
-array set density {chm_band 0.62 chm_top 0.35}
-global_placement -density $density($::env(LEVEL)) -pad_left 1 -pad_right 1
+set density 0.62
+global_placement -density $density -pad_left 1 -pad_right 1
 
 # --------------------------------------------------------------- chains ---
 stitch_chains $::env(LEVEL)
