@@ -55,7 +55,5 @@ Halving the Metal2 and Metal3 adjustments (0.30, 0.30, 0.10 above) left
 77,379 overflow, so the layer settings are not the cause.
 
 Not done: detailed route, extraction, the top's GDS and its sign-off run.
-The next floorplan must carry more north-south routes past the store, for
-example by opening TopMetal1 between the straps over the bands (the band's
-abstract obstructs the whole layer) or by moving logic so that fewer buses
-cross the store.
+The next floorplan must give the spine more routing room, for example a
+spine of the plan's full width or logic moved out of it.

@@ -41,4 +41,5 @@ R18     chm_band  b93520b   signed off     +0.427    0.000     +0.051    0      
 R19     chm_top   8215f06   placement      +0.046    0.000     +0.166    ..         ..     842,326 um2
 R19     chm_top   8215f06   clock tree     +0.047    0.000     -0.017    ..         ..     965,577 um2
 R19     chm_top   8215f06   global route   ..        ..        ..        97,755     ..     ..
+R20     chm_top   b6ee449   placement      +0.030    0.000     +0.106    106,841    ..     868,375 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

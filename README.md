@@ -35,7 +35,7 @@ holds the band's recorded sign-off figures.
 | Band power, workload run | .. | 71.57 mW (typical corner, extracted) | R18 |
 | Band clock insertion delay | 1.0 ns at slow (Malinau-CHM Specification, Section 8) | core_clk 1.649 ns at slow (sign-off's mean register arrival): missed; every SRAM clocked 0.531 to 0.680 ns early at slow | R18 |
 | Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.046 ns (TNS 0), hold +0.166 ns | R19 |
-| Top after its tree and global route | setup and hold met, no overflow | after the tree +0.047 ns and -0.017 ns, band clock pins balanced within 0.1 ns; global route did not converge (97,755 overflow with five iterations): missed | R19 |
+| Top after its tree and global route | setup and hold met, no overflow | after the tree +0.047 ns and -0.017 ns, band clock pins balanced within 0.1 ns; global route did not converge (97,755 overflow with five iterations; 106,841 when placed at 0.35 density): missed | R19, R20 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,285 logic (82,068 with ABC's buffers); 6,478 flops | R18 |
 | Top own cells | 28,000 planned in the limits, 42,000 allowed | 47,453 placed; 7,531 flops | R19 |
@@ -65,10 +65,13 @@ was already refused by the design. Each has its own run or check.
 ## Open items
 
 - The top is not routed in detail. Its global route does not converge
-  (run R19): the north-south buses of the spine need more than the two 68 um
-  columns beside the code store and TopMetal1 over it, and the overflow
-  spills over the bands. The next floorplan must carry more routes past
-  the store. Without a routed top there is
+  (runs R19 and R20): the overflow is vertical and spread over the whole
+  spine, and spills over the bands beside it. Narrower side halos on the
+  spine SRAMs with routing-only channels (R19) and a lower placement density
+  (R20, worse) did not cure it, and TopMetal1 over the bands is already
+  open. The next floorplan must give the spine more routing room. `make
+  signoff` therefore stops at the top's global route. Without a routed top
+  there is
   no top sign-off run, no flat timing on extracted parasitics and no IR split
   between the levels; these stand in `signoff/pending`.
 - The band's clock insertion delay is 1.649 ns at slow against the
