@@ -22,7 +22,9 @@ keeps the 40 um halo only on the spine SRAMs' pin edges and 8 um at their
 sides, and the channels between the bands are routing channels under soft
 blockages. A hard blockage there failed detailed placement after 24 minutes
 (DPL-0036 on the sample ports' input buffers at the west edge), so the
-blockages are soft, and 17 and 11 cells stand in the two channels.
+blockages are soft. Global placement left 17 and 11 cells in the two
+channels, and 103 and 91 stand there after the repairs of detailed
+placement.
 
 Second attempt, six threads, commit 8215f06::
 
@@ -53,6 +55,13 @@ vertical layers carry 80% of it, so the north-south buses of the spine need
 more than the two 68 um columns beside the store and TopMetal1 over it give.
 Halving the Metal2 and Metal3 adjustments (0.30, 0.30, 0.10 above) left
 77,379 overflow, so the layer settings are not the cause.
+
+The layout targets on the placed top (``check-floorplan-chm_top`` and
+``check-layout-chm_top``) pass: outline 1.400, channels 40.00 um, no cell
+and no shape below TopMetal2 in the 540.48 um keep-out, every pin on its
+side. The scan flush (84 of 84 chains, the bands' stand-ins included) and
+the four-state reset run (5 of 5 control outputs known) pass on the placed
+netlist. Placing the top again from the same scripts gave the same figures.
 
 Not done: detailed route, extraction, the top's GDS and its sign-off run.
 The next floorplan must give the spine more routing room, for example a

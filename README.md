@@ -38,18 +38,18 @@ holds the band's recorded sign-off figures.
 | Top after its tree and global route | setup and hold met, no overflow | after the tree +0.047 ns and -0.017 ns, band clock pins balanced within 0.1 ns; global route did not converge (97,755 overflow with five iterations; 106,841 when placed at 0.35 density): missed | R19, R20 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,285 logic (82,068 with ABC's buffers); 6,478 flops | R18 |
-| Top own cells | 28,000 planned in the limits, 42,000 allowed | 47,453 placed; 7,531 flops | R19 |
+| Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,453 placed, 7,531 flops; the synthesized count is judged by the top's sign-off run, not yet made | R19 |
 | Band starting utilization | 52% | 52.4% after global placement, 62.8% routed | R18 |
 | Outline | 1.4:1 | 4323.84 x 3088.26 um (1.400) | R19 |
-| Channels between bands | at most 40 um, routing only | 40.00 um, soft blockages | R19 |
-| Keep-out (northeast, 540.96 um square) | no cells, no routing below TopMetal2 | 0 cells placed; no global-route guide in it (first attempt of R19) | R19 |
-| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427, all flushed on the final netlist; top 20 chains, longest 411 | R18, R19 |
-| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist | R18 |
+| Channels between bands | at most 40 um, routing only | 40.00 um under soft blockages, with 103 and 91 repair-placed cells | R19 |
+| Keep-out (northeast, 540.96 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the placed top; no global-route guide in it (first attempt of R19) | R19 |
+| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427, all flushed on the final netlist; top 20 chains, longest 411, and all 84 chains with the bands' stand-ins flushed on the placed netlist | R18, R19 |
+| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the placed netlist | R18, R19 |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 16 of 20: met | R18 |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met | CI, b93520b |
 | Coverage, lines and branches | 90% at both levels | band 97.7% and 97.8%, top 98.2% and 97.3%; no exclusion | CI, b93520b |
-| CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 27 minutes on 2 threads (26 on 3), from a clean clone with an empty HOME | b93520b |
+| CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 24 minutes on 3 threads, from a clean clone with an empty HOME | b291153 |
 | IR drop split, flat timing, top DRC, LVS and sign-off timing | per the limits | not run: the top is not routed | .. |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
