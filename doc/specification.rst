@@ -581,8 +581,9 @@ MY and R180. The floorplan stage places u_band0 southwest at R0, u_band1
 northwest at MX, u_band2 southeast at MY and u_band3 northeast at R180, with
 the keep-out square at the northeast corner of the die.
 
-The channels between the bands of a column carry routes only, and no cell
-is placed in them. The samples enter on the west edge at the channel between
+The channels between the bands of a column are for routing. Soft placement
+blockages keep logic out of them and admit the cells that the repairs of
+detailed placement put there. The samples enter on the west edge at the channel between
 the west bands and run east to the spine. The code store sits at mid-height in the spine, with
 its code pins where the gaps between its banks meet the band edges. The
 east band column stands up to one strap pitch (75.6 um) west of the die

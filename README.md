@@ -41,7 +41,7 @@ holds the band's recorded sign-off figures.
 | Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,453 placed, 7,531 flops; the synthesized count is judged by the top's sign-off run, not yet made | R19 |
 | Band starting utilization | 52% | 52.4% after global placement, 62.8% routed | R18 |
 | Outline | 1.4:1 | 4323.84 x 3088.26 um (1.400) | R19 |
-| Channels between bands | at most 40 um, routing only | 40.00 um under soft blockages, with 103 and 91 repair-placed cells | R19 |
+| Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (103 and 91 cells after detailed placement) | R19 |
 | Keep-out (northeast, 540.96 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the placed top; no global-route guide in it (first attempt of R19) | R19 |
 | Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427, all flushed on the final netlist; top 20 chains, longest 411, and all 84 chains with the bands' stand-ins flushed on the placed netlist | R18, R19 |
 | Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the placed netlist | R18, R19 |
