@@ -536,6 +536,12 @@ from these rules:
   it must also hold two bands, the spine and two margins.
 * The band's shape is chosen so that both conditions on the die bind at
   once, and its height is a whole number of 3.78 um rows.
+* The top's column is 300 um on each side. With 68 um columns the top's
+  global route overflowed past the store (run R19), where about 1,250
+  nets cross each cut through the store and the columns and TopMetal1 give
+  about 600 tracks. The die is therefore widened around bands of the size
+  above, its height follows from the aspect ratio, and the strip above the
+  bands is taller than the keep-out.
 
 The flow's sizing script (``flow/floorplan_size.py``) reads the band's
 synthesized netlist, counts every flop at the scan flop's area, and prints
@@ -558,16 +564,21 @@ SRAMs with halos                     486,084 um2
 Band width x height                  1634.40 x 1228.50 um
 SRAM stack with halos                647.09 um
 Band starting utilization            51.7%
-Spine width                          1004.48 um
-Die width x height                   4323.84 x 3088.26 um
-Keep-out square                      540.96 um
+Spine width at 68 um columns         1004.48 um
+Die width x height at that spine     4323.84 x 3088.26 um
+Keep-out square at that die          540.96 um
+Top spine width                      1464.48 um
+Top die width x height               4784.16 x 3417.12 um
+Top keep-out square                  598.08 um
+Top strip above the bands            869.72 um
 Channel between bands of a column    40 um
 ===================================  ====================
 
 The plan estimated 15,000 cells and 2,170 flops a band, bands of about
 1.2 x 0.95 mm and a die of about 3.45 x 2.46 mm. The first synthesis gave
 about three times the logic, so the band and die are larger by the same
-rules.
+rules. The top holds about 47,500 cells after placement against the
+plan's 14,000, which is why its spine needs the wider columns.
 
 The top region is larger than the top's own logic needs, because the aspect
 ratio, the keep-out strip and the 784.48 um SRAMs in the spine fix it.
@@ -588,9 +599,9 @@ the west bands and run east to the spine. The code store sits at mid-height in t
 its code pins where the gaps between its banks meet the band edges. The
 east band column stands up to one strap pitch (75.6 um) west of the die
 edge so that its TopMetal1 straps continue the west column's grid, which
-narrows the spine to 936.56 um. The spine SRAMs therefore keep the 40 um
-halo only on their pin edges and 8 um at their sides, which leaves the
-68 um logic and routing column on each side of the store. The
+narrows the spine to 1,390.16 um. The spine SRAMs keep the 40 um halo on
+their pin edges and 8 um at their sides, which leaves a 294.84 um logic
+and routing column on each side of the store. The
 tracking engine and its SRAM sit above the store, and the APB, observables
 and time base at the south end by their pins.
 

@@ -20,6 +20,7 @@ MARGIN_Y     = 11.34      # band die edge to core edge, 3 rows
 TOP_MARGIN   = 25.2       # top die edge to core edge
 CHANNEL      = 40.0       # between the two bands of a column
 COLUMN       = 70.0       # logic and routing column each side of the store
+TOP_COLUMN   = 300.0      # the same at the top, from the spine's route (R19)
 ASPECT       = 1.4        # die width over height
 KEEPOUT      = 1.0 / 8    # keep-out side over die width
 SITE_X, SITE_Y = 0.48, 3.78
@@ -80,6 +81,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="the band's synthesized netlist")
     parser.add_argument("--tcl", help="write the outlines as Tcl variables")
+    parser.add_argument("--top-tcl", help="write the top's outline as Tcl variables")
     args = parser.parse_args()
 
     sizes = lef_sizes(os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef"))
@@ -143,6 +145,16 @@ def main():
     core_area = (band_w - 2 * MARGIN_X) * (band_h - 2 * MARGIN_Y)
     start_util = cell_area / (core_area - halo_area)
 
+    # The top's north-south buses need more room past the store than the
+    # planned columns give, so its die is widened around bands of the size
+    # above and its height follows from the aspect.
+    sram_w = max(sizes[s][0] for s in BAND_SRAMS)
+    top_spine = sram_w + 2 * HALO + 2 * TOP_COLUMN
+    top_h = snap_up((2 * band_w + top_spine + 2 * TOP_MARGIN) / ASPECT, SITE_Y)
+    top_w = snap_up(ASPECT * top_h, SITE_X)
+    top_keepout = snap_up(KEEPOUT * top_w, SITE_X)
+    top_strip = top_h - 2 * band_h - CHANNEL - 2 * TOP_MARGIN
+
     rows = [
         ("cells in netlist", f"{sum(counts.values()) + buffers}", ""),
         ("buffers left out", f"{buffers}", ""),
@@ -156,11 +168,17 @@ def main():
         ("band start utilization", f"{100 * start_util:.1f}", "%"),
         ("die width x height", f"{die_w:.2f} x {die_h:.2f}", "um"),
         ("keep-out side", f"{keepout:.2f}", "um"),
+        ("top spine width", f"{top_spine:.2f}", "um"),
+        ("top die width x height", f"{top_w:.2f} x {top_h:.2f}", "um"),
+        ("top keep-out side", f"{top_keepout:.2f}", "um"),
+        ("top north strip", f"{top_strip:.2f}", "um"),
     ]
     for name, value, unit in rows:
         print(f"{name:<26}{value:>22} {unit}")
     if stack > band_h - 2 * MARGIN_Y:
         sys.exit("floorplan_size: the SRAM stack does not fit the band height")
+    if top_strip < top_keepout:
+        sys.exit("floorplan_size: the keep-out does not fit above the bands")
 
     if args.tcl:
         with open(args.tcl, "w") as tcl:
@@ -172,6 +190,13 @@ def main():
                                 ("top_margin", TOP_MARGIN), ("channel", CHANNEL),
                                 ("keepout", keepout), ("spine", spine),
                                 ("utilization", UTILIZATION)]:
+                tcl.write(f"set floorplan({name}) {value}\n")
+
+    if args.top_tcl:
+        with open(args.top_tcl, "w") as tcl:
+            tcl.write("# Written by flow/floorplan_size.py from the band's netlist\n")
+            for name, value in [("die_width", top_w), ("die_height", top_h),
+                                ("keepout", top_keepout), ("spine", top_spine)]:
                 tcl.write(f"set floorplan({name}) {value}\n")
 
 

@@ -28,11 +28,16 @@ build/chm_band/floorplan_size.tcl: chm_band-synth
 	python3 flow/floorplan_size.py build/chm_band/synth.v --tcl $@.new
 	cmp -s $@.new $@ || mv $@.new $@
 
+build/chm_top/floorplan_size.tcl: chm_band-synth
+	mkdir -p build/chm_top
+	python3 flow/floorplan_size.py build/chm_band/synth.v --top-tcl $@.new >/dev/null
+	cmp -s $@.new $@ || mv $@.new $@
+
 chm_band-floorplan: build/chm_band/floorplan_size.tcl
 	flow/stage.sh chm_band floorplan flow/tcl/floorplan_band.tcl build/chm_band/synth.odb build/chm_band/floorplan_size.tcl
 
-chm_top-floorplan: chm_top-synth
-	flow/stage.sh chm_top floorplan flow/tcl/floorplan_top.tcl build/chm_top/synth.odb build/chm_band/floorplan_size.tcl $(PLACE_VIEWS)/chm_band.lef
+chm_top-floorplan: chm_top-synth build/chm_band/floorplan_size.tcl build/chm_top/floorplan_size.tcl
+	flow/stage.sh chm_top floorplan flow/tcl/floorplan_top.tcl build/chm_top/synth.odb build/chm_band/floorplan_size.tcl build/chm_top/floorplan_size.tcl $(PLACE_VIEWS)/chm_band.lef
 
 # ---------------------------------------------------- scan, grid, place ---
 define stage_rules

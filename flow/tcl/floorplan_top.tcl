@@ -5,6 +5,7 @@
 source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
 source $::env(PROJECT_ROOT)/build/chm_band/floorplan_size.tcl
+source $::env(PROJECT_ROOT)/build/chm_top/floorplan_size.tcl
 read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
@@ -91,9 +92,8 @@ set store_top  [expr {$high_y + $pair_h}]
 set loop_y     [snap_row [expr {$store_top + $halo + 160.0}]]
 place_macro -macro_name [$loop_state getName] -location [list [expr {($spine_x0 + $spine_x1 - [macro_width $loop_state]) / 2.0}] $loop_y] -orientation R0 -exact
 
-# The pin edges keep the full halo and the sides 8 um. The east band column
-# stands up to one strap pitch west of its place, which leaves 36 um
-# beside a full halo, and the north-south buses need the 68 um column.
+# The pin edges keep the full halo and the sides 8 um, so that the columns
+# beside the store keep their room for the north-south buses.
 set side_halo 8.0
 foreach sram [concat $banks [list $loop_state]] {
   set box [$sram getBBox]
