@@ -74,7 +74,9 @@ if {[llength $banks] != 4} {
 set bank_w   [macro_width [lindex $banks 0]]
 set bank_h   [macro_height [lindex $banks 0]]
 set bank_x   [expr {($spine_x0 + $spine_x1 - $bank_w) / 2.0}]
-set pin_gap  [expr {2 * $halo}]
+# The shared channel is three halos tall. At two, the buses that leave it
+# at its ends overflowed global routing there (R21).
+set pin_gap  [expr {3 * $halo}]
 
 set pair_h   [expr {2 * $bank_h + $pin_gap}]
 set low_y    [snap_row [expr {$middle - $halo / 2.0 - $pair_h}]]
