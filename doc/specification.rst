@@ -597,6 +597,8 @@ blockages keep logic out of them and admit the cells that the repairs of
 detailed placement put there. The samples enter on the west edge at the channel between
 the west bands and run east to the spine. The code store sits at mid-height in the spine, with
 its code pins where the gaps between its banks meet the band edges. The
+banks stand in two pairs, and each pair faces its pins into a 120 um
+channel, which its buses leave at both ends. The
 east band column stands up to one strap pitch (75.6 um) west of the die
 edge so that its TopMetal1 straps continue the west column's grid, which
 narrows the spine to 1,390.16 um. The spine SRAMs keep the 40 um halo on

@@ -1,5 +1,5 @@
 # ============================================================================
-# route_eco.tcl    Slew and hold repair on the routed database
+# route_eco.tcl    Slew, setup and hold repair on the routed database
 # ============================================================================
 
 source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
@@ -69,6 +69,13 @@ puts "route_eco: $index detour drivers buffered"
 
 # ---------------------------------------------------------------- repair ---
 repair_design -slew_margin 20 -cap_margin 20
+
+# At the top, buses between the store's pin channels and the bands took
+# long detours at global routing (setup -7.8 ns there, R21), so setup is
+# repaired on the routed wires as well.
+if {$level eq "chm_top"} {
+  repair_timing -setup -setup_margin 0.05
+}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 
