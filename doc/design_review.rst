@@ -183,12 +183,14 @@ scripts. The findings are listed below.
        against 784.48 um SRAMs that need 864.5 um with 40 um halos, which
        leaves no rows beside the code store for the north-south traffic.
      - serious
-     - The spine is the SRAM width plus two halos plus a 68 um logic and
-       routing column on each side, 1,000.5 um.
+     - The spine is the SRAM width plus two halos plus a logic and
+       routing column on each side. The planned 68 um columns overflowed
+       (run R19), so the top's columns are 300 um and the store's pin
+       channels 120 um, with the die widened around the bands.
      - The floorplan check on the top, and its global route with no
-       overflow beside the store (run R19, which found the spine 936.56 um
-       wide once the east bands align their straps, and the store's side
-       halos narrowed to 8 um to keep the 68 um columns).
+       overflow beside the store: run R19 failed with 68 um columns
+       (97,755 overflow), run R21 converged with 0 overflow on a
+       1,390.16 um spine.
    * - B4
      - The slow Liberty gives 0.85 ns hold on ADDR and up to 1.05 ns on
        DIN and BM, against 0.34 to 0.41 ns at fast, which was the figure

@@ -14,16 +14,15 @@ TopMetal1, and TopMetal2 is left to the chip. Its function, clocks and
 registers are given in the Malinau-CHM Specification and the Malinau-CHM
 Interface Specification.
 
-The outline is given below. Its size rests on the estimated band area and
-will be replaced by the figures of the first synthesis (Malinau-CHM
-Specification, Section 6).
+The outline is given below. Its size follows from the synthesized band
+and the spine's routing (Malinau-CHM Specification, Section 6.1).
 
 ===============================  ======================================
 Item                             Value
 ===============================  ======================================
 Shape                            rectangle, width 1.4 times height
-Size, estimate                   3,479.2 um x 2,485.1 um
-Keep-out, estimate               434.9 um square at the northeast corner
+Size                             4,784.16 um x 3,417.12 um
+Keep-out                         598.08 um square at the northeast corner
 Layers used by the block         Metal1 to TopMetal1
 Layer left to the chip           TopMetal2
 Supplies                         VDD, VSS

@@ -42,4 +42,9 @@ R19     chm_top   8215f06   placement      +0.046    0.000     +0.166    ..     
 R19     chm_top   8215f06   clock tree     +0.047    0.000     -0.017    ..         ..     965,577 um2
 R19     chm_top   8215f06   global route   ..        ..        ..        97,755     ..     ..
 R20     chm_top   b6ee449   placement      +0.030    0.000     +0.106    106,841    ..     868,375 um2
+R21     chm_top   9bd239a   placement      +0.259    0.000     +0.132    1,825      ..     843,293 um2
+R21     chm_top   9bd239a   global route   ..        ..        ..        309        ..     ..
+R21     chm_top   a7dc2d7   placement      +0.088    0.000     +0.133    2          ..     835,651 um2
+R21     chm_top   a7dc2d7   clock tree     +0.070    0.000     +0.018    ..         ..     947,385 um2
+R21     chm_top   a7dc2d7   global route   -7.763    -215.4    -2.443    0          ..     1,004,096 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

@@ -83,8 +83,9 @@ stage  = "layout"
 reason = "flip-flops are swapped for scan flip-flops and stitched onto the declared ports after synthesis"
 
 # ---------------------------------------------------------------- decks ----
-# The kit's extra rules take over an hour on this 13.4 mm2 die, and a
-# release of over 10,000 cells leaves them out, so the top runs the main
-# rules. The band runs both.
+# The deck's time grows with the die, which is eight times the band's
+# (whose check with both rule sets took 33 minutes), and a release of over
+# 10,000 cells leaves the extra rules out, so the top runs the main rules.
+# The band runs both.
 [decks]
 extra_rules = false
