@@ -75,3 +75,21 @@ router's final report holds 0 markers::
     Total number of vias = 449578.
     router markers: 0
 
+The picture of the routed top (``doc/images/chm_top_routed.png``) is drawn
+from this database by ``scripts/layout_picture.py``, with the band's
+abstract.
+
+The routed repair read the extracted routes at setup -12.22 ns and hold
+-1.98 ns. It buffered 72 detour drivers, and design repair added 74
+buffers and resized 50 cells, which left setup at -4.987 ns on 286
+endpoints. Setup repair on the routed wires resized 129 cells and swapped
+35 pins and ended at -0.982 ns (TNS -40.9 ns) on 65 endpoints, the store's
+read registers (``u_code_store.bank_rdata_q``) among them; it could not
+buffer the bank owner selects (RSZ-0075). Hold repair took 3,294 buffers to
+reach +0.050 ns, and their legalization moved cells by 7.7 um on average
+(351.7 um at most), so 14,303 nets were routed again::
+
+    0* |  0 |   0 | 0 | 0 |  0 | +0.0% | -4.987 | -63.3 | -138.3 | 286 | u_code_store.g_bank[2].u_bank.u_macro/A_ADDR[4]
+    final |  0 | 129 | 0 | 0 | 35 | +0.0% | -0.982 | -34.1 | -40.9 |  65 | u_code_store.bank_rdata_q[85]/D
+    final |  0 | 3294 | 0 | +0.3% | 0.050 | 0.000 | scan_out[5]
+

@@ -9,18 +9,21 @@ over APB3. It is built on IHP SG13G2 at 117.6 MHz in two levels: the band
 partition `chm_band`, hardened once and placed four times, and the top
 `chm_top`, with 17 SRAMs in all.
 
-![chm_top placed: four bands about the spine, code store at mid-height, keep-out at the northeast corner](doc/images/chm_top_placed.png)
+![chm_top routed (run R21, before the routed repair): four bands about the spine, code store at mid-height, keep-out at the northeast corner](doc/images/chm_top_routed.png)
 
 The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/chm_band_routed.png` (routed and signed off, run R18).
 
 ## Status
 
 The design is **not signed off**. The band partition is routed, and its full
-`signoff run` at commit b93520b ends in **SIGNOFF PASS** (run R18). The top is placed and
-has its clock tree and global route (run R19), but it is not yet routed in
-detail, so it has no sign-off run. The RTL is frozen at commit 83c1439:
-from there on an RTL change needs a reason from a report, a review or a
-failing test, and CI runs coverage.
+`signoff run` at commit b93520b ends in **SIGNOFF PASS** (run R18). The top
+is routed (run R21): its spine was widened to 300 um columns beside the
+code store and the store's pin channels to 120 um, after which its global
+route converged with no overflow and detailed routing ended with no
+marker. Its timing after the routed repair misses setup on the store's
+read and address paths, and its full sign-off run is not yet complete.
+The RTL is frozen at commit 83c1439: from there on an RTL change needs a
+reason from a report, a review or a failing test, and CI runs coverage.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
@@ -34,15 +37,15 @@ holds the band's recorded sign-off figures.
 | Static IR drop, band | 1.5% of the 3% per rail | 0.098% (1.17 mV) from the TopMetal2 crossing points of the integration notes | R18 |
 | Band power, workload run | .. | 71.57 mW (typical corner, extracted) | R18 |
 | Band clock insertion delay | 1.0 ns at slow (Malinau-CHM Specification, Section 8) | core_clk 1.649 ns at slow (sign-off's mean register arrival): missed; every SRAM clocked 0.531 to 0.680 ns early at slow | R18 |
-| Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.046 ns (TNS 0), hold +0.166 ns | R19 |
-| Top after its tree and global route | setup and hold met, no overflow | after the tree +0.047 ns and -0.017 ns, band clock pins balanced within 0.1 ns; global route did not converge (97,755 overflow with five iterations; 106,841 when placed at 0.35 density): missed | R19, R20 |
+| Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.088 ns (TNS 0), hold +0.133 ns | R21, a7dc2d7 |
+| Top after its tree and global route | setup and hold met, no overflow | after the tree +0.070 ns and +0.018 ns, band clock pins balanced within 0.1 ns; global route 0 overflow, but setup -7.763 ns and hold -2.443 ns on its routes past the store: missed | R21, a7dc2d7 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,285 logic (82,068 with ABC's buffers); 6,478 flops | R18 |
-| Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,453 placed, 7,531 flops; the synthesized count is judged by the top's sign-off run, not yet made | R19 |
+| Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,197 placed, 7,531 flops; the synthesized count is judged by the top's sign-off run, not yet complete | R21 |
 | Band starting utilization | 52% | 52.4% after global placement, 62.8% routed | R18 |
-| Outline | 1.4:1 | 4323.84 x 3088.26 um (1.400) | R19 |
+| Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400) | R21 |
 | Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (103 and 91 cells after detailed placement) | R19 |
-| Keep-out (northeast, 540.96 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the placed top; no global-route guide in it (first attempt of R19) | R19 |
+| Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the placed top; no global-route guide in it (first attempt of R19) | R19 |
 | Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427, all flushed on the final netlist; top 20 chains, longest 411, and all 84 chains with the bands' stand-ins flushed on the placed netlist | R18, R19 |
 | Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the placed netlist | R18, R19 |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
