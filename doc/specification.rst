@@ -594,18 +594,19 @@ the keep-out square at the northeast corner of the die.
 
 The channels between the bands of a column are for routing. Soft placement
 blockages keep logic out of them and admit the cells that the repairs of
-detailed placement put there. The samples enter on the west edge at the channel between
-the west bands and run east to the spine. The code store sits at mid-height in the spine, with
-its code pins where the gaps between its banks meet the band edges. The
-banks stand in two pairs, and each pair faces its pins into a 120 um
-channel, which its buses leave at both ends. The
-east band column stands up to one strap pitch (75.6 um) west of the die
-edge so that its TopMetal1 straps continue the west column's grid, which
-narrows the spine to 1,390.16 um. The spine SRAMs keep the 40 um halo on
-their pin edges and 8 um at their sides, which leaves a 294.84 um logic
-and routing column on each side of the store. The
-tracking engine and its SRAM sit above the store, and the APB, observables
-and time base at the south end by their pins.
+detailed placement put there. The samples enter on the west edge at the
+channel between the west bands and run east to the spine.
+
+The code store sits at mid-height in the spine, with its code pins where
+the gaps between its banks meet the band edges. The banks stand in two
+pairs, and each pair faces its pins into a 120 um channel, which its buses
+leave at both ends. The east band column stands up to one strap pitch
+(75.6 um) west of the die edge so that its TopMetal1 straps continue the
+west column's grid, which narrows the spine to 1,390.16 um. The spine
+SRAMs keep the 40 um halo on their pin edges and 8 um at their sides,
+which leaves a 294.84 um logic and routing column on each side of the
+store. The tracking engine and its SRAM sit above the store, and the APB,
+observables and time base at the south end by their pins.
 
 6.3 Band interior
 -----------------

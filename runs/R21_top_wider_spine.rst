@@ -93,3 +93,26 @@ reach +0.050 ns, and their legalization moved cells by 7.7 um on average
     final |  0 | 129 | 0 | 0 | 35 | +0.0% | -0.982 | -34.1 | -40.9 |  65 | u_code_store.bank_rdata_q[85]/D
     final |  0 | 3294 | 0 | +0.3% | 0.050 | 0.000 | scan_out[5]
 
+The incremental global route of those nets was still running in maze
+routing (``updateDirtyRoutes``, one thread) 45 minutes later, so the
+routed repair, fill, the GDS merge and the top's sign-off run were not
+reached in this run.
+
+The project's checks on the routed database (``CHECK_STAGE=route_detail``)::
+
+    PASS  outline                die 4784.16 x 3417.12 um, aspect 1.400 (1.4)
+    PASS  channels               u_band0-u_band1 40.00 um with 82 cells, u_band2-u_band3 40.00 um with 0 cells (at most 40 um)
+    PASS  keep-out               598.02 um square: 0 cells, 0 shapes below TopMetal2 {}
+    PASS  pin sides              apb south 87, core south 2, time south 2, observables south 35, test south 170, samples west 27; wrong:
+    OPEN  IR drop                top no build/signoff/chm_top/report.json, band 0.0975833333333361% (PASS run) (1.5% each, 3% together)
+    scan_flush: PASS chm_top: 84 of 84 chains flushed at their database length, 0 failed
+
+The floorplan check on the new global placement passes as well (outline,
+keep-out, pin sides, SRAM and band orientation, 7,531 of 7,531 flops in
+chains of at most 411, routing layers).
+
+Not done: the routed repair, the top's GDS and its sign-off run, flat
+timing on extracted parasitics and the IR split. The store's channels need
+their cells kept to the tie cells and the bank registers, or their buses
+kept off the channels' middle, before the top's timing can close.
+

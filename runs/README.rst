@@ -8,8 +8,9 @@ table. Timing is at the slow corner (1.08 V, 125 C) with scan flops, 5% OCV,
 at the fast corner. Timing after the tree is propagated, and after detailed
 routing it is extracted. From R17 on, a routed row gives the sign-off run's
 figures: setup at slow, hold the worst of every corner, and the DRC deck's
-marker count. Runs R08 to R12 were made from the working tree ahead of a
-commit ("working" in the table).
+marker count; the routed R21 row is the routed repair's own extraction
+before any repair, since the top has no sign-off run yet. Runs R08 to R12
+were made from the working tree ahead of a commit ("working" in the table).
 
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
 Run     Level     Commit    Stage reached  WNS (ns)  TNS (ns)  Hold      Overflow   DRC    Cell area
@@ -47,4 +48,5 @@ R21     chm_top   9bd239a   global route   ..        ..        ..        309    
 R21     chm_top   a7dc2d7   placement      +0.088    0.000     +0.133    2          ..     835,651 um2
 R21     chm_top   a7dc2d7   clock tree     +0.070    0.000     +0.018    ..         ..     947,385 um2
 R21     chm_top   a7dc2d7   global route   -7.763    -215.4    -2.443    0          ..     1,004,096 um2
+R21     chm_top   e64cc08   routed         -12.22    ..        -1.980    0          ..     ..
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

@@ -20,8 +20,9 @@ The design is **not signed off**. The band partition is routed, and its full
 is routed (run R21): its spine was widened to 300 um columns beside the
 code store and the store's pin channels to 120 um, after which its global
 route converged with no overflow and detailed routing ended with no
-marker. Its timing after the routed repair misses setup on the store's
-read and address paths, and its full sign-off run is not yet complete.
+marker. Its extracted routes miss setup and hold on the code store's
+address and read paths, its routed repair has not finished, and it has no
+sign-off run yet.
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage.
 
@@ -44,16 +45,16 @@ holds the band's recorded sign-off figures.
 | Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,197 placed, 7,531 flops; the synthesized count is judged by the top's sign-off run, not yet complete | R21 |
 | Band starting utilization | 52% | 52.4% after global placement, 62.8% routed | R18 |
 | Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400) | R21 |
-| Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (103 and 91 cells after detailed placement) | R19 |
-| Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the placed top; no global-route guide in it (first attempt of R19) | R19 |
-| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427, all flushed on the final netlist; top 20 chains, longest 411, and all 84 chains with the bands' stand-ins flushed on the placed netlist | R18, R19 |
+| Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (82 and 0 cells in the routed top) | R21 |
+| Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the routed top | R21 |
+| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427, all flushed on the final netlist; top 20 chains, longest 411, and all 84 chains with the bands' stand-ins flushed on the routed netlist | R18, R21 |
 | Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the placed netlist | R18, R19 |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 16 of 20: met | R18 |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met | CI, b93520b |
 | Coverage, lines and branches | 90% at both levels | band 97.7% and 97.8%, top 98.2% and 97.3%; no exclusion | CI, b93520b |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 24 minutes on 3 threads, from a clean clone with an empty HOME | b291153 |
-| IR drop split, flat timing, top DRC, LVS and sign-off timing | per the limits | not run: the top is not routed | .. |
+| IR drop split, flat timing, top DRC, LVS and sign-off timing | per the limits | not run: the top's routed repair has not finished, so it has no final database, GDS or sign-off run | R21 |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
 synthesis gave about three times that, and the band and die are sized from
@@ -67,16 +68,19 @@ was already refused by the design. Each has its own run or check.
 
 ## Open items
 
-- The top is not routed in detail. Its global route does not converge
-  (runs R19 and R20): the overflow is vertical and spread over the whole
-  spine, and spills over the bands beside it. Narrower side halos on the
-  spine SRAMs with routing-only channels (R19) and a lower placement density
-  (R20, worse) did not cure it, and TopMetal1 over the bands is already
-  open. The next floorplan must give the spine more routing room. `make
-  signoff` therefore stops at the top's global route. Without a routed top
-  there is
-  no top sign-off run, no flat timing on extracted parasitics and no IR split
-  between the levels; these stand in `signoff/pending`.
+- The top is routed (run R21) but not finished. After the widened spine
+  and store channels its global route converged and detailed routing ended
+  with no marker, but the extracted routes read setup -12.22 ns and hold
+  -1.98 ns, mostly on the code store's address and read paths: the
+  channels' middle 40 um held about 3,300 cells after the repairs, and the
+  buses round them detoured. The routed repair brought setup to -0.982 ns
+  by its own estimate and hold to +0.050 ns with 3,294 buffers, whose
+  legalization moved so many cells that 14,303 nets had to be routed again,
+  and that incremental route had not ended when this was written. There is
+  therefore no top GDS, no top sign-off run, no flat timing on extracted
+  parasitics and no IR split between the levels; these stand in
+  `signoff/pending`, and `make signoff` does not yet reach a verdict for
+  the top.
 - The band's clock insertion delay is 1.649 ns at slow against the
   specification's 1.0 ns. The top allows for the measured figure: each band
   clock pin has its own branch from the root, and the top's tree is held
@@ -87,8 +91,8 @@ was already refused by the design. Each has its own run or check.
   hold misses of up to 0.48 ns at fast; on the current floorplan hold misses
   by 17 ps after the tree.
 - The top runs the kit's main DRC rules only (`[decks] extra_rules = false`),
-  since the extra rules take over an hour on its 13.4 mm2 die. The band runs
-  both.
+  since the deck's time grows with the die (16.3 mm2, eight times the band,
+  whose check with both rule sets took 33 minutes). The band runs both.
 - Mutant survivors, band: the replica's state reset, the holding-set clock
   gate's clock, the memory-code select of the second LFSR, the carrier's epoch
   latch condition, and two stale-commit terms. Top: one observables buffer's
@@ -137,8 +141,9 @@ failed` last.
 
 Each stage keeps its database in `build/LEVEL/STAGE.odb` and reruns only when
 the content of its inputs changes, the thread count (`NUM_CORES`) included.
-The runs recorded here used eight threads for placement and seven for the
-band's later stages, and six for the top's.
+The band's runs used eight threads for placement and seven for its later
+stages. Run R21 placed the top and built its tree on eight threads and
+routed it on fourteen.
 
 | Folder | Contents |
 |---|---|
