@@ -106,6 +106,7 @@ The project's checks on the routed database (``CHECK_STAGE=route_detail``)::
     PASS  pin sides              apb south 87, core south 2, time south 2, observables south 35, test south 170, samples west 27; wrong:
     OPEN  IR drop                top no build/signoff/chm_top/report.json, band 0.0975833333333361% (PASS run) (1.5% each, 3% together)
     scan_flush: PASS chm_top: 84 of 84 chains flushed at their database length, 0 failed
+    reset_x: PASS chm_top: 5 of 5 control outputs known in 23964 samples after reset, 0 failed
 
 The floorplan check on the new global placement passes as well (outline,
 keep-out, pin sides, SRAM and band orientation, 7,531 of 7,531 flops in

@@ -48,7 +48,7 @@ holds the band's recorded sign-off figures.
 | Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (82 and 0 cells in the routed top) | R21 |
 | Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the routed top | R21 |
 | Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427, all flushed on the final netlist; top 20 chains, longest 411, and all 84 chains with the bands' stand-ins flushed on the routed netlist | R18, R21 |
-| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the placed netlist | R18, R19 |
+| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the routed netlist | R18, R21 |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 16 of 20: met | R18 |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met | CI, b93520b |
