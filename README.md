@@ -40,6 +40,7 @@ holds the band's recorded sign-off figures.
 | Band clock insertion delay | 1.0 ns at slow (Malinau-CHM Specification, Section 8) | core_clk 1.649 ns at slow (sign-off's mean register arrival): missed; every SRAM clocked 0.531 to 0.680 ns early at slow | R18 |
 | Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.088 ns (TNS 0), hold +0.133 ns | R21, a7dc2d7 |
 | Top after its tree and global route | setup and hold met, no overflow | after the tree +0.070 ns and +0.018 ns, band clock pins balanced within 0.1 ns; global route 0 overflow, but setup -7.763 ns and hold -2.443 ns on its routes past the store: missed | R21, a7dc2d7 |
+| Top routed and extracted | setup and hold met in every mode at every corner, no router marker | 0 router markers; extracted before repair setup -12.22 ns and hold -1.98 ns; the routed repair reached setup -0.982 ns and hold +0.050 ns by its own estimate but did not finish rerouting: missed | R21, e64cc08 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,285 logic (82,068 with ABC's buffers); 6,478 flops | R18 |
 | Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,197 placed, 7,531 flops; the synthesized count is judged by the top's sign-off run, not yet complete | R21 |
@@ -53,7 +54,7 @@ holds the band's recorded sign-off figures.
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 16 of 20: met | R18 |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met | CI, b93520b |
 | Coverage, lines and branches | 90% at both levels | band 97.7% and 97.8%, top 98.2% and 97.3%; no exclusion | CI, b93520b |
-| CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 24 minutes on 3 threads, from a clean clone with an empty HOME | b291153 |
+| CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 23.5 minutes on 3 threads, from a clean clone with an empty HOME | 7d5acde |
 | IR drop split, flat timing, top DRC, LVS and sign-off timing | per the limits | not run: the top's routed repair has not finished, so it has no final database, GDS or sign-off run | R21 |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
