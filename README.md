@@ -81,7 +81,9 @@ was already refused by the design. Each has its own run or check.
   therefore no top GDS, no top sign-off run, no flat timing on extracted
   parasitics and no IR split between the levels; these stand in
   `signoff/pending`, and `make signoff` does not yet reach a verdict for
-  the top.
+  the top. The top's feed-point table (`signoff/chm_top.power.toml`) still
+  holds the points of the earlier die and is to be written again from the
+  new final layout, which `make signoff-chm_top` compares it with.
 - The band's clock insertion delay is 1.649 ns at slow against the
   specification's 1.0 ns. The top allows for the measured figure: each band
   clock pin has its own branch from the root, and the top's tree is held
