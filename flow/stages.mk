@@ -66,13 +66,13 @@ $(1)-cts: $(1)-place_detail $(2)
 	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) cts flow/tcl/cts.tcl build/$(1)/place_detail.odb flow/tcl/sram_clock.tcl $(3)
 
 $(1)-route_global: $(1)-cts
-	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_global flow/tcl/route_global.tcl build/$(1)/cts.odb $(3)
+	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_global flow/tcl/route_global.tcl build/$(1)/cts.odb flow/tcl/routing.tcl $(3)
 
 $(1)-route_detail: $(1)-route_global
 	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_detail flow/tcl/route_detail.tcl build/$(1)/route_global.odb
 
 $(1)-route_eco: $(1)-route_detail
-	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_eco flow/tcl/route_eco.tcl build/$(1)/route_detail.odb flow/tcl/extract.tcl flow/tcl/parasitics.tcl
+	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_eco flow/tcl/route_eco.tcl build/$(1)/route_detail.odb flow/tcl/extract.tcl flow/tcl/parasitics.tcl flow/tcl/routing.tcl
 
 $(1)-final: $(1)-route_eco
 	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) final flow/tcl/finish.tcl build/$(1)/route_eco.odb flow/tcl/parasitics.tcl flow/merge_gds.py $(3) $(4)

@@ -53,6 +53,10 @@ estimate_parasitics -placement
 # buffer whose arrival best gives the SRAM its 0.5 ns advance at slow over
 # the registers beside its pins. The three best guesses by arrival and
 # distance are built and timed, and the closest that reaches 0.47 ns is kept.
+# At the top a buffer stands at its SRAM channel's mouth (sram_mouth), and
+# the distance counts the route through it: placed at its tap, as in the
+# band, one bank's buffer stood in the next channel, and its wire ran round
+# two banks (0.80 pF, 2.18 ns of slew at the clock pin at fast, R21).
 set advance  0.5e-9
 set least    0.47e-9
 set tap_cell [[ord::get_db] findMaster sg13g2_buf_16]
@@ -111,7 +115,11 @@ foreach entry $sram_clocks {
     if {[[$tap getNet] getITermCount] > 7} {
       continue
     }
-    set guess [expr {[clock_arrival [get_pins [iterm_name $tap]] slow] + 0.15e-9 + 0.2e-12 * [distance $tap $iterm]}]
+    set length [distance $tap $iterm]
+    if {$level eq "chm_top"} {
+      set length [lindex [sram_mouth $iterm $tap] 2]
+    }
+    set guess [expr {[clock_arrival [get_pins [iterm_name $tap]] slow] + 0.15e-9 + 0.2e-12 * $length}]
     lappend ranked [list [expr {abs($guess - $target)}] $tap]
   }
   if {[llength $ranked] == 0} {
@@ -129,7 +137,12 @@ foreach entry $sram_clocks {
     [repeater_iterm $buffer INPUT] connect [$tap getNet]
     [repeater_iterm $buffer OUTPUT] connect $net
     $iterm connect $net
-    $buffer setLocation {*}[[$tap getInst] getLocation]
+    if {$level eq "chm_top"} {
+      lassign [sram_mouth $iterm $tap] x y
+      $buffer setLocation [um_to_dbu $x] [um_to_dbu $y]
+    } else {
+      $buffer setLocation {*}[[$tap getInst] getLocation]
+    }
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
     set reached [sram_advance $iterm $neighbours]

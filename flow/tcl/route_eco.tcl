@@ -40,7 +40,10 @@ proc cell_states {} {
 
 set before [cell_states]
 remove_fillers
-global_route -start_incremental
+# The top routes again from scratch (below), the band incrementally.
+if {$level ne "chm_top"} {
+  global_route -start_incremental
+}
 
 # -------------------------------------------------------- detour drivers ---
 # The placer saw a few weak gates beside their loads across the SRAM stack,
@@ -77,7 +80,58 @@ if {$level eq "chm_top"} {
   repair_timing -setup -setup_margin 0.05
 }
 repair_timing -hold -hold_margin 0.05
-detailed_placement
+
+# At the top, cells that the repairs left alone are locked while the new
+# and resized ones are legalized: unlocked, the legalizer moved 61,180
+# cells by 7.7 um on average (R21), and every net of the level had to be
+# routed again.
+set locked {}
+if {$level eq "chm_top"} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "route_eco: [llength $locked] unchanged cells locked"
+}
+# Should the new cells find no room among the locked ones, all cells are
+# legalized, which the top's full route below allows.
+if {[catch {detailed_placement} message]} {
+  puts "route_eco: legalization with locked cells failed ($message), all cells legalized"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# At the top, the incremental global route of 14,303 nets was still in
+# maze routing on one thread after 95 minutes (R21), while a global route
+# of every net took under three minutes. So every wire is taken off and
+# the top is routed again in full, with the route stage's layers.
+if {$level eq "chm_top"} {
+  set wires 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
+  }
+  puts "route_eco: wires of $wires nets taken off"
+  source $::env(PROJECT_ROOT)/flow/tcl/routing.tcl
+  routing_setup
+  global_route -congestion_iterations 50 -congestion_report_file $build/congestion_route_eco.rpt -verbose
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  global_connect
+} else {
 
 # Wires of every net on a new, resized or moved cell are taken off, and
 # only those nets are routed again.
@@ -122,10 +176,12 @@ foreach net [dict values $touched] {
 }
 puts "route_eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build/congestion_route_eco.rpt
+}
 
 # ---------------------------------------------------------------- route ---
 set route_args [list -output_drc $build/route_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+write_db $::env(STAGE_OUTPUT)
 set round 0
 while {[check_antennas] > 0 && $round < 2} {
   repair_antennas sg13g2_antennanp

@@ -179,3 +179,27 @@ proc distance {from to} {
   lassign [iterm_xy $to] x1 y1
   return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
+
+# ---------------------------------------------------------------- mouths ---
+# Where SRAMs are stacked with their pins on facing edges, a wire reaches a
+# clock pin only along the channel in front of it, from the macro's left or
+# right side: no vertical layer of the clock crosses a macro. The mouth is
+# the point just outside the nearer side, level with the channel, and the
+# route from a tap runs there first. Returns the mouth's x and y and the
+# length of that route, in um.
+proc sram_mouth {iterm tap} {
+  set box [[$iterm getInst] getBBox]
+  lassign [iterm_xy $iterm] px py
+  lassign [iterm_xy $tap] tx ty
+  set left   [expr {[dbu_to_um [$box xMin]] - 5.0}]
+  set right  [expr {[dbu_to_um [$box xMax]] + 5.0}]
+  set bottom [dbu_to_um [$box yMin]]
+  set top    [dbu_to_um [$box yMax]]
+  set my [expr {abs($py - $bottom) < abs($py - $top) ? $bottom - 5.0 : $top + 5.0}]
+  set via_left  [expr {($px - $left) + abs($left - $tx) + abs($my - $ty)}]
+  set via_right [expr {($right - $px) + abs($right - $tx) + abs($my - $ty)}]
+  if {$via_left <= $via_right} {
+    return [list $left $my $via_left]
+  }
+  return [list $right $my $via_right]
+}
