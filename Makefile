@@ -40,6 +40,12 @@ check-clocks-chm_band: chm_band-cts
 check-clocks-chm_band-routed: chm_band-final
 	LEVEL=chm_band DB=build/chm_band/final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl
 
+check-clocks-chm_top: chm_top-cts
+	BAND_VIEWS=$(FINAL_VIEWS) LEVEL=chm_top DB=build/chm_top/cts.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl
+
+check-clocks-chm_top-routed: chm_top-final
+	BAND_VIEWS=$(FINAL_VIEWS) LEVEL=chm_top DB=build/chm_top/final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl
+
 # ------------------------------------------------------------- sign-off ---
 early-chm_band: chm_band-place_global
 	signoff run -j $(NUM_CORES) signoff/chm_band.toml --early build/chm_band/place_global.odb
@@ -91,7 +97,7 @@ ci:
 	.ci/run
 
 .PHONY: synth floorplan scan pdn place_global place_detail place route check-floorplan \
-        check-floorplan-chm_band check-floorplan-chm_top check-clocks-chm_band check-clocks-chm_band-routed \
+        check-floorplan-chm_band check-floorplan-chm_top check-clocks-chm_band check-clocks-chm_band-routed check-clocks-chm_top check-clocks-chm_top-routed \
         early early-chm_band early-chm_top signoff signoff-chm_band signoff-chm_top bench ci
 
 # ----------------------------------------------------------- own checks ---

@@ -190,7 +190,8 @@ scripts. The findings are listed below.
      - The floorplan check on the top, and its global route with no
        overflow beside the store: run R19 failed with 68 um columns
        (97,755 overflow), run R21 converged with 0 overflow on a
-       1,390.16 um spine.
+       1,390.16 um spine, and run R22 routed the top on it with 0 router
+       markers.
    * - B4
      - The slow Liberty gives 0.85 ns hold on ADDR and up to 1.05 ns on
        DIN and BM, against 0.34 to 0.41 ns at fast, which was the figure
@@ -204,7 +205,11 @@ scripts. The findings are listed below.
      - The placed and clock-tree runs: SRAM clock advance and hold at both
        corners, from the skew script and the timing report (runs R16 and
        R18: every band SRAM 0.531 to 0.680 ns early at slow after routing),
-       and hold at every corner in the band's sign-off run (R18).
+       and hold at every corner in the band's sign-off run (R18). At the
+       top the SRAM clock buffers stand at the mouths of the store's
+       channels (run R22: slew at the clock pins 0.05 to 0.09 ns on global
+       routes, against up to 1.51 ns with the buffers at their taps), and
+       the top's sign-off run (R22) gives its hold at every corner.
    * - B5
      - The die estimate takes its width from its height alone. With the
        45 um core margin that its 2,460 um height implies, two 1.2 mm

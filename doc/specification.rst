@@ -697,7 +697,9 @@ At the top each band clock pin is driven by a branch of its own from the
 clock root, and the top's register tree is held back behind buffers at the
 root until the band pins lead the top registers' mean arrival by that
 figure, within 0.1 ns at slow. Each SRAM's clock pin is taken from an earlier point of its tree,
-by the advance of Section 5.2.
+by the advance of Section 5.2. At the top no clock layer crosses a macro,
+so each SRAM's clock buffer stands at the mouth of the channel in front of
+its clock pin, and its wire runs from there along the channel.
 
 ``smp_clk`` enters on the west edge beside the samples, runs east along the
 channel between the west bands to the spine and reaches the four band

@@ -80,13 +80,21 @@ foreach line [split $annotation "\n"] {
   } else {
     set net [get_nets -quiet $name]
   }
+  # A driver on no net (an open tie or SRAM output) gives NULL here.
+  set net [lsearch -all -inline -not -exact $net NULL]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     incr loaded
   }
 }
 
 # ---------------------------------------------------------- constraints ---
+# With the tree built, the SDC's port budgets count from the propagated
+# mean arrival at the registers, as in sign-off. Left unset, they counted
+# from an ideal clock, and every input read 2.6 ns of false hold miss.
 set ::SIGNOFF_MODE $mode
+if {!$estimated} {
+  set ::clock_tree_built 1
+}
 read_sdc $root/flow/sdc/chm_top.sdc
 if {$estimated} {
   # SRAM clock pins are early by the advance that the placement stages

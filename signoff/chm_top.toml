@@ -66,7 +66,9 @@ reason = "APB toggle handshake, request into the core domain and acknowledge bac
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata", "u_apb.core_rdata", "u_apb.core_error"]
+from   = ["u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata", "u_apb.hold_global", "u_apb.hold_tracking",
+          "u_apb.hold_loop", "u_apb.hold_code", "u_apb.hold_band", "u_apb.hold_error", "u_apb.hold_wide",
+          "u_apb.hold_read", "u_apb.core_rdata", "u_apb.core_error"]
 reason = "held by the handshake and read only after the synchronized toggle changes"
 
 [[crossing]]
@@ -75,12 +77,24 @@ from   = ["u_core_reset.*", "u_apb_reset.*", "u_smp_reset.*"]
 to     = ["u_apb.u_core_up_apb.*", "u_apb.u_apb_up_core.*", "u_time_base.u_smp_live.*"]
 reason = "a reset of one domain clears the far end of its handshake, released through a synchronizer there"
 
+[[crossing]]
+scheme = "reset"
+from   = ["u_smp_reset.stage2"]
+to     = ["u_band*.smp_rst_n"]
+reason = "inside each band the sample side's reset reaches the core domain only through its own synchronizer (u_ring.u_live_sync), which the band's sign-off lists"
+
 # ----------------------------------------------------------------- scan ----
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped for scan flip-flops and stitched onto the declared ports after synthesis"
+
+# ---------------------------------------------------------------- allow ----
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, and the register map ignores byte-address bits [1:0] (Malinau-CHM Interface Specification, Section 3.1)"
 
 # ---------------------------------------------------------------- decks ----
 # The deck's time grows with the die, which is eight times the band's
