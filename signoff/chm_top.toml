@@ -78,7 +78,7 @@ to     = ["u_apb.u_core_up_apb.*", "u_apb.u_apb_up_core.*", "u_time_base.u_smp_l
 reason = "a reset of one domain clears the far end of its handshake, released through a synchronizer there"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["u_smp_reset.stage2"]
 to     = ["u_band*.smp_rst_n"]
 reason = "inside each band the sample side's reset reaches the core domain only through its own synchronizer (u_ring.u_live_sync), which the band's sign-off lists"
