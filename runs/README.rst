@@ -9,7 +9,7 @@ at the fast corner. Timing after the tree is propagated, and after detailed
 routing it is extracted. From R17 on, a routed row gives the sign-off run's
 figures: setup at slow, hold the worst of every corner, and the DRC deck's
 marker count; the routed R21 row is the routed repair's own extraction
-before any repair, since the top has no sign-off run yet. Runs R08 to R12
+before any repair, since R21 reached no sign-off run. Runs R08 to R12
 were made from the working tree ahead of a commit ("working" in the table).
 
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
@@ -49,4 +49,7 @@ R21     chm_top   a7dc2d7   placement      +0.088    0.000     +0.133    2      
 R21     chm_top   a7dc2d7   clock tree     +0.070    0.000     +0.018    ..         ..     947,385 um2
 R21     chm_top   a7dc2d7   global route   -7.763    -215.4    -2.443    0          ..     1,004,096 um2
 R21     chm_top   e64cc08   routed         -12.22    ..        -1.980    0          ..     ..
+R22     chm_top   2595660   clock tree     +0.069    0.000     +0.013    ..         ..     938,658 um2
+R22     chm_top   2595660   global route   -0.837    -20.95    +0.021    0          ..     957,023 um2
+R22     chm_top   fdada17   routed         -0.983    -137.6    -0.143    0          0      975,093 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
