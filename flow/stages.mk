@@ -74,13 +74,19 @@ $(1)-route_detail: $(1)-route_global
 $(1)-route_eco: $(1)-route_detail
 	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_eco flow/tcl/route_eco.tcl build/$(1)/route_detail.odb flow/tcl/extract.tcl flow/tcl/parasitics.tcl flow/tcl/routing.tcl
 
-$(1)-final: $(1)-route_eco
-	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) final flow/tcl/finish.tcl build/$(1)/route_eco.odb flow/tcl/parasitics.tcl flow/merge_gds.py $(3) $(4)
+$(1)-final: $(1)-$(5)
+	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) final flow/tcl/finish.tcl build/$(1)/$(5).odb flow/tcl/parasitics.tcl flow/merge_gds.py $(3) $(4)
 
 $(1)-route: $(1)-final
 endef
-$(eval $(call route_rules,chm_band))
-$(eval $(call route_rules,chm_top,chm_band-views,flow/tcl/band_macros.tcl,build/chm_band/final.gds flow/band_gds.py))
+$(eval $(call route_rules,chm_band,,,,route_eco))
+$(eval $(call route_rules,chm_top,chm_band-views,flow/tcl/band_macros.tcl,build/chm_band/final.gds flow/band_gds.py,route_mend))
+
+# The top's full route after its routed repair gives some drivers longer
+# wires than the repair read (R22), so a second round repairs on the final
+# routes and routes only the nets that it changed.
+chm_top-route_mend: chm_top-route_eco
+	BAND_VIEWS=$(FINAL_VIEWS) ECO_INCREMENTAL=1 flow/stage.sh chm_top route_mend flow/tcl/route_eco.tcl build/chm_top/route_eco.odb flow/tcl/extract.tcl flow/tcl/parasitics.tcl flow/tcl/routing.tcl
 
 # ---------------------------------------------------------- band views ---
 # One session a corner, so that each view keeps its own clock-to-output.
@@ -98,5 +104,5 @@ $(eval $(call view_rules,chm_band-place_views,$(BAND_VIEW_STAGE),$(PLACE_VIEWS),
 $(eval $(call view_rules,chm_band-views,final,$(FINAL_VIEWS),views_))
 
 .PHONY: chm_band-synth chm_top-synth chm_band-floorplan chm_top-floorplan chm_band-place_views chm_band-views \
-        $(foreach level,chm_band chm_top,$(foreach stage,cts route_global route_detail route_eco final route,$(level)-$(stage))) \
+        $(foreach level,chm_band chm_top,$(foreach stage,cts route_global route_detail route_eco final route,$(level)-$(stage))) chm_top-route_mend \
         $(foreach level,chm_band chm_top,$(foreach stage,scan pdn place_global place_detail place,$(level)-$(stage)))

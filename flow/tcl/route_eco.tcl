@@ -39,9 +39,14 @@ proc cell_states {} {
 }
 
 set before [cell_states]
+set full_route [expr {$level eq "chm_top" && ![info exists ::env(ECO_INCREMENTAL)]}]
 remove_fillers
 # The top routes again from scratch (below), the band incrementally.
-if {$level ne "chm_top"} {
+if {!$full_route} {
+  if {$level eq "chm_top"} {
+    source $::env(PROJECT_ROOT)/flow/tcl/routing.tcl
+    routing_setup
+  }
   global_route -start_incremental
 }
 
@@ -117,7 +122,7 @@ foreach inst $locked {
 # maze routing on one thread after 95 minutes (R21), while a global route
 # of every net took under three minutes. So every wire is taken off and
 # the top is routed again in full, with the route stage's layers.
-if {$level eq "chm_top"} {
+if {$full_route} {
   set wires 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
