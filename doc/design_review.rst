@@ -164,8 +164,9 @@ scripts. The findings are listed below.
      - serious
      - The die height is (2h + 40 um + 2m) / (1 - 1.4/8) and the width
        1.4 times that.
-     - ``flow/floorplan_size.py``, and the floorplan check on the placed
-       top (runs R14 and R19).
+     - ``flow/floorplan_size.py``, the floorplan check on the placed
+       top (runs R14 and R19), and the layout check on the final top
+       (run R23).
    * - B2
      - A 1.13 x 0.90 mm band with three stacked SRAMs and 40 um halos
        leaves 446,641 um2 to place in, room for about 1,540 scan flops
@@ -190,8 +191,8 @@ scripts. The findings are listed below.
      - The floorplan check on the top, and its global route with no
        overflow beside the store: run R19 failed with 68 um columns
        (97,755 overflow), run R21 converged with 0 overflow on a
-       1,390.16 um spine, and run R22 routed the top on it with 0 router
-       markers.
+       1,390.16 um spine, and runs R22 and R23 routed the top on it with
+       0 router markers.
    * - B4
      - The slow Liberty gives 0.85 ns hold on ADDR and up to 1.05 ns on
        DIN and BM, against 0.34 to 0.41 ns at fast, which was the figure
@@ -209,7 +210,7 @@ scripts. The findings are listed below.
        top the SRAM clock buffers stand at the mouths of the store's
        channels (run R22: slew at the clock pins 0.05 to 0.09 ns on global
        routes, against up to 1.51 ns with the buffers at their taps), and
-       the top's sign-off run (R22) gives its hold at every corner.
+       the top's sign-off runs (R22, R23) give its hold at every corner.
    * - B5
      - The die estimate takes its width from its height alone. With the
        45 um core margin that its 2,460 um height implies, two 1.2 mm

@@ -162,3 +162,6 @@ miss; the script now sets ``::clock_tree_built`` first.
 
 Own checks on the final databases: scan flush passes (84 of 84 chains)
 and the four-state reset passes (5 of 5 control outputs known).
+
+Run R23 continues from this run's routed repair with a second round on
+the final routes.

@@ -52,4 +52,5 @@ R21     chm_top   e64cc08   routed         -12.22    ..        -1.980    0      
 R22     chm_top   2595660   clock tree     +0.069    0.000     +0.013    ..         ..     938,658 um2
 R22     chm_top   2595660   global route   -0.837    -20.95    +0.021    0          ..     957,023 um2
 R22     chm_top   fdada17   routed         -0.983    -137.6    -0.143    0          0      975,093 um2
+R23     chm_top   1ddd34f   routed         -0.714    -12.44    -0.067    0          0      982,640 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

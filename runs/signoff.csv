@@ -14,16 +14,16 @@ chm_band,synth_cells,82068
 chm_band,timed_endpoints,59241
 chm_band,wire_length_um,3.02625e+06
 chm_top,bench_pass_cycles,68
-chm_top,cell_area_um2,975093
+chm_top,cell_area_um2,982637
 chm_top,core_area_um2,1.59237e+07
 chm_top,die_area_um2,1.6348e+07
 chm_top,excepted_endpoints,750
 chm_top,exceptions,18
-chm_top,hold_slack_ns,-0.142868
+chm_top,hold_slack_ns,-0.066945
 chm_top,max_delays_ns,117.376
 chm_top,period_ns,8.5
-chm_top,power_mw,363.773
-chm_top,setup_slack_ns,-0.982594
+chm_top,power_mw,363.798
+chm_top,setup_slack_ns,-0.714139
 chm_top,synth_cells,47221
 chm_top,timed_endpoints,67338
-chm_top,wire_length_um,5.5899e+06
+chm_top,wire_length_um,5.63185e+06

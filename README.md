@@ -9,7 +9,7 @@ over APB3. It is built on IHP SG13G2 at 117.6 MHz in two levels: the band
 partition `chm_band`, hardened once and placed four times, and the top
 `chm_top`, with 17 SRAMs in all.
 
-![chm_top routed (run R21, before the routed repair): four bands about the spine, code store at mid-height, keep-out at the northeast corner](doc/images/chm_top_routed.png)
+![chm_top final (run R23): four bands about the spine, code store at mid-height, keep-out at the northeast corner](doc/images/chm_top_routed.png)
 
 The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/chm_band_routed.png` (routed and signed off, run R18).
 
@@ -17,12 +17,12 @@ The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/c
 
 The design is **not signed off**. The band partition is routed, and its full
 `signoff run` at commit b93520b ends in **SIGNOFF PASS** (run R18). The top
-is routed (run R21): its spine was widened to 300 um columns beside the
-code store and the store's pin channels to 120 um, after which its global
-route converged with no overflow and detailed routing ended with no
-marker. Its extracted routes miss setup and hold on the code store's
-address and read paths, its routed repair has not finished, and it has no
-sign-off run yet.
+is routed, repaired in two rounds, filled and merged with the band's GDS
+(runs R22 and R23), and its full `signoff run` at commit 1ddd34f ends in
+**SIGNOFF OPEN**: DRC, LVS, antennas, IR drop, power, the bench, gate-level
+simulation and RTL equivalence pass, while setup, hold, slew, capacitance,
+clock slew and port skew, and the band abstract held in the top's database
+fail, each listed in `signoff/pending` with its figure and cause.
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage.
 
@@ -36,26 +36,32 @@ holds the band's recorded sign-off figures.
 | Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable (frozen, rebuilt, levels, faults, record) | R18 |
 | Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules, 0 router markers, 0 antenna violations; LVS passes | R18 |
 | Static IR drop, band | 1.5% of the 3% per rail | 0.098% (1.17 mV) from the TopMetal2 crossing points of the integration notes | R18 |
+| Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.154% (VSS, 1.85 mV) and 0.098% (VDD), band 0.098%: 0.252% together, from the TopMetal2 crossing points of the integration notes | R23, R18 |
 | Band power, workload run | .. | 71.57 mW (typical corner, extracted) | R18 |
 | Band clock insertion delay | 1.0 ns at slow (Malinau-CHM Specification, Section 8) | core_clk 1.649 ns at slow (sign-off's mean register arrival): missed; every SRAM clocked 0.531 to 0.680 ns early at slow | R18 |
 | Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.088 ns (TNS 0), hold +0.133 ns | R21, a7dc2d7 |
-| Top after its tree and global route | setup and hold met, no overflow | after the tree +0.070 ns and +0.018 ns, band clock pins balanced within 0.1 ns; global route 0 overflow, but setup -7.763 ns and hold -2.443 ns on its routes past the store: missed | R21, a7dc2d7 |
-| Top routed and extracted | setup and hold met in every mode at every corner, no router marker | 0 router markers; extracted before repair setup -12.22 ns and hold -1.98 ns; the routed repair reached setup -0.982 ns and hold +0.050 ns by its own estimate but did not finish rerouting: missed | R21, e64cc08 |
+| Top after its tree and global route | setup and hold met, no overflow | after the tree +0.069 ns and +0.013 ns; global route 0 overflow after 12 iterations, then setup -0.837 ns and hold +0.021 ns after its repairs: setup missed | R22, 2595660 |
+| Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup -0.714 ns at slow (36 endpoints, the epoch sum of the time base), hold -0.029 ns at fast (4 endpoints), removal -0.067 ns on the core reset: missed | R23, 1ddd34f |
+| Top sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, clocks and macros (the band abstract in the top database) fail and stand in `signoff/pending`; every other check passes | R23, 1ddd34f |
+| Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules, 0 antenna violations, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R23, 1ddd34f |
+| Top power, workload run | .. | 363.80 mW (typical corner, extracted; each band at the 71.57 mW of its own run) | R23, 1ddd34f |
+| Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | setup -0.714 ns (func, slow), hold -0.450 ns at slow and -0.394 ns at fast, beside the top's own -0.714 ns and -0.029 ns: missed | R23 |
+| Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns | core_clk 2.921 ns mean at slow (2.486 to 3.648 ns); band core_clk pins 0.332 to 0.642 ns earlier than that allows: missed; every top SRAM clocked 0.628 to 1.141 ns early at slow | R23 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,285 logic (82,068 with ABC's buffers); 6,478 flops | R18 |
-| Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,197 placed, 7,531 flops; the synthesized count is judged by the top's sign-off run, not yet complete | R21 |
+| Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,221 synthesized (sign-off's count, within its size check), 7,531 flops | R22 |
 | Band starting utilization | 52% | 52.4% after global placement, 62.8% routed | R18 |
-| Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400) | R21 |
-| Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (82 and 0 cells in the routed top) | R21 |
-| Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the routed top | R21 |
-| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427, all flushed on the final netlist; top 20 chains, longest 411, and all 84 chains with the bands' stand-ins flushed on the routed netlist | R18, R21 |
-| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the routed netlist | R18, R21 |
+| Top utilization | .. | 13.1% of 6,406,585 um2 after global placement, 15.3% final | R23 |
+| Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400), layout check on the final top | R23 |
+| Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (84 and 0 cells in the final top) | R23 |
+| Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the final top; pin sides as planned | R23 |
+| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427, all flushed on the final netlist; top 20 chains, longest 411, and all 84 chains with the bands' stand-ins flushed on the final netlist | R18, R22 |
+| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | R18, R22 |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 16 of 20: met | R18 |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met | CI, b93520b |
 | Coverage, lines and branches | 90% at both levels | band 97.7% and 97.8%, top 98.2% and 97.3%; no exclusion | CI, b93520b |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 23.5 minutes on 3 threads, from a clean clone with an empty HOME | 7d5acde |
-| IR drop split, flat timing, top DRC, LVS and sign-off timing | per the limits | not run: the top's routed repair has not finished, so it has no final database, GDS or sign-off run | R21 |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
 synthesis gave about three times that, and the band and die are sized from
@@ -69,30 +75,35 @@ was already refused by the design. Each has its own run or check.
 
 ## Open items
 
-- The top is routed (run R21) but not finished. After the widened spine
-  and store channels its global route converged and detailed routing ended
-  with no marker, but the extracted routes read setup -12.22 ns and hold
-  -1.98 ns, mostly on the code store's address and read paths: the
-  channels' middle 40 um held about 3,300 cells after the repairs, and the
-  buses round them detoured. The routed repair brought setup to -0.982 ns
-  by its own estimate and hold to +0.050 ns with 3,294 buffers, whose
-  legalization moved so many cells that 14,303 nets had to be routed again,
-  and that incremental route had not ended when this was written. There is
-  therefore no top GDS, no top sign-off run, no flat timing on extracted
-  parasitics and no IR split between the levels; these stand in
-  `signoff/pending`, and `make signoff` does not yet reach a verdict for
-  the top. The top's feed-point table (`signoff/chm_top.power.toml`) still
-  holds the points of the earlier die and is to be written again from the
-  new final layout, which `make signoff-chm_top` compares it with.
+- The top misses timing and some electrical limits after its two routed
+  repair rounds (run R23). Setup misses by 0.714 ns on the time base's
+  48-bit epoch sum (about 40 gates from `u_apb.epoch_period` to
+  `u_time_base.epoch_next`), whose launch is also clocked 0.35 ns after its
+  capture. Each repair round reads the nets of its new and resized cells
+  without parasitics until they are routed again, so the final routes
+  undo part of what it repaired. The observables' gated clock roots drive
+  16 loads each, which breaks the fanout limit and gives 513 ps of clock
+  slew at typical on 14 register clock pins. The enable and address pins of
+  banks 2 and 3 see up to 1.39 ns of slew at slow. Every miss stands in
+  `signoff/pending`.
+- The band clock pins lead the top's registers by 0.33 to 0.64 ns more
+  than the band's insertion delay allows after routing (R23), although the
+  tree balanced them within 0.1 ns on its own estimate: routing lengthened
+  the top's register tree from 2.50 to 2.92 ns at slow. Flat timing
+  therefore misses hold by up to 0.45 ns on top inputs and on paths from
+  the bands, which the top's own run, with the bands as Liberty views,
+  does not see.
+- The top's database holds the band abstract written from the band's tree,
+  with which the top was placed and routed, not the routed band's
+  hand-off LEF, so sign-off's macros check finds their obstructions
+  different. The top's DRC and LVS take the signed-off band as a black box
+  and pass.
 - The band's clock insertion delay is 1.649 ns at slow against the
   specification's 1.0 ns. The top allows for the measured figure: each band
   clock pin has its own branch from the root, and the top's tree is held
   back until the band pins lead its registers by that much.
-- The top's own tree is long (2.065 ns mean arrival at slow, run R19). In
-  the first tree run, on the earlier floorplan, clock repair buffers placed
-  over the code store were moved up to 440 um by legalization, which left
-  hold misses of up to 0.48 ns at fast; on the current floorplan hold misses
-  by 17 ps after the tree.
+- The top's own tree is long: 2.504 ns mean arrival at slow after the tree
+  and 2.921 ns routed (R23).
 - The top runs the kit's main DRC rules only (`[decks] extra_rules = false`),
   since the deck's time grows with the die (16.3 mm2, eight times the band,
   whose check with both rule sets took 33 minutes). The band runs both.
@@ -134,7 +145,7 @@ failed` last.
 | `make chm_band-place_views` | the band's views after its tree, one session a corner, which the top is synthesized and placed against |
 | `make chm_band-views` | the routed band's hand-off views in `build/chm_band/views`: LEF, Liberty and SPEF for each corner, netlist, SDC, and the insertion delay for each corner |
 | `make chm_top-place` | the top through placement, with the band as a macro |
-| `make chm_top-route` | the top's tree, route, repair, fill and GDS with the band's GDS merged |
+| `make chm_top-route` | the top's tree, route, routed repair in two rounds (`route_eco`, then `route_mend` on the final routes), fill and GDS with the band's GDS merged |
 | `make signoff-chm_band`, `make signoff-chm_top` | the full `signoff run` of a level, its verdict last in `build/signoff/LEVEL.log` |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the own checks on the final databases; it fails unless both runs end in SIGNOFF PASS |
 | `make check-floorplan` | the floorplan and scan target check at both levels |
@@ -145,8 +156,10 @@ failed` last.
 Each stage keeps its database in `build/LEVEL/STAGE.odb` and reruns only when
 the content of its inputs changes, the thread count (`NUM_CORES`) included.
 The band's runs used eight threads for placement and seven for its later
-stages. Run R21 placed the top and built its tree on eight threads and
-routed it on fourteen.
+stages. Run R21 placed the top on eight threads. Run R22 built the top's
+tree on two threads and its route stage on four, and routed, repaired and
+finished it on fourteen; its second repair round (R23, `route_mend`) ran on
+eight.
 
 | Folder | Contents |
 |---|---|
