@@ -28,7 +28,9 @@ reason from a report, a review or a failing test, and CI runs coverage.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
-holds the band's recorded sign-off figures.
+holds both levels' recorded sign-off figures (band R18, top R23). The
+verdicts of `make signoff` are the last lines of `build/signoff/chm_band.log`
+and `build/signoff/chm_top.log`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
