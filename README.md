@@ -63,7 +63,7 @@ and `build/signoff/chm_top.log`.
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 16 of 20: met | R18 |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met | CI, b93520b |
 | Coverage, lines and branches | 90% at both levels | band 97.7% and 97.8%, top 98.2% and 97.3%; no exclusion | CI, b93520b |
-| CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 23.5 minutes on 3 threads, from a clean clone with an empty HOME | 7d5acde |
+| CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 20.6 minutes on 3 threads, from a clean clone with an empty HOME | 1ddd34f |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
 synthesis gave about three times that, and the band and die are sized from
