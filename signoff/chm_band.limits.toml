@@ -36,3 +36,7 @@ uncertainty_ns = [0.05, 0.255]
 [[goal]]
 figure = "bench_pass_cycles"        # longest 256-sample pass in the workload run
 max    = 68
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 1634.40 x 1228.50 um at 52% starting utilization
+max    = 2007861

@@ -73,3 +73,7 @@ load_ff    = 20.0
 [[goal]]
 figure = "bench_pass_cycles"        # longest 256-sample pass in the workload run
 max    = 68
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 4784.16 x 3417.12 um, 1.4:1
+max    = 16348049
