@@ -57,24 +57,26 @@ early: early-chm_band early-chm_top
 
 # IR-drop feed points where the chip's TopMetal2 straps cross each level's
 # TopMetal1 straps (integration notes, Section 3). The committed tables
-# must equal those of the layout just built.
-build/signoff/%.power.toml: signoff/%.power.toml
+# must equal those of the layout just built, so each is made again from
+# that layout whenever it changes.
+FEED_SOURCE_chm_band = $(FINAL_VIEWS)/chm_band.lef
+FEED_SOURCE_chm_top  = build/chm_top/final.def
+
+.SECONDEXPANSION:
+build/signoff/%.power.toml: signoff/%.power.toml $$(FEED_SOURCE_$$*)
 	mkdir -p build/signoff
 	scripts/feed_points.py $(FEED_SOURCE_$*) --name $* >$@
 	cmp $@ $<
-
-FEED_SOURCE_chm_band = $(FINAL_VIEWS)/chm_band.lef
-FEED_SOURCE_chm_top  = build/chm_top/final.def
 
 # A level's run leaves its verdict as the last line of its log. The top's
 # run reads the band's report for its levels check, so the band goes first.
 signoff-chm_band: chm_band-route chm_band-views
 	$(MAKE) --no-print-directory build/signoff/chm_band.power.toml
-	-signoff run -j $(NUM_CORES) signoff/chm_band.toml 2>&1 | tee build/signoff/chm_band.log
+	-signoff run -j $(THREADS_chm_band) signoff/chm_band.toml 2>&1 | tee build/signoff/chm_band.log
 
 signoff-chm_top: chm_top-route signoff-chm_band
 	$(MAKE) --no-print-directory build/signoff/chm_top.power.toml
-	-signoff run -j $(NUM_CORES) signoff/chm_top.toml 2>&1 | tee build/signoff/chm_top.log
+	-signoff run -j $(THREADS_chm_top_final) signoff/chm_top.toml 2>&1 | tee build/signoff/chm_top.log
 
 # Every level from a clean checkout to GDS, both sign-off runs and the
 # project's own checks on the final databases. It fails unless both runs

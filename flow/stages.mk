@@ -10,6 +10,21 @@
 NUM_CORES ?= 8
 export NUM_CORES
 
+# ------------------------------------------------------------- threads ---
+# Every stage runs on a pinned thread count, which is part of its digest,
+# so that make repeats a recorded run exactly. The band's route overlaps
+# the top's placement, 8 and 6 threads side by side; from its tree on the
+# top runs alone.
+THREADS_chm_band              = 8
+THREADS_chm_top               = 6
+THREADS_chm_top_cts           = 14
+THREADS_chm_top_route_global  = 14
+THREADS_chm_top_route_detail  = 14
+THREADS_chm_top_route_eco     = 14
+THREADS_chm_top_route_mend    = 14
+THREADS_chm_top_final         = 14
+threads = NUM_CORES=$(or $(THREADS_$(1)_$(2)),$(THREADS_$(1)))
+
 # The top is synthesized and placed against the band's views after its
 # clock tree, and built from its own tree on against the routed band's.
 PLACE_VIEWS = $(CURDIR)/build/chm_band/views_place
@@ -34,24 +49,24 @@ build/chm_top/floorplan_size.tcl: chm_band-synth
 	cmp -s $@.new $@ || mv $@.new $@
 
 chm_band-floorplan: build/chm_band/floorplan_size.tcl
-	flow/stage.sh chm_band floorplan flow/tcl/floorplan_band.tcl build/chm_band/synth.odb build/chm_band/floorplan_size.tcl
+	$(call threads,chm_band,floorplan) flow/stage.sh chm_band floorplan flow/tcl/floorplan_band.tcl build/chm_band/synth.odb build/chm_band/floorplan_size.tcl
 
 chm_top-floorplan: chm_top-synth build/chm_band/floorplan_size.tcl build/chm_top/floorplan_size.tcl
-	flow/stage.sh chm_top floorplan flow/tcl/floorplan_top.tcl build/chm_top/synth.odb build/chm_band/floorplan_size.tcl build/chm_top/floorplan_size.tcl $(PLACE_VIEWS)/chm_band.lef
+	$(call threads,chm_top,floorplan) flow/stage.sh chm_top floorplan flow/tcl/floorplan_top.tcl build/chm_top/synth.odb build/chm_band/floorplan_size.tcl build/chm_top/floorplan_size.tcl $(PLACE_VIEWS)/chm_band.lef
 
 # ---------------------------------------------------- scan, grid, place ---
 define stage_rules
 $(1)-scan: $(1)-floorplan
-	flow/stage.sh $(1) scan flow/tcl/scan.tcl build/$(1)/floorplan.odb
+	$(call threads,$(1),scan) flow/stage.sh $(1) scan flow/tcl/scan.tcl build/$(1)/floorplan.odb
 
 $(1)-pdn: $(1)-scan
-	flow/stage.sh $(1) pdn flow/tcl/pdn_$(subst chm_,,$(1)).tcl build/$(1)/scan.odb
+	$(call threads,$(1),pdn) flow/stage.sh $(1) pdn flow/tcl/pdn_$(subst chm_,,$(1)).tcl build/$(1)/scan.odb
 
 $(1)-place_global: $(1)-pdn
-	flow/stage.sh $(1) place_global flow/tcl/place_global.tcl build/$(1)/pdn.odb
+	$(call threads,$(1),place_global) flow/stage.sh $(1) place_global flow/tcl/place_global.tcl build/$(1)/pdn.odb
 
 $(1)-place_detail: $(1)-place_global
-	flow/stage.sh $(1) place_detail flow/tcl/place_detail.tcl build/$(1)/place_global.odb
+	$(call threads,$(1),place_detail) flow/stage.sh $(1) place_detail flow/tcl/place_detail.tcl build/$(1)/place_global.odb
 
 $(1)-place: $(1)-place_detail
 endef
@@ -63,19 +78,19 @@ $(eval $(call stage_rules,chm_top))
 # The top's also read the band's routed views and its GDS.
 define route_rules
 $(1)-cts: $(1)-place_detail $(2)
-	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) cts flow/tcl/cts.tcl build/$(1)/place_detail.odb flow/tcl/sram_clock.tcl $(3)
+	BAND_VIEWS=$(FINAL_VIEWS) $(call threads,$(1),cts) flow/stage.sh $(1) cts flow/tcl/cts.tcl build/$(1)/place_detail.odb flow/tcl/sram_clock.tcl $(3)
 
 $(1)-route_global: $(1)-cts
-	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_global flow/tcl/route_global.tcl build/$(1)/cts.odb flow/tcl/routing.tcl $(3)
+	BAND_VIEWS=$(FINAL_VIEWS) $(call threads,$(1),route_global) flow/stage.sh $(1) route_global flow/tcl/route_global.tcl build/$(1)/cts.odb flow/tcl/routing.tcl $(3)
 
 $(1)-route_detail: $(1)-route_global
-	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_detail flow/tcl/route_detail.tcl build/$(1)/route_global.odb
+	BAND_VIEWS=$(FINAL_VIEWS) $(call threads,$(1),route_detail) flow/stage.sh $(1) route_detail flow/tcl/route_detail.tcl build/$(1)/route_global.odb
 
 $(1)-route_eco: $(1)-route_detail
-	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) route_eco flow/tcl/route_eco.tcl build/$(1)/route_detail.odb flow/tcl/extract.tcl flow/tcl/parasitics.tcl flow/tcl/routing.tcl
+	BAND_VIEWS=$(FINAL_VIEWS) $(call threads,$(1),route_eco) flow/stage.sh $(1) route_eco flow/tcl/route_eco.tcl build/$(1)/route_detail.odb flow/tcl/extract.tcl flow/tcl/parasitics.tcl flow/tcl/routing.tcl
 
 $(1)-final: $(1)-$(5)
-	BAND_VIEWS=$(FINAL_VIEWS) flow/stage.sh $(1) final flow/tcl/finish.tcl build/$(1)/$(5).odb flow/tcl/parasitics.tcl flow/merge_gds.py $(3) $(4)
+	BAND_VIEWS=$(FINAL_VIEWS) $(call threads,$(1),final) flow/stage.sh $(1) final flow/tcl/finish.tcl build/$(1)/$(5).odb flow/tcl/parasitics.tcl flow/merge_gds.py $(3) $(4)
 
 $(1)-route: $(1)-final
 endef
@@ -86,7 +101,7 @@ $(eval $(call route_rules,chm_top,chm_band-views,flow/tcl/band_macros.tcl,build/
 # wires than the repair read (R22), so a second round repairs on the final
 # routes and routes only the nets that it changed.
 chm_top-route_mend: chm_top-route_eco
-	BAND_VIEWS=$(FINAL_VIEWS) ECO_INCREMENTAL=1 flow/stage.sh chm_top route_mend flow/tcl/route_eco.tcl build/chm_top/route_eco.odb flow/tcl/extract.tcl flow/tcl/parasitics.tcl flow/tcl/routing.tcl
+	BAND_VIEWS=$(FINAL_VIEWS) ECO_INCREMENTAL=1 $(call threads,chm_top,route_mend) flow/stage.sh chm_top route_mend flow/tcl/route_eco.tcl build/chm_top/route_eco.odb flow/tcl/extract.tcl flow/tcl/parasitics.tcl flow/tcl/routing.tcl
 
 # ---------------------------------------------------------- band views ---
 # One session a corner, so that each view keeps its own clock-to-output.
@@ -96,9 +111,9 @@ chm_top-route_mend: chm_top-route_eco
 BAND_VIEW_STAGE ?= cts
 define view_rules
 $(1): chm_band-$(2)
-	VIEW_CORNER=slow STAGE_VIEWS=$(3) flow/stage.sh chm_band $(4)slow flow/tcl/views.tcl build/chm_band/$(2).odb flow/tcl/parasitics.tcl
-	VIEW_CORNER=typ  STAGE_VIEWS=$(3) flow/stage.sh chm_band $(4)typ  flow/tcl/views.tcl build/chm_band/$(2).odb flow/tcl/parasitics.tcl
-	VIEW_CORNER=fast STAGE_VIEWS=$(3) flow/stage.sh chm_band $(4)fast flow/tcl/views.tcl build/chm_band/$(2).odb flow/tcl/parasitics.tcl
+	VIEW_CORNER=slow $(call threads,chm_band,views) STAGE_VIEWS=$(3) flow/stage.sh chm_band $(4)slow flow/tcl/views.tcl build/chm_band/$(2).odb flow/tcl/parasitics.tcl
+	VIEW_CORNER=typ $(call threads,chm_band,views) STAGE_VIEWS=$(3) flow/stage.sh chm_band $(4)typ  flow/tcl/views.tcl build/chm_band/$(2).odb flow/tcl/parasitics.tcl
+	VIEW_CORNER=fast $(call threads,chm_band,views) STAGE_VIEWS=$(3) flow/stage.sh chm_band $(4)fast flow/tcl/views.tcl build/chm_band/$(2).odb flow/tcl/parasitics.tcl
 endef
 $(eval $(call view_rules,chm_band-place_views,$(BAND_VIEW_STAGE),$(PLACE_VIEWS),place_views_))
 $(eval $(call view_rules,chm_band-views,final,$(FINAL_VIEWS),views_))
