@@ -51,7 +51,7 @@ early-chm_band: chm_band-place_global
 	signoff run -j $(NUM_CORES) signoff/chm_band.toml --early build/chm_band/place_global.odb
 
 early-chm_top: chm_top-synth
-	signoff run -j $(NUM_CORES) signoff/chm_top.toml --early build/chm_top/synth.v -D band_views=build/chm_band/views_place
+	signoff run -j $(NUM_CORES) signoff/chm_top.toml --early build/chm_top/synth.v -D band_views=$(BAND_VIEWS)
 
 early: early-chm_band early-chm_top
 
@@ -107,7 +107,7 @@ ci:
 # names the database that the checks read, the placed one until the
 # levels are routed.
 CHECK_STAGE ?= place_detail
-CHECK_VIEWS  = $(if $(filter place%,$(CHECK_STAGE)),$(PLACE_VIEWS),$(FINAL_VIEWS))
+CHECK_VIEWS  = $(BAND_VIEWS)
 
 scan-flush-chm_band:
 	scripts/scan_flush.sh chm_band build/chm_band/$(CHECK_STAGE).odb
