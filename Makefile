@@ -72,11 +72,11 @@ build/signoff/%.power.toml: signoff/%.power.toml $$(FEED_SOURCE_$$*)
 # run reads the band's report for its levels check, so the band goes first.
 signoff-chm_band: chm_band-route chm_band-views
 	$(MAKE) --no-print-directory build/signoff/chm_band.power.toml
-	-signoff run -j $(THREADS_chm_band) signoff/chm_band.toml 2>&1 | tee build/signoff/chm_band.log
+	-signoff run -j $(THREADS_chm_band) --record signoff/chm_band.toml 2>&1 | tee build/signoff/chm_band.log
 
 signoff-chm_top: chm_top-route signoff-chm_band
 	$(MAKE) --no-print-directory build/signoff/chm_top.power.toml
-	-signoff run -j $(THREADS_chm_top_final) signoff/chm_top.toml 2>&1 | tee build/signoff/chm_top.log
+	-signoff run -j $(THREADS_chm_top) --record signoff/chm_top.toml 2>&1 | tee build/signoff/chm_top.log
 
 # Every level from a clean checkout to GDS, both sign-off runs and the
 # project's own checks on the final databases. It fails unless both runs

@@ -78,6 +78,8 @@ $(eval $(call stage_rules,chm_top))
 # ------------------------------------------------------ tree to GDS ---
 # The stages read no RTL names, so they run unchanged on a new netlist.
 # The top's also read the band's routed views and its GDS.
+ECO_INPUTS = flow/tcl/extract.tcl flow/tcl/parasitics.tcl flow/tcl/routing.tcl flow/tcl/sram_clock.tcl
+
 define route_rules
 $(1)-cts: $(1)-place_detail
 	$(call threads,$(1),cts) flow/stage.sh $(1) cts flow/tcl/cts.tcl build/$(1)/place_detail.odb flow/tcl/sram_clock.tcl $(2)
@@ -89,7 +91,7 @@ $(1)-route_detail: $(1)-route_global
 	$(call threads,$(1),route_detail) flow/stage.sh $(1) route_detail flow/tcl/route_detail.tcl build/$(1)/route_global.odb
 
 $(1)-route_eco: $(1)-route_detail
-	$(call threads,$(1),route_eco) flow/stage.sh $(1) route_eco flow/tcl/route_eco.tcl build/$(1)/route_detail.odb flow/tcl/extract.tcl flow/tcl/parasitics.tcl flow/tcl/routing.tcl
+	$(call threads,$(1),route_eco) flow/stage.sh $(1) route_eco flow/tcl/route_eco.tcl build/$(1)/route_detail.odb $(ECO_INPUTS) $(2)
 
 $(1)-final: $(1)-$(4)
 	$(call threads,$(1),final) flow/stage.sh $(1) final flow/tcl/finish.tcl build/$(1)/$(4).odb flow/tcl/parasitics.tcl flow/merge_gds.py $(2) $(3)
@@ -97,13 +99,18 @@ $(1)-final: $(1)-$(4)
 $(1)-route: $(1)-final
 endef
 $(eval $(call route_rules,chm_band,,,route_eco))
-$(eval $(call route_rules,chm_top,flow/tcl/band_macros.tcl,build/chm_band/final.gds flow/band_gds.py,route_mend))
+$(eval $(call route_rules,chm_top,flow/tcl/band_macros.tcl,build/chm_band/final.gds flow/band_gds.py,route_ports))
 
 # The top's full route after its routed repair gives some drivers longer
 # wires than the repair read (R22), so a second round repairs on the final
-# routes and routes only the nets that it changed.
+# routes and routes only the nets that it changed. A last round repairs
+# hold in the shift mode, on the reset and scan port paths that only the
+# test modes time.
 chm_top-route_mend: chm_top-route_eco
-	ECO_INCREMENTAL=1 $(call threads,chm_top,route_mend) flow/stage.sh chm_top route_mend flow/tcl/route_eco.tcl build/chm_top/route_eco.odb flow/tcl/extract.tcl flow/tcl/parasitics.tcl flow/tcl/routing.tcl
+	ECO_INCREMENTAL=1 $(call threads,chm_top,route_mend) flow/stage.sh chm_top route_mend flow/tcl/route_eco.tcl build/chm_top/route_eco.odb $(ECO_INPUTS) flow/tcl/band_macros.tcl
+
+chm_top-route_ports: chm_top-route_mend
+	ECO_INCREMENTAL=1 ECO_MODE=shift $(call threads,chm_top,route_ports) flow/stage.sh chm_top route_ports flow/tcl/route_eco.tcl build/chm_top/route_mend.odb $(ECO_INPUTS) flow/tcl/band_macros.tcl
 
 # ---------------------------------------------------------- band views ---
 # One session a corner, so that each view keeps its own clock-to-output.
@@ -120,5 +127,5 @@ $(eval $(call view_rules,chm_band-place_views,$(BAND_VIEW_STAGE),$(PLACE_VIEWS),
 $(eval $(call view_rules,chm_band-views,final,$(FINAL_VIEWS),views_))
 
 .PHONY: chm_band-synth chm_top-synth chm_band-floorplan chm_top-floorplan chm_band-place_views chm_band-views \
-        $(foreach level,chm_band chm_top,$(foreach stage,cts route_global route_detail route_eco final route,$(level)-$(stage))) chm_top-route_mend \
+        $(foreach level,chm_band chm_top,$(foreach stage,cts route_global route_detail route_eco final route,$(level)-$(stage))) chm_top-route_mend chm_top-route_ports \
         $(foreach level,chm_band chm_top,$(foreach stage,scan pdn place_global place_detail place,$(level)-$(stage)))

@@ -24,7 +24,6 @@ if {[is_routed]} {
   file mkdir $root/build/$level/clock_report
   extract_corners $corners $root/build/$level/clock_report/parasitics
 } else {
-  set_wire_rc -clock -layer Metal4
   estimate_parasitics -placement
 }
 

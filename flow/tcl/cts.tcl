@@ -32,16 +32,78 @@ if {$level eq "chm_top"} {
 
 # ----------------------------------------------------------------- tree ---
 # Leaves of 8 at most, for the kit's fanout limit of 8. The clock wires are
-# estimated as Metal4 and routed on Metal4 and Metal5. Buffers stand 300 um
-# apart, because at 100 um the trunk across the band alone took 1.5 ns.
-# No non-default rule, so that repair after the tree cannot stop on
-# ODB-0445.
+# routed on Metal4 and above but estimated with the kit's correlated clock
+# wire, since Metal4's own values put the top's registers 0.40 ns earlier
+# at slow than the extracted routes did (R23), which the correlated values
+# matched within 0.04 ns. Buffers stand 300 um apart, because at 100 um the
+# trunk across the band alone took 1.5 ns. No non-default rule, so that
+# repair after the tree cannot stop on ODB-0445.
 repair_clock_inverters
-set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -distance_between_buffers 300 -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -repair_clock_nets -apply_ndr none
+
+# ---------------------------------------------------- wide clock drivers ---
+# Below a clock gate the tree builder leaves branches shorter than its
+# buffer distance unbuffered, so the root buffer of each observables entry
+# drove its 16 leaf buffers (R23), over the fanout limit of 8. The loads of
+# such a driver are halved by position until no part has more than 8, and
+# each part gets a buffer at its centre.
+proc split_loads {loads} {
+  if {[llength $loads] <= 8} {
+    return [list $loads]
+  }
+  set points [lmap iterm $loads {list $iterm {*}[iterm_xy $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+
+set split_cell [[ord::get_db] findMaster sg13g2_buf_16]
+set splits 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  foreach part [split_loads $loads] {
+    set buffer [odb::dbInst_create $block $split_cell clkbuf_split_$splits]
+    set part_net [odb::dbNet_create $block clknet_split_$splits]
+    $part_net setSigType CLOCK
+    [repeater_iterm $buffer INPUT] connect $net
+    [repeater_iterm $buffer OUTPUT] connect $part_net
+    set xs {}
+    set ys {}
+    foreach iterm $part {
+      $iterm connect $part_net
+      lassign [iterm_xy $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathfunc::min {*}$xs] / 2 + [tcl::mathfunc::max {*}$xs] / 2}]
+    set y [expr {[tcl::mathfunc::min {*}$ys] / 2 + [tcl::mathfunc::max {*}$ys] / 2}]
+    $buffer setLocation [um_to_dbu $x] [um_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    incr splits
+  }
+  puts "split [llength $loads] loads of [$net getName] over their own buffers"
+}
+puts "wide clock drivers: $splits buffers added"
 
 # The port budgets follow the tree's mean arrival from here on.
 set ::clock_tree_built 1

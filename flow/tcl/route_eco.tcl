@@ -4,6 +4,17 @@
 
 source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/sram_clock.tcl
+set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
+
+# Every round but the last runs in the functional mode. The last runs in
+# the shift mode, whose hold and removal paths from the reset and scan
+# ports the functional constraints do not time (core_rst_n -0.067 ns at
+# fast, R23).
+set ::SIGNOFF_MODE func
+if {[info exists ::env(ECO_MODE)]} {
+  set ::SIGNOFF_MODE $::env(ECO_MODE)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
@@ -17,14 +28,27 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # estimate that the route stage repaired to.
 # Extraction drops the router's patches from the database, so it runs in a
 # session of its own and only its SPEF is read here.
-exec env SPEF_PREFIX=$build/route_eco openroad -no_init -exit -threads [thread_count] \
+exec env SPEF_PREFIX=$build/$stage openroad -no_init -exit -threads [thread_count] \
   $::env(PROJECT_ROOT)/flow/tcl/extract.tcl >@ stdout 2>@ stderr
+
 foreach corner $corners {
-  read_spef -corner $corner $build/route_eco_$corner.spef
+  read_spef -corner $corner $build/${stage}_$corner.spef
 }
+
+# A net that a repair creates or changes has no extracted wire. With the
+# parasitics only read from SPEF the repairs timed such nets by wire load
+# (EST-0027, R23), and the final routes undid part of each round. With the
+# placement source set once the SPEF is read, every net keeps its extracted
+# parasitics until a repair touches it, and is then estimated from its
+# Steiner tree with the kit's correlated wire values. The routed source,
+# with global routes in memory, stopped repair_design on RSZ-0074 and
+# insert_buffer on SIGFPE (R24).
+est::set_parasitics_src placement
+source $::env(PROJECT_ROOT)/flow/tcl/routing.tcl
+routing_setup
 report_worst_slack -max
 report_worst_slack -min
-set violators $build/route_eco_violators.rpt
+set violators $build/${stage}_violators.rpt
 sta::redirect_file_begin $violators
 report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
@@ -43,37 +67,89 @@ set full_route [expr {$level eq "chm_top" && ![info exists ::env(ECO_INCREMENTAL
 remove_fillers
 # The top routes again from scratch (below), the band incrementally.
 if {!$full_route} {
-  if {$level eq "chm_top"} {
-    source $::env(PROJECT_ROOT)/flow/tcl/routing.tcl
-    routing_setup
-  }
   global_route -start_incremental
+}
+
+# ---------------------------------------------------------- band clocks ---
+# The tree balanced each band clock pin on its own estimate. On the
+# extracted routes a pin that leads the top's registers by more than the
+# band's insertion delay allows gets one more buffer in front of it at a
+# time, until it is within the limit (0.33 to 0.64 ns early after routing,
+# R23). A late pin is only reported.
+if {$level eq "chm_top"} {
+  source $::env(PROJECT_ROOT)/flow/tcl/band_macros.tcl
+  set padded 0
+  foreach inst [band_insts] {
+    foreach name $band_clock_names {
+      set iterm [$inst findITerm $name]
+      for {set step 0} {$step < 5} {incr step} {
+        if {[lindex [band_balances [list $iterm] slow] 0] >= -$band_balance_limit} {
+          break
+        }
+        lassign [band_pin_point $iterm] x y
+        insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins [iterm_name $iterm]] \
+          -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+          -buffer_name ${stage}_band_pad_$padded -net_name ${stage}_band_pad_net_$padded
+        [$block findNet ${stage}_band_pad_net_$padded] setSigType CLOCK
+        incr padded
+      }
+      report_band_clock $iterm "extracted routes, $step added"
+    }
+  }
 }
 
 # -------------------------------------------------------- detour drivers ---
 # The placer saw a few weak gates beside their loads across the SRAM stack,
 # and their routes detour round it. repair_design judges such nets by the
 # straight line and leaves them, so each driver over its slew or
-# capacitance limit gets a buffer beside it.
+# capacitance limit gets a buffer beside it. An SRAM pin over its limit
+# gets a buffer of its own at the mouth of its channel, where the long
+# route ends (2.5 mm onto a bank enable, 1.39 ns of slew, R23): a cell there
+# takes the slew that the SRAM pin cannot, and the SRAM sees a short wire.
 set file [open $violators]
 set report [read $file]
 close $file
 set detours {}
+set sram_pins {}
 foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+  if {$pin eq ""} {
     continue
   }
-  dict set detours [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_inst [[lindex $pin 0] instance]]
+  set inst [sta::sta_to_db_inst [[lindex $pin 0] instance]]
+  set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    dict set sram_pins $name $iterm
+  } elseif {[get_property $pin direction] eq "output"} {
+    dict set detours [get_full_name [get_nets -of_objects $pin]] $inst
+  }
 }
 set index 0
 dict for {net driver} $detours {
   lassign [$driver getLocation] x y
   insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [dbu_to_um $x] [dbu_to_um $y]] \
-    -buffer_name detour_buffer_$index -net_name detour_net_$index
+    -buffer_name ${stage}_detour_$index -net_name ${stage}_detour_net_$index
   incr index
 }
 puts "route_eco: $index detour drivers buffered"
+
+set index 0
+dict for {name iterm} $sram_pins {
+  set net [$iterm getNet]
+  if {[$iterm getIoType] eq "OUTPUT"} {
+    set far [lindex [lsearch -all -inline -not -exact [$net getITerms] $iterm] 0]
+    lassign [sram_mouth $iterm $far] x y
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+      -buffer_name ${stage}_sram_pin_$index -net_name ${stage}_sram_pin_net_$index
+  } else {
+    lassign [sram_mouth $iterm [$net getFirstOutput]] x y
+    insert_buffer -net [$net getName] -load_pins [get_pins $name] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+      -buffer_name ${stage}_sram_pin_$index -net_name ${stage}_sram_pin_net_$index
+  }
+  incr index
+}
+puts "route_eco: $index SRAM pins buffered at their channel mouths"
+
 
 # ---------------------------------------------------------------- repair ---
 repair_design -slew_margin 20 -cap_margin 20
@@ -81,7 +157,7 @@ repair_design -slew_margin 20 -cap_margin 20
 # At the top, buses between the store's pin channels and the bands took
 # long detours at global routing (setup -7.8 ns there, R21), so setup is
 # repaired on the routed wires as well.
-if {$level eq "chm_top"} {
+if {$level eq "chm_top" && $::SIGNOFF_MODE eq "func"} {
   repair_timing -setup -setup_margin 0.05
 }
 repair_timing -hold -hold_margin 0.05
@@ -131,9 +207,7 @@ if {$full_route} {
     }
   }
   puts "route_eco: wires of $wires nets taken off"
-  source $::env(PROJECT_ROOT)/flow/tcl/routing.tcl
-  routing_setup
-  global_route -congestion_iterations 50 -congestion_report_file $build/congestion_route_eco.rpt -verbose
+  global_route -congestion_iterations 50 -congestion_report_file $build/congestion_${stage}.rpt -verbose
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   global_connect
 } else {
@@ -180,11 +254,11 @@ foreach net [dict values $touched] {
   }
 }
 puts "route_eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/congestion_route_eco.rpt
+global_route -end_incremental -congestion_report_file $build/congestion_${stage}.rpt
 }
 
 # ---------------------------------------------------------------- route ---
-set route_args [list -output_drc $build/route_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $build/${stage}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 write_db $::env(STAGE_OUTPUT)
 set round 0
@@ -198,8 +272,8 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # --------------------------------------------------------------- checks ---
 set markers 0
-if {[file exists $build/route_eco_drc.rpt]} {
-  set report [open $build/route_eco_drc.rpt]
+if {[file exists $build/${stage}_drc.rpt]} {
+  set report [open $build/${stage}_drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $report]]
   close $report
 }
