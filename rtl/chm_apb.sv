@@ -28,8 +28,8 @@ module chm_apb
   output logic                        epoch_source,
   output logic                        pps_enable,
   output logic [15:0]                 pps_width,
-  output logic [31:0]                 epoch_period,
-  output logic [31:0]                 pps_period,
+  output logic [31:0]                 epoch_period_ahead,
+  output logic [31:0]                 pps_period_ahead,
   output logic [32*BANDS-1:0]         cfg_gain,
   output logic [32*BANDS-1:0]         cfg_mode,
   output logic [BANDS*CHANNELS-1:0]   cfg_hold,
@@ -420,6 +420,8 @@ module chm_apb
   logic [31:0]               read_hold;
   logic [BANDS-1:0]          staged_enable;
 
+  logic [31:0]               epoch_period;
+  logic [31:0]               pps_period;
   logic [47:0]               time_value;
   logic [31:0]               local_rdata;
   logic                      local_write;
@@ -510,6 +512,28 @@ module chm_apb
       endcase
     end
   end
+
+  // Periods as they stand in the next cycle
+  // The time base registers its next-event sums one cycle before a fire
+  // can use them, so it takes a period write in the cycle that it lands.
+  // The select is an AND of flops: in_decode copies state == S_DECODE, and
+  // the one-hot read select already names the register.
+  logic in_decode;
+  logic epoch_period_load;
+  logic pps_period_load;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      in_decode <= 1'b0;
+    end else begin
+      in_decode <= start;
+    end
+  end
+
+  assign epoch_period_load  = in_decode & write & ~local_error & read_select[6];
+  assign pps_period_load    = in_decode & write & ~local_error & read_select[7];
+  assign epoch_period_ahead = epoch_period_load ? wdata : epoch_period;
+  assign pps_period_ahead   = pps_period_load ? wdata : pps_period;
 
   // Strobes to the time base and the observables unit
   // Both are registered here, because their units sit far along the spine.

@@ -16,8 +16,8 @@ module chm_time_base (
   input  logic        epoch_source,
   input  logic        pps_enable,
   input  logic [15:0] pps_width,
-  input  logic [31:0] epoch_period,
-  input  logic [31:0] pps_period,
+  input  logic [31:0] epoch_period_ahead,
+  input  logic [31:0] pps_period_ahead,
 
   // register writes: 0 time, 1 next epoch, 2 next PPS
   input  logic        write,
@@ -200,13 +200,56 @@ module chm_time_base (
     end
   end
 
-  // The period reaches bit 31 at most, so bits [47:32] take a ready
-  // increment on the carry
-  logic [32:0] epoch_step;
-  logic [15:0] epoch_next_high;
+  // Next epoch sum
+  // EPOCH_NEXT + EPOCH_PERIOD is registered every cycle in four 12-bit
+  // parts, the upper three for both carries in, so a fire only selects
+  // between registers. EPOCH_NEXT changes only by a write or a fire, and
+  // either one blocks the next cycle's fire, so the sum is never stale
+  // when it is used. The period is taken as it will stand in the next
+  // cycle, so a period write in the cycle before a fire is already in it.
+  logic [12:0] epoch_sum_low;
+  logic [12:0] epoch_sum_middle;
+  logic [12:0] epoch_sum_middle_carry;
+  logic [12:0] epoch_sum_upper;
+  logic [12:0] epoch_sum_upper_carry;
+  logic [11:0] epoch_sum_high_carry;
+  logic [13:0] epoch_middle_carry_in;
+  logic [13:0] epoch_upper_carry_in;
+  logic        epoch_carry_middle;
+  logic        epoch_carry_upper;
+  logic        epoch_carry_high;
+  logic [47:0] epoch_step;
 
-  assign epoch_step      = {1'b0, epoch_next[31:0]} + {1'b0, epoch_period};
-  assign epoch_next_high = epoch_next[47:32] + 16'd1;
+  // A set bit below both operands gives the carry in to one adder
+  assign epoch_middle_carry_in = {1'b0, epoch_next[23:12], 1'b1} + {1'b0, epoch_period_ahead[23:12], 1'b1};
+  assign epoch_upper_carry_in  = {1'b0, epoch_next[35:24], 1'b1} + {5'd0, epoch_period_ahead[31:24], 1'b1};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_sum_low          <= '0;
+      epoch_sum_middle       <= '0;
+      epoch_sum_middle_carry <= '0;
+      epoch_sum_upper        <= '0;
+      epoch_sum_upper_carry  <= '0;
+      epoch_sum_high_carry   <= '0;
+    end else begin
+      epoch_sum_low          <= {1'b0, epoch_next[11:0]} + {1'b0, epoch_period_ahead[11:0]};
+      epoch_sum_middle       <= {1'b0, epoch_next[23:12]} + {1'b0, epoch_period_ahead[23:12]};
+      epoch_sum_middle_carry <= epoch_middle_carry_in[13:1];
+      epoch_sum_upper        <= {1'b0, epoch_next[35:24]} + {5'd0, epoch_period_ahead[31:24]};
+      epoch_sum_upper_carry  <= epoch_upper_carry_in[13:1];
+      epoch_sum_high_carry   <= epoch_next[47:36] + 12'd1;
+    end
+  end
+
+  assign epoch_carry_middle = epoch_sum_low[12];
+  assign epoch_carry_upper  = epoch_carry_middle ? epoch_sum_middle_carry[12] : epoch_sum_middle[12];
+  assign epoch_carry_high   = epoch_carry_upper ? epoch_sum_upper_carry[12] : epoch_sum_upper[12];
+
+  assign epoch_step = {epoch_carry_high ? epoch_sum_high_carry : epoch_next[47:36],
+                       epoch_carry_upper ? epoch_sum_upper_carry[11:0] : epoch_sum_upper[11:0],
+                       epoch_carry_middle ? epoch_sum_middle_carry[11:0] : epoch_sum_middle[11:0],
+                       epoch_sum_low[11:0]};
 
   assign epoch_fire     = epoch_enable & ~epoch_source & epoch_due & ~epoch_stale;
   assign epoch_external = epoch_enable & epoch_source & epoch_in_q & ~epoch_in_q2;
@@ -225,7 +268,7 @@ module chm_time_base (
       if (write && write_select == 2'd1) begin
         epoch_next <= write_data;
       end else if (epoch_fire) begin
-        epoch_next <= {epoch_step[32] ? epoch_next_high : epoch_next[47:32], epoch_step[31:0]};
+        epoch_next <= epoch_step;
       end
 
       if (epoch_fire) begin
@@ -251,11 +294,50 @@ module chm_time_base (
   logic [15:0] pps_remaining;
   logic [15:0] pps_remaining_next;
 
-  logic [32:0] pps_step;
-  logic [15:0] pps_next_high;
+  // Next PPS sum, registered one cycle ahead like the epoch's
+  logic [12:0] pps_sum_low;
+  logic [12:0] pps_sum_middle;
+  logic [12:0] pps_sum_middle_carry;
+  logic [12:0] pps_sum_upper;
+  logic [12:0] pps_sum_upper_carry;
+  logic [11:0] pps_sum_high_carry;
+  logic [13:0] pps_middle_carry_in;
+  logic [13:0] pps_upper_carry_in;
+  logic        pps_carry_middle;
+  logic        pps_carry_upper;
+  logic        pps_carry_high;
+  logic [47:0] pps_step;
 
-  assign pps_step      = {1'b0, pps_next[31:0]} + {1'b0, pps_period};
-  assign pps_next_high = pps_next[47:32] + 16'd1;
+  // A set bit below both operands gives the carry in to one adder
+  assign pps_middle_carry_in = {1'b0, pps_next[23:12], 1'b1} + {1'b0, pps_period_ahead[23:12], 1'b1};
+  assign pps_upper_carry_in  = {1'b0, pps_next[35:24], 1'b1} + {5'd0, pps_period_ahead[31:24], 1'b1};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pps_sum_low          <= '0;
+      pps_sum_middle       <= '0;
+      pps_sum_middle_carry <= '0;
+      pps_sum_upper        <= '0;
+      pps_sum_upper_carry  <= '0;
+      pps_sum_high_carry   <= '0;
+    end else begin
+      pps_sum_low          <= {1'b0, pps_next[11:0]} + {1'b0, pps_period_ahead[11:0]};
+      pps_sum_middle       <= {1'b0, pps_next[23:12]} + {1'b0, pps_period_ahead[23:12]};
+      pps_sum_middle_carry <= pps_middle_carry_in[13:1];
+      pps_sum_upper        <= {1'b0, pps_next[35:24]} + {5'd0, pps_period_ahead[31:24]};
+      pps_sum_upper_carry  <= pps_upper_carry_in[13:1];
+      pps_sum_high_carry   <= pps_next[47:36] + 12'd1;
+    end
+  end
+
+  assign pps_carry_middle = pps_sum_low[12];
+  assign pps_carry_upper  = pps_carry_middle ? pps_sum_middle_carry[12] : pps_sum_middle[12];
+  assign pps_carry_high   = pps_carry_upper ? pps_sum_upper_carry[12] : pps_sum_upper[12];
+
+  assign pps_step = {pps_carry_high ? pps_sum_high_carry : pps_next[47:36],
+                     pps_carry_upper ? pps_sum_upper_carry[11:0] : pps_sum_upper[11:0],
+                     pps_carry_middle ? pps_sum_middle_carry[11:0] : pps_sum_middle[11:0],
+                     pps_sum_low[11:0]};
 
   assign pps_fire = pps_enable & pps_due & ~pps_stale;
 
@@ -282,7 +364,7 @@ module chm_time_base (
       if (write && write_select == 2'd2) begin
         pps_next <= write_data;
       end else if (pps_fire) begin
-        pps_next <= {pps_step[32] ? pps_next_high : pps_next[47:32], pps_step[31:0]};
+        pps_next <= pps_step;
       end
     end
   end
