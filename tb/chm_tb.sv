@@ -1278,6 +1278,7 @@ module chm_tb;
     logic [47:0] preset;
     logic [63:0] word;
     int unsigned due;
+    int          rises;
 
     begin_traffic();
     for (int b = 0; b < BANDS; b++) begin
@@ -1310,6 +1311,20 @@ module chm_tb;
     if (pps_sample.size() > 1)
       check(pps_sample[1] >= due + 4096 && pps_sample[1] <= due + 4096 + 8,
             $sformatf("second PPS at sample %0d, due at sample %0d", pps_sample[1], due + 4096));
+
+    // PPS sum across the wrap: a pulse 500 samples before it moves PPS_NEXT
+    // past it
+    preset_time(preset, 1000000, 1500, 1'b0, 1'b1);
+    rises = pps_rises;
+    due   = time_origin_sample + 1500;
+    wait_samples(due + 64);
+    apb_write(REG_TB_CTRL, 32'd0);
+    read64(REG_PPS_NEXT, word);
+    check(word === {16'd0, preset + 48'd5596}, $sformatf("PPS_NEXT 0x%012x after the wrap", word));
+    check(pps_rises == rises + 1, $sformatf("%0d PPS pulses before the wrap, expected 1", pps_rises - rises));
+    if (pps_rises > rises)
+      check(pps_sample[$] >= due && pps_sample[$] <= due + 8,
+            $sformatf("PPS before the wrap at sample %0d, due at sample %0d", pps_sample[$], due));
 
     // external epochs, taken at the time and sample that stand when the
     // rising level is seen
