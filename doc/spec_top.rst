@@ -127,6 +127,26 @@ fires the epoch in that cycle, with SAMPLE and TIME of that cycle, and
 next value, so the pulse is exactly PPS_WIDTH cycles long and starts in the
 cycle after the PPS fires.
 
+The sums ``EPOCH_NEXT + EPOCH_PERIOD`` and ``PPS_NEXT + PPS_PERIOD`` are
+registered every cycle, so an event that fires loads its NEXT from
+registers through a carry select only. Each sum is formed in four 12-bit
+parts, and the upper three are formed both with and without a carry in,
+where bits [47:36] are NEXT[47:36] or its increment. The sum wraps modulo
+2\ :sup:`48` like the NEXT registers. A fire uses the sum formed in the
+cycle before, which is never stale, because NEXT changes only by a write
+or a fire and either one makes the compare ignored in the next cycle. The
+APB unit passes each period to the time base as it will stand in the next
+cycle, which is the write data in the cycle in which a period write lands,
+so a period write in the cycle before a fire is in the sum.
+
+This pipeline was added after the RTL freeze, with no change at the ports
+or registers. The top's sign-off run R23 (commit 1ddd34f) missed setup by
+0.714 ns at the slow corner on 36 endpoints. The worst ran from
+``u_apb.epoch_period`` to ``u_time_base.epoch_next`` through about 40
+gates of the 48-bit add (a 32-bit add of the period to
+``epoch_next[31:0]`` and the carry-selected increment of [47:32]) and the
+load mux, with 0.35 ns of adverse clock skew.
+
 3 APB crossing
 ==============
 

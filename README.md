@@ -25,6 +25,10 @@ clock slew and port skew, and the band abstract held in the top's database
 fail, each listed in `signoff/pending` with its figure and cause.
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage.
+Since the freeze the time base registers its next-epoch and next-PPS sums
+a cycle ahead of the fire (Top Services Specification, Section 2), because
+sign-off run R23 missed setup by 0.714 ns at slow on the 48-bit epoch sum
+from `u_apb.epoch_period` to `u_time_base.epoch_next`.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
