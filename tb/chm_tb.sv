@@ -859,20 +859,22 @@ module chm_tb;
 
   // Commit of the staged record. With expect_taken clear the bench does not
   // tell the model, because the run decides the outcome from the status.
-  // Every commit with the staged enable set clears the channel's loop state,
-  // whether the band takes it or not.
+  // Only a commit that the band takes clears the channel's loop state, and
+  // only with the staged enable set.
   task automatic commit(int band, int channel, int unsigned block, bit expect_taken = 1'b1);
-    int    n;
-    record_t words;
-    n = CHANNELS * band + channel;
     write64(band_address(band, BAND_COMMIT), {32'd0, 16'(block - block_base), 12'd0, 4'(channel)});
+    if (expect_taken)
+      model_commit(band, channel, block);
+    commits_made++;
+  endtask
+
+  task automatic model_commit(int band, int channel, int unsigned block);
+    record_t words;
     if (staged_enable[band])
-      model_act(ACT_LOOP_CLEAR, n, '0);
+      model_act(ACT_LOOP_CLEAR, CHANNELS * band + channel, '0);
     for (int w = 0; w < 16; w++)
       words[w] = staged[band][w];
-    if (expect_taken)
-      model.bands[band].commit(channel, block - block_base, words);
-    commits_made++;
+    model.bands[band].commit(channel, block - block_base, words);
   endtask
 
   task automatic write_hold();
@@ -1963,6 +1965,7 @@ module chm_tb;
     int unsigned block;
     logic [31:0] status;
     channel_t    ch;
+    logic [63:0] loop_before[4];
     begin_traffic();
     wait_block_offset(4, 80);
     block = current_block() + 2;
@@ -1999,17 +2002,43 @@ module chm_tb;
       apb_write(REG_STATUS, 32'hffff_ffff);
     end
 
-    // a second commit while one is pending
+    // a second commit while one is pending, and a third that names the
+    // tracking channel 2
+    // The channel is held across the refused commit, so that its own
+    // updates leave the loop state alone and any change is the commit's.
+    // The hold is set and released well after the channel's dump in the
+    // block, where the model and the engine discard the same dumps.
+    wait_samples(BLOCK_SAMPLES * (current_block() + 3));
+    wait_block_offset(120, 200);
+    hold_bits[CHANNELS + 2] = 1'b1;
+    write_hold();
+    core_cycles(40);
+    for (int w = 0; w < 4; w++)
+      read64(loop_address(4 * (CHANNELS + 2) + w), loop_before[w]);
+    check(loop_before[3][38] === 1'b1 && loop_before[3][31:16] != 16'd0,
+          $sformatf("band 1 channel 2 has no update before the refused commit, loop word 3 0x%016x",
+                    loop_before[3]));
     wait_block_offset(4, 60);
     block = current_block() + 3;
     ch = channel_for(satellites[1][1], block, 0.0, 0.0, 0.0, 130);
     stage(1, ch);
     commit(1, 4, block);
     commit(1, 6, block, 1'b0);
+    commit(1, 2, block, 1'b0);
     core_cycles(40);
     apb_read(REG_STATUS, status);
     check(status[5] === 1'b1, $sformatf("second pending commit raised no band error, STATUS 0x%08x", status));
+    for (int w = 0; w < 4; w++) begin
+      logic [63:0] word;
+      read64(loop_address(4 * (CHANNELS + 2) + w), word);
+      check(word === loop_before[w],
+            $sformatf("loop word %0d of band 1 channel 2 after a refused commit: 0x%016x, before 0x%016x",
+                      w, word, loop_before[w]));
+    end
     apb_write(REG_STATUS, 32'hffff_ffff);
+    wait_block_offset(120, 200);
+    hold_bits[CHANNELS + 2] = 1'b0;
+    write_hold();
     wait_samples(BLOCK_SAMPLES * (block + 1) + 240);
 
     // sweep: commits for block k + 1 issued near the end of block k
@@ -2026,12 +2055,8 @@ module chm_tb;
       core_cycles(60);
       apb_read(REG_STATUS, status);
       note($sformatf("commit attempt %0d: %0s", attempt, status[5] ? "refused" : "taken"));
-      if (!status[5]) begin
-        record_t words;
-        for (int w = 0; w < 16; w++)
-          words[w] = staged[1][w];
-        model.bands[1].commit(9, target - block_base, words);
-      end
+      if (!status[5])
+        model_commit(1, 9, target);
       wait_samples(BLOCK_SAMPLES * (current_block() + 2) + 100);
     end
     apb_write(REG_STATUS, 32'hffff_ffff);
