@@ -506,14 +506,54 @@ it causes is abandoned as a duplicate if the sums have not changed.
 --------------------------
 
 The loop-state read, the filter and the write-back of one update hold the
-SRAM for ten consecutive cycles (words 3, 0, 1 and 2 read, two idle cycles,
-then words 0, 1, 2 and 3 written), during which no clear and no APB access
-reaches the SRAM. The update is decided in the fourth of those cycles, when
-word 3 has been read and before any write: it is abandoned there if any of
-the conditions of Section 6 holds, and otherwise it commits. Only a
-committed update writes the loop state and sends rates, so the updates of one
-channel are applied in the order of their dumps and each starts from the
-state that the previous one wrote.
+SRAM for ten consecutive cycles, during which no clear and no APB access
+reaches the SRAM. Each word is read once and written once, and word 3 is
+written last, so the block number and update count change only after the
+three integrators. The port schedule of one sequence is given in the table
+below, from the first cycle in which the SRAM performs its access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - SRAM access
+     - Use
+   * - 1
+     - read word 3
+     - block number, count and side-peak state for the decision
+   * - 2
+     - read word 0
+     - carrier integrator
+   * - 3
+     - read word 1
+     - code integrator
+   * - 4
+     - read word 2
+     - subcarrier integrator, not read by an abandoned update
+   * - 5, 6
+     - none
+     - the carrier integrator is formed
+   * - 7
+     - write word 0
+     - carrier integrator and error
+   * - 8
+     - write word 1
+     - code integrator and error
+   * - 9
+     - write word 2
+     - subcarrier integrator and error
+   * - 10
+     - write word 3
+     - block number, count, side-peak state and flags (Section 4)
+
+The update is decided as the access of cycle 4 is issued, when word 3 has
+been read and before any write: it is abandoned there if any of the
+conditions of Section 6 holds, and otherwise it commits. An abandoned update
+makes no access in cycle 4 and releases the SRAM after it. Only a committed
+update writes the loop state and sends rates, so the updates of one channel
+are applied in the order of their dumps and each starts from the state that
+the previous one wrote. The filter forms the subcarrier rate one cycle after
+cycle 10, without the SRAM, which is free again by then.
 
 A committed update sends two control writes to band *b*, in this order and
 with no other write of the engine between them:
@@ -558,6 +598,13 @@ requests in six, the last of the 64 updates is armed 1,602 cycles after the
 first notification (25.0 cycles an update), and no update takes longer than
 799 cycles from its notification to its second rate write. The engine
 therefore also keeps up with all channels dumping in every block.
+
+The loop-state SRAM is not the limit. Sequences start at least 20 cycles
+apart, because the multiplier sets the pace, and each holds the SRAM for 10
+cycles (Section 5.2), so updates take at most half of its cycles and at
+least 10 free cycles lie between two sequences. With all 64 channels dumping
+in one block, the updates take 640 of the 1,602 cycles, and the 962 others
+are left for clears (four cycles a channel, 256 for all 64) and APB accesses.
 
 5.4 Configuration timing
 ------------------------
@@ -642,6 +689,7 @@ that has started, then a waiting clear, then a waiting update. A sequence,
 once started, runs to its end. APB accesses are taken only when nothing else
 is waiting. An update sequence therefore waits for at most one APB access
 and the clears already pending (four cycles each). An APB access waits for
-the clears pending and for the update sequence in progress, and the engine
-leaves the SRAM free for at least three cycles between two sequences, so it
-is taken within about 15 cycles plus four per pending clear.
+the clears pending and for the update sequence in progress, and
+``loop_req_ready`` rises in the cycle after the SRAM is released. The
+sequences leave at least 10 free cycles between them (Section 5.3), so an
+APB access is taken within 11 cycles plus four per pending clear.

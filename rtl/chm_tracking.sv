@@ -1196,7 +1196,10 @@ module chm_tracking
 
   assign apb_take        = loop_req_valid && loop_req_ready;
   assign apb_held        = cfg_hold[loop_req_addr[7:2]];
-  assign sequence_active = back_state == BACK_SEQUENCE;
+
+  // The sequence holds the port through step 9, its word-3 write. Step 10
+  // only loads the subcarrier rate, so the port is free again there.
+  assign sequence_active = back_state == BACK_SEQUENCE && sequence_step != 4'd10;
   assign grant           = back_state == BACK_LOCK
                            && !clear_busy
                            && clear_pending == '0
@@ -1252,8 +1255,7 @@ module chm_tracking
     endcase
   end
 
-  assign sequence_access = sequence_step == 4'd1 || sequence_step == 4'd2 || sequence_step == 4'd3
-                           || sequence_step >= 4'd6;
+  assign sequence_access = sequence_step != 4'd4 && sequence_step != 4'd5;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -25,6 +25,15 @@ clock slew and port skew, and the band abstract held in the top's database
 fail, each listed in `signoff/pending` with its figure and cause.
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage.
+Changes and open faults since the freeze:
+
+- The tracking engine's update holds the loop-state SRAM for ten cycles, as
+  the Tracking Engine Specification, Section 5.2 states. It held it for
+  eleven and wrote word 3 twice with the same value.
+- Open: a commit that the band refuses still clears the loop state of the
+  channel it names, as the refused-commit check of `+test=commit` shows.
+  The band decides acceptance in its sequencer and does not report it
+  exactly, so the fix is a band change. The run stands in `signoff/pending`.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
