@@ -259,17 +259,18 @@ Loop-state word *a* (0 to 255) is at 0x2000 + 8a and is reached with the
 the channel's hold bit is set when the engine takes it. Otherwise it
 completes with ``apb_pslverr`` and changes nothing.
 
-The engine clears a channel's loop state whenever the channel is committed
-with ``enable`` set, whether it was enabled before or not. The APB unit
-keeps a copy of each band's staged enable bit, which it takes from every
-high-half write to band word 0x180. When a high-half write to a band's
-commit word (0x200) names channel *c* and the band's copy is set, the
-engine is told to clear the channel's loop state, in the cycle after the
-commit is handed to the band's arbiter and so before the commit is issued
-to the band. The copies are cleared by the core domain's reset. A commit
-that the band refuses still clears the loop state, so software that has a
-commit refused writes the commit and the starting rates again (Tracking
-Engine Specification, Section 5.5).
+The engine clears a channel's loop state whenever the band accepts a
+commit of the channel with ``enable`` set, whether the channel was enabled
+before or not. The APB unit keeps a copy of each band's staged enable bit,
+which it takes from every high-half write to band word 0x180. When the band
+accepts a high-half write to its commit word (0x200) that names channel *c*
+and the band's copy is set, the engine is told to clear the channel's loop
+state before the APB access of the commit completes, so every APB access
+made after it sees the cleared state. The copies are cleared by the core
+domain's reset. A commit that the band refuses (Band Control Space, Section
+1.4) has no effect, on the loop state as in the band, and software that has
+a commit refused writes it again (Tracking Engine Specification, Section
+5.5).
 
 3.6 Code store window
 ---------------------

@@ -499,8 +499,10 @@ each round.
   the commit is refused.
 - Otherwise the commit becomes pending.
 
-A refused commit changes nothing and sets the commit error flag. A pending
-commit is loaded by the prefetch of slot *c* in the round over block *b*.
+A refused commit changes nothing, neither in the band nor in the loop state
+that the top keeps for the named channel, and sets the commit error flag. A
+pending commit is loaded by the prefetch of slot *c* in the round over block
+*b*.
 That prefetch reads words 0 to 10 from the staging record instead of the
 state SRAM. In its cycle 36 it clears all four armed bits of channel *c*,
 so every update of the channel that is still armed and whose second word

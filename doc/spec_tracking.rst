@@ -70,8 +70,8 @@ The table below lists the ports.
    * - ``cfg_clear``
      - in
      - 64
-     - bit 16b+c pulses for one cycle when a commit of channel 16b+c with
-       ``enable`` set is handed to band *b*
+     - bit 16b+c pulses for one cycle when band *b* accepts a commit of
+       channel 16b+c with ``enable`` set
    * - ``loop_req_valid``
      - in
      - 1
@@ -208,11 +208,11 @@ The table below gives ``cfg_mode``.
 
 The hold bits are one 64-bit register pair and are not cleared by an enable.
 ``cfg_clear`` is not a register. The APB unit pulses bit 16b+c once for
-every commit of channel *c* that it hands to band *b*'s arbiter while the
-band's staged ``enable`` is set, whether the channel was enabled before or
-not, in the cycle after the hand-over (Malinau-CHM Interface
-Specification, Section 3.5). A commit that the band refuses clears the
-loop state as well.
+every commit of channel *c* that band *b* accepts while the band's staged
+``enable`` is set, whether the channel was enabled before or not, and does
+so before the APB access of the commit completes (Malinau-CHM Interface
+Specification, Section 3.5). A commit that the band refuses pulses no bit
+and leaves every channel's loop state as it was.
 
 2 Discriminators
 ================

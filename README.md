@@ -31,9 +31,10 @@ Changes and open faults since the freeze:
   the Tracking Engine Specification, Section 5.2 states. It held it for
   eleven and wrote word 3 twice with the same value.
 - Open: a commit that the band refuses still clears the loop state of the
-  channel it names, as the refused-commit check of `+test=commit` shows.
-  The band decides acceptance in its sequencer and does not report it
-  exactly, so the fix is a band change. The run stands in `signoff/pending`.
+  channel it names, against the Malinau-CHM Interface Specification,
+  Section 3.5, as the refused-commit check of `+test=commit` shows. The band
+  decides acceptance in its sequencer and does not report it exactly, so
+  the fix is a band change. The run stands in `signoff/pending`.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
