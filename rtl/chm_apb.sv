@@ -635,7 +635,7 @@ module chm_apb
         end
 
         S_BAND: begin
-          if (ctl_req_ready && write) begin
+          if (ctl_req_ready && write && band_word != BAND_COMMIT) begin
             state <= S_DONE;
           end else if (ctl_req_ready) begin
             state <= S_BAND_RSP;
@@ -644,9 +644,11 @@ module chm_apb
 
         S_BAND_RSP: begin
           if (ctl_rsp_valid) begin
-            core_rdata <= ctl_rsp_data[31:0];
-            read_hold  <= ctl_rsp_data[63:32];
-            state      <= S_DONE;
+            if (!write) begin
+              core_rdata <= ctl_rsp_data[31:0];
+              read_hold  <= ctl_rsp_data[63:32];
+            end
+            state <= S_DONE;
           end
         end
 
@@ -694,7 +696,7 @@ module chm_apb
 
   logic [5:0] commit_channel;
 
-  assign band_commit    = ctl_req_valid & ctl_req_ready & write & (band_word == BAND_COMMIT);
+  assign band_commit    = (state == S_BAND_RSP) & ctl_rsp_valid & write;
   assign commit_channel = {band_index, write_hold[3:0]};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -707,7 +709,7 @@ module chm_apb
         staged_enable[band_index] <= write_hold[0];
       end
       if (band_commit) begin
-        cfg_clear[commit_channel] <= staged_enable[band_index];
+        cfg_clear[commit_channel] <= staged_enable[band_index] & ctl_rsp_data[0];
       end
     end
   end

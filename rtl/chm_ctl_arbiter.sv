@@ -95,8 +95,11 @@ module chm_ctl_arbiter
   logic [1:0] last;
   logic [1:0] winner;
 
+  logic [2:0] head_answered;
+
   for (genvar r = 0; r < 3; r++) begin : g_eligible
-    assign eligible[r] = head_valid[r] & ctl_req_ready & (head[r].write | read_room);
+    assign head_answered[r] = ~head[r].write | (head[r].addr == 12'h200);
+    assign eligible[r] = head_valid[r] & ctl_req_ready & (~head_answered[r] | read_room);
   end
 
   // Rotating priority, starting after the last requester granted
@@ -155,9 +158,7 @@ module chm_ctl_arbiter
   logic [2:0]                  rsp_valid_q;
   logic [63:0]                 rsp_data_q;
 
-  for (genvar r = 0; r < 3; r++) begin : g_read
-    assign head_read[r] = ~head[r].write;
-  end
+  assign head_read = head_answered;
 
   assign read_granted = |(grant & head_read);
   assign reads_next   = reads + {3'd0, read_granted} - {3'd0, |rsp_valid_q};

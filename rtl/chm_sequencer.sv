@@ -877,6 +877,7 @@ module chm_sequencer
   logic [2:0] rsp_valid_pipe_q;
   logic [2:0] rsp_status_pipe_q;
   logic [2:0] rsp_sums_pipe_q;
+  logic [2:0] rsp_accept_pipe_q;
   logic [63:0] status_snapshot_q;
 
   assign status_busy = |(rsp_valid_pipe_q[1:0] & rsp_status_pipe_q[1:0]);
@@ -1386,11 +1387,13 @@ module chm_sequencer
       rsp_valid_pipe_q  <= '0;
       rsp_status_pipe_q <= '0;
       rsp_sums_pipe_q   <= '0;
+      rsp_accept_pipe_q <= '0;
       status_snapshot_q <= '0;
       ctl_rsp_valid     <= 1'b0;
       ctl_rsp_data      <= '0;
     end else begin
-      rsp_valid_pipe_q  <= {rsp_valid_pipe_q[1:0], execute & ~head.write};
+      rsp_valid_pipe_q  <= {rsp_valid_pipe_q[1:0], execute & (~head.write | head_commit)};
+      rsp_accept_pipe_q <= {rsp_accept_pipe_q[1:0], execute & head_commit & ~commit_bad};
       rsp_status_pipe_q <= {rsp_status_pipe_q[1:0], head_status_read};
       rsp_sums_pipe_q   <= {rsp_sums_pipe_q[1:0], head_sums_read};
       if (execute & head_status_read) begin
@@ -1403,7 +1406,7 @@ module chm_sequencer
         end else if (rsp_status_pipe_q[2]) begin
           ctl_rsp_data <= status_snapshot_q;
         end else begin
-          ctl_rsp_data <= '0;
+          ctl_rsp_data <= {63'd0, rsp_accept_pipe_q[2]};
         end
       end
     end

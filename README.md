@@ -25,10 +25,20 @@ clock slew and port skew, and the band abstract held in the top's database
 fail, each listed in `signoff/pending` with its figure and cause.
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage.
-Since the freeze the time base registers its next-epoch and next-PPS sums
-a cycle ahead of the fire (Top Services Specification, Section 2), because
-sign-off run R23 missed setup by 0.714 ns at slow on the 48-bit epoch sum
-from `u_apb.epoch_period` to `u_time_base.epoch_next`.
+Changes since the freeze, each with its reason:
+
+- The time base registers its next-epoch and next-PPS sums a cycle ahead
+  of the fire (Top Services Specification, Section 2), because sign-off run
+  R23 missed setup by 0.714 ns at slow on the 48-bit epoch sum from
+  `u_apb.epoch_period` to `u_time_base.epoch_next`.
+- The tracking engine's update holds the loop-state SRAM for ten cycles, as
+  the Tracking Engine Specification, Section 5.2 states. It held it for
+  eleven and wrote word 3 twice with the same value.
+- A commit that the band refuses cleared the loop state of the channel it
+  names, against the Malinau-CHM Interface Specification, Section 3.5, as
+  the refused-commit check of `+test=commit` showed. The band now answers
+  each commit with a response whose bit 0 says whether it was accepted, and
+  the APB slave clears the loop state only on acceptance.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
