@@ -178,8 +178,11 @@ fields are listed below.
 The commit is refused when a commit is already pending, or when *b* minus
 the next block (status bits [31:16] plus one) modulo 2\ :sup:`16` is not in
 1 to 32,767. A start block of status bits [31:16] plus 2 is therefore the
-earliest that is accepted. Loading and completion are described in the
-Band Engine Specification, Section 6.
+earliest that is accepted. The band answers every commit with one
+response on the control port, bit 0 set when it accepted the commit
+(Malinau-CHM Interface Specification, Section 2.1), so that the top clears
+the channel's loop state only for an accepted commit. Loading and
+completion are described in the Band Engine Specification, Section 6.
 
 1.5 Rate-update words
 ---------------------
