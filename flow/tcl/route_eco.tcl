@@ -90,7 +90,7 @@ if {$level eq "chm_top"} {
         insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins [iterm_name $iterm]] \
           -buffer_cell sg13g2_buf_16 -location [list $x $y] \
           -buffer_name ${stage}_band_pad_$padded -net_name ${stage}_band_pad_net_$padded
-        [$block findNet ${stage}_band_pad_net_$padded] setSigType CLOCK
+        [$iterm getNet] setSigType CLOCK
         incr padded
       }
       report_band_clock $iterm "extracted routes, $step added"
