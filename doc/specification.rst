@@ -309,8 +309,11 @@ ADDR and DIN pin is driven from a register beside them. Each SRAM clock pin
 is taken from an earlier point of the tree than those registers, so that the
 SRAM is clocked 0.5 ns before them at slow. The advance is a position in the
 tree, so it scales with the buffer delay and comes to about 0.26 ns at fast.
-It must be at least 0.45 ns at slow, measured as the mean arrival at the
-neighbouring registers less the arrival at the SRAM clock pin. The same rule
+It must be at least 0.45 ns and at most 1.2 ns at slow, measured as the
+mean arrival at the neighbouring registers less the arrival at the SRAM
+clock pin. At 1.2 ns every SRAM budget below keeps more than 1 ns to spare
+(7.25 ns of ADDR setup room at slow, and 1.21 ns of DOUT hold slack at
+fast with the fast advance grown in proportion to 0.62 ns). The same rule
 holds for ring port A on ``smp_clk`` and for the five SRAMs of the top.
 
 The port register and the clock tree buffer that set these figures are given
@@ -686,17 +689,39 @@ chm_top    1.5%            18 mV per rail
 ========
 
 ``core_clk`` enters at the south end of the spine and is carried up the
-spine to the four band clock pins and the top's registers. The band's tree
-is built to an insertion delay of 1.0 ns at slow, and the top's tree delivers
-the clock to its own registers that late, so that the top's registers and
-the band's registers see the same edge. The band's Liberty model carries the
-measured insertion delay, and a flat timing run across both levels checks
-the result. Each band view also records the mean arrival at the band's
-registers for its corner (``chm_band_CORNER.insertion`` beside the view).
-At the top each band clock pin is driven by a branch of its own from the
-clock root, and the top's register tree is held back behind buffers at the
-root until the band pins lead the top registers' mean arrival by that
-figure, within 0.1 ns at slow. Each SRAM's clock pin is taken from an earlier point of its tree,
+spine to the four band clock pins and the top's registers. At the top each
+band clock pin is driven by a branch of its own from the clock root, and
+the top's register tree is held back behind buffers at the root until the
+band pins lead the top registers' mean arrival by the band's insertion
+delay, within 0.1 ns at slow, so that the top's registers and the band's
+registers see the same edge. The band's Liberty model carries the measured
+insertion delay, and each band view records the mean arrival at the band's
+registers for its corner (``chm_band_CORNER.insertion`` beside the view). A
+flat timing run across both levels checks the result.
+
+The top's mean register arrival is therefore the longest branch plus the
+band's insertion delay, and the budgets below follow from it. Every clock
+path that two registers do not share carries the 5% derate at each end,
+so a top latency *L* costs up to 0.1 *L* of the 8.50 ns period. The top's
+latency is held to 3.2 ns at slow, which costs at most 0.32 ns and leaves
+7.9 ns for logic after the 0.255 ns uncertainty, as the budgets of Section
+5 assume. The longest branch runs about 2.1 mm from the root at the south
+end of the spine to a north band's pin, with a buffer every 400 um, and
+arrives at about 1.45 ns at slow (0.25 ns for the port and root buffer and
+0.2 ns for each of six stages of buffer and wire with the kit's correlated
+wire values). The figures are given below.
+
+=====================================  ==============
+Clock figure at slow                   Budget
+=====================================  ==============
+Top mean register arrival, core_clk    at most 3.2 ns
+Longest band branch                    about 1.45 ns
+Band insertion delay, either clock     at most 1.75 ns
+Band pin balance against the top       within 0.1 ns
+=====================================  ==============
+
+The band's insertion delay of 1.0 ns planned before the first routed band
+was not derived from this plan and is replaced by the 1.75 ns above. Each SRAM's clock pin is taken from an earlier point of its tree,
 by the advance of Section 5.2. At the top no clock layer crosses a macro,
 so each SRAM's clock buffer stands at the mouth of the channel in front of
 its clock pin, and its wire runs from there along the channel.

@@ -3,9 +3,11 @@
 # ============================================================================
 #
 # usage: LEVEL=chm_band DB=build/chm_band/cts.odb openroad -no_init -exit scripts/clock_report.tcl
-# Fails on a clock without a tree and on an SRAM advance under 0.45 ns at
-# slow (Malinau-CHM Specification, Section 5.2). The top needs BAND_VIEWS
-# and also fails on a band clock pin more than 0.1 ns out of balance at slow.
+# Fails on a clock without a tree, on an SRAM advance outside 0.45 to 1.2 ns
+# at slow (Malinau-CHM Specification, Section 5.2), and on a clock budget of
+# Section 8 missed at slow: the band's insertion delay over 1.75 ns, the
+# top's core_clk mean over 3.2 ns, a band clock pin more than 0.1 ns out of
+# balance. The top needs BAND_VIEWS.
 
 set root [file normalize [file dirname [info script]]/..]
 set ::env(PROJECT_ROOT) $root
@@ -17,6 +19,9 @@ source $root/flow/tcl/sram_clock.tcl
 source $root/flow/tcl/parasitics.tcl
 
 set least_advance 0.45e-9
+set most_advance  1.2e-9
+set most_insertion 1.75e-9
+set most_top_mean  3.2e-9
 
 set ::clock_tree_built 1
 read_sdc $root/flow/sdc/$level.sdc
@@ -101,8 +106,19 @@ foreach corner $corners {
         set away [expr {max($away, abs($time - $mean))}]
       }
     }
-    puts [format "%-10s %-6s %10s %10s %10s %8d %12s %12s" $name $corner [ns $mean] \
-      [ns [tcl::mathfunc::min {*}$times]] [ns [tcl::mathfunc::max {*}$times]] [llength $port_times] [ns $spread] [ns $away]]
+    set most {}
+    if {$level eq "chm_band"} {
+      set most $most_insertion
+    } elseif {$name eq "core_clk"} {
+      set most $most_top_mean
+    }
+    set mark ""
+    if {$corner eq "slow" && $most ne "" && $mean > $most} {
+      set mark "  over [ns $most]"
+      set failed 1
+    }
+    puts [format "%-10s %-6s %10s %10s %10s %8d %12s %12s%s" $name $corner [ns $mean] \
+      [ns [tcl::mathfunc::min {*}$times]] [ns [tcl::mathfunc::max {*}$times]] [llength $port_times] [ns $spread] [ns $away] $mark]
   }
 }
 
@@ -128,6 +144,9 @@ foreach corner $corners {
     set mark ""
     if {$corner eq "slow" && $advance < $least_advance} {
       set mark "  under [ns $least_advance]"
+      set failed 1
+    } elseif {$corner eq "slow" && $advance > $most_advance} {
+      set mark "  over [ns $most_advance]"
       set failed 1
     }
     puts [format "%-34s %-6s %12s %10s %13s %8d%s" [iterm_name $iterm] $corner [ns $beside] [ns $pin] [ns $advance] [llength $neighbours] $mark]
@@ -160,6 +179,10 @@ if {$level eq "chm_top"} {
           set mark "  over [ns $band_balance_limit]"
           set band_failed 1
         }
+        if {$corner eq "slow" && $insertion > $most_insertion} {
+          append mark "  insertion over [ns $most_insertion]"
+          set band_failed 1
+        }
         puts [format "%-22s %-6s %10s %15s %10s %12s%s" [iterm_name $iterm] $corner [ns $pin] [ns $insertion] [ns $mean] [format %+.3f [expr {1e9 * $balance}]] $mark]
       }
     }
@@ -168,10 +191,10 @@ if {$level eq "chm_top"} {
 }
 
 if {$failed} {
-  error "clock report: SRAM clock advance not met"
+  error "clock report: SRAM clock advance or clock latency not met"
 }
 if {$band_failed} {
-  error "clock report: band clock balance not met"
+  error "clock report: band clock balance or insertion not met"
 }
 if {$level eq "chm_top"} {
   puts "clock report: every clock has a tree, every SRAM its advance and every band pin its balance"
