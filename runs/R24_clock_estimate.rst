@@ -43,6 +43,30 @@ register tree back by two buffers, and ended with the clock report below
 The hold repair is larger because the tree now sees the skew that R23 met
 only after routing.
 
+Worst flat hold path
+--------------------
+
+R23's worst flat hold path, capture mode at slow, is the removal check
+from ``core_rst_n`` to ``u_core_reset.stage2``. The same path in the top's
+own sign-off run is compared below, stage by stage (ns)::
+
+    stage                                   top's own run   flat run
+    input external delay (mean arrival)     2.775           2.237
+    core_rst_n (in)                         0.012           0.012
+    input2529 (sg13g2_buf_4)                0.276           0.276
+    wire to RESET_B                         0.054           0.054
+    capture clock at stage2/CLK             3.250           3.250
+    removal time and uncertainty            -0.220          -0.220
+    slack                                   +0.088          -0.450
+
+Only the reference of the input budget differs. Both runs count the port
+budget from the mean arrival of ``core_clk`` at the registers they see. The
+top's own run sees only the top's registers. The flat run also sees the
+bands' 25,000 registers, whose arrival (band pin plus the band's own
+tree) lay 0.54 ns earlier on average, because the band pins were balanced
+against top registers that the tree's estimate put 0.41 ns early. With the
+band pins in balance on the extracted routes, both references agree.
+
 Observables clock roots
 -----------------------
 
