@@ -62,9 +62,9 @@ own sign-off run is compared below, stage by stage (ns)::
 Only the reference of the input budget differs. Both runs count the port
 budget from the mean arrival of ``core_clk`` at the registers they see. The
 top's own run sees only the top's registers. The flat run also sees the
-bands' 25,000 registers, whose arrival (band pin plus the band's own
-tree) lay 0.54 ns earlier on average, because the band pins were balanced
-against top registers that the tree's estimate put 0.41 ns early. With the
+bands' 25,900 registers, which arrive earlier (band pin plus the band's own
+tree) and pull the mean 0.54 ns earlier, because the band pins were
+balanced against top registers that the tree's estimate put 0.41 ns early. With the
 band pins in balance on the extracted routes, both references agree.
 
 Observables clock roots
