@@ -367,8 +367,11 @@ usually covers, and DIN still needs about 0.2 ns at slow, on 160 DIN pins per ba
 ring and 64 each of the state and sums SRAMs). The hold repair there is
 sized for the kit update, which bans the delay cells. Two ``sg13g2_buf_2``
 (0.14 ns each at slow) cover one pin, and the whitespace along each SRAM's
-pin edge keeps room for them. At fast every input has positive slack with no
-wire, because the hold requirement falls faster than the advance.
+pin edge keeps room for them. At fast, with the planned 0.5 ns advance,
+every input has positive slack with no wire, because the hold requirement
+falls faster than the advance. At the window's lower end of 0.45 ns the
+fast advance is 0.234 ns and DIN is 0.006 ns short with no wire, which its
+wire from the register covers and sign-off's hold check at fast confirms.
 
 The early clock moves the SRAM's launch ahead of the capturing register,
 which matters only for hold at fast. The slack below (ns, generated) leaves
@@ -651,6 +654,10 @@ The pins are placed by edge as below.
      - top face
      - supply pins on TopMetal1
 
+The band's clock pins lie on its spine-facing edge at 762.7 um
+(``core_clk``) and 784.1 um (``smp_clk``) from its south edge at R0, where
+the top's clock plan of Section 8 takes them.
+
 The routing layers of each level are given below.
 
 =========  ====================  =====================  ==============
@@ -704,18 +711,26 @@ band's insertion delay, and the budgets below follow from it. Every clock
 path that two registers do not share carries the 5% derate at each end,
 so a top latency *L* costs up to 0.1 *L* of the 8.50 ns period. The top's
 latency is held to 3.2 ns at slow, which costs at most 0.32 ns and leaves
-7.9 ns for logic after the 0.255 ns uncertainty, as the budgets of Section
-5 assume. The longest branch runs about 2.1 mm from the root at the south
-end of the spine to a north band's pin, with a buffer every 400 um, and
-arrives at about 1.45 ns at slow (0.25 ns for the port and root buffer and
-0.2 ns for each of six stages of buffer and wire with the kit's correlated
-wire values). The figures are given below.
+7.9 ns for logic after the 0.255 ns uncertainty. On a band-to-top path the
+derate and the 0.1 ns balance come out of the route and clock skew budget
+of Section 5.3, which leaves 6.69 ns for the route. The band's own input
+and output delays count from the mean arrival at each level's registers
+(Section 5.6), so they do not depend on the insertion figure.
+
+Both band clock pins lie on the band's spine-facing edge, ``core_clk`` at
+762.7 um and ``smp_clk`` at 784.1 um from its south edge at R0 (Section
+6.4). The longest branch runs from the root at the south end of the spine
+to a north band's ``core_clk`` pin, about 1.78 mm up and 0.70 mm across,
+with a buffer every 400 um. Seven stages of ``sg13g2_buf_16`` and wire take
+about 0.17 ns each at slow with the kit's correlated wire values, and the
+port and root buffer 0.25 ns, so the branch arrives at about 1.45 ns. This
+is the top's branch limit. The figures are given below.
 
 =====================================  ==============
 Clock figure at slow                   Budget
 =====================================  ==============
 Top mean register arrival, core_clk    at most 3.2 ns
-Longest band branch                    about 1.45 ns
+Longest band branch                    at most 1.45 ns
 Band insertion delay, either clock     at most 1.75 ns
 Band pin balance against the top       within 0.1 ns
 =====================================  ==============
