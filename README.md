@@ -158,10 +158,10 @@ failed` last.
 |---|---|
 | `make chm_band-place` | band synthesis, floorplan, scan, power grid, global and detailed placement |
 | `make chm_band-route` | the band's clock trees, global and detailed route, routed repair (`route_eco`), fill, GDS and extraction (`build/chm_band/final.odb`, `final.gds`) |
-| `make chm_band-place_views` | the band's views after its tree, one session a corner, which the top is synthesized and placed against |
+| `make chm_band-place_views` | early band views from `BAND_VIEW_STAGE` (global placement), one session a corner, which CI's early check of the top reads (`TOP_BAND_VIEWS=place`) |
 | `make chm_band-views` | the routed band's hand-off views in `build/chm_band/views`: LEF, Liberty and SPEF for each corner, netlist, SDC, and the insertion delay for each corner |
-| `make chm_top-place` | the top through placement, with the band as a macro |
-| `make chm_top-route` | the top's tree, route, routed repair in two rounds (`route_eco`, then `route_mend` on the final routes), fill and GDS with the band's GDS merged |
+| `make chm_top-place` | the top through placement, with the routed band's views (abstract and Liberty) as its macro |
+| `make chm_top-route` | the top's tree, route, routed repair in three rounds (`route_eco`, `route_mend` on the final routes, and `route_ports` in the shift mode for the reset and scan port paths), fill and GDS with the band's GDS merged |
 | `make signoff-chm_band`, `make signoff-chm_top` | the full `signoff run` of a level, its verdict last in `build/signoff/LEVEL.log` |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the own checks on the final databases; it fails unless both runs end in SIGNOFF PASS |
 | `make check-floorplan` | the floorplan and scan target check at both levels |
@@ -170,12 +170,11 @@ failed` last.
 | `make own-checks` | scan flush, four-state reset, flat timing, layout targets and the late-pointer reset run (`doc/checks.rst`); `CHECK_STAGE=final` reads the routed databases |
 
 Each stage keeps its database in `build/LEVEL/STAGE.odb` and reruns only when
-the content of its inputs changes, the thread count (`NUM_CORES`) included.
-The band's runs used eight threads for placement and seven for its later
-stages. Run R21 placed the top on eight threads. Run R22 built the top's
-tree on two threads and its route stage on four, and routed, repaired and
-finished it on fourteen; its second repair round (R23, `route_mend`) ran on
-eight.
+the content of its inputs changes, its thread count included. The thread
+counts are pinned in `flow/stages.mk` (every band stage on eight threads,
+every top stage on fourteen), so that `make` repeats a recorded run. The
+top waits for the routed band, so the two levels never run side by side.
+Runs up to R23 used other counts, which their records give.
 
 | Folder | Contents |
 |---|---|
