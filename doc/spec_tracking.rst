@@ -591,16 +591,56 @@ Until the load at block *b* the channel still tracks its previous signal,
 if any, and the dumps of that signal (of block *b* - 1 or earlier) must not
 reach the new loop state. While the hold bit is high, each of them is
 discarded when the engine visits the channel (Section 5.1), and an update
-in flight is abandoned (Section 6). The last of them is reported in the
-round over block *b* - 1, at least 1,700 cycles before the round over
-block *b* + 1 starts at the nominal clocks, which is longer than the
-engine takes to visit a channel with all 64 channels dumping (Section
-5.3). An update of the
-previous signal that was sent before the hold is discarded by the band,
-because its dump block is earlier than *b* (Band Engine Specification,
-Section 7.3). Dumps of the new signal that the engine visits before the
-release are discarded as well, so the first update is made from the
-first dump that it visits after the release.
+in flight is abandoned (Section 6). The hold must therefore not be released
+before the engine has visited the last of them. An update of the previous
+signal that was sent before the hold is discarded by the band, because its
+dump block is earlier than *b* (Band Engine Specification, Section 7.3).
+Dumps of the new signal that the engine visits before the release are
+discarded as well, so the first update is made from the first dump that it
+visits after the release.
+
+The margin of step 4 is derived below at the nominal clocks, with *R(k)*
+the first cycle of the band's round over block *k* (Band Engine
+Specification, Section 3.1). The last dump of the previous signal is that
+of the pass over block *b* - 1, which is reported in cycle 36 of its drain
+window. For slot *c* this is cycle R(b-1) + 68(c+2) + 36, at most
+R(b-1) + 1,192 for slot 15. The status word shows round block *b* + 1 from
+cycle R(b+1), and rounds that wait for their blocks start one block of
+1,471.4 cycles apart, give or take one cycle of synchronizer phase, so
+R(b+1) is at least R(b-1) + 2,942.
+
+In the worst case the other 63 channels are all pending and lie ahead of
+the held channel in the rotation when its dump arrives. The rotation waits
+at each of them until the engine has room, which takes 25.0 cycles an
+update under the read latencies and arbitration of Section 5.3, and passes
+the held channel in the cycle in which it reaches it. The notification is
+registered twice before the rotation can see it and is decided in the
+cycle after the probe, which adds three cycles. The table below gives the
+margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - last dump of the previous signal, after R(b-1)
+     - 1,192
+   * - earliest release (round block *b* + 1 shown), after R(b-1)
+     - 2,942
+   * - distance from the last dump to the earliest release
+     - 1,750
+   * - engine's handling of the held dump, after its notification: 63 x 25 + 3
+     - 1,578
+   * - margin
+     - 172
+
+The margin is smallest for slot 15 and grows by 68 cycles for every
+earlier slot. Software that reads the status word through APB adds its own
+read latency to it. The testbench releases the hold in the first status
+read that shows round block *b* + 1 and fails if the time from the last
+dump record of the previous signal to the release is shorter than the
+1,578 cycles of the handling, or if a dump record of the previous signal
+arrives after the release.
 
 6 Abandoned updates
 ===================

@@ -486,6 +486,82 @@ module chm_tb;
     data = {high, low};
   endtask
 
+  // -------------------------------------------------- reassignment margin ---
+  // The engine handles a held dump at most HANDLING_CYCLES after its
+  // notification (Tracking Engine Specification, Section 5.5). Neither the
+  // notification nor the engine's visit reaches a port, so the dump is timed
+  // by its observables record, which leaves after it, and the release by the
+  // start of its hold write. The measured distance is therefore never longer
+  // than the true one.
+  localparam int HANDLING_CYCLES = 1578;
+
+  longint      core_count = 0;
+  longint      dump_arrival[BANDS * CHANNELS][logic [15:0]];
+  bit          release_watch[BANDS * CHANNELS];
+  logic [15:0] release_start[BANDS * CHANNELS];
+
+  always @(core_strobe)
+    core_count++;
+
+  // A dump record of a released channel's previous signal that arrives after
+  // the release breaks the order of Section 5.5.
+  function automatic void note_dump_record(int n, logic [15:0] block);
+    dump_arrival[n][block] = core_count;
+    if (release_watch[n])
+      check(!block_earlier(block, release_start[n]),
+            $sformatf("dump of block %0d of channel %0d's previous signal arrived after the release, start block %0d",
+                      block, n, release_start[n]));
+  endfunction
+
+  // The hold of a reassigned channel is released as early as Section 5.5
+  // allows, in the first status read that shows the round after the start
+  // block.
+  task automatic release_after_start(int band, int channel, int unsigned start);
+    int          n;
+    logic [15:0] start_block;
+    logic [63:0] status;
+    longint      release_cycle;
+    longint      last_old;
+    logic [15:0] last_block;
+    logic [15:0] block;
+    bit          found;
+
+    n = CHANNELS * band + channel;
+    start_block = 16'(start - block_base);
+    do
+      read_band_status(band, status);
+    while (!(16'(status[31:16] - start_block) inside {[16'd1 : 16'd8]}));
+
+    // The engine takes this round's dumps from the release on, which the
+    // model, acting on the block that the samples have reached, would
+    // place one round later.
+    release_cycle = core_count;
+    hold_bits[n] = 1'b0;
+    apb_write(n < 32 ? REG_HOLD_LO : REG_HOLD_HI, n < 32 ? hold_bits[31:0] : hold_bits[63:32]);
+    model.act(start + 1 - block_base, ACT_HOLD, n, '0);
+    release_watch[n] = 1'b1;
+    release_start[n] = start_block;
+
+    found = 1'b0;
+    if (dump_arrival[n].first(block))
+      do
+        if (block_earlier(block, start_block) && (!found || block_earlier(last_block, block))) begin
+          found      = 1'b1;
+          last_block = block;
+          last_old   = dump_arrival[n][block];
+        end
+      while (dump_arrival[n].next(block));
+    check(found, $sformatf("no dump of channel %0d's previous signal arrived before the release", n));
+    if (found) begin
+      $display("reassign margin: channel %0d, dump of block %0d recorded %0d cycles before the release, start block %0d, bound %0d",
+               n, last_block, release_cycle - last_old, start_block, HANDLING_CYCLES);
+      check(release_cycle - last_old >= HANDLING_CYCLES,
+            $sformatf("channel %0d released %0d cycles after the dump of block %0d of its previous signal, bound %0d",
+                      n, release_cycle - last_old, last_block, HANDLING_CYCLES));
+    end
+  endtask
+
+
   // ---------------------------------------------------------- scoreboard ---
   chm_top_model  model = new();
   record_words_t received[BANDS][CHANNELS][2][$];
@@ -524,6 +600,8 @@ module chm_tb;
                   $sformatf("dump record header 0x%08x: tap %0d of block %0d, tap 0 of block %0d",
                             words[0], t, words[2 + 2 * t][31:16], words[2][31:16]));
         received[b][c][kind - 1].push_back(words);
+        if (kind == KIND_DUMP && words.size() == 19)
+          note_dump_record(CHANNELS * b + c, words[2][31:16]);
       end else begin
         fail($sformatf("record header 0x%08x: unknown kind", words[0]));
       end
@@ -1522,6 +1600,7 @@ module chm_tb;
     word_t       rates[2];
     int unsigned starts[BANDS];
     channel_t    held[BANDS];
+    channel_t    moved;
 
     begin_traffic();
     check_register_map();
@@ -1601,8 +1680,10 @@ module chm_tb;
     end
     wait_samples(BLOCK_SAMPLES * (current_block() + 4));
 
-    // signal C with the hold, starting rates, and the release once the
-    // round after the start block has dumped this slot
+    // signal C with the hold, starting rates, and the release as soon as
+    // the round after the start block has begun. Band 1's channel 5, held
+    // since its start and dumping in most blocks, is given a new signal at
+    // the same block, so that its previous signal dumps close before it.
     wait_block_offset(120, 160);
     start = current_block() + 2;
     hold_bits[1] = 1'b1;
@@ -1611,13 +1692,17 @@ module chm_tb;
     stage(0, ch);
     commit(0, 1, start);
     write_start_rates(0, 1, ch);
-    wait_samples(BLOCK_SAMPLES * (start + 2) + 100);
+    moved = channel_for(satellites[1][0], start, 0.05, 0.0, 0.0, 130);
+    stage(1, moved);
+    commit(1, 5, start);
+    write_start_rates(1, 5, moved);
+    wait_samples(BLOCK_SAMPLES * (start + 1) + 100);
+    release_after_start(0, 1, start);
+    release_after_start(1, 5, start);
     read_band_status(0, band_status);
-    check(16'(band_status[31:16] - 16'(start - block_base)) inside {16'd1, 16'd2},
-          $sformatf("band 0 round block %0d before the hold is released, start block %0d",
+    check(16'(band_status[31:16] - 16'(start - block_base)) == 16'd1,
+          $sformatf("band 0 round block %0d after the holds are released, start block %0d",
                     band_status[31:16], start));
-    hold_bits[1] = 1'b0;
-    write_hold();
     wait_samples(BLOCK_SAMPLES * (start + 6));
 
     // disabled at one block and enabled again two blocks later
