@@ -8,7 +8,8 @@ module chm_tb;
   import chm_model::*;
 
   // ------------------------------------------------------------- clocks ---
-  real core_period_ns = 8.5;
+  real core_period_ns   = 8.5;
+  real normal_period_ns = 8.5;
   real smp_period_ns  = 48.876;
   real apb_period_ns  = 20.0;
 
@@ -25,6 +26,7 @@ module chm_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    normal_period_ns = core_period_ns;
     #1.3;
     forever begin
       #(core_period_ns / 2.0 - 0.2);
@@ -1363,6 +1365,9 @@ module chm_tb;
       block = current_block() + 2;
       start_channel(b, 3 + b, channel_for(satellites[b][b], block, 0.01, 0.02, 0.0, 1000), block);
     end
+    wait_block_offset(4, 80);
+    block = current_block() + 2;
+    start_channel(0, 0, channel_for(satellites[0][1], block, 0.02, 0.0, 0.0, 1000), block);
     wait_samples(BLOCK_SAMPLES * (block + 1) + 200);
 
     // preset 2,000 samples before the wrap; epochs every 4,096 samples,
@@ -1411,6 +1416,16 @@ module chm_tb;
       apb_write(REG_TB_CTRL, 32'd0);
       wait_samples(BLOCK_SAMPLES * (current_block() + 2));
     end
+
+    // an internal epoch on sample 0 of a block, after epochs in later
+    // words, which the first pass of its round latches in its first word
+    pause_source();
+    due = 3 * BLOCK_SAMPLES - block_offset();
+    preset = 48'h0000_0400_0000;
+    preset_time(preset, due, 1 << 22, 1'b1, 1'b0);
+    expect_epochs(preset + 48'(due), 4096, 1);
+    wait_samples(time_origin_sample + due + 3 * BLOCK_SAMPLES);
+    apb_write(REG_TB_CTRL, 32'd0);
 
     wait_samples(BLOCK_SAMPLES * (current_block() + 2));
     end_traffic();
@@ -1754,6 +1769,30 @@ module chm_tb;
     for (int b = 0; b < BANDS; b++)
       check(model.bands[b].updates_discarded > 0,
             $sformatf("no update was discarded for an earlier signal in band %0d", b));
+
+    // A core clock eight times slower makes the round in progress outlast
+    // four blocks, so the next round skips the start block of a pending
+    // commit, which is dropped with the commit error flag (Band Engine
+    // Specification, Sections 2.4 and 6). The model does not follow.
+    model_on     = 1'b0;
+    obs_check_on = 1'b0;
+    source_on    = 1'b1;
+    wait_block_offset(4, 40);
+    write64(band_address(0, BAND_STATUS), 64'hFE);
+    block = current_block() + 2;
+    stage(0, channel_for(satellites[0][0], block, 0.0, 0.0, 0.0, 140));
+    commit(0, 2, block, 1'b0);
+    read_band_status(0, band_status);
+    check(band_status[0] === 1'b1 && band_status[4] === 1'b0,
+          $sformatf("band 0 status 0x%016x after a commit for block %0d", band_status, block));
+    core_period_ns = 8.0 * normal_period_ns;
+    wait_samples(BLOCK_SAMPLES * (block + 4));
+    core_period_ns = normal_period_ns;
+    wait_samples(BLOCK_SAMPLES * (current_block() + 2));
+    read_band_status(0, band_status);
+    check(band_status[0] === 1'b0 && band_status[1] === 1'b0 && band_status[2] === 1'b1
+          && band_status[4] === 1'b1 && 16'(band_status[31:16] - 16'(block - block_base)) inside {[16'd1 : 16'd8]},
+          $sformatf("band 0 status 0x%016x after an overrun skipped start block %0d", band_status, block));
   endtask
 
   // ------------------------------------------------------------- doppler ---
