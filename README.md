@@ -109,21 +109,36 @@ was already refused by the design. Each has its own run or check.
 - The top runs the kit's main DRC rules only (`[decks] extra_rules = false`),
   since the deck's time grows with the die (16.3 mm2, eight times the band,
   whose check with both rule sets took 33 minutes). The band runs both.
-- Mutant survivors, band: the replica's state reset, the holding-set clock
-  gate's clock, the memory-code select of the second LFSR, the carrier's epoch
-  latch condition, and two stale-commit terms. Top: one observables buffer's
-  clock gate (it loads the same data half a cycle early), an arbiter's
-  last-winner bit (grant order only), the band's response data while no
-  response is valid, and the tracking engine's torn-dump flag, which the
-  timing of Tracking Engine Specification Section 5.3 makes unreachable
-  from the ports.
+- Mutant survivors, band: the replica's returned code state without its
+  reset, which every drain reads only after its own pass has rewritten it
+  (Band Engine Specification, Section 3.2); the holding-set clock gate's
+  clock inverted, which loads the same sums half a cycle early within the
+  cycle of Section 3.2 and shows only in timing; and the second LFSR
+  stepping in memory-code mode, whose state no port can read (Band
+  Control Space, Section 1) and which is used only in LFSR mode
+  and reloaded by the commit that changes the mode (Engine Datapath
+  Specification, Section 1.2). Top: one observables buffer's clock gate
+  (it loads the same data half a cycle early), an arbiter's last-winner
+  bit, which changes grant order and hence only latencies that the
+  asynchronous APB crossing and the band's read latency hide at the ports,
+  the band's response data while no response is valid, which no requester
+  takes (Malinau-CHM Interface Specification, Section 6.1), and the
+  tracking engine's torn-dump flag, which the timing of Tracking Engine
+  Specification Section 5.3 makes unreachable from the ports.
 - The core reset with one band's pointer resolving late can only be forced
   inside the design, so it runs as its own check (`make bench-skew`), not in
   the sign-off bench.
-- Reassigning a channel relies on software holding its loop until the round
-  after the start block (Tracking Engine Specification, Section 5.5), with a
-  margin of about 100 cycles between the last dump of the old signal and the
-  engine's worst-case handling of a held dump.
+- Reassigning a channel relies on software holding its loop until the
+  round after the start block (Tracking Engine Specification, Section 5.5).
+  The margin there is 172 cycles for slot 15 with all 63 other channels
+  pending ahead of the held dump: 1,750 cycles from the previous signal's
+  last dump to the earliest release against 1,578 cycles for the engine
+  to handle that dump. The reassign run releases its holds in the first
+  status read of the round after the start block and fails if a release
+  follows the previous signal's last dump record by less than 1,578
+  cycles, or such a record arrives after it. Its releases come 3,920 and
+  20,358 cycles after those records, so the worst case rests on the
+  derivation, not on a run.
 
 ## Using the repository
 
