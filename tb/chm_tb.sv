@@ -668,8 +668,8 @@ module chm_tb;
   int           commits_made  = 0;
 
   // staged holds what each band's staging record holds. staged_enable is
-  // the APB unit's copy of bit 0 of word 0, which follows every write of
-  // that word, taken or refused.
+  // the APB unit's copy of bit 0 of word 0, which follows only the writes
+  // of that word that the band takes.
   initial begin
     for (int b = 0; b < BANDS; b++) begin
       staged_known[b]  = 1'b0;
@@ -841,7 +841,7 @@ module chm_tb;
   // refused
   task automatic write_staging(int band, int word, word_t value, bit taken = 1'b1);
     write64(band_address(band, BAND_STAGING + word), value);
-    if (word == 0)
+    if (taken && word == 0)
       staged_enable[band] = value[0];
     if (taken)
       staged[band][word] = value;
@@ -2075,7 +2075,87 @@ module chm_tb;
       wait_samples(BLOCK_SAMPLES * (current_block() + 2) + 100);
     end
     apb_write(REG_STATUS, 32'hffff_ffff);
+
+    commit_answers();
     end_traffic();
+  endtask
+
+  // Commit answers against a refused staging write and record reads
+  // Channel 3 of band 2 is committed, and word 0 is then written with
+  // enable clear while that commit is pending, which the band refuses. The
+  // band's record keeps enable set, so channel 7's commit that follows
+  // without new staging writes must clear channel 7's loop state. Before
+  // it, late commits of channel 7 run back to back while channels 3 and 7
+  // dump, so their answers meet the observables unit's reads of band 2.
+  // Each must be refused without a clear, and every record must still
+  // match the model.
+  task automatic commit_answers();
+    int unsigned first;
+    int unsigned second;
+    int          n;
+    int          late;
+    record_t     words;
+    logic [63:0] band_status;
+    logic [63:0] word;
+    logic [63:0] loop_written[4];
+
+    n = 2 * CHANNELS + 7;
+    hold_bits[2 * CHANNELS + 3] = 1'b1;
+    hold_bits[n] = 1'b1;
+    write_hold();
+    for (int w = 0; w < 4; w++) begin
+      loop_written[w] = {16'd0, 48'((23 + w) * 1000 + 41)};
+      write64(loop_address(4 * n + w), loop_written[w]);
+      model_act(ACT_LOOP_WRITE, 4 * n + w, loop_written[w]);
+    end
+
+    wait_block_offset(4, 60);
+    first = current_block() + 2;
+    words = pack_record(channel_for(satellites[2][0], first, 0.0, 0.0, 0.0, 130));
+    write64(band_address(2, BAND_STATUS), 64'hFE);
+    stage(2, unpack_record(words));
+    commit(2, 3, first);
+    write_staging(2, 0, {words[0][63:1], 1'b0}, 1'b0);
+    read_band_status(2, band_status);
+    check(band_status[0] === 1'b1 && band_status[5] === 1'b1,
+          $sformatf("band 2 status 0x%016x after word 0 written under a pending commit", band_status));
+    read64(band_address(2, BAND_STAGING), word);
+    check(word === words[0], $sformatf("staging word 0 of band 2 took a refused write: 0x%016x", word));
+    wait_samples(BLOCK_SAMPLES * (first + 1) + 120);
+    write64(band_address(2, BAND_STATUS), 64'hFE);
+
+    late = 0;
+    while (current_block() < first + 5) begin
+      commit(2, 7, current_block() - 4, 1'b0);
+      late++;
+    end
+    read_band_status(2, band_status);
+    check(band_status[0] === 1'b0 && band_status[4] === 1'b1,
+          $sformatf("band 2 status 0x%016x after %0d late commits", band_status, late));
+    for (int w = 0; w < 4; w++) begin
+      read64(loop_address(4 * n + w), word);
+      check(word === loop_written[w],
+            $sformatf("loop word %0d of band 2 channel 7 after %0d refused commits: 0x%016x, written 0x%016x",
+                      w, late, word, loop_written[w]));
+    end
+    note($sformatf("%0d late commits of band 2 channel 7 refused", late));
+
+    write64(band_address(2, BAND_STATUS), 64'hFE);
+    apb_write(REG_STATUS, 32'hffff_ffff);
+    wait_block_offset(4, 60);
+    second = current_block() + 2;
+    commit(2, 7, second);
+    for (int w = 0; w < 4; w++) begin
+      read64(loop_address(4 * n + w), word);
+      check(word === 64'd0,
+            $sformatf("loop word %0d of band 2 channel 7 after its commit with enable staged: 0x%016x",
+                      w, word));
+    end
+    wait_samples(BLOCK_SAMPLES * (second + 1) + 120);
+    read_band_status(2, band_status);
+    check(band_status[1] === 1'b1 && band_status[55] === 1'b1 && band_status[51] === 1'b1,
+          $sformatf("band 2 status 0x%016x after channel 7's load", band_status));
+    write64(band_address(2, BAND_STATUS), 64'hFE);
   endtask
 
   // Pull-in from offsets, loop outputs against the model, and held
