@@ -558,7 +558,6 @@ module chm_apb
   // ==========================================================================
 
   logic wide;
-  logic band_commit;
 
   assign wide = wide_access | in_loop | in_code | in_band;
 
@@ -635,7 +634,7 @@ module chm_apb
         end
 
         S_BAND: begin
-          if (ctl_req_ready && write && band_word != BAND_COMMIT) begin
+          if (ctl_req_ready && write && band_word != BAND_STAGE0 && band_word != BAND_COMMIT) begin
             state <= S_DONE;
           end else if (ctl_req_ready) begin
             state <= S_BAND_RSP;
@@ -694,9 +693,13 @@ module chm_apb
   // Loop-state clear for every commit that enables
   // ==========================================================================
 
+  // The band refuses staging writes while a commit is pending, so the
+  // enable copy is taken only from a write of word 0 that the band answers
+  // as accepted.
+  logic       band_accept;
   logic [5:0] commit_channel;
 
-  assign band_commit    = (state == S_BAND_RSP) & ctl_rsp_valid & write;
+  assign band_accept    = (state == S_BAND_RSP) & ctl_rsp_valid & write & ctl_rsp_data[0];
   assign commit_channel = {band_index, write_hold[3:0]};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -705,11 +708,11 @@ module chm_apb
       cfg_clear     <= '0;
     end else begin
       cfg_clear <= '0;
-      if (ctl_req_valid && ctl_req_ready && write && band_word == BAND_STAGE0) begin
+      if (band_accept && band_word == BAND_STAGE0) begin
         staged_enable[band_index] <= write_hold[0];
       end
-      if (band_commit) begin
-        cfg_clear[commit_channel] <= staged_enable[band_index] & ctl_rsp_data[0];
+      if (band_accept && band_word == BAND_COMMIT) begin
+        cfg_clear[commit_channel] <= staged_enable[band_index];
       end
     end
   end

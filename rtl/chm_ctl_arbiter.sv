@@ -98,7 +98,7 @@ module chm_ctl_arbiter
   logic [2:0] head_answered;
 
   for (genvar r = 0; r < 3; r++) begin : g_eligible
-    assign head_answered[r] = ~head[r].write | (head[r].addr == 12'h200);
+    assign head_answered[r] = ~head[r].write | (head[r].addr == 12'h180) | (head[r].addr == 12'h200);
     assign eligible[r] = head_valid[r] & ctl_req_ready & (~head_answered[r] | read_room);
   end
 

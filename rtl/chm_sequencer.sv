@@ -100,8 +100,9 @@ module chm_sequencer
   localparam logic [8:0] RATE_LOW     = 9'h160;
   localparam logic [3:0] START_WORD   = 4'd11;
 
-  localparam logic [CTL_ADDR_BITS-1:0] ADDR_COMMIT = 12'h200;
-  localparam logic [CTL_ADDR_BITS-1:0] ADDR_STATUS = 12'h201;
+  localparam logic [CTL_ADDR_BITS-1:0] ADDR_STAGING = 12'h180;
+  localparam logic [CTL_ADDR_BITS-1:0] ADDR_COMMIT  = 12'h200;
+  localparam logic [CTL_ADDR_BITS-1:0] ADDR_STATUS  = 12'h201;
 
   // LANES sets the pass length and the memory sizes. Only four lanes give a
   // 68-cycle pass with 16 records of 16 words in the 256-word state memory.
@@ -570,6 +571,7 @@ module chm_sequencer
     logic                     sums_read;
     logic                     staging_write;
     logic                     staging_short;
+    logic                     staging_enable;
     logic                     commit;
     logic                     status_read;
     logic                     status_write;
@@ -585,19 +587,20 @@ module chm_sequencer
                                               input logic [CTL_ADDR_BITS-1:0] addr,
                                               input logic [63:0]              wdata);
     request_t request;
-    request.write         = write;
-    request.addr          = addr;
-    request.wdata         = wdata;
-    request.sums_read     = ~write & ((addr < 12'(RATE_LOW)) | (addr[11:4] == 8'h18));
-    request.staging_write = write & (addr[11:4] == 8'h18);
-    request.staging_short = (addr[3:0] == 4'd1) & (wdata[19:0] < 20'd130);
-    request.commit        = write & (addr == ADDR_COMMIT);
-    request.status_read   = ~write & (addr == ADDR_STATUS);
-    request.status_write  = write & (addr == ADDR_STATUS);
-    request.rate_any      = write & (addr >= 12'h210) & (addr <= 12'h22F);
-    request.rate_second   = request.rate_any & addr[0];
-    request.rate_channel  = 4'((addr - 12'h210) >> 1);
-    request.rate_target   = wdata[47:32] + 16'(UPDATE_DELAY);
+    request.write          = write;
+    request.addr           = addr;
+    request.wdata          = wdata;
+    request.sums_read      = ~write & ((addr < 12'(RATE_LOW)) | (addr[11:4] == 8'h18));
+    request.staging_write  = write & (addr[11:4] == 8'h18);
+    request.staging_short  = (addr[3:0] == 4'd1) & (wdata[19:0] < 20'd130);
+    request.staging_enable = write & (addr == ADDR_STAGING);
+    request.commit         = write & (addr == ADDR_COMMIT);
+    request.status_read    = ~write & (addr == ADDR_STATUS);
+    request.status_write   = write & (addr == ADDR_STATUS);
+    request.rate_any       = write & (addr >= 12'h210) & (addr <= 12'h22F);
+    request.rate_second    = request.rate_any & addr[0];
+    request.rate_channel   = 4'((addr - 12'h210) >> 1);
+    request.rate_target    = wdata[47:32] + 16'(UPDATE_DELAY);
     return request;
   endfunction
 
@@ -1392,8 +1395,9 @@ module chm_sequencer
       ctl_rsp_valid     <= 1'b0;
       ctl_rsp_data      <= '0;
     end else begin
-      rsp_valid_pipe_q  <= {rsp_valid_pipe_q[1:0], execute & (~head.write | head_commit)};
-      rsp_accept_pipe_q <= {rsp_accept_pipe_q[1:0], execute & head_commit & ~commit_bad};
+      rsp_valid_pipe_q  <= {rsp_valid_pipe_q[1:0], execute & (~head.write | head_commit | head.staging_enable)};
+      rsp_accept_pipe_q <= {rsp_accept_pipe_q[1:0], execute & ((head_commit & ~commit_bad)
+                                                               | (head.staging_enable & ~staging_bad))};
       rsp_status_pipe_q <= {rsp_status_pipe_q[1:0], head_status_read};
       rsp_sums_pipe_q   <= {rsp_sums_pipe_q[1:0], head_sums_read};
       if (execute & head_status_read) begin

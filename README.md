@@ -39,6 +39,12 @@ Changes since the freeze, each with its reason:
   the refused-commit check of `+test=commit` showed. The band now answers
   each commit with a response whose bit 0 says whether it was accepted, and
   the APB slave clears the loop state only on acceptance.
+- The APB slave's copy of a band's staged enable took staging writes of
+  word 0 that the band refuses while a commit is pending, so a later commit
+  that loaded enable set left the loop state uncleared, as the
+  staged-enable check of `+test=commit` showed. The band now also answers
+  each write of staging word 0 with its acceptance in bit 0, and the copy
+  follows only accepted writes.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
