@@ -161,7 +161,7 @@ the top's route has a whole ``core_clk`` cycle in each direction.
    * - ``ctl_rsp_valid``, ``ctl_rsp_data``
      - out
      - 1, 64
-     - read response, in request order
+     - response to a read, a commit or a write of staging word 0, in request order
    * - ``evt_valid``, ``evt_channel``, ``evt_dump``, ``evt_epoch``, ``evt_error``
      - out
      - 1, 4, 1, 1, 1
@@ -195,11 +195,11 @@ A request is a 64-bit read or write of one word of the band's control space.
 ``ctl_req_ready`` is a registered level. The top may present a request in any
 cycle in which it sees ``ctl_req_ready`` high, and the band accepts every
 request so presented, including up to three that arrive after it has lowered
-``ctl_req_ready``. Each read and each write of the commit word (0x200)
-returns exactly one response, in request order, with no backpressure. Bit 0
-of a commit's response is set when the band accepted the commit and clear
-when it refused it, and its other bits are zero. Other writes return
-nothing.
+``ctl_req_ready``. Each read, each commit (a write of word 0x200) and each
+write of staging word 0 (0x180) returns exactly one response, in request
+order, with no backpressure. Bit 0 of a write's response is set when the
+band accepted the write and clear when it refused it, and its other bits
+are zero. Other writes return nothing.
 
 The control space is addressed in 64-bit words.
 

@@ -858,14 +858,17 @@ has room for the three requests that may follow a fall of
 order, one at most per cycle. A request that needs the sums SRAM waits at
 the head of the queue for a port cycle that the sequencer leaves free, and
 all others execute as soon as they reach the head. A request reaches the
-head two cycles after it is at the pins at the earliest. Each read gives
-exactly one response, in the fourth cycle after the cycle in which it
-executes, from the response register that drives ``ctl_rsp_valid`` and
-``ctl_rsp_data``. A read of the status word returns the value that it
-holds in the cycle in which the read executes. Two status reads execute
-at least three cycles apart, because they share one holding register.
-Every request takes effect in request order, so a read returns the word as
-written by every earlier request.
+head two cycles after it is at the pins at the earliest. Each read, each
+commit and each write of staging word 0 gives exactly one response, in the
+fourth cycle after the cycle in which it executes, from the response
+register that drives ``ctl_rsp_valid`` and ``ctl_rsp_data``. A write's
+response holds in bit 0 whether the write was accepted (a commit against
+the checks of Section 6, a staging write against a pending commit), and
+zero in its other bits. Other writes give no response. A read of the
+status word returns the value that it holds in the cycle in which the read
+executes. Two status reads execute at least three cycles apart, because
+they share one holding register. Every request takes effect in request
+order, so a read returns the word as written by every earlier request.
 
 While ``core_rst_n`` is low, ``ctl_req_ready`` is low, the pin registers
 are held cleared and a request presented is lost. ``ctl_req_ready`` rises

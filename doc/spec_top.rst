@@ -216,13 +216,18 @@ strobes from the APB unit. They take effect at the end of the done state,
 one cycle after the decode state and in the cycle in which the acknowledge
 toggles.
 
-The core side also keeps the staged enable copies of the interface
-specification, Section 3.5. The hand-over of a high-half write to band word
-0x180 to the band's arbiter (Section 4) updates the band's staged enable
-bit from bit 0 of the write holding register. The hand-over of a high-half
-write to word 0x200 with that bit set pulses the ``cfg_clear`` bit of
-channel ``16b + holding[3:0]`` to the tracking engine in the next cycle.
-The commit leaves the top in the cycle after that pulse at the earliest.
+The core side also keeps the staged enable copies of the Malinau-CHM
+Interface Specification, Section 3.5, one bit per band. A high-half write
+to band word 0x180 or 0x200 waits in the band wait state for the band's
+response, as a read does, while other band writes end that state when the
+band's arbiter (Section 4) takes them. A response with bit 0 set to a write
+of word 0x180 loads the band's copy from bit 0 of the write holding
+register. A response with bit 0 set to a write of word 0x200, while the
+band's copy is set, pulses the ``cfg_clear`` bit of channel
+``16b + holding[3:0]`` to the tracking engine. The pulse is registered, so
+it is high in the cycle after the response, which is the done state, and
+the acknowledge toggles at the end of that cycle. A response with bit 0
+clear changes neither the copy nor the loop state.
 
 4 Band control arbiter
 ======================
@@ -238,21 +243,24 @@ slot and never depends on ``valid`` in the same cycle, so a requester can
 hand over one request a cycle. A requester sees the ``ready`` of the arbiter
 of the band that it addresses.
 
-A slot head is eligible when the band's registered ``ctl_req_ready`` is
-high and, for a read, when fewer than eight reads are outstanding. The
-grant rotates: the requester after the last granted one is tried first.
+The band answers every read and every write of word 0x180 or 0x200 with
+one response (Malinau-CHM Interface Specification, Section 2.1). These are
+the answered requests. A slot head is eligible when the band's registered
+``ctl_req_ready`` is high and, for an answered request, when fewer than
+eight answered requests are outstanding. The grant rotates: the requester
+after the last granted one is tried first.
 The granted request is registered and leaves the top in the next cycle,
 two cycles after its hand-over at the earliest. The band therefore sees at
 most one request after it has lowered ``ctl_req_ready``, within the three
 that it accepts.
 
-Every granted read pushes its requester's number into an eight-entry
-queue. The band's response is registered at the top's input together with
-the requester at the head of the queue. Each requester's responses from the
+Every granted answered request pushes its requester's number into an
+eight-entry queue. The band's response is registered at the top's input
+together with the requester at the head of the queue, which it pops. Each requester's responses from the
 four arbiters are merged and registered once more beside the requester, so
 a response reaches its requester two cycles after the band drives it. The
-tracking engine, the observables unit and the APB unit each keep reads
-outstanding on at most one band at a time, so the top merges each
+tracking engine, the observables unit and the APB unit each keep answered
+requests outstanding on at most one band at a time, so the top merges each
 requester's responses without ordering them.
 
 5 Observables unit
