@@ -5,10 +5,11 @@ Malinau-CHM Band Control Space
 1 Band control space
 ====================
 
-Each band answers 64-bit reads and writes on its control port in the word
-address map below. The port protocol is that of the Malinau-CHM Interface
-Specification, Section 2.1, and the timing of requests is given in the
-Band Engine Specification, Section 11. Words are stored in the band's sums
+Each band takes 64-bit reads and writes on its control port in the word
+address map below. Each read, each commit and each write of staging word 0
+returns one response, and other writes return none. The port protocol is
+that of the Malinau-CHM Interface Specification, Section 2.1, and the
+timing of requests is given in the Band Engine Specification, Section 11. Words are stored in the band's sums
 SRAM below 0x190 and in registers above it.
 
 .. list-table::
@@ -181,8 +182,18 @@ the next block (status bits [31:16] plus one) modulo 2\ :sup:`16` is not in
 earliest that is accepted. The band answers every commit with one
 response on the control port, bit 0 set when it accepted the commit
 (Malinau-CHM Interface Specification, Section 2.1), so that the top clears
-the channel's loop state only for an accepted commit. Loading and
-completion are described in the Band Engine Specification, Section 6.
+the channel's loop state only for an accepted commit. It answers every
+write of staging word 0 in the same way, bit 0 set when it took the write,
+so that the top's copy of the staged ``enable`` follows the record that
+the band holds. Loading and completion are described in the Band Engine
+Specification, Section 6.
+
+The loop state is cleared when the commit is accepted, not when it is
+loaded. A commit that is accepted and later dropped, because an overrun
+skipped the round over its start block, or cleared by a restart of the
+ring, leaves the loop state cleared while the channel keeps its previous
+record. Software therefore confirms the load by the commit-done flag before
+it relies on the channel (Tracking Engine Specification, Section 5.5).
 
 1.5 Rate-update words
 ---------------------

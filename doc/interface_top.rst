@@ -262,15 +262,18 @@ completes with ``apb_pslverr`` and changes nothing.
 The engine clears a channel's loop state whenever the band accepts a
 commit of the channel with ``enable`` set, whether the channel was enabled
 before or not. The APB unit keeps a copy of each band's staged enable bit,
-which it takes from every high-half write to band word 0x180. When the band
-accepts a high-half write to its commit word (0x200) that names channel *c*
-and the band's copy is set, the engine is told to clear the channel's loop
-state before the APB access of the commit completes, so every APB access
-made after it sees the cleared state. The copies are cleared by the core
+which it takes from every high-half write to band word 0x180 that the band
+accepts (Section 2.1), so a staging write refused under a pending commit
+leaves the copy as the band's record holds it. When the band accepts a
+high-half write to its commit word (0x200) that names channel *c* and the
+band's copy is set, the engine is told to clear the channel's loop state
+before the APB access of the commit completes, so every APB access made
+after it sees the cleared state. The copies are cleared by the core
 domain's reset. A commit that the band refuses (Band Control Space, Section
 1.4) has no effect, on the loop state as in the band, and software that has
 a commit refused writes it again (Tracking Engine Specification, Section
-5.5).
+5.5). A commit that the band accepts and later drops, or that a restart of
+the ring clears, has cleared the loop state all the same.
 
 3.6 Code store window
 ---------------------
@@ -520,18 +523,20 @@ ring word from the one after the load on.
 Three requesters share each band's control port: the APB unit, the
 tracking engine and the observables unit. A per-band arbiter in the top
 grants at most one request a cycle, while the band's ``ctl_req_ready`` is
-high and fewer than eight reads are outstanding on that band. Each
-requester hands its requests to two request slots of its own at the
-arbiter, and the arbiter grants among the slots. It grants in rotating
+high. A request that the band answers (a read, a commit or a write of
+staging word 0, Section 2.1) is granted only while fewer than eight of them
+are outstanding on that band. Each requester hands its requests to two
+request slots of its own at the arbiter, and the arbiter grants among the
+slots. It grants in rotating
 order: after a grant to one requester the others come first, in the order
 tracking engine, observables unit, APB unit. A request at the head of its
 slots is therefore granted within three grants. Requests leave the top from
 a register one cycle after their grant, and at the earliest two cycles
 after the requester hands them over.
 
-The arbiter keeps the requester of each outstanding read in a queue and
-returns each response to it. Because the band answers in request order,
-every requester sees its own responses in its own request order. Requests
+The arbiter keeps the requester of each outstanding answered request in a
+queue and returns each response to it. Because the band answers in request
+order, every requester sees its own responses in its own request order. Requests
 from different requesters to one word take effect in the order in which
 they are granted, and a read returns the word as written by every request
 granted before it.

@@ -624,14 +624,19 @@ set, and the commit clears its loop state, so its integrators hold zero.
 Software follows the same order for a first start and for a reassignment
 of a channel that is still tracking:
 
-1. Set the channel's hold bit.
+1. Set the channel's hold bit, and clear the band's commit-done, restart
+   and commit-error flags (band status bits 1, 3 and 4).
 2. Write the staging record with ``enable`` set and the commit word with
    start block *b*. If the band refuses the commit (band status, commit
-   error flag), write the commit again.
+   error flag), clear the flag and write the commit again.
 3. Write the starting rates (times 2\ :sup:`16`) into the three
    integrators through APB.
-4. Wait until the band's round block (band status bits [31:16]) is *b* + 1
-   or later.
+4. Wait until the band status shows commit done (bit 1) with commit
+   pending (bit 0) low, and a round block (bits [31:16]) of *b* + 1 or
+   later. If the commit-error or restart flag is set instead, the commit
+   was dropped or cleared after it had cleared the loop state (Band
+   Control Space, Section 1.4), so clear the flags and repeat steps 2 and
+   3 with a new start block.
 5. Release the hold bit.
 
 Until the load at block *b* the channel still tracks its previous signal,
