@@ -489,13 +489,13 @@ module chm_tb;
   endtask
 
   // -------------------------------------------------- reassignment margin ---
-  // The engine handles a held dump at most HANDLING_CYCLES after its
-  // notification (Tracking Engine Specification, Section 5.5). Neither the
-  // notification nor the engine's visit reaches a port, so the dump is timed
-  // by its observables record, which leaves after it, and the release by the
-  // start of its hold write. The measured distance is therefore never longer
-  // than the true one.
-  localparam int HANDLING_CYCLES = 1578;
+  // The engine handles a held dump within HANDLING_CYCLES of its
+  // notification with all other channels pending ahead of it (Tracking
+  // Engine Specification, Section 5.5). Neither the notification nor the
+  // engine's visit reaches a port, so the dump is timed by its observables
+  // record, which leaves after it, and the release by the start of its hold
+  // write. The measured distance is therefore never longer than the true one.
+  localparam int HANDLING_CYCLES = 2149;
 
   longint      core_count = 0;
   longint      dump_arrival[BANDS * CHANNELS][logic [15:0]];
@@ -516,8 +516,7 @@ module chm_tb;
   endfunction
 
   // The hold of a reassigned channel is released as early as Section 5.5
-  // allows, in the first status read that shows the round after the start
-  // block.
+  // allows, in the first status read that shows round start + 2.
   task automatic release_after_start(int band, int channel, int unsigned start);
     int          n;
     logic [15:0] start_block;
@@ -532,7 +531,7 @@ module chm_tb;
     start_block = 16'(start - block_base);
     do
       read_band_status(band, status);
-    while (!(16'(status[31:16] - start_block) inside {[16'd1 : 16'd8]}));
+    while (!(16'(status[31:16] - start_block) inside {[16'd2 : 16'd8]}));
 
     // The engine takes this round's dumps from the release on, which the
     // model, acting on the block that the samples have reached, would
@@ -540,7 +539,7 @@ module chm_tb;
     release_cycle = core_count;
     hold_bits[n] = 1'b0;
     apb_write(n < 32 ? REG_HOLD_LO : REG_HOLD_HI, n < 32 ? hold_bits[31:0] : hold_bits[63:32]);
-    model.act(start + 1 - block_base, ACT_HOLD, n, '0);
+    model.act(start + 2 - block_base, ACT_HOLD, n, '0);
     release_watch[n] = 1'b1;
     release_start[n] = start_block;
 
@@ -1732,7 +1731,7 @@ module chm_tb;
     release_after_start(0, 1, start);
     release_after_start(1, 5, start);
     read_band_status(0, band_status);
-    check(16'(band_status[31:16] - 16'(start - block_base)) == 16'd1,
+    check(16'(band_status[31:16] - 16'(start - block_base)) == 16'd2,
           $sformatf("band 0 round block %0d after the holds are released, start block %0d",
                     band_status[31:16], start));
     wait_samples(BLOCK_SAMPLES * (start + 6));
