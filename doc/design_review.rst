@@ -37,9 +37,9 @@ scripts. The findings are listed below.
        channel's load, and a late commit, against the reference model.
        ``test=reassign``: staging writes refused while a commit is
        pending, a tracking channel committed to a new signal, holds
-       released at the first status read of the round after the start
-       block and at least 1,578 cycles after the previous signal's last
-       dump record, and a commit dropped when an overrun skips its start
+       released at the first status read of the round over the start
+       block + 2 and at least 2,149 cycles after the previous signal's
+       last dump record, and a commit dropped when an overrun skips its start
        block.
    * - O2
      - Four bands in step produce about 0.35 record words per cycle at an

@@ -614,9 +614,10 @@ therefore never reaches the new record. If it was armed before the load,
 the load discards it (Section 6), and if it arrives later, it is armed as
 usual and discarded here. Only the checks of Section 7.1 see it when it
 arrives, so such an update that is also late or early is dropped and
-counted as any other. The engine sends an update well within one round of
-its dump (Tracking Engine Specification, Section 5.3), long before its
-target block, so in operation such an update is never late.
+counted as any other. The engine reads the sums of an update before the
+next drain of the channel rewrites them, which leaves at least 2,344
+cycles for the update to be sent (Tracking Engine Specification, Section
+5.3), so in operation such an update is never late.
 
 The check of Section 7.1 and the taking of the armed bit are made in a
 fixed order. An update whose second word is executed in cycle 35 of that

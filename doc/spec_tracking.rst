@@ -585,26 +585,99 @@ pass over block k + 3 (``UPDATE_DELAY``).
 
 The sums are scaled (Section 2.1) as they arrive. The multiplier forms the
 19 products of an update on consecutive cycles, and one cycle passes between
-two channels, so the engine starts at most one update every 20 cycles. The
-reads of the next channel are issued while the current one is multiplied, and
-the filter of the previous one runs alongside. A read to a band other than
-the last one waits until every earlier read is answered.
+two channels, so the first products of two channels are at least 20 cycles
+apart. A channel's first product also waits until the filter has released
+the channel two places ahead of it. That channel's result reaches the filter
+10 cycles after its last product, and the filter holds it for 15 cycles: the
+cycle in which it is seen, the preparation and grant cycles, the ten cycles
+of Section 5.2 and the two rate writes. A channel's first and last
+products are 18 cycles apart, so two updates take at least 18 + 25 = 43
+cycles, which is 21.5 cycles an update when no read is late. The reads of
+the next channel are issued while the current one is multiplied, and the
+filter of the previous one runs alongside. A read to a band other than the
+last one waits until every earlier read is answered.
 
-A dump of block *k* reported at the end of the channel's pass over block
-*k+1* must be armed before the band loads the channel for block *k+3*, which
-leaves 3 x 1,471 - 3 x 68 = 4,209 cycles. With all 64 channels dumping in one
-block, read latencies of 5 to 16 cycles and the arbiter granting five
-requests in six, the last of the 64 updates is armed 1,602 cycles after the
-first notification (25.0 cycles an update), and no update takes longer than
-799 cycles from its notification to its second rate write. The engine
-therefore also keeps up with all channels dumping in every block.
+The table below gives the stages of a read from the engine's request
+register to its response at the engine, without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - arbiter request slot and request register, to the band's pins
+     - 2
+   * - band pin register and control queue, to the head of the queue
+     - 2
+   * - execution to the response (Band Engine Specification, Section 11)
+     - 4
+   * - arbiter response register and the top's response register
+     - 2
+   * - total
+     - 10
+
+A read for a tap is loaded into the request register in the cycle after
+the current channel releases that tap's slot, and its response is in the
+slot two cycles after it reaches the engine, 13 cycles after the release.
+The next channel uses the slot 19 cycles after the release, so a read can
+be 5 cycles late (8 in every other update) before it delays the
+multiplier.
+
+A read of the sums waits at the head of the band's queue for a port cycle
+that the sequencer leaves free (Band Engine Specification, Section 4.2). A
+drain with a boundary holds the port in cycles 1, 4 to 27, 29 and 30 of its
+window, and a latched epoch adds 31 to 34. An armed update read takes 47
+and 48, and a commit copy 52 to 60. The observables unit reads nine words
+of every dump from the same band, and the arbiter grants it every other
+request while both wait, so up to nine of its reads and one APB access can
+fall among the engine's nine. In the worst case the 19 requests reach the
+head in cycle 3 and use port cycles 28, 35, 36 to 46, 49 to 51 and 61 to
+63, so the engine's last read uses port cycle 63 instead of 12. It is 51
+cycles late, 46 beyond the slack, and that update takes up to 23 + 46 = 69
+cycles. In a round the port leaves at least 1,225 - 546 = 679 cycles to
+the control port (16 drains with a boundary and an epoch, 15 armed update
+reads and one commit load and copy), while the engine needs 16 x 11 (nine
+reads and two port cycles for the second rate write) and the observables
+unit 16 x 13. The holds therefore come from where single updates fall in
+a window, not from a lasting shortage of port cycles.
+
+A dump of block *k* is reported in cycle 36 of the drain of the channel's
+pass over block *k* (Band Engine Specification, Section 10), and its update
+must be executed by cycle 35 of the channel's prefetch window in the round
+over block *k+3* (Band Engine Specification, Section 7.3). For slot *c*
+this leaves R(k+3) + 68c + 35 - (R(k) + 68(c+2) + 36) = R(k+3) - R(k) - 137
+cycles, with *R(k)* as in Section 5.5. That is 4,413 - 137 = 4,276 cycles
+when rounds wait for their blocks and 3 x 1,225 - 137 = 3,538 cycles with
+back-to-back rounds. An update carries the block number of the sums that
+it read, and a drain rewrites them in cycle 5 of the channel's next drain,
+so the reads end at most 68(c+2) + 5 cycles after R(k+1). At least
+R(k+3) - R(k+1) - 106 cycles, 2,344 or more, then remain for the filter and
+the two rate writes, so an update is never late, even when the engine falls
+behind.
+
+With all 64 channels dumping in every block the engine does not keep up.
+This is reachable: at an ``int_length`` of 130 and a code rate of
+0x8100_0000 a pass moves 129 chips, so every channel dumps in 129 of 130
+blocks. The 64 updates need at least 64 x 21.5 = 1,376 of the 1,471.4
+cycles of a block when no read is late, and every update whose reads meet a
+boundary drain of its band takes longer. A testbench run of the workload
+with every channel at 0.504 chip a sample and an ``int_length`` of 130
+measured 29.8 cycles an update over eight blocks, and 2,146 cycles for the
+slowest 63 consecutive updates (34.1 cycles an update). Responses arrived
+10 to 50 cycles after their reads left the engine (13.3 on average). The
+backlog grows until dumps find their channel's pending bit still set. Each
+such dump pulses ``stat_overrun`` and is merged with the waiting one into
+one update from the later sums (Section 5.1), so at most 64 updates wait
+and every pending channel is visited within one rotation. In that run the
+engine made about 49 updates a block, 12 dumps a block were merged and
+counted as overruns, and the longest wait from a notification to the first
+read of its sums was 2,101 cycles.
 
 The loop-state SRAM is not the limit. Sequences start at least 20 cycles
 apart, because the multiplier sets the pace, and each holds the SRAM for 10
 cycles (Section 5.2), so updates take at most half of its cycles and at
-least 10 free cycles lie between two sequences. With all 64 channels dumping
-in one block, the updates take 640 of the 1,602 cycles, and the 962 others
-are left for clears (four cycles a channel, 256 for all 64) and APB accesses.
+least 10 free cycles lie between two sequences. The rest is left for clears
+(four cycles a channel, 256 for all 64) and APB accesses.
 
 5.4 Configuration timing
 ------------------------
@@ -630,7 +703,7 @@ of a channel that is still tracking:
    error flag), write the commit again.
 3. Write the starting rates (times 2\ :sup:`16`) into the three
    integrators through APB.
-4. Wait until the band's round block (band status bits [31:16]) is *b* + 1
+4. Wait until the band's round block (band status bits [31:16]) is *b* + 2
    or later.
 5. Release the hold bit.
 
@@ -651,43 +724,57 @@ the first cycle of the band's round over block *k* (Band Engine
 Specification, Section 3.1). The last dump of the previous signal is that
 of the pass over block *b* - 1, which is reported in cycle 36 of its drain
 window. For slot *c* this is cycle R(b-1) + 68(c+2) + 36, at most
-R(b-1) + 1,192 for slot 15. The status word shows round block *b* + 1 from
-cycle R(b+1), and rounds that wait for their blocks start one block of
-1,471.4 cycles apart, give or take one cycle of synchronizer phase, so
-R(b+1) is at least R(b-1) + 2,942.
+R(b-1) + 1,192 for slot 15. The status word shows round block *b* + 2 from
+cycle R(b+2). Rounds that wait for their blocks start one block of 1,471.4
+cycles apart, give or take one cycle of synchronizer phase, and
+back-to-back rounds start 1,225 cycles apart, so R(b+2) is at least
+R(b-1) + 4,413, or R(b-1) + 3,675 with back-to-back rounds.
 
 In the worst case the other 63 channels are all pending and lie ahead of
 the held channel in the rotation when its dump arrives. The rotation waits
-at each of them until the engine has room, which takes 25.0 cycles an
-update under the read latencies and arbitration of Section 5.3, and passes
-the held channel in the cycle in which it reaches it. The notification is
-registered twice before the rotation can see it and is decided in the
-cycle after the probe, which adds three cycles. The table below gives the
-margin.
+at each of them until the engine has room and passes the held channel in
+the cycle in which it reaches it. The notification is registered twice
+before the rotation can see it and is decided in the cycle after the
+probe, which adds three cycles. Even with no read late the 63 updates take
+63 x 21.5 + 3 = 1,358 cycles (Section 5.3), more than the 1,258 cycles from
+the last dump to round *b* + 1 with back-to-back rounds, so step 4 waits
+for round *b* + 2. With the reads of Section 5.3 the handling is taken as
+the slowest 63 consecutive updates measured with all channels dumping in
+every block, 2,146 cycles, plus three. That also exceeds the 1,750 cycles
+to round *b* + 1 when rounds are one block apart. The table below gives
+the margin.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Back-to-back rounds
+     - Rounds one block apart
    * - last dump of the previous signal, after R(b-1)
      - 1,192
-   * - earliest release (round block *b* + 1 shown), after R(b-1)
-     - 2,942
+     - 1,192
+   * - earliest release (round block *b* + 2 shown), after R(b-1)
+     - 3,675
+     - 4,413
    * - distance from the last dump to the earliest release
-     - 1,750
-   * - engine's handling of the held dump, after its notification: 63 x 25 + 3
-     - 1,578
+     - 2,483
+     - 3,221
+   * - engine's handling of the held dump, after its notification
+     - 2,149
+     - 2,149
    * - margin
-     - 172
+     - 334
+     - 1,072
 
 The margin is smallest for slot 15 and grows by 68 cycles for every
-earlier slot. Software that reads the status word through APB adds its own
-read latency to it. The testbench releases the hold in the first status
-read that shows round block *b* + 1 and fails if the time from the last
-dump record of the previous signal to the release is shorter than the
-1,578 cycles of the handling, or if a dump record of the previous signal
-arrives after the release.
+earlier slot. It rests on the measured rate, because a bound built from
+the slowest single update of Section 5.3 (63 x 69 + 3 = 4,350 cycles)
+exceeds both distances. Software that reads the status word through APB
+adds its own read latency to it. The testbench releases the hold in the
+first status read that shows round block *b* + 2 and fails if the time
+from the last dump record of the previous signal to the release is
+shorter than the 2,149 cycles of the handling, or if a dump record of the
+previous signal arrives after the release.
 
 6 Abandoned updates
 ===================
@@ -728,8 +815,20 @@ of precedence: an APB access already taken, a clear or an update sequence
 that has started, then a waiting clear, then a waiting update. A sequence,
 once started, runs to its end. APB accesses are taken only when nothing else
 is waiting. An update sequence therefore waits for at most one APB access
-and the clears already pending (four cycles each). An APB access waits for
-the clears pending and for the update sequence in progress, and
-``loop_req_ready`` rises in the cycle after the SRAM is released. The
-sequences leave at least 10 free cycles between them (Section 5.3), so an
-APB access is taken within 11 cycles plus four per pending clear.
+and the clears already pending (four cycles each).
+
+``loop_req_ready`` is low for 11 cycles from the cycle after an update's
+preparation cycle (5 for an abandoned update), and while a clear is
+pending or running. The filter takes the next update only after the
+current one has sent its rate writes, so ``loop_req_ready`` is high for
+at least five cycles after a committed sequence and two after an
+abandoned one when no clear waits. A clear cannot start during a
+sequence, and a waiting update takes the SRAM after the clears. An APB access that arrives with *n*
+clears pending is therefore taken within 11 + 4n cycles when *n* is at most
+one. With two or more the clears run into the next update's preparation
+cycle, that update takes the SRAM before the access, and the bound is
+21 + 4n cycles. The APB unit pulses a clear only during the APB access of
+a commit, and a clear is done at most 14 cycles after its pulse. Two
+commits lie further apart than that, because each waits for the band's
+response and an APB turnaround, so a loop-state access finds at most the
+clear of the access before it.

@@ -1712,7 +1712,7 @@ module chm_tb;
     wait_samples(BLOCK_SAMPLES * (current_block() + 4));
 
     // signal C with the hold, starting rates, and the release as soon as
-    // the round after the start block has begun. Band 1's channel 5, held
+    // the round over start + 2 has begun. Band 1's channel 5, held
     // since its start and dumping in most blocks, is given a new signal at
     // the same block, so that its previous signal dumps close before it.
     wait_block_offset(120, 160);

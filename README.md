@@ -143,16 +143,20 @@ was already refused by the design. Each has its own run or check.
   inside the design, so it runs as its own check (`make bench-skew`), not in
   the sign-off bench.
 - Reassigning a channel relies on software holding its loop until the
-  round after the start block (Tracking Engine Specification, Section 5.5).
-  The margin there is 172 cycles for slot 15 with all 63 other channels
-  pending ahead of the held dump: 1,750 cycles from the previous signal's
-  last dump to the earliest release against 1,578 cycles for the engine
-  to handle that dump. The reassign run releases its holds in the first
-  status read of the round after the start block and fails if a release
-  follows the previous signal's last dump record by less than 1,578
-  cycles, or such a record arrives after it. Its releases come 3,920 and
-  20,358 cycles after those records, so the worst case rests on the
-  derivation, not on a run.
+  round over block b + 2, for start block b (Tracking Engine
+  Specification, Section 5.5).
+  With all 63 other channels pending ahead of the held dump, the margin
+  there is 334 cycles for slot 15 with back-to-back rounds and 1,072 with
+  rounds one block apart: 2,483 and 3,221 cycles from the previous
+  signal's last dump to the earliest release against 2,149 cycles for the
+  engine to handle that dump. The handling figure is measured with every
+  channel dumping in every block, not bounded, because the slowest single
+  update would give 4,350 cycles. The reassign run releases its holds in
+  the first status read that shows round b + 2 and fails if a release follows the
+  previous signal's last dump record by less than 2,149 cycles, or such a
+  record arrives after it. Its releases come 5,370 and 21,807 cycles after
+  those records, so the worst case rests on the derivation and the
+  measured rate, not on that run.
 
 ## Using the repository
 
