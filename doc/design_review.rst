@@ -344,3 +344,131 @@ The table below gives each with its outcome in the design.
      - ``test=resets``: a core reset released at the pointer's wrap.
        ``scripts/bench_skew.sh``: the same run with band 1's pointer held
        one word late across the wrap.
+
+The changes made to the specification after the RTL freeze were reviewed
+from the requirements and the specification alone: the clock budgets of
+Section 8 and the SRAM advance window of Section 5.2, the band's answer to
+each commit, and the tracking engine's ten-cycle update and reassignment
+margin. The table below gives each finding with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Top Services Section 3 still pulsed ``cfg_clear`` when a commit
+       was handed to the band, before its answer, so a late commit that
+       the band refuses zeroed a tracking channel's integrators and lost
+       its lock.
+     - serious
+     - The text now states what the APB slave does: it waits for the
+       commit's response and pulses ``cfg_clear`` only for a response
+       with bit 0 set and the staged copy set, and then acknowledges.
+     - ``test=commit``: a refused commit on a tracking channel leaves all
+       four loop words unchanged.
+   * - R2
+     - The arbiter's sections still pushed a requester and counted the
+       limit of eight for reads only, so a commit's answer would have
+       been routed to the next reader and the APB access left waiting.
+     - serious
+     - Top Services Section 4, Interface Sections 2, 2.1 and 6.1 and Band
+       Engine Section 11 now count every answered request (reads, commits
+       and writes of staging word 0), as the RTL does.
+     - ``test=commit``: 112 late commits of one channel while another
+       channel of the same band dumps, every access complete and every
+       record against the model.
+   * - R3
+     - A commit accepted and later dropped by an overrun or cleared by a
+       sample restart leaves the loop state cleared while the channel
+       keeps its old record, and the reassignment procedure never checked
+       that the commit loaded.
+     - moderate
+     - Band Control Space Section 1.4 states that the clear follows
+       acceptance and stays. Tracking Engine Section 5.5 clears the
+       commit flags first, waits for commit done with pending low, and
+       repeats the commit on an error or restart.
+     - Open: ``test=reassign`` follows the procedure on accepted commits
+       only, and no run drops an accepted commit of a reassigned channel.
+   * - R10
+     - The APB slave's copy of the staged enable bit also took staging
+       writes that the band refused while a commit was pending, so a
+       later commit that loaded ``enable`` did not clear the channel's
+       loop state.
+     - minor
+     - The band answers each write of staging word 0 with its
+       acceptance, and the copy takes only accepted writes (RTL change
+       after the freeze).
+     - ``test=commit``: a refused staging write followed by a commit of
+       another channel; it failed on the RTL before the change.
+   * - R4
+     - Section 5.3 claimed that the engine keeps up with every channel
+       dumping in every block (64 updates of 25 cycles take 1,600 of a
+       1,471-cycle block), gave read latencies below the documented path
+       of at least 10 cycles, and counted the deadline from one block
+       late.
+     - moderate
+     - Section 5.3 derives 21.5 cycles an update with no contention and
+       69 at worst from the control-port stages and the sums port of
+       Band Engine Section 4.2, bounds the all-dumping case by overrun
+       merging, and counts the deadline from the dump's own drain
+       (4,276 cycles paced, 3,538 back to back).
+     - A scratch run of ``test=workload`` with every channel at the
+       highest code rate and 130-chip integrations: 29.8 cycles an
+       update on average, reads 10 to 50 cycles. No committed run.
+   * - R5
+     - With the hold released at round *b* + 1, the reassignment margin
+       against the old signal's held dump was negative (1,258 cycles
+       back to back against 1,358 at the uncontended pace), so the old
+       dump could write the new loop state.
+     - moderate
+     - Step 4 of Section 5.5 waits for round *b* + 2, which leaves 334
+       cycles back to back and 1,072 one block apart against a measured
+       handling of 2,149 cycles.
+     - ``test=reassign``: each release checked against the 2,149-cycle
+       bound (seen failing with the bound raised to 6,000). Open: the
+       handling figure is measured, not bounded; the worst single update
+       gives 4,350 cycles.
+   * - R9
+     - Section 7's bound for an APB loop access, 11 cycles plus 4 a
+       pending clear, fails with two or more clears pending.
+     - minor
+     - The bound is restated as 11 + 4n cycles for at most one pending
+       clear and 21 + 4n for more, with the reason that a loop access
+       finds at most one clear.
+     - Open: no run places clears and accesses around back-to-back
+       updates.
+   * - R6
+     - The 1.45 ns branch rested on a band clock pin position written
+       nowhere. With the pin at mid-edge the north branch is 2.62 mm and
+       seven stages, 1.65 ns, and the top's latency would pass 3.2 ns.
+     - minor
+     - Section 6.4 places both band clock pins (762.7 and 784.1 um from
+       the band's south edge at R0), and Section 8 derives the branch
+       from them (seven stages of 0.17 ns and 0.25 ns for port and
+       root) as the top's 1.45 ns limit.
+     - The clock report on the top's tree (band pins 1.34 to 1.43 ns at
+       slow in run R24's tree trial). The floorplan check does not yet
+       hold the pin position.
+   * - R7
+     - Section 8 took 0.32 ns of derate from the period that Section 5
+       never deducted, and left the band's port delays without figures.
+     - minor
+     - Section 8 takes the derate and the 0.1 ns balance from the
+       band-to-top route budget of Section 5.3 (6.69 ns left for the
+       route), and states that the band's port delays count from the mean
+       arrival at each level's registers, not from the insertion figure.
+     - Flat timing against both levels' own runs on band port paths.
+   * - R8
+     - At the advance window's lower end (0.45 ns at slow, 0.234 ns at
+       fast) a DIN pin with no wire misses hold at fast by 0.006 ns,
+       against the claim that every input has positive slack.
+     - minor
+     - Section 5.2 keeps the claim for the planned 0.5 ns and states that
+       at 0.45 ns the DIN wire covers the 0.006 ns, which sign-off's hold
+       check at fast confirms.
+     - Sign-off hold at fast on the SRAM DIN pins.
