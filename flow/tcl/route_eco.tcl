@@ -154,10 +154,11 @@ puts "route_eco: $index SRAM pins buffered at their channel mouths"
 # ---------------------------------------------------------------- repair ---
 repair_design -slew_margin 20 -cap_margin 20
 
-# At the top, buses between the store's pin channels and the bands took
-# long detours at global routing (setup -7.8 ns there, R21), so setup is
-# repaired on the routed wires as well.
-if {$level eq "chm_top" && $::SIGNOFF_MODE eq "func"} {
+# Setup is repaired on the routed wires as well. At the top, buses between
+# the store's pin channels and the bands took long detours at global
+# routing (setup -7.8 ns there, R21). In the band, a weak register drove a
+# 0.33 pF detour after routing, and the band ended at -0.088 ns (R25).
+if {$::SIGNOFF_MODE eq "func"} {
   repair_timing -setup -setup_margin 0.05
 }
 repair_timing -hold -hold_margin 0.05
