@@ -309,9 +309,12 @@ ADDR and DIN pin is driven from a register beside them. Each SRAM clock pin
 is taken from an earlier point of the tree than those registers, so that the
 SRAM is clocked 0.5 ns before them at slow. The advance is a position in the
 tree, so it scales with the buffer delay and comes to about 0.26 ns at fast.
-It must be at least 0.45 ns and at most 1.2 ns at slow, measured as the
-mean arrival at the neighbouring registers less the arrival at the SRAM
-clock pin. At 1.2 ns every SRAM budget below keeps more than 1 ns to spare
+It must be at least 0.45 ns and at most 1.2 ns at slow after routing,
+measured as the mean arrival at the neighbouring registers less the arrival
+at the SRAM clock pin. Routing moves the advance by up to 0.07 ns from the
+tree's estimate, so the tree aims at 0.6 ns. The tables below take the
+planned 0.5 ns. A larger advance adds room to the read path and to input
+hold and takes it from input setup, which has over 7 ns. At 1.2 ns every SRAM budget below keeps more than 1 ns to spare
 (7.25 ns of ADDR setup room at slow, and 1.21 ns of DOUT hold slack at
 fast with the fast advance grown in proportion to 0.62 ns). The same rule
 holds for ring port A on ``smp_clk`` and for the five SRAMs of the top.

@@ -53,4 +53,7 @@ R22     chm_top   2595660   clock tree     +0.069    0.000     +0.013    ..     
 R22     chm_top   2595660   global route   -0.837    -20.95    +0.021    0          ..     957,023 um2
 R22     chm_top   fdada17   routed         -0.983    -137.6    -0.143    0          0      975,093 um2
 R23     chm_top   1ddd34f   routed         -0.714    -12.44    -0.067    0          0      982,640 um2
+R24     chm_top   6ea40b6   clock tree     -0.096    -0.184    +0.015    ..         ..     960,322 um2
+R25     chm_band  9cc0a79   global route   +0.180    0.000     +0.023    0          ..     ..
+R25     chm_band  9cc0a79   routed         -0.088    -0.173    +0.039    0          0      913,919 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

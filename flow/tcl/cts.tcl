@@ -112,15 +112,18 @@ estimate_parasitics -placement
 
 # ------------------------------------------------------ early SRAM taps ---
 # Each SRAM clock pin is driven by a buffer of its own, hung on the tree
-# buffer whose arrival best gives the SRAM its 0.5 ns advance at slow over
+# buffer whose arrival best gives the SRAM an advance of 0.6 ns at slow over
 # the registers beside its pins. The three best guesses by arrival and
-# distance are built and timed, and the closest that reaches 0.47 ns is kept.
+# distance are built and timed, and the closest that reaches 0.55 ns is
+# kept. Routing moved advances by up to 0.07 ns from the tree's estimate
+# (the band's state SRAM fell from 0.476 to 0.403 ns, R25), so the tree
+# aims inside the window of 0.45 to 1.2 ns rather than at its lower end.
 # At the top a buffer stands at its SRAM channel's mouth (sram_mouth), and
 # the distance counts the route through it: placed at its tap, as in the
 # band, one bank's buffer stood in the next channel, and its wire ran round
 # two banks (0.80 pF, 2.18 ns of slew at the clock pin at fast, R21).
-set advance  0.5e-9
-set least    0.47e-9
+set advance  0.6e-9
+set least    0.55e-9
 set tap_cell [[ord::get_db] findMaster sg13g2_buf_16]
 set branch   0
 set advances {}
