@@ -1501,6 +1501,49 @@ module chm_tb;
     model_act(ACT_ARM, CHANNELS * band + channel, rates[0], second);
   endtask
 
+  // A reassignment whose hold is released as soon as the starting rates are
+  // written, so that the previous signal's last dumps reach the engine
+  // unheld. The new signal integrates 1,000 chips, so its first dump comes
+  // about eight blocks after the start block, and until then the loop state
+  // must stay as written.
+  task automatic release_before_start(int band, int channel, chm_satellite sat);
+    int          n;
+    int unsigned start;
+    channel_t    ch;
+    logic [63:0] band_status;
+    logic [63:0] word;
+    word_t       expected[4];
+
+    n = CHANNELS * band + channel;
+    wait_block_offset(4, 40);
+    start = current_block() + 2;
+    hold_bits[n] = 1'b1;
+    write_hold();
+    write64(band_address(band, BAND_STATUS), 64'hFE);
+    ch = channel_for(sat, start, 0.0, 0.0, 0.0, 1000);
+    stage(band, ch);
+    commit(band, channel, start, 1'b0);
+    write_start_rates(band, channel, ch);
+    hold_bits[n] = 1'b0;
+    write_hold();
+
+    expected[0] = {16'd0, 48'(longint'(signed'(ch.carrier_rate)) * 64'sd65536)};
+    expected[1] = {16'd0, 48'(longint'(ch.code_rate) * 64'sd65536)};
+    expected[2] = {16'd0, 48'(longint'(ch.sub_rate) * 64'sd65536)};
+    expected[3] = '0;
+    wait_samples(BLOCK_SAMPLES * (start + 3));
+    read_band_status(band, band_status);
+    check(band_status[1] === 1'b1 && band_status[4] === 1'b0
+          && 16'(band_status[31:16] - 16'(start - block_base)) inside {[16'd1 : 16'd3]},
+          $sformatf("band %0d status 0x%016x after an early release, start block %0d", band, band_status, start));
+    for (int w = 0; w < 4; w++) begin
+      read64(loop_address(4 * n + w), word);
+      check(word === expected[w],
+            $sformatf("loop word %0d of channel %0d before its first dump after an early release: 0x%016x, written 0x%016x",
+                      w, n, word, expected[w]));
+    end
+  endtask
+
   // Refusals of the register map, and values read back from every kind of
   // register, with both APB holding registers kept through refusals
   task automatic check_register_map();
@@ -1809,6 +1852,9 @@ module chm_tb;
     check(band_status[0] === 1'b0 && band_status[1] === 1'b0 && band_status[2] === 1'b1
           && band_status[4] === 1'b1 && 16'(band_status[31:16] - 16'(block - block_base)) inside {[16'd1 : 16'd8]},
           $sformatf("band 0 status 0x%016x after an overrun skipped start block %0d", band_status, block));
+
+    // previous signal's dumps after an early release
+    release_before_start(0, 1, satellites[0][2]);
   endtask
 
   // ------------------------------------------------------------- doppler ---
