@@ -34,6 +34,7 @@ module chm_apb
   output logic [32*BANDS-1:0]         cfg_mode,
   output logic [BANDS*CHANNELS-1:0]   cfg_hold,
   output logic [BANDS*CHANNELS-1:0]   cfg_clear,
+  output logic [15:0]                 cfg_clear_block,
 
   // status
   input  logic                        smp_gap,
@@ -704,8 +705,9 @@ module chm_apb
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      staged_enable <= '0;
-      cfg_clear     <= '0;
+      staged_enable   <= '0;
+      cfg_clear       <= '0;
+      cfg_clear_block <= '0;
     end else begin
       cfg_clear <= '0;
       if (band_accept && band_word == BAND_STAGE0) begin
@@ -713,6 +715,7 @@ module chm_apb
       end
       if (band_accept && band_word == BAND_COMMIT) begin
         cfg_clear[commit_channel] <= staged_enable[band_index];
+        cfg_clear_block           <= write_hold[31:16];
       end
     end
   end

@@ -392,6 +392,8 @@ module chm_top
   logic [32*BANDS-1:0]       cfg_mode;
   logic [BANDS*CHANNELS-1:0] cfg_hold;
   logic [BANDS*CHANNELS-1:0] cfg_clear;
+  logic [15:0]               cfg_clear_block;
+  logic                      smp_gap;
   logic                      loop_req_valid;
   logic                      loop_req_ready;
   logic                      loop_req_write;
@@ -420,6 +422,8 @@ module chm_top
     .cfg_mode         (cfg_mode),
     .cfg_hold         (cfg_hold),
     .cfg_clear        (cfg_clear),
+    .cfg_clear_block  (cfg_clear_block),
+    .smp_gap          (smp_gap),
     .loop_req_valid   (loop_req_valid),
     .loop_req_ready   (loop_req_ready),
     .loop_req_write   (loop_req_write),
@@ -476,7 +480,6 @@ module chm_top
   logic [47:0] tb_epoch_next;
   logic [47:0] tb_pps_next;
   logic [47:0] tb_epoch_time;
-  logic        smp_gap;
 
   chm_time_base u_time_base (
     .clk                (core_clk),
@@ -554,6 +557,7 @@ module chm_top
     .cfg_mode           (cfg_mode),
     .cfg_hold           (cfg_hold),
     .cfg_clear          (cfg_clear),
+    .cfg_clear_block    (cfg_clear_block),
     .smp_gap            (smp_gap),
     .band_error         (band_error),
     .trk_overrun        (trk_overrun_q),

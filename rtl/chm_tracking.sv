@@ -27,6 +27,8 @@ module chm_tracking
   input  logic [32*BANDS-1:0]         cfg_mode,
   input  logic [BANDS*CHANNELS-1:0]   cfg_hold,
   input  logic [BANDS*CHANNELS-1:0]   cfg_clear,
+  input  logic [15:0]                 cfg_clear_block,
+  input  logic                        smp_gap,
 
   // loop-state access from APB
   input  logic                        loop_req_valid,
@@ -893,6 +895,10 @@ module chm_tracking
   logic signed [18:0]        bump;
   logic                      held_now;
   logic                      duplicate;
+  logic [15:0]               start_block [CHANNEL_COUNT];
+  logic [CHANNEL_COUNT-1:0]  start_armed;
+  logic [15:0]               stage_age;
+  logic                      stage_stale;
 
   logic signed [17:0]        filter_error;
   logic [4:0]                filter_kp;
@@ -962,12 +968,40 @@ module chm_tracking
     end
   end
 
+  // Start block of each channel's latest accepted commit
+  // The check is disarmed by the channel's first committed update, since a
+  // start block 2^15 blocks old would read as later again, and by a ring
+  // restart, which renumbers the blocks.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      start_armed <= '0;
+      stage_stale <= 1'b0;
+      for (int n = 0; n < CHANNEL_COUNT; n++) begin
+        start_block[n] <= '0;
+      end
+    end else begin
+      for (int n = 0; n < CHANNEL_COUNT; n++) begin
+        if (cfg_clear[n]) begin
+          start_armed[n] <= 1'b1;
+          start_block[n] <= cfg_clear_block;
+        end else if (smp_gap || (sequence_step == 4'd3 && !abort && stage_channel == 6'(n))) begin
+          start_armed[n] <= 1'b0;
+        end
+      end
+      stage_stale <= start_armed[stage_channel] && stage_age[15] && stage_age[14:0] != 15'd0;
+    end
+  end
+
+  // Registered, since the decision comes at least four cycles after the
+  // stage is loaded
+  assign stage_age = stage_block - start_block[stage_channel];
+
   // Discriminator index: 0 carrier, 1 subcarrier, 2 code, 3 shaped
   assign ambiguity_test = stage_disc[2] >>> mode[7:3];
   assign held_now       = cfg_hold[stage_channel];
   assign duplicate      = sram_dout_q[38] && sram_dout_q[15:0] == stage_block;
   assign abort          = sequence_step == 4'd3
-                          && (stage_torn || stage_killed || held_now || duplicate);
+                          && (stage_torn || stage_killed || held_now || duplicate || stage_stale);
   assign hit_count_full = sram_dout_q[35:32] == 4'd15;
 
   always_comb begin

@@ -968,6 +968,8 @@ package chm_model;
     logic [31:0]   gain[BANDS];
     logic [31:0]   mode[BANDS];
     bit            hold[BANDS * CHANNELS];
+    logic [15:0]   start_block[BANDS * CHANNELS];
+    bit            start_armed[BANDS * CHANNELS];
     bit            obs_enable;
     record_words_t expected[BANDS][CHANNELS][2][$];
     int            records_expected;
@@ -1001,8 +1003,9 @@ package chm_model;
       for (int c = 0; c < BANDS * CHANNELS; c++) begin
         for (int w = 0; w < 4; w++)
           loop_words[c][w] = '0;
-        hold[c]     = 1'b0;
-        triggers[c] = 0;
+        hold[c]        = 1'b0;
+        start_armed[c] = 1'b0;
+        triggers[c]    = 0;
       end
       obs_enable        = 1'b0;
       records_expected  = 0;
@@ -1010,9 +1013,12 @@ package chm_model;
       updates_abandoned = 0;
     endfunction
 
-    function void clear_loop(int channel);
+    // A clear also arms the start-block check until the first update
+    function void clear_loop(int channel, logic [15:0] block);
       for (int w = 0; w < 4; w++)
         loop_words[channel][w] = '0;
+      start_block[channel] = block;
+      start_armed[channel] = 1'b1;
     endfunction
 
     function void act(int unsigned block, int kind, int index, word_t value, word_t extra = '0);
@@ -1049,7 +1055,7 @@ package chm_model;
         case (kind)
           ACT_HOLD:       hold[index] = value[0];
           ACT_LOOP_WRITE: loop_words[index / 4][index % 4] = value;
-          ACT_LOOP_CLEAR: clear_loop(index);
+          ACT_LOOP_CLEAR: clear_loop(index, value[15:0]);
           ACT_GAIN:       gain[index] = value[31:0];
           ACT_MODE:       mode[index] = value[31:0];
           ACT_OBS_ENABLE: obs_enable = value[0];
@@ -1075,8 +1081,10 @@ package chm_model;
         gain[b] = '0;
         mode[b] = '0;
       end
-      for (int c = 0; c < BANDS * CHANNELS; c++)
-        hold[c] = 1'b0;
+      for (int c = 0; c < BANDS * CHANNELS; c++) begin
+        hold[c]        = 1'b0;
+        start_armed[c] = 1'b0;
+      end
       obs_enable = 1'b0;
     endfunction
 
@@ -1084,6 +1092,8 @@ package chm_model;
       flush_actions();
       for (int b = 0; b < BANDS; b++)
         bands[b].ring_restart();
+      for (int c = 0; c < BANDS * CHANNELS; c++)
+        start_armed[c] = 1'b0;
     endfunction
 
     function void add_epoch(int unsigned sample, logic [47:0] time_value);
@@ -1137,12 +1147,14 @@ package chm_model;
             expected[b][c][0].push_back(words);
             records_expected++;
           end
-          update = track_update(dumped, loop_words[n], gain[b], mode[b], hold[n]);
+          update = track_update(dumped, loop_words[n], gain[b], mode[b],
+                                hold[n] || (start_armed[n] && block_earlier(dumped[0][63:48], start_block[n])));
           last_update[n] = update;
           if (update.abandoned) begin
             updates_abandoned++;
           end else begin
             updates++;
+            start_armed[n] = 1'b0;
             if (update.trigger)
               triggers[n]++;
             for (int w = 0; w < 4; w++)

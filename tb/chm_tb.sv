@@ -950,7 +950,7 @@ module chm_tb;
   task automatic model_commit(int band, int channel, int unsigned block);
     record_t words;
     if (staged_enable[band])
-      model_act(ACT_LOOP_CLEAR, CHANNELS * band + channel, '0);
+      model_act(ACT_LOOP_CLEAR, CHANNELS * band + channel, {48'd0, 16'(block - block_base)});
     for (int w = 0; w < 16; w++)
       words[w] = staged[band][w];
     model.bands[band].commit(channel, block - block_base, words);
