@@ -268,7 +268,11 @@ leaves the copy as the band's record holds it. When the band accepts a
 high-half write to its commit word (0x200) that names channel *c* and the
 band's copy is set, the engine is told to clear the channel's loop state
 before the APB access of the commit completes, so every APB access made
-after it sees the cleared state. The copies are cleared by the core
+after it sees the cleared state. The clear carries the commit's start
+block *b* (bits [31:16] of the commit word), and the engine abandons every
+later update of a dump of the channel from a block earlier than *b*, so
+the previous signal's dumps never reach the new loop state (Tracking
+Engine Specification, Section 6). The copies are cleared by the core
 domain's reset. A commit that the band refuses (Band Control Space, Section
 1.4) has no effect, on the loop state as in the band, and software that has
 a commit refused writes it again (Tracking Engine Specification, Section

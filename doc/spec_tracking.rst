@@ -72,6 +72,14 @@ The table below lists the ports.
      - 64
      - bit 16b+c pulses for one cycle when band *b* accepts a commit of
        channel 16b+c with ``enable`` set
+   * - ``cfg_clear_block``
+     - in
+     - 16
+     - start block *b* of that commit, valid with the ``cfg_clear`` pulse
+   * - ``smp_gap``
+     - in
+     - 1
+     - pulse, the sample stream stopped and the ring restarts (Section 6)
    * - ``loop_req_valid``
      - in
      - 1
@@ -143,7 +151,8 @@ write is taken. Otherwise the write is refused: the SRAM is unchanged and
 expected to complete a refused write with PSLVERR.
 
 A high ``cfg_clear`` bit schedules the four words of that channel to be
-written with zero. Clears take the SRAM ahead of updates and APB accesses,
+written with zero, and records ``cfg_clear_block`` as the channel's start
+block (Section 6). Clears take the SRAM ahead of updates and APB accesses,
 and no APB access is taken while a clear is waiting, so an APB access made
 after the enable that caused a clear always sees the cleared state.
 
@@ -207,9 +216,10 @@ The table below gives ``cfg_mode``.
      - size of the side-peak correction, as a power of two
 
 The hold bits are one 64-bit register pair and are not cleared by an enable.
-``cfg_clear`` is not a register. The APB unit pulses bit 16b+c once for
-every commit of channel *c* that band *b* accepts while the band's staged
-``enable`` is set, whether the channel was enabled before or not, and does
+``cfg_clear`` is not a register. The APB unit pulses bit 16b+c, with the
+commit word's start block on ``cfg_clear_block``, once for every commit of
+channel *c* that band *b* accepts while the band's staged ``enable`` is
+set, whether the channel was enabled before or not, and does
 so before the APB access of the commit completes (Malinau-CHM Interface
 Specification, Section 3.5). A commit that the band refuses pulses no bit
 and leaves every channel's loop state as it was.
@@ -714,72 +724,33 @@ of a channel that is still tracking:
 
 Until the load at block *b* the channel still tracks its previous signal,
 if any, and the dumps of that signal (of block *b* - 1 or earlier) must not
-reach the new loop state. While the hold bit is high, each of them is
-discarded when the engine visits the channel (Section 5.1), and an update
-in flight is abandoned (Section 6). The hold must therefore not be released
-before the engine has visited the last of them. An update of the previous
-signal that was sent before the hold is discarded by the band, because its
+reach the new loop state. The engine abandons the update of every such
+dump, because its block is earlier than the start block that the commit
+gave the channel (Section 6). This holds wherever the dump falls, before
+or after the release of the hold, so the order of the steps does not rest
+on how fast the engine handles its dumps. An update of the previous signal
+that was sent before the commit is discarded by the band, because its
 dump block is earlier than *b* (Band Engine Specification, Section 7.3).
 Dumps of the new signal that the engine visits before the release are
-discarded as well, so the first update is made from the first dump that it
-visits after the release.
+discarded by the hold, so the first update is made from the first dump of
+block *b* or later that it visits after the release.
 
-The margin of step 4 is derived below at the nominal clocks, with *R(k)*
-the first cycle of the band's round over block *k* (Band Engine
-Specification, Section 3.1). The last dump of the previous signal is that
-of the pass over block *b* - 1, which is reported in cycle 36 of its drain
-window. For slot *c* this is cycle R(b-1) + 68(c+2) + 36, at most
-R(b-1) + 1,192 for slot 15. The status word shows round block *b* + 2 from
-cycle R(b+2). Rounds that wait for their blocks start one block of 1,471.4
-cycles apart, give or take one cycle of synchronizer phase, and
-back-to-back rounds start 1,225 cycles apart, so R(b+2) is at least
-R(b-1) + 4,413, or R(b-1) + 3,675 with back-to-back rounds.
-
-In the worst case the other 63 channels are all pending and lie ahead of
-the held channel in the rotation when its dump arrives. The rotation waits
-at each of them until the engine has room and passes the held channel in
-the cycle in which it reaches it. The notification is registered twice
-before the rotation can see it and is decided in the cycle after the
-probe, which adds three cycles. Even with no read late the 63 updates take
-63 x 21.5 + 3 = 1,358 cycles (Section 5.3), more than the 1,258 cycles from
-the last dump to round *b* + 1 with back-to-back rounds, so step 4 waits
-for round *b* + 2. With the reads of Section 5.3 the handling is taken as
-the slowest 63 consecutive updates measured with all channels dumping in
-every block, 2,146 cycles, plus three. That also exceeds the 1,750 cycles
-to round *b* + 1 when rounds are one block apart. The table below gives
-the margin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Back-to-back rounds
-     - Rounds one block apart
-   * - last dump of the previous signal, after R(b-1)
-     - 1,192
-     - 1,192
-   * - earliest release (round block *b* + 2 shown), after R(b-1)
-     - 3,675
-     - 4,413
-   * - distance from the last dump to the earliest release
-     - 2,483
-     - 3,221
-   * - engine's handling of the held dump, after its notification
-     - 2,149
-     - 2,149
-   * - margin
-     - 334
-     - 1,072
-
-The margin is smallest for slot 15 and grows by 68 cycles for every
-earlier slot. It rests on the measured rate, because a bound built from
-the slowest single update of Section 5.3 (63 x 69 + 3 = 4,350 cycles)
-exceeds both distances. Software that reads the status word through APB
-adds its own read latency to it. The testbench releases the hold in the
-first status read that shows round block *b* + 2 and fails if the time
-from the last dump record of the previous signal to the release is
-shorter than the 2,149 cycles of the handling, or if a dump record of the
-previous signal arrives after the release.
+Step 4 waits for the load, because only a commit that is seen done has
+cleared the loop state for good. It also waits for round block *b* + 2,
+by which the hold has in practice discarded the last dump of the previous
+signal, but the start-block check does not need that wait. With *R(k)* the
+first cycle of the band's round over block *k* (Band Engine Specification,
+Section 3.1), the last dump of the previous signal is reported at most at
+R(b-1) + 1,192 (slot 15), and round block *b* + 2 is shown from R(b-1) +
+3,675 with back-to-back rounds, 2,483 cycles later. The slowest 63
+consecutive updates measured with every channel dumping in every block
+took 2,146 cycles, which with three cycles of notification and decision
+leaves 334 cycles. The testbench releases the hold in the first status
+read that shows round block *b* + 2, checks that this is at least 2,149
+cycles after the last dump record of the previous signal, and checks in a
+separate case that a hold released right after the starting rates are
+written leaves the loop state as written until the first dump of the new
+signal.
 
 6 Abandoned updates
 ===================
@@ -802,12 +773,29 @@ the loop state nor the band.
      - the channel was committed again
    * - word 3 bit 38 is set and bits [15:0] equal *k*
      - the dump was already applied
+   * - *k* is earlier than the channel's start block, and no update of the
+       channel has been committed since the commit that gave it
+     - the dump belongs to the channel's previous signal
+
+Block numbers are compared as in the bands, so *k* is earlier than *b* when
+(*b* - *k*) modulo 2\ :sup:`16` lies in 1 to 32,767. The engine keeps a
+16-bit start block and a check flag for each channel. A ``cfg_clear`` pulse
+loads the start block from ``cfg_clear_block`` and sets the flag. The flag
+is cleared by the channel's first committed update, because later dumps
+of the channel are never earlier, and by ``smp_gap``, because a restart of
+the ring numbers the blocks afresh and the bands stop checking their start
+blocks too (Band Engine Specification, Section 7.3). The comparison is
+registered and made in every cycle for the staged update, so it is ready
+at the decision. A channel whose hold is kept for 2\ :sup:`15` blocks or
+more past its start block (about 0.41 s) has its dumps read as earlier
+than the start block and abandoned until the count wraps, so the hold must
+be released before then.
 
 7 Resets and SRAM sharing
 =========================
 
 ``core_rst_n`` clears every register of the engine: the pending and clear
-bits, the reads and updates in flight, and ``loop_req_ready``, which is low
+bits, the start blocks and their check flags, the reads and updates in flight, and ``loop_req_ready``, which is low
 during the reset and in the first cycle after it. The bands and the control-port arbiters are reset
 by the same signal, so no response or rate write of an earlier update arrives
 later. A reset between the two rate writes of an update leaves the band with

@@ -45,6 +45,10 @@ Changes since the freeze, each with its reason:
   staged-enable check of `+test=commit` showed. The band now also answers
   each write of staging word 0 with its acceptance in bit 0, and the copy
   follows only accepted writes.
+- The tracking engine abandons an update whose dump block is earlier than
+  the start block of the channel's latest accepted commit (Tracking Engine
+  Specification, Section 6), because the reassignment margin rested on a
+  measured handling time (design review finding R5).
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
