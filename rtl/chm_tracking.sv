@@ -969,9 +969,9 @@ module chm_tracking
   end
 
   // Start block of each channel's latest accepted commit
-  // The check is disarmed by the channel's first committed update, since a
-  // start block 2^15 blocks old would read as later again, and by a ring
-  // restart, which renumbers the blocks.
+  // The check is disarmed by the channel's first committed update, since
+  // dumps 2^15 blocks past the start block would read as earlier again, and
+  // by a ring restart, which renumbers the blocks.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       start_armed <= '0;
@@ -992,8 +992,8 @@ module chm_tracking
     end
   end
 
-  // Registered, since the decision comes at least four cycles after the
-  // stage is loaded
+  // Compared a cycle ahead, since the decision comes at least four cycles
+  // after the stage is loaded
   assign stage_age = stage_block - start_block[stage_channel];
 
   // Discriminator index: 0 carrier, 1 subcarrier, 2 code, 3 shaped
