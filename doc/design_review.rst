@@ -426,13 +426,17 @@ margin. The table below gives each finding with its outcome.
        back to back against 1,358 at the uncontended pace), so the old
        dump could write the new loop state.
      - moderate
-     - Step 4 of Section 5.5 waits for round *b* + 2, which leaves 334
-       cycles back to back and 1,072 one block apart against a measured
-       handling of 2,149 cycles.
-     - ``test=reassign``: each release checked against the 2,149-cycle
-       bound (seen failing with the bound raised to 6,000). Open: the
-       handling figure is measured, not bounded; the worst single update
-       gives 4,350 cycles.
+     - The engine keeps each channel's start block from the accepted
+       commit and abandons an update of an earlier dump block (RTL change
+       after the freeze), so the margin no longer decides correctness.
+       Step 4 of Section 5.5 still waits for round *b* + 2, which leaves
+       334 cycles back to back and 1,072 one block apart against a
+       measured handling of 2,149 cycles.
+     - ``test=reassign``: a hold released right after the new rates are
+       written keeps the written loop state until the new signal's first
+       dump (it failed before the change), and each release is checked
+       against the 2,149-cycle bound (seen failing with the bound raised
+       to 6,000).
    * - R9
      - Section 7's bound for an APB loop access, 11 cycles plus 4 a
        pending clear, fails with two or more clears pending.
