@@ -224,7 +224,8 @@ band's arbiter (Section 4) takes them. A response with bit 0 set to a write
 of word 0x180 loads the band's copy from bit 0 of the write holding
 register. A response with bit 0 set to a write of word 0x200, while the
 band's copy is set, pulses the ``cfg_clear`` bit of channel
-``16b + holding[3:0]`` to the tracking engine. The pulse is registered, so
+``16b + holding[3:0]`` to the tracking engine, with the commit's start
+block (``holding[31:16]``) on ``cfg_clear_block``. The pulse is registered, so
 it is high in the cycle after the response, which is the done state, and
 the acknowledge toggles at the end of that cycle. A response with bit 0
 clear changes neither the copy nor the loop state.
