@@ -145,7 +145,10 @@ check-layout: check-layout-chm_band check-layout-chm_top
 bench-skew:
 	scripts/bench_skew.sh
 
-own-checks: scan-flush reset-x flat-timing check-layout bench-skew
+bench-wrap:
+	scripts/bench_wrap.sh
+
+own-checks: scan-flush reset-x flat-timing check-layout bench-skew bench-wrap
 
 .PHONY: scan-flush scan-flush-chm_band scan-flush-chm_top reset-x reset-x-chm_band reset-x-chm_top \
-        flat-timing flat-timing-estimate check-layout check-layout-chm_band check-layout-chm_top bench-skew own-checks
+        flat-timing flat-timing-estimate check-layout check-layout-chm_band check-layout-chm_top bench-skew bench-wrap own-checks

@@ -863,11 +863,14 @@ package chm_model;
             armed[slot][block % 4] = 1'b0;
 
             // An update of a signal that the channel tracked before its
-            // last commit load never reaches the new record.
+            // last commit load never reaches the new record. The first
+            // update that applies ends the check, because a channel that
+            // tracks for 2^15 blocks would read its own dumps as earlier.
             if (start_flag[slot]
                 && block_earlier(armed_words[slot][block % 4][1][47:32], start_block[slot])) begin
               updates_discarded++;
             end else begin
+              start_flag[slot] = 1'b0;
               words[7] = armed_words[slot][block % 4][0];
               words[9][63:32] = armed_words[slot][block % 4][1][31:0];
             end

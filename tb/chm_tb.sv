@@ -2410,6 +2410,73 @@ module chm_tb;
                  model.prompt_history[n][model.prompt_history[n].size() - 1], model.prompt_history[n].size());
   endtask
 
+`ifdef CHM_BENCH_WRAP
+  // ------------------------------------------------------ block count wrap ---
+  // With CHM_BENCH_WRAP defined, the lock run is replaced by this one. A
+  // channel of band 0 is committed and tracks, and then band 0's block count
+  // is moved 2^15 blocks forward between two rounds, by flipping bit 15 of
+  // every block register of its ring and sequencer. Its dumps from then on
+  // lie more than 2^15 blocks past its start block, and its updates must
+  // still apply, which the model's dump records show. The other bands hold
+  // no enabled channel, so the model numbers every band's rounds afresh.
+  localparam int WRAP_BLOCKS = 1 << 15;
+
+  task automatic run_block_wrap();
+    int unsigned block;
+    int unsigned round;
+    int unsigned updates;
+    logic [15:0] age;
+
+    begin_traffic();
+    wait_block_offset(4, 80);
+    block = current_block() + 2;
+    start_channel(0, 2, channel_for(satellites[0][0], block, 0.2, 0.05, 3.0e-6, 650), block);
+    wait_samples(BLOCK_SAMPLES * (block + 20));
+    check(model.updates > 0, "no update before the count moved");
+
+    // Between two rounds, once the update of the last dump has applied and
+    // well before the next dump
+    do begin
+      logic [15:0] dumped;
+      @(negedge dut.u_band0.u_sequencer.active_q);
+      round = dut.u_band0.u_sequencer.round_block_q;
+      dumped = '0;
+      void'(dump_arrival[2].last(dumped));
+      age = 16'(round - dumped);
+    end while (dump_arrival[2].size() < 2 || age < 4 || age > 6);
+    @(negedge core_clk);
+    check(!dut.u_band0.u_sequencer.active_q && !dut.u_band0.u_sequencer.commit_pending_q,
+          "band 0 busy when its count was to move");
+    updates = model.updates;
+    note($sformatf("band 0 count moved 2^15 blocks forward after its round over block %0d", round));
+    force dut.u_band0.u_ring.word_count        = dut.u_band0.u_ring.word_count ^ 22'h20_0000;
+    force dut.u_band0.u_sequencer.next_block_q = dut.u_band0.u_sequencer.next_block_q ^ 16'h8000;
+    #1;
+    release dut.u_band0.u_ring.word_count;
+
+    // The sequencer loads the next block only when a round starts, and a
+    // release in this simulator restores the value from before the force,
+    // so it is held until then. The round block is unused between rounds.
+    @(posedge dut.u_band0.u_sequencer.active_q);
+    @(negedge core_clk);
+    release dut.u_band0.u_sequencer.next_block_q;
+    @(negedge core_clk);
+    check(dut.u_band0.u_sequencer.round_block_q == 16'(round + 1 + WRAP_BLOCKS),
+          $sformatf("band 0 round over block 0x%04x after the move", dut.u_band0.u_sequencer.round_block_q));
+
+    // The model takes the new numbering from the next round on
+    wait (model_block == round + 1 + block_base);
+    block_base -= WRAP_BLOCKS;
+
+    wait_samples(BLOCK_SAMPLES * (current_block() + 40));
+    end_traffic();
+    check(model.updates >= updates + 3,
+          $sformatf("%0d updates after the count moved", model.updates - updates));
+    check(model.bands[0].updates_discarded == 0,
+          $sformatf("the model discarded %0d updates", model.bands[0].updates_discarded));
+  endtask
+
+`endif
   // ----------------------------------------------------------- reset runs ---
   localparam logic [47:0] TIME_MARK = 48'h0000_5A5A_0000;
 
@@ -2871,7 +2938,11 @@ module chm_tb;
   initial begin
     wait (started);
     if (test_name == "lock") begin
+`ifdef CHM_BENCH_WRAP
+      run_block_wrap();
+`else
       run_lock();
+`endif
       finish_run();
     end
   end
