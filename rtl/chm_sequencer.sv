@@ -1008,13 +1008,13 @@ module chm_sequencer
   logic [63:0] landing_data;
 
   // Armed update against the start block, as entry word 1 and record
-  // word 11 land in cycle 49
+  // word 11 land in cycle 49. A dump block exactly 2^15 blocks on is later.
   logic [15:0] rate_age;
   logic        rate_apply;
   logic        rate_apply_q;
 
   assign rate_age   = sums_rdata_q[47:32] - state_rdata_q[15:0];
-  assign rate_apply = fetch_rate_q & (~start_flag_q[prefetch_slot_q] | ~rate_age[15]);
+  assign rate_apply = fetch_rate_q & (~start_flag_q[prefetch_slot_q] | ~rate_age[15] | (rate_age[14:0] == 15'd0));
 
   // Prefetch data lands two cycles after its port cycle
   assign landing_offset = cycle_q - 7'(PREFETCH_FIRST + 2);
@@ -1129,6 +1129,14 @@ module chm_sequencer
       // A restart after the plan of this pass leaves its start block stale
       if (pass_start & pass_commit_q & ~abort_q) begin
         start_flag_q[pass_slot_q] <= 1'b1;
+      end
+
+      // The first update that applies ends the check, because a channel
+      // tracking 2^15 blocks past its start block reads its dumps as earlier.
+      // A slot that loads a commit fetches no update, so this never meets
+      // the set above.
+      if (active_q & do_prefetch_q & rate_apply & (cycle_q == 7'(RATE_FIRST + 2))) begin
+        start_flag_q[prefetch_slot_q] <= 1'b0;
       end
 
       // Control requests
