@@ -9,9 +9,10 @@ Sign-off judges each level of Malinau-CHM on its own, with the band as a
 Liberty model at the top. Five scripts of the block cover what it does not
 measure: the scan chains, unknown states after reset, timing through the
 band boundary, the layout targets of the Malinau-CHM Specification that
-have no limit in sign-off, and a core reset whose synchronizers resolve
-differently in two bands, which the sign-off bench cannot force. They are
-listed below.
+have no limit in sign-off, and two testbench runs that the sign-off bench
+cannot force: a core reset whose synchronizers resolve differently in two
+bands, and a channel that tracks 2\ :sup:`15` blocks past its start block.
+They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +40,11 @@ listed below.
      - the testbench's ``resets`` run passes with band 1's synchronized
        ring pointer held one word behind band 0's across the pointer's
        wrap at the load after ``core_rst_n``
+   * - Tracking across a count move
+     - ``bench-wrap``
+     - the testbench's ``lock`` run, replaced by a channel of band 0 whose
+       count is moved 2\ :sup:`15` blocks forward while it tracks, matches
+       every record of the model
 
 The scan, reset and layout targets also have a ``-chm_band`` and a
 ``-chm_top`` form. The checks read the databases as they stand and run no
@@ -238,6 +244,12 @@ memory or in ``build/`` at run time and never committed.
        to band 0's relayed count
      - band 1's round block 0x10 against band 0's 0x0C, band 1's dump
        and epoch records missing, an error flag set, BENCH FAIL
+   * - Count move
+     - ``scripts/bench_wrap.sh`` on the band from before its start flag was
+       cleared by an applied update
+     - three dump records of band 0 channel 2 after the move differ from
+       the model's in their sums (blocks 0x8029, 0x8032 and 0x803C),
+       BENCH FAIL
 
 7 Results at placement
 ======================
@@ -294,3 +306,28 @@ Not yet checked: the routed netlists, the extracted flat timing and the IR
 split, because no level is routed and no sign-off report with IR figures
 exists. The reset run leaves the APB idle, so ``apb_pready`` is never high
 there.
+
+8 Tracking across a count move
+==============================
+
+A band checks each rate update's dump block against the start block of the
+channel's last commit until an update applies (Band Engine Specification,
+Section 7.3). A channel that tracks for 2\ :sup:`15` blocks (about 0.41 s)
+past its start block reaches dump blocks that read as earlier, which no
+port can bring about in a short run. ``scripts/bench_wrap.sh`` therefore
+builds the top-level testbench with ``CHM_BENCH_WRAP`` defined, which
+replaces the ``lock`` run with the steps below.
+
+1. Band 0 channel 2 is committed with a 650-chip integration and tracks
+   for 20 blocks, so its dumps come about ten blocks apart.
+2. Between two rounds, four to six blocks after a dump, bit 21 of band 0's
+   word count and bit 15 of the sequencer's next block are flipped by a
+   force, which moves every block number of the band 2\ :sup:`15` blocks
+   forward at once. The next round must be over the moved block.
+3. The model numbers its rounds from that round on in the same way. The
+   other bands hold no enabled channel, so only band 0 is moved.
+4. The run goes on for 40 blocks, and every dump record must match the
+   model's, with at least three updates after the move.
+
+The build takes about three minutes with two threads, and the run about
+5 seconds.

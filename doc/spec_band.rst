@@ -590,12 +590,17 @@ A rate update applies to a channel only if its dump block *k* is not
 earlier than the channel's start block, the block *b* of the channel's
 most recent commit load (Section 6). The start block is kept in bits
 [15:0] of word 11 of the channel's state record, and a start flag for each
-channel tells whether it belongs to the running count. While the flag is
-clear, the start block is not checked. The flag is set in
-the pass-start cycle of a pass that loads a commit, unless a restart of
-the ring reached the sequencer in cycle 66 or 67 of the window before, and
-every flag is cleared by ``core_rst_n`` and in the cycle in which a
-restart of the ring reaches the sequencer, which takes precedence.
+channel tells whether the check is still due. While the flag is clear, the
+start block is not checked. The flag is set in the pass-start cycle of a
+pass that loads a commit, unless a restart of the ring reached the
+sequencer in cycle 66 or 67 of the window before. It is cleared in the
+cycle in which an update of the channel applies, because the channel's
+later dumps are never earlier than its start block, and a channel that
+tracks for 2\ :sup:`15` blocks or more would otherwise read its own dumps
+as earlier and lose every update for the next 2\ :sup:`15` blocks. A slot
+that loads a commit fetches no update, so the two never meet. Every flag
+is cleared by ``core_rst_n`` and in the cycle in which a restart of the
+ring reaches the sequencer, which takes precedence.
 
 In cycle 36 of the prefetch window of slot *c* in the round over block T,
 the armed bit of entry T mod 4 of channel *c* is taken and cleared. If it
@@ -604,10 +609,10 @@ was set and the slot does not load a commit, word 1 of the entry and word
 cycle 48. In cycle 49 the update is checked. If the channel's start flag
 is set and *k* (entry word 1, bits [47:32]) is earlier than the start
 block, the update is discarded, without an error and without being
-counted anywhere. Otherwise it replaces ``sub_rate`` in cycle 49 and
-``carrier_rate`` and ``code_rate`` in cycle 50 in the shadow record, so
-the pass over block T runs with the new rates, and they are written back
-with the record.
+counted anywhere. Otherwise the flag is cleared, and the update replaces
+``sub_rate`` in cycle 49 and ``carrier_rate`` and ``code_rate`` in cycle
+50 in the shadow record, so the pass over block T runs with the new rates,
+and they are written back with the record.
 
 An update of the previous signal of a reassigned channel (*k* below *b*)
 therefore never reaches the new record. If it was armed before the load,

@@ -783,8 +783,9 @@ Block numbers are compared as in the bands, so *k* is earlier than *b* when
 loads the start block from ``cfg_clear_block`` and sets the flag. The flag
 is cleared by the channel's first committed update, because later dumps
 of the channel are never earlier, and by ``smp_gap``, because a restart of
-the ring numbers the blocks afresh and the bands stop checking their start
-blocks too (Band Engine Specification, Section 7.3). The comparison is
+the ring numbers the blocks afresh. A band ends its own check in the same
+way, at the first update of the channel that applies and at a restart of
+the ring (Band Engine Specification, Section 7.3). The comparison is
 registered and made in every cycle for the staged update, so it is ready
 at the decision. A channel whose hold is kept for 2\ :sup:`15` blocks or
 more past its start block (about 0.41 s) has its dumps read as earlier

@@ -49,6 +49,12 @@ Changes since the freeze, each with its reason:
   the start block of the channel's latest accepted commit (Tracking Engine
   Specification, Section 6), because the reassignment margin rested on a
   measured handling time (design review finding R5).
+- A band clears a channel's start flag when an update of the channel
+  applies, and reads a dump block exactly 2^15 blocks past the start block
+  as later (Band Engine Specification, Sections 1 and 7.3). The flag stayed
+  set, so a channel tracking for 2^15 blocks past its commit lost every
+  update for the next 2^15 blocks, as the count-move run (`make bench-wrap`)
+  showed with three dump records that differed from the model's.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
@@ -149,9 +155,10 @@ was already refused by the design. Each has its own run or check.
   takes (Malinau-CHM Interface Specification, Section 6.1), and the
   tracking engine's torn-dump flag, which the timing of Tracking Engine
   Specification Section 5.3 makes unreachable from the ports.
-- The core reset with one band's pointer resolving late can only be forced
-  inside the design, so it runs as its own check (`make bench-skew`), not in
-  the sign-off bench.
+- The core reset with one band's pointer resolving late, and a channel
+  that tracks 2^15 blocks past its start block, can only be forced inside
+  the design, so they run as their own checks (`make bench-skew` and
+  `make bench-wrap`), not in the sign-off bench.
 - Reassigning a channel relies on software holding its loop until the
   round over block b + 2, for start block b (Tracking Engine
   Specification, Section 5.5).
@@ -196,7 +203,7 @@ failed` last.
 | `make check-floorplan` | the floorplan and scan target check at both levels |
 | `make early` | `signoff run --early` at both levels |
 | `make bench` | the bench at both levels through `signoff` |
-| `make own-checks` | scan flush, four-state reset, flat timing, layout targets and the late-pointer reset run (`doc/checks.rst`); `CHECK_STAGE=final` reads the routed databases |
+| `make own-checks` | scan flush, four-state reset, flat timing, layout targets and the late-pointer reset and count-move runs (`doc/checks.rst`); `CHECK_STAGE=final` reads the routed databases |
 
 Each stage keeps its database in `build/LEVEL/STAGE.odb` and reruns only when
 the content of its inputs changes, its thread count included. The thread
