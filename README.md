@@ -107,35 +107,26 @@ was already refused by the design. Each has its own run or check.
 
 ## Open items
 
-- The top misses timing and some electrical limits after its two routed
-  repair rounds (run R23). Setup misses by 0.714 ns on the time base's
-  48-bit epoch sum (about 40 gates from `u_apb.epoch_period` to
-  `u_time_base.epoch_next`), whose launch is also clocked 0.35 ns after its
-  capture. Each repair round reads the nets of its new and resized cells
-  without parasitics until they are routed again, so the final routes
-  undo part of what it repaired. The observables' gated clock roots drive
-  16 loads each, which breaks the fanout limit and gives 513 ps of clock
-  slew at typical on 14 register clock pins. The enable and address pins of
-  banks 2 and 3 see up to 1.39 ns of slew at slow. Every miss stands in
-  `signoff/pending`.
-- The band clock pins lead the top's registers by 0.33 to 0.64 ns more
-  than the band's insertion delay allows after routing (R23), although the
-  tree balanced them within 0.1 ns on its own estimate: routing lengthened
-  the top's register tree from 2.50 to 2.92 ns at slow. Flat timing
-  therefore misses hold by up to 0.45 ns on top inputs and on paths from
-  the bands, which the top's own run, with the bands as Liberty views,
-  does not see.
-- The top's database holds the band abstract written from the band's tree,
-  with which the top was placed and routed, not the routed band's
-  hand-off LEF, so sign-off's macros check finds their obstructions
-  different. The top's DRC and LVS take the signed-off band as a black box
-  and pass.
-- The band's clock insertion delay is 1.649 ns at slow against the
-  specification's 1.0 ns. The top allows for the measured figure: each band
-  clock pin has its own branch from the root, and the top's tree is held
-  back until the band pins lead its registers by that much.
-- The top's own tree is long: 2.504 ns mean arrival at slow after the tree
-  and 2.921 ns routed (R23).
+- The top has not had a full sign-off run on the current flow. Its last
+  one (R23, commit 1ddd34f) ended in SIGNOFF OPEN on slack, electrical,
+  clocks and macros, and `signoff/pending` still holds those rows. The
+  causes found since are fixed in the flow and the RTL (runs R24 to R27).
+  The 48-bit epoch sum is registered a cycle ahead. The trees are
+  estimated with the kit's correlated clock wire, which R23's extracted
+  routes matched within 0.04 ns where Metal4's own values were 0.41 ns
+  early. Clock drivers over 8 loads are split, SRAM pins over their limits
+  get a buffer at their channel's mouth, and the band clock pins are padded
+  on the extracted routes. A last routed round repairs hold in the shift
+  mode for the reset and scan port paths, and the top reads the routed
+  band's abstract from synthesis on.
+- The routed repair estimates the nets of its new and resized cells from
+  their Steiner trees (the placement source set after the SPEF is read),
+  not from global routes as planned: with the routed source and global
+  routes in memory, `insert_buffer` stopped on SIGFPE and `repair_design`
+  on RSZ-0074 (run R24).
+- Flat timing has not been run on a top built by the current flow. The
+  worst flat hold path of R23 differed from the top's own run only in the
+  mean arrival that its port budget counts from (run R24).
 - The top runs the kit's main DRC rules only (`[decks] extra_rules = false`),
   since the deck's time grows with the die (16.3 mm2, eight times the band,
   whose check with both rule sets took 33 minutes). The band runs both.
