@@ -56,4 +56,5 @@ R23     chm_top   1ddd34f   routed         -0.714    -12.44    -0.067    0      
 R24     chm_top   6ea40b6   clock tree     -0.096    -0.184    +0.015    ..         ..     960,322 um2
 R25     chm_band  9cc0a79   global route   +0.180    0.000     +0.023    0          ..     ..
 R25     chm_band  9cc0a79   routed         -0.088    -0.173    +0.039    0          0      913,919 um2
+R26     chm_band  d156ace   signed off     +0.011    0.000     +0.010    0          0      915,151 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
