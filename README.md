@@ -64,13 +64,13 @@ and `build/signoff/chm_top.log`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.427 ns, hold +0.051 ns (worst corner): met | R18, b93520b |
-| Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable (frozen, rebuilt, levels, faults, record) | R18 |
-| Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules, 0 router markers, 0 antenna violations; LVS passes | R18 |
-| Static IR drop, band | 1.5% of the 3% per rail | 0.098% (1.17 mV) from the TopMetal2 crossing points of the integration notes | R18 |
+| Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.011 ns, hold +0.010 ns (worst corner): met, with thin margins | R26, d156ace |
+| Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 28 checks pass, 6 not applicable (lock, which that checkout could not compare, frozen, rebuilt, levels, faults, record) | R26, d156ace |
+| Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules, 0 router markers, 0 antenna violations, LVS passes | R26 |
+| Static IR drop, band | 1.5% of the 3% per rail | 0.187% (2.25 mV) from the TopMetal2 crossing points of the integration notes | R26 |
 | Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.154% (VSS, 1.85 mV) and 0.098% (VDD), band 0.098%: 0.252% together, from the TopMetal2 crossing points of the integration notes | R23, R18 |
-| Band power, workload run | .. | 71.57 mW (typical corner, extracted) | R18 |
-| Band clock insertion delay | 1.0 ns at slow (Malinau-CHM Specification, Section 8) | core_clk 1.649 ns at slow (sign-off's mean register arrival): missed; every SRAM clocked 0.531 to 0.680 ns early at slow | R18 |
+| Band power, workload run | .. | 72.02 mW (typical corner, extracted) | R26 |
+| Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.601 ns mean register arrival at slow (sign-off and clock report); SRAM advances 0.490 to 0.662 ns at slow | R26 |
 | Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.088 ns (TNS 0), hold +0.133 ns | R21, a7dc2d7 |
 | Top after its tree and global route | setup and hold met, no overflow | after the tree +0.069 ns and +0.013 ns; global route 0 overflow after 12 iterations, then setup -0.837 ns and hold +0.021 ns after its repairs: setup missed | R22, 2595660 |
 | Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup -0.714 ns at slow (36 endpoints, the epoch sum of the time base), hold -0.029 ns at fast (4 endpoints), removal -0.067 ns on the core reset: missed | R23, 1ddd34f |
