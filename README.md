@@ -15,14 +15,14 @@ The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/c
 
 ## Status
 
-The design is **not signed off**. The band partition is routed, and its full
-`signoff run` at commit b93520b ends in **SIGNOFF PASS** (run R18). The top
-is routed, repaired in two rounds, filled and merged with the band's GDS
-(runs R22 and R23), and its full `signoff run` at commit 1ddd34f ends in
-**SIGNOFF OPEN**: DRC, LVS, antennas, IR drop, power, the bench, gate-level
-simulation and RTL equivalence pass, while setup, hold, slew, capacitance,
-clock slew and port skew, and the band abstract held in the top's database
-fail, each listed in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The band partition, rebuilt from an
+empty build at commit d156ace, ends its full `signoff run` in **SIGNOFF
+PASS** (run R26); its RTL has changed once since (the start flag), so the
+next `make signoff` builds it again. The top's last full `signoff run`
+(R23, commit 1ddd34f) ended in **SIGNOFF OPEN** on slack, electrical,
+clocks and macros, each listed in `signoff/pending` with its figure and
+cause. Their causes are fixed in the flow and the RTL (runs R24 to R27),
+and the top has not yet been signed off on the current flow.
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage.
 Changes since the freeze, each with its reason:
