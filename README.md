@@ -17,7 +17,7 @@ The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/c
 
 The design is **not signed off**. The band partition, rebuilt from an
 empty build at commit d156ace, ends its full `signoff run` in **SIGNOFF
-PASS** (run R26); its RTL has changed once since (the start flag), so the
+PASS** (run R26). Its RTL has changed once since (the start flag), so the
 next `make signoff` builds it again. The top's last full `signoff run`
 (R23, commit 1ddd34f) ended in **SIGNOFF OPEN** on slack, electrical,
 clocks and macros, each listed in `signoff/pending` with its figure and
