@@ -1853,8 +1853,13 @@ module chm_tb;
           && band_status[4] === 1'b1 && 16'(band_status[31:16] - 16'(block - block_base)) inside {[16'd1 : 16'd8]},
           $sformatf("band 0 status 0x%016x after an overrun skipped start block %0d", band_status, block));
 
-    // previous signal's dumps after an early release
+    // previous signal's dumps after an early release, in band 0 and in
+    // band 3, whose channel 13 first tracks a signal of its own
+    wait_block_offset(4, 40);
+    block = current_block() + 2;
+    start_channel(3, 13, channel_for(satellites[3][0], block, 0.0, 0.0, 0.0, 130), block);
     release_before_start(0, 1, satellites[0][2]);
+    release_before_start(3, 13, satellites[3][2]);
   endtask
 
   // ------------------------------------------------------------- doppler ---
