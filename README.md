@@ -151,10 +151,11 @@ was already refused by the design. Each has its own run or check.
   (it loads the same data half a cycle early), an arbiter's last-winner
   bit, which changes grant order and hence only latencies that the
   asynchronous APB crossing and the band's read latency hide at the ports,
-  the band's response data while no response is valid, which no requester
-  takes (Malinau-CHM Interface Specification, Section 6.1), and the
-  tracking engine's torn-dump flag, which the timing of Tracking Engine
-  Specification Section 5.3 makes unreachable from the ports.
+  and the tracking engine's torn-dump flag, which the timing of Tracking
+  Engine Specification Section 5.3 makes unreachable from the ports. The
+  band's response data while no response is valid, which no requester
+  takes (Malinau-CHM Interface Specification, Section 6.1), is set aside
+  by the mutants check as a read that no output uses, without a proof.
 - The core reset with one band's pointer resolving late, and a channel
   that tracks 2^15 blocks past its start block, can only be forced inside
   the design, so they run as their own checks (`make bench-skew` and
