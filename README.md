@@ -90,9 +90,9 @@ and `build/signoff/chm_top.log`.
 | Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427, all flushed on the final netlist; top 20 chains, longest 411, and all 84 chains with the bands' stand-ins flushed on the final netlist | R18, R22 |
 | Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | R18, R22 |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
-| Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 16 of 20: met | R18 |
-| Mutants, top | as above | 28 of 30 and 18 of 20: met | CI, b93520b |
-| Coverage, lines and branches | 90% at both levels | band 97.7% and 97.8%, top 98.2% and 97.3%; no exclusion | CI, b93520b |
+| Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met | R26 sign-off run, d156ace; CI at 5762e60 |
+| Mutants, top | as above | 28 of 30 and 19 of 20: met (one drawn mutant set aside by the check's rule) | mutants run at the reassign test of 8ed1c63 |
+| Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 7 of 7 steps pass in 20.6 minutes on 3 threads, from a clean clone with an empty HOME | 1ddd34f |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
