@@ -148,7 +148,17 @@ bench-skew:
 bench-wrap:
 	scripts/bench_wrap.sh
 
-own-checks: scan-flush reset-x flat-timing check-layout bench-skew bench-wrap
+# The clock budgets of the Malinau-CHM Specification, Sections 5.2 and 8,
+# on the databases as they stand.
+clock-report-chm_band:
+	LEVEL=chm_band DB=build/chm_band/$(CHECK_STAGE).odb openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl
+
+clock-report-chm_top:
+	BAND_VIEWS=$(CHECK_VIEWS) LEVEL=chm_top DB=build/chm_top/$(CHECK_STAGE).odb openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl
+
+clock-report: clock-report-chm_band clock-report-chm_top
+
+own-checks: scan-flush reset-x flat-timing check-layout clock-report bench-skew bench-wrap
 
 .PHONY: scan-flush scan-flush-chm_band scan-flush-chm_top reset-x reset-x-chm_band reset-x-chm_top \
-        flat-timing flat-timing-estimate check-layout check-layout-chm_band check-layout-chm_top bench-skew bench-wrap own-checks
+        flat-timing flat-timing-estimate check-layout check-layout-chm_band check-layout-chm_top clock-report clock-report-chm_band clock-report-chm_top bench-skew bench-wrap own-checks

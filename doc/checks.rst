@@ -6,7 +6,7 @@ Malinau-CHM Netlist and Layout Checks
 ========
 
 Sign-off judges each level of Malinau-CHM on its own, with the band as a
-Liberty model at the top. Five scripts of the block cover what it does not
+Liberty model at the top. Six scripts of the block cover what it does not
 measure: the scan chains, unknown states after reset, timing through the
 band boundary, the layout targets of the Malinau-CHM Specification that
 have no limit in sign-off, and two testbench runs that the sign-off bench
@@ -35,6 +35,13 @@ They are listed below.
    * - Layout targets
      - ``check-layout``
      - each target of Section 5 is met
+   * - Clock budgets
+     - ``clock-report``
+     - every clock has a tree, every SRAM advance lies in 0.45 to 1.2 ns
+       at slow, the band's mean register arrival is at most 1.75 ns and
+       the top's at most 3.2 ns at slow, and every band clock pin at the
+       top is within 0.1 ns of balance (Malinau-CHM Specification,
+       Sections 5.2 and 8)
    * - Core reset with a late band pointer
      - ``bench-skew``
      - the testbench's ``resets`` run passes with band 1's synchronized
