@@ -6,7 +6,7 @@ Malinau-CHM Netlist and Layout Checks
 ========
 
 Sign-off judges each level of Malinau-CHM on its own, with the band as a
-Liberty model at the top. Six scripts of the block cover what it does not
+Liberty model at the top. Seven scripts of the block cover what it does not
 measure: the scan chains, unknown states after reset, timing through the
 band boundary, the layout targets of the Malinau-CHM Specification that
 have no limit in sign-off, and two testbench runs that the sign-off bench
