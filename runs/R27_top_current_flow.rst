@@ -36,3 +36,12 @@ channel mouths, and repaired setup from -1.417 to +0.068 ns and hold from
 -0.060 to +0.050 ns (98 design-repair, 15 setup and 78 hold buffers) before
 routing every net again. Band 3's ``smp_clk`` pin stayed 0.188 ns late,
 which the pads cannot correct.
+The first round took 3,055 s, two antenna rounds included. The second
+round (``route_mend``, 1,214 s) read -0.85 ns setup and -0.14 ns hold on
+the new routes, found every band clock pin within 0.1 ns at slow except
+band 3's ``smp_clk`` (+0.156 ns, late), buffered 3 detour drivers and 7
+SRAM pins, and repaired to +0.060 ns setup (28 buffers, 8 resized, 15 pin
+swaps) and +0.051 ns hold (16 buffers) before routing 3,362 nets again
+with no router marker. The last round (``route_ports``) timed the shift
+mode on the extracted routes, found hold at 0.00 ns on three SRAM data
+pins and added 3 buffers.
