@@ -45,3 +45,39 @@ swaps) and +0.051 ns hold (16 buffers) before routing 3,362 nets again
 with no router marker. The last round (``route_ports``) timed the shift
 mode on the extracted routes, found hold at 0.00 ns on three SRAM data
 pins and added 3 buffers.
+
+The three rounds took 3,055, 1,214 and 1,096 s, and the final stage 235
+s. The final stage's own extraction read -0.096 ns setup at slow (TNS
+-0.115 ns) and +0.045 ns hold at fast, against -0.714 ns and -0.029 ns in
+R23.
+
+Sign-off
+--------
+
+The full ``signoff run`` with ``--record`` (fourteen jobs) gave the items
+below; the band's own sign-off run, which the levels check reads, did not
+exist for the band of R25::
+
+    PASS  macros      the database holds the routed band's abstract (R23: failed)
+    OPEN  slack       setup -0.096 ns at slow on 4 endpoints, time_count to pps_due; hold met in every mode
+    OPEN  clocks      clock slew 450 ps at typical on 16 observables register pins; port skew passes (R23: 0.558 ns)
+    OPEN  electrical  A_DIN[39] of bank 1 0.604 ns (0.595), A_DOUT of banks 0 and 1 68.8 and 65.5 fF (64)
+    FAIL  antenna     one clock net at ratio 308.8 on Metal2
+    PASS  bench, equiv, gatesim, crossings, structure, placement, grid, parasitics, corners,
+          exceptions, constrained, sdc, power, routing, coverage, lock, design, size
+
+The clock report on the final top (``scripts/clock_report.tcl``) read::
+
+    core_clk mean 2.560 ns at slow (budget 3.2 ns), port spread 0.440 ns
+    band core_clk pins -0.015 to +0.060 ns, smp_clk +0.040 to +0.153 ns (band 3 over 0.1 ns)
+    SRAM advances 0.371 to 0.552 ns at slow (bank 0 under 0.45 ns)
+
+The band clock pins that led the top's routed registers by 0.33 to 0.64 ns
+in R23 are within 0.06 ns on ``core_clk``. Flat timing was not run, since
+the band of R25 has no sign-off outputs.
+
+What remains, each in ``signoff/pending``: the PPS compare of the time base
+(the next RTL change, with this report as its reason), two SRAM outputs and
+one SRAM input that reached their limits on the last routes, the
+observables clock slew, one antenna, the advance of bank 0 (the taps now
+aim at 0.6 ns) and band 3's late ``smp_clk`` pin.

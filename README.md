@@ -9,7 +9,7 @@ over APB3. It is built on IHP SG13G2 at 117.6 MHz in two levels: the band
 partition `chm_band`, hardened once and placed four times, and the top
 `chm_top`, with 17 SRAMs in all.
 
-![chm_top final (run R23): four bands about the spine, code store at mid-height, keep-out at the northeast corner](doc/images/chm_top_routed.png)
+![chm_top final (run R27): four bands about the spine, code store at mid-height, keep-out at the northeast corner](doc/images/chm_top_routed.png)
 
 The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/chm_band_routed.png` (routed and signed off, run R18).
 
