@@ -71,14 +71,14 @@ and `build/signoff/chm_top.log`.
 | Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.154% (VSS, 1.85 mV) and 0.098% (VDD), band 0.098%: 0.252% together, from the TopMetal2 crossing points of the integration notes | R23, R18 |
 | Band power, workload run | .. | 72.02 mW (typical corner, extracted) | R26 |
 | Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.601 ns mean register arrival at slow (sign-off and clock report); SRAM advances 0.490 to 0.662 ns at slow | R26 |
-| Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.088 ns (TNS 0), hold +0.133 ns | R21, a7dc2d7 |
-| Top after its tree and global route | setup and hold met, no overflow | after the tree +0.069 ns and +0.013 ns; global route 0 overflow after 12 iterations, then setup -0.837 ns and hold +0.021 ns after its repairs: setup missed | R22, 2595660 |
-| Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup -0.714 ns at slow (36 endpoints, the epoch sum of the time base), hold -0.029 ns at fast (4 endpoints), removal -0.067 ns on the core reset: missed | R23, 1ddd34f |
-| Top sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, clocks and macros (the band abstract in the top database) fail and stand in `signoff/pending`; every other check passes | R23, 1ddd34f |
+| Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.155 ns (TNS 0), hold +0.062 ns | R27, f95af92 |
+| Top after its tree and global route | setup and hold met, no overflow | after the tree -0.263 ns and +0.008 ns; global route 0 overflow, then setup -0.686 ns (the PPS compare) and hold -0.299 ns (scan inputs) after its repairs: missed, repaired on the routes | R27, f95af92 |
+| Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup -0.096 ns at slow (4 endpoints, the PPS compare of the time base), hold met in every mode: setup missed | R27, f95af92 |
+| Top sign-off checks | SIGNOFF PASS | not signed off: slack, clocks (clock slew on 16 observables pins) and electrical (three SRAM pins) open, antenna (one net) and levels (the band of R25 had no sign-off run) failed; macros and every other check pass | R27, f95af92 |
 | Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules, 0 antenna violations, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R23, 1ddd34f |
 | Top power, workload run | .. | 363.80 mW (typical corner, extracted; each band at the 71.57 mW of its own run) | R23, 1ddd34f |
 | Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | setup -0.714 ns (func, slow), hold -0.450 ns at slow and -0.394 ns at fast, beside the top's own -0.714 ns and -0.029 ns: missed | R23 |
-| Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns | core_clk 2.921 ns mean at slow (2.486 to 3.648 ns); band core_clk pins 0.332 to 0.642 ns earlier than that allows: missed; every top SRAM clocked 0.628 to 1.141 ns early at slow | R23 |
+| Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.560 ns mean at slow; band core_clk pins -0.015 to +0.060 ns, smp_clk up to +0.153 ns (band 3): missed; SRAM advances 0.371 to 0.552 ns (bank 0 under): missed | R27 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,285 logic (82,068 with ABC's buffers); 6,478 flops | R18 |
 | Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,221 synthesized (sign-off's count, within its size check), 7,531 flops | R22 |
