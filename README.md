@@ -18,11 +18,11 @@ The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/c
 The design is **not signed off**. The band partition, rebuilt from an
 empty build at commit d156ace, ends its full `signoff run` in **SIGNOFF
 PASS** (run R26). Its RTL has changed once since (the start flag), so the
-next `make signoff` builds it again. The top's last full `signoff run`
-(R23, commit 1ddd34f) ended in **SIGNOFF OPEN** on slack, electrical,
-clocks and macros, each listed in `signoff/pending` with its figure and
-cause. Their causes are fixed in the flow and the RTL (runs R24 to R27),
-and the top has not yet been signed off on the current flow.
+next `make signoff` builds it again. The top built by
+the current flow (run R27, commit f95af92, on the band of R25) is not
+signed off: its full `signoff run` leaves slack (setup -0.096 ns), clocks,
+electrical, antenna and levels open or failed, each listed in
+`signoff/pending` with its figure and cause.
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage.
 Changes since the freeze, each with its reason:
@@ -107,18 +107,18 @@ was already refused by the design. Each has its own run or check.
 
 ## Open items
 
-- The top has not had a full sign-off run on the current flow. Its last
-  one (R23, commit 1ddd34f) ended in SIGNOFF OPEN on slack, electrical,
-  clocks and macros, and `signoff/pending` still holds those rows. The
-  causes found since are fixed in the flow and the RTL (runs R24 to R27).
-  The 48-bit epoch sum is registered a cycle ahead. The trees are
-  estimated with the kit's correlated clock wire, which R23's extracted
-  routes matched within 0.04 ns where Metal4's own values were 0.41 ns
-  early. Clock drivers over 8 loads are split, SRAM pins over their limits
-  get a buffer at their channel's mouth, and the band clock pins are padded
-  on the extracted routes. A last routed round repairs hold in the shift
-  mode for the reset and scan port paths, and the top reads the routed
-  band's abstract from synthesis on.
+- The top built by the current flow (run R27, on the band of R25) is not
+  signed off. Its database now holds the routed band's abstract (macros
+  pass), hold is met in every mode, and the band clock pins are within
+  0.06 ns of balance on core_clk where R23 had them 0.33 to 0.64 ns early.
+  Open, each in `signoff/pending`: setup -0.096 ns on the time base's PPS
+  compare (`time_count` to `pps_due`), the next RTL change with this
+  report as its reason; three SRAM pins that reached their limits on the
+  last routes; clock slew of 450 ps at typical on 16 observables register
+  clock pins; one clock net over the antenna ratio; the advance of code
+  store bank 0 (0.371 ns) and band 3's smp_clk pin 0.153 ns late. The top
+  has not yet been built on the band of R26, and `make signoff` has not
+  been run from an empty build on the current commit.
 - The routed repair estimates the nets of its new and resized cells from
   their Steiner trees (the placement source set after the SPEF is read),
   not from global routes as planned: with the routed source and global
