@@ -55,8 +55,10 @@ Sign-off
 --------
 
 The full ``signoff run`` with ``--record`` (fourteen jobs) gave the items
-below; the band's own sign-off run, which the levels check reads, did not
-exist for the band of R25::
+below within 19 minutes. Its DRC, LVS and levels checks had not ended 45
+minutes in, when this record was written, so the run reached no verdict
+and wrote no figures to ``runs/signoff.csv``. The band's own sign-off run,
+which the levels check reads, did not exist for the band of R25::
 
     PASS  macros      the database holds the routed band's abstract (R23: failed)
     OPEN  slack       setup -0.096 ns at slow on 4 endpoints, time_count to pps_due; hold met in every mode
@@ -64,7 +66,8 @@ exist for the band of R25::
     OPEN  electrical  A_DIN[39] of bank 1 0.604 ns (0.595), A_DOUT of banks 0 and 1 68.8 and 65.5 fF (64)
     FAIL  antenna     one clock net at ratio 308.8 on Metal2
     PASS  bench, equiv, gatesim, crossings, structure, placement, grid, parasitics, corners,
-          exceptions, constrained, sdc, power, routing, coverage, lock, design, size
+          exceptions, constrained, sdc, power, routing, coverage, mutants, rtl, ir, lock,
+          design, size (IR drop 0.13% VDD, 0.12% VSS)
 
 The clock report on the final top (``scripts/clock_report.tcl``) read::
 

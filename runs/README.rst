@@ -60,5 +60,5 @@ R26     chm_band  d156ace   signed off     +0.011    0.000     +0.010    0      
 R27     chm_top   f95af92   placement      +0.155    0.000     +0.062    ..         ..     852,964 um2
 R27     chm_top   f95af92   clock tree     -0.263    -2.139    +0.008    ..         ..     ..
 R27     chm_top   f95af92   global route   -0.686    -4.347    -0.299    0          ..     994,436 um2
-R27     chm_top   f95af92   routed         -0.096    -0.149    ..        0          0      1,002,636 um2
+R27     chm_top   f95af92   routed         -0.096    -0.149    met       0          ..     1,002,636 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

@@ -21,8 +21,9 @@ PASS** (run R26). Its RTL has changed once since (the start flag), so the
 next `make signoff` builds it again. The top built by
 the current flow (run R27, commit f95af92, on the band of R25) is not
 signed off: its full `signoff run` leaves slack (setup -0.096 ns), clocks,
-electrical, antenna and levels open or failed, each listed in
-`signoff/pending` with its figure and cause.
+electrical and antenna open or failed, each listed in `signoff/pending`
+with its figure and cause, and its DRC, LVS and levels checks had not
+ended when this was written.
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage.
 Changes since the freeze, each with its reason:
@@ -58,7 +59,7 @@ Changes since the freeze, each with its reason:
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
-holds both levels' recorded sign-off figures (band R18, top R23). The
+holds both levels' recorded sign-off figures (band R26, top R23; R27's run reached no verdict in this session). The
 verdicts of `make signoff` are the last lines of `build/signoff/chm_band.log`
 and `build/signoff/chm_top.log`.
 
@@ -74,7 +75,7 @@ and `build/signoff/chm_top.log`.
 | Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.155 ns (TNS 0), hold +0.062 ns | R27, f95af92 |
 | Top after its tree and global route | setup and hold met, no overflow | after the tree -0.263 ns and +0.008 ns; global route 0 overflow, then setup -0.686 ns (the PPS compare) and hold -0.299 ns (scan inputs) after its repairs: missed, repaired on the routes | R27, f95af92 |
 | Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup -0.096 ns at slow (4 endpoints, the PPS compare of the time base), hold met in every mode: setup missed | R27, f95af92 |
-| Top sign-off checks | SIGNOFF PASS | not signed off: slack, clocks (clock slew on 16 observables pins) and electrical (three SRAM pins) open, antenna (one net) and levels (the band of R25 had no sign-off run) failed; macros and every other check pass | R27, f95af92 |
+| Top sign-off checks | SIGNOFF PASS | not signed off: slack, clocks (clock slew on 16 observables pins) and electrical (three SRAM pins) open and antenna (one net) failed; macros and every other check that ended passes; DRC, LVS and levels had not ended 45 minutes in | R27, f95af92 |
 | Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules, 0 antenna violations, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R23, 1ddd34f |
 | Top power, workload run | .. | 363.80 mW (typical corner, extracted; each band at the 71.57 mW of its own run) | R23, 1ddd34f |
 | Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | setup -0.714 ns (func, slow), hold -0.450 ns at slow and -0.394 ns at fast, beside the top's own -0.714 ns and -0.029 ns: missed | R23 |
