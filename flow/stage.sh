@@ -28,10 +28,16 @@ if [[ $level == chm_top ]]; then
   views=("$BAND_VIEWS"/chm_band.lef "$BAND_VIEWS"/chm_band_*.lib "$BAND_VIEWS"/chm_band_*.insertion)
 fi
 
+# A level's own steps in a shared stage script (run_hook in util.tcl).
+hooks=()
+if [[ -f $root/flow/tcl/hooks/$level-$stage.tcl ]]; then
+  hooks=("$root/flow/tcl/hooks/$level-$stage.tcl")
+fi
+
 # ---------------------------------------------------------------- digest ---
 digest=$( {
   for file in "$root/$script" "$root/flow/tcl/load.tcl" "$root/flow/tcl/util.tcl" \
-              "$root/flow/tcl/chains.tcl" "$root/flow/tcl/layers.tcl" "$root/flow/sdc/$level.sdc" "$input" "$@" "${views[@]}"; do
+              "$root/flow/tcl/chains.tcl" "$root/flow/tcl/layers.tcl" "$root/flow/sdc/$level.sdc" "$input" "$@" "${views[@]}" "${hooks[@]}"; do
     if [[ ! -f $file ]]; then
       echo "stage.sh: missing input $file" >&2
       exit 1

@@ -268,6 +268,7 @@ foreach item $advances {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+run_hook tree
 
 # --------------------------------------------------------------- repair ---
 # Setup repair as in placement, without rebuffering. Hold is repaired at
@@ -277,6 +278,7 @@ repair_timing -setup -skip_buffering -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 optimize_mirroring
+run_hook repaired
 
 # --------------------------------------------------------------- checks ---
 global_connect

@@ -130,6 +130,7 @@ if {[llength $chained] > 0} {
   detailed_placement -max_displacement $displacement
 }
 optimize_mirroring
+run_hook placed
 
 # --------------------------------------------------------------- checks ---
 global_connect

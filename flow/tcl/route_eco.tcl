@@ -52,6 +52,7 @@ set violators $build/${stage}_violators.rpt
 sta::redirect_file_begin $violators
 report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
+run_hook extracted
 
 # ------------------------------------------------------------ incremental ---
 proc cell_states {} {
@@ -162,6 +163,7 @@ if {$::SIGNOFF_MODE eq "func"} {
   repair_timing -setup -setup_margin 0.05
 }
 repair_timing -hold -hold_margin 0.05
+run_hook repaired
 
 # At the top, cells that the repairs left alone are locked while the new
 # and resized ones are legalized: unlocked, the legalizer moved 61,180
@@ -269,6 +271,7 @@ while {[check_antennas] > 0 && $round < 2} {
   detailed_route {*}$route_args
   incr round
 }
+run_hook routed
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # --------------------------------------------------------------- checks ---

@@ -84,6 +84,7 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 global_connect
 check_placement -verbose
 check_antennas
+run_hook routed
 
 # --------------------------------------------------------------- checks ---
 check_constraints

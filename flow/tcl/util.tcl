@@ -307,3 +307,25 @@ proc report_figures {file} {
   sta::redirect_file_end
   puts [exec head -13 $file]
 }
+
+# ---------------------------------------------------------------- hooks ---
+# Steps of one level at fixed points of a stage script that both levels
+# share live in flow/tcl/hooks/LEVEL-STAGE.tcl, which defines a procedure
+# hook_POINT for each point it serves. stage.sh counts that file into the
+# stage's digest, so a change there runs that level's stage again and
+# leaves the other level's databases as they are.
+proc run_hook {point} {
+  set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
+  set file $::env(PROJECT_ROOT)/flow/tcl/hooks/$::env(LEVEL)-$stage.tcl
+  if {![file exists $file]} {
+    return
+  }
+  if {![info exists ::hooks_read]} {
+    uplevel #0 [list source $file]
+    set ::hooks_read 1
+  }
+  if {[llength [info procs ::hook_$point]]} {
+    puts "hook: $point from [file tail $file]"
+    uplevel #0 ::hook_$point
+  }
+}
