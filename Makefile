@@ -148,6 +148,9 @@ bench-skew:
 bench-wrap:
 	scripts/bench_wrap.sh
 
+time-base-equiv:
+	scripts/time_base_equiv.sh
+
 # The clock budgets of the Malinau-CHM Specification, Sections 5.2 and 8,
 # on the databases as they stand.
 clock-report-chm_band:
@@ -158,7 +161,7 @@ clock-report-chm_top:
 
 clock-report: clock-report-chm_band clock-report-chm_top
 
-own-checks: scan-flush reset-x flat-timing check-layout clock-report bench-skew bench-wrap
+own-checks: scan-flush reset-x flat-timing check-layout clock-report bench-skew bench-wrap time-base-equiv
 
 .PHONY: scan-flush scan-flush-chm_band scan-flush-chm_top reset-x reset-x-chm_band reset-x-chm_top \
-        flat-timing flat-timing-estimate check-layout check-layout-chm_band check-layout-chm_top clock-report clock-report-chm_band clock-report-chm_top bench-skew bench-wrap own-checks
+        flat-timing flat-timing-estimate check-layout check-layout-chm_band check-layout-chm_top clock-report clock-report-chm_band clock-report-chm_top bench-skew bench-wrap time-base-equiv own-checks

@@ -115,10 +115,13 @@ module chm_time_base (
   // Due compares
   // ==========================================================================
 
-  // Differences are taken modulo 2^48 and registered, so each compare is
-  // one cycle old and is ignored in the cycle after its NEXT changes.
-  logic [47:0] epoch_diff;
-  logic [47:0] pps_diff;
+  // Each compare is registered, so it is one cycle old and is ignored in
+  // the cycle after its NEXT changes. An event is due when the sign bit of
+  // TIME - NEXT modulo 2^48 is clear. That bit is TIME[47] ^ NEXT[47] ^
+  // (TIME[46:0] < NEXT[46:0]), and the borrow is found by a prefix tree of
+  // (less, equal) pairs, six levels deep, rather than by a subtractor's
+  // carry chain: the 48-bit carry-select subtract was mapped 55 gates deep
+  // and missed setup by 0.096 ns at slow into pps_due (run R27).
   logic        epoch_due;
   logic        pps_due;
   logic [17:0] epoch_offset;
@@ -129,41 +132,25 @@ module chm_time_base (
   logic        pps_fire;
   logic        time_write;
 
-  // Each difference is cut into three 16-bit parts. The middle and upper
-  // parts are formed with and without a borrow in and selected by the
-  // borrow of the part below, to keep the subtractor's carry chain short.
-  logic [16:0] epoch_low;
-  logic [16:0] epoch_middle;
-  logic [16:0] epoch_middle_borrow;
-  logic        epoch_borrow;
-  logic [15:0] epoch_high;
-  logic [15:0] epoch_high_borrow;
-  logic [16:0] pps_low;
-  logic [16:0] pps_middle;
-  logic [16:0] pps_middle_borrow;
-  logic        pps_borrow;
-  logic [15:0] pps_high;
-  logic [15:0] pps_high_borrow;
-
-  assign epoch_low           = {1'b0, time_count[15:0]} - {1'b0, epoch_next[15:0]};
-  assign epoch_middle        = {1'b0, time_count[31:16]} - {1'b0, epoch_next[31:16]};
-  assign epoch_middle_borrow = {1'b0, time_count[31:16]} + {1'b1, ~epoch_next[31:16]};
-  assign epoch_borrow        = epoch_low[16] ? epoch_middle_borrow[16] : epoch_middle[16];
-  assign epoch_high          = time_count[47:32] - epoch_next[47:32];
-  assign epoch_high_borrow   = time_count[47:32] + ~epoch_next[47:32];
-  assign epoch_diff          = {epoch_borrow ? epoch_high_borrow : epoch_high,
-                                epoch_low[16] ? epoch_middle_borrow[15:0] : epoch_middle[15:0],
-                                epoch_low[15:0]};
-
-  assign pps_low             = {1'b0, time_count[15:0]} - {1'b0, pps_next[15:0]};
-  assign pps_middle          = {1'b0, time_count[31:16]} - {1'b0, pps_next[31:16]};
-  assign pps_middle_borrow   = {1'b0, time_count[31:16]} + {1'b1, ~pps_next[31:16]};
-  assign pps_borrow          = pps_low[16] ? pps_middle_borrow[16] : pps_middle[16];
-  assign pps_high            = time_count[47:32] - pps_next[47:32];
-  assign pps_high_borrow     = time_count[47:32] + ~pps_next[47:32];
-  assign pps_diff            = {pps_borrow ? pps_high_borrow : pps_high,
-                                pps_low[16] ? pps_middle_borrow[15:0] : pps_middle[15:0],
-                                pps_low[15:0]};
+  function automatic logic diff_sign(input logic [47:0] a, input logic [47:0] b);
+    logic [63:0] less;
+    logic [63:0] equal;
+    less  = '0;
+    equal = '1;
+    for (int i = 0; i < 47; i++) begin
+      less[i]  = ~a[i] & b[i];
+      equal[i] = ~(a[i] ^ b[i]);
+    end
+    // Each step joins neighbouring spans into one twice as wide, kept at
+    // the lower span's index: the upper span decides unless it is equal.
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 0; i < 64; i = i + 2 * span) begin
+        less[i]  = less[i + span] | (equal[i + span] & less[i]);
+        equal[i] = equal[i + span] & equal[i];
+      end
+    end
+    return a[47] ^ b[47] ^ less[0];
+  endfunction
 
   assign time_write = write & (write_select == 2'd0);
 
@@ -174,9 +161,10 @@ module chm_time_base (
       epoch_offset <= '0;
       sample_q     <= '0;
     end else begin
-      epoch_due    <= ~epoch_diff[47];
-      pps_due      <= ~pps_diff[47];
-      epoch_offset <= epoch_diff[17:0];
+      epoch_due    <= ~diff_sign(time_count, epoch_next);
+      pps_due      <= ~diff_sign(time_count, pps_next);
+      // The low 18 bits of TIME - EPOCH_NEXT, for the epoch's sample
+      epoch_offset <= time_count[17:0] - epoch_next[17:0];
       sample_q     <= sample;
     end
   end

@@ -56,6 +56,12 @@ Changes since the freeze, each with its reason:
   set, so a channel tracking for 2^15 blocks past its commit lost every
   update for the next 2^15 blocks, as the count-move run (`make bench-wrap`)
   showed with three dump records that differed from the model's.
+- The time base finds the sign of each due compare (TIME less EPOCH_NEXT or
+  PPS_NEXT, modulo 2^48) with a prefix tree of less and equal pairs in place
+  of a carry-select subtractor, because run R27 missed setup by 0.096 ns at
+  slow on `u_time_base.time_count` to `u_time_base.pps_due` through 55
+  gates. Behaviour is unchanged: `make time-base-equiv` proves every
+  register and output equal to the earlier RTL.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
