@@ -107,9 +107,34 @@ if {$level eq "chm_top"} {
 # gets a buffer of its own at the mouth of its channel, where the long
 # route ends (2.5 mm onto a bank enable, 1.39 ns of slew, R23): a cell there
 # takes the slew that the SRAM pin cannot, and the SRAM sees a short wire.
+# At the top, the routes of each round moved SRAM pins that had been
+# within their limits past them (0.604 ns against 0.5952 on a data input,
+# 68.8 and 65.5 fF against 64 on two outputs after the last round of R27,
+# the last from under 57.6 fF), so there SRAM pins within 15% of the
+# SRAMs' limits are buffered too.
 set file [open $violators]
 set report [read $file]
 close $file
+if {$level eq "chm_top"} {
+  set_max_transition [expr {0.85 * 0.5952}] [current_design]
+  set_max_capacitance [expr {0.85 * 0.064}] [current_design]
+  sta::redirect_file_begin $build/${stage}_sram_margin.rpt
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+  set_max_transition 100 [current_design]
+  set_max_capacitance 100 [current_design]
+  set file [open $build/${stage}_sram_margin.rpt]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line - name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      append report $line \n
+    }
+  }
+  close $file
+}
 set detours {}
 set sram_pins {}
 foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
@@ -265,7 +290,7 @@ set route_args [list -output_drc $build/${stage}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 write_db $::env(STAGE_OUTPUT)
 set round 0
-while {[check_antennas] > 0 && $round < 2} {
+while {[check_antennas] > 0 && $round < 3} {
   repair_antennas sg13g2_antennanp
   global_connect
   detailed_route {*}$route_args
