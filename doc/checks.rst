@@ -52,6 +52,10 @@ They are listed below.
      - the testbench's ``lock`` run, replaced by a channel of band 0 whose
        count is moved 2\ :sup:`15` blocks forward while it tracks, matches
        every record of the model
+   * - Time base equivalence
+     - ``time-base-equiv``
+     - Yosys's equivalence engine proves every register and output of the
+       time base equal to the subtractor version of commit 8e8fecd
 
 The scan, reset and layout targets also have a ``-chm_band`` and a
 ``-chm_top`` form. The checks read the databases as they stand and run no
@@ -257,6 +261,10 @@ memory or in ``build/`` at run time and never committed.
      - three dump records of band 0 channel 2 after the move differ from
        the model's in their sums (blocks 0x8029, 0x8032 and 0x803C),
        BENCH FAIL
+   * - Time base equivalence
+     - ``scripts/time_base_equiv.sh`` on a time base whose compare tree
+       takes the less term with its operands swapped
+     - 2 of 677 equivalence cells unproven, FAIL
 
 7 Results at placement
 ======================
