@@ -165,3 +165,16 @@ own-checks: scan-flush reset-x flat-timing check-layout clock-report bench-skew 
 
 .PHONY: scan-flush scan-flush-chm_band scan-flush-chm_top reset-x reset-x-chm_band reset-x-chm_top \
         flat-timing flat-timing-estimate check-layout check-layout-chm_band check-layout-chm_top clock-report clock-report-chm_band clock-report-chm_top bench-skew bench-wrap time-base-equiv own-checks
+
+# ------------------------------------------------------------------ ECO ---
+# The kit update is written to a copy of the views it changes. The installed
+# kit stays as it is, so the signed-off databases still rebuild from it.
+KIT_COPY = build/eco/kit
+
+kit-update:
+	eco/kit_update.py $(KIT_COPY)
+
+check-kit:
+	eco/check_kit.py $(KIT_COPY)
+
+.PHONY: kit-update check-kit
