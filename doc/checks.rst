@@ -6,13 +6,14 @@ Malinau-CHM Netlist and Layout Checks
 ========
 
 Sign-off judges each level of Malinau-CHM on its own, with the band as a
-Liberty model at the top. Seven scripts of the block cover what it does not
+Liberty model at the top. Scripts of the block cover what it does not
 measure: the scan chains, unknown states after reset, timing through the
-band boundary, the layout targets of the Malinau-CHM Specification that
-have no limit in sign-off, and two testbench runs that the sign-off bench
-cannot force: a core reset whose synchronizers resolve differently in two
-bands, and a channel that tracks 2\ :sup:`15` blocks past its start block.
-They are listed below.
+band boundary, the layout and clock targets of the Malinau-CHM
+Specification that have no limit in sign-off, the rebuilt time base, and
+two testbench runs that the sign-off bench cannot force: a core reset whose
+synchronizers resolve differently in two bands, and a channel that tracks
+2\ :sup:`15` blocks past its start block. One more holds the updated kit
+copy that the ECO reads to the installed kit. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +57,13 @@ They are listed below.
      - ``time-base-equiv``
      - Yosys's equivalence engine proves every register and output of the
        time base equal to the subtractor version of commit 8e8fecd
+   * - Kit update
+     - ``check-kit``
+     - every Metal1 to Metal5 capacitance of the copy in ``build/eco/kit``
+       is 1.10 times the installed kit's at the precision printed, every
+       banned cell carries ``dont_use`` in every Liberty corner, and no
+       other byte differs (Malinau-CHM Engineering Change Orders,
+       Section 1.3)
 
 The scan, reset and layout targets also have a ``-chm_band`` and a
 ``-chm_top`` form. The checks read the databases as they stand and run no
@@ -265,6 +273,15 @@ memory or in ``build/`` at run time and never committed.
      - ``scripts/time_base_equiv.sh`` on a time base whose compare tree
        takes the less term with its operands swapped
      - 2 of 677 equivalence cells unproven, FAIL
+   * - Kit update
+     - ``eco/check_kit.py DIR`` on three copies of ``build/eco/kit``: one
+       with Metal3's ``EDGECAPACITANCE`` put back to the kit's 4.48E-05,
+       one with the ``dont_use`` of ``sg13g2_a22oi_1`` removed from the
+       fast corner, and one with the fringe of a TopMetal1 row over Metal5
+       raised by 10%
+     - the LEF (4.48E-05 against 4.928e-05), the fast Liberty
+       (``sg13g2_a22oi_1`` not marked) or the rules file (line 1925
+       differs from the kit) fails, KIT CHECK FAIL
 
 7 Results at placement
 ======================

@@ -18,3 +18,4 @@ receiver, built on IHP SG13G2 at 117.6 MHz. Its documents are listed below.
    design_review
    integration
    checks
+   eco

@@ -1,0 +1,147 @@
+=====================================
+Malinau-CHM Engineering Change Orders
+=====================================
+
+1 Kit update
+============
+
+Malinau-CHM is signed off on the IHP SG13G2 PDK as installed. The kit update
+that follows sign-off bans six standard cells and raises the unit
+capacitance of Metal1 to Metal5 by 10%, in the technology LEF and in the
+extraction rules. ``make kit-update`` (``eco/kit_update.py``) writes an
+updated copy of every view that the update changes to ``build/eco/kit``.
+The installed kit is only read, so the signed-off databases still rebuild
+from it, and no part of the kit or of its copy is committed.
+
+The banned cells are listed below. The kit has no four-input OAI gate, so
+the ban on drive-1 four-input AOI and OAI gates takes ``sg13g2_a22oi_1``
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Cell
+     - Function
+   * - ``sg13g2_dlygate4sd1_1``
+     - delay gate, shortest delay
+   * - ``sg13g2_dlygate4sd2_1``
+     - delay gate, middle delay
+   * - ``sg13g2_dlygate4sd3_1``
+     - delay gate, longest delay
+   * - ``sg13g2_buf_1``
+     - buffer, drive 1
+   * - ``sg13g2_inv_1``
+     - inverter, drive 1
+   * - ``sg13g2_a22oi_1``
+     - two-by-two AND-OR-invert, drive 1
+
+The unit capacitance of the raised layers in the technology LEF is given
+below, area capacitance (``CAPACITANCE CPERSQDIST``) in pF/um\ :sup:`2` and
+edge capacitance (``EDGECAPACITANCE``) in pF/um. TopMetal1 and TopMetal2 keep
+the kit's values.
+
+=========  ============  ============  ============  ============
+Layer      Area, kit     Area, copy    Edge, kit     Edge, copy
+=========  ============  ============  ============  ============
+Metal1     3.49E-05      3.839E-05     3.16E-05      3.476E-05
+Metal2     1.81E-05      1.991E-05     4.47E-05      4.917E-05
+Metal3     1.20E-05      1.32E-05      4.48E-05      4.928E-05
+Metal4     8.94E-06      9.834E-06     4.50E-05      4.95E-05
+Metal5     7.13E-06      7.843E-06     4.37E-05      4.807E-05
+=========  ============  ============  ============  ============
+
+1.1 Views of the copy
+---------------------
+
+The copy holds the files below. Each raised value is the kit's times 1.10,
+written exactly, with one digit more than the kit prints where the product
+needs it. Every other line is the kit's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - File in ``build/eco/kit``
+     - Made from
+     - Change
+   * - ``lef/sg13g2_tech.lef``
+     - the flow platform's ``lef/sg13g2_tech.lef``
+     - area and edge capacitance of Metal1 to Metal5
+   * - ``IHP_rcx_patterns.rules``
+     - the flow platform's ``IHP_rcx_patterns.rules``, which is the PDK's
+       OpenRCX rules file byte for byte
+     - coupling and fringe capacitance in every table of a Metal1 to Metal5
+       wire
+   * - ``setRC.tcl``
+     - the flow platform's ``setRC.tcl``
+     - ``-capacitance`` of ``set_layer_rc`` on Metal1 to Metal5 and of both
+       ``set_wire_rc`` commands
+   * - ``lib/sg13g2_stdcell_CORNER.lib``
+     - each of the six standard-cell Liberty corners of the flow platform
+     - ``dont_use : true;`` on each banned cell
+   * - ``dont_use.txt``
+     - the banned cells
+     - one cell a line, for ``set_dont_use``
+
+The flow and sign-off both extract with the same OpenRCX rules, the flow
+from the platform and sign-off from the PDK, so one copy serves both, and
+``kit_update.py`` stops if the two installed files ever differ. A table of
+the rules belongs to the layer of the wire that it describes, and the
+extractor takes each wire's capacitance from its own layer's tables. The
+coupling and fringe columns of every table of a Metal1 to Metal5 wire are
+raised, including those towards TopMetal1, TopMetal2 and the substrate.
+The tables of TopMetal1 and TopMetal2 wires are kept, even where they lie
+over Metal5, because the update does not raise those layers and their LEF
+values stay. A coupling between a Metal5 net and a TopMetal1 net therefore
+rises by 10% on the Metal5 side only, as in the LEF. The separation and
+resistance columns and the resistance tables (``RESOVER``) are unchanged.
+Extracted with the copy's rules, a routed band, whose signals run on Metal1
+to Metal5 only, has 1.100 times the net capacitance that the kit's rules
+give (530.4 pF against 482.2 pF over 48,349 nets, each net within 0.001%).
+
+The platform's layer RC gives Metal1 a placeholder capacitance of
+1e-10 pF/um in place of a negative correlation result, and the copy holds
+1.1e-10. The ``set_wire_rc`` values stand for an average wire over the
+routing layers and are raised as a whole, which slightly overstates a wire
+that runs on TopMetal1. The Liberty wire-load
+models, the standard-cell LEF and GDS and the SRAM views are not changed
+by the update and are read from the installed kit.
+
+1.2 Sign-off views
+------------------
+
+An ECO sign-off configuration names the copy through the keys below. A
+``[platform]`` list replaces the kit's, so the standard-cell LEF, which is
+unchanged, is named from the installed platform after the technology LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Key
+     - File
+   * - ``platform.lef``
+     - ``build/eco/kit/lef/sg13g2_tech.lef``, then
+       ``$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef``
+   * - ``corner[].lib``
+     - ``build/eco/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib``,
+       ``..._typ_1p20V_25C.lib`` and ``..._fast_1p32V_m40C.lib``, in the
+       ``[[corner]]`` entry of that name
+   * - ``corner[].rcx``
+     - ``build/eco/kit/IHP_rcx_patterns.rules``, in each of the three
+       ``[[corner]]`` entries
+
+1.3 Check
+---------
+
+``make check-kit`` (``eco/check_kit.py``) compares the copy with the
+installed kit line by line. It holds its own statement of the banned cells,
+the raised layers and the factor, so a slip in the update script shows as a
+failure. A raised value passes when it equals the kit's times 1.10 rounded
+to the last digit that the copy prints, with no fewer significant digits
+than the kit's. A banned cell must carry ``dont_use : true;`` among its own
+attributes in every Liberty corner. Any other difference, a missing or
+extra file, and a ``dont_use`` on any other cell fail. The rules copy is
+compared with both installed rules files. The check's failure on bad inputs
+is recorded in the Malinau-CHM Netlist and Layout Checks, Section 6.
