@@ -222,6 +222,9 @@ def main():
     present = {str(path.relative_to(copy)) for path in copy.rglob("*") if path.is_file()} if copy.is_dir() else set()
 
     failures = 0
+    if not any(check is check_liberty for _, check, _ in checks):
+        print(f"FAIL lib: no standard-cell Liberty in {PLATFORM / 'lib'}")
+        failures += 1
     for name in sorted(present - expected):
         print(f"FAIL {name}: not a view of the update")
         failures += 1
@@ -231,14 +234,14 @@ def main():
                 raise Mismatch("missing")
             result = check(kit_path, copy / name)
             print(f"PASS {name} against {kit_path}: {result}")
-        except Mismatch as error:
+        except (Mismatch, OSError) as error:
             print(f"FAIL {name} against {kit_path}: {error}")
             failures += 1
     try:
         if not (copy / "dont_use.txt").is_file():
             raise Mismatch("missing")
         print(f"PASS dont_use.txt: {check_banned_list(copy / 'dont_use.txt')}")
-    except Mismatch as error:
+    except (Mismatch, OSError) as error:
         print(f"FAIL dont_use.txt: {error}")
         failures += 1
 
