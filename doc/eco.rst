@@ -104,9 +104,9 @@ The platform's layer RC gives Metal1 a placeholder capacitance of
 1e-10 pF/um in place of a negative correlation result, and the copy holds
 1.1e-10. The ``set_wire_rc`` values stand for an average wire over the
 routing layers and are raised as a whole, which slightly overstates a wire
-that runs on TopMetal1. The Liberty wire-load
-models, the standard-cell LEF and GDS and the SRAM views are not changed
-by the update and are read from the installed kit.
+that runs on TopMetal1. The Liberty wire-load models, the standard-cell LEF
+and GDS and the SRAM views are not changed by the update and are read from
+the installed kit.
 
 1.2 Sign-off views
 ------------------
