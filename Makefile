@@ -92,6 +92,20 @@ bench:
 	signoff run -j $(NUM_CORES) signoff/chm_band.toml --only lock,design,bench
 	signoff run -j $(NUM_CORES) signoff/chm_top.toml --only lock,design,bench
 
+# -------------------------------------------------------------- hand-off ---
+# The hand-off views of both routed levels, read from the finished
+# databases of HANDOFF_BUILD and written to HANDOFF_BUILD/handoff. No stage
+# is run, so the levels must have been routed and the band's views written.
+HANDOFF_BUILD ?= build
+
+handoff-chm_band:
+	scripts/handoff.sh chm_band $(HANDOFF_BUILD)
+
+handoff-chm_top:
+	scripts/handoff.sh chm_top $(HANDOFF_BUILD)
+
+handoff: handoff-chm_band handoff-chm_top
+
 # ------------------------------------------------------------------- CI ---
 # Sources and bench, the band through global placement with its checks,
 # both levels' constraints before routing, and the floorplan targets.
