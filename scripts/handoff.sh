@@ -24,6 +24,18 @@ fail() {
   exit 1
 }
 
+# One OpenROAD session on the final database, logged in the output folder.
+session() {
+  local log=$1 script=$2
+  shift 2
+  if ! env "$@" LEVEL=$level BUILD_DIR=$source_dir PROJECT_ROOT=$root BAND_VIEWS=$views \
+       SDC=$root/flow/sdc/$level.sdc STAGE_INPUT=$database \
+       openroad -no_init -exit -threads "$threads" "$script" >"$out/logs/$log.log" 2>&1; then
+    tail -20 "$out/logs/$log.log" >&2
+    fail "session $log failed, see $out/logs/$log.log"
+  fi
+}
+
 # ---------------------------------------------------------------- inputs ---
 # Every view must be written from the final database as it stands, so a
 # view older than that database is refused.
@@ -72,33 +84,15 @@ fi
 # The top's final stage extracts slow and fast from one extraction scaled
 # per corner. The typical corner is extracted here from the same database
 # with the same procedure.
-session() {
-  local log=$1 script=$2
-  shift 2
-  if ! env "$@" LEVEL=$level BUILD_DIR=$source_dir PROJECT_ROOT=$root BAND_VIEWS=$views \
-       SDC=$root/flow/sdc/$level.sdc STAGE_INPUT=$database \
-       openroad -no_init -exit -threads "$threads" "$script" >"$out/logs/$log.log" 2>&1; then
-    tail -20 "$out/logs/$log.log" >&2
-    fail "session $log failed, see $out/logs/$log.log"
-  fi
-}
-
 if [[ $level == chm_top ]]; then
   cp "$source_dir/final_slow.spef" "$out/chm_top_slow.spef"
   cp "$source_dir/final_fast.spef" "$out/chm_top_fast.spef"
   session extract_typ "$root/flow/tcl/extract.tcl" VIEW_CORNER=typ SPEF_PREFIX=$out/chm_top
 fi
 
-# ------------------------------------------------ netlist and constraints ---
-for mode in "${modes[@]}"; do
-  session "sdc_$mode" "$root/scripts/handoff.tcl" SIGNOFF_MODE=$mode HANDOFF_DIR=$out
-  grep "^handoff:" "$out/logs/sdc_$mode.log"
-done
-
-# ---------------------------------------------------------------- checks ---
+# ----------------------------------------------------------- model checks ---
 for corner in "${corners[@]}"; do
   spef=$out/${level}_$corner.spef
-  [[ -s $spef ]] || fail "no SPEF for $corner"
   head -3 "$spef" | grep -q "^\*DESIGN \"$level\"" || fail "$spef is not of $level"
 done
 # A timing model written with several corners loaded carries the slow
@@ -115,12 +109,18 @@ if [[ $level == chm_band ]]; then
   done
 fi
 
+# ------------------------------------------------ netlist and constraints ---
+for mode in "${modes[@]}"; do
+  session "sdc_$mode" "$root/scripts/handoff.tcl" SIGNOFF_MODE=$mode HANDOFF_DIR=$out
+  grep "^handoff:" "$out/logs/sdc_$mode.log"
+done
+
+# ---------------------------------------------- constraint and netlist checks ---
 # Each mode's constraints must carry its own case analysis.
 declare -A test_mode=([func]=0 [capture]=1 [shift]=1)
 declare -A scan_en=([func]=0 [capture]=0 [shift]=1)
 for mode in "${modes[@]}"; do
   sdc=$out/${level}_$mode.sdc
-  [[ -s $sdc ]] || fail "no constraints for $mode"
   grep -q "^set_case_analysis ${test_mode[$mode]} \[get_ports {test_mode}\]" "$sdc" \
     || fail "$sdc lacks test_mode at ${test_mode[$mode]}"
   grep -q "^set_case_analysis ${scan_en[$mode]} \[get_ports {scan_en}\]" "$sdc" \
