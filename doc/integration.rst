@@ -6,96 +6,211 @@ Malinau-CHM Integration Notes
 =======
 
 Malinau-CHM is the 64-channel tracking channel matrix of the receiver, built
-on IHP SG13G2 at 117.6 MHz. It is delivered to the chip as one hard block,
-``chm_top``, which contains four placements of the hardened band partition
-``chm_band``. The front end connects on the west edge and the RV32
-processor and DMA fabric on the south edge. The block uses every layer up to
-TopMetal1, and TopMetal2 is left to the chip. Its function, clocks and
-registers are given in the Malinau-CHM Specification and the Malinau-CHM
-Interface Specification.
+on IHP SG13G2 at 117.6 MHz. The chip takes it as the hard block ``chm_top``,
+which holds four placements of the hardened band partition ``chm_band``
+(``u_band0`` to ``u_band3``), its own logic and five SRAMs. The top's GDS
+contains the bands' layout, so the chip streams in ``chm_top`` alone. The
+band's own views serve hierarchical timing and gate-level simulation,
+because the top's netlist instantiates ``chm_band`` as a cell. The front end
+connects on the west edge and the RV32 processor and DMA fabric on the south
+edge. Function, clocks and registers are given in the Malinau-CHM
+Specification and the Malinau-CHM Interface Specification.
 
-The outline is given below. Its size follows from the synthesized band
-and the spine's routing (Malinau-CHM Specification, Section 6.1).
+Band figures in these notes come from run R26, whose band passed sign-off.
+Top figures come from run R27, whose top is **not signed off**. Its
+sign-off run left setup, clock slew, electrical and antenna items open or
+failed and reached no verdict. Its figures show what the current flow
+builds and will change when the top is built again.
 
-===============================  ======================================
-Item                             Value
-===============================  ======================================
-Shape                            rectangle, width 1.4 times height
-Size                             4,784.16 um x 3,417.12 um
-Keep-out                         598.08 um square at the northeast corner
-Layers used by the block         Metal1 to TopMetal1
-Layer left to the chip           TopMetal2
-Supplies                         VDD, VSS
-===============================  ======================================
+The outline of each level is given below.
+
+======================  ===============================  ===========================
+Item                    ``chm_top``                      ``chm_band``
+======================  ===============================  ===========================
+Size                    4,784.16 x 3,417.12 um (1.4:1)   1,634.40 x 1,228.50 um
+Placement               by the chip                      four times in ``chm_top``
+Signal layers           Metal1 to TopMetal1              Metal1 to Metal5
+Supply grid             Metal5, TopMetal1                Metal5, TopMetal1
+Supply pins             TopMetal1 straps                 TopMetal1 straps
+Keep-out                598.08 um square, northeast      none
+Layer left to the chip  TopMetal2                        ..
+SRAMs                   5 own, 3 in each band            3
+======================  ===============================  ===========================
+
+The bands are placed as below, each with its signal pins facing the spine.
+Origins are the lower-left corners of the placed outlines, in um from the
+top's origin (run R27).
+
+==========  ===========  ====================  ==================
+Instance    Orientation  Origin (x, y)         Pin edge at the top
+==========  ===========  ====================  ==================
+u_band0     R0           25.44, 26.46          east
+u_band1     MX           25.44, 1,294.96       east
+u_band2     MY           3,050.00, 26.46       west
+u_band3     R180         3,050.00, 1,294.96    west
+==========  ===========  ====================  ==================
 
 2 Pins
 ======
 
-Every signal pin is on the west or the south edge, as below. The exact
-positions and layers are in the block's LEF abstract.
+2.1 Top pins
+------------
+
+Every signal pin of ``chm_top`` is on the west or the south edge, in the
+groups below. Positions are pin centres along the edge, in um from the
+southwest corner, from the final database of run R27. The west pins are on
+Metal3 and the south pins on Metal2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 60 10 18
+   :widths: 10 52 8 30
 
    * - Edge
      - Pins
      - Count
-     - Place on the edge
+     - Position
    * - west
      - ``smp_clk``, ``smp_rst_n``, ``smp_data[23:0]``, ``smp_valid``
      - 27
-     - at the channel between the west bands, near mid-height
+     - y 1,273.0 to 1,294.9, at the channel between the west bands
    * - south
-     - ``core_clk``, ``core_rst_n``, ``apb_*``, ``obs_*``, ``epoch_in``,
-       ``pps_out``, ``test_mode``, ``scan_en``, ``scan_in[83:0]``,
-       ``scan_out[83:0]``
-     - 296
-     - along the foot of the central spine
+     - ``apb_clk``, ``apb_rst_n``, ``apb_paddr[15:0]``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``,
+       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - 87
+     - x 1,680.0 to 2,076.5
+   * - south
+     - ``obs_tvalid``, ``obs_tready``, ``obs_tdata[31:0]``, ``obs_tlast``
+     - 35
+     - x 2,203.2 to 2,235.8
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``epoch_in``, ``pps_out``
+     - 4
+     - x 2,236.8 to 2,254.1
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in[83:0]``, ``scan_out[83:0]``
+     - 170
+     - x 2,255.0 to 3,029.8
    * - north, east
      - none
      - 0
      - ..
 
 The chip drives every input from a cell no weaker than ``sg13g2_buf_4`` and
-loads every output with at most 20 fF, the conditions under which the port
-budgets of the Malinau-CHM Specification, Section 5.6, hold. Those budgets
-count from the mean clock arrival at the block's registers, so chip timing
-adds the block's clock insertion delay, which the block's SDC and timing
-reports state.
+loads every output with at most 20 fF. The port budgets of Section 6 hold
+under these conditions.
 
-3 Supplies
-==========
+2.2 Band pins
+-------------
 
-The block has one supply pair, VDD and VSS, at 1.20 V nominal, and every
-SRAM array supply is tied to VDD inside it. Its supply pins are its
-TopMetal1 straps, which run north to south over the whole block except the
-keep-out. The chip feeds the block through its own TopMetal2 straps, which
-run east to west and cross the TopMetal1 straps, with TopVia2 at every
-crossing.
+All 310 signal pins of ``chm_band`` are on Metal3 on its east edge at R0,
+which faces the spine in every placement. They are grouped as below, with
+the pins' lower edges in um from the band's south edge at R0, as in its LEF
+abstract (run R26).
 
-The block's IR-drop analysis assumes chip straps of VDD and VSS on TopMetal2
-at a pitch of 151.2 um for each net, with the VDD straps on the horizontal
-centre line of each band and every 151.2 um from it, and the VSS straps
-midway between them. Each crossing of a TopMetal2 strap with a TopMetal1
-strap of its net is taken as an ideal feed point. The pitch is twice the
-75.6 um pitch of the block's TopMetal1 straps of each net. The drop only falls as the feed points come closer, so an
-analysis at this pitch also holds for any finer one, such as 100 um, while
-an analysis at 100 um would not hold for a chip at 151.2 um. The chip must
-place its straps at this pitch or finer, or the block's analysis must be
-run again with the chip's pitch. Within the block the static drop is at
-most 3% per rail from those feed points, 1.5% in the band and 1.5% in the
-top. The drop up to the feed points is the chip's.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 8 20
+
+   * - Group
+     - Pins
+     - Count
+     - Position
+   * - control
+     - ``ctl_req_valid``, ``ctl_req_write``, ``ctl_req_addr[11:0]``,
+       ``ctl_req_wdata[63:0]``, ``ctl_req_ready``, ``ctl_rsp_valid``,
+       ``ctl_rsp_data[63:0]``
+     - 144
+     - 390.92 to 571.10
+   * - events and epoch
+     - ``evt_valid``, ``evt_channel[3:0]``, ``evt_dump``, ``evt_epoch``,
+       ``evt_error``, ``epoch_word[15:0]``, ``epoch_valid``,
+       ``epoch_sample[17:0]``
+     - 43
+     - 592.52 to 645.44
+   * - clocks, resets, test
+     - ``core_clk`` (762.62), ``smp_clk`` (784.04), ``core_rst_n``,
+       ``smp_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - 38
+     - 738.68 to 785.30
+   * - samples
+     - ``smp_data[5:0]``, ``smp_valid``
+     - 7
+     - 887.36 to 894.92
+   * - memory code
+     - ``code_phase[1:0]``, ``code_req_valid``, ``code_req_addr[10:0]``,
+       ``code_rsp_data[63:0]``
+     - 78
+     - 913.82 to 1,010.84
+
+The band's supply pins VDD and VSS are its TopMetal1 straps, described in
+Section 3.
+
+3 Supplies and IR drop
+======================
+
+The block has one supply pair, VDD and VSS, at 1.20 V nominal. Both levels
+have their grid on Metal5 and TopMetal1, and their supply pins are the
+TopMetal1 straps, which run north to south at 75.6 um for each net over the
+whole block except the keep-out. The top's straps continue the bands'
+straps. The chip feeds the block through its own TopMetal2 straps, which run
+east to west across the TopMetal1 straps, with TopVia2 at every crossing of
+two straps of one net.
+
+Each level's static IR drop is analysed from ideal feed points at those
+crossings, with chip straps of each net at a pitch of 151.2 um, twice the
+block's own. The drop only falls as the feed points come closer, so the
+analysis also holds for a finer chip pitch. The chip must place its straps
+at this pitch or finer, or the analysis must be run again at the chip's
+pitch. The assumed straps and the feed points that ``scripts/feed_points.py``
+derives from them are given below, in um from each level's south edge.
+
+=========  ===============================  ==================  ===========
+Level      VDD strap lines                  VSS strap lines     Feed points
+=========  ===============================  ==================  ===========
+chm_top    1,708.56 (die centre line) and   120.96 to 3,296.16  1,398 VDD,
+           every 151.2, 45.36 to 3,371.76                       1,354 VSS
+chm_band   614.25 (band centre line) and    85.05 to 1,143.45   147 VDD,
+           every 151.2, 160.65 to 1,067.85                      176 VSS
+=========  ===============================  ==================  ===========
+
+The VSS lines lie midway between the VDD lines.
+
+The chip's straps can follow only one of these phases. At the top the band
+centre lines lie at 640.71 um (``u_band0``, ``u_band2``) and 1,909.21 um
+(``u_band1``, ``u_band3``), 9.45 um and 49.45 um from the nearest VDD line of
+the top's pattern. The band's drop has been analysed only at its own phase,
+so its figure below is not yet confirmed for the top's.
+
+The 3% static drop per rail is shared between the levels, because their
+drops add. The drop up to the feed points is the chip's. The shares and the
+measured drops are listed below.
+
+=================  ======  =========  ======================================  ===========
+Level              Share   At 1.20 V  Measured                                Run
+=================  ======  =========  ======================================  ===========
+chm_band           1.5%    18 mV      0.187% (2.25 mV)                        R26
+chm_top            1.5%    18 mV      0.13% VDD (1.58 mV), 0.12% VSS          R27, not
+                                      (1.48 mV)                               signed off
+Both, added        3%      36 mV      0.32%                                   R26, R27
+=================  ======  =========  ======================================  ===========
+
+The top's figure is an estimate, because at the top each band draws only
+the power that its Liberty model states.
 
 4 Keep-out
 ==========
 
-The northeast corner of the block is a square of one-eighth of the block
-width on a side, reserved for the chip's process monitor. It contains no
-cells, no signal routing and no supply straps on any layer below TopMetal2,
-and the block's LEF abstract leaves it free of obstructions. Its west and
-south sides face the block, so the monitor is reached from the chip across
-the block's north or east edge. The chip may route over it on TopMetal2.
+The northeast corner of ``chm_top`` is reserved for the chip's process
+monitor. The chip needs a square one-eighth of the block width on a side
+(598.02 um), and the floorplan reserves a 598.08 um square, from x 4,186.08
+to 4,784.16 um and y 2,819.04 to 3,417.12 um. It contains no cells, no
+signal routing and no supply straps on any layer below TopMetal2, and its
+west and south sides face the block, so the monitor is reached across the
+block's north or east edge. The chip may route over it on TopMetal2.
+``scripts/check_layout.tcl`` on the final top of run R27 found 0 cells and
+0 shapes below TopMetal2 in the 598.02 um square.
 
 5 Clocks
 ========
@@ -113,7 +228,103 @@ apb_clk    20.000 ns  south edge, by the APB pins     APB3 slave
 In the test modes every clock pin is driven with the 25 MHz (40 ns) test
 clock. No clock is generated or divided inside the block.
 
-6 Resets
+The insertion delay is the mean arrival at a level's registers after the
+edge at its clock pin. The band's figures are given below for the R26
+band. The first pair is measured with the clock pin driven ideally, as the
+band's Liberty model folds it into its arcs, and is written beside each
+model as ``chm_band_CORNER.insertion``. The second pair is measured with
+``sg13g2_buf_4`` driving the pin, as sign-off times the band.
+
+======  ===========  ==========  ================  ================
+Corner  core_clk     smp_clk     core_clk, buf_4   smp_clk, buf_4
+======  ===========  ==========  ================  ================
+slow    1.272 ns     0.891 ns    1.601 ns          1.146 ns
+typ     0.859 ns     0.592 ns    1.027 ns          0.728 ns
+fast    0.621 ns     0.426 ns    0.709 ns          0.498 ns
+======  ===========  ==========  ================  ================
+
+The band's budget is 1.75 ns at slow (Malinau-CHM Specification, Section 8).
+At the top each band clock pin is driven by a branch of its own, and the
+top's register tree is held back until the band pins lead the top's
+registers by the band's insertion delay, within 0.1 ns at slow.
+
+The top's insertion delay, with ``sg13g2_buf_4`` on each clock pin, is
+given below for the R27 top. The typical corner was not measured.
+
+======  ===========  ==========  ==========
+Corner  core_clk     smp_clk     apb_clk
+======  ===========  ==========  ==========
+slow    2.560 ns     2.102 ns    1.071 ns
+fast    1.220 ns     0.977 ns    0.486 ns
+======  ===========  ==========  ==========
+
+The top's budget is 3.2 ns at slow for ``core_clk``. On R27 the band
+``core_clk`` pins are balanced within -0.015 to +0.060 ns, but band 3's
+``smp_clk`` pin is 0.153 ns late, over the 0.1 ns balance. The chip treats
+each clock pin of ``chm_top`` as a sink with this delay when it balances
+the registers that exchange data with the block.
+
+6 Port timing
+=============
+
+Every port budget counts from the mean clock arrival at the block's
+registers, so chip timing adds the insertion delay of Section 5 to it. The
+budget is the external share of the path, and the block uses the rest of
+the period. The minimum input and output delay is 0 ns for every port. The
+top's budgets in the functional mode are listed below (Malinau-CHM
+Specification, Section 5.6).
+
+=====================================  =========  ===========  ============
+Ports                                  Clock      Input delay  Output delay
+=====================================  =========  ===========  ============
+``smp_data``, ``smp_valid``            smp_clk    22 ns        ..
+``apb_*``                              apb_clk    9 ns         9 ns
+``obs_*``                              core_clk   4.7 ns       4.7 ns
+``epoch_in``, ``pps_out``              core_clk   3.4 ns       3.4 ns
+``scan_in``, ``scan_out``              own chain  25% of the   25% of the
+                                       clock      period       period
+``test_mode``, ``scan_en``             core_clk   2.125 ns     ..
+=====================================  =========  ===========  ============
+
+In the capture and shift modes every port has 10 ns (25% of 40 ns) in each
+direction. In the functional mode each reset port is asserted
+asynchronously and released through a synchronizer, and its path to the
+synchronizer is held within one period of its own clock. In the test modes
+the reset ports are timed inputs of their own clocks with 10 ns.
+
+The band's budgets are the project's, set so that every band port is
+registered inside the band and the top's route gets the rest of the cycle.
+A ``core_clk`` budget is the top register's 0.6 ns clock-to-output plus
+2.0 ns of buffered route (1.7 mm at most). A sample budget is 0.6 ns plus
+3.4 ns of route (3.4 mm at most, from the west edge to the far band). The
+budgets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``ctl_*``, ``evt_*``, ``code_*``, ``epoch_*``, ``core_rst_n``
+     - core_clk
+     - 2.6 ns
+     - 2.6 ns
+   * - ``smp_data``, ``smp_valid``, ``smp_rst_n``
+     - smp_clk
+     - 4.0 ns
+     - ..
+   * - scan and test ports, and every port in the test modes
+     - own clock
+     - 25% of the period
+     - 25% of the period
+
+Every path between a band and the top must keep at least 0.4 ns of setup
+slack at slow, which the kit update's higher wire capacitance takes first
+(Malinau-CHM Specification, Section 5.3).
+
+7 Resets
 ========
 
 Each domain has its own active-low reset, listed below. A reset is asserted
@@ -137,7 +348,7 @@ apb_rst_n    apb_clk    An access may start in the first ``apb_clk`` cycle after
 The exact first-access behaviour is given in the Malinau-CHM Interface
 Specification (Resets).
 
-7 Test
+8 Test
 ======
 
 The test ports and modes are listed below. Every chain lies in one clock
@@ -166,72 +377,114 @@ domain and holds at most 500 flops.
    * - ``shift``
      - ``test_mode`` and ``scan_en`` high, every clock at 40 ns.
 
-The test ports have input and output budgets of 25% of the 40 ns test
-period.
-
-8 Hand-off views
+9 Hand-off views
 ================
 
-The views below are built by the block's Makefile from two databases: the
-signed-off database, built with the kit as installed, and the ECO database,
-built from it with the kit update of Section 9. Every view is delivered for
-both.
+9.1 Files
+---------
+
+``make handoff`` writes the views of both routed levels into
+``build/handoff/chm_band`` and ``build/handoff/chm_top``. It reads only the
+finished databases and runs no stage. The files are listed below, with
+LEVEL standing for ``chm_band`` or ``chm_top``. The log of each OpenROAD
+session is kept in ``logs`` beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 58
+   :widths: 34 12 54
 
-   * - View
+   * - File
      - Level
-     - Use
-   * - Routed GDS
-     - ``chm_top``
-     - Layout of the block with its four bands, for chip assembly, DRC and
-       LVS.
-   * - Netlists
-     - ``chm_top``, ``chm_band``
-     - Verilog gate-level netlists, for chip LVS and gate-level
-       simulation.
-   * - LEF abstract
-     - ``chm_band``
-     - Outline, pins and obstructions of the band, as placed by the top.
-   * - Liberty
-     - ``chm_band``
-     - Timing model of the band at the slow and fast corners, for timing
-       the top and the chip.
-   * - SPEF
-     - ``chm_top``, ``chm_band``
-     - Extracted parasitics, for chip timing.
-   * - SDC
-     - ``chm_top``, ``chm_band``
-     - Constraints of each mode (``func``, ``capture``, ``shift``).
+     - Content and source
+   * - ``LEVEL.gds``
+     - both
+     - Routed layout, the final stage's GDS. The top's contains the bands.
+   * - ``LEVEL.v``
+     - both
+     - Gate-level Verilog netlist without supply pins, written from the
+       final database.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - both
+     - Extracted parasitics of each corner.
+   * - ``LEVEL_func.sdc``, ``LEVEL_capture.sdc``, ``LEVEL_shift.sdc``
+     - both
+     - Constraints of each mode, with its case analysis on ``test_mode``
+       and ``scan_en``.
+   * - ``chm_band.lef``
+     - band
+     - Abstract: outline, pins and obstructions.
+   * - ``chm_band_slow.lib``, ``chm_band_typ.lib``,
+       ``chm_band_fast.lib``
+     - band
+     - Timing model of each corner.
+   * - ``chm_band_CORNER.insertion``
+     - band
+     - Mean register arrival of ``core_clk`` and ``smp_clk`` at that
+       corner (Section 5).
+   * - ``LEVEL.sha256``
+     - both
+     - Checksums of the files above.
 
-The SPEF of the ECO database is extracted with the updated capacitance, and
-chip timing of the ECO database must use it.
+The chip can time the block with the band's timing model in place of each
+band, or flat. For flat timing it reads both netlists, links ``chm_top``,
+and reads the top's SPEF and then the band's SPEF once for each of
+``u_band0`` to ``u_band3`` (``read_spef -path``).
 
-The band's views are written by ``make chm_band-views`` into
-``build/chm_band/views``, one OpenROAD session a corner (slow, typical and
-fast), so that each timing model keeps its own corner's clock-to-output. The
-models are written without a driving cell on the inputs, so that no input
-arc counts one. Beside each model a file ``chm_band_CORNER.insertion`` gives
-the mean clock arrival at the band's registers for ``core_clk`` and
-``smp_clk`` at that corner. The timing model folds this delay into its
-arcs, and the top uses the figure to clock each band pin early by that much.
-The top's own views follow from ``make chm_top-route`` in ``build/chm_top``.
+9.2 How the views are made
+--------------------------
 
-9 Kit update ECO
-================
+The band's abstract, timing models, insertion files and SPEF files are those
+that ``make chm_band-views`` writes from the routed band, one OpenROAD
+session a corner. A session with several corners loaded would give every
+model the slow corner's clock-to-output, which hides hold at the top. The
+models are written without a driving cell on the inputs, so that no arc
+counts one. The top's slow and fast SPEF files are those of its final stage,
+and the typical one is extracted from the final database in a session of its
+own with the same procedure. Every corner comes from one extraction with the
+kit's rules, with the capacitance scaled by +12% at slow and -12% at fast.
 
-The kit update arrives after sign-off. It bans every delay cell
-(``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
-``sg13g2_dlygate4sd3_1``), the drive-1 buffer and inverter (``sg13g2_buf_1``,
-``sg13g2_inv_1``) and the drive-1 four-input AOI and OAI gates
-(``sg13g2_a22oi_1``, as the library has no drive-1 four-input OAI). It also
-raises the unit capacitance of Metal1 to Metal5 by 10%, in the LEF and in
-the extraction rules. A script applies the update to a copy of the
-installed kit, and the ECO is a script on the signed-off databases.
+Each mode's SDC is written in a session of its own, which reads the final
+database and the slow and fast parasitics before the constraints. Each port
+delay is referenced to the clock pin of the register nearest the mean
+arrival (``-reference_pin``), so the constraints hold only with this
+netlist's instance names. Unlike the band's timing models, the SDC files
+keep ``sg13g2_buf_4`` as the driving cell of every input.
 
-The ECO database has no banned instance at any level and meets every target
-of the specification. SRAM placement, the band outlines and the pins are
-unchanged, and so are the block's outline, pins, keep-out and supply pins, so
-the chip's floorplan holds for either database.
+The output folder is emptied at the start of each run. The target fails
+when a view is missing, when a view of the level is older than its final
+database, when a SPEF file names another design, when a timing model is not
+named for its corner or has the slow model's tables at the typical or fast
+corner, when an SDC file lacks its mode's case analysis, or when the netlist
+lacks the level's module.
+
+``HANDOFF_BUILD`` names the build folder that is handed off (``build`` by
+default), and its views are written to ``HANDOFF_BUILD/handoff``.
+
+9.3 Views of the current databases
+----------------------------------
+
+``make handoff`` was run on one thread on the band of run R26 and the top
+of run R27. Its results are listed below.
+
+==========  ========  ===========  ========  =======================================
+Level       Run       Time         Size      Compared with
+==========  ========  ===========  ========  =======================================
+chm_band    R26       2 min        219 MB    netlist equal to the final stage's
+chm_top     R27       6 min        377 MB    netlist equal to the final stage's,
+                                             typical SPEF equal to the slow one but
+                                             for the capacitance unit
+==========  ========  ===========  ========  =======================================
+
+The views of R27's top are not those of a signed-off database, and that top
+was built on the band of run R25, not of R26.
+
+10 ECO
+======
+
+The kit update bans the delay cells, the drive-1 buffer and inverter and the
+drive-1 four-input AOI gate, and raises the Metal1 to Metal5 unit
+capacitance by 10% (Malinau-CHM Specification, Section 11). SRAM
+placement, the band outlines and the pins must stay unchanged. The changes
+that the update makes to the hand-off views will be listed here when the ECO
+database exists. Its views are made with ``make handoff`` from its own build
+folder, and its SPEF files carry the updated capacitance.
