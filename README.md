@@ -202,7 +202,9 @@ failed` last.
 | `make check-floorplan` | the floorplan and scan target check at both levels |
 | `make early` | `signoff run --early` at both levels |
 | `make bench` | the bench at both levels through `signoff` |
-| `make own-checks` | scan flush, four-state reset, flat timing, layout targets and the late-pointer reset and count-move runs (`doc/checks.rst`); `CHECK_STAGE=final` reads the routed databases |
+| `make own-checks` | scan flush, four-state reset, flat timing, layout targets, clock budgets, the late-pointer reset and count-move runs and the time base equivalence (`doc/checks.rst`); `CHECK_STAGE=final` reads the routed databases |
+| `make handoff` | the hand-off views of both routed levels in `build/handoff/LEVEL` (GDS, netlist, SPEF of each corner, SDC of each mode, and the band's LEF and Liberty of each corner); `HANDOFF_BUILD` names another build folder (`doc/integration.rst`) |
+| `make kit-update`, `make check-kit` | the kit update written to a copy of the kit's views in `build/eco/kit`, and its check against the installed kit (`doc/eco.rst`) |
 
 Each stage keeps its database in `build/LEVEL/STAGE.odb` and reruns only when
 the content of its inputs changes, its thread count included. The thread
