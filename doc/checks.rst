@@ -215,7 +215,10 @@ placement removes. A miss that stands in ``signoff/pending`` as
 ========================
 
 Each check has been seen to fail on the bad inputs below, which are made in
-memory or in ``build/`` at run time and never committed.
+memory or in ``build/`` at run time and never committed. The check of the
+top-level testbench at the end of the table was given its bad inputs by
+an edit of the testbench, built outside the checkout for the run and then
+undone.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +268,19 @@ memory or in ``build/`` at run time and never committed.
      - ``scripts/time_base_equiv.sh`` on a time base whose compare tree
        takes the less term with its operands swapped
      - 2 of 677 equivalence cells unproven, FAIL
+   * - Lost reassignment (``test=reassign``)
+     - step 4 of the reassignment procedure without the repeated commit:
+       the hold released as soon as the restart or commit error flag shows
+     - three blocks after the release all four loop words of band 0
+       channel 1 hold updates of the previous signal (word 3 0x0000006000030002,
+       three updates), in the restart case and in the overrun case,
+       BENCH FAIL
+   * - Lost reassignment (``test=reassign``)
+     - the loop words expected after a lost commit taken as zero, the clear
+       without the starting rates
+     - words 0 to 2 of band 0 channel 1 read the written starting rates
+       (word 0 0x0000FF34D6A10000 after the restart), in both cases,
+       BENCH FAIL
 
 7 Results at placement
 ======================

@@ -392,8 +392,15 @@ margin. The table below gives each finding with its outcome.
        acceptance and stays. Tracking Engine Section 5.5 clears the
        commit flags first, waits for commit done with pending low, and
        repeats the commit on an error or restart.
-     - Open: ``test=reassign`` follows the procedure on accepted commits
-       only, and no run drops an accepted commit of a reassigned channel.
+     - ``test=reassign``: band 0's tracking channel 1 is given a new
+       signal by the procedure, and its accepted commit is cleared once by
+       a restart of the ring, against the model, and dropped once by an
+       overrun, which the model does not follow. Each time the band status
+       shows the restart or commit error with the channel still enabled,
+       and the loop words read as the clear and the starting rates left
+       them. The repeated commit loads, and three blocks after the release
+       the loop words are still as written. Without the repeated commit
+       the previous signal's updates reach them (seen failing).
    * - R10
      - The APB slave's copy of the staged enable bit also took staging
        writes that the band refused while a commit was pending, so a

@@ -1527,10 +1527,8 @@ module chm_tb;
     hold_bits[n] = 1'b0;
     write_hold();
 
-    expected[0] = {16'd0, 48'(longint'(signed'(ch.carrier_rate)) * 64'sd65536)};
-    expected[1] = {16'd0, 48'(longint'(ch.code_rate) * 64'sd65536)};
-    expected[2] = {16'd0, 48'(longint'(ch.sub_rate) * 64'sd65536)};
-    expected[3] = '0;
+    for (int w = 0; w < 4; w++)
+      expected[w] = start_word(ch, w);
     wait_samples(BLOCK_SAMPLES * (start + 3));
     read_band_status(band, band_status);
     check(band_status[1] === 1'b1 && band_status[4] === 1'b0
@@ -1542,6 +1540,146 @@ module chm_tb;
             $sformatf("loop word %0d of channel %0d before its first dump after an early release: 0x%016x, written 0x%016x",
                       w, n, word, expected[w]));
     end
+  endtask
+
+  // ------------------------------------------------ lost reassignment ---
+  // Loop word of a channel whose starting rates were written and which has
+  // made no update since
+  function automatic word_t start_word(channel_t ch, int w);
+    case (w)
+      0:       return {16'd0, 48'(longint'(signed'(ch.carrier_rate)) * 64'sd65536)};
+      1:       return {16'd0, 48'(longint'(ch.code_rate) * 64'sd65536)};
+      2:       return {16'd0, 48'(longint'(ch.sub_rate) * 64'sd65536)};
+      default: return '0;
+    endcase
+  endfunction
+
+  // Steps 1 to 3 of a reassignment (Tracking Engine Specification, Section
+  // 5.5). A refused commit has its flag cleared and is written again for a
+  // later block. The model learns of the commit only while it runs.
+  task automatic reassign_commit(int band, int channel, chm_satellite sat, int unsigned int_length,
+                                 output int unsigned start, output channel_t ch);
+    int          n;
+    logic [63:0] status;
+
+    n = CHANNELS * band + channel;
+    hold_bits[n] = 1'b1;
+    write_hold();
+    write64(band_address(band, BAND_STATUS), 64'h1A);
+    forever begin
+      start = current_block() + 2;
+      ch    = channel_for(sat, start, 0.0, 0.0, 0.0, int_length);
+      stage(band, ch);
+      commit(band, channel, start, 1'b0);
+      read_band_status(band, status);
+      if (status[4] !== 1'b1)
+        break;
+      write64(band_address(band, BAND_STATUS), 64'h10);
+    end
+    check(status[0] === 1'b1, $sformatf("band %0d status 0x%016x after the commit of channel %0d for block %0d",
+                                        band, status, channel, start));
+    if (model_on)
+      model_commit(band, channel, start);
+    write_start_rates(band, channel, ch);
+  endtask
+
+  // Step 4 up to its outcome: the load with round block start + 2 or later,
+  // or the restart or commit error flag
+  task automatic await_load(int band, int unsigned start, output logic [63:0] status);
+    do
+      read_band_status(band, status);
+    while (status[3] !== 1'b1 && status[4] !== 1'b1
+           && !(status[1] === 1'b1 && status[0] === 1'b0
+                && 16'(status[31:16] - 16'(start - block_base)) inside {[16'd2 : 16'd8]}));
+  endtask
+
+  task automatic expect_start_words(int band, int channel, channel_t ch, string when);
+    int          n;
+    logic [63:0] word;
+    n = CHANNELS * band + channel;
+    for (int w = 0; w < 4; w++) begin
+      read64(loop_address(4 * n + w), word);
+      check(word === start_word(ch, w),
+            $sformatf("loop word %0d of channel %0d %s: 0x%016x, written 0x%016x", w, n, when, word,
+                      start_word(ch, w)));
+      if (model_on)
+        check(word === model.loop_words[n][w],
+              $sformatf("loop word %0d of channel %0d %s: 0x%016x, model 0x%016x", w, n, when, word,
+                        model.loop_words[n][w]));
+    end
+  endtask
+
+  // A commit lost after acceptance keeps the clear that its acceptance made,
+  // and the channel stays on its previous record (Band Control Space,
+  // Section 1.4).
+  task automatic expect_commit_lost(int band, int channel, channel_t ch, logic [63:0] status, bit restart);
+    check(status[0] === 1'b0 && status[1] === 1'b0 && status[3] === restart && status[4] === !restart
+          && status[48 + channel] === 1'b1,
+          $sformatf("band %0d status 0x%016x after channel %0d's commit was %s", band, status, channel,
+                    restart ? "cleared by a restart" : "dropped"));
+    expect_start_words(band, channel, ch, "after its commit was lost");
+  endtask
+
+  // The procedure retried until the load shows, then the hold released and
+  // the loop state checked before the new signal's first dump
+  task automatic reassign_retry(int band, int channel, chm_satellite sat, bit margin);
+    int unsigned start;
+    channel_t    ch;
+    logic [63:0] status;
+
+    write64(band_address(band, BAND_STATUS), 64'h1E);
+    wait_block_offset(4, 40);
+    reassign_commit(band, channel, sat, 1000, start, ch);
+    await_load(band, start, status);
+    check(status[1] === 1'b1 && status[0] === 1'b0 && status[4:3] === 2'b00,
+          $sformatf("band %0d status 0x%016x after the repeated commit of channel %0d for block %0d",
+                    band, status, channel, start));
+    if (margin) begin
+      release_after_start(band, channel, start);
+    end else begin
+      hold_bits[CHANNELS * band + channel] = 1'b0;
+      write_hold();
+    end
+    wait_samples(BLOCK_SAMPLES * (start + 5));
+    expect_start_words(band, channel, ch, "three blocks after the release");
+  endtask
+
+  // Band 0's tracking channel 1 is given a new signal, and a restart of the
+  // ring clears the accepted commit before its load. The model follows.
+  task automatic reassign_across_restart();
+    int unsigned start;
+    channel_t    ch;
+    logic [63:0] status;
+
+    wait_block_offset(4, 40);
+    reassign_commit(0, 1, satellites[0][3], 1000, start, ch);
+    wait_block_offset(RESET_OFFSET, RESET_OFFSET);
+    check(current_block() <= start,
+          $sformatf("restart in block %0d, after the load of block %0d", current_block(), start));
+    note($sformatf("smp_rst_n with channel 1's commit for block %0d pending", start));
+    model_cut_round();
+    smp_rst_n = 1'b0;
+    model.ring_restart();
+    smp_cycles(3);
+    @(negedge apb_clk);
+    smp_rst_n   = 1'b1;
+    era_offset  = signal_time;
+    model_block = 0;
+    block_base  = 0;
+
+    // block numbers of the old count no longer order the dumps
+    for (int k = 0; k < BANDS * CHANNELS; k++) begin
+      release_watch[k] = 1'b0;
+      dump_arrival[k].delete();
+    end
+
+    await_load(0, start, status);
+    expect_commit_lost(0, 1, ch, status, 1'b1);
+    for (int b = 1; b < BANDS; b++)
+      write64(band_address(b, BAND_STATUS), 64'h8);
+    apb_write(REG_STATUS, 32'hffff_ffff);
+    wait_samples(BLOCK_SAMPLES);
+    reassign_retry(0, 1, satellites[0][3], 1'b1);
   endtask
 
   // Refusals of the register map, and values read back from every kind of
@@ -1816,6 +1954,7 @@ module chm_tb;
     check(band_status[6] === 1'b0 && band_status[47:32] == 16'd0,
           $sformatf("band 2 status 0x%016x after clearing the rate error", band_status));
     apb_write(REG_STATUS, 32'hffff_ffff);
+    reassign_across_restart();
 
     end_traffic();
     expect_status(32'h0, 32'h3f1, "no error flags");
@@ -1830,28 +1969,23 @@ module chm_tb;
             $sformatf("no update was discarded for an earlier signal in band %0d", b));
 
     // A core clock eight times slower makes the round in progress outlast
-    // four blocks, so the next round skips the start block of a pending
-    // commit, which is dropped with the commit error flag (Band Engine
-    // Specification, Sections 2.4 and 6). The model does not follow.
+    // four blocks, so the next round skips the start block of channel 1's
+    // pending commit, which is dropped with the commit error flag (Band
+    // Engine Specification, Sections 2.4 and 6). The model does not follow.
     model_on     = 1'b0;
     obs_check_on = 1'b0;
     source_on    = 1'b1;
     wait_block_offset(4, 40);
     write64(band_address(0, BAND_STATUS), 64'hFE);
-    block = current_block() + 2;
-    stage(0, channel_for(satellites[0][0], block, 0.0, 0.0, 0.0, 140));
-    commit(0, 2, block, 1'b0);
-    read_band_status(0, band_status);
-    check(band_status[0] === 1'b1 && band_status[4] === 1'b0,
-          $sformatf("band 0 status 0x%016x after a commit for block %0d", band_status, block));
+    reassign_commit(0, 1, satellites[0][0], 1000, block, ch);
     core_period_ns = 8.0 * normal_period_ns;
     wait_samples(BLOCK_SAMPLES * (block + 4));
     core_period_ns = normal_period_ns;
-    wait_samples(BLOCK_SAMPLES * (current_block() + 2));
-    read_band_status(0, band_status);
-    check(band_status[0] === 1'b0 && band_status[1] === 1'b0 && band_status[2] === 1'b1
-          && band_status[4] === 1'b1 && 16'(band_status[31:16] - 16'(block - block_base)) inside {[16'd1 : 16'd8]},
+    await_load(0, block, band_status);
+    check(band_status[2] === 1'b1 && 16'(band_status[31:16] - 16'(block - block_base)) inside {[16'd1 : 16'd8]},
           $sformatf("band 0 status 0x%016x after an overrun skipped start block %0d", band_status, block));
+    expect_commit_lost(0, 1, ch, band_status, 1'b0);
+    reassign_retry(0, 1, satellites[0][0], 1'b0);
 
     // previous signal's dumps after an early release, in band 0 and in
     // band 3, whose channel 13 first tracks a signal of its own
