@@ -215,9 +215,9 @@ placement removes. A miss that stands in ``signoff/pending`` as
 ========================
 
 Each check has been seen to fail on the bad inputs below, which are made in
-memory or in ``build/`` at run time and never committed. The check of the
-top-level testbench at the end of the table was given its bad inputs by
-an edit of the testbench, built outside the checkout for the run and then
+memory or in ``build/`` at run time and never committed. The two checks of
+the top-level testbench at the end of the table were given theirs by an
+edit of the testbench, built outside the checkout for the run and then
 undone.
 
 .. list-table::
@@ -268,6 +268,15 @@ undone.
      - ``scripts/time_base_equiv.sh`` on a time base whose compare tree
        takes the less term with its operands swapped
      - 2 of 677 equivalence cells unproven, FAIL
+   * - Loop access bound (``test=lock``)
+     - the limit for a loop read that follows no clear set to 10 cycles,
+       one under the 11 of the Tracking Engine Specification, Section 7
+     - 8 of 192 reads waited 11 cycles beyond an uncontended read,
+       BENCH FAIL
+   * - Loop access bound (``test=lock``)
+     - the limit for the loop read that follows a commit's clear set to
+       5 cycles, one under the longest wait seen there
+     - one read after a clear waited 6 cycles, BENCH FAIL
    * - Lost reassignment (``test=reassign``)
      - step 4 of the reassignment procedure without the repeated commit:
        the hold released as soon as the restart or commit error flag shows

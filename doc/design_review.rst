@@ -451,8 +451,13 @@ margin. The table below gives each finding with its outcome.
      - The bound is restated as 11 + 4n cycles for at most one pending
        clear and 21 + 4n for more, with the reason that a loop access
        finds at most one clear.
-     - Open: no run places clears and accesses around back-to-back
-       updates.
+     - ``test=lock``: channels in slots 8 and 9 of every band dump four
+       at a time, and each of 16 commits that clear slot 12 of a band is
+       followed at once by a loop read and then by 12 more, with the
+       APB clock at the core clock's period so that each read's wait is
+       exact. After a clear the longest wait was 6 cycles against 15, and
+       elsewhere 11 against 11 (seen failing with 10). Two clears pending,
+       for which 21 + 4n stands, cannot be brought about from the ports.
    * - R6
      - The 1.45 ns branch rested on a band clock pin position written
        nowhere. With the pin at mid-edge the north branch is 2.62 mm and

@@ -186,6 +186,7 @@ module chm_tb;
   bit          apb_next_at_once = 1'b0;
   logic [31:0] apb_last_data    = '0;
   bit          apb_last_error   = 1'b0;
+  int          apb_last_wait    = 0;
 
   task automatic apb_access(input bit write, input int unsigned address,
                             input logic [31:0] write_data,
@@ -231,6 +232,7 @@ module chm_tb;
     end
     apb_last_data  = apb_prdata;
     apb_last_error = (apb_pslverr === 1'b1);
+    apb_last_wait  = waited;
     if ($isunknown(apb_pslverr) || (!apb_next_write && $isunknown(apb_prdata)))
       fail($sformatf("APB %s 0x%04x: unknown PSLVERR or PRDATA",
                      apb_next_write ? "write" : "read", apb_next_address));
@@ -2466,6 +2468,133 @@ module chm_tb;
     write64(band_address(2, BAND_STATUS), 64'hFE);
   endtask
 
+  // -------------------------------------------------- loop access bound ---
+  // An APB loop-state access waits for at most one update sequence and the
+  // clears pending when it arrives, 11 + 4n cycles for n of at most one
+  // (Tracking Engine Specification, Section 7). A commit's clear is pulsed
+  // during the commit's own access, so only the access that follows it can
+  // find a clear, and no access can find two.
+  localparam int LOOP_WAIT_LIMIT  = 11;
+  localparam int CLEAR_WAIT_LIMIT = 11 + 4;
+
+  real core_rise_time = 0.0;
+  int  loop_wait_base = -1;
+
+  always @(posedge core_clk)
+    core_rise_time = $realtime;
+
+  // The APB clock takes the core clock's period with its rising edge about
+  // half a period after the core clock's, so the crossing adds a fixed
+  // number of cycles to every access and the engine's wait shows exactly.
+  // A switch on an APB rising edge keeps that cycle's 10 ns high phase, so
+  // the next rising edge comes 14.25 ns later.
+  task automatic lock_apb_clock(bit locked);
+    if (locked) begin
+      forever begin
+        real next_rise;
+        real phase;
+        @(posedge apb_clk);
+        next_rise = $realtime + 10.0 + core_period_ns / 2.0;
+        phase = next_rise - core_rise_time;
+        phase = phase - core_period_ns * $floor(phase / core_period_ns);
+        if (phase > 3.0 && phase < 5.5)
+          break;
+      end
+      apb_period_ns = core_period_ns;
+    end else begin
+      @(posedge apb_clk);
+      apb_period_ns = 20.0;
+    end
+    apb_cycles(2);
+  endtask
+
+  // One loop-state read, whose length beyond that of an uncontended read is
+  // the engine's wait in core cycles
+  task automatic timed_loop_read(int word, int limit, output int waited, output logic [31:0] data);
+    apb_read(loop_address(word), data);
+    waited = apb_last_wait - loop_wait_base;
+    check(waited >= 0 && waited <= limit,
+          $sformatf("loop read of word %0d waited %0d cycles beyond an uncontended read, limit %0d",
+                    word, waited, limit));
+  endtask
+
+  // Channels in slots 8 and 9 of every band dump in almost every block,
+  // four at a time, so their updates run back to back. Slot 12 of each
+  // band is committed again and again under hold, and each commit's clear
+  // is followed at once by a loop read, then by a run of reads through the
+  // updates. The start of each run moves by three samples a block.
+  task automatic loop_access_bound();
+    int unsigned block;
+    int unsigned start;
+    int          waited;
+    int          worst_clear;
+    int          worst_plain;
+    int          reads;
+    logic [31:0] data;
+    logic [63:0] victim_status;
+    channel_t    victim;
+
+    for (int slot = 8; slot < 10; slot++) begin
+      for (int b = 0; b < BANDS; b++) begin
+        wait_block_offset(4, 120);
+        block = current_block() + 2;
+        start_channel(b, slot, channel_for(satellites[b][(5 - b) % 4], block, 0.03 * slot, 0.0, 0.0, 130),
+                      block);
+      end
+      wait_samples(BLOCK_SAMPLES * (block + 1) + 150);
+    end
+    for (int b = 0; b < BANDS; b++)
+      hold_bits[CHANNELS * b + 12] = 1'b1;
+    write_hold();
+
+    lock_apb_clock(1'b1);
+
+    // uncontended reads, after the round's last update and before the next
+    wait_block_offset(190, 190);
+    for (int k = 0; k < 4; k++) begin
+      apb_read(loop_address(4 * 16), data);
+      if (k == 0)
+        loop_wait_base = apb_last_wait;
+      check(apb_last_wait == loop_wait_base,
+            $sformatf("uncontended loop reads took %0d and %0d cycles", loop_wait_base, apb_last_wait));
+    end
+
+    worst_clear = 0;
+    worst_plain = 0;
+    reads       = 0;
+    for (int k = 0; k < 16; k++) begin
+      int b;
+      int n;
+      b = k % BANDS;
+      n = CHANNELS * b + 12;
+      wait_block_offset(4, 40);
+      start  = current_block() + 2;
+      victim = channel_for(satellites[b][0], start, 0.0, 0.0, 0.0, 1000);
+      stage(b, victim);
+      wait_block_offset(100 + 3 * k, 100 + 3 * k);
+      commit(b, 12, start);
+      timed_loop_read(4 * n + k % 4, CLEAR_WAIT_LIMIT, waited, data);
+      check(data == 32'd0, $sformatf("loop word %0d of channel %0d read 0x%08x after its commit",
+                                     k % 4, n, data));
+      if (waited > worst_clear)
+        worst_clear = waited;
+      for (int r = 0; r < 12; r++) begin
+        timed_loop_read(4 * (CHANNELS * (r % BANDS) + 8 + (r / 4) % 2) + r % 4, LOOP_WAIT_LIMIT,
+                        waited, data);
+        if (waited > worst_plain)
+          worst_plain = waited;
+        reads++;
+      end
+      read_band_status(b, victim_status);
+      check(victim_status[0] === 1'b1 && victim_status[4] === 1'b0,
+            $sformatf("band %0d status 0x%016x after the commit of channel 12 for block %0d",
+                      b, victim_status, start));
+    end
+    lock_apb_clock(1'b0);
+    $display("loop access wait: at most %0d cycles after a clear (limit %0d), %0d in %0d other reads (limit %0d)",
+             worst_clear, CLEAR_WAIT_LIMIT, worst_plain, reads, LOOP_WAIT_LIMIT);
+  endtask
+
   // Pull-in from offsets, loop outputs against the model, and held
   // loop-state writes while other channels update.
   task automatic run_lock();
@@ -2512,9 +2641,19 @@ module chm_tb;
     check(error, "loop-state write of an unheld channel completed without PSLVERR");
 
     wait_samples(BLOCK_SAMPLES * (current_block() + 14));
+    loop_access_bound();
     end_traffic();
 
     // loop state of every channel against the model
+    for (int b = 0; b < BANDS; b++)
+      for (int slot = 8; slot < 13; slot += (slot == 9) ? 3 : 1)
+        for (int w = 0; w < 4; w++) begin
+          n = CHANNELS * b + slot;
+          read64(loop_address(4 * n + w), word);
+          check(word === model.loop_words[n][w],
+                $sformatf("loop word %0d of channel %0d: 0x%016x, model 0x%016x", w, n, word,
+                          model.loop_words[n][w]));
+        end
     check(model.triggers[37] > 0, "channel 37 had no side-peak trigger");
     $display("channel 37: %0d side-peak triggers", model.triggers[37]);
     for (int n = 16; n < 38; n += (n == 19) ? 18 : 1) begin
