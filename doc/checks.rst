@@ -281,9 +281,9 @@ undone.
      - step 4 of the reassignment procedure without the repeated commit:
        the hold released as soon as the restart or commit error flag shows
      - three blocks after the release all four loop words of band 0
-       channel 1 hold updates of the previous signal (word 3 0x0000006000030002,
-       three updates), in the restart case and in the overrun case,
-       BENCH FAIL
+       channel 1 hold updates of the previous signal, in the restart case
+       and in the overrun case (word 3 0x0000006000030002 after the
+       restart, three updates), BENCH FAIL
    * - Lost reassignment (``test=reassign``)
      - the loop words expected after a lost commit taken as zero, the clear
        without the starting rates
