@@ -223,7 +223,10 @@ placement removes. A miss that stands in ``signoff/pending`` as
 ========================
 
 Each check has been seen to fail on the bad inputs below, which are made in
-memory or in ``build/`` at run time and never committed.
+memory or in ``build/`` at run time and never committed. The two checks of
+the top-level testbench at the end of the table were given theirs by an
+edit of the testbench, built outside the checkout for the run and then
+undone.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +285,28 @@ memory or in ``build/`` at run time and never committed.
      - the LEF (4.48E-05 against 4.928e-05), the fast Liberty
        (``sg13g2_a22oi_1`` not marked) or the rules file (line 1925
        differs from the kit) fails, KIT CHECK FAIL
+   * - Loop access bound (``test=lock``)
+     - the limit for a loop read that follows no clear set to 10 cycles,
+       one under the 11 of the Tracking Engine Specification, Section 7
+     - 8 of 192 reads waited 11 cycles beyond an uncontended read,
+       BENCH FAIL
+   * - Loop access bound (``test=lock``)
+     - the limit for the loop read that follows a commit's clear set to
+       5 cycles, one under the longest wait seen there
+     - one read after a clear waited 6 cycles, BENCH FAIL
+   * - Lost reassignment (``test=reassign``)
+     - step 4 of the reassignment procedure without the repeated commit:
+       the hold released as soon as the restart or commit error flag shows
+     - three blocks after the release all four loop words of band 0
+       channel 1 hold updates of the previous signal, in the restart case
+       and in the overrun case (word 3 0x0000006000030002 after the
+       restart, three updates), BENCH FAIL
+   * - Lost reassignment (``test=reassign``)
+     - the loop words expected after a lost commit taken as zero, the clear
+       without the starting rates
+     - words 0 to 2 of band 0 channel 1 read the written starting rates
+       (word 0 0x0000FF34D6A10000 after the restart), in both cases,
+       BENCH FAIL
 
 7 Results at placement
 ======================
