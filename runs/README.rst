@@ -61,4 +61,6 @@ R27     chm_top   f95af92   placement      +0.155    0.000     +0.062    ..     
 R27     chm_top   f95af92   clock tree     -0.263    -2.139    +0.008    ..         ..     ..
 R27     chm_top   f95af92   global route   -0.686    -4.347    -0.299    0          ..     994,436 um2
 R27     chm_top   f95af92   routed         -0.096    -0.149    met       0          ..     1,002,636 um2
+R28     chm_band  2f03d4a   signed off     +0.327    0.000     +0.035    0          0      913,853 um2
+R28     chm_top   2f03d4a   placement      +0.190    ..        +0.128    ..         ..     ..
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
