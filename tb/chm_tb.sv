@@ -3059,6 +3059,10 @@ module chm_tb;
       core_reset_case(ring_block, ring_block % 2, (ring_block < 2) ? FIRST_CYCLE
                                                   : (ring_block == 2) ? FIFTH_EDGE : SIXTH_EDGE);
     core_reset_at_wrap();
+`ifdef CHM_BENCH_FORCE
+    core_reset_pointer_ahead();
+    core_reset_pointer_behind();
+`endif
 
     wait_samples(BLOCK_SAMPLES * (current_block() + 2));
     end_traffic();
@@ -3077,11 +3081,25 @@ module chm_tb;
 
   task automatic core_reset_at_wrap();
     int unsigned wrap;
-    int unsigned block;
-    logic [63:0] status[BANDS];
 
+    enter_core_reset_at_wrap("core_rst_n to be released at the wrap of the ring pointer", wrap);
+`ifdef CHM_BENCH_FORCE
+    wait_samples(wrap - 3);
+    force dut.u_band1.u_ring.pointer_gray = 8'h80;
+`endif
+    wait_samples(wrap + WRAP_RELEASE);
+    release_core_at_wrap(wrap / BLOCK_SAMPLES);
+`ifdef CHM_BENCH_FORCE
+    core_cycles(9);
+    release dut.u_band1.u_ring.pointer_gray;
+`endif
+    expect_bands_in_step();
+  endtask
+
+  // Reset point of ring block 1, then core_rst_n until the next wrap
+  task automatic enter_core_reset_at_wrap(string what, output int unsigned wrap);
     wait_reset_point(1);
-    note("core_rst_n to be released at the wrap of the ring pointer");
+    note(what);
     model_cut_round();
     model_on     = 1'b0;
     core_rst_n   = 1'b0;
@@ -3090,23 +3108,25 @@ module chm_tb;
     hold_bits = '0;
     for (int b = 0; b < BANDS; b++)
       staged_enable[b] = 1'b0;
-
     wrap = BLOCK_SAMPLES * 4 * (current_block() / 4 + 1);
-`ifdef CHM_BENCH_FORCE
-    wait_samples(wrap - 3);
-    force dut.u_band1.u_ring.pointer_gray = 8'h80;
-`endif
-    wait_samples(wrap + WRAP_RELEASE);
+  endtask
+
+  // The bands count from the ring block of band 0's load, and the first
+  // round is over the block before the one that band 0 loads.
+  task automatic release_core_at_wrap(int unsigned load_block);
     @(negedge core_clk);
     core_rst_n  = 1'b1;
-    block_base  = 4 * (current_block() / 4);
-    model_block = current_block() - 1;
+    block_base  = 4 * (load_block / 4);
+    model_block = load_block - 1;
     model_lag   = 2;
     model_on    = 1'b1;
-`ifdef CHM_BENCH_FORCE
-    core_cycles(9);
-    release dut.u_band1.u_ring.pointer_gray;
-`endif
+  endtask
+
+  // Every band numbers blocks and epochs as band 0 does
+  task automatic expect_bands_in_step();
+    int unsigned block;
+    logic [63:0] status[BANDS];
+
     apb_cycles(12);
     obs_check_on = 1'b1;
     restore_settings();
@@ -3129,6 +3149,56 @@ module chm_tb;
       check(status[b][31:16] == status[0][31:16] && status[b][7:4] == 4'h0,
             $sformatf("band %0d status 0x%016x, band 0 status 0x%016x", b, status[b], status[0]));
   endtask
+
+`ifdef CHM_BENCH_FORCE
+  // Two more releases at the wrap keep band 1's pointer forced through the
+  // edge at which each band aligns its count with band 0's relayed count,
+  // one word on either side of band 0's. Released while band 0's pointer
+  // reads 255, band 1's is forced to 0 until band 0's reaches 0, so band 1's
+  // aligned count lies one wrap above the relayed upper bits. Released once
+  // band 0's pointer reads 0, band 1's is held at 255 for BEHIND_HOLD cycles,
+  // past the alignment and before band 0's reaches 1, so band 1's count is
+  // aligned one wrap below them, to 0x3FFFFF.
+  localparam int AHEAD_HOLD  = 6;
+  localparam int BEHIND_HOLD = 15;
+
+  // The force must have covered the alignment and must end with band 0's
+  // pointer at 0, so that band 1's never moves back or two words apart.
+  function automatic void expect_force_span();
+    check(dut.u_band1.u_ring.count_valid === 1'b1 && dut.u_band0.u_ring.pointer == 8'd0,
+          $sformatf("band 1's force ends with its count valid %b and band 0's pointer %0d, expected 1 and 0",
+                    dut.u_band1.u_ring.count_valid, dut.u_band0.u_ring.pointer));
+  endfunction
+
+  task automatic core_reset_pointer_ahead();
+    int unsigned wrap;
+
+    enter_core_reset_at_wrap("core_rst_n with band 1's pointer one word ahead at the alignment", wrap);
+    wait_samples(wrap);
+    force dut.u_band1.u_ring.pointer_gray = 8'h00;
+    release_core_at_wrap(wrap / BLOCK_SAMPLES - 1);
+    core_cycles(8);
+    check(dut.u_band0.u_ring.pointer == 8'd255,
+          $sformatf("band 0's pointer %0d at its load, expected 255", dut.u_band0.u_ring.pointer));
+    wait_samples(wrap + AHEAD_HOLD);
+    expect_force_span();
+    release dut.u_band1.u_ring.pointer_gray;
+    expect_bands_in_step();
+  endtask
+
+  task automatic core_reset_pointer_behind();
+    int unsigned wrap;
+
+    enter_core_reset_at_wrap("core_rst_n with band 1's pointer one word behind at the alignment", wrap);
+    wait_samples(wrap + WRAP_RELEASE);
+    force dut.u_band1.u_ring.pointer_gray = 8'h80;
+    release_core_at_wrap(wrap / BLOCK_SAMPLES);
+    core_cycles(BEHIND_HOLD);
+    expect_force_span();
+    release dut.u_band1.u_ring.pointer_gray;
+    expect_bands_in_step();
+  endtask
+`endif
 
   // ---------------------------------------------------------------- start ---
   // Each run is a process of its own, so that Verilator builds it as a
