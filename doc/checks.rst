@@ -47,7 +47,9 @@ copy that the ECO reads to the installed kit. They are listed below.
      - ``bench-skew``
      - the testbench's ``resets`` run passes with band 1's synchronized
        ring pointer held one word behind band 0's across the pointer's
-       wrap at the load after ``core_rst_n``
+       wrap at the load after ``core_rst_n``, and in two more core resets
+       at the wrap held one word ahead of band 0's and one word behind it
+       through the alignment with band 0's relayed count
    * - Tracking across a count move
      - ``bench-wrap``
      - the testbench's ``lock`` run, replaced by a channel of band 0 whose
@@ -226,7 +228,8 @@ Each check has been seen to fail on the bad inputs below, which are made in
 memory or in ``build/`` at run time and never committed. The two checks of
 the top-level testbench at the end of the table were given theirs by an
 edit of the testbench, built outside the checkout for the run and then
-undone.
+undone. The late band pointer rows were run with the testbench of commit
+a8b9f02 on copies of the RTL of commit 9068008, on which the run passes.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +267,25 @@ undone.
      - ``scripts/bench_skew.sh DIR`` on a copy of the RTL in ``build/``
        whose ring keeps its own upper count bits instead of aligning them
        to band 0's relayed count
-     - band 1's round block 0x10 against band 0's 0x0C, band 1's dump
-       and epoch records missing, an error flag set, BENCH FAIL
+     - band 1's round block 0x10 against band 0's 0x0C after the reset at
+       the wrap, 0x0B against 0x0F with band 1's pointer ahead and 0x0F
+       against 0x0B with it behind, 14 dump records and 3 epoch records
+       of band 1 missing, an error flag set, BENCH FAIL
+   * - Late band pointer
+     - the same on a ring whose aligned upper bits never step one above
+       the relayed count's, as they must when its pointer has passed the
+       wrap and the relayed count has not
+     - band 1's round block 0x0B against band 0's 0x0F with band 1's
+       pointer ahead, 6 dump records and an epoch record of band 1 differ
+       from the model's, 4 dump records and an epoch record missing,
+       BENCH FAIL
+   * - Late band pointer
+     - the same on a ring whose aligned upper bits never step one below
+       the relayed count's, as they must when its pointer reads 255 and
+       the relayed count has passed the wrap
+     - band 1's round block 0x0F against band 0's 0x0B with band 1's
+       pointer behind, its commit and epoch error flags set, 5 dump
+       records and an epoch record of band 1 missing, BENCH FAIL
    * - Count move
      - ``scripts/bench_wrap.sh`` on the band from before its start flag was
        cleared by an applied update

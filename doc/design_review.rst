@@ -343,7 +343,9 @@ The table below gives each with its outcome in the design.
        reset.
      - ``test=resets``: a core reset released at the pointer's wrap.
        ``scripts/bench_skew.sh``: the same run with band 1's pointer held
-       one word late across the wrap.
+       one word late across the wrap, then held one word ahead and one
+       word behind through the alignment, so the aligned count steps one
+       wrap up and one wrap down.
 
 The changes made to the specification after the RTL freeze were reviewed
 from the requirements and the specification alone: the clock budgets of

@@ -801,7 +801,10 @@ are listed below.
        released at the ring pointer's wrap, after which every band numbers
        blocks alike and latches one epoch at one sample. Built with
        ``CHM_BENCH_FORCE`` (``scripts/bench_skew.sh``), band 1's pointer
-       is held one word late across the wrap.
+       is held one word late across the wrap, and two more core resets at
+       the wrap hold it one word ahead of band 0's and one word behind
+       through the alignment of the counts, so that the aligned upper bits
+       step once up and once down.
    * - ``lock``
      - Pull-in and lock of the loops, and an APB write to held loop state in
        each cycle of an update.

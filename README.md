@@ -154,10 +154,10 @@ was already refused by the design. Each has its own run or check.
   band's response data while no response is valid, which no requester
   takes (Malinau-CHM Interface Specification, Section 6.1), is set aside
   by the mutants check as a read that no output uses, without a proof.
-- The core reset with one band's pointer resolving late, and a channel
-  that tracks 2^15 blocks past its start block, can only be forced inside
-  the design, so they run as their own checks (`make bench-skew` and
-  `make bench-wrap`), not in the sign-off bench.
+- The core resets with one band's pointer resolving a word late or early,
+  and a channel that tracks 2^15 blocks past its start block, can only be
+  forced inside the design, so they run as their own checks
+  (`make bench-skew` and `make bench-wrap`), not in the sign-off bench.
 - Reassigning a channel relies on software holding its loop until the
   round over block b + 2, for start block b (Tracking Engine
   Specification, Section 5.5).
