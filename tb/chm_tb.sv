@@ -3058,11 +3058,7 @@ module chm_tb;
     for (int ring_block = 0; ring_block < 4; ring_block++)
       core_reset_case(ring_block, ring_block % 2, (ring_block < 2) ? FIRST_CYCLE
                                                   : (ring_block == 2) ? FIFTH_EDGE : SIXTH_EDGE);
-    core_reset_at_wrap();
-`ifdef CHM_BENCH_FORCE
-    core_reset_pointer_ahead();
-    core_reset_pointer_behind();
-`endif
+    core_resets_at_wrap();
 
     wait_samples(BLOCK_SAMPLES * (current_block() + 2));
     end_traffic();
@@ -3077,29 +3073,42 @@ module chm_tb;
   // which the sign-off bench must not do, so it is left out there. Every band
   // must then number its blocks as band 0 does: the round blocks of the
   // status words agree, and an epoch is latched at one sample in every band.
+  //
+  // Two more releases at the wrap keep band 1's pointer forced through the
+  // edge at which each band aligns its count with band 0's relayed count,
+  // one word on either side of band 0's. Released while band 0's pointer
+  // reads 255, band 1's is forced to 0 until band 0's reaches 0, so band 1's
+  // aligned count lies one wrap above the relayed upper bits. Released once
+  // band 0's pointer reads 0, band 1's is held at 255 for BEHIND_HOLD cycles,
+  // past the alignment and before band 0's reaches 1, so band 1's count is
+  // aligned one wrap below them, to 0x3FFFFF.
+  typedef enum int {LATE_AT_LOAD, AHEAD_AT_ALIGNMENT, BEHIND_AT_ALIGNMENT} pointer_skew_t;
+
   localparam int WRAP_RELEASE = 4;
-
-  task automatic core_reset_at_wrap();
-    int unsigned wrap;
-
-    enter_core_reset_at_wrap("core_rst_n to be released at the wrap of the ring pointer", wrap);
+  localparam int AHEAD_HOLD   = 6;
+  localparam int BEHIND_HOLD  = 15;
 `ifdef CHM_BENCH_FORCE
-    wait_samples(wrap - 3);
-    force dut.u_band1.u_ring.pointer_gray = 8'h80;
+  localparam int WRAP_CASES   = 3;
+`else
+  localparam int WRAP_CASES   = 1;
 `endif
-    wait_samples(wrap + WRAP_RELEASE);
-    release_core_at_wrap(wrap / BLOCK_SAMPLES);
-`ifdef CHM_BENCH_FORCE
-    core_cycles(9);
-    release dut.u_band1.u_ring.pointer_gray;
-`endif
-    expect_bands_in_step();
+
+  // The cases run from one loop, so that Verilator inlines the steps below
+  // once rather than once for each case.
+  task automatic core_resets_at_wrap();
+    for (int skew = 0; skew < WRAP_CASES; skew++)
+      core_reset_at_wrap(pointer_skew_t'(skew));
   endtask
 
-  // Reset point of ring block 1, then core_rst_n until the next wrap
-  task automatic enter_core_reset_at_wrap(string what, output int unsigned wrap);
+  task automatic core_reset_at_wrap(pointer_skew_t skew);
+    int unsigned wrap;
+    int unsigned release_sample;
+    int unsigned load_block;
+    int unsigned block;
+    logic [63:0] status[BANDS];
+
     wait_reset_point(1);
-    note(what);
+    note($sformatf("core_rst_n to be released at the wrap of the ring pointer, %s", skew.name()));
     model_cut_round();
     model_on     = 1'b0;
     core_rst_n   = 1'b0;
@@ -3108,25 +3117,56 @@ module chm_tb;
     hold_bits = '0;
     for (int b = 0; b < BANDS; b++)
       staged_enable[b] = 1'b0;
-    wrap = BLOCK_SAMPLES * 4 * (current_block() / 4 + 1);
-  endtask
 
-  // The bands count from the ring block of band 0's load, and the first
-  // round is over the block before the one that band 0 loads.
-  task automatic release_core_at_wrap(int unsigned load_block);
+    // band 0 loads 255 when released at the wrap, 0 four samples later
+    wrap           = BLOCK_SAMPLES * 4 * (current_block() / 4 + 1);
+    release_sample = (skew == AHEAD_AT_ALIGNMENT) ? wrap : wrap + WRAP_RELEASE;
+    load_block     = (skew == AHEAD_AT_ALIGNMENT) ? wrap / BLOCK_SAMPLES - 1 : wrap / BLOCK_SAMPLES;
+`ifdef CHM_BENCH_FORCE
+    if (skew == LATE_AT_LOAD) begin
+      wait_samples(wrap - 3);
+      force dut.u_band1.u_ring.pointer_gray = 8'h80;
+    end
+`endif
+    wait_samples(release_sample);
+`ifdef CHM_BENCH_FORCE
+    if (skew == AHEAD_AT_ALIGNMENT)
+      force dut.u_band1.u_ring.pointer_gray = 8'h00;
+    else if (skew == BEHIND_AT_ALIGNMENT)
+      force dut.u_band1.u_ring.pointer_gray = 8'h80;
+`endif
+
+    // The bands count from the ring block of band 0's load, and the first
+    // round is over the block before the one that band 0 loads.
     @(negedge core_clk);
     core_rst_n  = 1'b1;
     block_base  = 4 * (load_block / 4);
     model_block = load_block - 1;
     model_lag   = 2;
     model_on    = 1'b1;
-  endtask
 
-  // Every band numbers blocks and epochs as band 0 does
-  task automatic expect_bands_in_step();
-    int unsigned block;
-    logic [63:0] status[BANDS];
+`ifdef CHM_BENCH_FORCE
+    case (skew)
+      LATE_AT_LOAD:
+        core_cycles(9);
+      AHEAD_AT_ALIGNMENT: begin
+        core_cycles(8);
+        check(dut.u_band0.u_ring.pointer == 8'd255,
+              $sformatf("band 0's pointer %0d at its load, expected 255", dut.u_band0.u_ring.pointer));
+        wait_samples(wrap + AHEAD_HOLD);
+      end
+      default:
+        core_cycles(BEHIND_HOLD);
+    endcase
 
+    // The force must have covered the alignment and must end with band 0's
+    // pointer at 0, so that band 1's never moves back or two words apart.
+    if (skew != LATE_AT_LOAD)
+      check(dut.u_band1.u_ring.count_valid === 1'b1 && dut.u_band0.u_ring.pointer == 8'd0,
+            $sformatf("band 1's force ends with its count valid %b and band 0's pointer %0d, expected 1 and 0",
+                      dut.u_band1.u_ring.count_valid, dut.u_band0.u_ring.pointer));
+    release dut.u_band1.u_ring.pointer_gray;
+`endif
     apb_cycles(12);
     obs_check_on = 1'b1;
     restore_settings();
@@ -3147,58 +3187,9 @@ module chm_tb;
       read_band_status(b, status[b]);
     for (int b = 0; b < BANDS; b++)
       check(status[b][31:16] == status[0][31:16] && status[b][7:4] == 4'h0,
-            $sformatf("band %0d status 0x%016x, band 0 status 0x%016x", b, status[b], status[0]));
+            $sformatf("band %0d status 0x%016x, band 0 status 0x%016x after %s",
+                      b, status[b], status[0], skew.name()));
   endtask
-
-`ifdef CHM_BENCH_FORCE
-  // Two more releases at the wrap keep band 1's pointer forced through the
-  // edge at which each band aligns its count with band 0's relayed count,
-  // one word on either side of band 0's. Released while band 0's pointer
-  // reads 255, band 1's is forced to 0 until band 0's reaches 0, so band 1's
-  // aligned count lies one wrap above the relayed upper bits. Released once
-  // band 0's pointer reads 0, band 1's is held at 255 for BEHIND_HOLD cycles,
-  // past the alignment and before band 0's reaches 1, so band 1's count is
-  // aligned one wrap below them, to 0x3FFFFF.
-  localparam int AHEAD_HOLD  = 6;
-  localparam int BEHIND_HOLD = 15;
-
-  // The force must have covered the alignment and must end with band 0's
-  // pointer at 0, so that band 1's never moves back or two words apart.
-  function automatic void expect_force_span();
-    check(dut.u_band1.u_ring.count_valid === 1'b1 && dut.u_band0.u_ring.pointer == 8'd0,
-          $sformatf("band 1's force ends with its count valid %b and band 0's pointer %0d, expected 1 and 0",
-                    dut.u_band1.u_ring.count_valid, dut.u_band0.u_ring.pointer));
-  endfunction
-
-  task automatic core_reset_pointer_ahead();
-    int unsigned wrap;
-
-    enter_core_reset_at_wrap("core_rst_n with band 1's pointer one word ahead at the alignment", wrap);
-    wait_samples(wrap);
-    force dut.u_band1.u_ring.pointer_gray = 8'h00;
-    release_core_at_wrap(wrap / BLOCK_SAMPLES - 1);
-    core_cycles(8);
-    check(dut.u_band0.u_ring.pointer == 8'd255,
-          $sformatf("band 0's pointer %0d at its load, expected 255", dut.u_band0.u_ring.pointer));
-    wait_samples(wrap + AHEAD_HOLD);
-    expect_force_span();
-    release dut.u_band1.u_ring.pointer_gray;
-    expect_bands_in_step();
-  endtask
-
-  task automatic core_reset_pointer_behind();
-    int unsigned wrap;
-
-    enter_core_reset_at_wrap("core_rst_n with band 1's pointer one word behind at the alignment", wrap);
-    wait_samples(wrap + WRAP_RELEASE);
-    force dut.u_band1.u_ring.pointer_gray = 8'h80;
-    release_core_at_wrap(wrap / BLOCK_SAMPLES);
-    core_cycles(BEHIND_HOLD);
-    expect_force_span();
-    release dut.u_band1.u_ring.pointer_gray;
-    expect_bands_in_step();
-  endtask
-`endif
 
   // ---------------------------------------------------------------- start ---
   // Each run is a process of its own, so that Verilator builds it as a
