@@ -229,7 +229,7 @@ memory or in ``build/`` at run time and never committed. The two checks of
 the top-level testbench at the end of the table were given theirs by an
 edit of the testbench, built outside the checkout for the run and then
 undone. The late band pointer rows were run with the testbench of commit
-a8b9f02 on copies of the RTL of commit 9068008, on which the run passes.
+d72d165 on copies of the RTL of commit 9068008, on which the run passes.
 
 .. list-table::
    :header-rows: 1
