@@ -12,6 +12,7 @@ endif
 .DEFAULT_GOAL := place
 
 include flow/stages.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------- both levels ---
 synth:        chm_band-synth chm_top-synth

@@ -12,8 +12,10 @@ band boundary, the layout and clock targets of the Malinau-CHM
 Specification that have no limit in sign-off, the rebuilt time base, and
 two testbench runs that the sign-off bench cannot force: a core reset whose
 synchronizers resolve differently in two bands, and a channel that tracks
-2\ :sup:`15` blocks past its start block. One more holds the updated kit
-copy that the ECO reads to the installed kit. They are listed below.
+2\ :sup:`15` blocks past its start block. Three more hold the kit update
+ECO to its targets: the updated kit copy equals the installed kit but for
+the update, no banned cell is left, and SRAM placement, outline and pins
+are as signed off. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +66,18 @@ copy that the ECO reads to the installed kit. They are listed below.
        banned cell carries ``dont_use`` in every Liberty corner, and no
        other byte differs (Malinau-CHM Engineering Change Orders,
        Section 1.3)
+   * - Banned cells
+     - ``banned-cells``
+     - no instance of a cell in the kit update's banned list, counted per
+       cell in the level's database (``DB``, by default its final one)
+   * - Frozen layout
+     - ``check-frozen-chm_band``
+     - die and core areas, the origin, orientation and status of every
+       SRAM, and every shape of every pin equal those of the signed-off
+       database
 
-The scan, reset and layout targets also have a ``-chm_band`` and a
-``-chm_top`` form. The checks read the databases as they stand and run no
+The scan, reset, layout and banned-cell targets also have a ``-chm_band``
+and a ``-chm_top`` form. The checks read the databases as they stand and run no
 stage. ``CHECK_STAGE`` names the database they read (``place_detail`` until
 the levels are routed, then ``final``). A check that cannot run fails: a
 missing input, a tool that stops, an output that is not understood or a
@@ -307,6 +318,18 @@ undone.
      - words 0 to 2 of band 0 channel 1 read the written starting rates
        (word 0 0x0000FF34D6A10000 after the restart), in both cases,
        BENCH FAIL
+   * - Banned cells
+     - the signed-off band of run R26 (``DB=build/chm_band/final.odb``)
+     - 1,137 ``sg13g2_inv_1`` and 1,075 ``sg13g2_a22oi_1``, fails
+   * - Banned cells
+     - the top of run R27 (``banned-cells-chm_top``)
+     - 13 ``sg13g2_buf_1``, 3,035 ``sg13g2_inv_1`` and 1,055
+       ``sg13g2_a22oi_1``, fails
+   * - Frozen layout
+     - a copy of the band of run R26 in ``build/`` with the ring SRAM
+       moved 0.48 um east, given as ``DB``
+     - ``u_ring.u_sram.u_macro`` at x = 10.560 um against 10.080 um,
+       1 item differs, fails
 
 7 Results at placement
 ======================
