@@ -145,3 +145,93 @@ attributes in every Liberty corner. Any other difference, a missing or
 extra file, and a ``dont_use`` on any other cell fail. The rules copy is
 compared with both installed rules files. The check's failure on bad inputs
 is recorded in the Malinau-CHM Netlist and Layout Checks, Section 6.
+
+2 Band ECO
+==========
+
+The kit update of the Malinau-CHM Specification, Section 11, is taken by
+ECO on the signed-off routed band. The frozen design's scripts and its
+database stay as they are. The ECO reads the signed-off ``final.odb``,
+replaces every banned instance in place, repairs timing with the updated
+capacitance, legalizes only the cells that changed, and routes again only
+the nets on them. The flow's own finish and view scripts then write the
+GDS, netlist, SPEF, abstract and timing views of the ECO database.
+
+``make kit-update`` writes the updated copy of the kit's views to
+``build/eco/kit`` (technology LEF, layer RC, extraction rules, Liberty
+with the banned cells marked ``dont_use``, and the banned list). Every ECO
+session runs with ``FLOW_HOME`` at ``build/eco/flow``, which
+``eco/kit_platform.sh`` fills with links to the installed flow folder in
+which each file of the copy takes the place of the installed file of the
+same name. The flow's loading, extraction, finish and view scripts
+therefore read the updated views unchanged. ``ECO_KIT`` names another copy
+and ``ECO_SOURCE`` another signed-off build folder.
+
+2.2 Replacements
+----------------
+
+Each banned cell is replaced by the allowed cell below. The instance keeps
+its name and its nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Banned cell
+     - Replacement
+     - Note
+   * - ``sg13g2_buf_1``
+     - ``sg13g2_buf_2``
+     - same pins, master changed in place
+   * - ``sg13g2_inv_1``
+     - ``sg13g2_inv_2``
+     - same pins, master changed in place
+   * - ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``
+     - two ``sg13g2_buf_2`` in series
+     - hold repair adds allowed buffers where the pair is short
+   * - ``sg13g2_a22oi_1``
+     - ``sg13g2_a221oi_1``
+     - ``C1`` held low by an ``sg13g2_tielo`` of its own
+
+The library has no drive-2 two-by-two AND-OR invert, so the three-input
+version with one input tied off keeps the function in one stage. The
+replacement is 0.96 um wider, and its tie cell takes another 1.92 um.
+
+2.3 Steps
+---------
+
+``make chm_band-eco`` runs the sessions below in ``build/chm_band_eco``.
+Extraction drops the router's patches from the database, so it never runs
+in a session that writes one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Session
+     - Output
+     - Work
+   * - ``eco/timing.tcl``
+     - ``signed_off.rpt``, SPEF
+     - extracts the signed-off band with the updated rules and reports its
+       timing
+   * - ``eco/eco.tcl``
+     - ``eco.odb``
+     - reads that SPEF, swaps the banned cells, repairs slew, capacitance,
+       setup and hold with allowed cells (0.05 ns margins), legalizes the
+       changed cells with every other cell locked, routes the nets on them
+       and the nets on SRAM and port pins again, repairs antennas and fills
+   * - ``flow/tcl/finish.tcl``
+     - ``final.odb``, ``final.gds``, ``final.rpt``
+     - the flow's checks, GDS, netlist, constraints and extracted timing
+   * - ``flow/tcl/views.tcl``
+     - ``views/``
+     - abstract, timing view and SPEF for each corner
+
+The nets on SRAM and port pins are routed again because routes onto those
+off-grid pins read back from the database as diagonal wires (DRT-1010).
+After the swaps the extracted networks of the nets into a replaced AND-OR
+invert keep their old wires but lack the new pin, so the repair times them
+as partly annotated until the route. The make target ends with
+``banned-cells-chm_band`` and ``check-frozen-chm_band`` on the ECO's final
+database (Malinau-CHM Netlist and Layout Checks, Section 1).
