@@ -14,41 +14,105 @@ ECO_BUILD   = build/chm_band_eco
 $(ECO_KIT)/dont_use.txt:
 	$(MAKE) --no-print-directory kit-update
 
-$(ECO_FLOW)/platforms/ihp-sg13g2/lib: $(ECO_KIT)/dont_use.txt eco/kit_platform.sh
+ECO_PLATFORM = $(ECO_FLOW)/platforms/ihp-sg13g2/lib
+
+$(ECO_PLATFORM): $(ECO_KIT)/dont_use.txt eco/kit_platform.sh
 	eco/kit_platform.sh $(ECO_KIT) $(ECO_FLOW)
 
 # ------------------------------------------------------------- sessions ---
-eco_run = LEVEL=chm_band BUILD_DIR=$(CURDIR)/$(ECO_BUILD) PROJECT_ROOT=$(CURDIR) \
-          SDC=$(CURDIR)/flow/sdc/chm_band.sdc FLOW_HOME=$(ECO_FLOW) ECO_KIT=$(ECO_KIT) \
-          ECO_REFERENCE=$(ECO_SOURCE)/final.odb
-eco_log = >$(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(ECO_BUILD)/logs/$(1).log; exit 1; }
-eco_tool = openroad -no_init -exit -threads $(NUM_CORES)
+# The ECO runs pinned at four threads, so that make repeats a recorded run
+# exactly. Each step keeps its database, and make starts again from the
+# first step whose inputs changed. The top is timed with the ECO band's
+# views, and its signed-off timing with the kit's rules with the
+# signed-off band's.
+ECO_THREADS = 4
+ECO_TOP_SOURCE ?= build/chm_top
+ECO_BUILD_chm_band  = $(ECO_BUILD)
+ECO_BUILD_chm_top   = build/chm_top_eco
+ECO_SOURCE_chm_band = $(ECO_SOURCE)
+ECO_SOURCE_chm_top  = $(ECO_TOP_SOURCE)
+ECO_VIEWS = $(foreach corner,slow typ fast,$(ECO_BUILD)/views/chm_band_$(corner).lib)
+ECO_BAND_VIEWS_chm_top = $(ECO_VIEWS)
 
-ECO_PLATFORM = $(ECO_FLOW)/platforms/ihp-sg13g2/lib
-FLOW_SCRIPTS = flow/tcl/load.tcl flow/tcl/util.tcl flow/tcl/parasitics.tcl flow/sdc/chm_band.sdc
+eco_env  = LEVEL=$(1) BUILD_DIR=$(CURDIR)/$(ECO_BUILD_$(1)) PROJECT_ROOT=$(CURDIR) \
+           SDC=$(CURDIR)/flow/sdc/$(1).sdc FLOW_HOME=$(ECO_FLOW) ECO_KIT=$(ECO_KIT) \
+           ECO_REFERENCE=$(ECO_SOURCE_$(1))/final.odb BAND_VIEWS=$(CURDIR)/$(ECO_BUILD)/views
+eco_tool = openroad -no_init -exit -threads $(ECO_THREADS)
+eco_log  = >$(ECO_BUILD_$(1))/logs/$(2).log 2>&1 || { tail -20 $(ECO_BUILD_$(1))/logs/$(2).log; exit 1; }
 
-# The signed-off band as the updated rules extract it.
-$(ECO_BUILD)/signed_off.rpt: $(ECO_SOURCE)/final.odb eco/timing.tcl $(FLOW_SCRIPTS) $(ECO_PLATFORM)
-	mkdir -p $(ECO_BUILD)/logs
-	$(eco_run) STAGE_INPUT=$< SPEF_PREFIX=$(ECO_BUILD)/signed_off $(eco_tool) eco/timing.tcl $(call eco_log,signed_off)
+FLOW_SCRIPTS = flow/tcl/load.tcl flow/tcl/util.tcl flow/tcl/layers.tcl flow/tcl/parasitics.tcl
 
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/signed_off.rpt eco/eco.tcl flow/tcl/routing.tcl
-	$(eco_run) STAGE_INPUT=$(ECO_SOURCE)/final.odb STAGE_OUTPUT=$@ SPEF_PREFIX=$(ECO_BUILD)/signed_off \
-	  $(eco_tool) eco/eco.tcl $(call eco_log,eco)
+# ------------------------------------------------------------ each level ---
+# Timing and port paths of the signed-off level with the kit's rules and
+# with the updated ones, whose SPEF the repair starts from, then the swaps,
+# the repair, the global and the detailed route, the finished database and
+# its timing.
+define eco_level
+$(ECO_BUILD_$(1))/signed_off_kit.rpt: $(ECO_SOURCE_$(1))/final.odb eco/timing.tcl $(FLOW_SCRIPTS) flow/sdc/$(1).sdc
+	mkdir -p $(ECO_BUILD_$(1))/logs
+	$(call eco_env,$(1)) FLOW_HOME=$(FLOW_HOME) BAND_VIEWS=$(FINAL_VIEWS) STAGE_INPUT=$$< \
+	  SPEF_PREFIX=$(ECO_BUILD_$(1))/signed_off_kit $(eco_tool) eco/timing.tcl $(call eco_log,$(1),signed_off_kit)
 
-# ------------------------------------------------------- GDS and views ---
-# The flow's finish and view scripts take the ECO's folder as their build
-# folder.
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.odb flow/tcl/finish.tcl flow/merge_gds.py
-	$(eco_run) STAGE_INPUT=$< STAGE_OUTPUT=$@ $(eco_tool) flow/tcl/finish.tcl $(call eco_log,final)
+$(ECO_BUILD_$(1))/signed_off.rpt: $(ECO_SOURCE_$(1))/final.odb eco/timing.tcl $(FLOW_SCRIPTS) flow/sdc/$(1).sdc $(ECO_PLATFORM) $(ECO_BAND_VIEWS_$(1))
+	mkdir -p $(ECO_BUILD_$(1))/logs
+	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/signed_off \
+	  $(eco_tool) eco/timing.tcl $(call eco_log,$(1),signed_off)
 
+$(ECO_BUILD_$(1))/swap.odb: $(ECO_SOURCE_$(1))/final.odb eco/swap.tcl $(FLOW_SCRIPTS) $(ECO_PLATFORM) $(ECO_BAND_VIEWS_$(1))
+	mkdir -p $(ECO_BUILD_$(1))/logs
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(eco_tool) eco/swap.tcl $(call eco_log,$(1),swap)
+
+$(ECO_BUILD_$(1))/repair.odb: $(ECO_BUILD_$(1))/swap.odb $(ECO_BUILD_$(1))/signed_off.rpt eco/repair.tcl flow/tcl/routing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/signed_off \
+	  $(eco_tool) eco/repair.tcl $(call eco_log,$(1),repair)
+
+$(ECO_BUILD_$(1))/groute.odb: $(ECO_BUILD_$(1))/repair.odb eco/groute.tcl flow/tcl/routing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(eco_tool) eco/groute.tcl $(call eco_log,$(1),groute)
+
+$(ECO_BUILD_$(1))/eco.odb: $(ECO_BUILD_$(1))/groute.odb eco/route.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(eco_tool) eco/route.tcl $(call eco_log,$(1),route)
+
+$(ECO_BUILD_$(1))/final.odb: $(ECO_BUILD_$(1))/eco.odb flow/tcl/finish.tcl flow/merge_gds.py $(2)
+	$(call eco_env,$(1)) $(3) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(eco_tool) flow/tcl/finish.tcl $(call eco_log,$(1),final)
+
+$(ECO_BUILD_$(1))/eco_final.rpt: $(ECO_BUILD_$(1))/final.odb eco/timing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/eco_final $(eco_tool) eco/timing.tcl $(call eco_log,$(1),eco_final)
+endef
+
+# The top's finish merges the band's GDS from PROJECT_ROOT/build/chm_band,
+# so it runs with PROJECT_ROOT at a folder in which that is the ECO band.
+ECO_PROJECT = $(CURDIR)/build/eco/project
+
+$(ECO_PROJECT)/build/chm_band/final.gds: $(ECO_BUILD)/final.odb
+	rm -rf $(ECO_PROJECT)
+	mkdir -p $(ECO_PROJECT)/build
+	for entry in flow eco scripts; do ln -s $(CURDIR)/$$entry $(ECO_PROJECT)/; done
+	ln -s $(CURDIR)/$(ECO_BUILD) $(ECO_PROJECT)/build/chm_band
+
+$(eval $(call eco_level,chm_band,,))
+$(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_PROJECT)/build/chm_band/final.gds,PROJECT_ROOT=$(ECO_PROJECT)))
+
+# ------------------------------------------------------------ band views ---
+# One session a corner, because with several corners loaded the fast view
+# gets the slow corner's clock-to-output.
 $(ECO_BUILD)/views/chm_band_%.lib: $(ECO_BUILD)/final.odb flow/tcl/views.tcl
-	$(eco_run) VIEW_CORNER=$* STAGE_VIEWS=$(CURDIR)/$(ECO_BUILD)/views STAGE_INPUT=$< STAGE_OUTPUT=$(ECO_BUILD)/views_$*.odb \
-	  $(eco_tool) flow/tcl/views.tcl $(call eco_log,views_$*)
+	$(call eco_env,chm_band) VIEW_CORNER=$* STAGE_VIEWS=$(CURDIR)/$(ECO_BUILD)/views STAGE_INPUT=$< \
+	  STAGE_OUTPUT=$(ECO_BUILD)/views_$*.odb $(eco_tool) flow/tcl/views.tcl $(call eco_log,chm_band,views_$*)
 
-chm_band-eco: $(ECO_BUILD)/signed_off.rpt $(foreach corner,slow typ fast,$(ECO_BUILD)/views/chm_band_$(corner).lib)
+# The band's feed points follow its abstract's straps, which the ECO must
+# leave as they were.
+$(ECO_BUILD)/chm_band.power.toml: $(ECO_BUILD)/views/chm_band_slow.lib
+	scripts/feed_points.py $(ECO_BUILD)/views/chm_band.lef --name chm_band >$@
+	cmp $@ signoff/chm_band.power.toml
+
+# ---------------------------------------------------------------- levels ---
+chm_band-eco: $(ECO_BUILD)/signed_off_kit.rpt $(ECO_BUILD)/eco_final.rpt $(ECO_VIEWS) $(ECO_BUILD)/chm_band.power.toml
 	$(MAKE) --no-print-directory banned-cells-chm_band DB=$(ECO_BUILD)/final.odb
 	$(MAKE) --no-print-directory check-frozen-chm_band
+
+chm_top-eco: $(ECO_BUILD_chm_top)/signed_off_kit.rpt $(ECO_BUILD_chm_top)/eco_final.rpt
+	$(MAKE) --no-print-directory banned-cells-chm_top DB=$(ECO_BUILD_chm_top)/final.odb
+	$(MAKE) --no-print-directory check-frozen-chm_top
 
 # ---------------------------------------------------------------- checks ---
 banned-cells-chm_band banned-cells-chm_top: banned-cells-%: $(ECO_KIT)/dont_use.txt
@@ -56,7 +120,7 @@ banned-cells-chm_band banned-cells-chm_top: banned-cells-%: $(ECO_KIT)/dont_use.
 
 banned-cells: banned-cells-chm_band banned-cells-chm_top
 
-check-frozen-chm_band:
-	DB=$(or $(DB),$(ECO_BUILD)/final.odb) REF_DB=$(ECO_SOURCE)/final.odb openroad -no_init -exit eco/check_frozen.tcl
+check-frozen-chm_band check-frozen-chm_top: check-frozen-%:
+	DB=$(or $(DB),$(ECO_BUILD_$*)/final.odb) REF_DB=$(ECO_SOURCE_$*)/final.odb openroad -no_init -exit eco/check_frozen.tcl
 
-.PHONY: chm_band-eco banned-cells banned-cells-chm_band banned-cells-chm_top check-frozen-chm_band
+.PHONY: chm_band-eco chm_top-eco banned-cells banned-cells-chm_band banned-cells-chm_top check-frozen-chm_band check-frozen-chm_top

@@ -11,6 +11,60 @@ read_sdc $::env(SDC)
 extract_corners $corners $::env(SPEF_PREFIX)
 report_figures $::env(SPEF_PREFIX).rpt
 
+# -------------------------------------------------------------- port paths ---
+# Worst setup slack at slow and hold slack at fast from each group of input
+# ports and to each group of output ports, grouped by the name's first
+# word. Scan and mode ports are left out, since the functional mode holds
+# them.
+proc worst_slack {paths} {
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set groups {}
+foreach {direction ports} [list in [all_inputs -no_clocks] out [all_outputs]] {
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {[string match scan_* $name] || $name eq "test_mode"} {
+      continue
+    }
+    dict lappend groups "[lindex [split $name _] 0]_* $direction" $name
+  }
+}
+
+set file [open $::env(SPEF_PREFIX)_ports.rpt w]
+puts $file [format "%-14s %6s %12s %12s" group ports "setup slow" "hold fast"]
+dict for {group names} $groups {
+  set ports [get_ports $names]
+  if {[string match "* in" $group]} {
+    set side -from
+  } else {
+    set side -to
+  }
+  set setup [worst_slack [find_timing_paths $side $ports -path_delay max -corner slow -group_path_count 1]]
+  set hold  [worst_slack [find_timing_paths $side $ports -path_delay min -corner fast -group_path_count 1]]
+  if {$setup eq "" || $hold eq ""} {
+    error "port group $group has no timed path"
+  }
+  puts $file [format "%-14s %6d %12.3f %12.3f" $group [llength $names] $setup $hold]
+}
+close $file
+puts [exec cat $::env(SPEF_PREFIX)_ports.rpt]
+
+# --------------------------------------------------- slew and capacitance ---
+set file [open $::env(SPEF_PREFIX)_electrical.rpt w]
+puts $file [format "%-22s %9s %12s %12s" check violators "worst slack" "its limit"]
+puts $file [format "%-22s %9d %12.4f %12.4f" "max slew (ns)" [sta::max_slew_violation_count] [sta::max_slew_check_slack] [sta::max_slew_check_limit]]
+puts $file [format "%-22s %9d %12.4f %12.4f" "max capacitance (pF)" [sta::max_capacitance_violation_count] [sta::max_capacitance_check_slack] [sta::max_capacitance_check_limit]]
+close $file
+puts [exec cat $::env(SPEF_PREFIX)_electrical.rpt]
+
 sta::redirect_file_begin $::env(SPEF_PREFIX)_violators.rpt
 report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end

@@ -1,0 +1,115 @@
+# ============================================================================
+# groute.tcl    Wires of the changed nets removed, global route
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/routing.tcl
+set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# ---------------------------------------------------------- signed-off ---
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set reference [odb::dbDatabase_create]
+odb::read_db $reference $::env(ECO_REFERENCE)
+set cells {}
+set connections {}
+foreach inst [[[$reference getChip] getBlock] getInsts] {
+  dict set cells [$inst getName] [cell_state $inst]
+}
+foreach net [[[$reference getChip] getBlock] getNets] {
+  dict set connections [$net getName] [net_pins $net]
+}
+odb::dbDatabase_destroy $reference
+
+# ---------------------------------------------------------- touched nets ---
+# A net is routed again when one of its cells was swapped, resized, moved
+# or added, or when its pins differ from the signed-off net's, which also
+# covers a net that a removed buffer joined to another.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  if {![dict exists $connections [$net getName]] || [dict get $connections [$net getName]] ne [net_pins $net]} {
+    dict set touched [$net getName] $net
+    incr rewired
+  }
+}
+puts "eco: [dict size $touched] nets on changed cells or with changed pins ($rewired by pins alone)"
+
+# Routes onto the off-grid pins of the SRAMs and of the level's ports read
+# back from the database as diagonal wires (DRT-1010), so those nets are
+# routed again too, as in the flow's routed repair.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set touched [$net getName] $net
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+set wires 0
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+}
+puts "eco: [dict size $touched] nets to route again, $wires wires removed"
+
+# ---------------------------------------------------------- global route ---
+# Every net gets a new guide. The detailed router keeps the wires that
+# are left and routes the nets without one.
+routing_setup
+global_route -congestion_iterations 50 -congestion_report_file $build/congestion_${stage}.rpt -verbose
+write_db $::env(STAGE_OUTPUT)
+
+# ------------------------------------------------------ timing at route ---
+# Every net on its global route, an estimate a little pessimistic against
+# extraction, to judge the repair before detailed routing.
+estimate_parasitics -global_routing
+puts "eco: every net on its global route"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"

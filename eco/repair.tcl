@@ -1,0 +1,94 @@
+# ============================================================================
+# repair.tcl    Timing repair with the updated kit after the swaps
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/routing.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# ------------------------------------------------------------- dont_use ---
+# The updated Liberty marks the banned cells dont_use, and they are named
+# here again so that no repair can pick one from another view.
+set file [open $::env(ECO_KIT)/dont_use.txt]
+set banned [lsearch -all -inline -not -exact [split [string trim [read $file]] \n] {}]
+close $file
+set_dont_use [concat {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2} $banned]
+report_dont_use
+
+# ----------------------------------------------------------- parasitics ---
+# The SPEF is the signed-off routes extracted with the updated rules. A
+# swapped gate keeps its instance and pin names, so its nets stay
+# annotated. The tie nets, and every net that a repair changes, are then
+# estimated from their Steiner trees with the updated layer values, as in
+# the flow's routed repair.
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
+}
+est::set_parasitics_src placement
+routing_setup
+report_parasitic_annotation
+puts "eco: after the swaps"
+report_worst_slack -max
+report_worst_slack -min
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# --------------------------------------------------------------- repair ---
+remove_fillers
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+puts "eco: after repair"
+report_worst_slack -max
+report_worst_slack -min
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# ---------------------------------------------------------- legalization ---
+# Cells as they were signed off are locked, so that only the swapped, new
+# and resized cells move and every other route can stay.
+proc cell_states {block} {
+  set states {}
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+set reference [odb::dbDatabase_create]
+odb::read_db $reference $::env(ECO_REFERENCE)
+set signed_off [cell_states [[$reference getChip] getBlock]]
+odb::dbDatabase_destroy $reference
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $signed_off $name]} {
+    continue
+  }
+  if {[dict get $signed_off $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] unchanged cells locked"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![dict exists $signed_off [$inst getName]] ||
+      [dict get $signed_off [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+puts "eco: $moved cells swapped, resized, moved or new"
+puts "eco: after legalization"
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $::env(STAGE_OUTPUT)
