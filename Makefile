@@ -107,6 +107,15 @@ handoff-chm_top:
 
 handoff: handoff-chm_band handoff-chm_top
 
+# The same views of the ECO databases, written to HANDOFF_BUILD/handoff_eco.
+handoff-eco-chm_band:
+	scripts/handoff.sh chm_band $(HANDOFF_BUILD) eco
+
+handoff-eco-chm_top:
+	scripts/handoff.sh chm_top $(HANDOFF_BUILD) eco
+
+handoff-eco: handoff-eco-chm_band handoff-eco-chm_top
+
 # ------------------------------------------------------------------- CI ---
 # Sources and bench, the band through global placement with its checks,
 # both levels' constraints before routing, and the floorplan targets.

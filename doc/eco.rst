@@ -149,25 +149,24 @@ is recorded in the Malinau-CHM Netlist and Layout Checks, Section 6.
 2 Band ECO
 ==========
 
-The kit update of the Malinau-CHM Specification, Section 11, is taken by
-ECO on the signed-off routed band. The frozen design's scripts and its
-database stay as they are. The ECO reads the signed-off ``final.odb``,
-replaces every banned instance in place, repairs timing with the updated
-capacitance, legalizes only the cells that changed, and routes again only
-the nets on them. The flow's own finish and view scripts then write the
-GDS, netlist, SPEF, abstract and timing views of the ECO database.
+The kit update of the Malinau-CHM Specification, Section 11, is taken by an
+ECO on the signed-off routed band. The frozen design's RTL, scripts and
+database stay as they are, so ``make`` still rebuilds the signed-off band.
+The ECO reads the signed-off ``final.odb``, replaces every banned instance
+in place, repairs timing on the updated capacitance with allowed cells
+only, legalizes only the cells that changed, and routes again only the nets
+on them. The flow's own finish and view scripts then write the GDS,
+netlist, SPEF, abstract and timing views of the ECO database.
 
-``make kit-update`` writes the updated copy of the kit's views to
-``build/eco/kit`` (technology LEF, layer RC, extraction rules, Liberty
-with the banned cells marked ``dont_use``, and the banned list). Every ECO
-session runs with ``FLOW_HOME`` at ``build/eco/flow``, which
-``eco/kit_platform.sh`` fills with links to the installed flow folder in
-which each file of the copy takes the place of the installed file of the
-same name. The flow's loading, extraction, finish and view scripts
-therefore read the updated views unchanged. ``ECO_KIT`` names another copy
-and ``ECO_SOURCE`` another signed-off build folder.
+Every ECO session runs with ``FLOW_HOME`` at ``build/eco/flow``, which
+``eco/kit_platform.sh`` fills with links to the installed flow folder. In
+its ``ihp-sg13g2`` platform each file of the kit copy takes the place of
+the installed file of the same name, so the flow's loading, extraction,
+finish and view scripts read the updated Liberty, layer RC and extraction
+rules unchanged. ``ECO_SOURCE`` names another signed-off build folder
+(``build/chm_band`` by default) and ``ECO_KIT`` another kit copy.
 
-2.2 Replacements
+2.1 Replacements
 ----------------
 
 Each banned cell is replaced by the allowed cell below. The instance keeps
@@ -187,51 +186,80 @@ its name and its nets.
      - ``sg13g2_inv_2``
      - same pins, master changed in place
    * - ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``
-     - two ``sg13g2_buf_2`` in series
-     - hold repair adds allowed buffers where the pair is short
+     - ``sg13g2_buf_2``
+     - same pins, hold repair then adds allowed buffers where it is short
    * - ``sg13g2_a22oi_1``
      - ``sg13g2_a221oi_1``
      - ``C1`` held low by an ``sg13g2_tielo`` of its own
 
 The library has no drive-2 two-by-two AND-OR invert, so the three-input
-version with one input tied off keeps the function in one stage. The
-replacement is 0.96 um wider, and its tie cell takes another 1.92 um.
+version with one input tied low keeps the function in one stage. It is
+0.96 um wider than the banned cell, and its tie cell takes another 1.92 um.
+The tie cell is named after the gate (``NAME_c1_tie`` on net
+``NAME_c1_low``). Sign-off's frozen logic check takes the swap as a resize
+and the tie cell as an added cell.
 
-2.3 Steps
+2.2 Steps
 ---------
 
-``make chm_band-eco`` runs the sessions below in ``build/chm_band_eco``.
-Extraction drops the router's patches from the database, so it never runs
-in a session that writes one.
+``make chm_band-eco`` runs the sessions below in ``build/chm_band_eco``,
+each on four threads. Each step keeps its database, and make starts again
+from the first step whose inputs changed. Extraction drops the router's
+patches from the database, so it never runs in a session that writes one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 20 56
+   :widths: 22 22 56
 
    * - Session
      - Output
      - Work
    * - ``eco/timing.tcl``
+     - ``signed_off_kit.rpt``
+     - timing, port paths, slew and capacitance of the signed-off band
+       extracted with the kit's rules
+   * - ``eco/timing.tcl``
      - ``signed_off.rpt``, SPEF
-     - extracts the signed-off band with the updated rules and reports its
-       timing
-   * - ``eco/eco.tcl``
+     - the same with the updated rules, whose SPEF the repair reads
+   * - ``eco/swap.tcl``
+     - ``swap.odb``
+     - counts the banned instances per cell, replaces them and counts again
+   * - ``eco/repair.tcl``
+     - ``repair.odb``
+     - repairs slew and capacitance (20% margins), setup and hold (0.05 ns
+       margins) with the banned cells ``dont_use``, then legalizes with
+       every unchanged cell locked
+   * - ``eco/groute.tcl``
+     - ``groute.odb``
+     - removes the wires of the changed nets and routes every net globally,
+       then times every net on its global route
+   * - ``eco/route.tcl``
      - ``eco.odb``
-     - reads that SPEF, swaps the banned cells, repairs slew, capacitance,
-       setup and hold with allowed cells (0.05 ns margins), legalizes the
-       changed cells with every other cell locked, routes the nets on them
-       and the nets on SRAM and port pins again, repairs antennas and fills
+     - detailed route, up to three antenna rounds, fill
    * - ``flow/tcl/finish.tcl``
-     - ``final.odb``, ``final.gds``, ``final.rpt``
+     - ``final.odb``, ``final.gds``
      - the flow's checks, GDS, netlist, constraints and extracted timing
    * - ``flow/tcl/views.tcl``
      - ``views/``
-     - abstract, timing view and SPEF for each corner
+     - abstract, timing view and SPEF, one session for each corner
+   * - ``eco/timing.tcl``
+     - ``eco_final.rpt``
+     - the ECO band's timing, port paths, slew and capacitance
 
-The nets on SRAM and port pins are routed again because routes onto those
-off-grid pins read back from the database as diagonal wires (DRT-1010).
-After the swaps the extracted networks of the nets into a replaced AND-OR
-invert keep their old wires but lack the new pin, so the repair times them
-as partly annotated until the route. The make target ends with
-``banned-cells-chm_band`` and ``check-frozen-chm_band`` on the ECO's final
-database (Malinau-CHM Netlist and Layout Checks, Section 1).
+The repair reads the SPEF of the signed-off routes. A replaced gate keeps
+its instance and pin names, so its nets stay annotated. The tie nets, and
+every net that a repair changes, are estimated from their Steiner trees
+with the updated layer values, as in the flow's routed repair.
+
+A net is routed again when one of its cells was swapped, resized, moved or
+added, or when its pins differ from the signed-off net's, which also covers
+a net that a removed buffer joined to another. The nets on SRAM and port
+pins are routed again too, because routes onto those off-grid pins read
+back from the database as diagonal wires (DRT-1010). The detailed router
+keeps every other wire.
+
+The make target ends with ``banned-cells-chm_band`` and
+``check-frozen-chm_band`` on the ECO's final database (Malinau-CHM Netlist
+and Layout Checks, Section 1), and compares the feed points of the ECO
+band's abstract with ``signoff/chm_band.power.toml``, which sign-off of
+the ECO band reads.

@@ -38,13 +38,30 @@ foreach {direction ports} [list in [all_inputs -no_clocks] out [all_outputs]] {
   }
 }
 
+# At the top the band pins are grouped in the same way, each group's paths
+# taken through the pins of all four bands.
+if {$level eq "chm_top"} {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == chm_band"]] {
+    set name [get_property $pin lib_pin_name]
+    set direction [get_property $pin direction]
+    if {[string match scan_* $name] || [string match *_clk $name] || $name eq "test_mode" || $direction ni {input output}} {
+      continue
+    }
+    dict lappend groups "band [lindex [split $name _] 0]_* [expr {$direction eq "input" ? "in" : "out"}]" [get_full_name $pin]
+  }
+}
+
 set file [open $::env(SPEF_PREFIX)_ports.rpt w]
-puts $file [format "%-14s %6s %12s %12s" group ports "setup slow" "hold fast"]
+puts $file [format "%-18s %6s %12s %12s" group pins "setup slow" "hold fast"]
 dict for {group names} $groups {
-  set ports [get_ports $names]
-  if {[string match "* in" $group]} {
+  if {[string match "band *" $group]} {
+    set ports [get_pins $names]
+    set side -through
+  } elseif {[string match "* in" $group]} {
+    set ports [get_ports $names]
     set side -from
   } else {
+    set ports [get_ports $names]
     set side -to
   }
   set setup [worst_slack [find_timing_paths $side $ports -path_delay max -corner slow -group_path_count 1]]
@@ -52,7 +69,7 @@ dict for {group names} $groups {
   if {$setup eq "" || $hold eq ""} {
     error "port group $group has no timed path"
   }
-  puts $file [format "%-14s %6d %12.3f %12.3f" $group [llength $names] $setup $hold]
+  puts $file [format "%-18s %6d %12.3f %12.3f" $group [llength $names] $setup $hold]
 }
 close $file
 puts [exec cat $::env(SPEF_PREFIX)_ports.rpt]

@@ -3,9 +3,11 @@
 # handoff.sh    Hand-off views of one routed level
 # ============================================================================
 #
-# usage: scripts/handoff.sh LEVEL BUILD
+# usage: scripts/handoff.sh LEVEL BUILD [eco]
 # Reads BUILD/LEVEL (and, for the top, the band views in BUILD/chm_band)
-# and writes BUILD/handoff/LEVEL. No stage is run.
+# and writes BUILD/handoff/LEVEL. With eco it reads BUILD/LEVEL_eco and the
+# band views in BUILD/chm_band_eco, with the updated kit copy, and writes
+# BUILD/handoff_eco/LEVEL. No stage is run.
 
 set -euo pipefail
 
@@ -13,9 +15,15 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 level=${1:?usage: handoff.sh LEVEL BUILD}
 build=$(cd "${2:?usage: handoff.sh LEVEL BUILD}" && pwd)
 threads=${NUM_CORES:-2}
-source_dir=$build/$level
-views=$build/chm_band/views
-out=$build/handoff/$level
+variant=${3:-}
+case $variant in
+  "") suffix= ;;
+  eco) suffix=_eco ;;
+  *) echo "handoff: unknown variant $variant" >&2; exit 1 ;;
+esac
+source_dir=$build/$level$suffix
+views=$build/chm_band$suffix/views
+out=$build/handoff$suffix/$level
 corners=(slow typ fast)
 modes=(func capture shift)
 
@@ -35,6 +43,13 @@ session() {
     fail "session $log failed, see $out/logs/$log.log"
   fi
 }
+
+# The ECO databases are timed and extracted with the updated kit copy,
+# through the flow folder that make chm_band-eco writes.
+if [[ $variant == eco ]]; then
+  export FLOW_HOME=$build/eco/flow
+  [[ -d $FLOW_HOME/platforms/ihp-sg13g2/lib ]] || fail "no updated flow folder $FLOW_HOME"
+fi
 
 # ---------------------------------------------------------------- inputs ---
 # Every view must be written from the final database as it stands, so a

@@ -1,0 +1,136 @@
+# ============================================================================
+# chm_top_eco.toml    Sign-off configuration of the top after the kit ECO
+# ============================================================================
+
+include = ["signoff/chm_top.limits.toml", "signoff/chm_top.power.toml"]
+design  = "designs/chm_top.json"
+
+# The top's gate-level runs simulate four band netlists beside its own.
+patience = 3
+
+[vars]
+band_views = "build/chm_band_eco/views"
+
+[files]
+synth = "build/chm_top/synth.v"
+odb   = "build/chm_top_eco/final.odb"
+gds   = "build/chm_top_eco/final.gds"
+
+# ------------------------------------------------------------- kit views ----
+# The updated copy of the kit from make kit-update. The standard-cell LEF
+# is not changed by the update and comes from the installed platform.
+[platform]
+lef = ["build/eco/kit/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib  = "build/eco/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx  = "build/eco/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = "build/eco/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx  = "build/eco/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = "build/eco/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx  = "build/eco/kit/IHP_rcx_patterns.rules"
+
+# ---------------------------------------------------------------- frozen ----
+# Placement is not kept, because resized and new cells are legalized. The
+# SRAMs' and bands' places are held by check-frozen-chm_top.
+[frozen]
+start  = "build/chm_top/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+reason = "the kit update bans sg13g2_buf_1, sg13g2_inv_1, sg13g2_a22oi_1 and the delay cells, so each is replaced in place by sg13g2_buf_2, sg13g2_inv_2 or sg13g2_a221oi_1 with C1 tied low by an sg13g2_tielo, and timing is repaired with allowed cells on the updated capacitance"
+
+# The tables below are those of the top's own configuration.
+# ---------------------------------------------------------------- modes ----
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/chm_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["flow/sdc/chm_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/chm_top.sdc"]
+
+# --------------------------------------------------------------- macros ----
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The band after its own ECO, judged by the band's ECO run.
+[[macro]]
+name   = "chm_band"
+lef    = "$band_views/chm_band.lef"
+gds    = "build/chm_band_eco/final.gds"
+lib    = { slow = "$band_views/chm_band_slow.lib", typical = "$band_views/chm_band_typ.lib", fast = "$band_views/chm_band_fast.lib" }
+report = "build/signoff/chm_band_eco/report.json"
+
+# ------------------------------------------------------------ crossings ----
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "smp_rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "smp_rst_n", "apb_rst_n"]
+modes  = ["capture", "shift"]
+reason = "in the test modes the synchronizers are bypassed and the tester drives each reset in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req_toggle", "u_apb.ack_toggle"]
+reason = "APB toggle handshake, request into the core domain and acknowledge back"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata", "u_apb.hold_global", "u_apb.hold_tracking",
+          "u_apb.hold_loop", "u_apb.hold_code", "u_apb.hold_band", "u_apb.hold_error", "u_apb.hold_wide",
+          "u_apb.hold_read", "u_apb.core_rdata", "u_apb.core_error"]
+reason = "held by the handshake and read only after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.*", "u_apb_reset.*", "u_smp_reset.*"]
+to     = ["u_apb.u_core_up_apb.*", "u_apb.u_apb_up_core.*", "u_time_base.u_smp_live.*"]
+reason = "a reset of one domain clears the far end of its handshake, released through a synchronizer there"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_smp_reset.stage2"]
+to     = ["u_band*.smp_rst_n"]
+reason = "inside each band the sample side's reset reaches the core domain only through its own synchronizer (u_ring.u_live_sync), which the band's sign-off lists"
+
+# ----------------------------------------------------------------- scan ----
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped for scan flip-flops and stitched onto the declared ports after synthesis"
+
+# ---------------------------------------------------------------- allow ----
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, and the register map ignores byte-address bits [1:0] (Malinau-CHM Interface Specification, Section 3.1)"
+
+# ---------------------------------------------------------------- decks ----
+# The deck's time grows with the die, which is eight times the band's
+# (whose check with both rule sets took 33 minutes), and a release of over
+# 10,000 cells leaves the extra rules out, so the top runs the main rules.
+# The band runs both.
+[decks]
+extra_rules = false
