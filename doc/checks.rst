@@ -71,10 +71,10 @@ are as signed off. They are listed below.
      - no instance of a cell in the kit update's banned list, counted per
        cell in the level's database (``DB``, by default its final one)
    * - Frozen layout
-     - ``check-frozen-chm_band``
+     - ``check-frozen-chm_band``, ``check-frozen-chm_top``
      - die and core areas, the origin, orientation and status of every
-       SRAM, and every shape of every pin equal those of the signed-off
-       database
+       SRAM and band, and every shape of every pin of the ECO database
+       equal those of the signed-off database
 
 The scan, reset, layout and banned-cell targets also have a ``-chm_band``
 and a ``-chm_top`` form. The checks read the databases as they stand and run no
@@ -319,17 +319,20 @@ undone.
        (word 0 0x0000FF34D6A10000 after the restart), in both cases,
        BENCH FAIL
    * - Banned cells
-     - the signed-off band of run R26 (``DB=build/chm_band/final.odb``)
-     - 1,137 ``sg13g2_inv_1`` and 1,075 ``sg13g2_a22oi_1``, fails
+     - the signed-off band of run R29 (``DB=build/chm_band/final.odb``)
+     - 1,266 ``sg13g2_inv_1`` and 1,089 ``sg13g2_a22oi_1``, 2,355 in all,
+       fails
    * - Banned cells
      - the top of run R27 (``banned-cells-chm_top``)
      - 13 ``sg13g2_buf_1``, 3,035 ``sg13g2_inv_1`` and 1,055
        ``sg13g2_a22oi_1``, fails
    * - Frozen layout
-     - a copy of the band of run R26 in ``build/`` with the ring SRAM
-       moved 0.48 um east, given as ``DB``
-     - ``u_ring.u_sram.u_macro`` at x = 10.560 um against 10.080 um,
-       1 item differs, fails
+     - a copy of the ECO band of run E1 in ``build/`` with the ring SRAM
+       moved 0.48 um east and the pin of ``ctl_req_valid`` moved 0.42 um
+       north, given as ``DB``
+     - ``u_ring.u_sram.u_macro`` at x = 10.560 um against 10.080 um and
+       the ``ctl_req_valid`` shape at y = 532.460 um against 532.040 um,
+       2 items differ, fails
 
 7 Results at placement
 ======================

@@ -263,3 +263,106 @@ The make target ends with ``banned-cells-chm_band`` and
 and Layout Checks, Section 1), and compares the feed points of the ECO
 band's abstract with ``signoff/chm_band.power.toml``, which sign-off of
 the ECO band reads.
+
+2.3 Sign-off configuration
+--------------------------
+
+``signoff/chm_band_eco.toml`` includes the band's locked limits and its
+feed points, names the ECO database under ``[files]`` and the kit copy under
+``[platform]`` and ``[[corner]]`` (Section 1.2). Its modes, port budgets,
+macros, crossings and scan entries are those of the band's own
+configuration. Its ``[frozen]`` table compares the ECO database with the
+signed-off one and keeps the items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Kept
+     - Meaning
+   * - ``ports``, ``pins``, ``pin_order``
+     - the band's ports, every pin shape, and each pin's edge and order
+   * - ``outline``
+     - die and core areas
+   * - ``logic``
+     - the netlist's function and register names, with sizes, buffers and
+       like-pin swaps allowed
+   * - ``clock_tree``
+     - the cells, places and sinks of the clock tree
+
+Placement is not kept, because the replaced gates, their tie cells and the
+repair's cells are legalized. The SRAMs' places are held by
+``check-frozen-chm_band`` instead.
+
+2.4 Results
+-----------
+
+The ECO run E1 started from the signed-off band of run R29 (``make
+signoff`` from an empty build at commit 2f03d4a). The banned instances
+before and after the swaps are listed below.
+
+======================  ======  =========  =====================
+Banned cell             Before  After      Replaced by
+======================  ======  =========  =====================
+sg13g2_dlygate4sd1_1    0       0          ..
+sg13g2_dlygate4sd2_1    0       0          ..
+sg13g2_dlygate4sd3_1    0       0          ..
+sg13g2_buf_1            0       0          ..
+sg13g2_inv_1            1,266   0          sg13g2_inv_2
+sg13g2_a22oi_1          1,089   0          sg13g2_a221oi_1
+======================  ======  =========  =====================
+
+The flow had kept the delay cells, ``sg13g2_buf_1`` and ``sg13g2_inv_1``
+out of every repair, so only the inverters that synthesis had mapped and
+the AND-OR inverts remained. The timing of the band before and after the
+ECO is given below, setup at slow and hold at fast, each from the flow's
+extraction of that database.
+
+========================  ===============  ===============  ==========
+Figure                    Signed off,      Signed off,      ECO final
+                          kit rules        updated rules
+========================  ===============  ===============  ==========
+Setup WNS (ns)            +0.327           +0.035           +0.056
+Hold WNS (ns)             +0.035           +0.042           +0.026
+Slew violations           0                2 (-0.139 ns)    0
+Capacitance violations    0                0                0
+Worst capacitance slack   14.6 fF          10.5 fF          10.2 fF
+Cell area (um2)           913,853          913,853          928,746
+Utilization               62.6%            62.6%            63.6%
+========================  ===============  ===============  ==========
+
+The updated capacitance costs the deepest register path 0.29 ns
+(``u_replica.epoch_chips[1]``, data arrival 9.14 ns with the kit's rules
+and 9.48 ns with the updated ones). On the signed-off SPEF with the
+updated rules the repair inserted 13 slew and capacitance buffers, 2 setup
+buffers and 1 hold buffer and swapped pins on 2 gates. Legalization then
+placed the 3,460 changed cells with the 46,619 others locked, and moved
+none of them by more than 146 um. The worst hold path after the route
+is an input of the sums SRAM (``u_sums.u_macro/A_DIN[41]``), whose net was
+routed again.
+
+The port paths toward the top absorb the increase with room to spare. The
+worst setup slack at slow of each port group is given below in ns.
+
+===========  =====  ============  ============  ==========
+Group        Pins   Kit rules     Updated       ECO final
+===========  =====  ============  ============  ==========
+code_* in    66     4.008         3.953         3.971
+core_* in    1      2.194         2.064         2.069
+ctl_* in     78     4.651         4.627         4.643
+epoch_* in   19     4.808         4.793         4.786
+smp_* in     8      2.614         2.549         2.615
+code_* out   12     4.810         4.782         4.772
+ctl_* out    66     4.854         4.826         4.821
+epoch_* out  16     4.437         4.387         4.406
+evt_* out    8      4.643         4.597         4.578
+===========  =====  ============  ============  ==========
+
+The global route of the 8,879 nets that were routed again took 9 s with no
+overflow. The detailed route left 37 antenna violations, and three antenna
+rounds took them to 2, 1 and 0. The router ended with no marker. Extracted
+with the updated rules, the band's mean clock insertion grew from 1.250 to
+1.282 ns for ``core_clk`` and from 0.903 to 0.916 ns for ``smp_clk`` at
+slow. The feed points of the ECO abstract equal those of the signed-off
+band, and ``check-frozen-chm_band`` finds the 3 SRAMs, the 312 pins and
+the outline unchanged.

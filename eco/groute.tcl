@@ -98,18 +98,11 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again, $wires wires removed"
 
 # ---------------------------------------------------------- global route ---
-# Every net gets a new guide. The detailed router keeps the wires that
-# are left and routes the nets without one.
+# Only the nets without wires are routed, around the wires that are left,
+# and the detailed router then routes those nets and keeps the others. The
+# estimate of every net on its global route would leave the kept nets
+# without parasitics, so timing is judged at the repair, on the signed-off
+# SPEF, and here only the overflow.
 routing_setup
 global_route -congestion_iterations 50 -congestion_report_file $build/congestion_${stage}.rpt -verbose
 write_db $::env(STAGE_OUTPUT)
-
-# ------------------------------------------------------ timing at route ---
-# Every net on its global route, an estimate a little pessimistic against
-# extraction, to judge the repair before detailed routing.
-estimate_parasitics -global_routing
-puts "eco: every net on its global route"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
