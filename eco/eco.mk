@@ -72,7 +72,17 @@ $(ECO_BUILD_$(1))/groute.odb: $(ECO_BUILD_$(1))/repair.odb eco/groute.tcl flow/t
 $(ECO_BUILD_$(1))/eco.odb: $(ECO_BUILD_$(1))/groute.odb eco/route.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(eco_tool) eco/route.tcl $(call eco_log,$(1),route)
 
-$(ECO_BUILD_$(1))/final.odb: $(ECO_BUILD_$(1))/eco.odb flow/tcl/finish.tcl flow/merge_gds.py $(2)
+# A net whose new wire extracts in pieces is routed once more. The routed
+# database is extracted in a session of its own, because extraction drops
+# the router's patches.
+$(ECO_BUILD_$(1))/routed.rpt: $(ECO_BUILD_$(1))/eco.odb eco/timing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/routed $(eco_tool) eco/timing.tcl $(call eco_log,$(1),routed)
+
+$(ECO_BUILD_$(1))/mend.odb: $(ECO_BUILD_$(1))/eco.odb $(ECO_BUILD_$(1))/routed.rpt eco/mend.tcl flow/tcl/routing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ MEND_NETS=$(ECO_BUILD_$(1))/routed_partial.txt \
+	  $(eco_tool) eco/mend.tcl $(call eco_log,$(1),mend)
+
+$(ECO_BUILD_$(1))/final.odb: $(ECO_BUILD_$(1))/mend.odb flow/tcl/finish.tcl flow/merge_gds.py $(2)
 	$(call eco_env,$(1)) $(3) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(eco_tool) flow/tcl/finish.tcl $(call eco_log,$(1),final)
 
 $(ECO_BUILD_$(1))/eco_final.rpt: $(ECO_BUILD_$(1))/final.odb eco/timing.tcl
@@ -106,13 +116,20 @@ $(ECO_BUILD)/chm_band.power.toml: $(ECO_BUILD)/views/chm_band_slow.lib
 	cmp $@ signoff/chm_band.power.toml
 
 # ---------------------------------------------------------------- levels ---
+# Each level's ECO ends with its checks: no banned cell, SRAMs, bands,
+# outline and pins as signed off, and every loaded net of the final
+# database extracted whole.
+eco_annotated = test ! -s $(1)/eco_final_partial.txt || { echo "annotation: nets extracted in pieces:"; cat $(1)/eco_final_partial.txt; exit 1; }
+
 chm_band-eco: $(ECO_BUILD)/signed_off_kit.rpt $(ECO_BUILD)/eco_final.rpt $(ECO_VIEWS) $(ECO_BUILD)/chm_band.power.toml
 	$(MAKE) --no-print-directory banned-cells-chm_band DB=$(ECO_BUILD)/final.odb
 	$(MAKE) --no-print-directory check-frozen-chm_band
+	$(call eco_annotated,$(ECO_BUILD))
 
 chm_top-eco: $(ECO_BUILD_chm_top)/signed_off_kit.rpt $(ECO_BUILD_chm_top)/eco_final.rpt
 	$(MAKE) --no-print-directory banned-cells-chm_top DB=$(ECO_BUILD_chm_top)/final.odb
 	$(MAKE) --no-print-directory check-frozen-chm_top
+	$(call eco_annotated,$(ECO_BUILD_chm_top))
 
 # ---------------------------------------------------------------- checks ---
 banned-cells-chm_band banned-cells-chm_top: banned-cells-%: $(ECO_KIT)/dont_use.txt

@@ -11,6 +11,44 @@ read_sdc $::env(SDC)
 extract_corners $corners $::env(SPEF_PREFIX)
 report_figures $::env(SPEF_PREFIX).rpt
 
+# ------------------------------------------------------------ annotation ---
+# Every net whose driver the extraction leaves without parasitics, or with
+# a network that misses one of its pins, one a line. A routed net with a
+# wire that the extractor reads in two pieces shows here.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+puts $report
+set partial {}
+foreach line [split $report \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    error "annotation report line not understood: $line"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    continue
+  }
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads] > 0} {
+    lappend partial [get_full_name $net]
+  }
+}
+set file [open $::env(SPEF_PREFIX)_partial.txt w]
+foreach name [lsort -unique $partial] {
+  puts $file $name
+}
+close $file
+puts "annotation: [llength [lsort -unique $partial]] loaded nets without a whole extracted network"
+
 # -------------------------------------------------------------- port paths ---
 # Worst setup slack at slow and hold slack at fast from each group of input
 # ports and to each group of output ports, grouped by the name's first
