@@ -12,10 +12,11 @@ band boundary, the layout and clock targets of the Malinau-CHM
 Specification that have no limit in sign-off, the rebuilt time base, and
 two testbench runs that the sign-off bench cannot force: a core reset whose
 synchronizers resolve differently in two bands, and a channel that tracks
-2\ :sup:`15` blocks past its start block. Three more hold the kit update
+2\ :sup:`15` blocks past its start block. Four more hold the kit update
 ECO to its targets: the updated kit copy equals the installed kit but for
-the update, no banned cell is left, and SRAM placement, outline and pins
-are as signed off. They are listed below.
+the update, no banned cell is left, SRAM placement, outline and pins are
+as signed off, and every net of the ECO database extracts whole. They are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +76,10 @@ are as signed off. They are listed below.
      - die and core areas, the origin, orientation and status of every
        SRAM and band, and every shape of every pin of the ECO database
        equal those of the signed-off database
+   * - Whole extraction
+     - ``chm_band-eco``, ``chm_top-eco``
+     - every loaded net of the ECO's final database has an extracted
+       network that reaches all its pins (``eco_final_partial.txt`` empty)
 
 The scan, reset, layout and banned-cell targets also have a ``-chm_band``
 and a ``-chm_top`` form. The checks read the databases as they stand and run no
@@ -333,6 +338,10 @@ undone.
      - ``u_ring.u_sram.u_macro`` at x = 10.560 um against 10.080 um and
        the ``ctl_req_valid`` shape at y = 532.460 um against 532.040 um,
        2 items differ, fails
+   * - Whole extraction
+     - the ECO band of run E1 before its mend step (``routed.rpt``)
+     - ``_010456_`` listed, whose extracted network leaves out the ``B_N``
+       pin of ``_080363_``, which sign-off's parasitics check also failed
 
 7 Results at placement
 ======================

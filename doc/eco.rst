@@ -236,6 +236,14 @@ patches from the database, so it never runs in a session that writes one.
    * - ``eco/route.tcl``
      - ``eco.odb``
      - detailed route, up to three antenna rounds, fill
+   * - ``eco/timing.tcl``
+     - ``routed.rpt``
+     - extracts the routed band and lists every loaded net whose extracted
+       network misses a pin
+   * - ``eco/mend.tcl``
+     - ``mend.odb``
+     - gives each load pin that a listed net's network misses a buffer of
+       its own beside it, and routes the changed nets again
    * - ``flow/tcl/finish.tcl``
      - ``final.odb``, ``final.gds``
      - the flow's checks, GDS, netlist, constraints and extracted timing
@@ -258,11 +266,18 @@ pins are routed again too, because routes onto those off-grid pins read
 back from the database as diagonal wires (DRT-1010). The detailed router
 keeps every other wire.
 
+A routed net can read back from the database in two pieces, so that its
+extracted network misses a pin while the router and the routing check
+see it whole. Sign-off then fails its parasitics check. Routed again on
+its own, such a net got exactly the same wire, so the mend step buffers
+the missing load instead, which gives the net other branches.
+
 The make target ends with ``banned-cells-chm_band`` and
 ``check-frozen-chm_band`` on the ECO's final database (Malinau-CHM Netlist
-and Layout Checks, Section 1), and compares the feed points of the ECO
-band's abstract with ``signoff/chm_band.power.toml``, which sign-off of
-the ECO band reads.
+and Layout Checks, Section 1), requires that no loaded net of the final
+database lacks a whole extracted network, and compares the feed points of
+the ECO band's abstract with ``signoff/chm_band.power.toml``, which
+sign-off of the ECO band reads.
 
 2.3 Sign-off configuration
 --------------------------

@@ -79,7 +79,7 @@ $(ECO_BUILD_$(1))/routed.rpt: $(ECO_BUILD_$(1))/eco.odb eco/timing.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/routed $(eco_tool) eco/timing.tcl $(call eco_log,$(1),routed)
 
 $(ECO_BUILD_$(1))/mend.odb: $(ECO_BUILD_$(1))/eco.odb $(ECO_BUILD_$(1))/routed.rpt eco/mend.tcl flow/tcl/routing.tcl
-	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ MEND_NETS=$(ECO_BUILD_$(1))/routed_partial.txt \
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ MEND_NETS=$(ECO_BUILD_$(1))/routed_partial.txt MEND_PINS=$(ECO_BUILD_$(1))/routed_missing.txt \
 	  $(eco_tool) eco/mend.tcl $(call eco_log,$(1),mend)
 
 $(ECO_BUILD_$(1))/final.odb: $(ECO_BUILD_$(1))/mend.odb flow/tcl/finish.tcl flow/merge_gds.py $(2)

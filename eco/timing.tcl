@@ -19,31 +19,53 @@ sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set report [sta::redirect_string_end]
 puts $report
+set block [ord::get_db_block]
 set partial {}
+set missing {}
+set section ""
 foreach line [split $report \n] {
   set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $name - section]} {
     continue
   }
-  set driver [get_pins -quiet $name]
-  if {$driver eq ""} {
-    set driver [get_ports -quiet $name]
+  if {$name eq ""} {
+    continue
   }
-  if {$driver eq ""} {
+  # In the partial section a driver line is followed by its loads that the
+  # network misses, indented one step more.
+  if {$section ne "" && [string match "  *" $line]} {
+    lappend missing $name
+    continue
+  }
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$slash > 0 && $inst ne "NULL"} {
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  } elseif {[$block findBTerm $name] ne "NULL"} {
+    set net [[$block findBTerm $name] getNet]
+  } else {
     error "annotation report line not understood: $line"
   }
-  set net [get_nets -quiet -of_objects $driver]
-  if {$net eq ""} {
+  if {$net eq "NULL"} {
     continue
   }
-  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-                    [get_ports -quiet -of_objects $net -filter "direction == output"]]
-  if {[llength $loads] > 0} {
-    lappend partial [get_full_name $net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    lappend partial [$net getName]
   }
 }
-set file [open $::env(SPEF_PREFIX)_partial.txt w]
-foreach name [lsort -unique $partial] {
+set file [open $::env(SPEF_PREFIX)_missing.txt w]
+foreach name [lsort -unique $missing] {
   puts $file $name
 }
 close $file
