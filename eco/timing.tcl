@@ -64,6 +64,11 @@ foreach line [split $report \n] {
     lappend partial [$net getName]
   }
 }
+set file [open $::env(SPEF_PREFIX)_partial.txt w]
+foreach name [lsort -unique $partial] {
+  puts $file $name
+}
+close $file
 set file [open $::env(SPEF_PREFIX)_missing.txt w]
 foreach name [lsort -unique $missing] {
   puts $file $name
