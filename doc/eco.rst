@@ -342,7 +342,7 @@ Hold WNS (ns)             +0.035           +0.042           +0.026
 Slew violations           0                2 (-0.139 ns)    0
 Capacitance violations    0                0                0
 Worst capacitance slack   14.6 fF          10.5 fF          10.2 fF
-Cell area (um2)           913,853          913,853          928,746
+Cell area (um2)           913,853          913,853          928,755
 Utilization               62.6%            62.6%            63.6%
 ========================  ===============  ===============  ==========
 
@@ -375,9 +375,57 @@ evt_* out    8      4.643         4.597         4.578
 
 The global route of the 8,879 nets that were routed again took 9 s with no
 overflow. The detailed route left 37 antenna violations, and three antenna
-rounds took them to 2, 1 and 0. The router ended with no marker. Extracted
-with the updated rules, the band's mean clock insertion grew from 1.250 to
-1.282 ns for ``core_clk`` and from 0.903 to 0.916 ns for ``smp_clk`` at
-slow. The feed points of the ECO abstract equal those of the signed-off
-band, and ``check-frozen-chm_band`` finds the 3 SRAMs, the 312 pins and
-the outline unchanged.
+rounds took them to 2, 1 and 0. The router ended with no marker.
+
+One rerouted net, ``_010456_``, extracted without the ``B_N`` pin of
+``_080363_`` (an ``sg13g2_nor2b_2``), in the flow's extraction and in
+sign-off's alike. Routed again on its own it got the same wire and the
+same fault. The mend step then gave that pin a buffer of its own
+(``mend_buffer_015261``). Legalization moved cells beside it by 3.4 um at
+most, five nets were routed again with no marker, and every loaded net
+then extracts whole. The timing figures above are those of the mended
+band.
+
+Extracted with the updated rules, the band's mean clock insertion grew from
+1.250 to 1.282 ns for ``core_clk`` and from 0.903 to 0.916 ns for
+``smp_clk`` at slow. The feed points of the ECO abstract equal those of the
+signed-off band, and ``check-frozen-chm_band`` finds the 3 SRAMs, the 312
+pins and the outline unchanged.
+
+3 Top ECO
+=========
+
+``make chm_top-eco`` runs the same steps on the signed-off top
+(``ECO_TOP_SOURCE``, by default ``build/chm_top``) in ``build/chm_top_eco``,
+with the ECO band's views (``build/chm_band_eco/views``) as the timing and
+abstract of its four bands. The signed-off top's timing with the kit's
+rules is read with the signed-off band's views. The top's finish merges
+the band's GDS from ``build/chm_band`` under the project root, so it runs
+with the project root at ``build/eco/project``, a folder of links in which
+that is the ECO band. ``eco/timing.tcl`` groups the band pins of the top
+by name, as it groups the ports, and times each group through the pins of
+all four bands.
+
+``signoff/chm_top_eco.toml`` follows the top's own configuration with the
+kit copy, the ECO top's files, the ECO band as its ``chm_band`` macro and
+that band's sign-off report for the levels check, and a ``[frozen]`` table
+against the signed-off top. ``check-frozen-chm_top`` also holds the four
+bands' places.
+
+The top ECO has not run. The signed-off top of run R29 was not finished
+when the band ECO ended, and the top's flow reroutes it in full in its
+routed repair, which the ECO would take hours to repeat on four threads.
+The steps differ from the top's own routed repair in that they neither
+balance the band clock pins against the top's tree nor buffer SRAM pins
+near their limits. The ECO band's mean ``core_clk`` insertion is 0.032 ns
+later at slow than the signed-off band's, which the top's balance limit of
+0.1 ns must absorb.
+
+4 Hand-off
+==========
+
+``make handoff-eco`` writes the hand-off views of both ECO databases to
+``build/handoff_eco/LEVEL``, as ``make handoff`` does for the signed-off
+ones (Malinau-CHM Integration Notes), with ``FLOW_HOME`` at the updated
+flow folder so that the typical SPEF of the top and the constraints are
+made with the kit copy.

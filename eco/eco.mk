@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk    Kit update ECO of the signed-off band
+# eco.mk    Kit update ECO of the signed-off levels
 # ============================================================================
 
 # The kit copy comes from make kit-update. Every ECO session runs with
@@ -25,14 +25,14 @@ $(ECO_PLATFORM): $(ECO_KIT)/dont_use.txt eco/kit_platform.sh
 # first step whose inputs changed. The top is timed with the ECO band's
 # views, and its signed-off timing with the kit's rules with the
 # signed-off band's.
-ECO_THREADS = 4
-ECO_TOP_SOURCE ?= build/chm_top
-ECO_BUILD_chm_band  = $(ECO_BUILD)
-ECO_BUILD_chm_top   = build/chm_top_eco
-ECO_SOURCE_chm_band = $(ECO_SOURCE)
-ECO_SOURCE_chm_top  = $(ECO_TOP_SOURCE)
-ECO_VIEWS = $(foreach corner,slow typ fast,$(ECO_BUILD)/views/chm_band_$(corner).lib)
-ECO_BAND_VIEWS_chm_top = $(ECO_VIEWS)
+ECO_THREADS             = 4
+ECO_TOP_SOURCE         ?= build/chm_top
+ECO_BUILD_chm_band      = $(ECO_BUILD)
+ECO_BUILD_chm_top       = build/chm_top_eco
+ECO_SOURCE_chm_band     = $(ECO_SOURCE)
+ECO_SOURCE_chm_top      = $(ECO_TOP_SOURCE)
+ECO_VIEWS               = $(foreach corner,slow typ fast,$(ECO_BUILD)/views/chm_band_$(corner).lib)
+ECO_BAND_VIEWS_chm_top  = $(ECO_VIEWS)
 
 eco_env  = LEVEL=$(1) BUILD_DIR=$(CURDIR)/$(ECO_BUILD_$(1)) PROJECT_ROOT=$(CURDIR) \
            SDC=$(CURDIR)/flow/sdc/$(1).sdc FLOW_HOME=$(ECO_FLOW) ECO_KIT=$(ECO_KIT) \
