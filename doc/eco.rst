@@ -386,6 +386,11 @@ most, five nets were routed again with no marker, and every loaded net
 then extracts whole. The timing figures above are those of the mended
 band.
 
+Sign-off of the mended band (``signoff/chm_band_eco.toml``) passes 29
+checks with setup +0.056 ns and hold +0.026 ns, 72.01 mW and no DRC
+marker, and fails only record, because no run with ``--record`` has
+written the ECO band's figures yet.
+
 Extracted with the updated rules, the band's mean clock insertion grew from
 1.250 to 1.282 ns for ``core_clk`` and from 0.903 to 0.916 ns for
 ``smp_clk`` at slow. The feed points of the ECO abstract equal those of the

@@ -74,3 +74,15 @@ a pin a buffer of its own (``mend_buffer_015261``) and routes the changed
 nets again. After it the final band has no loaded net extracted in pieces
 and the same timing. The record check fails until a run with ``--record``
 writes the ECO band's figures.
+
+The second sign-off run, on the mended band, ended in 54 minutes::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        63 of 63 items passed      setup +0.056 ns, hold +0.026 ns
+    PASS  frozen       6 of 6 items passed
+    ERROR record       runs/signoff.csv has no row for chm_band_eco
+    SIGNOFF FAIL chm_band_eco (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+Every check of the ECO band passes but record, which needs one run with
+``--record``. The top's ECO was not run, since the top of R29 had not
+finished.

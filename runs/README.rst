@@ -61,4 +61,5 @@ R27     chm_top   f95af92   placement      +0.155    0.000     +0.062    ..     
 R27     chm_top   f95af92   clock tree     -0.263    -2.139    +0.008    ..         ..     ..
 R27     chm_top   f95af92   global route   -0.686    -4.347    -0.299    0          ..     994,436 um2
 R27     chm_top   f95af92   routed         -0.096    -0.149    met       0          ..     1,002,636 um2
+E1      chm_band  f9b6776   ECO routed     +0.056    0.000     +0.026    0          0      928,755 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

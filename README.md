@@ -73,6 +73,7 @@ and `build/signoff/chm_top.log`.
 |---|---|---|---|
 | Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.011 ns, hold +0.010 ns (worst corner): met, with thin margins | R26, d156ace |
 | Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 28 checks pass, 6 not applicable (lock, which that checkout could not compare, frozen, rebuilt, levels, faults, record) | R26, d156ace |
+| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | 1,266 inv_1 and 1,089 a22oi_1 replaced, none left; setup +0.056 ns, hold +0.026 ns, DRC and LVS clean, 29 checks pass; record fails until a run with `--record`: not yet signed off | E1, f9b6776 |
 | Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules, 0 router markers, 0 antenna violations, LVS passes | R26 |
 | Static IR drop, band | 1.5% of the 3% per rail | 0.187% (2.25 mV) from the TopMetal2 crossing points of the integration notes | R26 |
 | Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.154% (VSS, 1.85 mV) and 0.098% (VDD), band 0.098%: 0.252% together, from the TopMetal2 crossing points of the integration notes | R23, R18 |
