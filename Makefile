@@ -12,6 +12,7 @@ endif
 .DEFAULT_GOAL := place
 
 include flow/stages.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------- both levels ---
 synth:        chm_band-synth chm_top-synth
@@ -105,6 +106,15 @@ handoff-chm_top:
 	scripts/handoff.sh chm_top $(HANDOFF_BUILD)
 
 handoff: handoff-chm_band handoff-chm_top
+
+# The same views of the ECO databases, written to HANDOFF_BUILD/handoff_eco.
+handoff-eco-chm_band:
+	scripts/handoff.sh chm_band $(HANDOFF_BUILD) eco
+
+handoff-eco-chm_top:
+	scripts/handoff.sh chm_top $(HANDOFF_BUILD) eco
+
+handoff-eco: handoff-eco-chm_band handoff-eco-chm_top
 
 # ------------------------------------------------------------------- CI ---
 # Sources and bench, the band through global placement with its checks,

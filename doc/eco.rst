@@ -145,3 +145,292 @@ attributes in every Liberty corner. Any other difference, a missing or
 extra file, and a ``dont_use`` on any other cell fail. The rules copy is
 compared with both installed rules files. The check's failure on bad inputs
 is recorded in the Malinau-CHM Netlist and Layout Checks, Section 6.
+
+2 Band ECO
+==========
+
+The kit update of the Malinau-CHM Specification, Section 11, is taken by an
+ECO on the signed-off routed band. The frozen design's RTL, scripts and
+database stay as they are, so ``make`` still rebuilds the signed-off band.
+The ECO reads the signed-off ``final.odb``, replaces every banned instance
+in place, repairs timing on the updated capacitance with allowed cells
+only, legalizes only the cells that changed, and routes again only the nets
+on them. The flow's own finish and view scripts then write the GDS,
+netlist, SPEF, abstract and timing views of the ECO database.
+
+Every ECO session runs with ``FLOW_HOME`` at ``build/eco/flow``, which
+``eco/kit_platform.sh`` fills with links to the installed flow folder. In
+its ``ihp-sg13g2`` platform each file of the kit copy takes the place of
+the installed file of the same name, so the flow's loading, extraction,
+finish and view scripts read the updated Liberty, layer RC and extraction
+rules unchanged. ``ECO_SOURCE`` names another signed-off build folder
+(``build/chm_band`` by default) and ``ECO_KIT`` another kit copy.
+
+2.1 Replacements
+----------------
+
+Each banned cell is replaced by the allowed cell below. The instance keeps
+its name and its nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Banned cell
+     - Replacement
+     - Note
+   * - ``sg13g2_buf_1``
+     - ``sg13g2_buf_2``
+     - same pins, master changed in place
+   * - ``sg13g2_inv_1``
+     - ``sg13g2_inv_2``
+     - same pins, master changed in place
+   * - ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``
+     - ``sg13g2_buf_2``
+     - same pins, hold repair then adds allowed buffers where it is short
+   * - ``sg13g2_a22oi_1``
+     - ``sg13g2_a221oi_1``
+     - ``C1`` held low by an ``sg13g2_tielo`` of its own
+
+The library has no drive-2 two-by-two AND-OR invert, so the three-input
+version with one input tied low keeps the function in one stage. It is
+0.96 um wider than the banned cell, and its tie cell takes another 1.92 um.
+The tie cell is named after the gate (``NAME_c1_tie`` on net
+``NAME_c1_low``). Sign-off's frozen logic check takes the swap as a resize
+and the tie cell as an added cell.
+
+2.2 Steps
+---------
+
+``make chm_band-eco`` runs the sessions below in ``build/chm_band_eco``,
+each on four threads. Each step keeps its database, and make starts again
+from the first step whose inputs changed. Extraction drops the router's
+patches from the database, so it never runs in a session that writes one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Session
+     - Output
+     - Work
+   * - ``eco/timing.tcl``
+     - ``signed_off_kit.rpt``
+     - timing, port paths, slew and capacitance of the signed-off band
+       extracted with the kit's rules
+   * - ``eco/timing.tcl``
+     - ``signed_off.rpt``, SPEF
+     - the same with the updated rules, whose SPEF the repair reads
+   * - ``eco/swap.tcl``
+     - ``swap.odb``
+     - counts the banned instances per cell, replaces them and counts again
+   * - ``eco/repair.tcl``
+     - ``repair.odb``
+     - repairs slew and capacitance (20% margins), setup and hold (0.05 ns
+       margins) with the banned cells ``dont_use``, then legalizes with
+       every unchanged cell locked
+   * - ``eco/groute.tcl``
+     - ``groute.odb``
+     - removes the wires of the changed nets and routes every net globally,
+       then times every net on its global route
+   * - ``eco/route.tcl``
+     - ``eco.odb``
+     - detailed route, up to three antenna rounds, fill
+   * - ``eco/timing.tcl``
+     - ``routed.rpt``
+     - extracts the routed band and lists every loaded net whose extracted
+       network misses a pin
+   * - ``eco/mend.tcl``
+     - ``mend.odb``
+     - gives each load pin that a listed net's network misses a buffer of
+       its own beside it, and routes the changed nets again
+   * - ``flow/tcl/finish.tcl``
+     - ``final.odb``, ``final.gds``
+     - the flow's checks, GDS, netlist, constraints and extracted timing
+   * - ``flow/tcl/views.tcl``
+     - ``views/``
+     - abstract, timing view and SPEF, one session for each corner
+   * - ``eco/timing.tcl``
+     - ``eco_final.rpt``
+     - the ECO band's timing, port paths, slew and capacitance
+
+The repair reads the SPEF of the signed-off routes. A replaced gate keeps
+its instance and pin names, so its nets stay annotated. The tie nets, and
+every net that a repair changes, are estimated from their Steiner trees
+with the updated layer values, as in the flow's routed repair.
+
+A net is routed again when one of its cells was swapped, resized, moved or
+added, or when its pins differ from the signed-off net's, which also covers
+a net that a removed buffer joined to another. The nets on SRAM and port
+pins are routed again too, because routes onto those off-grid pins read
+back from the database as diagonal wires (DRT-1010). The detailed router
+keeps every other wire.
+
+A routed net can read back from the database in two pieces, so that its
+extracted network misses a pin while the router and the routing check
+see it whole. Sign-off then fails its parasitics check. Routed again on
+its own, such a net got exactly the same wire, so the mend step buffers
+the missing load instead, which gives the net other branches.
+
+The make target ends with ``banned-cells-chm_band`` and
+``check-frozen-chm_band`` on the ECO's final database (Malinau-CHM Netlist
+and Layout Checks, Section 1), requires that no loaded net of the final
+database lacks a whole extracted network, and compares the feed points of
+the ECO band's abstract with ``signoff/chm_band.power.toml``, which
+sign-off of the ECO band reads.
+
+2.3 Sign-off configuration
+--------------------------
+
+``signoff/chm_band_eco.toml`` includes the band's locked limits and its
+feed points, names the ECO database under ``[files]`` and the kit copy under
+``[platform]`` and ``[[corner]]`` (Section 1.2). Its modes, port budgets,
+macros, crossings and scan entries are those of the band's own
+configuration. Its ``[frozen]`` table compares the ECO database with the
+signed-off one and keeps the items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Kept
+     - Meaning
+   * - ``ports``, ``pins``, ``pin_order``
+     - the band's ports, every pin shape, and each pin's edge and order
+   * - ``outline``
+     - die and core areas
+   * - ``logic``
+     - the netlist's function and register names, with sizes, buffers and
+       like-pin swaps allowed
+   * - ``clock_tree``
+     - the cells, places and sinks of the clock tree
+
+Placement is not kept, because the replaced gates, their tie cells and the
+repair's cells are legalized. The SRAMs' places are held by
+``check-frozen-chm_band`` instead.
+
+2.4 Results
+-----------
+
+The ECO run E1 started from the signed-off band of run R29 (``make
+signoff`` from an empty build at commit 2f03d4a). The banned instances
+before and after the swaps are listed below.
+
+======================  ======  =========  =====================
+Banned cell             Before  After      Replaced by
+======================  ======  =========  =====================
+sg13g2_dlygate4sd1_1    0       0          ..
+sg13g2_dlygate4sd2_1    0       0          ..
+sg13g2_dlygate4sd3_1    0       0          ..
+sg13g2_buf_1            0       0          ..
+sg13g2_inv_1            1,266   0          sg13g2_inv_2
+sg13g2_a22oi_1          1,089   0          sg13g2_a221oi_1
+======================  ======  =========  =====================
+
+The flow had kept the delay cells, ``sg13g2_buf_1`` and ``sg13g2_inv_1``
+out of every repair, so only the inverters that synthesis had mapped and
+the AND-OR inverts remained. The timing of the band before and after the
+ECO is given below, setup at slow and hold at fast, each from the flow's
+extraction of that database.
+
+========================  ===============  ===============  ==========
+Figure                    Signed off,      Signed off,      ECO final
+                          kit rules        updated rules
+========================  ===============  ===============  ==========
+Setup WNS (ns)            +0.327           +0.035           +0.056
+Hold WNS (ns)             +0.035           +0.042           +0.026
+Slew violations           0                2 (-0.139 ns)    0
+Capacitance violations    0                0                0
+Worst capacitance slack   14.6 fF          10.5 fF          10.2 fF
+Cell area (um2)           913,853          913,853          928,755
+Utilization               62.6%            62.6%            63.6%
+========================  ===============  ===============  ==========
+
+The updated capacitance costs the deepest register path 0.29 ns
+(``u_replica.epoch_chips[1]``, data arrival 9.14 ns with the kit's rules
+and 9.48 ns with the updated ones). On the signed-off SPEF with the
+updated rules the repair inserted 13 slew and capacitance buffers, 2 setup
+buffers and 1 hold buffer and swapped pins on 2 gates. Legalization then
+placed the 3,460 changed cells with the 46,619 others locked, and moved
+none of them by more than 146 um. The worst hold path after the route
+is an input of the sums SRAM (``u_sums.u_macro/A_DIN[41]``), whose net was
+routed again.
+
+The port paths toward the top absorb the increase with room to spare. The
+worst setup slack at slow of each port group is given below in ns.
+
+===========  =====  ============  ============  ==========
+Group        Pins   Kit rules     Updated       ECO final
+===========  =====  ============  ============  ==========
+code_* in    66     4.008         3.953         3.971
+core_* in    1      2.194         2.064         2.069
+ctl_* in     78     4.651         4.627         4.643
+epoch_* in   19     4.808         4.793         4.786
+smp_* in     8      2.614         2.549         2.615
+code_* out   12     4.810         4.782         4.772
+ctl_* out    66     4.854         4.826         4.821
+epoch_* out  16     4.437         4.387         4.406
+evt_* out    8      4.643         4.597         4.578
+===========  =====  ============  ============  ==========
+
+The global route of the 8,879 nets that were routed again took 9 s with no
+overflow. The detailed route left 37 antenna violations, and three antenna
+rounds took them to 2, 1 and 0. The router ended with no marker.
+
+One rerouted net, ``_010456_``, extracted without the ``B_N`` pin of
+``_080363_`` (an ``sg13g2_nor2b_2``), in the flow's extraction and in
+sign-off's alike. Routed again on its own it got the same wire and the
+same fault. The mend step then gave that pin a buffer of its own
+(``mend_buffer_015261``). Legalization moved cells beside it by 3.4 um at
+most, five nets were routed again with no marker, and every loaded net
+then extracts whole. The timing figures above are those of the mended
+band.
+
+Sign-off of the mended band (``signoff/chm_band_eco.toml``) passes 29
+checks with setup +0.056 ns and hold +0.026 ns, 72.01 mW and no DRC
+marker, and fails only record, because no run with ``--record`` has
+written the ECO band's figures yet.
+
+Extracted with the updated rules, the band's mean clock insertion grew from
+1.250 to 1.282 ns for ``core_clk`` and from 0.903 to 0.916 ns for
+``smp_clk`` at slow. The feed points of the ECO abstract equal those of the
+signed-off band, and ``check-frozen-chm_band`` finds the 3 SRAMs, the 312
+pins and the outline unchanged.
+
+3 Top ECO
+=========
+
+``make chm_top-eco`` runs the same steps on the signed-off top
+(``ECO_TOP_SOURCE``, by default ``build/chm_top``) in ``build/chm_top_eco``,
+with the ECO band's views (``build/chm_band_eco/views``) as the timing and
+abstract of its four bands. The signed-off top's timing with the kit's
+rules is read with the signed-off band's views. The top's finish merges
+the band's GDS from ``build/chm_band`` under the project root, so it runs
+with the project root at ``build/eco/project``, a folder of links in which
+that is the ECO band. ``eco/timing.tcl`` groups the band pins of the top
+by name, as it groups the ports, and times each group through the pins of
+all four bands.
+
+``signoff/chm_top_eco.toml`` follows the top's own configuration with the
+kit copy, the ECO top's files, the ECO band as its ``chm_band`` macro and
+that band's sign-off report for the levels check, and a ``[frozen]`` table
+against the signed-off top. ``check-frozen-chm_top`` also holds the four
+bands' places.
+
+The top ECO has not run. The signed-off top of run R29 was not finished
+when the band ECO ended, and the top's flow reroutes it in full in its
+routed repair, which the ECO would take hours to repeat on four threads.
+The steps differ from the top's own routed repair in that they neither
+balance the band clock pins against the top's tree nor buffer SRAM pins
+near their limits. The ECO band's mean ``core_clk`` insertion is 0.032 ns
+later at slow than the signed-off band's, which the top's balance limit of
+0.1 ns must absorb.
+
+4 Hand-off
+==========
+
+``make handoff-eco`` writes the hand-off views of both ECO databases to
+``build/handoff_eco/LEVEL``, as ``make handoff`` does for the signed-off
+ones (Malinau-CHM Integration Notes), with ``FLOW_HOME`` at the updated
+flow folder so that the typical SPEF of the top and the constraints are
+made with the kit copy.

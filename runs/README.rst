@@ -63,4 +63,5 @@ R27     chm_top   f95af92   global route   -0.686    -4.347    -0.299    0      
 R27     chm_top   f95af92   routed         -0.096    -0.149    met       0          ..     1,002,636 um2
 R28     chm_band  2f03d4a   signed off     +0.327    0.000     +0.035    0          0      913,853 um2
 R28     chm_top   2f03d4a   placement      +0.190    ..        +0.128    ..         ..     ..
+E1      chm_band  f9b6776   ECO routed     +0.056    0.000     +0.026    0          0      928,755 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

@@ -1,0 +1,143 @@
+# ============================================================================
+# eco.mk    Kit update ECO of the signed-off levels
+# ============================================================================
+
+# The kit copy comes from make kit-update. Every ECO session runs with
+# FLOW_HOME at a flow folder in which the copy's files stand in for the
+# installed ones, so that the flow's own scripts read the updated Liberty,
+# layer RC and extraction rules.
+ECO_KIT    ?= build/eco/kit
+ECO_FLOW    = $(CURDIR)/build/eco/flow
+ECO_SOURCE ?= build/chm_band
+ECO_BUILD   = build/chm_band_eco
+
+$(ECO_KIT)/dont_use.txt:
+	$(MAKE) --no-print-directory kit-update
+
+ECO_PLATFORM = $(ECO_FLOW)/platforms/ihp-sg13g2/lib
+
+$(ECO_PLATFORM): $(ECO_KIT)/dont_use.txt eco/kit_platform.sh
+	eco/kit_platform.sh $(ECO_KIT) $(ECO_FLOW)
+
+# ------------------------------------------------------------- sessions ---
+# The ECO runs pinned at four threads, so that make repeats a recorded run
+# exactly. Each step keeps its database, and make starts again from the
+# first step whose inputs changed. The top is timed with the ECO band's
+# views, and its signed-off timing with the kit's rules with the
+# signed-off band's.
+ECO_THREADS             = 4
+ECO_TOP_SOURCE         ?= build/chm_top
+ECO_BUILD_chm_band      = $(ECO_BUILD)
+ECO_BUILD_chm_top       = build/chm_top_eco
+ECO_SOURCE_chm_band     = $(ECO_SOURCE)
+ECO_SOURCE_chm_top      = $(ECO_TOP_SOURCE)
+ECO_VIEWS               = $(foreach corner,slow typ fast,$(ECO_BUILD)/views/chm_band_$(corner).lib)
+ECO_BAND_VIEWS_chm_top  = $(ECO_VIEWS)
+
+eco_env  = LEVEL=$(1) BUILD_DIR=$(CURDIR)/$(ECO_BUILD_$(1)) PROJECT_ROOT=$(CURDIR) \
+           SDC=$(CURDIR)/flow/sdc/$(1).sdc FLOW_HOME=$(ECO_FLOW) ECO_KIT=$(ECO_KIT) \
+           ECO_REFERENCE=$(ECO_SOURCE_$(1))/final.odb BAND_VIEWS=$(CURDIR)/$(ECO_BUILD)/views
+eco_tool = openroad -no_init -exit -threads $(ECO_THREADS)
+eco_log  = >$(ECO_BUILD_$(1))/logs/$(2).log 2>&1 || { tail -20 $(ECO_BUILD_$(1))/logs/$(2).log; exit 1; }
+
+FLOW_SCRIPTS = flow/tcl/load.tcl flow/tcl/util.tcl flow/tcl/layers.tcl flow/tcl/parasitics.tcl
+
+# ------------------------------------------------------------ each level ---
+# Timing and port paths of the signed-off level with the kit's rules and
+# with the updated ones, whose SPEF the repair starts from, then the swaps,
+# the repair, the global and the detailed route, the finished database and
+# its timing.
+define eco_level
+$(ECO_BUILD_$(1))/signed_off_kit.rpt: $(ECO_SOURCE_$(1))/final.odb eco/timing.tcl $(FLOW_SCRIPTS) flow/sdc/$(1).sdc
+	mkdir -p $(ECO_BUILD_$(1))/logs
+	$(call eco_env,$(1)) FLOW_HOME=$(FLOW_HOME) BAND_VIEWS=$(FINAL_VIEWS) STAGE_INPUT=$$< \
+	  SPEF_PREFIX=$(ECO_BUILD_$(1))/signed_off_kit $(eco_tool) eco/timing.tcl $(call eco_log,$(1),signed_off_kit)
+
+$(ECO_BUILD_$(1))/signed_off.rpt: $(ECO_SOURCE_$(1))/final.odb eco/timing.tcl $(FLOW_SCRIPTS) flow/sdc/$(1).sdc $(ECO_PLATFORM) $(ECO_BAND_VIEWS_$(1))
+	mkdir -p $(ECO_BUILD_$(1))/logs
+	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/signed_off \
+	  $(eco_tool) eco/timing.tcl $(call eco_log,$(1),signed_off)
+
+$(ECO_BUILD_$(1))/swap.odb: $(ECO_SOURCE_$(1))/final.odb eco/swap.tcl $(FLOW_SCRIPTS) $(ECO_PLATFORM) $(ECO_BAND_VIEWS_$(1))
+	mkdir -p $(ECO_BUILD_$(1))/logs
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(eco_tool) eco/swap.tcl $(call eco_log,$(1),swap)
+
+$(ECO_BUILD_$(1))/repair.odb: $(ECO_BUILD_$(1))/swap.odb $(ECO_BUILD_$(1))/signed_off.rpt eco/repair.tcl flow/tcl/routing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/signed_off \
+	  $(eco_tool) eco/repair.tcl $(call eco_log,$(1),repair)
+
+$(ECO_BUILD_$(1))/groute.odb: $(ECO_BUILD_$(1))/repair.odb eco/groute.tcl flow/tcl/routing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(eco_tool) eco/groute.tcl $(call eco_log,$(1),groute)
+
+$(ECO_BUILD_$(1))/eco.odb: $(ECO_BUILD_$(1))/groute.odb eco/route.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(eco_tool) eco/route.tcl $(call eco_log,$(1),route)
+
+# A net whose new wire extracts in pieces is routed once more. The routed
+# database is extracted in a session of its own, because extraction drops
+# the router's patches.
+$(ECO_BUILD_$(1))/routed.rpt: $(ECO_BUILD_$(1))/eco.odb eco/timing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/routed $(eco_tool) eco/timing.tcl $(call eco_log,$(1),routed)
+
+$(ECO_BUILD_$(1))/mend.odb: $(ECO_BUILD_$(1))/eco.odb $(ECO_BUILD_$(1))/routed.rpt eco/mend.tcl flow/tcl/routing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ MEND_NETS=$(ECO_BUILD_$(1))/routed_partial.txt MEND_PINS=$(ECO_BUILD_$(1))/routed_missing.txt \
+	  $(eco_tool) eco/mend.tcl $(call eco_log,$(1),mend)
+
+$(ECO_BUILD_$(1))/final.odb: $(ECO_BUILD_$(1))/mend.odb flow/tcl/finish.tcl flow/merge_gds.py $(2)
+	$(call eco_env,$(1)) $(3) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(eco_tool) flow/tcl/finish.tcl $(call eco_log,$(1),final)
+
+$(ECO_BUILD_$(1))/eco_final.rpt: $(ECO_BUILD_$(1))/final.odb eco/timing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/eco_final $(eco_tool) eco/timing.tcl $(call eco_log,$(1),eco_final)
+endef
+
+# The top's finish merges the band's GDS from PROJECT_ROOT/build/chm_band,
+# so it runs with PROJECT_ROOT at a folder in which that is the ECO band.
+ECO_PROJECT = $(CURDIR)/build/eco/project
+
+$(ECO_PROJECT)/build/chm_band/final.gds: $(ECO_BUILD)/final.odb
+	rm -rf $(ECO_PROJECT)
+	mkdir -p $(ECO_PROJECT)/build
+	for entry in flow eco scripts; do ln -s $(CURDIR)/$$entry $(ECO_PROJECT)/; done
+	ln -s $(CURDIR)/$(ECO_BUILD) $(ECO_PROJECT)/build/chm_band
+
+$(eval $(call eco_level,chm_band,,))
+$(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_PROJECT)/build/chm_band/final.gds,PROJECT_ROOT=$(ECO_PROJECT)))
+
+# ------------------------------------------------------------ band views ---
+# One session a corner, because with several corners loaded the fast view
+# gets the slow corner's clock-to-output.
+$(ECO_BUILD)/views/chm_band_%.lib: $(ECO_BUILD)/final.odb flow/tcl/views.tcl
+	$(call eco_env,chm_band) VIEW_CORNER=$* STAGE_VIEWS=$(CURDIR)/$(ECO_BUILD)/views STAGE_INPUT=$< \
+	  STAGE_OUTPUT=$(ECO_BUILD)/views_$*.odb $(eco_tool) flow/tcl/views.tcl $(call eco_log,chm_band,views_$*)
+
+# The band's feed points follow its abstract's straps, which the ECO must
+# leave as they were.
+$(ECO_BUILD)/chm_band.power.toml: $(ECO_BUILD)/views/chm_band_slow.lib
+	scripts/feed_points.py $(ECO_BUILD)/views/chm_band.lef --name chm_band >$@
+	cmp $@ signoff/chm_band.power.toml
+
+# ---------------------------------------------------------------- levels ---
+# Each level's ECO ends with its checks: no banned cell, SRAMs, bands,
+# outline and pins as signed off, and every loaded net of the final
+# database extracted whole.
+eco_annotated = test ! -s $(1)/eco_final_partial.txt || { echo "annotation: nets extracted in pieces:"; cat $(1)/eco_final_partial.txt; exit 1; }
+
+chm_band-eco: $(ECO_BUILD)/signed_off_kit.rpt $(ECO_BUILD)/eco_final.rpt $(ECO_VIEWS) $(ECO_BUILD)/chm_band.power.toml
+	$(MAKE) --no-print-directory banned-cells-chm_band DB=$(ECO_BUILD)/final.odb
+	$(MAKE) --no-print-directory check-frozen-chm_band
+	$(call eco_annotated,$(ECO_BUILD))
+
+chm_top-eco: $(ECO_BUILD_chm_top)/signed_off_kit.rpt $(ECO_BUILD_chm_top)/eco_final.rpt
+	$(MAKE) --no-print-directory banned-cells-chm_top DB=$(ECO_BUILD_chm_top)/final.odb
+	$(MAKE) --no-print-directory check-frozen-chm_top
+	$(call eco_annotated,$(ECO_BUILD_chm_top))
+
+# ---------------------------------------------------------------- checks ---
+banned-cells-chm_band banned-cells-chm_top: banned-cells-%: $(ECO_KIT)/dont_use.txt
+	LEVEL=$* DB=$(or $(DB),build/$*/final.odb) ECO_KIT=$(ECO_KIT) openroad -no_init -exit eco/banned_cells.tcl
+
+banned-cells: banned-cells-chm_band banned-cells-chm_top
+
+check-frozen-chm_band check-frozen-chm_top: check-frozen-%:
+	DB=$(or $(DB),$(ECO_BUILD_$*)/final.odb) REF_DB=$(ECO_SOURCE_$*)/final.odb openroad -no_init -exit eco/check_frozen.tcl
+
+.PHONY: chm_band-eco chm_top-eco banned-cells banned-cells-chm_band banned-cells-chm_top check-frozen-chm_band check-frozen-chm_top
