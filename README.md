@@ -15,15 +15,15 @@ The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/c
 
 ## Status
 
-The design is **not signed off**. The band partition, rebuilt from an
-empty build at commit d156ace, ends its full `signoff run` in **SIGNOFF
-PASS** (run R26). Its RTL has changed once since (the start flag), so the
-next `make signoff` builds it again. The top built by
-the current flow (run R27, commit f95af92, on the band of R25) is not
-signed off: its full `signoff run` leaves slack (setup -0.096 ns), clocks,
-electrical and antenna open or failed, each listed in `signoff/pending`
-with its figure and cause, and its DRC, LVS and levels checks had not
-ended when this was written.
+The design is **not signed off**. `make signoff` from an empty build at
+commit 2f03d4a (run R29, on a new machine) signs off the band partition in
+**SIGNOFF PASS**, with every figure equal to that of the same build on the
+earlier machine (R28). The top of R29, built on that band's views, was
+still in its routed repair rounds when this was written (TOPSTAGE), so it
+has no sign-off run yet. The top was last judged in run R27, whose misses
+(setup -0.096 ns on the PPS compare, clock slew on 16 observables pins,
+three SRAM pins and one antenna) are each listed in `signoff/pending`
+with the change made since for it.
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage.
 Changes since the freeze, each with its reason:
@@ -65,22 +65,22 @@ Changes since the freeze, each with its reason:
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
-holds both levels' recorded sign-off figures (band R26, top R23; R27's run reached no verdict in this session). The
+holds both levels' recorded sign-off figures (band R29, top R23; R27's run reached no verdict). The
 verdicts of `make signoff` are the last lines of `build/signoff/chm_band.log`
 and `build/signoff/chm_top.log`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.011 ns, hold +0.010 ns (worst corner): met, with thin margins | R26, d156ace |
-| Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 28 checks pass, 6 not applicable (lock, which that checkout could not compare, frozen, rebuilt, levels, faults, record) | R26, d156ace |
+| Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.327 ns, hold +0.035 ns (worst corner): met | R29, 2f03d4a (R28 the same) |
+| Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R29, 2f03d4a (R28 the same) |
 | Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | 1,266 inv_1 and 1,089 a22oi_1 replaced, none left; setup +0.056 ns, hold +0.026 ns, DRC and LVS clean, 29 checks pass; record fails until a run with `--record`: not yet signed off | E1, f9b6776 |
-| Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules, 0 router markers, 0 antenna violations, LVS passes | R26 |
-| Static IR drop, band | 1.5% of the 3% per rail | 0.187% (2.25 mV) from the TopMetal2 crossing points of the integration notes | R26 |
+| Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), 0 antenna violations, LVS passes; the kit SRAMs are black boxes there | R29 |
+| Static IR drop, band | 1.5% of the 3% per rail | 0.104% (VSS, 1.25 mV) and 0.099% (VDD) from the TopMetal2 crossing points of the integration notes | R29 |
 | Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.154% (VSS, 1.85 mV) and 0.098% (VDD), band 0.098%: 0.252% together, from the TopMetal2 crossing points of the integration notes | R23, R18 |
-| Band power, workload run | .. | 72.02 mW (typical corner, extracted) | R26 |
-| Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.601 ns mean register arrival at slow (sign-off and clock report); SRAM advances 0.490 to 0.662 ns at slow | R26 |
-| Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.155 ns (TNS 0), hold +0.062 ns | R27, f95af92 |
-| Top after its tree and global route | setup and hold met, no overflow | after the tree -0.263 ns and +0.008 ns; global route 0 overflow, then setup -0.686 ns (the PPS compare) and hold -0.299 ns (scan inputs) after its repairs: missed, repaired on the routes | R27, f95af92 |
+| Band power, workload run | .. | 71.44 mW (typical corner, extracted) | R29 |
+| Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.581 ns mean register arrival at slow, port skew 0.215 ns, clock slew 97 ps at typical; SRAM advances 0.492 to 0.642 ns at slow (clock report) | R29 |
+| Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.190 ns (TNS 0), hold +0.128 ns | R29, 2f03d4a (R28 the same) |
+| Top after its tree and global route | setup and hold met, no overflow | after the tree +0.073 ns and -0.834 ns on the placement estimate of long clock wires; global route 0 overflow, then setup -0.895 ns (observables output registers) and hold +0.032 ns after its repairs: setup missed, repaired on the routes | R29, 2f03d4a |
 | Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup -0.096 ns at slow (4 endpoints, the PPS compare of the time base), hold met in every mode: setup missed | R27, f95af92 |
 | Top sign-off checks | SIGNOFF PASS | not signed off: slack, clocks (clock slew on 16 observables pins) and electrical (three SRAM pins) open and antenna (one net) failed; macros and every other check that ended passes; DRC, LVS and levels had not ended 45 minutes in | R27, f95af92 |
 | Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules, 0 antenna violations, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R23, 1ddd34f |
@@ -88,9 +88,9 @@ and `build/signoff/chm_top.log`.
 | Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | setup -0.714 ns (func, slow), hold -0.450 ns at slow and -0.394 ns at fast, beside the top's own -0.714 ns and -0.029 ns: missed | R23 |
 | Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.560 ns mean at slow; band core_clk pins -0.015 to +0.060 ns, smp_clk up to +0.153 ns (band 3): missed; SRAM advances 0.371 to 0.552 ns (bank 0 under): missed | R27 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
-| Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,285 logic (82,068 with ABC's buffers); 6,478 flops | R18 |
+| Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,175 logic (81,854 with ABC's buffers); 6,488 flops | R29 |
 | Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,221 synthesized (sign-off's count, within its size check), 7,531 flops | R22 |
-| Band starting utilization | 52% | 52.4% after global placement, 62.8% routed | R18 |
+| Band starting utilization | 52% | 52.4% after global placement, 62.6% routed (layout check) | R29 |
 | Top utilization | .. | 13.1% of 6,406,585 um2 after global placement, 15.3% final | R23 |
 | Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400), layout check on the final top | R23 |
 | Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (84 and 0 cells in the final top) | R23 |
@@ -98,7 +98,7 @@ and `build/signoff/chm_top.log`.
 | Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427, all flushed on the final netlist; top 20 chains, longest 411, and all 84 chains with the bands' stand-ins flushed on the final netlist | R18, R22 |
 | Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | R18, R22 |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
-| Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met | R26 sign-off run, d156ace; CI at 5762e60 |
+| Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met | R29 sign-off run, 2f03d4a |
 | Mutants, top | as above | 28 of 30 and 19 of 20: met (one drawn mutant set aside by the check's rule) | mutants run at the reassign test of 8ed1c63 |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 8 of 8 steps pass in 30.2 minutes on 3 threads, from a clean clone with an empty HOME, on a machine busy with two layout runs | 7d5f058 |
