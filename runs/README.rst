@@ -9,7 +9,9 @@ at the fast corner. Timing after the tree is propagated, and after detailed
 routing it is extracted. From R17 on, a routed row gives the sign-off run's
 figures: setup at slow, hold the worst of every corner, and the DRC deck's
 marker count; the routed R21 row is the routed repair's own extraction
-before any repair, since R21 reached no sign-off run. Runs R08 to R12
+before any repair, since R21 reached no sign-off run, and the routed R29
+top row is the second repair round's extraction of the first round's
+routes, before that round's repair. Runs R08 to R12
 were made from the working tree ahead of a commit ("working" in the table).
 
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
@@ -63,5 +65,10 @@ R27     chm_top   f95af92   global route   -0.686    -4.347    -0.299    0      
 R27     chm_top   f95af92   routed         -0.096    -0.149    met       0          ..     1,002,636 um2
 R28     chm_band  2f03d4a   signed off     +0.327    0.000     +0.035    0          0      913,853 um2
 R28     chm_top   2f03d4a   placement      +0.190    ..        +0.128    ..         ..     ..
+R29     chm_band  2f03d4a   signed off     +0.327    0.000     +0.035    0          0      913,853 um2
+R29     chm_top   2f03d4a   placement      +0.190    0.000     +0.128    ..         ..     959,014 um2
+R29     chm_top   2f03d4a   clock tree     +0.073    0.000     -0.834    ..         ..     1,096,763 um2
+R29     chm_top   2f03d4a   global route   -0.895    -11.40    +0.032    0          ..     1,109,647 um2
+R29     chm_top   2f03d4a   routed         -0.510    ..        -0.110    0          0      ..
 E1      chm_band  f9b6776   ECO routed     +0.056    0.000     +0.026    0          0      928,755 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

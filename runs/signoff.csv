@@ -13,6 +13,20 @@ chm_band,setup_slack_ns,0.327355
 chm_band,synth_cells,81854
 chm_band,timed_endpoints,59331
 chm_band,wire_length_um,3.01545e+06
+chm_band_eco,bench_pass_cycles,68
+chm_band_eco,cell_area_um2,928755
+chm_band_eco,core_area_um2,1.94648e+06
+chm_band_eco,die_area_um2,2.00786e+06
+chm_band_eco,excepted_endpoints,60
+chm_band_eco,exceptions,8
+chm_band_eco,hold_slack_ns,0.026263
+chm_band_eco,max_delays_ns,48.5
+chm_band_eco,period_ns,8.5
+chm_band_eco,power_mw,72.0092
+chm_band_eco,setup_slack_ns,0.056176
+chm_band_eco,synth_cells,81854
+chm_band_eco,timed_endpoints,59331
+chm_band_eco,wire_length_um,3.03173e+06
 chm_top,bench_pass_cycles,68
 chm_top,cell_area_um2,982637
 chm_top,core_area_um2,1.59237e+07

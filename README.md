@@ -19,9 +19,10 @@ The design is **not signed off**. `make signoff` from an empty build at
 commit 2f03d4a (run R29, on a new machine) signs off the band partition in
 **SIGNOFF PASS**, with every figure equal to that of the same build on the
 earlier machine (R28). The top of R29, built on that band's views, was
-still in its routed repair rounds when this was written (TOPSTAGE), so it
-has no sign-off run yet. The top was last judged in run R27, whose misses
-(setup -0.096 ns on the PPS compare, clock slew on 16 observables pins,
+in its second routed repair round (`route_mend`) when this was written,
+so it has no final database and no sign-off run yet (its first round's
+routes read -0.51 ns setup and -0.11 ns hold before that round's repair). The top was last judged in run R27, whose
+misses (setup -0.096 ns on the PPS compare, clock slew on 16 observables pins,
 three SRAM pins and one antenna) are each listed in `signoff/pending`
 with the change made since for it.
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
@@ -65,7 +66,7 @@ Changes since the freeze, each with its reason:
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
-holds both levels' recorded sign-off figures (band R29, top R23; R27's run reached no verdict). The
+holds the recorded sign-off figures (band R29, band ECO E1, top R23; R27's run reached no verdict). The
 verdicts of `make signoff` are the last lines of `build/signoff/chm_band.log`
 and `build/signoff/chm_top.log`.
 
@@ -73,7 +74,7 @@ and `build/signoff/chm_top.log`.
 |---|---|---|---|
 | Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.327 ns, hold +0.035 ns (worst corner): met | R29, 2f03d4a (R28 the same) |
 | Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R29, 2f03d4a (R28 the same) |
-| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | 1,266 inv_1 and 1,089 a22oi_1 replaced, none left; setup +0.056 ns, hold +0.026 ns, DRC and LVS clean, 29 checks pass; record fails until a run with `--record`: not yet signed off | E1, f9b6776 |
+| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | 1,266 inv_1 and 1,089 a22oi_1 replaced, none left; SRAMs, pins and outline unchanged; setup +0.056 ns, hold +0.026 ns, 72.01 mW, DRC and LVS clean; SIGNOFF PASS chm_band_eco (30 checks, the lock compared among them) | E1, f9b6776 |
 | Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), 0 antenna violations, LVS passes; the kit SRAMs are black boxes there | R29 |
 | Static IR drop, band | 1.5% of the 3% per rail | 0.104% (VSS, 1.25 mV) and 0.099% (VDD) from the TopMetal2 crossing points of the integration notes | R29 |
 | Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.154% (VSS, 1.85 mV) and 0.098% (VDD), band 0.098%: 0.252% together, from the TopMetal2 crossing points of the integration notes | R23, R18 |
@@ -115,18 +116,23 @@ was already refused by the design. Each has its own run or check.
 
 ## Open items
 
-- The top built by the current flow (run R27, on the band of R25) is not
-  signed off. Its database now holds the routed band's abstract (macros
-  pass), hold is met in every mode, and the band clock pins are within
-  0.06 ns of balance on core_clk where R23 had them 0.33 to 0.64 ns early.
-  Open, each in `signoff/pending`: setup -0.096 ns on the time base's PPS
-  compare (`time_count` to `pps_due`), the next RTL change with this
-  report as its reason; three SRAM pins that reached their limits on the
-  last routes; clock slew of 450 ps at typical on 16 observables register
-  clock pins; one clock net over the antenna ratio; the advance of code
-  store bank 0 (0.371 ns) and band 3's smp_clk pin 0.153 ns late. The top
-  has not yet been built on the band of R26, and `make signoff` has not
-  been run from an empty build on the current commit.
+- The top is not signed off. Run R29 built it on the band that R29 signs
+  off and had reached its second routed repair round when this was
+  written. Two changes made for R27's misses worked as intended so far:
+  74 registers far from their clock net's driver got a buffer of their
+  own, and every band
+  clock pin ended within 0.09 ns of balance at slow after the first
+  routed round (band 3's smp_clk was 0.188 ns late in R27). Still open on
+  R29's routes: the first routed round's full route left 3 nets over the
+  antenna ratio after three rounds, and its routes read slew over the
+  limit on 26 pins, among them the tracking state SRAM's `A_DIN[32]`
+  (1.33 ns against 0.60 ns) and address pins of code-store banks 2 and 3,
+  which the next round repairs. R27's misses stay in `signoff/pending`
+  until a sign-off run judges them again.
+- The kit-update ECO of the band (run E1) replaced every banned instance
+  and is signed off (SIGNOFF PASS chm_band_eco). The top's ECO has not
+  run, since it starts from the signed-off top, and
+  `make signoff` does not yet build the ECO levels.
 - The routed repair estimates the nets of its new and resized cells from
   their Steiner trees (the placement source set after the SPEF is read),
   not from global routes as planned: with the routed source and global
