@@ -131,8 +131,8 @@ was already refused by the design. Each has its own run or check.
   until a sign-off run judges them again.
 - The kit-update ECO of the band (run E1) replaced every banned instance
   and is signed off (SIGNOFF PASS chm_band_eco). The top's ECO has not
-  run, since it starts from the signed-off top, and
-  `make signoff` does not yet build the ECO levels.
+  run, since it starts from the signed-off top, `make handoff-eco` has
+  not been run, and `make signoff` does not yet build the ECO levels.
 - The routed repair estimates the nets of its new and resized cells from
   their Steiner trees (the placement source set after the SPEF is read),
   not from global routes as planned: with the routed source and global
