@@ -79,14 +79,28 @@ signoff-chm_top: chm_top-route signoff-chm_band
 	$(MAKE) --no-print-directory build/signoff/chm_top.power.toml
 	-signoff run -j $(THREADS_chm_top) --record signoff/chm_top.toml 2>&1 | tee build/signoff/chm_top.log
 
-# Every level from a clean checkout to GDS, both sign-off runs and the
-# project's own checks on the final databases. It fails unless both runs
-# end in SIGNOFF PASS and every own check passes.
-signoff: signoff-chm_band signoff-chm_top
-	-$(MAKE) -k --no-print-directory own-checks CHECK_STAGE=final 2>&1 | tee build/signoff/own_checks.log
-	tail -n 1 build/signoff/chm_band.log build/signoff/chm_top.log
-	grep -q "^SIGNOFF PASS" build/signoff/chm_band.log
-	grep -q "^SIGNOFF PASS" build/signoff/chm_top.log
+# The kit update's levels start from the signed-off databases, so each
+# ECO is run by a make of its own once its level's sign-off run has ended.
+# Each ends with its own checks (no banned cell, SRAMs, bands, outline and
+# pins as signed off), then its sign-off run.
+signoff-chm_band_eco: signoff-chm_band
+	$(MAKE) --no-print-directory chm_band-eco
+	-signoff run -j $(ECO_THREADS_chm_band) --record signoff/chm_band_eco.toml 2>&1 | tee build/signoff/chm_band_eco.log
+
+signoff-chm_top_eco: signoff-chm_top signoff-chm_band_eco
+	$(MAKE) --no-print-directory chm_top-eco
+	-signoff run -j $(ECO_THREADS_chm_top) --record signoff/chm_top_eco.toml 2>&1 | tee build/signoff/chm_top_eco.log
+
+# Every level from a clean checkout to GDS, the ECO levels included, the
+# four sign-off runs and the project's own checks on the final databases.
+# It fails unless every run ends in SIGNOFF PASS and every own check
+# passes.
+SIGNOFF_LEVELS = chm_band chm_top chm_band_eco chm_top_eco
+
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+	-$(MAKE) -k --no-print-directory own-checks own-checks-eco CHECK_STAGE=final 2>&1 | tee build/signoff/own_checks.log
+	tail -n 1 $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).log)
+	for level in $(SIGNOFF_LEVELS); do grep -q "^SIGNOFF PASS" build/signoff/$$level.log || exit 1; done
 	! grep -q "^make.*Error" build/signoff/own_checks.log
 
 bench:
@@ -124,7 +138,7 @@ ci:
 
 .PHONY: synth floorplan scan pdn place_global place_detail place route check-floorplan \
         check-floorplan-chm_band check-floorplan-chm_top check-clocks-chm_band check-clocks-chm_band-routed check-clocks-chm_top check-clocks-chm_top-routed \
-        early early-chm_band early-chm_top signoff signoff-chm_band signoff-chm_top bench ci
+        early early-chm_band early-chm_top signoff signoff-chm_band signoff-chm_top signoff-chm_band_eco signoff-chm_top_eco bench ci
 
 # ----------------------------------------------------------- own checks ---
 # Each reads the databases as they stand and runs no stage. CHECK_STAGE
@@ -151,6 +165,10 @@ reset-x: reset-x-chm_band reset-x-chm_top
 
 flat-timing:
 	scripts/flat_timing.sh build/signoff/chm_top build/signoff/chm_band
+
+# Flat timing across the ECO levels, with the updated kit's Liberty.
+flat-timing-eco:
+	FLOW_HOME=$(ECO_FLOW) FLAT_OUT=$(CURDIR)/build/flat_timing_eco scripts/flat_timing.sh build/signoff/chm_top_eco build/signoff/chm_band_eco
 
 flat-timing-estimate:
 	BAND_VIEWS=$(CHECK_VIEWS) scripts/flat_timing.sh --estimate build/chm_top/$(CHECK_STAGE).odb build/chm_band/$(CHECK_STAGE).odb
@@ -187,8 +205,12 @@ clock-report: clock-report-chm_band clock-report-chm_top
 
 own-checks: scan-flush reset-x flat-timing check-layout clock-report bench-skew bench-wrap time-base-equiv
 
+# chm_band-eco and chm_top-eco check each ECO level alone (no banned cell,
+# SRAMs, bands, outline and pins as signed off); flat timing spans both.
+own-checks-eco: flat-timing-eco
+
 .PHONY: scan-flush scan-flush-chm_band scan-flush-chm_top reset-x reset-x-chm_band reset-x-chm_top \
-        flat-timing flat-timing-estimate check-layout check-layout-chm_band check-layout-chm_top clock-report clock-report-chm_band clock-report-chm_top bench-skew bench-wrap time-base-equiv own-checks
+        flat-timing flat-timing-estimate check-layout check-layout-chm_band check-layout-chm_top clock-report clock-report-chm_band clock-report-chm_top bench-skew bench-wrap time-base-equiv own-checks own-checks-eco flat-timing-eco
 
 # ------------------------------------------------------------------ ECO ---
 # The kit update is written to a copy of the views it changes. The installed

@@ -203,7 +203,8 @@ and the tie cell as an added cell.
 ---------
 
 ``make chm_band-eco`` runs the sessions below in ``build/chm_band_eco``,
-each on four threads. Each step keeps its database, and make starts again
+each on four threads (``make chm_top-eco`` runs the top's in
+``build/chm_top_eco`` on fourteen, the count of the top's routing stages). Each step keeps its database, and make starts again
 from the first step whose inputs changed. Extraction drops the router's
 patches from the database, so it never runs in a session that writes one.
 

@@ -20,12 +20,14 @@ $(ECO_PLATFORM): $(ECO_KIT)/dont_use.txt eco/kit_platform.sh
 	eco/kit_platform.sh $(ECO_KIT) $(ECO_FLOW)
 
 # ------------------------------------------------------------- sessions ---
-# The ECO runs pinned at four threads, so that make repeats a recorded run
+# The band's ECO runs pinned at four threads and the top's at the thread
+# count of its own routing stages, so that make repeats a recorded run
 # exactly. Each step keeps its database, and make starts again from the
 # first step whose inputs changed. The top is timed with the ECO band's
 # views, and its signed-off timing with the kit's rules with the
 # signed-off band's.
-ECO_THREADS             = 4
+ECO_THREADS_chm_band    = 4
+ECO_THREADS_chm_top     = $(THREADS_chm_top)
 ECO_TOP_SOURCE         ?= build/chm_top
 ECO_BUILD_chm_band      = $(ECO_BUILD)
 ECO_BUILD_chm_top       = build/chm_top_eco
@@ -37,7 +39,7 @@ ECO_BAND_VIEWS_chm_top  = $(ECO_VIEWS)
 eco_env  = LEVEL=$(1) BUILD_DIR=$(CURDIR)/$(ECO_BUILD_$(1)) PROJECT_ROOT=$(CURDIR) \
            SDC=$(CURDIR)/flow/sdc/$(1).sdc FLOW_HOME=$(ECO_FLOW) ECO_KIT=$(ECO_KIT) \
            ECO_REFERENCE=$(ECO_SOURCE_$(1))/final.odb BAND_VIEWS=$(CURDIR)/$(ECO_BUILD)/views
-eco_tool = openroad -no_init -exit -threads $(ECO_THREADS)
+eco_tool = openroad -no_init -exit -threads $(ECO_THREADS_$(1))
 eco_log  = >$(ECO_BUILD_$(1))/logs/$(2).log 2>&1 || { tail -20 $(ECO_BUILD_$(1))/logs/$(2).log; exit 1; }
 
 FLOW_SCRIPTS = flow/tcl/load.tcl flow/tcl/util.tcl flow/tcl/layers.tcl flow/tcl/parasitics.tcl
@@ -51,42 +53,42 @@ define eco_level
 $(ECO_BUILD_$(1))/signed_off_kit.rpt: $(ECO_SOURCE_$(1))/final.odb eco/timing.tcl $(FLOW_SCRIPTS) flow/sdc/$(1).sdc
 	mkdir -p $(ECO_BUILD_$(1))/logs
 	$(call eco_env,$(1)) FLOW_HOME=$(FLOW_HOME) BAND_VIEWS=$(FINAL_VIEWS) STAGE_INPUT=$$< \
-	  SPEF_PREFIX=$(ECO_BUILD_$(1))/signed_off_kit $(eco_tool) eco/timing.tcl $(call eco_log,$(1),signed_off_kit)
+	  SPEF_PREFIX=$(ECO_BUILD_$(1))/signed_off_kit $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),signed_off_kit)
 
 $(ECO_BUILD_$(1))/signed_off.rpt: $(ECO_SOURCE_$(1))/final.odb eco/timing.tcl $(FLOW_SCRIPTS) flow/sdc/$(1).sdc $(ECO_PLATFORM) $(ECO_BAND_VIEWS_$(1))
 	mkdir -p $(ECO_BUILD_$(1))/logs
 	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/signed_off \
-	  $(eco_tool) eco/timing.tcl $(call eco_log,$(1),signed_off)
+	  $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),signed_off)
 
 $(ECO_BUILD_$(1))/swap.odb: $(ECO_SOURCE_$(1))/final.odb eco/swap.tcl $(FLOW_SCRIPTS) $(ECO_PLATFORM) $(ECO_BAND_VIEWS_$(1))
 	mkdir -p $(ECO_BUILD_$(1))/logs
-	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(eco_tool) eco/swap.tcl $(call eco_log,$(1),swap)
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(call eco_tool,$(1)) eco/swap.tcl $(call eco_log,$(1),swap)
 
 $(ECO_BUILD_$(1))/repair.odb: $(ECO_BUILD_$(1))/swap.odb $(ECO_BUILD_$(1))/signed_off.rpt eco/repair.tcl flow/tcl/routing.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/signed_off \
-	  $(eco_tool) eco/repair.tcl $(call eco_log,$(1),repair)
+	  $(call eco_tool,$(1)) eco/repair.tcl $(call eco_log,$(1),repair)
 
 $(ECO_BUILD_$(1))/groute.odb: $(ECO_BUILD_$(1))/repair.odb eco/groute.tcl flow/tcl/routing.tcl
-	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(eco_tool) eco/groute.tcl $(call eco_log,$(1),groute)
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(call eco_tool,$(1)) eco/groute.tcl $(call eco_log,$(1),groute)
 
 $(ECO_BUILD_$(1))/eco.odb: $(ECO_BUILD_$(1))/groute.odb eco/route.tcl
-	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(eco_tool) eco/route.tcl $(call eco_log,$(1),route)
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(call eco_tool,$(1)) eco/route.tcl $(call eco_log,$(1),route)
 
 # A net whose new wire extracts in pieces is routed once more. The routed
 # database is extracted in a session of its own, because extraction drops
 # the router's patches.
 $(ECO_BUILD_$(1))/routed.rpt: $(ECO_BUILD_$(1))/eco.odb eco/timing.tcl
-	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/routed $(eco_tool) eco/timing.tcl $(call eco_log,$(1),routed)
+	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/routed $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),routed)
 
 $(ECO_BUILD_$(1))/mend.odb: $(ECO_BUILD_$(1))/eco.odb $(ECO_BUILD_$(1))/routed.rpt eco/mend.tcl flow/tcl/routing.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ MEND_NETS=$(ECO_BUILD_$(1))/routed_partial.txt MEND_PINS=$(ECO_BUILD_$(1))/routed_missing.txt \
-	  $(eco_tool) eco/mend.tcl $(call eco_log,$(1),mend)
+	  $(call eco_tool,$(1)) eco/mend.tcl $(call eco_log,$(1),mend)
 
 $(ECO_BUILD_$(1))/final.odb: $(ECO_BUILD_$(1))/mend.odb flow/tcl/finish.tcl flow/merge_gds.py $(2)
-	$(call eco_env,$(1)) $(3) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(eco_tool) flow/tcl/finish.tcl $(call eco_log,$(1),final)
+	$(call eco_env,$(1)) $(3) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(call eco_tool,$(1)) flow/tcl/finish.tcl $(call eco_log,$(1),final)
 
 $(ECO_BUILD_$(1))/eco_final.rpt: $(ECO_BUILD_$(1))/final.odb eco/timing.tcl
-	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/eco_final $(eco_tool) eco/timing.tcl $(call eco_log,$(1),eco_final)
+	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/eco_final $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),eco_final)
 endef
 
 # The top's finish merges the band's GDS from PROJECT_ROOT/build/chm_band,
@@ -107,7 +109,7 @@ $(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_
 # gets the slow corner's clock-to-output.
 $(ECO_BUILD)/views/chm_band_%.lib: $(ECO_BUILD)/final.odb flow/tcl/views.tcl
 	$(call eco_env,chm_band) VIEW_CORNER=$* STAGE_VIEWS=$(CURDIR)/$(ECO_BUILD)/views STAGE_INPUT=$< \
-	  STAGE_OUTPUT=$(ECO_BUILD)/views_$*.odb $(eco_tool) flow/tcl/views.tcl $(call eco_log,chm_band,views_$*)
+	  STAGE_OUTPUT=$(ECO_BUILD)/views_$*.odb $(call eco_tool,chm_band) flow/tcl/views.tcl $(call eco_log,chm_band,views_$*)
 
 # The band's feed points follow its abstract's straps, which the ECO must
 # leave as they were.

@@ -7,7 +7,9 @@
 #        scripts/flat_timing.sh --estimate TOP_DATABASE BAND_DATABASE
 # A sign-off folder holds layout/final.v and parasitics/CORNER.spef. With
 # --estimate, the netlists and parasitics come from placed databases, the
-# clocks are ideal, and the result is no sign-off result.
+# clocks are ideal, and the result is no sign-off result. The reports go to
+# FLAT_OUT (build/flat_timing unless set), and the cells' Liberty comes from
+# FLOW_HOME's platform, which the ECO levels point at the updated kit.
 
 set -euo pipefail
 
@@ -21,7 +23,7 @@ fi
 top=${1:?$usage}
 band=${2:?$usage}
 threads=${NUM_CORES:-2}
-out=$root/build/flat_timing
+out=${FLAT_OUT:-$root/build/flat_timing}
 label=$([[ $estimated -eq 1 ]] && echo "ESTIMATED" || echo "extracted")
 
 fail() {
