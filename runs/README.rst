@@ -71,4 +71,9 @@ R29     chm_top   2f03d4a   clock tree     +0.073    0.000     -0.834    ..     
 R29     chm_top   2f03d4a   global route   -0.895    -11.40    +0.032    0          ..     1,109,647 um2
 R29     chm_top   2f03d4a   routed         -0.510    ..        -0.110    0          0      ..
 E1      chm_band  f9b6776   ECO routed     +0.056    0.000     +0.026    0          0      928,755 um2
+R30     chm_band  21d1ec0   signed off     +0.327    0.000     +0.035    0          0      913,853 um2
+R30     chm_top   21d1ec0   placement      +0.190    0.000     +0.128    ..         ..     959,014 um2
+R30     chm_top   21d1ec0   clock tree     +0.073    0.000     -0.834    ..         ..     1,096,763 um2
+R30     chm_top   21d1ec0   global route   -0.895    -11.40    +0.032    0          ..     1,109,647 um2
+R30     chm_top   21d1ec0   routed         -0.211    -0.226    -0.140    0          0      1,125,490 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

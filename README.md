@@ -9,22 +9,25 @@ over APB3. It is built on IHP SG13G2 at 117.6 MHz in two levels: the band
 partition `chm_band`, hardened once and placed four times, and the top
 `chm_top`, with 17 SRAMs in all.
 
-![chm_top final (run R27): four bands about the spine, code store at mid-height, keep-out at the northeast corner](doc/images/chm_top_routed.png)
+![chm_top final (run R30, not signed off): four bands about the spine, code store at mid-height, keep-out at the northeast corner](doc/images/chm_top_routed.png)
 
 The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/chm_band_routed.png` (routed and signed off, run R18).
 
 ## Status
 
-The design is **not signed off**. `make signoff` from an empty build at
-commit 2f03d4a (run R29, on a new machine) signs off the band partition in
-**SIGNOFF PASS**, with every figure equal to that of the same build on the
-earlier machine (R28). The top of R29, built on that band's views, was
-in its second routed repair round (`route_mend`) when this was written,
-so it has no final database and no sign-off run yet (its first round's
-routes read -0.51 ns setup and -0.11 ns hold before that round's repair). The top was last judged in run R27, whose
-misses (setup -0.096 ns on the PPS compare, clock slew on 16 observables pins,
-three SRAM pins and one antenna) are each listed in `signoff/pending`
-with the change made since for it.
+The design is **not signed off**. `make -j2 signoff` from an empty build
+at commit 21d1ec0 (run R30, on a new machine) signs off the band partition
+in **SIGNOFF PASS** again, with every figure equal to R28's and R29's, and
+builds the top through its three routed rounds and final stage. The top's
+sign-off run (at 8d75167, whose changes touch no stage input) is
+**not a pass**: parasitics (one net, `net13998`, extracts in pieces),
+slack (setup -0.211 ns at slow on `u_time_base.epoch_due`, 2 endpoints;
+hold -0.140 ns at fast from `scan_in[68]`, 3 endpoints) and clocks
+(`core_clk` port skew 0.583 ns against 0.5 ns, 2 of 78 port registers)
+fail, and the run ends in `SIGNOFF FAIL chm_top (not signed off): 27
+passed`; DRC, LVS, IR drop, macros, electrical, antenna and levels pass. Each miss is in `signoff/pending`
+with its figure and cause, and `runs/R30_signoff_clean_build.rst` reads
+the worst path stage by stage.
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage.
 Changes since the freeze, each with its reason:
@@ -66,40 +69,40 @@ Changes since the freeze, each with its reason:
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
-holds the recorded sign-off figures (band R29, band ECO E1, top R23; R27's run reached no verdict). The
-verdicts of `make signoff` are the last lines of `build/signoff/chm_band.log`
-and `build/signoff/chm_top.log`.
+holds the recorded sign-off figures (band R29 and R30, equal; band ECO E1; top R30, which is not a pass). The
+verdicts of `make signoff` are the last lines of `build/signoff/LEVEL.log`
+for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.327 ns, hold +0.035 ns (worst corner): met | R29, 2f03d4a (R28 the same) |
-| Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R29, 2f03d4a (R28 the same) |
+| Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.327 ns, hold +0.035 ns (worst corner): met | R30, 21d1ec0 (R28, R29 the same) |
+| Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R30, 21d1ec0 (R28, R29 the same) |
 | Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | 1,266 inv_1 and 1,089 a22oi_1 replaced, none left; SRAMs, pins and outline unchanged; setup +0.056 ns, hold +0.026 ns, 72.01 mW, DRC and LVS clean; SIGNOFF PASS chm_band_eco (30 checks, the lock compared among them) | E1, f9b6776 |
-| Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), 0 antenna violations, LVS passes; the kit SRAMs are black boxes there | R29 |
-| Static IR drop, band | 1.5% of the 3% per rail | 0.104% (VSS, 1.25 mV) and 0.099% (VDD) from the TopMetal2 crossing points of the integration notes | R29 |
-| Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.154% (VSS, 1.85 mV) and 0.098% (VDD), band 0.098%: 0.252% together, from the TopMetal2 crossing points of the integration notes | R23, R18 |
-| Band power, workload run | .. | 71.44 mW (typical corner, extracted) | R29 |
-| Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.581 ns mean register arrival at slow, port skew 0.215 ns, clock slew 97 ps at typical; SRAM advances 0.492 to 0.642 ns at slow (clock report) | R29 |
-| Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.190 ns (TNS 0), hold +0.128 ns | R29, 2f03d4a (R28 the same) |
-| Top after its tree and global route | setup and hold met, no overflow | after the tree +0.073 ns and -0.834 ns on the placement estimate of long clock wires; global route 0 overflow, then setup -0.895 ns (observables output registers) and hold +0.032 ns after its repairs: setup missed, repaired on the routes | R29, 2f03d4a |
-| Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup -0.096 ns at slow (4 endpoints, the PPS compare of the time base), hold met in every mode: setup missed | R27, f95af92 |
-| Top sign-off checks | SIGNOFF PASS | not signed off: slack, clocks (clock slew on 16 observables pins) and electrical (three SRAM pins) open and antenna (one net) failed; macros and every other check that ended passes; DRC, LVS and levels had not ended 45 minutes in | R27, f95af92 |
-| Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules, 0 antenna violations, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R23, 1ddd34f |
-| Top power, workload run | .. | 363.80 mW (typical corner, extracted; each band at the 71.57 mW of its own run) | R23, 1ddd34f |
+| Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), 0 antenna violations, LVS passes; the kit SRAMs are black boxes there | R30 (R29 the same) |
+| Static IR drop, band | 1.5% of the 3% per rail | 0.104% (VSS, 1.25 mV) and 0.099% (VDD) from the TopMetal2 crossing points of the integration notes | R30 (R29 the same) |
+| Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.187% (VDD, 2.25 mV) and 0.131% (VSS), band 0.104%: 0.291% together, from the TopMetal2 crossing points of the integration notes | R30 |
+| Band power, workload run | .. | 71.44 mW (typical corner, extracted) | R30 (R29 the same) |
+| Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.581 ns mean register arrival at slow, port skew 0.215 ns, clock slew 97 ps at typical; SRAM advances 0.492 to 0.642 ns at slow (clock report) | R30 (R29 the same) |
+| Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.190 ns (TNS 0), hold +0.128 ns | R30, 21d1ec0 (R28, R29 the same) |
+| Top after its tree and global route | setup and hold met, no overflow | after the tree +0.073 ns and -0.834 ns on the placement estimate of long clock wires; global route 0 overflow, then setup -0.895 ns (observables output registers) and hold +0.032 ns after its repairs: setup missed, repaired on the routes | R30, 21d1ec0 (R29 the same) |
+| Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup -0.211 ns at slow (2 endpoints, `time_count[2]` to `epoch_due` through fifteen hold buffers of the tree stage), hold -0.140 ns at fast (3 endpoints from `scan_in[68]`, every mode): missed | R30, 21d1ec0 |
+| Top sign-off checks | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (macros, electrical, antenna, DRC, LVS, IR, levels and clock slew among them); parasitics (one net extracts in pieces), slack and clocks (port skew) fail | R30, top run at 8d75167 on the stages of 21d1ec0 |
+| Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules, 0 antenna violations, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R30 |
+| Top power, workload run | .. | 379.42 mW (typical corner, extracted; each band at the 71.44 mW of its own run) | R30 |
 | Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | setup -0.714 ns (func, slow), hold -0.450 ns at slow and -0.394 ns at fast, beside the top's own -0.714 ns and -0.029 ns: missed | R23 |
-| Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.560 ns mean at slow; band core_clk pins -0.015 to +0.060 ns, smp_clk up to +0.153 ns (band 3): missed; SRAM advances 0.371 to 0.552 ns (bank 0 under): missed | R27 |
+| Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.826 ns mean at slow; band pins -0.077 to -0.017 ns at slow (core_clk and smp_clk), -0.131 to +0.039 ns at fast; SRAM advances 0.576 to 0.972 ns at slow: met (clock report); sign-off's port skew 0.583 ns on core_clk (2 of 78 port registers): missed | R30 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
-| Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,175 logic (81,854 with ABC's buffers); 6,488 flops | R29 |
+| Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,175 logic (81,854 with ABC's buffers); 6,488 flops | R30 (R29 the same) |
 | Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,221 synthesized (sign-off's count, within its size check), 7,531 flops | R22 |
-| Band starting utilization | 52% | 52.4% after global placement, 62.6% routed (layout check) | R29 |
+| Band starting utilization | 52% | 52.4% after global placement, 62.6% routed (layout check) | R30 (R29 the same) |
 | Top utilization | .. | 13.1% of 6,406,585 um2 after global placement, 15.3% final | R23 |
 | Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400), layout check on the final top | R23 |
 | Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (84 and 0 cells in the final top) | R23 |
 | Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the final top; pin sides as planned | R23 |
-| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 427, all flushed on the final netlist; top 20 chains, longest 411, and all 84 chains with the bands' stand-ins flushed on the final netlist | R18, R22 |
-| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | R18, R22 |
+| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 428, all flushed on the final netlist; top 84 chains with the bands' stand-ins, longest 481, all flushed on the final netlist | R30 |
+| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | R30 |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
-| Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met | R29 sign-off run, 2f03d4a |
+| Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met | R30 sign-off run, 21d1ec0 (R29 the same) |
 | Mutants, top | as above | 28 of 30 and 19 of 20: met (one drawn mutant set aside by the check's rule) | mutants run at the reassign test of 8ed1c63 |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 8 of 8 steps pass in 30.2 minutes on 3 threads, from a clean clone with an empty HOME, on a machine busy with the top's routed repair | 4ef5d5a |
@@ -116,31 +119,32 @@ was already refused by the design. Each has its own run or check.
 
 ## Open items
 
-- The top is not signed off. Run R29 built it on the band that R29 signs
-  off and had reached its second routed repair round when this was
-  written. Two changes made for R27's misses worked as intended so far:
-  74 registers far from their clock net's driver got a buffer of their
-  own, and every band
-  clock pin ended within 0.09 ns of balance at slow after the first
-  routed round (band 3's smp_clk was 0.188 ns late in R27). Still open on
-  R29's routes: the first routed round's full route left 3 nets over the
-  antenna ratio after three rounds, and its routes read slew over the
-  limit on 26 pins, among them the tracking state SRAM's `A_DIN[32]`
-  (1.33 ns against 0.60 ns) and address pins of code-store banks 2 and 3,
-  which the next round repairs. R27's misses stay in `signoff/pending`
-  until a sign-off run judges them again.
+- The top is not signed off. Run R30 built it from an empty build on the
+  band that R30 signs off, and its sign-off run fails three checks:
+  slack (setup -0.211 ns at slow on `u_time_base.time_count[2]` to
+  `u_time_base.epoch_due`, whose path carries fifteen hold buffers that
+  the tree stage added on its placement estimate of long clock wires, and
+  an `sg13g2_nand3_1` with 1.09 ns of slew on its final route; hold
+  -0.140 ns at fast from `scan_in[68]`), parasitics (`net13998` extracts
+  in pieces after the third routed round, and the top's rounds have no
+  step that routes such a net again, as the ECO's mend step does) and
+  clocks (`core_clk` port skew 0.583 ns on two time base registers). The
+  changes made for R27's misses held: clock slew 91 ps at typical, every
+  SRAM pin within its limits, no antenna violation, band clock pins
+  within 0.08 ns of balance at slow. No fix has been run yet; the record
+  names the next attempt for each.
 - The kit-update ECO of the band (run E1) replaced every banned instance
-  and is signed off (SIGNOFF PASS chm_band_eco). The top's ECO has not
-  run, since it starts from the signed-off top, `make handoff-eco` has
-  not been run, and `make signoff` does not yet build the ECO levels.
+  and is signed off (SIGNOFF PASS chm_band_eco). `make signoff` now runs
+  both ECO levels after the levels' own sign-off runs, but the top's ECO
+  has not run, since it starts from a signed-off top, and `make
+  handoff-eco` has not been run. `make handoff-chm_band` was run on the
+  band of R30.
 - The routed repair estimates the nets of its new and resized cells from
   their Steiner trees (the placement source set after the SPEF is read),
   not from global routes as planned: with the routed source and global
   routes in memory, `insert_buffer` stopped on SIGFPE and `repair_design`
   on RSZ-0074 (run R24).
-- Flat timing has not been run on a top built by the current flow. The
-  worst flat hold path of R23 differed from the top's own run only in the
-  mean arrival that its port budget counts from (run R24).
+- Flat timing on the top of R30: FLAT_TIMING_RESULT
 - The top runs the kit's main DRC rules only (`[decks] extra_rules = false`),
   since the deck's time grows with the die (16.3 mm2, eight times the band,
   whose check with both rule sets took 33 minutes). The band runs both.
@@ -205,7 +209,8 @@ failed` last.
 | `make chm_top-place` | the top through placement, with the routed band's views (abstract and Liberty) as its macro |
 | `make chm_top-route` | the top's tree, route, routed repair in three rounds (`route_eco`, `route_mend` on the final routes, and `route_ports` in the shift mode for the reset and scan port paths), fill and GDS with the band's GDS merged |
 | `make signoff-chm_band`, `make signoff-chm_top` | the full `signoff run` of a level, its verdict last in `build/signoff/LEVEL.log` |
-| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the own checks on the final databases; it fails unless both runs end in SIGNOFF PASS |
+| `make signoff-chm_band_eco`, `make signoff-chm_top_eco` | a level's kit-update ECO on its signed-off database, then the ECO configuration's `signoff run` with `--record`, its verdict last in `build/signoff/LEVEL_eco.log` |
+| `make signoff` | every level from a clean checkout to GDS, the ECO levels included, the four sign-off runs and the own checks on the final databases (flat timing across the ECO levels too); it fails unless every run ends in SIGNOFF PASS |
 | `make check-floorplan` | the floorplan and scan target check at both levels |
 | `make early` | `signoff run --early` at both levels |
 | `make bench` | the bench at both levels through `signoff` |
@@ -216,12 +221,14 @@ failed` last.
 | `make chm_top-eco` | the same on the signed-off top (`ECO_TOP_SOURCE`) with the ECO band's views as its macro, in `build/chm_top_eco` |
 | `make banned-cells`, `make check-frozen-chm_band`, `make check-frozen-chm_top` | no banned cell in a level's database (`DB`), and SRAMs, bands, outline and pins of an ECO database as signed off |
 | `make handoff-eco` | the hand-off views of both ECO databases in `build/handoff_eco/LEVEL` |
+| `make flat-timing-eco` | flat timing across the ECO levels' sign-off outputs with the updated kit's Liberty, reports in `build/flat_timing_eco` |
 
 Each stage keeps its database in `build/LEVEL/STAGE.odb` and reruns only when
 the content of its inputs changes, its thread count included. The thread
 counts are pinned in `flow/stages.mk` (every band stage on eight threads,
-every top stage on fourteen), so that `make` repeats a recorded run. The
-top waits for the routed band, so the two levels never run side by side.
+every top stage on fourteen, the band's ECO on four and the top's on
+fourteen), so that `make` repeats a recorded run. The top waits for the
+routed band, so the two levels never run side by side.
 Runs up to R23 used other counts, which their records give.
 
 | Folder | Contents |
