@@ -157,3 +157,28 @@ Run on the final databases while and after the sign-off runs (the
                  SRAM advances 0.576 to 0.972 ns at slow,
                  band clock pins -0.077 to -0.017 ns of balance at slow: PASS
     bench-skew, bench-wrap, time-base-equiv on the RTL: PASS
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on both levels' sign-off netlists and SPEF
+(reports outside ``build/flat_timing``, four threads; the ``own-checks``
+target of ``make signoff`` runs it again)::
+
+    mode     corner setup_wns setup_tns  hold_wns  hold_tns unannot clocks
+    func     slow     -0.211    -0.226    -0.125    -0.125       0 propagated
+    func     fast      2.559     0.000    -0.293   -13.927       0 propagated
+    capture  slow     23.888     0.000    -0.125    -0.125       0 propagated
+    capture  fast     27.527     0.000    -0.293   -14.373       0 propagated
+    shift    slow     23.888     0.000    -0.125    -0.125       0 propagated
+
+The shift row at fast had not ended when this record was written. The
+hold misses at fast lie on ``scan_in`` port paths into the arbiters
+(``scan_in[68]`` to ``g_arbiter[2].u_arbiter.spare[152]`` SCD, -0.29 ns),
+the arbiters' band response registers (``rsp_valid``, ``rsp_data``, -0.10
+to -0.20 ns), ``u_observables.obs_tvalid`` (-0.21 ns) and code-store bank
+1's ``A_ADDR`` (-0.11 to -0.14 ns). The top's own run, which times the
+bands by their Liberty views, reads -0.140 ns on three endpoints only, so
+flat timing finds up to 0.20 ns more hold miss on the band response paths
+and 0.15 ns more on ``scan_in[68]``.
+Those paths were not compared stage by stage in this run.

@@ -89,7 +89,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Top sign-off checks | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (macros, electrical, antenna, DRC, LVS, IR, levels and clock slew among them); parasitics (one net extracts in pieces), slack and clocks (port skew) fail | R30, top run at 8d75167 on the stages of 21d1ec0 |
 | Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules, 0 antenna violations, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R30 |
 | Top power, workload run | .. | 379.42 mW (typical corner, extracted; each band at the 71.44 mW of its own run) | R30 |
-| Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | setup -0.714 ns (func, slow), hold -0.450 ns at slow and -0.394 ns at fast, beside the top's own -0.714 ns and -0.029 ns: missed | R23 |
+| Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | setup -0.211 ns (func, slow); hold -0.293 ns at fast (TNS -13.9 ns) and -0.125 ns at slow in every mode, beside the top's own -0.140 ns: missed | R30 |
 | Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.826 ns mean at slow; band pins -0.077 to -0.017 ns at slow (core_clk and smp_clk), -0.131 to +0.039 ns at fast; SRAM advances 0.576 to 0.972 ns at slow: met (clock report); sign-off's port skew 0.583 ns on core_clk (2 of 78 port registers): missed | R30 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,175 logic (81,854 with ABC's buffers); 6,488 flops | R30 (R29 the same) |
@@ -144,7 +144,16 @@ was already refused by the design. Each has its own run or check.
   not from global routes as planned: with the routed source and global
   routes in memory, `insert_buffer` stopped on SIGFPE and `repair_design`
   on RSZ-0074 (run R24).
-- Flat timing on the top of R30: FLAT_TIMING_RESULT
+- Flat timing on the top of R30 (both levels' sign-off netlists and SPEF,
+  `scripts/flat_timing.sh`) misses hold in every mode: -0.293 ns at fast
+  (TNS -13.9 ns in func, 23 endpoints listed: `scan_in[68]` and
+  `scan_in` paths into the arbiters, the arbiters' band response
+  registers `rsp_valid` and `rsp_data`, `u_observables.obs_tvalid` and
+  code-store bank 1's `A_ADDR`), -0.125 ns at slow (`scan_in[68]`), and
+  setup as the top's own run (-0.211 ns). The top's own run, which times
+  the bands by their Liberty views, reads hold -0.140 ns on three
+  endpoints only, so flat timing finds up to 0.20 ns more hold miss on
+  the band response paths and 0.15 ns more on `scan_in[68]`; those paths were not read stage by stage in this run.
 - The top runs the kit's main DRC rules only (`[decks] extra_rules = false`),
   since the deck's time grows with the die (16.3 mm2, eight times the band,
   whose check with both rule sets took 33 minutes). The band runs both.
