@@ -152,6 +152,8 @@ Run on the final databases while and after the sign-off runs (the
     scan flush   band 16 of 16 chains (longest 428), top 84 of 84 (longest 481): PASS
     reset        band 7 of 7 control outputs known, top 5 of 5: PASS
     layout       band start 52.4%, final 62.6%, pins east, IR 0.104%: PASS
+                 top 15.1% at global placement, 17.6% final, outline 1.400, channels
+                 40.00 um (93 and 1 cells), keep-out empty, pin sides, IR 0.187%: PASS
     clock report band core_clk 1.581 ns at slow, SRAM advances 0.492 to 0.642 ns: PASS
                  top core_clk 2.826 ns mean at slow, smp_clk 2.515 ns,
                  SRAM advances 0.576 to 0.972 ns at slow,

@@ -95,10 +95,10 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,175 logic (81,854 with ABC's buffers); 6,488 flops | R30 (R29 the same) |
 | Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,221 synthesized (sign-off's count, within its size check), 7,531 flops | R22 |
 | Band starting utilization | 52% | 52.4% after global placement, 62.6% routed (layout check) | R30 (R29 the same) |
-| Top utilization | .. | 13.1% of 6,406,585 um2 after global placement, 15.3% final | R23 |
-| Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400), layout check on the final top | R23 |
-| Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (84 and 0 cells in the final top) | R23 |
-| Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the final top; pin sides as planned | R23 |
+| Top utilization | .. | 15.1% of 6,406,585 um2 after global placement, 17.6% final | R30 |
+| Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400), layout check on the final top | R30 |
+| Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (93 and 1 cells in the final top) | R30 |
+| Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the final top; pin sides as planned | R30 |
 | Scan chains | one domain each, at most 500 flops | band 16 chains, longest 428, all flushed on the final netlist; top 84 chains with the bands' stand-ins, longest 481, all flushed on the final netlist | R30 |
 | Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | R30 |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
