@@ -173,9 +173,10 @@ target of ``make signoff`` runs it again)::
     capture  slow     23.888     0.000    -0.125    -0.125       0 propagated
     capture  fast     27.527     0.000    -0.293   -14.373       0 propagated
     shift    slow     23.888     0.000    -0.125    -0.125       0 propagated
+    shift    fast     27.527     0.000    -0.293   -14.377       0 propagated
+    flat_timing: FAIL: 6 of 6 mode and corner rows miss timing or annotation
 
-The shift row at fast had not ended when this record was written. The
-hold misses at fast lie on ``scan_in`` port paths into the arbiters
+The run of the ``own-checks`` target gave the same rows. The hold misses at fast lie on ``scan_in`` port paths into the arbiters
 (``scan_in[68]`` to ``g_arbiter[2].u_arbiter.spare[152]`` SCD, -0.29 ns),
 the arbiters' band response registers (``rsp_valid``, ``rsp_data``, -0.10
 to -0.20 ns), ``u_observables.obs_tvalid`` (-0.21 ns) and code-store bank
