@@ -128,11 +128,12 @@ was already refused by the design. Each has its own run or check.
   -0.140 ns at fast from `scan_in[68]`), parasitics (`net13998` extracts
   in pieces after the third routed round, and the top's rounds have no
   step that routes such a net again, as the ECO's mend step does) and
-  clocks (`core_clk` port skew 0.583 ns on two time base registers). The
+  clocks (`core_clk` port skew 0.583 ns, 2 of 78 port registers over,
+  `u_time_base.epoch_sample[7]` the latest). The
   changes made for R27's misses held: clock slew 91 ps at typical, every
   SRAM pin within its limits, no antenna violation, band clock pins
   within 0.08 ns of balance at slow. No fix has been run yet; the record
-  names the next attempt for each.
+  names the next attempt for the setup miss.
 - The kit-update ECO of the band (run E1) replaced every banned instance
   and is signed off (SIGNOFF PASS chm_band_eco). `make signoff` now runs
   both ECO levels after the levels' own sign-off runs, but the top's ECO
