@@ -64,6 +64,16 @@ for file in "${netlist[@]}" "${spef[@]}"; do
   [[ -s $file ]] || fail "missing $file"
 done
 
+# Each net across a band's edge as one network: the top's route and the
+# band's stretch joined at the pin (scripts/stitch_spef.py).
+for corner in slow fast; do
+  python3 "$root/scripts/stitch_spef.py" "${spef[chm_top,$corner]}" "${spef[chm_band,$corner]}" \
+    "$out/crossing_$corner.spef" >"$out/crossing_$corner.log" 2>&1 \
+    || { cat "$out/crossing_$corner.log" >&2; fail "nets across the band edges not stitched at $corner"; }
+  cat "$out/crossing_$corner.log"
+  spef[crossing,$corner]=$out/crossing_$corner.spef
+done
+
 # --------------------------------------------------------------- timing ---
 echo "flat_timing: parasitics $label, netlists ${netlist[chm_top]} and ${netlist[chm_band]}"
 printf "%-8s %-5s %9s %9s %9s %9s %7s %s\n" mode corner setup_wns setup_tns hold_wns hold_tns unannot clocks
@@ -73,7 +83,7 @@ for mode in func capture shift; do
     status=0
     MODE=$mode CORNER=$corner ESTIMATED=$estimated REPORT=$out/${mode}_$corner.rpt \
       TOP_NETLIST=${netlist[chm_top]} BAND_NETLIST=${netlist[chm_band]} \
-      TOP_SPEF=${spef[chm_top,$corner]} BAND_SPEF=${spef[chm_band,$corner]} \
+      TOP_SPEF=${spef[chm_top,$corner]} BAND_SPEF=${spef[chm_band,$corner]} CROSSING_SPEF=${spef[crossing,$corner]} \
       timeout 3600 sta -no_init -no_splash -exit -threads "$threads" "$root/scripts/flat_timing.tcl" >"$log" 2>&1 || status=$?
     line=$(grep "^flat_timing: $mode " "$log" | sed "s/^flat_timing: //" || true)
     if [[ $status -ne 0 || -z $line ]]; then

@@ -3,14 +3,14 @@
 # ============================================================================
 #
 # usage: MODE=func CORNER=slow TOP_NETLIST=... BAND_NETLIST=... TOP_SPEF=... \
-#          BAND_SPEF=... REPORT=... [ESTIMATED=1] sta -no_init -exit scripts/flat_timing.tcl
+#          BAND_SPEF=... CROSSING_SPEF=... REPORT=... [ESTIMATED=1] sta -no_init -exit scripts/flat_timing.tcl
 
 set root   [file normalize [file dirname [info script]]/..]
 set mode   $::env(MODE)
 set corner $::env(CORNER)
 set estimated [expr {[info exists ::env(ESTIMATED)] && $::env(ESTIMATED)}]
 
-foreach name {TOP_NETLIST BAND_NETLIST TOP_SPEF BAND_SPEF} {
+foreach name {TOP_NETLIST BAND_NETLIST TOP_SPEF BAND_SPEF CROSSING_SPEF} {
   if {![file exists $::env($name)]} {
     puts "flat_timing: ERROR $name $::env($name) does not exist"
     exit 1
@@ -47,14 +47,16 @@ if {[lsort $bands] ne {u_band0 u_band1 u_band2 u_band3}} {
 }
 
 # ----------------------------------------------------------- parasitics ---
-# The top's SPEF is read last. A net that crosses a band's edge then keeps
-# the top's part, which holds the long route, and loses the short stretch
-# from the band's pin to its port buffer, so OpenSTA lists those nets as
-# partly annotated.
+# Each band's SPEF is read under its instance path, then the top's. A net
+# that crosses a band's edge is then two networks, and OpenSTA times its
+# driver with the one on the driver's own net: a band output lost the
+# top's route (0.019 pF for 0.298, R30). The stitched networks of those
+# nets (scripts/stitch_spef.py) are read last and replace both halves.
 foreach band $bands {
   read_spef -path $band $::env(BAND_SPEF)
 }
 read_spef $::env(TOP_SPEF)
+read_spef $::env(CROSSING_SPEF)
 
 # A driver without parasitics fails the run unless it drives nothing (tie
 # cells and SRAM outputs left open).
