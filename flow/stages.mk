@@ -99,7 +99,7 @@ $(1)-final: $(1)-$(4)
 $(1)-route: $(1)-final
 endef
 $(eval $(call route_rules,chm_band,,,route_eco))
-$(eval $(call route_rules,chm_top,flow/tcl/band_macros.tcl,build/chm_band/final.gds flow/band_gds.py,route_ports))
+$(eval $(call route_rules,chm_top,flow/tcl/band_macros.tcl,build/chm_band/final.gds flow/band_gds.py,route_fix))
 
 # The top's full route after its routed repair gives some drivers longer
 # wires than the repair read (R22), so a second round repairs on the final
@@ -111,6 +111,13 @@ chm_top-route_mend: chm_top-route_eco
 
 chm_top-route_ports: chm_top-route_mend
 	ECO_INCREMENTAL=1 ECO_MODE=shift $(call threads,chm_top,route_ports) flow/stage.sh chm_top route_ports flow/tcl/route_eco.tcl build/chm_top/route_mend.odb $(ECO_INPUTS) flow/tcl/band_macros.tcl
+
+# The last violations after those rounds are fixed by a scripted ECO on
+# the routed database, which reads the SDC only once the SPEF is in and
+# routes only the nets that it changed (R30: setup -0.211 ns, hold -0.140
+# ns on port paths, one net in pieces, port skew 0.583 ns).
+chm_top-route_fix: chm_top-route_ports
+	$(call threads,chm_top,route_fix) flow/stage.sh chm_top route_fix flow/tcl/route_fix.tcl build/chm_top/route_ports.odb $(ECO_INPUTS) flow/tcl/port_registers.tcl
 
 # ---------------------------------------------------------- band views ---
 # One session a corner, so that each view keeps its own clock-to-output.
@@ -127,5 +134,5 @@ $(eval $(call view_rules,chm_band-place_views,$(BAND_VIEW_STAGE),$(PLACE_VIEWS),
 $(eval $(call view_rules,chm_band-views,final,$(FINAL_VIEWS),views_))
 
 .PHONY: chm_band-synth chm_top-synth chm_band-floorplan chm_top-floorplan chm_band-place_views chm_band-views \
-        $(foreach level,chm_band chm_top,$(foreach stage,cts route_global route_detail route_eco final route,$(level)-$(stage))) chm_top-route_mend chm_top-route_ports \
+        $(foreach level,chm_band chm_top,$(foreach stage,cts route_global route_detail route_eco final route,$(level)-$(stage))) chm_top-route_mend chm_top-route_ports chm_top-route_fix \
         $(foreach level,chm_band chm_top,$(foreach stage,scan pdn place_global place_detail place,$(level)-$(stage)))
