@@ -109,8 +109,20 @@ proc move_to_leaf {clock_pin leaves target window reach} {
   set best ""
   set best_distance $reach
   foreach leaf $leaves {
-    lassign $leaf net tap sinks arrival
-    if {$net eq $old || $sinks >= 8 || abs($arrival - $target) > $window} {
+    lassign $leaf net tap - arrival
+    if {$net eq $old || abs($arrival - $target) > $window} {
+      continue
+    }
+    # The loads are counted on the net as it is now, since an earlier move
+    # may have added one (R31: two registers moved onto one leaf of seven
+    # gave it a fanout of 9).
+    set sinks 0
+    foreach sink [$net getITerms] {
+      if {[$sink getIoType] eq "INPUT"} {
+        incr sinks
+      }
+    }
+    if {$sinks >= 8} {
       continue
     }
     set far [distance $iterm $tap]
