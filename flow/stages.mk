@@ -99,7 +99,7 @@ $(1)-final: $(1)-$(4)
 $(1)-route: $(1)-final
 endef
 $(eval $(call route_rules,chm_band,,,route_eco))
-$(eval $(call route_rules,chm_top,flow/tcl/band_macros.tcl,build/chm_band/final.gds flow/band_gds.py,route_fix))
+$(eval $(call route_rules,chm_top,flow/tcl/band_macros.tcl,build/chm_band/final.gds flow/band_gds.py,route_fix2))
 
 # The top's full route after its routed repair gives some drivers longer
 # wires than the repair read (R22), so a second round repairs on the final
@@ -119,6 +119,13 @@ chm_top-route_ports: chm_top-route_mend
 chm_top-route_fix: chm_top-route_ports
 	$(call threads,chm_top,route_fix) flow/stage.sh chm_top route_fix flow/tcl/route_fix.tcl build/chm_top/route_ports.odb $(ECO_INPUTS) flow/tcl/port_registers.tcl
 
+# The repairs of that stage time their new nets by Steiner estimates. On
+# the routes, hold on scan_in[68] came out +0.04 ns where the estimate had
+# given it +0.25 ns with the flat margin (R31), so the same step runs once
+# more on the routes that the first one left.
+chm_top-route_fix2: chm_top-route_fix
+	$(call threads,chm_top,route_fix2) flow/stage.sh chm_top route_fix2 flow/tcl/route_fix.tcl build/chm_top/route_fix.odb $(ECO_INPUTS) flow/tcl/port_registers.tcl
+
 # ---------------------------------------------------------- band views ---
 # One session a corner, so that each view keeps its own clock-to-output.
 # The hand-off views come from the routed band. CI's early views come from
@@ -134,5 +141,5 @@ $(eval $(call view_rules,chm_band-place_views,$(BAND_VIEW_STAGE),$(PLACE_VIEWS),
 $(eval $(call view_rules,chm_band-views,final,$(FINAL_VIEWS),views_))
 
 .PHONY: chm_band-synth chm_top-synth chm_band-floorplan chm_top-floorplan chm_band-place_views chm_band-views \
-        $(foreach level,chm_band chm_top,$(foreach stage,cts route_global route_detail route_eco final route,$(level)-$(stage))) chm_top-route_mend chm_top-route_ports chm_top-route_fix \
+        $(foreach level,chm_band chm_top,$(foreach stage,cts route_global route_detail route_eco final route,$(level)-$(stage))) chm_top-route_mend chm_top-route_ports chm_top-route_fix chm_top-route_fix2 \
         $(foreach level,chm_band chm_top,$(foreach stage,scan pdn place_global place_detail place,$(level)-$(stage)))
