@@ -76,4 +76,5 @@ R30     chm_top   21d1ec0   placement      +0.190    0.000     +0.128    ..     
 R30     chm_top   21d1ec0   clock tree     +0.073    0.000     -0.834    ..         ..     1,096,763 um2
 R30     chm_top   21d1ec0   global route   -0.895    -11.40    +0.032    0          ..     1,109,647 um2
 R30     chm_top   21d1ec0   routed         -0.211    -0.226    -0.140    0          0      1,125,490 um2
+R31     chm_top   1416285   routed         +0.015    0.000     +0.041    0          0      1,126,970 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
