@@ -217,7 +217,7 @@ failed` last.
 | `make chm_band-place_views` | early band views from `BAND_VIEW_STAGE` (global placement), one session a corner, which CI's early check of the top reads (`TOP_BAND_VIEWS=place`) |
 | `make chm_band-views` | the routed band's hand-off views in `build/chm_band/views`: LEF, Liberty and SPEF for each corner, netlist, SDC, and the insertion delay for each corner |
 | `make chm_top-place` | the top through placement, with the routed band's views (abstract and Liberty) as its macro |
-| `make chm_top-route` | the top's tree, route, routed repair in three rounds (`route_eco`, `route_mend` on the final routes, and `route_ports` in the shift mode for the reset and scan port paths), fill and GDS with the band's GDS merged |
+| `make chm_top-route` | the top's tree, route, routed repair in three rounds (`route_eco`, `route_mend` on the final routes, and `route_ports` in the shift mode for the reset and scan port paths), two rounds of the scripted ECO on the extracted routes (`route_fix` and `route_fix2`: port registers onto nearby leaves, port hold for flat timing, slew, setup and hold repair, only the changed nets routed again), fill and GDS with the band's GDS merged |
 | `make signoff-chm_band`, `make signoff-chm_top` | the full `signoff run` of a level, its verdict last in `build/signoff/LEVEL.log` |
 | `make signoff-chm_band_eco`, `make signoff-chm_top_eco` | a level's kit-update ECO on its signed-off database, then the ECO configuration's `signoff run` with `--record`, its verdict last in `build/signoff/LEVEL_eco.log` |
 | `make signoff` | every level from a clean checkout to GDS, the ECO levels included, the four sign-off runs and the own checks on the final databases (flat timing across the ECO levels too); it fails unless every run ends in SIGNOFF PASS |
