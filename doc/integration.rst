@@ -16,11 +16,18 @@ connects on the west edge and the RV32 processor and DMA fabric on the south
 edge. Function, clocks and registers are given in the Malinau-CHM
 Specification and the Malinau-CHM Interface Specification.
 
-Band figures in these notes come from run R26, whose band passed sign-off.
+Band figures in these notes come from run R32, a build from an empty
+``build/`` at commit 1dc4916. Its band's final stage reads the same setup
+(+0.327 ns), hold (+0.035 ns) and cell count (111,218) as the signed-off
+band of runs R28 to R30. No sign-off figure of R32's band is given, so the
+band's IR drop is that of R30's sign-off run.
+
 Top figures come from run R27, whose top is **not signed off**. Its
 sign-off run left setup, clock slew, electrical and antenna items open or
 failed and reached no verdict. Its figures show what the current flow
-builds and will change when the top is built again.
+builds and will change when the top is built again. R32's top has no
+routed database yet. Its pin positions and band origins, which are fixed at
+the floorplan, were compared with R27's and are unchanged.
 
 The outline of each level is given below.
 
@@ -39,7 +46,7 @@ SRAMs                   5 own, 3 in each band            3
 
 The bands are placed as below, each with its signal pins facing the spine.
 Origins are the lower-left corners of the placed outlines, in um from the
-top's origin (run R27).
+top's origin, from the floorplan of run R32 (equal to run R27's).
 
 ==========  ===========  ====================  ==================
 Instance    Orientation  Origin (x, y)         Pin edge at the top
@@ -58,7 +65,8 @@ u_band3     R180         3,050.00, 1,294.96    west
 
 Every signal pin of ``chm_top`` is on the west or the south edge, in the
 groups below. Positions are pin centres along the edge, in um from the
-southwest corner, from the final database of run R27. The west pins are on
+southwest corner, from the floorplan of run R32, where the pins are placed.
+They equal those of the final database of run R27. The west pins are on
 Metal3 and the south pins on Metal2.
 
 .. list-table::
@@ -106,7 +114,7 @@ under these conditions.
 All 310 signal pins of ``chm_band`` are on Metal3 on its east edge at R0,
 which faces the spine in every placement. They are grouped as below, with
 the pins' lower edges in um from the band's south edge at R0, as in its LEF
-abstract (run R26).
+abstract (run R32, unchanged from R26).
 
 .. list-table::
    :header-rows: 1
@@ -185,15 +193,16 @@ so its figure below is not yet confirmed for the top's.
 
 The 3% static drop per rail is shared between the levels, because their
 drops add. The drop up to the feed points is the chip's. The shares and the
-measured drops are listed below.
+measured drops are listed below. The band's figure is that of R30's
+sign-off run, whose band R32 builds again.
 
 =================  ======  =========  ======================================  ===========
 Level              Share   At 1.20 V  Measured                                Run
 =================  ======  =========  ======================================  ===========
-chm_band           1.5%    18 mV      0.187% (2.25 mV)                        R26
+chm_band           1.5%    18 mV      0.099% VDD, 0.104% VSS (1.25 mV)        R30
 chm_top            1.5%    18 mV      0.13% VDD (1.58 mV), 0.12% VSS          R27, not
                                       (1.48 mV)                               signed off
-Both, added        3%      36 mV      0.32%                                   R26, R27
+Both, added        3%      36 mV      0.23% VDD, 0.22% VSS                    R30, R27
 =================  ======  =========  ======================================  ===========
 
 The top's figure is an estimate, because at the top each band draws only
@@ -229,18 +238,21 @@ In the test modes every clock pin is driven with the 25 MHz (40 ns) test
 clock. No clock is generated or divided inside the block.
 
 The insertion delay is the mean arrival at a level's registers after the
-edge at its clock pin. The band's figures are given below for the R26
+edge at its clock pin. The band's figures are given below for the R32
 band. The first pair is measured with the clock pin driven ideally, as the
 band's Liberty model folds it into its arcs, and is written beside each
 model as ``chm_band_CORNER.insertion``. The second pair is measured with
-``sg13g2_buf_4`` driving the pin, as sign-off times the band.
+``sg13g2_buf_4`` driving the pin, as sign-off times the band, by the
+project's clock report on R32's final band. That report loads the slow and
+fast corners, so the typical pair comes from a session of its own with the
+typical corner alone.
 
 ======  ===========  ==========  ================  ================
 Corner  core_clk     smp_clk     core_clk, buf_4   smp_clk, buf_4
 ======  ===========  ==========  ================  ================
-slow    1.272 ns     0.891 ns    1.601 ns          1.146 ns
-typ     0.859 ns     0.592 ns    1.027 ns          0.728 ns
-fast    0.621 ns     0.426 ns    0.709 ns          0.498 ns
+slow    1.250 ns     0.903 ns    1.581 ns          1.149 ns
+typ     0.845 ns     0.599 ns    1.014 ns          0.732 ns
+fast    0.611 ns     0.431 ns    0.700 ns          0.502 ns
 ======  ===========  ==========  ================  ================
 
 The band's budget is 1.75 ns at slow (Malinau-CHM Specification, Section 8).
@@ -476,15 +488,67 @@ chm_top     R27       6 min        377 MB    netlist equal to the final stage's,
 ==========  ========  ===========  ========  =======================================
 
 The views of R27's top are not those of a signed-off database, and that top
-was built on the band of run R25, not of R26.
+was built on the band of run R25, not of R26. ``make handoff`` has not been
+run on the band of R32.
 
 10 ECO
 ======
 
-The kit update bans the delay cells, the drive-1 buffer and inverter and the
-drive-1 four-input AOI gate, and raises the Metal1 to Metal5 unit
-capacitance by 10% (Malinau-CHM Specification, Section 11). SRAM
-placement, the band outlines and the pins must stay unchanged. The changes
-that the update makes to the hand-off views will be listed here when the ECO
-database exists. Its views are made with ``make handoff`` from its own build
-folder, and its SPEF files carry the updated capacitance.
+The kit update bans six cells (``sg13g2_dlygate4sd1_1``,
+``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_1``,
+``sg13g2_inv_1`` and ``sg13g2_a22oi_1``) and raises the unit capacitance of
+Metal1 to Metal5 by 10% in the technology LEF and in the extraction rules
+(Malinau-CHM Specification, Section 11). It is taken by an ECO on each
+level's signed-off database (Malinau-CHM Engineering Change Orders,
+Sections 2 and 3).
+
+The band's ECO (run E1, on the signed-off band of R29) found no delay cell
+and no ``sg13g2_buf_1``. It changed 1,266 ``sg13g2_inv_1`` to
+``sg13g2_inv_2`` in place and replaced 1,089 ``sg13g2_a22oi_1`` by
+``sg13g2_a221oi_1``, whose extra input ``C1`` is held low by an
+``sg13g2_tielo`` of its own. The replaced instances keep their names and
+nets. Timing was then repaired on the raised capacitance with allowed cells
+only, the changed cells were legalized with every other cell locked, and
+only their nets and the nets on SRAM and port pins were routed again.
+``banned-cells-chm_band`` finds no banned cell left.
+
+The band's footprint is unchanged. ``check-frozen-chm_band`` finds the 3
+SRAMs in their places and the outline and all 312 pins (the 310 signal pins
+of Section 2.2, VDD and VSS) as signed off, and the feed points of the ECO
+abstract equal those of Section 3. The band's timing before and after the
+ECO is given below, each from the flow's extraction of that database, with
+setup at slow, hold at fast and the insertion delay at slow with the clock
+pin driven ideally.
+
+========================  ==============  ==============  ============
+Figure                    R29, kit rules  R29, updated    E1
+                                          rules
+========================  ==============  ==============  ============
+Setup WNS                 +0.327 ns       +0.035 ns       +0.056 ns
+Hold WNS                  +0.035 ns       +0.042 ns       +0.026 ns
+Slew violations           0               2               0
+core_clk insertion        1.250 ns        ..              1.282 ns
+smp_clk insertion         0.903 ns        ..              0.916 ns
+Cells                     111,218         111,218         111,856
+Cell area                 913,853 um2     913,853 um2     928,755 um2
+========================  ==============  ==============  ============
+
+Every port group of the ECO band keeps 2.07 ns or more of setup slack at
+slow, and its sign-off with the band's own limits ends in SIGNOFF PASS
+(run E1). The top's ECO does not balance the band clock pins again, so the
+later band clocks (0.032 ns on ``core_clk``, 0.013 ns on ``smp_clk``) come
+out of the 0.1 ns balance of Section 5.
+
+``make chm_band-eco`` writes the ECO band's views to
+``build/chm_band_eco/views`` with the updated kit, so its SPEF files carry
+the raised capacitance and its timing models and insertion files the timing
+above. ``make chm_top-eco`` runs the same steps on the signed-off top with
+those views as its bands, in ``build/chm_top_eco``, and its GDS contains the
+ECO band. ``make handoff-eco`` then writes the files of Section 9.1 for both
+ECO databases to ``build/handoff_eco/LEVEL``.
+
+The top's ECO has not been run, because it starts from a signed-off top and
+no top is signed off yet. The ECO top, its timing on the raised capacitance
+(including the 0.4 ns kept on band-to-top paths in Section 6) and the ECO
+hand-off views therefore do not exist, and ``make handoff-eco`` has not been
+run.
