@@ -200,9 +200,9 @@ sign-off run, whose band R32 builds again.
 Level              Share   At 1.20 V  Measured                                Run
 =================  ======  =========  ======================================  ===========
 chm_band           1.5%    18 mV      0.099% VDD, 0.104% VSS (1.25 mV)        R30
-chm_top            1.5%    18 mV      0.13% VDD (1.58 mV), 0.12% VSS          R27, not
-                                      (1.48 mV)                               signed off
-Both, added        3%      36 mV      0.23% VDD, 0.22% VSS                    R30, R27
+chm_top            1.5%    18 mV      0.187% VDD (2.25 mV), 0.131% VSS        R30, not
+                                      (1.57 mV)                               signed off
+Both, added        3%      36 mV      0.286% VDD, 0.235% VSS                  R30
 =================  ======  =========  ======================================  ===========
 
 The top's figure is an estimate, because at the top each band draws only
