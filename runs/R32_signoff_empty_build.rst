@@ -28,3 +28,16 @@ on three cores and ended::
 It wrote the same fourteen figures to ``runs/signoff.csv`` as R30 (setup
 +0.327 ns, hold +0.035 ns, 71.437 mW, cell area 913,850 um2), so the
 file did not change.
+
+Band kit-update ECO
+-------------------
+
+``make chm_band-eco`` started from R32's signed-off band once its
+sign-off run had ended, on four threads held to three cores, and took 79
+minutes (detailed route 61 of them). It replaced the same 1,266
+``sg13g2_inv_1`` and 1,089 ``sg13g2_a22oi_1`` as run E1 and ended with
+E1's figures: setup +0.056 ns, hold +0.026 ns, 111,856 cells, cell area
+928,755 um2. Its own checks printed::
+
+    banned cells: none in chm_band
+    frozen: 3 macros, 312 pins, die and core compared, 0 differ
