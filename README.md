@@ -75,14 +75,14 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.327 ns, hold +0.035 ns (worst corner): met | R30, 21d1ec0 (R28, R29 the same) |
-| Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R30, 21d1ec0 (R28, R29 the same) |
-| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | 1,266 inv_1 and 1,089 a22oi_1 replaced, none left; SRAMs, pins and outline unchanged; setup +0.056 ns, hold +0.026 ns, 72.01 mW, DRC and LVS clean; SIGNOFF PASS chm_band_eco (30 checks, the lock compared among them) | E1, f9b6776 |
-| Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), 0 antenna violations, LVS passes; the kit SRAMs are black boxes there | R30 (R29 the same) |
-| Static IR drop, band | 1.5% of the 3% per rail | 0.104% (VSS, 1.25 mV) and 0.099% (VDD) from the TopMetal2 crossing points of the integration notes | R30 (R29 the same) |
+| Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.327 ns, hold +0.035 ns (worst corner): met | R32, 1dc4916 (R28 to R30 the same) |
+| Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R32, 1dc4916 (R28 to R30 the same) |
+| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | 1,266 inv_1 and 1,089 a22oi_1 replaced, none left; SRAMs, pins and outline unchanged; setup +0.056 ns, hold +0.026 ns, 72.01 mW, DRC and LVS clean; SIGNOFF PASS chm_band_eco (30 checks, the lock compared among them) | E1, f9b6776; R32, 1dc4916, the same from the rebuilt band |
+| Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), 0 antenna violations, LVS passes; the kit SRAMs are black boxes there | R32 (R29, R30 the same) |
+| Static IR drop, band | 1.5% of the 3% per rail | 0.104% (VSS, 1.25 mV) and 0.099% (VDD) from the TopMetal2 crossing points of the integration notes | R32 (R29, R30 the same) |
 | Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.187% (VDD, 2.25 mV) and 0.131% (VSS), band 0.104%: 0.291% together, from the TopMetal2 crossing points of the integration notes | R30 |
-| Band power, workload run | .. | 71.44 mW (typical corner, extracted) | R30 (R29 the same) |
-| Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.581 ns mean register arrival at slow, port skew 0.215 ns, clock slew 97 ps at typical; SRAM advances 0.492 to 0.642 ns at slow (clock report) | R30 (R29 the same) |
+| Band power, workload run | .. | 71.44 mW (typical corner, extracted) | R32 (R29, R30 the same) |
+| Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.581 ns mean register arrival at slow, port skew 0.215 ns, clock slew 97 ps at typical; SRAM advances 0.492 to 0.642 ns at slow (clock report) | R30 (R29 the same; R32 sign-off run the same arrival, skew and slew) |
 | Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.190 ns (TNS 0), hold +0.128 ns | R30, 21d1ec0 (R28, R29 the same) |
 | Top after its tree and global route | setup and hold met, no overflow | after the tree +0.073 ns and -0.834 ns on the placement estimate of long clock wires; global route 0 overflow, then setup -0.895 ns (observables output registers) and hold +0.032 ns after its repairs: setup missed, repaired on the routes | R30, 21d1ec0 (R29 the same) |
 | Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup -0.211 ns at slow (2 endpoints, `time_count[2]` to `epoch_due` through fifteen hold buffers of the tree stage), hold -0.140 ns at fast (3 endpoints from `scan_in[68]`, every mode): missed | R30, 21d1ec0 |
@@ -92,7 +92,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | setup -0.211 ns (func, slow); hold -0.293 ns at fast (TNS -13.9 ns) and -0.125 ns at slow in every mode, beside the top's own -0.140 ns: missed | R30 |
 | Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.826 ns mean at slow; band pins -0.077 to -0.017 ns at slow (core_clk and smp_clk), -0.131 to +0.039 ns at fast; SRAM advances 0.576 to 0.972 ns at slow: met (clock report); sign-off's port skew 0.583 ns on core_clk (2 of 78 port registers): missed | R30 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
-| Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,175 logic (81,854 with ABC's buffers); 6,488 flops | R30 (R29 the same) |
+| Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,175 logic (81,854 with ABC's buffers); 6,488 flops | R32 (R29, R30 the same) |
 | Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,221 synthesized (sign-off's count, within its size check), 7,531 flops | R22 |
 | Band starting utilization | 52% | 52.4% after global placement, 62.6% routed (layout check) | R30 (R29 the same) |
 | Top utilization | .. | 15.1% of 6,406,585 um2 after global placement, 17.6% final | R30 |
@@ -102,7 +102,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Scan chains | one domain each, at most 500 flops | band 16 chains, longest 428, all flushed on the final netlist; top 84 chains with the bands' stand-ins, longest 481, all flushed on the final netlist | R30 |
 | Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | R30 |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
-| Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met | R30 sign-off run, 21d1ec0 (R29 the same) |
+| Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met | R32 sign-off run, 1dc4916 (R29, R30 the same) |
 | Mutants, top | as above | 28 of 30 and 19 of 20: met (one drawn mutant set aside by the check's rule) | mutants run at the reassign test of 8ed1c63 |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 8 of 8 steps pass in 20.6 minutes on 3 threads, from a clean clone with an empty HOME, beside the top's sign-off run of R30 | 8d75167 |
