@@ -77,4 +77,8 @@ R30     chm_top   21d1ec0   clock tree     +0.073    0.000     -0.834    ..     
 R30     chm_top   21d1ec0   global route   -0.895    -11.40    +0.032    0          ..     1,109,647 um2
 R30     chm_top   21d1ec0   routed         -0.211    -0.226    -0.140    0          0      1,125,490 um2
 R31     chm_top   1416285   routed         +0.015    0.000     +0.041    0          0      1,126,970 um2
+R32     chm_band  1dc4916   signed off     +0.327    0.000     +0.035    0          0      913,853 um2
+R32     chm_band  1dc4916   ECO routed     +0.056    0.000     +0.026    0          0      928,755 um2
+R32     chm_top   1dc4916   global route   -0.895    -11.40    +0.032    0          ..     ..
+R32     chm_top   1dc4916   signed off     +0.046    0.000     +0.050    0          0      1,127,270 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

@@ -9,25 +9,25 @@ over APB3. It is built on IHP SG13G2 at 117.6 MHz in two levels: the band
 partition `chm_band`, hardened once and placed four times, and the top
 `chm_top`, with 17 SRAMs in all.
 
-![chm_top final (run R30, not signed off): four bands about the spine, code store at mid-height, keep-out at the northeast corner](doc/images/chm_top_routed.png)
+![chm_top final (run R32, SIGNOFF PASS): four bands about the spine, code store at mid-height, keep-out at the northeast corner](doc/images/chm_top_routed.png)
 
 The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/chm_band_routed.png` (routed and signed off, run R18).
 
 ## Status
 
-The design is **not signed off**. `make -j2 signoff` from an empty build
-at commit 21d1ec0 (run R30, on a new machine) signs off the band partition
-in **SIGNOFF PASS** again, with every figure equal to R28's and R29's, and
-builds the top through its three routed rounds and final stage. The top's
-sign-off run (at 8d75167, whose changes touch no stage input) is
-**not a pass**: parasitics (one net, `net13998`, extracts in pieces),
-slack (setup -0.211 ns at slow on `u_time_base.epoch_due`, 2 endpoints;
-hold -0.140 ns at fast from `scan_in[68]`, 3 endpoints) and clocks
-(`core_clk` port skew 0.583 ns against 0.5 ns, 2 of 78 port registers)
-fail, and the run ends in `SIGNOFF FAIL chm_top (not signed off): 27
-passed`; DRC, LVS, IR drop, macros, electrical, antenna and levels pass. Each miss is in `signoff/pending`
-with its figure and cause, and `runs/R30_signoff_clean_build.rst` reads
-the worst path stage by stage.
+Both levels are signed off from one build. `make -j2 signoff` from an
+empty build at commit 1dc4916 (run R32, on a new machine) gives
+**SIGNOFF PASS chm_band** (29 checks, every figure equal to R30's),
+**SIGNOFF PASS chm_band_eco** (30 checks, the kit-update ECO of that band)
+and **SIGNOFF PASS chm_top** (30 checks: setup +0.046 ns at slow, hold
++0.050 ns, 379.44 mW, DRC, LVS, IR drop, clocks and electrical among
+them). The design as a whole is **not yet released**, for two reasons.
+Flat timing across both levels misses hold by 0.023 ns at fast in the
+capture and shift modes (removal from `core_rst_n` on five registers),
+and the top's kit-update ECO stops in its first step, so that `make
+signoff` ends with an error before the ECO top and its sign-off run. Both
+are in `signoff/pending` with their figures, and
+`runs/R32_signoff_empty_build.rst` gives the run.
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage.
 Changes since the freeze, each with its reason:
@@ -69,7 +69,7 @@ Changes since the freeze, each with its reason:
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
-holds the recorded sign-off figures (band R29 and R30, equal; band ECO E1; top R30, which is not a pass). The
+holds the recorded sign-off figures (band R29, R30 and R32, equal; band ECO E1 and R32, equal; top R32). The
 verdicts of `make signoff` are the last lines of `build/signoff/LEVEL.log`
 for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 
@@ -80,30 +80,30 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | 1,266 inv_1 and 1,089 a22oi_1 replaced, none left; SRAMs, pins and outline unchanged; setup +0.056 ns, hold +0.026 ns, 72.01 mW, DRC and LVS clean; SIGNOFF PASS chm_band_eco (30 checks, the lock compared among them) | E1, f9b6776; R32, 1dc4916, the same from the rebuilt band |
 | Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), 0 antenna violations, LVS passes; the kit SRAMs are black boxes there | R32 (R29, R30 the same) |
 | Static IR drop, band | 1.5% of the 3% per rail | 0.104% (VSS, 1.25 mV) and 0.099% (VDD) from the TopMetal2 crossing points of the integration notes | R32 (R29, R30 the same) |
-| Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.187% (VDD, 2.25 mV) and 0.131% (VSS), band 0.104%: 0.291% together, from the TopMetal2 crossing points of the integration notes | R30 |
+| Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.187% (VDD, 2.25 mV) and 0.131% (VSS, 1.58 mV), band 0.104%: 0.291% together, from the TopMetal2 crossing points of the integration notes | R32 (R30 the same) |
 | Band power, workload run | .. | 71.44 mW (typical corner, extracted) | R32 (R29, R30 the same) |
 | Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.581 ns mean register arrival at slow, port skew 0.215 ns, clock slew 97 ps at typical; SRAM advances 0.492 to 0.642 ns at slow (clock report) | R30 (R29 the same; R32 sign-off run the same arrival, skew and slew) |
-| Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.190 ns (TNS 0), hold +0.128 ns | R30, 21d1ec0 (R28, R29 the same) |
+| Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.190 ns (TNS 0), hold +0.128 ns | R32, 1dc4916 (R28 to R30 the same) |
 | Top after its tree and global route | setup and hold met, no overflow | after the tree +0.073 ns and -0.834 ns on the placement estimate of long clock wires; global route 0 overflow, then setup -0.895 ns (observables output registers) and hold +0.032 ns after its repairs: setup missed, repaired on the routes | R30, 21d1ec0 (R29 the same) |
-| Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup -0.211 ns at slow (2 endpoints, `time_count[2]` to `epoch_due` through fifteen hold buffers of the tree stage), hold -0.140 ns at fast (3 endpoints from `scan_in[68]`, every mode): missed | R30, 21d1ec0 |
-| Top sign-off checks | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (macros, electrical, antenna, DRC, LVS, IR, levels and clock slew among them); parasitics (one net extracts in pieces), slack and clocks (port skew) fail | R30, top run at 8d75167 on the stages of 21d1ec0 |
-| Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules, 0 antenna violations, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R30 |
-| Top power, workload run | .. | 379.42 mW (typical corner, extracted; each band at the 71.44 mW of its own run) | R30 |
-| Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | setup -0.211 ns (func, slow); hold -0.293 ns at fast (TNS -13.9 ns) and -0.125 ns at slow in every mode, beside the top's own -0.140 ns: missed | R30 |
-| Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.826 ns mean at slow; band pins -0.077 to -0.017 ns at slow (core_clk and smp_clk), -0.131 to +0.039 ns at fast; SRAM advances 0.576 to 0.972 ns at slow: met (clock report); sign-off's port skew 0.583 ns on core_clk (2 of 78 port registers): missed | R30 |
+| Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup +0.046 ns at slow (`time_count[2]` to `epoch_due`), hold +0.050 ns (worst corner), removal +0.751 ns: met. The flow's own final report reads -0.531 ns setup, because it takes the port reference registers before extraction (see open items) | R32, 1dc4916 |
+| Top sign-off checks | SIGNOFF PASS | SIGNOFF PASS chm_top: 30 checks pass, the lock and levels among them; 4 not applicable (frozen, rebuilt, faults, record) | R32, 1dc4916 |
+| Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules (590 rules), 0 antenna violations, LVS passes with 0 opens and 0 shorts; the signed-off band and the kit SRAMs are black boxes there | R32 |
+| Top power, workload run | .. | 379.44 mW (typical corner, extracted; each band at the 71.44 mW of its own run) | R32 |
+| Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | func: setup +0.046 ns, hold +0.040 ns at slow and +0.035 ns at fast; capture and shift at fast: hold -0.023 ns (TNS -0.065 ns, removal from `core_rst_n` on 5 registers): missed | R32 |
+| Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.823 ns mean at slow; band pins -0.096 to -0.015 ns of balance at slow; SRAM advances 0.576 to 0.970 ns at slow; sign-off's port skew within 0.5 ns (`smp_data_q[8]` +0.490 ns the closest): met (clock report) | R32 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,175 logic (81,854 with ABC's buffers); 6,488 flops | R32 (R29, R30 the same) |
 | Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,221 synthesized (sign-off's count, within its size check), 7,531 flops | R22 |
 | Band starting utilization | 52% | 52.4% after global placement, 62.6% routed (layout check) | R30 (R29 the same) |
-| Top utilization | .. | 15.1% of 6,406,585 um2 after global placement, 17.6% final | R30 |
-| Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400), layout check on the final top | R30 |
-| Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (93 and 1 cells in the final top) | R30 |
-| Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the final top; pin sides as planned | R30 |
-| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 428, all flushed on the final netlist; top 84 chains with the bands' stand-ins, longest 481, all flushed on the final netlist | R30 |
-| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | R30 |
+| Top utilization | .. | 15.1% of 6,406,585 um2 after global placement, 17.6% final | R32 (R30 the same) |
+| Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400), layout check on the final top | R32 |
+| Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (119 and 1 cells in the final top) | R32 |
+| Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the final top; pin sides as planned | R32 |
+| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 428, all flushed on the final netlist; top 84 chains with the bands' stand-ins, longest 481, all flushed on the final netlist | R32 (R30 the same) |
+| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | R32 (R30 the same) |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met | R32 sign-off run, 1dc4916 (R29, R30 the same) |
-| Mutants, top | as above | 28 of 30 and 19 of 20: met (one drawn mutant set aside by the check's rule) | mutants run at the reassign test of 8ed1c63 |
+| Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R32 sign-off run, 1dc4916 |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 8 of 8 steps pass in 20.6 minutes on 3 threads, from a clean clone with an empty HOME, beside the top's sign-off run of R30 | 8d75167 |
 
