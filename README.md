@@ -90,7 +90,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules (590 rules), 0 antenna violations, LVS passes with 0 opens and 0 shorts; the signed-off band and the kit SRAMs are black boxes there | R32 |
 | Top power, workload run | .. | 379.44 mW (typical corner, extracted; each band at the 71.44 mW of its own run) | R32 |
 | Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | func: setup +0.046 ns, hold +0.040 ns at slow and +0.035 ns at fast; capture and shift at fast: hold -0.023 ns (TNS -0.065 ns, removal from `core_rst_n` on 5 registers): missed | R32 |
-| Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.823 ns mean at slow; band pins -0.096 to -0.015 ns of balance at slow; SRAM advances 0.576 to 0.970 ns at slow; sign-off's port skew within 0.5 ns (`smp_data_q[8]` +0.490 ns the closest): met (clock report) | R32 |
+| Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.823 ns mean at slow; band pins -0.096 to -0.015 ns of balance at slow; SRAM advances 0.576 to 0.970 ns at slow; sign-off's port skew 0.373 ns on core_clk (at most 0.5), 0.492 ns on smp_clk (at most 1.466), 0.207 ns on apb_clk (at most 0.6), clock slew 91 ps at typical: met (clock report) | R32 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,175 logic (81,854 with ABC's buffers); 6,488 flops | R32 (R29, R30 the same) |
 | Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,221 synthesized (sign-off's count, within its size check), 7,531 flops | R22 |
@@ -119,42 +119,32 @@ was already refused by the design. Each has its own run or check.
 
 ## Open items
 
-- The top is not signed off. Run R30 built it from an empty build on the
-  band that R30 signs off, and its sign-off run fails three checks:
-  slack (setup -0.211 ns at slow on `u_time_base.time_count[2]` to
-  `u_time_base.epoch_due`, whose path carries fifteen hold buffers that
-  the tree stage added on its placement estimate of long clock wires, and
-  an `sg13g2_nand3_1` with 1.09 ns of slew on its final route; hold
-  -0.140 ns at fast from `scan_in[68]`), parasitics (`net13998` extracts
-  in pieces after the third routed round, and the top's rounds have no
-  step that routes such a net again, as the ECO's mend step does) and
-  clocks (`core_clk` port skew 0.583 ns, 2 of 78 port registers over,
-  `u_time_base.epoch_sample[7]` the latest). The
-  changes made for R27's misses held: clock slew 91 ps at typical, every
-  SRAM pin within its limits, no antenna violation, band clock pins
-  within 0.08 ns of balance at slow. No fix has been run yet; the record
-  names the next attempt for the setup miss.
-- The kit-update ECO of the band (run E1) replaced every banned instance
-  and is signed off (SIGNOFF PASS chm_band_eco). `make signoff` now runs
-  both ECO levels after the levels' own sign-off runs, but the top's ECO
-  has not run, since it starts from a signed-off top, and `make
-  handoff-eco` has not been run. `make handoff-chm_band` was run on the
-  band of R30.
+- Flat timing misses hold in the capture and shift modes at fast by
+  0.023 ns (TNS -0.065 ns, run R32): removal from the `core_rst_n` port
+  to the reset pins of five registers (`u_apb.u_req_sync.q` the worst),
+  which the test modes drive from the port directly. The top's own
+  sign-off run passes them, and the functional mode passes flat. The
+  routed ECO rounds (`route_fix`, `route_fix2`) lower only the func
+  mode's input `-min` delays for the flat run's lower reference (0.08 ns
+  at fast), not the test modes'.
+- The top's kit-update ECO (`make chm_top-eco`) stops in its first
+  timing step with `port group core_* in has no timed path` (run R32, its
+  first run on a routed top), so there is no ECO top, no `chm_top_eco`
+  sign-off run, no flat timing across the ECO levels and no `make
+  handoff-eco`; `make signoff` therefore ends in an error. The band's ECO
+  is signed off (E1, and again in R32). `make handoff` has not been run
+  on R32's databases.
+- The flow's own final report (`final.rpt`) and the first routed rounds
+  (`route_eco`) read the SDC before the SPEF, so they count the port
+  budgets from registers chosen on unextracted timing: R32's final
+  report reads setup -0.531 ns where sign-off reads +0.046 ns. The
+  `route_fix` rounds read them in the right order. Changing the other
+  two scripts reruns every routed stage of both levels.
 - The routed repair estimates the nets of its new and resized cells from
   their Steiner trees (the placement source set after the SPEF is read),
   not from global routes as planned: with the routed source and global
   routes in memory, `insert_buffer` stopped on SIGFPE and `repair_design`
   on RSZ-0074 (run R24).
-- Flat timing on the top of R30 (both levels' sign-off netlists and SPEF,
-  `scripts/flat_timing.sh`) misses hold in every mode: -0.293 ns at fast
-  (TNS -13.9 ns in func, 23 endpoints listed: `scan_in[68]` and
-  `scan_in` paths into the arbiters, the arbiters' band response
-  registers `rsp_valid` and `rsp_data`, `u_observables.obs_tvalid` and
-  code-store bank 1's `A_ADDR`), -0.125 ns at slow (`scan_in[68]`), and
-  setup as the top's own run (-0.211 ns). The top's own run, which times
-  the bands by their Liberty views, reads hold -0.140 ns on three
-  endpoints only, so flat timing finds up to 0.20 ns more hold miss on
-  the band response paths and 0.15 ns more on `scan_in[68]`; those paths were not read stage by stage in this run.
 - The top runs the kit's main DRC rules only (`[decks] extra_rules = false`),
   since the deck's time grows with the die (16.3 mm2, eight times the band,
   whose check with both rule sets took 33 minutes). The band runs both.
