@@ -163,8 +163,10 @@ was already refused by the design. Each has its own run or check.
   and the tracking engine's torn-dump flag, which the timing of Tracking
   Engine Specification Section 5.3 makes unreachable from the ports. The
   band's response data while no response is valid, which no requester
-  takes (Malinau-CHM Interface Specification, Section 6.1), is set aside
-  by the mutants check as a read that no output uses, without a proof.
+  takes (Malinau-CHM Interface Specification, Section 6.1), was set aside
+  by the mutants check in earlier runs and is a survivor of the control
+  draw in R32 (survivor 103, 18 of 20 caught). None of the four has a
+  killing test yet.
 - The core resets with one band's pointer resolving a word late or early,
   and a channel that tracks 2^15 blocks past its start block, can only be
   forced inside the design, so they run as their own checks
