@@ -19,15 +19,12 @@ Specification and the Malinau-CHM Interface Specification.
 Band figures in these notes come from run R32, a build from an empty
 ``build/`` at commit 1dc4916. Its band's final stage reads the same setup
 (+0.327 ns), hold (+0.035 ns) and cell count (111,218) as the signed-off
-band of runs R28 to R30. No sign-off figure of R32's band is given, so the
-band's IR drop is that of R30's sign-off run.
+band of runs R28 to R30, and its sign-off run passes with R30's figures.
 
-Top figures come from run R27, whose top is **not signed off**. Its
-sign-off run left setup, clock slew, electrical and antenna items open or
-failed and reached no verdict. Its figures show what the current flow
-builds and will change when the top is built again. R32's top has no
-routed database yet. Its pin positions and band origins, which are fixed at
-the floorplan, were compared with R27's and are unchanged.
+R32's top passes sign-off. Its clock, keep-out and IR figures below come
+from that run. Its pin positions and band origins, which are fixed at the
+floorplan, were compared with R27's and are unchanged. The hand-off views
+of section 9.3 are still those of R26 and R27.
 
 The outline of each level is given below.
 
@@ -218,7 +215,7 @@ to 4,784.16 um and y 2,819.04 to 3,417.12 um. It contains no cells, no
 signal routing and no supply straps on any layer below TopMetal2, and its
 west and south sides face the block, so the monitor is reached across the
 block's north or east edge. The chip may route over it on TopMetal2.
-``scripts/check_layout.tcl`` on the final top of run R27 found 0 cells and
+``scripts/check_layout.tcl`` on the final top of run R32 found 0 cells and
 0 shapes below TopMetal2 in the 598.02 um square.
 
 5 Clocks
@@ -261,18 +258,19 @@ top's register tree is held back until the band pins lead the top's
 registers by the band's insertion delay, within 0.1 ns at slow.
 
 The top's insertion delay, with ``sg13g2_buf_4`` on each clock pin, is
-given below for the R27 top. The typical corner was not measured.
+given below for the R32 top (clock report). The typical corner was not
+measured.
 
 ======  ===========  ==========  ==========
 Corner  core_clk     smp_clk     apb_clk
 ======  ===========  ==========  ==========
-slow    2.560 ns     2.102 ns    1.071 ns
-fast    1.220 ns     0.977 ns    0.486 ns
+slow    2.823 ns     2.519 ns    1.288 ns
+fast    1.414 ns     1.171 ns    0.581 ns
 ======  ===========  ==========  ==========
 
-The top's budget is 3.2 ns at slow for ``core_clk``. On R27 the band
-``core_clk`` pins are balanced within -0.015 to +0.060 ns, but band 3's
-``smp_clk`` pin is 0.153 ns late, over the 0.1 ns balance. The chip treats
+The top's budget is 3.2 ns at slow for ``core_clk``. On R32 the band
+clock pins are balanced within -0.096 to -0.015 ns of the band's insertion
+delay at slow, inside the 0.1 ns balance. The chip treats
 each clock pin of ``chm_top`` as a sink with this delay when it balances
 the registers that exchange data with the block.
 
