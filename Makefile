@@ -11,6 +11,10 @@ endif
 
 .DEFAULT_GOAL := place
 
+# A recipe that fails leaves no target behind: several steps write their
+# report before the check that can stop them.
+.DELETE_ON_ERROR:
+
 include flow/stages.mk
 include eco/eco.mk
 

@@ -7,7 +7,6 @@ source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/routing.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 
 # ------------------------------------------------------------- dont_use ---
 # The updated Liberty marks the banned cells dont_use, and they are named
@@ -27,6 +26,9 @@ report_dont_use
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
 }
+# The SDC follows the SPEF, so that the port budgets count from the
+# register that sign-off chooses on the extracted clock nets (timing.tcl).
+read_sdc $::env(SDC)
 est::set_parasitics_src placement
 routing_setup
 report_parasitic_annotation
@@ -44,6 +46,21 @@ puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# Setup repair can take out buffers that the design repair put in: on the
+# top's first ECO try, 6 slew and 8 capacitance violations were left after
+# it. Those nets get a second design repair, and hold is repaired again
+# behind it. A level with none left skips both.
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -hold -hold_margin 0.05
+  puts "eco: after the second design repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+  report_check_types -max_slew -max_capacitance -violators
+}
 
 # ---------------------------------------------------------- legalization ---
 # Cells as they were signed off are locked, so that only the swapped, new

@@ -6,9 +6,14 @@ source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/parasitics.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 
+# The SDC is read once the SPEF is in. Its port budgets count from the
+# register nearest the mean clock arrival, and read before the extraction
+# that register was chosen on unextracted clock nets: the signed-off top
+# then read setup -0.531 ns on obs_tready where sign-off reads +0.046 ns
+# (R32), and the band chose other registers than with its SPEF.
 extract_corners $corners $::env(SPEF_PREFIX)
+read_sdc $::env(SDC)
 report_figures $::env(SPEF_PREFIX).rpt
 
 # ------------------------------------------------------------ annotation ---
@@ -131,10 +136,22 @@ dict for {group names} $groups {
   }
   set setup [worst_slack [find_timing_paths $side $ports -path_delay max -corner slow -group_path_count 1]]
   set hold  [worst_slack [find_timing_paths $side $ports -path_delay min -corner fast -group_path_count 1]]
-  if {$setup eq "" || $hold eq ""} {
-    error "port group $group has no timed path"
+  if {$setup eq ""} {
+    error "port group $group has no timed setup path"
   }
-  puts $file [format "%-18s %6d %12.3f %12.3f" $group [llength $names] $setup $hold]
+  set setup [format %12.3f $setup]
+  # The functional mode declares hold false from the reset ports, whose
+  # release is synchronized inside the level, so a group of reset ports
+  # alone has recovery paths but no hold path. Any other group without one
+  # stops the report.
+  if {$hold ne ""} {
+    set hold [format %12.3f $hold]
+  } elseif {$side eq "-from" && [llength [lsearch -all -not -glob $names *_rst_n]] == 0} {
+    set hold "false path"
+  } else {
+    error "port group $group has no timed hold path"
+  }
+  puts $file [format "%-18s %6d %12s %12s" $group [llength $names] $setup $hold]
 }
 close $file
 puts [exec cat $::env(SPEF_PREFIX)_ports.rpt]

@@ -173,6 +173,53 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# ------------------------------------------- reset release in test modes ---
+# In the capture and shift modes the reset synchronizers are bypassed, and
+# each reset port reaches its domain's reset pins directly, with a -min of
+# 0 against the port reference (chm_top.sdc, resets). The functional mode
+# declares no hold from the resets, so the repair above cannot see these
+# paths, and flat timing read removal -0.023 ns at fast on five of them in
+# both test modes (R32), from the same earlier reference as the inputs.
+# The session is turned to the test modes' reset constraints: test_mode at
+# 1, the resets' hold exception taken off, and each reset port given the
+# -min of 0 lowered by the port margin. scan_en stays at 0, since the reset
+# paths pass no scan mux (capture and shift read the same five endpoints
+# in R32). Hold is then repaired again, which repairs removal too.
+set resets {core_rst_n core_clk smp_rst_n smp_clk apb_rst_n apb_clk}
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+dict for {name clock} $resets {
+  set pin ""
+  foreach {key chosen} [array get ::clock_arrival::chosen] {
+    if {[lindex [split $key ,] 0] eq $clock} {
+      set pin $chosen
+    }
+  }
+  if {$pin eq ""} {
+    error "no reference register chosen for $clock"
+  }
+  unset_path_exceptions -hold -from [get_ports $name]
+  set_input_delay -clock $clock -reference_pin $pin -min -$port_hold_margin [get_ports $name]
+}
+proc reset_removal {label} {
+  set paths [find_timing_paths -from [get_ports {core_rst_n smp_rst_n apb_rst_n}] \
+    -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.05]
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set worst [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
+  puts "route_fix: $label, test modes: [llength $paths] reset pins below +0.050 ns removal at fast, worst $worst ns"
+}
+reset_removal "before reset repair"
+repair_timing -hold -hold_margin 0.05
+reset_removal "after reset repair"
+report_worst_slack -max
+report_worst_slack -min
+
 # ---------------------------------------------------------- legalization ---
 set locked {}
 foreach inst [$block getInsts] {
