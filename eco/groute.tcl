@@ -103,6 +103,20 @@ puts "eco: [dict size $touched] nets to route again, $wires wires removed"
 # estimate of every net on its global route would leave the kept nets
 # without parasitics, so timing is judged at the repair, on the signed-off
 # SPEF, and here only the overflow.
+#
+# On the top's first ECO try, 17,025 nets were routed here, and after 50
+# rounds nine global cells by the code store's SRAM pins were over their
+# capacity, by 11 tracks in all (GRT-0116). The cap is therefore 100 rounds, and what overflow is
+# left is counted here and left to the detailed router, whose markers
+# route.tcl counts and sign-off's DRC judges. A level that converges, as
+# the band did in four rounds, routes the same either way.
 routing_setup
-global_route -congestion_iterations 50 -congestion_report_file $build/congestion_${stage}.rpt -verbose
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/congestion_${stage}.rpt -verbose
+set over 0
+if {[file exists $build/congestion_${stage}.rpt]} {
+  set report [open $build/congestion_${stage}.rpt]
+  set over [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "eco: $over global cells over capacity after global route"
 write_db $::env(STAGE_OUTPUT)
