@@ -64,7 +64,7 @@ $(ECO_BUILD_$(1))/swap.odb: $(ECO_SOURCE_$(1))/final.odb eco/swap.tcl $(FLOW_SCR
 	mkdir -p $(ECO_BUILD_$(1))/logs
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(call eco_tool,$(1)) eco/swap.tcl $(call eco_log,$(1),swap)
 
-$(ECO_BUILD_$(1))/repair.odb: $(ECO_BUILD_$(1))/swap.odb $(ECO_BUILD_$(1))/signed_off.rpt eco/repair.tcl flow/tcl/routing.tcl
+$(ECO_BUILD_$(1))/repair.odb: $(ECO_BUILD_$(1))/swap.odb $(ECO_BUILD_$(1))/signed_off.rpt eco/repair.tcl flow/tcl/routing.tcl flow/tcl/sram_clock.tcl flow/tcl/sram_outputs.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/signed_off \
 	  $(call eco_tool,$(1)) eco/repair.tcl $(call eco_log,$(1),repair)
 

@@ -5,6 +5,8 @@
 source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/routing.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/sram_clock.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/sram_outputs.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
@@ -39,6 +41,15 @@ puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violat
 
 # --------------------------------------------------------------- repair ---
 remove_fillers
+# At the top, the code store's outputs run along their channel, and the
+# updated capacitance put three of them over the SRAMs' 64 fF on R32's top
+# (repair_design leaves a net that a macro pin drives). Each SRAM output
+# above 90% of its limit there gets a buffer beside the pin first. The
+# band's SRAM outputs reach their logic directly and are left to the
+# repair.
+if {$level eq "chm_top"} {
+  buffer_sram_outputs eco 0.90
+}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05

@@ -99,7 +99,7 @@ $(1)-final: $(1)-$(4)
 $(1)-route: $(1)-final
 endef
 $(eval $(call route_rules,chm_band,,,route_eco))
-$(eval $(call route_rules,chm_top,flow/tcl/band_macros.tcl,build/chm_band/final.gds flow/band_gds.py,route_fix2))
+$(eval $(call route_rules,chm_top,flow/tcl/band_macros.tcl,build/chm_band/final.gds flow/band_gds.py,route_last))
 
 # The top's full route after its routed repair gives some drivers longer
 # wires than the repair read (R22), so a second round repairs on the final
@@ -126,6 +126,13 @@ chm_top-route_fix: chm_top-route_ports
 chm_top-route_fix2: chm_top-route_fix
 	$(call threads,chm_top,route_fix2) flow/stage.sh chm_top route_fix2 flow/tcl/route_fix.tcl build/chm_top/route_fix.odb $(ECO_INPUTS) flow/tcl/port_registers.tcl
 
+# Every round routes the port and macro nets again, so the last round's
+# routes are judged only by sign-off. After R33's second round it read
+# setup -0.044 ns and 68.35 fF on an SRAM output, so one more round runs
+# on those routes, with a buffer beside each SRAM output near its limit.
+chm_top-route_last: chm_top-route_fix2
+	$(call threads,chm_top,route_last) flow/stage.sh chm_top route_last flow/tcl/route_last.tcl build/chm_top/route_fix2.odb flow/tcl/route_fix.tcl flow/tcl/sram_outputs.tcl $(ECO_INPUTS) flow/tcl/port_registers.tcl
+
 # ---------------------------------------------------------- band views ---
 # One session a corner, so that each view keeps its own clock-to-output.
 # The hand-off views come from the routed band. CI's early views come from
@@ -141,5 +148,5 @@ $(eval $(call view_rules,chm_band-place_views,$(BAND_VIEW_STAGE),$(PLACE_VIEWS),
 $(eval $(call view_rules,chm_band-views,final,$(FINAL_VIEWS),views_))
 
 .PHONY: chm_band-synth chm_top-synth chm_band-floorplan chm_top-floorplan chm_band-place_views chm_band-views \
-        $(foreach level,chm_band chm_top,$(foreach stage,cts route_global route_detail route_eco final route,$(level)-$(stage))) chm_top-route_mend chm_top-route_ports chm_top-route_fix chm_top-route_fix2 \
+        $(foreach level,chm_band chm_top,$(foreach stage,cts route_global route_detail route_eco final route,$(level)-$(stage))) chm_top-route_mend chm_top-route_ports chm_top-route_fix chm_top-route_fix2 chm_top-route_last \
         $(foreach level,chm_band chm_top,$(foreach stage,scan pdn place_global place_detail place,$(level)-$(stage)))

@@ -1,0 +1,34 @@
+# ============================================================================
+# route_last.tcl    One more route_fix round, with the SRAM outputs buffered
+# ============================================================================
+#
+# Each route_fix round routes the nets of the ports and macro pins again,
+# so what it leaves is judged only on the next extraction. After R33's
+# second round, sign-off read setup -0.044 ns (u_time_base.time_count[2]
+# to epoch_due, through a gate whose output wire had grown to 66.7 fF) and
+# 68.35 fF on the code store's output A_DOUT[17] against 64. This round
+# runs route_fix.tcl unchanged on those routes, so that its repair reads
+# the extracted path, and puts a buffer beside every SRAM output above 85%
+# of its limit just before the round's design repair, which leaves such
+# nets alone (sram_outputs.tcl). The step enters through an execution
+# trace on repair_design, so that the rounds before keep their script.
+
+source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/sram_clock.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/sram_outputs.tcl
+
+set ::sram_outputs_done 0
+proc route_last_sram_outputs {args} {
+  if {$::sram_outputs_done} {
+    return
+  }
+  set ::sram_outputs_done 1
+  buffer_sram_outputs [file rootname [file tail $::env(STAGE_OUTPUT)]] 0.85
+}
+trace add execution repair_design enter route_last_sram_outputs
+
+source $::env(PROJECT_ROOT)/flow/tcl/route_fix.tcl
+
+if {!$::sram_outputs_done} {
+  error "route_last: the round ran no design repair, so the SRAM outputs were not looked at"
+}
