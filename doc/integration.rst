@@ -23,8 +23,13 @@ band of runs R28 to R30, and its sign-off run passes with R30's figures.
 
 R32's top passes sign-off. Its clock, keep-out and IR figures below come
 from that run. Its pin positions and band origins, which are fixed at the
-floorplan, were compared with R27's and are unchanged. The hand-off views
-of section 9.3 are still those of R26 and R27.
+floorplan, were compared with R27's and are unchanged. The top of run
+R33b, from which the hand-off views of Section 9.3 and the ECO of Section
+10 are made, takes R32's routes through three more routed rounds (the
+test modes' reset paths repaired, six SRAM outputs buffered). Its
+sign-off run misses setup by 0.054 ns on one path and passes everything
+else; its port skews equal R32's within 0.01 ns, and its drop is 0.200%
+on VDD (2.4 mV) and 0.131% on VSS.
 
 The outline of each level is given below.
 
@@ -473,21 +478,22 @@ default), and its views are written to ``HANDOFF_BUILD/handoff``.
 9.3 Views of the current databases
 ----------------------------------
 
-``make handoff`` was run on one thread on the band of run R26 and the top
-of run R27. Its results are listed below.
+``make handoff`` was run on two threads on the band of run R32 (signed
+off) and the top of run R33b (one setup miss at sign-off, see the
+README's open items). Each run's own checks passed: every file written,
+no file older than its database, each SPEF of its level, each band
+Liberty file of its own corner, and each mode's SDC with its mode pins.
 
-==========  ========  ===========  ========  =======================================
-Level       Run       Time         Size      Compared with
-==========  ========  ===========  ========  =======================================
-chm_band    R26       2 min        219 MB    netlist equal to the final stage's
-chm_top     R27       6 min        377 MB    netlist equal to the final stage's,
-                                             typical SPEF equal to the slow one but
-                                             for the capacitance unit
-==========  ========  ===========  ========  =======================================
+==========  ========  ===========  ========
+Level       Run       Time         Size
+==========  ========  ===========  ========
+chm_band    R32       5 min        220 MB
+chm_top     R33b      4 min        416 MB
+==========  ========  ===========  ========
 
-The views of R27's top are not those of a signed-off database, and that top
-was built on the band of run R25, not of R26. ``make handoff`` has not been
-run on the band of R32.
+The band's views were written in one session a corner: its mean
+``core_clk`` arrival reads 1.581 ns at slow and 0.700 ns at fast there,
+as in the clock report of Section 5.
 
 10 ECO
 ======

@@ -81,4 +81,7 @@ R32     chm_band  1dc4916   signed off     +0.327    0.000     +0.035    0      
 R32     chm_band  1dc4916   ECO routed     +0.056    0.000     +0.026    0          0      928,755 um2
 R32     chm_top   1dc4916   global route   -0.895    -11.40    +0.032    0          ..     ..
 R32     chm_top   1dc4916   signed off     +0.046    0.000     +0.050    0          0      1,127,270 um2
+R33a    chm_top   fb8ed62   routed         -0.044    -0.044    +0.044    0          0      1,127,227 um2
+R33     chm_band  fb8ed62   ECO routed     +0.061    0.000     +0.026    0          0      928,810 um2
+R33b    chm_top   ad1f785   routed         -0.054    -0.054    +0.051    0          0      1,127,392 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
