@@ -227,13 +227,17 @@ patches from the database, so it never runs in a session that writes one.
      - counts the banned instances per cell, replaces them and counts again
    * - ``eco/repair.tcl``
      - ``repair.odb``
-     - repairs slew and capacitance (20% margins), setup and hold (0.05 ns
-       margins) with the banned cells ``dont_use``, then legalizes with
+     - at the top, buffers each SRAM output above 90% of its load limit
+       beside its pin; repairs slew and capacitance (20% margins), setup
+       and hold (0.05 ns margins) with the banned cells ``dont_use``;
+       sizes up or buffers each driver still over a slew or capacitance
+       limit, and repairs setup and hold again; then legalizes with
        every unchanged cell locked
    * - ``eco/groute.tcl``
      - ``groute.odb``
-     - removes the wires of the changed nets and routes every net globally,
-       then times every net on its global route
+     - removes the wires of the changed nets and routes them globally
+       around the kept wires, in up to 100 rounds, and counts any global
+       cell left over capacity
    * - ``eco/route.tcl``
      - ``eco.odb``
      - detailed route, up to three antenna rounds, fill
@@ -255,7 +259,12 @@ patches from the database, so it never runs in a session that writes one.
      - ``eco_final.rpt``
      - the ECO band's timing, port paths, slew and capacitance
 
-The repair reads the SPEF of the signed-off routes. A replaced gate keeps
+The timing and repair steps read the SDC after the SPEF, so that the port
+budgets count from the registers that sign-off chooses on the extracted
+clock nets; read before it, the band's reference register for
+``core_clk`` was another, and the signed-off top of R32 read -0.531 ns
+of setup from ``obs_tready``, where sign-off's worst path anywhere was
++0.046 ns. The repair reads the SPEF of the signed-off routes. A replaced gate keeps
 its instance and pin names, so its nets stay annotated. The tie nets, and
 every net that a repair changes, are estimated from their Steiner trees
 with the updated layer values, as in the flow's routed repair.
@@ -418,14 +427,19 @@ that band's sign-off report for the levels check, and a ``[frozen]`` table
 against the signed-off top. ``check-frozen-chm_top`` also holds the four
 bands' places.
 
-The top ECO has not run. The signed-off top of run R29 was not finished
-when the band ECO ended, and the top's flow reroutes it in full in its
-routed repair, which the ECO would take hours to repeat on four threads.
-The steps differ from the top's own routed repair in that they neither
-balance the band clock pins against the top's tree nor buffer SRAM pins
-near their limits. The ECO band's mean ``core_clk`` insertion is 0.032 ns
-later at slow than the signed-off band's, which the top's balance limit of
-0.1 ns must absorb.
+The top ECO ran once to the end, in run R33 on R33b's top (which misses
+its own sign-off by 0.054 ns of setup on one path). The swaps, repair and
+checks served: no banned cell is left, the macros, outline and pins are
+as signed off, and the repair ended at setup +0.05 ns with no slew or
+capacitance violation. The routes did not: the global route of 17,027
+nets around the kept wires cleared the congestion by the code store's
+SRAMs in 63 extra rounds by long detours, and the routed top's own
+extraction reads setup -16.129 ns, hold -0.032 ns, 699 slew and 158
+capacitance violations. Unlike the top's own routed rounds, the ECO has
+no repair on its routes, and it neither balances the band clock pins
+against the top's tree nor reroutes in full. The ECO band's mean
+``core_clk`` insertion is 0.032 ns later at slow than the signed-off
+band's (E1), which the top's balance limit of 0.1 ns must absorb.
 
 4 Hand-off
 ==========

@@ -506,7 +506,8 @@ Metal1 to Metal5 by 10% in the technology LEF and in the extraction rules
 level's signed-off database (Malinau-CHM Engineering Change Orders,
 Sections 2 and 3).
 
-The band's ECO (run E1, on the signed-off band of R29) found no delay cell
+The band's ECO (run E1, on the signed-off band of R29, and again in run
+R33 on that of R32) found no delay cell
 and no ``sg13g2_buf_1``. It changed 1,266 ``sg13g2_inv_1`` to
 ``sg13g2_inv_2`` in place and replaced 1,089 ``sg13g2_a22oi_1`` by
 ``sg13g2_a221oi_1``, whose extra input ``C1`` is held low by an
@@ -539,7 +540,10 @@ Cell area                 913,853 um2     913,853 um2     928,755 um2
 
 Every port group of the ECO band keeps 2.07 ns or more of setup slack at
 slow, and its sign-off with the band's own limits ends in SIGNOFF PASS
-(run E1). The top's ECO does not balance the band clock pins again, so the
+(run E1). Run R33 built it again with the ECO's timing and repair steps
+reading the SDC after the SPEF: 111,855 cells, cell area 928,813 um2,
+setup +0.061 ns and hold +0.026 ns at sign-off, whose run under the
+release bars ends in SIGNOFF PASS chm_band_eco (31 checks). The top's ECO does not balance the band clock pins again, so the
 later band clocks (0.032 ns on ``core_clk``, 0.013 ns on ``smp_clk``) come
 out of the 0.1 ns balance of Section 5.
 
@@ -551,8 +555,19 @@ those views as its bands, in ``build/chm_top_eco``, and its GDS contains the
 ECO band. ``make handoff-eco`` then writes the files of Section 9.1 for both
 ECO databases to ``build/handoff_eco/LEVEL``.
 
-The top's ECO has not been run, because it starts from a signed-off top and
-no top is signed off yet. The ECO top, its timing on the raised capacitance
-(including the 0.4 ns kept on band-to-top paths in Section 6) and the ECO
-hand-off views therefore do not exist, and ``make handoff-eco`` has not been
-run.
+The top's ECO ran once to the end (run R33), on R33b's top, which misses
+sign-off by 0.054 ns of setup on one path. It replaced 20
+``sg13g2_buf_1``, 3,090 ``sg13g2_inv_1`` and 1,764 ``sg13g2_a22oi_1``,
+left no banned cell, and kept the 9 macros, the outline and all 325 pins
+as they were (``check-frozen-chm_top``). Its routes are not usable: the
+global route of the 17,027 nets that it takes off cleared the congestion
+by the code store's SRAMs with detours, and its own extraction reads
+setup -16.129 ns, with the band code outputs the worst, and 699 slew and
+158 capacitance violations. The ECO top is therefore not signed off. The
+band-to-top paths, which Section 6 expects to absorb the raised
+capacitance first, show it: before the ECO, with the updated rules, the
+band code outputs kept +0.121 ns of setup at slow and the band code
+inputs +0.180 ns (+0.521 ns and +0.699 ns with the kit's rules); the
+routed ECO reads -16.129 ns and -6.795 ns on them. ``make handoff-eco``
+was run on both ECO databases; the top's views are those of this
+failing database and are not for use.

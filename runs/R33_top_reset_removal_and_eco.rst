@@ -92,6 +92,27 @@ capacitance (below). It is not made in this run. The final stage's own
 report reads setup -0.646 ns, since ``finish.tcl`` reads the SDC before
 the SPEF (as in R32).
 
+Own checks on R33b's top, run by hand (two threads)::
+
+    scan flush   84 of 84 chains flushed (longest 481): PASS
+    reset        5 of 5 control outputs known: PASS
+    layout       outline 1.400, channels 40.00 um (119 and 1 cells),
+                 keep-out empty, pin sides, IR 0.200% and 0.104%: PASS
+    clock report core_clk 2.822 ns mean at slow, SRAM advances 0.575 to
+                 0.973 ns, band clock pins -0.075 to -0.020 ns of balance
+                 at slow: PASS
+
+Flat timing on R33b's sign-off outputs (four threads) reads the top's own
+miss and nothing else::
+
+    func     slow     -0.054    -0.054     0.040     0.000       0 propagated
+    func     fast      2.369     0.000     0.035     0.000       0 propagated
+    capture  slow     23.084     0.000     0.040     0.000       0 propagated
+    capture  fast     27.217     0.000     0.035     0.000       0 propagated
+
+(shift reads as capture.) ``make handoff`` was run on R32's band (5
+minutes, 220 MB) and R33b's top (4 minutes, 416 MB), two threads each.
+
 Band kit-update ECO again
 -------------------------
 
@@ -146,3 +167,47 @@ On R33b's top (``make chm_top-eco``, fourteen threads)::
     after repair: setup +0.05 ns, hold +0.05 ns, 6 slew and 7 capacitance violations left
     7 drivers sized up, 3 given a buf_8: none left
     6,965 cells swapped, resized, moved or new; global route 0 cells over capacity
+
+``make chm_top-eco`` then took::
+
+    swap, timing and repair 10 min, global route 16 min (63 extra rounds)
+    detailed route 49 min with two antenna rounds, 0 router markers
+    no net extracted in pieces, so mend routed nothing; finish 2 min
+    banned cells: none in chm_top
+    frozen: 9 macros, 325 pins, die and core compared, 0 differ
+
+The ECO's own extraction of its final database (``eco_final.rpt``)
+reads::
+
+    setup WNS (slow)   -16.129 ns   TNS -1,084.7 ns
+    hold WNS (fast)     -0.032 ns
+    699 slew and 158 capacitance violations (worst 14.5 ns of slew, 2.31 pF)
+    cells 471,125, cell area 1,157,159 um2
+
+    group              pins  setup slow  hold fast
+    band code_* in      264     -6.795     0.467
+    band code_* out      48    -16.129     0.151
+    band epoch_* in      76     -0.803     0.612
+    obs_* in              1     -0.169     0.276
+
+The violations sit on nets by the code store. ``net13343``, one of them,
+runs from a buffer at the west mouth of the bank 2 and 3 channel to three
+gates 600 to 960 um east; its routed length in the ECO database is 4.5
+times that in R33b's, and it extracts at 1.97 pF. The global route of
+the 17,027 nets that the ECO takes off (the nets of every swapped or
+repaired cell, and every port and macro-pin net) needed 63 extra rounds
+to clear the congestion by the SRAMs, and cleared it by sending nets
+round it; the ECO has no repair on its routes after that. The first try
+on R32's top had stopped at this point with 11 tracks over after 50
+rounds.
+
+So the ECO top is not signed off, and no ``chm_top_eco`` sign-off run
+was made on it: a run would report the same misses. Flat timing across
+the ECO levels reads that run's outputs and was not run. ``make
+handoff-eco`` was run on both ECO databases to try the target; the top's
+views are those of this failing database. Three ways on are open, none
+tried: route the ECO's nets with the incremental global route that the
+routed rounds use (R21 found it slow at 14,303 nets), keep the wires of
+port and macro-pin nets whose pins did not change, so that fewer nets
+compete for the channels, or add the routed rounds' repair on the ECO's
+extracted routes.

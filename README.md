@@ -9,25 +9,43 @@ over APB3. It is built on IHP SG13G2 at 117.6 MHz in two levels: the band
 partition `chm_band`, hardened once and placed four times, and the top
 `chm_top`, with 17 SRAMs in all.
 
-![chm_top final (run R32, SIGNOFF PASS): four bands about the spine, code store at mid-height, keep-out at the northeast corner](doc/images/chm_top_routed.png)
+![chm_top final (run R33b): the four bands (grey) about the spine, whose logic is shaded by how densely it covers each pixel, with the code store's four SRAMs and the loop-state SRAM (blue) at mid-height; the empty square at the northeast corner is the keep-out. Drawn by scripts/layout_picture.py from the final DEF.](doc/images/chm_top_routed.png)
 
-The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/chm_band_routed.png` (routed and signed off, run R18).
+The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/chm_band_routed.png` (routed and signed off, run R18). The top picture is made by `scripts/layout_picture.py build/chm_top/final.def doc/images/chm_top_routed.png --lef build/chm_band/views/chm_band.lef`.
 
 ## Status
 
-Both levels are signed off from one build. `make -j2 signoff` from an
-empty build at commit 1dc4916 (run R32, on a new machine) gives
-**SIGNOFF PASS chm_band** (29 checks, every figure equal to R30's),
-**SIGNOFF PASS chm_band_eco** (30 checks, the kit-update ECO of that band)
-and **SIGNOFF PASS chm_top** (30 checks: setup +0.046 ns at slow, hold
-+0.050 ns, 379.44 mW, DRC, LVS, IR drop, clocks and electrical among
-them). The design as a whole is **not yet released**, for two reasons.
-Flat timing across both levels misses hold by 0.023 ns at fast in the
-capture and shift modes (removal from `core_rst_n` on five registers),
-and the top's kit-update ECO stops in its first step, so that `make
-signoff` ends with an error before the ECO top and its sign-off run. Both
-are in `signoff/pending` with their figures, and
-`runs/R32_signoff_empty_build.rst` gives the run.
+The band and its kit-update ECO are signed off; the top is not, and
+neither is the top's ECO. Release 1.0 is therefore not made: it waits
+for both of those.
+
+- **SIGNOFF PASS chm_band**: `make -j2 signoff` from an empty build at
+  commit 1dc4916 (run R32, 29 checks, every figure equal to R30's).
+- **SIGNOFF PASS chm_band_eco** under the release bars (`signoff run
+  --release`, 31 checks): the band's kit-update ECO rebuilt at fb8ed62
+  (run R33), setup +0.061 ns, hold +0.026 ns, 72.01 mW.
+- **SIGNOFF FAIL chm_top**, 29 of 30 checks passing (run R33b, ad1f785):
+  setup misses by 0.054 ns at slow on one path, `u_time_base.time_count[2]`
+  to `u_time_base.epoch_due`, through two weak gates with long routed
+  wires that each routed round resizes and then times by Steiner
+  estimates. Hold (+0.051 ns), removal, electrical, clocks, DRC, LVS, IR
+  drop and mutants pass. R32's top passed every check (setup +0.046 ns)
+  but missed removal by 0.023 ns in flat timing in the test modes; R33
+  repaired that removal (flat hold +0.035 ns at fast in every mode), and
+  its last routed rounds gave the setup path back. The miss is in
+  `signoff/pending` with its cause.
+- **The top's kit-update ECO is not signed off.** Run R33 on R33b's top
+  swapped every banned cell, repaired to setup +0.05 ns and hold +0.05 ns
+  with no slew or capacitance violation left, and routed with no router
+  marker; but its global route, which routes 17,027 nets around the
+  wires it keeps, needed 63 extra rounds to clear the congestion by the
+  code store's SRAMs and cleared it by detours (one net's routed length
+  4.5 times its signed-off length), and the extraction of the routed ECO
+  top reads setup -16.1 ns on band code outputs, 699 slew and 158
+  capacitance violations. No ECO sign-off run was made on it.
+
+`runs/R33_top_reset_removal_and_eco.rst` gives the runs, and
+`runs/R32_signoff_empty_build.rst` the build from an empty folder.
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage.
 Changes since the freeze, each with its reason:
@@ -69,7 +87,7 @@ Changes since the freeze, each with its reason:
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
-holds the recorded sign-off figures (band R29, R30 and R32, equal; band ECO E1 and R32, equal; top R32). The
+holds the recorded sign-off figures (band R29, R30 and R32, equal; band ECO E1 and R32, equal, which R33's release run of the band ECO matched within the record's bounds; top R33b, recorded though it fails). The
 verdicts of `make signoff` are the last lines of `build/signoff/LEVEL.log`
 for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 
@@ -77,33 +95,34 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 |---|---|---|---|
 | Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.327 ns, hold +0.035 ns (worst corner): met | R32, 1dc4916 (R28 to R30 the same) |
 | Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R32, 1dc4916 (R28 to R30 the same) |
-| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | 1,266 inv_1 and 1,089 a22oi_1 replaced, none left; SRAMs, pins and outline unchanged; setup +0.056 ns, hold +0.026 ns, 72.01 mW, DRC and LVS clean; SIGNOFF PASS chm_band_eco (30 checks, the lock compared among them) | E1, f9b6776; R32, 1dc4916, the same from the rebuilt band |
+| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | 1,266 inv_1 and 1,089 a22oi_1 replaced, none left; SRAMs, pins and outline unchanged; setup +0.061 ns, hold +0.026 ns, 72.01 mW, cell area 928,810 um2, DRC and LVS clean; SIGNOFF PASS chm_band_eco under the release bars (31 checks, the lock and the recorded figures compared among them) | R33, fb8ed62 (E1 and R32: setup +0.056 ns, the ECO scripts then reading the SDC before the SPEF) |
+| Top kit update ECO | as the band's, on the ECO band's views | 20 buf_1, 3,090 inv_1 and 1,764 a22oi_1 replaced, none left; SRAMs, bands, outline and 325 pins unchanged; repaired to setup +0.05 ns with no slew or capacitance violation, then routed with detours: its own extraction reads setup -16.129 ns, hold -0.032 ns, 699 slew and 158 capacitance violations: missed, no sign-off run | R33, 227444f |
 | Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), 0 antenna violations, LVS passes; the kit SRAMs are black boxes there | R32 (R29, R30 the same) |
 | Static IR drop, band | 1.5% of the 3% per rail | 0.104% (VSS, 1.25 mV) and 0.099% (VDD) from the TopMetal2 crossing points of the integration notes | R32 (R29, R30 the same) |
-| Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.187% (VDD, 2.25 mV) and 0.131% (VSS, 1.58 mV), band 0.104%: 0.291% together, from the TopMetal2 crossing points of the integration notes | R32 (R30 the same) |
+| Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.200% (VDD, 2.4 mV) and 0.131% (VSS, 1.57 mV), band 0.104%: 0.304% together, from the TopMetal2 crossing points of the integration notes | R33b (R32: 0.187%) |
 | Band power, workload run | .. | 71.44 mW (typical corner, extracted) | R32 (R29, R30 the same) |
 | Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.581 ns mean register arrival at slow, port skew 0.215 ns, clock slew 97 ps at typical; SRAM advances 0.492 to 0.642 ns at slow (clock report) | R30 (R29 the same; R32 sign-off run the same arrival, skew and slew) |
 | Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.190 ns (TNS 0), hold +0.128 ns | R32, 1dc4916 (R28 to R30 the same) |
 | Top after its tree and global route | setup and hold met, no overflow | after the tree +0.073 ns and -0.834 ns on the placement estimate of long clock wires; global route 0 overflow, then setup -0.895 ns (observables output registers) and hold +0.032 ns after its repairs: setup missed, repaired on the routes | R30, 21d1ec0 (R29 the same) |
-| Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup +0.046 ns at slow (`time_count[2]` to `epoch_due`), hold +0.050 ns (worst corner), removal +0.751 ns: met. The flow's own final report reads -0.531 ns setup, because it takes the port reference registers before extraction (see open items) | R32, 1dc4916 |
-| Top sign-off checks | SIGNOFF PASS | SIGNOFF PASS chm_top: 30 checks pass, the lock and levels among them; 4 not applicable (frozen, rebuilt, faults, record) | R32, 1dc4916 |
-| Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules (590 rules), 0 antenna violations, LVS passes with 0 opens and 0 shorts; the signed-off band and the kit SRAMs are black boxes there | R32 |
-| Top power, workload run | .. | 379.44 mW (typical corner, extracted; each band at the 71.44 mW of its own run) | R32 |
-| Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | func: setup +0.046 ns, hold +0.040 ns at slow and +0.035 ns at fast; capture and shift at fast: hold -0.023 ns (TNS -0.065 ns, removal from `core_rst_n` on 5 registers): missed | R32 |
-| Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.823 ns mean at slow; band pins -0.096 to -0.015 ns of balance at slow; SRAM advances 0.576 to 0.970 ns at slow; sign-off's port skew 0.373 ns on core_clk (at most 0.5), 0.492 ns on smp_clk (at most 1.466), 0.207 ns on apb_clk (at most 0.6), clock slew 91 ps at typical: met (clock report) | R32 |
+| Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup -0.054 ns at slow (`time_count[2]` to `epoch_due`, 1 of 18,728 endpoints): missed; hold +0.051 ns (worst corner), removal +0.192 ns, electrical 28 of 28 (SRAM outputs buffered beside their pins). R32 read setup +0.046 ns on the same path. The flow's own final report reads -0.646 ns setup, because it takes the port reference registers before extraction (see open items) | R33b, ad1f785 |
+| Top sign-off checks | SIGNOFF PASS | SIGNOFF FAIL chm_top: 29 checks pass, slack fails (the setup path above, in `signoff/pending`); 4 not applicable (frozen, rebuilt, faults, record). R32's top: SIGNOFF PASS, 30 checks | R33b, ad1f785; R32, 1dc4916 |
+| Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules (590 rules), 0 antenna violations, LVS passes with 0 opens and 0 shorts; the signed-off band and the kit SRAMs are black boxes there | R33b (R32 the same) |
+| Top power, workload run | .. | 379.45 mW (typical corner, extracted; each band at the 71.44 mW of its own run) | R33b (R32: 379.44 mW) |
+| Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | hold +0.040 ns at slow and +0.035 ns at fast in every mode (R32's removal miss in the capture and shift modes repaired); func setup -0.054 ns at slow, the top's own miss: missed | R33b (R32: func met, capture and shift hold -0.023 ns) |
+| Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.822 ns mean at slow; band pins -0.075 to -0.020 ns of balance at slow; SRAM advances 0.575 to 0.973 ns at slow (clock report); sign-off's port skew 0.373 ns on core_clk (at most 0.5), 0.482 ns on smp_clk (at most 1.466), 0.208 ns on apb_clk (at most 0.6), clock slew 91 ps at typical: met | R33b (R32: band pins -0.096 to -0.015 ns) |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,175 logic (81,854 with ABC's buffers); 6,488 flops | R32 (R29, R30 the same) |
 | Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,221 synthesized (sign-off's count, within its size check), 7,531 flops | R22 |
 | Band starting utilization | 52% | 52.4% after global placement, 62.6% routed (layout check) | R30 (R29 the same) |
 | Top utilization | .. | 15.1% of 6,406,585 um2 after global placement, 17.6% final | R32 (R30 the same) |
-| Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400), layout check on the final top | R32 |
-| Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (119 and 1 cells in the final top) | R32 |
-| Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the final top; pin sides as planned | R32 |
-| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 428, all flushed on the final netlist; top 84 chains with the bands' stand-ins, longest 481, all flushed on the final netlist | R32 (R30 the same) |
-| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | R32 (R30 the same) |
+| Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400), layout check on the final top | R33b (R32 the same) |
+| Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (119 and 1 cells in the final top) | R33b (R32 the same) |
+| Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the final top; pin sides as planned | R33b (R32 the same) |
+| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 428, all flushed on the final netlist; top 84 chains with the bands' stand-ins, longest 481, all flushed on the final netlist | band R32; top R33b (R32, R30 the same) |
+| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | band R32; top R33b (R32, R30 the same) |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met | R32 sign-off run, 1dc4916 (R29, R30 the same) |
-| Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R32 sign-off run, 1dc4916 |
+| Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R33b sign-off run, ad1f785 (R32 the same) |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 8 of 8 steps pass in 19.3 minutes on 8 threads (32.6 minutes on 3 threads beside R32's band stages, at 1dc4916), from a clean clone with an empty HOME | 8ba181c |
 
@@ -119,27 +138,38 @@ was already refused by the design. Each has its own run or check.
 
 ## Open items
 
-- Flat timing misses hold in the capture and shift modes at fast by
-  0.023 ns (TNS -0.065 ns, run R32): removal from the `core_rst_n` port
-  to the reset pins of five registers (`u_apb.u_req_sync.q` the worst),
-  which the test modes drive from the port directly. The top's own
-  sign-off run passes them, and the functional mode passes flat. The
-  routed ECO rounds (`route_fix`, `route_fix2`) lower only the func
-  mode's input `-min` delays for the flat run's lower reference (0.08 ns
-  at fast), not the test modes'.
-- The top's kit-update ECO (`make chm_top-eco`) stops in its first
-  timing step with `port group core_* in has no timed path` (run R32, its
-  first run on a routed top), so there is no ECO top, no `chm_top_eco`
-  sign-off run, no flat timing across the ECO levels and no `make
-  handoff-eco`; `make signoff` therefore ends in an error. The band's ECO
-  is signed off (E1, and again in R32). `make handoff` has not been run
-  on R32's databases.
+- The top misses setup by 0.054 ns at slow on `u_time_base.time_count[2]`
+  to `u_time_base.epoch_due` (run R33b), in its own sign-off run and in
+  flat timing alike. The path ends through a nand2_2 and a nand3_1 with
+  95.8 fF and 65.8 fF of routed wire; each routed round reads the path on
+  its extraction, resizes a gate on it and then times the resized cell's
+  nets by their Steiner estimates, which miss the routed length, so the
+  round reads +0.15 ns and its routes give the miss back. R32's routes of
+  the same path read +0.046 ns. The fix at the cause, a buffer beside each
+  weak driver of a long extracted wire on a failing path before the
+  repair (as the ECO's repair now does for slew and capacitance), is not
+  made yet. `signoff/pending` lists the path.
+- No `make signoff` from an empty build has run since R32, so the top of
+  R33b comes from R32's stage databases with its last rounds rerun; every
+  stage before `route_fix` had equal inputs by content.
+- The top's kit-update ECO is not signed off (run R33, see Status): its
+  global route of 17,027 nets around the kept wires cleared the
+  congestion by the code store's SRAMs with detours, and nothing repairs
+  the ECO's routes afterwards. So there is no `chm_top_eco` sign-off run
+  and no flat timing across the ECO levels, and `make signoff` ends in
+  an error. `make handoff` and `make handoff-eco` were run on R32's band,
+  R33b's top and both ECO databases; the top ECO's views are of that
+  failing database. Three ways on, none tried: the routed rounds'
+  incremental global route, keeping the wires of port and macro-pin nets
+  whose pins did not change, or the routed rounds' repair after the ECO's
+  route.
 - The flow's own final report (`final.rpt`) and the first routed rounds
   (`route_eco`) read the SDC before the SPEF, so they count the port
-  budgets from registers chosen on unextracted timing: R32's final
-  report reads setup -0.531 ns where sign-off reads +0.046 ns. The
-  `route_fix` rounds read them in the right order. Changing the other
-  two scripts reruns every routed stage of both levels.
+  budgets from registers chosen on unextracted timing: R33b's final
+  report reads setup -0.646 ns where sign-off reads -0.054 ns (R32:
+  -0.531 ns and +0.046 ns). The `route_fix` rounds and the ECO's timing
+  and repair steps read them in the right order. Changing the other two
+  scripts reruns every routed stage of both levels.
 - The routed repair estimates the nets of its new and resized cells from
   their Steiner trees (the placement source set after the SPEF is read),
   not from global routes as planned: with the routed source and global
@@ -209,7 +239,7 @@ failed` last.
 | `make chm_band-place_views` | early band views from `BAND_VIEW_STAGE` (global placement), one session a corner, which CI's early check of the top reads (`TOP_BAND_VIEWS=place`) |
 | `make chm_band-views` | the routed band's hand-off views in `build/chm_band/views`: LEF, Liberty and SPEF for each corner, netlist, SDC, and the insertion delay for each corner |
 | `make chm_top-place` | the top through placement, with the routed band's views (abstract and Liberty) as its macro |
-| `make chm_top-route` | the top's tree, route, routed repair in three rounds (`route_eco`, `route_mend` on the final routes, and `route_ports` in the shift mode for the reset and scan port paths), two rounds of the scripted ECO on the extracted routes (`route_fix` and `route_fix2`: port registers onto nearby leaves, port hold for flat timing, slew, setup and hold repair, only the changed nets routed again), fill and GDS with the band's GDS merged |
+| `make chm_top-route` | the top's tree, route, routed repair in three rounds (`route_eco`, `route_mend` on the final routes, and `route_ports` in the shift mode for the reset and scan port paths), three rounds of the scripted ECO on the extracted routes (`route_fix`, `route_fix2` and `route_last`: port registers onto nearby leaves, port hold for flat timing, removal from the reset ports in the test modes, slew, setup and hold repair, only the changed nets routed again; `route_last` also buffers each SRAM output above 85% of its load limit beside its pin), fill and GDS with the band's GDS merged |
 | `make signoff-chm_band`, `make signoff-chm_top` | the full `signoff run` of a level, its verdict last in `build/signoff/LEVEL.log` |
 | `make signoff-chm_band_eco`, `make signoff-chm_top_eco` | a level's kit-update ECO on its signed-off database, then the ECO configuration's `signoff run` with `--record`, its verdict last in `build/signoff/LEVEL_eco.log` |
 | `make signoff` | every level from a clean checkout to GDS, the ECO levels included, the four sign-off runs and the own checks on the final databases (flat timing across the ECO levels too); it fails unless every run ends in SIGNOFF PASS |
