@@ -124,7 +124,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met | R32 sign-off run, 1dc4916 (R29, R30 the same) |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R33b sign-off run, ad1f785 (R32 the same) |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
-| CI (`bash .ci/run`) | passes, about 20 minutes | 8 of 8 steps pass in 19.3 minutes on 8 threads (32.6 minutes on 3 threads beside R32's band stages, at 1dc4916), from a clean clone with an empty HOME | 8ba181c |
+| CI (`bash .ci/run`) | passes, about 20 minutes | 8 of 8 steps pass in 28.2 minutes on 6 threads (cores shared with R33's hand-off and check runs), from a clean clone with an empty HOME; 19.3 minutes on 8 threads at 8ba181c | 8ed728b (later commits change documents and the run record only) |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
 synthesis gave about three times that, and the band and die are sized from
