@@ -110,7 +110,20 @@ puts "eco: [dict size $touched] nets to route again, $wires wires removed"
 # left is counted here and left to the detailed router, whose markers
 # route.tcl counts and sign-off's DRC judges. A level that converges, as
 # the band did in four rounds, routes the same either way.
+#
+# The kept wires already take their tracks from the global router's
+# resources, and the flow's layer adjustments then take as much again. At
+# the top that left the code store's channels too narrow: the first ECO
+# route on R33b's top needed 63 extra rounds and cleared the overflow with
+# detours of up to 4.5 times a net's length (setup -16.1 ns routed). With
+# the adjustment at 0.05 on every layer it took 12 rounds, and its first
+# detailed route read setup -0.298 ns (run R33). The band, whose global
+# route converged in four rounds with the flow's adjustments and was
+# signed off so, keeps them.
 routing_setup
+if {$level eq "chm_top"} {
+  set_global_routing_layer_adjustment Metal2-TopMetal1 0.05
+}
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/congestion_${stage}.rpt -verbose
 set over 0
 if {[file exists $build/congestion_${stage}.rpt]} {
