@@ -112,8 +112,10 @@ puts "eco: [dict size $touched] nets to route again, $wires wires removed"
 # the band did in four rounds, routes the same either way.
 #
 # The kept wires already take their tracks from the global router's
-# resources, and the flow's layer adjustments then take as much again. At
-# the top that left the code store's channels too narrow: the first ECO
+# resources, and the flow's layer adjustments (0.30 on Metal2 and Metal3
+# at the top) then reserve room for the detailed routing of nets that are
+# mostly routed already. In the code store's channels, where kept wires
+# are dense, that left too little: the first ECO
 # route on R33b's top needed 63 extra rounds and cleared the overflow with
 # detours of up to 4.5 times a net's length (setup -16.1 ns routed). With
 # the adjustment at 0.05 on every layer it took 12 rounds, and its first

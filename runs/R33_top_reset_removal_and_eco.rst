@@ -201,13 +201,34 @@ round it; the ECO has no repair on its routes after that. The first try
 on R32's top had stopped at this point with 11 tracks over after 50
 rounds.
 
-So the ECO top is not signed off, and no ``chm_top_eco`` sign-off run
+So that ECO top is not signed off, and no ``chm_top_eco`` sign-off run
 was made on it: a run would report the same misses. Flat timing across
 the ECO levels reads that run's outputs and was not run. ``make
 handoff-eco`` was run on both ECO databases to try the target; the top's
 views are those of this failing database. Three ways on are open, none
-tried: route the ECO's nets with the incremental global route that the
-routed rounds use (R21 found it slow at 14,303 nets), keep the wires of
-port and macro-pin nets whose pins did not change, so that fewer nets
-compete for the channels, or add the routed rounds' repair on the ECO's
-extracted routes.
+tried at first: route the ECO's nets with the incremental global route
+that the routed rounds use (R21 found it slow at 14,303 nets), keep the
+wires of port and macro-pin nets whose pins did not change, so that fewer
+nets compete for the channels, or add the routed rounds' repair on the
+ECO's extracted routes.
+
+The global route's resources point at a fourth cause. It derated
+Metal2 and Metal3 by the flow's adjustments for the top (0.30, and 0.15
+above), which reserve room for detailed routing, on top of the tracks that
+the kept wires hold (Metal2 1,060,769 of 1,601,515 left). In the code
+store's channels, where kept wires are dense, that left too little. A
+second try ran in a scratch build from R33's repair database,
+with ``eco/groute.tcl`` setting the adjustment to 0.05 on every layer
+after the flow's (commit d00f347 sets it so at the top only, which gives
+the top the same session)::
+
+    global route 1 min 40 s, 12 extra rounds, 0 global cells over capacity
+    first detailed route, extracted by eco/timing.tcl by hand:
+      setup -0.298 ns (TNS -0.625 ns) at slow, hold +0.031 ns at fast
+      7 slew and 7 capacitance violations
+      band code_* in -0.057 ns, band code_* out +0.344 ns, obs_* in -0.143 ns
+
+The detours are gone; what is left is a few tenths of a nanosecond and
+fourteen electrical violations on the ECO's routes, for a repair on those
+routes (the routed rounds' kind) to take. That try's antenna rounds, mend
+and finish had not ended when this record was written.
