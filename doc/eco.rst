@@ -236,8 +236,9 @@ patches from the database, so it never runs in a session that writes one.
    * - ``eco/groute.tcl``
      - ``groute.odb``
      - removes the wires of the changed nets and routes them globally
-       around the kept wires, in up to 100 rounds, and counts any global
-       cell left over capacity
+       around the kept wires, in up to 100 rounds (at the top with the
+       layer adjustment at 0.05), and counts any global cell left over
+       capacity
    * - ``eco/route.tcl``
      - ``eco.odb``
      - detailed route, up to three antenna rounds, fill
@@ -435,7 +436,12 @@ capacitance violation. The routes did not: the global route of 17,027
 nets around the kept wires cleared the congestion by the code store's
 SRAMs in 63 extra rounds by long detours, and the routed top's own
 extraction reads setup -16.129 ns, hold -0.032 ns, 699 slew and 158
-capacitance violations. Unlike the top's own routed rounds, the ECO has
+capacitance violations. The global route had taken the flow's layer
+adjustments (0.30 on Metal2 and Metal3) off resources that the kept wires
+had already reduced; with the top's adjustment at 0.05 a second try routed
+globally in 12 rounds, and its first detailed route reads setup -0.298
+ns, hold +0.031 ns, 7 slew and 7 capacitance violations. Unlike the top's
+own routed rounds, the ECO has
 no repair on its routes, and it neither balances the band clock pins
 against the top's tree nor reroutes in full. The ECO band's mean
 ``core_clk`` insertion is 0.032 ns later at slow than the signed-off

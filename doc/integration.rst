@@ -563,7 +563,11 @@ as they were (``check-frozen-chm_top``). Its routes are not usable: the
 global route of the 17,027 nets that it takes off cleared the congestion
 by the code store's SRAMs with detours, and its own extraction reads
 setup -16.129 ns, with the band code outputs the worst, and 699 slew and
-158 capacitance violations. The ECO top is therefore not signed off. The
+158 capacitance violations. The ECO top is therefore not signed off. A
+second try with the top's global-route adjustment at 0.05 routes without
+the detours; its first detailed route reads setup -0.298 ns, hold +0.031
+ns and 14 electrical violations, which a repair on its routes must still
+take. The
 band-to-top paths, which Section 6 expects to absorb the raised
 capacitance first, show it: before the ECO, with the updated rules, the
 band code outputs kept +0.121 ns of setup at slow and the band code
