@@ -228,7 +228,15 @@ the top the same session)::
       7 slew and 7 capacitance violations
       band code_* in -0.057 ns, band code_* out +0.344 ns, obs_* in -0.143 ns
 
+After its three antenna rounds (0 router markers, one net still over the
+antenna ratio in the router's own check), the ECO's extraction of the
+routed database (``routed.rpt``) reads::
+
+    setup -0.328 ns (TNS -0.625 ns) at slow, hold +0.025 ns at fast
+    5 slew and 6 capacitance violations, no net extracted in pieces
+    band code_* in -0.054 ns, band code_* out +0.384 ns, obs_* in -0.136 ns
+
 The detours are gone; what is left is a few tenths of a nanosecond and
-fourteen electrical violations on the ECO's routes, for a repair on those
-routes (the routed rounds' kind) to take. That try's antenna rounds, mend
-and finish had not ended when this record was written.
+eleven electrical violations on the ECO's routes, for a repair on those
+routes (the routed rounds' kind) to take. The try's mend, finish and
+sign-off run were not made in this session.

@@ -101,7 +101,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.327 ns, hold +0.035 ns (worst corner): met | R32, 1dc4916 (R28 to R30 the same) |
 | Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R32, 1dc4916 (R28 to R30 the same) |
 | Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | 1,266 inv_1 and 1,089 a22oi_1 replaced, none left; SRAMs, pins and outline unchanged; setup +0.061 ns, hold +0.026 ns, 72.01 mW, cell area 928,810 um2, DRC and LVS clean; SIGNOFF PASS chm_band_eco under the release bars (31 checks, the lock and the recorded figures compared among them) | R33, fb8ed62 (E1 and R32: setup +0.056 ns, the ECO scripts then reading the SDC before the SPEF) |
-| Top kit update ECO | as the band's, on the ECO band's views | 20 buf_1, 3,090 inv_1 and 1,764 a22oi_1 replaced, none left; SRAMs, bands, outline and 325 pins unchanged; repaired to setup +0.05 ns with no slew or capacitance violation, then routed with detours: its own extraction reads setup -16.129 ns, hold -0.032 ns, 699 slew and 158 capacitance violations: missed, no sign-off run | R33, 227444f; with the adjustment at 0.05 (d00f347), first detailed route: setup -0.298 ns, hold +0.031 ns, 7 slew and 7 capacitance violations |
+| Top kit update ECO | as the band's, on the ECO band's views | 20 buf_1, 3,090 inv_1 and 1,764 a22oi_1 replaced, none left; SRAMs, bands, outline and 325 pins unchanged; repaired to setup +0.05 ns with no slew or capacitance violation, then routed with detours: its own extraction reads setup -16.129 ns, hold -0.032 ns, 699 slew and 158 capacitance violations: missed, no sign-off run | R33, 227444f; with the adjustment at 0.05 (d00f347), routed: setup -0.328 ns, hold +0.025 ns, 5 slew and 6 capacitance violations, 0 router markers (no sign-off run) |
 | Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), 0 antenna violations, LVS passes; the kit SRAMs are black boxes there | R32 (R29, R30 the same) |
 | Static IR drop, band | 1.5% of the 3% per rail | 0.104% (VSS, 1.25 mV) and 0.099% (VDD) from the TopMetal2 crossing points of the integration notes | R32 (R29, R30 the same) |
 | Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.200% (VDD, 2.4 mV) and 0.131% (VSS, 1.57 mV), band 0.104%: 0.304% together, from the TopMetal2 crossing points of the integration notes | R33b (R32: 0.187%) |
