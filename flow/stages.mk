@@ -129,9 +129,10 @@ chm_top-route_fix2: chm_top-route_fix
 # Every round routes the port and macro nets again, so the last round's
 # routes are judged only by sign-off. After R33's second round it read
 # setup -0.044 ns and 68.35 fF on an SRAM output, so one more round runs
-# on those routes, with a buffer beside each SRAM output near its limit.
+# on those routes, with a buffer beside each SRAM output near its limit
+# and setup-critical loads moved up the hold-buffer chains (R33b).
 chm_top-route_last: chm_top-route_fix2
-	$(call threads,chm_top,route_last) flow/stage.sh chm_top route_last flow/tcl/route_last.tcl build/chm_top/route_fix2.odb flow/tcl/route_fix.tcl flow/tcl/sram_outputs.tcl $(ECO_INPUTS) flow/tcl/port_registers.tcl
+	$(call threads,chm_top,route_last) flow/stage.sh chm_top route_last flow/tcl/route_last.tcl build/chm_top/route_fix2.odb flow/tcl/route_fix.tcl flow/tcl/sram_outputs.tcl flow/tcl/hold_bypass.tcl $(ECO_INPUTS) flow/tcl/port_registers.tcl
 
 # ---------------------------------------------------------- band views ---
 # One session a corner, so that each view keeps its own clock-to-output.

@@ -12,10 +12,20 @@
 # of its limit just before the round's design repair, which leaves such
 # nets alone (sram_outputs.tcl). The step enters through an execution
 # trace on repair_design, so that the rounds before keep their script.
+#
+# That round alone still read -0.054 ns on the same path (R33b): eleven
+# hold buffers that the scan input of u_time_base.epoch_offset[1] needs
+# stood ahead of the epoch compare too, and each repair round resized a
+# gate there and timed it by its Steiner estimate. So before the repair,
+# on the extracted routes, each load pin below 0.2 ns of setup that a hold
+# buffer drives is moved up its chain as far as its hold slack at fast
+# keeps 0.1 ns (hold_bypass.tcl), within 60 um of the new driver, and the
+# nets it left and joined are routed again with the round's other nets.
 
 source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/sram_clock.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/sram_outputs.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/hold_bypass.tcl
 
 set ::sram_outputs_done 0
 proc route_last_sram_outputs {args} {
@@ -23,6 +33,7 @@ proc route_last_sram_outputs {args} {
     return
   }
   set ::sram_outputs_done 1
+  set ::rerouted [dict merge $::rerouted [bypass_hold_chains 0.2 0.1 60.0]]
   buffer_sram_outputs [file rootname [file tail $::env(STAGE_OUTPUT)]] 0.85
 }
 trace add execution repair_design enter route_last_sram_outputs
