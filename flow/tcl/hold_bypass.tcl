@@ -101,8 +101,8 @@ proc bypass_hold_chains {setup_margin hold_margin reach} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
     set old [$iterm getNet]
-    set new [$block findNet [get_full_name $target]]
-    if {$new eq "NULL"} {
+    set new [sta::sta_to_db_net $target]
+    if {$new eq "NULL" || $new eq ""} {
       error "hold bypass: net [get_full_name $target] not in the database"
     }
     $iterm disconnect
