@@ -64,7 +64,7 @@ $(ECO_BUILD_$(1))/swap.odb: $(ECO_SOURCE_$(1))/final.odb eco/swap.tcl $(FLOW_SCR
 	mkdir -p $(ECO_BUILD_$(1))/logs
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(call eco_tool,$(1)) eco/swap.tcl $(call eco_log,$(1),swap)
 
-$(ECO_BUILD_$(1))/repair.odb: $(ECO_BUILD_$(1))/swap.odb $(ECO_BUILD_$(1))/signed_off.rpt eco/repair.tcl flow/tcl/routing.tcl flow/tcl/sram_clock.tcl flow/tcl/sram_outputs.tcl
+$(ECO_BUILD_$(1))/repair.odb: $(ECO_BUILD_$(1))/swap.odb $(ECO_BUILD_$(1))/signed_off.rpt eco/repair.tcl eco/drivers.tcl flow/tcl/routing.tcl flow/tcl/sram_clock.tcl flow/tcl/sram_outputs.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/signed_off \
 	  $(call eco_tool,$(1)) eco/repair.tcl $(call eco_log,$(1),repair)
 
@@ -80,8 +80,17 @@ $(ECO_BUILD_$(1))/eco.odb: $(ECO_BUILD_$(1))/groute.odb eco/route.tcl
 $(ECO_BUILD_$(1))/routed.rpt: $(ECO_BUILD_$(1))/eco.odb eco/timing.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/routed $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),routed)
 
-$(ECO_BUILD_$(1))/mend.odb: $(ECO_BUILD_$(1))/eco.odb $(ECO_BUILD_$(1))/routed.rpt eco/mend.tcl flow/tcl/routing.tcl
-	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ MEND_NETS=$(ECO_BUILD_$(1))/routed_partial.txt MEND_PINS=$(ECO_BUILD_$(1))/routed_missing.txt \
+# A level whose routes read worse than its repair did gets one repair
+# round on them (fix.tcl), extracted again before the mend: the top.
+$(ECO_BUILD_$(1))/fix.odb: $(ECO_BUILD_$(1))/eco.odb $(ECO_BUILD_$(1))/routed.rpt eco/fix.tcl eco/drivers.tcl flow/tcl/hold_bypass.tcl flow/tcl/routing.tcl flow/tcl/sram_outputs.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/routed \
+	  $(call eco_tool,$(1)) eco/fix.tcl $(call eco_log,$(1),fix)
+
+$(ECO_BUILD_$(1))/fixed.rpt: $(ECO_BUILD_$(1))/fix.odb eco/timing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/fixed $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),fixed)
+
+$(ECO_BUILD_$(1))/mend.odb: $(ECO_BUILD_$(1))/$(4).odb $(ECO_BUILD_$(1))/$(5).rpt eco/mend.tcl flow/tcl/routing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ MEND_NETS=$(ECO_BUILD_$(1))/$(5)_partial.txt MEND_PINS=$(ECO_BUILD_$(1))/$(5)_missing.txt \
 	  $(call eco_tool,$(1)) eco/mend.tcl $(call eco_log,$(1),mend)
 
 $(ECO_BUILD_$(1))/final.odb: $(ECO_BUILD_$(1))/mend.odb flow/tcl/finish.tcl flow/merge_gds.py $(2)
@@ -101,8 +110,8 @@ $(ECO_PROJECT)/build/chm_band/final.gds: $(ECO_BUILD)/final.odb
 	for entry in flow eco scripts; do ln -s $(CURDIR)/$$entry $(ECO_PROJECT)/; done
 	ln -s $(CURDIR)/$(ECO_BUILD) $(ECO_PROJECT)/build/chm_band
 
-$(eval $(call eco_level,chm_band,,))
-$(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_PROJECT)/build/chm_band/final.gds,PROJECT_ROOT=$(ECO_PROJECT)))
+$(eval $(call eco_level,chm_band,,,eco,routed))
+$(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_PROJECT)/build/chm_band/final.gds,PROJECT_ROOT=$(ECO_PROJECT),fix,fixed))
 
 # ------------------------------------------------------------ band views ---
 # One session a corner, because with several corners loaded the fast view

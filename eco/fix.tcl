@@ -1,0 +1,158 @@
+# ============================================================================
+# fix.tcl    One repair round on the ECO's extracted routes
+# ============================================================================
+#
+# The ECO's repair times every net that it changes by its Steiner
+# estimate, and the routes then read otherwise: the top's ECO on R33b,
+# with the global route's adjustment at 0.05, read setup -0.328 ns, five
+# slew violations on code-store SRAM inputs (up to 0.84 ns against 0.60)
+# and six capacitance violations once routed (run R33), where the repair
+# had left none. As in the top's own flow (route_fix.tcl), this round reads
+# the routed database with its extracted parasitics, repairs on them, and
+# routes again only the nets that it changed, with the unchanged cells
+# locked:
+#   - loads below 0.2 ns of setup taken up their hold-buffer chains
+#     (hold_bypass.tcl);
+#   - at the top, each SRAM output above 90% of its limit buffered beside
+#     its pin (sram_outputs.tcl), since the design repair leaves a net that
+#     a macro pin drives;
+#   - design repair, then each driver left over a slew or capacitance limit
+#     sized up or given a buf_8 (drivers.tcl);
+#   - setup with a margin of 0.1 ns, without taking buffers out, and hold
+#     with 0.05 ns.
+
+source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/routing.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/sram_clock.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/sram_outputs.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/hold_bypass.tcl
+source $::env(PROJECT_ROOT)/eco/drivers.tcl
+set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+set avoided [eco_dont_use]
+
+# The SPEF is the routed database's, extracted in a session of its own
+# (timing.tcl), and the SDC follows it, as in repair.tcl.
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
+}
+read_sdc $::env(SDC)
+est::set_parasitics_src placement
+routing_setup
+# The kept wires hold their tracks, so the top's adjustment is that of the
+# ECO's global route (groute.tcl).
+if {$level eq "chm_top"} {
+  set_global_routing_layer_adjustment Metal2-TopMetal1 0.05
+}
+puts "fix: extracted routes"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "fix: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+report_check_types -max_slew -max_capacitance -violators
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+# ---------------------------------------------------------------- repair ---
+remove_fillers
+global_route -start_incremental
+set touched [bypass_hold_chains 0.2 0.1 60.0]
+if {$level eq "chm_top"} {
+  buffer_sram_outputs ${stage} 0.90
+}
+repair_design -slew_margin 20 -cap_margin 20
+set resized 0
+set buffered 0
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  lassign [strengthen_drivers $stage $avoided] resized buffered
+}
+puts "fix: $resized drivers sized up and $buffered given a buffer"
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+puts "fix: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "fix: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# ---------------------------------------------------------- legalization ---
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "fix: [llength $locked] unchanged cells locked"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# --------------------------------------------------------- touched nets ---
+# Every net on a new, resized or moved cell and every net whose pins the
+# bypass changed, and the nets of the ports and macro pins, whose
+# off-grid routes read back as diagonal wires (DRT-1010, groute.tcl).
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst] && ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "fix: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/congestion_${stage}.rpt
+
+# ---------------------------------------------------------------- route ---
+set route_args [list -output_drc $build/${stage}_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+  repair_antennas sg13g2_antennanp
+  global_connect
+  detailed_route {*}$route_args
+  incr round
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# --------------------------------------------------------------- checks ---
+set markers 0
+if {[file exists $build/${stage}_drc.rpt]} {
+  set report [open $build/${stage}_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+puts "router markers: $markers"
+global_connect
+check_placement -verbose
+check_constraints
+check_supplies 1
+
+write_db $::env(STAGE_OUTPUT)
