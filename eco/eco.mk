@@ -64,7 +64,7 @@ $(ECO_BUILD_$(1))/swap.odb: $(ECO_SOURCE_$(1))/final.odb eco/swap.tcl $(FLOW_SCR
 	mkdir -p $(ECO_BUILD_$(1))/logs
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(call eco_tool,$(1)) eco/swap.tcl $(call eco_log,$(1),swap)
 
-$(ECO_BUILD_$(1))/repair.odb: $(ECO_BUILD_$(1))/swap.odb $(ECO_BUILD_$(1))/signed_off.rpt eco/repair.tcl eco/drivers.tcl flow/tcl/routing.tcl flow/tcl/sram_clock.tcl flow/tcl/sram_outputs.tcl
+$(ECO_BUILD_$(1))/repair.odb: $(ECO_BUILD_$(1))/swap.odb $(ECO_BUILD_$(1))/signed_off.rpt eco/repair.tcl flow/tcl/drivers.tcl eco/cells.tcl flow/tcl/routing.tcl flow/tcl/sram_clock.tcl flow/tcl/sram_outputs.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/signed_off \
 	  $(call eco_tool,$(1)) eco/repair.tcl $(call eco_log,$(1),repair)
 
@@ -82,7 +82,7 @@ $(ECO_BUILD_$(1))/routed.rpt: $(ECO_BUILD_$(1))/eco.odb eco/timing.tcl
 
 # A level whose routes read worse than its repair did gets one repair
 # round on them (fix.tcl), extracted again before the mend: the top.
-$(ECO_BUILD_$(1))/fix.odb: $(ECO_BUILD_$(1))/eco.odb $(ECO_BUILD_$(1))/routed.rpt eco/fix.tcl eco/drivers.tcl flow/tcl/hold_bypass.tcl flow/tcl/routing.tcl flow/tcl/sram_outputs.tcl
+$(ECO_BUILD_$(1))/fix.odb: $(ECO_BUILD_$(1))/eco.odb $(ECO_BUILD_$(1))/routed.rpt eco/fix.tcl flow/tcl/drivers.tcl eco/cells.tcl flow/tcl/hold_bypass.tcl flow/tcl/routing.tcl flow/tcl/sram_outputs.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/routed \
 	  $(call eco_tool,$(1)) eco/fix.tcl $(call eco_log,$(1),fix)
 

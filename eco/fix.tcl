@@ -16,8 +16,10 @@
 #   - at the top, each SRAM output above 90% of its limit buffered beside
 #     its pin (sram_outputs.tcl), since the design repair leaves a net that
 #     a macro pin drives;
-#   - design repair, then each driver left over a slew or capacitance limit
-#     sized up or given a buf_8 (drivers.tcl);
+#   - design repair, then each driver above 85% of its capacitance limit,
+#     or driving a pin above 85% of its slew limit, sized up or given a
+#     buf_8 (drivers.tcl), since sign-off reads 1.12 times the flow's
+#     capacitance at slow;
 #   - setup with a margin of 0.1 ns, without taking buffers out, and hold
 #     with 0.05 ns.
 
@@ -27,7 +29,8 @@ source $::env(PROJECT_ROOT)/flow/tcl/routing.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/sram_clock.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/sram_outputs.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/hold_bypass.tcl
-source $::env(PROJECT_ROOT)/eco/drivers.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/drivers.tcl
+source $::env(PROJECT_ROOT)/eco/cells.tcl
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -70,11 +73,7 @@ if {$level eq "chm_top"} {
   buffer_sram_outputs ${stage} 0.90
 }
 repair_design -slew_margin 20 -cap_margin 20
-set resized 0
-set buffered 0
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-  lassign [strengthen_drivers $stage $avoided] resized buffered
-}
+lassign [strengthen_drivers $stage $avoided [near_limit_pins 0.85]] resized buffered
 puts "fix: $resized drivers sized up and $buffered given a buffer"
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05

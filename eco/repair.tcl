@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 
 # ------------------------------------------------------------- dont_use ---
-source $::env(PROJECT_ROOT)/eco/drivers.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/drivers.tcl
+source $::env(PROJECT_ROOT)/eco/cells.tcl
 set avoided [eco_dont_use]
 report_dont_use
 
@@ -61,7 +62,7 @@ puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violat
 # repaired again behind them. A level with no violation left, as the band,
 # skips this.
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-  lassign [strengthen_drivers eco $avoided] resized buffered
+  lassign [strengthen_drivers eco $avoided [near_limit_pins 1.0]] resized buffered
   repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05
   puts "eco: $resized drivers sized up and $buffered given a buffer"

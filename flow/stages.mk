@@ -132,7 +132,7 @@ chm_top-route_fix2: chm_top-route_fix
 # on those routes, with a buffer beside each SRAM output near its limit
 # and setup-critical loads moved up the hold-buffer chains (R33b).
 chm_top-route_last: chm_top-route_fix2
-	$(call threads,chm_top,route_last) flow/stage.sh chm_top route_last flow/tcl/route_last.tcl build/chm_top/route_fix2.odb flow/tcl/route_fix.tcl flow/tcl/sram_outputs.tcl flow/tcl/hold_bypass.tcl $(ECO_INPUTS) flow/tcl/port_registers.tcl
+	$(call threads,chm_top,route_last) flow/stage.sh chm_top route_last flow/tcl/route_last.tcl build/chm_top/route_fix2.odb flow/tcl/route_fix.tcl flow/tcl/sram_outputs.tcl flow/tcl/hold_bypass.tcl flow/tcl/drivers.tcl $(ECO_INPUTS) flow/tcl/port_registers.tcl
 
 # ---------------------------------------------------------- band views ---
 # One session a corner, so that each view keeps its own clock-to-output.

@@ -21,11 +21,21 @@
 # buffer drives is moved up its chain as far as its hold slack at fast
 # keeps 0.1 ns (hold_bypass.tcl), within 60 um of the new driver, and the
 # nets it left and joined are routed again with the round's other nets.
+#
+# With that, R34's round met setup, but sign-off, which reads 1.12 times
+# the flow's nominal capacitance at slow, found an inv_1 at 301.4 fF
+# against 300, whose net the flow read at 264 fF. The round's design
+# repair leaves such nets on their extracted values as they are (79
+# capacitance violations found at its margin, none repaired), so after
+# the SRAM outputs each driver above 85% of its capacitance limit, or
+# driving a pin above 85% of its slew limit, is sized up or given a buf_8
+# (drivers.tcl).
 
 source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/sram_clock.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/sram_outputs.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/hold_bypass.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/drivers.tcl
 
 set ::sram_outputs_done 0
 proc route_last_sram_outputs {args} {
@@ -34,7 +44,9 @@ proc route_last_sram_outputs {args} {
   }
   set ::sram_outputs_done 1
   set ::rerouted [dict merge $::rerouted [bypass_hold_chains 0.2 0.1 60.0]]
-  buffer_sram_outputs [file rootname [file tail $::env(STAGE_OUTPUT)]] 0.85
+  set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
+  buffer_sram_outputs $stage 0.85
+  strengthen_drivers $stage {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1 sg13g2_inv_1} [near_limit_pins 0.85]
 }
 trace add execution repair_design enter route_last_sram_outputs
 
