@@ -108,6 +108,23 @@ proc near_limit_pins {share} {
   return [lsort -unique $pins]
 }
 
+# The next drive of a cell's function that the session may use.
+proc next_drive {master avoided} {
+  if {![regexp {^(.*)_(\d+)$} $master - base drive]} {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger <= $drive} {
+      continue
+    }
+    set name ${base}_$larger
+    if {[[ord::get_db] findMaster $name] ne "NULL" && $name ni $avoided} {
+      return $name
+    }
+  }
+  return ""
+}
+
 # The pins are driver or load pins; each one's net driver is sized up.
 # Drivers of clock nets and macro outputs are left alone.
 proc strengthen_drivers {prefix avoided names} {
