@@ -28,16 +28,16 @@ chm_band_eco,synth_cells,81854
 chm_band_eco,timed_endpoints,59331
 chm_band_eco,wire_length_um,3.03173e+06
 chm_top,bench_pass_cycles,68
-chm_top,cell_area_um2,1.12739e+06
+chm_top,cell_area_um2,1.12764e+06
 chm_top,core_area_um2,1.59237e+07
 chm_top,die_area_um2,1.6348e+07
 chm_top,excepted_endpoints,750
 chm_top,exceptions,18
-chm_top,hold_slack_ns,0.051218
+chm_top,hold_slack_ns,0.031949
 chm_top,max_delays_ns,117.376
 chm_top,period_ns,8.5
-chm_top,power_mw,379.446
-chm_top,setup_slack_ns,-0.054303
+chm_top,power_mw,379.434
+chm_top,setup_slack_ns,0.028786
 chm_top,synth_cells,52909
 chm_top,timed_endpoints,78678
-chm_top,wire_length_um,6.32423e+06
+chm_top,wire_length_um,6.32203e+06

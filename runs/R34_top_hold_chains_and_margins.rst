@@ -1,0 +1,100 @@
+=====================================================================
+R34 The epoch compare off the hold chains, a capacitance margin, and
+the top's ECO with a repair round on its routes
+=====================================================================
+
+R34 and R35 start from R33's build (the same machine; every stage
+database of R32 kept up to ``route_ports``, and ``route_fix`` and
+``route_fix2`` of R33a) and rerun only the top's last routed round,
+``route_last``, and its final stage, whose inputs changed by content.
+Stages ran on their pinned thread counts (fourteen at the top); the
+process trees were held to cores by ``taskset`` so that sign-off runs
+and the ECO could share the fifteen cores.
+
+R34: setup-critical loads moved up their hold-buffer chains
+------------------------------------------------------------
+
+R33b's top missed setup by 0.054 ns at slow on
+``u_time_base.time_count[2]`` to ``u_time_base.epoch_due``. A probe on
+its final database with the final SPEF showed where the time went: the
+register's output passed eleven ``hold*`` buffers (1.29 ns at slow)
+before the 48-bit epoch compare, and four more further down the path.
+Those eleven serve the scan input of ``u_time_base.epoch_offset[1]``,
+whose clock arrives 0.44 ns later at fast; hold repair had put them on
+the register's net ahead of every load. The compare's own pins had
++0.58 ns of hold slack at fast, so they did not need the delay.
+
+``flow/tcl/hold_bypass.tcl`` moves each load pin below 0.2 ns of setup
+whose net a hold buffer drives to a net further up its chain, as far as
+its hold slack at fast, less the difference in earliest arrival between
+the two drivers, keeps 0.1 ns, with the new driver within 60 um.
+``route_last`` runs it on the extracted routes just before the round's
+design repair, and routes the nets that it changed with the round's
+other nets. The same probe, before any routing, moved three pins and
+read the worst setup at +0.15 ns.
+
+Commit dbcb1a0 on R33's stage databases::
+
+    route_last 603 s, final 206 s
+    hold bypass: _52739_/A1 setup -0.044 ns, hold +0.757 ns, moved from net16482 to _14563_ (0.052 ns earlier at fast)
+    hold bypass: _52722_/B setup +0.060 ns, hold +0.583 ns, moved from net17328 to net17611 (0.436 ns earlier at fast)
+    hold bypass: place8815/A setup +0.162 ns, hold +0.254 ns, moved from net17748 to _38542_ (0.078 ns earlier at fast)
+    hold bypass: 3 of 10 load pins below +0.2 ns setup on hold-buffer nets moved up their chains
+    route_fix: after repair: worst slack max 0.15, min 0.05; router markers: 0
+
+``signoff run -j 6 --record signoff/chm_top.toml`` (cores 8 to 14, 37
+minutes) then read setup +0.027 ns and hold +0.052 ns, and ended::
+
+    SIGNOFF FAIL chm_top (not signed off): 28 passed; failed: slack, electrical
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _57593_/Y 301.4 fF (at most 300)
+    fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+
+DRC, LVS, mutants and the levels check passed. The pending row was
+removed (89cb3cf).
+
+The capacitance miss: ``_57593_`` is an ``sg13g2_inv_1`` whose net runs
+650 um to a ``nor3_1`` by the code store's bank 2. The flow's extraction
+read it at 258 fF before the round and 264 fF after; sign-off reads the
+kit's nominal extraction rules at the slow corner with every capacitance
+times 1.12 (its corners note), which gives 301.4 fF with the pins. The
+round's design repair does not act on such nets: it found 79
+capacitance violations at its 20% margin and repaired none (``Resized
+0, Buffers 0``), as the driver cells are ones the flow does not use for
+new cells. So any net between 89% and 100% of its limit in the flow's
+reading can fail sign-off.
+
+R35: drivers near their limits sized up
+---------------------------------------
+
+``flow/tcl/drivers.tcl`` (moved from the ECO scripts) now finds every
+driver above a share of its own Liberty capacitance limit, and every pin
+above that share of its slew limit (0.5952 ns on the SRAMs' inputs, the
+library default on the cells, a band pin only when it breaks its view's
+limit), and sizes each one's driver up to the next drive of its
+function, or gives it a buf_8 beside it where the kit has none.
+``route_last`` runs it at 85% after the SRAM outputs. Commits 9e1be42
+and eb84f79 (the first stopped at once on a missing procedure, eb84f79
+restored it)::
+
+    route_last 1,414 s (cores shared with a sign-off run), final 176 s
+    hold bypass: the same 3 of 10 load pins moved
+    drivers: 45 pins over or near their limits
+    37 drivers sized up (inv_1 to inv_2, buf_2 to buf_4, sdfrbpq_1 to sdfrbpq_2),
+    4 given a buf_8 (o21ai_1 and a21oi_2 drivers)
+    route_fix: after repair: worst slack max 0.15, min 0.05; 3,276 nets routed again; router markers: 0
+
+``signoff run -j 6 --record signoff/chm_top.toml`` (cores 9 to 14, 48
+minutes, the ECO running beside it) at 89cb3cf ended::
+
+    SIGNOFF PASS chm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    setup/func/slow_1p08V_125C  +0.029 ns, obs_tready to u_observables.obs_tdata[10]
+    hold/func/fast_1p32V_m40C   +0.032 ns, u_tracking.sram_write_data[1] to the loop-state SRAM's A_DIN[1]
+    removal, worst              +0.187 ns at fast (func), +0.270 ns (capture, shift)
+    electrical                  28 of 28
+    port skew at slow           core_clk 0.373 ns, smp_clk 0.494 ns, apb_clk 0.207 ns; clock slew 91 ps at typical
+    drop                        VDD 0.188 %, VSS 0.131 %
+    mutants                     28 of 30 (2 proved equivalent) and 18 of 20 (survivors 14, 28, 103, 108)
+    drc                         590 main rules, 0 markers; lvs and levels pass
+    figures                     379.43 mW, cell area 1,127,640 um2, wire 6.322 m
+
+It wrote its fourteen figures to ``runs/signoff.csv``.
