@@ -82,7 +82,7 @@ $(ECO_BUILD_$(1))/routed.rpt: $(ECO_BUILD_$(1))/eco.odb eco/timing.tcl
 
 # A level whose routes read worse than its repair did gets one repair
 # round on them (fix.tcl), extracted again before the mend: the top.
-$(ECO_BUILD_$(1))/fix.odb: $(ECO_BUILD_$(1))/eco.odb $(ECO_BUILD_$(1))/routed.rpt eco/fix.tcl flow/tcl/drivers.tcl eco/cells.tcl flow/tcl/hold_bypass.tcl flow/tcl/routing.tcl flow/tcl/sram_outputs.tcl
+$(ECO_BUILD_$(1))/fix.odb: $(ECO_BUILD_$(1))/eco.odb $(ECO_BUILD_$(1))/routed.rpt eco/fix.tcl flow/tcl/drivers.tcl eco/cells.tcl flow/tcl/hold_bypass.tcl flow/tcl/routing.tcl flow/tcl/sram_outputs.tcl flow/tcl/sram_inputs.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/routed \
 	  $(call eco_tool,$(1)) eco/fix.tcl $(call eco_log,$(1),fix)
 

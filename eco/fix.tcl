@@ -16,10 +16,11 @@
 #   - at the top, each SRAM output above 90% of its limit buffered beside
 #     its pin (sram_outputs.tcl), since the design repair leaves a net that
 #     a macro pin drives;
-#   - design repair, then each driver above 85% of its capacitance limit,
-#     or driving a pin above 85% of its slew limit, sized up or given a
-#     buf_8 (drivers.tcl), since sign-off reads 1.12 times the flow's
-#     capacitance at slow;
+#   - design repair, then each SRAM input above 85% of its slew limit
+#     given a buffer of its own beside it (sram_inputs.tcl), and each
+#     other driver above 85% of its capacitance limit, or driving a pin
+#     above 85% of its slew limit, sized up or given a buf_8 (drivers.tcl),
+#     since sign-off reads 1.12 times the flow's capacitance at slow;
 #   - setup with a margin of 0.1 ns, without taking buffers out, and hold
 #     with 0.05 ns.
 
@@ -28,6 +29,7 @@ source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/routing.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/sram_clock.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/sram_outputs.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/sram_inputs.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/hold_bypass.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/drivers.tcl
 source $::env(PROJECT_ROOT)/eco/cells.tcl
@@ -73,7 +75,16 @@ if {$level eq "chm_top"} {
   buffer_sram_outputs ${stage} 0.90
 }
 repair_design -slew_margin 20 -cap_margin 20
-lassign [strengthen_drivers $stage $avoided [near_limit_pins 0.85]] resized buffered
+set near [near_limit_pins 0.85]
+set inputs [sram_input_pins $near]
+buffer_sram_inputs $stage $inputs
+set others {}
+foreach name $near {
+  if {$name ni $inputs} {
+    lappend others $name
+  }
+}
+lassign [strengthen_drivers $stage $avoided $others] resized buffered
 puts "fix: $resized drivers sized up and $buffered given a buffer"
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05

@@ -84,4 +84,6 @@ R32     chm_top   1dc4916   signed off     +0.046    0.000     +0.050    0      
 R33a    chm_top   fb8ed62   routed         -0.044    -0.044    +0.044    0          0      1,127,227 um2
 R33     chm_band  fb8ed62   ECO routed     +0.061    0.000     +0.026    0          0      928,810 um2
 R33b    chm_top   ad1f785   routed         -0.054    -0.054    +0.051    0          0      1,127,392 um2
+R34     chm_top   dbcb1a0   routed         +0.027    0.000     +0.052    0          0      ..
+R35     chm_top   89cb3cf   signed off     +0.029    0.000     +0.032    0          0      1,127,640 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========
