@@ -98,3 +98,19 @@ minutes, the ECO running beside it) at 89cb3cf ended::
     figures                     379.43 mW, cell area 1,127,640 um2, wire 6.322 m
 
 It wrote its fourteen figures to ``runs/signoff.csv``.
+
+The project's own checks on R35's top (``CHECK_STAGE=final``, two
+threads each, beside the ECO)::
+
+    flat_timing: PASS: setup and hold met in every mode at slow and fast
+      func slow setup +0.043 ns, hold +0.033 ns; func fast hold +0.032 ns;
+      capture and shift slow hold +0.033 ns, fast +0.032 ns; 0 unannotated nets
+    scan_flush: PASS chm_top: 84 of 84 chains flushed at their database length, 0 failed
+    reset_x: PASS chm_top: 5 of 5 control outputs known in 23964 samples after reset, 0 failed
+    check_layout: every target met (outline 1.400, channels 40.00 um with 119 and 1 cells,
+      keep-out 0 cells and 0 shapes below TopMetal2, pin sides, IR drop top 0.188% and band 0.104%)
+    clock report: every clock has a tree, every SRAM its advance (0.575 to 0.964 ns at slow)
+      and every band pin its balance (-0.071 to -0.016 ns at slow)
+
+``make handoff-chm_top`` then wrote the top's hand-off views from this
+database (GDS, netlist, SPEF of each corner, SDC of each mode).
