@@ -21,15 +21,14 @@ Band figures in these notes come from run R32, a build from an empty
 (+0.327 ns), hold (+0.035 ns) and cell count (111,218) as the signed-off
 band of runs R28 to R30, and its sign-off run passes with R30's figures.
 
-R32's top passes sign-off. Its clock, keep-out and IR figures below come
-from that run. Its pin positions and band origins, which are fixed at the
-floorplan, were compared with R27's and are unchanged. The top of run
-R33b, from which the hand-off views of Section 9.3 and the ECO of Section
-10 are made, takes R32's routes through three more routed rounds (the
-test modes' reset paths repaired, six SRAM outputs buffered). Its
-sign-off run misses setup by 0.054 ns on one path and passes everything
-else; its port skews equal R32's within 0.01 ns, and its drop is 0.200%
-on VDD (2.4 mV) and 0.131% on VSS.
+The top handed off is that of run R35 (commit 89cb3cf), which passes
+sign-off (setup +0.029 ns, hold +0.032 ns) and flat timing in every mode.
+It takes R32's routes through four more routed rounds (the test modes'
+reset paths repaired, SRAM outputs buffered, setup-critical loads moved
+off hold-buffer chains, drivers near their limits sized up). Its clock,
+keep-out and IR figures below come from R35's sign-off run and own checks.
+Its pin positions and band origins, which are fixed at the floorplan, are
+those of R27 and R32.
 
 The outline of each level is given below.
 
@@ -202,9 +201,9 @@ sign-off run, whose band R32 builds again.
 Level              Share   At 1.20 V  Measured                                Run
 =================  ======  =========  ======================================  ===========
 chm_band           1.5%    18 mV      0.099% VDD, 0.104% VSS (1.25 mV)        R30
-chm_top            1.5%    18 mV      0.187% VDD (2.25 mV), 0.131% VSS        R30, not
-                                      (1.57 mV)                               signed off
-Both, added        3%      36 mV      0.286% VDD, 0.235% VSS                  R30
+chm_top            1.5%    18 mV      0.188% VDD (2.25 mV), 0.131% VSS        R35
+                                      (1.57 mV)
+Both, added        3%      36 mV      0.287% VDD, 0.235% VSS                  R30, R35
 =================  ======  =========  ======================================  ===========
 
 The top's figure is an estimate, because at the top each band draws only
@@ -220,7 +219,7 @@ to 4,784.16 um and y 2,819.04 to 3,417.12 um. It contains no cells, no
 signal routing and no supply straps on any layer below TopMetal2, and its
 west and south sides face the block, so the monitor is reached across the
 block's north or east edge. The chip may route over it on TopMetal2.
-``scripts/check_layout.tcl`` on the final top of run R32 found 0 cells and
+``scripts/check_layout.tcl`` on the final top of run R35 found 0 cells and
 0 shapes below TopMetal2 in the 598.02 um square.
 
 5 Clocks
@@ -263,19 +262,19 @@ top's register tree is held back until the band pins lead the top's
 registers by the band's insertion delay, within 0.1 ns at slow.
 
 The top's insertion delay, with ``sg13g2_buf_4`` on each clock pin, is
-given below for the R32 top (clock report). The typical corner was not
-measured.
+given below for the R35 top (hand-off run of Section 9.3, the clock
+report's figures). The typical corner was not measured.
 
 ======  ===========  ==========  ==========
 Corner  core_clk     smp_clk     apb_clk
 ======  ===========  ==========  ==========
-slow    2.823 ns     2.519 ns    1.288 ns
-fast    1.414 ns     1.171 ns    0.581 ns
+slow    2.816 ns     2.515 ns    1.289 ns
+fast    1.408 ns     1.169 ns    0.581 ns
 ======  ===========  ==========  ==========
 
-The top's budget is 3.2 ns at slow for ``core_clk``. On R32 the band
-clock pins are balanced within -0.096 to -0.015 ns of the band's insertion
-delay at slow, inside the 0.1 ns balance. The chip treats
+The top's budget is 3.2 ns at slow for ``core_clk``. On R35 the band
+clock pins are balanced within -0.071 to -0.016 ns of the band's insertion
+delay at slow, inside the 0.1 ns balance (R32: -0.096 to -0.015 ns). The chip treats
 each clock pin of ``chm_top`` as a sink with this delay when it balances
 the registers that exchange data with the block.
 
@@ -478,9 +477,9 @@ default), and its views are written to ``HANDOFF_BUILD/handoff``.
 9.3 Views of the current databases
 ----------------------------------
 
-``make handoff`` was run on two threads on the band of run R32 (signed
-off) and the top of run R33b (one setup miss at sign-off, see the
-README's open items). Each run's own checks passed: every file written,
+``make handoff`` was run on two threads on the band of run R32 and the
+top of run R35, both signed off (the top's views with
+``make handoff-chm_top``). Each run's own checks passed: every file written,
 no file older than its database, each SPEF of its level, each band
 Liberty file of its own corner, and each mode's SDC with its mode pins.
 
@@ -488,7 +487,7 @@ Liberty file of its own corner, and each mode's SDC with its mode pins.
 Level       Run       Time         Size
 ==========  ========  ===========  ========
 chm_band    R32       5 min        220 MB
-chm_top     R33b      4 min        416 MB
+chm_top     R35       7 min        416 MB
 ==========  ========  ===========  ========
 
 The band's views were written in one session a corner: its mean
