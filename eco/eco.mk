@@ -80,14 +80,26 @@ $(ECO_BUILD_$(1))/eco.odb: $(ECO_BUILD_$(1))/groute.odb eco/route.tcl
 $(ECO_BUILD_$(1))/routed.rpt: $(ECO_BUILD_$(1))/eco.odb eco/timing.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/routed $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),routed)
 
-# A level whose routes read worse than its repair did gets one repair
-# round on them (fix.tcl), extracted again before the mend: the top.
+# A level whose routes read worse than its repair did gets repair rounds
+# on them (fix.tcl), each extracted again, before the mend: the top.
 $(ECO_BUILD_$(1))/fix.odb: $(ECO_BUILD_$(1))/eco.odb $(ECO_BUILD_$(1))/routed.rpt eco/fix.tcl flow/tcl/drivers.tcl eco/cells.tcl flow/tcl/hold_bypass.tcl flow/tcl/routing.tcl flow/tcl/sram_outputs.tcl flow/tcl/sram_inputs.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/routed \
 	  $(call eco_tool,$(1)) eco/fix.tcl $(call eco_log,$(1),fix)
 
 $(ECO_BUILD_$(1))/fixed.rpt: $(ECO_BUILD_$(1))/fix.odb eco/timing.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/fixed $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),fixed)
+
+# Each round routes the port and macro-pin nets again, so its own routes
+# are judged only on the next extraction: the top's first round left setup
+# -0.148 ns on a net that it had routed again, 5 slew and 2 capacitance
+# violations (run R35). A second round runs the same script on those
+# routes, as the top's own flow does (route_fix2).
+$(ECO_BUILD_$(1))/fix2.odb: $(ECO_BUILD_$(1))/fix.odb $(ECO_BUILD_$(1))/fixed.rpt eco/fix.tcl flow/tcl/drivers.tcl eco/cells.tcl flow/tcl/hold_bypass.tcl flow/tcl/routing.tcl flow/tcl/sram_outputs.tcl flow/tcl/sram_inputs.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/fixed \
+	  $(call eco_tool,$(1)) eco/fix.tcl $(call eco_log,$(1),fix2)
+
+$(ECO_BUILD_$(1))/fixed2.rpt: $(ECO_BUILD_$(1))/fix2.odb eco/timing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/fixed2 $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),fixed2)
 
 $(ECO_BUILD_$(1))/mend.odb: $(ECO_BUILD_$(1))/$(4).odb $(ECO_BUILD_$(1))/$(5).rpt eco/mend.tcl flow/tcl/routing.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ MEND_NETS=$(ECO_BUILD_$(1))/$(5)_partial.txt MEND_PINS=$(ECO_BUILD_$(1))/$(5)_missing.txt \
@@ -111,7 +123,7 @@ $(ECO_PROJECT)/build/chm_band/final.gds: $(ECO_BUILD)/final.odb
 	ln -s $(CURDIR)/$(ECO_BUILD) $(ECO_PROJECT)/build/chm_band
 
 $(eval $(call eco_level,chm_band,,,eco,routed))
-$(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_PROJECT)/build/chm_band/final.gds,PROJECT_ROOT=$(ECO_PROJECT),fix,fixed))
+$(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_PROJECT)/build/chm_band/final.gds,PROJECT_ROOT=$(ECO_PROJECT),fix2,fixed2))
 
 # ------------------------------------------------------------ band views ---
 # One session a corner, because with several corners loaded the fast view
