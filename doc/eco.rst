@@ -246,10 +246,26 @@ patches from the database, so it never runs in a session that writes one.
      - ``routed.rpt``
      - extracts the routed band and lists every loaded net whose extracted
        network misses a pin
+   * - ``eco/fix.tcl``
+     - ``fix.odb``, then ``fix2.odb``
+     - the top only: two repair rounds on the extracted routes, each
+       extracted again (``fixed.rpt``, ``fixed2.rpt``) before the next.
+       A round moves loads below 0.2 ns of setup up their hold-buffer
+       chains (``flow/tcl/hold_bypass.tcl``), buffers SRAM outputs above
+       90% of their load limit, repairs slew and capacitance, gives each
+       SRAM input above 85% of its slew limit a buffer beside the pin
+       (``flow/tcl/sram_inputs.tcl``), sizes up or buffers every other
+       driver above 85% of its capacitance or slew limit
+       (``flow/tcl/drivers.tcl``), repairs setup (0.1 ns margin) and hold
+       (0.05 ns), and routes again only the nets that changed and those
+       on SRAM and port pins, with the unchanged cells locked. The 85%
+       covers sign-off's slow corner, which reads 1.12 times the flow's
+       nominal capacitance
    * - ``eco/mend.tcl``
      - ``mend.odb``
      - gives each load pin that a listed net's network misses a buffer of
-       its own beside it, and routes the changed nets again
+       its own beside it, and routes the changed nets again (from the last
+       extraction: ``routed.rpt`` at the band, ``fixed2.rpt`` at the top)
    * - ``flow/tcl/finish.tcl``
      - ``final.odb``, ``final.gds``
      - the flow's checks, GDS, netlist, constraints and extracted timing

@@ -114,3 +114,54 @@ threads each, beside the ECO)::
 
 ``make handoff-chm_top`` then wrote the top's hand-off views from this
 database (GDS, netlist, SPEF of each corner, SDC of each mode).
+
+Top kit-update ECO on R35's top
+-------------------------------
+
+``make chm_top-eco`` (fourteen threads on nine cores, the band's ECO
+databases of R33 kept with ``make -o``) ran the committed ECO scripts on
+R35's signed-off top. The ECO's own extraction reads, step by step (setup
+WNS at slow and hold WNS at fast, the flow's nominal extraction):
+
+==========================  ========  ========  =====  ===========  ================  ================
+Step                        Setup     Hold      Slew   Capacitance  band code_* in    band code_* out
+==========================  ========  ========  =====  ===========  ================  ================
+signed off, kit rules       +0.031    +0.032    0      0            +0.682            +0.500
+signed off, updated rules   -0.229    -0.001    ..     ..           +0.249            +0.076
+routed (one ECO route)      -0.245    -0.028    10     4            -0.245            ..
+first repair round (fix)    -0.148    +0.021    5      2            +0.126            +0.253
+==========================  ========  ========  =====  ===========  ================  ================
+
+The band code paths, which the plan expects to absorb the raised
+capacitance first, lose 0.43 ns (inputs) and 0.42 ns (outputs) of setup
+with the updated rules before any change.
+
+- Swaps (``swap.tcl``): 20 ``sg13g2_buf_1``, 3,070 ``sg13g2_inv_1`` and
+  1,764 ``sg13g2_a22oi_1`` replaced, none left; no delay cell was present.
+- Repair (``repair.tcl``): 3 SRAM outputs above 90% buffered; setup and
+  hold repaired to +0.05 ns with no slew or capacitance violation on the
+  estimates; 6,904 cells swapped, resized, moved or new.
+- Global route (``groute.tcl``, adjustment 0.05): 16,821 nets routed
+  again (14,798 wires removed), 19 extra rounds, 0 cells over capacity.
+- Detailed route (``route.tcl``): three antenna rounds, 0 router markers.
+- First repair round (``fix.tcl``, commit 7b56dc0): 8 of 63 load pins
+  moved up their hold chains; 8 SRAM outputs buffered; 12 SRAM inputs
+  near their slew limit given a buffer beside the pin (up to 1.27 ns
+  against 0.5952 ns before, behind ``buf_16`` drivers); 27 drivers sized
+  up and 7 given a buf_8; 211 hold buffers (201 endpoints below the 0.05
+  ns margin); 3,603 nets routed again; three antenna rounds; 0 router
+  markers. An earlier start of this round, without the SRAM input
+  buffers, was stopped during its route once its repair had left 6 slew
+  violations on the estimates.
+- Mend, final and the level's checks: no net in pieces;
+  ``banned cells: none``; ``frozen: 9 macros, 325 pins, die and core
+  compared, 0 differ``.
+
+``signoff run -j 7 --record signoff/chm_top_eco.toml`` on that database
+(commit d316fbf, cores 8 to 14) read::
+
+    FAIL electrical: slew at slow on two antenna diodes' inputs 2.906 ns (at most 2.507) and two more pins;
+         capacitance place13360/X 675.3 fF and fanout19925/X 602.5 fF (at most 600);
+         slew at fast on bank 1's A_DIN[52] 0.398 ns (at most 0.38, the SRAM's fast view)
+    FAIL slack: setup -0.148 ns at slow, dump_channel[7] to u_observables.lost_new_q[2]
+           (a buf_8 driving 0.54 pF of routed wire and a buf_16 driving 0.42 pF to one D pin)
