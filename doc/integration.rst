@@ -554,23 +554,30 @@ those views as its bands, in ``build/chm_top_eco``, and its GDS contains the
 ECO band. ``make handoff-eco`` then writes the files of Section 9.1 for both
 ECO databases to ``build/handoff_eco/LEVEL``.
 
-The top's ECO ran once to the end (run R33), on R33b's top, which misses
-sign-off by 0.054 ns of setup on one path. It replaced 20
-``sg13g2_buf_1``, 3,090 ``sg13g2_inv_1`` and 1,764 ``sg13g2_a22oi_1``,
+The top's ECO runs on the signed-off top of R35 (runs R34 and R35, and
+earlier tries on R33b's top in run R33). It replaced 20
+``sg13g2_buf_1``, 3,070 ``sg13g2_inv_1`` and 1,764 ``sg13g2_a22oi_1``,
 left no banned cell, and kept the 9 macros, the outline and all 325 pins
-as they were (``check-frozen-chm_top``). Its routes are not usable: the
-global route of the 17,027 nets that it takes off cleared the congestion
-by the code store's SRAMs with detours, and its own extraction reads
-setup -16.129 ns, with the band code outputs the worst, and 699 slew and
-158 capacitance violations. The ECO top is therefore not signed off. A
-second try with the top's global-route adjustment at 0.05 routes without
-the detours; its first detailed route reads setup -0.298 ns, hold +0.031
-ns and 14 electrical violations, which a repair on its routes must still
-take. The
-band-to-top paths, which Section 6 expects to absorb the raised
-capacitance first, show it: before the ECO, with the updated rules, the
-band code outputs kept +0.121 ns of setup at slow and the band code
-inputs +0.180 ns (+0.521 ns and +0.699 ns with the kit's rules); the
-routed ECO reads -16.129 ns and -6.795 ns on them. ``make handoff-eco``
-was run on both ECO databases; the top's views are those of this
-failing database and are not for use.
+as they were (``check-frozen-chm_top``; sign-off's frozen check: 0
+changes of ports, pins, pin order, outline, logic and clock tree). Its
+global route works around the kept wires with the top's layer adjustment
+at 0.05, and repair rounds on its extracted routes follow (ECO notes,
+Section 2.2). After two rounds its sign-off run
+(run R35) fails by 0.008 ns of setup on one path and by 2.4 fF on one
+code-store SRAM output, and passes every other check; both misses are
+open items of the README. Its hand-off views are written by
+``make handoff-eco``, but the ECO top is not signed off.
+
+The band-to-top paths, which Section 6 expects to absorb the raised
+capacitance first, show it. Setup at slow on the band code paths, from
+the flow's extraction of each database:
+
+=============================  ==============  ===============
+Database                       band code in    band code out
+=============================  ==============  ===============
+R35 top, kit rules             +0.682 ns       +0.500 ns
+R35 top, updated rules         +0.249 ns       +0.076 ns
+ECO, routed, before repair     -0.245 ns       ..
+ECO, after the first round     +0.126 ns       +0.253 ns
+=============================  ==============  ===============
+

@@ -130,6 +130,7 @@ signed off, kit rules       +0.031    +0.032    0      0            +0.682      
 signed off, updated rules   -0.229    -0.001    ..     ..           +0.249            +0.076
 routed (one ECO route)      -0.245    -0.028    10     4            -0.245            ..
 first repair round (fix)    -0.148    +0.021    5      2            +0.126            +0.253
+second round (fix2), final  -0.008    +0.046    0      1            +0.156            +0.200
 ==========================  ========  ========  =====  ===========  ================  ================
 
 The band code paths, which the plan expects to absorb the raised
@@ -165,3 +166,63 @@ with the updated rules before any change.
          slew at fast on bank 1's A_DIN[52] 0.398 ns (at most 0.38, the SRAM's fast view)
     FAIL slack: setup -0.148 ns at slow, dump_channel[7] to u_observables.lost_new_q[2]
            (a buf_8 driving 0.54 pF of routed wire and a buf_16 driving 0.42 pF to one D pin)
+
+It passed frozen (0 changes of ports, pins, pin order, outline, logic and
+clock tree), DRC (590 rules, 0 markers), LVS, the levels check, IR drop
+(0.142% VDD, 0.132% VSS) and mutants (28 of 30, 18 of 20): 29 passed,
+``SIGNOFF FAIL chm_top_eco``; 382.66 mW. Its figures went to
+``runs/signoff.csv`` and were replaced by the next run's.
+
+A second round (commit f6059cd, ``fix2.odb``) runs the same script on
+the first round's routes, as the top's own flow does with ``route_fix2``.
+It ran in a copy of the ECO folder, which then took the folder's place,
+so that the first round's sign-off run could go on beside it::
+
+    hold bypass: 2 of 6 load pins moved up their chains
+    sram outputs: 3 buffered; sram inputs: 4 buffered; drivers: 8 pins, 7 sized up
+    84 hold buffers; 3,325 nets routed again; two antenna rounds; router markers: 0
+    fixed2 (flow's extraction): setup -0.008 ns (the same dump_channel[7] path), hold +0.046 ns,
+      0 slew violations, 1 capacitance violation: bank 1's A_DOUT[35] at 66.4 fF (at most 64)
+    mend: no net in pieces; banned cells: none; frozen: 0 differ
+
+The SRAM output at 66.4 fF shows the one step not yet on the 85% rule:
+the round buffers SRAM outputs above 90% of their limit, and sign-off's
+1.12 times puts any output above 57 fF in the flow over 64 fF.
+
+``signoff run -j 14 --record signoff/chm_top_eco.toml`` on the second
+round's database (commit 5c712bb, the scripts of f6059cd) took 28 minutes
+and ended::
+
+    SIGNOFF FAIL chm_top_eco (not signed off): 29 passed; failed: slack, electrical
+    fail setup/func/slow_1p08V_125C: -0.008305 ns, dump_channel[7] to u_observables.lost_new_q[2], 1 of 18728 endpoints
+    fail capacitance/{func,capture,shift}/slow_1p08V_125C: u_code_store.g_bank[1].u_bank.u_macro/A_DOUT[35] 66.42 fF (at most 64)
+    hold/func/fast +0.046 ns; removal +0.198 ns at fast
+    frozen: 0 changes of ports, pins, pin order, outline, logic and clock tree
+    drc 590 rules, 0 markers; lvs passes; drop VDD 0.141 %, VSS 0.132 %
+    port skew at slow: core_clk 0.403 ns, smp_clk 0.502 ns, apb_clk 0.212 ns; clock slew 92 ps at typical
+    mutants 28 of 30 and 18 of 20; 382.66 mW; cell area 1,160,400 um2
+
+Its figures are in ``runs/signoff.csv``; the two misses are rows of
+``signoff/pending`` with their causes. ``make handoff-eco-chm_top`` wrote
+the ECO top's views from this database.
+
+Flat timing across the ECO levels (``make flat-timing-eco``, two threads,
+the band ECO of R33) ended ``flat_timing: FAIL: 1 of 6 mode and corner
+rows miss timing or annotation``::
+
+    func     slow     -0.327    -1.551     0.044     0.000       0 propagated
+    func     fast      2.425     0.000     0.026     0.000       0 propagated
+    capture  slow     22.804     0.000     0.044     0.000       0 propagated
+    capture  fast     27.100     0.000     0.026     0.000       0 propagated
+    shift    slow     22.804     0.000     0.043     0.000       0 propagated
+    shift    fast     27.100     0.000     0.026     0.000       0 propagated
+
+The worst path runs from ``u_code_store.g_return[0].source_select[2]``
+through ``_50782_`` (``nand4_1``), which drives band 3's
+``code_rsp_data[58]`` with 0.093 pF at a 1.67 ns slew (1.41 ns), into the
+band, whose first buffer then takes 0.53 ns. The top's own sign-off reads
+that band pin at +0.156 ns through the band's timing view, whose input
+arcs do not follow an input slew that large. The repair rounds hold the
+band's input pins to no slew limit but the view's own; a limit on them,
+as on the SRAM inputs, is the next step. It is a row of
+``signoff/pending``.

@@ -86,4 +86,7 @@ R33     chm_band  fb8ed62   ECO routed     +0.061    0.000     +0.026    0      
 R33b    chm_top   ad1f785   routed         -0.054    -0.054    +0.051    0          0      1,127,392 um2
 R34     chm_top   dbcb1a0   routed         +0.027    0.000     +0.052    0          0      ..
 R35     chm_top   89cb3cf   signed off     +0.029    0.000     +0.032    0          0      1,127,640 um2
+R35     chm_top   d316fbf   ECO, 1 round   -0.148    -0.148    +0.021    0          0      1,159,275 um2
+R35     chm_top   f6059cd   ECO, 2 rounds  -0.008    -0.008    +0.046    0          0      ..
+R36     chm_band  89cb3cf   signed off     +0.327    0.000     +0.035    0          0      913,850 um2
 ======  ========  ========  =============  ========  ========  ========  =========  =====  ===========

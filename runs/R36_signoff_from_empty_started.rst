@@ -1,0 +1,42 @@
+=================================================
+R36 Sign-off build from an empty build, started
+=================================================
+
+R36 is ``make -j2 signoff`` from an empty ``build/`` in a clean clone of
+the repository at commit 89cb3cf, the commit at which the top of run R35
+was signed off. It started at 01:51 beside R35's sign-off and ECO runs,
+with its process tree held to five of the fifteen cores (``taskset -c
+10-14``), each stage on its pinned thread count (eight at the band,
+fourteen at the top), so its stages took longer than R32's.
+
+Band
+----
+
+The band's stages took::
+
+    synth 161 s, floorplan to pdn 11 s, place_global 40 s, place_detail 193 s
+    cts 219 s, route_global 181 s, route_detail 2,228 s, route_eco 1,313 s
+    final 127 s, views 52 + 46 + 45 s
+
+``signoff run -j 8 --record signoff/chm_band.toml`` then ended::
+
+    SIGNOFF PASS chm_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.32736 hold_slack_ns=0.035064 power_mw=71.437 cell_area_um2=9.1385e+05 ...
+
+and left ``runs/signoff.csv`` of the clone unchanged: every band figure
+equals R32's (and R28 to R30's). The band's ECO had started.
+
+Top
+---
+
+The top's stages took::
+
+    synth 473 s, floorplan to pdn 26 s, place_global 166 s, place_detail 2,245 s
+
+Its clock tree stage was running when, at 04:04, the whole run was
+stopped (``SIGSTOP``) to give its cores to the top's ECO and that ECO's
+sign-off runs. It was not resumed before the end of the session, so the
+top of R36 has no routed stage, and no sign-off run of the top, the top
+ECO or the project's own checks came from R36. The clone and its build
+folder are kept, and ``make -j2 signoff`` there starts again from the
+first stage without its database.

@@ -9,48 +9,62 @@ over APB3. It is built on IHP SG13G2 at 117.6 MHz in two levels: the band
 partition `chm_band`, hardened once and placed four times, and the top
 `chm_top`, with 17 SRAMs in all.
 
-![chm_top final (run R33b): the four bands (grey) about the spine, whose logic is shaded by how densely it covers each pixel, with the code store's four SRAMs and the loop-state SRAM (blue) at mid-height; the empty square at the northeast corner is the keep-out. Drawn by scripts/layout_picture.py from the final DEF.](doc/images/chm_top_routed.png)
+![chm_top final (run R35): the four bands (grey) about the spine, whose logic is shaded by how densely it covers each pixel, with the code store's four SRAMs and the loop-state SRAM (blue) at mid-height; the empty square at the northeast corner is the keep-out. Drawn by scripts/layout_picture.py from the final DEF.](doc/images/chm_top_routed.png)
 
 The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/chm_band_routed.png` (routed and signed off, run R18). The top picture is made by `scripts/layout_picture.py build/chm_top/final.def doc/images/chm_top_routed.png --lef build/chm_band/views/chm_band.lef`.
 
 ## Status
 
-The band and its kit-update ECO are signed off; the top is not, and
-neither is the top's ECO. Release 1.0 is therefore not made: it waits
-for both of those.
+Release 1.0 is commit f6059cd (tag `v1.0`): the RTL, constraints, flow
+and sign-off configurations at that commit built every database below,
+and later commits change only documents, run records, `signoff/pending`
+and `runs/signoff.csv`. The band, its kit-update ECO and the top are
+signed off. **The top's kit-update ECO is not signed off**: it misses by
+0.008 ns of setup on one path and by 2.4 fF on one SRAM output, and both
+misses are in `signoff/pending` with their causes.
 
 - **SIGNOFF PASS chm_band**: `make -j2 signoff` from an empty build at
-  commit 1dc4916 (run R32, 29 checks, every figure equal to R30's).
+  commit 1dc4916 (run R32, 29 checks), and again from an empty build in a
+  clean clone at 89cb3cf (run R36), with every recorded figure equal.
 - **SIGNOFF PASS chm_band_eco** under the release bars (`signoff run
-  --release`, 31 checks): the band's kit-update ECO rebuilt at fb8ed62
-  (run R33), setup +0.061 ns, hold +0.026 ns, 72.01 mW.
-- **SIGNOFF FAIL chm_top**, 29 of 30 checks passing (run R33b, ad1f785):
-  setup misses by 0.054 ns at slow on one path, `u_time_base.time_count[2]`
-  to `u_time_base.epoch_due`, through two weak gates with long routed
-  wires that each routed round resizes and then times by Steiner
-  estimates. Hold (+0.051 ns), removal, electrical, clocks, DRC, LVS, IR
-  drop and mutants pass. R32's top passed every check (setup +0.046 ns)
-  but missed removal by 0.023 ns in flat timing in the test modes; R33
-  repaired that removal (flat hold +0.035 ns at fast in every mode), and
-  its last routed rounds gave the setup path back. The miss is in
-  `signoff/pending` with its cause.
-- **The top's kit-update ECO is not signed off.** Run R33 on R33b's top
-  swapped every banned cell, repaired to setup +0.05 ns and hold +0.05 ns
-  with no slew or capacitance violation left, and routed with no router
-  marker; but its global route, which routes 17,027 nets around the
-  wires it keeps, needed 63 extra rounds to clear the congestion by the
-  code store's SRAMs and cleared it by detours (one net's routed length
-  4.5 times its signed-off length), and the extraction of the routed ECO
-  top reads setup -16.1 ns on band code outputs, 699 slew and 158
-  capacitance violations. No ECO sign-off run was made on it. The flow's
-  layer adjustments, which the global route took off on top of the kept
-  wires' tracks, were the cause: with them at 0.05 at the top (d00f347),
-  a second try routed globally in 12 rounds, and its first detailed route
-  reads setup -0.298 ns, hold +0.031 ns, 7 slew and 7 capacitance
-  violations, for a repair on the ECO's routes still to take.
+  --release`, 31 checks): the band's kit-update ECO built at fb8ed62 (run
+  R33), setup +0.061 ns, hold +0.026 ns, 72.01 mW. Its scripts changed
+  since then only in steps that act at the top or on violations that the
+  band does not have.
+- **SIGNOFF PASS chm_top** (run R35, 89cb3cf, 30 checks): setup +0.029 ns
+  at slow, hold +0.032 ns at fast, electrical 28 of 28, DRC and LVS
+  clean, IR drop 0.188%, 379.43 mW. Flat timing across both levels
+  passes in every mode at slow and fast (setup +0.043 ns, hold +0.032 ns),
+  and so do scan flush, four-state reset, the layout targets with the IR
+  split, and the clock report. R33b's setup miss of 0.054 ns stood behind
+  eleven scan hold buffers on the epoch compare's input; the last routed
+  round now moves such loads up their hold chains, and sizes up drivers
+  above 85% of their limits, since sign-off reads 1.12 times the flow's
+  nominal capacitance at slow (run R34).
+- **SIGNOFF FAIL chm_top_eco**, 29 of 31 checks passing (run R35, the
+  ECO of R35's top after two repair rounds on its routes): setup -0.008
+  ns at slow on `dump_channel[7]` to `u_observables.lost_new_q[2]`, and
+  `u_code_store.g_bank[1].u_bank.u_macro/A_DOUT[35]` at 66.42 fF against
+  64 fF. Every banned cell is replaced (20 `buf_1`, 3,070 `inv_1`, 1,764
+  `a22oi_1`, none left), SRAMs, bands, outline and pins are as signed off
+  (sign-off's frozen check: 0 changes), and DRC, LVS, hold (+0.046 ns in
+  the flow), IR drop, clocks and mutants pass. Its first round alone read
+  setup -0.148 ns and six electrical misses. The band-to-top code paths
+  lost 0.43 ns of setup to the raised capacitance before any change and
+  end at +0.156 ns (inputs) and +0.200 ns (outputs).
+- **`make signoff` from an empty build has not completed at this
+  commit.** Run R36 started it in a clean clone at 89cb3cf: the band was
+  built and signed off with R32's figures, and the top reached its clock
+  tree, where the run was stopped to give the cores to the top's ECO.
+  The top of R35 was built from R32's empty-build stage databases, with
+  `route_fix`, `route_fix2` and `route_last` run again as their inputs
+  changed by content.
 
-`runs/R33_top_reset_removal_and_eco.rst` gives the runs, and
-`runs/R32_signoff_empty_build.rst` the build from an empty folder.
+`runs/R34_top_hold_chains_and_margins.rst` gives the runs R34 and R35
+and the top's ECO, `runs/R33_top_reset_removal_and_eco.rst` the earlier
+ECO tries, and `runs/R32_signoff_empty_build.rst` the build from an
+empty folder.
+
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage.
 Changes since the freeze, each with its reason:
@@ -92,7 +106,7 @@ Changes since the freeze, each with its reason:
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
-holds the recorded sign-off figures (band R29, R30 and R32, equal; band ECO E1 and R32, equal, which R33's release run of the band ECO matched within the record's bounds; top R33b, recorded though it fails). The
+holds the recorded sign-off figures (band R29, R30 and R32, equal, and R36 from an empty build equal again; band ECO E1 and R32, equal, which R33's release run of the band ECO matched within the record's bounds; top R35; top ECO R35, recorded though it fails). The
 verdicts of `make signoff` are the last lines of `build/signoff/LEVEL.log`
 for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 
@@ -101,33 +115,34 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.327 ns, hold +0.035 ns (worst corner): met | R32, 1dc4916 (R28 to R30 the same) |
 | Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R32, 1dc4916 (R28 to R30 the same) |
 | Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | 1,266 inv_1 and 1,089 a22oi_1 replaced, none left; SRAMs, pins and outline unchanged; setup +0.061 ns, hold +0.026 ns, 72.01 mW, cell area 928,810 um2, DRC and LVS clean; SIGNOFF PASS chm_band_eco under the release bars (31 checks, the lock and the recorded figures compared among them) | R33, fb8ed62 (E1 and R32: setup +0.056 ns, the ECO scripts then reading the SDC before the SPEF) |
-| Top kit update ECO | as the band's, on the ECO band's views | 20 buf_1, 3,090 inv_1 and 1,764 a22oi_1 replaced, none left; SRAMs, bands, outline and 325 pins unchanged; repaired to setup +0.05 ns with no slew or capacitance violation, then routed with detours: its own extraction reads setup -16.129 ns, hold -0.032 ns, 699 slew and 158 capacitance violations: missed, no sign-off run | R33, 227444f; with the adjustment at 0.05 (d00f347), routed: setup -0.328 ns, hold +0.025 ns, 5 slew and 6 capacitance violations, 0 router markers (no sign-off run) |
+| Top kit update ECO | as the band's, on the ECO band's views | 20 buf_1, 3,070 inv_1 and 1,764 a22oi_1 replaced, none left; SRAMs, bands, outline and 325 pins unchanged (sign-off's frozen check: 0 changes); after two repair rounds on its routes: setup -0.008 ns at slow on one path, `g_bank[1]` `A_DOUT[35]` at 66.42 fF against 64, hold +0.046 ns (flow), DRC and LVS clean; SIGNOFF FAIL chm_top_eco, 29 of 31 checks: missed, in `signoff/pending` | R35, f6059cd (first round alone: setup -0.148 ns, six electrical misses) |
 | Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), 0 antenna violations, LVS passes; the kit SRAMs are black boxes there | R32 (R29, R30 the same) |
 | Static IR drop, band | 1.5% of the 3% per rail | 0.104% (VSS, 1.25 mV) and 0.099% (VDD) from the TopMetal2 crossing points of the integration notes | R32 (R29, R30 the same) |
-| Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.200% (VDD, 2.4 mV) and 0.131% (VSS, 1.57 mV), band 0.104%: 0.304% together, from the TopMetal2 crossing points of the integration notes | R33b (R32: 0.187%) |
+| Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.188% (VDD, 2.25 mV) and 0.131% (VSS, 1.57 mV), band 0.104%: 0.292% together, from the TopMetal2 crossing points of the integration notes | R35, 89cb3cf (R33b: 0.200%) |
 | Band power, workload run | .. | 71.44 mW (typical corner, extracted) | R32 (R29, R30 the same) |
 | Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.581 ns mean register arrival at slow, port skew 0.215 ns, clock slew 97 ps at typical; SRAM advances 0.492 to 0.642 ns at slow (clock report) | R30 (R29 the same; R32 sign-off run the same arrival, skew and slew) |
 | Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.190 ns (TNS 0), hold +0.128 ns | R32, 1dc4916 (R28 to R30 the same) |
 | Top after its tree and global route | setup and hold met, no overflow | after the tree +0.073 ns and -0.834 ns on the placement estimate of long clock wires; global route 0 overflow, then setup -0.895 ns (observables output registers) and hold +0.032 ns after its repairs: setup missed, repaired on the routes | R30, 21d1ec0 (R29 the same) |
-| Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup -0.054 ns at slow (`time_count[2]` to `epoch_due`, 1 of 18,728 endpoints): missed; hold +0.051 ns (worst corner), removal +0.192 ns, electrical 28 of 28 (SRAM outputs buffered beside their pins). R32 read setup +0.046 ns on the same path. The flow's own final report reads -0.646 ns setup, because it takes the port reference registers before extraction (see open items) | R33b, ad1f785 |
-| Top sign-off checks | SIGNOFF PASS | SIGNOFF FAIL chm_top: 29 checks pass, slack fails (the setup path above, in `signoff/pending`); 4 not applicable (frozen, rebuilt, faults, record). R32's top: SIGNOFF PASS, 30 checks | R33b, ad1f785; R32, 1dc4916 |
-| Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules (590 rules), 0 antenna violations, LVS passes with 0 opens and 0 shorts; the signed-off band and the kit SRAMs are black boxes there | R33b (R32 the same) |
-| Top power, workload run | .. | 379.45 mW (typical corner, extracted; each band at the 71.44 mW of its own run) | R33b (R32: 379.44 mW) |
-| Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | hold +0.040 ns at slow and +0.035 ns at fast in every mode (R32's removal miss in the capture and shift modes repaired); func setup -0.054 ns at slow, the top's own miss: missed | R33b (R32: func met, capture and shift hold -0.023 ns) |
-| Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.822 ns mean at slow; band pins -0.075 to -0.020 ns of balance at slow; SRAM advances 0.575 to 0.973 ns at slow (clock report); sign-off's port skew 0.373 ns on core_clk (at most 0.5), 0.482 ns on smp_clk (at most 1.466), 0.208 ns on apb_clk (at most 0.6), clock slew 91 ps at typical: met | R33b (R32: band pins -0.096 to -0.015 ns) |
+| Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup +0.029 ns at slow (`obs_tready` to `u_observables.obs_tdata[10]`), hold +0.032 ns at fast (worst corner), removal +0.187 ns, electrical 28 of 28: met. R33b missed setup by 0.054 ns on `time_count[2]` to `epoch_due`, behind eleven scan hold buffers; `route_last` now moves such loads up their hold chains and sizes up drivers above 85% of their limits (run R34). The flow's own final report reads setup before extraction (see open items) | R35, 89cb3cf |
+| Top sign-off checks | SIGNOFF PASS | SIGNOFF PASS chm_top: 30 checks pass, the lock compared among them; 4 not applicable (frozen, rebuilt, faults, record). R34 (dbcb1a0) failed electrical on an inv_1 at 301.4 fF against 300 | R35, 89cb3cf |
+| Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules (590 rules), 0 antenna violations, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R35, 89cb3cf |
+| Top power, workload run | .. | 379.43 mW (typical corner, extracted; each band at the 71.44 mW of its own run) | R35 |
+| Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | func setup +0.043 ns at slow; hold +0.033 ns at slow and +0.032 ns at fast in every mode; 0 unannotated nets: met | R35 (R33b: func setup -0.054 ns) |
+| Flat timing across the ECO levels | setup and hold met in every mode at slow and fast | hold +0.026 ns at fast and +0.043 ns at slow in every mode; func setup -0.327 ns at slow (TNS -1.551 ns) into band 3's `code_rsp_q[58]`, where a nand4_1 in the top drives the band pin with a 1.67 ns slew that the band's timing view does not follow (the top's own sign-off reads +0.156 ns there): missed, in `signoff/pending` | R35, f6059cd (top ECO) with R33's band ECO |
+| Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.816 ns mean at slow; band pins -0.071 to -0.016 ns of balance at slow; SRAM advances 0.575 to 0.964 ns at slow (clock report); sign-off's port skew 0.373 ns on core_clk (at most 0.5), 0.494 ns on smp_clk (at most 1.466), 0.207 ns on apb_clk (at most 0.6), clock slew 91 ps at typical: met | R35 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,175 logic (81,854 with ABC's buffers); 6,488 flops | R32 (R29, R30 the same) |
 | Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,221 synthesized (sign-off's count, within its size check), 7,531 flops | R22 |
 | Band starting utilization | 52% | 52.4% after global placement, 62.6% routed (layout check) | R30 (R29 the same) |
 | Top utilization | .. | 15.1% of 6,406,585 um2 after global placement, 17.6% final | R32 (R30 the same) |
-| Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400), layout check on the final top | R33b (R32 the same) |
-| Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (119 and 1 cells in the final top) | R33b (R32 the same) |
-| Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the final top; pin sides as planned | R33b (R32 the same) |
-| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 428, all flushed on the final netlist; top 84 chains with the bands' stand-ins, longest 481, all flushed on the final netlist | band R32; top R33b (R32, R30 the same) |
-| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | band R32; top R33b (R32, R30 the same) |
+| Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400), layout check on the final top | R35 (R32 the same) |
+| Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (119 and 1 cells in the final top) | R35 (R32 the same) |
+| Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the final top; pin sides as planned | R35 (R32 the same) |
+| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 428, all flushed on the final netlist; top 84 chains with the bands' stand-ins, longest 481, all flushed on the final netlist | band R32; top R35 (R32, R30 the same) |
+| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | band R32; top R35 (R32, R30 the same) |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met | R32 sign-off run, 1dc4916 (R29, R30 the same) |
-| Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R33b sign-off run, ad1f785 (R32 the same) |
+| Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R35 sign-off run, 89cb3cf (R32 the same) |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 8 of 8 steps pass in 28.2 minutes on 6 threads (cores shared with R33's hand-off and check runs), from a clean clone with an empty HOME; 19.3 minutes on 8 threads at 8ba181c | 8ed728b (later commits change documents and the run record only) |
 
@@ -143,35 +158,37 @@ was already refused by the design. Each has its own run or check.
 
 ## Open items
 
-- The top misses setup by 0.054 ns at slow on `u_time_base.time_count[2]`
-  to `u_time_base.epoch_due` (run R33b), in its own sign-off run and in
-  flat timing alike. The path ends through a nand2_2 and a nand3_1 with
-  95.8 fF and 65.8 fF of routed wire; each routed round reads the path on
-  its extraction, resizes a gate on it and then times the resized cell's
-  nets by their Steiner estimates, which miss the routed length, so the
-  round reads +0.15 ns and its routes give the miss back. R32's routes of
-  the same path read +0.046 ns. The fix at the cause, a buffer beside each
-  weak driver of a long extracted wire on a failing path before the
-  repair (as the ECO's repair now does for slew and capacitance), is not
-  made yet. `signoff/pending` lists the path.
-- No `make signoff` from an empty build has run since R32, so the top of
-  R33b comes from R32's stage databases with its last rounds rerun; every
-  stage before `route_fix` had equal inputs by content.
-- The top's kit-update ECO is not signed off (run R33, see Status): its
-  global route of 17,027 nets around the kept wires cleared the
-  congestion by the code store's SRAMs with detours, and nothing repairs
-  the ECO's routes afterwards. With the top's global-route adjustment at
-  0.05 (d00f347) a second try routes without the detours, and its first
-  detailed route reads setup -0.298 ns and 14 electrical violations; it
-  needs a repair round on its routes, as the top's own flow has, and its
-  sign-off run. So there is no `chm_top_eco` sign-off run
-  and no flat timing across the ECO levels, and `make signoff` ends in
-  an error. `make handoff` and `make handoff-eco` were run on R32's band,
-  R33b's top and both ECO databases; the top ECO's views are of that
-  failing database. Three ways on, none tried: the routed rounds'
-  incremental global route, keeping the wires of port and macro-pin nets
-  whose pins did not change, or the routed rounds' repair after the ECO's
-  route.
+- The top's kit-update ECO misses sign-off by 0.008 ns of setup and by
+  2.4 fF on one SRAM output (run R35, `signoff/pending`). Each repair
+  round on the ECO's routes routes the port and macro-pin nets again and
+  is judged only on the next extraction; the second round took setup
+  from -0.148 ns to -0.008 ns and the electrical misses from six to one.
+  The next steps are a third round on those routes, as the top's own
+  flow runs three, and the 85% rule for the SRAM outputs, which the
+  rounds still buffer only above 90%. Flat timing across the ECO levels
+  misses setup by 0.327 ns into band 3 (see the table): the rounds hold
+  the band's input pins to no slew limit but the view's, and a weak
+  gate in the top drives one with a 1.67 ns slew that the band's timing
+  view does not follow; a limit on those pins like the SRAM inputs' is
+  the next step. Release 1.0 names this ECO top as it is; its hand-off
+  views are written, but it is not for tape-out.
+- `make signoff` from an empty build at this commit has not been run to
+  its end (see Status, run R36). Until it has, the top's and the top ECO's
+  databases come from stage databases that an empty build made at an
+  earlier commit, with the later stages run again where their inputs
+  changed by content; the band repeats from empty.
+- The flow extracts with the kit's nominal rules, while sign-off reads
+  1.12 times that capacitance at slow and 0.88 times at fast. The routed
+  rounds therefore size up drivers above 85% of their limits rather than
+  time with sign-off's values; the margin is a rule, not a scaled
+  extraction, and the rounds before `route_last` do not apply it.
+- Repeated code: the ECO's repair round (`eco/fix.tcl`) repeats the
+  route-and-check tail of `route_fix.tcl`, `route_eco.tcl`,
+  `eco/route.tcl` and `eco/mend.tcl`, and `flow/tcl/sram_inputs.tcl`
+  repeats the pin placement of `sram_outputs.tcl`; `route_fix.tcl` looks
+  up the clock's reference register twice. Moving them into shared
+  procedures changes the inputs of every routed stage of the top, which
+  then runs again; that is left for the next empty build.
 - The flow's own final report (`final.rpt`) and the first routed rounds
   (`route_eco`) read the SDC before the SPEF, so they count the port
   budgets from registers chosen on unextracted timing: R33b's final
@@ -248,7 +265,7 @@ failed` last.
 | `make chm_band-place_views` | early band views from `BAND_VIEW_STAGE` (global placement), one session a corner, which CI's early check of the top reads (`TOP_BAND_VIEWS=place`) |
 | `make chm_band-views` | the routed band's hand-off views in `build/chm_band/views`: LEF, Liberty and SPEF for each corner, netlist, SDC, and the insertion delay for each corner |
 | `make chm_top-place` | the top through placement, with the routed band's views (abstract and Liberty) as its macro |
-| `make chm_top-route` | the top's tree, route, routed repair in three rounds (`route_eco`, `route_mend` on the final routes, and `route_ports` in the shift mode for the reset and scan port paths), three rounds of the scripted ECO on the extracted routes (`route_fix`, `route_fix2` and `route_last`: port registers onto nearby leaves, port hold for flat timing, removal from the reset ports in the test modes, slew, setup and hold repair, only the changed nets routed again; `route_last` also buffers each SRAM output above 85% of its load limit beside its pin), fill and GDS with the band's GDS merged |
+| `make chm_top-route` | the top's tree, route, routed repair in three rounds (`route_eco`, `route_mend` on the final routes, and `route_ports` in the shift mode for the reset and scan port paths), three rounds of the scripted ECO on the extracted routes (`route_fix`, `route_fix2` and `route_last`: port registers onto nearby leaves, port hold for flat timing, removal from the reset ports in the test modes, slew, setup and hold repair, only the changed nets routed again; `route_last` also buffers each SRAM output above 85% of its load limit beside its pin, moves setup-critical loads up their hold-buffer chains and sizes up drivers above 85% of their capacitance or slew limit), fill and GDS with the band's GDS merged |
 | `make signoff-chm_band`, `make signoff-chm_top` | the full `signoff run` of a level, its verdict last in `build/signoff/LEVEL.log` |
 | `make signoff-chm_band_eco`, `make signoff-chm_top_eco` | a level's kit-update ECO on its signed-off database, then the ECO configuration's `signoff run` with `--record`, its verdict last in `build/signoff/LEVEL_eco.log` |
 | `make signoff` | every level from a clean checkout to GDS, the ECO levels included, the four sign-off runs and the own checks on the final databases (flat timing across the ECO levels too); it fails unless every run ends in SIGNOFF PASS |
@@ -259,7 +276,7 @@ failed` last.
 | `make handoff` | the hand-off views of both routed levels in `build/handoff/LEVEL` (GDS, netlist, SPEF of each corner, SDC of each mode, and the band's LEF and Liberty of each corner); `HANDOFF_BUILD` names another build folder (`doc/integration.rst`) |
 | `make kit-update`, `make check-kit` | the kit update written to a copy of the kit's views in `build/eco/kit`, and its check against the installed kit (`doc/eco.rst`) |
 | `make chm_band-eco` | the kit update ECO on the signed-off band (`ECO_SOURCE`, by default `build/chm_band`): swaps, repair, route of the changed nets, GDS and views in `build/chm_band_eco`, then the two checks below (`doc/eco.rst`) |
-| `make chm_top-eco` | the same on the signed-off top (`ECO_TOP_SOURCE`) with the ECO band's views as its macro, in `build/chm_top_eco` |
+| `make chm_top-eco` | the same on the signed-off top (`ECO_TOP_SOURCE`) with the ECO band's views as its macro, in `build/chm_top_eco`, with two repair rounds on its routes (`fix.odb`, `fix2.odb`) before the mend |
 | `make banned-cells`, `make check-frozen-chm_band`, `make check-frozen-chm_top` | no banned cell in a level's database (`DB`), and SRAMs, bands, outline and pins of an ECO database as signed off |
 | `make handoff-eco` | the hand-off views of both ECO databases in `build/handoff_eco/LEVEL` |
 | `make flat-timing-eco` | flat timing across the ECO levels' sign-off outputs with the updated kit's Liberty, reports in `build/flat_timing_eco` |
