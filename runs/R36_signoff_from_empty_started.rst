@@ -33,10 +33,16 @@ The top's stages took::
 
     synth 473 s, floorplan to pdn 26 s, place_global 166 s, place_detail 2,245 s
 
-Its clock tree stage was running when, at 04:04, the whole run was
-stopped (``SIGSTOP``) to give its cores to the top's ECO and that ECO's
-sign-off runs. It was not resumed before the end of the session, so the
-top of R36 has no routed stage, and no sign-off run of the top, the top
-ECO or the project's own checks came from R36. The clone and its build
-folder are kept, and ``make -j2 signoff`` there starts again from the
-first stage without its database.
+The whole run was stopped (``SIGSTOP``) from 04:04 to 04:43 and from
+05:10 to 05:38, to give its cores to the top's ECO and that ECO's sign-off
+runs, and otherwise held to cores 8 to 14 and later 10 to 14. The stage
+times below are wall times and include those pauses::
+
+    cts 3,105 s, route_global 513 s
+
+At 05:38 the top's detailed route and the band's ECO route were running;
+the session ended with the run in flight, so the top of R36 has no routed
+stage yet, and no sign-off run of the top, the top ECO or the project's
+own checks came from R36. The clone and its build folder are kept, and
+``make -j2 signoff`` there starts again from the first stage without its
+database.

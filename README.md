@@ -54,8 +54,9 @@ misses are in `signoff/pending` with their causes.
   end at +0.156 ns (inputs) and +0.200 ns (outputs).
 - **`make signoff` from an empty build has not completed at this
   commit.** Run R36 started it in a clean clone at 89cb3cf: the band was
-  built and signed off with R32's figures, and the top reached its clock
-  tree, where the run was stopped to give the cores to the top's ECO.
+  built and signed off with R32's figures, and the top reached its
+  detailed route, with the run paused twice to give its cores to the
+  top's ECO; it had not ended when this release was made.
   The top of R35 was built from R32's empty-build stage databases, with
   `route_fix`, `route_fix2` and `route_last` run again as their inputs
   changed by content.
