@@ -101,6 +101,17 @@ $(ECO_BUILD_$(1))/fix2.odb: $(ECO_BUILD_$(1))/fix.odb $(ECO_BUILD_$(1))/fixed.rp
 $(ECO_BUILD_$(1))/fixed2.rpt: $(ECO_BUILD_$(1))/fix2.odb eco/timing.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/fixed2 $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),fixed2)
 
+# The third round adds the rules that the second round's sign-off reading
+# called for (run R35): SRAM outputs buffered above 85% of their limit, and
+# band input pins whose slew hides part of their slack relieved
+# (band_inputs.tcl).
+$(ECO_BUILD_$(1))/fix3.odb: $(ECO_BUILD_$(1))/fix2.odb $(ECO_BUILD_$(1))/fixed2.rpt eco/fix.tcl eco/band_inputs.tcl flow/tcl/drivers.tcl eco/cells.tcl flow/tcl/hold_bypass.tcl flow/tcl/routing.tcl flow/tcl/sram_outputs.tcl flow/tcl/sram_inputs.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/fixed2 FIX_SRAM_SHARE=0.85 FIX_BAND_INPUTS=1 \
+	  $(call eco_tool,$(1)) eco/fix.tcl $(call eco_log,$(1),fix3)
+
+$(ECO_BUILD_$(1))/fixed3.rpt: $(ECO_BUILD_$(1))/fix3.odb eco/timing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/fixed3 $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),fixed3)
+
 $(ECO_BUILD_$(1))/mend.odb: $(ECO_BUILD_$(1))/$(4).odb $(ECO_BUILD_$(1))/$(5).rpt eco/mend.tcl flow/tcl/routing.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ MEND_NETS=$(ECO_BUILD_$(1))/$(5)_partial.txt MEND_PINS=$(ECO_BUILD_$(1))/$(5)_missing.txt \
 	  $(call eco_tool,$(1)) eco/mend.tcl $(call eco_log,$(1),mend)
@@ -123,7 +134,7 @@ $(ECO_PROJECT)/build/chm_band/final.gds: $(ECO_BUILD)/final.odb
 	ln -s $(CURDIR)/$(ECO_BUILD) $(ECO_PROJECT)/build/chm_band
 
 $(eval $(call eco_level,chm_band,,,eco,routed))
-$(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_PROJECT)/build/chm_band/final.gds,PROJECT_ROOT=$(ECO_PROJECT),fix2,fixed2))
+$(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_PROJECT)/build/chm_band/final.gds,PROJECT_ROOT=$(ECO_PROJECT),fix3,fixed3))
 
 # ------------------------------------------------------------ band views ---
 # One session a corner, because with several corners loaded the fast view

@@ -23,6 +23,14 @@
 #     since sign-off reads 1.12 times the flow's capacitance at slow;
 #   - setup with a margin of 0.1 ns, without taking buffers out, and hold
 #     with 0.05 ns.
+#
+# Each round routes the port and macro-pin nets again, so a later round
+# can find again what an earlier one mended. The third round at the top
+# adds two rules that the second round's sign-off reading called for
+# (run R35): FIX_SRAM_SHARE buffers SRAM outputs above 85% instead of 90%
+# of their limit (one read 66.42 fF against 64 after its net was routed
+# again), and FIX_BAND_INPUTS sizes up the drivers of band input pins
+# whose slew hides part of their setup slack (band_inputs.tcl).
 
 source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
@@ -38,6 +46,14 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 
 set avoided [eco_dont_use]
+set sram_share 0.90
+if {[info exists ::env(FIX_SRAM_SHARE)]} {
+  set sram_share $::env(FIX_SRAM_SHARE)
+}
+set band_inputs [expr {[info exists ::env(FIX_BAND_INPUTS)] && $::env(FIX_BAND_INPUTS)}]
+if {$band_inputs} {
+  source $::env(PROJECT_ROOT)/eco/band_inputs.tcl
+}
 
 # The SPEF is the routed database's, extracted in a session of its own
 # (timing.tcl), and the SDC follows it, as in repair.tcl.
@@ -72,7 +88,7 @@ remove_fillers
 global_route -start_incremental
 set touched [bypass_hold_chains 0.2 0.1 60.0]
 if {$level eq "chm_top"} {
-  buffer_sram_outputs ${stage} 0.90
+  buffer_sram_outputs ${stage} $sram_share
 }
 repair_design -slew_margin 20 -cap_margin 20
 set near [near_limit_pins 0.85]
@@ -86,6 +102,9 @@ foreach name $near {
 }
 lassign [strengthen_drivers $stage $avoided $others] resized buffered
 puts "fix: $resized drivers sized up and $buffered given a buffer"
+if {$band_inputs} {
+  relieve_band_inputs $stage $avoided
+}
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 puts "fix: after repair"
