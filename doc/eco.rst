@@ -247,9 +247,10 @@ patches from the database, so it never runs in a session that writes one.
      - extracts the routed band and lists every loaded net whose extracted
        network misses a pin
    * - ``eco/fix.tcl``
-     - ``fix.odb``, then ``fix2.odb``
-     - the top only: two repair rounds on the extracted routes, each
-       extracted again (``fixed.rpt``, ``fixed2.rpt``) before the next.
+     - ``fix.odb``, ``fix2.odb``, then ``fix3.odb``
+     - the top only: three repair rounds on the extracted routes, each
+       extracted again (``fixed.rpt``, ``fixed2.rpt``, ``fixed3.rpt``)
+       before the next.
        A round moves loads below 0.2 ns of setup up their hold-buffer
        chains (``flow/tcl/hold_bypass.tcl``), buffers SRAM outputs above
        90% of their load limit, repairs slew and capacitance, gives each
@@ -260,12 +261,15 @@ patches from the database, so it never runs in a session that writes one.
        (0.05 ns), and routes again only the nets that changed and those
        on SRAM and port pins, with the unchanged cells locked. The 85%
        covers sign-off's slow corner, which reads 1.12 times the flow's
-       nominal capacitance
+       nominal capacitance. The third round buffers SRAM outputs above
+       85% of their limit, and sizes up or buffers the driver of each
+       band input pin whose slew may hide more than its setup slack less
+       0.1 ns (``eco/band_inputs.tcl``, Section 3.2)
    * - ``eco/mend.tcl``
      - ``mend.odb``
      - gives each load pin that a listed net's network misses a buffer of
        its own beside it, and routes the changed nets again (from the last
-       extraction: ``routed.rpt`` at the band, ``fixed2.rpt`` at the top)
+       extraction: ``routed.rpt`` at the band, ``fixed3.rpt`` at the top)
    * - ``flow/tcl/finish.tcl``
      - ``final.odb``, ``final.gds``
      - the flow's checks, GDS, netlist, constraints and extracted timing

@@ -80,38 +80,6 @@ $(ECO_BUILD_$(1))/eco.odb: $(ECO_BUILD_$(1))/groute.odb eco/route.tcl
 $(ECO_BUILD_$(1))/routed.rpt: $(ECO_BUILD_$(1))/eco.odb eco/timing.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/routed $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),routed)
 
-# A level whose routes read worse than its repair did gets repair rounds
-# on them (fix.tcl), each extracted again, before the mend: the top.
-$(ECO_BUILD_$(1))/fix.odb: $(ECO_BUILD_$(1))/eco.odb $(ECO_BUILD_$(1))/routed.rpt eco/fix.tcl flow/tcl/drivers.tcl eco/cells.tcl flow/tcl/hold_bypass.tcl flow/tcl/routing.tcl flow/tcl/sram_outputs.tcl flow/tcl/sram_inputs.tcl
-	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/routed \
-	  $(call eco_tool,$(1)) eco/fix.tcl $(call eco_log,$(1),fix)
-
-$(ECO_BUILD_$(1))/fixed.rpt: $(ECO_BUILD_$(1))/fix.odb eco/timing.tcl
-	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/fixed $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),fixed)
-
-# Each round routes the port and macro-pin nets again, so its own routes
-# are judged only on the next extraction: the top's first round left setup
-# -0.148 ns on a net that it had routed again, 5 slew and 2 capacitance
-# violations (run R35). A second round runs the same script on those
-# routes, as the top's own flow does (route_fix2).
-$(ECO_BUILD_$(1))/fix2.odb: $(ECO_BUILD_$(1))/fix.odb $(ECO_BUILD_$(1))/fixed.rpt eco/fix.tcl flow/tcl/drivers.tcl eco/cells.tcl flow/tcl/hold_bypass.tcl flow/tcl/routing.tcl flow/tcl/sram_outputs.tcl flow/tcl/sram_inputs.tcl
-	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/fixed \
-	  $(call eco_tool,$(1)) eco/fix.tcl $(call eco_log,$(1),fix2)
-
-$(ECO_BUILD_$(1))/fixed2.rpt: $(ECO_BUILD_$(1))/fix2.odb eco/timing.tcl
-	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/fixed2 $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),fixed2)
-
-# The third round adds the rules that the second round's sign-off reading
-# called for (run R35): SRAM outputs buffered above 85% of their limit, and
-# band input pins whose slew hides part of their slack relieved
-# (band_inputs.tcl).
-$(ECO_BUILD_$(1))/fix3.odb: $(ECO_BUILD_$(1))/fix2.odb $(ECO_BUILD_$(1))/fixed2.rpt eco/fix.tcl eco/band_inputs.tcl flow/tcl/drivers.tcl eco/cells.tcl flow/tcl/hold_bypass.tcl flow/tcl/routing.tcl flow/tcl/sram_outputs.tcl flow/tcl/sram_inputs.tcl
-	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/fixed2 FIX_SRAM_SHARE=0.85 FIX_BAND_INPUTS=1 \
-	  $(call eco_tool,$(1)) eco/fix.tcl $(call eco_log,$(1),fix3)
-
-$(ECO_BUILD_$(1))/fixed3.rpt: $(ECO_BUILD_$(1))/fix3.odb eco/timing.tcl
-	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/fixed3 $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),fixed3)
-
 $(ECO_BUILD_$(1))/mend.odb: $(ECO_BUILD_$(1))/$(4).odb $(ECO_BUILD_$(1))/$(5).rpt eco/mend.tcl flow/tcl/routing.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ MEND_NETS=$(ECO_BUILD_$(1))/$(5)_partial.txt MEND_PINS=$(ECO_BUILD_$(1))/$(5)_missing.txt \
 	  $(call eco_tool,$(1)) eco/mend.tcl $(call eco_log,$(1),mend)
@@ -134,7 +102,40 @@ $(ECO_PROJECT)/build/chm_band/final.gds: $(ECO_BUILD)/final.odb
 	ln -s $(CURDIR)/$(ECO_BUILD) $(ECO_PROJECT)/build/chm_band
 
 $(eval $(call eco_level,chm_band,,,eco,routed))
-$(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_PROJECT)/build/chm_band/final.gds,PROJECT_ROOT=$(ECO_PROJECT),fix3,fixed3))
+$(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_PROJECT)/build/chm_band/final.gds,PROJECT_ROOT=$(ECO_PROJECT),fix4,fixed4))
+
+# ---------------------------------------------------------- fix rounds ---
+# A level whose routes read worse than its repair did gets repair rounds
+# on them (fix.tcl), each extracted again, before the mend: the top. Each
+# round routes the port and macro-pin nets again, so its own routes are
+# judged only on the next extraction: the top's first round left setup
+# -0.148 ns on a net that it had routed again, 5 slew and 2 capacitance
+# violations (run R35), and a second round ran the same script on those
+# routes, as the top's own flow does (route_fix2). The later rounds add
+# the rules that the second round's sign-off reading called for (run R35):
+# SRAM outputs buffered above 85% of their limit, and band input pins
+# relieved where their slew hides part of their slack (band_inputs.tcl).
+# The third round's own routes left a repair buffer's net at 0.79 pF and
+# setup -2.960 ns behind it (run R37), so a fourth round follows.
+# Arguments: level, round's name suffix, the database and the extraction
+# it starts from, and the round's rule settings.
+FIX_SCRIPTS = eco/fix.tcl eco/band_inputs.tcl flow/tcl/drivers.tcl eco/cells.tcl flow/tcl/hold_bypass.tcl \
+              flow/tcl/routing.tcl flow/tcl/sram_outputs.tcl flow/tcl/sram_inputs.tcl
+FIX_LATE    = FIX_SRAM_SHARE=0.85 FIX_BAND_INPUTS=1
+
+define fix_round
+$(ECO_BUILD_$(1))/fix$(2).odb: $(ECO_BUILD_$(1))/$(3).odb $(ECO_BUILD_$(1))/$(4).rpt $(FIX_SCRIPTS)
+	$(call eco_env,$(1)) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SPEF_PREFIX=$(ECO_BUILD_$(1))/$(4) $(5) \
+	  $(call eco_tool,$(1)) eco/fix.tcl $(call eco_log,$(1),fix$(2))
+
+$(ECO_BUILD_$(1))/fixed$(2).rpt: $(ECO_BUILD_$(1))/fix$(2).odb eco/timing.tcl
+	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/fixed$(2) $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),fixed$(2))
+endef
+
+$(eval $(call fix_round,chm_top,,eco,routed,))
+$(eval $(call fix_round,chm_top,2,fix,fixed,))
+$(eval $(call fix_round,chm_top,3,fix2,fixed2,$(FIX_LATE)))
+$(eval $(call fix_round,chm_top,4,fix3,fixed3,$(FIX_LATE)))
 
 # ------------------------------------------------------------ band views ---
 # One session a corner, because with several corners loaded the fast view
