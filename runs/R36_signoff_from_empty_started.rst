@@ -46,3 +46,24 @@ stage yet, and no sign-off run of the top, the top ECO or the project's
 own checks came from R36. The clone and its build folder are kept, and
 ``make -j2 signoff`` there starts again from the first stage without its
 database.
+
+Second session
+--------------
+
+The next session started the clone's make again at 06:27 on the stage
+targets alone (``make -j2 chm_top-route chm_band-eco``), so that
+``make signoff`` runs the four sign-off runs once, when every stage is
+built. The stage hashes kept every database up to the top's global route,
+and the top's detailed route and the band ECO's route began again from
+their inputs. The run was held to cores 0 to 9, and from 07:40 to cores 0
+to 6, beside the top ECO's repair rounds.
+
+The top's databases that R36 built match R35's byte for byte
+(``md5sum`` of each ``.odb``)::
+
+    place_detail.odb  0633967708fc4d5daf60e0385dd55e14  (R35 and R36)
+    cts.odb           afef60ed42e6a96ac12e478e0fd9230e  (R35 and R36)
+    route_global.odb  f06fdbd923126527f02c236e17d60e48  (R35 and R36)
+
+So the pinned thread counts repeat the top's flow exactly from an empty
+build through its global route, as they did for the band.
