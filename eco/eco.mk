@@ -102,7 +102,7 @@ $(ECO_PROJECT)/build/chm_band/final.gds: $(ECO_BUILD)/final.odb
 	ln -s $(CURDIR)/$(ECO_BUILD) $(ECO_PROJECT)/build/chm_band
 
 $(eval $(call eco_level,chm_band,,,eco,routed))
-$(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_PROJECT)/build/chm_band/final.gds,PROJECT_ROOT=$(ECO_PROJECT),fix4,fixed4))
+$(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_PROJECT)/build/chm_band/final.gds,PROJECT_ROOT=$(ECO_PROJECT),fix5,fixed5))
 
 # ---------------------------------------------------------- fix rounds ---
 # A level whose routes read worse than its repair did gets repair rounds
@@ -116,7 +116,10 @@ $(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_
 # SRAM outputs buffered above 85% of their limit, and band input pins
 # relieved where their slew hides part of their slack (band_inputs.tcl).
 # The third round's own routes left a repair buffer's net at 0.79 pF and
-# setup -2.960 ns behind it (run R37), so a fourth round follows.
+# setup -2.960 ns behind it (run R37), and the fourth round sized its
+# driver and still read it at +0.667 ns on a Steiner estimate where the
+# extracted wire gives -1.865 ns. A fifth round reads its SPEF again
+# after each repair step (FIX_REREAD).
 # Arguments: level, round's name suffix, the database and the extraction
 # it starts from, and the round's rule settings.
 FIX_SCRIPTS = eco/fix.tcl eco/band_inputs.tcl flow/tcl/drivers.tcl eco/cells.tcl flow/tcl/hold_bypass.tcl \
@@ -136,6 +139,7 @@ $(eval $(call fix_round,chm_top,,eco,routed,))
 $(eval $(call fix_round,chm_top,2,fix,fixed,))
 $(eval $(call fix_round,chm_top,3,fix2,fixed2,$(FIX_LATE)))
 $(eval $(call fix_round,chm_top,4,fix3,fixed3,$(FIX_LATE)))
+$(eval $(call fix_round,chm_top,5,fix4,fixed4,$(FIX_LATE) FIX_REREAD=1))
 
 # ------------------------------------------------------------ band views ---
 # One session a corner, because with several corners loaded the fast view

@@ -31,6 +31,19 @@
 # of their limit (one read 66.42 fF against 64 after its net was routed
 # again), and FIX_BAND_INPUTS sizes up the drivers of band input pins
 # whose slew hides part of their setup slack (band_inputs.tcl).
+#
+# The resizer's own moves estimate each net that they touch from its
+# Steiner tree, so a detoured wire reads short as soon as its driver is
+# resized: on the third round's routes, repair_design sized a buf_2 at
+# 0.777 pF up to a buf_4, after which the session read its net at 0.279
+# pF and the path behind it at +0.667 ns, where its extracted wire gives
+# -1.865 ns; the fourth round therefore left it at -1.736 ns (run R37).
+# With FIX_REREAD the round reads its SPEF again after the design repair
+# and after each setup pass, so that every net whose wire the round has
+# not changed times with that wire, and repeats the setup repair, up to
+# four passes, while the worst slack so read is below the margin. A net
+# that a buffer split keeps its whole old wire until it is routed again
+# (STA-1651 names the pins that left it), which errs on the safe side.
 
 source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
@@ -51,6 +64,13 @@ if {[info exists ::env(FIX_SRAM_SHARE)]} {
   set sram_share $::env(FIX_SRAM_SHARE)
 }
 set band_inputs [expr {[info exists ::env(FIX_BAND_INPUTS)] && $::env(FIX_BAND_INPUTS)}]
+set reread [expr {[info exists ::env(FIX_REREAD)] && $::env(FIX_REREAD)}]
+proc read_routes {} {
+  global corners
+  foreach corner $corners {
+    read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
+  }
+}
 if {$band_inputs} {
   source $::env(PROJECT_ROOT)/eco/band_inputs.tcl
 }
@@ -91,6 +111,11 @@ if {$level eq "chm_top"} {
   buffer_sram_outputs ${stage} $sram_share
 }
 repair_design -slew_margin 20 -cap_margin 20
+if {$reread} {
+  read_routes
+  puts "fix: extracted wires read again after the design repair"
+  puts "fix: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
 set near [near_limit_pins 0.85]
 set inputs [sram_input_pins $near]
 buffer_sram_inputs $stage $inputs
@@ -106,7 +131,21 @@ if {$band_inputs} {
   relieve_band_inputs $stage $avoided
 }
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+if {$reread} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    read_routes
+    set worst [sta::worst_slack -max]
+    puts [format "fix: setup pass %d, worst slack %+.3f ns with the extracted wires read again" $pass $worst]
+    if {$worst >= 0.1 || $pass == 4} {
+      break
+    }
+    repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+  }
+}
 repair_timing -hold -hold_margin 0.05
+if {$reread} {
+  read_routes
+}
 puts "fix: after repair"
 report_worst_slack -max
 report_worst_slack -min
