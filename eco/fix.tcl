@@ -44,6 +44,10 @@
 # four passes, while the worst slack so read is below the margin. A net
 # that a buffer split keeps its whole old wire until it is routed again
 # (STA-1651 names the pins that left it), which errs on the safe side.
+# Pin swaps are left out in these passes, because a swapped pin no longer
+# matches its node in the SPEF: with them, a first try of this round read
+# +0.054 ns after its passes and its routes -1.144 ns on the same path,
+# which the passes had left as it was but for a swap (run R37).
 
 source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
@@ -130,7 +134,11 @@ puts "fix: $resized drivers sized up and $buffered given a buffer"
 if {$band_inputs} {
   relieve_band_inputs $stage $avoided
 }
-repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+set setup_args {-setup -setup_margin 0.1 -skip_buffer_removal}
+if {$reread} {
+  lappend setup_args -skip_pin_swap
+}
+repair_timing {*}$setup_args
 if {$reread} {
   for {set pass 1} {$pass <= 4} {incr pass} {
     read_routes
@@ -139,7 +147,7 @@ if {$reread} {
     if {$worst >= 0.1 || $pass == 4} {
       break
     }
-    repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+    repair_timing {*}$setup_args
   }
 }
 repair_timing -hold -hold_margin 0.05
