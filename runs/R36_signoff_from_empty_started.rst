@@ -64,6 +64,15 @@ The top's databases that R36 built match R35's byte for byte
     place_detail.odb  0633967708fc4d5daf60e0385dd55e14  (R35 and R36)
     cts.odb           afef60ed42e6a96ac12e478e0fd9230e  (R35 and R36)
     route_global.odb  f06fdbd923126527f02c236e17d60e48  (R35 and R36)
+    route_detail.odb  2bb43331a254090f7a371883aac50133  (R35 and R36)
+
+The top's detailed route took 5,317 s on seven to ten cores. The band's
+ECO ended with its database equal to the one signed off in run R33
+(``final.odb`` bdb934cc8f4fe872e938e9bab62f7a10 in both), and its
+extraction reads setup +0.061 ns and hold +0.026 ns, as R33's did. So the
+band ECO database of the working build, kept with ``make -o`` after the
+ECO's repair script was reorganized, is the one that the current scripts
+make.
 
 So the pinned thread counts repeat the top's flow exactly from an empty
-build through its global route, as they did for the band.
+build through its detailed route, as they did for the band.
