@@ -448,24 +448,80 @@ that band's sign-off report for the levels check, and a ``[frozen]`` table
 against the signed-off top. ``check-frozen-chm_top`` also holds the four
 bands' places.
 
-The top ECO ran once to the end, in run R33 on R33b's top (which misses
-its own sign-off by 0.054 ns of setup on one path). The swaps, repair and
-checks served: no banned cell is left, the macros, outline and pins are
-as signed off, and the repair ended at setup +0.05 ns with no slew or
-capacitance violation. The routes did not: the global route of 17,027
-nets around the kept wires cleared the congestion by the code store's
-SRAMs in 63 extra rounds by long detours, and the routed top's own
-extraction reads setup -16.129 ns, hold -0.032 ns, 699 slew and 158
-capacitance violations. The global route had taken the flow's layer
-adjustments (0.30 on Metal2 and Metal3) off resources that the kept wires
-had already reduced; with the top's adjustment at 0.05 a second try routed
-globally in 12 rounds, and its first detailed route reads setup -0.298
-ns, hold +0.031 ns, 7 slew and 7 capacitance violations. Unlike the top's
-own routed rounds, the ECO has
-no repair on its routes, and it neither balances the band clock pins
+3.1 Repair rounds
+-----------------
+
+The top ECO first ran to the end in run R33 on R33b's top. The swaps,
+repair and checks served, but the global route of 17,027 nets around the
+kept wires, with the flow's layer adjustments (0.30 on Metal2 and Metal3)
+taken off resources that the kept wires had already reduced, cleared the
+congestion by the code store's SRAMs by long detours, and the routed top
+read setup -16.129 ns with 699 slew and 158 capacitance violations. With
+the top's adjustment at 0.05 the global route took 12 rounds, and the
+first detailed route read setup -0.298 ns with 7 slew and 7 capacitance
+violations. Repair rounds on the extracted routes (``eco/fix.tcl``)
+followed, as in the top's own flow:
+
+==========  ==================================  ===========  ======  ============
+Round       rules added                         setup (ns)   hold    slew / cap
+==========  ==================================  ===========  ======  ============
+routed      (before any round, run R35)         -0.245       -0.028  10 / 4
+1 (R35)     the table of Section 2.2            -0.148       +0.021  5 / 2
+2 (R35)     none                                -0.008       +0.046  0 / 1
+3 (R37)     SRAM outputs at 85%, band inputs    -2.960       +0.046  5 / 1
+4 (R37)     none                                -1.736       +0.048  0 / 0
+5 (R37)     SPEF read again, no pin swaps       +0.099       +0.043  0 / 0
+==========  ==================================  ===========  ======  ============
+
+Each figure is the round's own extraction (``fixedN.rpt``, the routed row
+``routed.rpt``), setup at slow and hold at fast, with the capacitance
+scaled for each corner as sign-off scales it. The second round's sign-off run failed on setup
+-0.008 ns and on one SRAM output at 66.42 fF against 64 (the rounds then
+buffered SRAM outputs above 90% of their limit, and that output's net,
+routed again, grew past it), and flat timing across the ECO levels read
+-0.327 ns into band 3 (Section 3.2). The third round's design repair
+added a ``buf_2`` whose routed net read 0.79 pF against 0.60, and the
+fourth round did not see the path behind it: the resizer estimates every
+net that it touches from its Steiner tree, so once it had sized that
+driver up the session read the net at 0.279 pF where its extracted wire
+holds 0.777 pF, and the path at +0.667 ns where it is -1.865 ns. The
+fifth round reads the SPEF again after the design repair and after each
+setup pass, up to four passes, until the worst slack so read meets the
+0.1 ns margin; its passes read -1.012, -0.383, -0.110 and +0.047 ns. They
+leave pin swaps out, since a swapped pin no longer matches its node in the
+SPEF: a first try with swaps read +0.054 ns and routed to -1.144 ns on a
+path whose ``nand2_2`` inputs it had swapped. The records of runs R35 and
+R37 give each round in full.
+
+Unlike the top's own flow, the ECO neither balances the band clock pins
 against the top's tree nor reroutes in full. The ECO band's mean
 ``core_clk`` insertion is 0.032 ns later at slow than the signed-off
 band's (E1), which the top's balance limit of 0.1 ns must absorb.
+
+3.2 Band input slews
+--------------------
+
+The band's timing view holds each input's setup and hold as a scalar,
+taken with the band SDC's driving cell (``sg13g2_buf_4``), and sets no
+slew limit on most of its inputs, so the top's timing does not see what a
+slow edge costs inside the band. On the second round's routes, 588 of
+the 760 non-clock band input pins had slews above 0.3 ns, up to 2.12 ns,
+mostly code response bits driven by ``nand3_1`` and ``nand4_1`` cells
+225 to 550 um away. The top's sign-off read +0.156 ns at
+``u_band3`` ``code_rsp_data[58]``, driven at 1.672 ns, and flat timing
+-0.327 ns behind it, where the band's first ``buf_2`` took 0.532 ns. The
+slow Liberty gives a ``buf_2`` 0.24 ns more delay for an input slew of
+1.263 ns than for 0.097 ns (rise and fall alike, at 47 fF).
+
+``eco/band_inputs.tcl`` therefore counts a band input pin as hiding 0.3 ns
+per ns of slew above 0.1 ns, and from the third round on sizes up the
+driver of each pin above 0.3 ns of slew whose setup slack at the top is
+below that plus the 0.1 ns setup margin, or gives it a ``buf_8`` beside
+it where its function has no larger drive, in up to three passes. On
+R35's top with the kit's rules no pin meets the rule, and flat timing
+passed there (+0.043 ns); the third round acted on 14 pins, the fourth on
+3 and the fifth on 1. The rule belongs in the top's own flow too, where
+it would change the signed-off top; that is an open item of the README.
 
 4 Hand-off
 ==========

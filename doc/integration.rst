@@ -579,5 +579,12 @@ R35 top, kit rules             +0.682 ns       +0.500 ns
 R35 top, updated rules         +0.249 ns       +0.076 ns
 ECO, routed, before repair     -0.245 ns       ..
 ECO, after the first round     +0.126 ns       +0.253 ns
+ECO, after the second round    +0.156 ns       +0.200 ns
+ECO, after the fifth round     +0.349 ns       +0.227 ns
 =============================  ==============  ===============
+
+The rounds from the third on also relieve the band input pins whose
+slew hides part of their slack inside the band (ECO notes, Section 3.2),
+so the code inputs' slack at the top rose where flat timing had read
+-0.327 ns after the second round.
 
