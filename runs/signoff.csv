@@ -42,16 +42,16 @@ chm_top,synth_cells,52909
 chm_top,timed_endpoints,78678
 chm_top,wire_length_um,6.32203e+06
 chm_top_eco,bench_pass_cycles,68
-chm_top_eco,cell_area_um2,1.16044e+06
+chm_top_eco,cell_area_um2,1.16134e+06
 chm_top_eco,core_area_um2,1.59237e+07
 chm_top_eco,die_area_um2,1.6348e+07
 chm_top_eco,excepted_endpoints,750
 chm_top_eco,exceptions,18
-chm_top_eco,hold_slack_ns,0.045619
+chm_top_eco,hold_slack_ns,0.043348
 chm_top_eco,max_delays_ns,117.376
 chm_top_eco,period_ns,8.5
-chm_top_eco,power_mw,382.663
-chm_top_eco,setup_slack_ns,-0.008305
+chm_top_eco,power_mw,382.678
+chm_top_eco,setup_slack_ns,0.098942
 chm_top_eco,synth_cells,52909
 chm_top_eco,timed_endpoints,78678
-chm_top_eco,wire_length_um,6.38102e+06
+chm_top_eco,wire_length_um,6.38635e+06
