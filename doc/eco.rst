@@ -260,8 +260,9 @@ patches from the database, so it never runs in a session that writes one.
        (``flow/tcl/drivers.tcl``), repairs setup (0.1 ns margin) and hold
        (0.05 ns), and routes again only the nets that changed and those
        on SRAM and port pins, with the unchanged cells locked. The 85%
-       covers sign-off's slow corner, which reads 1.12 times the flow's
-       nominal capacitance. The third round buffers SRAM outputs above
+       covers the resizer's Steiner estimates of the nets that it
+       changes, which are not scaled for the corner as the extraction is
+       (1.12 at slow). The third round buffers SRAM outputs above
        85% of their limit, and sizes up or buffers the driver of each
        band input pin whose slew may hide more than its setup slack less
        0.1 ns (``eco/band_inputs.tcl``, Section 3.2)
@@ -492,6 +493,12 @@ leave pin swaps out, since a swapped pin no longer matches its node in the
 SPEF: a first try with swaps read +0.054 ns and routed to -1.144 ns on a
 path whose ``nand2_2`` inputs it had swapped. The records of runs R35 and
 R37 give each round in full.
+
+The fifth round's database, mended and finished, is the ECO top: its
+sign-off run ends in SIGNOFF PASS chm_top_eco (31 checks, run R37) with
+setup +0.099 ns, hold +0.043 ns and no electrical violation, and flat
+timing across the ECO levels passes in every mode at slow and fast (func
+setup +0.042 ns).
 
 Unlike the top's own flow, the ECO neither balances the band clock pins
 against the top's tree nor reroutes in full. The ECO band's mean

@@ -561,12 +561,13 @@ left no banned cell, and kept the 9 macros, the outline and all 325 pins
 as they were (``check-frozen-chm_top``; sign-off's frozen check: 0
 changes of ports, pins, pin order, outline, logic and clock tree). Its
 global route works around the kept wires with the top's layer adjustment
-at 0.05, and repair rounds on its extracted routes follow (ECO notes,
-Section 2.2). After two rounds its sign-off run
-(run R35) fails by 0.008 ns of setup on one path and by 2.4 fF on one
-code-store SRAM output, and passes every other check; both misses are
-open items of the README. Its hand-off views are written by
-``make handoff-eco``, but the ECO top is not signed off.
+at 0.05, and five repair rounds on its extracted routes follow (ECO notes,
+Section 3.1). Its sign-off run (run R37) ends in SIGNOFF PASS
+chm_top_eco with 31 checks: setup +0.099 ns at slow, hold +0.043 ns,
+382.68 mW, DRC, LVS and electrical clean. Flat timing across the ECO
+levels passes in every mode at slow and fast (func setup +0.042 ns into
+band 3's code response registers, hold +0.026 ns at fast). Its hand-off
+views are written by ``make handoff-eco``.
 
 The band-to-top paths, which Section 6 expects to absorb the raised
 capacitance first, show it. Setup at slow on the band code paths, from

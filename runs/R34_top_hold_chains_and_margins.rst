@@ -1,7 +1,6 @@
-=====================================================================
-R34 The epoch compare off the hold chains, a capacitance margin, and
-the top's ECO with a repair round on its routes
-=====================================================================
+==================================================================================
+R34 The epoch compare off the hold chains, a capacitance margin, and the top's ECO
+==================================================================================
 
 R34 and R35 start from R33's build (the same machine; every stage
 database of R32 kept up to ``route_ports``, and ``route_fix`` and
@@ -226,3 +225,20 @@ arcs do not follow an input slew that large. The repair rounds hold the
 band's input pins to no slew limit but the view's own; a limit on them,
 as on the SRAM inputs, is the next step. It is a row of
 ``signoff/pending``.
+
+Correction (run R37)
+--------------------
+
+The flow's extraction is not nominal: ``flow/tcl/parasitics.tcl`` scales
+its capacitance per corner as sign-off does, and the flow's and
+sign-off's slow SPEF files of R35's top both carry ``*C_UNIT 1.12 PF``.
+On the top ECO the flow's extraction read the SRAM output that failed
+sign-off at 66.4 fF, as sign-off did (66.42 fF). The 258 and 264 fF
+readings above therefore do not come from the flow's extraction of the
+final routes; where they came from was not found again. What reads
+unscaled is the resizer's Steiner estimate of each net that it changes,
+and the 85% rule of ``drivers.tcl`` covers that. The comments in
+``drivers.tcl`` and ``route_last.tcl`` that call the flow's capacitance
+nominal are wrong and were left, since both files are inputs of the
+signed-off top's last stages.
+

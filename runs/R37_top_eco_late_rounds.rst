@@ -85,3 +85,57 @@ and its routes read -1.144 ns on the same path. The round had sized the
 inputs, after which the SPEF's node for the 0.80 pF wire named a pin no
 longer on that net (STA-1651), so the session lost the wire. The
 passes now skip pin swaps, and round five was run again.
+
+Round five, run again (``FIX_REREAD=1``, no pin swaps)::
+
+    SRAM outputs buffered                 0
+    design repair                         no cell resized or added
+    drivers near their limits             1 buf_8 (nand3_1 on a code response bit)
+    band input pins relieved              1 (u_band2 code_rsp_data[20]), 1 buf_8
+    setup passes, SPEF read again         -1.012, -0.383, -0.110, +0.047 ns
+    hold repair                           1 buffer
+    nets routed again                     3,174, router markers 0
+
+Its extraction (``fixed5.rpt``) reads setup +0.099 ns, hold +0.043 ns, no
+slew or capacitance violation (the nearest SRAM output 6.8 fF below its
+64 fF) and no net extracted in pieces; the band code paths read +0.349 ns
+(inputs) and +0.227 ns (outputs). The mend found nothing to mend, and the
+finished database reads the same (``eco_final.rpt``). ``banned-cells``
+finds none, and ``check-frozen-chm_top`` finds the 9 macros, 325 pins,
+die and core as signed off.
+
+Sign-off
+--------
+
+``signoff run -j 10 --record signoff/chm_top_eco.toml`` (cores 5 to 14)
+at 04260d7, after the pending rows of the second round's misses were
+removed (a first start at 04260d7 with them in place reported nothing
+failing under the setup row and was stopped)::
+
+    SIGNOFF PASS chm_top_eco: 31 passed; not applicable: rebuilt, faults, record
+    figures: setup_slack_ns=0.098942 hold_slack_ns=0.043348 power_mw=382.68
+             cell_area_um2=1.1613e+06 wire_length_um=6.3863e+06
+
+Among its figures: DRC 0 markers, router markers 0, IR drop 0.142%
+(1.70 mV), clock slew 92 ps, mutants 28 of 30 and 18 of 20, 2,429 cells
+added, 4,942 resized, 1,875 moved and 19,112 nets routed again against
+the signed-off top (the frozen check's counts).
+
+``make flat-timing-eco`` on the sign-off outputs of this run and R33's
+band ECO::
+
+    mode     corner setup_wns setup_tns  hold_wns  hold_tns unannot
+    func     slow      0.042     0.000     0.044     0.000       0
+    func     fast      2.417     0.000     0.026     0.000       0
+    capture  slow     22.814     0.000     0.044     0.000       0
+    capture  fast     27.068     0.000     0.026     0.000       0
+    shift    slow     22.814     0.000     0.043     0.000       0
+    shift    fast     27.068     0.000     0.026     0.000       0
+    flat_timing: PASS: setup and hold met in every mode at slow and fast
+
+The worst flat setup path is again from ``u_code_store.g_return[0]``
+``source_select[2]`` into band 3's code response registers
+(``code_rsp_q[39]``), at +0.042 ns where it had read -0.327 ns.
+
+``make handoff-eco-chm_top`` wrote the ECO top's views to
+``build/handoff_eco/chm_top`` from this database.
