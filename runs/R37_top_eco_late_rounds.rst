@@ -139,3 +139,21 @@ The worst flat setup path is again from ``u_code_store.g_return[0]``
 
 ``make handoff-eco-chm_top`` wrote the ECO top's views to
 ``build/handoff_eco/chm_top`` from this database.
+
+Release run
+-----------
+
+``signoff run -j 10 --release --out build/signoff/chm_top_eco_release
+signoff/chm_top_eco.toml`` on the same database, after the recorded run
+above::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS chm_top_eco: 32 passed; not applicable: rebuilt, faults
+
+with the same figures. Release 1.0 is named at 04260d7, the commit whose
+scripts made this database; the later commits change only documents, run
+records, ``signoff/pending`` and ``runs/signoff.csv``.
+
+The clean clone of run R36 was brought to 2579517 while its make ran the
+top's routed stages; the files that changed since 89cb3cf are inputs of
+the top ECO's repair rounds only, which R36 had not reached.

@@ -15,22 +15,22 @@ The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/c
 
 ## Status
 
-Release 1.0 is commit f6059cd (tag `v1.0`): the RTL, constraints, flow
+Release 1.0 is commit 04260d7 (tag `v1.0`): the RTL, constraints, flow
 and sign-off configurations at that commit built every database below,
 and later commits change only documents, run records, `signoff/pending`
-and `runs/signoff.csv`. The band, its kit-update ECO and the top are
-signed off. **The top's kit-update ECO is not signed off**: it misses by
-0.008 ns of setup on one path and by 2.4 fF on one SRAM output, and both
-misses are in `signoff/pending` with their causes.
+and `runs/signoff.csv`. Release 1.0 was first named at f6059cd, whose
+top ECO failed sign-off; the tag was moved when the fifth repair round
+passed. All four levels are signed off: the band, the top, and the
+kit-update ECO of each.
 
 - **SIGNOFF PASS chm_band**: `make -j2 signoff` from an empty build at
   commit 1dc4916 (run R32, 29 checks), and again from an empty build in a
   clean clone at 89cb3cf (run R36), with every recorded figure equal.
 - **SIGNOFF PASS chm_band_eco** under the release bars (`signoff run
   --release`, 31 checks): the band's kit-update ECO built at fb8ed62 (run
-  R33), setup +0.061 ns, hold +0.026 ns, 72.01 mW. Its scripts changed
-  since then only in steps that act at the top or on violations that the
-  band does not have.
+  R33), setup +0.061 ns, hold +0.026 ns, 72.01 mW. The empty build of
+  run R36 made the same database again, byte for byte, with the current
+  scripts.
 - **SIGNOFF PASS chm_top** (run R35, 89cb3cf, 30 checks): setup +0.029 ns
   at slow, hold +0.032 ns at fast, electrical 28 of 28, DRC and LVS
   clean, IR drop 0.188%, 379.43 mW. Flat timing across both levels
@@ -39,31 +39,38 @@ misses are in `signoff/pending` with their causes.
   split, and the clock report. R33b's setup miss of 0.054 ns stood behind
   eleven scan hold buffers on the epoch compare's input; the last routed
   round now moves such loads up their hold chains, and sizes up drivers
-  above 85% of their limits, since sign-off reads 1.12 times the flow's
-  nominal capacitance at slow (run R34).
-- **SIGNOFF FAIL chm_top_eco**, 29 of 31 checks passing (run R35, the
-  ECO of R35's top after two repair rounds on its routes): setup -0.008
-  ns at slow on `dump_channel[7]` to `u_observables.lost_new_q[2]`, and
-  `u_code_store.g_bank[1].u_bank.u_macro/A_DOUT[35]` at 66.42 fF against
-  64 fF. Every banned cell is replaced (20 `buf_1`, 3,070 `inv_1`, 1,764
-  `a22oi_1`, none left), SRAMs, bands, outline and pins are as signed off
-  (sign-off's frozen check: 0 changes), and DRC, LVS, hold (+0.046 ns in
-  the flow), IR drop, clocks and mutants pass. Its first round alone read
-  setup -0.148 ns and six electrical misses. The band-to-top code paths
-  lost 0.43 ns of setup to the raised capacitance before any change and
-  end at +0.156 ns (inputs) and +0.200 ns (outputs).
-- **`make signoff` from an empty build has not completed at this
-  commit.** Run R36 started it in a clean clone at 89cb3cf: the band was
-  built and signed off with R32's figures, and the top reached its
-  detailed route, with the run paused twice to give its cores to the
-  top's ECO; it had not ended when this release was made.
-  The top of R35 was built from R32's empty-build stage databases, with
-  `route_fix`, `route_fix2` and `route_last` run again as their inputs
-  changed by content.
+  above 85% of their limits, since the resizer's estimates of the nets it
+  changes are not scaled for the slow corner (run R34).
+- **SIGNOFF PASS chm_top_eco** under the release bars (run R37 at
+  04260d7: recorded with 31 checks, then `signoff run --release` with
+  32, the recorded figures compared among them): the ECO of R35's top
+  after five repair rounds on its routes, setup +0.099 ns at slow, hold +0.043 ns, 382.68 mW, cell
+  area 1,161,336 um2. Every banned cell is replaced (20 `buf_1`, 3,070
+  `inv_1`, 1,764 `a22oi_1`, none left), SRAMs, bands, outline and pins
+  are as signed off (sign-off's frozen check: 0 changes), and DRC, LVS,
+  electrical, IR drop, clocks and mutants pass. Flat timing across the
+  ECO levels passes in every mode at slow and fast (func setup +0.042 ns,
+  hold +0.026 ns at fast). The second round's sign-off run (R35)
+  had failed on setup -0.008 ns and one SRAM output at 66.42 fF, and its
+  flat timing on -0.327 ns into band 3, behind a band pin driven at a
+  1.67 ns slew that the band's scalar timing view does not follow. The
+  later rounds buffer SRAM outputs above 85% of their limit, relieve band
+  input pins whose slew hides part of their slack, and read the SPEF
+  again after each repair step, because the resizer's Steiner estimate
+  of a net whose driver it sizes drops a detoured wire (0.777 pF read as
+  0.279 pF). The band-to-top code paths end at +0.349 ns (inputs) and
+  +0.227 ns (outputs).
+- **`make signoff` from an empty build has not completed.** Run R36 runs
+  it in a clean clone made at 89cb3cf. The band was built and signed off
+  with R32's figures, the band's ECO gave R33's database byte for byte,
+  and the top's databases through its detailed route equal R35's byte for
+  byte; the top's routed repair rounds were running at this release.
 
-`runs/R34_top_hold_chains_and_margins.rst` gives the runs R34 and R35
-and the top's ECO, `runs/R33_top_reset_removal_and_eco.rst` the earlier
-ECO tries, and `runs/R32_signoff_empty_build.rst` the build from an
+`runs/R37_top_eco_late_rounds.rst` gives the top ECO's rounds three to
+five, `runs/R34_top_hold_chains_and_margins.rst` the runs R34 and R35
+and the top ECO's first two rounds, `runs/R33_top_reset_removal_and_eco.rst` the earlier
+ECO tries, `runs/R36_signoff_from_empty_started.rst` the empty build in
+flight, and `runs/R32_signoff_empty_build.rst` the first build from an
 empty folder.
 
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
@@ -107,7 +114,7 @@ Changes since the freeze, each with its reason:
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
-holds the recorded sign-off figures (band R29, R30 and R32, equal, and R36 from an empty build equal again; band ECO E1 and R32, equal, which R33's release run of the band ECO matched within the record's bounds; top R35; top ECO R35, recorded though it fails). The
+holds the recorded sign-off figures (band R29, R30 and R32, equal, and R36 from an empty build equal again; band ECO E1 and R32, equal, which R33's release run of the band ECO matched within the record's bounds; top R35; top ECO R37, which its release run matched). The
 verdicts of `make signoff` are the last lines of `build/signoff/LEVEL.log`
 for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 
@@ -116,7 +123,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.327 ns, hold +0.035 ns (worst corner): met | R32, 1dc4916 (R28 to R30 the same) |
 | Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R32, 1dc4916 (R28 to R30 the same) |
 | Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | 1,266 inv_1 and 1,089 a22oi_1 replaced, none left; SRAMs, pins and outline unchanged; setup +0.061 ns, hold +0.026 ns, 72.01 mW, cell area 928,810 um2, DRC and LVS clean; SIGNOFF PASS chm_band_eco under the release bars (31 checks, the lock and the recorded figures compared among them) | R33, fb8ed62 (E1 and R32: setup +0.056 ns, the ECO scripts then reading the SDC before the SPEF) |
-| Top kit update ECO | as the band's, on the ECO band's views | 20 buf_1, 3,070 inv_1 and 1,764 a22oi_1 replaced, none left; SRAMs, bands, outline and 325 pins unchanged (sign-off's frozen check: 0 changes); after two repair rounds on its routes: setup -0.008 ns at slow on one path, `g_bank[1]` `A_DOUT[35]` at 66.42 fF against 64, hold +0.046 ns (flow), DRC and LVS clean; SIGNOFF FAIL chm_top_eco, 29 of 31 checks: missed, in `signoff/pending` | R35, f6059cd (first round alone: setup -0.148 ns, six electrical misses) |
+| Top kit update ECO | as the band's, on the ECO band's views | 20 buf_1, 3,070 inv_1 and 1,764 a22oi_1 replaced, none left; SRAMs, bands, outline and 325 pins unchanged (sign-off's frozen check: 0 changes); after five repair rounds on its routes setup +0.099 ns at slow, hold +0.043 ns, electrical met, 382.68 mW, cell area 1,161,336 um2, DRC and LVS clean; SIGNOFF PASS chm_top_eco under the release bars (32 checks, the lock and the recorded figures compared among them) | R37, 04260d7 (R35 after two rounds: setup -0.008 ns and one SRAM output at 66.42 fF) |
 | Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), 0 antenna violations, LVS passes; the kit SRAMs are black boxes there | R32 (R29, R30 the same) |
 | Static IR drop, band | 1.5% of the 3% per rail | 0.104% (VSS, 1.25 mV) and 0.099% (VDD) from the TopMetal2 crossing points of the integration notes | R32 (R29, R30 the same) |
 | Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.188% (VDD, 2.25 mV) and 0.131% (VSS, 1.57 mV), band 0.104%: 0.292% together, from the TopMetal2 crossing points of the integration notes | R35, 89cb3cf (R33b: 0.200%) |
@@ -129,7 +136,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules (590 rules), 0 antenna violations, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R35, 89cb3cf |
 | Top power, workload run | .. | 379.43 mW (typical corner, extracted; each band at the 71.44 mW of its own run) | R35 |
 | Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | func setup +0.043 ns at slow; hold +0.033 ns at slow and +0.032 ns at fast in every mode; 0 unannotated nets: met | R35 (R33b: func setup -0.054 ns) |
-| Flat timing across the ECO levels | setup and hold met in every mode at slow and fast | hold +0.026 ns at fast and +0.043 ns at slow in every mode; func setup -0.327 ns at slow (TNS -1.551 ns) into band 3's `code_rsp_q[58]`, where a nand4_1 in the top drives the band pin with a 1.67 ns slew that the band's timing view does not follow (the top's own sign-off reads +0.156 ns there): missed, in `signoff/pending` | R35, f6059cd (top ECO) with R33's band ECO |
+| Flat timing across the ECO levels | setup and hold met in every mode at slow and fast | func setup +0.042 ns at slow, into band 3's `code_rsp_q[39]` from the code store's return select; hold +0.044 ns at slow and +0.026 ns at fast in every mode; 0 unannotated nets: met | R37, 04260d7 (top ECO) with R33's band ECO (R35 after two rounds: func setup -0.327 ns into band 3) |
 | Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.816 ns mean at slow; band pins -0.071 to -0.016 ns of balance at slow; SRAM advances 0.575 to 0.964 ns at slow (clock report); sign-off's port skew 0.373 ns on core_clk (at most 0.5), 0.494 ns on smp_clk (at most 1.466), 0.207 ns on apb_clk (at most 0.6), clock slew 91 ps at typical: met | R35 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,175 logic (81,854 with ABC's buffers); 6,488 flops | R32 (R29, R30 the same) |
@@ -159,30 +166,31 @@ was already refused by the design. Each has its own run or check.
 
 ## Open items
 
-- The top's kit-update ECO misses sign-off by 0.008 ns of setup and by
-  2.4 fF on one SRAM output (run R35, `signoff/pending`). Each repair
-  round on the ECO's routes routes the port and macro-pin nets again and
-  is judged only on the next extraction; the second round took setup
-  from -0.148 ns to -0.008 ns and the electrical misses from six to one.
-  The next steps are a third round on those routes, as the top's own
-  flow runs three, and the 85% rule for the SRAM outputs, which the
-  rounds still buffer only above 90%. Flat timing across the ECO levels
-  misses setup by 0.327 ns into band 3 (see the table): the rounds hold
-  the band's input pins to no slew limit but the view's, and a weak
-  gate in the top drives one with a 1.67 ns slew that the band's timing
-  view does not follow; a limit on those pins like the SRAM inputs' is
-  the next step. Release 1.0 names this ECO top as it is; its hand-off
-  views are written, but it is not for tape-out.
-- `make signoff` from an empty build at this commit has not been run to
-  its end (see Status, run R36). Until it has, the top's and the top ECO's
-  databases come from stage databases that an empty build made at an
-  earlier commit, with the later stages run again where their inputs
-  changed by content; the band repeats from empty.
-- The flow extracts with the kit's nominal rules, while sign-off reads
-  1.12 times that capacitance at slow and 0.88 times at fast. The routed
-  rounds therefore size up drivers above 85% of their limits rather than
-  time with sign-off's values; the margin is a rule, not a scaled
-  extraction, and the rounds before `route_last` do not apply it.
+- The band input rule (`eco/band_inputs.tcl`) runs only in the ECO's
+  repair rounds. The signed-off top leaves band input pins at up to
+  1.95 ns of slew (run R35 with the kit's rules), which the band's scalar
+  timing view does not follow; flat timing on that top passes
+  (+0.043 ns), so the rule was not put into `route_last`, where it would
+  change the signed-off top.
+- The ECO's repair rounds estimate every net that the resizer touches
+  from its Steiner tree; only the fifth round reads the SPEF again after
+  each step. The first four rounds run as recorded, so that `make`
+  repeats runs R35 and R37.
+- `make signoff` from an empty build has not been run to its end (see
+  Status, run R36). Until it has, the top's and the top ECO's databases
+  come from stage databases that an empty build made at an earlier
+  commit, with the later stages run again where their inputs changed by
+  content; the band, the band ECO and the top through its detailed route
+  repeat from empty byte for byte.
+- The flow's extraction scales capacitance per corner as sign-off does
+  (1.12 at slow, 0.88 at fast), but the resizer times every net that it
+  changes by its Steiner estimate, which is not scaled. The routed rounds
+  therefore size up drivers above 85% of their limits; the rounds before
+  `route_last` do not apply that rule. The comments in
+  `flow/tcl/drivers.tcl`, `flow/tcl/route_last.tcl` and `eco/fix.tcl`
+  say that the flow's extraction is nominal, which is wrong (correction
+  in the R34 record); they are left as they are because the signed-off
+  databases' stages read those files.
 - Repeated code: the ECO's repair round (`eco/fix.tcl`) repeats the
   route-and-check tail of `route_fix.tcl`, `route_eco.tcl`,
   `eco/route.tcl` and `eco/mend.tcl`, and `flow/tcl/sram_inputs.tcl`
@@ -277,7 +285,7 @@ failed` last.
 | `make handoff` | the hand-off views of both routed levels in `build/handoff/LEVEL` (GDS, netlist, SPEF of each corner, SDC of each mode, and the band's LEF and Liberty of each corner); `HANDOFF_BUILD` names another build folder (`doc/integration.rst`) |
 | `make kit-update`, `make check-kit` | the kit update written to a copy of the kit's views in `build/eco/kit`, and its check against the installed kit (`doc/eco.rst`) |
 | `make chm_band-eco` | the kit update ECO on the signed-off band (`ECO_SOURCE`, by default `build/chm_band`): swaps, repair, route of the changed nets, GDS and views in `build/chm_band_eco`, then the two checks below (`doc/eco.rst`) |
-| `make chm_top-eco` | the same on the signed-off top (`ECO_TOP_SOURCE`) with the ECO band's views as its macro, in `build/chm_top_eco`, with two repair rounds on its routes (`fix.odb`, `fix2.odb`) before the mend |
+| `make chm_top-eco` | the same on the signed-off top (`ECO_TOP_SOURCE`) with the ECO band's views as its macro, in `build/chm_top_eco`, with five repair rounds on its routes (`fix.odb` to `fix5.odb`, `eco/fix.tcl`) before the mend |
 | `make banned-cells`, `make check-frozen-chm_band`, `make check-frozen-chm_top` | no banned cell in a level's database (`DB`), and SRAMs, bands, outline and pins of an ECO database as signed off |
 | `make handoff-eco` | the hand-off views of both ECO databases in `build/handoff_eco/LEVEL` |
 | `make flat-timing-eco` | flat timing across the ECO levels' sign-off outputs with the updated kit's Liberty, reports in `build/flat_timing_eco` |
