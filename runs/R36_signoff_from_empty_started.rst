@@ -76,3 +76,11 @@ make.
 
 So the pinned thread counts repeat the top's flow exactly from an empty
 build through its detailed route, as they did for the band.
+
+At 09:50 the clone was brought from 89cb3cf to 2579517 (``git pull
+--ff-only``) while its make ran the top's routed repair stages. The files
+that changed are the top ECO's repair rounds (``eco/fix.tcl``,
+``eco/band_inputs.tcl``, ``flow/tcl/sram_inputs.tcl``, ``eco/eco.mk``),
+documents, run records and ``signoff/pending``; no stage that had been
+built or was running reads them, and ``make -n chm_band-eco`` there runs
+only the two phony checks.
