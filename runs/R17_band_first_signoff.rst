@@ -49,12 +49,12 @@ Figures of the run that passed their checks::
     mutants                          93.3 % over all, 80.0 % in control logic
     wire length                       3,011,368 um, 378,901 vias
 
-================  =========  =========  =======  ======  ======
-Run               Setup      Hold       Slew     LVS     DRC
-================  =========  =========  =======  ======  ======
-R15 (R07 place)   -2.588     -0.088     ..       ..      ..
-R17               +0.395     -0.023     12 pins  112,057 70,699
-================  =========  =========  =======  ======  ======
+================  =========  =========  =======  ========  ======
+Run               Setup      Hold       Slew     LVS       DRC
+================  =========  =========  =======  ========  ======
+R15 (R07 place)   -2.588     -0.088     ..       ..        ..
+R17               +0.395     -0.023     12 pins  112,057   70,699
+================  =========  =========  =======  ========  ======
 
 Not checked in this run: density (the deck's density rules were not
 selected).

@@ -100,18 +100,18 @@ Before and after
 The table below compares the top's stages with R27, the last top that was
 built through its final stage.
 
-=======================  ==============  ==============
-Figure                   R27             R29
-=======================  ==============  ==============
-Placement setup / hold   +0.155 / +0.062 +0.190 / +0.128
-Tree setup / hold        -0.263 / +0.008 +0.073 / -0.834
-Global route setup       -0.686          -0.895
-First routed read        -2.25 / ..      -1.26 / -0.30
-Second routed read       -0.85 / -0.14   -0.51 / -0.11
-Smp_clk band pins        +0.188 late     within 0.09 ns
-Stray register sinks     64 unbuffered   74 buffered
-Antenna rounds, round 1  2               3, 3 nets left
-=======================  ==============  ==============
+=======================  ================  ==============
+Figure                   R27               R29
+=======================  ================  ==============
+Placement setup / hold   +0.155 / +0.062   +0.190 / +0.128
+Tree setup / hold        -0.263 / +0.008   +0.073 / -0.834
+Global route setup       -0.686            -0.895
+First routed read        -2.25 / ..        -1.26 / -0.30
+Second routed read       -0.85 / -0.14     -0.51 / -0.11
+Smp_clk band pins        +0.188 late       within 0.09 ns
+Stray register sinks     64 unbuffered     74 buffered
+Antenna rounds, round 1  2                 3, 3 nets left
+=======================  ================  ==============
 
 Not run in R29: the top's final stage, its sign-off run, flat timing, the
 top's own checks and the top picture, which stays that of R27.
