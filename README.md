@@ -152,7 +152,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met | R32 sign-off run, 1dc4916 (R29, R30 the same) |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R35 sign-off run, 89cb3cf (R32 the same) |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
-| CI (`bash .ci/run`) | passes, about 20 minutes | 8 of 8 steps pass in 23.7 minutes on 8 threads (cores 0 to 9, the empty build of R36 beside it), from a clean clone with an empty HOME | c06b91b (later commits change documents and run records only) |
+| CI (`bash .ci/run`) | passes, about 20 minutes | 8 of 8 steps pass in 23.3 minutes on 8 threads (cores 5 to 14, the empty build of R36 beside it), from a clean clone with an empty HOME | 53f2be8 (later commits change documents and run records only) |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
 synthesis gave about three times that, and the band and die are sized from
