@@ -500,6 +500,14 @@ setup +0.099 ns, hold +0.043 ns and no electrical violation, and flat
 timing across the ECO levels passes in every mode at slow and fast (func
 setup +0.042 ns).
 
+.. figure:: images/chm_top_eco_routed.png
+   :width: 600
+
+   The ECO top (run R37): bands grey, SRAMs blue, the spine's logic shaded
+   by how densely it covers each pixel. Drawn by
+   ``scripts/layout_picture.py build/chm_top_eco/final.def
+   doc/images/chm_top_eco_routed.png --lef build/chm_band_eco/views/chm_band.lef``.
+
 Unlike the top's own flow, the ECO neither balances the band clock pins
 against the top's tree nor reroutes in full. The ECO band's mean
 ``core_clk`` insertion is 0.032 ns later at slow than the signed-off
