@@ -84,3 +84,10 @@ that changed are the top ECO's repair rounds (``eco/fix.tcl``,
 documents, run records and ``signoff/pending``; no stage that had been
 built or was running reads them, and ``make -n chm_band-eco`` there runs
 only the two phony checks.
+
+By 12:30 the clone's make had built the top through its final stage, and
+every top database equals R35's byte for byte (``md5sum``): route_eco,
+route_mend, route_ports, route_fix, route_fix2, route_last and final
+(final.odb bea950aa892fbced1123ec4eba79b00e in both). What remains of
+R36 is the top ECO's stages and ``make -j2 signoff`` in the clone, which
+runs the four sign-off runs and the project's own checks.
