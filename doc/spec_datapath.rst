@@ -112,7 +112,8 @@ during operation. Software writes every field through the staging record.
      - 3
      - ``sub_enable``
      - config
-     - 1 for a BOC subcarrier, 0 for BPSK
+     - 1 for a sine-phased BOC(n,n) subcarrier, one cycle per chip, 0 for
+       BPSK
    * - 0
      - [8:4]
      - ``code_number``
@@ -132,7 +133,8 @@ during operation. Software writes every field through the staging record.
      - [47:36]
      - ``shape_width``
      - config
-     - shaped window *w*\ :sub:`s`, units of 2\ :sup:`-12` chip
+     - shaped window *w*\ :sub:`s`, units of 2\ :sup:`-12` chip, or of
+       2\ :sup:`-12` subcarrier cycle when ``sub_enable`` is set
    * - 0
      - [59:48]
      - ``sub_spacing``
@@ -426,6 +428,21 @@ The subcarrier phase Φ (``sub_phase``) moves by the rate *R*\ :sub:`s`
 Φ\ :sub:`i` + *k* · *R*\ :sub:`s` mod 2\ :sup:`32`, and Φ\ :sub:`i+1` =
 Φ\ :sub:`i` + 4\ *R*\ :sub:`s`.
 
+A subcarrier offset of half a cycle negates every tap replica, so no
+correlation can tell it from the right phase. The replica therefore keeps
+the subcarrier within a quarter cycle of the code fraction. When
+``sub_enable`` is set, it compares the two at the start of every pass,
+
+.. code-block:: none
+
+   d  = (Φ[31:20] - F[31:20]) mod 4096
+   Φ0 = Φ + 2^31 mod 2^32    when d[11] differs from d[10]
+      = Φ                    otherwise
+
+and runs the pass from Φ\ :sub:`0`, which it also writes back. A step
+negates the sums of the rest of the integration in progress, and the
+carrier loop's Costas discriminator takes the sign.
+
 1.6 Tap replicas
 ----------------
 
@@ -470,12 +487,10 @@ replica of +1 for 0 and -1 for 1.
      - ..
    * - SA
      - *W*\ [*P*] XOR *u*
-     - zero unless *f* < *w*\ :sub:`s` and *W*\ [*P*] differs from
-       *W*\ [*P* - 1]
+     - zero unless *h* < *w*\ :sub:`s` and *g* is set
    * - SB
      - *W*\ [*P*] XOR *u*
-     - zero unless *f* + *w*\ :sub:`s` ≥ 4096 and *W*\ [*P* + 1] differs from
-       *W*\ [*P*]
+     - zero unless *w*\ :sub:`s` ≤ *h* < 2\ *w*\ :sub:`s` and *g* is set
    * - VE
      - *W*\ [((*X* + 2 · ``very_spacing``) >> 12) + 2] XOR *u*
      - ..
@@ -483,9 +498,37 @@ replica of +1 for 0 and -1 for 1.
      - *W*\ [((*X* - 2 · ``very_spacing``) >> 12) + 2] XOR *u*
      - ..
 
-The shaped taps therefore correlate only in a window of width
-*w*\ :sub:`s` just after (SA) and just before (SB) a chip transition. A width
-of zero turns both off.
+The shaped taps correlate only in two windows of width *w*\ :sub:`s` after
+each transition of the prompt replica: SA from the transition, where an
+echo still has the earlier value, and SB right after it, where neither the
+signal nor an echo shorter than *w*\ :sub:`s` changes. The windows are
+placed by the segment of the prompt replica in which the lane lies, and *g*
+is set when the segment begins with a transition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sub_enable``
+     - Segment
+     - Position *h*
+     - *g*
+   * - 0
+     - chip
+     - *f*
+     - *W*\ [*P*] differs from *W*\ [*P* - 1]
+   * - 1
+     - subcarrier half cycle
+     - *Y*\ [10:0]
+     - *Y*\ [11] = 1, or *W*\ [*a*] equals *W*\ [*a* - 1]
+
+In a BOC segment the subcarrier changes sign at every half-cycle boundary,
+and the code can change only at the boundary where *Y*\ [11] falls, so a
+segment begins with a transition unless the code changes there too. The
+chip pair *a* - 1, *a* at that boundary is taken from the code fraction,
+which the NCO check of Section 1.5 keeps within a quarter chip of it: *a* =
+*P* when *f*\ [11] = 0 and *a* = *P* + 1 otherwise. A width of zero turns
+both taps off, and SB stays inside its segment for *w*\ :sub:`s` up to
+2048 (BPSK) or 1024 (BOC).
 
 1.7 Correlator
 --------------

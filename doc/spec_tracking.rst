@@ -201,7 +201,7 @@ The table below gives ``cfg_mode``.
      - carrier discriminator: 0 Costas, 1 pilot
    * - [1]
      - ``SHAPE``
-     - subtract the shaped-tap echo bias from the fine error
+     - subtract the shaped-tap echo bias from the delay error
    * - [2]
      - ``DOUBLE``
      - steer the code loop with the fine error while the coarse error agrees
@@ -282,8 +282,8 @@ them.
      - (i_3\ :sup:`2` + q_3\ :sup:`2`) - (i_4\ :sup:`2` + q_4\ :sup:`2`)
      - early minus late code power
    * - *N_shape*
-     - i_0 i_5 + q_0 q_5 - i_0 i_6 - q_0 q_6
-     - shaped-tap difference projected on the prompt
+     - 3 (a_i i_5 + a_q q_5 - a_i i_6 - a_q q_6)
+     - shaped-tap difference projected on the delay taps' sum
    * - *W_VE*
      - i_7\ :sup:`2` + q_7\ :sup:`2`
      - very-early power
@@ -292,6 +292,10 @@ them.
      - very-late power
 
 The pilot amplitude is A = max(\|i_0\|, \|q_0\|) + (min(\|i_0\|, \|q_0\|) >> 1).
+The shaped difference is projected on the mean of the early and late taps
+of the delay discriminator: a_i = (i_1 + i_2) >> 1 and a_q = (q_1 + q_2) >> 1
+when ``DOUBLE`` = 1, and a_i = (i_3 + i_4) >> 1 and a_q = (q_3 + q_4) >> 1
+when ``DOUBLE`` = 0.
 
 2.3 Normalization
 -----------------
@@ -314,31 +318,56 @@ times the prompt power. The discriminators are
    D_code  = D(N_code)
    D_shape = D(N_shape)
 
-Each is positive when the replica lags the signal, so a positive error always
-raises the rate of its loop.
+D_car, D_sub and D_code are positive when the replica lags the signal, so a
+positive error always raises the rate of its loop. D_shape measures the pull
+of an echo on the delay discriminator (Section 2.4).
 
 2.4 Composite errors
 --------------------
 
-The subcarrier taps measure the delay finely but only within one subcarrier
-period, and the shaped taps measure the echo bias of that fine estimate. The
-code taps measure the delay coarsely and without ambiguity. The three loop
-errors are formed as follows, with the fields of ``cfg_mode``.
+The subcarrier taps measure the delay finely, but only within half a
+subcarrier cycle, because a half-cycle offset negates every tap and leaves
+every discriminator unchanged. The code taps measure it coarsely and without
+ambiguity. The band keeps the subcarrier within a quarter cycle of the code
+fraction (Engine Datapath Specification, Section 1.5), so the code delay
+resolves the half cycle. The three loop errors are formed as follows, with
+the fields of ``cfg_mode``.
 
 .. code-block:: none
 
-   e_fine    = S18(D_sub - D_shape)      when SHAPE = 1
-             = D_sub                     when SHAPE = 0
+   e_fine    = S18(D_sub - D_shape)      when SHAPE = 1 and DOUBLE = 1
+             = D_sub                     otherwise
    ambiguous = (D_code >= 2^AMBIGUITY) or (D_code < -2^AMBIGUITY)
    e_car     = D_car
    e_code    = e_fine                    when DOUBLE = 1 and not ambiguous
+             = S18(D_code - D_shape)     when SHAPE = 1 and DOUBLE = 0
              = D_code                    otherwise
    e_sub     = e_fine + bump             (Section 2.5)
 
-While the coarse error stays inside the threshold, the code loop follows the
-fine estimate. Once it leaves the threshold, the fine estimate is taken to be
-on the wrong subcarrier period and the code loop is steered by the coarse
-error alone until it returns.
+With ``DOUBLE`` set, the code loop follows the fine estimate while the
+coarse error stays inside the threshold, and is steered by the coarse error
+alone once it leaves it. Both NCOs then move together, and the subcarrier
+phase of epoch word 1 (Engine Datapath Specification, Section 1.8) gives
+the delay within the chip. The code phase of word 0 gives the chip: with
+chip index *n*, code fraction *f* and subcarrier phase *φ*, all in chips,
+the delay is *n* + *f* + (((*φ* - *f* + 1/2) mod 1) - 1/2). With ``DOUBLE``
+clear, the code loop tracks alone and word 0 gives the delay, as for BPSK.
+
+``SHAPE`` corrects the delay discriminator, the subcarrier taps with
+``DOUBLE`` set and the code taps without it. Its discriminator is about
+(E + L)(E - L), in amplitudes of the early and late taps per transition. For
+an echo of amplitude *b* relative to the signal and delay *τ* shorter than
+the tap spacing and than *w*\ :sub:`s`, and a replica lag *ε* from 0 to
+*τ*, E - L is about 4((1 + *b*) *ε* - *b* *τ*) and SA - SB about
+-2\ *b* (*τ* - *ε*), since SB lies clear of the echo's transition and SA
+does not. N_shape is then (3/4)(E + L) · 2(SA - SB), and the corrected error
+is about (E + L)((4 + *b*) *ε* - *b* *τ*). It settles at *ε* = *b τ* / (4 +
+*b*) instead of *b τ* / (1 + *b*), a third of the bias for *b* = 1/2. For
+a replica ahead of the signal (*ε* < 0) the signal's own transition falls
+inside SA, and the corrected error keeps a quarter of the slope of the
+uncorrected one. A full correction would leave no slope there, so three
+quarters is used. The estimate holds while 2\ *w*\ :sub:`s` plus the lag
+stays inside the segment.
 
 2.5 Side-peak detection
 -----------------------
