@@ -25,6 +25,11 @@ ASPECT       = 1.4        # die width over height
 KEEPOUT      = 1.0 / 8    # keep-out side over die width
 SITE_X, SITE_Y = 0.48, 3.78
 
+# The band's outline was frozen with the RTL (Malinau-CHM Specification,
+# Section 6), so later netlists are placed in it and the outline derived
+# from them is only reported.
+FROZEN_BAND  = (1634.40, 1228.50)
+
 SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
              "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
              "sg13g2_dfrbp_1":  "sg13g2_sdfrbp_1",
@@ -136,8 +141,9 @@ def main():
             low = middle
         else:
             high = middle
-    band_h = snap_up(high - 2 * MARGIN_Y, SITE_Y) + 2 * MARGIN_Y
-    band_w = snap_up(band_width(band_h) - 2 * MARGIN_X, SITE_X) + 2 * MARGIN_X
+    derived_h = snap_up(high - 2 * MARGIN_Y, SITE_Y) + 2 * MARGIN_Y
+    derived_w = snap_up(band_width(derived_h) - 2 * MARGIN_X, SITE_X) + 2 * MARGIN_X
+    band_w, band_h = FROZEN_BAND
     die_h = snap_up((2 * band_h + CHANNEL + 2 * TOP_MARGIN) / (1 - ASPECT * KEEPOUT), SITE_Y)
     die_w = snap_up(ASPECT * die_h, SITE_X)
     keepout = snap_up(KEEPOUT * die_w, SITE_X)
@@ -163,6 +169,7 @@ def main():
         ("placeable core at 52%", f"{placeable:.0f}", "um2"),
         ("SRAMs with halos", f"{halo_area:.0f}", "um2"),
         ("spine width", f"{spine:.2f}", "um"),
+        ("band outline at 52%", f"{derived_w:.2f} x {derived_h:.2f}", "um"),
         ("band width x height", f"{band_w:.2f} x {band_h:.2f}", "um"),
         ("SRAM stack with halos", f"{stack:.2f}", "um"),
         ("band start utilization", f"{100 * start_util:.1f}", "%"),
