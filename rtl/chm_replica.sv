@@ -312,6 +312,13 @@ module chm_replica
   // Phase and code state
   // --------------------------------------------------------------------------
 
+  // subcarrier half-cycle check
+  logic [11:0]                 sub_lead;
+  logic                        sub_half_step;
+
+  assign sub_lead      = pass_record.sub_phase[31:20] - pass_record.code_frac[31:20];
+  assign sub_half_step = pass_record.sub_enable & (sub_lead[11] ^ sub_lead[10]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_frac <= '0;
@@ -331,7 +338,7 @@ module chm_replica
       code_frac <= pass_record.code_frac;
       code_chip <= pass_record.code_chip;
       code_sec  <= pass_record.code_sec;
-      sub_phase <= pass_record.sub_phase;
+      sub_phase <= {pass_record.sub_phase[31] ^ sub_half_step, pass_record.sub_phase[30:0]};
       gen_left  <= start_left;
       gen_wrap  <= {start_left == CHIP_BITS'(2), start_left == CHIP_BITS'(1), start_left == '0};
       gen_sec   <= pass_record.gen_sec;
@@ -494,13 +501,18 @@ module chm_replica
     logic [SPACING_BITS-1:0] sub_position;
     logic [2:0]              prompt_index;
     logic [SPACING_BITS-1:0] fraction;
-    logic [SPACING_BITS:0]   trail_sum;
     logic [SPACING_BITS-1:0] sub_early;
     logic [SPACING_BITS-1:0] sub_late;
     logic                    prompt;
     logic                    previous;
     logic                    following;
     logic                    sub_prompt;
+    logic                    chip_first;
+    logic                    chip_second;
+    logic                    chip_start;
+    logic                    half_first;
+    logic                    half_second;
+    logic                    half_start;
     logic                    lead;
     logic                    trail;
     logic                    early;
@@ -525,20 +537,30 @@ module chm_replica
     // select stage
     assign prompt_index = {1'b0, position[13:12]} + 3'd2;
     assign fraction     = position[11:0];
-    assign trail_sum    = {1'b0, fraction} + {1'b0, shape_width};
     assign sub_early    = sub_position + sub_spacing;
     assign sub_late     = sub_position - sub_spacing;
     assign prompt       = window_chip(tap_window, prompt_index);
     assign previous     = window_chip(tap_window, prompt_index - 3'd1);
     assign following    = window_chip(tap_window, prompt_index + 3'd1);
     assign sub_prompt   = sub_enable & sub_position[SPACING_BITS-1];
-    assign lead         = (fraction < shape_width) & (prompt ^ previous);
-    assign trail        = trail_sum[SPACING_BITS] & (prompt ^ following);
     assign early        = window_chip(tap_window, tap_index(position, bias_early));
     assign late         = window_chip(tap_window, tap_index(position, bias_late));
     assign very_early   = window_chip(tap_window, tap_index(position, bias_very_early));
     assign very_late    = window_chip(tap_window, tap_index(position, bias_very_late));
     assign set_b        = due_all | (due_one & (position[13:12] != 2'd0)) | (due_two & position[13]);
+
+    // Shaped windows. Both segment kinds are compared in parallel and
+    // chosen last, so sub_enable adds no level in front of the comparators.
+    // A BOC half cycle that opens at a chip boundary has a transition only
+    // where the code keeps its value.
+    assign chip_first  = fraction < shape_width;
+    assign chip_second = {1'b0, fraction} < {shape_width, 1'b0};
+    assign chip_start  = prompt ^ previous;
+    assign half_first  = {1'b0, sub_position[10:0]} < shape_width;
+    assign half_second = {2'b00, sub_position[10:0]} < {shape_width, 1'b0};
+    assign half_start  = sub_position[11] | (fraction[11] ? (prompt == following) : (prompt == previous));
+    assign lead        = sub_enable ? (half_first & half_start) : (chip_first & chip_start);
+    assign trail       = sub_enable ? (~half_first & half_second & half_start) : (~chip_first & chip_second & chip_start);
 
     // taps in TAP_P to TAP_VL order, each as {zero, negate}
     assign taps_next = {
