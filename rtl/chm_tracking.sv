@@ -458,6 +458,7 @@ module chm_tracking
   logic                      consume_go;
   logic [35:0]               step_word;
   logic                      pilot;
+  logic                      double_mode;
 
   logic                      select_valid;
   logic [4:0]                select_step;
@@ -467,6 +468,13 @@ module chm_tracking
   logic [15:0]               magnitude_i;
   logic [15:0]               magnitude_q;
   logic signed [17:0]        amplitude;
+  logic [4:0]                pair_step;
+  logic signed [17:0]        pair_i;
+  logic signed [17:0]        pair_q;
+  logic signed [18:0]        pair_sum_i;
+  logic signed [18:0]        pair_sum_q;
+  logic signed [17:0]        mean_i;
+  logic signed [17:0]        mean_q;
 
   logic                      operand_valid;
   logic [4:0]                operand_step;
@@ -516,6 +524,11 @@ module chm_tracking
   logic                      compare_first;
   logic                      compare_second;
   logic [8:0]                compare_halves;
+
+  logic                      shape_valid;
+  logic signed [37:0]        shape_sum;
+  logic signed [39:0]        shape_triple;
+  logic signed [37:0]        shape_limited;
 
   logic                      normal_valid;
   logic [1:0]                normal_tag;
@@ -608,6 +621,7 @@ module chm_tracking
       select_step  <= '0;
       select_value <= '0;
       pilot        <= 1'b0;
+      double_mode  <= 1'b0;
       meta_channel <= '0;
       meta_block   <= '0;
       meta_torn    <= 1'b0;
@@ -618,7 +632,8 @@ module chm_tracking
       if (consume_go) begin
         consume_step <= next_step;
         if (consume_step == 5'd1) begin
-          pilot <= cfg_mode[32 * head_channel[5:4]];
+          pilot       <= cfg_mode[32 * head_channel[5:4]];
+          double_mode <= cfg_mode[32 * head_channel[5:4] + 2];
         end
       end
 
@@ -644,6 +659,32 @@ module chm_tracking
   // Operand stage
   assign magnitude_i    = prompt_i[15] ? 16'(-prompt_i) : 16'(prompt_i);
   assign magnitude_q    = prompt_q[15] ? 16'(-prompt_q) : 16'(prompt_q);
+
+  // Mean of the delay taps for the shaped products. The pair is the
+  // subcarrier taps (steps 3 to 6) with DOUBLE and the code taps (steps 8
+  // to 11) without it. DOUBLE is therefore sampled with PILOT at the first
+  // product, ahead of the other mode fields.
+  assign pair_step  = select_step - (double_mode ? 5'd3 : 5'd8);
+  assign pair_sum_i = pair_i + select_value;
+  assign pair_sum_q = pair_q + select_value;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pair_i <= '0;
+      pair_q <= '0;
+      mean_i <= '0;
+      mean_q <= '0;
+    end else if (select_valid) begin
+      case (pair_step)
+        5'd0: pair_i <= select_value;
+        5'd1: pair_q <= select_value;
+        5'd2: mean_i <= pair_sum_i[18:1];
+        5'd3: mean_q <= pair_sum_q[18:1];
+        default: begin
+        end
+      endcase
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -675,7 +716,7 @@ module chm_tracking
             operand_b <= pilot ? amplitude : 18'(prompt_q);
           end
           5'd12, 5'd13, 5'd14, 5'd15: begin
-            operand_a <= select_step[0] ? 18'(prompt_q) : 18'(prompt_i);
+            operand_a <= select_step[0] ? mean_q : mean_i;
           end
           default: begin
           end
@@ -747,6 +788,12 @@ module chm_tracking
   assign high_sum     = (low_first ? 19'd0 : accumulator_high) + high_term + 19'(low_carry);
   assign sum          = {high_sum, low_result};
 
+  // Three times the shaped sum can pass 38 bits. It is limited there,
+  // because any value beyond 2^37 clamps in the normalization anyway.
+  assign shape_triple  = 40'(shape_sum) + (40'(shape_sum) <<< 1);
+  assign shape_limited = shape_triple[39:37] == {3{shape_triple[39]}} ? shape_triple[37:0]
+                                                                      : {shape_triple[39], {37{~shape_triple[39]}}};
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       accumulator_low  <= '0;
@@ -762,6 +809,8 @@ module chm_tracking
       very_late_power  <= '0;
       power_log        <= '0;
       compare_first    <= 1'b0;
+      shape_valid      <= 1'b0;
+      shape_sum        <= '0;
       normal_valid     <= 1'b0;
       normal_tag       <= '0;
       normal_input     <= '0;
@@ -774,6 +823,7 @@ module chm_tracking
       high_term     <= step_negative ? ~product_high : product_high;
       power_log     <= 5'(highest_set(64'(prompt_power)));
       compare_first <= low_valid && low_step == 5'd19;
+      shape_valid   <= low_valid && low_step == 5'd15;
       normal_valid  <= 1'b0;
       if (product_valid) begin
         accumulator_low <= low_sum[18:0];
@@ -784,19 +834,27 @@ module chm_tracking
           5'd2:  prompt_power     <= 32'(sum);
           5'd17: very_early_power <= 36'(sum);
           5'd19: very_late_power  <= 36'(sum);
-          5'd6, 5'd7, 5'd11, 5'd15: begin
+          5'd6, 5'd7, 5'd11: begin
             normal_valid <= 1'b1;
             case (low_step)
               5'd6:    normal_tag <= 2'd1;
               5'd7:    normal_tag <= 2'd0;
-              5'd11:   normal_tag <= 2'd2;
-              default: normal_tag <= 2'd3;
+              default: normal_tag <= 2'd2;
             endcase
             normal_input <= sum;
           end
+          5'd15: shape_sum <= sum;
           default: begin
           end
         endcase
+      end
+
+      // The shaped term is normalized a cycle later than the others, and
+      // no other term is due then.
+      if (shape_valid) begin
+        normal_valid <= 1'b1;
+        normal_tag   <= 2'd3;
+        normal_input <= shape_limited;
       end
     end
   end
@@ -885,6 +943,7 @@ module chm_tracking
   logic [16:1]               mode;
   logic signed [17:0]        error_fine;
   logic signed [17:0]        error_code;
+  logic signed [17:0]        error_coarse;
   logic signed [17:0]        error_subcarrier;
   logic                      ambiguous;
   logic signed [17:0]        ambiguity_test;
@@ -1128,6 +1187,7 @@ module chm_tracking
       mode             <= '0;
       error_fine       <= '0;
       error_code       <= '0;
+      error_coarse     <= '0;
       error_subcarrier <= '0;
       ambiguous        <= 1'b0;
       status_word      <= '0;
@@ -1148,17 +1208,22 @@ module chm_tracking
         end
 
         BACK_PREP: begin
-          if (mode[1]) begin
+          if (mode[1] && mode[2]) begin
             error_fine <= clamp18(53'(stage_disc[1]) - 53'(stage_disc[3]));
           end else begin
             error_fine <= stage_disc[1];
+          end
+          if (mode[1] && !mode[2]) begin
+            error_coarse <= clamp18(53'(stage_disc[2]) - 53'(stage_disc[3]));
+          end else begin
+            error_coarse <= stage_disc[2];
           end
           ambiguous  <= ambiguity_test != 18'sd0 && ambiguity_test != -18'sd1;
           back_state <= BACK_LOCK;
         end
 
         BACK_LOCK: begin
-          error_code <= mode[2] && !ambiguous ? error_fine : stage_disc[2];
+          error_code <= mode[2] && !ambiguous ? error_fine : error_coarse;
           if (grant) begin
             sequence_step <= 4'd1;
             back_state    <= BACK_SEQUENCE;
