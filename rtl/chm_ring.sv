@@ -130,13 +130,16 @@ module chm_ring
   logic        relay_valid_q;
   logic [15:0] relay_count_q;
 
-  // Sample-live flag. It is cleared by smp_rst_n itself, so it falls before
-  // the pointer, which is cleared in the same instant, can reach pointer_q.
-  chm_sync u_live_sync (
-    .clk   (core_clk),
-    .rst_n (smp_rst_n),
-    .d     (1'b1),
-    .q     (smp_live)
+  // Sample-live flag. smp_rst_n clears its first stage and the Gray pointer
+  // together, and the cleared pointer needs three core_clk edges to reach
+  // pointer_q, as the flag needs at most three to fall. The count therefore
+  // sees the flag low no later than the pointer, provided the reset reaches
+  // both within one core cycle of each other.
+  chm_live_sync u_live_sync (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .far_rst_n (smp_rst_n),
+    .q         (smp_live)
   );
 
   for (genvar b = 0; b < 8; b++) begin : g_pointer_sync

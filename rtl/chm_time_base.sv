@@ -50,13 +50,13 @@ module chm_time_base (
   logic [2:0]  settle;
   logic        follow;
 
-  // Falls with smp_rst_n and rises two cycles after its release, like the
-  // sample-live flag of each band
-  chm_sync u_smp_live (
-    .clk   (clk),
-    .rst_n (smp_rst_n),
-    .d     (1'b1),
-    .q     (smp_live)
+  // Sample-live flag, built like each band's. It is also cleared by the core
+  // reset, after which it rises at the second edge.
+  chm_live_sync u_smp_live (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .far_rst_n (smp_rst_n),
+    .q         (smp_live)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -72,7 +72,8 @@ module chm_time_base (
   assign smp_gap = smp_live_q & ~smp_live;
 
   // The band reloads its word count after either reset, so the count is
-  // followed without being added for seven cycles after each.
+  // followed without being added while the flag is low and for seven
+  // cycles after it rises.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= 3'd7;
