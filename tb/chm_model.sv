@@ -297,6 +297,14 @@ package chm_model;
     sec               = ch.code_sec;
     generator         = ch;
 
+    // half-cycle check of the subcarrier against the code fraction
+    if (ch.sub_enable) begin
+      logic [11:0] distance;
+      distance = sub_phase[31:20] - frac[31:20];
+      if (distance[11] != distance[10])
+        sub_phase = sub_phase + 32'h8000_0000;
+    end
+
     for (int i = 0; i < BLOCK_SAMPLES / 4; i++) begin
       logic [33:0] step_sum;
       int unsigned advance;
@@ -311,6 +319,9 @@ package chm_model;
         logic [11:0]  y_position;
         bit           u;
         int unsigned  prompt;
+        int unsigned  segment_position;
+        int unsigned  boundary_chip;
+        bit           segment_edge;
         bit           replica[TAPS];
         bit           gated[TAPS];
         logic [63:0]  lane_carrier;
@@ -346,8 +357,19 @@ package chm_model;
         replica[TAP_SB] = window[prompt] ^ u;
         replica[TAP_VE] = window_bit(window, x_position + very_offset) ^ u;
         replica[TAP_VL] = window_bit(window, x_position - very_offset) ^ u;
-        gated[TAP_SA]   = !(fraction_top < ch.shape_width && window[prompt] != window[prompt - 1]);
-        gated[TAP_SB]   = !(fraction_top + ch.shape_width >= 4096 && window[prompt + 1] != window[prompt]);
+
+        // shaped windows after the transition that opens the segment
+        if (ch.sub_enable) begin
+          segment_position = y_position[10:0];
+          boundary_chip    = lane_phase[31] ? prompt + 1 : prompt;
+          segment_edge     = y_position[11] || window[boundary_chip] == window[boundary_chip - 1];
+        end else begin
+          segment_position = fraction_top;
+          segment_edge     = window[prompt] != window[prompt - 1];
+        end
+        gated[TAP_SA] = !(segment_edge && segment_position < ch.shape_width);
+        gated[TAP_SB] = !(segment_edge && segment_position >= ch.shape_width
+                          && segment_position < 2 * ch.shape_width);
 
         lane_carrier = carrier_phase + 64'(e) * carrier_rate_wide;
         x_index      = lane_carrier[31:28];
@@ -496,6 +518,8 @@ package chm_model;
     longint      n_sub;
     longint      n_code;
     longint      n_shape;
+    longint      delay_i;
+    longint      delay_q;
     longint      power_ve;
     longint      power_vl;
     int          log_power;
@@ -555,6 +579,13 @@ package chm_model;
     end
 
     // powers and products
+    if (mode[2]) begin
+      delay_i = (i_tap[1] + i_tap[2]) >>> 1;
+      delay_q = (q_tap[1] + q_tap[2]) >>> 1;
+    end else begin
+      delay_i = (i_tap[3] + i_tap[4]) >>> 1;
+      delay_q = (q_tap[3] + q_tap[4]) >>> 1;
+    end
     power_prompt = i_tap[0] * i_tap[0] + q_tap[0] * q_tap[0];
     abs_i = (i_tap[0] < 0) ? -i_tap[0] : i_tap[0];
     abs_q = (q_tap[0] < 0) ? -q_tap[0] : q_tap[0];
@@ -562,7 +593,7 @@ package chm_model;
     product_car = mode[0] ? q_tap[0] * amplitude : i_tap[0] * q_tap[0];
     n_sub   = (i_tap[1] * i_tap[1] + q_tap[1] * q_tap[1]) - (i_tap[2] * i_tap[2] + q_tap[2] * q_tap[2]);
     n_code  = (i_tap[3] * i_tap[3] + q_tap[3] * q_tap[3]) - (i_tap[4] * i_tap[4] + q_tap[4] * q_tap[4]);
-    n_shape = i_tap[0] * i_tap[5] + q_tap[0] * q_tap[5] - i_tap[0] * i_tap[6] - q_tap[0] * q_tap[6];
+    n_shape = 3 * (delay_i * i_tap[5] + delay_q * q_tap[5] - delay_i * i_tap[6] - delay_q * q_tap[6]);
     power_ve = i_tap[7] * i_tap[7] + q_tap[7] * q_tap[7];
     power_vl = i_tap[8] * i_tap[8] + q_tap[8] * q_tap[8];
 
@@ -577,10 +608,15 @@ package chm_model;
     d_shape = normalize(n_shape, log_power);
 
     // composite errors
-    e_fine    = mode[1] ? s18(d_sub - d_shape) : d_sub;
+    e_fine    = (mode[1] && mode[2]) ? s18(d_sub - d_shape) : d_sub;
     threshold = 64'sd1 <<< mode[7:3];
     update.ambiguous = (d_code >= threshold) || (d_code < -threshold);
-    e_code    = (mode[2] && !update.ambiguous) ? e_fine : d_code;
+    if (mode[2] && !update.ambiguous)
+      e_code = e_fine;
+    else if (mode[1] && !mode[2])
+      e_code = s18(d_code - d_shape);
+    else
+      e_code = d_code;
 
     // side peaks
     side_count = word3[35:32];
