@@ -312,12 +312,13 @@ module chm_replica
   // Phase and code state
   // --------------------------------------------------------------------------
 
-  // subcarrier half-cycle check
+  // Subcarrier half-cycle check. A disabled pass returns its state as it
+  // was loaded, so the check is made only in enabled passes.
   logic [11:0]                 sub_lead;
   logic                        sub_half_step;
 
   assign sub_lead      = pass_record.sub_phase[31:20] - pass_record.code_frac[31:20];
-  assign sub_half_step = pass_record.sub_enable & (sub_lead[11] ^ sub_lead[10]);
+  assign sub_half_step = pass_record.enable & pass_record.sub_enable & (sub_lead[11] ^ sub_lead[10]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
