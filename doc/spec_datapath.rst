@@ -431,7 +431,8 @@ The subcarrier phase Φ (``sub_phase``) moves by the rate *R*\ :sub:`s`
 A subcarrier offset of half a cycle negates every tap replica, so no
 correlation can tell it from the right phase. The replica therefore keeps
 the subcarrier within a quarter cycle of the code fraction. When
-``sub_enable`` is set, it compares the two at the start of every pass,
+``sub_enable`` is set, it compares the two at the start of every pass of
+the enabled channel,
 
 .. code-block:: none
 
