@@ -154,6 +154,9 @@ module chm_tb;
   // A run that stops making progress fails rather than hanging.
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    // The lock run tracks for about 150 blocks (1.9 ms).
+    if (test_name == "lock")
+      watchdog_us = 2500.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     verbose = $test$plusargs("verbose");
     #(watchdog_us * 1000.0);
@@ -2595,8 +2598,187 @@ module chm_tb;
              worst_clear, CLEAR_WAIT_LIMIT, worst_plain, reads, LOOP_WAIT_LIMIT);
   endtask
 
-  // Pull-in from offsets, loop outputs against the model, and held
-  // loop-state writes while other channels update.
+  // -------------------------------------------- composite discriminator ---
+  // Bands 0 and 3 receive, beside their usual satellites, a 1,023-chip
+  // BOC(1,1) signal with an in-phase echo of half its amplitude ECHO_DELAY
+  // behind, and a second BOC(1,1) signal at another code rate and carrier.
+  // Slot 0 of both bands tracks the first, with SHAPE set in band 0 only.
+  // Slot 1 tracks the second, staged half a cycle off in band 0 and half a
+  // chip behind in band 3.
+  localparam logic [31:0] COMPOSITE_GAIN = {2'd0, 5'd6, 5'd0, 5'd6, 5'd0, 5'd5, 5'd0};
+  localparam logic [31:0] MODE_SHAPED    = {15'd0, 5'd12, 4'd2, 5'd13, 1'b1, 1'b1, 1'b0};
+  localparam logic [31:0] MODE_PLAIN     = {15'd0, 5'd12, 4'd2, 5'd13, 1'b1, 1'b0, 1'b0};
+  localparam int          COMPOSITE_END  = 128;
+  localparam int          ECHO_EPOCHS    = 5;
+  localparam real         ECHO_DELAY     = 0.1;
+  localparam real         ECHO_AMPLITUDE = 0.5;
+  localparam real         ECHO_START     = -0.02;
+  localparam real         AGREE_LIMIT    = 0.15;
+  localparam real         DELAY_LIMIT    = 0.1;
+
+  int           composite_bands[2] = '{0, 3};
+  chm_satellite echo_direct[2];
+  chm_satellite half_signal[2];
+
+  // Two degree-10 Galois registers, both of period 1,023
+  function automatic channel_t gold_code(logic [26:0] second_init);
+    channel_t ch;
+    ch = '{default: '0};
+    ch.code_last    = 1022;
+    ch.lfsr_a_taps  = 27'h240;
+    ch.lfsr_b_taps  = 27'h3a6;
+    ch.lfsr_a_init  = 27'h3ff;
+    ch.lfsr_b_init  = second_init;
+    ch.sub_enable   = 1'b1;
+    ch.code_spacing = 1024;
+    ch.sub_spacing  = 512;
+    return ch;
+  endfunction
+
+  function automatic chm_satellite boc_satellite(channel_t code, real chip_start, real chip_rate,
+                                                 real carrier_rate, real amplitude);
+    boc_satellite = new(code, chip_start, chip_rate, chip_rate, carrier_rate, amplitude);
+    boc_satellite.sub_start = chip_start;
+  endfunction
+
+  // The echo channels start between the delays at which the two settle,
+  // so each must move to its own. Their shaped window of 768 (0.19 cycle)
+  // is wider than the echo delay, and two windows and the settled lag stay
+  // inside the half cycle (Tracking Engine Specification, Section 2.4). The
+  // code rates avoid simple fractions, because windows that meet the same
+  // sample phases in every chip give a biased estimate.
+  task automatic start_composite();
+    int unsigned block;
+    channel_t    ch;
+
+    for (int k = 0; k < 2; k++) begin
+      int b;
+      chm_satellite echo;
+      b = composite_bands[k];
+      echo_direct[k] = boc_satellite(gold_code(27'h155), 100.3 + 7.1 * k, 0.2137, 0.0, 3.0);
+      echo = boc_satellite(gold_code(27'h155), echo_direct[k].chip_start - ECHO_DELAY, 0.2137, 0.0,
+                           3.0 * ECHO_AMPLITUDE);
+      half_signal[k] = boc_satellite(gold_code(27'h2c7), 500.6 + 3.3 * k, 0.1931, 4.0e-5, 3.0);
+      signal.add(b, echo_direct[k]);
+      signal.add(b, echo);
+      signal.add(b, half_signal[k]);
+      set_gain_mode(b, COMPOSITE_GAIN, k == 0 ? MODE_SHAPED : MODE_PLAIN);
+    end
+
+    for (int slot = 0; slot < 2; slot++) begin
+      wait_block_offset(4, 80);
+      block = current_block() + 2;
+      for (int k = 0; k < 2; k++) begin
+        if (slot == 0) begin
+          ch = channel_for(echo_direct[k], block, ECHO_START, 0.0, 0.0, 256);
+          ch.very_spacing = 3000;
+          ch.shape_width  = 768;
+        end else begin
+          ch = channel_for(half_signal[k], block, k == 0 ? 0.0 : -0.5, 0.0, 0.0, 256);
+          ch.very_spacing = 1024;
+          if (k == 0)
+            ch.sub_phase += 32'h8000_0000;
+        end
+        start_channel(composite_bands[k], slot, ch, block);
+      end
+      wait_samples(BLOCK_SAMPLES * (block + 1) + 12 * (slot + 2) + 40);
+    end
+  endtask
+
+  // External epochs three blocks apart from block COMPOSITE_END on, because
+  // internal epochs are at least 16 blocks apart
+  task automatic composite_epochs();
+    wait_samples(BLOCK_SAMPLES * COMPOSITE_END);
+    preset_time(48'h0000_0500_0000, 1 << 22, 1 << 22, 1'b0, 1'b0);
+    for (int k = 0; k < ECHO_EPOCHS; k++) begin
+      wait_block_offset(60, 120);
+      external_epoch();
+      wait_samples(BLOCK_SAMPLES * (current_block() + 3));
+    end
+  endtask
+
+  // Delay error of an epoch record against a satellite, in chips, with
+  // word 0 giving the chip and word 1 the delay within it (Tracking Engine
+  // Specification, Section 2.4), and the subcarrier's distance from the
+  // code fraction
+  function automatic void epoch_delay(record_words_t record, chm_satellite sat,
+                                      output real error, output real agree);
+    logic [47:0] time_value;
+    int unsigned sample;
+    real         length;
+    real         truth;
+    real         code_fraction;
+    real         delay;
+    time_value    = {record[2][15:0], record[1]};
+    sample        = time_origin_sample + 32'(time_value - time_origin_value);
+    truth         = sat.chip_start + sat.chip_rate * (real'(era_offset) + real'(sample));
+    code_fraction = real'(record[3]) / 4294967296.0;
+    agree         = real'(record[5]) / 4294967296.0 - code_fraction;
+    agree        -= $floor(agree + 0.5);
+    delay         = real'(record[4][19:0]) + code_fraction + agree;
+    length        = real'(sat.code.code_last + 1);
+    error         = delay - truth;
+    error        -= length * $floor(error / length + 0.5);
+  endfunction
+
+  // The shaped taps must take the echo bias of the tracked delay from about
+  // b tau / (1 + b) to b tau / (4 + b), a third of it for b = 1/2.
+  task automatic check_echo();
+    real bias[2];
+    real expected;
+    for (int k = 0; k < 2; k++) begin
+      record_words_t records[$];
+      records = received[composite_bands[k]][0][1];
+      bias[k] = 0.0;
+      check(records.size() == ECHO_EPOCHS,
+            $sformatf("band %0d slot 0: %0d epoch records, expected %0d", composite_bands[k], records.size(),
+                      ECHO_EPOCHS));
+      foreach (records[r]) begin
+        real error;
+        real agree;
+        epoch_delay(records[r], echo_direct[k], error, agree);
+        bias[k] -= error / real'(records.size());
+      end
+    end
+    expected = ECHO_AMPLITUDE * ECHO_DELAY / (1.0 + ECHO_AMPLITUDE);
+    $display("echo: delay %0.4f chip behind the direct path with SHAPE, %0.4f without, expected %0.4f and %0.4f",
+             bias[0], bias[1], ECHO_AMPLITUDE * ECHO_DELAY / (4.0 + ECHO_AMPLITUDE), expected);
+    check(bias[1] > 0.7 * expected && bias[1] < 1.3 * expected,
+          $sformatf("echo bias without SHAPE %0.4f chip, expected about %0.4f", bias[1], expected));
+    check(bias[0] > -0.5 * bias[1] && bias[0] < 0.5 * bias[1],
+          $sformatf("echo bias with SHAPE %0.4f chip, not below half the %0.4f without", bias[0], bias[1]));
+  endtask
+
+  // Staged half a cycle off (band 0) or half a chip behind (band 3), the
+  // subcarrier and the code must end on the signal and agree on the delay.
+  task automatic check_half_cycle();
+    for (int k = 0; k < 2; k++) begin
+      record_words_t records[$];
+      string         name;
+      records = received[composite_bands[k]][1][1];
+      name    = (k == 0) ? "half a cycle off" : "half a chip behind";
+      check(records.size() == ECHO_EPOCHS,
+            $sformatf("band %0d slot 1: %0d epoch records, expected %0d", composite_bands[k], records.size(),
+                      ECHO_EPOCHS));
+      foreach (records[r]) begin
+        real error;
+        real agree;
+        epoch_delay(records[r], half_signal[k], error, agree);
+        if (r == records.size() - 1)
+          $display("half cycle: staged %s, delay error %0.4f chip, subcarrier %0.4f cycle from the code",
+                   name, error, agree);
+        check(agree > -AGREE_LIMIT && agree < AGREE_LIMIT,
+              $sformatf("staged %s, epoch %0d: subcarrier %0.4f cycle from the code fraction, limit %0.2f",
+                        name, r, agree, AGREE_LIMIT));
+        check(error > -DELAY_LIMIT && error < DELAY_LIMIT,
+              $sformatf("staged %s, epoch %0d: delay %0.4f chip from the signal, limit %0.2f",
+                        name, r, error, DELAY_LIMIT));
+      end
+    end
+  endtask
+
+  // Pull-in from offsets, loop outputs against the model, held loop-state
+  // writes while other channels update, and the composite discriminator.
   task automatic run_lock();
     int unsigned block;
     logic [63:0] word;
@@ -2604,6 +2786,7 @@ module chm_tb;
     logic [31:0] unused;
     int          n;
     begin_traffic();
+    start_composite();
     for (int slot = 0; slot < 4; slot++) begin
       wait_block_offset(4, 80);
       block = current_block() + 2;
@@ -2642,6 +2825,9 @@ module chm_tb;
 
     wait_samples(BLOCK_SAMPLES * (current_block() + 14));
     loop_access_bound();
+    composite_epochs();
+    check_echo();
+    check_half_cycle();
     end_traffic();
 
     // loop state of every channel against the model
