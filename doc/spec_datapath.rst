@@ -134,7 +134,8 @@ during operation. Software writes every field through the staging record.
      - ``shape_width``
      - config
      - shaped window *w*\ :sub:`s`, units of 2\ :sup:`-12` chip, or of
-       2\ :sup:`-12` subcarrier cycle when ``sub_enable`` is set
+       2\ :sup:`-12` subcarrier cycle when ``sub_enable`` is set (range in
+       the Tracking Engine Specification, Section 2.4)
    * - 0
      - [59:48]
      - ``sub_spacing``
@@ -276,7 +277,8 @@ undefined replica.
 The carrier phase is the 64-bit value *A* = {``carrier_cycles``,
 ``carrier_phase``} in units of 2\ :sup:`-32` cycle, and *r* is
 ``carrier_rate`` sign-extended to 64 bits. The phase of sample *e* of the
-pass is *A*\ :sub:`e` = *A* + *e* · *r* mod 2\ :sup:`64`. The pass returns
+pass is *A*\ :sub:`e` = *A* + *e* · *r* mod 2\ :sup:`64`, with *A* taken
+after the half-cycle step of Section 1.5. The pass returns
 *A*\ :sub:`256` in ``carrier_state``.
 
 Each sample is decoded from its sign-magnitude code. For a 3-bit field
@@ -440,9 +442,12 @@ the enabled channel,
    Φ0 = Φ + 2^31 mod 2^32    when d[11] differs from d[10]
       = Φ                    otherwise
 
-and runs the pass from Φ\ :sub:`0`, which it also writes back. A step
-negates the sums of the rest of the integration in progress, and the
-carrier loop's Costas discriminator takes the sign.
+and runs the pass from Φ\ :sub:`0`, which it also writes back. In a pass
+with a step the carrier NCO starts from *A* + 2\ :sup:`31` (Section 1.3),
+so that the wiped samples and the replicas change sign together and the
+sums of the integration in progress keep theirs. Where the carrier loop had
+taken up the subcarrier's half cycle, the carrier phase then returns to the
+signal as well.
 
 1.6 Tap replicas
 ----------------

@@ -204,10 +204,10 @@ The table below gives ``cfg_mode``.
      - subtract the shaped-tap echo bias from the delay error
    * - [2]
      - ``DOUBLE``
-     - steer the code loop with the fine error while the coarse error agrees
+     - BOC double estimator: the subcarrier taps are the delay discriminator
    * - [7:3]
      - ``AMBIGUITY``
-     - coarse disagreement threshold, as a power of two
+     - threshold of the ambiguity flag, as a power of two
    * - [11:8]
      - ``SIDE_COUNT``
      - side-peak count that triggers a correction, 0 disables
@@ -328,46 +328,68 @@ of an echo on the delay discriminator (Section 2.4).
 The subcarrier taps measure the delay finely, but only within half a
 subcarrier cycle, because a half-cycle offset negates every tap and leaves
 every discriminator unchanged. The code taps measure it coarsely and without
-ambiguity. The band keeps the subcarrier within a quarter cycle of the code
-fraction (Engine Datapath Specification, Section 1.5), so the code delay
-resolves the half cycle. The three loop errors are formed as follows, with
-the fields of ``cfg_mode``.
+ambiguity. The code loop is therefore always steered by the code taps, and
+the band keeps the subcarrier within a quarter cycle of the code fraction
+(Engine Datapath Specification, Section 1.5), so the code delay resolves
+the half cycle. ``DOUBLE`` names the delay discriminator that ``SHAPE``
+corrects: the subcarrier taps for a BOC channel (``DOUBLE`` = 1) and the
+code taps for a BPSK channel (``DOUBLE`` = 0). The three loop errors are
+formed as follows, with the fields of ``cfg_mode``.
 
 .. code-block:: none
 
    e_fine    = S18(D_sub - D_shape)      when SHAPE = 1 and DOUBLE = 1
              = D_sub                     otherwise
-   ambiguous = (D_code >= 2^AMBIGUITY) or (D_code < -2^AMBIGUITY)
    e_car     = D_car
-   e_code    = e_fine                    when DOUBLE = 1 and not ambiguous
-             = S18(D_code - D_shape)     when SHAPE = 1 and DOUBLE = 0
+   e_code    = S18(D_code - D_shape)     when SHAPE = 1 and DOUBLE = 0
              = D_code                    otherwise
    e_sub     = e_fine + bump             (Section 2.5)
+   ambiguous = (D_code >= 2^AMBIGUITY) or (D_code < -2^AMBIGUITY)
 
-With ``DOUBLE`` set, the code loop follows the fine estimate while the
-coarse error stays inside the threshold, and is steered by the coarse error
-alone once it leaves it. Both NCOs then move together, and the subcarrier
-phase of epoch word 1 (Engine Datapath Specification, Section 1.8) gives
-the delay within the chip. The code phase of word 0 gives the chip: with
-chip index *n*, code fraction *f* and subcarrier phase *φ*, all in chips,
-the delay is *n* + *f* + (((*φ* - *f* + 1/2) mod 1) - 1/2). With ``DOUBLE``
-clear, the code loop tracks alone and word 0 gives the delay, as for BPSK.
+The flag *ambiguous* only marks an update whose coarse error is large, in
+the loop state (Section 4). With ``DOUBLE`` set, the subcarrier phase of
+epoch word 1 (Engine Datapath Specification, Section 1.8) gives the delay
+within the chip, and the code phase of word 0 gives the chip. With chip
+index *n*, code fraction *f* and subcarrier phase *φ*, all in chips, the
+delay is *n* + *f* + (((*φ* - *f* + 1/2) mod 1) - 1/2). With ``DOUBLE``
+clear, word 0 gives the delay. The mode is one for the band's 16 channels,
+and the engine does not know a channel's ``sub_enable``. A BOC channel
+must therefore be tracked with ``DOUBLE`` set, and in a band with ``DOUBLE``
+set the shaped correction reaches only the BOC channels.
 
-``SHAPE`` corrects the delay discriminator, the subcarrier taps with
-``DOUBLE`` set and the code taps without it. Its discriminator is about
-(E + L)(E - L), in amplitudes of the early and late taps per transition. For
-an echo of amplitude *b* relative to the signal and delay *τ* shorter than
-the tap spacing and than *w*\ :sub:`s`, and a replica lag *ε* from 0 to
-*τ*, E - L is about 4((1 + *b*) *ε* - *b* *τ*) and SA - SB about
+``SHAPE`` corrects the delay discriminator, which is about (E + L)(E - L)
+in amplitudes of its early and late taps per transition. For an echo of
+amplitude *b* relative to the signal and delay *τ* shorter than the tap
+spacing and than *w*\ :sub:`s`, and a replica lag *ε* from 0 to *τ*,
+E - L is about 4((1 + *b*) *ε* - *b* *τ*) and SA - SB about
 -2\ *b* (*τ* - *ε*), since SB lies clear of the echo's transition and SA
-does not. N_shape is then (3/4)(E + L) · 2(SA - SB), and the corrected error
-is about (E + L)((4 + *b*) *ε* - *b* *τ*). It settles at *ε* = *b τ* / (4 +
-*b*) instead of *b τ* / (1 + *b*), a third of the bias for *b* = 1/2. For
-a replica ahead of the signal (*ε* < 0) the signal's own transition falls
-inside SA, and the corrected error keeps a quarter of the slope of the
-uncorrected one. A full correction would leave no slope there, so three
-quarters is used. The estimate holds while 2\ *w*\ :sub:`s` plus the lag
-stays inside the segment.
+does not. N_shape is then (3/4)(E + L) · 2(SA - SB), and the corrected
+error is about (E + L)((4 + *b*) *ε* - *b* *τ*). It settles at *ε* =
+*b τ* / (4 + *b*) instead of *b τ* / (1 + *b*), a third of the bias for
+*b* = 1/2. For a replica ahead of the signal (*ε* < 0) the signal's own
+transition falls inside SA, and the corrected error keeps a quarter of the
+slope of the uncorrected one. A full correction would leave no slope there,
+so three quarters is used.
+
+The correction is therefore for echoes in phase with the signal (*b* > 0).
+An echo in antiphase pulls the lock ahead of the signal, where the
+quarter slope applies, and a pull that SA - SB does not measure grows
+fourfold. Beyond the tap spacing the uncorrected pull is *b d* for a tap
+offset *d*, so an antiphase echo of *b* = -1/4 moves the lock from -*d*/4
+to -*d* with ``SHAPE`` set. The table below gives the settings for which
+the derivation holds and outside which the correction can lock falsely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Range
+   * - *w*\ :sub:`s`, BOC
+     - at most 4/3 of ``sub_spacing`` and at most 896
+   * - *w*\ :sub:`s`, BPSK
+     - at most 4/3 of 2 · ``code_spacing`` and at most 1792
+   * - echo delay *τ*
+     - below *w*\ :sub:`s` and below the tap offset
 
 2.5 Side-peak detection
 -----------------------
@@ -721,9 +743,11 @@ least 10 free cycles lie between two sequences. The rest is left for clears
 5.4 Configuration timing
 ------------------------
 
-``PILOT`` is sampled from the band's ``cfg_mode`` when the engine forms the
-channel's first product, the other fields of ``cfg_mode`` and all of ``cfg_gain`` when the
-update's filter starts, and ``cfg_hold`` when a pending channel is visited
+``PILOT``, and ``DOUBLE`` for the projection of Section 2.2, are sampled
+from the band's ``cfg_mode`` when the engine forms the channel's first
+product, the other fields of ``cfg_mode`` (``DOUBLE`` for the errors of
+Section 2.4 among them) and all of ``cfg_gain`` when the update's filter
+starts, and ``cfg_hold`` when a pending channel is visited
 and again at the decision. Software should change a band's configuration
 while none of its channels is enabled, or accept that an update in flight
 uses either value.

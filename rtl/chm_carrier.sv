@@ -80,6 +80,16 @@ module chm_carrier
     endcase
   end
 
+  // The replica steps the subcarrier by half a cycle when it lies more than
+  // a quarter cycle from the code. The carrier steps with it, so that the
+  // wiped samples and the replicas change sign together and the sums of the
+  // integration in progress keep theirs.
+  logic [11:0]             sub_lead;
+  logic                    half_step;
+
+  assign sub_lead  = pass_record.sub_phase[31:20] - pass_record.code_frac[31:20];
+  assign half_step = pass_record.enable & pass_record.sub_enable & (sub_lead[11] ^ sub_lead[10]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active       <= 1'b0;
@@ -96,9 +106,9 @@ module chm_carrier
       active       <= pass_record.enable;
       rate         <= pass_record.carrier_rate;
       rate_triple  <= {{2{pass_record.carrier_rate[31]}}, pass_record.carrier_rate} + {pass_record.carrier_rate[31], pass_record.carrier_rate, 1'b0};
-      phase_low    <= pass_record.carrier_phase;
+      phase_low    <= {pass_record.carrier_phase[31] ^ half_step, pass_record.carrier_phase[30:0]};
       phase_high   <= pass_record.carrier_cycles;
-      phase_carry  <= 1'b0;
+      phase_carry  <= half_step & pass_record.carrier_phase[31];
       word_count   <= '0;
       epoch_armed  <= pass_epoch_valid;
       epoch_sample <= pass_epoch_sample;

@@ -1223,7 +1223,7 @@ module chm_tracking
         end
 
         BACK_LOCK: begin
-          error_code <= mode[2] && !ambiguous ? error_fine : error_coarse;
+          error_code <= error_coarse;
           if (grant) begin
             sequence_step <= 4'd1;
             back_state    <= BACK_SEQUENCE;
