@@ -490,3 +490,121 @@ margin. The table below gives each finding with its outcome.
        at 0.45 ns the DIN wire covers the 0.006 ns, which sign-off's hold
        check at fast confirms.
      - Sign-off hold at fast on the SRAM DIN pins.
+
+The change to the composite discriminator (shaped windows after each
+transition of the prompt replica, the shaped difference projected on the
+delay taps, and the subcarrier's half-cycle check against the code) was
+reviewed from the requirements and the specification alone. The reviewer
+worked the cases with a correlator model written from the Engine Datapath
+Specification, Sections 1.5 and 1.6, and the integer pipeline of the
+Tracking Engine Specification, Sections 2.1 to 2.5, without noise except
+where stated. The table below gives each finding with its outcome. Lags are
+in units of 2\ :sup:`-12` chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With ``DOUBLE`` set the code loop followed the fine error and kept
+       any code-to-subcarrier offset inside the AMBIGUITY threshold. The
+       subcarrier taps then locked a third of that offset off (0.0344 chip
+       for 0.1 chip), and a pull-in from 0.3 chip stopped 4.6 m off at
+       AMBIGUITY 13.
+     - high
+     - The code loop takes the code taps' error in every mode, and the
+       subcarrier loop the fine error (Tracking Engine Specification,
+       Section 2.4). The code NCO then holds the unambiguous delay, and
+       the half-cycle check resolves the subcarrier against it.
+     - ``test=lock``: a subcarrier staged half a cycle off, and code and
+       subcarrier staged half a chip behind, end on the signal.
+   * - D2
+     - A BOC channel with ``SHAPE`` set and ``DOUBLE`` clear corrects its
+       code taps, which have no echo term of their own in BOC, and
+       overshoots (-113.6 units against +65.4 uncorrected for *b* = 0.5,
+       *τ* = 200).
+     - high
+     - None in the engine, which does not know a channel's
+       ``sub_enable`` and holds one mode for the band's 16 channels.
+       Section 2.4 states that a BOC channel must be tracked with
+       ``DOUBLE`` set.
+     - The rule in Section 2.4. No run covers the overshoot.
+   * - D3
+     - A shaped window wider than 4/3 of the tap offset gives a stable
+       false lock ahead of the signal (-548 units for ``code_spacing`` 102
+       and *w*\ :sub:`s` 410).
+     - high
+     - Section 2.4 gives the range of *w*\ :sub:`s`: at most 4/3 of the
+       tap offset.
+     - The range table in Section 2.4. The ``lock`` run stays inside it.
+   * - D4
+     - An echo in antiphase is not corrected. For a replica ahead of the
+       signal the signal's own transition falls inside SA, the corrected
+       error is three quarters of the uncorrected one near the lock, and
+       beyond the tap offset the lock moves further ahead (-470 units
+       against -200 for *b* = -0.5, *τ* = 200).
+     - high
+     - Not fixed. The windows after the transition cannot separate an
+       antiphase echo from a replica that leads, so Section 2.4 states
+       that the correction is for echoes in phase and gives the fourfold
+       growth beyond the tap spacing. The requirement that the shaped
+       taps cancel echo bias is met for in-phase echoes only.
+     - No run. The ``lock`` run's echo is in phase.
+   * - D5
+     - Whether a half-cycle lock was resolved depended on AMBIGUITY and on
+       where the prompt power fell between two powers of two.
+     - medium
+     - Removed with D1: AMBIGUITY now only sets the loop state's
+       ambiguity flag.
+     - As D1.
+   * - D6
+     - A half-cycle step in the middle of an integration cancelled part of
+       its sums and drove e_code to the clamp in 5 of 6 trials, and with
+       ``PILOT`` set it flipped the carrier discriminator, so the loop
+       would slip half a carrier cycle.
+     - medium
+     - In a pass with a step the carrier NCO starts half a cycle on
+       (Engine Datapath Specification, Sections 1.3 and 1.5), so the
+       wiped samples and the replicas change sign together.
+     - ``test=lock``, against the reference model, with the epoch words
+       of the pass with the step.
+   * - D7
+     - The side-peak bump reaches only the subcarrier loop, and with the
+       code loop following the fine error one trigger left a lasting
+       9.4 m error.
+     - medium
+     - Removed with D1 for the lasting error: the code loop no longer
+       follows the subcarrier, so the side peak cannot hold the code, and
+       the half-cycle check holds the subcarrier within a quarter cycle of
+       it. A bump is then a transient that the subcarrier loop removes.
+       The bump itself is left as it is.
+     - ``test=lock``: the half-chip case runs with SIDE_COUNT 2 and
+       BUMP 12.
+   * - D8
+     - A shaped window beyond its segment (BOC *w*\ :sub:`s` 1536, BPSK
+       3000) locks off or has no lock point.
+     - medium
+     - The range table of Section 2.4 (at most 896 for BOC and 1792 for
+       BPSK, with room for the lag).
+     - As D3.
+   * - D9
+     - ``DOUBLE`` chose the projection when the products were formed but
+       was sampled for the errors when the filter started.
+     - low
+     - Section 5.4 states both sampling points. A change of ``DOUBLE``
+       during an update mixes them, which the rule that a band's mode is
+       changed while none of its channels is enabled avoids.
+     - No run.
+   * - D10
+     - A disabled record must return unchanged, but the check wrote back
+       a stepped subcarrier phase.
+     - low
+     - The check is made in enabled passes only (Engine Datapath
+       Specification, Section 1.5).
+     - ``test=lock`` and every run with a disabled channel, against the
+       reference model.
