@@ -301,8 +301,10 @@ package chm_model;
     if (ch.sub_enable) begin
       logic [11:0] distance;
       distance = sub_phase[31:20] - frac[31:20];
-      if (distance[11] != distance[10])
-        sub_phase = sub_phase + 32'h8000_0000;
+      if (distance[11] != distance[10]) begin
+        sub_phase     = sub_phase + 32'h8000_0000;
+        carrier_phase = carrier_phase + 64'h8000_0000;
+      end
     end
 
     for (int i = 0; i < BLOCK_SAMPLES / 4; i++) begin
@@ -609,14 +611,9 @@ package chm_model;
 
     // composite errors
     e_fine    = (mode[1] && mode[2]) ? s18(d_sub - d_shape) : d_sub;
+    e_code    = (mode[1] && !mode[2]) ? s18(d_code - d_shape) : d_code;
     threshold = 64'sd1 <<< mode[7:3];
     update.ambiguous = (d_code >= threshold) || (d_code < -threshold);
-    if (mode[2] && !update.ambiguous)
-      e_code = e_fine;
-    else if (mode[1] && !mode[2])
-      e_code = s18(d_code - d_shape);
-    else
-      e_code = d_code;
 
     // side peaks
     side_count = word3[35:32];
