@@ -10,9 +10,10 @@ Liberty model at the top. Scripts of the block cover what it does not
 measure: the scan chains, unknown states after reset, timing through the
 band boundary, the layout and clock targets of the Malinau-CHM
 Specification that have no limit in sign-off, the rebuilt time base, and
-two testbench runs that the sign-off bench cannot force: a core reset whose
-synchronizers resolve differently in two bands, and a channel that tracks
-2\ :sup:`15` blocks past its start block. Four more hold the kit update
+three testbench runs that the sign-off bench cannot force: a core reset
+whose synchronizers resolve differently in two bands, a channel that
+tracks 2\ :sup:`15` blocks past its start block, and a sample reset
+asserted just before a ``core_clk`` edge. Four more hold the kit update
 ECO to its targets: the updated kit copy equals the installed kit but for
 the update, no banned cell is left, SRAM placement, outline and pins are
 as signed off, and every net of the ECO database extracts whole. They are
@@ -58,6 +59,12 @@ listed below.
      - the testbench's ``lock`` run, replaced by a channel of band 0 whose
        count is moved 2\ :sup:`15` blocks forward while it tracks, matches
        every record of the model
+   * - Sample reset at an edge
+     - ``bench-smp-reset``
+     - the testbench's ``resets`` run, replaced by four sample resets each
+       asserted just before a ``core_clk`` edge with the flops that follow
+       the sample-live flag through a long path held across that edge,
+       passes (Section 9)
    * - Time base equivalence
      - ``time-base-equiv``
      - Yosys's equivalence engine proves every register and output of the
@@ -443,3 +450,33 @@ replaces the ``lock`` run with the steps below.
 
 The build takes about three minutes with two threads, and the run about
 5 seconds.
+
+9 Sample reset at an edge
+=========================
+
+Zero-delay simulation places a reset's assertion between two clock edges,
+so every flop sees the sample-live flag's fall at the same edge. In
+silicon ``smp_rst_n`` can fall a fraction of a nanosecond before a
+``core_clk`` edge, which a short path from the flag carries and a longer
+one does not. ``scripts/bench_smp_reset.sh`` builds the top-level
+testbench with ``CHM_BENCH_SMP_RESET`` defined, which replaces the
+``resets`` run with four sample resets, one in the round over each ring
+block. Each takes the steps below.
+
+1. Band 1 channel 9 is committed with an integration of eight blocks
+   (983 chips) and loaded, so that its first dump comes after the reset
+   and is numbered below its start block.
+2. ``smp_rst_n`` is asserted 0.3 ns before a ``core_clk`` edge. Across that
+   edge a force holds STATUS in the APB unit, the restart flag of each
+   band's ring and the tracking engine's start flags at their values, as
+   a path from the flag longer than 0.3 ns would leave them.
+3. The first access after the release must show STATUS.SMP_GAP, and every
+   band's status word the restart flag with no commit pending and no
+   commit error. Band 0's round block must then follow the new count
+   (Malinau-CHM Interface Specification, Sections 5.4 and 7.3).
+4. Channel 9's first dump after the restart must be numbered below its
+   start block, and its update must apply, so STATUS.TRK_DROPPED stays
+   clear (Tracking Engine Specification, Section 6).
+
+Every record of the run must match the model's. The build takes about two
+minutes with three threads, and the run about 3 seconds.

@@ -804,7 +804,10 @@ are listed below.
        is held one word late across the wrap, and two more core resets at
        the wrap hold it one word ahead of band 0's and one word behind
        through the alignment of the counts, so that the aligned upper bits
-       step once up and once down.
+       step once up and once down. Built with ``CHM_BENCH_SMP_RESET``
+       (``scripts/bench_smp_reset.sh``), the run holds four sample resets
+       asserted just before a ``core_clk`` edge (Malinau-CHM Netlist and
+       Layout Checks, Section 9).
    * - ``lock``
      - Pull-in and lock of the loops, and an APB write to held loop state in
        each cycle of an update.

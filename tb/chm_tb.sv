@@ -2885,6 +2885,97 @@ module chm_tb;
     expect_time_counting("after apb_rst_n");
   endtask
 
+`ifdef CHM_BENCH_SMP_RESET
+  // ----------------------------------------------- smp_rst_n at an edge ---
+  // With CHM_BENCH_SMP_RESET defined, each smp_rst_n case asserts the reset
+  // SMP_EDGE_LEAD_NS before a core_clk edge. The flops whose D input follows
+  // the sample-live flag through a path longer than that (STATUS, the ring
+  // restart of each band and the engine's start flags) are held at their
+  // values across the edge, as such a path would leave them. The force
+  // reaches inside the design, so the sign-off bench leaves it out.
+  //
+  // Band 1 channel 9 is loaded before each reset with an integration of
+  // ARMED_BLOCKS blocks, so its first dump comes after the restart, numbered
+  // below its start block. Its update is abandoned unless the restart has
+  // cleared the engine's start flag.
+  localparam real SMP_EDGE_LEAD_NS = 0.3;
+  localparam int  ARMED_BAND       = 1;
+  localparam int  ARMED_SLOT       = 9;
+  localparam int  ARMED_BLOCKS     = 8;
+
+  logic [9:0]                held_status;
+  logic [BANDS-1:0]          held_restart;
+  logic [BANDS*CHANNELS-1:0] held_armed;
+  int unsigned               armed_start = 0;
+
+  task automatic smp_reset_at_edge();
+    @(negedge core_clk);
+    #(core_period_ns / 2.0 - SMP_EDGE_LEAD_NS);
+    held_status  = dut.u_apb.status;
+    held_armed   = dut.u_tracking.start_armed;
+    held_restart = {dut.u_band3.u_ring.restart, dut.u_band2.u_ring.restart,
+                    dut.u_band1.u_ring.restart, dut.u_band0.u_ring.restart};
+    force dut.u_apb.status           = held_status;
+    force dut.u_tracking.start_armed = held_armed;
+    force dut.u_band0.u_ring.restart = held_restart[0];
+    force dut.u_band1.u_ring.restart = held_restart[1];
+    force dut.u_band2.u_ring.restart = held_restart[2];
+    force dut.u_band3.u_ring.restart = held_restart[3];
+    smp_rst_n = 1'b0;
+
+    @(posedge core_clk);
+    @(negedge core_clk);
+    release dut.u_apb.status;
+    release dut.u_tracking.start_armed;
+    release dut.u_band0.u_ring.restart;
+    release dut.u_band1.u_ring.restart;
+    release dut.u_band2.u_ring.restart;
+    release dut.u_band3.u_ring.restart;
+  endtask
+
+  task automatic start_armed_channel();
+    channel_t ch;
+    wait_block_offset(4, 80);
+    armed_start = current_block() + 2;
+    ch = channel_for(satellites[ARMED_BAND][0], armed_start, 0.0, 0.0, 0.0,
+                     int'(ARMED_BLOCKS * BLOCK_SAMPLES * satellites[ARMED_BAND][0].chip_rate));
+    start_channel(ARMED_BAND, ARMED_SLOT, ch, armed_start);
+    wait_samples(BLOCK_SAMPLES * (armed_start + 2));
+  endtask
+
+  // The first dump after the restart must be numbered below the start
+  // block, or the start flag is never consulted.
+  task automatic expect_armed_update();
+    int          n;
+    logic [15:0] block;
+    logic [31:0] status;
+    n = CHANNELS * ARMED_BAND + ARMED_SLOT;
+    wait_samples(BLOCK_SAMPLES * (ARMED_BLOCKS + 2));
+    if (dump_arrival[n].first(block))
+      check(block_earlier(block, 16'(armed_start)),
+            $sformatf("band %0d channel %0d dumped block %0d first after smp_rst_n, not below its start block %0d",
+                      ARMED_BAND, ARMED_SLOT, block, armed_start));
+    else
+      fail($sformatf("band %0d channel %0d sent no dump in %0d blocks after smp_rst_n",
+                     ARMED_BAND, ARMED_SLOT, ARMED_BLOCKS + 2));
+    apb_read(REG_STATUS, status);
+    check(status[9] === 1'b0,
+          $sformatf("STATUS 0x%08x after smp_rst_n: an update was abandoned (TRK_DROPPED)", status));
+  endtask
+
+  task automatic run_smp_resets();
+    begin_traffic();
+    apb_write(REG_PPS_WIDTH, kept_width);
+    apb_write(REG_EPOCH_PERIOD, kept_period);
+    start_reset_channels();
+    for (int ring_block = 0; ring_block < 4; ring_block++)
+      smp_reset_case(ring_block);
+    wait_samples(BLOCK_SAMPLES * (current_block() + 2));
+    end_traffic();
+    expect_status(32'h0, 32'h3f1, "no error flags");
+  endtask
+`endif
+
   // smp_rst_n alone in the round over a block of the given ring block. For
   // ring block 1 a commit is left pending, which the restart must drop.
   task automatic smp_reset_case(int ring_block);
@@ -2892,6 +2983,9 @@ module chm_tb;
     logic [63:0] band_status;
     channel_t    ch;
     bit          error;
+`ifdef CHM_BENCH_SMP_RESET
+    start_armed_channel();
+`endif
     if (ring_block == 1) begin
       wait_block_offset(4, 60);
       ch = channel_for(satellites[0][2], current_block() + 8, 0.0, 0.0, 0.0, 256);
@@ -2902,7 +2996,12 @@ module chm_tb;
     wait_reset_point(ring_block);
     note($sformatf("smp_rst_n in the round over ring block %0d", ring_block));
     model_cut_round();
+`ifdef CHM_BENCH_SMP_RESET
+    smp_reset_at_edge();
+    dump_arrival[CHANNELS * ARMED_BAND + ARMED_SLOT].delete();
+`else
     smp_rst_n = 1'b0;
+`endif
     model.ring_restart();
     smp_cycles(3);
     @(negedge apb_clk);
@@ -2925,6 +3024,9 @@ module chm_tb;
     apb_write(REG_STATUS, 32'hffff_ffff);
     wait_samples(BLOCK_SAMPLES);
     expect_round_block("after smp_rst_n");
+`ifdef CHM_BENCH_SMP_RESET
+    expect_armed_update();
+`endif
   endtask
 
   // core_rst_n alone in the round over a block of the given ring block,
@@ -3289,7 +3391,11 @@ module chm_tb;
   initial begin
     wait (started);
     if (test_name == "resets") begin
+`ifdef CHM_BENCH_SMP_RESET
+      run_smp_resets();
+`else
       run_resets();
+`endif
       finish_run();
     end
   end
