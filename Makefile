@@ -197,6 +197,9 @@ bench-wrap:
 bench-smp-reset:
 	scripts/bench_smp_reset.sh
 
+bench-apb-reset:
+	scripts/bench_apb_reset.sh
+
 time-base-equiv:
 	scripts/time_base_equiv.sh
 
@@ -210,14 +213,14 @@ clock-report-chm_top:
 
 clock-report: clock-report-chm_band clock-report-chm_top
 
-own-checks: scan-flush reset-x flat-timing check-layout clock-report bench-skew bench-wrap bench-smp-reset time-base-equiv
+own-checks: scan-flush reset-x flat-timing check-layout clock-report bench-skew bench-wrap bench-smp-reset bench-apb-reset time-base-equiv
 
 # chm_band-eco and chm_top-eco check each ECO level alone (no banned cell,
 # SRAMs, bands, outline and pins as signed off); flat timing spans both.
 own-checks-eco: flat-timing-eco
 
 .PHONY: scan-flush scan-flush-chm_band scan-flush-chm_top reset-x reset-x-chm_band reset-x-chm_top \
-        flat-timing flat-timing-estimate check-layout check-layout-chm_band check-layout-chm_top clock-report clock-report-chm_band clock-report-chm_top bench-skew bench-wrap bench-smp-reset time-base-equiv own-checks own-checks-eco flat-timing-eco
+        flat-timing flat-timing-estimate check-layout check-layout-chm_band check-layout-chm_top clock-report clock-report-chm_band clock-report-chm_top bench-skew bench-wrap bench-smp-reset bench-apb-reset time-base-equiv own-checks own-checks-eco flat-timing-eco
 
 # ------------------------------------------------------------------ ECO ---
 # The kit update is written to a copy of the views it changes. The installed

@@ -10,10 +10,11 @@ Liberty model at the top. Scripts of the block cover what it does not
 measure: the scan chains, unknown states after reset, timing through the
 band boundary, the layout and clock targets of the Malinau-CHM
 Specification that have no limit in sign-off, the rebuilt time base, and
-three testbench runs that the sign-off bench cannot force: a core reset
+four testbench runs that the sign-off bench cannot force: a core reset
 whose synchronizers resolve differently in two bands, a channel that
-tracks 2\ :sup:`15` blocks past its start block, and a sample reset
-asserted just before a ``core_clk`` edge. Four more hold the kit update
+tracks 2\ :sup:`15` blocks past its start block, a sample reset asserted
+just before a ``core_clk`` edge, and an APB reset that reaches the two
+request flops of the crossing at different times. Four more hold the kit update
 ECO to its targets: the updated kit copy equals the installed kit but for
 the update, no banned cell is left, SRAM placement, outline and pins are
 as signed off, and every net of the ECO database extracts whole. They are
@@ -65,6 +66,11 @@ listed below.
        asserted just before a ``core_clk`` edge with the flops that follow
        the sample-live flag through a long path held across that edge,
        passes (Section 9)
+   * - APB reset at an edge
+     - ``bench-apb-reset``
+     - the testbench's ``resets`` run, replaced by two APB resets with
+       ``req_seen`` cleared after a ``core_clk`` edge that ``req_sync``
+       clears before, passes (Section 10)
    * - Time base equivalence
      - ``time-base-equiv``
      - Yosys's equivalence engine proves every register and output of the
@@ -480,3 +486,32 @@ block. Each takes the steps below.
 
 Every record of the run must match the model's. The build takes about two
 minutes with three threads, and the run about 3 seconds.
+
+10 APB reset at an edge
+=======================
+
+The APB reset clears the core side's request synchronizer and ``req_seen``
+through one reset net, whose branches can reach the two flops at different
+times. ``scripts/bench_apb_reset.sh`` builds the top-level testbench with
+``CHM_BENCH_APB_RESET`` defined, which replaces the ``resets`` run with two
+APB resets. Each asserts ``apb_rst_n`` 0.3 ns before a ``core_clk`` edge
+and holds ``req_seen``, ``hold_addr`` and ``hold_write`` at their values
+across that edge, as a late branch of the reset tree would leave them,
+while ``req_sync`` and the other holding registers clear at once.
+
+1. A commit of a disabled channel of band 2, three blocks ahead, is the
+   last of an odd number of accesses since the crossing was cleared, so
+   the request toggle and its two core-side copies stand at 1 when the
+   reset falls. After the reset the commit must still be pending, with no
+   commit error and no band error in STATUS, and it must complete at its
+   block with no commit error. A repeated commit would be refused against
+   the pending one (Malinau-CHM Interface Specification, Sections 7.1 and
+   7.4).
+2. A 64-bit write of band 1's staging word 3 is made, and the reset falls
+   in the core cycle in which the request of its high half arrives, with
+   the toggle falling. The testbench's master abandons the access with
+   the reset, as a master in the APB domain would. The word must then read
+   as it was or as written.
+
+Every record of the run must match the model's. The build takes about two
+minutes with three threads, and the run about a second.

@@ -184,6 +184,7 @@ module chm_tb;
   logic [31:0] apb_next_data    = '0;
   int          apb_next_timeout = 200;
   bit          apb_next_at_once = 1'b0;
+  bit          apb_next_drop    = 1'b0;
   logic [31:0] apb_last_data    = '0;
   bit          apb_last_error   = 1'b0;
   int          apb_last_wait    = 0;
@@ -223,6 +224,10 @@ module chm_tb;
       @(apb_strobe);
       if (apb_pready === 1'b1)
         break;
+
+      // A master reset with the APB domain abandons the access
+      if (apb_next_drop && apb_rst_n !== 1'b1)
+        break;
       waited++;
       if (waited > apb_next_timeout) begin
         fail($sformatf("APB %s 0x%04x: no PREADY in %0d cycles",
@@ -233,6 +238,7 @@ module chm_tb;
     apb_last_data  = apb_prdata;
     apb_last_error = (apb_pslverr === 1'b1);
     apb_last_wait  = waited;
+    apb_next_drop  = 1'b0;
     if ($isunknown(apb_pslverr) || (!apb_next_write && $isunknown(apb_prdata)))
       fail($sformatf("APB %s 0x%04x: unknown PSLVERR or PRDATA",
                      apb_next_write ? "write" : "read", apb_next_address));
@@ -2858,6 +2864,145 @@ module chm_tb;
                     16'(current_block() - 1 - block_base)));
   endtask
 
+`ifdef CHM_BENCH_APB_RESET
+  // ----------------------------------------------- apb_rst_n at an edge ---
+  // With CHM_BENCH_APB_RESET defined, the resets run asserts apb_rst_n
+  // APB_EDGE_LEAD_NS before a core_clk edge and holds req_seen, hold_addr
+  // and hold_write at their values across that edge, as a late branch of
+  // the reset tree would leave them, while req_sync and the other holding
+  // registers clear at once. The force reaches inside the design, so the
+  // sign-off bench leaves it out.
+  localparam real APB_EDGE_LEAD_NS = 0.3;
+  localparam int  REPLAY_BAND      = 2;
+  localparam int  REPLAY_SLOT      = 7;
+  localparam int  CAPTURE_BAND     = 1;
+  localparam int  CAPTURE_WORD     = 3;
+
+  logic                     held_seen;
+  logic [APB_ADDR_BITS-1:2] held_addr;
+  logic                     held_write;
+
+  // Called on a core_clk falling edge, so the reset falls in that cycle
+  task automatic apb_reset_at_edge();
+    #(core_period_ns / 2.0 - APB_EDGE_LEAD_NS);
+    held_seen  = dut.u_apb.req_seen;
+    held_addr  = dut.u_apb.hold_addr;
+    held_write = dut.u_apb.hold_write;
+    force dut.u_apb.req_seen   = held_seen;
+    force dut.u_apb.hold_addr  = held_addr;
+    force dut.u_apb.hold_write = held_write;
+    apb_rst_n = 1'b0;
+
+    @(posedge core_clk);
+    @(negedge core_clk);
+    release dut.u_apb.req_seen;
+    release dut.u_apb.hold_addr;
+    release dut.u_apb.hold_write;
+    apb_cycles(4);
+    apb_rst_n = 1'b1;
+  endtask
+
+  // One read of ID if needed, so that the request toggle stands at the
+  // given value
+  task automatic toggle_parity(bit value);
+    logic [31:0] unused;
+    if (dut.u_apb.req_toggle !== value)
+      apb_read(REG_ID, unused);
+  endtask
+
+  // A commit is the last of an odd number of accesses since the crossing
+  // was cleared, so the request toggle and both its core-side copies stand
+  // at 1 when the reset falls. The commit is still pending, so a repeat of
+  // it would be refused.
+  task automatic apb_reset_after_commit();
+    channel_t    ch;
+    logic [63:0] status;
+    logic [31:0] global;
+    int unsigned block;
+
+    wait_block_offset(4, 60);
+    block = current_block() + 3;
+    ch = channel_for(satellites[REPLAY_BAND][1], block, 0.0, 0.0, 0.0, 256);
+    ch.enable = 1'b0;
+    stage(REPLAY_BAND, ch);
+    toggle_parity(1'b1);
+    commit(REPLAY_BAND, REPLAY_SLOT, block);
+    note($sformatf("apb_rst_n after a commit, %0d accesses", apb_access_count));
+
+    @(negedge core_clk);
+    check(dut.u_apb.req_seen === 1'b1,
+          $sformatf("req_seen %b after %0d accesses, expected 1", dut.u_apb.req_seen, apb_access_count));
+    apb_reset_at_edge();
+
+    read_band_status(REPLAY_BAND, status);
+    check(status[0] === 1'b1 && status[4] === 1'b0,
+          $sformatf("band %0d status 0x%016x after apb_rst_n: expected the commit pending and no commit error",
+                    REPLAY_BAND, status));
+    apb_read(REG_STATUS, global);
+    check(global[4 + REPLAY_BAND] === 1'b0,
+          $sformatf("STATUS 0x%08x after apb_rst_n: band %0d raised an error", global, REPLAY_BAND));
+
+    wait_samples(BLOCK_SAMPLES * (block + 2));
+    read_band_status(REPLAY_BAND, status);
+    check(status[1:0] == 2'b10 && status[4] == 1'b0,
+          $sformatf("band %0d status 0x%016x at block %0d: expected the commit done and no commit error",
+                    REPLAY_BAND, status, block + 2));
+    write64(band_address(REPLAY_BAND, BAND_STATUS), 64'h2);
+  endtask
+
+  // The high half of a staging write reaches the core side in the cycle in
+  // which the reset falls, and the master abandons it with the reset. It is
+  // an even access since the crossing was cleared, so its toggle falls and
+  // req_seen stands at 1. The word must then read as it was or as written.
+  task automatic apb_reset_at_request();
+    int unsigned address;
+    logic [63:0] previous;
+    logic [63:0] written;
+    logic [63:0] result;
+    logic        sync_seen;
+    logic [31:0] unused;
+    bit          error;
+
+    address = band_address(CAPTURE_BAND, BAND_STAGING + CAPTURE_WORD);
+    previous = 64'h0123_4567_89AB_CDEF;
+    written  = 64'hC3C3_3C3C_5A5A_A5A5;
+    write_staging(CAPTURE_BAND, CAPTURE_WORD, previous);
+    toggle_parity(1'b0);
+    apb_write(address, written[31:0]);
+    sync_seen = dut.u_apb.req_sync;
+    note($sformatf("apb_rst_n as the request of access %0d arrives", apb_access_count + 1));
+
+    fork
+      begin
+        apb_next_drop = 1'b1;
+        apb_access(1'b1, address + 4, written[63:32], unused, error);
+      end
+      begin
+        do
+          @(negedge core_clk);
+        while (dut.u_apb.req_sync === sync_seen);
+        apb_reset_at_edge();
+      end
+    join
+
+    read64(address, result);
+    check(result === previous || result === written,
+          $sformatf("band %0d staging word %0d 0x%016x after apb_rst_n, expected 0x%016x or 0x%016x",
+                    CAPTURE_BAND, CAPTURE_WORD, result, previous, written));
+    staged[CAPTURE_BAND][CAPTURE_WORD] = result;
+  endtask
+
+  task automatic run_apb_resets();
+    begin_traffic();
+    start_reset_channels();
+    apb_reset_after_commit();
+    apb_reset_at_request();
+    wait_samples(BLOCK_SAMPLES * (current_block() + 2));
+    end_traffic();
+    expect_status(32'h0, 32'h3f1, "no error flags");
+  endtask
+`endif
+
   // apb_rst_n alone during a read, with TIME written just before
   task automatic apb_reset_case(bit odd);
     logic [31:0] data;
@@ -3393,6 +3538,8 @@ module chm_tb;
     if (test_name == "resets") begin
 `ifdef CHM_BENCH_SMP_RESET
       run_smp_resets();
+`elsif CHM_BENCH_APB_RESET
+      run_apb_resets();
 `else
       run_resets();
 `endif

@@ -233,10 +233,11 @@ was already refused by the design. Each has its own run or check.
   draw in R32 (survivor 103, 18 of 20 caught). None of the four has a
   killing test yet.
 - The core resets with one band's pointer resolving a word late or early,
-  a channel that tracks 2^15 blocks past its start block and a sample
-  reset asserted just before a `core_clk` edge can only be forced inside
-  the design, so they run as their own checks (`make bench-skew`,
-  `make bench-wrap` and `make bench-smp-reset`), not in the sign-off
+  a channel that tracks 2^15 blocks past its start block, a sample reset
+  asserted just before a `core_clk` edge and an APB reset that clears the
+  crossing's two request flops apart can only be forced inside the design,
+  so they run as their own checks (`make bench-skew`, `make bench-wrap`,
+  `make bench-smp-reset` and `make bench-apb-reset`), not in the sign-off
   bench.
 - Reassigning a channel relies on software holding its loop until the
   round over block b + 2, for start block b (Tracking Engine
@@ -262,8 +263,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
 KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
 
 The test command is `bash .ci/run`. It runs `signoff run --only
-lock,design,bench,mutants,coverage` at both levels, the three forced bench
-runs (`make bench-skew`, `bench-wrap` and `bench-smp-reset`), the band through global placement (which
+lock,design,bench,mutants,coverage` at both levels, the four forced bench
+runs (`make bench-skew`, `bench-wrap`, `bench-smp-reset` and
+`bench-apb-reset`), the band through global placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the floorplan and scan target
 check, and `signoff run --early` at both levels. It prints `N passed, N
@@ -283,7 +285,7 @@ failed` last.
 | `make check-floorplan` | the floorplan and scan target check at both levels |
 | `make early` | `signoff run --early` at both levels |
 | `make bench` | the bench at both levels through `signoff` |
-| `make own-checks` | scan flush, four-state reset, flat timing, layout targets, clock budgets, the late-pointer reset, count-move and sample-reset runs and the time base equivalence (`doc/checks.rst`); `CHECK_STAGE=final` reads the routed databases |
+| `make own-checks` | scan flush, four-state reset, flat timing, layout targets, clock budgets, the late-pointer reset, count-move, sample-reset and APB-reset runs and the time base equivalence (`doc/checks.rst`); `CHECK_STAGE=final` reads the routed databases |
 | `make handoff` | the hand-off views of both routed levels in `build/handoff/LEVEL` (GDS, netlist, SPEF of each corner, SDC of each mode, and the band's LEF and Liberty of each corner); `HANDOFF_BUILD` names another build folder (`doc/integration.rst`) |
 | `make kit-update`, `make check-kit` | the kit update written to a copy of the kit's views in `build/eco/kit`, and its check against the installed kit (`doc/eco.rst`) |
 | `make chm_band-eco` | the kit update ECO on the signed-off band (`ECO_SOURCE`, by default `build/chm_band`): swaps, repair, route of the changed nets, GDS and views in `build/chm_band_eco`, then the two checks below (`doc/eco.rst`) |
