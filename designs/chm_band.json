@@ -44,6 +44,7 @@
   "bench": {
     "top": "chm_tb",
     "files": [
+      "rtl/chm_toggle_sync.sv",
       "rtl/chm_apb.sv",
       "rtl/chm_code_store.sv",
       "rtl/chm_ctl_arbiter.sv",

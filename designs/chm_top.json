@@ -5,6 +5,7 @@
     "rtl/chm_band_pkg.sv",
     "rtl/chm_sync.sv",
     "rtl/chm_live_sync.sv",
+    "rtl/chm_toggle_sync.sv",
     "rtl/chm_clock_gate.sv",
     "rtl/chm_sram_ring.sv",
     "rtl/chm_sram_256x64.sv",

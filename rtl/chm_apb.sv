@@ -20,7 +20,6 @@ module chm_apb
   // core domain
   input  logic                        core_clk,
   input  logic                        core_rst_n,
-  input  logic                        test_mode,
 
   // configuration
   output logic                        obs_enable,
@@ -90,51 +89,80 @@ module chm_apb
   localparam int          READ_SOURCES = 23;
 
   // ==========================================================================
-  // Handshake resets
+  // Link flags
   // ==========================================================================
 
-  // Each side of the crossing is held in reset while the other domain is,
-  // so the toggles never disagree after a one-sided reset.
-  logic       core_up_sync;
-  logic [1:0] core_up_delay;
-  logic       core_up_apb;
-  logic       apb_up_core;
-  logic       apb_link_rst_n;
-  logic       core_link_rst_n;
+  // Each side clears its own toggles while the far side is down, and takes
+  // no request or acknowledge until the other side has done the same.
+  localparam logic [3:0] LINK_SETTLE = 4'd15;
+  localparam logic [4:0] CORE_SETTLE = 5'd31;
 
-  chm_sync u_core_up_apb (
-    .clk   (apb_clk),
-    .rst_n (core_rst_n),
-    .d     (1'b1),
-    .q     (core_up_sync)
+  logic       core_up_sync;
+  logic       core_up_delay;
+  logic       core_up_apb;
+  logic [3:0] link_count;
+  logic       link_up;
+  logic       apb_up_sync;
+  logic [1:0] apb_up_delay;
+  logic [4:0] core_settle;
+  logic       apb_up_core;
+
+  // Core-up flag on apb_clk, reset to ones so that an APB reset alone
+  // refuses nothing. With its one delay it rises at the fourth or fifth
+  // apb_clk edge after the core side leaves reset.
+  chm_live_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_up_apb (
+    .clk       (apb_clk),
+    .rst_n     (apb_rst_n),
+    .far_rst_n (core_rst_n),
+    .q         (core_up_sync)
   );
 
-  // Two more stages keep the flag low for at least four apb_clk edges after
-  // the core reset pin rises, so an access in the first cycle after it is
-  // always refused. They are cleared through the synchronizer, which keeps
-  // the core reset off other apb_clk registers, and reset to ones so that
-  // an APB reset alone refuses nothing.
+  // Requests wait LINK_SETTLE cycles of the flag, and as many after an APB
+  // reset, so that the core side has left its settle window first.
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      core_up_delay <= 2'b11;
-    end else if (!core_up_sync) begin
-      core_up_delay <= 2'b00;
+      core_up_delay <= 1'b1;
+      link_count    <= '0;
     end else begin
-      core_up_delay <= {core_up_delay[0], 1'b1};
+      core_up_delay <= core_up_sync;
+      if (!core_up_apb) begin
+        link_count <= '0;
+      end else if (link_count != LINK_SETTLE) begin
+        link_count <= link_count + 4'd1;
+      end
     end
   end
 
-  assign core_up_apb = core_up_sync & core_up_delay[1];
+  assign core_up_apb = core_up_sync & core_up_delay;
+  assign link_up     = core_up_apb & (link_count == LINK_SETTLE);
 
-  chm_sync u_apb_up_core (
-    .clk   (core_clk),
-    .rst_n (apb_rst_n),
-    .d     (1'b1),
-    .q     (apb_up_core)
+  // APB-up flag on core_clk
+  chm_live_sync u_apb_up_core (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .far_rst_n (apb_rst_n),
+    .q         (apb_up_sync)
   );
 
-  assign apb_link_rst_n  = test_mode ? apb_rst_n : (apb_rst_n & core_up_apb);
-  assign core_link_rst_n = test_mode ? core_rst_n : (core_rst_n & apb_up_core);
+  // After an APB reset the flag rises two edges after the synchronizer, so
+  // that the cleared request toggle has settled in req_seen. After a core
+  // reset it stays low for CORE_SETTLE edges, long enough for the APB side
+  // to see the reset and clear its request toggle.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      apb_up_delay <= '0;
+      core_settle  <= '0;
+    end else begin
+      apb_up_delay <= apb_up_sync ? {apb_up_delay[0], 1'b1} : 2'b00;
+      if (core_settle != CORE_SETTLE) begin
+        core_settle <= core_settle + 5'd1;
+      end
+    end
+  end
+
+  assign apb_up_core = apb_up_sync & apb_up_delay[1] & (core_settle == CORE_SETTLE);
 
   // ==========================================================================
   // APB side
@@ -147,6 +175,7 @@ module chm_apb
   logic                     hold_write;
   logic [31:0]              hold_wdata;
   logic                     access;
+  logic                     take;
 
   logic                     access_global;
   logic                     access_tracking;
@@ -175,19 +204,23 @@ module chm_apb
   logic                     core_error;
   logic                     ack_toggle;
 
+  // An access phase waits while the core is up but the link is not
   assign access = apb_psel & apb_penable & ~apb_pready & ~busy;
+  assign take   = access & link_up;
 
-  chm_sync u_ack_sync (
+  chm_toggle_sync u_ack_sync (
     .clk   (apb_clk),
-    .rst_n (apb_link_rst_n),
+    .rst_n (apb_rst_n),
     .d     (ack_toggle),
     .q     (ack_sync)
   );
 
-  always_ff @(posedge apb_clk or negedge apb_link_rst_n) begin
-    if (!apb_link_rst_n) begin
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       req_toggle <= 1'b0;
-    end else if (access && core_up_apb) begin
+    end else if (!core_up_apb) begin
+      req_toggle <= 1'b0;
+    end else if (take) begin
       req_toggle <= ~req_toggle;
     end
   end
@@ -249,22 +282,9 @@ module chm_apb
     end
   end
 
-  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      hold_addr     <= '0;
-      hold_write    <= 1'b0;
-      hold_wdata    <= '0;
-      hold_global   <= 1'b0;
-      hold_tracking <= 1'b0;
-      hold_loop     <= 1'b0;
-      hold_code     <= 1'b0;
-      hold_band     <= 1'b0;
-      hold_error    <= 1'b0;
-      hold_wide     <= 1'b0;
-      hold_select   <= 2'd0;
-      hold_readonly <= 1'b0;
-      hold_read     <= '0;
-    end else if (access) begin
+  // Data only, qualified by the request toggle, so they take no reset
+  always_ff @(posedge apb_clk) begin
+    if (take) begin
       hold_addr     <= apb_paddr[APB_ADDR_BITS-1:2];
       hold_write    <= apb_pwrite;
       hold_wdata    <= apb_pwdata;
@@ -296,7 +316,7 @@ module chm_apb
       if (access && !core_up_apb) begin
         apb_pready  <= 1'b1;
         apb_pslverr <= 1'b1;
-      end else if (access) begin
+      end else if (take) begin
         busy <= 1'b1;
       end else if (busy && !core_up_apb) begin
         busy        <= 1'b0;
@@ -330,7 +350,6 @@ module chm_apb
   logic                     req_sync;
   logic                     req_seen;
   logic                     start;
-  logic                     orphan;
 
   logic [APB_ADDR_BITS-1:2] addr;
   logic                     write;
@@ -347,24 +366,26 @@ module chm_apb
   logic                     time_readonly;
   logic [READ_SOURCES-1:0]  read_select;
 
-  chm_sync u_req_sync (
+  chm_toggle_sync u_req_sync (
     .clk   (core_clk),
-    .rst_n (core_link_rst_n),
+    .rst_n (core_rst_n),
     .d     (req_toggle),
     .q     (req_sync)
   );
 
-  assign start = (state == S_IDLE) & (req_sync != req_seen);
+  // While the APB side is down req_seen follows the toggle, so that its
+  // cleared value never starts a request.
+  assign start = (state == S_IDLE) & apb_up_core & (req_sync != req_seen);
 
-  always_ff @(posedge core_clk or negedge core_link_rst_n) begin
-    if (!core_link_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       req_seen <= 1'b0;
-    end else if (start) begin
+    end else if (!apb_up_core || start) begin
       req_seen <= req_sync;
     end
   end
 
-  // The APB hold registers have been stable for two core cycles when the
+  // The APB hold registers have been stable for three core cycles when the
   // toggle is seen, so they are captured here without a synchronizer.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -564,42 +585,28 @@ module chm_apb
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      state       <= S_IDLE;
-      orphan      <= 1'b0;
-      core_rdata  <= '0;
-      core_error  <= 1'b0;
-      write_hold  <= '0;
-      read_hold   <= '0;
+      state      <= S_IDLE;
+      write_hold <= '0;
+      read_hold  <= '0;
     end else begin
-      if (state != S_IDLE && !apb_up_core) begin
-        orphan <= 1'b1;
-      end
-
       case (state)
         S_IDLE: begin
-          orphan <= 1'b0;
           if (start) begin
             state <= S_DECODE;
           end
         end
 
         S_DECODE: begin
-          core_rdata <= '0;
-          core_error <= local_error;
-          state      <= S_DONE;
-          if (local_error) begin
-            state <= S_DONE;
-          end else if (wide && write && !high_half) begin
+          if (!local_error && wide && write && !high_half) begin
             write_hold <= wdata;
-          end else if (wide && !write && high_half) begin
-            core_rdata <= read_hold;
-          end else if (write && (in_global || in_tracking)) begin
+          end
+          if (!local_error && wide_access && !write && !high_half) begin
+            read_hold <= {16'd0, time_value[47:32]};
+          end
+
+          // Registers and the halves that the holding registers serve end here
+          if (local_error || in_global || in_tracking || (write != high_half)) begin
             state <= S_DONE;
-          end else if (wide_access) begin
-            core_rdata <= time_value[31:0];
-            read_hold  <= {16'd0, time_value[47:32]};
-          end else if (in_global || in_tracking) begin
-            core_rdata <= local_rdata;
           end else if (in_code) begin
             state <= S_CODE;
           end else if (in_loop) begin
@@ -611,9 +618,8 @@ module chm_apb
 
         S_CODE: begin
           if (code_req_done) begin
-            core_rdata <= code_rsp_data[31:0];
-            read_hold  <= code_rsp_data[63:32];
-            state      <= S_DONE;
+            read_hold <= code_rsp_data[63:32];
+            state     <= S_DONE;
           end
         end
 
@@ -625,11 +631,9 @@ module chm_apb
 
         S_LOOP_RSP: begin
           if (loop_rsp_valid) begin
-            core_error <= loop_rsp_refused;
-            state      <= S_DONE;
+            state <= S_DONE;
             if (!write) begin
-              core_rdata <= loop_rsp_data[31:0];
-              read_hold  <= loop_rsp_data[63:32];
+              read_hold <= loop_rsp_data[63:32];
             end
           end
         end
@@ -645,8 +649,7 @@ module chm_apb
         S_BAND_RSP: begin
           if (ctl_rsp_valid) begin
             if (!write) begin
-              core_rdata <= ctl_rsp_data[31:0];
-              read_hold  <= ctl_rsp_data[63:32];
+              read_hold <= ctl_rsp_data[63:32];
             end
             state <= S_DONE;
           end
@@ -661,12 +664,65 @@ module chm_apb
     end
   end
 
-  // The acknowledge of an access orphaned by an APB reset is never sent
-  always_ff @(posedge core_clk or negedge core_link_rst_n) begin
-    if (!core_link_rst_n) begin
+  // Read data of the decode state
+  logic [31:0] decode_rdata;
+
+  always_comb begin
+    decode_rdata = '0;
+    if (!local_error && !write) begin
+      if (wide && high_half) begin
+        decode_rdata = read_hold;
+      end else if (wide_access) begin
+        decode_rdata = time_value[31:0];
+      end else if (in_global || in_tracking) begin
+        decode_rdata = local_rdata;
+      end
+    end
+  end
+
+  // Data only, read by the APB side after the acknowledge toggles, so they
+  // take no reset
+  always_ff @(posedge core_clk) begin
+    case (state)
+      S_DECODE: begin
+        core_rdata <= decode_rdata;
+        core_error <= local_error;
+      end
+
+      S_CODE: begin
+        if (code_req_done) begin
+          core_rdata <= code_rsp_data[31:0];
+        end
+      end
+
+      S_LOOP_RSP: begin
+        if (loop_rsp_valid) begin
+          core_error <= loop_rsp_refused;
+          if (!write) begin
+            core_rdata <= loop_rsp_data[31:0];
+          end
+        end
+      end
+
+      S_BAND_RSP: begin
+        if (ctl_rsp_valid && !write) begin
+          core_rdata <= ctl_rsp_data[31:0];
+        end
+      end
+
+      default: ;
+    endcase
+  end
+
+  // An access that runs on after an APB reset ends without an acknowledge,
+  // because req_seen has followed the cleared request toggle meanwhile.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       ack_toggle <= 1'b0;
-    end else if (state == S_DONE && !orphan) begin
-      ack_toggle <= ~ack_toggle;
+    end else if (!apb_up_core) begin
+      ack_toggle <= 1'b0;
+    end else if (state == S_DONE) begin
+      ack_toggle <= req_seen;
     end
   end
 

@@ -545,7 +545,6 @@ module chm_top
     .apb_pslverr        (apb_pslverr),
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_sync_n),
-    .test_mode          (test_mode),
     .obs_enable         (obs_enable),
     .epoch_enable       (epoch_enable),
     .epoch_source       (epoch_source),
