@@ -359,8 +359,10 @@ apb_rst_n    apb_clk    An access may start in the first ``apb_clk`` cycle after
                         the release and waits until the crossing has left reset.
 ===========  =========  ==========================================================
 
-The exact first-access behaviour is given in the Malinau-CHM Interface
-Specification (Resets).
+The APB crossing recovers from a reset of either domain by counting
+cycles of both clocks, which holds for an ``apb_clk`` period from 13 ns to
+79 ns with ``core_clk`` at 8.5 ns. The exact first-access behaviour is
+given in the Malinau-CHM Interface Specification (Resets).
 
 8 Test
 ======

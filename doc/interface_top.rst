@@ -505,15 +505,24 @@ and ``epoch_word`` returns to 0 (Section 2.5). The time base holds TIME at
 its value while the sample domain is in reset and takes ``epoch_word`` as
 its new reference, so the return to zero adds nothing. It then counts on
 from the first new ring word. The samples missed during the reset are not
-counted, and STATUS.SMP_GAP is set. Software must preset TIME again if it
-needs absolute time. EPOCH_NEXT and PPS_NEXT keep their values, in TIME.
+counted, and STATUS.SMP_GAP is set at the third or fourth ``core_clk``
+edge after ``smp_rst_n`` is asserted. Software must preset TIME again if
+it needs absolute time. EPOCH_NEXT and PPS_NEXT keep their values, in
+TIME.
 
-After the core domain's reset, TIME is 0. For its first seven cycles, and
-for seven cycles after the sample domain leaves reset, the time base
-follows ``epoch_word`` without counting. Band 0 loads its word count from
-its ring pointer at the fourth edge after the release of the core domain's
+The time base sees the sample domain's reset through its own sample-live
+flag on ``core_clk``, which falls at the second or third edge after
+``smp_rst_n`` is asserted and rises at the third or fourth edge after its
+release. The core domain's reset clears the flag as well, and it then
+rises at the second edge after the release. While the flag is low, and for
+seven cycles after it rises, the time base follows ``epoch_word`` without
+counting. A sample-domain reset asserted before the flag has risen after
+a core-domain reset sets no gap.
+
+After the core domain's reset, TIME is 0. Band 0 loads its word count from
+its ring pointer at the sixth edge after the release of the core domain's
 reset, and the change of ``epoch_word`` that follows is the last one that
-these seven cycles hide. The step at which each band aligns its count with
+the follow window hides. The step at which each band aligns its count with
 band 0's, seven edges after that load, leaves band 0's count unchanged
 (Band Engine Specification, Section 2.6). TIME therefore counts every
 ring word from the one after the load on.
@@ -584,15 +593,23 @@ Each domain's reset is asserted asynchronously and released through one
 synchronizer in the top, two cycles of its own clock after the pin rises.
 In the test modes the synchronizers are bypassed. The released core and
 sample resets go to all four bands. A reset of one domain alone leaves the
-other domains running.
+other domains running. Every flag by which one domain sees another's reset
+falls and rises on its own clock.
 
-The APB crossing has a request toggle in the APB domain and an
-acknowledge toggle in the core domain. Both ends of it are cleared
-whenever either domain is in reset. The APB side of the crossing stays in
-reset for at least four ``apb_clk`` cycles after the core domain leaves
-reset, and the core side for at least two ``core_clk`` cycles after the APB
-domain leaves reset. No request is therefore replayed or invented after a reset of
-either side, whatever the number of accesses before it.
+The APB crossing has a request toggle in the APB domain and an acknowledge
+toggle in the core domain. Each side is reset by its own domain only. While
+the core domain is in reset, and until the APB side sees it up again, the
+APB side refuses accesses and clears its request toggle. While the APB
+domain is in reset, and for five or six ``core_clk`` cycles after it, the
+core side starts no request, follows the request toggle and clears its
+acknowledge toggle. After the core domain's reset the core side takes no
+request for 31 ``core_clk`` cycles. The APB side takes an access only 15
+``apb_clk`` cycles after it sees the core domain up, or after the APB
+domain's reset. Both toggles are therefore 0 before either side takes new
+work, and no request is replayed or invented after a reset of either side,
+whatever the number of accesses before it. The Top Services Specification,
+Section 3, derives these counts and the range of ``apb_clk`` periods for
+which they hold.
 
 7.2 ``core_rst_n`` alone
 ------------------------
@@ -600,11 +617,11 @@ either side, whatever the number of accesses before it.
 Every core-domain register of the top and the bands returns to its reset
 value, and the code store's contents, the tracking loop state and the
 band SRAMs are kept. An APB access under way is completed with
-``apb_pslverr`` from the first ``apb_clk`` edge that sees the reset, and a
-write under way may or may not have taken effect. Every APB access whose
-access phase is sampled while the core domain is in reset, or before the
-APB side sees it up again (Section 7.5), completes with ``apb_pslverr`` and
-no effect.
+``apb_pslverr`` at the third or fourth ``apb_clk`` edge after the reset is
+asserted, unless its acknowledge arrives first, and a write under way may
+or may not have taken effect. Every APB access whose access phase is
+sampled while the core domain is in reset, or before the APB side sees it
+up again (Section 7.5), completes with ``apb_pslverr`` and no effect.
 
 The observables stream is cleared: a record partly sent is cut, and
 ``obs_tvalid`` is low from the first cycle of the reset. Pending records
@@ -620,28 +637,33 @@ and every epoch alike after the reset.
 The top's sample input registers are cleared and the bands restart their
 rings at word 0 (Band Engine Specification, Section 2.5), and every band
 numbers the new blocks as band 0 does. The time base marks the gap
-(Section 5.4). APB and the observables stream go on.
+(Section 5.4). Each band and the time base see the reset through their own
+sample-live flags, which fall at the second or third ``core_clk`` edge
+after the assertion, so the restart and the gap follow for any phase of the
+reset against ``core_clk``. APB and the observables stream go on.
 
 7.4 ``apb_rst_n`` alone
 -----------------------
 
-The APB domain and the core side of the crossing are cleared. An access
-that the core side has already started finishes there: a write takes
-effect, a read is discarded, and no acknowledge is sent. An access whose
-request is still crossing is dropped. A write under way when
+The APB side's state is cleared, and the core side of the crossing follows
+it from the second or third ``core_clk`` edge after the assertion. An access
+that the core side has already started finishes there: a write takes effect,
+a read is discarded, and no acknowledge is sent. A request that has not
+reached the core side by then is dropped. A write under way when
 ``apb_rst_n`` is asserted may therefore take effect or not. The core side
-takes no new request until an access that it started has finished. The
-first access after the reset is an ordinary one: its access phase can
-begin in the first ``apb_clk`` cycle after the slave leaves reset, or
-earlier, because ``apb_pready`` stays low until the access is done.
+takes no new request until an access that it started has finished. The first
+access after the reset is an ordinary one: its access phase can begin in the
+first ``apb_clk`` cycle after the slave leaves reset, or earlier, because
+``apb_pready`` stays low until the access is done. It is taken at the
+sixteenth ``apb_clk`` edge after the slave leaves reset.
 
 7.5 First access after a reset
 ------------------------------
 
 The table below gives the outcome of an access that starts in the first
-``apb_clk`` cycle after each reset pin is released. For ``core_rst_n`` the
-outcome follows from the ``apb_clk`` rising edge that samples the access
-phase, with edges numbered from the rise of the pin.
+``apb_clk`` cycle after each reset pin is released, with ``apb_clk`` rising
+edges numbered from the rise of the pin. For ``core_rst_n`` the outcome
+follows from the edge that samples the access phase.
 
 .. list-table::
    :header-rows: 1
@@ -654,9 +676,11 @@ phase, with edges numbered from the rise of the pin.
        and this covers every access that starts in the first cycle. From
        the eighth edge on, accesses are normal. At the fifth to seventh
        edges either outcome can occur, and nothing is replayed in either
-       case.
+       case. An access that is not refused is taken at the twentieth to
+       twenty-third edge, with wait states until then.
    * - ``smp_rst_n``
      - normal
    * - ``apb_rst_n``
-     - normal, with wait states until the slave leaves reset two cycles
-       later
+     - normal, with wait states. The slave leaves reset at the second or
+       third edge and takes the access sixteen edges later, at the
+       eighteenth or nineteenth edge.

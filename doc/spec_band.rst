@@ -115,16 +115,25 @@ changes in the same cycle as ``epoch_word``, and every round decision
 follows the word count by one cycle.
 
 The sample side's reset reaches the core domain as its own flag, the
-sample-live flag. It is a two-stage synchronizer in ``core_clk`` whose
-asynchronous reset is ``smp_rst_n`` and whose input is tied high, so it
-falls in the same instant as ``smp_rst_n`` and rises two core cycles after
-``smp_rst_n`` is released. The Gray pointer falls to zero when
-``smp_rst_n`` is asserted, which may corrupt the synchronized pointer for
-one cycle, but the corruption reaches the core logic at least one core
-cycle after the flag has fallen, and the core side ignores the pointer
-while the flag is low. ``smp_rst_n`` is held for at least one
-``smp_clk`` cycle by the reset synchronizer of the top, which is longer
-than the two core cycles that the pointer needs to settle at zero.
+sample-live flag, a ``chm_live_sync`` of three stages on ``core_clk``. The
+first stage is set every cycle and cleared by ``smp_rst_n``, so it catches
+a reset of any length, and the other two stages are reset by
+``core_rst_n`` alone. The flag therefore falls and rises on ``core_clk``. It
+falls at the second or third edge after ``smp_rst_n`` is asserted and rises
+at the third or fourth after its release. The core reset clears it
+as well, and it then rises at the second edge after the release.
+
+The Gray pointer falls to zero when ``smp_rst_n`` is asserted, which may
+corrupt the synchronized pointer for one cycle. The cleared or corrupt
+pointer reaches the pointer register in front of the word count at the
+third ``core_clk`` edge after the assertion at the earliest, when the flag
+is low at the latest. The word count ignores the pointer while the flag is
+low, so it never takes that value. This needs the band's ``smp_rst_n`` net
+to reach the flag's first stage and the Gray register within one core
+cycle of each other, which holds by far inside a band. ``smp_rst_n`` is
+held for at least one ``smp_clk`` cycle by the reset synchronizer of the
+top, which is longer than the three core cycles that the pointer needs to
+settle at zero.
 
 2.3 Reading
 -----------
@@ -162,9 +171,10 @@ lasts 1,224 core cycles and a block 1,471.4.
    the write pointer and the Gray pointer go to zero, and no write reaches
    the macro while ``smp_rst_n`` is low. Samples presented during reset are
    dropped.
-2. The sample-live flag falls. The word count goes to zero at the next
-   ``core_clk`` edge and ``epoch_word`` one edge later, and both stay there
-   while the flag is low.
+2. The sample-live flag falls at the second or third ``core_clk`` edge.
+   The word count goes to zero at the next edge and ``epoch_word`` one edge
+   later, and both stay there while the flag is low. The restart flag is
+   registered at the same edge as the zero count.
 3. A pass in flight runs to its end and is written back normally, with the
    samples that it reads. Its block was complete before the reset, and the
    restarted writer cannot reach its words before the pass ends. The rest
@@ -176,12 +186,13 @@ lasts 1,224 core cycles and a block 1,471.4.
    every start flag (Section 7.3) and a pending epoch are cleared, because
    they name blocks of the old count. The restart flag of the status word
    is set and an error event is raised.
-5. When the flag rises again, the writer fills block 0 of the new count at
-   ring address 0. The core side loads its count at the fourth edge after
-   the flag rises and aligns it with band 0's at the eleventh edge, as in
-   Section 2.6. Every ring restarts at word 0, so the step changes nothing
-   in operation, and every band numbers the new blocks as band 0 does. The
-   first round after the restart is over block 0.
+5. The flag rises at the third or fourth ``core_clk`` edge after
+   ``smp_rst_n`` is released, and the writer fills block 0 of the new count
+   at ring address 0. The core side loads its count at the fourth edge
+   after the flag rises and aligns it with band 0's at the eleventh edge,
+   as in Section 2.6. Every ring restarts at word 0, so the step changes
+   nothing in operation, and every band numbers the new blocks as band 0
+   does. The first round after the restart is over block 0.
 
 The time base of the top sees ``epoch_word`` return to zero and marks the
 gap. Channel state, integrations in progress and the sums SRAM are kept,
@@ -192,14 +203,16 @@ whether to commit it again.
 --------------------------------
 
 ``core_rst_n`` alone leaves the sample side running, and the core side
-starts from the pointer that it first reads. At the fourth ``core_clk``
-edge after the release the word count is loaded with the synchronized
-pointer *p* (0 to 255), with its upper bits zero, and from then on it
-follows the ring as in Section 2.2. The count is not yet valid, because
-the pointers of two bands can differ by one word when they are loaded.
-Across the wrap from 255 to 0 one band would load 255 and another 0, and
-their block numbers would then differ by four from then on. Each band
-therefore aligns its count with band 0's before it marks the count valid.
+starts from the pointer that it first reads. The reset clears the
+sample-live flag, which rises at the second ``core_clk`` edge after the
+release. At the fourth edge after that, the sixth after the release, the
+word count is loaded with the synchronized pointer *p* (0 to 255), with its
+upper bits zero, and from then on it follows the ring as in Section 2.2. The
+count is not yet valid, because the pointers of two bands can differ by one
+word when they are loaded. Across the wrap from 255 to 0 one band would load
+255 and another 0, and their block numbers would then differ by four from
+then on. Each band therefore aligns its count with band 0's before it marks
+the count valid.
 
 Band 0's count reaches every band on ``epoch_sample``. In every cycle in
 which the time base sends no epoch, ``epoch_sample`` carries four times
@@ -207,7 +220,7 @@ band 0's ``epoch_word`` (Top Services Specification, Section 2). The band
 registers ``epoch_valid`` and ``epoch_sample`` at its pins and once more
 beside the ring, so the relayed count *R* (``epoch_sample[17:2]``, 16
 bits) that the ring holds in a cycle is band 0's word count of six cycles
-earlier. At the seventh edge after the load, the eleventh after the
+earlier. At the seventh edge after the load, the thirteenth after the
 release, the band loads its count with *R* + *e*, where *e* is (*q* - *R*)
 modulo 256 read as a signed number from -128 to 127 and *q* is its
 registered synchronized pointer. This is the value congruent to *q* modulo
@@ -223,13 +236,12 @@ nearest value is exactly band 0's numbering, and in band 0 the step leaves
 the count as it is. A count one word behind band 0's can lie below zero
 (0x3FFFFF after band 0 loads 0 and the band 255).
 
-The sequencer sees the valid count at the twelfth edge, and the engine's
-first round starts in the cycle after the thirteenth edge (one cycle later
-if the step waited for an epoch). It is over the most recently completed
-block of the aligned count, ``count[21:6] - 1`` modulo 2\ :sup:`16`, and
-the engine then continues block by block. With a count from 0 to 63 that
-block is number 65,535 (ring block 3), and with a count below zero it is
-65,534.
+The sequencer sees the valid count at the fourteenth edge, and the engine's
+first round starts in the cycle after the fifteenth edge (one cycle later if
+the step waited for an epoch). It is over the most recently completed block
+of the aligned count, ``count[21:6] - 1`` modulo 2\ :sup:`16`, and the
+engine then continues block by block. With a count from 0 to 63 that block
+is number 65,535 (ring block 3), and with a count below zero it is 65,534.
 
 Because one band can see a word one cycle later than another, the first
 rounds of two bands can be one block apart when the count stands within a
@@ -927,7 +939,8 @@ Because every channel is disabled by ``core_rst_n``, the partial
 write-back that it can leave is never used. Software must commit each
 channel again, which rewrites its whole record and its start block.
 
-When both resets are applied, the core side counts the four edges to the
-load from the later of the release of ``core_rst_n`` and the rise of the
-sample-live flag, and aligns the count seven edges after the load. Every
-band then numbers its blocks as band 0 does, whichever reset ends last.
+Either reset clears the sample-live flag, so when both are applied the
+core side counts the four edges to the load from the rise of the flag,
+which comes at least two edges after the release of ``core_rst_n``, and
+aligns the count seven edges after the load. Every band then numbers its
+blocks as band 0 does, whichever reset ends last.

@@ -67,22 +67,33 @@ registered count over the previous cycle, times four, is added to the
 changes. SAMPLE is the registered count times four, modulo
 2\ :sup:`18`, and is exactly the band's own sample numbering.
 
-The sample domain's reset reaches the time base as its own flag, a
-two-stage synchronizer on ``core_clk`` whose asynchronous reset is the
-synchronized ``smp_rst_n`` and whose input is tied high. While the flag is
-low, and for seven cycles after it rises or after the core reset, the time
-base follows ``epoch_word`` without adding the change. The falling edge of
-the flag sets STATUS.SMP_GAP.
+The sample domain's reset reaches the time base as its own sample-live
+flag, a ``chm_live_sync`` on ``core_clk`` like each band's (Band Engine
+Specification, Section 2.2). Its first stage is cleared by the synchronized
+``smp_rst_n`` and its two further stages by the core reset. The flag falls
+at the second or third ``core_clk`` edge after ``smp_rst_n`` is asserted,
+rises at the third or fourth edge after its release, and rises at the
+second edge after the core reset. While the flag is low, and for seven
+cycles after it rises, the time base follows ``epoch_word`` without adding
+the change. The flag's falling edge gives a one-cycle pulse on
+``smp_gap``, which sets STATUS.SMP_GAP at the next edge and clears the
+tracking engine's start-block check flags. A sample reset asserted before
+the flag has risen after a core reset sets no gap, and TIME is then still 0.
 
-After the core reset, band 0 loads its word count at the fourth edge, so
-``epoch_word`` changes from 0 to the loaded count at the fifth edge and
-the registered count at the seventh. The follow window ends with the
-seventh edge, so that change is not added, and TIME counts from the eighth
-edge on. Band 0's alignment with its own relayed count (Band Engine
-Specification, Section 2.6) never changes its count, so nothing else has
-to be skipped. After the sample domain's reset band 0's count stays at
-zero until its first new word, so the seven cycles after the flag rises
-hide no change.
+Band 0's flag and the time base's flag fall independently, each at the
+second or third edge. Band 0's count is zero from the edge after its flag
+falls, so the time base's input register takes the zero at the fifth edge
+after the assertion at the earliest, while the follow window has begun by
+the fourth. The return to zero is therefore never added.
+
+After the core reset band 0 loads its word count at the sixth edge, so
+``epoch_word`` changes from 0 to the loaded count at the seventh edge and
+the registered count at the eighth. The follow window ends with the ninth
+edge, so that change is not added, and TIME counts from the tenth edge on.
+Band 0's alignment with its own relayed count (Band Engine Specification,
+Section 2.6) never changes its count, so nothing else has to be skipped.
+After the sample domain's reset band 0's count stays at zero until its
+first new word, so the seven cycles after the flag rises hide no change.
 
 The bands number their blocks from band 0's count, which the time base
 relays on ``epoch_sample``. In every cycle in which no epoch is sent,
@@ -153,57 +164,114 @@ load mux, with 0.35 ns of adverse clock skew.
 The APB unit has an APB side on ``apb_clk`` and a core side on ``core_clk``.
 An access is taken in its access phase. The APB side stores the address,
 direction and write data in holding registers and toggles its request bit,
-which crosses through a ``chm_sync``. The core side sees the change,
-captures the holding registers, which have then been stable for at least
-two core cycles, and runs the access. When the access ends, it stores the
-read data and the error flag in its own holding registers and toggles its
-acknowledge bit, which crosses back through a ``chm_sync``. The APB side
-completes the access when the synchronized acknowledge equals its request
-bit, and registers ``apb_prdata``, ``apb_pslverr`` and ``apb_pready`` from
-the core side's holding registers. Every data bit of the crossing is
-therefore stable for at least one cycle of the receiving clock before it
-is sampled, and only the two toggles are synchronized.
+which crosses through a three-stage ``chm_toggle_sync``. The core side sees
+the change, captures the holding registers, which have then been stable for
+at least three core cycles, and runs the access. When the access ends, it
+stores the read data and the error flag in its own holding registers and
+loads its acknowledge bit with the request bit that it took, which crosses
+back through a ``chm_toggle_sync``. The APB side completes the access when
+the synchronized acknowledge equals its request bit, and registers
+``apb_prdata``, ``apb_pslverr`` and ``apb_pready`` from the core side's
+holding registers. Every data bit of the crossing is therefore stable for
+at least one cycle of the receiving clock before it is sampled, and only
+the two toggles are synchronized. The holding registers of both sides take
+no reset, because the toggles qualify them.
 
-The two toggles and their synchronizers are cleared by a link reset on
-each side. The APB side's link reset is the synchronized ``apb_rst_n``
-together with a core-up flag on ``apb_clk``. The flag comes from a
-``chm_sync`` whose asynchronous reset is the synchronized ``core_rst_n``
-and whose input is tied high. Its output feeds two further registers,
-which are cleared while it is low and set to ones by ``apb_rst_n``, and
-the flag is the AND of the synchronizer output and the second register.
-The flag therefore falls at once with the core reset and rises two
-``apb_clk`` edges after the synchronizer output. The core side's link
-reset is built from the synchronized ``core_rst_n`` and an APB-up flag on
-``core_clk``, a ``chm_sync`` alone. Either domain's reset thus clears both
-toggles at once. The APB side is released four or five ``apb_clk`` edges
-after the core side, and the core side two or three ``core_clk`` edges
-after the APB side. In the test modes each link reset is the domain's own
-reset, so scan controls every reset pin.
+Each side is reset by its own domain only. It learns of the other domain's
+reset from a link flag on its own clock, built on a ``chm_live_sync`` whose
+first stage is cleared by the other domain's synchronized reset and whose
+two further stages are reset by its own. The table below gives the two
+flags and what each side does while its flag is low.
 
-The two extra registers of the core-up flag fix the refusal window after
-a core reset. A synchronizer can take one edge more than its length when
-its input changes close to an edge. The core side leaves reset at the
-second or third ``core_clk`` edge after the pin rises, at most 25.5 ns
-later and therefore before the third ``apb_clk`` edge. The flag rises at
-the fourth or fifth ``apb_clk`` edge after that, so never earlier than the
-fourth edge after the pin rises and never later than the seventh. An
-access is refused when the flag is still low at the edge that samples its
-access phase. With the synchronizer alone the flag could rise at the
-second edge, and an access that starts in the first cycle after the reset
-could go either way.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
 
-Each side has a state that the link reset does not clear. The APB side
-completes an access with ``apb_pslverr`` when the core-up flag is low,
-either at the access phase or while it waits. The core side marks an
-access as orphaned when the APB-up flag falls while the access runs, ends
-it normally, and then sends no acknowledge. No new request is taken until
-the running access has ended.
+   * - Side
+     - Link flag
+     - While the flag is low
+   * - APB side
+     - core-up flag: ``u_core_up_apb``, reset to ones, and one delay
+       register. It falls at the second or third ``apb_clk`` edge after
+       ``core_rst_n`` is asserted and rises at the fourth or fifth after
+       its release.
+     - An access is refused with ``apb_pslverr``, an access under way is
+       completed with ``apb_pslverr``, and the request toggle is cleared.
+   * - core side
+     - APB-up flag: ``u_apb_up_core``, two delay registers and a settle
+       count of 31 edges from the core reset. It falls at the second or
+       third ``core_clk`` edge after ``apb_rst_n`` is asserted and rises at
+       the fifth or sixth after its release. After a core reset it rises
+       at the 31st edge after the release.
+     - No request starts, ``req_seen`` follows the synchronized request
+       toggle, and the acknowledge toggle is cleared.
+
+After a reset of either domain both toggles therefore return to 0. The APB
+side also takes no request for 15 ``apb_clk`` cycles after its flag rises,
+or after its own reset. An access phase that falls in that time waits with
+``apb_pready`` low. Three rules keep a cleared toggle from being read as a
+request or an acknowledge, and the cycle counts below show each one for
+the clocks of the Malinau-CHM Specification, Section 2.2.
+
+1. A flag falls no later than the change that the far reset causes in the
+   toggle that it guards. The flag's first stage and that toggle are
+   cleared by the same reset, and the flag needs two or three edges of its
+   own clock to fall, while the toggle's change needs three or four to
+   leave its synchronizer.
+2. The APB-up flag rises only after the cleared request toggle has settled
+   in ``req_seen``. After an APB reset the toggle is cleared at the
+   assertion, leaves the synchronizer by the fourth ``core_clk`` edge and
+   is in ``req_seen`` at the fifth. The APB reset lasts at least one
+   ``apb_clk`` cycle, longer than two core cycles, so the first core edge
+   after its release is at least the third after its assertion, and the
+   flag rises at the seventh edge after the assertion at the earliest.
+   After a core reset the APB side clears the toggle at the edge after its
+   core-up flag falls, within three ``apb_clk`` cycles (60 ns) of the
+   assertion, and the cleared toggle is in ``req_seen`` four core cycles
+   (34 ns) later. The release comes at least one core cycle after the
+   assertion, so the settle count keeps the flag low for at least 32 core
+   cycles (272 ns) from the assertion.
+3. The APB side takes a request only after the APB-up flag has risen.
+   After a core reset the core-up flag rises at the fourth ``apb_clk``
+   edge after the core side leaves reset at the earliest, so the first
+   request is taken at the twentieth edge, more than 19 ``apb_clk`` cycles
+   (380 ns) after the release, and it reaches ``req_sync`` two core cycles
+   later still. The APB-up flag has risen 31 core cycles (263.5 ns) after
+   the release. After an APB reset the first request is taken at the
+   sixteenth edge after the release, and the APB-up flag has risen by the
+   sixth ``core_clk`` edge after it, 51 ns at most.
+
+Rule 2 holds while three ``apb_clk`` periods and four core periods fit in
+32 core periods, and rule 3 while 29 core periods fit in 19 ``apb_clk``
+periods. With ``core_clk`` at 8.5 ns the crossing therefore recovers
+correctly from either reset for an ``apb_clk`` period from 13 ns to 79 ns.
+The acknowledge synchronizer of the APB side holds the cleared
+acknowledge toggle long before the sixteenth edge after an APB reset, so
+no stale acknowledge meets the first request.
+
+The core-up flag's delay register fixes the refusal window after a core
+reset. A synchronizer can take one edge more than its length when its
+input changes close to an edge. The core side leaves reset at the second
+or third ``core_clk`` edge after the pin rises, at most 25.5 ns later and
+therefore before the third ``apb_clk`` edge. The flag rises at the fourth
+or fifth ``apb_clk`` edge after that, so never earlier than the fourth
+edge after the pin rises and never later than the seventh. An access is
+refused when the flag is still low at the edge that samples its access
+phase. An access that is not refused waits for the link and is taken at
+the twentieth to twenty-third edge after the pin rises.
+
+An access that the core side has started runs to its end, and a write
+takes effect. If the APB-up flag falls meanwhile, the acknowledge bit is
+cleared while the flag is low, and after the flag rises it is loaded with
+``req_seen``, which has followed the cleared request toggle, so no
+acknowledge is sent. No new request starts until the running access has
+ended.
 
 The core side runs an access in a fixed sequence of states: idle, decode,
 one wait state per target (code store, loop state, band control port),
 done. A register access takes three core cycles from the request seen to
-the acknowledge toggled. With both synchronizers and the output register
-an APB register access takes about six ``apb_clk`` cycles, and accesses to
+the acknowledge loaded. With both synchronizers and the output register an
+APB register access takes about seven ``apb_clk`` cycles, and accesses to
 the code store, loop state and bands take longer by the target's latency.
 
 The address is decoded on the APB side when the holding registers load.

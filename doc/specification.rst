@@ -91,9 +91,13 @@ pin rises. The released ``core_rst_n`` and ``smp_rst_n`` go to the four bands
 as timed inputs with recovery and removal checked, so all bands leave reset
 on the same edge. In the test modes the synchronizers are bypassed. A reset
 of one domain alone leaves the others running, with the outcomes below.
-Both ends of every handshake between two domains are cleared when either
-domain is in reset, so no request is replayed or invented, and no port
-accepts a transfer while the logic behind it is in reset.
+Each domain sees another's reset through a flag that falls and rises on
+its own clock, and no register uses the other domain's reset as data.
+Both ends of every handshake between two domains return to their reset
+values when either domain is in reset, and neither end takes new work
+until the other has done so. No request is therefore replayed or
+invented, and no port accepts a transfer while the logic behind it is in
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -110,11 +114,12 @@ accepts a transfer while the logic behind it is in reset.
        ``obs_tvalid`` is low and a record partly sent is cut.
    * - ``smp_rst_n``
      - The ring restarts at word 0. The pass in flight ends normally and
-       the rest of its round is cancelled. The time base marks the gap.
+       the rest of its round is cancelled, and the pending commit, armed
+       updates and start flags are cleared. The time base marks the gap.
      - Samples presented during the reset are dropped.
    * - ``apb_rst_n``
-     - The APB side and the core side of the crossing are cleared. The
-       core domain keeps tracking.
+     - The APB side of the crossing is cleared and the core side follows
+       it. The core domain keeps tracking.
      - No APB access is taken.
 
 The cycle-level rules, including the first access after each reset, are

@@ -65,8 +65,8 @@ reason = "Gray-coded ring write pointer into the core domain"
 [[crossing]]
 scheme = "reset"
 from   = ["smp_rst_n"]
-to     = ["u_ring.u_live_sync.*"]
-reason = "the sample side's reset state reaches the core domain as its own synchronized flag"
+to     = ["u_ring.u_live_sync.stage1*"]
+reason = "smp_rst_n clears only the first stage of the sample-live flag (chm_live_sync), whose two further stages are reset by core_rst_n, so the flag rises and falls on core_clk and no other core register sees smp_rst_n"
 
 # ------------------------------------------------------------ structure ----
 [[allow]]
