@@ -95,7 +95,8 @@ and 3.5 do not list (0x0024, for example), is refused with ``apb_pslverr``.
 --------------------
 
 The global registers are listed below. Reset values apply after the core
-domain's reset. TIME, EPOCH_NEXT, PPS_NEXT and EPOCH_TIME are 64-bit
+domain's reset. Bits that the tables do not list read as zero, and writes
+to them are ignored. TIME, EPOCH_NEXT, PPS_NEXT and EPOCH_TIME are 64-bit
 registers of which bits [63:48] read as zero and are ignored on write.
 
 .. list-table::
@@ -492,7 +493,8 @@ which the ``epoch_in`` register holds 1.
 
 With TB_CTRL.PPS_ENABLE set, a pulse is due when TIME reaches PPS_NEXT.
 ``pps_out`` is then driven high for PPS_WIDTH core cycles and PPS_PERIOD is
-added to PPS_NEXT. ``pps_out`` rises 4 cycles after the ``epoch_word``
+added to PPS_NEXT. A pulse keeps the PPS_WIDTH that stood when it became
+due. ``pps_out`` rises 4 cycles after the ``epoch_word``
 change that makes it due. A pulse that is due while ``pps_out`` is still
 high restarts the width count. Clearing PPS_ENABLE ends no pulse already
 started. ``pps_out`` comes straight from a register.
@@ -619,9 +621,11 @@ value, and the code store's contents, the tracking loop state and the
 band SRAMs are kept. An APB access under way is completed with
 ``apb_pslverr`` at the third or fourth ``apb_clk`` edge after the reset is
 asserted, unless its acknowledge arrives first, and a write under way may
-or may not have taken effect. Every APB access whose access phase is
-sampled while the core domain is in reset, or before the APB side sees it
-up again (Section 7.5), completes with ``apb_pslverr`` and no effect.
+or may not have taken effect. An access whose ``apb_pready`` is already
+high when the reset is asserted completes as it stands. Every APB access
+whose access phase is sampled while the core domain is in reset, or before
+the APB side sees it up again (Section 7.5), completes with ``apb_pslverr``
+and no effect.
 
 The observables stream is cleared: a record partly sent is cut, and
 ``obs_tvalid`` is low from the first cycle of the reset. Pending records
@@ -684,3 +688,7 @@ follows from the edge that samples the access phase.
      - normal, with wait states. The slave leaves reset at the second or
        third edge and takes the access sixteen edges later, at the
        eighteenth or nineteenth edge.
+   * - ``core_rst_n`` and ``apb_rst_n`` together
+     - an access sampled before the eighth ``apb_clk`` edge after the later
+       release completes either normally or with ``apb_pslverr`` and no
+       effect, and later accesses are normal
