@@ -4,6 +4,7 @@
     "rtl/chm_pkg.sv",
     "rtl/chm_band_pkg.sv",
     "rtl/chm_sync.sv",
+    "rtl/chm_live_sync.sv",
     "rtl/chm_clock_gate.sv",
     "rtl/chm_sram_ring.sv",
     "rtl/chm_sram_256x64.sv",
@@ -43,6 +44,7 @@
   "bench": {
     "top": "chm_tb",
     "files": [
+      "rtl/chm_toggle_sync.sv",
       "rtl/chm_apb.sv",
       "rtl/chm_code_store.sv",
       "rtl/chm_ctl_arbiter.sv",
