@@ -12,13 +12,12 @@ band boundary, the layout and clock targets of the Malinau-CHM
 Specification that have no limit in sign-off, the rebuilt time base, and
 four testbench runs that the sign-off bench cannot force: a core reset
 whose synchronizers resolve differently in two bands, a channel that
-tracks 2\ :sup:`15` blocks past its start block, a sample reset asserted
-just before a ``core_clk`` edge, and an APB reset that reaches the two
-request flops of the crossing at different times. Four more hold the kit update
-ECO to its targets: the updated kit copy equals the installed kit but for
-the update, no banned cell is left, SRAM placement, outline and pins are
-as signed off, and every net of the ECO database extracts whole. They are
-listed below.
+tracks 2\ :sup:`15` blocks past its start block, and a sample reset and
+an APB reset each asserted just before a ``core_clk`` edge. Four more hold
+the kit update ECO to its targets: the updated kit copy equals the
+installed kit but for the update, no banned cell is left, SRAM placement,
+outline and pins are as signed off, and every net of the ECO database
+extracts whole. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -68,9 +67,9 @@ listed below.
        passes (Section 9)
    * - APB reset at an edge
      - ``bench-apb-reset``
-     - the testbench's ``resets`` run, replaced by two APB resets with
-       ``req_seen`` cleared after a ``core_clk`` edge that ``req_sync``
-       clears before, passes (Section 10)
+     - the testbench's ``resets`` run, replaced by two APB resets each
+       asserted just before a ``core_clk`` edge with ``req_seen`` and two
+       holding registers held across that edge, passes (Section 10)
    * - Time base equivalence
      - ``time-base-equiv``
      - Yosys's equivalence engine proves every register and output of the
@@ -490,14 +489,15 @@ minutes with three threads, and the run about 3 seconds.
 10 APB reset at an edge
 =======================
 
-The APB reset clears the core side's request synchronizer and ``req_seen``
-through one reset net, whose branches can reach the two flops at different
-times. ``scripts/bench_apb_reset.sh`` builds the top-level testbench with
+Zero-delay simulation lets an APB reset reach every flop of the crossing
+in the same instant. In silicon the reset can reach the request flops and
+the holding registers at different times around a ``core_clk`` edge.
+``scripts/bench_apb_reset.sh`` builds the top-level testbench with
 ``CHM_BENCH_APB_RESET`` defined, which replaces the ``resets`` run with two
 APB resets. Each asserts ``apb_rst_n`` 0.3 ns before a ``core_clk`` edge
 and holds ``req_seen``, ``hold_addr`` and ``hold_write`` at their values
-across that edge, as a late branch of the reset tree would leave them,
-while ``req_sync`` and the other holding registers clear at once.
+across that edge, as a reset path longer than 0.3 ns would leave them,
+while every other flop takes the reset at once.
 
 1. A commit of a disabled channel of band 2, three blocks ahead, is the
    last of an odd number of accesses since the crossing was cleared, so

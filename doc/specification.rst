@@ -813,8 +813,8 @@ are listed below.
        (``scripts/bench_smp_reset.sh``), the run holds four sample resets
        asserted just before a ``core_clk`` edge, and built with
        ``CHM_BENCH_APB_RESET`` (``scripts/bench_apb_reset.sh``), two APB
-       resets with ``req_seen`` cleared after that edge (Malinau-CHM Netlist
-       and Layout Checks, Sections 9 and 10).
+       resets asserted just before such an edge (Malinau-CHM Netlist and
+       Layout Checks, Sections 9 and 10).
    * - ``lock``
      - Pull-in and lock of the loops, and an APB write to held loop state in
        each cycle of an update.

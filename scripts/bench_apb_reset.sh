@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# bench_apb_reset.sh    APB resets with req_seen's clear late
+# bench_apb_reset.sh    APB resets asserted just before a core_clk edge
 # ============================================================================
 #
 # usage: scripts/bench_apb_reset.sh [RTL_DIR]
@@ -11,4 +11,4 @@
 # not be repeated, and the staging word must read as before or as written.
 
 exec "$(dirname "$0")/bench_define.sh" bench_apb_reset CHM_BENCH_APB_RESET resets \
-  "apb_rst_n just before a core_clk edge, req_seen cleared late" "$@"
+  "apb_rst_n just before a core_clk edge, req_seen held across it" "$@"

@@ -2868,10 +2868,10 @@ module chm_tb;
   // ----------------------------------------------- apb_rst_n at an edge ---
   // With CHM_BENCH_APB_RESET defined, the resets run asserts apb_rst_n
   // APB_EDGE_LEAD_NS before a core_clk edge and holds req_seen, hold_addr
-  // and hold_write at their values across that edge, as a late branch of
-  // the reset tree would leave them, while req_sync and the other holding
-  // registers clear at once. The force reaches inside the design, so the
-  // sign-off bench leaves it out.
+  // and hold_write at their values across that edge, as a reset path longer
+  // than the lead would leave them, while every other flop takes the reset
+  // at once. The force reaches inside the design, so the sign-off bench
+  // leaves it out.
   localparam real APB_EDGE_LEAD_NS = 0.3;
   localparam int  REPLAY_BAND      = 2;
   localparam int  REPLAY_SLOT      = 7;

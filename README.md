@@ -233,12 +233,11 @@ was already refused by the design. Each has its own run or check.
   draw in R32 (survivor 103, 18 of 20 caught). None of the four has a
   killing test yet.
 - The core resets with one band's pointer resolving a word late or early,
-  a channel that tracks 2^15 blocks past its start block, a sample reset
-  asserted just before a `core_clk` edge and an APB reset that clears the
-  crossing's two request flops apart can only be forced inside the design,
-  so they run as their own checks (`make bench-skew`, `make bench-wrap`,
-  `make bench-smp-reset` and `make bench-apb-reset`), not in the sign-off
-  bench.
+  a channel that tracks 2^15 blocks past its start block, and sample and
+  APB resets asserted just before a `core_clk` edge can only be forced
+  inside the design, so they run as their own checks (`make bench-skew`,
+  `make bench-wrap`, `make bench-smp-reset` and `make bench-apb-reset`),
+  not in the sign-off bench.
 - Reassigning a channel relies on software holding its loop until the
   round over block b + 2, for start block b (Tracking Engine
   Specification, Section 5.5).
