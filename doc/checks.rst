@@ -258,6 +258,10 @@ the top-level testbench at the end of the table were given theirs by an
 edit of the testbench, built outside the checkout for the run and then
 undone. The late band pointer rows were run with the testbench of commit
 d72d165 on copies of the RTL of commit 9068008, on which the run passes.
+The rows of the two resets at an edge were run with the testbench of
+commit e4c8023, on a tree of commit 7f34216 and on a copy of the RTL of
+commit b26d965, on which both runs pass, with the change named in the
+row.
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +324,26 @@ d72d165 on copies of the RTL of commit 9068008, on which the run passes.
      - three dump records of band 0 channel 2 after the move differ from
        the model's in their sums (blocks 0x8029, 0x8032 and 0x803C),
        BENCH FAIL
+   * - Sample reset at an edge
+     - ``scripts/bench_smp_reset.sh`` on the RTL of commit 7f34216, whose
+       edge detectors take the sample-live flag's asynchronous fall as data
+     - after each of the four resets no SMP_GAP, no restart flag in any
+       band, band 0's round block 8, 13, 14 and 15 against 0, and no dump of
+       band 1 channel 9 in 10 blocks. Seven dump records differ from the
+       model's and 44 are missing, BENCH FAIL
+   * - Sample reset at an edge
+     - the same on the RTL of commit b26d965 with the tracking engine's
+       start flags no longer cleared by ``smp_gap``
+     - STATUS 0x00000200 (TRK_DROPPED) after each of the four resets,
+       BENCH FAIL
+   * - APB reset at an edge
+     - ``scripts/bench_apb_reset.sh`` on the RTL of commit 7f34216, whose
+       core side starts an access from ``req_sync != req_seen`` while the
+       APB reset clears both
+     - the commit repeated and refused: band 2 status 0x0000000000038911
+       and STATUS 0x00000040 after the reset. Band 1's staging word 3
+       0x000000005A5AA5A5 against 0x0123456789ABCDEF or
+       0xC3C33C3C5A5AA5A5, BENCH FAIL
    * - Time base equivalence
      - ``scripts/time_base_equiv.sh`` on a time base whose compare tree
        takes the less term with its operands swapped
