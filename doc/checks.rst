@@ -10,13 +10,14 @@ Liberty model at the top. Scripts of the block cover what it does not
 measure: the scan chains, unknown states after reset, timing through the
 band boundary, the layout and clock targets of the Malinau-CHM
 Specification that have no limit in sign-off, the rebuilt time base, and
-two testbench runs that the sign-off bench cannot force: a core reset whose
-synchronizers resolve differently in two bands, and a channel that tracks
-2\ :sup:`15` blocks past its start block. Four more hold the kit update
-ECO to its targets: the updated kit copy equals the installed kit but for
-the update, no banned cell is left, SRAM placement, outline and pins are
-as signed off, and every net of the ECO database extracts whole. They are
-listed below.
+four testbench runs that the sign-off bench cannot force: a core reset
+whose synchronizers resolve differently in two bands, a channel that
+tracks 2\ :sup:`15` blocks past its start block, and a sample reset and
+an APB reset each asserted just before a ``core_clk`` edge. Four more hold
+the kit update ECO to its targets: the updated kit copy equals the
+installed kit but for the update, no banned cell is left, SRAM placement,
+outline and pins are as signed off, and every net of the ECO database
+extracts whole. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +59,17 @@ listed below.
      - the testbench's ``lock`` run, replaced by a channel of band 0 whose
        count is moved 2\ :sup:`15` blocks forward while it tracks, matches
        every record of the model
+   * - Sample reset at an edge
+     - ``bench-smp-reset``
+     - the testbench's ``resets`` run, replaced by four sample resets each
+       asserted just before a ``core_clk`` edge with the flops that follow
+       the sample-live flag through a long path held across that edge,
+       passes (Section 9)
+   * - APB reset at an edge
+     - ``bench-apb-reset``
+     - the testbench's ``resets`` run, replaced by two APB resets each
+       asserted just before a ``core_clk`` edge with ``req_seen`` and two
+       holding registers held across that edge, passes (Section 10)
    * - Time base equivalence
      - ``time-base-equiv``
      - Yosys's equivalence engine proves every register and output of the
@@ -246,6 +258,10 @@ the top-level testbench at the end of the table were given theirs by an
 edit of the testbench, built outside the checkout for the run and then
 undone. The late band pointer rows were run with the testbench of commit
 d72d165 on copies of the RTL of commit 9068008, on which the run passes.
+The rows of the two resets at an edge were run with the testbench of
+commit e4c8023, on a tree of commit 7f34216 and on a copy of the RTL of
+commit b26d965, on which both runs pass, with the change named in the
+row.
 
 .. list-table::
    :header-rows: 1
@@ -308,6 +324,26 @@ d72d165 on copies of the RTL of commit 9068008, on which the run passes.
      - three dump records of band 0 channel 2 after the move differ from
        the model's in their sums (blocks 0x8029, 0x8032 and 0x803C),
        BENCH FAIL
+   * - Sample reset at an edge
+     - ``scripts/bench_smp_reset.sh`` on the RTL of commit 7f34216, whose
+       edge detectors take the sample-live flag's asynchronous fall as data
+     - after each of the four resets no SMP_GAP, no restart flag in any
+       band, band 0's round block 8, 13, 14 and 15 against 0, and no dump of
+       band 1 channel 9 in 10 blocks. Seven dump records differ from the
+       model's and 44 are missing, BENCH FAIL
+   * - Sample reset at an edge
+     - the same on the RTL of commit b26d965 with the tracking engine's
+       start flags no longer cleared by ``smp_gap``
+     - STATUS 0x00000200 (TRK_DROPPED) after each of the four resets,
+       BENCH FAIL
+   * - APB reset at an edge
+     - ``scripts/bench_apb_reset.sh`` on the RTL of commit 7f34216, whose
+       core side starts an access from ``req_sync != req_seen`` while the
+       APB reset clears both
+     - the commit repeated and refused: band 2 status 0x0000000000038911
+       and STATUS 0x00000040 after the reset. Band 1's staging word 3
+       0x000000005A5AA5A5 against 0x0123456789ABCDEF or
+       0xC3C33C3C5A5AA5A5, BENCH FAIL
    * - Time base equivalence
      - ``scripts/time_base_equiv.sh`` on a time base whose compare tree
        takes the less term with its operands swapped
@@ -443,3 +479,63 @@ replaces the ``lock`` run with the steps below.
 
 The build takes about three minutes with two threads, and the run about
 5 seconds.
+
+9 Sample reset at an edge
+=========================
+
+Zero-delay simulation places a reset's assertion between two clock edges,
+so every flop sees the sample-live flag's fall at the same edge. In
+silicon ``smp_rst_n`` can fall a fraction of a nanosecond before a
+``core_clk`` edge, which a short path from the flag carries and a longer
+one does not. ``scripts/bench_smp_reset.sh`` builds the top-level
+testbench with ``CHM_BENCH_SMP_RESET`` defined, which replaces the
+``resets`` run with four sample resets, one in the round over each ring
+block. Each takes the steps below.
+
+1. Band 1 channel 9 is committed with an integration of eight blocks
+   (983 chips) and loaded, so that its first dump comes after the reset
+   and is numbered below its start block.
+2. ``smp_rst_n`` is asserted 0.3 ns before a ``core_clk`` edge. Across that
+   edge a force holds STATUS in the APB unit, the restart flag of each
+   band's ring and the tracking engine's start flags at their values, as
+   a path from the flag longer than 0.3 ns would leave them.
+3. The first access after the release must show STATUS.SMP_GAP, and every
+   band's status word the restart flag with no commit pending and no
+   commit error. Band 0's round block must then follow the new count
+   (Malinau-CHM Interface Specification, Sections 5.4 and 7.3).
+4. Channel 9's first dump after the restart must be numbered below its
+   start block, and its update must apply, so STATUS.TRK_DROPPED stays
+   clear (Tracking Engine Specification, Section 6).
+
+Every record of the run must match the model's. The build takes about two
+minutes with three threads, and the run about 3 seconds.
+
+10 APB reset at an edge
+=======================
+
+Zero-delay simulation lets an APB reset reach every flop of the crossing
+in the same instant. In silicon the reset can reach the request flops and
+the holding registers at different times around a ``core_clk`` edge.
+``scripts/bench_apb_reset.sh`` builds the top-level testbench with
+``CHM_BENCH_APB_RESET`` defined, which replaces the ``resets`` run with two
+APB resets. Each asserts ``apb_rst_n`` 0.3 ns before a ``core_clk`` edge
+and holds ``req_seen``, ``hold_addr`` and ``hold_write`` at their values
+across that edge, as a reset path longer than 0.3 ns would leave them,
+while every other flop takes the reset at once.
+
+1. A commit of a disabled channel of band 2, three blocks ahead, is the
+   last of an odd number of accesses since the crossing was cleared, so
+   the request toggle and its two core-side copies stand at 1 when the
+   reset falls. After the reset the commit must still be pending, with no
+   commit error and no band error in STATUS, and it must complete at its
+   block with no commit error. A repeated commit would be refused against
+   the pending one (Malinau-CHM Interface Specification, Sections 7.1 and
+   7.4).
+2. A 64-bit write of band 1's staging word 3 is made, and the reset falls
+   in the core cycle in which the request of its high half arrives, with
+   the toggle falling. The testbench's master abandons the access with
+   the reset, as a master in the APB domain would. The word must then read
+   as it was or as written.
+
+Every record of the run must match the model's. The build takes about two
+minutes with three threads, and the run about a second.

@@ -187,6 +187,7 @@ module chm_tb;
   logic [31:0] apb_next_data    = '0;
   int          apb_next_timeout = 200;
   bit          apb_next_at_once = 1'b0;
+  bit          apb_next_drop    = 1'b0;
   logic [31:0] apb_last_data    = '0;
   bit          apb_last_error   = 1'b0;
   int          apb_last_wait    = 0;
@@ -226,6 +227,10 @@ module chm_tb;
       @(apb_strobe);
       if (apb_pready === 1'b1)
         break;
+
+      // A master reset with the APB domain abandons the access
+      if (apb_next_drop && apb_rst_n !== 1'b1)
+        break;
       waited++;
       if (waited > apb_next_timeout) begin
         fail($sformatf("APB %s 0x%04x: no PREADY in %0d cycles",
@@ -236,6 +241,7 @@ module chm_tb;
     apb_last_data  = apb_prdata;
     apb_last_error = (apb_pslverr === 1'b1);
     apb_last_wait  = waited;
+    apb_next_drop  = 1'b0;
     if ($isunknown(apb_pslverr) || (!apb_next_write && $isunknown(apb_prdata)))
       fail($sformatf("APB %s 0x%04x: unknown PSLVERR or PRDATA",
                      apb_next_write ? "write" : "read", apb_next_address));
@@ -3044,6 +3050,145 @@ module chm_tb;
                     16'(current_block() - 1 - block_base)));
   endtask
 
+`ifdef CHM_BENCH_APB_RESET
+  // ----------------------------------------------- apb_rst_n at an edge ---
+  // With CHM_BENCH_APB_RESET defined, the resets run asserts apb_rst_n
+  // APB_EDGE_LEAD_NS before a core_clk edge and holds req_seen, hold_addr
+  // and hold_write at their values across that edge, as a reset path longer
+  // than the lead would leave them, while every other flop takes the reset
+  // at once. The force reaches inside the design, so the sign-off bench
+  // leaves it out.
+  localparam real APB_EDGE_LEAD_NS = 0.3;
+  localparam int  REPLAY_BAND      = 2;
+  localparam int  REPLAY_SLOT      = 7;
+  localparam int  CAPTURE_BAND     = 1;
+  localparam int  CAPTURE_WORD     = 3;
+
+  logic                     held_seen;
+  logic [APB_ADDR_BITS-1:2] held_addr;
+  logic                     held_write;
+
+  // Called on a core_clk falling edge, so the reset falls in that cycle
+  task automatic apb_reset_at_edge();
+    #(core_period_ns / 2.0 - APB_EDGE_LEAD_NS);
+    held_seen  = dut.u_apb.req_seen;
+    held_addr  = dut.u_apb.hold_addr;
+    held_write = dut.u_apb.hold_write;
+    force dut.u_apb.req_seen   = held_seen;
+    force dut.u_apb.hold_addr  = held_addr;
+    force dut.u_apb.hold_write = held_write;
+    apb_rst_n = 1'b0;
+
+    @(posedge core_clk);
+    @(negedge core_clk);
+    release dut.u_apb.req_seen;
+    release dut.u_apb.hold_addr;
+    release dut.u_apb.hold_write;
+    apb_cycles(4);
+    apb_rst_n = 1'b1;
+  endtask
+
+  // One read of ID if needed, so that the request toggle stands at the
+  // given value
+  task automatic toggle_parity(bit value);
+    logic [31:0] unused;
+    if (dut.u_apb.req_toggle !== value)
+      apb_read(REG_ID, unused);
+  endtask
+
+  // A commit is the last of an odd number of accesses since the crossing
+  // was cleared, so the request toggle and both its core-side copies stand
+  // at 1 when the reset falls. The commit is still pending, so a repeat of
+  // it would be refused.
+  task automatic apb_reset_after_commit();
+    channel_t    ch;
+    logic [63:0] status;
+    logic [31:0] global;
+    int unsigned block;
+
+    wait_block_offset(4, 60);
+    block = current_block() + 3;
+    ch = channel_for(satellites[REPLAY_BAND][1], block, 0.0, 0.0, 0.0, 256);
+    ch.enable = 1'b0;
+    stage(REPLAY_BAND, ch);
+    toggle_parity(1'b1);
+    commit(REPLAY_BAND, REPLAY_SLOT, block);
+    note($sformatf("apb_rst_n after a commit, %0d accesses", apb_access_count));
+
+    @(negedge core_clk);
+    check(dut.u_apb.req_seen === 1'b1,
+          $sformatf("req_seen %b after %0d accesses, expected 1", dut.u_apb.req_seen, apb_access_count));
+    apb_reset_at_edge();
+
+    read_band_status(REPLAY_BAND, status);
+    check(status[0] === 1'b1 && status[4] === 1'b0,
+          $sformatf("band %0d status 0x%016x after apb_rst_n: expected the commit pending and no commit error",
+                    REPLAY_BAND, status));
+    apb_read(REG_STATUS, global);
+    check(global[4 + REPLAY_BAND] === 1'b0,
+          $sformatf("STATUS 0x%08x after apb_rst_n: band %0d raised an error", global, REPLAY_BAND));
+
+    wait_samples(BLOCK_SAMPLES * (block + 2));
+    read_band_status(REPLAY_BAND, status);
+    check(status[1:0] == 2'b10 && status[4] == 1'b0,
+          $sformatf("band %0d status 0x%016x at block %0d: expected the commit done and no commit error",
+                    REPLAY_BAND, status, block + 2));
+    write64(band_address(REPLAY_BAND, BAND_STATUS), 64'h2);
+  endtask
+
+  // The high half of a staging write reaches the core side in the cycle in
+  // which the reset falls, and the master abandons it with the reset. It is
+  // an even access since the crossing was cleared, so its toggle falls and
+  // req_seen stands at 1. The word must then read as it was or as written.
+  task automatic apb_reset_at_request();
+    int unsigned address;
+    logic [63:0] previous;
+    logic [63:0] written;
+    logic [63:0] result;
+    logic        sync_seen;
+    logic [31:0] unused;
+    bit          error;
+
+    address = band_address(CAPTURE_BAND, BAND_STAGING + CAPTURE_WORD);
+    previous = 64'h0123_4567_89AB_CDEF;
+    written  = 64'hC3C3_3C3C_5A5A_A5A5;
+    write_staging(CAPTURE_BAND, CAPTURE_WORD, previous);
+    toggle_parity(1'b0);
+    apb_write(address, written[31:0]);
+    sync_seen = dut.u_apb.req_sync;
+    note($sformatf("apb_rst_n as the request of access %0d arrives", apb_access_count + 1));
+
+    fork
+      begin
+        apb_next_drop = 1'b1;
+        apb_access(1'b1, address + 4, written[63:32], unused, error);
+      end
+      begin
+        do
+          @(negedge core_clk);
+        while (dut.u_apb.req_sync === sync_seen);
+        apb_reset_at_edge();
+      end
+    join
+
+    read64(address, result);
+    check(result === previous || result === written,
+          $sformatf("band %0d staging word %0d 0x%016x after apb_rst_n, expected 0x%016x or 0x%016x",
+                    CAPTURE_BAND, CAPTURE_WORD, result, previous, written));
+    staged[CAPTURE_BAND][CAPTURE_WORD] = result;
+  endtask
+
+  task automatic run_apb_resets();
+    begin_traffic();
+    start_reset_channels();
+    apb_reset_after_commit();
+    apb_reset_at_request();
+    wait_samples(BLOCK_SAMPLES * (current_block() + 2));
+    end_traffic();
+    expect_status(32'h0, 32'h3f1, "no error flags");
+  endtask
+`endif
+
   // apb_rst_n alone during a read, with TIME written just before
   task automatic apb_reset_case(bit odd);
     logic [31:0] data;
@@ -3071,6 +3216,97 @@ module chm_tb;
     expect_time_counting("after apb_rst_n");
   endtask
 
+`ifdef CHM_BENCH_SMP_RESET
+  // ----------------------------------------------- smp_rst_n at an edge ---
+  // With CHM_BENCH_SMP_RESET defined, each smp_rst_n case asserts the reset
+  // SMP_EDGE_LEAD_NS before a core_clk edge. The flops whose D input follows
+  // the sample-live flag through a path longer than that (STATUS, the ring
+  // restart of each band and the engine's start flags) are held at their
+  // values across the edge, as such a path would leave them. The force
+  // reaches inside the design, so the sign-off bench leaves it out.
+  //
+  // Band 1 channel 9 is loaded before each reset with an integration of
+  // ARMED_BLOCKS blocks, so its first dump comes after the restart, numbered
+  // below its start block. Its update is abandoned unless the restart has
+  // cleared the engine's start flag.
+  localparam real SMP_EDGE_LEAD_NS = 0.3;
+  localparam int  ARMED_BAND       = 1;
+  localparam int  ARMED_SLOT       = 9;
+  localparam int  ARMED_BLOCKS     = 8;
+
+  logic [9:0]                held_status;
+  logic [BANDS-1:0]          held_restart;
+  logic [BANDS*CHANNELS-1:0] held_armed;
+  int unsigned               armed_start = 0;
+
+  task automatic smp_reset_at_edge();
+    @(negedge core_clk);
+    #(core_period_ns / 2.0 - SMP_EDGE_LEAD_NS);
+    held_status  = dut.u_apb.status;
+    held_armed   = dut.u_tracking.start_armed;
+    held_restart = {dut.u_band3.u_ring.restart, dut.u_band2.u_ring.restart,
+                    dut.u_band1.u_ring.restart, dut.u_band0.u_ring.restart};
+    force dut.u_apb.status           = held_status;
+    force dut.u_tracking.start_armed = held_armed;
+    force dut.u_band0.u_ring.restart = held_restart[0];
+    force dut.u_band1.u_ring.restart = held_restart[1];
+    force dut.u_band2.u_ring.restart = held_restart[2];
+    force dut.u_band3.u_ring.restart = held_restart[3];
+    smp_rst_n = 1'b0;
+
+    @(posedge core_clk);
+    @(negedge core_clk);
+    release dut.u_apb.status;
+    release dut.u_tracking.start_armed;
+    release dut.u_band0.u_ring.restart;
+    release dut.u_band1.u_ring.restart;
+    release dut.u_band2.u_ring.restart;
+    release dut.u_band3.u_ring.restart;
+  endtask
+
+  task automatic start_armed_channel();
+    channel_t ch;
+    wait_block_offset(4, 80);
+    armed_start = current_block() + 2;
+    ch = channel_for(satellites[ARMED_BAND][0], armed_start, 0.0, 0.0, 0.0,
+                     int'(ARMED_BLOCKS * BLOCK_SAMPLES * satellites[ARMED_BAND][0].chip_rate));
+    start_channel(ARMED_BAND, ARMED_SLOT, ch, armed_start);
+    wait_samples(BLOCK_SAMPLES * (armed_start + 2));
+  endtask
+
+  // The first dump after the restart must be numbered below the start
+  // block, or the start flag is never consulted.
+  task automatic expect_armed_update();
+    int          n;
+    logic [15:0] block;
+    logic [31:0] status;
+    n = CHANNELS * ARMED_BAND + ARMED_SLOT;
+    wait_samples(BLOCK_SAMPLES * (ARMED_BLOCKS + 2));
+    if (dump_arrival[n].first(block))
+      check(block_earlier(block, 16'(armed_start)),
+            $sformatf("band %0d channel %0d dumped block %0d first after smp_rst_n, not below its start block %0d",
+                      ARMED_BAND, ARMED_SLOT, block, armed_start));
+    else
+      fail($sformatf("band %0d channel %0d sent no dump in %0d blocks after smp_rst_n",
+                     ARMED_BAND, ARMED_SLOT, ARMED_BLOCKS + 2));
+    apb_read(REG_STATUS, status);
+    check(status[9] === 1'b0,
+          $sformatf("STATUS 0x%08x after smp_rst_n: an update was abandoned (TRK_DROPPED)", status));
+  endtask
+
+  task automatic run_smp_resets();
+    begin_traffic();
+    apb_write(REG_PPS_WIDTH, kept_width);
+    apb_write(REG_EPOCH_PERIOD, kept_period);
+    start_reset_channels();
+    for (int ring_block = 0; ring_block < 4; ring_block++)
+      smp_reset_case(ring_block);
+    wait_samples(BLOCK_SAMPLES * (current_block() + 2));
+    end_traffic();
+    expect_status(32'h0, 32'h3f1, "no error flags");
+  endtask
+`endif
+
   // smp_rst_n alone in the round over a block of the given ring block. For
   // ring block 1 a commit is left pending, which the restart must drop.
   task automatic smp_reset_case(int ring_block);
@@ -3078,6 +3314,9 @@ module chm_tb;
     logic [63:0] band_status;
     channel_t    ch;
     bit          error;
+`ifdef CHM_BENCH_SMP_RESET
+    start_armed_channel();
+`endif
     if (ring_block == 1) begin
       wait_block_offset(4, 60);
       ch = channel_for(satellites[0][2], current_block() + 8, 0.0, 0.0, 0.0, 256);
@@ -3088,7 +3327,12 @@ module chm_tb;
     wait_reset_point(ring_block);
     note($sformatf("smp_rst_n in the round over ring block %0d", ring_block));
     model_cut_round();
+`ifdef CHM_BENCH_SMP_RESET
+    smp_reset_at_edge();
+    dump_arrival[CHANNELS * ARMED_BAND + ARMED_SLOT].delete();
+`else
     smp_rst_n = 1'b0;
+`endif
     model.ring_restart();
     smp_cycles(3);
     @(negedge apb_clk);
@@ -3111,6 +3355,9 @@ module chm_tb;
     apb_write(REG_STATUS, 32'hffff_ffff);
     wait_samples(BLOCK_SAMPLES);
     expect_round_block("after smp_rst_n");
+`ifdef CHM_BENCH_SMP_RESET
+    expect_armed_update();
+`endif
   endtask
 
   // core_rst_n alone in the round over a block of the given ring block,
@@ -3475,7 +3722,13 @@ module chm_tb;
   initial begin
     wait (started);
     if (test_name == "resets") begin
+`ifdef CHM_BENCH_SMP_RESET
+      run_smp_resets();
+`elsif CHM_BENCH_APB_RESET
+      run_apb_resets();
+`else
       run_resets();
+`endif
       finish_run();
     end
   end
