@@ -527,6 +527,11 @@ module chm_tracking
 
   logic                      shape_valid;
   logic signed [37:0]        shape_sum;
+  logic [20:0]               triple_low;
+  logic                      triple_valid;
+  logic [19:0]               triple_low_q;
+  logic                      triple_carry;
+  logic [19:0]               triple_high;
   logic signed [39:0]        shape_triple;
   logic signed [37:0]        shape_limited;
 
@@ -788,9 +793,14 @@ module chm_tracking
   assign high_sum     = (low_first ? 19'd0 : accumulator_high) + high_term + 19'(low_carry);
   assign sum          = {high_sum, low_result};
 
-  // Three times the shaped sum can pass 38 bits. It is limited there,
-  // because any value beyond 2^37 clamps in the normalization anyway.
-  assign shape_triple  = 40'(shape_sum) + (40'(shape_sum) <<< 1);
+  // Three times the shaped sum, split at bit 20 over two stages like the
+  // accumulator. The result can pass 38 bits. It is limited there, because
+  // any value beyond 2^37 clamps in the normalization anyway.
+  assign triple_low    = {1'b0, shape_sum[19:0]} + {1'b0, shape_sum[18:0], 1'b0};
+  assign triple_high   = {{2{shape_sum[37]}}, shape_sum[37:20]}
+                         + {shape_sum[37], shape_sum[37:19]}
+                         + 20'(triple_carry);
+  assign shape_triple  = {triple_high, triple_low_q};
   assign shape_limited = shape_triple[39:37] == {3{shape_triple[39]}} ? shape_triple[37:0]
                                                                       : {shape_triple[39], {37{~shape_triple[39]}}};
 
@@ -811,6 +821,9 @@ module chm_tracking
       compare_first    <= 1'b0;
       shape_valid      <= 1'b0;
       shape_sum        <= '0;
+      triple_valid     <= 1'b0;
+      triple_low_q     <= '0;
+      triple_carry     <= 1'b0;
       normal_valid     <= 1'b0;
       normal_tag       <= '0;
       normal_input     <= '0;
@@ -824,6 +837,7 @@ module chm_tracking
       power_log     <= 5'(highest_set(64'(prompt_power)));
       compare_first <= low_valid && low_step == 5'd19;
       shape_valid   <= low_valid && low_step == 5'd15;
+      triple_valid  <= shape_valid;
       normal_valid  <= 1'b0;
       if (product_valid) begin
         accumulator_low <= low_sum[18:0];
@@ -849,9 +863,14 @@ module chm_tracking
         endcase
       end
 
-      // The shaped term is normalized a cycle later than the others, and
-      // no other term is due then.
       if (shape_valid) begin
+        triple_low_q <= triple_low[19:0];
+        triple_carry <= triple_low[20];
+      end
+
+      // The shaped term is normalized two cycles later than the others, and
+      // no other term is due then.
+      if (triple_valid) begin
         normal_valid <= 1'b1;
         normal_tag   <= 2'd3;
         normal_input <= shape_limited;
