@@ -244,6 +244,7 @@ package chm_model;
     int          sum_i[2][TAPS];
     int          sum_q[2][TAPS];
     channel_t    state;
+    bit          half_step;
     bit          epoch_latched;
     word_t       epoch_words[4];
   } pass_result_t;
@@ -282,6 +283,7 @@ package chm_model;
       end
     end
     result.state         = ch;
+    result.half_step     = 1'b0;
     result.epoch_latched = 1'b0;
     for (int k = 0; k < 4; k++)
       result.epoch_words[k] = '0;
@@ -302,8 +304,9 @@ package chm_model;
       logic [11:0] distance;
       distance = sub_phase[31:20] - frac[31:20];
       if (distance[11] != distance[10]) begin
-        sub_phase     = sub_phase + 32'h8000_0000;
-        carrier_phase = carrier_phase + 64'h8000_0000;
+        sub_phase        = sub_phase + 32'h8000_0000;
+        carrier_phase    = carrier_phase + 64'h8000_0000;
+        result.half_step = 1'b1;
       end
     end
 
@@ -786,15 +789,19 @@ package chm_model;
     int unsigned last_block;
     int          rounds;
     int          passes_enabled;
+    int          steps_inside[CHANNELS];
+    logic [15:0] step_block[CHANNELS];
 
     function new(int band);
       this.band = band;
       for (int c = 0; c < CHANNELS; c++) begin
         for (int w = 0; w < 16; w++)
           state[c][w] = '0;
-        enable_reg[c]  = 1'b0;
-        start_flag[c]  = 1'b0;
-        start_block[c] = '0;
+        enable_reg[c]   = 1'b0;
+        start_flag[c]   = 1'b0;
+        start_block[c]  = '0;
+        steps_inside[c] = 0;
+        step_block[c]   = '0;
         for (int e = 0; e < 4; e++) begin
           armed[c][e] = 1'b0;
           armed_words[c][e][0] = '0;
@@ -923,6 +930,12 @@ package chm_model;
         // pass
         result = run_pass(ch, samples, boundary_valid, boundary_sample,
                           epoch_offset >= 0, epoch_offset);
+
+        // half-cycle steps inside an integration
+        if (result.half_step && !first && !(boundary_valid && boundary_sample == 0)) begin
+          steps_inside[slot]++;
+          step_block[slot] = block[15:0];
+        end
 
         // drain
         if (enable) begin

@@ -2642,11 +2642,11 @@ module chm_tb;
   endfunction
 
   // The echo channels start between the delays at which the two settle,
-  // so each must move to its own. Their shaped window of 768 (0.19 cycle)
-  // is wider than the echo delay, and two windows and the settled lag stay
-  // inside the half cycle (Tracking Engine Specification, Section 2.4). The
-  // code rates avoid simple fractions, because windows that meet the same
-  // sample phases in every chip give a biased estimate.
+  // so each must move to its own. Their shaped window of 640 (0.16 cycle)
+  // is wider than the echo delay and within 4/3 of the subcarrier offset,
+  // the range of the Tracking Engine Specification, Section 2.4. The code
+  // rates avoid simple fractions, because windows that meet the same sample
+  // phases in every chip give a biased estimate.
   task automatic start_composite();
     int unsigned block;
     channel_t    ch;
@@ -2672,7 +2672,7 @@ module chm_tb;
         if (slot == 0) begin
           ch = channel_for(echo_direct[k], block, ECHO_START, 0.0, 0.0, 256);
           ch.very_spacing = 3000;
-          ch.shape_width  = 768;
+          ch.shape_width  = 640;
         end else begin
           ch = channel_for(half_signal[k], block, k == 0 ? 0.0 : -0.5, 0.0, 0.0, 256);
           ch.very_spacing = 1024;
@@ -2777,6 +2777,69 @@ module chm_tb;
     end
   endtask
 
+  // Band 1 runs with PILOT set. Its slot 4 tracks satellite 3, a BOC
+  // signal, staged half a chip and half a subcarrier cycle behind with the
+  // carrier half a cycle on, so the prompt starts positive. The subcarrier
+  // steps back to the signal once the code has moved a quarter chip, and
+  // the carrier must step with it.
+  localparam int  PILOT_SLOT  = 4;
+  localparam real PILOT_LIMIT = 0.1;
+
+  task automatic start_pilot_step();
+    int unsigned block;
+    wait_block_offset(4, 80);
+    block = current_block() + 2;
+    start_channel(1, PILOT_SLOT, channel_for(satellites[1][3], block, -0.5, 0.5, 0.0, 256), block);
+    wait_samples(BLOCK_SAMPLES * (block + 1) + 12 * (PILOT_SLOT + 2) + 40);
+  endtask
+
+  task automatic check_pilot_step();
+    record_words_t dumps[$];
+    record_words_t epochs[$];
+    logic [15:0]   step;
+    int            after;
+    real           error;
+
+    dumps = received[1][PILOT_SLOT][0];
+    step  = model.bands[1].step_block[PILOT_SLOT];
+    check(model.bands[1].steps_inside[PILOT_SLOT] > 0,
+          "pilot channel: no half-cycle step inside an integration");
+    after = 0;
+    foreach (dumps[r]) begin
+      logic signed [23:0] prompt_i;
+      logic signed [23:0] prompt_q;
+      prompt_i = dumps[r][1][23:0];
+      prompt_q = {dumps[r][2][15:0], dumps[r][1][31:24]};
+      if (block_earlier(step, dumps[r][2][31:16]) || dumps[r][2][31:16] == step)
+        after++;
+      check(prompt_i > 0, $sformatf("pilot channel, dump of block %0d: prompt %0d %0d, step at block %0d",
+                                    dumps[r][2][31:16], prompt_i, prompt_q, step));
+    end
+    check(after >= 3, $sformatf("pilot channel: %0d dumps from the step at block %0d on", after, step));
+
+    // the carrier ends on the signal
+    epochs = received[1][PILOT_SLOT][1];
+    check(epochs.size() == ECHO_EPOCHS,
+          $sformatf("pilot channel: %0d epoch records, expected %0d", epochs.size(), ECHO_EPOCHS));
+    if (epochs.size() > 0) begin
+      record_words_t last;
+      logic [47:0]   time_value;
+      int unsigned   sample;
+      chm_satellite  sat;
+      last       = epochs[epochs.size() - 1];
+      sat        = satellites[1][3];
+      time_value = {last[2][15:0], last[1]};
+      sample     = time_origin_sample + 32'(time_value - time_origin_value);
+      error      = real'(last[7]) / 4294967296.0
+                   - (sat.carrier_start + sat.carrier_rate * (real'(era_offset) + real'(sample)));
+      error     -= $floor(error + 0.5);
+      $display("pilot step: %0d steps inside an integration, last at block %0d, %0d dumps, carrier %0.4f cycle from the signal",
+               model.bands[1].steps_inside[PILOT_SLOT], step, dumps.size(), error);
+      check(error > -PILOT_LIMIT && error < PILOT_LIMIT,
+            $sformatf("pilot channel: carrier %0.4f cycle from the signal, limit %0.2f", error, PILOT_LIMIT));
+    end
+  endtask
+
   // Pull-in from offsets, loop outputs against the model, held loop-state
   // writes while other channels update, and the composite discriminator.
   task automatic run_lock();
@@ -2803,6 +2866,7 @@ module chm_tb;
     block = current_block() + 2;
     start_channel(2, 5, channel_for(satellites[2][0], block, 0.6, 0.0, 0.0, 130), block);
     wait_samples(BLOCK_SAMPLES * (block + 1) + 100);
+    start_pilot_step();
 
     // channel 17 held: its writes land while 16, 18 and 19 update. The hold
     // is set after slot 1's update of the running round, so it acts from
@@ -2828,6 +2892,7 @@ module chm_tb;
     composite_epochs();
     check_echo();
     check_half_cycle();
+    check_pilot_step();
     end_traffic();
 
     // loop state of every channel against the model
