@@ -532,7 +532,7 @@ and the code can change only at the boundary where *Y*\ [11] falls, so a
 segment begins with a transition unless the code changes there too. The
 chip pair *a* - 1, *a* at that boundary is taken from the code fraction,
 which the NCO check of Section 1.5 keeps within a quarter chip of it: *a* =
-*P* when *f*\ [11] = 0 and *a* = *P* + 1 otherwise. A width of zero turns
+*P* + 1 when *f*\ [11:10] = 3 and *a* = *P* otherwise. A width of zero turns
 both taps off, and SB stays inside its segment for *w*\ :sub:`s` up to
 2048 (BPSK) or 1024 (BOC).
 

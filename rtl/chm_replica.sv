@@ -559,7 +559,7 @@ module chm_replica
     assign chip_start  = prompt ^ previous;
     assign half_first  = {1'b0, sub_position[10:0]} < shape_width;
     assign half_second = {2'b00, sub_position[10:0]} < {shape_width, 1'b0};
-    assign half_start  = sub_position[11] | (fraction[11] ? (prompt == following) : (prompt == previous));
+    assign half_start  = sub_position[11] | (&fraction[11:10] ? (prompt == following) : (prompt == previous));
     assign lead        = sub_enable ? (half_first & half_start) : (chip_first & chip_start);
     assign trail       = sub_enable ? (~half_first & half_second & half_start) : (~chip_first & chip_second & chip_start);
 
