@@ -366,7 +366,7 @@ package chm_model;
         // shaped windows after the transition that opens the segment
         if (ch.sub_enable) begin
           segment_position = y_position[10:0];
-          boundary_chip    = lane_phase[31] ? prompt + 1 : prompt;
+          boundary_chip    = (lane_phase[31:30] == 2'b11) ? prompt + 1 : prompt;
           segment_edge     = y_position[11] || window[boundary_chip] == window[boundary_chip - 1];
         end else begin
           segment_position = fraction_top;
