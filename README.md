@@ -15,56 +15,39 @@ The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/c
 
 ## Status
 
+The RTL was changed after release 1.0 to mend four faults (listed with the
+freeze below): the shaped taps did not reduce echo bias, a subcarrier lock
+half a cycle off was never resolved, and two reset crossings could lose the
+sample gap or replay an APB write. Every level is therefore built and
+signed off again from an empty build, as run R38 in a clean clone
+(`runs/R38_signoff_mended_rtl.rst`). Until R38 has passed at every level,
+the current RTL is not signed off, and the sign-off figures below that name
+runs R32 to R37 are those of release 1.0's RTL.
+
+- **R38, band** (RTL of commit 6be36f9): built through its views from an
+  empty build; its sign-off run was in progress at this commit.
+- **R38, top, band ECO and top ECO**: not yet built.
+
 Release 1.0 is commit 04260d7 (tag `v1.0`): the RTL, constraints, flow
-and sign-off configurations at that commit built every database below,
-and later commits change only documents, run records, `signoff/pending`
-and `runs/signoff.csv`. Release 1.0 was first named at f6059cd, whose
-top ECO failed sign-off; the tag was moved when the fifth repair round
-passed. All four levels are signed off: the band, the top, and the
+and sign-off configurations at that commit built the databases of runs R32
+to R37, and every level passed sign-off there: the band, the top, and the
 kit-update ECO of each.
 
-- **SIGNOFF PASS chm_band**: `make -j2 signoff` from an empty build at
-  commit 1dc4916 (run R32, 29 checks), and again from an empty build in a
-  clean clone at 89cb3cf (run R36), with every recorded figure equal.
-- **SIGNOFF PASS chm_band_eco** under the release bars (`signoff run
+- **SIGNOFF PASS chm_band** (release 1.0): `make -j2 signoff` from an empty
+  build at commit 1dc4916 (run R32, 29 checks), and again at 89cb3cf (run
+  R36), with every recorded figure equal.
+- **SIGNOFF PASS chm_band_eco** (release 1.0) under the release bars (`signoff run
   --release`, 31 checks): the band's kit-update ECO built at fb8ed62 (run
-  R33), setup +0.061 ns, hold +0.026 ns, 72.01 mW. The empty build of
-  run R36 made the same database again, byte for byte, with the current
-  scripts.
-- **SIGNOFF PASS chm_top** (run R35, 89cb3cf, 30 checks): setup +0.029 ns
+  R33), setup +0.061 ns, hold +0.026 ns, 72.01 mW.
+- **SIGNOFF PASS chm_top** (release 1.0, run R35, 89cb3cf, 30 checks): setup +0.029 ns
   at slow, hold +0.032 ns at fast, electrical 28 of 28, DRC and LVS
   clean, IR drop 0.188%, 379.43 mW. Flat timing across both levels
-  passes in every mode at slow and fast (setup +0.043 ns, hold +0.032 ns),
-  and so do scan flush, four-state reset, the layout targets with the IR
-  split, and the clock report. R33b's setup miss of 0.054 ns stood behind
-  eleven scan hold buffers on the epoch compare's input; the last routed
-  round now moves such loads up their hold chains, and sizes up drivers
-  above 85% of their limits, since the resizer's estimates of the nets it
-  changes are not scaled for the slow corner (run R34).
-- **SIGNOFF PASS chm_top_eco** under the release bars (run R37 at
-  04260d7: recorded with 31 checks, then `signoff run --release` with
-  32, the recorded figures compared among them): the ECO of R35's top
-  after five repair rounds on its routes, setup +0.099 ns at slow, hold +0.043 ns, 382.68 mW, cell
-  area 1,161,336 um2. Every banned cell is replaced (20 `buf_1`, 3,070
-  `inv_1`, 1,764 `a22oi_1`, none left), SRAMs, bands, outline and pins
-  are as signed off (sign-off's frozen check: 0 changes), and DRC, LVS,
-  electrical, IR drop, clocks and mutants pass. Flat timing across the
-  ECO levels passes in every mode at slow and fast (func setup +0.042 ns,
-  hold +0.026 ns at fast). The second round's sign-off run (R35)
-  had failed on setup -0.008 ns and one SRAM output at 66.42 fF, and its
-  flat timing on -0.327 ns into band 3, behind a band pin driven at a
-  1.67 ns slew that the band's scalar timing view does not follow. The
-  later rounds buffer SRAM outputs above 85% of their limit, relieve band
-  input pins whose slew hides part of their slack, and read the SPEF
-  again after each repair step, because the resizer's Steiner estimate
-  of a net whose driver it sizes drops a detoured wire (0.777 pF read as
-  0.279 pF). The band-to-top code paths end at +0.349 ns (inputs) and
-  +0.227 ns (outputs).
-- **`make signoff` from an empty build has not completed.** Run R36 runs
-  it in a clean clone made at 89cb3cf. The band was built and signed off
-  with R32's figures, the band's ECO gave R33's database byte for byte,
-  and the top's databases through its detailed route equal R35's byte for
-  byte; the top's routed repair rounds were running at this release.
+  passes in every mode at slow and fast (setup +0.043 ns, hold +0.032 ns).
+- **SIGNOFF PASS chm_top_eco** (release 1.0) under the release bars (run R37 at
+  04260d7, 32 checks): setup +0.099 ns at slow, hold +0.043 ns, 382.68 mW,
+  every banned cell replaced, SRAMs, bands, outline and pins as signed off.
+  Flat timing across the ECO levels passes in every mode at slow and fast
+  (func setup +0.042 ns, hold +0.026 ns at fast).
 
 `runs/R37_top_eco_late_rounds.rst` gives the top ECO's rounds three to
 five, `runs/R34_top_hold_chains_and_margins.rst` the runs R34 and R35
@@ -111,6 +94,41 @@ Changes since the freeze, each with its reason:
   slow on `u_time_base.time_count` to `u_time_base.pps_due` through 55
   gates. Behaviour is unchanged: `make time-base-equiv` proves every
   register and output equal to the earlier RTL.
+
+After release 1.0 four faults were mended, each with a run that failed
+before the mend:
+
+- The shaped taps were gated at code-chip transitions, where a sine-phased
+  BOC replica has no edge, so SA and SB did not see an echo, and the
+  correction reached neither loop of a BPSK channel. The windows now lie
+  after each transition of the prompt replica, the shaped difference is
+  projected on the delay taps and scaled by three, and the correction goes
+  to the subcarrier taps' error with DOUBLE set and to the code taps'
+  error without (Engine Datapath Specification, Section 1.6; Tracking
+  Engine Specification, Sections 2.2 and 2.4). The `lock` run's echo check
+  failed before (0.0327 chip with SHAPE against 0.0333 without) and reads
+  0.0100 chip against 0.0289 after (sign-off bench at 6be36f9).
+- A subcarrier lock half a cycle off was never resolved, because nothing
+  compared the two NCOs. The replica now steps the subcarrier, and the
+  carrier with it, by half a cycle when it lies more than a quarter cycle
+  from the code fraction, and the code loop always takes the code taps'
+  error (Engine Datapath Specification, Section 1.5). The `lock` run's
+  half-cycle checks failed before (0.50 cycle off) and pass after.
+- The sample-live flags of the time base and of each band's ring fell
+  asynchronously with `smp_rst_n` and were used as data, so a reset close
+  to a clock edge could lose STATUS.SMP_GAP and the ring's restart. They
+  now fall and rise on `core_clk` (`rtl/chm_live_sync.sv`). The forced run
+  `make bench-smp-reset` failed before and passes after.
+- The APB crossing's core side was cleared asynchronously by `apb_rst_n`,
+  and its APB side by `core_rst_n`, so a reset could replay or alter the
+  last request. Each side is now reset by its own domain only, with
+  synchronous link flags and three-stage toggle synchronizers (Malinau-CHM
+  Interface Specification, Section 7). The forced run `make
+  bench-apb-reset` failed before and passes after.
+
+The change to the composite discriminator was reviewed from the
+requirements and the specification alone (findings D1 to D10 in the design
+review record). An echo in antiphase is not corrected (finding D4).
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
