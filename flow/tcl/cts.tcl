@@ -105,6 +105,69 @@ foreach net [$block getNets] {
 }
 puts "wide clock drivers: $splits buffers added"
 
+# ---------------------------------------------------- far clock loads ---
+# The tree builder can leave a register or a leaf buffer on an upper net
+# far from its driver: in run R38 the band's u_sequencer.state_write_data[35]
+# hung 555 um from its level-8 buffer and read 260 ps of slew at typical
+# against 150. Loads more than the buffer distance from their driver are
+# halved by position until each part spans less than 100 um, and each part
+# gets a buffer at its centre.
+proc split_span {loads} {
+  set points [lmap iterm $loads {list $iterm {*}[iterm_xy $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || ($width + $height < 100 && [llength $loads] <= 8)} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_span [lrange $sorted 0 [expr {$half - 1}]]] [split_span [lrange $sorted $half end]]]
+}
+
+set far_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  lassign [iterm_xy $driver] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [iterm_xy $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 300} {
+      lappend far $iterm
+    }
+  }
+  foreach part [expr {[llength $far] > 0 ? [split_span $far] : {}}] {
+    set buffer [odb::dbInst_create $block $split_cell clkbuf_far_$far_buffers]
+    set part_net [odb::dbNet_create $block clknet_far_$far_buffers]
+    $part_net setSigType CLOCK
+    [repeater_iterm $buffer INPUT] connect $net
+    [repeater_iterm $buffer OUTPUT] connect $part_net
+    set xs {}
+    set ys {}
+    foreach iterm $part {
+      $iterm connect $part_net
+      lassign [iterm_xy $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathfunc::min {*}$xs] / 2 + [tcl::mathfunc::max {*}$xs] / 2}]
+    set y [expr {[tcl::mathfunc::min {*}$ys] / 2 + [tcl::mathfunc::max {*}$ys] / 2}]
+    $buffer setLocation [um_to_dbu $x] [um_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    incr far_buffers
+    puts "[llength $part] loads of [$net getName] over clkbuf_far_[expr {$far_buffers - 1}]"
+  }
+}
+puts "far clock loads: $far_buffers buffers added"
+
 # The port budgets follow the tree's mean arrival from here on.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
