@@ -109,9 +109,11 @@ puts "wide clock drivers: $splits buffers added"
 # The tree builder can leave a register or a leaf buffer on an upper net
 # far from its driver: in run R38 the band's u_sequencer.state_write_data[35]
 # hung 555 um from its level-8 buffer and read 260 ps of slew at typical
-# against 150. Loads more than the buffer distance from their driver are
-# halved by position until each part spans less than 100 um, and each part
-# gets a buffer at its centre.
+# against 150. Loads more than 500 um from their driver are halved by
+# position until each part spans less than 100 um, and each part gets a
+# buffer at its centre. The buffer distance of 300 um would split 123 loads
+# of that tree, most of them well inside the slew limit, and add their
+# buffers' delay to the skew.
 proc split_span {loads} {
   set points [lmap iterm $loads {list $iterm {*}[iterm_xy $iterm]}]
   set xs [lmap point $points {lindex $point 1}]
@@ -140,7 +142,7 @@ foreach net [$block getNets] {
       continue
     }
     lassign [iterm_xy $iterm] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 300} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 500} {
       lappend far $iterm
     }
   }
