@@ -1367,6 +1367,11 @@ module chm_tb;
     int          rises;
 
     begin_traffic();
+
+    // bands 0 and 1 track BPSK alone, so their shaped taps correct the code
+    // taps
+    for (int b = 0; b < 2; b++)
+      set_gain_mode(b, gain_default ^ (b << 5), mode_default ^ (b & 1) ^ 32'h4);
     for (int b = 0; b < BANDS; b++) begin
       wait_block_offset(4, 80);
       block = current_block() + 2;
@@ -2685,11 +2690,57 @@ module chm_tb;
     end
   endtask
 
+  // Band 1 slot 5 is held on satellite 2 with its subcarrier half a cycle
+  // from the code and its carrier phase in the upper half cycle. Its first
+  // pass steps both, so the carrier's step carries into the cycles, and it
+  // latches the first composite epoch.
+  localparam int STEP_SLOT = 5;
+
+  channel_t    step_record;
+  int unsigned step_start;
+
+  task automatic start_step_epoch();
+    wait_block_offset(4, 80);
+    step_start  = current_block() + 2;
+    step_record = channel_for(satellites[1][2], step_start, 0.0, 0.0, 0.0, 256);
+    step_record.sub_phase += 32'h8000_0000;
+    if (!step_record.carrier[31])
+      step_record.carrier += 64'h8000_0000;
+    start_channel(1, STEP_SLOT, step_record, step_start, 1'b0);
+  endtask
+
+  // The epoch words of the pass with the step hold both phases half a cycle
+  // on (Engine Datapath Specification, Sections 1.3 and 1.5).
+  task automatic check_step_epoch();
+    record_words_t records[$];
+    logic [7:0]    sample;
+    logic [63:0]   carrier;
+    logic [31:0]   sub;
+    records = received[1][STEP_SLOT][1];
+    check(records.size() == ECHO_EPOCHS,
+          $sformatf("band 1 slot %0d: %0d epoch records, expected %0d", STEP_SLOT, records.size(), ECHO_EPOCHS));
+    if (records.size() > 0) begin
+      sample  = records[0][10][7:0];
+      carrier = step_record.carrier + 64'h8000_0000
+                + 64'(sample) * {{32{step_record.carrier_rate[31]}}, step_record.carrier_rate};
+      sub     = step_record.sub_phase + 32'h8000_0000 + 32'(sample) * step_record.sub_rate;
+      $display("step epoch: sample %0d of block %0d, carrier 0x%08x_%08x, subcarrier 0x%08x",
+               sample, step_start, records[0][8], records[0][7], records[0][5]);
+      check({records[0][8], records[0][7]} === carrier,
+            $sformatf("step epoch: carrier 0x%08x_%08x, expected 0x%016x", records[0][8], records[0][7], carrier));
+      check(records[0][5] === sub,
+            $sformatf("step epoch: subcarrier 0x%08x, expected 0x%08x", records[0][5], sub));
+    end
+  endtask
+
   // External epochs three blocks apart from block COMPOSITE_END on, because
-  // internal epochs are at least 16 blocks apart
+  // internal epochs are at least 16 blocks apart. The first falls in the
+  // start block of the held step channel.
   task automatic composite_epochs();
     wait_samples(BLOCK_SAMPLES * COMPOSITE_END);
     preset_time(48'h0000_0500_0000, 1 << 22, 1 << 22, 1'b0, 1'b0);
+    start_step_epoch();
+    wait_samples(BLOCK_SAMPLES * step_start);
     for (int k = 0; k < ECHO_EPOCHS; k++) begin
       wait_block_offset(60, 120);
       external_epoch();
@@ -2893,6 +2944,7 @@ module chm_tb;
     check_echo();
     check_half_cycle();
     check_pilot_step();
+    check_step_epoch();
     end_traffic();
 
     // loop state of every channel against the model
