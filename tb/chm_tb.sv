@@ -2690,52 +2690,77 @@ module chm_tb;
     end
   endtask
 
-  // Band 1 slot 5 is held on satellite 2 with its subcarrier half a cycle
-  // from the code and its carrier phase in the upper half cycle. Its first
-  // pass steps both, so the carrier's step carries into the cycles, and it
-  // latches the first composite epoch.
-  localparam int STEP_SLOT = 5;
+  // Four held channels, one a band, start in the block of the first
+  // composite epoch with the subcarrier on either side of the two quarter
+  // cycle limits from the code (lead in units of 2^-12 cycle). Their
+  // carrier phase lies in the upper half cycle, so a step carries into the
+  // cycles.
+  localparam int STEP_SLOT = 2;
 
-  channel_t    step_record;
+  logic [11:0] step_lead[BANDS] = '{12'h3ff, 12'h400, 12'hbff, 12'hc00};
+  channel_t    step_record[BANDS];
   int unsigned step_start;
 
   task automatic start_step_epoch();
     wait_block_offset(4, 80);
-    step_start  = current_block() + 2;
-    step_record = channel_for(satellites[1][2], step_start, 0.0, 0.0, 0.0, 256);
-    step_record.sub_phase += 32'h8000_0000;
-    if (!step_record.carrier[31])
-      step_record.carrier += 64'h8000_0000;
-    start_channel(1, STEP_SLOT, step_record, step_start, 1'b0);
+    step_start = current_block() + 4;
+    for (int b = 0; b < BANDS; b++) begin
+      channel_t ch;
+      ch = channel_for(satellites[b][2], step_start, 0.0, 0.0, 0.0, 256);
+      ch.sub_phase = {ch.code_frac[31:20] + step_lead[b], ch.code_frac[19:0]};
+      if (!ch.carrier[31])
+        ch.carrier += 64'h8000_0000;
+      step_record[b] = ch;
+      hold_bits[CHANNELS * b + STEP_SLOT] = 1'b1;
+    end
+    write_hold();
+    for (int b = 0; b < BANDS; b++)
+      stage(b, step_record[b]);
+    check(current_block() + 2 < step_start,
+          $sformatf("step channels staged by block %0d, start block %0d", current_block(), step_start));
+    wait_samples(BLOCK_SAMPLES * (step_start - 2));
+    wait_block_offset(4, 80);
+    for (int b = 0; b < BANDS; b++)
+      commit(b, STEP_SLOT, step_start);
   endtask
 
-  // The epoch words of the pass with the step hold both phases half a cycle
-  // on (Engine Datapath Specification, Sections 1.3 and 1.5).
+  // The epoch words of the first pass hold both phases half a cycle on
+  // where the lead's two top bits differ (Engine Datapath Specification,
+  // Sections 1.3 and 1.5).
   task automatic check_step_epoch();
-    record_words_t records[$];
-    logic [7:0]    sample;
-    logic [63:0]   carrier;
-    logic [31:0]   sub;
-    records = received[1][STEP_SLOT][1];
-    check(records.size() == ECHO_EPOCHS,
-          $sformatf("band 1 slot %0d: %0d epoch records, expected %0d", STEP_SLOT, records.size(), ECHO_EPOCHS));
-    if (records.size() > 0) begin
-      sample  = records[0][10][7:0];
-      carrier = step_record.carrier + 64'h8000_0000
-                + 64'(sample) * {{32{step_record.carrier_rate[31]}}, step_record.carrier_rate};
-      sub     = step_record.sub_phase + 32'h8000_0000 + 32'(sample) * step_record.sub_rate;
-      $display("step epoch: sample %0d of block %0d, carrier 0x%08x_%08x, subcarrier 0x%08x",
-               sample, step_start, records[0][8], records[0][7], records[0][5]);
-      check({records[0][8], records[0][7]} === carrier,
-            $sformatf("step epoch: carrier 0x%08x_%08x, expected 0x%016x", records[0][8], records[0][7], carrier));
-      check(records[0][5] === sub,
-            $sformatf("step epoch: subcarrier 0x%08x, expected 0x%08x", records[0][5], sub));
+    for (int b = 0; b < BANDS; b++) begin
+      record_words_t records[$];
+      channel_t      ch;
+      bit            step;
+      logic [7:0]    sample;
+      logic [63:0]   carrier;
+      logic [31:0]   sub;
+      records = received[b][STEP_SLOT][1];
+      ch      = step_record[b];
+      step    = step_lead[b][11] ^ step_lead[b][10];
+      check(records.size() == ECHO_EPOCHS,
+            $sformatf("band %0d slot %0d: %0d epoch records, expected %0d", b, STEP_SLOT, records.size(),
+                      ECHO_EPOCHS));
+      if (records.size() > 0) begin
+        sample  = records[0][10][7:0];
+        carrier = ch.carrier + (step ? 64'h8000_0000 : 64'd0)
+                  + 64'(sample) * {{32{ch.carrier_rate[31]}}, ch.carrier_rate};
+        sub     = ch.sub_phase + (step ? 32'h8000_0000 : 32'd0) + 32'(sample) * ch.sub_rate;
+        $display("step epoch: lead 0x%03x, sample %0d, carrier 0x%08x_%08x, subcarrier 0x%08x",
+                 step_lead[b], sample, records[0][8], records[0][7], records[0][5]);
+        check({records[0][8], records[0][7]} === carrier,
+              $sformatf("lead 0x%03x: carrier 0x%08x_%08x at the epoch, expected 0x%016x", step_lead[b],
+                        records[0][8], records[0][7], carrier));
+        check(records[0][5] === sub,
+              $sformatf("lead 0x%03x: subcarrier 0x%08x at the epoch, expected 0x%08x", step_lead[b],
+                        records[0][5], sub));
+      end
     end
   endtask
 
   // External epochs three blocks apart from block COMPOSITE_END on, because
   // internal epochs are at least 16 blocks apart. The first falls in the
-  // start block of the held step channel.
+  // start block of the held step channels.
   task automatic composite_epochs();
     wait_samples(BLOCK_SAMPLES * COMPOSITE_END);
     preset_time(48'h0000_0500_0000, 1 << 22, 1 << 22, 1'b0, 1'b0);
