@@ -571,8 +571,12 @@ in units of 2\ :sup:`-12` chip.
      - In a pass with a step the carrier NCO starts half a cycle on
        (Engine Datapath Specification, Sections 1.3 and 1.5), so the
        wiped samples and the replicas change sign together.
-     - ``test=lock``, against the reference model, with the epoch words
-       of the pass with the step.
+     - ``test=lock``: four held channels staged at the quarter-cycle
+       limits, whose epoch words in the pass with the step are checked
+       against the rules of Sections 1.3 and 1.5, and a pilot channel
+       stepped inside an integration, whose prompt keeps its sign in all
+       31 dumps (negative from the third dump after the step with the
+       carrier's step removed).
    * - D7
      - The side-peak bump reaches only the subcarrier loop, and with the
        code loop following the fine error one trigger left a lasting

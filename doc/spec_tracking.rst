@@ -343,7 +343,7 @@ formed as follows, with the fields of ``cfg_mode``.
    e_car     = D_car
    e_code    = S18(D_code - D_shape)     when SHAPE = 1 and DOUBLE = 0
              = D_code                    otherwise
-   e_sub     = e_fine + bump             (Section 2.5)
+   e_sub     = S18(e_fine + bump)        (Section 2.5)
    ambiguous = (D_code >= 2^AMBIGUITY) or (D_code < -2^AMBIGUITY)
 
 The flag *ambiguous* only marks an update whose coarse error is large, in
