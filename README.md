@@ -184,6 +184,24 @@ was already refused by the design. Each has its own run or check.
 
 ## Open items
 
+- The shaped correction is for echoes in phase with the signal. An echo
+  in antiphase is not corrected, and beyond the tap spacing its pull grows
+  fourfold with SHAPE set (design review finding D4). A BOC channel must be
+  tracked with DOUBLE set, and in a band with DOUBLE set the BPSK channels
+  get no shaped correction, since the mode is one for the band's 16
+  channels (finding D2).
+- The half-cycle check trusts the code loop to within a quarter chip. The
+  code taps are not corrected for echoes with DOUBLE set, and an echo of
+  half amplitude beyond a tap offset of half a chip pulls them by a quarter
+  chip, where the check can step the subcarrier to the wrong half. No run
+  covers that case, and the specification gives no limit for it.
+- Nothing reports a half-cycle step to software. The carrier phase of the
+  epoch words then moves by half a cycle, which for a channel without
+  PILOT cannot be told from a cycle slip.
+- The APB crossing recovers from a reset of either domain by counting
+  cycles of both clocks, which holds for an `apb_clk` period of 7 to 79 ns
+  with `core_clk` at 8.5 ns (Integration Notes, Section 7). The
+  asynchronous clears that it replaced had no such limit.
 - The band input rule (`eco/band_inputs.tcl`) runs only in the ECO's
   repair rounds. The signed-off top leaves band input pins at up to
   1.95 ns of slew (run R35 with the kit's rules), which the band's scalar
@@ -248,8 +266,11 @@ was already refused by the design. Each has its own run or check.
   band's response data while no response is valid, which no requester
   takes (Malinau-CHM Interface Specification, Section 6.1), was set aside
   by the mutants check in earlier runs and is a survivor of the control
-  draw in R32 (survivor 103, 18 of 20 caught). None of the four has a
-  killing test yet.
+  draw in R32 (survivor 103, 18 of 20 caught). The band's sample-live
+  flag without the reset of its second stage (survivor 7 of the draw on
+  the mended RTL) is loaded from the first stage at the first edge after
+  the core reset, while the third stage still holds the flag low, so no
+  port sees it. None of these survivors has a killing test yet.
 - The core resets with one band's pointer resolving a word late or early,
   a channel that tracks 2^15 blocks past its start block, and sample and
   APB resets asserted just before a `core_clk` edge can only be forced
