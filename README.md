@@ -170,7 +170,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met | R32 sign-off run, 1dc4916 (R29, R30 the same) |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R35 sign-off run, 89cb3cf (R32 the same) |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
-| CI (`bash .ci/run`) | passes, about 20 minutes | 8 of 8 steps pass in 23.3 minutes on 8 threads (cores 5 to 14, the empty build of R36 beside it), from a clean clone with an empty HOME | 53f2be8 (later commits change documents and run records only) |
+| CI (`bash .ci/run`) | passes, about 20 minutes | 10 of 10 steps pass in 35.9 minutes on five cores (8, 9 and 12 to 14, with NUM_CORES=6) beside the band's layout run of R38, from a clean clone with an empty HOME; the two forced reset-race runs are new steps, and the time is over the aim | e75b00a (later commits change documents, run records and the tree stage, which CI does not run) |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
 synthesis gave about three times that, and the band and die are sized from
@@ -234,6 +234,10 @@ was already refused by the design. Each has its own run or check.
   up the clock's reference register twice. Moving them into shared
   procedures changes the inputs of every routed stage of the top, which
   then runs again; that is left for the next empty build.
+  The tree stage's far-load split (`flow/tcl/cts.tcl`) repeats the buffer
+  insertion of its wide-driver split, and `rtl/chm_toggle_sync.sv` is
+  `rtl/chm_sync.sv` with a third stage; sharing them would rebuild both
+  levels from synthesis or from the tree.
 - The flow's own final report (`final.rpt`) and the first routed rounds
   (`route_eco`) read the SDC before the SPEF, so they count the port
   budgets from registers chosen on unextracted timing: R33b's final
