@@ -95,4 +95,6 @@ R37     chm_top   96f0670   ECO, 3 rounds  -2.960    -3.859    +0.046    ..     
 R37     chm_top   c9c5303   ECO, 4 rounds  -1.736    -1.754    +0.048    ..         ..      1,161,201 um2
 R37     chm_top   d26cb2a   ECO, 5 (try)   -1.144    -1.144    +0.053    ..         ..      1,161,307 um2
 R37     chm_top   04260d7   ECO signed     +0.099    0.000     +0.043    0          0       1,161,336 um2
+R38     chm_band  6be36f9   routed (clk)   ..        ..        ..        0          ..      ..
+R38     chm_band  515e947   signed off     +0.403    0.000     +0.024    0          0       918,105 um2
 ======  ========  ========  =============  ========  ========  ========  =========  ======  ===========
