@@ -19,17 +19,50 @@ proc hook_extracted {} {
     while {[$block findInst ${clock}_held_$count] ne "NULL"} {
       incr count
     }
-    if {$count == 0} {
-      error "$clock has no held-back buffer at its root"
+    # A clock whose band pins were not late at the tree has no held-back
+    # buffer (core_clk in R38). Its first one then goes on the root net,
+    # ahead of every load but the band branches.
+    set last ""
+    set net ""
+    if {$count > 0} {
+      set last [$block findInst ${clock}_held_[expr {$count - 1}]]
+      set net [[repeater_iterm $last OUTPUT] getNet]
     }
-    set last [$block findInst ${clock}_held_[expr {$count - 1}]]
-    set net [[repeater_iterm $last OUTPUT] getNet]
     for {set added 0} {$added < 4} {incr added} {
       set late [tcl::mathfunc::max {*}[band_balances $iterms slow]]
       if {$late <= $::band_balance_limit / 2} {
         break
       }
       set name ${::stage}_${clock}_held_$added
+      if {$last eq ""} {
+        # The root net is the one on which band branch buffers share
+        # their input with the top's own tree.
+        set root ""
+        foreach inst [$block getInsts] {
+          if {![string match band_${clock}_* [$inst getName]]} continue
+          set candidate [[repeater_iterm $inst INPUT] getNet]
+          foreach iterm [$candidate getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && ![string match band_${clock}_* [[$iterm getInst] getName]]} {
+              set root $candidate
+              set start $inst
+            }
+          }
+          if {$root ne ""} break
+        }
+        if {$root eq ""} {
+          error "$clock has neither a held-back buffer nor a root net shared by its band branches"
+        }
+        set keep {}
+        foreach iterm [$root getITerms] {
+          if {[string match band_${clock}_* [[$iterm getInst] getName]]} {
+            lappend keep [$iterm getInst]
+          }
+        }
+        set last [hold_back $name $root $keep [inst_point $start]]
+        set net [[repeater_iterm $last OUTPUT] getNet]
+        puts [format "%s band pins up to %+.3f ns late, top tree held back by a first buffer at the root" $clock [expr {1e9 * $late}]]
+        continue
+      }
       insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -location [inst_point $last] \
         -buffer_name $name -net_name ${name}_net
       foreach iterm [$net getITerms] {
