@@ -3502,6 +3502,19 @@ module chm_tb;
 `endif
   endtask
 
+  // The model completes the cut round and stops, and the bench forgets what
+  // the core reset clears.
+  task automatic assert_core_reset();
+    model_cut_round();
+    model_on     = 1'b0;
+    core_rst_n   = 1'b0;
+    obs_check_on = 1'b0;
+    model.core_reset();
+    hold_bits = '0;
+    for (int b = 0; b < BANDS; b++)
+      staged_enable[b] = 1'b0;
+  endtask
+
   // core_rst_n alone in the round over a block of the given ring block,
   // after an odd or even number of accesses. The reset is held until a
   // block that is not the first of the ring, so the bands' new count starts
@@ -3558,14 +3571,7 @@ module chm_tb;
     wait_reset_point(ring_block);
     note($sformatf("core_rst_n in the round over ring block %0d after %0d accesses", ring_block,
                    apb_access_count));
-    model_cut_round();
-    model_on     = 1'b0;
-    core_rst_n   = 1'b0;
-    obs_check_on = 1'b0;
-    model.core_reset();
-    hold_bits = '0;
-    for (int b = 0; b < BANDS; b++)
-      staged_enable[b] = 1'b0;
+    assert_core_reset();
 
     apb_access(1'b1, REG_PPS_WIDTH, 32'h77, data, error);
     check(error, "write during core reset completed without PSLVERR");
@@ -3634,6 +3640,8 @@ module chm_tb;
       core_reset_case(ring_block, ring_block % 2, (ring_block < 2) ? FIRST_CYCLE
                                                   : (ring_block == 2) ? FIFTH_EDGE : SIXTH_EDGE);
     core_resets_at_wrap();
+    core_reset_round_end();
+    smp_reset_at_core_release();
 
     wait_samples(BLOCK_SAMPLES * (current_block() + 2));
     end_traffic();
@@ -3684,14 +3692,7 @@ module chm_tb;
 
     wait_reset_point(1);
     note($sformatf("core_rst_n to be released at the wrap of the ring pointer, %s", skew.name()));
-    model_cut_round();
-    model_on     = 1'b0;
-    core_rst_n   = 1'b0;
-    obs_check_on = 1'b0;
-    model.core_reset();
-    hold_bits = '0;
-    for (int b = 0; b < BANDS; b++)
-      staged_enable[b] = 1'b0;
+    assert_core_reset();
 
     // band 0 loads 255 when released at the wrap, 0 four samples later
     wrap           = BLOCK_SAMPLES * 4 * (current_block() / 4 + 1);
@@ -3764,6 +3765,117 @@ module chm_tb;
       check(status[b][31:16] == status[0][31:16] && status[b][7:4] == 4'h0,
             $sformatf("band %0d status 0x%016x, band 0 status 0x%016x after %s",
                       b, status[b], status[0], skew.name()));
+  endtask
+
+  // ---------------------------------------------- core_rst_n release ---
+  // The bands leave core reset at the second or third edge after the pin.
+  // Counted from there, the first round starts in the cycle after the
+  // fifteenth edge and lasts 18 windows, and the engine then waits for the
+  // next block.
+  localparam int SYNC_EDGES   = 2;
+  localparam int FIRST_ROUND  = 15;
+  localparam int ROUND_CYCLES = 1224;
+  localparam int IDLE_MARGIN  = 8;
+
+  // core_rst_n in a round, released early in a block that is not the first
+  // of the ring, so that the next block completes well after the first
+  // round ends. Band 0's status must show the round running in a read that
+  // ends before its last edge and idle in one that starts after it.
+  task automatic core_reset_round_end();
+    longint      released;
+    longint      round_end;
+    int unsigned block;
+    logic [31:0] status;
+
+    wait_reset_point(0);
+    note("core_rst_n in a round, released early in a block");
+    assert_core_reset();
+
+    core_cycles(10);
+    while (current_block() % 4 == 0 || block_offset() < 4 || block_offset() > 12)
+      @(negedge smp_clk);
+    @(negedge core_clk);
+    core_rst_n  = 1'b1;
+    released    = core_count;
+    block       = current_block();
+    block_base  = 4 * (block / 4);
+    model_block = block - 1;
+    model_lag   = 2;
+    model_on    = 1'b1;
+    apb_cycles(12);
+    obs_check_on = 1'b1;
+    round_end = released + SYNC_EDGES + FIRST_ROUND + ROUND_CYCLES;
+
+    // running
+    while (core_count < round_end - 60)
+      @(negedge core_clk);
+    apb_read(band_address(0, BAND_STATUS), status);
+    check(core_count < round_end,
+          $sformatf("status read before the end of the first round ended %0d cycles after core_rst_n",
+                    core_count - released));
+    check(status[8] === 1'b1 && status[31:16] == 16'(block - 1 - block_base),
+          $sformatf("band 0 status 0x%08x before the end of the first round after core_rst_n, expected round block %0d running",
+                    status, 16'(block - 1 - block_base)));
+
+    // idle
+    while (core_count < round_end + IDLE_MARGIN)
+      @(negedge core_clk);
+    apb_read(band_address(0, BAND_STATUS), status);
+    check(current_block() == block,
+          $sformatf("block %0d completed before the status read after the first round", block));
+    check(status[8] === 1'b0 && status[15:9] == PASS_CYCLES_LIMIT && status[31:16] == 16'(block - 1 - block_base),
+          $sformatf("band 0 status 0x%08x %0d cycles after core_rst_n, expected round block %0d ended, longest pass %0d, engine idle",
+                    status, core_count - released, 16'(block - 1 - block_base), PASS_CYCLES_LIMIT));
+
+    restore_settings();
+    start_reset_channels();
+  endtask
+
+  // smp_rst_n asserted in the cycle after the bands leave core reset, before
+  // any sample-live flag has risen. No flag falls, so no band restarts and
+  // the time base marks no gap.
+  task automatic smp_reset_at_core_release();
+    logic [31:0] status;
+    logic [63:0] word;
+
+    wait_reset_point(1);
+    note("smp_rst_n in the first cycle after core_rst_n");
+    assert_core_reset();
+
+    core_cycles(10);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    // Half a cycle after the second edge, so the flags' first stages are
+    // clear before the first edge at which the bands run
+    core_cycles(SYNC_EDGES);
+    smp_rst_n = 1'b0;
+    smp_cycles(3);
+    @(negedge apb_clk);
+    smp_rst_n   = 1'b1;
+    era_offset  = signal_time;
+    block_base  = 0;
+    model_block = 0;
+    model_lag   = 2;
+    model_on    = 1'b1;
+    apb_cycles(12);
+    obs_check_on = 1'b1;
+
+    apb_read(REG_STATUS, status);
+    check(status[0] === 1'b0 && status[7:4] === 4'h0,
+          $sformatf("STATUS 0x%08x after smp_rst_n at the core release, expected no SMP_GAP and no band error", status));
+    for (int b = 0; b < BANDS; b++) begin
+      read_band_status(b, word);
+      check(word[7:0] === 8'h0,
+            $sformatf("band %0d status 0x%016x after smp_rst_n at the core release, expected no restart and no flag",
+                      b, word));
+    end
+    read64(REG_TIME, word);
+    check(word[47:0] <= 48'(samples_taken() + 8),
+          $sformatf("TIME %0d, %0d samples after smp_rst_n at the core release", word[47:0], samples_taken()));
+
+    restore_settings();
+    start_reset_channels();
   endtask
 
   // ---------------------------------------------------------------- start ---
