@@ -121,7 +121,9 @@ a reset of any length, and the other two stages are reset by
 ``core_rst_n`` alone. The flag therefore falls and rises on ``core_clk``. It
 falls at the second or third edge after ``smp_rst_n`` is asserted and rises
 at the third or fourth after its release. The core reset clears it
-as well, and it then rises at the second edge after the release.
+as well, and it then rises at the second edge after the release. A sample
+reset asserted before the first edge after that release keeps the flag
+low, so the band sees no restart (Section 2.5).
 
 The Gray pointer falls to zero when ``smp_rst_n`` is asserted, which may
 corrupt the synchronized pointer for one cycle. The cleared or corrupt

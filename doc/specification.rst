@@ -808,11 +808,15 @@ are listed below.
        number of APB accesses, with the engine in each of the four blocks,
        and an access in the first cycle after each reset ends. A core reset
        released at the ring pointer's wrap, after which every band numbers
-       blocks alike and latches one epoch at one sample. Built with
-       ``CHM_BENCH_FORCE`` (``scripts/bench_skew.sh``), band 1's pointer
-       is held one word late across the wrap, and two more core resets at
-       the wrap hold it one word ahead of band 0's and one word behind
-       through the alignment of the counts, so that the aligned upper bits
+       blocks alike and latches one epoch at one sample. A core reset in
+       mid-round released early in a block, with band 0's status read as
+       running just before the last cycle of the first round and as idle
+       just after it. A sample reset asserted in the first cycle after the
+       release of a core reset, which sets no restart flag and no gap.
+       Built with ``CHM_BENCH_FORCE`` (``scripts/bench_skew.sh``), band 1's
+       pointer is held one word late across the wrap, and two more core
+       resets at the wrap hold it one word ahead of band 0's and one word
+       behind through the alignment of the counts, so that the aligned upper bits
        step once up and once down. Built with ``CHM_BENCH_SMP_RESET``
        (``scripts/bench_smp_reset.sh``), the run holds four sample resets
        asserted just before a ``core_clk`` edge, and built with
