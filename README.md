@@ -260,8 +260,11 @@ was already refused by the design. Each has its own run or check.
   since the deck's time grows with the die (16.3 mm2, eight times the band,
   whose check with both rule sets took 33 minutes). The band runs both.
 - Mutant survivors, band: the replica's returned code state without its
-  reset, which every drain reads only after its own pass has rewritten it
-  (Band Engine Specification, Section 3.2); the holding-set clock gate's
+  reset, which every pass loads whole at the start of its cycle 67 and
+  which only that pass's drain reads, from the end of that cycle to the
+  write-back in the next window (Band Engine Specification, Section 3.2),
+  so the value that it keeps through a core reset or holds from time zero
+  is overwritten before any read; the holding-set clock gate's
   clock inverted, which loads the same sums half a cycle early within the
   cycle of Section 3.2 and shows only in timing; and the second LFSR
   stepping in memory-code mode, whose state no port can read (Band
@@ -276,13 +279,15 @@ was already refused by the design. Each has its own run or check.
   band's response data while no response is valid, which no requester
   takes (Malinau-CHM Interface Specification, Section 6.1), was set aside
   by the mutants check in earlier runs and is a survivor of the control
-  draw in R32 (survivor 103, 18 of 20 caught). The band's sample-live
-  flag without the reset of its second stage (survivor 7 of the draw on
-  the mended RTL) is loaded from the first stage at the first edge after
-  the core reset, while the third stage still holds the flag low, so no
-  port sees it. The sequencer's `active_q` without its reset (survivor 1
-  of R38's band draw) has not been analysed. None of these survivors has a
-  killing test yet.
+  draw in R32 (survivor 103, 18 of 20 caught). None of these survivors
+  has a killing test yet. Two more survivors of R38's band draw, the
+  sample-live flag without the reset of its second stage (survivor 7) and
+  the sequencer's `active_q` without its reset (survivor 1), fail the
+  resets run on RTL copies with that reset removed. The first raises a
+  restart in every band when `smp_rst_n` is asserted in the first cycle
+  after a core reset's release, and the second keeps a round running
+  through a core reset, so the first round after it ends 54 cycles late.
+  The mutants check has not been run on the extended resets run.
 - The core resets with one band's pointer resolving a word late or early,
   a channel that tracks 2^15 blocks past its start block, and sample and
   APB resets asserted just before a `core_clk` edge can only be forced
