@@ -518,8 +518,9 @@ flag on ``core_clk``, which falls at the second or third edge after
 release. The core domain's reset clears the flag as well, and it then
 rises at the second edge after the release. While the flag is low, and for
 seven cycles after it rises, the time base follows ``epoch_word`` without
-counting. A sample-domain reset asserted before the flag has risen after
-a core-domain reset sets no gap.
+counting. A sample-domain reset asserted before the first ``core_clk``
+edge after the release of a core-domain reset sets no gap. One asserted
+later lets the flag rise for at least one cycle, so it sets the gap.
 
 After the core domain's reset, TIME is 0. Band 0 loads its word count from
 its ring pointer at the sixth edge after the release of the core domain's

@@ -78,7 +78,9 @@ cycles after it rises, the time base follows ``epoch_word`` without adding
 the change. The flag's falling edge gives a one-cycle pulse on
 ``smp_gap``, which sets STATUS.SMP_GAP at the next edge and clears the
 tracking engine's start-block check flags. A sample reset asserted before
-the flag has risen after a core reset sets no gap, and TIME is then still 0.
+the first ``core_clk`` edge after a core reset's release keeps the flag low
+and sets no gap, and TIME is then still 0. One asserted at a later point
+lets the flag rise for at least one cycle and sets the gap.
 
 Band 0's flag and the time base's flag fall independently, each at the
 second or third edge. Band 0's count is zero from the edge after its flag
