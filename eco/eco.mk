@@ -101,13 +101,16 @@ $(ECO_PROJECT)/build/chm_band/final.gds: $(ECO_BUILD)/final.odb
 	for entry in flow eco scripts; do ln -s $(CURDIR)/$$entry $(ECO_PROJECT)/; done
 	ln -s $(CURDIR)/$(ECO_BUILD) $(ECO_PROJECT)/build/chm_band
 
-$(eval $(call eco_level,chm_band,,,eco,routed))
+$(eval $(call eco_level,chm_band,,,fix,fixed))
 $(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_PROJECT)/build/chm_band/final.gds,PROJECT_ROOT=$(ECO_PROJECT),fix5,fixed5))
 
 # ---------------------------------------------------------- fix rounds ---
 # A level whose routes read worse than its repair did gets repair rounds
-# on them (fix.tcl), each extracted again, before the mend: the top. Each
-# round routes the port and macro-pin nets again, so its own routes are
+# on them (fix.tcl), each extracted again, before the mend. The band gets
+# one round that reads its SPEF again after each repair step: on R38's
+# band the repair left no violation, and its routes read 2.60 ns of slew
+# against 2.51 at the end of an a221oi_1's 470 um net. Each round routes
+# the port and macro-pin nets again, so its own routes are
 # judged only on the next extraction: the top's first round left setup
 # -0.148 ns on a net that it had routed again, 5 slew and 2 capacitance
 # violations (run R35), and a second round ran the same script on those
@@ -135,6 +138,7 @@ $(ECO_BUILD_$(1))/fixed$(2).rpt: $(ECO_BUILD_$(1))/fix$(2).odb eco/timing.tcl
 	$(call eco_env,$(1)) STAGE_INPUT=$$< SPEF_PREFIX=$(ECO_BUILD_$(1))/fixed$(2) $(call eco_tool,$(1)) eco/timing.tcl $(call eco_log,$(1),fixed$(2))
 endef
 
+$(eval $(call fix_round,chm_band,,eco,routed,FIX_REREAD=1))
 $(eval $(call fix_round,chm_top,,eco,routed,))
 $(eval $(call fix_round,chm_top,2,fix,fixed,))
 $(eval $(call fix_round,chm_top,3,fix2,fixed2,$(FIX_LATE)))
