@@ -469,8 +469,6 @@ module chm_tracking
   logic [15:0]               magnitude_q;
   logic signed [17:0]        amplitude;
   logic [4:0]                pair_step;
-  logic signed [17:0]        pair_i;
-  logic signed [17:0]        pair_q;
   logic signed [18:0]        pair_sum_i;
   logic signed [18:0]        pair_sum_q;
   logic signed [17:0]        mean_i;
@@ -669,20 +667,20 @@ module chm_tracking
   // subcarrier taps (steps 3 to 6) with DOUBLE and the code taps (steps 8
   // to 11) without it. DOUBLE is therefore sampled with PILOT at the first
   // product, ahead of the other mode fields.
+  // The first tap of the pair waits in the mean register itself, which is
+  // read only at steps 12 to 15, after the pair.
   assign pair_step  = select_step - (double_mode ? 5'd3 : 5'd8);
-  assign pair_sum_i = pair_i + select_value;
-  assign pair_sum_q = pair_q + select_value;
+  assign pair_sum_i = mean_i + select_value;
+  assign pair_sum_q = mean_q + select_value;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      pair_i <= '0;
-      pair_q <= '0;
       mean_i <= '0;
       mean_q <= '0;
     end else if (select_valid) begin
       case (pair_step)
-        5'd0: pair_i <= select_value;
-        5'd1: pair_q <= select_value;
+        5'd0: mean_i <= select_value;
+        5'd1: mean_q <= select_value;
         5'd2: mean_i <= pair_sum_i[18:1];
         5'd3: mean_q <= pair_sum_q[18:1];
         default: begin
@@ -962,7 +960,6 @@ module chm_tracking
   logic [16:1]               mode;
   logic signed [17:0]        error_fine;
   logic signed [17:0]        error_code;
-  logic signed [17:0]        error_coarse;
   logic signed [17:0]        error_subcarrier;
   logic                      ambiguous;
   logic signed [17:0]        ambiguity_test;
@@ -1206,7 +1203,6 @@ module chm_tracking
       mode             <= '0;
       error_fine       <= '0;
       error_code       <= '0;
-      error_coarse     <= '0;
       error_subcarrier <= '0;
       ambiguous        <= 1'b0;
       status_word      <= '0;
@@ -1233,16 +1229,15 @@ module chm_tracking
             error_fine <= stage_disc[1];
           end
           if (mode[1] && !mode[2]) begin
-            error_coarse <= clamp18(53'(stage_disc[2]) - 53'(stage_disc[3]));
+            error_code <= clamp18(53'(stage_disc[2]) - 53'(stage_disc[3]));
           end else begin
-            error_coarse <= stage_disc[2];
+            error_code <= stage_disc[2];
           end
           ambiguous  <= ambiguity_test != 18'sd0 && ambiguity_test != -18'sd1;
           back_state <= BACK_LOCK;
         end
 
         BACK_LOCK: begin
-          error_code <= error_coarse;
           if (grant) begin
             sequence_step <= 4'd1;
             back_state    <= BACK_SEQUENCE;
