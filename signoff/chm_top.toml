@@ -69,7 +69,8 @@ reason = "APB toggle handshake, request into the core domain and acknowledge bac
 scheme = "qualified"
 from   = ["u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata", "u_apb.hold_global", "u_apb.hold_tracking",
           "u_apb.hold_loop", "u_apb.hold_code", "u_apb.hold_band", "u_apb.hold_error", "u_apb.hold_wide",
-          "u_apb.hold_read", "u_apb.core_rdata", "u_apb.core_error"]
+          "u_apb.hold_select", "u_apb.hold_readonly", "u_apb.hold_read",
+          "u_apb.core_rdata", "u_apb.core_error"]
 reason = "data only and without reset, loaded with the toggle's change and read only after the synchronized toggle has changed, and while either side is in reset the link flags clear both toggles and hold off every capture until the cleared toggles have settled"
 
 [[crossing]]

@@ -93,20 +93,22 @@ reason = "in the test modes the synchronizers are bypassed and the tester drives
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb.req_toggle", "u_apb.ack_toggle"]
-reason = "APB toggle handshake, request into the core domain and acknowledge back"
+stages = 3
+reason = "APB toggle handshake, request into the core domain and acknowledge back, each through three stages so that a reset's change of a toggle arrives no earlier than the receiving side's link flag falls"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata", "u_apb.hold_global", "u_apb.hold_tracking",
           "u_apb.hold_loop", "u_apb.hold_code", "u_apb.hold_band", "u_apb.hold_error", "u_apb.hold_wide",
-          "u_apb.hold_read", "u_apb.core_rdata", "u_apb.core_error"]
-reason = "held by the handshake and read only after the synchronized toggle changes"
+          "u_apb.hold_select", "u_apb.hold_readonly", "u_apb.hold_read",
+          "u_apb.core_rdata", "u_apb.core_error"]
+reason = "data only and without reset, loaded with the toggle's change and read only after the synchronized toggle has changed, and while either side is in reset the link flags clear both toggles and hold off every capture until the cleared toggles have settled"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_core_reset.*", "u_apb_reset.*", "u_smp_reset.*"]
-to     = ["u_apb.u_core_up_apb.*", "u_apb.u_apb_up_core.*", "u_time_base.u_smp_live.*"]
-reason = "a reset of one domain clears the far end of its handshake, released through a synchronizer there"
+to     = ["u_apb.u_core_up_apb.stage1*", "u_apb.u_apb_up_core.stage1*", "u_time_base.u_smp_live.stage1*"]
+reason = "the synchronized reset of a far domain clears only the first stage of a live flag (chm_live_sync), whose two further stages are reset by the local domain, so the flag rises and falls on the local clock and no other register sees the far reset"
 
 [[crossing]]
 scheme = "other"
