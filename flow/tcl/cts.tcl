@@ -113,7 +113,20 @@ puts "wide clock drivers: $splits buffers added"
 # position until each part spans less than 100 um, and each part gets a
 # buffer at its centre. The buffer distance of 300 um would split 123 loads
 # of that tree, most of them well inside the slew limit, and add their
-# buffers' delay to the skew.
+# buffers' delay to the skew. At the top only the tree's sinks are split:
+# its upper nets span more than 500 um by design, and a buffer ahead of a
+# clock buffer or gate delays that whole subtree (84 of R38's 100 far buffers
+# stood there, and port skew read 0.598 ns against 0.5).
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc split_span {loads} {
   set points [lmap iterm $loads {list $iterm {*}[iterm_xy $iterm]}]
   set xs [lmap point $points {lindex $point 1}]
@@ -138,7 +151,7 @@ foreach net [$block getNets] {
   lassign [iterm_xy $driver] driver_x driver_y
   set far {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
+    if {[$iterm getIoType] ne "INPUT" || ($level eq "chm_top" && [drives_clock [$iterm getInst]])} {
       continue
     }
     lassign [iterm_xy $iterm] x y
