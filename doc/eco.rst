@@ -247,10 +247,11 @@ patches from the database, so it never runs in a session that writes one.
      - extracts the routed band and lists every loaded net whose extracted
        network misses a pin
    * - ``eco/fix.tcl``
-     - ``fix.odb``, ``fix2.odb``, then ``fix3.odb``
-     - the top only: three repair rounds on the extracted routes, each
-       extracted again (``fixed.rpt``, ``fixed2.rpt``, ``fixed3.rpt``)
-       before the next.
+     - ``fix.odb`` at the band, ``fix.odb`` to ``fix5.odb`` at the top
+     - repair rounds on the extracted routes, each extracted again
+       (``fixed.rpt`` to ``fixed5.rpt``) before the next: one at the band,
+       which reads its SPEF again after each repair step, and five at the
+       top (Section 3.1).
        A round moves loads below 0.2 ns of setup up their hold-buffer
        chains (``flow/tcl/hold_bypass.tcl``), buffers SRAM outputs above
        90% of their load limit, repairs slew and capacitance, gives each
@@ -270,7 +271,7 @@ patches from the database, so it never runs in a session that writes one.
      - ``mend.odb``
      - gives each load pin that a listed net's network misses a buffer of
        its own beside it, and routes the changed nets again (from the last
-       extraction: ``routed.rpt`` at the band, ``fixed3.rpt`` at the top)
+       extraction: ``fixed.rpt`` at the band, ``fixed5.rpt`` at the top)
    * - ``flow/tcl/finish.tcl``
      - ``final.odb``, ``final.gds``
      - the flow's checks, GDS, netlist, constraints and extracted timing

@@ -343,7 +343,7 @@ failed` last.
 | `make own-checks` | scan flush, four-state reset, flat timing, layout targets, clock budgets, the late-pointer reset, count-move, sample-reset and APB-reset runs and the time base equivalence (`doc/checks.rst`); `CHECK_STAGE=final` reads the routed databases |
 | `make handoff` | the hand-off views of both routed levels in `build/handoff/LEVEL` (GDS, netlist, SPEF of each corner, SDC of each mode, and the band's LEF and Liberty of each corner); `HANDOFF_BUILD` names another build folder (`doc/integration.rst`) |
 | `make kit-update`, `make check-kit` | the kit update written to a copy of the kit's views in `build/eco/kit`, and its check against the installed kit (`doc/eco.rst`) |
-| `make chm_band-eco` | the kit update ECO on the signed-off band (`ECO_SOURCE`, by default `build/chm_band`): swaps, repair, route of the changed nets, GDS and views in `build/chm_band_eco`, then the two checks below (`doc/eco.rst`) |
+| `make chm_band-eco` | the kit update ECO on the signed-off band (`ECO_SOURCE`, by default `build/chm_band`): swaps, repair, route of the changed nets, one repair round on its routes (`fix.odb`, `eco/fix.tcl`), GDS and views in `build/chm_band_eco`, then the two checks below (`doc/eco.rst`) |
 | `make chm_top-eco` | the same on the signed-off top (`ECO_TOP_SOURCE`) with the ECO band's views as its macro, in `build/chm_top_eco`, with five repair rounds on its routes (`fix.odb` to `fix5.odb`, `eco/fix.tcl`) before the mend |
 | `make banned-cells`, `make check-frozen-chm_band`, `make check-frozen-chm_top` | no banned cell in a level's database (`DB`), and SRAMs, bands, outline and pins of an ECO database as signed off |
 | `make handoff-eco` | the hand-off views of both ECO databases in `build/handoff_eco/LEVEL` |
