@@ -102,8 +102,102 @@ ring's new sample-live flag without its reset. The first has not been
 analysed yet; the second is loaded from the first stage at the first edge
 after the core reset, while the third stage holds the flag low.
 
-The band's ECO and the top's placement started after this run and were
-running at this record's commit, so it has no top, band ECO or top ECO
-result yet, and none of the project's own checks has run on the R38
-databases. ``runs/signoff.csv`` holds the band figures of this run's
-``--record``; its other levels' rows are still release 1.0's.
+Band ECO
+--------
+
+The band's kit-update ECO was built from this band. Its sign-off run
+(``signoff run -j 4 --record signoff/chm_band_eco.toml``) failed on slew
+at slow, and the ECO's own final timing (``eco_final_violators.rpt``) had
+read the same two pins::
+
+    FAIL  electrical   25 of 28 items passed, 1674 s
+        fail slew/func/slow_1p08V_125C: 2 pins over; worst wire14932/A 2.604 ns (at most 2.507), _149430_/Y 2.603 ns (at most 2.507)
+    SIGNOFF FAIL chm_band_eco (not signed off): 29 passed; failed: electrical
+
+The ECO's repair had read no slew violation after its design repair. The
+net is the 470 um wire from an ``a221oi_1`` to a repair buffer, which reads
+over the updated slow corner's limit only once routed and extracted. The
+top's ECO already took repair rounds on its extracted routes
+(``eco/fix.tcl``). The band now takes one such round before its mend,
+with its SPEF read again after each repair step (commit 768697f). On
+the extracted routes the round read 2 slew violations. It gave each of
+the two ``a221oi_1`` drivers a ``buf_8`` beside it, sized up one register
+that was near its limit, and routed 1,422 nets again with 0 router
+markers. Its extraction read setup +0.206 ns and hold +0.035 ns with no
+slew or capacitance violation. The sign-off run then ended::
+
+    SIGNOFF PASS chm_band_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: ... cell_area_um2=9.3437e+05 ... power_mw=72.736 ... setup_slack_ns=0.20573 hold_slack_ns=0.029907 ...
+
+This run took the testbench of commit 768697f, whose resets run has the
+two cases that catch the sequencer's ``active_q`` and the sample-live
+flag's second stage without their resets. Its mutant draw caught both
+(``test=resets``) and left the replica's code state, the holding-set
+clock gate and the second LFSR's step in memory-code mode, all three
+listed as survivors in the README. It caught 28 of 30 and 19 of 20.
+The band's own sign-off run above used the earlier testbench.
+
+The band's sign-off run was also repeated by ``make signoff`` with the
+same band databases. It gave the same figures and SIGNOFF PASS.
+
+Top
+---
+
+The top's stages took::
+
+    synth 251 s, floorplan to pdn 12 s, place_global 191 s, place_detail 1,327 s
+    cts 571 s, route_global 245 s, route_detail 1,991 s, route_eco 2,810 s
+    route_mend 1,456 s, route_ports 1,317 s, route_fix 1,562 s
+    route_fix2 1,407 s, route_last 1,531 s, final 270 s
+
+The first routed repair stopped at its first step, because on this tree
+the core clock needed no held-back buffer at the tree stage, and the step
+required one (``core_clk has no held-back buffer at its root``). The step
+now adds the first one at the root net when the band pins are late, and
+otherwise only reports them (commit 684618d). On these routes the core
+clock's band pins were early (-0.296 to -0.475 ns at slow) and were
+padded, and the sample clock's were within the limit.
+
+``signoff run -j 14 --record signoff/chm_top.toml`` failed four checks::
+
+    FAIL  size         1 of 2 items passed, 13 s
+        fail cells: 42063 cells (at most 42000), buffers and ties aside; 28000 planned
+    FAIL  crossings    8 of 10 items passed, 140 s
+        fail unlisted/func: 3 crossings with no [[crossing]] entry: u_apb.hold_readonly (apb_clk) to u_apb.time_readonly (core_clk), u_apb.hold_select[1] (apb_clk) to u_apb.time_select[1] (core_clk)
+    FAIL  slack        62 of 63 items passed, 399 s
+        fail setup/func/slow_1p08V_125C: -0.05056 ns (at least 0), dump_channel[8]$_DFF_PN0_/Q to u_observables.lost_new_q[2]$_DFF_PN0_/D; 1 of 19083 endpoints miss
+    FAIL  clocks       32 of 33 items passed, 609 s
+        fail port_skew/func/slow_1p08V_125C/core_clk: 0.59809 ns (at most 0.5), u_observables.obs_tdata[22]$_DFFE_PN0P_/CLK at 3.451, mean 2.853; 14 of 78 port registers over
+
+Electrical (28 of 28), bench, equivalence, power, macros and routing
+passed. The causes and the changes made for them are listed below.
+
+- Size. The mend added a 38-bit shaped sum, its tripling over two
+  stages, the delay taps' mean and a second code error at the top.
+  The mean now keeps the pair's first tap in its own register, and the
+  code error is loaded in the preparation state, which leaves every read
+  of either register unchanged (commit 791437b). Synthesis then gives
+  41,644 logic cells, and ``signoff run --only size`` passes on that
+  netlist. The top's bench passes 17 of 17 through the sign-off command.
+- Crossings. ``hold_select`` and ``hold_readonly`` are held APB
+  registers like the others, and were missing from the qualified entry.
+  The top ECO's entries still described the crossing before the mend.
+  Both configurations now list the same entries (commit 192fd41).
+- Port skew. The tree stage's new split of far clock loads, added for
+  the band, put 84 of its 100 buffers at the top ahead of clock buffers
+  (two of them at the roots of both trees), so each such subtree came one
+  buffer later. Both clkbuf_leaf buffers of the 14 late port registers hung
+  from one of them (``clkbuf_far_29``). At the top the split now takes
+  only the tree's sinks, and the band's split is unchanged (commit
+  736b891). This change of the tree stage makes the band's stages from
+  the tree on run again, and they are expected to equal this run's.
+- Setup. The one path into ``u_observables.lost_new_q[2]`` missed by
+  0.051 ns. It was not treated on its own, because the tree and the
+  synthesized netlist it ran on both change.
+
+Because the RTL changed, the top, the band's stages from the tree on and
+both ECO levels are built again in run R39. This run leaves the top, the
+top ECO and the project's own checks unsigned. ``runs/signoff.csv``
+holds this run's band rows and its band ECO rows. Its top rows are from
+this run's failing ``--record``. Its top ECO rows are still release
+1.0's.

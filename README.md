@@ -29,10 +29,21 @@ runs R32 to R37 are those of release 1.0's RTL.
   +0.024 ns, 72.15 mW, DRC and LVS clean. The first build of R38 failed
   clock slew on two pins (260.04 ps against 150), and the tree stage now
   buffers clock loads far from their driver.
-- **R38, band ECO and top**: running at this commit; the top ECO, the
-  project's own checks on the R38 databases and the hand-off views are
-  not yet made. The top and both ECO levels are therefore not signed off
-  on the current RTL.
+- **SIGNOFF PASS chm_band_eco** on the mended RTL (run R38, 768697f, 30
+  checks, recorded): setup +0.206 ns, hold +0.030 ns, 72.74 mW, DRC and
+  LVS clean. Its first build failed slew on one routed net (2.604 ns
+  against 2.507 at slow), and the band's ECO now takes one repair round on
+  its extracted routes.
+- **SIGNOFF FAIL chm_top** in run R38 (684618d): size (42,063 logic
+  cells against 42,000), crossings (two APB hold registers unlisted), port
+  skew (0.598 ns against 0.5, from the tree stage's far-load buffers) and
+  setup (-0.051 ns on one path). Each cause is changed at commits 791437b
+  to 736b891, given in the R38 record.
+- **R39**: `make -j2 signoff` at c9e5b27 in a clean clone, reusing R38's
+  band databases, which the changed tree stage rebuilt byte for byte. It
+  was running at this commit. The top, the top ECO, the project's own
+  checks on the final databases and the hand-off views are not yet made on
+  the current RTL, so the top and the top ECO are not signed off on it.
 
 Release 1.0 is commit 04260d7 (tag `v1.0`): the RTL, constraints, flow
 and sign-off configurations at that commit built the databases of runs R32
@@ -132,6 +143,12 @@ before the mend:
   Interface Specification, Section 7). The forced run `make
   bench-apb-reset` failed before and passes after.
 
+The mend took the top's synthesis to 42,063 logic cells, over the 42,000
+allowed (sign-off run of R38). The delay taps' mean now keeps the pair's
+first tap in its own register, and the code error is loaded one state
+earlier, in the preparation state. Neither register is read in between,
+and synthesis gives 41,644 cells.
+
 The change to the composite discriminator was reviewed from the
 requirements and the specification alone (findings D1 to D10 in the design
 review record). An echo in antiphase is not corrected (finding D4).
@@ -146,7 +163,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 |---|---|---|---|
 | Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.403 ns (`u_replica.code_frac[0]` to `epoch_chips[1]`), hold +0.024 ns (worst corner): met | R38, 515e947 (release 1.0: +0.327 and +0.035 ns, R32) |
 | Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record). The first build of R38 failed clock slew on two pins (260.04 ps), which the tree stage now buffers | R38, 515e947 (release 1.0: R32) |
-| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | 1,266 inv_1 and 1,089 a22oi_1 replaced, none left; SRAMs, pins and outline unchanged; setup +0.061 ns, hold +0.026 ns, 72.01 mW, cell area 928,810 um2, DRC and LVS clean; SIGNOFF PASS chm_band_eco under the release bars (31 checks, the lock and the recorded figures compared among them) | R33, fb8ed62 (E1 and R32: setup +0.056 ns, the ECO scripts then reading the SDC before the SPEF) |
+| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | banned cells replaced, none left; SRAMs, pins and outline unchanged (frozen check: 0 differ); after one repair round on its routes setup +0.206 ns, hold +0.030 ns, 72.74 mW, cell area 934,370 um2, DRC and LVS clean; SIGNOFF PASS chm_band_eco (30 checks, recorded) | R38, 768697f (release 1.0: setup +0.061 ns, 72.01 mW, R33) |
 | Top kit update ECO | as the band's, on the ECO band's views | 20 buf_1, 3,070 inv_1 and 1,764 a22oi_1 replaced, none left; SRAMs, bands, outline and 325 pins unchanged (sign-off's frozen check: 0 changes); after five repair rounds on its routes setup +0.099 ns at slow, hold +0.043 ns, electrical met, 382.68 mW, cell area 1,161,336 um2, DRC and LVS clean; SIGNOFF PASS chm_top_eco under the release bars (32 checks, the lock and the recorded figures compared among them) | R37, 04260d7 (R35 after two rounds: setup -0.008 ns and one SRAM output at 66.42 fF) |
 | Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), LVS passes; the kit SRAMs are black boxes there | R38 (release 1.0: R32) |
 | Static IR drop, band | 1.5% of the 3% per rail | 0.136% (VDD, 1.64 mV) and 0.095% (VSS) from the TopMetal2 crossing points of the integration notes | R38 (release 1.0: 0.104%, R32) |
@@ -164,7 +181,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.816 ns mean at slow; band pins -0.071 to -0.016 ns of balance at slow; SRAM advances 0.575 to 0.964 ns at slow (clock report); sign-off's port skew 0.373 ns on core_clk (at most 0.5), 0.494 ns on smp_clk (at most 1.466), 0.207 ns on apb_clk (at most 0.6), clock slew 91 ps at typical: met | R35 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
 | Band logic cells, synthesis | 30,000 planned in the limits, 45,000 allowed | 38,175 logic (81,854 with ABC's buffers); 6,488 flops | R32 (R29, R30 the same) |
-| Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 47,221 synthesized (sign-off's count, within its size check), 7,531 flops | R22 |
+| Top own cells | 28,000 planned in the limits, 42,000 allowed in synthesis | 41,644 logic cells, 8,914 flops (`signoff run --only size` on the synthesized netlist of 791437b: passes); R38 read 42,063 and failed | 791437b (R38 at 684618d) |
 | Band starting utilization | 52% | 52.4% after global placement, 62.6% routed (layout check) | R30 (R29 the same) |
 | Top utilization | .. | 15.1% of 6,406,585 um2 after global placement, 17.6% final | R32 (R30 the same) |
 | Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400), layout check on the final top | R35 (R32 the same) |
@@ -173,7 +190,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Scan chains | one domain each, at most 500 flops | band 16 chains, longest 428, all flushed on the final netlist; top 84 chains with the bands' stand-ins, longest 481, all flushed on the final netlist | band R32; top R35 (R32, R30 the same) |
 | Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | band R32; top R35 (R32, R30 the same) |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
-| Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 26 of 30 and 19 of 20: met | R38 sign-off run, 515e947 (release 1.0: 28 of 30, R32) |
+| Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met (band ECO's sign-off run; the band's own run, on the earlier resets run, 26 of 30) | R38, 768697f (release 1.0: 28 of 30, R32) |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R35 sign-off run, 89cb3cf (R32 the same) |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 10 of 10 steps pass in 35.9 minutes on five cores (8, 9 and 12 to 14, with NUM_CORES=6) beside the band's layout run of R38, from a clean clone with an empty HOME; the two forced reset-race runs are new steps, and the time is over the aim | e75b00a (later commits change documents, run records and the tree stage, which CI does not run) |
@@ -280,14 +297,14 @@ was already refused by the design. Each has its own run or check.
   takes (Malinau-CHM Interface Specification, Section 6.1), was set aside
   by the mutants check in earlier runs and is a survivor of the control
   draw in R32 (survivor 103, 18 of 20 caught). None of these survivors
-  has a killing test yet. Two more survivors of R38's band draw, the
-  sample-live flag without the reset of its second stage (survivor 7) and
-  the sequencer's `active_q` without its reset (survivor 1), fail the
-  resets run on RTL copies with that reset removed. The first raises a
+  has a killing test yet. Two more survivors of the band's own draw in
+  R38, the sample-live flag without the reset of its second stage
+  (survivor 7) and the sequencer's `active_q` without its reset (survivor
+  1), are caught by the resets run since 7f6946f. The first raises a
   restart in every band when `smp_rst_n` is asserted in the first cycle
   after a core reset's release, and the second keeps a round running
   through a core reset, so the first round after it ends 54 cycles late.
-  The mutants check has not been run on the extended resets run.
+  The band ECO's sign-off run in R38 caught both (`test=resets`).
 - The core resets with one band's pointer resolving a word late or early,
   a channel that tracks 2^15 blocks past its start block, and sample and
   APB resets asserted just before a `core_clk` edge can only be forced
