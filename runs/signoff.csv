@@ -14,33 +14,33 @@ chm_band,synth_cells,83581
 chm_band,timed_endpoints,59340
 chm_band,wire_length_um,3.04025e+06
 chm_band_eco,bench_pass_cycles,68
-chm_band_eco,cell_area_um2,928755
+chm_band_eco,cell_area_um2,934372
 chm_band_eco,core_area_um2,1.94648e+06
 chm_band_eco,die_area_um2,2.00786e+06
-chm_band_eco,excepted_endpoints,60
+chm_band_eco,excepted_endpoints,54
 chm_band_eco,exceptions,8
-chm_band_eco,hold_slack_ns,0.026263
+chm_band_eco,hold_slack_ns,0.029907
 chm_band_eco,max_delays_ns,48.5
 chm_band_eco,period_ns,8.5
-chm_band_eco,power_mw,72.0092
-chm_band_eco,setup_slack_ns,0.056176
-chm_band_eco,synth_cells,81854
-chm_band_eco,timed_endpoints,59331
-chm_band_eco,wire_length_um,3.03173e+06
+chm_band_eco,power_mw,72.736
+chm_band_eco,setup_slack_ns,0.205734
+chm_band_eco,synth_cells,83581
+chm_band_eco,timed_endpoints,59340
+chm_band_eco,wire_length_um,3.05752e+06
 chm_top,bench_pass_cycles,68
-chm_top,cell_area_um2,1.12764e+06
+chm_top,cell_area_um2,1.17676e+06
 chm_top,core_area_um2,1.59237e+07
 chm_top,die_area_um2,1.6348e+07
-chm_top,excepted_endpoints,750
+chm_top,excepted_endpoints,752
 chm_top,exceptions,18
-chm_top,hold_slack_ns,0.031949
+chm_top,hold_slack_ns,0.055632
 chm_top,max_delays_ns,117.376
 chm_top,period_ns,8.5
-chm_top,power_mw,379.434
-chm_top,setup_slack_ns,0.028786
-chm_top,synth_cells,52909
-chm_top,timed_endpoints,78678
-chm_top,wire_length_um,6.32203e+06
+chm_top,power_mw,384.943
+chm_top,setup_slack_ns,-0.05056
+chm_top,synth_cells,54607
+chm_top,timed_endpoints,79936
+chm_top,wire_length_um,6.19744e+06
 chm_top_eco,bench_pass_cycles,68
 chm_top_eco,cell_area_um2,1.16134e+06
 chm_top_eco,core_area_um2,1.59237e+07
