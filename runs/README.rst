@@ -97,4 +97,7 @@ R37     chm_top   d26cb2a   ECO, 5 (try)   -1.144    -1.144    +0.053    ..     
 R37     chm_top   04260d7   ECO signed     +0.099    0.000     +0.043    0          0       1,161,336 um2
 R38     chm_band  6be36f9   routed (clk)   ..        ..        ..        0          ..      ..
 R38     chm_band  515e947   signed off     +0.403    0.000     +0.024    0          0       918,105 um2
+R38     chm_band  515e947   ECO routed     +0.200    0.000     +0.022    0          0       934,040 um2
+R38     chm_band  768697f   ECO signed     +0.206    0.000     +0.030    0          0       934,370 um2
+R38     chm_top   684618d   routed         -0.051    -0.051    +0.056    0          0       1,176,760 um2
 ======  ========  ========  =============  ========  ========  ========  =========  ======  ===========
