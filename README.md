@@ -193,7 +193,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met (band ECO's sign-off run; the band's own run, on the earlier resets run, 26 of 30) | R38, 768697f (release 1.0: 28 of 30, R32) |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R35 sign-off run, 89cb3cf (R32 the same) |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
-| CI (`bash .ci/run`) | passes, about 20 minutes | 10 of 10 steps pass in 35.9 minutes on five cores (8, 9 and 12 to 14, with NUM_CORES=6) beside the band's layout run of R38, from a clean clone with an empty HOME; the two forced reset-race runs are new steps, and the time is over the aim | e75b00a (later commits change documents, run records and the tree stage, which CI does not run) |
+| CI (`bash .ci/run`) | passes, about 20 minutes | 10 of 10 steps pass in 51.4 minutes on four cores (11 to 14, NUM_CORES=4) beside the top's layout run of R39 and a sign-off run, from a clean clone with an empty HOME; over the aim (35.9 minutes on five cores at e75b00a) | c9e5b27 (later commits change documents and run records) |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
 synthesis gave about three times that, and the band and die are sized from
