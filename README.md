@@ -45,6 +45,10 @@ runs R32 to R37 are those of release 1.0's RTL.
   checks on the final databases and the hand-off views are not yet made on
   the current RTL, so the top and the top ECO are not signed off on it.
 
+Every script and repair round of release 1.0's kit-update ECO runs again
+on the mended RTL's databases under `make signoff`, so no ECO script or
+patch was retired.
+
 Release 1.0 is commit 04260d7 (tag `v1.0`): the RTL, constraints, flow
 and sign-off configurations at that commit built the databases of runs R32
 to R37, and every level passed sign-off there: the band, the top, and the
