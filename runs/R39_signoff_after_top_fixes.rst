@@ -20,9 +20,21 @@ Every later band stage was then kept by its hash, so R39's band is R38's
 signed-off band. The band's sign-off run is repeated by the make, and the
 band ECO is rebuilt from it by the committed scripts.
 
+The band's sign-off run, repeated by the make, ended in SIGNOFF PASS
+with R38's figures. The band ECO, rebuilt by the committed scripts with
+its repair round, gave a final database equal to R38's signed-off one
+(``final.odb`` 86cb4d73b818883f3eb92ffc594a4d58 in both), with setup
++0.206 ns and hold +0.035 ns in its own extraction.
+
 The top starts from synthesis on the changed RTL::
 
-    synth 319 s, floorplan to pdn 13 s, place_global 201 s
+    synth 319 s, floorplan to pdn 13 s, place_global 201 s, place_detail 1,978 s
+    cts 797 s, route_global 316 s
 
-At this record's commit the top's detailed placement was running. No
+The stage times include sharing the cores with the band's sign-off run,
+the band ECO and a CI run. The tree stage added 16 far-load buffers, all
+on sinks (R38: 100). The global route read setup -0.456 ns and TNS
+-4.38 ns at slow, against R38's -0.542 ns and -8.06 ns.
+
+At this record's commit the top's detailed route was running. No top
 sign-off result of R39 exists yet.
