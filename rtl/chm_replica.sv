@@ -550,16 +550,18 @@ module chm_replica
     assign very_late    = window_chip(tap_window, tap_index(position, bias_very_late));
     assign set_b        = due_all | (due_one & (position[13:12] != 2'd0)) | (due_two & position[13]);
 
-    // Shaped windows. Both segment kinds are compared in parallel and
-    // chosen last, so sub_enable adds no level in front of the comparators.
-    // A BOC half cycle that opens at a chip boundary has a transition only
-    // where the code keeps its value.
-    assign chip_first  = fraction < shape_width;
-    assign chip_second = {1'b0, fraction} < {shape_width, 1'b0};
-    assign chip_start  = prompt ^ previous;
-    assign half_first  = {1'b0, sub_position[10:0]} < shape_width;
-    assign half_second = {2'b00, sub_position[10:0]} < {shape_width, 1'b0};
-    assign half_start  = sub_position[11] | (&fraction[11:10] ? (prompt == following) : (prompt == previous));
+    // Shaped windows, measured back from the end of the segment. Both
+    // segment kinds are compared in parallel and chosen last, so sub_enable
+    // adds no level in front of the comparators. A segment qualifies when
+    // it opens without a transition and the next one opens with one, so no
+    // echo of an earlier transition reaches its windows. A BOC half cycle
+    // that opens at a chip boundary has no transition where the code changes.
+    assign chip_first  = ~fraction < shape_width;
+    assign chip_second = {1'b0, ~fraction} < {shape_width, 1'b0};
+    assign chip_start  = (prompt == previous) & (prompt ^ following);
+    assign half_first  = {1'b0, ~sub_position[10:0]} < shape_width;
+    assign half_second = {2'b00, ~sub_position[10:0]} < {shape_width, 1'b0};
+    assign half_start  = ~sub_position[11] & (&fraction[11:10] ? (prompt ^ following) : (prompt ^ previous));
     assign lead        = sub_enable ? (half_first & half_start) : (chip_first & chip_start);
     assign trail       = sub_enable ? (~half_first & half_second & half_start) : (~chip_first & chip_second & chip_start);
 

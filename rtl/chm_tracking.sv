@@ -458,7 +458,6 @@ module chm_tracking
   logic                      consume_go;
   logic [35:0]               step_word;
   logic                      pilot;
-  logic                      double_mode;
 
   logic                      select_valid;
   logic [4:0]                select_step;
@@ -468,11 +467,9 @@ module chm_tracking
   logic [15:0]               magnitude_i;
   logic [15:0]               magnitude_q;
   logic signed [17:0]        amplitude;
-  logic [4:0]                pair_step;
-  logic signed [18:0]        pair_sum_i;
-  logic signed [18:0]        pair_sum_q;
-  logic signed [17:0]        mean_i;
-  logic signed [17:0]        mean_q;
+  logic signed [17:0]        prompt_value;
+  logic                      subcarrier_same;
+  logic                      plain_channel;
 
   logic                      operand_valid;
   logic [4:0]                operand_step;
@@ -531,6 +528,7 @@ module chm_tracking
   logic                      triple_carry;
   logic [19:0]               triple_high;
   logic signed [39:0]        shape_triple;
+  logic signed [40:0]        shape_six;
   logic signed [37:0]        shape_limited;
 
   logic                      normal_valid;
@@ -541,12 +539,14 @@ module chm_tracking
   logic signed [52:0]        shifted;
 
   logic [5:0]                meta_channel;
+  logic                      meta_plain;
   logic                      meta_killed;
   logic [15:0]               meta_block;
   logic                      meta_torn;
 
   logic                      result_full;
   logic [5:0]                result_channel;
+  logic                      result_plain;
   logic                      result_killed;
   logic [15:0]               result_block;
   logic                      result_torn;
@@ -555,6 +555,7 @@ module chm_tracking
   logic                      result_early;
 
   logic                      stage_full;
+  logic                      stage_plain;
   logic                      stage_killed;
   logic                      stage_torn;
   logic signed [17:0]        stage_disc [4];
@@ -624,8 +625,8 @@ module chm_tracking
       select_step  <= '0;
       select_value <= '0;
       pilot        <= 1'b0;
-      double_mode  <= 1'b0;
       meta_channel <= '0;
+      meta_plain   <= 1'b0;
       meta_block   <= '0;
       meta_torn    <= 1'b0;
     end else begin
@@ -635,14 +636,14 @@ module chm_tracking
       if (consume_go) begin
         consume_step <= next_step;
         if (consume_step == 5'd1) begin
-          pilot       <= cfg_mode[32 * head_channel[5:4]];
-          double_mode <= cfg_mode[32 * head_channel[5:4] + 2];
+          pilot <= cfg_mode[32 * head_channel[5:4]];
         end
       end
 
       // Last step: the head and its block number cannot change while it waits
       if (step_last) begin
         meta_channel <= head_channel;
+        meta_plain   <= plain_channel;
         meta_block   <= done_block;
         meta_torn    <= done_torn;
       end
@@ -663,26 +664,18 @@ module chm_tracking
   assign magnitude_i    = prompt_i[15] ? 16'(-prompt_i) : 16'(prompt_i);
   assign magnitude_q    = prompt_q[15] ? 16'(-prompt_q) : 16'(prompt_q);
 
-  // Mean of the delay taps for the shaped products. The pair is the
-  // subcarrier taps (steps 3 to 6) with DOUBLE and the code taps (steps 8
-  // to 11) without it. DOUBLE is therefore sampled with PILOT at the first
-  // product, ahead of the other mode fields.
-  // The first tap of the pair waits in the mean register itself, which is
-  // read only at steps 12 to 15, after the pair.
-  assign pair_step  = select_step - (double_mode ? 5'd3 : 5'd8);
-  assign pair_sum_i = mean_i + select_value;
-  assign pair_sum_q = mean_q + select_value;
+  // Without a subcarrier the early and late subcarrier taps are the
+  // prompt exactly, which marks a BPSK channel whatever the band's DOUBLE.
+  assign prompt_value    = select_step[0] ? 18'(prompt_i) : 18'(prompt_q);
+  assign subcarrier_same = select_value == prompt_value;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      mean_i <= '0;
-      mean_q <= '0;
+      plain_channel <= 1'b0;
     end else if (select_valid) begin
-      case (pair_step)
-        5'd0: mean_i <= select_value;
-        5'd1: mean_q <= select_value;
-        5'd2: mean_i <= pair_sum_i[18:1];
-        5'd3: mean_q <= pair_sum_q[18:1];
+      case (select_step)
+        5'd3:               plain_channel <= subcarrier_same;
+        5'd4, 5'd5, 5'd6:   plain_channel <= plain_channel & subcarrier_same;
         default: begin
         end
       endcase
@@ -719,7 +712,7 @@ module chm_tracking
             operand_b <= pilot ? amplitude : 18'(prompt_q);
           end
           5'd12, 5'd13, 5'd14, 5'd15: begin
-            operand_a <= select_step[0] ? mean_q : mean_i;
+            operand_a <= select_step[0] ? 18'(prompt_q) : 18'(prompt_i);
           end
           default: begin
           end
@@ -773,12 +766,13 @@ module chm_tracking
   // Accumulate in two 19-bit halves, the upper half one cycle behind.
   // The add and negate flags are decoded a stage ahead.
   always_comb begin
-    merge_first    = 1'b0;
-    merge_negative = 1'b0;
     case (merge_step)
-      5'd1, 5'd3, 5'd7, 5'd8, 5'd12, 5'd16, 5'd18: merge_first    = 1'b1;
-      5'd5, 5'd6, 5'd10, 5'd11, 5'd14, 5'd15:      merge_negative = 1'b1;
-      default:                                     merge_first    = 1'b0;
+      5'd1, 5'd3, 5'd7, 5'd8, 5'd12, 5'd16, 5'd18: merge_first = 1'b1;
+      default:                                     merge_first = 1'b0;
+    endcase
+    case (merge_step)
+      5'd5, 5'd6, 5'd10, 5'd11, 5'd12, 5'd13:      merge_negative = 1'b1;
+      default:                                     merge_negative = 1'b0;
     endcase
   end
 
@@ -791,16 +785,18 @@ module chm_tracking
   assign high_sum     = (low_first ? 19'd0 : accumulator_high) + high_term + 19'(low_carry);
   assign sum          = {high_sum, low_result};
 
-  // Three times the shaped sum, split at bit 20 over two stages like the
-  // accumulator. The result can pass 38 bits. It is limited there, because
-  // any value beyond 2^37 clamps in the normalization anyway.
+  // Six times the shaped sum: three times, split at bit 20 over two stages
+  // like the accumulator, then doubled. The result can pass 38 bits. It is
+  // limited there, because any value beyond 2^37 clamps in the
+  // normalization anyway.
   assign triple_low    = {1'b0, shape_sum[19:0]} + {1'b0, shape_sum[18:0], 1'b0};
   assign triple_high   = {{2{shape_sum[37]}}, shape_sum[37:20]}
                          + {shape_sum[37], shape_sum[37:19]}
                          + 20'(triple_carry);
   assign shape_triple  = {triple_high, triple_low_q};
-  assign shape_limited = shape_triple[39:37] == {3{shape_triple[39]}} ? shape_triple[37:0]
-                                                                      : {shape_triple[39], {37{~shape_triple[39]}}};
+  assign shape_six     = {shape_triple, 1'b0};
+  assign shape_limited = shape_six[40:37] == {4{shape_six[40]}} ? shape_six[37:0]
+                                                                : {shape_six[40], {37{~shape_six[40]}}};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -918,6 +914,7 @@ module chm_tracking
     if (!core_rst_n) begin
       result_full    <= 1'b0;
       result_channel <= '0;
+      result_plain   <= 1'b0;
       result_killed  <= 1'b0;
       result_block   <= '0;
       result_torn    <= 1'b0;
@@ -931,6 +928,7 @@ module chm_tracking
       if (compare_second) begin
         result_full    <= 1'b1;
         result_channel <= meta_channel;
+        result_plain   <= meta_plain;
         result_killed  <= meta_killed | cfg_clear[meta_channel];
         result_block   <= meta_block;
         result_torn    <= meta_torn;
@@ -1015,6 +1013,7 @@ module chm_tracking
     if (!core_rst_n) begin
       stage_full    <= 1'b0;
       stage_channel <= '0;
+      stage_plain   <= 1'b0;
       stage_killed  <= 1'b0;
       stage_block   <= '0;
       stage_torn    <= 1'b0;
@@ -1031,6 +1030,7 @@ module chm_tracking
       if (result_full && !stage_full) begin
         stage_full    <= 1'b1;
         stage_channel <= result_channel;
+        stage_plain   <= result_plain;
         stage_killed  <= result_killed | cfg_clear[result_channel];
         stage_block   <= result_block;
         stage_torn    <= result_torn;
@@ -1222,14 +1222,16 @@ module chm_tracking
           end
         end
 
+        // SHAPE keeps a quarter of the delay discriminator and adds the
+        // shaped term, which only a replica behind the signal produces.
         BACK_PREP: begin
-          if (mode[1] && mode[2]) begin
-            error_fine <= clamp18(53'(stage_disc[1]) - 53'(stage_disc[3]));
+          if (mode[1] && mode[2] && !stage_plain) begin
+            error_fine <= clamp18(53'(stage_disc[1] >>> 2) + 53'(stage_disc[3]));
           end else begin
             error_fine <= stage_disc[1];
           end
-          if (mode[1] && !mode[2]) begin
-            error_code <= clamp18(53'(stage_disc[2]) - 53'(stage_disc[3]));
+          if (mode[1] && (!mode[2] || stage_plain)) begin
+            error_code <= clamp18(53'(stage_disc[2] >>> 2) + 53'(stage_disc[3]));
           end else begin
             error_code <= stage_disc[2];
           end
