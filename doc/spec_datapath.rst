@@ -493,10 +493,10 @@ replica of +1 for 0 and -1 for 1.
      - ..
    * - SA
      - *W*\ [*P*] XOR *u*
-     - zero unless *h* < *w*\ :sub:`s` and *g* is set
+     - zero unless *r* < *w*\ :sub:`s` and *g* is set
    * - SB
      - *W*\ [*P*] XOR *u*
-     - zero unless *w*\ :sub:`s` ≤ *h* < 2\ *w*\ :sub:`s` and *g* is set
+     - zero unless *w*\ :sub:`s` ≤ *r* < 2\ *w*\ :sub:`s` and *g* is set
    * - VE
      - *W*\ [((*X* + 2 · ``very_spacing``) >> 12) + 2] XOR *u*
      - ..
@@ -504,37 +504,41 @@ replica of +1 for 0 and -1 for 1.
      - *W*\ [((*X* - 2 · ``very_spacing``) >> 12) + 2] XOR *u*
      - ..
 
-The shaped taps correlate only in two windows of width *w*\ :sub:`s` after
-each transition of the prompt replica: SA from the transition, where an
-echo still has the earlier value, and SB right after it, where neither the
-signal nor an echo shorter than *w*\ :sub:`s` changes. The windows are
-placed by the segment of the prompt replica in which the lane lies, and *g*
-is set when the segment begins with a transition.
+The shaped taps correlate only in two windows of width *w*\ :sub:`s` at
+the end of a segment of the prompt replica that opens without a transition
+and is followed by one: SA in the last *w*\ :sub:`s` before that
+transition and SB in the *w*\ :sub:`s` before SA. The signal's own
+transition enters them only while the replica lags it, and an echo never
+does, because the segment before the windows has no transition whose echo
+could fall there. The windows are placed by *r*, the position of the lane
+counted back from the end of its segment, and *g* is set when the segment
+qualifies.
 
 .. list-table::
    :header-rows: 1
 
    * - ``sub_enable``
      - Segment
-     - Position *h*
+     - *r*
      - *g*
    * - 0
      - chip
-     - *f*
-     - *W*\ [*P*] differs from *W*\ [*P* - 1]
+     - 4095 - *f*
+     - *W*\ [*P*] equals *W*\ [*P* - 1] and differs from *W*\ [*P* + 1]
    * - 1
      - subcarrier half cycle
-     - *Y*\ [10:0]
-     - *Y*\ [11] = 1, or *W*\ [*a*] equals *W*\ [*a* - 1]
+     - 2047 - *Y*\ [10:0]
+     - *Y*\ [11] = 0 and *W*\ [*a*] differs from *W*\ [*a* - 1]
 
 In a BOC segment the subcarrier changes sign at every half-cycle boundary,
-and the code can change only at the boundary where *Y*\ [11] falls, so a
-segment begins with a transition unless the code changes there too. The
-chip pair *a* - 1, *a* at that boundary is taken from the code fraction,
-which the NCO check of Section 1.5 keeps within a quarter chip of it: *a* =
-*P* + 1 when *f*\ [11:10] = 3 and *a* = *P* otherwise. A width of zero turns
-both taps off, and SB stays inside its segment for *w*\ :sub:`s` up to
-2048 (BPSK) or 1024 (BOC).
+and the code can change only at the boundary where *Y*\ [11] falls. A half
+cycle that opens at a chip boundary therefore opens without a transition
+exactly where the code changes, and the mid-chip transition always follows
+it. The chip pair *a* - 1, *a* at that boundary is taken from the code
+fraction, which the NCO check of Section 1.5 keeps within a quarter chip
+of it: *a* = *P* + 1 when *f*\ [11:10] = 3 and *a* = *P* otherwise. A
+width of zero turns both taps off, and SB stays inside its segment for
+*w*\ :sub:`s` up to 2048 (BPSK) or 1024 (BOC).
 
 1.7 Correlator
 --------------

@@ -201,10 +201,11 @@ The table below gives ``cfg_mode``.
      - carrier discriminator: 0 Costas, 1 pilot
    * - [1]
      - ``SHAPE``
-     - subtract the shaped-tap echo bias from the delay error
+     - correct the delay error with the shaped taps (Section 2.4)
    * - [2]
      - ``DOUBLE``
      - BOC double estimator: the subcarrier taps are the delay discriminator
+       of a BOC channel
    * - [7:3]
      - ``AMBIGUITY``
      - threshold of the ambiguity flag, as a power of two
@@ -282,8 +283,8 @@ them.
      - (i_3\ :sup:`2` + q_3\ :sup:`2`) - (i_4\ :sup:`2` + q_4\ :sup:`2`)
      - early minus late code power
    * - *N_shape*
-     - 3 (a_i i_5 + a_q q_5 - a_i i_6 - a_q q_6)
-     - shaped-tap difference projected on the delay taps' sum
+     - 6 (i_0 i_6 + q_0 q_6 - i_0 i_5 - q_0 q_5)
+     - shaped-tap difference projected on the prompt
    * - *W_VE*
      - i_7\ :sup:`2` + q_7\ :sup:`2`
      - very-early power
@@ -292,10 +293,8 @@ them.
      - very-late power
 
 The pilot amplitude is A = max(\|i_0\|, \|q_0\|) + (min(\|i_0\|, \|q_0\|) >> 1).
-The shaped difference is projected on the mean of the early and late taps
-of the delay discriminator: a_i = (i_1 + i_2) >> 1 and a_q = (q_1 + q_2) >> 1
-when ``DOUBLE`` = 1, and a_i = (i_3 + i_4) >> 1 and a_q = (q_3 + q_4) >> 1
-when ``DOUBLE`` = 0.
+The shaped difference is projected on the prompt, whose noise is the same
+in both windows, so that noise adds no mean to *N_shape*.
 
 2.3 Normalization
 -----------------
@@ -331,53 +330,65 @@ every discriminator unchanged. The code taps measure it coarsely and without
 ambiguity. The code loop is therefore always steered by the code taps, and
 the band keeps the subcarrier within a quarter cycle of the code fraction
 (Engine Datapath Specification, Section 1.5), so the code delay resolves
-the half cycle. ``DOUBLE`` names the delay discriminator that ``SHAPE``
-corrects: the subcarrier taps for a BOC channel (``DOUBLE`` = 1) and the
-code taps for a BPSK channel (``DOUBLE`` = 0). The three loop errors are
-formed as follows, with the fields of ``cfg_mode``.
+the half cycle. ``SHAPE`` corrects the delay discriminator *D_d* of the
+channel: *D_sub* for a BOC channel in a band with ``DOUBLE`` set, and
+*D_code* otherwise. A channel is taken as BPSK (*bpsk*) when its early and
+late subcarrier taps equal its prompt (i_1 = i_2 = i_0 and q_1 = q_2 =
+q_0). They are always equal when ``sub_enable`` is clear. With a nonzero
+``sub_spacing``, which a BOC channel needs, they are equal only by chance
+in sums of noise alone. The three loop errors are formed as follows, with
+the fields of ``cfg_mode``.
 
 .. code-block:: none
 
-   e_fine    = S18(D_sub - D_shape)      when SHAPE = 1 and DOUBLE = 1
-             = D_sub                     otherwise
+   e_fine    = S18((D_sub >> 2) + D_shape)     when SHAPE = 1, DOUBLE = 1 and not bpsk
+             = D_sub                           otherwise
    e_car     = D_car
-   e_code    = S18(D_code - D_shape)     when SHAPE = 1 and DOUBLE = 0
-             = D_code                    otherwise
-   e_sub     = S18(e_fine + bump)        (Section 2.5)
+   e_code    = S18((D_code >> 2) + D_shape)    when SHAPE = 1, and DOUBLE = 0 or bpsk
+             = D_code                          otherwise
+   e_sub     = S18(e_fine + bump)              (Section 2.5)
    ambiguous = (D_code >= 2^AMBIGUITY) or (D_code < -2^AMBIGUITY)
 
 The flag *ambiguous* only marks an update whose coarse error is large, in
 the loop state (Section 4). With ``DOUBLE`` set, the subcarrier phase of
 epoch word 1 (Engine Datapath Specification, Section 1.8) gives the delay
-within the chip, and the code phase of word 0 gives the chip. With chip
-index *n*, code fraction *f* and subcarrier phase *φ*, all in chips, the
-delay is *n* + *f* + (((*φ* - *f* + 1/2) mod 1) - 1/2). With ``DOUBLE``
-clear, word 0 gives the delay. The mode is one for the band's 16 channels,
-and the engine does not know a channel's ``sub_enable``. A BOC channel
-must therefore be tracked with ``DOUBLE`` set, and in a band with ``DOUBLE``
-set the shaped correction reaches only the BOC channels.
+of a BOC channel within the chip, and the code phase of word 0 gives the
+chip. With chip index *n*, code fraction *f* and subcarrier phase *φ*, all
+in chips, the delay is *n* + *f* + (((*φ* - *f* + 1/2) mod 1) - 1/2). The
+delay of a BPSK channel, and of every channel with ``DOUBLE`` clear, is
+that of word 0. The mode is one for the band's 16 channels, so a band that
+carries a BOC channel sets ``DOUBLE``.
 
-``SHAPE`` corrects the delay discriminator, which is about (E + L)(E - L)
-in amplitudes of its early and late taps per transition. For an echo of
-amplitude *b* relative to the signal and delay *τ* shorter than the tap
-spacing and than *w*\ :sub:`s`, and a replica lag *ε* from 0 to *τ*,
-E - L is about 4((1 + *b*) *ε* - *b* *τ*) and SA - SB about
--2\ *b* (*τ* - *ε*), since SB lies clear of the echo's transition and SA
-does not. N_shape is then (3/4)(E + L) · 2(SA - SB), and the corrected
-error is about (E + L)((4 + *b*) *ε* - *b* *τ*). It settles at *ε* =
-*b τ* / (4 + *b*) instead of *b τ* / (1 + *b*), a third of the bias for
-*b* = 1/2. For a replica ahead of the signal (*ε* < 0) the signal's own
-transition falls inside SA, and the corrected error keeps a quarter of the
-slope of the uncorrected one. A full correction would leave no slope there,
-so three quarters is used.
+The delay discriminator is about (E + L)(E - L) in amplitudes of its early
+and late taps. Let the replica lag the signal by *ε* (positive when the
+replica is late) and let an echo follow the signal with amplitude *b*
+relative to it and delay *τ*. The shaped windows lie before a replica
+transition that opens a qualifying segment (Engine Datapath Specification,
+Section 1.6), so within their span they see the signal's own transition
+only for 0 < *ε* < 2\ *w*\ :sub:`s` and never an echo. There SB - SA is
+about 2\ *ε* per qualifying transition for *ε* up to *w*\ :sub:`s`, and
+it is zero for *ε* <= 0. Every arrival after the replica's transition,
+the signal's own when the replica is early and every echo's, therefore
+moves *D_d* alone, and the quarter of *D_d* scales all of them alike.
 
-The correction is therefore for echoes in phase with the signal (*b* > 0).
-An echo in antiphase pulls the lock ahead of the signal, where the
-quarter slope applies, and a pull that SA - SB does not measure grows
-fourfold. Beyond the tap spacing the uncorrected pull is *b d* for a tap
-offset *d*, so an antiphase echo of *b* = -1/4 moves the lock from -*d*/4
-to -*d* with ``SHAPE`` set. The table below gives the settings for which
-the derivation holds and outside which the correction can lock falsely.
+* A lock ahead of the signal, where an echo in antiphase or a pull that
+  no window measures puts it, is the lock without ``SHAPE``. There the
+  signal's and the echo's transitions both follow the replica's, and no
+  window placed by the replica can tell them apart, so this bias is left
+  as it is.
+* Behind the signal, the shaped term restores the slope of the signal's
+  own transition while an echo's pull keeps its quarter. Half the
+  transitions of a BPSK code qualify and a third of those of a BOC(1,1)
+  signal, so with ``code_spacing`` 512 (BPSK) or ``sub_spacing`` 512 (BOC)
+  the slope behind the signal is about 1.25 or 1.05 times that without
+  ``SHAPE``, and the bias of an echo in phase is about 0.20 or 0.24 of
+  that without, at any delay.
+
+Ahead of the signal the loop gain is a quarter of that without ``SHAPE``,
+so the loop settles there four times more slowly. The slope that the
+shaped term adds covers lags up to *w*\ :sub:`s`, so *w*\ :sub:`s` is set
+to at least the tap offset of the delay discriminator. The table below
+gives the range.
 
 .. list-table::
    :header-rows: 1
@@ -385,11 +396,9 @@ the derivation holds and outside which the correction can lock falsely.
    * - Setting
      - Range
    * - *w*\ :sub:`s`, BOC
-     - at most 4/3 of ``sub_spacing`` and at most 896
+     - ``sub_spacing`` to 1024
    * - *w*\ :sub:`s`, BPSK
-     - at most 4/3 of 2 · ``code_spacing`` and at most 1792
-   * - echo delay *τ*
-     - below *w*\ :sub:`s` and below the tap offset
+     - 2 · ``code_spacing`` to 2048
 
 2.5 Side-peak detection
 -----------------------
@@ -743,11 +752,9 @@ least 10 free cycles lie between two sequences. The rest is left for clears
 5.4 Configuration timing
 ------------------------
 
-``PILOT``, and ``DOUBLE`` for the projection of Section 2.2, are sampled
-from the band's ``cfg_mode`` when the engine forms the channel's first
-product, the other fields of ``cfg_mode`` (``DOUBLE`` for the errors of
-Section 2.4 among them) and all of ``cfg_gain`` when the update's filter
-starts, and ``cfg_hold`` when a pending channel is visited
+``PILOT`` is sampled from the band's ``cfg_mode`` when the engine forms
+the channel's first product, the other fields of ``cfg_mode`` and all of
+``cfg_gain`` when the update's filter starts, and ``cfg_hold`` when a pending channel is visited
 and again at the decision. Software should change a band's configuration
 while none of its channels is enabled, or accept that an update in flight
 uses either value.
