@@ -363,14 +363,14 @@ package chm_model;
         replica[TAP_VE] = window_bit(window, x_position + very_offset) ^ u;
         replica[TAP_VL] = window_bit(window, x_position - very_offset) ^ u;
 
-        // shaped windows after the transition that opens the segment
+        // shaped windows before the transition that closes the segment
         if (ch.sub_enable) begin
-          segment_position = y_position[10:0];
+          segment_position = 2047 - int'(y_position[10:0]);
           boundary_chip    = (lane_phase[31:30] == 2'b11) ? prompt + 1 : prompt;
-          segment_edge     = y_position[11] || window[boundary_chip] == window[boundary_chip - 1];
+          segment_edge     = !y_position[11] && window[boundary_chip] != window[boundary_chip - 1];
         end else begin
-          segment_position = fraction_top;
-          segment_edge     = window[prompt] != window[prompt - 1];
+          segment_position = 4095 - fraction_top;
+          segment_edge     = window[prompt] == window[prompt - 1] && window[prompt] != window[prompt + 1];
         end
         gated[TAP_SA] = !(segment_edge && segment_position < ch.shape_width);
         gated[TAP_SB] = !(segment_edge && segment_position >= ch.shape_width
@@ -523,8 +523,6 @@ package chm_model;
     longint      n_sub;
     longint      n_code;
     longint      n_shape;
-    longint      delay_i;
-    longint      delay_q;
     longint      power_ve;
     longint      power_vl;
     int          log_power;
@@ -532,6 +530,7 @@ package chm_model;
     longint      d_sub;
     longint      d_code;
     longint      d_shape;
+    bit          bpsk;
     longint      e_fine;
     longint      e_code;
     longint      e_sub;
@@ -584,13 +583,6 @@ package chm_model;
     end
 
     // powers and products
-    if (mode[2]) begin
-      delay_i = (i_tap[1] + i_tap[2]) >>> 1;
-      delay_q = (q_tap[1] + q_tap[2]) >>> 1;
-    end else begin
-      delay_i = (i_tap[3] + i_tap[4]) >>> 1;
-      delay_q = (q_tap[3] + q_tap[4]) >>> 1;
-    end
     power_prompt = i_tap[0] * i_tap[0] + q_tap[0] * q_tap[0];
     abs_i = (i_tap[0] < 0) ? -i_tap[0] : i_tap[0];
     abs_q = (q_tap[0] < 0) ? -q_tap[0] : q_tap[0];
@@ -598,7 +590,7 @@ package chm_model;
     product_car = mode[0] ? q_tap[0] * amplitude : i_tap[0] * q_tap[0];
     n_sub   = (i_tap[1] * i_tap[1] + q_tap[1] * q_tap[1]) - (i_tap[2] * i_tap[2] + q_tap[2] * q_tap[2]);
     n_code  = (i_tap[3] * i_tap[3] + q_tap[3] * q_tap[3]) - (i_tap[4] * i_tap[4] + q_tap[4] * q_tap[4]);
-    n_shape = 3 * (delay_i * i_tap[5] + delay_q * q_tap[5] - delay_i * i_tap[6] - delay_q * q_tap[6]);
+    n_shape = 6 * (i_tap[0] * i_tap[6] + q_tap[0] * q_tap[6] - i_tap[0] * i_tap[5] - q_tap[0] * q_tap[5]);
     power_ve = i_tap[7] * i_tap[7] + q_tap[7] * q_tap[7];
     power_vl = i_tap[8] * i_tap[8] + q_tap[8] * q_tap[8];
 
@@ -613,8 +605,10 @@ package chm_model;
     d_shape = normalize(n_shape, log_power);
 
     // composite errors
-    e_fine    = (mode[1] && mode[2]) ? s18(d_sub - d_shape) : d_sub;
-    e_code    = (mode[1] && !mode[2]) ? s18(d_code - d_shape) : d_code;
+    bpsk      = i_tap[1] == i_tap[0] && i_tap[2] == i_tap[0]
+                && q_tap[1] == q_tap[0] && q_tap[2] == q_tap[0];
+    e_fine    = (mode[1] && mode[2] && !bpsk) ? s18((d_sub >>> 2) + d_shape) : d_sub;
+    e_code    = (mode[1] && (!mode[2] || bpsk)) ? s18((d_code >>> 2) + d_shape) : d_code;
     threshold = 64'sd1 <<< mode[7:3];
     update.ambiguous = (d_code >= threshold) || (d_code < -threshold);
 
