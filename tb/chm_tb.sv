@@ -154,9 +154,9 @@ module chm_tb;
   // A run that stops making progress fails rather than hanging.
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    // The lock run tracks for about 150 blocks (1.9 ms).
+    // The lock run tracks for about 460 blocks (5.8 ms).
     if (test_name == "lock")
-      watchdog_us = 2500.0;
+      watchdog_us = 7500.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     verbose = $test$plusargs("verbose");
     #(watchdog_us * 1000.0);
@@ -2654,10 +2654,10 @@ module chm_tb;
 
   // The echo channels start between the delays at which the two settle,
   // so each must move to its own. Their shaped window of 640 (0.16 cycle)
-  // is wider than the echo delay and within 4/3 of the subcarrier offset,
-  // the range of the Tracking Engine Specification, Section 2.4. The code
-  // rates avoid simple fractions, because windows that meet the same sample
-  // phases in every chip give a biased estimate.
+  // lies between the subcarrier offset and 1024, the range of the Tracking
+  // Engine Specification, Section 2.4. The code rates avoid simple
+  // fractions, because windows that meet the same sample phases in every
+  // chip give a biased estimate.
   task automatic start_composite();
     int unsigned block;
     channel_t    ch;
@@ -2700,7 +2700,9 @@ module chm_tb;
   // composite epoch with the subcarrier on either side of the two quarter
   // cycle limits from the code (lead in units of 2^-12 cycle). Their
   // carrier phase lies in the upper half cycle, so a step carries into the
-  // cycles.
+  // cycles. The hold is written after the running round's updates, because
+  // the model applies it from the next round and an update still pending
+  // would be abandoned by the engine alone.
   localparam int STEP_SLOT = 2;
 
   logic [11:0] step_lead[BANDS] = '{12'h3ff, 12'h400, 12'hbff, 12'hc00};
@@ -2708,6 +2710,11 @@ module chm_tb;
   int unsigned step_start;
 
   task automatic start_step_epoch();
+    wait_block_offset(190, 200);
+    for (int b = 0; b < BANDS; b++)
+      hold_bits[CHANNELS * b + STEP_SLOT] = 1'b1;
+    write_hold();
+
     wait_block_offset(4, 80);
     step_start = current_block() + 4;
     for (int b = 0; b < BANDS; b++) begin
@@ -2717,9 +2724,7 @@ module chm_tb;
       if (!ch.carrier[31])
         ch.carrier += 64'h8000_0000;
       step_record[b] = ch;
-      hold_bits[CHANNELS * b + STEP_SLOT] = 1'b1;
     end
-    write_hold();
     for (int b = 0; b < BANDS; b++)
       stage(b, step_record[b]);
     check(current_block() + 2 < step_start,
@@ -2784,7 +2789,8 @@ module chm_tb;
   // Specification, Section 2.4), and the subcarrier's distance from the
   // code fraction
   function automatic void epoch_delay(record_words_t record, chm_satellite sat,
-                                      output real error, output real agree);
+                                      output real error, output real agree,
+                                      input bit by_subcarrier = 1'b1);
     logic [47:0] time_value;
     int unsigned sample;
     real         length;
@@ -2797,14 +2803,15 @@ module chm_tb;
     code_fraction = real'(record[3]) / 4294967296.0;
     agree         = real'(record[5]) / 4294967296.0 - code_fraction;
     agree        -= $floor(agree + 0.5);
-    delay         = real'(record[4][19:0]) + code_fraction + agree;
+    delay         = real'(record[4][19:0]) + code_fraction + (by_subcarrier ? agree : 0.0);
     length        = real'(sat.code.code_last + 1);
     error         = delay - truth;
     error        -= length * $floor(error / length + 0.5);
   endfunction
 
-  // The shaped taps must take the echo bias of the tracked delay from about
-  // b tau / (1 + b) to b tau / (4 + b), a third of it for b = 1/2.
+  // Without SHAPE the echo bias of the tracked delay is about
+  // b tau / (1 + b). The shaped taps must take it to about 0.24 of that for
+  // a BOC(1,1) signal, and the check asks for at least a half.
   task automatic check_echo();
     real bias[2];
     real expected;
@@ -2824,7 +2831,7 @@ module chm_tb;
     end
     expected = ECHO_AMPLITUDE * ECHO_DELAY / (1.0 + ECHO_AMPLITUDE);
     $display("echo: delay %0.4f chip behind the direct path with SHAPE, %0.4f without, expected %0.4f and %0.4f",
-             bias[0], bias[1], ECHO_AMPLITUDE * ECHO_DELAY / (4.0 + ECHO_AMPLITUDE), expected);
+             bias[0], bias[1], 0.24 * expected, expected);
     check(bias[1] > 0.7 * expected && bias[1] < 1.3 * expected,
           $sformatf("echo bias without SHAPE %0.4f chip, expected about %0.4f", bias[1], expected));
     check(bias[0] > -0.5 * bias[1] && bias[0] < 0.5 * bias[1],
@@ -2856,6 +2863,171 @@ module chm_tb;
               $sformatf("staged %s, epoch %0d: delay %0.4f chip from the signal, limit %0.2f",
                         name, r, error, DELAY_LIMIT));
       end
+    end
+  endtask
+
+  // ------------------------------------------------ shaped echo cases ---
+  // After the composite checks every other channel is held, so the modes
+  // can change under them, and three signals with an echo each are tracked
+  // side by side. A band pair receives the same input, with SHAPE set in
+  // the first band only. Bands 0 and 1 carry a BPSK signal on I and a BOC
+  // signal on Q, which the 3-bit sign-magnitude samples quantize apart, and
+  // bands 2 and 3 carry a BPSK signal alone. Bands 0 and 1 take the BOC
+  // gain. Its fine-loop fields differ from the BPSK gain, but they act on
+  // a BPSK channel only through D_sub, which is zero without a subcarrier.
+  typedef struct {
+    string       name;
+    int          band;
+    int          slot;
+    bit          boc;
+    logic [31:0] gain;
+    int unsigned width;
+    real         chip_start;
+    real         chip_rate;
+    real         carrier_phase;
+    real         echo_amplitude;
+    real         echo_delay;
+    bit          in_phase;
+  } echo_case_t;
+
+  localparam int          SHAPED_BLOCKS    = 300;
+  localparam real         SHAPED_AMPLITUDE = 1.8;
+  localparam real         SHAPED_NOISE     = 1.0;
+  localparam real         SHAPED_RATIO     = 0.6;
+  localparam int          ECHO_CASES       = 3;
+  localparam logic [31:0] ECHO_MODE_DOUBLE = 32'h8e;
+  localparam logic [31:0] ECHO_MODE_SINGLE = 32'h8a;
+
+  // An echo that SHAPE does not correct may leave the bias with SHAPE
+  // above the one without by this much. It covers the spread of the
+  // difference over noise seeds (+echo_seed).
+  localparam real SHAPED_ALLOWANCE = 0.01;
+
+  function automatic echo_case_t echo_case_for(int index);
+    echo_case_t echo_case;
+    case (index)
+      0:       echo_case = '{"BPSK with DOUBLE, in-phase echo", 0, 0, 1'b0, 32'h3ff3_00a0, 1188,
+                             200.4, 0.2137, 0.0, 0.5, 0.153, 1'b1};
+      1:       echo_case = '{"BOC, antiphase echo", 0, 1, 1'b1, 32'h0c03_00a0, 640,
+                             610.7, 0.1931, 0.25, -0.5, 0.3, 1'b0};
+      default: echo_case = '{"BPSK without DOUBLE, antiphase echo", 2, 0, 1'b0, 32'h3ff3_00a0, 1200,
+                             200.4, 0.2137, 0.0, -0.5, 0.6, 1'b0};
+    endcase
+    return echo_case;
+  endfunction
+
+  function automatic real magnitude_of(real value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
+  chm_satellite echo_signal[ECHO_CASES];
+  int           echo_first[ECHO_CASES][2];
+
+  task automatic shaped_echoes();
+    int          seed;
+    int unsigned block;
+    int          band;
+
+    // hold, modes and signals
+    seed = 0;
+    void'($value$plusargs("echo_seed=%d", seed));
+    wait_block_offset(190, 200);
+    hold_bits = '1;
+    write_hold();
+    for (int pair = 0; pair < 2; pair++) begin
+      logic [31:0] gain;
+      logic [31:0] mode;
+      gain = echo_case_for(pair == 0 ? 1 : 2).gain;
+      mode = (pair == 0) ? ECHO_MODE_DOUBLE : ECHO_MODE_SINGLE;
+      set_gain_mode(2 * pair, gain, mode);
+      set_gain_mode(2 * pair + 1, gain, mode & ~32'd2);
+      signal.noise_state[2 * pair]     = 32'h2545_f491 + 32'h0001_0003 * (seed + 7 * pair);
+      signal.noise_state[2 * pair + 1] = signal.noise_state[2 * pair];
+    end
+    signal.noise_sigma = SHAPED_NOISE;
+    signal.clear();
+    for (int index = 0; index < ECHO_CASES; index++) begin
+      echo_case_t   echo_case;
+      channel_t     code;
+      chm_satellite echo;
+      real          sub_rate;
+      echo_case = echo_case_for(index);
+      code      = gold_code(27'h0d3 + 27'(index));
+      if (!echo_case.boc) begin
+        code.sub_enable   = 1'b0;
+        code.code_spacing = 512;
+      end
+      sub_rate = echo_case.boc ? echo_case.chip_rate : 0.0;
+      echo_signal[index] = new(code, echo_case.chip_start, echo_case.chip_rate, sub_rate, 0.0,
+                               SHAPED_AMPLITUDE);
+      echo = new(code, echo_case.chip_start - echo_case.echo_delay, echo_case.chip_rate, sub_rate, 0.0,
+                 SHAPED_AMPLITUDE * echo_case.echo_amplitude);
+      echo_signal[index].sub_start     = echo_signal[index].chip_start;
+      echo_signal[index].carrier_start = echo_case.carrier_phase;
+      echo.sub_start                   = echo.chip_start;
+      echo.carrier_start               = echo_case.carrier_phase;
+      for (int k = 0; k < 2; k++) begin
+        signal.add(echo_case.band + k, echo_signal[index]);
+        signal.add(echo_case.band + k, echo);
+      end
+    end
+
+    // start on the direct paths
+    for (int index = 0; index < ECHO_CASES; index++) begin
+      echo_case_t echo_case;
+      echo_case = echo_case_for(index);
+      wait_block_offset(4, 80);
+      block = current_block() + 2;
+      for (int k = 0; k < 2; k++) begin
+        channel_t ch;
+        band = echo_case.band + k;
+        ch = channel_for(echo_signal[index], block, 0.0, 0.0, 0.0, 256);
+        ch.very_spacing = 3000;
+        ch.shape_width  = echo_case.width;
+        echo_first[index][k] = received[band][echo_case.slot][1].size();
+        start_channel(band, echo_case.slot, ch, block);
+      end
+      wait_samples(BLOCK_SAMPLES * (block + 1) + 100);
+    end
+
+    // one epoch after the loops settle
+    wait_samples(BLOCK_SAMPLES * (block + SHAPED_BLOCKS));
+    wait_block_offset(60, 120);
+    external_epoch();
+    wait_samples(BLOCK_SAMPLES * (current_block() + 3));
+  endtask
+
+  // Bias of each case's epoch, positive behind the direct path. The delay
+  // of a BPSK channel is that of epoch word 0.
+  task automatic check_shaped_echoes();
+    for (int index = 0; index < ECHO_CASES; index++) begin
+      echo_case_t echo_case;
+      real        bias[2];
+      echo_case = echo_case_for(index);
+      for (int k = 0; k < 2; k++) begin
+        record_words_t records[$];
+        real           error;
+        real           agree;
+        records = received[echo_case.band + k][echo_case.slot][1];
+        bias[k] = 0.0;
+        check(records.size() == echo_first[index][k] + 1,
+              $sformatf("%s: band %0d slot %0d holds %0d epoch records, expected %0d", echo_case.name,
+                        echo_case.band + k, echo_case.slot, records.size(), echo_first[index][k] + 1));
+        if (records.size() > echo_first[index][k]) begin
+          epoch_delay(records[echo_first[index][k]], echo_signal[index], error, agree, echo_case.boc);
+          bias[k] = -error;
+        end
+      end
+      $display("shaped echo: %s, b %0.2f at %0.3f chip, bias %0.4f chip with SHAPE, %0.4f without",
+               echo_case.name, echo_case.echo_amplitude, echo_case.echo_delay, bias[0], bias[1]);
+      if (echo_case.in_phase)
+        check(magnitude_of(bias[0]) < SHAPED_RATIO * magnitude_of(bias[1]),
+              $sformatf("%s: bias %0.4f chip with SHAPE, not below %0.1f of the %0.4f without",
+                        echo_case.name, bias[0], SHAPED_RATIO, bias[1]));
+      else
+        check(magnitude_of(bias[0]) <= magnitude_of(bias[1]) + SHAPED_ALLOWANCE,
+              $sformatf("%s: bias %0.4f chip with SHAPE, more than %0.3f beyond the %0.4f without",
+                        echo_case.name, bias[0], SHAPED_ALLOWANCE, bias[1]));
     end
   endtask
 
@@ -2976,6 +3148,8 @@ module chm_tb;
     check_half_cycle();
     check_pilot_step();
     check_step_epoch();
+    shaped_echoes();
+    check_shaped_echoes();
     end_traffic();
 
     // loop state of every channel against the model
