@@ -2899,8 +2899,9 @@ module chm_tb;
   localparam logic [31:0] ECHO_MODE_SINGLE = 32'h8a;
 
   // An echo that SHAPE does not correct may leave the bias with SHAPE
-  // above the one without by this much. It covers the spread of the
-  // difference over noise seeds (+echo_seed).
+  // above the one without by this much. Over seeds 0 to 6 (+echo_seed) the
+  // BOC case gave 0.004 chip on average and 0.0065 at most, while the
+  // corrections that fail the check moved the bias by 0.06 chip or more.
   localparam real SHAPED_ALLOWANCE = 0.01;
 
   function automatic echo_case_t echo_case_for(int index);
