@@ -331,8 +331,10 @@ ambiguity. The code loop is therefore always steered by the code taps, and
 the band keeps the subcarrier within a quarter cycle of the code fraction
 (Engine Datapath Specification, Section 1.5), so the code delay resolves
 the half cycle. ``SHAPE`` corrects the delay discriminator *D_d* of the
-channel: *D_sub* for a BOC channel in a band with ``DOUBLE`` set, and
-*D_code* otherwise. A channel is taken as BPSK (*bpsk*) when its early and
+channel: *D_sub* for a BOC channel in a band with ``DOUBLE`` set and
+*D_code* for a BPSK channel. A BOC channel in a band with ``DOUBLE`` clear
+is not corrected, because its windows lie on the subcarrier's half cycles
+and its code taps' transitions are not those. A channel is taken as BPSK (*bpsk*) when its early and
 late subcarrier taps equal its prompt (i_1 = i_2 = i_0 and q_1 = q_2 =
 q_0). They are always equal when ``sub_enable`` is clear. With a nonzero
 ``sub_spacing``, which a BOC channel needs, they are equal only by chance
@@ -344,7 +346,7 @@ the fields of ``cfg_mode``.
    e_fine    = S18((D_sub >> 2) + D_shape)     when SHAPE = 1, DOUBLE = 1 and not bpsk
              = D_sub                           otherwise
    e_car     = D_car
-   e_code    = S18((D_code >> 2) + D_shape)    when SHAPE = 1, and DOUBLE = 0 or bpsk
+   e_code    = S18((D_code >> 2) + D_shape)    when SHAPE = 1 and bpsk
              = D_code                          otherwise
    e_sub     = S18(e_fine + bump)              (Section 2.5)
    ambiguous = (D_code >= 2^AMBIGUITY) or (D_code < -2^AMBIGUITY)
@@ -377,18 +379,25 @@ moves *D_d* alone, and the quarter of *D_d* scales all of them alike.
   window placed by the replica can tell them apart, so this bias is left
   as it is.
 * Behind the signal, the shaped term restores the slope of the signal's
-  own transition while an echo's pull keeps its quarter. Half the
-  transitions of a BPSK code qualify and a third of those of a BOC(1,1)
-  signal, so with ``code_spacing`` 512 (BPSK) or ``sub_spacing`` 512 (BOC)
-  the slope behind the signal is about 1.25 or 1.05 times that without
-  ``SHAPE``, and the bias of an echo in phase is about 0.20 or 0.24 of
-  that without, at any delay.
+  own transition while an echo's pull keeps its quarter. With
+  ``code_spacing`` 512 (BPSK) or ``sub_spacing`` 512 (BOC), the slope
+  behind the signal is about 1.25 times that without ``SHAPE``, and the
+  bias of an echo in phase falls to between 0.15 and 0.3 of that without,
+  the least for the longest delays.
 
 Ahead of the signal the loop gain is a quarter of that without ``SHAPE``,
-so the loop settles there four times more slowly. The slope that the
-shaped term adds covers lags up to *w*\ :sub:`s`, so *w*\ :sub:`s` is set
-to at least the tap offset of the delay discriminator. The table below
-gives the range.
+so the loop settles there four times more slowly. The slopes differ on
+the two sides, so loop jitter moves the mean lock ahead of the signal by
+about 0.6 of the jitter's standard deviation.
+
+An echo of an earlier transition reaches the windows when its delay lies
+within 2\ *w*\ :sub:`s` below two chips (BPSK) or one subcarrier cycle
+(BOC), and ``SHAPE`` then adds to the bias (0.19 chip for *b* = -0.5 at
+1.6 chip with *w*\ :sub:`s` 1024). The range below keeps that band beyond
+1.25 chip (BPSK) and 0.67 cycle (BOC), keeps SB a sixth of a cycle clear of
+the chip boundary, where a code phase behind the subcarrier would change
+the prompt chip, and lets the shaped slope cover the lag at lock for a tap
+offset of up to 0.25 chip or cycle.
 
 .. list-table::
    :header-rows: 1
@@ -396,9 +405,9 @@ gives the range.
    * - Setting
      - Range
    * - *w*\ :sub:`s`, BOC
-     - ``sub_spacing`` to 1024
+     - 512 to 682
    * - *w*\ :sub:`s`, BPSK
-     - 2 · ``code_spacing`` to 2048
+     - 1024 to 1536
 
 2.5 Side-peak detection
 -----------------------

@@ -1230,7 +1230,7 @@ module chm_tracking
           end else begin
             error_fine <= stage_disc[1];
           end
-          if (mode[1] && (!mode[2] || stage_plain)) begin
+          if (mode[1] && stage_plain) begin
             error_code <= clamp18(53'(stage_disc[2] >>> 2) + 53'(stage_disc[3]));
           end else begin
             error_code <= stage_disc[2];
