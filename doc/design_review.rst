@@ -529,32 +529,34 @@ in units of 2\ :sup:`-12` chip.
        overshoots (-113.6 units against +65.4 uncorrected for *b* = 0.5,
        *τ* = 200).
      - high
-     - None in the engine, which does not know a channel's
-       ``sub_enable`` and holds one mode for the band's 16 channels.
-       Section 2.4 states that a BOC channel must be tracked with
-       ``DOUBLE`` set.
-     - The rule in Section 2.4. No run covers the overshoot.
+     - A BOC channel in a band with ``DOUBLE`` clear is not corrected,
+       and the code error takes the correction only for a BPSK channel
+       (Tracking Engine Specification, Section 2.4). Section 2.4 states
+       that a band carrying a BOC channel sets ``DOUBLE``.
+     - No run with a BOC channel and ``DOUBLE`` clear.
    * - D3
      - A shaped window wider than 4/3 of the tap offset gives a stable
        false lock ahead of the signal (-548 units for ``code_spacing`` 102
        and *w*\ :sub:`s` 410).
      - high
-     - Section 2.4 gives the range of *w*\ :sub:`s`: at most 4/3 of the
-       tap offset.
-     - The range table in Section 2.4. The ``lock`` run stays inside it.
+     - Removed by the windows before the transition (finding E1 onwards):
+       ahead of the signal the corrected error is a quarter of the
+       uncorrected one, so it has no lock point of its own there.
+     - ``test=lock``: the antiphase echo cases.
    * - D4
      - An echo in antiphase is not corrected. For a replica ahead of the
-       signal the signal's own transition falls inside SA, the corrected
-       error is three quarters of the uncorrected one near the lock, and
-       beyond the tap offset the lock moves further ahead (-470 units
+       signal the signal's own transition falls inside SA, and beyond the
+       tap offset the lock moves further ahead with ``SHAPE`` (-470 units
        against -200 for *b* = -0.5, *τ* = 200).
      - high
-     - Not fixed. The windows after the transition cannot separate an
-       antiphase echo from a replica that leads, so Section 2.4 states
-       that the correction is for echoes in phase and gives the fourfold
-       growth beyond the tap spacing. The requirement that the shaped
-       taps cancel echo bias is met for in-phase echoes only.
-     - No run. The ``lock`` run's echo is in phase.
+     - The windows now lie before a transition and the correction is
+       added to a quarter of the delay discriminator, so a lock ahead of
+       the signal is the lock without ``SHAPE``. An echo in antiphase
+       leads the replica ahead, where both transitions follow the
+       replica's and no window placed by the replica can tell them apart,
+       so its bias is left as it is.
+     - ``test=lock``: BOC *b* = -0.5 at 0.3 chip and BPSK *b* = -0.5 at
+       0.6 chip, with ``SHAPE`` within 0.01 chip of the bias without.
    * - D5
      - Whether a half-cycle lock was resolved depended on AMBIGUITY and on
        where the prompt power fell between two powers of two.
@@ -593,16 +595,14 @@ in units of 2\ :sup:`-12` chip.
      - A shaped window beyond its segment (BOC *w*\ :sub:`s` 1536, BPSK
        3000) locks off or has no lock point.
      - medium
-     - The range table of Section 2.4 (at most 896 for BOC and 1792 for
-       BPSK, with room for the lag).
-     - As D3.
+     - The range table of Section 2.4 (finding E2).
+     - As E2.
    * - D9
      - ``DOUBLE`` chose the projection when the products were formed but
        was sampled for the errors when the filter started.
      - low
-     - Section 5.4 states both sampling points. A change of ``DOUBLE``
-       during an update mixes them, which the rule that a band's mode is
-       changed while none of its channels is enabled avoids.
+     - Removed: the shaped difference is projected on the prompt, and
+       ``DOUBLE`` is sampled once, when the filter starts.
      - No run.
    * - D10
      - A disabled record must return unchanged, but the check wrote back
@@ -612,3 +612,89 @@ in units of 2\ :sup:`-12` chip.
        Specification, Section 1.5).
      - ``test=lock`` and every run with a disabled channel, against the
        reference model.
+
+The shaped windows were then moved before a transition that follows a
+segment without one, the shaped difference projected on the prompt and
+added to a quarter of the delay discriminator, and BPSK channels found by
+their subcarrier taps. This change was reviewed in the same way, from the
+requirements and the Engine Datapath Specification, Section 1.6, and the
+Tracking Engine Specification, Sections 1.3 and 2, with a noise-free
+correlator model over random codes of 255 to 1,023 chips, and with noise
+for finding E4. Delays are in chips (BPSK) or subcarrier cycles (BOC), and
+figures are locks without and with ``SHAPE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - BPSK: the echo of the transition two chips before a qualifying
+       transition falls in the windows for delays within 2\ *w*\ :sub:`s`
+       below two chips, where the code taps no longer see it (-0.0005 to
+       -0.188 for *b* = -0.5 at 1.6 with *w*\ :sub:`s` 1024).
+     - high
+     - Not fixed. Every qualifying rule leaves such a band at some delay,
+       because two windows cannot exclude every earlier transition. The
+       range of Section 2.4 keeps the band beyond 1.25 chip, and Section
+       2.4 states the fault.
+     - No run.
+   * - E2
+     - BOC: the mid-chip transition before a qualifying half cycle is
+       always present, and its echo falls in the windows for delays
+       within 2\ *w*\ :sub:`s` below one cycle (+0.016 to -0.114 for
+       *b* = -0.5 at 0.8 with *w*\ :sub:`s` 1024).
+     - high
+     - Not fixed, for the reason of E1. The range of Section 2.4 (at most
+       682) keeps the band beyond 0.67 cycle.
+     - No run.
+   * - E3
+     - BOC: SA and SB take the prompt chip at the code's position, so a
+       code phase behind the subcarrier puts the previous chip in the
+       start of SB (-0.005 to +0.027 for *b* = -0.5 at 0.45 with
+       *w*\ :sub:`s` 1024 and the code 0.10 behind).
+     - medium
+     - The range of Section 2.4 keeps SB a sixth of a cycle clear of the
+       chip boundary, beyond the code lag of this case. Taking the chip
+       that the gate selects would remove the case and is not done.
+     - No run.
+   * - E4
+     - The slope is 1.25 of that without ``SHAPE`` behind the signal and
+       0.25 ahead of it, so loop jitter moves the mean lock ahead (BPSK
+       without an echo, noise of 16 a sample: -0.0002 to -0.0172, jitter
+       0.0119 to 0.0286).
+     - medium
+     - Not fixed, because the correction is one-sided. Section 2.4 states
+       the offset as about 0.6 of the jitter's standard deviation.
+     - ``test=lock``: the BOC antiphase case reads 0.004 further ahead on
+       average over seven noise seeds.
+   * - E5
+     - A BOC channel with ``DOUBLE`` clear took the shaped term on its
+       code error (+0.062 to -0.078 for *b* = 0.5 at 0.2).
+     - medium
+     - The code error takes the correction only for a BPSK channel.
+     - No run.
+   * - E6
+     - Section 2.4 gave 1.05 and 0.24 for BOC, where the model reads the
+       slope ratio 1.22 to 1.24 and the bias fraction 0.21.
+     - low
+     - Section 2.4 gives about 1.25 for both signals.
+     - The review model.
+   * - E7
+     - The bias fraction behind the signal is not one figure (0.27 to
+       0.29 up to 0.3 chip, 0.21 at 0.5 to 0.7, 0.16 at 0.9 to 1.1).
+     - low
+     - Section 2.4 gives 0.15 to 0.3.
+     - ``test=lock``: BOC *b* = 0.5 at 0.1 (at most half the bias
+       without) and BPSK *b* = 0.5 at 0.153 with ``DOUBLE`` set (below 0.6
+       of it).
+   * - E8
+     - The range table was empty for spacings above 1024, and its BPSK
+       bound of 2048 opened E1 inside the code taps' reach.
+     - low
+     - The range is 1024 to 1536 (BPSK) and 512 to 682 (BOC).
+     - No run.

@@ -38,3 +38,7 @@ on sinks (R38: 100). The global route read setup -0.456 ns and TNS
 
 At this record's commit the top's detailed route was running. No top
 sign-off result of R39 exists yet.
+
+R39 was stopped in the top's detailed routing and was not resumed,
+because the next change to the shaped taps alters both levels (run R40).
+The top and the top ECO therefore have no sign-off run on this RTL.

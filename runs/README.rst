@@ -100,4 +100,6 @@ R38     chm_band  515e947   signed off     +0.403    0.000     +0.024    0      
 R38     chm_band  515e947   ECO routed     +0.200    0.000     +0.022    0          0       934,040 um2
 R38     chm_band  768697f   ECO signed     +0.206    0.000     +0.030    0          0       934,370 um2
 R38     chm_top   684618d   routed         -0.051    -0.051    +0.056    0          0       1,176,760 um2
+R39     chm_top   c9e5b27   global route   -0.456    -4.38     -0.002    ..         ..      ..
+R40     chm_band  aa98d22   global route   +0.322    0.000     +0.031    ..         ..      ..
 ======  ========  ========  =============  ========  ========  ========  =========  ======  ===========

@@ -1,0 +1,55 @@
+==========================================
+R40 Sign-off build with the shaped windows
+==========================================
+
+R40 builds every level again from an empty build folder in a clean clone
+of the repository, because the shaped windows moved in the band's replica
+(Engine Datapath Specification, Section 1.6) and the composite errors
+changed in the top's tracking engine (Tracking Engine Specification,
+Section 2.4). The band was started at commit aa98d22 with ``make
+chm_band-route chm_band-views`` under ``taskset -c 0-7``. Commit bb28f96
+later changed one line of the tracking engine (the code error is corrected
+only for a BPSK channel), which is an input of the top alone, so the
+band's stages stand for both commits.
+
+The band's stages so far, with eight threads beside two bench runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Setup WNS at slow (ns)
+     - Hold WNS at fast (ns)
+   * - synth
+     - 134
+     - ..
+     - ..
+   * - place_detail
+     - 116
+     - ..
+     - ..
+   * - cts
+     - 153
+     - +0.727
+     - -0.009
+   * - route_global
+     - 114
+     - +0.322
+     - +0.031
+   * - route_detail
+     - 1,422
+     - ..
+     - ..
+
+The tree stage's hold figure is before the routed repair, which the band
+has always needed at that stage. At the commit that records this, the
+band was in its routed repair (route_eco). Not yet run on this RTL: the
+band's final stage, views and sign-off, the band ECO, the top, the top
+ECO, the four sign-off runs and the project's own checks on the final
+databases. No level is signed off on this RTL.
+
+The top-level bench, with the reference model of the same specification,
+passes all twelve runs through sign-off's bench check at 3cd242a (17 of
+17), and the band's bench passes 16 of 16. Its echo checks failed on the
+RTL before the change and pass after; the README gives the figures.

@@ -15,21 +15,23 @@ The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/c
 
 ## Status
 
-The RTL was changed after release 1.0 to mend four faults (listed with the
-freeze below): the shaped taps did not reduce echo bias, a subcarrier lock
-half a cycle off was never resolved, and two reset crossings could lose the
-sample gap or replay an APB write. Every level is therefore built and
-signed off again from an empty build, as run R38 in a clean clone
-(`runs/R38_signoff_mended_rtl.rst`). Until R38 has passed at every level,
-the current RTL is not signed off, and the sign-off figures below that name
-runs R32 to R37 are those of release 1.0's RTL.
+The RTL was changed after release 1.0 to mend faults of the composite
+discriminator and of two reset crossings (listed with the freeze below).
+The last of these changes, at commit aa98d22, moves the shaped windows in
+the band and changes the composite errors in the top, so no level is
+signed off on the current RTL. Every level is built and signed off again
+from an empty build as run R40 in a clean clone
+(`runs/R40_signoff_shaped_windows.rst`), which was running at this commit.
+The runs R38 and R39 below were made on the RTL before that change, and
+the sign-off figures below that name runs R32 to R37 are those of release
+1.0's RTL.
 
-- **SIGNOFF PASS chm_band** on the mended RTL (run R38, 515e947, 29
+- **SIGNOFF PASS chm_band** on the RTL before aa98d22 (run R38, 515e947, 29
   checks, recorded in `runs/signoff.csv`): setup +0.403 ns, hold
   +0.024 ns, 72.15 mW, DRC and LVS clean. The first build of R38 failed
   clock slew on two pins (260.04 ps against 150), and the tree stage now
   buffers clock loads far from their driver.
-- **SIGNOFF PASS chm_band_eco** on the mended RTL (run R38, 768697f, 30
+- **SIGNOFF PASS chm_band_eco** on the RTL before aa98d22 (run R38, 768697f, 30
   checks, recorded): setup +0.206 ns, hold +0.030 ns, 72.74 mW, DRC and
   LVS clean. Its first build failed slew on one routed net (2.604 ns
   against 2.507 at slow), and the band's ECO now takes one repair round on
@@ -41,9 +43,12 @@ runs R32 to R37 are those of release 1.0's RTL.
   to 736b891, given in the R38 record.
 - **R39**: `make -j2 signoff` at c9e5b27 in a clean clone, reusing R38's
   band databases, which the changed tree stage rebuilt byte for byte. It
-  was running at this commit. The top, the top ECO, the project's own
-  checks on the final databases and the hand-off views are not yet made on
-  the current RTL, so the top and the top ECO are not signed off on it.
+  was stopped in the top's detailed routing when the shaped windows
+  changed, so the top and the top ECO were never signed off on that RTL.
+- **R40**: `make chm_band-route chm_band-views` at aa98d22 in a clean
+  clone, then the top, the ECOs and the four sign-off runs. At this
+  commit the band had reached detailed routing, and nothing of R40 is yet
+  signed off.
 
 Every script and repair round of release 1.0's kit-update ECO runs again
 on the mended RTL's databases under `make signoff`, so no ECO script or
@@ -119,16 +124,28 @@ Changes since the freeze, each with its reason:
 After release 1.0 four faults were mended, each with a run that failed
 before the mend:
 
-- The shaped taps were gated at code-chip transitions, where a sine-phased
-  BOC replica has no edge, so SA and SB did not see an echo, and the
-  correction reached neither loop of a BPSK channel. The windows now lie
-  after each transition of the prompt replica, the shaped difference is
-  projected on the delay taps and scaled by three, and the correction goes
-  to the subcarrier taps' error with DOUBLE set and to the code taps'
-  error without (Engine Datapath Specification, Section 1.6; Tracking
-  Engine Specification, Sections 2.2 and 2.4). The `lock` run's echo check
-  failed before (0.0327 chip with SHAPE against 0.0333 without) and reads
-  0.0100 chip against 0.0289 after (sign-off bench at 6be36f9).
+- The shaped taps did not reduce echo bias, and a first mend left two
+  cases: a BPSK channel in a band with DOUBLE set got no correction, and
+  an echo that the windows did not see was biased further with SHAPE. The
+  shaped windows now lie before a transition that follows a segment
+  without one, where they see the signal's own transition only while the
+  replica lags it and never an echo. Their difference is projected on the
+  prompt and added to a quarter of the delay discriminator, so a lock
+  ahead of the signal is the lock without SHAPE, and a BPSK channel is
+  found by its subcarrier taps and corrected on its code error whatever
+  DOUBLE (Engine Datapath Specification, Section 1.6; Tracking Engine
+  Specification, Sections 2.2 and 2.4). The `lock` run's echo checks
+  failed before and pass after (top bench at 3cd242a, chip):
+
+  | Echo | Before, SHAPE | Before, without | After, SHAPE | After, without |
+  |---|---|---|---|---|
+  | BOC, b 0.5 at 0.1 chip | 0.0327 | 0.0333 | 0.0063 | 0.0291 |
+  | BPSK with DOUBLE, b 0.5 at 0.153 chip | 0.0592 | 0.0592 | 0.0187 | 0.0592 |
+  | BOC, b -0.5 at 0.3 chip | -0.1071 | -0.0427 | -0.0492 | -0.0427 |
+  | BPSK, b -0.5 at 0.6 chip | -0.3783 | -0.1425 | -0.0972 | -0.1425 |
+
+  The first row's "before" is the RTL of release 1.0, the others that of
+  ff9fa27.
 - A subcarrier lock half a cycle off was never resolved, because nothing
   compared the two NCOs. The replica now steps the subcarrier, and the
   carrier with it, by half a cycle when it lies more than a quarter cycle
@@ -153,9 +170,10 @@ first tap in its own register, and the code error is loaded one state
 earlier, in the preparation state. Neither register is read in between,
 and synthesis gives 41,644 cells.
 
-The change to the composite discriminator was reviewed from the
-requirements and the specification alone (findings D1 to D10 in the design
-review record). An echo in antiphase is not corrected (finding D4).
+Each change to the composite discriminator was reviewed from the
+requirements and the specification alone (findings D1 to D10 and E1 onwards
+in the design review record). An echo in antiphase is left as it is
+without SHAPE (finding D4).
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
@@ -211,12 +229,19 @@ was already refused by the design. Each has its own run or check.
 
 ## Open items
 
-- The shaped correction is for echoes in phase with the signal. An echo
-  in antiphase is not corrected, and beyond the tap spacing its pull grows
-  fourfold with SHAPE set (design review finding D4). A BOC channel must be
-  tracked with DOUBLE set, and in a band with DOUBLE set the BPSK channels
-  get no shaped correction, since the mode is one for the band's 16
-  channels (finding D2).
+- SHAPE leaves the bias of an echo in antiphase as it is without SHAPE.
+  The replica then leads the signal, both transitions follow the
+  replica's, and no window placed by the replica can tell them apart
+  (design review finding D4). With noise the BOC case of the `lock` run
+  reads on average 0.004 chip (at most 0.0065 over seven noise seeds)
+  further ahead with SHAPE than without, which the check allows within
+  0.01 chip. A BOC channel must be tracked with DOUBLE set (finding D2).
+- The shaped windows see the echo of an earlier transition when its delay
+  lies within 2 w_s below two chips (BPSK) or one subcarrier cycle (BOC),
+  and SHAPE then adds to the bias (design review findings E1 and E2). The
+  range of w_s keeps that band beyond 1.25 chip and 0.67 cycle. A code
+  phase more than a sixth of a cycle behind the subcarrier puts the
+  previous chip into SB (finding E3). No run covers these three cases.
 - The half-cycle check trusts the code loop to within a quarter chip. The
   code taps are not corrected for echoes with DOUBLE set, and an echo of
   half amplitude beyond a tap offset of half a chip pulls them by a quarter
