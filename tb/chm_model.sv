@@ -608,7 +608,7 @@ package chm_model;
     bpsk      = i_tap[1] == i_tap[0] && i_tap[2] == i_tap[0]
                 && q_tap[1] == q_tap[0] && q_tap[2] == q_tap[0];
     e_fine    = (mode[1] && mode[2] && !bpsk) ? s18((d_sub >>> 2) + d_shape) : d_sub;
-    e_code    = (mode[1] && (!mode[2] || bpsk)) ? s18((d_code >>> 2) + d_shape) : d_code;
+    e_code    = (mode[1] && bpsk) ? s18((d_code >>> 2) + d_shape) : d_code;
     threshold = 64'sd1 <<< mode[7:3];
     update.ambiguous = (d_code >= threshold) || (d_code < -threshold);
 
