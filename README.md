@@ -50,9 +50,10 @@ the sign-off figures below that name runs R32 to R37 are those of release
   commit the band had reached detailed routing, and nothing of R40 is yet
   signed off.
 
-Every script and repair round of release 1.0's kit-update ECO runs again
-on the mended RTL's databases under `make signoff`, so no ECO script or
-patch was retired.
+Every script and repair round of release 1.0's kit-update ECO ran again
+under `make signoff` on R38's band databases, so no ECO script or patch
+was retired. Whether each still applies to R40's databases is not yet
+known.
 
 Release 1.0 is commit 04260d7 (tag `v1.0`): the RTL, constraints, flow
 and sign-off configurations at that commit built the databases of runs R32
