@@ -41,13 +41,28 @@ The band's stages so far, with eight threads beside two bench runs:
      - 1,422
      - ..
      - ..
+   * - route_eco
+     - 677
+     - ..
+     - ..
+   * - final
+     - 104
+     - +0.295
+     - +0.048
 
 The tree stage's hold figure is before the routed repair, which the band
-has always needed at that stage. At the commit that records this, the
-band was in its routed repair (route_eco). Not yet run on this RTL: the
-band's final stage, views and sign-off, the band ECO, the top, the top
-ECO, the four sign-off runs and the project's own checks on the final
-databases. No level is signed off on this RTL.
+has always needed at that stage. The final figures are the flow's own
+report, which reads the constraints before the parasitics, not sign-off's.
+The views took 2 minutes.
+
+``make -j2 signoff`` was then started in the same clone at cf6364a. Every
+band stage was kept by its hash, the band's sign-off run began, and the
+top was synthesized on the current RTL in 359 s: 53,817 cells in ORFS's
+count, against 54,616 in R38, whose logic cells failed the size limit by
+63. At the commit that records this, the top was in global placement. Not
+yet run on this RTL: the band's sign-off verdict, the band ECO, the top
+beyond placement, the top ECO, the other sign-off runs and the project's
+own checks on the final databases. No level is signed off on this RTL.
 
 The top-level bench, with the reference model of the same specification,
 passes all twelve runs through sign-off's bench check at 3cd242a (17 of
