@@ -102,4 +102,5 @@ R38     chm_band  768697f   ECO signed     +0.206    0.000     +0.030    0      
 R38     chm_top   684618d   routed         -0.051    -0.051    +0.056    0          0       1,176,760 um2
 R39     chm_top   c9e5b27   global route   -0.456    -4.38     -0.002    ..         ..      ..
 R40     chm_band  aa98d22   global route   +0.322    0.000     +0.031    ..         ..      ..
+R40     chm_band  aa98d22   routed         +0.295    0.000     +0.048    0          0       914,038 um2
 ======  ========  ========  =============  ========  ========  ========  =========  ======  ===========
