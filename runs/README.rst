@@ -15,6 +15,7 @@ routes, before that round's repair, and the R37 rows before its sign-off row are
 each round's own extraction, which scales capacitance for the corner as
 sign-off does. Runs R08 to R12
 were made from the working tree ahead of a commit ("working" in the table).
+A row marked "own" gives the flow's own final report, ahead of sign-off.
 
 ======  ========  ========  =============  ========  ========  ========  =========  ======  ===========
 Run     Level     Commit    Stage reached  WNS (ns)  TNS (ns)  Hold      Overflow   DRC     Cell area
@@ -102,5 +103,5 @@ R38     chm_band  768697f   ECO signed     +0.206    0.000     +0.030    0      
 R38     chm_top   684618d   routed         -0.051    -0.051    +0.056    0          0       1,176,760 um2
 R39     chm_top   c9e5b27   global route   -0.456    -4.38     -0.002    ..         ..      ..
 R40     chm_band  aa98d22   global route   +0.322    0.000     +0.031    ..         ..      ..
-R40     chm_band  aa98d22   routed         +0.295    0.000     +0.048    0          0       914,038 um2
+R40     chm_band  aa98d22   routed, own    +0.295    0.000     +0.048    0          0       914,038 um2
 ======  ========  ========  =============  ========  ========  ========  =========  ======  ===========
