@@ -60,9 +60,19 @@ band stage was kept by its hash, the band's sign-off run began, and the
 top was synthesized on the current RTL in 359 s: 53,817 cells in ORFS's
 count, against 54,616 in R38, whose logic cells failed the size limit by
 63. At the commit that records this, the top was in global placement. Not
-yet run on this RTL: the band's sign-off verdict, the band ECO, the top
-beyond placement, the top ECO, the other sign-off runs and the project's
-own checks on the final databases. No level is signed off on this RTL.
+yet run on this RTL: the band ECO, the top beyond placement, the top ECO, the other sign-off runs and the project's
+own checks on the final databases.
+
+The band's sign-off run ended in SIGNOFF PASS (29 checks, recorded)::
+
+    figures: synth_cells=81807 cell_area_um2=9.1404e+05 power_mw=72.136
+             setup_slack_ns=0.29494 hold_slack_ns=0.031607
+    note: survivor 0 (all): rtl/chm_replica.sv:728: u_replica.code_state is never reset
+    note: survivor 8 (all): rtl/chm_clock_gate.sv:12: ... u_correlator.u_hold_gate.u_cell
+    note: survivor 98 (control): rtl/chm_replica.sv:364: u_replica.memory_code stuck at 0
+
+The survivors are the three of R38's band ECO draw. The band is the only
+level signed off on this RTL.
 
 The top-level bench, with the reference model of the same specification,
 passes all twelve runs through sign-off's bench check at 3cd242a (17 of

@@ -104,4 +104,5 @@ R38     chm_top   684618d   routed         -0.051    -0.051    +0.056    0      
 R39     chm_top   c9e5b27   global route   -0.456    -4.38     -0.002    ..         ..      ..
 R40     chm_band  aa98d22   global route   +0.322    0.000     +0.031    ..         ..      ..
 R40     chm_band  aa98d22   routed, own    +0.295    0.000     +0.048    0          0       914,038 um2
+R40     chm_band  cf6364a   signed off     +0.295    0.000     +0.032    0          0       914,038 um2
 ======  ========  ========  =============  ========  ========  ========  =========  ======  ===========

@@ -18,10 +18,10 @@ The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/c
 The RTL was changed after release 1.0 to mend faults of the composite
 discriminator and of two reset crossings (listed with the freeze below).
 The last of these changes, at commit aa98d22, moves the shaped windows in
-the band and changes the composite errors in the top, so no level is
-signed off on the current RTL. Every level is built and signed off again
-from an empty build as run R40 in a clean clone
-(`runs/R40_signoff_shaped_windows.rst`), which was running at this commit.
+the band and changes the composite errors in the top, so every level is
+built and signed off again from an empty build as run R40 in a clean clone
+(`runs/R40_signoff_shaped_windows.rst`). The band has passed, and the
+other levels were still being built at this commit.
 The runs R38 and R39 below were made on the RTL before that change, and
 the sign-off figures below that name runs R32 to R37 are those of release
 1.0's RTL.
@@ -45,10 +45,16 @@ the sign-off figures below that name runs R32 to R37 are those of release
   band databases, which the changed tree stage rebuilt byte for byte. It
   was stopped in the top's detailed routing when the shaped windows
   changed, so the top and the top ECO were never signed off on that RTL.
-- **R40**: `make chm_band-route chm_band-views` at aa98d22 in a clean
-  clone, then the top, the ECOs and the four sign-off runs. At this
-  commit the band had reached detailed routing, and nothing of R40 is yet
-  signed off.
+- **SIGNOFF PASS chm_band** on the current RTL (run R40, band stages
+  built at aa98d22 and signed off at cf6364a, 29 checks, recorded in
+  `runs/signoff.csv`): setup +0.295 ns, hold +0.032 ns, 72.14 mW, cell
+  area 914,038 um2, DRC and LVS clean. Its mutant draw leaves the three
+  survivors listed below (code_state, the holding-set clock gate and
+  memory_code in the LFSR pair).
+- **R40**: `make -j2 signoff` at cf6364a in a clean clone. At this commit
+  the top was being placed, and the band ECO, the top, the top ECO and
+  the project's own checks on the final databases were not yet made, so
+  only the band is signed off on the current RTL.
 
 Every script and repair round of release 1.0's kit-update ECO ran again
 under `make signoff` on R38's band databases, so no ECO script or patch
