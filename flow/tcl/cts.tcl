@@ -269,8 +269,16 @@ foreach entry $sram_clocks {
     error "no tap with room on the tree of [$root getName]"
   }
 
+  # The three taps nearest the target are tried. At the top, where the
+  # guess from a placed tree can miss by tens of picoseconds, up to five
+  # more are tried while none reaches the least advance.
   set best {}
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 2] {
+  set tries 0
+  foreach candidate [lsort -real -index 0 $ranked] {
+    if {$tries >= 3 && ($level ne "chm_top" || $tries >= 8 || [lindex $best 0] >= $least)} {
+      break
+    }
+    incr tries
     set tap [lindex $candidate 1]
     set name sram_clk_$branch
     incr branch
