@@ -78,3 +78,19 @@ The top-level bench, with the reference model of the same specification,
 passes all twelve runs through sign-off's bench check at 3cd242a (17 of
 17), and the band's bench passes 16 of 16. Its echo checks failed on the
 RTL before the change and pass after; the README gives the figures.
+
+The top's tree stage then stopped on the loop-state SRAM's early clock::
+
+    tap delaybuf_13_core_clk       for u_tracking.u_state.u_macro/A_CLK advance 0.380 ns
+    tap clkbuf_2_1_0_core_clk_regs for u_tracking.u_state.u_macro/A_CLK advance 0.540 ns
+    tap clkbuf_3_0_0_core_clk_regs for u_tracking.u_state.u_macro/A_CLK advance 0.548 ns
+    Error: cts.tcl, 336 u_tracking.u_state.u_macro/A_CLK reaches only 0.548 ns of advance
+
+The stage tries the three taps whose guessed arrival lies nearest the
+target, and on this tree none reached the least advance of 0.55 ns. The
+tap that served R38 and R39 (0.677 ns) was not among the three. At the
+top the stage now tries up to five more taps while none reaches the least
+advance (77383b0). The band keeps its three tries: its tree stage ran
+again on the changed script and gave a database equal to the signed-off
+one, so every later band stage was kept by its hash. The top's tree stage
+was restarted with ``make chm_top-route`` beside the band ECO.
