@@ -51,10 +51,12 @@ the sign-off figures below that name runs R32 to R37 are those of release
   area 914,038 um2, DRC and LVS clean. Its mutant draw leaves the three
   survivors listed below (code_state, the holding-set clock gate and
   memory_code in the LFSR pair).
-- **R40**: `make -j2 signoff` at cf6364a in a clean clone. At this commit
-  the top was being placed, and the band ECO, the top, the top ECO and
-  the project's own checks on the final databases were not yet made, so
-  only the band is signed off on the current RTL.
+- **R40**: `make -j2 signoff` at cf6364a in a clean clone. The top's tree
+  stage stopped on one SRAM's early clock (0.548 ns against 0.55) and was
+  restarted at 77383b0, which tries more taps at the top. At this commit
+  the band ECO and the top's tree stage were running, and the top, the top
+  ECO and the project's own checks on the final databases were not yet
+  made, so only the band is signed off on the current RTL.
 
 Every script and repair round of release 1.0's kit-update ECO ran again
 under `make signoff` on R38's band databases, so no ECO script or patch
