@@ -492,11 +492,11 @@ replica of +1 for 0 and -1 for 1.
      - *W*\ [((*X* - 2 · ``code_spacing``) >> 12) + 2] XOR *u*
      - ..
    * - SA
-     - *W*\ [*P*] XOR *u*
-     - zero unless *r* < *w*\ :sub:`s` and *g* is set
+     - NOT *W*\ [*a*]
+     - zero unless *q* < *w*\ :sub:`s`
    * - SB
-     - *W*\ [*P*] XOR *u*
-     - zero unless *w*\ :sub:`s` ≤ *r* < 2\ *w*\ :sub:`s` and *g* is set
+     - NOT *W*\ [*a*]
+     - zero unless *w*\ :sub:`s` ≤ *q* < 2\ *w*\ :sub:`s`
    * - VE
      - *W*\ [((*X* + 2 · ``very_spacing``) >> 12) + 2] XOR *u*
      - ..
@@ -504,40 +504,49 @@ replica of +1 for 0 and -1 for 1.
      - *W*\ [((*X* - 2 · ``very_spacing``) >> 12) + 2] XOR *u*
      - ..
 
-The shaped taps correlate only in two windows of width *w*\ :sub:`s` at
-the end of a segment of the prompt replica that opens without a transition
-and is followed by one: SA in the last *w*\ :sub:`s` before that
-transition and SB in the *w*\ :sub:`s` before SA. The signal's own
-transition enters them only while the replica lags it, and an echo never
-does, because the segment before the windows has no transition whose echo
-could fall there. The windows are placed by *r*, the position of the lane
-counted back from the end of its segment, and *g* is set when the segment
-qualifies.
+The shaped taps correlate in two windows of width *w*\ :sub:`s` at the
+end of every segment of the prompt replica, with the value that opens the
+next segment, negated. SA takes the *w*\ :sub:`s` that end 64 units (1/64
+chip or cycle) past the segment's end, and SB the *w*\ :sub:`s` before
+SA. The windows are placed by *q*, the position of the lane counted back
+from 64 units past the end of its segment, and *a* is the window bit of
+the chip that opens the next segment. A position that falls in neither
+column below has no *q*, and both taps are zero there.
 
 .. list-table::
    :header-rows: 1
 
    * - ``sub_enable``
      - Segment
-     - *r*
-     - *g*
+     - Before the end
+     - Past the end
    * - 0
      - chip
-     - 4095 - *f*
-     - *W*\ [*P*] equals *W*\ [*P* - 1] and differs from *W*\ [*P* + 1]
+     - *f* ≥ 64: *q* = 4159 - *f*, *a* = *P* + 1
+     - *f* < 64: *q* = 63 - *f*, *a* = *P*
    * - 1
-     - subcarrier half cycle
-     - 2047 - *Y*\ [10:0]
-     - *Y*\ [11] = 0 and *W*\ [*a*] differs from *W*\ [*a* - 1]
+     - subcarrier half cycle that ends at a chip boundary
+     - *Y*\ [11] = 1: *q* = 2111 - *Y*\ [10:0], *a* = *P* when
+       *f*\ [11:10] = 0 and *P* + 1 otherwise
+     - *Y*\ [11] = 0 and *Y*\ [10:0] < 64: *q* = 63 - *Y*\ [10:0],
+       *a* = *P* + 1 when *f*\ [11:10] = 3 and *P* otherwise
 
-In a BOC segment the subcarrier changes sign at every half-cycle boundary,
-and the code can change only at the boundary where *Y*\ [11] falls. A half
-cycle that opens at a chip boundary therefore opens without a transition
-exactly where the code changes, and the mid-chip transition always follows
-it. The chip pair *a* - 1, *a* at that boundary is taken from the code
-fraction, which the NCO check of Section 1.5 keeps within a quarter chip
-of it: *a* = *P* + 1 when *f*\ [11:10] = 3 and *a* = *P* otherwise. A
-width of zero turns both taps off, and SB stays inside its segment for
+In a BOC replica the subcarrier changes sign at every half-cycle
+boundary, and the code can change only where *Y*\ [11] falls, so only the
+half cycle that ends there is followed by a value that does not follow
+from its own. That value is +1 times the next chip. The chip is taken from
+the code fraction, which the NCO check of Section 1.5 keeps within a
+quarter chip of the subcarrier: before the boundary the code has passed
+it only when its fraction is below a quarter, and past the boundary the
+code is still short of it when its fraction is above three quarters.
+
+Of the received signal, only the part that carries the next segment's
+value correlates with it on average: the signal's own transition into
+that value, while it lies inside SA, and the echoes of that transition.
+Every earlier transition of the signal or of an echo carries values that
+do not depend on the next chip, and the two windows see the same level
+before the transition, so neither adds a mean to SB - SA. A width of zero
+turns both taps off, and both windows stay inside their segment for
 *w*\ :sub:`s` up to 2048 (BPSK) or 1024 (BOC).
 
 1.7 Correlator

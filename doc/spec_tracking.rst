@@ -283,8 +283,9 @@ them.
      - (i_3\ :sup:`2` + q_3\ :sup:`2`) - (i_4\ :sup:`2` + q_4\ :sup:`2`)
      - early minus late code power
    * - *N_shape*
-     - 6 (i_0 i_6 + q_0 q_6 - i_0 i_5 - q_0 q_5)
-     - shaped-tap difference projected on the prompt
+     - 6 (i_0 i_6 + q_0 q_6 - i_0 i_5 - q_0 q_5 - (*W_P* >> 6))
+     - shaped-tap difference projected on the prompt, less a 64th of the
+       prompt power
    * - *W_VE*
      - i_7\ :sup:`2` + q_7\ :sup:`2`
      - very-early power
@@ -293,8 +294,11 @@ them.
      - very-late power
 
 The pilot amplitude is A = max(\|i_0\|, \|q_0\|) + (min(\|i_0\|, \|q_0\|) >> 1).
-The shaped difference is projected on the prompt, whose noise is the same
-in both windows, so that noise adds no mean to *N_shape*.
+The shaped difference is projected on the prompt. The prompt's noise
+reaches the shaped taps with the opposite sign only where SA lies past the
+end of its segment, which is 1/64 of the samples for *w*\ :sub:`s` of 64
+or more. There it adds to *N_shape* what the noise power in *W_P* >> 6
+takes away, so noise adds no mean to *N_shape*.
 
 2.3 Normalization
 -----------------
@@ -318,8 +322,8 @@ times the prompt power. The discriminators are
    D_shape = D(N_shape)
 
 D_car, D_sub and D_code are positive when the replica lags the signal, so a
-positive error always raises the rate of its loop. D_shape measures the pull
-of an echo on the delay discriminator (Section 2.4).
+positive error always raises the rate of its loop. D_shape measures the lag
+of the replica behind the signal's transitions (Section 2.4).
 
 2.4 Composite errors
 --------------------
@@ -343,10 +347,10 @@ the fields of ``cfg_mode``.
 
 .. code-block:: none
 
-   e_fine    = S18((D_sub >> 2) + D_shape)     when SHAPE = 1, DOUBLE = 1 and not bpsk
+   e_fine    = S18((D_sub >> 3) + D_shape)     when SHAPE = 1, DOUBLE = 1 and not bpsk
              = D_sub                           otherwise
    e_car     = D_car
-   e_code    = S18((D_code >> 2) + D_shape)    when SHAPE = 1 and bpsk
+   e_code    = S18((D_code >> 3) + D_shape)    when SHAPE = 1 and bpsk
              = D_code                          otherwise
    e_sub     = S18(e_fine + bump)              (Section 2.5)
    ambiguous = (D_code >= 2^AMBIGUITY) or (D_code < -2^AMBIGUITY)
@@ -361,43 +365,51 @@ delay of a BPSK channel, and of every channel with ``DOUBLE`` clear, is
 that of word 0. The mode is one for the band's 16 channels, so a band that
 carries a BOC channel sets ``DOUBLE``.
 
-The delay discriminator is about (E + L)(E - L) in amplitudes of its early
-and late taps. Let the replica lag the signal by *ε* (positive when the
-replica is late) and let an echo follow the signal with amplitude *b*
-relative to it and delay *τ*. The shaped windows lie before a replica
-transition that opens a qualifying segment (Engine Datapath Specification,
-Section 1.6), so within their span they see the signal's own transition
-only for 0 < *ε* < 2\ *w*\ :sub:`s` and never an echo. There SB - SA is
-about 2\ *ε* per qualifying transition for *ε* up to *w*\ :sub:`s`, and
-it is zero for *ε* <= 0. Every arrival after the replica's transition,
-the signal's own when the replica is early and every echo's, therefore
-moves *D_d* alone, and the quarter of *D_d* scales all of them alike.
+Let the replica lag the signal by *ε* (positive when the replica is late,
+in chips for BPSK and subcarrier cycles for BOC) and let an echo follow the
+signal with amplitude *b* relative to it and delay *τ*. The shaped windows
+correlate the end of every segment with the next segment's value, negated
+(Engine Datapath Specification, Section 1.6), so on average they see only
+the transition into that value and its echoes. While the signal's
+transition lies inside SA, for -1/64 < *ε* < *w*\ :sub:`s` - 1/64, SB - SA
+is *A* (*ε* + 1/64) per segment whose end has a transition, with *A* the
+signal's amplitude in the prompt's units. A balanced code has a transition
+at half of its segment ends, so that *N_shape* is about 6 *P* *A*
+(*ε* + 1/64) - 6 *P*\ :sup:`2`/64 summed over the integration. The
+prompt *P* is *A* (1 + *b* *R*\ (*τ*)), where *R* is the correlation of
+the echo with the prompt replica relative to that of the signal, so
+*D_shape* is zero at *ε* = *b* *R*\ (*τ*)/64 and its slope is about
+6 · 2\ :sup:`15` per chip or cycle.
 
-* A lock ahead of the signal, where an echo in antiphase or a pull that
-  no window measures puts it, is the lock without ``SHAPE``. There the
-  signal's and the echo's transitions both follow the replica's, and no
-  window placed by the replica can tell them apart, so this bias is left
-  as it is.
-* Behind the signal, the shaped term restores the slope of the signal's
-  own transition while an echo's pull keeps its quarter. With
-  ``code_spacing`` 512 (BPSK) or ``sub_spacing`` 512 (BOC), the slope
-  behind the signal is about 1.25 times that without ``SHAPE``, and the
-  bias of an echo in phase falls to between 0.15 and 0.3 of that without,
-  the least for the longest delays.
+* An echo whose transition reaches SA only after the window's end, later
+  than 1/64 + *ε* after the replica's transition, moves the zero of
+  *D_shape* only through the prompt, by *b* *R*\ (*τ*)/64, at most
+  \|*b*\|/64, in phase and in antiphase alike. The eighth of *D_d* adds
+  the lag at which *D_d* alone would settle, weighted by its share of the
+  total slope. *D_code* has a slope of about 3.6 · 2\ :sup:`15` per chip
+  for ``code_spacing`` 512 and *D_sub* about 7.5 · 2\ :sup:`15` per cycle
+  near the lock for ``sub_spacing`` 512, so that share is about 0.07
+  (BPSK) or 0.14 (BOC).
+* An echo that arrives within 1/64 + *ε* of the signal's transition is
+  seen like the signal's own and biases the lock about as much as without
+  ``SHAPE``.
+* The transitions before a segment's end, of the signal and of every
+  echo, add no mean, so an echo that the delay taps do not see does not
+  move the lock at any delay. A code whose fraction of chip boundaries
+  with a transition is *ρ* (for BOC, without one) moves the zero by
+  (1/(2 *ρ*) - 1)/64. Balanced codes have *ρ* within 1/1023 of 1/2.
 
-Ahead of the signal the loop gain is a quarter of that without ``SHAPE``,
-so the loop settles there four times more slowly. The slopes differ on
-the two sides, so loop jitter moves the mean lock ahead of the signal by
-about 0.6 of the jitter's standard deviation.
+Beyond 1/64 ahead of the signal, *D_shape* is -6/64 · 2\ :sup:`15`
+whatever the lag, so the shaped term pulls the replica back at a fixed
+rate and *D_d*/8 adds its slope. Beyond 2 *w*\ :sub:`s` - 1/64 behind,
+*D_shape* is the same -6/64 · 2\ :sup:`15`, and *D_d*/8 restores the
+lock only where it exceeds that. With the range below it does for BPSK to
+past a chip and for BOC wherever *D_sub* has the sign of the lag, which
+the NCO check of Section 1.5 keeps within a quarter cycle.
 
-An echo of an earlier transition reaches the windows when its delay lies
-within 2\ *w*\ :sub:`s` below two chips (BPSK) or one subcarrier cycle
-(BOC), and ``SHAPE`` then adds to the bias (0.19 chip for *b* = -0.5 at
-1.6 chip with *w*\ :sub:`s` 1024). The range below keeps that band beyond
-1.25 chip (BPSK) and 0.67 cycle (BOC), keeps SB a sixth of a cycle clear of
-the chip boundary, where a code phase behind the subcarrier would change
-the prompt chip, and lets the shaped slope cover the lag at lock for a tap
-offset of up to 0.25 chip or cycle.
+The range keeps both windows inside their segment, and the shaped slope
+across every lag from 1/64 ahead to 0.23 chip (BPSK) or 0.10 cycle (BOC)
+behind.
 
 .. list-table::
    :header-rows: 1

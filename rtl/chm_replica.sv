@@ -53,10 +53,26 @@ module chm_replica
   logic [POSITION_BITS-1:0]    bias_very_late;
   logic [SPACING_BITS-1:0]     sub_spacing;
   logic [SPACING_BITS-1:0]     shape_width;
+  logic [SPACING_BITS:0]       shape_first;
+  logic [SPACING_BITS:0]       shape_second;
 
   // Tap offsets are biased by two chips, so every window index is the
   // unsigned top field of one addition.
   localparam logic [POSITION_BITS-1:0] TWO_CHIPS = POSITION_BITS'(8192);
+
+  // The shaped windows end SHAPE_REACH units past the segment end, so on
+  // the segment's own side they end SHAPE_REACH short of w_s and 2 w_s.
+  localparam int SHAPE_REACH = 64;
+
+  function automatic logic [SPACING_BITS:0] shape_bound(
+    input logic [SPACING_BITS-1:0] width,
+    input logic                    second
+  );
+    logic [SPACING_BITS+1:0] span;
+    span = second ? {1'b0, width, 1'b0} : {2'b00, width};
+    return (span > (SPACING_BITS + 2)'(SHAPE_REACH)) ? (SPACING_BITS + 1)'(span - (SPACING_BITS + 2)'(SHAPE_REACH))
+                                                     : '0;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,6 +96,8 @@ module chm_replica
       bias_very_late   <= '0;
       sub_spacing      <= '0;
       shape_width      <= '0;
+      shape_first      <= '0;
+      shape_second     <= '0;
     end else if (pass_start) begin
       active           <= pass_record.enable;
       memory_code      <= pass_record.memory_code;
@@ -101,6 +119,8 @@ module chm_replica
       bias_very_late   <= TWO_CHIPS - {2'b00, pass_record.very_spacing, 1'b0};
       sub_spacing      <= pass_record.sub_spacing;
       shape_width      <= pass_record.shape_width;
+      shape_first      <= shape_bound(pass_record.shape_width, 1'b0);
+      shape_second     <= shape_bound(pass_record.shape_width, 1'b1);
     end
   end
 
@@ -505,17 +525,20 @@ module chm_replica
     logic [SPACING_BITS-1:0] sub_early;
     logic [SPACING_BITS-1:0] sub_late;
     logic                    prompt;
-    logic                    previous;
     logic                    following;
     logic                    sub_prompt;
+    logic                    chip_reach;
+    logic                    half_reach;
+    logic [5:0]              reach;
+    logic                    reach_first;
+    logic                    reach_second;
     logic                    chip_first;
     logic                    chip_second;
-    logic                    chip_start;
     logic                    half_first;
     logic                    half_second;
-    logic                    half_start;
-    logic                    lead;
-    logic                    trail;
+    logic                    shaped_first;
+    logic                    shaped_second;
+    logic                    next_value;
     logic                    early;
     logic                    late;
     logic                    very_early;
@@ -541,7 +564,6 @@ module chm_replica
     assign sub_early    = sub_position + sub_spacing;
     assign sub_late     = sub_position - sub_spacing;
     assign prompt       = window_chip(tap_window, prompt_index);
-    assign previous     = window_chip(tap_window, prompt_index - 3'd1);
     assign following    = window_chip(tap_window, prompt_index + 3'd1);
     assign sub_prompt   = sub_enable & sub_position[SPACING_BITS-1];
     assign early        = window_chip(tap_window, tap_index(position, bias_early));
@@ -550,27 +572,48 @@ module chm_replica
     assign very_late    = window_chip(tap_window, tap_index(position, bias_very_late));
     assign set_b        = due_all | (due_one & (position[13:12] != 2'd0)) | (due_two & position[13]);
 
-    // Shaped windows, measured back from the end of the segment. Both
-    // segment kinds are compared in parallel and chosen last, so sub_enable
-    // adds no level in front of the comparators. A segment qualifies when
-    // it opens without a transition and the next one opens with one, so no
-    // echo of an earlier transition reaches its windows. A BOC half cycle
-    // that opens at a chip boundary has no transition where the code changes.
-    assign chip_first  = ~fraction < shape_width;
-    assign chip_second = {1'b0, ~fraction} < {shape_width, 1'b0};
-    assign chip_start  = (prompt == previous) & (prompt ^ following);
-    assign half_first  = {1'b0, ~sub_position[10:0]} < shape_width;
-    assign half_second = {2'b00, ~sub_position[10:0]} < {shape_width, 1'b0};
-    assign half_start  = ~sub_position[11] & (&fraction[11:10] ? (prompt ^ following) : (prompt ^ previous));
-    assign lead        = sub_enable ? (half_first & half_start) : (chip_first & chip_start);
-    assign trail       = sub_enable ? (~half_first & half_second & half_start) : (~chip_first & chip_second & chip_start);
+    // Shaped windows. Each segment's two windows lie before its end and
+    // reach SHAPE_REACH units into the next segment, and both correlate
+    // with the next segment's value negated. A BPSK segment is a chip, and a
+    // BOC segment the half cycle that ends at a chip boundary. Past the end
+    // (reach) the position is counted back from SHAPE_REACH - 1, and before
+    // it from the end. Both segment kinds are compared in parallel and
+    // chosen last, so sub_enable adds no level in front of the comparators.
+    assign chip_reach    = fraction[11:6] == 6'd0;
+    assign half_reach    = ~sub_position[11] & (sub_position[10:6] == 5'd0);
+    assign reach         = sub_enable ? ~sub_position[5:0] : ~fraction[5:0];
+    assign reach_first   = {6'd0, reach} < shape_width;
+    assign reach_second  = {7'd0, reach} < {shape_width, 1'b0};
+    assign chip_first    = {1'b0, ~fraction} < shape_first;
+    assign chip_second   = {1'b0, ~fraction} < shape_second;
+    assign half_first    = sub_position[11] & ({2'b00, ~sub_position[10:0]} < shape_first);
+    assign half_second   = sub_position[11] & ({2'b00, ~sub_position[10:0]} < shape_second);
+    assign shaped_first  = (sub_enable ? half_reach : chip_reach) ? reach_first
+                                                                  : (sub_enable ? half_first : chip_first);
+    assign shaped_second = (sub_enable ? half_reach : chip_reach) ? (~reach_first & reach_second)
+                                                                  : (sub_enable ? (~half_first & half_second)
+                                                                                : (~chip_first & chip_second));
+    // The chip that opens the next segment. A BOC window takes it from the
+    // code fraction, which Section 1.5's check keeps within a quarter chip
+    // of the subcarrier: before the boundary the code has passed it only
+    // when its fraction is below a quarter, and past the boundary the code
+    // is still short of it when its fraction is above three quarters.
+    always_comb begin
+      if (!sub_enable) begin
+        next_value = chip_reach ? prompt : following;
+      end else if (half_reach) begin
+        next_value = (&fraction[11:10]) ? following : prompt;
+      end else begin
+        next_value = (fraction[11:10] == 2'd0) ? prompt : following;
+      end
+    end
 
     // taps in TAP_P to TAP_VL order, each as {zero, negate}
     assign taps_next = {
       {1'b0,   very_late ^ sub_prompt},
       {1'b0,   very_early ^ sub_prompt},
-      {~trail, prompt ^ sub_prompt},
-      {~lead,  prompt ^ sub_prompt},
+      {~shaped_second, ~next_value},
+      {~shaped_first,  ~next_value},
       {1'b0,   late ^ sub_prompt},
       {1'b0,   early ^ sub_prompt},
       {1'b0,   prompt ^ (sub_enable & sub_late[SPACING_BITS-1])},

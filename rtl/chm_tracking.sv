@@ -496,6 +496,11 @@ module chm_tracking
   logic                      merge_first;
   logic                      merge_negative;
   logic                      step_first;
+  logic                      merge_shape;
+  logic                      step_shape;
+  logic                      low_shape;
+  logic [37:0]               shape_offset;
+  logic [18:0]               low_start;
   logic                      step_negative;
   logic [18:0]               product_low;
   logic [18:0]               product_high;
@@ -744,6 +749,7 @@ module chm_tracking
       product_step  <= '0;
       product       <= '0;
       step_first    <= 1'b0;
+      step_shape    <= 1'b0;
       step_negative <= 1'b0;
     end else begin
       partial_valid <= operand_valid;
@@ -759,6 +765,7 @@ module chm_tracking
       product_step  <= merge_step;
       product       <= {product_upper, product_middle[11:0], merge_low[11:0]};
       step_first    <= merge_first;
+      step_shape    <= merge_shape;
       step_negative <= merge_negative;
     end
   end
@@ -770,6 +777,7 @@ module chm_tracking
       5'd1, 5'd3, 5'd7, 5'd8, 5'd12, 5'd16, 5'd18: merge_first = 1'b1;
       default:                                     merge_first = 1'b0;
     endcase
+    merge_shape = merge_step == 5'd12;
     case (merge_step)
       5'd5, 5'd6, 5'd10, 5'd11, 5'd12, 5'd13:      merge_negative = 1'b1;
       default:                                     merge_negative = 1'b0;
@@ -779,10 +787,13 @@ module chm_tracking
   assign product_low  = product[18:0];
   assign product_high = {{2{product[35]}}, product[35:19]};
   assign low_term     = step_negative ? ~product_low : product_low;
-  assign low_sum      = 20'(step_first ? 19'd0 : accumulator_low)
+  // The shaped sum starts from -(W_P >> 6) instead of zero.
+  assign low_start    = step_first ? (step_shape ? shape_offset[18:0] : 19'd0) : accumulator_low;
+  assign low_sum      = 20'(low_start)
                         + 20'(low_term)
                         + 20'(step_negative);
-  assign high_sum     = (low_first ? 19'd0 : accumulator_high) + high_term + 19'(low_carry);
+  assign high_sum     = (low_first ? (low_shape ? shape_offset[37:19] : 19'd0) : accumulator_high)
+                        + high_term + 19'(low_carry);
   assign sum          = {high_sum, low_result};
 
   // Six times the shaped sum: three times, split at bit 20 over two stages
@@ -805,6 +816,8 @@ module chm_tracking
       low_valid        <= 1'b0;
       low_step         <= '0;
       low_first        <= 1'b0;
+      low_shape        <= 1'b0;
+      shape_offset     <= '0;
       low_carry        <= 1'b0;
       low_result       <= '0;
       high_term        <= '0;
@@ -825,6 +838,8 @@ module chm_tracking
       low_valid     <= product_valid;
       low_step      <= product_step;
       low_first     <= step_first;
+      low_shape     <= step_shape;
+      shape_offset  <= 38'(-$signed({1'b0, prompt_power[31:6]}));
       low_carry     <= low_sum[19];
       low_result    <= low_sum[18:0];
       high_term     <= step_negative ? ~product_high : product_high;
@@ -1222,16 +1237,16 @@ module chm_tracking
           end
         end
 
-        // SHAPE keeps a quarter of the delay discriminator and adds the
-        // shaped term, which only a replica behind the signal produces.
+        // SHAPE keeps an eighth of the delay discriminator and adds the
+        // shaped term (Tracking Engine Specification, Section 2.4).
         BACK_PREP: begin
           if (mode[1] && mode[2] && !stage_plain) begin
-            error_fine <= clamp18(53'(stage_disc[1] >>> 2) + 53'(stage_disc[3]));
+            error_fine <= clamp18(53'(stage_disc[1] >>> 3) + 53'(stage_disc[3]));
           end else begin
             error_fine <= stage_disc[1];
           end
           if (mode[1] && stage_plain) begin
-            error_code <= clamp18(53'(stage_disc[2] >>> 2) + 53'(stage_disc[3]));
+            error_code <= clamp18(53'(stage_disc[2] >>> 3) + 53'(stage_disc[3]));
           end else begin
             error_code <= stage_disc[2];
           end
