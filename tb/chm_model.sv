@@ -324,9 +324,9 @@ package chm_model;
         logic [11:0]  y_position;
         bit           u;
         int unsigned  prompt;
-        int unsigned  segment_position;
-        int unsigned  boundary_chip;
-        bit           segment_edge;
+        int unsigned  shape_position;
+        int unsigned  shape_chip;
+        bit           shape_valid;
         bit           replica[TAPS];
         bit           gated[TAPS];
         logic [63:0]  lane_carrier;
@@ -358,23 +358,34 @@ package chm_model;
         replica[TAP_LS] = window[prompt] ^ sub_bit(ch.sub_enable, y_position - 12'(ch.sub_spacing));
         replica[TAP_EC] = window_bit(window, x_position + code_offset) ^ u;
         replica[TAP_LC] = window_bit(window, x_position - code_offset) ^ u;
-        replica[TAP_SA] = window[prompt] ^ u;
-        replica[TAP_SB] = window[prompt] ^ u;
         replica[TAP_VE] = window_bit(window, x_position + very_offset) ^ u;
         replica[TAP_VL] = window_bit(window, x_position - very_offset) ^ u;
 
-        // shaped windows before the transition that closes the segment
-        if (ch.sub_enable) begin
-          segment_position = 2047 - int'(y_position[10:0]);
-          boundary_chip    = (lane_phase[31:30] == 2'b11) ? prompt + 1 : prompt;
-          segment_edge     = !y_position[11] && window[boundary_chip] != window[boundary_chip - 1];
+        // shaped windows, counted back from 64 units past the segment end
+        shape_valid    = 1'b1;
+        shape_position = 0;
+        shape_chip     = prompt;
+        if (!ch.sub_enable) begin
+          if (fraction_top >= 64) begin
+            shape_position = 4159 - fraction_top;
+            shape_chip     = prompt + 1;
+          end else begin
+            shape_position = 63 - fraction_top;
+          end
+        end else if (y_position[11]) begin
+          shape_position = 2111 - int'(y_position[10:0]);
+          shape_chip     = (lane_phase[31:30] == 2'b00) ? prompt : prompt + 1;
+        end else if (y_position[10:0] < 64) begin
+          shape_position = 63 - int'(y_position[10:0]);
+          shape_chip     = (lane_phase[31:30] == 2'b11) ? prompt + 1 : prompt;
         end else begin
-          segment_position = 4095 - fraction_top;
-          segment_edge     = window[prompt] == window[prompt - 1] && window[prompt] != window[prompt + 1];
+          shape_valid = 1'b0;
         end
-        gated[TAP_SA] = !(segment_edge && segment_position < ch.shape_width);
-        gated[TAP_SB] = !(segment_edge && segment_position >= ch.shape_width
-                          && segment_position < 2 * ch.shape_width);
+        replica[TAP_SA] = !window[shape_chip];
+        replica[TAP_SB] = !window[shape_chip];
+        gated[TAP_SA]   = !(shape_valid && shape_position < ch.shape_width);
+        gated[TAP_SB]   = !(shape_valid && shape_position >= ch.shape_width
+                            && shape_position < 2 * ch.shape_width);
 
         lane_carrier = carrier_phase + 64'(e) * carrier_rate_wide;
         x_index      = lane_carrier[31:28];
@@ -590,7 +601,8 @@ package chm_model;
     product_car = mode[0] ? q_tap[0] * amplitude : i_tap[0] * q_tap[0];
     n_sub   = (i_tap[1] * i_tap[1] + q_tap[1] * q_tap[1]) - (i_tap[2] * i_tap[2] + q_tap[2] * q_tap[2]);
     n_code  = (i_tap[3] * i_tap[3] + q_tap[3] * q_tap[3]) - (i_tap[4] * i_tap[4] + q_tap[4] * q_tap[4]);
-    n_shape = 6 * (i_tap[0] * i_tap[6] + q_tap[0] * q_tap[6] - i_tap[0] * i_tap[5] - q_tap[0] * q_tap[5]);
+    n_shape = 6 * (i_tap[0] * i_tap[6] + q_tap[0] * q_tap[6] - i_tap[0] * i_tap[5] - q_tap[0] * q_tap[5]
+                   - (power_prompt >>> 6));
     power_ve = i_tap[7] * i_tap[7] + q_tap[7] * q_tap[7];
     power_vl = i_tap[8] * i_tap[8] + q_tap[8] * q_tap[8];
 
@@ -607,8 +619,8 @@ package chm_model;
     // composite errors
     bpsk      = i_tap[1] == i_tap[0] && i_tap[2] == i_tap[0]
                 && q_tap[1] == q_tap[0] && q_tap[2] == q_tap[0];
-    e_fine    = (mode[1] && mode[2] && !bpsk) ? s18((d_sub >>> 2) + d_shape) : d_sub;
-    e_code    = (mode[1] && bpsk) ? s18((d_code >>> 2) + d_shape) : d_code;
+    e_fine    = (mode[1] && mode[2] && !bpsk) ? s18((d_sub >>> 3) + d_shape) : d_sub;
+    e_code    = (mode[1] && bpsk) ? s18((d_code >>> 3) + d_shape) : d_code;
     threshold = 64'sd1 <<< mode[7:3];
     update.ambiguous = (d_code >= threshold) || (d_code < -threshold);
 
