@@ -534,7 +534,8 @@ column below has no *q*, and both taps are zero there.
 In a BOC replica the subcarrier changes sign at every half-cycle
 boundary, and the code can change only where *Y*\ [11] falls, so only the
 half cycle that ends there is followed by a value that does not follow
-from its own. That value is +1 times the next chip. The chip is taken from
+from its own. That value is +1 times the next chip, so SA and SB take no
+subcarrier bit in either kind of segment. The chip is taken from
 the code fraction, which the NCO check of Section 1.5 keeps within a
 quarter chip of the subcarrier: before the boundary the code has passed
 it only when its fraction is below a quarter, and past the boundary the

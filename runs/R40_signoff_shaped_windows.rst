@@ -94,3 +94,22 @@ advance (77383b0). The band keeps its three tries: its tree stage ran
 again on the changed script and gave a database equal to the signed-off
 one, so every later band stage was kept by its hash. The top's tree stage
 was restarted with ``make chm_top-route`` beside the band ECO.
+
+With the extra taps the top's tree stage passed in 612 s (eleven cores),
+the loop-state SRAM taking its fourth tap::
+
+    early SRAM clock u_code_store.g_bank\[2\].u_bank.u_macro/A_CLK from sram_clk_7_buf advance 0.578 ns at slow
+    early SRAM clock u_tracking.u_state.u_macro/A_CLK     from sram_clk_15_buf advance 0.703 ns at slow
+
+Global route followed in 268 s, with setup -0.314 ns (TNS -2.94 ns) at
+slow and hold +0.004 ns at fast in the stage's own report, 61,061 cells
+and 1,128,034 um2 of cell area.
+
+The run was stopped there, at the start of the top's detailed route,
+because the shaped taps changed again (3527343): their windows now lie
+at every segment end and correlate with the next segment's value. That
+change moves the band's replica and the top's engine, so R40's band
+sign-off and its top stages do not hold for the current RTL, and every
+level is built again as run R41. Never run in R40: the top beyond global
+route, the band ECO's sign-off, the top ECO, and the project's own checks
+on final databases.
