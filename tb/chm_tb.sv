@@ -154,7 +154,7 @@ module chm_tb;
   // A run that stops making progress fails rather than hanging.
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    // The lock run tracks for about 460 blocks (5.8 ms).
+    // The lock run tracks for about 480 blocks (6.0 ms).
     if (test_name == "lock")
       watchdog_us = 7500.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -2868,13 +2868,18 @@ module chm_tb;
 
   // ------------------------------------------------ shaped echo cases ---
   // After the composite checks every other channel is held, so the modes
-  // can change under them, and three signals with an echo each are tracked
+  // can change under them, and eight signals with an echo each are tracked
   // side by side. A band pair receives the same input, with SHAPE set in
-  // the first band only. Bands 0 and 1 carry a BPSK signal on I and a BOC
-  // signal on Q, which the 3-bit sign-magnitude samples quantize apart, and
-  // bands 2 and 3 carry a BPSK signal alone. Bands 0 and 1 take the BOC
-  // gain. Its fine-loop fields differ from the BPSK gain, but they act on
-  // a BPSK channel only through D_sub, which is zero without a subcarrier.
+  // the first band only. Bands 0 and 1 carry two BPSK and three BOC
+  // signals, and bands 2 and 3 three BPSK signals. The signals are split
+  // between I and Q, which the 3-bit sign-magnitude samples quantize apart,
+  // to keep their sum off the top level. Each has its own code and code
+  // rate, so the others add only noise to its correlations. Bands 0 and 1
+  // take the BOC gain. Its fine-loop fields differ from the BPSK gain, but
+  // they act on a BPSK channel only through D_sub, which is zero without a
+  // subcarrier.
+  typedef enum bit {CLEARLY_SMALLER, NOT_LARGER} echo_rule_t;
+
   typedef struct {
     string       name;
     int          band;
@@ -2887,32 +2892,43 @@ module chm_tb;
     real         carrier_phase;
     real         echo_amplitude;
     real         echo_delay;
-    bit          in_phase;
+    echo_rule_t  rule;
   } echo_case_t;
 
   localparam int          SHAPED_BLOCKS    = 300;
   localparam real         SHAPED_AMPLITUDE = 1.8;
   localparam real         SHAPED_NOISE     = 1.0;
   localparam real         SHAPED_RATIO     = 0.6;
-  localparam int          ECHO_CASES       = 3;
+  localparam int          ECHO_CASES       = 8;
   localparam logic [31:0] ECHO_MODE_DOUBLE = 32'h8e;
   localparam logic [31:0] ECHO_MODE_SINGLE = 32'h8a;
 
   // An echo that SHAPE does not correct may leave the bias with SHAPE
   // above the one without by this much. Over seeds 0 to 6 (+echo_seed) the
-  // BOC case gave 0.004 chip on average and 0.0065 at most, while the
-  // corrections that fail the check moved the bias by 0.06 chip or more.
+  // cases under this rule gave 0.004 chip on average and 0.0088 at most,
+  // while shaped windows that see the echo moved the bias by 0.09 chip or
+  // more.
   localparam real SHAPED_ALLOWANCE = 0.01;
 
   function automatic echo_case_t echo_case_for(int index);
     echo_case_t echo_case;
     case (index)
       0:       echo_case = '{"BPSK with DOUBLE, in-phase echo", 0, 0, 1'b0, 32'h3ff3_00a0, 1188,
-                             200.4, 0.2137, 0.0, 0.5, 0.153, 1'b1};
+                             200.4, 0.2137, 0.0, 0.5, 0.153, CLEARLY_SMALLER};
       1:       echo_case = '{"BOC, antiphase echo", 0, 1, 1'b1, 32'h0c03_00a0, 640,
-                             610.7, 0.1931, 0.25, -0.5, 0.3, 1'b0};
-      default: echo_case = '{"BPSK without DOUBLE, antiphase echo", 2, 0, 1'b0, 32'h3ff3_00a0, 1200,
-                             200.4, 0.2137, 0.0, -0.5, 0.6, 1'b0};
+                             610.7, 0.1931, 0.25, -0.5, 0.3, CLEARLY_SMALLER};
+      2:       echo_case = '{"BPSK without DOUBLE, antiphase echo", 2, 0, 1'b0, 32'h3ff3_00a0, 1200,
+                             200.4, 0.2137, 0.0, -0.5, 0.6, CLEARLY_SMALLER};
+      3:       echo_case = '{"BOC, short antiphase echo", 0, 5, 1'b1, 32'h0c03_00a0, 537,
+                             415.3, 0.2089, 0.25, -0.44, 0.077, CLEARLY_SMALLER};
+      4:       echo_case = '{"BPSK without DOUBLE, short antiphase echo", 2, 6, 1'b0, 32'h3ff3_00a0, 1332,
+                             733.6, 0.1973, 0.25, -0.5, 0.211, CLEARLY_SMALLER};
+      5:       echo_case = '{"BPSK without DOUBLE, echo near two chips", 2, 7, 1'b0, 32'h3ff3_00a0, 1202,
+                             91.7, 0.2203, 0.0, -0.5, 1.6, NOT_LARGER};
+      6:       echo_case = '{"BOC, echo near one cycle", 0, 6, 1'b1, 32'h0c03_00a0, 649,
+                             847.1, 0.2051, 0.0, -0.42, 0.878, NOT_LARGER};
+      default: echo_case = '{"BPSK with DOUBLE, echo near two chips", 0, 7, 1'b0, 32'h3ff3_00a0, 1236,
+                             302.9, 0.1949, 0.25, -0.37, 1.664, NOT_LARGER};
     endcase
     return echo_case;
   endfunction
@@ -2928,6 +2944,9 @@ module chm_tb;
     int          seed;
     int unsigned block;
     int          band;
+    int          waiting[$];
+    int          later[$];
+    bit          started[2];
 
     // hold, modes and signals
     seed = 0;
@@ -2973,21 +2992,46 @@ module chm_tb;
       end
     end
 
-    // start on the direct paths
-    for (int index = 0; index < ECHO_CASES; index++) begin
-      echo_case_t echo_case;
-      echo_case = echo_case_for(index);
+    // start on the direct paths, a case of each pair in one block
+    // The four starts of a block take about two blocks of APB writes, so
+    // their commits name a start block three ahead. Each band's commit
+    // error flag is cleared before its commit, so the status read after the
+    // starts shows any refusal.
+    for (int index = 0; index < ECHO_CASES; index++)
+      waiting.push_back(index);
+    while (waiting.size() > 0) begin
+      later.delete();
+      started = '{1'b0, 1'b0};
       wait_block_offset(4, 80);
-      block = current_block() + 2;
-      for (int k = 0; k < 2; k++) begin
-        channel_t ch;
-        band = echo_case.band + k;
-        ch = channel_for(echo_signal[index], block, 0.0, 0.0, 0.0, 256);
-        ch.very_spacing = 3000;
-        ch.shape_width  = echo_case.width;
-        echo_first[index][k] = received[band][echo_case.slot][1].size();
-        start_channel(band, echo_case.slot, ch, block);
+      block = current_block() + 3;
+      foreach (waiting[w]) begin
+        echo_case_t echo_case;
+        echo_case = echo_case_for(waiting[w]);
+        if (started[echo_case.band / 2]) begin
+          later.push_back(waiting[w]);
+          continue;
+        end
+        started[echo_case.band / 2] = 1'b1;
+        for (int k = 0; k < 2; k++) begin
+          channel_t ch;
+          band = echo_case.band + k;
+          ch = channel_for(echo_signal[waiting[w]], block, 0.0, 0.0, 0.0, 256);
+          ch.very_spacing = 3000;
+          ch.shape_width  = echo_case.width;
+          echo_first[waiting[w]][k] = received[band][echo_case.slot][1].size();
+          write64(band_address(band, BAND_STATUS), 64'h10);
+          start_channel(band, echo_case.slot, ch, block);
+        end
       end
+      for (band = 0; band < BANDS; band++) begin
+        logic [63:0] status;
+        if (!started[band / 2])
+          continue;
+        read_band_status(band, status);
+        check(status[4] === 1'b0,
+              $sformatf("band %0d status 0x%016x after the shaped echo commit for block %0d", band, status, block));
+      end
+      waiting = later;
       wait_samples(BLOCK_SAMPLES * (block + 1) + 100);
     end
 
@@ -3021,7 +3065,7 @@ module chm_tb;
       end
       $display("shaped echo: %s, b %0.2f at %0.3f chip, bias %0.4f chip with SHAPE, %0.4f without",
                echo_case.name, echo_case.echo_amplitude, echo_case.echo_delay, bias[0], bias[1]);
-      if (echo_case.in_phase)
+      if (echo_case.rule == CLEARLY_SMALLER)
         check(magnitude_of(bias[0]) < SHAPED_RATIO * magnitude_of(bias[1]),
               $sformatf("%s: bias %0.4f chip with SHAPE, not below %0.1f of the %0.4f without",
                         echo_case.name, bias[0], SHAPED_RATIO, bias[1]));
