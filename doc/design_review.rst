@@ -539,9 +539,10 @@ in units of 2\ :sup:`-12` chip.
        false lock ahead of the signal (-548 units for ``code_spacing`` 102
        and *w*\ :sub:`s` 410).
      - high
-     - Removed by the windows before the transition (finding E1 onwards):
-       ahead of the signal the corrected error is a quarter of the
-       uncorrected one, so it has no lock point of its own there.
+     - Removed: the shaped windows lie at the segment's end and reach
+       1/64 past it, so ahead of the signal *D_shape* is a fixed pull back
+       (Tracking Engine Specification, Section 2.4, finding F2 for its
+       limit).
      - ``test=lock``: the antiphase echo cases.
    * - D4
      - An echo in antiphase is not corrected. For a replica ahead of the
@@ -549,14 +550,14 @@ in units of 2\ :sup:`-12` chip.
        tap offset the lock moves further ahead with ``SHAPE`` (-470 units
        against -200 for *b* = -0.5, *τ* = 200).
      - high
-     - The windows now lie before a transition and the correction is
-       added to a quarter of the delay discriminator, so a lock ahead of
-       the signal is the lock without ``SHAPE``. An echo in antiphase
-       leads the replica ahead, where both transitions follow the
-       replica's and no window placed by the replica can tell them apart,
-       so its bias is left as it is.
-     - ``test=lock``: BOC *b* = -0.5 at 0.3 chip and BPSK *b* = -0.5 at
-       0.6 chip, with ``SHAPE`` within 0.01 chip of the bias without.
+     - Fixed. The windows correlate with the next segment's value and SA
+       reaches 1/64 past the segment's end, and the shaped sum starts
+       from -(W_P >> 6). *D_shape* then has its zero on the signal's
+       transition and a slope on both sides of it, and an echo in
+       antiphase moves that zero only through the prompt (Tracking Engine
+       Specification, Section 2.4). Strong echoes keep more (finding F2).
+     - ``test=lock``: BOC *b* = -0.5 at 0.3 and -0.44 at 0.077, BPSK
+       *b* = -0.5 at 0.6 and 0.211, each below 0.6 of the bias without.
    * - D5
      - Whether a half-cycle lock was resolved depended on AMBIGUITY and on
        where the prompt power fell between two powers of two.
@@ -638,29 +639,30 @@ figures are locks without and with ``SHAPE``.
        below two chips, where the code taps no longer see it (-0.0005 to
        -0.188 for *b* = -0.5 at 1.6 with *w*\ :sub:`s` 1024).
      - high
-     - Not fixed. Every qualifying rule leaves such a band at some delay,
-       because two windows cannot exclude every earlier transition. The
-       range of Section 2.4 keeps the band beyond 1.25 chip, and Section
-       2.4 states the fault.
-     - No run.
+     - Fixed. No segment is qualified any more: the windows correlate
+       with the next segment's value, which no earlier transition
+       carries, so the echo of every earlier transition adds no mean at
+       any delay.
+     - ``test=lock``: BPSK *b* = -0.5 at 1.6 chip and *b* = -0.37 at
+       1.664 chip, within 0.01 chip of the bias without.
    * - E2
      - BOC: the mid-chip transition before a qualifying half cycle is
        always present, and its echo falls in the windows for delays
        within 2\ *w*\ :sub:`s` below one cycle (+0.016 to -0.114 for
        *b* = -0.5 at 0.8 with *w*\ :sub:`s` 1024).
      - high
-     - Not fixed, for the reason of E1. The range of Section 2.4 (at most
-       682) keeps the band beyond 0.67 cycle.
-     - No run.
+     - Fixed, as E1.
+     - ``test=lock``: BOC *b* = -0.42 at 0.878 cycle, within 0.01 of the
+       bias without (0.0088 above it in the run of 5b2d034).
    * - E3
      - BOC: SA and SB take the prompt chip at the code's position, so a
        code phase behind the subcarrier puts the previous chip in the
        start of SB (-0.005 to +0.027 for *b* = -0.5 at 0.45 with
        *w*\ :sub:`s` 1024 and the code 0.10 behind).
      - medium
-     - The range of Section 2.4 keeps SB a sixth of a cycle clear of the
-       chip boundary, beyond the code lag of this case. Taking the chip
-       that the gate selects would remove the case and is not done.
+     - Removed. The windows take the chip that opens the next segment
+       from the code fraction by the quarter-chip rule of Section 1.6.
+       The noise term still depends on the code's offset (finding F5).
      - No run.
    * - E4
      - The slope is 1.25 of that without ``SHAPE`` behind the signal and
@@ -668,10 +670,9 @@ figures are locks without and with ``SHAPE``.
        without an echo, noise of 16 a sample: -0.0002 to -0.0172, jitter
        0.0119 to 0.0286).
      - medium
-     - Not fixed, because the correction is one-sided. Section 2.4 states
-       the offset as about 0.6 of the jitter's standard deviation.
-     - ``test=lock``: the BOC antiphase case reads 0.004 further ahead on
-       average over seven noise seeds.
+     - Superseded by finding F6: the slope now spans from 1/64 ahead, and
+       only jitter beyond that moves the mean lock.
+     - As F6.
    * - E5
      - A BOC channel with ``DOUBLE`` clear took the shaped term on its
        code error (+0.062 to -0.078 for *b* = 0.5 at 0.2).
@@ -682,13 +683,15 @@ figures are locks without and with ``SHAPE``.
      - Section 2.4 gave 1.05 and 0.24 for BOC, where the model reads the
        slope ratio 1.22 to 1.24 and the bias fraction 0.21.
      - low
-     - Section 2.4 gives about 1.25 for both signals.
+     - Superseded: Section 2.4 now gives the slopes of *D_code*, *D_sub*
+       and *D_shape* and the share of *D_d*/8.
      - The review model.
    * - E7
      - The bias fraction behind the signal is not one figure (0.27 to
        0.29 up to 0.3 chip, 0.21 at 0.5 to 0.7, 0.16 at 0.9 to 1.1).
      - low
-     - Section 2.4 gives 0.15 to 0.3.
+     - Superseded: Section 2.4 now gives the echo's shift of the zero of
+       *D_shape* and the share of *D_d*/8.
      - ``test=lock``: BOC *b* = 0.5 at 0.1 (at most half the bias
        without) and BPSK *b* = 0.5 at 0.153 with ``DOUBLE`` set (below 0.6
        of it).
@@ -697,4 +700,102 @@ figures are locks without and with ``SHAPE``.
        bound of 2048 opened E1 inside the code taps' reach.
      - low
      - The range is 1024 to 1536 (BPSK) and 512 to 682 (BOC).
+     - No run.
+
+The shaped windows were then moved to the end of every segment, to
+correlate with the next segment's value, with SA reaching 1/64 past the
+end, the shaped sum starting from -(W_P >> 6) and an eighth of the delay
+discriminator. This change was reviewed in the same way, from the
+requirements, the plan and the Engine Datapath Specification, Sections
+1.5 and 1.6, and the Tracking Engine Specification, Sections 2.1 to 2.4,
+with a sampled correlator model of the exact integer pipeline, the
+1,023-chip code of the ``lock`` run, 0.2037 chip a sample and a
+first-order loop. Figures are locks without and with ``SHAPE``. The review
+found that the three claims of the change hold with sharp transitions:
+antiphase echoes up to *b* = -0.6 keep at most 0.45 of their bias, no
+echo of any delay was found biased more by more than 0.0056, and echoes
+in phase keep 0.04 to 0.44 of their bias between 0.1 and 1.0 chip. The
+table below gives the findings. F9 comes from the change's own correlator
+model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A front end with a finite rise time moves the lock ahead. BPSK
+       without an echo locks at -0.0001 and -0.0076 for a rise over 0.1
+       chip, and +0.0002 and -0.0309 over 0.2 chip. BOC *b* = -0.44 at
+       0.077 with a 0.2-cycle rise locks at -0.0352 and -0.0516.
+     - high
+     - Not fixed. The reach and the prompt term are derived for a sharp
+       transition, and no front end is specified. Section 2.4 states the
+       limit.
+     - No run.
+   * - F2
+     - An echo in antiphase of *b* below about -0.65 (BOC) can hold the
+       lock more than 1/64 ahead, where *D_d*/8 outweighs the fixed pull:
+       BOC *w*\ :sub:`s` 682, *b* = -0.8 at 0.20, -0.0973 and -0.0934.
+     - high
+     - Not fixed. A reach of 128 units cured this case but doubled the
+       bias of echoes in phase, and a sixteenth of *D_d* lost the pull-in
+       from 0.8 chip ahead. Section 2.4 states the limit.
+     - No run.
+   * - F3
+     - BPSK pulls in from at most 0.98 chip behind with ``SHAPE``,
+       against 1.2 without. Beyond a chip SA sees the next transition
+       while the prompt holds only the code's sidelobe.
+     - medium
+     - Not fixed. Section 2.4 states the limit.
+     - No run.
+   * - F4
+     - A width of 64 or less, zero included, leaves the prompt term alone
+       and locks at +0.177 chip (BPSK) or +0.073 cycle (BOC).
+     - medium
+     - Section 2.4 requires every channel of a band with ``SHAPE`` set to
+       have a width inside its range.
+     - No run.
+   * - F5
+     - For BOC with the code ahead of the subcarrier the prompt's noise
+       no longer balances the prompt term: at 0.1 cycle ahead and about
+       34 dB-Hz the lock moves from -0.0067 to +0.0230.
+     - medium
+     - Not fixed, because the prompt takes its chip from the code. Section
+       2.4 states the limit.
+     - No run.
+   * - F6
+     - Loop jitter beyond 1/64 ahead moves the mean lock ahead: at equal
+       jitter (0.033) -0.0010 and -0.0080, and at equal gains ``SHAPE``
+       about doubles the jitter.
+     - medium
+     - Section 2.4 states it and asks for gains that keep the jitter
+       well below 1/64.
+     - No run.
+   * - F7
+     - At 20 samples a chip exactly the lock with ``SHAPE`` depends on
+       the sampling phase (-0.0126 to +0.0312 over eight phases, 0.0000
+       without).
+     - medium
+     - Not fixed. Section 2.4 states that the samples past the segment
+       end must spread over an integration.
+     - No run.
+   * - F8
+     - Section 2.4 gave SB - SA as *A* (*ε* + 1/64) instead of 2 *A*
+       (*ε* + 1/64), claimed *ρ* within 1/1023 of 1/2 (the code has
+       0.481), and bounded the echo's shift by \|*b*\|/64 beyond the
+       linear part.
+     - low
+     - Corrected.
+     - No run.
+   * - F9
+     - BPSK with *w*\ :sub:`s` 1536 started 0.7 chip or more ahead stops
+       near 0.68 chip ahead, for a sixteenth and an eighth of *D_d*
+       alike; it pulls in from 0.5 chip ahead.
+     - medium
+     - Not fixed. Section 2.4 states the limit.
      - No run.

@@ -372,7 +372,7 @@ correlate the end of every segment with the next segment's value, negated
 (Engine Datapath Specification, Section 1.6), so on average they see only
 the transition into that value and its echoes. While the signal's
 transition lies inside SA, for -1/64 < *ε* < *w*\ :sub:`s` - 1/64, SB - SA
-is *A* (*ε* + 1/64) per segment whose end has a transition, with *A* the
+is 2 *A* (*ε* + 1/64) per segment whose end has a transition, with *A* the
 signal's amplitude in the prompt's units. A balanced code has a transition
 at half of its segment ends, so that *N_shape* is about 6 *P* *A*
 (*ε* + 1/64) - 6 *P*\ :sup:`2`/64 summed over the integration. The
@@ -383,8 +383,9 @@ the echo with the prompt replica relative to that of the signal, so
 
 * An echo whose transition reaches SA only after the window's end, later
   than 1/64 + *ε* after the replica's transition, moves the zero of
-  *D_shape* only through the prompt, by *b* *R*\ (*τ*)/64, at most
-  \|*b*\|/64, in phase and in antiphase alike. The eighth of *D_d* adds
+  *D_shape* only through the prompt, by *b* *R*\ (*τ*)/64, in phase and
+  in antiphase alike, while the lock stays within the linear part of
+  *D_shape*. The eighth of *D_d* adds
   the lag at which *D_d* alone would settle, weighted by its share of the
   total slope. *D_code* has a slope of about 3.6 · 2\ :sup:`15` per chip
   for ``code_spacing`` 512 and *D_sub* about 7.5 · 2\ :sup:`15` per cycle
@@ -397,15 +398,43 @@ the echo with the prompt replica relative to that of the signal, so
   echo, add no mean, so an echo that the delay taps do not see does not
   move the lock at any delay. A code whose fraction of chip boundaries
   with a transition is *ρ* (for BOC, without one) moves the zero by
-  (1/(2 *ρ*) - 1)/64. Balanced codes have *ρ* within 1/1023 of 1/2.
+  (1/(2 *ρ*) - 1)/64, which is 0.0006 chip for the 492 transitions in
+  1,023 chips of the code of the ``lock`` run's BPSK cases.
 
 Beyond 1/64 ahead of the signal, *D_shape* is -6/64 · 2\ :sup:`15`
 whatever the lag, so the shaped term pulls the replica back at a fixed
 rate and *D_d*/8 adds its slope. Beyond 2 *w*\ :sub:`s` - 1/64 behind,
 *D_shape* is the same -6/64 · 2\ :sup:`15`, and *D_d*/8 restores the
-lock only where it exceeds that. With the range below it does for BPSK to
-past a chip and for BOC wherever *D_sub* has the sign of the lag, which
-the NCO check of Section 1.5 keeps within a quarter cycle.
+lock only where it exceeds that. The correction rests on conditions that
+the loop itself does not check:
+
+* The reach and the prompt term assume a transition that is sharp at the
+  sampling. A front end whose step response rises over 0.1 chip moves
+  the lock without an echo 0.008 chip ahead, and over 0.2 chip 0.031
+  chip ahead, and the reduction of echo bias shrinks accordingly.
+* An echo in antiphase with *b* below about -0.65 (BOC) can hold the lock
+  more than 1/64 ahead, where *D_d*/8 outweighs the fixed pull, and then
+  keeps up to 0.96 of its bias.
+* A BPSK channel pulls in from up to 0.98 chip behind the signal. With
+  *w*\ :sub:`s` 1536 it pulls in from 0.5 chip ahead but not from 0.7.
+  Without ``SHAPE`` it pulls in from 1.2 chip on either side.
+* Every channel of a band with ``SHAPE`` set needs *w*\ :sub:`s` inside
+  the range below. A width of 64 or less leaves the prompt term alone
+  and holds the lock 0.18 chip (BPSK) or 0.07 cycle (BOC) behind.
+* Noise adds no mean for BPSK, and for BOC only while the code stays
+  within 1/64 cycle of the subcarrier. With the code 0.1 cycle ahead and
+  a signal near 34 dB-Hz the lock moves 0.023 cycle behind.
+* Loop jitter beyond 1/64 ahead meets only *D_d*/8 and the fixed pull,
+  so a jitter of 0.03 chip moves the mean lock about 0.007 chip ahead,
+  and at equal loop gains ``SHAPE`` about doubles the jitter. The gains
+  must keep the jitter well below 1/64.
+* The samples that fall past the segment end must spread over the
+  positions of an integration. A code rate that is a simple fraction of
+  the sample rate (20 samples a chip) makes the lock depend on the
+  sampling phase, from -0.013 to +0.031 chip.
+
+The figures of this list come from the correlator model of the design
+review record (findings F1 to F7 and F9).
 
 The range keeps both windows inside their segment, and the shaped slope
 across every lag from 1/64 ahead to 0.23 chip (BPSK) or 0.10 cycle (BOC)

@@ -17,14 +17,14 @@ The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/c
 
 The RTL was changed after release 1.0 to mend faults of the composite
 discriminator and of two reset crossings (listed with the freeze below).
-The last of these changes, at commit aa98d22, moves the shaped windows in
-the band and changes the composite errors in the top, so every level is
-built and signed off again from an empty build as run R40 in a clean clone
-(`runs/R40_signoff_shaped_windows.rst`). The band has passed, and the
-other levels were still being built at this commit.
-The runs R38 and R39 below were made on the RTL before that change, and
-the sign-off figures below that name runs R32 to R37 are those of release
-1.0's RTL.
+The last of these changes, at commit 3527343, moves the shaped windows in
+the band and changes the shaped term in the top, so no level is signed off
+on the current RTL. Every level is built and signed off again from an
+empty build as run R41 in a clean clone
+(`runs/R41_signoff_next_value_windows.rst`), which was still building the
+band at this commit. The runs R38 to R40 below were made on earlier RTL of
+the shaped taps, and the sign-off figures below that name runs R32 to R37
+are those of release 1.0's RTL.
 
 - **SIGNOFF PASS chm_band** on the RTL before aa98d22 (run R38, 515e947, 29
   checks, recorded in `runs/signoff.csv`): setup +0.403 ns, hold
@@ -45,18 +45,16 @@ the sign-off figures below that name runs R32 to R37 are those of release
   band databases, which the changed tree stage rebuilt byte for byte. It
   was stopped in the top's detailed routing when the shaped windows
   changed, so the top and the top ECO were never signed off on that RTL.
-- **SIGNOFF PASS chm_band** on the current RTL (run R40, band stages
+- **SIGNOFF PASS chm_band** on the RTL of aa98d22 (run R40, band stages
   built at aa98d22 and signed off at cf6364a, 29 checks, recorded in
   `runs/signoff.csv`): setup +0.295 ns, hold +0.032 ns, 72.14 mW, cell
   area 914,038 um2, DRC and LVS clean. Its mutant draw leaves the three
   survivors listed below (code_state, the holding-set clock gate and
   memory_code in the LFSR pair).
 - **R40**: `make -j2 signoff` at cf6364a in a clean clone. The top's tree
-  stage stopped on one SRAM's early clock (0.548 ns against 0.55) and was
-  restarted at 77383b0, which tries more taps at the top. At this commit
-  the band ECO and the top's tree stage were running, and the top, the top
-  ECO and the project's own checks on the final databases were not yet
-  made, so only the band is signed off on the current RTL.
+  stage stopped on one SRAM's early clock (0.548 ns against 0.55), passed
+  at 77383b0, which tries more taps at the top, and the run was stopped
+  after the top's global route when the shaped taps changed again.
 
 Every script and repair round of release 1.0's kit-update ECO ran again
 under `make signoff` on R38's band databases, so no ECO script or patch
@@ -133,28 +131,38 @@ Changes since the freeze, each with its reason:
 After release 1.0 four faults were mended, each with a run that failed
 before the mend:
 
-- The shaped taps did not reduce echo bias, and a first mend left two
-  cases: a BPSK channel in a band with DOUBLE set got no correction, and
-  an echo that the windows did not see was biased further with SHAPE. The
-  shaped windows now lie before a transition that follows a segment
-  without one, where they see the signal's own transition only while the
-  replica lags it and never an echo. Their difference is projected on the
-  prompt and added to a quarter of the delay discriminator, so a lock
-  ahead of the signal is the lock without SHAPE, and a BPSK channel is
-  found by its subcarrier taps and corrected on its code error whatever
-  DOUBLE (Engine Datapath Specification, Section 1.6; Tracking Engine
-  Specification, Sections 2.2 and 2.4). The `lock` run's echo checks
-  failed before and pass after (top bench at 3cd242a, chip):
+- The shaped taps did not reduce echo bias. Two earlier mends left an
+  echo in antiphase with its whole bias and biased echoes near two chips
+  (BPSK) or one cycle (BOC) that the delay taps do not see. Both windows
+  now lie at the end of every segment, SA reaching 1/64 chip or cycle past
+  it, and both correlate with the next segment's value negated, so only
+  the transition into that value and its own echo correlate on average,
+  and every earlier transition's echo cancels. The engine starts the
+  shaped sum from -(W_P >> 6), which puts the zero of D_shape on the
+  signal's transition and gives it a slope on both sides, and keeps an
+  eighth of the delay discriminator. A BPSK channel is found by its
+  subcarrier taps and corrected on its code error whatever DOUBLE (Engine
+  Datapath Specification, Section 1.6; Tracking Engine Specification,
+  Sections 2.2 and 2.4). The `lock` run's echo checks (below 0.6 of the
+  bias without SHAPE for echoes in phase and in antiphase, no more than
+  0.01 chip above it for the long echoes) failed on the RTL of 503b2e4
+  and pass on 3527343 (top bench, seed 0, bias in chip with SHAPE /
+  without):
 
-  | Echo | Before, SHAPE | Before, without | After, SHAPE | After, without |
-  |---|---|---|---|---|
-  | BOC, b 0.5 at 0.1 chip | 0.0327 | 0.0333 | 0.0063 | 0.0291 |
-  | BPSK with DOUBLE, b 0.5 at 0.153 chip | 0.0592 | 0.0592 | 0.0187 | 0.0592 |
-  | BOC, b -0.5 at 0.3 chip | -0.1071 | -0.0427 | -0.0492 | -0.0427 |
-  | BPSK, b -0.5 at 0.6 chip | -0.3783 | -0.1425 | -0.0972 | -0.1425 |
+  | Echo | 503b2e4 | 3527343 |
+  |---|---|---|
+  | BPSK with DOUBLE, b 0.5 at 0.153 | 0.0222 / 0.0638 | 0.0134 / 0.0638 |
+  | BOC, b -0.5 at 0.3 | -0.0546 / -0.0428 (fails) | -0.0011 / -0.0428 |
+  | BPSK, b -0.5 at 0.6 | -0.0964 / -0.1347 (fails) | -0.0086 / -0.1347 |
+  | BOC, b -0.44 at 0.077 | -0.0411 / -0.0405 (fails) | 0.0001 / -0.0405 |
+  | BPSK, b -0.5 at 0.211 | -0.0993 / -0.1376 (fails) | -0.0143 / -0.1376 |
+  | BPSK, b -0.5 at 1.6 | -0.1631 / -0.0009 (fails) | -0.0005 / -0.0009 |
+  | BOC, b -0.42 at 0.878 | -0.0870 / 0.0024 (fails) | 0.0112 / 0.0024 |
+  | BPSK with DOUBLE, b -0.37 at 1.664 | -0.1103 / -0.0128 (fails) | -0.0136 / -0.0128 |
 
-  The first row's "before" is the RTL of release 1.0, the others that of
-  ff9fa27.
+  The first row passed on both, since the earlier mend already reduced
+  echoes in phase. The older BOC check (b 0.5 at 0.1) reads 0.0055 with
+  SHAPE against 0.0291 without.
 - A subcarrier lock half a cycle off was never resolved, because nothing
   compared the two NCOs. The replica now steps the subcarrier, and the
   carrier with it, by half a cycle when it lies more than a quarter cycle
@@ -180,9 +188,8 @@ earlier, in the preparation state. Neither register is read in between,
 and synthesis gives 41,644 cells.
 
 Each change to the composite discriminator was reviewed from the
-requirements and the specification alone (findings D1 to D10 and E1 onwards
-in the design review record). An echo in antiphase is left as it is
-without SHAPE (finding D4).
+requirements and the specification alone (findings D1 to D10, E1 to E8
+and F1 onwards in the design review record).
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Run records are in `runs/`, and `runs/signoff.csv`
@@ -238,19 +245,21 @@ was already refused by the design. Each has its own run or check.
 
 ## Open items
 
-- SHAPE leaves the bias of an echo in antiphase as it is without SHAPE.
-  The replica then leads the signal, both transitions follow the
-  replica's, and no window placed by the replica can tell them apart
-  (design review finding D4). With noise the BOC case of the `lock` run
-  reads on average 0.004 chip (at most 0.0065 over seven noise seeds)
-  further ahead with SHAPE than without, which the check allows within
-  0.01 chip. A BOC channel must be tracked with DOUBLE set (finding D2).
-- The shaped windows see the echo of an earlier transition when its delay
-  lies within 2 w_s below two chips (BPSK) or one subcarrier cycle (BOC),
-  and SHAPE then adds to the bias (design review findings E1 and E2). The
-  range of w_s keeps that band beyond 1.25 chip and 0.67 cycle. A code
-  phase more than a sixth of a cycle behind the subcarrier puts the
-  previous chip into SB (finding E3). No run covers these three cases.
+- SHAPE rests on conditions that the loop does not check (Tracking
+  Engine Specification, Section 2.4, design review findings F1 to F9):
+  sharp transitions at the sampling (a front end rising over 0.2 chip
+  moves the lock 0.031 chip ahead), echoes in antiphase no stronger than
+  about b -0.65 for BOC (beyond, up to 0.96 of the bias is kept), a start
+  within 0.98 chip behind and, with w_s 1536, 0.5 chip ahead, every
+  channel's w_s inside the range, the BOC code within 1/64 cycle of its
+  subcarrier at low signal, loop jitter well below 1/64 chip, and code
+  rates that are not simple fractions of the sample rate. These figures
+  come from correlator models, not from the bench, and none of them has
+  a run in `test=lock`.
+- The BOC echo at 0.878 cycle reads 0.0088 chip more with SHAPE than
+  without in the `lock` run (seed 0), against the check's allowance of
+  0.01; over seeds 0 to 6 the long-echo cases read 0.004 chip more on
+  average. A BOC channel must be tracked with DOUBLE set (finding D2).
 - The half-cycle check trusts the code loop to within a quarter chip. The
   code taps are not corrected for echoes with DOUBLE set, and an echo of
   half amplitude beyond a tap offset of half a chip pulls them by a quarter
