@@ -1,0 +1,60 @@
+================================================
+R41 Sign-off build with the next-value windows
+================================================
+
+R41 builds every level again from an empty build folder in a clean clone,
+because the shaped windows changed in the band's replica (Engine Datapath
+Specification, Section 1.6) and the shaped term and composite errors in
+the top's tracking engine (Tracking Engine Specification, Sections 2.2 and
+2.4) at commit 3527343. The band was built with ``make chm_band-views``
+under ``taskset -c 0-7``, and ``make -j2 signoff`` under ``taskset -c
+0-14`` was started at 3207079, which adds the reference model and the
+bench cases of the change and keeps every stage by its hash.
+
+The band's stages, with eight threads beside bench and sign-off runs on
+the other cores, are given below with each stage's own report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Setup WNS at slow (ns)
+     - Hold WNS at fast (ns)
+   * - synth
+     - 148
+     - ..
+     - ..
+   * - place_global, place_detail
+     - 118, 149
+     - ..
+     - ..
+   * - cts
+     - 193
+     - +0.670
+     - +0.008
+   * - route_global
+     - 144
+     - +0.089
+     - -0.011
+   * - route_detail
+     - 1,268
+     - ..
+     - ..
+   * - route_eco, final
+     - 652, 92
+     - +0.230
+     - +0.050
+
+The final band has 110,901 cells, 6,517 flip-flops and 922,867 um2 of
+cell area (63.2% of the placeable area). The top synthesized in 199 s,
+and sign-off's size check on its netlist passes::
+
+    PASS  size         2 of 2 items passed, 7 s
+    cells: 41476 cells (at most 42000), buffers and ties aside; 28000 planned
+
+Before the layout run the changed RTL passed ``signoff run --only
+design,bench,mutants,coverage`` at both levels on 3207079 (band 16 of 16
+bench items, top 17 of 17), with the same mutant survivors as R40: band
+code_state, the holding-set clock gate and memory_code in the LFSR pair,
+top 15, 30, 103 and 108.
