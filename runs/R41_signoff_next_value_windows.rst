@@ -58,3 +58,14 @@ design,bench,mutants,coverage`` at both levels on 3207079 (band 16 of 16
 bench items, top 17 of 17), with the same mutant survivors as R40: band
 code_state, the holding-set clock gate and memory_code in the LFSR pair,
 top 15, 30, 103 and 108.
+
+The band's sign-off run ended in SIGNOFF PASS (29 checks, recorded in
+``runs/signoff.csv``)::
+
+    figures: synth_cells=83310 cell_area_um2=9.2287e+05 power_mw=72.419
+             setup_slack_ns=0.22966 hold_slack_ns=0.049862
+    note: survivor 0 (all): rtl/chm_replica.sv:771: u_replica.code_state is never reset
+    note: survivor 8 (all): rtl/chm_clock_gate.sv:12: ... u_correlator.u_hold_gate.u_cell
+    note: survivor 98 (control): rtl/chm_replica.sv:384: u_replica.memory_code stuck at 0
+
+The band ECO and the top's tree stage followed.

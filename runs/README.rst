@@ -106,4 +106,7 @@ R40     chm_band  aa98d22   global route   +0.322    0.000     +0.031    ..     
 R40     chm_band  aa98d22   routed, own    +0.295    0.000     +0.048    0          0       914,038 um2
 R40     chm_band  cf6364a   signed off     +0.295    0.000     +0.032    0          0       914,038 um2
 R40     chm_top   77383b0   global route   -0.314    -2.94     +0.004    ..         ..      1,128,034 um2
+R41     chm_band  3527343   global route   +0.089    0.000     -0.011    ..         ..      ..
+R41     chm_band  3527343   routed, own    +0.230    0.000     +0.050    0          0       922,867 um2
+R41     chm_band  3207079   signed off     +0.230    0.000     +0.050    0          0       922,867 um2
 ======  ========  ========  =============  ========  ========  ========  =========  ======  ===========

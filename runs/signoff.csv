@@ -1,18 +1,18 @@
 name,figure,value
 chm_band,bench_pass_cycles,68
-chm_band,cell_area_um2,914038
+chm_band,cell_area_um2,922867
 chm_band,core_area_um2,1.94648e+06
 chm_band,die_area_um2,2.00786e+06
 chm_band,excepted_endpoints,54
 chm_band,exceptions,8
-chm_band,hold_slack_ns,0.031607
+chm_band,hold_slack_ns,0.049862
 chm_band,max_delays_ns,48.5
 chm_band,period_ns,8.5
-chm_band,power_mw,72.1362
-chm_band,setup_slack_ns,0.294936
-chm_band,synth_cells,81807
-chm_band,timed_endpoints,59331
-chm_band,wire_length_um,2.99708e+06
+chm_band,power_mw,72.4192
+chm_band,setup_slack_ns,0.229663
+chm_band,synth_cells,83310
+chm_band,timed_endpoints,59592
+chm_band,wire_length_um,3.04387e+06
 chm_band_eco,bench_pass_cycles,68
 chm_band_eco,cell_area_um2,934372
 chm_band_eco,core_area_um2,1.94648e+06

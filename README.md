@@ -18,13 +18,13 @@ The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/c
 The RTL was changed after release 1.0 to mend faults of the composite
 discriminator and of two reset crossings (listed with the freeze below).
 The last of these changes, at commit 3527343, moves the shaped windows in
-the band and changes the shaped term in the top, so no level is signed off
-on the current RTL. Every level is built and signed off again from an
-empty build as run R41 in a clean clone
-(`runs/R41_signoff_next_value_windows.rst`), which was still building the
-band at this commit. The runs R38 to R40 below were made on earlier RTL of
-the shaped taps, and the sign-off figures below that name runs R32 to R37
-are those of release 1.0's RTL.
+the band and changes the shaped term in the top, so every level is built
+and signed off again from an empty build as run R41 in a clean clone
+(`runs/R41_signoff_next_value_windows.rst`). The band has passed on the
+current RTL, and the band ECO and the top were still being built at this
+commit. The runs R38 to R40 below were made on earlier RTL of the shaped
+taps, and the sign-off figures below that name runs R32 to R37 are those
+of release 1.0's RTL.
 
 - **SIGNOFF PASS chm_band** on the RTL before aa98d22 (run R38, 515e947, 29
   checks, recorded in `runs/signoff.csv`): setup +0.403 ns, hold
@@ -51,6 +51,12 @@ are those of release 1.0's RTL.
   area 914,038 um2, DRC and LVS clean. Its mutant draw leaves the three
   survivors listed below (code_state, the holding-set clock gate and
   memory_code in the LFSR pair).
+- **SIGNOFF PASS chm_band** on the current RTL (run R41, band stages
+  built at 3527343 and signed off at 3207079, 29 checks, recorded in
+  `runs/signoff.csv`): setup +0.230 ns, hold +0.050 ns, 72.42 mW, cell
+  area 922,867 um2, DRC and LVS clean, with the mutant survivors listed
+  below (code_state, the holding-set clock gate and memory_code in the
+  LFSR pair).
 - **R40**: `make -j2 signoff` at cf6364a in a clean clone. The top's tree
   stage stopped on one SRAM's early clock (0.548 ns against 0.55), passed
   at 77383b0, which tries more taps at the top, and the run was stopped
