@@ -69,3 +69,21 @@ The band's sign-off run ended in SIGNOFF PASS (29 checks, recorded in
     note: survivor 98 (control): rtl/chm_replica.sv:384: u_replica.memory_code stuck at 0
 
 The band ECO and the top's tree stage followed.
+
+The band's kit-update ECO then ran every script of ``eco/eco.mk`` on R41's
+signed-off band (swap, repair, routes, one repair round on the extracted
+routes, views), and its sign-off run ended in SIGNOFF PASS (30 checks,
+recorded)::
+
+    PASS  frozen       6 of 6 items passed, 187 s
+    figures: cell_area_um2=9.3917e+05 power_mw=73.041
+             setup_slack_ns=0.07689 hold_slack_ns=0.010485
+    SIGNOFF PASS chm_band_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its hold margin (+0.010 ns at sign-off, +0.024 ns in the flow's own
+report) is the thinnest of the band's runs so far (R38: +0.030 ns).
+
+The top's detailed route converged more slowly than R38's: 579 markers
+after the 16th iteration against 109 in R38, and the 19th iteration took
+over 24 minutes. Global route had no overflow (11.9% of the resources
+used), so the markers are local.

@@ -109,4 +109,6 @@ R40     chm_top   77383b0   global route   -0.314    -2.94     +0.004    ..     
 R41     chm_band  3527343   global route   +0.089    0.000     -0.011    ..         ..      ..
 R41     chm_band  3527343   routed, own    +0.230    0.000     +0.050    0          0       922,867 um2
 R41     chm_band  3207079   signed off     +0.230    0.000     +0.050    0          0       922,867 um2
+R41     chm_band  3207079   ECO signed     +0.077    0.000     +0.010    0          0       939,170 um2
+R41     chm_top   3527343   global route   -0.505    -10.79    -0.012    0          ..      1,114,947 um2
 ======  ========  ========  =============  ========  ========  ========  =========  ======  ===========

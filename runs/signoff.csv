@@ -14,19 +14,19 @@ chm_band,synth_cells,83310
 chm_band,timed_endpoints,59592
 chm_band,wire_length_um,3.04387e+06
 chm_band_eco,bench_pass_cycles,68
-chm_band_eco,cell_area_um2,934372
+chm_band_eco,cell_area_um2,939168
 chm_band_eco,core_area_um2,1.94648e+06
 chm_band_eco,die_area_um2,2.00786e+06
 chm_band_eco,excepted_endpoints,54
 chm_band_eco,exceptions,8
-chm_band_eco,hold_slack_ns,0.029907
+chm_band_eco,hold_slack_ns,0.010485
 chm_band_eco,max_delays_ns,48.5
 chm_band_eco,period_ns,8.5
-chm_band_eco,power_mw,72.736
-chm_band_eco,setup_slack_ns,0.205734
-chm_band_eco,synth_cells,83581
-chm_band_eco,timed_endpoints,59340
-chm_band_eco,wire_length_um,3.05752e+06
+chm_band_eco,power_mw,73.0412
+chm_band_eco,setup_slack_ns,0.07689
+chm_band_eco,synth_cells,83310
+chm_band_eco,timed_endpoints,59592
+chm_band_eco,wire_length_um,3.0643e+06
 chm_top,bench_pass_cycles,68
 chm_top,cell_area_um2,1.17676e+06
 chm_top,core_area_um2,1.59237e+07

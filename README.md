@@ -20,9 +20,9 @@ discriminator and of two reset crossings (listed with the freeze below).
 The last of these changes, at commit 3527343, moves the shaped windows in
 the band and changes the shaped term in the top, so every level is built
 and signed off again from an empty build as run R41 in a clean clone
-(`runs/R41_signoff_next_value_windows.rst`). The band has passed on the
-current RTL, and the band ECO and the top were still being built at this
-commit. The runs R38 to R40 below were made on earlier RTL of the shaped
+(`runs/R41_signoff_next_value_windows.rst`). The band and the band ECO
+have passed on the current RTL, and the top was in its detailed route at
+this commit. The runs R38 to R40 below were made on earlier RTL of the shaped
 taps, and the sign-off figures below that name runs R32 to R37 are those
 of release 1.0's RTL.
 
@@ -57,15 +57,18 @@ of release 1.0's RTL.
   area 922,867 um2, DRC and LVS clean, with the mutant survivors listed
   below (code_state, the holding-set clock gate and memory_code in the
   LFSR pair).
+- **SIGNOFF PASS chm_band_eco** on the current RTL (run R41, 3207079, 30
+  checks, recorded): the kit-update ECO's scripts on R41's band, setup
+  +0.077 ns, hold +0.010 ns, 73.04 mW, DRC and LVS clean.
 - **R40**: `make -j2 signoff` at cf6364a in a clean clone. The top's tree
   stage stopped on one SRAM's early clock (0.548 ns against 0.55), passed
   at 77383b0, which tries more taps at the top, and the run was stopped
   after the top's global route when the shaped taps changed again.
 
-Every script and repair round of release 1.0's kit-update ECO ran again
-under `make signoff` on R38's band databases, so no ECO script or patch
-was retired. Whether each still applies to R40's databases is not yet
-known.
+Every script and repair round of the band's kit-update ECO ran again
+under `make signoff` on R41's band databases (3207079), so none was
+retired. The top ECO's scripts last ran on R35's top (release 1.0,
+04260d7); whether each still applies to R41's top is not yet known.
 
 Release 1.0 is commit 04260d7 (tag `v1.0`): the RTL, constraints, flow
 and sign-off configurations at that commit built the databases of runs R32
