@@ -208,15 +208,15 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.403 ns (`u_replica.code_frac[0]` to `epoch_chips[1]`), hold +0.024 ns (worst corner): met | R38, 515e947 (release 1.0: +0.327 and +0.035 ns, R32) |
-| Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record). The first build of R38 failed clock slew on two pins (260.04 ps), which the tree stage now buffers | R38, 515e947 (release 1.0: R32) |
-| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | banned cells replaced, none left; SRAMs, pins and outline unchanged (frozen check: 0 differ); after one repair round on its routes setup +0.206 ns, hold +0.030 ns, 72.74 mW, cell area 934,370 um2, DRC and LVS clean; SIGNOFF PASS chm_band_eco (30 checks, recorded) | R38, 768697f (release 1.0: setup +0.061 ns, 72.01 mW, R33) |
+| Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.230 ns (`u_replica.sub_phase[8]` to `g_lane[1].sub_position[11]`), hold +0.050 ns (worst corner): met | R41, 3207079 (R38: +0.403 and +0.024 ns; release 1.0: +0.327 and +0.035 ns, R32) |
+| Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R41, 3207079 (R38, R40 on earlier RTL; release 1.0: R32) |
+| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | banned cells replaced, none left; SRAMs, pins and outline unchanged (frozen check: 6 of 6); after one repair round on its routes setup +0.077 ns, hold +0.010 ns, 73.04 mW, cell area 939,170 um2, DRC and LVS clean; SIGNOFF PASS chm_band_eco (30 checks, recorded) | R41, 3207079 (R38: +0.206 and +0.030 ns; release 1.0: setup +0.061 ns, 72.01 mW, R33) |
 | Top kit update ECO | as the band's, on the ECO band's views | 20 buf_1, 3,070 inv_1 and 1,764 a22oi_1 replaced, none left; SRAMs, bands, outline and 325 pins unchanged (sign-off's frozen check: 0 changes); after five repair rounds on its routes setup +0.099 ns at slow, hold +0.043 ns, electrical met, 382.68 mW, cell area 1,161,336 um2, DRC and LVS clean; SIGNOFF PASS chm_top_eco under the release bars (32 checks, the lock and the recorded figures compared among them) | R37, 04260d7 (R35 after two rounds: setup -0.008 ns and one SRAM output at 66.42 fF) |
-| Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), LVS passes; the kit SRAMs are black boxes there | R38 (release 1.0: R32) |
-| Static IR drop, band | 1.5% of the 3% per rail | 0.136% (VDD, 1.64 mV) and 0.095% (VSS) from the TopMetal2 crossing points of the integration notes | R38 (release 1.0: 0.104%, R32) |
+| Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), LVS passes; the kit SRAMs are black boxes there | R41 (release 1.0: R32) |
+| Static IR drop, band | 1.5% of the 3% per rail | 0.165% (VDD, 1.98 mV) and 0.066% (VSS) from the TopMetal2 crossing points of the integration notes | R41 (R38: 0.136%; release 1.0: 0.104%, R32) |
 | Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.188% (VDD, 2.25 mV) and 0.131% (VSS, 1.57 mV), band 0.104%: 0.292% together, from the TopMetal2 crossing points of the integration notes | R35, 89cb3cf (R33b: 0.200%) |
-| Band power, workload run | .. | 72.15 mW (typical corner, extracted) | R38 (release 1.0: 71.44 mW, R32) |
-| Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.617 ns mean register arrival at slow, port skew 0.326 ns, clock slew 99.4 ps at typical (sign-off run); the SRAM advances have not been measured on R38 (the clock report has not run) | R38 (release 1.0: R30, advances 0.492 to 0.642 ns) |
+| Band power, workload run | .. | 72.42 mW (typical corner, extracted) | R41 (R38: 72.15 mW; release 1.0: 71.44 mW, R32) |
+| Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.616 ns mean register arrival at slow, port skew 0.303 ns, clock slew 92.2 ps at typical (sign-off run); the SRAM advances have not been measured on R41 (the clock report has not run) | R41 (release 1.0: R30, advances 0.492 to 0.642 ns) |
 | Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.190 ns (TNS 0), hold +0.128 ns | R32, 1dc4916 (R28 to R30 the same) |
 | Top after its tree and global route | setup and hold met, no overflow | after the tree +0.073 ns and -0.834 ns on the placement estimate of long clock wires; global route 0 overflow, then setup -0.895 ns (observables output registers) and hold +0.032 ns after its repairs: setup missed, repaired on the routes | R30, 21d1ec0 (R29 the same) |
 | Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup +0.029 ns at slow (`obs_tready` to `u_observables.obs_tdata[10]`), hold +0.032 ns at fast (worst corner), removal +0.187 ns, electrical 28 of 28: met. R33b missed setup by 0.054 ns on `time_count[2]` to `epoch_due`, behind eleven scan hold buffers; `route_last` now moves such loads up their hold chains and sizes up drivers above 85% of their limits (run R34). The flow's own final report reads setup before extraction (see open items) | R35, 89cb3cf |
@@ -237,7 +237,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Scan chains | one domain each, at most 500 flops | band 16 chains, longest 428, all flushed on the final netlist; top 84 chains with the bands' stand-ins, longest 481, all flushed on the final netlist | band R32; top R35 (R32, R30 the same) |
 | Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | band R32; top R35 (R32, R30 the same) |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
-| Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met (band ECO's sign-off run; the band's own run, on the earlier resets run, 26 of 30) | R38, 768697f (release 1.0: 28 of 30, R32) |
+| Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met (the band's and the band ECO's sign-off runs) | R41, 3207079 (release 1.0: 28 of 30, R32) |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R35 sign-off run, 89cb3cf (R32 the same) |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 10 of 10 steps pass in 51.4 minutes on four cores (11 to 14, NUM_CORES=4) beside the top's layout run of R39 and a sign-off run, from a clean clone with an empty HOME; over the aim (35.9 minutes on five cores at e75b00a) | c9e5b27 (later commits change documents and run records) |
