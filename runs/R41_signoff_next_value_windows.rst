@@ -87,3 +87,18 @@ The top's detailed route converged more slowly than R38's: 579 markers
 after the 16th iteration against 109 in R38, and the 19th iteration took
 over 24 minutes. Global route had no overflow (11.9% of the resources
 used), so the markers are local.
+
+The markers of the top's detailed route were located with a copy of its
+first six iterations on the same global-route database (same marker
+counts, 36,077 to 1,723), which wrote a marker report after each
+iteration. After the sixth, the 1,723 markers were 831 on Metal4, 684 on
+Metal5 and 201 on TopMetal1, and all but a few lay in two areas: x 2,000
+to 2,800 um at y about 2,000 um, over the loop-state SRAM, and x 2,200 to
+2,400 um at y 1,000 to 1,600 um, over the code store's SRAMs. VSS (568)
+and VDD (432) take part in most of them, so signal routes cross the
+SRAMs' Metal4 pins and Metal5 straps there, and the next most frequent
+nets are the code store's A_ADDR and A_DIN nets, driven by buffers of the
+placement repair (bank 2 and bank 3 A_ADDR[7] shared one TopMetal1 track
+after the first iteration). Global route had reported no overflow there.
+At the commit that records this, the top's detailed route was still
+running, at 622 markers after its 20th iteration.

@@ -21,8 +21,10 @@ The last of these changes, at commit 3527343, moves the shaped windows in
 the band and changes the shaped term in the top, so every level is built
 and signed off again from an empty build as run R41 in a clean clone
 (`runs/R41_signoff_next_value_windows.rst`). The band and the band ECO
-have passed on the current RTL, and the top was in its detailed route at
-this commit. The runs R38 to R40 below were made on earlier RTL of the shaped
+have passed on the current RTL. The top was in its detailed route at this
+commit, which converged slowly on signal routes over the SRAMs' supply
+straps (see the R41 record), so the top, the top ECO and flat timing are
+not yet signed off on this RTL. The runs R38 to R40 below were made on earlier RTL of the shaped
 taps, and the sign-off figures below that name runs R32 to R37 are those
 of release 1.0's RTL.
 
