@@ -73,6 +73,28 @@ foreach band [find_insts chm_band] {
   }
 }
 
+# ---------------------------------------------------------- SRAM Metal4 ---
+# Each SRAM's Metal4 holds its supply pins and obstructions in upright
+# stripes about 5.6 um apart, with gaps of 3.3 um between them, and the
+# Metal5 straps of the SRAM grid reach those pins through Via4 arrays.
+# Global route counts the tracks in the gaps as free, so the detailed
+# route laid signal wires and vias there beside the supply pins: after the
+# sixth iteration of R41's detailed route, 1,723 markers were left, nearly
+# all over the loop-state SRAM and the code store, 831 of them on Metal4
+# with VDD or VSS in most, and the route had not converged after 21
+# iterations. A Metal4 obstruction over each SRAM keeps signal routes that
+# cross it on Metal5 and TopMetal1. It is drawn after pdngen, so that the
+# SRAM grid's Via4 arrays onto the pins are built as before. No pin access
+# is lost: the SRAMs' pins lie at the pin edge on Metal2 and Metal3,
+# inside the SRAM's own Metal3 obstruction over its whole area, so they
+# are reached from outside the SRAM only.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach sram [find_insts RM_IHPSG13_*] {
+  set box [$sram getBBox]
+  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+puts "pdn: Metal4 obstructions over [llength [find_insts RM_IHPSG13_*]] SRAMs"
+
 # ---------------------------------------------------------------- check ---
 check_power_grid -net VDD
 check_power_grid -net VSS
