@@ -102,3 +102,71 @@ placement repair (bank 2 and bank 3 A_ADDR[7] shared one TopMetal1 track
 after the first iteration). Global route had reported no overflow there.
 At the commit that records this, the top's detailed route was still
 running, at 622 markers after its 20th iteration.
+
+Bench checks of the changes after release 1.0
+=============================================
+
+R41 is the first layout run on all four changes made to the RTL after
+release 1.0. Each change was checked by a bench run that failed on the
+RTL before it and passes on the RTL of R41.
+
+- Shaped taps. Two earlier changes left an echo in antiphase with its
+  whole bias, and biased echoes near two chips (BPSK) or one cycle (BOC)
+  that the delay taps do not see. The ``lock`` run's echo checks (below
+  0.6 of the bias without SHAPE for echoes in phase and in antiphase, no
+  more than 0.01 chip above it for the long echoes) failed on the RTL of
+  503b2e4 and pass on 3527343 (top bench, seed 0, bias in chip with SHAPE
+  / without):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Echo
+       - 503b2e4
+       - 3527343
+     * - BPSK with DOUBLE, b 0.5 at 0.153
+       - 0.0222 / 0.0638
+       - 0.0134 / 0.0638
+     * - BOC, b -0.5 at 0.3
+       - -0.0546 / -0.0428 (fails)
+       - -0.0011 / -0.0428
+     * - BPSK, b -0.5 at 0.6
+       - -0.0964 / -0.1347 (fails)
+       - -0.0086 / -0.1347
+     * - BOC, b -0.44 at 0.077
+       - -0.0411 / -0.0405 (fails)
+       - 0.0001 / -0.0405
+     * - BPSK, b -0.5 at 0.211
+       - -0.0993 / -0.1376 (fails)
+       - -0.0143 / -0.1376
+     * - BPSK, b -0.5 at 1.6
+       - -0.1631 / -0.0009 (fails)
+       - -0.0005 / -0.0009
+     * - BOC, b -0.42 at 0.878
+       - -0.0870 / 0.0024 (fails)
+       - 0.0112 / 0.0024
+     * - BPSK with DOUBLE, b -0.37 at 1.664
+       - -0.1103 / -0.0128 (fails)
+       - -0.0136 / -0.0128
+
+  The first row passed on both, since the earlier change already reduced
+  echoes in phase. The older BOC check (b 0.5 at 0.1) reads 0.0055 with
+  SHAPE against 0.0291 without.
+- Half-cycle check. Nothing compared the subcarrier and code NCOs, so a
+  subcarrier lock half a cycle off was never resolved. The ``lock`` run's
+  half-cycle checks read 0.50 cycle off before the change and pass after
+  it.
+- Sample-live flags. They fell asynchronously with ``smp_rst_n`` and were
+  used as data, so a reset close to a clock edge could lose
+  STATUS.SMP_GAP and the ring's restart. The forced run ``make
+  bench-smp-reset`` failed before the change and passes after it.
+- APB crossing. Its core side was cleared asynchronously by ``apb_rst_n``,
+  and its APB side by ``core_rst_n``, so a reset could replay or alter the
+  last request. The forced run ``make bench-apb-reset`` failed before the
+  change and passes after it.
+
+The changes took the top's synthesis to 42,063 logic cells, over the
+42,000 allowed (R38's sign-off run). The delay taps' mean now keeps the
+pair's first tap in its own register, and the code error is loaded one
+state earlier, in the preparation state; neither register is read in
+between, and synthesis gave 41,644 cells at 791437b and 41,476 in R41.

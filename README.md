@@ -15,90 +15,49 @@ The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/c
 
 ## Status
 
-The RTL was changed after release 1.0 to mend faults of the composite
-discriminator and of two reset crossings (listed with the freeze below).
-The last of these changes, at commit 3527343, moves the shaped windows in
-the band and changes the shaped term in the top, so every level is built
-and signed off again from an empty build as run R41 in a clean clone
-(`runs/R41_signoff_next_value_windows.rst`). The band and the band ECO
-have passed on the current RTL. The top was in its detailed route at this
-commit, which converged slowly on signal routes over the SRAMs' supply
-straps (see the R41 record), so the top, the top ECO and flat timing are
-not yet signed off on this RTL. The runs R38 to R40 below were made on earlier RTL of the shaped
-taps, and the sign-off figures below that name runs R32 to R37 are those
-of release 1.0's RTL.
+The design is the RTL of commit 3527343, with the four changes made after
+release 1.0 that are listed last under the freeze below. Each level's
+sign-off on that RTL, and the last layout that each level finished:
 
-- **SIGNOFF PASS chm_band** on the RTL before aa98d22 (run R38, 515e947, 29
-  checks, recorded in `runs/signoff.csv`): setup +0.403 ns, hold
-  +0.024 ns, 72.15 mW, DRC and LVS clean. The first build of R38 failed
-  clock slew on two pins (260.04 ps against 150), and the tree stage now
-  buffers clock loads far from their driver.
-- **SIGNOFF PASS chm_band_eco** on the RTL before aa98d22 (run R38, 768697f, 30
-  checks, recorded): setup +0.206 ns, hold +0.030 ns, 72.74 mW, DRC and
-  LVS clean. Its first build failed slew on one routed net (2.604 ns
-  against 2.507 at slow), and the band's ECO now takes one repair round on
-  its extracted routes.
-- **SIGNOFF FAIL chm_top** in run R38 (684618d): size (42,063 logic
-  cells against 42,000), crossings (two APB hold registers unlisted), port
-  skew (0.598 ns against 0.5, from the tree stage's far-load buffers) and
-  setup (-0.051 ns on one path). Each cause is changed at commits 791437b
-  to 736b891, given in the R38 record.
-- **R39**: `make -j2 signoff` at c9e5b27 in a clean clone, reusing R38's
-  band databases, which the changed tree stage rebuilt byte for byte. It
-  was stopped in the top's detailed routing when the shaped windows
-  changed, so the top and the top ECO were never signed off on that RTL.
-- **SIGNOFF PASS chm_band** on the RTL of aa98d22 (run R40, band stages
-  built at aa98d22 and signed off at cf6364a, 29 checks, recorded in
-  `runs/signoff.csv`): setup +0.295 ns, hold +0.032 ns, 72.14 mW, cell
-  area 914,038 um2, DRC and LVS clean. Its mutant draw leaves the three
-  survivors listed below (code_state, the holding-set clock gate and
-  memory_code in the LFSR pair).
-- **SIGNOFF PASS chm_band** on the current RTL (run R41, band stages
-  built at 3527343 and signed off at 3207079, 29 checks, recorded in
-  `runs/signoff.csv`): setup +0.230 ns, hold +0.050 ns, 72.42 mW, cell
-  area 922,867 um2, DRC and LVS clean, with the mutant survivors listed
-  below (code_state, the holding-set clock gate and memory_code in the
-  LFSR pair).
-- **SIGNOFF PASS chm_band_eco** on the current RTL (run R41, 3207079, 30
-  checks, recorded): the kit-update ECO's scripts on R41's band, setup
-  +0.077 ns, hold +0.010 ns, 73.04 mW, DRC and LVS clean.
-- **R40**: `make -j2 signoff` at cf6364a in a clean clone. The top's tree
-  stage stopped on one SRAM's early clock (0.548 ns against 0.55), passed
-  at 77383b0, which tries more taps at the top, and the run was stopped
-  after the top's global route when the shaped taps changed again.
+| Level | Sign-off on the current RTL | Last finished layout |
+|---|---|---|
+| `chm_band` | SIGNOFF PASS (run R41: stages built at 3527343, signed off at 3207079, 29 checks, recorded in `runs/signoff.csv`): setup +0.230 ns, hold +0.050 ns, 72.42 mW, DRC and LVS clean | R41, 3207079 |
+| `chm_band_eco` | SIGNOFF PASS (run R41 at 3207079, 30 checks, recorded): every script of the band's kit-update ECO on R41's band, setup +0.077 ns, hold +0.010 ns, 73.04 mW, DRC and LVS clean | R41, 3207079 |
+| `chm_top` | not signed off | R35, 89cb3cf, on release 1.0's RTL |
+| `chm_top_eco` | not signed off | R37, 04260d7, on release 1.0's RTL |
+| Flat timing | not run | R37's top ECO with R33's band ECO, release 1.0 |
 
-Every script and repair round of the band's kit-update ECO ran again
-under `make signoff` on R41's band databases (3207079), so none was
-retired. The top ECO's scripts last ran on R35's top (release 1.0,
-04260d7); whether each still applies to R41's top is not yet known.
+The top and the top ECO are therefore not signed off on the current RTL,
+and flat timing has not been run on it. Run R42
+(`runs/R42_signoff_new_machine.rst`) builds every level from an empty
+build folder in a clean clone at 8bbf07f, which keeps the top's signal
+routes off Metal4 over its SRAMs, where R41's detailed route did not
+converge. The top's kit-update ECO scripts (`eco/eco.mk`) last ran at
+04260d7 on R35's top; they all stay in the build until a run shows which
+of them the new top no longer needs.
 
 Release 1.0 is commit 04260d7 (tag `v1.0`): the RTL, constraints, flow
 and sign-off configurations at that commit built the databases of runs R32
-to R37, and every level passed sign-off there: the band, the top, and the
-kit-update ECO of each.
+to R37, and every level passed sign-off there:
 
-- **SIGNOFF PASS chm_band** (release 1.0): `make -j2 signoff` from an empty
-  build at commit 1dc4916 (run R32, 29 checks), and again at 89cb3cf (run
-  R36), with every recorded figure equal.
-- **SIGNOFF PASS chm_band_eco** (release 1.0) under the release bars (`signoff run
-  --release`, 31 checks): the band's kit-update ECO built at fb8ed62 (run
-  R33), setup +0.061 ns, hold +0.026 ns, 72.01 mW.
-- **SIGNOFF PASS chm_top** (release 1.0, run R35, 89cb3cf, 30 checks): setup +0.029 ns
-  at slow, hold +0.032 ns at fast, electrical 28 of 28, DRC and LVS
-  clean, IR drop 0.188%, 379.43 mW. Flat timing across both levels
+- **SIGNOFF PASS chm_band**: `make -j2 signoff` from an empty build at
+  1dc4916 (run R32, 29 checks), and again at 89cb3cf (run R36), with every
+  recorded figure equal.
+- **SIGNOFF PASS chm_band_eco** under the release bars (`signoff run
+  --release`, 31 checks): built at fb8ed62 (run R33), setup +0.061 ns,
+  hold +0.026 ns, 72.01 mW.
+- **SIGNOFF PASS chm_top** (run R35, 89cb3cf, 30 checks): setup
+  +0.029 ns at slow, hold +0.032 ns at fast, electrical 28 of 28, DRC and
+  LVS clean, IR drop 0.188%, 379.43 mW. Flat timing across both levels
   passes in every mode at slow and fast (setup +0.043 ns, hold +0.032 ns).
-- **SIGNOFF PASS chm_top_eco** (release 1.0) under the release bars (run R37 at
-  04260d7, 32 checks): setup +0.099 ns at slow, hold +0.043 ns, 382.68 mW,
-  every banned cell replaced, SRAMs, bands, outline and pins as signed off.
-  Flat timing across the ECO levels passes in every mode at slow and fast
+- **SIGNOFF PASS chm_top_eco** under the release bars (run R37 at 04260d7,
+  32 checks): setup +0.099 ns at slow, hold +0.043 ns, 382.68 mW, every
+  banned cell replaced, SRAMs, bands, outline and pins as signed off. Flat
+  timing across the ECO levels passes in every mode at slow and fast
   (func setup +0.042 ns, hold +0.026 ns at fast).
 
-`runs/R37_top_eco_late_rounds.rst` gives the top ECO's rounds three to
-five, `runs/R34_top_hold_chains_and_margins.rst` the runs R34 and R35
-and the top ECO's first two rounds, `runs/R33_top_reset_removal_and_eco.rst` the earlier
-ECO tries, `runs/R36_signoff_from_empty_started.rst` the empty build in
-flight, and `runs/R32_signoff_empty_build.rst` the first build from an
-empty folder.
+The run records in `runs/` give each run's stages and figures, and
+`runs/README.rst` lists them.
 
 The RTL is frozen at commit 83c1439: from there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage.
@@ -139,64 +98,35 @@ Changes since the freeze, each with its reason:
   gates. Behaviour is unchanged: `make time-base-equiv` proves every
   register and output equal to the earlier RTL.
 
-After release 1.0 four faults were mended, each with a run that failed
-before the mend:
+The four changes after release 1.0, each checked by a run that failed
+on the RTL before it (the R41 record gives the figures):
 
-- The shaped taps did not reduce echo bias. Two earlier mends left an
-  echo in antiphase with its whole bias and biased echoes near two chips
-  (BPSK) or one cycle (BOC) that the delay taps do not see. Both windows
-  now lie at the end of every segment, SA reaching 1/64 chip or cycle past
-  it, and both correlate with the next segment's value negated, so only
-  the transition into that value and its own echo correlate on average,
-  and every earlier transition's echo cancels. The engine starts the
-  shaped sum from -(W_P >> 6), which puts the zero of D_shape on the
-  signal's transition and gives it a slope on both sides, and keeps an
-  eighth of the delay discriminator. A BPSK channel is found by its
-  subcarrier taps and corrected on its code error whatever DOUBLE (Engine
-  Datapath Specification, Section 1.6; Tracking Engine Specification,
-  Sections 2.2 and 2.4). The `lock` run's echo checks (below 0.6 of the
-  bias without SHAPE for echoes in phase and in antiphase, no more than
-  0.01 chip above it for the long echoes) failed on the RTL of 503b2e4
-  and pass on 3527343 (top bench, seed 0, bias in chip with SHAPE /
-  without):
-
-  | Echo | 503b2e4 | 3527343 |
-  |---|---|---|
-  | BPSK with DOUBLE, b 0.5 at 0.153 | 0.0222 / 0.0638 | 0.0134 / 0.0638 |
-  | BOC, b -0.5 at 0.3 | -0.0546 / -0.0428 (fails) | -0.0011 / -0.0428 |
-  | BPSK, b -0.5 at 0.6 | -0.0964 / -0.1347 (fails) | -0.0086 / -0.1347 |
-  | BOC, b -0.44 at 0.077 | -0.0411 / -0.0405 (fails) | 0.0001 / -0.0405 |
-  | BPSK, b -0.5 at 0.211 | -0.0993 / -0.1376 (fails) | -0.0143 / -0.1376 |
-  | BPSK, b -0.5 at 1.6 | -0.1631 / -0.0009 (fails) | -0.0005 / -0.0009 |
-  | BOC, b -0.42 at 0.878 | -0.0870 / 0.0024 (fails) | 0.0112 / 0.0024 |
-  | BPSK with DOUBLE, b -0.37 at 1.664 | -0.1103 / -0.0128 (fails) | -0.0136 / -0.0128 |
-
-  The first row passed on both, since the earlier mend already reduced
-  echoes in phase. The older BOC check (b 0.5 at 0.1) reads 0.0055 with
-  SHAPE against 0.0291 without.
-- A subcarrier lock half a cycle off was never resolved, because nothing
-  compared the two NCOs. The replica now steps the subcarrier, and the
-  carrier with it, by half a cycle when it lies more than a quarter cycle
-  from the code fraction, and the code loop always takes the code taps'
-  error (Engine Datapath Specification, Section 1.5). The `lock` run's
-  half-cycle checks failed before (0.50 cycle off) and pass after.
-- The sample-live flags of the time base and of each band's ring fell
-  asynchronously with `smp_rst_n` and were used as data, so a reset close
-  to a clock edge could lose STATUS.SMP_GAP and the ring's restart. They
-  now fall and rise on `core_clk` (`rtl/chm_live_sync.sv`). The forced run
-  `make bench-smp-reset` failed before and passes after.
-- The APB crossing's core side was cleared asynchronously by `apb_rst_n`,
-  and its APB side by `core_rst_n`, so a reset could replay or alter the
-  last request. Each side is now reset by its own domain only, with
+- The shaped taps cancel echo bias. Both shaped windows lie at the end of
+  every segment, SA reaching 1/64 chip or cycle past it, and both
+  correlate with the next segment's value negated; the engine starts the
+  shaped sum from -(W_P >> 6) and keeps an eighth of the delay
+  discriminator; a BPSK channel is found by its subcarrier taps and
+  corrected on its code error whatever DOUBLE (Engine Datapath
+  Specification, Section 1.6; Tracking Engine Specification, Sections 2.2
+  to 2.4). The `lock` run checks echoes in phase and in antiphase (below
+  0.6 of the bias without SHAPE) and long echoes (no more than 0.01 chip
+  above it), under the conditions listed in the open items.
+- The replica steps the subcarrier, and the carrier with it, by half a
+  cycle when it lies more than a quarter cycle from the code fraction,
+  and the code loop always takes the code taps' error (Engine Datapath
+  Specification, Section 1.5); the `lock` run's half-cycle checks cover
+  it.
+- The sample-live flags of the time base and of each band's ring fall
+  and rise on `core_clk` (`rtl/chm_live_sync.sv`); `make
+  bench-smp-reset` covers it.
+- Each side of the APB crossing is reset by its own domain only, with
   synchronous link flags and three-stage toggle synchronizers (Malinau-CHM
-  Interface Specification, Section 7). The forced run `make
-  bench-apb-reset` failed before and passes after.
+  Interface Specification, Section 7); `make bench-apb-reset` covers it.
 
-The mend took the top's synthesis to 42,063 logic cells, over the 42,000
-allowed (sign-off run of R38). The delay taps' mean now keeps the pair's
-first tap in its own register, and the code error is loaded one state
-earlier, in the preparation state. Neither register is read in between,
-and synthesis gives 41,644 cells.
+The top's synthesis is within its limit on this RTL (41,476 logic cells
+against 42,000, run R41): the delay taps' mean keeps the pair's first tap
+in its own register, and the code error is loaded in the preparation
+state.
 
 Each change to the composite discriminator was reviewed from the
 requirements and the specification alone (findings D1 to D10, E1 to E8
@@ -293,12 +223,13 @@ was already refused by the design. Each has its own run or check.
   from its Steiner tree; only the fifth round reads the SPEF again after
   each step. The first four rounds run as recorded, so that `make`
   repeats runs R35 and R37.
-- `make signoff` from an empty build has not been run to its end (see
-  Status, run R36). Until it has, the top's and the top ECO's databases
-  come from stage databases that an empty build made at an earlier
-  commit, with the later stages run again where their inputs changed by
-  content; the band, the band ECO and the top through its detailed route
-  repeat from empty byte for byte.
+- `make signoff` from an empty build has not yet been run to its end.
+  Release 1.0's top and top ECO databases come from stage databases that
+  an empty build made at an earlier commit (run R36), with the later
+  stages run again where their inputs changed by content; the band, the
+  band ECO and the top through its detailed route repeated from empty
+  byte for byte there. R41 stopped in the top's detailed route, and R42
+  is the next such build.
 - The flow's extraction scales capacitance per corner as sign-off does
   (1.12 at slow, 0.88 at fast), but the resizer times every net that it
   changes by its Steiner estimate, which is not scaled. The routed rounds
