@@ -172,7 +172,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met (the band's and the band ECO's sign-off runs) | R41, 3207079 (release 1.0: 28 of 30, R32) |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R35 sign-off run, 89cb3cf (R32 the same) |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
-| CI (`bash .ci/run`) | passes, about 20 minutes | 10 of 10 steps pass in 51.4 minutes on four cores (11 to 14, NUM_CORES=4) beside the top's layout run of R39 and a sign-off run, from a clean clone with an empty HOME; over the aim (35.9 minutes on five cores at e75b00a) | c9e5b27 (later commits change documents and run records) |
+| CI (`bash .ci/run`) | passes, about 20 minutes | 10 of 10 steps pass in 31.3 minutes on seven cores (8 to 14, NUM_CORES=7) beside the band's layout and sign-off runs of R42, from a clean clone with an empty HOME: over the aim | 14bd934 (later commits change documents and run records) |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
 synthesis gave about three times that, and the band and die are sized from
