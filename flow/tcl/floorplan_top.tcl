@@ -24,7 +24,14 @@ make_tracks Metal2    -x_offset 0.0  -x_pitch 0.48 -y_offset 0.0  -y_pitch 0.42
 make_tracks Metal3    -x_offset 0.0  -x_pitch 0.48 -y_offset 0.0  -y_pitch 0.42
 make_tracks Metal4    -x_offset 0.0  -x_pitch 0.48 -y_offset 0.0  -y_pitch 0.42
 make_tracks Metal5    -x_offset 0.0  -x_pitch 0.48 -y_offset 0.0  -y_pitch 0.42
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1 wires are 1.64 um wide at a spacing of 1.64 um, so wires on
+# neighbouring tracks of the technology's 2.28 um pitch break the spacing
+# rule. At that pitch global route counted 1.4 times the real capacity,
+# and after R42's first six iterations of detailed route 989 of the 1,675
+# markers were TopMetal1 spacing and shorts 0.64 um apart, on signal
+# routes across the code store and the loop-state SRAM. The top's
+# TopMetal1 tracks lie at the legal pitch of 3.28 um.
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 3.28 -y_offset 1.46 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 
 set core    [$block getCoreArea]
