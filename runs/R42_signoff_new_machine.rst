@@ -84,3 +84,60 @@ iteration, two name the obstruction, both with a signal net whose guide
 global route had laid over an SRAM before the obstruction existed; none
 pairs the obstruction with VDD or VSS. The band itself is built without
 the obstruction.
+
+Top, first pass (8bbf07f)
+=========================
+
+``make -j2 signoff`` ran the top's stages beside the band's sign-off run
+and the band ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures
+   * - synth
+     - 214
+     - ..
+   * - floorplan, scan, pdn
+     - 1, 1, 5
+     - "pdn: Metal4 obstructions over 5 SRAMs"
+   * - place_global, place_detail
+     - 189, 1,082
+     - ..
+   * - cts
+     - 499
+     - SRAM advances 0.574 to 0.678 ns at slow
+   * - route_global
+     - 146
+     - 0 overflow (11.92% of the resources used); setup -0.505 ns
+       (TNS -10.79), hold -0.012 ns, as in R41
+
+The detailed route's markers after each iteration were 35,482, 14,279,
+13,549, 1,919, 1,687, 1,675, 1,633, 1,569, 1,560, 1,523, 1,407, 1,052,
+763 and 491 (R41: 24,799, 15,035, 14,289, 2,447, and 1,723 after the
+sixth). From the tenth iteration on each took 5 to 15 minutes on about
+five busy threads, because the markers lay in a few clusters.
+
+A copy of its first six iterations on the same global-route database, on
+eight threads outside the build with a marker report after each iteration,
+gave the same counts. After the sixth, the 1,675 markers were 989 on
+TopMetal1, 436 on Metal5, 229 on Metal4 and 18 on Metal2, nearly all
+(1,648) at x 2,000 to 2,800 um and y 1,000 to 1,600 um (over code-store
+banks 1 and 2) and y 2,000 to 2,200 um (over the loop-state SRAM). On
+TopMetal1, 616 are spacing and 373 shorts between two signal nets, their
+wires 0.64 um apart: TopMetal1 wires are 1.64 um wide with a spacing of
+1.64 um, so two neighbouring tracks of the technology's 2.28 um pitch
+cannot both hold a wire, and global route had counted every track. Of the
+Metal5 markers, 406 are between two signal nets, at the same places. 111
+Metal4 markers are signal wires on the new obstruction over the banks. The
+nets are the code store's A_ADDR and A_DIN nets driven by placement-repair
+buffers in the other bank pair's pin channel (for example ``place8933``, a
+buf_8 at y 1,009 um, driving bank 2's A_ADDR[2] at y 1,488 um), which
+cross two banks on TopMetal1.
+
+At 4f53fff the top's TopMetal1 tracks lie at 3.28 um, the legal pitch,
+so that global route sees the real capacity; the detailed route of the
+first pass was stopped in its 15th iteration, and the top's stages run
+again from the floorplan with ``make chm_top-route`` in the same clone.
