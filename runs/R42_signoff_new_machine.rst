@@ -126,16 +126,17 @@ gave the same counts. After the sixth, the 1,675 markers were 989 on
 TopMetal1, 436 on Metal5, 229 on Metal4 and 18 on Metal2, nearly all
 (1,648) at x 2,000 to 2,800 um and y 1,000 to 1,600 um (over code-store
 banks 1 and 2) and y 2,000 to 2,200 um (over the loop-state SRAM). On
-TopMetal1, 616 are spacing and 373 shorts between two signal nets, their
-wires 0.64 um apart: TopMetal1 wires are 1.64 um wide with a spacing of
-1.64 um, so two neighbouring tracks of the technology's 2.28 um pitch
-cannot both hold a wire, and global route had counted every track. Of the
-Metal5 markers, 406 are between two signal nets, at the same places. 111
-Metal4 markers are signal wires on the new obstruction over the banks. The
-nets are the code store's A_ADDR and A_DIN nets driven by placement-repair
-buffers in the other bank pair's pin channel (for example ``place8933``, a
-buf_8 at y 1,009 um, driving bank 2's A_ADDR[2] at y 1,488 um), which
-cross two banks on TopMetal1.
+TopMetal1, 542 spacing markers and 347 shorts lie between two signal nets
+and 100 between a signal net and VDD or VSS; 474 of the spacing markers
+are gaps of 0.64 um between wires on neighbouring tracks. TopMetal1 wires
+are 1.64 um wide with a spacing of 1.64 um, so two neighbouring tracks of
+the technology's 2.28 um pitch cannot both hold a wire, and global route
+had counted every track. Of the Metal5 markers, 406 are between two signal
+nets, at the same places. 111 Metal4 markers are signal wires on the new
+obstruction over the banks. The nets are the code store's A_ADDR and A_DIN
+nets driven by placement-repair buffers in the other bank pair's pin
+channel (for example ``place8933``, a buf_8 at y 1,009 um, driving bank
+2's A_ADDR[2] at y 1,488 um), which cross two banks on TopMetal1.
 
 At 4f53fff the top's TopMetal1 tracks lie at 3.28 um, the legal pitch,
 so that global route sees the real capacity; the detailed route of the
