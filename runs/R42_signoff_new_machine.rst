@@ -85,6 +85,31 @@ global route had laid over an SRAM before the obstruction existed; none
 pairs the obstruction with VDD or VSS. The band itself is built without
 the obstruction.
 
+The band's kit-update ECO then ran every script of ``eco/eco.mk`` on
+R42's band, and its sign-off run ended in SIGNOFF PASS (30 checks,
+recorded), again with every figure equal to R41's::
+
+    figures: cell_area_um2=9.3917e+05 power_mw=73.041
+             setup_slack_ns=0.07689 hold_slack_ns=0.010485
+    SIGNOFF PASS chm_band_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The band's own checks on its final database (``make -k scan-flush-chm_band
+reset-x-chm_band check-layout-chm_band clock-report-chm_band
+CHECK_STAGE=final`` on three threads) passed: 16 of 16 scan chains
+flushed at their database length, 7 of 7 control outputs known after
+reset, every layout target met (starting utilization 52.8%, IR drop
+0.165%), and the clock report::
+
+    clock      corner  mean (ns)   min (ns)   max (ns)    ports  port spread    from mean
+    core_clk   slow        1.616      1.439      1.918      265        0.070        0.041
+    smp_clk    slow        1.137      1.089      1.299        7        0.178        0.162
+
+    SRAM clock pin                     corner  beside (ns)   pin (ns)  advance (ns) registers
+    u_ring.u_sram.u_macro/A_CLK        slow          1.148      0.490         0.658       33
+    u_ring.u_sram.u_macro/B_CLK        slow          1.582      1.071         0.511       33
+    u_state.u_macro/A_CLK              slow          1.665      1.095         0.569      138
+    u_sums.u_macro/A_CLK               slow          1.694      1.010         0.684      139
+
 Top, first pass (8bbf07f)
 =========================
 
@@ -142,3 +167,39 @@ At 4f53fff the top's TopMetal1 tracks lie at 3.28 um, the legal pitch,
 so that global route sees the real capacity; the detailed route of the
 first pass was stopped in its 15th iteration, and the top's stages run
 again from the floorplan with ``make chm_top-route`` in the same clone.
+
+Before the second pass, the change was tried outside the build on the
+first pass's tree-stage database, with the TopMetal1 track grid replaced
+by one at 3.28 um: ``route_global.tcl`` and then ``detailed_route
+-droute_end_iter 8`` on eight threads. Global route had no overflow, and
+the detailed route's markers after each iteration were 35,380, 14,858,
+13,515, 407, 29, 18, 11, 11 and 1.
+
+Top, second pass (4f53fff)
+==========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures
+   * - floorplan, scan, pdn
+     - 1, 1, 6
+     - ..
+   * - place_global, place_detail
+     - 149, 990
+     - ..
+   * - cts
+     - 516
+     - ..
+   * - route_global
+     - 316
+     - 0 overflow (12.66% of the resources used, TopMetal1 5.49% of
+       165,818 against 10.15% of 287,583 in the first pass); setup
+       -0.537 ns (TNS -12.64), hold -0.021 ns, 60,324 cells
+
+The detailed route repeated the trial's counts and went on to 0 markers
+after its 12th iteration (35,380, 14,858, 13,515, 407, 29, 18, 11, 11, 1,
+1, 1, 0), and its first antenna round from 3,596 markers to 0 in seven
+iterations.

@@ -21,8 +21,8 @@ sign-off on that RTL, and the last layout that each level finished:
 
 | Level | Sign-off on the current RTL | Last finished layout |
 |---|---|---|
-| `chm_band` | SIGNOFF PASS (run R41: stages built at 3527343, signed off at 3207079, 29 checks, recorded in `runs/signoff.csv`): setup +0.230 ns, hold +0.050 ns, 72.42 mW, DRC and LVS clean | R41, 3207079 |
-| `chm_band_eco` | SIGNOFF PASS (run R41 at 3207079, 30 checks, recorded): every script of the band's kit-update ECO on R41's band, setup +0.077 ns, hold +0.010 ns, 73.04 mW, DRC and LVS clean | R41, 3207079 |
+| `chm_band` | SIGNOFF PASS (run R42 at 8bbf07f from an empty build, 29 checks, recorded in `runs/signoff.csv`): setup +0.230 ns, hold +0.050 ns, 72.42 mW, DRC and LVS clean; every recorded figure equals R41's (stages built at 3527343, signed off at 3207079) | R42, 8bbf07f |
+| `chm_band_eco` | SIGNOFF PASS (run R42 at 8bbf07f, 30 checks, recorded): every script of the band's kit-update ECO on R42's band, setup +0.077 ns, hold +0.010 ns, 73.04 mW, DRC and LVS clean; every recorded figure equals R41's | R42, 8bbf07f |
 | `chm_top` | not signed off | R35, 89cb3cf, on release 1.0's RTL |
 | `chm_top_eco` | not signed off | R37, 04260d7, on release 1.0's RTL |
 | Flat timing | not run | R37's top ECO with R33's band ECO, release 1.0 |
@@ -30,11 +30,12 @@ sign-off on that RTL, and the last layout that each level finished:
 The top and the top ECO are therefore not signed off on the current RTL,
 and flat timing has not been run on it. Run R42
 (`runs/R42_signoff_new_machine.rst`) builds every level from an empty
-build folder in a clean clone at 8bbf07f, which keeps the top's signal
-routes off Metal4 over its SRAMs, where R41's detailed route did not
-converge. The top's kit-update ECO scripts (`eco/eco.mk`) last ran at
-04260d7 on R35's top; they all stay in the build until a run shows which
-of them the new top no longer needs.
+build folder in a clean clone. Its top keeps signal routes off Metal4 over
+the SRAMs (8bbf07f) and lays its TopMetal1 tracks at the legal 3.28 um
+pitch (4f53fff), with which its detailed route reached 0 markers after
+12 iterations, where R41's had not converged after 21. The top's kit-update
+ECO scripts (`eco/eco.mk`) last ran at 04260d7 on R35's top; they all stay
+in the build until a run shows which of them the new top no longer needs.
 
 Release 1.0 is commit 04260d7 (tag `v1.0`): the RTL, constraints, flow
 and sign-off configurations at that commit built the databases of runs R32
@@ -140,15 +141,15 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.230 ns (`u_replica.sub_phase[8]` to `g_lane[1].sub_position[11]`), hold +0.050 ns (worst corner): met | R41, 3207079 (R38: +0.403 and +0.024 ns; release 1.0: +0.327 and +0.035 ns, R32) |
-| Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R41, 3207079 (R38, R40 on earlier RTL; release 1.0: R32) |
-| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | banned cells replaced, none left; SRAMs, pins and outline unchanged (frozen check: 6 of 6); after one repair round on its routes setup +0.077 ns, hold +0.010 ns, 73.04 mW, cell area 939,170 um2, DRC and LVS clean; SIGNOFF PASS chm_band_eco (30 checks, recorded) | R41, 3207079 (R38: +0.206 and +0.030 ns; release 1.0: setup +0.061 ns, 72.01 mW, R33) |
+| Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.230 ns (`u_replica.sub_phase[8]` to `g_lane[1].sub_position[11]`), hold +0.050 ns (worst corner): met | R42, 8bbf07f (R41 at 3207079 the same; R38: +0.403 and +0.024 ns; release 1.0: +0.327 and +0.035 ns, R32) |
+| Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R42, 8bbf07f (R41 the same; R38, R40 on earlier RTL; release 1.0: R32) |
+| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | banned cells replaced, none left; SRAMs, pins and outline unchanged (frozen check: 6 of 6); after one repair round on its routes setup +0.077 ns, hold +0.010 ns, 73.04 mW, cell area 939,170 um2, DRC and LVS clean; SIGNOFF PASS chm_band_eco (30 checks, recorded) | R42, 8bbf07f (R41 the same; R38: +0.206 and +0.030 ns; release 1.0: setup +0.061 ns, 72.01 mW, R33) |
 | Top kit update ECO | as the band's, on the ECO band's views | 20 buf_1, 3,070 inv_1 and 1,764 a22oi_1 replaced, none left; SRAMs, bands, outline and 325 pins unchanged (sign-off's frozen check: 0 changes); after five repair rounds on its routes setup +0.099 ns at slow, hold +0.043 ns, electrical met, 382.68 mW, cell area 1,161,336 um2, DRC and LVS clean; SIGNOFF PASS chm_top_eco under the release bars (32 checks, the lock and the recorded figures compared among them) | R37, 04260d7 (R35 after two rounds: setup -0.008 ns and one SRAM output at 66.42 fF) |
 | Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), LVS passes; the kit SRAMs are black boxes there | R41 (release 1.0: R32) |
 | Static IR drop, band | 1.5% of the 3% per rail | 0.165% (VDD, 1.98 mV) and 0.066% (VSS) from the TopMetal2 crossing points of the integration notes | R41 (R38: 0.136%; release 1.0: 0.104%, R32) |
 | Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.188% (VDD, 2.25 mV) and 0.131% (VSS, 1.57 mV), band 0.104%: 0.292% together, from the TopMetal2 crossing points of the integration notes | R35, 89cb3cf (R33b: 0.200%) |
 | Band power, workload run | .. | 72.42 mW (typical corner, extracted) | R41 (R38: 72.15 mW; release 1.0: 71.44 mW, R32) |
-| Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.616 ns mean register arrival at slow, port skew 0.303 ns, clock slew 92.2 ps at typical (sign-off run); the SRAM advances have not been measured on R41 (the clock report has not run) | R41 (release 1.0: R30, advances 0.492 to 0.642 ns) |
+| Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.616 ns mean register arrival at slow, port skew 0.303 ns, clock slew 92.2 ps at typical (sign-off run); SRAM advances 0.511 to 0.684 ns at slow (clock report on the final band) | R42 (R41 the same; release 1.0: R30, advances 0.492 to 0.642 ns) |
 | Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.190 ns (TNS 0), hold +0.128 ns | R32, 1dc4916 (R28 to R30 the same) |
 | Top after its tree and global route | setup and hold met, no overflow | after the tree +0.073 ns and -0.834 ns on the placement estimate of long clock wires; global route 0 overflow, then setup -0.895 ns (observables output registers) and hold +0.032 ns after its repairs: setup missed, repaired on the routes | R30, 21d1ec0 (R29 the same) |
 | Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup +0.029 ns at slow (`obs_tready` to `u_observables.obs_tdata[10]`), hold +0.032 ns at fast (worst corner), removal +0.187 ns, electrical 28 of 28: met. R33b missed setup by 0.054 ns on `time_count[2]` to `epoch_due`, behind eleven scan hold buffers; `route_last` now moves such loads up their hold chains and sizes up drivers above 85% of their limits (run R34). The flow's own final report reads setup before extraction (see open items) | R35, 89cb3cf |
