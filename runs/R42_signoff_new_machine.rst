@@ -203,3 +203,54 @@ The detailed route repeated the trial's counts and went on to 0 markers
 after its 12th iteration (35,380, 14,858, 13,515, 407, 29, 18, 11, 11, 1,
 1, 1, 0), and its first antenna round from 3,596 markers to 0 in seven
 iterations.
+
+The top's later stages, each on fourteen threads with nothing else
+running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Router markers at the end
+   * - route_detail (route, two antenna rounds, fill)
+     - 1,273
+     - 0; one net still over the antenna rule after the second round
+   * - route_eco, route_mend, route_ports
+     - 1,535, 1,129, 877
+     - 0, 0, 0
+   * - route_fix, route_fix2, route_last
+     - 766, 473, 726
+     - 0, 0, 0
+   * - final
+     - 181
+     - ..
+
+route_fix2's own reading after its repair was setup +0.12 ns and hold
++0.05 ns. The flow's final report reads setup -0.185 ns (TNS -3.32) and
+hold +0.052 ns: it reads the SDC before the SPEF, so its port budgets
+count from registers chosen on unextracted timing (open item in the
+README). The final top has 470,715 instances with fill, 8,910 flip-flops
+and 1,139,334 um2 of cell area (17.8% of the placeable area).
+
+The top's sign-off run (``signoff run -j 14 --record signoff/chm_top.toml``,
+started by hand in the clone at c9201d7 once ``make chm_top-route`` had
+ended, as the ``signoff-chm_top`` target would run it) ended in SIGNOFF
+PASS (30 checks, recorded in ``runs/signoff.csv``)::
+
+    setup/func/slow_1p08V_125C 0.12867 ns (at least 0), dump_channel[5]$_DFF_PN0_/Q to u_observables.lost_new_q[3]$_DFF_PN0_/D
+    hold/func/slow_1p08V_125C 0.25156 ns (at least 0), u_tracking.sram_write_data[49]$_DFF_PN0_/Q to u_tracking.u_state.u_macro/A_DIN[49]
+    slew/func/slow_1p08V_125C 0 pins over; worst u_code_store.g_bank[2].u_bank.u_macro/A_DIN[20] 0.5048 ns (at most 0.5952)
+    drop/VDD 0.34533 % (at most 1.5), 4.14 mV at clkbuf_8_56__f_core_clk_regs (1948.56, 1731.75)
+    drop/VSS 0.12367 % (at most 1.5), 1.48 mV at clkbuf_8_97__f_core_clk_regs (2428.08, 1560.75)
+    deck ran 590 KLayout rules (0 markers); the kit's extra rules were not run
+    figures: synth_cells=53921 cell_area_um2=1.1393e+06 power_mw=381.63
+             setup_slack_ns=0.12867 hold_slack_ns=0.051713
+             clock_skew_ns=0.728 port_skew_ns=0.381 clock_slew_ps=86.2
+    SIGNOFF PASS chm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The mutant draw caught 28 of 30 (2 others proved equivalent) and 18 of 20
+in control logic; the survivors are R35's and R41's: 15, 30, 103 and 108.
+The top's kit-update ECO (``make chm_top-eco``, fourteen threads) and the
+top's own checks with flat timing (two threads) were started beside each
+other once the sign-off run had ended.

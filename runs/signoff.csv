@@ -28,19 +28,19 @@ chm_band_eco,synth_cells,83310
 chm_band_eco,timed_endpoints,59592
 chm_band_eco,wire_length_um,3.0643e+06
 chm_top,bench_pass_cycles,68
-chm_top,cell_area_um2,1.17676e+06
+chm_top,cell_area_um2,1.13933e+06
 chm_top,core_area_um2,1.59237e+07
 chm_top,die_area_um2,1.6348e+07
-chm_top,excepted_endpoints,752
+chm_top,excepted_endpoints,750
 chm_top,exceptions,18
-chm_top,hold_slack_ns,0.055632
+chm_top,hold_slack_ns,0.051713
 chm_top,max_delays_ns,117.376
 chm_top,period_ns,8.5
-chm_top,power_mw,384.943
-chm_top,setup_slack_ns,-0.05056
-chm_top,synth_cells,54607
-chm_top,timed_endpoints,79936
-chm_top,wire_length_um,6.19744e+06
+chm_top,power_mw,381.628
+chm_top,setup_slack_ns,0.12867
+chm_top,synth_cells,53921
+chm_top,timed_endpoints,79413
+chm_top,wire_length_um,6.20426e+06
 chm_top_eco,bench_pass_cycles,68
 chm_top_eco,cell_area_um2,1.16134e+06
 chm_top_eco,core_area_um2,1.59237e+07

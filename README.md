@@ -9,7 +9,7 @@ over APB3. It is built on IHP SG13G2 at 117.6 MHz in two levels: the band
 partition `chm_band`, hardened once and placed four times, and the top
 `chm_top`, with 17 SRAMs in all.
 
-![chm_top final (run R35): the four bands (grey) about the spine, whose logic is shaded by how densely it covers each pixel, with the code store's four SRAMs and the loop-state SRAM (blue) at mid-height; the empty square at the northeast corner is the keep-out. Drawn by scripts/layout_picture.py from the final DEF.](doc/images/chm_top_routed.png)
+![chm_top final (run R42): the four bands (grey) about the spine, whose logic is shaded by how densely it covers each pixel, with the code store's four SRAMs and the loop-state SRAM (blue) at mid-height; the empty square at the northeast corner is the keep-out. Drawn by scripts/layout_picture.py from the final DEF.](doc/images/chm_top_routed.png)
 
 The band alone is in `doc/images/chm_band_placed.png` (placed) and `doc/images/chm_band_routed.png` (routed and signed off, run R18). The top picture is made by `scripts/layout_picture.py build/chm_top/final.def doc/images/chm_top_routed.png --lef build/chm_band/views/chm_band.lef`.
 
@@ -23,19 +23,20 @@ sign-off on that RTL, and the last layout that each level finished:
 |---|---|---|
 | `chm_band` | SIGNOFF PASS (run R42 at 8bbf07f from an empty build, 29 checks, recorded in `runs/signoff.csv`): setup +0.230 ns, hold +0.050 ns, 72.42 mW, DRC and LVS clean; every recorded figure equals R41's (stages built at 3527343, signed off at 3207079) | R42, 8bbf07f |
 | `chm_band_eco` | SIGNOFF PASS (run R42 at 8bbf07f, 30 checks, recorded): every script of the band's kit-update ECO on R42's band, setup +0.077 ns, hold +0.010 ns, 73.04 mW, DRC and LVS clean; every recorded figure equals R41's | R42, 8bbf07f |
-| `chm_top` | not signed off | R35, 89cb3cf, on release 1.0's RTL |
-| `chm_top_eco` | not signed off | R37, 04260d7, on release 1.0's RTL |
-| Flat timing | not run | R37's top ECO with R33's band ECO, release 1.0 |
+| `chm_top` | SIGNOFF PASS (run R42, stages built at 8bbf07f and 4f53fff, signed off at c9201d7, 30 checks, recorded): setup +0.129 ns at slow, hold +0.052 ns, electrical 28 of 28, DRC and LVS clean, IR drop 0.345%, 381.63 mW | R42, 4f53fff |
+| `chm_top_eco` | not signed off: its scripts were running on R42's top at this commit | R37, 04260d7, on release 1.0's RTL |
+| Flat timing | not yet read on R42 (running at this commit) | R37's top ECO with R33's band ECO, release 1.0 |
 
-The top and the top ECO are therefore not signed off on the current RTL,
-and flat timing has not been run on it. Run R42
-(`runs/R42_signoff_new_machine.rst`) builds every level from an empty
-build folder in a clean clone. Its top keeps signal routes off Metal4 over
-the SRAMs (8bbf07f) and lays its TopMetal1 tracks at the legal 3.28 um
-pitch (4f53fff), with which its detailed route reached 0 markers after
-12 iterations, where R41's had not converged after 21. The top's kit-update
-ECO scripts (`eco/eco.mk`) last ran at 04260d7 on R35's top; they all stay
-in the build until a run shows which of them the new top no longer needs.
+The top ECO is therefore not signed off on the current RTL, and flat
+timing has not been read on it. Run R42 (`runs/R42_signoff_new_machine.rst`)
+builds every level from an empty build folder in a clean clone. Its top
+keeps signal routes off Metal4 over the SRAMs (8bbf07f) and lays its
+TopMetal1 tracks at the legal 3.28 um pitch (4f53fff), with which its
+detailed route reached 0 markers after 12 iterations, where R41's had not
+converged after 21. The top's kit-update ECO scripts (`eco/eco.mk`) last
+finished at 04260d7 on R35's top, and were started on R42's top at this
+commit; they all stay in the build until a run shows which of them the new
+top no longer needs.
 
 Release 1.0 is commit 04260d7 (tag `v1.0`): the RTL, constraints, flow
 and sign-off configurations at that commit built the databases of runs R32
@@ -147,15 +148,15 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Top kit update ECO | as the band's, on the ECO band's views | 20 buf_1, 3,070 inv_1 and 1,764 a22oi_1 replaced, none left; SRAMs, bands, outline and 325 pins unchanged (sign-off's frozen check: 0 changes); after five repair rounds on its routes setup +0.099 ns at slow, hold +0.043 ns, electrical met, 382.68 mW, cell area 1,161,336 um2, DRC and LVS clean; SIGNOFF PASS chm_top_eco under the release bars (32 checks, the lock and the recorded figures compared among them) | R37, 04260d7 (R35 after two rounds: setup -0.008 ns and one SRAM output at 66.42 fF) |
 | Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), LVS passes; the kit SRAMs are black boxes there | R41 (release 1.0: R32) |
 | Static IR drop, band | 1.5% of the 3% per rail | 0.165% (VDD, 1.98 mV) and 0.066% (VSS) from the TopMetal2 crossing points of the integration notes | R41 (R38: 0.136%; release 1.0: 0.104%, R32) |
-| Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.188% (VDD, 2.25 mV) and 0.131% (VSS, 1.57 mV), band 0.104%: 0.292% together, from the TopMetal2 crossing points of the integration notes | R35, 89cb3cf (R33b: 0.200%) |
+| Static IR drop, top, and the split between the levels | 1.5% each of the 3% per rail | top 0.345% (VDD, 4.14 mV) and 0.124% (VSS, 1.48 mV), band 0.165%: 0.510% together, from the TopMetal2 crossing points of the integration notes | R42, c9201d7 (release 1.0: top 0.188%, R35) |
 | Band power, workload run | .. | 72.42 mW (typical corner, extracted) | R41 (R38: 72.15 mW; release 1.0: 71.44 mW, R32) |
 | Band clock insertion delay and SRAM advance | at most 1.75 ns at slow, SRAM advance 0.45 to 1.2 ns at slow (Malinau-CHM Specification, Sections 8 and 5.2) | core_clk 1.616 ns mean register arrival at slow, port skew 0.303 ns, clock slew 92.2 ps at typical (sign-off run); SRAM advances 0.511 to 0.684 ns at slow (clock report on the final band) | R42 (R41 the same; release 1.0: R30, advances 0.492 to 0.642 ns) |
 | Core clock, top placed | WNS no worse than -0.43 ns at placement | +0.190 ns (TNS 0), hold +0.128 ns | R32, 1dc4916 (R28 to R30 the same) |
 | Top after its tree and global route | setup and hold met, no overflow | after the tree +0.073 ns and -0.834 ns on the placement estimate of long clock wires; global route 0 overflow, then setup -0.895 ns (observables output registers) and hold +0.032 ns after its repairs: setup missed, repaired on the routes | R30, 21d1ec0 (R29 the same) |
-| Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers; setup +0.029 ns at slow (`obs_tready` to `u_observables.obs_tdata[10]`), hold +0.032 ns at fast (worst corner), removal +0.187 ns, electrical 28 of 28: met. R33b missed setup by 0.054 ns on `time_count[2]` to `epoch_due`, behind eleven scan hold buffers; `route_last` now moves such loads up their hold chains and sizes up drivers above 85% of their limits (run R34). The flow's own final report reads setup before extraction (see open items) | R35, 89cb3cf |
-| Top sign-off checks | SIGNOFF PASS | SIGNOFF PASS chm_top: 30 checks pass, the lock compared among them; 4 not applicable (frozen, rebuilt, faults, record). R34 (dbcb1a0) failed electrical on an inv_1 at 301.4 fF against 300 | R35, 89cb3cf |
-| Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules (590 rules), 0 antenna violations, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R35, 89cb3cf |
-| Top power, workload run | .. | 379.43 mW (typical corner, extracted; each band at the 71.44 mW of its own run) | R35 |
+| Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers after every routed stage; setup +0.129 ns at slow (`dump_channel[5]` to `u_observables.lost_new_q[3]`), hold +0.052 ns (worst corner), recovery and removal met, electrical 28 of 28: met. The flow's own final report reads setup -0.185 ns, since it reads the SDC before the SPEF (see open items) | R42, signed off at c9201d7 (release 1.0: +0.029 and +0.032 ns, R35) |
+| Top sign-off checks | SIGNOFF PASS | SIGNOFF PASS chm_top: 30 checks pass, the lock compared among them; 4 not applicable (frozen, rebuilt, faults, record) | R42, c9201d7 (release 1.0: R35) |
+| Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules (590 rules), antenna check passed, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R42 (release 1.0: R35) |
+| Top power, workload run | .. | 381.63 mW (typical corner, extracted; each band at the 72.42 mW of its own run) | R42 (release 1.0: 379.43 mW, R35) |
 | Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | func setup +0.043 ns at slow; hold +0.033 ns at slow and +0.032 ns at fast in every mode; 0 unannotated nets: met | R35 (R33b: func setup -0.054 ns) |
 | Flat timing across the ECO levels | setup and hold met in every mode at slow and fast | func setup +0.042 ns at slow, into band 3's `code_rsp_q[39]` from the code store's return select; hold +0.044 ns at slow and +0.026 ns at fast in every mode; 0 unannotated nets: met | R37, 04260d7 (top ECO) with R33's band ECO (R35 after two rounds: func setup -0.327 ns into band 3) |
 | Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.816 ns mean at slow; band pins -0.071 to -0.016 ns of balance at slow; SRAM advances 0.575 to 0.964 ns at slow (clock report); sign-off's port skew 0.373 ns on core_clk (at most 0.5), 0.494 ns on smp_clk (at most 1.466), 0.207 ns on apb_clk (at most 0.6), clock slew 91 ps at typical: met | R35 |
@@ -171,7 +172,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | band R32; top R35 (R32, R30 the same) |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met (the band's and the band ECO's sign-off runs) | R41, 3207079 (release 1.0: 28 of 30, R32) |
-| Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R35 sign-off run, 89cb3cf (R32 the same) |
+| Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R42 sign-off run, c9201d7 (release 1.0: R35 the same) |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
 | CI (`bash .ci/run`) | passes, about 20 minutes | 10 of 10 steps pass in 31.3 minutes on seven cores (8 to 14, NUM_CORES=7) beside the band's layout and sign-off runs of R42, from a clean clone with an empty HOME: over the aim | 14bd934 (later commits change documents and run records) |
 
