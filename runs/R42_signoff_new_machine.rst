@@ -254,3 +254,20 @@ in control logic; the survivors are R35's and R41's: 15, 30, 103 and 108.
 The top's kit-update ECO (``make chm_top-eco``, fourteen threads) and the
 top's own checks with flat timing (two threads) were started beside each
 other once the sign-off run had ended.
+
+Flat timing across both levels (``make flat-timing``, on the sign-off
+runs' netlists and extractions) passed::
+
+    mode     corner setup_wns setup_tns  hold_wns  hold_tns unannot clocks
+    func     slow      0.128     0.000     0.060     0.000       0 propagated
+    func     fast      2.353     0.000     0.050     0.000       0 propagated
+    capture  slow     23.166     0.000     0.060     0.000       0 propagated
+    capture  fast     27.038     0.000     0.050     0.000       0 propagated
+    shift    slow     23.166     0.000     0.060     0.000       0 propagated
+    shift    fast     27.038     0.000     0.050     0.000       0 propagated
+    flat_timing: PASS: setup and hold met in every mode at slow and fast
+
+The top's scan flush on its final netlist passed (84 of 84 chains flushed
+at their database length). The top's four-state reset run, layout check
+and clock report were still running at the commit that records this, and
+the top ECO was in its first steps; neither is read here.

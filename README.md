@@ -25,10 +25,10 @@ sign-off on that RTL, and the last layout that each level finished:
 | `chm_band_eco` | SIGNOFF PASS (run R42 at 8bbf07f, 30 checks, recorded): every script of the band's kit-update ECO on R42's band, setup +0.077 ns, hold +0.010 ns, 73.04 mW, DRC and LVS clean; every recorded figure equals R41's | R42, 8bbf07f |
 | `chm_top` | SIGNOFF PASS (run R42, stages built at 8bbf07f and 4f53fff, signed off at c9201d7, 30 checks, recorded): setup +0.129 ns at slow, hold +0.052 ns, electrical 28 of 28, DRC and LVS clean, IR drop 0.345%, 381.63 mW | R42, 4f53fff |
 | `chm_top_eco` | not signed off: its scripts were running on R42's top at this commit | R37, 04260d7, on release 1.0's RTL |
-| Flat timing | not yet read on R42 (running at this commit) | R37's top ECO with R33's band ECO, release 1.0 |
+| Flat timing | passes in every mode at slow and fast (R42: func setup +0.128 ns at slow, hold +0.050 ns at fast) | R42, c9201d7 |
 
 The top ECO is therefore not signed off on the current RTL, and flat
-timing has not been read on it. Run R42 (`runs/R42_signoff_new_machine.rst`)
+timing across the ECO levels has not been read on it. Run R42 (`runs/R42_signoff_new_machine.rst`)
 builds every level from an empty build folder in a clean clone. Its top
 keeps signal routes off Metal4 over the SRAMs (8bbf07f) and lays its
 TopMetal1 tracks at the legal 3.28 um pitch (4f53fff), with which its
@@ -157,7 +157,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Top sign-off checks | SIGNOFF PASS | SIGNOFF PASS chm_top: 30 checks pass, the lock compared among them; 4 not applicable (frozen, rebuilt, faults, record) | R42, c9201d7 (release 1.0: R35) |
 | Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules (590 rules), antenna check passed, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R42 (release 1.0: R35) |
 | Top power, workload run | .. | 381.63 mW (typical corner, extracted; each band at the 72.42 mW of its own run) | R42 (release 1.0: 379.43 mW, R35) |
-| Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | func setup +0.043 ns at slow; hold +0.033 ns at slow and +0.032 ns at fast in every mode; 0 unannotated nets: met | R35 (R33b: func setup -0.054 ns) |
+| Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | func setup +0.128 ns at slow; hold +0.060 ns at slow and +0.050 ns at fast in every mode; 0 unannotated nets: met | R42, c9201d7 (release 1.0: +0.043 and +0.032 ns, R35) |
 | Flat timing across the ECO levels | setup and hold met in every mode at slow and fast | func setup +0.042 ns at slow, into band 3's `code_rsp_q[39]` from the code store's return select; hold +0.044 ns at slow and +0.026 ns at fast in every mode; 0 unannotated nets: met | R37, 04260d7 (top ECO) with R33's band ECO (R35 after two rounds: func setup -0.327 ns into band 3) |
 | Top clock tree, routed | band clock pins lead the top registers by the band insertion delay, within 0.1 ns; top mean at most 3.2 ns; SRAM advance 0.45 to 1.2 ns | core_clk 2.816 ns mean at slow; band pins -0.071 to -0.016 ns of balance at slow; SRAM advances 0.575 to 0.964 ns at slow (clock report); sign-off's port skew 0.373 ns on core_clk (at most 0.5), 0.494 ns on smp_clk (at most 1.466), 0.207 ns on apb_clk (at most 0.6), clock slew 91 ps at typical: met | R35 |
 | Pass length | at most 68 cycles | 68 (`FIGURE pass_cycles 68`, workload run) | bench, R18 |
@@ -168,8 +168,8 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400), layout check on the final top | R35 (R32 the same) |
 | Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (119 and 1 cells in the final top) | R35 (R32 the same) |
 | Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the final top; pin sides as planned | R35 (R32 the same) |
-| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 428, all flushed on the final netlist; top 84 chains with the bands' stand-ins, longest 481, all flushed on the final netlist | band R32; top R35 (R32, R30 the same) |
-| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist; top: 5 of 5 known on the final netlist | band R32; top R35 (R32, R30 the same) |
+| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 430, all flushed on the final netlist; top 84 chains with the bands' stand-ins, all flushed on the final netlist | band and top R42 (release 1.0: band R32, top R35, longest 481) |
+| Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist (R42); top: 5 of 5 known on the final netlist (R35, release 1.0; not yet read on R42) | band R42; top R35 |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met (the band's and the band ECO's sign-off runs) | R41, 3207079 (release 1.0: 28 of 30, R32) |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R42 sign-off run, c9201d7 (release 1.0: R35 the same) |
