@@ -168,7 +168,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Outline | 1.4:1 | 4784.16 x 3417.12 um (1.400), layout check on the final top | R35 (R32 the same) |
 | Channels between bands | at most 40 um | 40.00 um; soft blockages keep most logic out (119 and 1 cells in the final top) | R35 (R32 the same) |
 | Keep-out (northeast, 598.08 um square) | no cells, no routing below TopMetal2 | 0 cells and 0 shapes below TopMetal2 in the final top; pin sides as planned | R35 (R32 the same) |
-| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 430, all flushed on the final netlist; top 84 chains with the bands' stand-ins, all flushed on the final netlist | band and top R42 (release 1.0: band R32, top R35, longest 481) |
+| Scan chains | one domain each, at most 500 flops | band 16 chains, longest 430, all flushed on the final netlist; top 84 chains with the bands' stand-ins, longest 487, all flushed on the final netlist | band and top R42 (release 1.0: band R32, top R35, longest 481) |
 | Four-state reset | no control output unknown after reset | band: 7 of 7 known on the final netlist (R42); top: 5 of 5 known on the final netlist (R35, release 1.0; not yet read on R42) | band R42; top R35 |
 | Bench runs | pass at both levels | 12 of 12 pass on RTL, and on the band's synthesized and final netlists from four starts each | R18 |
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met (the band's and the band ECO's sign-off runs) | R41, 3207079 (release 1.0: 28 of 30, R32) |
