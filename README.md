@@ -37,6 +37,9 @@ converged after 21. The top's kit-update ECO scripts (`eco/eco.mk`) last
 finished at 04260d7 on R35's top, and were started on R42's top at this
 commit; they all stay in the build until a run shows which of them the new
 top no longer needs.
+R42's sign-off runs were started by `make -j2 signoff` (band and band
+ECO) and by hand with the `signoff-chm_top` recipe's command after `make
+chm_top-route` (top), not yet by one `make signoff` from start to end.
 
 Release 1.0 is commit 04260d7 (tag `v1.0`): the RTL, constraints, flow
 and sign-off configurations at that commit built the databases of runs R32
