@@ -213,14 +213,27 @@ clock-report-chm_top:
 
 clock-report: clock-report-chm_band clock-report-chm_top
 
-own-checks: scan-flush reset-x flat-timing check-layout clock-report bench-skew bench-wrap bench-smp-reset bench-apb-reset time-base-equiv
+# Antenna rules on the top's whole GDS, the bands' and SRAMs' gates
+# included, with a diode counted only where it joins the metal
+# (antenna_strict.sh). The probe shows that the check fails a bare gate.
+antenna-strict-probe:
+	scripts/antenna_strict.sh --probe
+
+antenna-strict-chm_top: antenna-strict-probe
+	scripts/antenna_strict.sh build/chm_top/final.gds chm_top chm_top
+
+antenna-strict-chm_top_eco: antenna-strict-probe
+	scripts/antenna_strict.sh $(ECO_BUILD_chm_top)/final.gds chm_top chm_top_eco
+
+own-checks: scan-flush reset-x flat-timing check-layout clock-report bench-skew bench-wrap bench-smp-reset bench-apb-reset time-base-equiv antenna-strict-chm_top
 
 # chm_band-eco and chm_top-eco check each ECO level alone (no banned cell,
 # SRAMs, bands, outline and pins as signed off); flat timing spans both.
-own-checks-eco: flat-timing-eco
+own-checks-eco: flat-timing-eco antenna-strict-chm_top_eco
 
 .PHONY: scan-flush scan-flush-chm_band scan-flush-chm_top reset-x reset-x-chm_band reset-x-chm_top \
-        flat-timing flat-timing-estimate check-layout check-layout-chm_band check-layout-chm_top clock-report clock-report-chm_band clock-report-chm_top bench-skew bench-wrap bench-smp-reset bench-apb-reset time-base-equiv own-checks own-checks-eco flat-timing-eco
+        flat-timing flat-timing-estimate check-layout check-layout-chm_band check-layout-chm_top clock-report clock-report-chm_band clock-report-chm_top bench-skew bench-wrap bench-smp-reset bench-apb-reset time-base-equiv own-checks own-checks-eco flat-timing-eco \
+        antenna-strict-probe antenna-strict-chm_top antenna-strict-chm_top_eco
 
 # ------------------------------------------------------------------ ECO ---
 # The kit update is written to a copy of the views it changes. The installed

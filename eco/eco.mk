@@ -126,7 +126,7 @@ $(eval $(call eco_level,chm_top,flow/tcl/band_macros.tcl flow/band_gds.py $(ECO_
 # Arguments: level, round's name suffix, the database and the extraction
 # it starts from, and the round's rule settings.
 FIX_SCRIPTS = eco/fix.tcl eco/band_inputs.tcl flow/tcl/drivers.tcl eco/cells.tcl flow/tcl/hold_bypass.tcl \
-              flow/tcl/routing.tcl flow/tcl/sram_outputs.tcl flow/tcl/sram_inputs.tcl
+              flow/tcl/routing.tcl flow/tcl/sram_outputs.tcl flow/tcl/sram_inputs.tcl flow/tcl/pin_diodes.tcl
 FIX_LATE    = FIX_SRAM_SHARE=0.85 FIX_BAND_INPUTS=1
 
 define fix_round

@@ -22,7 +22,9 @@
 #     above 85% of its slew limit, sized up or given a buf_8 (drivers.tcl),
 #     since sign-off reads 1.12 times the flow's capacitance at slow;
 #   - setup with a margin of 0.1 ns, without taking buffers out, and hold
-#     with 0.05 ns.
+#     with 0.05 ns;
+#   - at the top, a diode beside each band or SRAM input that has lost its
+#     own (pin_diodes.tcl).
 #
 # Each round routes the port and macro-pin nets again, so a later round
 # can find again what an earlier one mended. The third round at the top
@@ -58,6 +60,7 @@ source $::env(PROJECT_ROOT)/flow/tcl/sram_inputs.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/hold_bypass.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/drivers.tcl
 source $::env(PROJECT_ROOT)/eco/cells.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/pin_diodes.tcl
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -159,6 +162,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 puts "fix: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# ------------------------------------------------------------ pin diodes ---
+# At the top, a band or SRAM input that the repairs above left on a new net
+# without its diode gets one beside it again (pin_diodes.tcl).
+if {[$block getName] eq "chm_top"} {
+  add_pin_diodes $stage
+}
 
 # ---------------------------------------------------------- legalization ---
 set locked {}

@@ -14,6 +14,7 @@ source $::env(PROJECT_ROOT)/flow/tcl/util.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/sram_clock.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/routing.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/port_registers.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/pin_diodes.tcl
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd* sg13g2_buf_1 sg13g2_inv_1}
@@ -219,6 +220,12 @@ repair_timing -hold -hold_margin 0.05
 reset_removal "after reset repair"
 report_worst_slack -max
 report_worst_slack -min
+
+# ------------------------------------------------------------ pin diodes ---
+# The repairs above can leave a band or SRAM input on a new net without its
+# diode, so each such pin gets one beside it again (pin_diodes.tcl). The new
+# diodes are legalized and their nets routed with the round's other changes.
+add_pin_diodes $stage
 
 # ---------------------------------------------------------- legalization ---
 set locked {}

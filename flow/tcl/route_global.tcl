@@ -45,9 +45,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port diodes: $diodes"
+# At the top, the gates that the bands drive and the band and SRAM input
+# pins get diodes too (band_macros.tcl, pin_diodes.tcl).
 if {$level eq "chm_top"} {
   source $::env(PROJECT_ROOT)/flow/tcl/band_macros.tcl
+  source $::env(PROJECT_ROOT)/flow/tcl/pin_diodes.tcl
   add_band_diodes
+  add_pin_diodes route_global
 }
 global_connect
 detailed_placement
