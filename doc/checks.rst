@@ -13,7 +13,8 @@ Specification that have no limit in sign-off, the rebuilt time base, and
 four testbench runs that the sign-off bench cannot force: a core reset
 whose synchronizers resolve differently in two bands, a channel that
 tracks 2\ :sup:`15` blocks past its start block, and a sample reset and
-an APB reset each asserted just before a ``core_clk`` edge. Four more hold
+an APB reset each asserted just before a ``core_clk`` edge, and the antenna
+rules on the top's whole GDS. Four more hold
 the kit update ECO to its targets: the updated kit copy equals the
 installed kit but for the update, no banned cell is left, SRAM placement,
 outline and pins are as signed off, and every net of the ECO database
@@ -70,6 +71,12 @@ extracts whole. They are listed below.
      - the testbench's ``resets`` run, replaced by two APB resets each
        asserted just before a ``core_clk`` edge with ``req_seen`` and two
        holding registers held across that edge, passes (Section 10)
+   * - Antenna rules, whole top GDS
+     - ``antenna-strict-chm_top``, ``antenna-strict-chm_top_eco``
+     - no gate of the top's GDS, the bands' and SRAMs' gates included, has
+       a cumulative metal ratio above 220 or any other item of the kit's
+       antenna rules, with a diode or driver counted only from the metal
+       that joins it; ratios from 200 to 220 are listed (Section 11)
    * - Time base equivalence
      - ``time-base-equiv``
      - Yosys's equivalence engine proves every register and output of the
@@ -348,6 +355,13 @@ row.
      - ``scripts/time_base_equiv.sh`` on a time base whose compare tree
        takes the less term with its operands swapped
      - 2 of 677 equivalence cells unproven, FAIL
+   * - Antenna rules
+     - ``scripts/antenna_strict.sh --probe`` (``antenna-strict-probe``,
+       run before each whole-GDS check and in CI): an ``sg13g2_inv_1``
+       whose input carries a 0.33 x 300 um Metal1 wire, beside one whose
+       input wire also reaches an ``sg13g2_antennanp``
+     - the bare inverter's two gates at ratio 410 from Metal1 on, FAILS;
+       the one with the diode not listed
    * - Kit update
      - ``eco/check_kit.py DIR`` on three copies of ``build/eco/kit``: one
        with Metal3's ``EDGECAPACITANCE`` put back to the kit's 4.48E-05,
@@ -539,3 +553,31 @@ while every other flop takes the reset at once.
 
 Every record of the run must match the model's. The build takes about two
 minutes with three threads, and the run about a second.
+
+11 Antenna rules on the whole top GDS
+=====================================
+
+The bands' abstract and the SRAMs' LEFs give their input pins no antenna
+gate area, so sign-off's antenna check and the flow's ``check_antennas``
+at the top see no gate on a net that ends at such a pin, while in the GDS
+the rule measures the gates inside the macro against the top's wire. The
+flow therefore puts an ``sg13g2_antennanp`` just outside the macro's edge
+beside each band and SRAM input (``flow/tcl/pin_diodes.tcl``, before the
+top's global route, and again in each routed repair round for a pin whose
+net has lost its diode), beside the diodes at the gates that the bands
+drive.
+
+``scripts/antenna_strict.sh GDS TOPCELL NAME`` checks that on the merged
+GDS. It writes a copy of the kit's antenna deck into
+``build/antenna_strict/NAME`` at run time with three changes: a net's
+metal on each layer counts unless a diode or driver area above 0.16 um\ :sup:`2`
+is joined to the gate through that layer or those below it, so that one
+joined only through a higher metal protects nothing below it; the ratio
+is always judged against the limit without a diode (200 for metal); and
+the deck reads its rule values from the kit's folder. KLayout runs it in
+deep mode on ``NUM_CORES`` threads, and ``scripts/antenna_report.py``
+lists each marked gate once with its worst cumulative ratio, the first
+layer where it passed 200 and each layer's share. Any item fails the
+check but a cumulative metal ratio up to 220, which this copy's counting
+allows to stand and which is listed with its figure. A deck that does not
+reach its last rule, an unknown rule name or an unparsed value fails.
