@@ -116,4 +116,6 @@ R42     chm_band  8bbf07f   ECO signed     +0.077    0.000     +0.010    0      
 R42     chm_top   8bbf07f   global route   -0.505    -10.79    -0.012    0          ..      1,114,947 um2
 R42     chm_top   4f53fff   global route   -0.537    -12.64    -0.021    0          ..      1,124,906 um2
 R42     chm_top   c9201d7   signed off     +0.129    0.000     +0.052    0          0       1,139,334 um2
+R43     chm_band  e97a38d   signed off     +0.230    0.000     +0.050    0          0       922,867 um2
+R43     chm_top   e97a38d   global route   -0.538    -12.27    -0.022    0          ..      1,131,737 um2
 ======  ========  ========  =============  ========  ========  ========  =========  ======  ===========

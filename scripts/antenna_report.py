@@ -86,7 +86,7 @@ def main():
         verdict = "stands (up to 220)" if gate["worst"] <= STANDING else "FAILS"
         failed += gate["worst"] > STANDING
         standing += gate["worst"] <= STANDING
-        print(f"gate ({x:.3f} {y:.3f}) in {cell}: ratio {gate['worst']:.0f}, over 200 from "
+        print(f"gate ({x:.3f} {y:.3f}) in {cell}: ratio {gate['worst']:.1f}, over 200 from "
               f"{gate['first'] or '-'}; {shares}: {verdict}")
     for category, cell, (x, y), values in others:
         print(f"{category} at ({x:.3f} {y:.3f}) in {cell}: FAILS")

@@ -21,14 +21,25 @@ sign-off on that RTL, and the last layout that each level finished:
 
 | Level | Sign-off on the current RTL | Last finished layout |
 |---|---|---|
-| `chm_band` | SIGNOFF PASS (run R42 at 8bbf07f from an empty build, 29 checks, recorded in `runs/signoff.csv`): setup +0.230 ns, hold +0.050 ns, 72.42 mW, DRC and LVS clean; every recorded figure equals R41's (stages built at 3527343, signed off at 3207079) | R42, 8bbf07f |
+| `chm_band` | SIGNOFF PASS (run R43 at e97a38d from an empty build, 29 checks, recorded in `runs/signoff.csv`): setup +0.230 ns, hold +0.050 ns, 72.42 mW, DRC and LVS clean; every recorded figure equals R42's and R41's | R43, e97a38d |
 | `chm_band_eco` | SIGNOFF PASS (run R42 at 8bbf07f, 30 checks, recorded): every script of the band's kit-update ECO on R42's band, setup +0.077 ns, hold +0.010 ns, 73.04 mW, DRC and LVS clean; every recorded figure equals R41's | R42, 8bbf07f |
-| `chm_top` | SIGNOFF PASS (run R42, stages built at 8bbf07f and 4f53fff, signed off at c9201d7, 30 checks, recorded): setup +0.129 ns at slow, hold +0.052 ns, electrical 28 of 28, DRC and LVS clean, IR drop 0.345%, 381.63 mW | R42, 4f53fff |
-| `chm_top_eco` | not signed off: its scripts were running on R42's top at this commit | R37, 04260d7, on release 1.0's RTL |
-| Flat timing | passes in every mode at slow and fast (R42: func setup +0.128 ns at slow, hold +0.050 ns at fast) | R42, c9201d7 |
+| `chm_top` | not signed off with the current flow. R42's layout passed sign-off (stages built at 8bbf07f and 4f53fff, signed off at c9201d7, 30 checks, recorded: setup +0.129 ns at slow, hold +0.052 ns, DRC and LVS clean, IR drop 0.345%, 381.63 mW), but the final top built at e4686b2 by the same flow, its GDS read whole, has seven band input nets over the antenna limit (up to 486 against 200). The current flow puts a diode beside each band and SRAM input (e97a38d); its layout, run R43, was in its routed repair rounds at this commit | R42, 4f53fff |
+| `chm_top_eco` | not signed off: its scripts have not been run on a top with the pin diodes | R37, 04260d7, on release 1.0's RTL |
+| Flat timing | passes in every mode at slow and fast on R42's layouts (func setup +0.128 ns at slow, hold +0.050 ns at fast); not read on R43 | R42, c9201d7 |
 
-The top ECO is therefore not signed off on the current RTL, and flat
-timing across the ECO levels has not been read on it. Run R42 (`runs/R42_signoff_new_machine.rst`)
+The bands' abstract and the SRAMs' LEFs give their input pins no antenna
+gate area, so sign-off's antenna check passes nets that end at those pins
+while the gates inside read the top's wire. `make antenna-strict-chm_top`
+reads the top's whole GDS with the kit's antenna rules, a diode counted
+only from the metal that joins it (`doc/checks.rst`, Section 11). On run
+R43's top after its detailed route, with the pin diodes, it lists four
+gates of two nets from 200.0 to 210.7 and none above 220, where the
+final top built at e4686b2 had seven band inputs from 240 to 486 (`runs/R43_top_pin_diodes.rst`).
+The final top of R43 had not yet been read at this commit.
+
+The top and the top ECO are therefore not signed off with the current
+flow, and flat timing across the ECO levels has not been read on the
+current RTL. Run R42 (`runs/R42_signoff_new_machine.rst`)
 builds every level from an empty build folder in a clean clone. Its top
 keeps signal routes off Metal4 over the SRAMs (8bbf07f) and lays its
 TopMetal1 tracks at the legal 3.28 um pitch (4f53fff), with which its
@@ -145,8 +156,8 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.230 ns (`u_replica.sub_phase[8]` to `g_lane[1].sub_position[11]`), hold +0.050 ns (worst corner): met | R42, 8bbf07f (R41 at 3207079 the same; R38: +0.403 and +0.024 ns; release 1.0: +0.327 and +0.035 ns, R32) |
-| Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R42, 8bbf07f (R41 the same; R38, R40 on earlier RTL; release 1.0: R32) |
+| Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.230 ns (`u_replica.sub_phase[8]` to `g_lane[1].sub_position[11]`), hold +0.050 ns (worst corner): met | R43, e97a38d (R42 at 8bbf07f and R41 at 3207079 the same; R38: +0.403 and +0.024 ns; release 1.0: +0.327 and +0.035 ns, R32) |
+| Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R43, e97a38d (R42 and R41 the same; R38, R40 on earlier RTL; release 1.0: R32) |
 | Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | banned cells replaced, none left; SRAMs, pins and outline unchanged (frozen check: 6 of 6); after one repair round on its routes setup +0.077 ns, hold +0.010 ns, 73.04 mW, cell area 939,170 um2, DRC and LVS clean; SIGNOFF PASS chm_band_eco (30 checks, recorded) | R42, 8bbf07f (R41 the same; R38: +0.206 and +0.030 ns; release 1.0: setup +0.061 ns, 72.01 mW, R33) |
 | Top kit update ECO | as the band's, on the ECO band's views | 20 buf_1, 3,070 inv_1 and 1,764 a22oi_1 replaced, none left; SRAMs, bands, outline and 325 pins unchanged (sign-off's frozen check: 0 changes); after five repair rounds on its routes setup +0.099 ns at slow, hold +0.043 ns, electrical met, 382.68 mW, cell area 1,161,336 um2, DRC and LVS clean; SIGNOFF PASS chm_top_eco under the release bars (32 checks, the lock and the recorded figures compared among them) | R37, 04260d7 (R35 after two rounds: setup -0.008 ns and one SRAM output at 66.42 fF) |
 | Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), LVS passes; the kit SRAMs are black boxes there | R41 (release 1.0: R32) |
@@ -159,6 +170,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers after every routed stage; setup +0.129 ns at slow (`dump_channel[5]` to `u_observables.lost_new_q[3]`), hold +0.052 ns (worst corner), recovery and removal met, electrical 28 of 28: met. The flow's own final report reads setup -0.185 ns, since it reads the SDC before the SPEF (see open items) | R42, signed off at c9201d7 (release 1.0: +0.029 and +0.032 ns, R35) |
 | Top sign-off checks | SIGNOFF PASS | SIGNOFF PASS chm_top: 30 checks pass, the lock compared among them; 4 not applicable (frozen, rebuilt, faults, record) | R42, c9201d7 (release 1.0: R35) |
 | Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules (590 rules), antenna check passed, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R42 (release 1.0: R35) |
+| Antenna rules, whole top GDS | no gate over the technology LEF's limit of 200, a diode counted only from the metal that joins it (up to 220 may stand in the check's deck copy) | The final top built at e4686b2 (R42's flow): seven band input nets over, 240 to 486 on Metal3 and Metal4: fails. R43's top after detailed routing, with the pin diodes: four gates of two nets from 200.0 to 210.7, none over 220: passes (`scripts/antenna_strict.sh` on a GDS that `flow/tcl/finish.tcl` wrote from that stage's database in a scratch folder, 3,029 s on six threads). R43's final top not yet read | R43, e97a38d; e4686b2 |
 | Top power, workload run | .. | 381.63 mW (typical corner, extracted; each band at the 72.42 mW of its own run) | R42 (release 1.0: 379.43 mW, R35) |
 | Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | func setup +0.128 ns at slow; hold +0.060 ns at slow and +0.050 ns at fast in every mode; 0 unannotated nets: met | R42, c9201d7 (release 1.0: +0.043 and +0.032 ns, R35) |
 | Flat timing across the ECO levels | setup and hold met in every mode at slow and fast | func setup +0.042 ns at slow, into band 3's `code_rsp_q[39]` from the code store's return select; hold +0.044 ns at slow and +0.026 ns at fast in every mode; 0 unannotated nets: met | R37, 04260d7 (top ECO) with R33's band ECO (R35 after two rounds: func setup -0.327 ns into band 3) |
@@ -177,7 +189,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Mutants, band | 26 of 30 over all modules and 14 of 20 in control logic caught | 28 of 30 and 19 of 20: met (the band's and the band ECO's sign-off runs) | R41, 3207079 (release 1.0: 28 of 30, R32) |
 | Mutants, top | as above | 28 of 30 and 18 of 20: met (2 others proved equivalent) | R42 sign-off run, c9201d7 (release 1.0: R35 the same) |
 | Coverage, lines and branches | 90% at both levels | band 98.7% and 98.8%, top 98.8% and 98.1%; no exclusion | CI, 5762e60 |
-| CI (`bash .ci/run`) | passes, about 20 minutes | 10 of 10 steps pass in 31.3 minutes on seven cores (8 to 14, NUM_CORES=7) beside the band's layout and sign-off runs of R42, from a clean clone with an empty HOME: over the aim | 14bd934 (later commits change documents and run records) |
+| CI (`bash .ci/run`) | passes, about 20 minutes | 11 of 11 steps pass in 50.1 minutes on seven cores (8 to 14, NUM_CORES=7) beside the band's layout run of R43 on cores 0 to 14, from a clean clone with an empty HOME: over the aim | e97a38d (later commits change documents, run records and the antenna report's number format) |
 
 The plan estimated 15,000 cells a band and 14,000 for the top. The first
 synthesis gave about three times that, and the band and die are sized from
@@ -233,8 +245,16 @@ was already refused by the design. Each has its own run or check.
   an empty build made at an earlier commit (run R36), with the later
   stages run again where their inputs changed by content; the band, the
   band ECO and the top through its detailed route repeated from empty
-  byte for byte there. R41 stopped in the top's detailed route, and R42
-  is the next such build.
+  byte for byte there. On the machine of run R43 the stages ran 1.8 to
+  2.4 times slower than in R42, so a build from empty to the top's
+  sign-off takes about seven hours there, and more with the ECO levels.
+- The top with the pin diodes (R43) is not yet signed off, and neither its
+  final GDS nor any ECO top's GDS has been through the whole-GDS antenna
+  check. On R43's top after detailed routing two nets stand between 200
+  and 220: one input of the top's `_51277_` (a nand2_1 at x 2621.3 um,
+  y 1009.3 um, 210.7, most of it Metal3) and, inside every band, a gate of
+  `u_correlator.word_b_q[38]` (200.0). The limit of 220 is the allowance
+  of the check's deck copy; the technology LEF's limit is 200.
 - The flow's extraction scales capacitance per corner as sign-off does
   (1.12 at slow, 0.88 at fast), but the resizer times every net that it
   changes by its Steiner estimate, which is not scaled. The routed rounds
@@ -351,7 +371,8 @@ failed` last.
 | `make check-floorplan` | the floorplan and scan target check at both levels |
 | `make early` | `signoff run --early` at both levels |
 | `make bench` | the bench at both levels through `signoff` |
-| `make own-checks` | scan flush, four-state reset, flat timing, layout targets, clock budgets, the late-pointer reset, count-move, sample-reset and APB-reset runs and the time base equivalence (`doc/checks.rst`); `CHECK_STAGE=final` reads the routed databases |
+| `make own-checks` | scan flush, four-state reset, flat timing, layout targets, clock budgets, the late-pointer reset, count-move, sample-reset and APB-reset runs, the time base equivalence and the antenna rules on the top's whole GDS (`doc/checks.rst`); `CHECK_STAGE=final` reads the routed databases |
+| `make antenna-strict-chm_top`, `make antenna-strict-chm_top_eco` | the kit's antenna rules on the whole final GDS of the top or the ECO top, a diode counted only from the metal that joins it, after the probe layout that the check must fail (`make antenna-strict-probe`); report in `build/antenna_strict/LEVEL/antenna.rpt`; over half an hour |
 | `make handoff` | the hand-off views of both routed levels in `build/handoff/LEVEL` (GDS, netlist, SPEF of each corner, SDC of each mode, and the band's LEF and Liberty of each corner); `HANDOFF_BUILD` names another build folder (`doc/integration.rst`) |
 | `make kit-update`, `make check-kit` | the kit update written to a copy of the kit's views in `build/eco/kit`, and its check against the installed kit (`doc/eco.rst`) |
 | `make chm_band-eco` | the kit update ECO on the signed-off band (`ECO_SOURCE`, by default `build/chm_band`): swaps, repair, route of the changed nets, one repair round on its routes (`fix.odb`, `eco/fix.tcl`), GDS and views in `build/chm_band_eco`, then the two checks below (`doc/eco.rst`) |
