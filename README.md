@@ -35,7 +35,8 @@ only from the metal that joins it (`doc/checks.rst`, Section 11). On run
 R43's top after its detailed route, with the pin diodes, it lists four
 gates of two nets from 200.0 to 210.7 and none above 220, where the
 final top built at e4686b2 had seven band inputs from 240 to 486 (`runs/R43_top_pin_diodes.rst`).
-The final top of R43 had not yet been read at this commit.
+The final top of R43 had not yet been built at this commit, so it has
+not been read.
 
 The top and the top ECO are therefore not signed off with the current
 flow, and flat timing across the ECO levels has not been read on the
@@ -45,9 +46,10 @@ keeps signal routes off Metal4 over the SRAMs (8bbf07f) and lays its
 TopMetal1 tracks at the legal 3.28 um pitch (4f53fff), with which its
 detailed route reached 0 markers after 12 iterations, where R41's had not
 converged after 21. The top's kit-update ECO scripts (`eco/eco.mk`) last
-finished at 04260d7 on R35's top, and were started on R42's top at this
-commit; they all stay in the build until a run shows which of them the new
-top no longer needs.
+finished at 04260d7 on R35's top. Their run on R42's top left no result,
+since its build folder was lost, and they have not run on R43's top; they
+all stay in the build until a run shows which of them the new top no
+longer needs.
 R42's sign-off runs were started by `make -j2 signoff` (band and band
 ECO) and by hand with the `signoff-chm_top` recipe's command after `make
 chm_top-route` (top), not yet by one `make signoff` from start to end.
