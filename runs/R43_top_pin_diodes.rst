@@ -113,6 +113,10 @@ Top
      - 0 markers after 9 iterations (37,154, 15,063, 13,846, 382, 23, 9,
        7, 7, 0); antenna rounds from 105 nets to 7 and 1, which later
        rounds repair as in R42
+   * - route_eco
+     - 4,198
+     - 0 router markers; beside the antenna check's run for most of its
+       time
 
 Antenna rules on the routed top
 ===============================
@@ -137,7 +141,10 @@ traced further. Its input A's net carries a diode from the router's
 antenna repair (``ANTENNA_229``). The band's item lies in the band's own
 cell, so it stands in each of the four bands: the flop
 ``u_correlator.word_b_q[38]`` at (1000.32, 1099.98) in the band's final
-database; the same deck copy has not been run on the band alone. The
+database. The same check on the band's final GDS alone
+(``scripts/antenna_strict.sh build/chm_band/final.gds chm_band chm_band``,
+six threads, 1,119 s, beside the top's ``route_mend``) lists that one item
+and nothing else, so it is the band's own net and passes there too. The
 report's number format was changed from whole numbers to one decimal
 after this run, and the listing above was made again from the same
 report with it.
@@ -149,6 +156,6 @@ top has to be read again (``make antenna-strict-chm_top``).
 State at the end of the session
 ===============================
 
-At the last commit of this record the top was in its ``route_eco`` stage.
-The top's later stages, its sign-off run, the own checks on the final
+At the last commit of this record the top was in its ``route_mend``
+stage. The top's later stages, its sign-off run, the own checks on the final
 top, the top ECO and its sign-off, and flat timing had not run on R43.

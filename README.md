@@ -255,7 +255,8 @@ was already refused by the design. Each has its own run or check.
   check. On R43's top after detailed routing two nets stand between 200
   and 220: one input of the top's `_51277_` (a nand2_1 at x 2621.3 um,
   y 1009.3 um, 210.7, most of it Metal3) and, inside every band, a gate of
-  `u_correlator.word_b_q[38]` (200.0). The limit of 220 is the allowance
+  `u_correlator.word_b_q[38]` (200.0), which the band's GDS alone shows
+  as its only item. The limit of 220 is the allowance
   of the check's deck copy; the technology LEF's limit is 200.
 - The flow's extraction scales capacitance per corner as sign-off does
   (1.12 at slow, 0.88 at fast), but the resizer times every net that it
