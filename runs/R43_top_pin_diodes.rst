@@ -117,6 +117,12 @@ Top
      - 4,198
      - 0 router markers; beside the antenna check's run for most of its
        time
+   * - route_mend
+     - failed after 1,724
+     - GRT-0232 (routing congestion too high) in the incremental global
+       route, after 1,462 hold buffers (688 endpoints, worst -0.422 ns at
+       ``scan_out[64]``) and a legalization that moved 3,299 cells by up
+       to 251.6 um; 8,543 nets were to be routed again
 
 Antenna rules on the routed top
 ===============================
@@ -156,6 +162,14 @@ top has to be read again (``make antenna-strict-chm_top``).
 State at the end of the session
 ===============================
 
-At the last commit of this record the top was in its ``route_mend``
-stage. The top's later stages, its sign-off run, the own checks on the final
-top, the top ECO and its sign-off, and flat timing had not run on R43.
+The top stopped in ``route_mend``: its incremental global route gave up
+with GRT-0232, where R42's ``route_mend`` on the layout without the pin
+diodes passed. The cause was not looked into before the session's end:
+no congestion report is written when the router stops, and no picture of
+the stage was made. One reading to test first is that the 2,168 pin
+diodes fill the rows beside the bands' east edges and along the SRAM pin
+rows, where the hold buffers of the band and SRAM paths are placed, so
+that legalization pushed buffers up to 251.6 um away; it rests only on the
+legalization's figures above. The top's later stages, its sign-off run,
+the own checks on the final top, the top ECO and its sign-off, and flat
+timing did not run on R43.

@@ -23,7 +23,7 @@ sign-off on that RTL, and the last layout that each level finished:
 |---|---|---|
 | `chm_band` | SIGNOFF PASS (run R43 at e97a38d from an empty build, 29 checks, recorded in `runs/signoff.csv`): setup +0.230 ns, hold +0.050 ns, 72.42 mW, DRC and LVS clean; every recorded figure equals R42's and R41's | R43, e97a38d |
 | `chm_band_eco` | SIGNOFF PASS (run R42 at 8bbf07f, 30 checks, recorded): every script of the band's kit-update ECO on R42's band, setup +0.077 ns, hold +0.010 ns, 73.04 mW, DRC and LVS clean; every recorded figure equals R41's | R42, 8bbf07f |
-| `chm_top` | not signed off with the current flow. R42's layout passed sign-off (stages built at 8bbf07f and 4f53fff, signed off at c9201d7, 30 checks, recorded: setup +0.129 ns at slow, hold +0.052 ns, DRC and LVS clean, IR drop 0.345%, 381.63 mW), but the final top built at e4686b2 by the same flow, its GDS read whole, has seven band input nets over the antenna limit (up to 486 against 200). The current flow puts a diode beside each band and SRAM input (e97a38d); its layout, run R43, was in its routed repair rounds at this commit | R42, 4f53fff |
+| `chm_top` | not signed off with the current flow. R42's layout passed sign-off (stages built at 8bbf07f and 4f53fff, signed off at c9201d7, 30 checks, recorded: setup +0.129 ns at slow, hold +0.052 ns, DRC and LVS clean, IR drop 0.345%, 381.63 mW), but the final top built at e4686b2 by the same flow, its GDS read whole, has seven band input nets over the antenna limit (up to 486 against 200). The current flow puts a diode beside each band and SRAM input (e97a38d); its layout, run R43, routed with 0 markers and then stopped in its second routed repair round (`route_mend`: GRT-0232, routing congestion too high, after 1,462 hold buffers), so it has no final database | R42, 4f53fff |
 | `chm_top_eco` | not signed off: its scripts have not been run on a top with the pin diodes | R37, 04260d7, on release 1.0's RTL |
 | Flat timing | passes in every mode at slow and fast on R42's layouts (func setup +0.128 ns at slow, hold +0.050 ns at fast); not read on R43 | R42, c9201d7 |
 
@@ -35,8 +35,9 @@ only from the metal that joins it (`doc/checks.rst`, Section 11). On run
 R43's top after its detailed route, with the pin diodes, it lists four
 gates of two nets from 200.0 to 210.7 and none above 220, where the
 final top built at e4686b2 had seven band inputs from 240 to 486 (`runs/R43_top_pin_diodes.rst`).
-The final top of R43 had not yet been built at this commit, so it has
-not been read.
+R43's top stopped in its second routed repair round (`route_mend`) with
+routing congestion too high in the incremental global route, so it has
+no final GDS to read.
 
 The top and the top ECO are therefore not signed off with the current
 flow, and flat timing across the ECO levels has not been read on the
@@ -172,7 +173,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers after every routed stage; setup +0.129 ns at slow (`dump_channel[5]` to `u_observables.lost_new_q[3]`), hold +0.052 ns (worst corner), recovery and removal met, electrical 28 of 28: met. The flow's own final report reads setup -0.185 ns, since it reads the SDC before the SPEF (see open items) | R42, signed off at c9201d7 (release 1.0: +0.029 and +0.032 ns, R35) |
 | Top sign-off checks | SIGNOFF PASS | SIGNOFF PASS chm_top: 30 checks pass, the lock compared among them; 4 not applicable (frozen, rebuilt, faults, record) | R42, c9201d7 (release 1.0: R35) |
 | Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules (590 rules), antenna check passed, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R42 (release 1.0: R35) |
-| Antenna rules, whole top GDS | no gate over the technology LEF's limit of 200, a diode counted only from the metal that joins it (up to 220 may stand in the check's deck copy) | The final top built at e4686b2 (R42's flow): seven band input nets over, 240 to 486 on Metal3 and Metal4: fails. R43's top after detailed routing, with the pin diodes: four gates of two nets from 200.0 to 210.7, none over 220: passes (`scripts/antenna_strict.sh` on a GDS that `flow/tcl/finish.tcl` wrote from that stage's database in a scratch folder, 3,029 s on six threads). R43's final top not yet read | R43, e97a38d; e4686b2 |
+| Antenna rules, whole top GDS | no gate over the technology LEF's limit of 200, a diode counted only from the metal that joins it (up to 220 may stand in the check's deck copy) | The final top built at e4686b2 (R42's flow): seven band input nets over, 240 to 486 on Metal3 and Metal4: fails. R43's top after detailed routing, with the pin diodes: four gates of two nets from 200.0 to 210.7, none over 220: passes (`scripts/antenna_strict.sh` on a GDS that `flow/tcl/finish.tcl` wrote from that stage's database in a scratch folder, 3,029 s on six threads). R43's top has no final GDS (its `route_mend` stopped with GRT-0232) | R43, e97a38d; e4686b2 |
 | Top power, workload run | .. | 381.63 mW (typical corner, extracted; each band at the 72.42 mW of its own run) | R42 (release 1.0: 379.43 mW, R35) |
 | Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | func setup +0.128 ns at slow; hold +0.060 ns at slow and +0.050 ns at fast in every mode; 0 unannotated nets: met | R42, c9201d7 (release 1.0: +0.043 and +0.032 ns, R35) |
 | Flat timing across the ECO levels | setup and hold met in every mode at slow and fast | func setup +0.042 ns at slow, into band 3's `code_rsp_q[39]` from the code store's return select; hold +0.044 ns at slow and +0.026 ns at fast in every mode; 0 unannotated nets: met | R37, 04260d7 (top ECO) with R33's band ECO (R35 after two rounds: func setup -0.327 ns into band 3) |
@@ -250,9 +251,13 @@ was already refused by the design. Each has its own run or check.
   byte for byte there. On the machine of run R43 the stages ran 1.8 to
   2.4 times slower than in R42, so a build from empty to the top's
   sign-off takes about seven hours there, and more with the ECO levels.
-- The top with the pin diodes (R43) is not yet signed off, and neither its
-  final GDS nor any ECO top's GDS has been through the whole-GDS antenna
-  check. On R43's top after detailed routing two nets stand between 200
+- The top with the pin diodes (R43) has no final layout: its `route_mend`
+  stage stopped with GRT-0232 (routing congestion too high) after 1,462
+  hold buffers and a legalization that moved cells by up to 251.6 um,
+  where R42's passed without the diodes. The cause has not been found
+  (`runs/R43_top_pin_diodes.rst`). So the top is not signed off with the
+  current flow, and neither its final GDS nor any ECO top's GDS has been
+  through the whole-GDS antenna check. On R43's top after detailed routing two nets stand between 200
   and 220: one input of the top's `_51277_` (a nand2_1 at x 2621.3 um,
   y 1009.3 um, 210.7, most of it Metal3) and, inside every band, a gate of
   `u_correlator.word_b_q[38]` (200.0), which the band's GDS alone shows
