@@ -101,16 +101,16 @@ endef
 $(eval $(call route_rules,chm_band,,,route_eco))
 $(eval $(call route_rules,chm_top,flow/tcl/band_macros.tcl flow/tcl/pin_diodes.tcl,build/chm_band/final.gds flow/band_gds.py,route_last))
 
-# The top's full route after its routed repair gives some drivers longer
-# wires than the repair read (R22), so a second round repairs on the final
+# The routes of the top's first routed repair give some drivers longer
+# wires than the repair read (R22), so a second round repairs on those
 # routes and routes only the nets that it changed. A last round repairs
 # hold in the shift mode, on the reset and scan port paths that only the
 # test modes time.
 chm_top-route_mend: chm_top-route_eco
-	ECO_INCREMENTAL=1 $(call threads,chm_top,route_mend) flow/stage.sh chm_top route_mend flow/tcl/route_eco.tcl build/chm_top/route_eco.odb $(ECO_INPUTS) flow/tcl/band_macros.tcl
+	$(call threads,chm_top,route_mend) flow/stage.sh chm_top route_mend flow/tcl/route_eco.tcl build/chm_top/route_eco.odb $(ECO_INPUTS) flow/tcl/band_macros.tcl
 
 chm_top-route_ports: chm_top-route_mend
-	ECO_INCREMENTAL=1 ECO_MODE=shift $(call threads,chm_top,route_ports) flow/stage.sh chm_top route_ports flow/tcl/route_eco.tcl build/chm_top/route_mend.odb $(ECO_INPUTS) flow/tcl/band_macros.tcl
+	ECO_MODE=shift $(call threads,chm_top,route_ports) flow/stage.sh chm_top route_ports flow/tcl/route_eco.tcl build/chm_top/route_mend.odb $(ECO_INPUTS) flow/tcl/band_macros.tcl
 
 # The last violations after those rounds are fixed by a scripted ECO on
 # the routed database, which reads the SDC only once the SPEF is in and

@@ -71,12 +71,8 @@ proc unchanged_inst {inst before} {
 }
 
 set before [cell_states]
-set full_route [expr {$level eq "chm_top" && ![info exists ::env(ECO_INCREMENTAL)]}]
 remove_fillers
-# The top routes again from scratch (below), the band incrementally.
-if {!$full_route} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 
 # ---------------------------------------------------------- band clocks ---
 # The tree balanced each band clock pin on its own estimate. On the
@@ -225,53 +221,28 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# At the top, the incremental global route of 14,303 nets was still in
-# maze routing on one thread after 95 minutes (R21), while a global route
-# of every net took under three minutes. So the top is routed again in
-# full, with the route stage's layers, except for the clock tree's own
-# nets: a clock net that reaches no port or macro pin and whose cells the
-# repairs left in place keeps its wires, which the global router reads as
-# routed. Routed again with the rest, the core_clk trunk across the SRAM
-# stack came out 36% longer (0.383 against 0.521 pF), and the top's
-# registers 0.54 ns later at slow than the band pins that this round had
-# balanced against them (R43).
-proc kept_clock_net {net before} {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || ![unchanged_inst $inst $before]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc route_in_full {before} {
+# The level is routed again incrementally: only the nets that the round
+# changed lose their wires, and every other net keeps its route. When the
+# top's first round took every wire off and routed the level again in full,
+# the core_clk trunk across the SRAM stack came out 36% longer (0.383
+# against 0.521 pF), and the top's registers 0.54 ns later at slow than the
+# band pins that the round had balanced against them (R43). Keeping the
+# clock nets' wires through such a full route left flip-flop pins beside
+# them without an access point (DRT-1231, R44).
+proc route_in_full {} {
   global build stage
   set wires 0
-  set kept 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
     }
-    if {[kept_clock_net $net $before]} {
-      incr kept
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr wires
   }
-  puts "route_eco: wires of $wires nets taken off, $kept clock nets keep theirs"
+  puts "route_eco: wires of $wires nets taken off"
   global_route -congestion_iterations 50 -congestion_report_file $build/congestion_${stage}.rpt -verbose
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   global_connect
 }
-
-if {$full_route} {
-  route_in_full $before
-} else {
 
 # Wires of every net on a new, resized or moved cell are taken off, and
 # only those nets are routed again.
@@ -313,15 +284,14 @@ foreach net [dict values $touched] {
   }
 }
 puts "route_eco: [dict size $touched] nets to route again"
-# Should the top's incremental global route overflow (GRT-0232), the round
-# routes the level again in full instead.
+# Should the top's incremental global route overflow (GRT-0232, R43), the
+# round takes every wire off and routes the level again in full instead.
 if {[catch {global_route -end_incremental -congestion_report_file $build/congestion_${stage}.rpt} message]} {
   if {$level ne "chm_top"} {
     error $message
   }
   puts "route_eco: incremental global route failed ($message), routed again in full"
-  route_in_full $before
-}
+  route_in_full
 }
 
 # ---------------------------------------------------------------- route ---
