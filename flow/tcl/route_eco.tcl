@@ -52,7 +52,6 @@ set violators $build/${stage}_violators.rpt
 sta::redirect_file_begin $violators
 report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
-run_hook extracted
 
 # ------------------------------------------------------------ incremental ---
 proc cell_states {} {
@@ -70,9 +69,14 @@ proc unchanged_inst {inst before} {
     [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}]
 }
 
+# The cells as they stand before the round's first change, the level's own
+# hook included: the hook's held-back buffers, counted as unchanged, stayed
+# locked on the buffers that they were inserted beside (DPL-0033, R44).
 set before [cell_states]
 remove_fillers
 global_route -start_incremental
+
+run_hook extracted
 
 # ---------------------------------------------------------- band clocks ---
 # The tree balanced each band clock pin on its own estimate. On the
