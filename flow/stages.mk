@@ -117,14 +117,14 @@ chm_top-route_ports: chm_top-route_mend
 # routes only the nets that it changed (R30: setup -0.211 ns, hold -0.140
 # ns on port paths, one net in pieces, port skew 0.583 ns).
 chm_top-route_fix: chm_top-route_ports
-	$(call threads,chm_top,route_fix) flow/stage.sh chm_top route_fix flow/tcl/route_fix.tcl build/chm_top/route_ports.odb $(ECO_INPUTS) flow/tcl/port_registers.tcl flow/tcl/pin_diodes.tcl
+	$(call threads,chm_top,route_fix) flow/stage.sh chm_top route_fix flow/tcl/route_fix.tcl build/chm_top/route_ports.odb $(ECO_INPUTS) flow/tcl/port_registers.tcl flow/tcl/pin_diodes.tcl flow/tcl/pin_diode_reuse.tcl
 
 # The repairs of that stage time their new nets by Steiner estimates. On
 # the routes, hold on scan_in[68] came out +0.04 ns where the estimate had
 # given it +0.25 ns with the flat margin (R31), so the same step runs once
 # more on the routes that the first one left.
 chm_top-route_fix2: chm_top-route_fix
-	$(call threads,chm_top,route_fix2) flow/stage.sh chm_top route_fix2 flow/tcl/route_fix.tcl build/chm_top/route_fix.odb $(ECO_INPUTS) flow/tcl/port_registers.tcl flow/tcl/pin_diodes.tcl
+	$(call threads,chm_top,route_fix2) flow/stage.sh chm_top route_fix2 flow/tcl/route_fix.tcl build/chm_top/route_fix.odb $(ECO_INPUTS) flow/tcl/port_registers.tcl flow/tcl/pin_diodes.tcl flow/tcl/pin_diode_reuse.tcl
 
 # Every round routes the port and macro nets again, so the last round's
 # routes are judged only by sign-off. After R33's second round it read
@@ -132,7 +132,7 @@ chm_top-route_fix2: chm_top-route_fix
 # on those routes, with a buffer beside each SRAM output near its limit
 # and setup-critical loads moved up the hold-buffer chains (R33b).
 chm_top-route_last: chm_top-route_fix2
-	$(call threads,chm_top,route_last) flow/stage.sh chm_top route_last flow/tcl/route_last.tcl build/chm_top/route_fix2.odb flow/tcl/route_fix.tcl flow/tcl/sram_outputs.tcl flow/tcl/hold_bypass.tcl flow/tcl/drivers.tcl $(ECO_INPUTS) flow/tcl/port_registers.tcl flow/tcl/pin_diodes.tcl
+	$(call threads,chm_top,route_last) flow/stage.sh chm_top route_last flow/tcl/route_last.tcl build/chm_top/route_fix2.odb flow/tcl/route_fix.tcl flow/tcl/sram_outputs.tcl flow/tcl/hold_bypass.tcl flow/tcl/drivers.tcl $(ECO_INPUTS) flow/tcl/port_registers.tcl flow/tcl/pin_diodes.tcl flow/tcl/pin_diode_reuse.tcl
 
 # ---------------------------------------------------------- band views ---
 # One session a corner, so that each view keeps its own clock-to-output.

@@ -15,6 +15,7 @@ source $::env(PROJECT_ROOT)/flow/tcl/sram_clock.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/routing.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/port_registers.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/pin_diodes.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/pin_diode_reuse.tcl
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd* sg13g2_buf_1 sg13g2_inv_1}
@@ -223,8 +224,14 @@ report_worst_slack -min
 
 # ------------------------------------------------------------ pin diodes ---
 # The repairs above can leave a band or SRAM input on a new net without its
-# diode, so each such pin gets one beside it again (pin_diodes.tcl). The new
-# diodes are legalized and their nets routed with the round's other changes.
+# diode. Each such pin first takes back the diode that stands beside it on
+# the net of the buffer put in front of it (pin_diode_reuse.tcl); a pin
+# with none there gets a new one (pin_diodes.tcl). The new diodes are
+# legalized, and every net whose pins changed is routed again with the
+# round's other changes.
+foreach net [reuse_pin_diodes] {
+  dict set rerouted [$net getName] $net
+}
 add_pin_diodes $stage
 
 # ---------------------------------------------------------- legalization ---
