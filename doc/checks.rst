@@ -563,9 +563,12 @@ at the top see no gate on a net that ends at such a pin, while in the GDS
 the rule measures the gates inside the macro against the top's wire. The
 flow therefore puts an ``sg13g2_antennanp`` just outside the macro's edge
 beside each band and SRAM input (``flow/tcl/pin_diodes.tcl``, before the
-top's global route, and again in each routed repair round for a pin whose
-net has lost its diode), beside the diodes at the gates that the bands
-drive.
+top's global route), beside the diodes at the gates that the bands
+drive. A pin that a repair round leaves on a new net without its diode
+gets one again in the ``route_fix``, ``route_fix2`` and ``route_last``
+rounds, which first give it back the diode that stands beside it
+(``flow/tcl/pin_diode_reuse.tcl``), and in the top ECO's repair rounds,
+which add a new one.
 
 ``scripts/antenna_strict.sh GDS TOPCELL NAME`` checks that on the merged
 GDS. It writes a copy of the kit's antenna deck into

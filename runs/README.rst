@@ -11,7 +11,7 @@ figures: setup at slow, hold the worst of every corner, and the DRC deck's
 marker count; the routed R21 row is the routed repair's own extraction
 before any repair, since R21 reached no sign-off run, and the routed R29
 top row is the second repair round's extraction of the first round's
-routes, before that round's repair, and the R37 rows before its sign-off row are
+routes, before that round's repair, as is the routed R44 top row, and the R37 rows before its sign-off row are
 each round's own extraction, which scales capacitance for the corner as
 sign-off does. Runs R08 to R12
 were made from the working tree ahead of a commit ("working" in the table).
@@ -118,4 +118,5 @@ R42     chm_top   4f53fff   global route   -0.537    -12.64    -0.021    0      
 R42     chm_top   c9201d7   signed off     +0.129    0.000     +0.052    0          0       1,139,334 um2
 R43     chm_band  e97a38d   signed off     +0.230    0.000     +0.050    0          0       922,867 um2
 R43     chm_top   e97a38d   global route   -0.538    -12.27    -0.022    0          ..      1,131,737 um2
+R44     chm_top   ab28019   routed repair  -2.25     ..        -0.07     0          0       ..
 ======  ========  ========  =============  ========  ========  ========  =========  ======  ===========

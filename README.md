@@ -23,9 +23,9 @@ sign-off on that RTL, and the last layout that each level finished:
 |---|---|---|
 | `chm_band` | SIGNOFF PASS (run R43 at e97a38d from an empty build, 29 checks, recorded in `runs/signoff.csv`): setup +0.230 ns, hold +0.050 ns, 72.42 mW, DRC and LVS clean; every recorded figure equals R42's and R41's | R43, e97a38d |
 | `chm_band_eco` | SIGNOFF PASS (run R42 at 8bbf07f, 30 checks, recorded): every script of the band's kit-update ECO on R42's band, setup +0.077 ns, hold +0.010 ns, 73.04 mW, DRC and LVS clean; every recorded figure equals R41's | R42, 8bbf07f |
-| `chm_top` | not signed off with the current flow. R42's layout passed sign-off (stages built at 8bbf07f and 4f53fff, signed off at c9201d7, 30 checks, recorded: setup +0.129 ns at slow, hold +0.052 ns, DRC and LVS clean, IR drop 0.345%, 381.63 mW), but the final top built at e4686b2 by the same flow, its GDS read whole, has seven band input nets over the antenna limit (up to 486 against 200). The current flow puts a diode beside each band and SRAM input (e97a38d); its layout, run R43, routed with 0 markers and then stopped in its second routed repair round (`route_mend`: GRT-0232, routing congestion too high, after 1,462 hold buffers), so it has no final database | R42, 4f53fff |
+| `chm_top` | not signed off with the current flow. R42's layout passed sign-off (stages built at 8bbf07f and 4f53fff, signed off at c9201d7, 30 checks, recorded: setup +0.129 ns at slow, hold +0.052 ns, DRC and LVS clean, IR drop 0.345%, 381.63 mW), but the final top built at e4686b2 by the same flow, its GDS read whole, has seven band input nets over the antenna limit (up to 486 against 200). The current flow puts a diode beside each band and SRAM input (e97a38d) and routes every repair round incrementally (ab28019). Its layout, run R44 on R43's detailed route, passed its first three routed repair rounds with 0 markers and the band clock pins within 0.1 ns of balance at slow (29 and 14 hold buffers in the second and third rounds, against R43's 1,462 and GRT-0232); its fourth round (`route_fix`) was still in detailed routing at the end of the session, so the top has no final database, no sign-off run and no final-GDS antenna reading | R42, 4f53fff |
 | `chm_top_eco` | not signed off: its scripts have not been run on a top with the pin diodes | R37, 04260d7, on release 1.0's RTL |
-| Flat timing | passes in every mode at slow and fast on R42's layouts (func setup +0.128 ns at slow, hold +0.050 ns at fast); not read on R43 | R42, c9201d7 |
+| Flat timing | passes in every mode at slow and fast on R42's layouts (func setup +0.128 ns at slow, hold +0.050 ns at fast); not read on R43 or R44 | R42, c9201d7 |
 
 The bands' abstract and the SRAMs' LEFs give their input pins no antenna
 gate area, so sign-off's antenna check passes nets that end at those pins
@@ -34,23 +34,32 @@ reads the top's whole GDS with the kit's antenna rules, a diode counted
 only from the metal that joins it (`doc/checks.rst`, Section 11). On run
 R43's top after its detailed route, with the pin diodes, it lists four
 gates of two nets from 200.0 to 210.7 and none above 220, where the
-final top built at e4686b2 had seven band inputs from 240 to 486 (`runs/R43_top_pin_diodes.rst`).
-R43's top stopped in its second routed repair round (`route_mend`) with
-routing congestion too high in the incremental global route, so it has
-no final GDS to read.
+final top built at e4686b2 had seven band inputs from 240 to 486
+(`runs/R43_top_pin_diodes.rst`). No final top with the pin diodes has
+been read yet, since run R44's top has not reached its final stage.
 
-The top and the top ECO are therefore not signed off with the current
-flow, and flat timing across the ECO levels has not been read on the
-current RTL. Run R42 (`runs/R42_signoff_new_machine.rst`)
-builds every level from an empty build folder in a clean clone. Its top
-keeps signal routes off Metal4 over the SRAMs (8bbf07f) and lays its
-TopMetal1 tracks at the legal 3.28 um pitch (4f53fff), with which its
-detailed route reached 0 markers after 12 iterations, where R41's had not
-converged after 21. The top's kit-update ECO scripts (`eco/eco.mk`) last
-finished at 04260d7 on R35's top. Their run on R42's top left no result,
-since its build folder was lost, and they have not run on R43's top; they
-all stay in the build until a run shows which of them the new top no
-longer needs.
+Every routed repair round of both levels routes only the nets that it
+changed; a full route of the top is left as the fallback of an
+incremental global route that overflows. Taken off and routed again in
+full in the top's first round, the `core_clk` trunk across the SRAM stack
+came out 36% longer, the top's registers 0.54 ns later at slow than the
+band clock pins that the round had just balanced, and the second round
+met 652 hold misses, 1,462 hold buffers and GRT-0232
+(`runs/R44_top_incremental_rounds.rst`). Routed incrementally, the
+second round found the band pins within 0.1 ns at slow and added 29 hold
+buffers.
+
+The top ECO is not signed off with the current flow, and flat timing has
+not been read on the current RTL's layouts since R42. Run R42
+(`runs/R42_signoff_new_machine.rst`) builds every level from an empty
+build folder in a clean clone. Its top keeps signal routes off Metal4
+over the SRAMs (8bbf07f) and lays its TopMetal1 tracks at the legal
+3.28 um pitch (4f53fff), with which its detailed route reached 0 markers
+after 12 iterations, where R41's had not converged after 21. The top's
+kit-update ECO scripts (`eco/eco.mk`) last finished at 04260d7 on R35's
+top. Their run on R42's top left no result, since its build folder was
+lost, and they have not run on R43's or R44's top; they all stay in the
+build until a run shows which of them the new top no longer needs.
 R42's sign-off runs were started by `make -j2 signoff` (band and band
 ECO) and by hand with the `signoff-chm_top` recipe's command after `make
 chm_top-route` (top), not yet by one `make signoff` from start to end.
@@ -173,7 +182,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 | Top routed, sign-off timing | setup and hold met in every mode at every corner, no router marker | 0 router markers after every routed stage; setup +0.129 ns at slow (`dump_channel[5]` to `u_observables.lost_new_q[3]`), hold +0.052 ns (worst corner), recovery and removal met, electrical 28 of 28: met. The flow's own final report reads setup -0.185 ns, since it reads the SDC before the SPEF (see open items) | R42, signed off at c9201d7 (release 1.0: +0.029 and +0.032 ns, R35) |
 | Top sign-off checks | SIGNOFF PASS | SIGNOFF PASS chm_top: 30 checks pass, the lock compared among them; 4 not applicable (frozen, rebuilt, faults, record) | R42, c9201d7 (release 1.0: R35) |
 | Top DRC and LVS | no marker, every pin on its net | 0 markers of the main rules (590 rules), antenna check passed, LVS passes; the signed-off band and the kit SRAMs are black boxes there | R42 (release 1.0: R35) |
-| Antenna rules, whole top GDS | no gate over the technology LEF's limit of 200, a diode counted only from the metal that joins it (up to 220 may stand in the check's deck copy) | The final top built at e4686b2 (R42's flow): seven band input nets over, 240 to 486 on Metal3 and Metal4: fails. R43's top after detailed routing, with the pin diodes: four gates of two nets from 200.0 to 210.7, none over 220: passes (`scripts/antenna_strict.sh` on a GDS that `flow/tcl/finish.tcl` wrote from that stage's database in a scratch folder, 3,029 s on six threads). R43's top has no final GDS (its `route_mend` stopped with GRT-0232) | R43, e97a38d; e4686b2 |
+| Antenna rules, whole top GDS | no gate over the technology LEF's limit of 200, a diode counted only from the metal that joins it (up to 220 may stand in the check's deck copy) | The final top built at e4686b2 (R42's flow): seven band input nets over, 240 to 486 on Metal3 and Metal4: fails. R43's top after detailed routing, with the pin diodes: four gates of two nets from 200.0 to 210.7, none over 220: passes (`scripts/antenna_strict.sh` on a GDS that `flow/tcl/finish.tcl` wrote from that stage's database in a scratch folder, 3,029 s on six threads). No final top with the pin diodes exists yet (run R44's top was still in its `route_fix` round at the end of the session) | R43, e97a38d; e4686b2 |
 | Top power, workload run | .. | 381.63 mW (typical corner, extracted; each band at the 72.42 mW of its own run) | R42 (release 1.0: 379.43 mW, R35) |
 | Flat timing, both levels extracted | setup and hold met in every mode at slow and fast | func setup +0.128 ns at slow; hold +0.060 ns at slow and +0.050 ns at fast in every mode; 0 unannotated nets: met | R42, c9201d7 (release 1.0: +0.043 and +0.032 ns, R35) |
 | Flat timing across the ECO levels | setup and hold met in every mode at slow and fast | func setup +0.042 ns at slow, into band 3's `code_rsp_q[39]` from the code store's return select; hold +0.044 ns at slow and +0.026 ns at fast in every mode; 0 unannotated nets: met | R37, 04260d7 (top ECO) with R33's band ECO (R35 after two rounds: func setup -0.327 ns into band 3) |
@@ -251,18 +260,38 @@ was already refused by the design. Each has its own run or check.
   byte for byte there. On the machine of run R43 the stages ran 1.8 to
   2.4 times slower than in R42, so a build from empty to the top's
   sign-off takes about seven hours there, and more with the ECO levels.
-- The top with the pin diodes (R43) has no final layout: its `route_mend`
-  stage stopped with GRT-0232 (routing congestion too high) after 1,462
-  hold buffers and a legalization that moved cells by up to 251.6 um,
-  where R42's passed without the diodes. The cause has not been found
-  (`runs/R43_top_pin_diodes.rst`). So the top is not signed off with the
-  current flow, and neither its final GDS nor any ECO top's GDS has been
-  through the whole-GDS antenna check. On R43's top after detailed routing two nets stand between 200
-  and 220: one input of the top's `_51277_` (a nand2_1 at x 2621.3 um,
+- The top with the pin diodes has no final layout (run R44). Its
+  `route_fix` round gives each band or SRAM input that a repair left
+  without its diode the diode beside it again, or a new one: 450 such
+  pins after the first three rounds, of which 212 took back the diode
+  beside them. The other 237 got new diodes where the old ones stand,
+  legalization moved cells up to 265.0 um, and detailed routing had not
+  converged when the session ended (19,462, 3,475 and 2,745 violations
+  in its first three iterations). 200 of the 237 are SRAM inputs tied
+  off by a `tielo` or `tiehi` cell on a net of their own, 144 of them
+  within 30 um of the tie cell; no rule yet spares them a diode. The top
+  ECO's repair rounds (`eco/fix.tcl`) still add a new diode for every
+  such pin. Until a final top is built, neither the top nor any ECO top
+  has been signed off or read by the whole-GDS antenna check with the pin
+  diodes.
+- On R43's top after detailed routing two nets stand between 200 and
+  220: one input of the top's `_51277_` (a nand2_1 at x 2621.3 um,
   y 1009.3 um, 210.7, most of it Metal3) and, inside every band, a gate of
   `u_correlator.word_b_q[38]` (200.0), which the band's GDS alone shows
-  as its only item. The limit of 220 is the allowance
-  of the check's deck copy; the technology LEF's limit is 200.
+  as its only item. The limit of 220 is the allowance of the check's deck
+  copy; the technology LEF's limit is 200.
+- The comment above the fallback legalization in `flow/tcl/route_eco.tcl`
+  says that the top's full route allows legalizing every cell; the top's
+  rounds now route incrementally, and such a legalization would route
+  again only the nets of the cells that it moved. It is left as it is
+  because the top's first three routed stages of run R44, kept in the
+  build folder, read that file.
+- The band's databases are R43's (e97a38d). `flow/tcl/route_eco.tcl`,
+  which the band's `route_eco` stage reads, changed after them (cb794d7 to
+  ab28019), so a build runs that stage again. The band has no hook of its
+  own there and never took the top's full-route branch, so its round
+  does the same steps in the same order; that was reasoned from the
+  script, not run.
 - The flow's extraction scales capacitance per corner as sign-off does
   (1.12 at slow, 0.88 at fast), but the resizer times every net that it
   changes by its Steiner estimate, which is not scaled. The routed rounds
