@@ -153,8 +153,9 @@ Fourth attempt, b0995c2
 inputs are unchanged). ``route_fix`` gave 212 of 450 such pins their
 diode back and added 237 new ones; legalization moved 335 cells, up to
 265.0 um (33,392 um in all, against 56,733), and 3,337 nets were routed
-again. Detailed routing went 19,462, 3,475 and 2,745 violations in its
-first three iterations ROUTEFIX4.
+again. Detailed routing went 19,462, 3,475, 2,745, 1,180, 1,089 and
+1,008 violations in its first six iterations (1,513 after six before
+this change), and was still running when this record was written.
 
 A reading of ``route_ports.odb`` after ``reuse_pin_diodes`` lists the 237
 pins that still get a new diode: 200 are SRAM inputs tied off
@@ -175,4 +176,13 @@ ended, and ``route_fix2``, ``route_last``, ``final``, the sign-off run,
 flat timing and the top ECO did not run. The first three rounds of the
 top, kept in the build folder, read the band clock pins within 0.1 ns at
 slow, which R43's second round had not. The band's kit-update ECO was
-built again on R43's band in this run: BANDECO
+built again on R43's band in this run (``make chm_band-eco`` at 0c82cc3,
+four threads, paused while the top's third attempt ran and then run at
+the lowest priority beside it; its own final report: setup +0.077 ns,
+hold +0.024 ns). Its sign-off run (``signoff run -j 4 --record
+signoff/chm_band_eco.toml``, at ab28019, whose ECO scripts are
+0c82cc3's) ended in SIGNOFF PASS with every recorded figure equal to
+R42's::
+
+    figures: bench_pass_cycles=68 synth_cells=83310 die_area_um2=2.0079e+06 core_area_um2=1.9465e+06 cell_area_um2=9.3917e+05 wire_length_um=3.0643e+06 power_mw=73.041 period_ns=8.5 setup_slack_ns=0.07689 hold_slack_ns=0.010485 timed_endpoints=59592 exceptions=8 excepted_endpoints=54 max_delays_ns=48.5
+    SIGNOFF PASS chm_band_eco: 30 passed; not applicable: rebuilt, levels, faults, record

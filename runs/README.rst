@@ -118,5 +118,6 @@ R42     chm_top   4f53fff   global route   -0.537    -12.64    -0.021    0      
 R42     chm_top   c9201d7   signed off     +0.129    0.000     +0.052    0          0       1,139,334 um2
 R43     chm_band  e97a38d   signed off     +0.230    0.000     +0.050    0          0       922,867 um2
 R43     chm_top   e97a38d   global route   -0.538    -12.27    -0.022    0          ..      1,131,737 um2
+R44     chm_band  0c82cc3   ECO signed     +0.077    0.000     +0.010    0          0       939,170 um2
 R44     chm_top   ab28019   routed repair  -2.25     ..        -0.07     0          0       ..
 ======  ========  ========  =============  ========  ========  ========  =========  ======  ===========

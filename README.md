@@ -22,7 +22,7 @@ sign-off on that RTL, and the last layout that each level finished:
 | Level | Sign-off on the current RTL | Last finished layout |
 |---|---|---|
 | `chm_band` | SIGNOFF PASS (run R43 at e97a38d from an empty build, 29 checks, recorded in `runs/signoff.csv`): setup +0.230 ns, hold +0.050 ns, 72.42 mW, DRC and LVS clean; every recorded figure equals R42's and R41's | R43, e97a38d |
-| `chm_band_eco` | SIGNOFF PASS (run R42 at 8bbf07f, 30 checks, recorded): every script of the band's kit-update ECO on R42's band, setup +0.077 ns, hold +0.010 ns, 73.04 mW, DRC and LVS clean; every recorded figure equals R41's | R42, 8bbf07f |
+| `chm_band_eco` | SIGNOFF PASS (run R44: every script of the band's kit-update ECO on R43's band, built at 0c82cc3 and signed off at ab28019, 30 checks, recorded): setup +0.077 ns, hold +0.010 ns, 73.04 mW, DRC and LVS clean; every recorded figure equals R42's and R41's | R44, 0c82cc3 |
 | `chm_top` | not signed off with the current flow. R42's layout passed sign-off (stages built at 8bbf07f and 4f53fff, signed off at c9201d7, 30 checks, recorded: setup +0.129 ns at slow, hold +0.052 ns, DRC and LVS clean, IR drop 0.345%, 381.63 mW), but the final top built at e4686b2 by the same flow, its GDS read whole, has seven band input nets over the antenna limit (up to 486 against 200). The current flow puts a diode beside each band and SRAM input (e97a38d) and routes every repair round incrementally (ab28019). Its layout, run R44 on R43's detailed route, passed its first three routed repair rounds with 0 markers and the band clock pins within 0.1 ns of balance at slow (29 and 14 hold buffers in the second and third rounds, against R43's 1,462 and GRT-0232); its fourth round (`route_fix`) was still in detailed routing at the end of the session, so the top has no final database, no sign-off run and no final-GDS antenna reading | R42, 4f53fff |
 | `chm_top_eco` | not signed off: its scripts have not been run on a top with the pin diodes | R37, 04260d7, on release 1.0's RTL |
 | Flat timing | passes in every mode at slow and fast on R42's layouts (func setup +0.128 ns at slow, hold +0.050 ns at fast); not read on R43 or R44 | R42, c9201d7 |
@@ -170,7 +170,7 @@ for `chm_band`, `chm_top`, `chm_band_eco` and `chm_top_eco`.
 |---|---|---|---|
 | Core clock, band routed and extracted, slow 1.08 V 125 C, 5% OCV, 255 ps | setup and hold met in every mode at every corner | setup +0.230 ns (`u_replica.sub_phase[8]` to `g_lane[1].sub_position[11]`), hold +0.050 ns (worst corner): met | R43, e97a38d (R42 at 8bbf07f and R41 at 3207079 the same; R38: +0.403 and +0.024 ns; release 1.0: +0.327 and +0.035 ns, R32) |
 | Band sign-off checks | SIGNOFF PASS | SIGNOFF PASS from an empty build: 29 checks pass, the lock compared among them; 5 not applicable (frozen, rebuilt, levels, faults, record) | R43, e97a38d (R42 and R41 the same; R38, R40 on earlier RTL; release 1.0: R32) |
-| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | banned cells replaced, none left; SRAMs, pins and outline unchanged (frozen check: 6 of 6); after one repair round on its routes setup +0.077 ns, hold +0.010 ns, 73.04 mW, cell area 939,170 um2, DRC and LVS clean; SIGNOFF PASS chm_band_eco (30 checks, recorded) | R42, 8bbf07f (R41 the same; R38: +0.206 and +0.030 ns; release 1.0: setup +0.061 ns, 72.01 mW, R33) |
+| Band kit update ECO | no banned cell, SRAMs, outline and pins as signed off, SIGNOFF PASS with the same limits | banned cells replaced, none left; SRAMs, pins and outline unchanged (frozen check: 6 of 6); after one repair round on its routes setup +0.077 ns, hold +0.010 ns, 73.04 mW, cell area 939,170 um2, DRC and LVS clean; SIGNOFF PASS chm_band_eco (30 checks, recorded) | R44, 0c82cc3, on R43's band (R42 and R41 the same; R38: +0.206 and +0.030 ns; release 1.0: setup +0.061 ns, 72.01 mW, R33) |
 | Top kit update ECO | as the band's, on the ECO band's views | 20 buf_1, 3,070 inv_1 and 1,764 a22oi_1 replaced, none left; SRAMs, bands, outline and 325 pins unchanged (sign-off's frozen check: 0 changes); after five repair rounds on its routes setup +0.099 ns at slow, hold +0.043 ns, electrical met, 382.68 mW, cell area 1,161,336 um2, DRC and LVS clean; SIGNOFF PASS chm_top_eco under the release bars (32 checks, the lock and the recorded figures compared among them) | R37, 04260d7 (R35 after two rounds: setup -0.008 ns and one SRAM output at 66.42 fF) |
 | Band DRC and LVS | no marker, every pin on its net | 0 markers of the main and extra rules (862 rules), LVS passes; the kit SRAMs are black boxes there | R41 (release 1.0: R32) |
 | Static IR drop, band | 1.5% of the 3% per rail | 0.165% (VDD, 1.98 mV) and 0.066% (VSS) from the TopMetal2 crossing points of the integration notes | R41 (R38: 0.136%; release 1.0: 0.104%, R32) |
@@ -266,8 +266,8 @@ was already refused by the design. Each has its own run or check.
   pins after the first three rounds, of which 212 took back the diode
   beside them. The other 237 got new diodes where the old ones stand,
   legalization moved cells up to 265.0 um, and detailed routing had not
-  converged when the session ended (19,462, 3,475 and 2,745 violations
-  in its first three iterations). 200 of the 237 are SRAM inputs tied
+  converged when the session ended (1,008 violations after six
+  iterations, against 1,513 before the diodes were given back). 200 of the 237 are SRAM inputs tied
   off by a `tielo` or `tiehi` cell on a net of their own, 144 of them
   within 30 um of the tie cell; no rule yet spares them a diode. The top
   ECO's repair rounds (`eco/fix.tcl`) still add a new diode for every
